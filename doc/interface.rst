@@ -1,0 +1,648 @@
+csidma interface
+================
+
+csidma takes the lines of four CSI-2 camera ports, unpacks them, gathers them
+into 256-byte chunks per stream and writes the chunks into host memory over a
+packet-fabric port. The host gives each stream a ring of descriptors, one
+descriptor per frame buffer, and receives a 32-byte status record for every
+frame. This page gives everything that can be seen at the ports and registers.
+Clocks, floorplan and timing are in the specification (``spec.rst``).
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the core and control domains
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - receive clock, 312.5 MHz, asynchronous to ``core_clk``
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the receive domain
+   * - ``csiN_data`` (N = 0..3)
+     - in
+     - 32
+     - rx_clk
+     - deskewed byte-lane data of port N, byte lane 0 in bits 7:0
+   * - ``csiN_valid``
+     - in
+     - 1
+     - rx_clk
+     - ``csiN_data`` holds a word of a packet
+   * - ``fab_up``
+     - out
+     - 1
+     - core_clk
+     - link up; low while the core domain is in reset
+   * - ``fab_tx_valid``
+     - out
+     - 1
+     - core_clk
+     - egress beat valid
+   * - ``fab_tx_sop``
+     - out
+     - 1
+     - core_clk
+     - first beat of a request (its header)
+   * - ``fab_tx_eop``
+     - out
+     - 1
+     - core_clk
+     - last beat of a request
+   * - ``fab_tx_data``
+     - out
+     - 256
+     - core_clk
+     - header or payload beat
+   * - ``fab_tx_ph_credit``
+     - in
+     - 1
+     - core_clk
+     - one posted-header credit returned
+   * - ``fab_tx_pd_credit``
+     - in
+     - 5
+     - core_clk
+     - posted-data credits returned this cycle, 16 bytes each (0 to 31)
+   * - ``fab_tx_nph_credit``
+     - in
+     - 1
+     - core_clk
+     - one non-posted-header credit returned
+   * - ``fab_rx_valid``
+     - in
+     - 1
+     - core_clk
+     - completion beat valid
+   * - ``fab_rx_sop``
+     - in
+     - 1
+     - core_clk
+     - completion header beat
+   * - ``fab_rx_eop``
+     - in
+     - 1
+     - core_clk
+     - last beat of a completion
+   * - ``fab_rx_data``
+     - in
+     - 128
+     - core_clk
+     - completion header or one descriptor
+   * - ``axil_awaddr``, ``axil_araddr``
+     - in
+     - 12
+     - ctl_clk
+     - AXI4-Lite byte address (bits 1:0 ignored)
+   * - ``axil_awvalid``, ``axil_wvalid``, ``axil_bready``, ``axil_arvalid``, ``axil_rready``
+     - in
+     - 1
+     - ctl_clk
+     - AXI4-Lite handshakes
+   * - ``axil_wdata``
+     - in
+     - 32
+     - ctl_clk
+     - write data
+   * - ``axil_wstrb``
+     - in
+     - 4
+     - ctl_clk
+     - byte strobes
+   * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``
+     - out
+     - 1
+     - ctl_clk
+     - AXI4-Lite handshakes
+   * - ``axil_bresp``, ``axil_rresp``
+     - out
+     - 2
+     - ctl_clk
+     - always OKAY (0)
+   * - ``axil_rdata``
+     - out
+     - 32
+     - ctl_clk
+     - read data
+   * - ``irq``
+     - out
+     - 1
+     - ctl_clk
+     - interrupt, a level: any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` both set
+   * - ``ctl_phase``
+     - out
+     - 1
+     - core_clk
+     - high in the ``core_clk`` cycle that ends on a ``ctl_clk`` rising edge
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode: ``core_clk`` clocks the control domain, resets are held off
+   * - ``scan_in``
+     - in
+     - 32
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     -
+     - scan chain outputs (driven low until scan insertion)
+
+The control domain runs on ``ctl_clk``, which is ``core_clk`` divided by two
+inside the block. An AXI4-Lite master on ``core_clk`` drives its inputs and
+samples the block's outputs only at the ``core_clk`` edges that end a cycle
+in which ``ctl_phase`` is high. ``ctl_phase`` itself toggles in every core
+cycle once the core domain is out of reset, and is low in reset.
+
+Receive ports
+-------------
+
+Each port carries CSI-2 packets as bursts of ``csiN_valid``. A burst is one
+packet, and its first word holds the packet header: data identifier in byte
+lane 0 (virtual channel in bits 7:6, data type in bits 5:0), word count in
+lanes 1 and 2 (low byte first) and ECC in lane 3. A long packet continues with
+its payload, byte ``4k+j`` in lane ``j`` of the k-th payload word, followed
+directly by the two CRC bytes (low byte first), so that the CRC can share a
+word with the last payload bytes. ``csiN_valid`` may drop inside a burst, and
+a burst ends once the last CRC byte (or the header of a short packet) has
+been delivered. The next packet's header is always in a new word. At four
+lanes of 2.5 Gb/s a port delivers one word every ``rx_clk`` cycle.
+
+The header ECC is the CSI-2 six-bit Hamming code over the 24 header bits
+(bits 7:6 of lane 3 are ignored). A single-bit error is corrected and counted,
+a double-bit error is counted and the packet is dropped. The payload CRC is
+CRC-16 with polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, bits processed
+least significant first, no final inversion. A CRC error is counted and
+flagged in the frame status, but the line is still written.
+
+Stream ``s`` is port ``s / 4`` with virtual channel ``s % 4``.
+
+.. list-table:: Data types
+   :header-rows: 1
+
+   * - data type
+     - name
+     - handling
+   * - 0x00
+     - frame start
+     - opens a frame of the stream; word count is the frame number
+   * - 0x01
+     - frame end
+     - closes the open frame and writes its status record
+   * - 0x02, 0x03
+     - line start, line end
+     - ignored
+   * - 0x2A
+     - RAW8
+     - line of pixels, one byte each
+   * - 0x2B
+     - RAW10
+     - line of pixels, four in five bytes
+   * - 0x2C
+     - RAW12
+     - line of pixels, two in three bytes
+   * - other long packets
+     - 
+     - dropped and counted as a line drop
+
+Unpacking
+---------
+
+With ``UNPACK`` set for the stream, every pixel is written as a 16-bit
+little-endian container holding the pixel value in its low bits and zeros
+above. With ``UNPACK`` clear, the payload bytes are written as received. RAW8
+with ``UNPACK`` set gives 2 bytes per pixel. A RAW10 word count must be a
+multiple of 5 and a RAW12 word count a multiple of 3 for unpacking. Bytes of
+an incomplete pixel group at the end of a line are not written, and the line
+is counted as a length error.
+
+Example: RAW10 bytes ``0x12 0x34 0x56 0x78 0xE4`` hold pixels
+``0x12<<2 | 0``, ``0x34<<2 | 1``, ``0x56<<2 | 2`` and ``0x78<<2 | 3``
+(the fifth byte holds the two low bits of each pixel, pixel 0 in bits 1:0).
+Unpacked, they are written as ``48 00 D1 00 5A 01 E3 01``.
+
+The line length in memory (``line_bytes``) is the word count (packed), or 2
+times the word count for RAW8, 8/5 of it for RAW10 and 4/3 of it for RAW12
+when unpacked.
+
+Descriptors and rings
+---------------------
+
+Each stream has a ring of ``2^RING_SIZE`` descriptors of 16 bytes at
+``RING_BASE`` in host memory, and a status array of the same number of
+32-byte records at ``STATUS_BASE``. The driver fills descriptors and then
+writes the count of descriptors it has posted (modulo 65,536) to
+``PROD_IDX``. The block fetches descriptors ahead into eight slots per
+stream, with reads of up to four descriptors. Descriptor ``i`` lies at
+``RING_BASE + 16 * (i mod 2^RING_SIZE)`` and its status record at
+``STATUS_BASE + 32 * (i mod 2^RING_SIZE)``. A read never crosses the end of
+the ring.
+
+.. list-table:: Descriptor (16 bytes, little endian)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:0
+     - ``buffer``
+     - buffer address; bits 4:0 are ignored (taken as zero)
+   * - 95:64
+     - ``length``
+     - buffer length in bytes; bits 4:0 are ignored
+   * - 127:96
+     - 
+     - reserved
+
+One descriptor holds one whole frame. Line ``n`` of the frame is written at
+``buffer + n * LINE_STRIDE``. A line for which ``n * LINE_STRIDE +
+line_bytes`` exceeds ``length`` is not written at all and is counted as
+dropped, and the frame gets the ``OVERRUN`` flag. The block never writes
+outside ``[buffer, buffer + length)``.
+
+A frame start takes the stream's next fetched descriptor. If the stream has
+no fetched descriptor at that moment, the whole frame is dropped at full rate,
+``FRAMES_DROPPED`` counts it, and the stream starts again at its next frame
+start. The other streams of the port are not held up.
+
+Frame status record
+-------------------
+
+After the last chunk of a frame has left on egress, the block writes a
+32-byte posted write to the frame's status address, then advances
+``CONS_IDX``, counts ``FRAMES_DONE``, and sets the stream's bit in
+``IRQ_STATUS``.
+
+.. list-table:: Status record (32 bytes, little endian)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - frame number (from the frame start)
+   * - 19:16
+     - stream
+   * - 31:24
+     - flags
+   * - 63:32
+     - lines written
+   * - 95:64
+     - lines dropped
+   * - 127:96
+     - bytes written
+   * - 143:128
+     - descriptor index (the count of descriptors consumed before this one, modulo 65,536)
+   * - 255:144
+     - zero
+
+.. list-table:: Status flags
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - ``CRC``
+     - a line had a payload CRC error
+   * - 1
+     - ``ECC``
+     - a packet of the stream's port was dropped for a double-bit header error while the frame was open
+   * - 2
+     - ``OVERFLOW``
+     - a line was cut short because the receive FIFO overflowed
+   * - 3
+     - ``OVERRUN``
+     - a line did not fit in the buffer and was dropped
+   * - 4
+     - ``NO_END``
+     - the frame was closed by a new frame start, not by its frame end
+   * - 5
+     - ``RX_RESET``
+     - the frame was closed by a receive reset
+   * - 6
+     - ``STOPPED``
+     - the frame was closed because the stream was disabled
+   * - 7
+     - ``LENGTH``
+     - a line had an incomplete pixel group or was not a pixel format
+
+Packet fabric
+-------------
+
+Egress carries three requests, each a header beat followed by its data
+beats: a posted write of chunk data (one to eight data beats of 32 bytes),
+a posted write of one status record (one data beat), and a non-posted read
+of one to four descriptors (header only). ``fab_tx_valid`` marks every beat
+of a request, ``fab_tx_sop`` the header and ``fab_tx_eop`` the last beat. The
+fabric accepts a beat in every cycle, and flow control is by credits alone.
+
+.. list-table:: Request header (``fab_tx_data``, bits above 127 zero)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``type``
+     - 0x60 memory write (posted), 0x20 memory read (non-posted)
+   * - 17:8
+     - ``length``
+     - length in 4-byte words (1 to 64; reads 4 to 16)
+   * - 25:18
+     - ``tag``
+     - read tag, 0 to 31; zero for writes
+   * - 31:26
+     - 
+     - zero
+   * - 95:32
+     - ``address``
+     - byte address; bits 4:0 are zero for writes, 3:0 for reads
+   * - 127:96
+     - 
+     - zero
+
+Write data beats carry bytes in address order, byte 0 in bits 7:0. The last
+beat of a write of ``length`` words that is not a multiple of eight holds its
+valid bytes at the bottom. A chunk never carries more than 256 bytes and
+never crosses a 4 KB address boundary: a chunk that would is sent as two
+writes, the second starting on the boundary.
+
+Credits. A posted write uses one posted-header credit and
+``ceil(bytes / 16)`` posted-data credits; a read uses one non-posted-header
+credit. The block's counters are zero while ``fab_up`` is low and count the
+returns from then on, so the fabric returns its full allotment after
+``fab_up`` rises. A request starts only when its credits are all present.
+
+Completions arrive on ``fab_rx_*`` as a header beat followed by one to four
+data beats, each one descriptor. ``fab_rx_valid`` marks every beat. The fabric
+may split a read into several completions, each of whole descriptors, and
+returns the completions of one tag in address order. Completions of
+different tags come in any order. Each tag's completions together carry
+exactly the descriptors requested.
+
+.. list-table:: Completion header (``fab_rx_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``type``
+     - 0x4A completion with data
+   * - 17:8
+     - ``length``
+     - length in 4-byte words (4, 8, 12 or 16)
+   * - 25:18
+     - ``tag``
+     - the read's tag
+   * - 31:26
+     - 
+     - ignored
+   * - 38:32
+     - ``offset``
+     - byte offset of the first descriptor within the read (0, 16, 32 or 48)
+   * - 41:39
+     - ``status``
+     - 0 success; any other value: the descriptors are dropped and the ring is stopped with ``FETCH_ERROR``
+   * - 127:42
+     - 
+     - ignored
+
+A completion whose tag is not outstanding is dropped and counted in
+``BAD_COMPLETIONS``.
+
+Registers
+---------
+
+The register file is 4 KB on AXI4-Lite. Reads of an unused address return
+zero, writes to it are ignored, and every response is OKAY. Byte strobes are
+honoured on read-write registers. A read and a write accepted in the same
+cycle are both carried out, the write first.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43534944
+   * - 0x004
+     - ``PACKERS``
+     - RO
+     - number of packers built
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C
+     - bit s: stream s wrote a status record; bit 16 + p: port p had a receive error
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - same bits
+   * - 0x018
+     - ``BAD_COMPLETIONS``
+     - RO
+     - completions with an unknown tag (16 bits, saturating)
+   * - 0x020 + 16p
+     - ``PORTp_ECC_CORRECTED``
+     - RO
+     - headers with a corrected single-bit error (16 bits, saturating)
+   * - 0x024 + 16p
+     - ``PORTp_ECC_DROPPED``
+     - RO
+     - packets dropped for a double-bit header error
+   * - 0x028 + 16p
+     - ``PORTp_CRC_ERRORS``
+     - RO
+     - long packets with a CRC error
+   * - 0x02C + 16p
+     - ``PORTp_OVERFLOWS``
+     - RO
+     - packets cut short or dropped because the receive FIFO was full
+
+The receive-error interrupt bit of a port is set by any of its four counters
+counting.
+
+.. list-table:: Stream registers at 0x100 + 64s (s = 0..15)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - function
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``, bit 1 ``UNPACK``
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - bit 0 ``IDLE``, bit 1 ``FRAME_OPEN``, bit 2 ``FETCH_ERROR``
+   * - 0x08
+     - ``RING_BASE_LO``
+     - RW
+     - ring base, bits 31:4 (bits 3:0 read as zero)
+   * - 0x0C
+     - ``RING_BASE_HI``
+     - RW
+     - ring base, bits 63:32
+   * - 0x10
+     - ``RING_SIZE``
+     - RW
+     - bits 3:0: the ring has ``2^RING_SIZE`` entries (1 to 15; 0 is taken as 1)
+   * - 0x14
+     - ``PROD_IDX``
+     - RW
+     - bits 15:0: descriptors posted; the doorbell
+   * - 0x18
+     - ``CONS_IDX``
+     - RO
+     - bits 15:0: descriptors whose status record has been written
+   * - 0x1C
+     - ``LINE_STRIDE``
+     - RW
+     - line stride in bytes, bits 31:5 (bits 4:0 read as zero)
+   * - 0x20
+     - ``STATUS_BASE_LO``
+     - RW
+     - status array base, bits 31:5
+   * - 0x24
+     - ``STATUS_BASE_HI``
+     - RW
+     - status array base, bits 63:32
+   * - 0x28
+     - ``FRAMES_DONE``
+     - RO
+     - frames closed with a status record (16 bits, wrapping)
+   * - 0x2C
+     - ``FRAMES_DROPPED``
+     - RO
+     - frames dropped for want of a descriptor (16 bits, saturating)
+   * - 0x30
+     - ``LINES_DROPPED``
+     - RO
+     - lines not written (16 bits, saturating)
+
+When registers take effect
+--------------------------
+
+``UNPACK``, ``LINE_STRIDE`` and ``STATUS_BASE`` are sampled at each frame
+start, so a write during a frame changes only the next frame. ``RING_BASE``
+and ``RING_SIZE`` are sampled when ``ENABLE`` goes from 0 to 1 while the
+stream is idle, and writes to them at other times change nothing until then.
+``PROD_IDX`` is read continuously. A ``PROD_IDX`` write during a fetch leaves
+the fetch as it is, and the new descriptors are fetched after it. A value that
+would make more than ``2^RING_SIZE`` descriptors outstanding is taken as is,
+and is a driver error.
+
+Enabling and stopping a stream
+------------------------------
+
+A stream is enabled from idle by setting ``ENABLE``. Its fetch and consume
+indices then start at zero, so the driver writes ``PROD_IDX`` from zero too.
+The stream takes its first frame at the next frame start.
+
+Clearing ``ENABLE`` stops the stream. Lines that arrive afterwards are
+dropped. An open frame is closed at once, after any line of it that is being
+written, and gets its status record with the ``STOPPED`` flag. Outstanding
+descriptor reads of the stream are waited for and their data discarded, and
+fetched descriptors are forgotten. ``STATUS.IDLE`` is set once all of this is
+done and the last status record has been written. The driver must see
+``IDLE`` before it reuses the buffers or changes the ring.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Egress reads a buffer beat in the cycle that the same beat is written, or while it waits in a write stage
+     - The read returns the new data (forwarding).
+   * - Both packers write beats to the same bank in one cycle
+     - One beat is written, the other waits one cycle in its write stage. The older waiting beat goes first, then packer 0.
+   * - A completion and a descriptor read meet on the descriptor memory
+     - The completion's write goes first, the read waits.
+   * - Several streams have a chunk ready
+     - Round robin over streams. Descriptor reads and status records take their turn with the chunks of their stream; descriptor reads of all streams share one extra turn.
+   * - ``PROD_IDX`` is written while a read of the ring is outstanding
+     - The read completes unchanged; the new descriptors are read afterwards.
+   * - A register is written during a frame
+     - See "When registers take effect".
+   * - A line starts right after the previous line of the same stream
+     - The line takes the next line number. Its context read waits for the previous line's write-back (two cycles at most).
+   * - A line is an exact multiple of 256 bytes
+     - It fills whole chunks. No empty chunk is opened for the next line.
+   * - A frame start arrives while a frame of the stream is open
+     - The open frame is closed with ``NO_END`` and its status record written, then the new frame starts on its own descriptor.
+   * - A frame end arrives with no frame open
+     - It is ignored.
+   * - ``IRQ_STATUS`` is cleared in the cycle that a new event sets the same bit
+     - The bit stays set.
+
+Resets
+------
+
+``core_rst_n`` and ``rx_rst_n`` are active low. Each is asserted and released
+through synchronizers, so both edges are taken on the domain's own clock.
+
+``core_rst_n`` resets the core and control domains and the core side of the
+four receive FIFOs. While it is asserted, ``fab_up``, ``ctl_phase``, every
+``axil_*ready``, ``axil_bvalid``, ``axil_rvalid`` and ``irq`` are low, and all
+stream state, counters and registers return to zero. The receive side of each
+FIFO sees the reset and drops the packet in progress. After release,
+``fab_up`` rises and the block's credit counters start from zero. The fabric,
+seeing the link go down, drops any write that was cut short and discards the
+completions of every outstanding tag.
+
+``rx_rst_n`` resets the four receive front ends. Packets in progress are cut
+short, and the core side closes each of them with an error. Every open frame
+on the four ports is then closed with ``RX_RESET`` and its status record
+written. Registers, descriptors and streams stay as they are.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``core_rst_n``
+     - 64 ns, with both ``core_clk`` and ``rx_clk`` running
+   * - ``rx_rst_n``
+     - 64 ns, with both ``core_clk`` and ``rx_clk`` running
+
+After ``core_rst_n`` rises, the AXI4-Lite port accepts its first transfer at
+the latest 16 ``core_clk`` cycles later. After ``rx_rst_n`` rises, the
+receive ports accept packets at the latest 8 ``rx_clk`` cycles later.
