@@ -424,61 +424,96 @@ module csidma #(
   );
 
   // Registers
-  wire [19:0] irq_enable;
+  wire [19:0]      irq_enable;
+  wire             irq_clear_valid;
+  wire [19:0]      irq_clear_mask;
+  wire [19:0]      irq_status;
+  wire             irq_level;
+  wire [15:0]      cnt_bad_completions;
+  wire [16*16-1:0] cnt_port;
+  wire [16*16-1:0] cnt_cons_idx;
+  wire [16*16-1:0] cnt_frames_done;
+  wire [16*16-1:0] cnt_frames_dropped;
+  wire [16*16-1:0] cnt_lines_dropped;
+  wire [16*3-1:0]  stream_status;
 
   csr_regs #(
     .PACKERS (PACKERS)
   ) u_csr_regs (
-    .clk             (ctl_clk),
-    .reset           (ctl_reset),
-    .test_en         (scan_en),
-    .port_enable     (port_enable),
-    .axil_awaddr     (axil_awaddr),
-    .axil_awvalid    (axil_awvalid),
-    .axil_awready    (axil_awready),
-    .axil_wdata      (axil_wdata),
-    .axil_wstrb      (axil_wstrb),
-    .axil_wvalid     (axil_wvalid),
-    .axil_wready     (axil_wready),
-    .axil_bresp      (axil_bresp),
-    .axil_bvalid     (axil_bvalid),
-    .axil_bready     (axil_bready),
-    .axil_araddr     (axil_araddr),
-    .axil_arvalid    (axil_arvalid),
-    .axil_arready    (axil_arready),
-    .axil_rdata      (axil_rdata),
-    .axil_rresp      (axil_rresp),
-    .axil_rvalid     (axil_rvalid),
-    .axil_rready     (axil_rready),
-    .irq             (irq),
-    .cfg_enable      (cfg_enable),
-    .cfg_unpack      (cfg_unpack),
-    .cfg_ring_base   (cfg_ring_base),
-    .cfg_ring_size   (cfg_ring_size),
-    .cfg_prod_idx    (cfg_prod_idx),
-    .cfg_stride      (cfg_stride),
-    .cfg_status_base (cfg_status_base),
-    .irq_enable      (irq_enable)
+    .clk                 (ctl_clk),
+    .reset               (ctl_reset),
+    .test_en             (scan_en),
+    .port_enable         (port_enable),
+    .axil_awaddr         (axil_awaddr),
+    .axil_awvalid        (axil_awvalid),
+    .axil_awready        (axil_awready),
+    .axil_wdata          (axil_wdata),
+    .axil_wstrb          (axil_wstrb),
+    .axil_wvalid         (axil_wvalid),
+    .axil_wready         (axil_wready),
+    .axil_bvalid         (axil_bvalid),
+    .axil_bresp          (axil_bresp),
+    .axil_bready         (axil_bready),
+    .axil_araddr         (axil_araddr),
+    .axil_arvalid        (axil_arvalid),
+    .axil_arready        (axil_arready),
+    .axil_rvalid         (axil_rvalid),
+    .axil_rdata          (axil_rdata),
+    .axil_rresp          (axil_rresp),
+    .axil_rready         (axil_rready),
+    .irq                 (irq),
+    .cfg_enable          (cfg_enable),
+    .cfg_unpack          (cfg_unpack),
+    .cfg_ring_base       (cfg_ring_base),
+    .cfg_ring_size       (cfg_ring_size),
+    .cfg_prod_idx        (cfg_prod_idx),
+    .cfg_stride          (cfg_stride),
+    .cfg_status_base     (cfg_status_base),
+    .irq_enable          (irq_enable),
+    .irq_clear_valid     (irq_clear_valid),
+    .irq_clear_mask      (irq_clear_mask),
+    .irq_status          (irq_status),
+    .irq_level           (irq_level),
+    .cnt_bad_completions (cnt_bad_completions),
+    .cnt_port            (cnt_port),
+    .cnt_cons_idx        (cnt_cons_idx),
+    .cnt_frames_done     (cnt_frames_done),
+    .cnt_frames_dropped  (cnt_frames_dropped),
+    .cnt_lines_dropped   (cnt_lines_dropped),
+    .stream_status       (stream_status)
   );
 
   csr_counters u_csr_counters (
-    .clk               (core_clk),
-    .reset             (core_reset),
-    .ctl_phase         (ctl_phase),
-    .ev_ecc_corrected  (ev_ecc_corrected),
-    .ev_ecc_dropped    (ev_ecc_dropped),
-    .ev_crc            (ev_crc),
-    .ev_overflow       (ev_overflow),
-    .ev_frame_done     (ev_frame_done),
-    .ev_frame_dropped  (ev_frame_dropped),
-    .ev_line_dropped   (ev_line_dropped),
-    .ev_bad_completion (ev_bad_completion),
-    .st_frame_open     (st_frame_open),
-    .st_fetch_error    (st_fetch_error),
-    .ag_idle           (ag_idle),
-    .de_idle           (de_idle),
-    .wcb_busy          (wcb_busy),
-    .irq_enable        (irq_enable)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .test_en             (scan_en),
+    .ctl_phase           (ctl_phase),
+    .ev_ecc_corrected    (ev_ecc_corrected),
+    .ev_ecc_dropped      (ev_ecc_dropped),
+    .ev_crc              (ev_crc),
+    .ev_overflow         (ev_overflow),
+    .ev_bad_completion   (ev_bad_completion),
+    .ev_frame_done       (ev_frame_done),
+    .ev_frame_dropped    (ev_frame_dropped),
+    .ev_line_dropped     (ev_line_dropped),
+    .st_frame_open       (st_frame_open),
+    .st_fetch_error      (st_fetch_error),
+    .ag_idle             (ag_idle),
+    .de_idle             (de_idle),
+    .wcb_busy            (wcb_busy),
+    .cfg_enable          (cfg_enable),
+    .irq_enable          (irq_enable),
+    .irq_clear_valid     (irq_clear_valid),
+    .irq_clear_mask      (irq_clear_mask),
+    .irq_status          (irq_status),
+    .irq_level           (irq_level),
+    .cnt_bad_completions (cnt_bad_completions),
+    .cnt_port            (cnt_port),
+    .cnt_cons_idx        (cnt_cons_idx),
+    .cnt_frames_done     (cnt_frames_done),
+    .cnt_frames_dropped  (cnt_frames_dropped),
+    .cnt_lines_dropped   (cnt_lines_dropped),
+    .stream_status       (stream_status)
   );
 
   // Scan chains are stitched after placement
