@@ -1,0 +1,119 @@
+csidma design review
+====================
+
+The plan was reviewed before any design work by readers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it (areas and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards), recomputed its budgets, and reported only faults they could
+show with a failing case. Findings R1 to R12 come from that round. Cases S1
+to S6 were found while the interface specification was written, and were held
+against the plan until that specification settled them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A 64-bit sum split at bit 12 that only increments its high part puts line base 0x1_0000_0F00 plus stride 0x1E00 at 0x1_0000_1D00 instead of 0x1_0000_2D00, and a stride of 0x1000 writes every line over line 0.
+     - serious
+     - The high 52 bits add the addend's high part and the carry in the next cycle. Only the 256-byte chunk step and the second write of a page split may increment.
+     - bench ``formats`` (strides 0x1000 and 0x1E00, a buffer more than 4 KB into a page), with the reference model checking every written address
+   * - R2
+     - A divider held by a synchronous reset stops ``ctl_clk`` during ``core_rst_n``, so the registers are never cleared, and the core, released first, fetches from the old ring with a stale enable, producer index and doorbell.
+     - serious
+     - The divider is released by the core synchronizer, the control domain is held for two ``ctl_clk`` edges after that, and the core is released only after the control domain. The AXI4-Lite handshakes and ``irq`` are gated low (see S3 and S4).
+     - bench ``reset_core`` (doorbell pending, access in the first cycle after reset), four-state simulation after reset
+   * - R3
+     - The AXI4-Lite port is timed against ``ctl_clk``, which never leaves the block, and the divider's phase after reset is random, so a master on ``core_clk`` handshakes on the wrong edge and loses writes.
+     - serious
+     - Output ``ctl_phase`` from a phase register on the core tree, with a 0.8 ns budget against ``core_clk``. The master launches and samples only on the edges it marks.
+     - every bench run (master on ``core_clk``), bench ``resets_random`` across many resets, sign-off port budget of ``ctl_phase``
+   * - R4
+     - A one-cycle frame-done or counter pulse from the core falls between two ``ctl_clk`` edges and is never sampled, so ``irq`` stays low and counters lose half their events while timing passes.
+     - serious
+     - Status and counters live in the core and are read as levels. Sticky bits are held in the core until a clear qualified by ``ctl_phase``.
+     - bench ``errors`` (back-to-back events on both core phases), bench ``registers`` (exact counts and ``irq``)
+   * - R5
+     - A core reset alone with credits and tags outstanding either loses unused credits for good or overruns the fabric, and late completions for reissued tags land in another stream's slots.
+     - serious
+     - ``fab_up`` low is link down. The fabric drops an unfinished packet, discards the completions of outstanding tags and its credit state, and returns its full allotment after ``fab_up`` rises. The block's counters start at zero.
+     - bench ``reset_core`` with reads outstanding and a write half sent, fabric model flagging any stale completion or credit overrun
+   * - R6
+     - A divider on a leaf of the core tree gives about 500 ps of ``ctl_clk`` insertion against the 420 ps cap.
+     - serious
+     - The divider is tapped at the root near the southwest corner, outside the core skew group, for about 340 ps. A separate phase register on the balanced tree gives the core its phase.
+     - clock tree insertion script at each corner, sign-off timing of control-to-core paths
+   * - R7
+     - The plan gave 32 bits a cycle for a RAW10 port, but four 2.5 Gb/s lanes carry 1.0 Gpixel/s, which is 16 bits a cycle unpacked.
+     - minor
+     - Figure corrected. Two packers run at half load and one would run at full load. Four ports write 64 Gb/s.
+     - bench ``workload`` (``write_rate_gbps`` near 64)
+   * - R8
+     - A 10% derate on the typical-only macro views understates SS, where the kit's cells are 1.37 to 1.45 times slower than at TT (a 0.218 ns read becomes about 0.31 ns). The paths still close, at about 0.47 ns for the bank read and 0.65 ns for the forwarding branch.
+     - minor
+     - The constraints derate macro arcs 1.45 late at SS and 0.75 early at FF, and figures that rest on the macros are marked as estimates.
+     - placement timing at SS and FF, sign-off timing with those derates
+   * - R9
+     - The unit estimates add up to 41,700 cells with two packers, so choosing ``PACKERS`` to come nearest 48,000 could add a third packer that throughput does not need.
+     - minor
+     - None. The requirements accept one to three packers after trial synthesis, and a third gives ports 2 and 3 throughput margin, so it is not logic added for size.
+     - first synthesis cell count against 48,000
+   * - R10
+     - ``rx_rst_n`` in mid-line clears the FIFO's far side and its end marker but leaves the packer's packet and filling chunk open, so the next line is appended or the slot is lost.
+     - minor
+     - The far side ends the packet in progress with its reset bit, and the packer closes the line and every open frame of the port with ``RX_RESET``.
+     - bench ``reset_rx`` (each cycle offset of the FIFO transfer, other ports running)
+   * - R11
+     - The plan named no bump pattern, so the IR drop could not be recomputed.
+     - minor
+     - The grid is fed from 16 um pads on a 50 um pitch per rail, VSS offset by 25 um, as source points on the M9 straps.
+     - sign-off ir
+   * - R12
+     - A line of exactly 256 or 512 bytes can open an empty chunk if the next chunk is opened early, and back-to-back lines of one stream can meet a context read with the previous line's write-back.
+     - minor
+     - The interface specification states both outcomes: no empty chunk is opened, and the context read waits for the write-back.
+     - bench ``formats`` (lines of 256 and 512 bytes with minimum blanking)
+   * - S1
+     - A chunk that crosses the end of a descriptor's buffer is written past it.
+     - serious
+     - One descriptor holds one frame. A line that does not fit is dropped with ``OVERRUN``, and nothing is written outside the buffer.
+     - bench ``formats``
+   * - S2
+     - A frame whose frame end is lost is never closed.
+     - serious
+     - A frame start while a frame is open closes it with ``NO_END``, and a receive reset closes every open frame of the port with ``RX_RESET``, each with its status record.
+     - bench ``reset_rx`` and ``errors``
+   * - S3
+     - The AXI4-Lite response valids stay high through reset.
+     - serious
+     - ``axil_bvalid`` and ``axil_rvalid`` are gated low with the readies.
+     - bench ``reset_core``
+   * - S4
+     - An asynchronously asserted reset reaches running logic and the ports in the middle of a cycle.
+     - serious
+     - Assertion is synchronized too. The AXI4-Lite gates close no later than the last ``ctl_clk`` edge before the clock stops, and open on an edge that ``ctl_phase`` marks, and the minimum reset lengths include the synchronizers.
+     - bench ``resets_random``, sign-off crossings
+   * - S5
+     - A stream with no descriptor at frame start blocks its port.
+     - serious
+     - Its frame is dropped at full rate and counted, and the port's other streams go on.
+     - bench ``no_descriptor``
+   * - S6
+     - A stream that is stopped and restarted goes on using descriptors of its old ring.
+     - serious
+     - The open frame is closed with ``STOPPED``, outstanding reads are waited for and their data discarded, fetched slots are cleared, ``STATUS.IDLE`` reports the end of all this, and the ring is sampled when the stream is enabled.
+     - bench ``stream_stop``, descriptor-fetch model
+
+The first round also checked and found these to hold: the area and outline
+(53% with the estimates), the buffer macro arrangement with mirrored pin
+channels (about 65 x 75 um), the east pin count (398 on 112 um), about 270 ps
+of core insertion, about 0.55 ns on the completion path, over 350 ps of margin
+on the port budgets, the scan chain count, egress capacity (28.4 GB/s against
+8 GB/s), the memory sizes, 4 KB splits on beat boundaries, five to six cycles
+from ready to header, and the packer assignment.
