@@ -1,0 +1,178 @@
+csidma integration
+==================
+
+csidma is delivered as one hard block of 184.0 x 115.0 um, long east to west,
+with its pins on the north, east and south edges. It uses M1 to M7 for signals
+and M8 and M9 for power only, so the chip routes no signal over it. The
+outline is fixed at RTL freeze. These notes cover what the chip must provide
+and respect around the block. What the ports do is given in the interface
+specification (csidma interface), and how the block is built in the csidma
+specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - entry
+     - notes
+   * - ``core_clk``
+     - 1.0 GHz, 100 MHz in shift
+     - south edge at the southwest corner
+     - from the chip's clock generator, insertion inside the block at most 350 ps
+   * - ``rx_clk``
+     - 312.5 MHz, 100 MHz in shift
+     - north edge, centre
+     - asynchronous to ``core_clk``
+
+``ctl_clk`` is made inside the block and never leaves it. The timing model
+gives the block's insertion delay at each corner. The port budgets count from
+the mean clock arrival at the block's registers, so the chip's tree should
+deliver ``core_clk`` early by that insertion, to line the block's port
+registers up with the chip's fabric and AXI4-Lite flops.
+
+Resets
+------
+
+``core_rst_n`` and ``rx_rst_n`` are active low and may be asserted and
+released at any time, because the block synchronizes both edges in each
+domain. Both ``core_clk`` and ``rx_clk`` must run while either reset is low.
+The minimum lengths, what each reset does and how soon the ports accept
+traffic again are given in the interface specification (section Resets). The
+two resets are independent. Note that a core reset alone is a link-down event
+for the fabric.
+
+In test mode the reset synchronizers are bypassed and the ports reach the
+logic directly, so the tester holds both resets high during shift.
+
+AXI4-Lite and ctl_phase
+-----------------------
+
+The AXI4-Lite master runs on ``core_clk``. It drives the block's inputs and
+samples its outputs only at the ``core_clk`` edges that end a cycle in which
+``ctl_phase`` is high. ``ctl_phase`` is low in reset, and the port accepts
+nothing until its readies rise.
+
+In the timing model the AXI4-Lite pins are referred to ``core_clk``, because
+``ctl_clk`` is internal. Since both sides act only on the marked edges, the
+chip's constraints time these paths over two ``core_clk`` cycles (a multicycle
+of 2 for setup and 1 for hold), with that as the written reason. ``ctl_phase``
+itself is a single-cycle output with a 0.8 ns budget.
+
+Packet fabric
+-------------
+
+The egress port, the credit returns, the completion ingress and ``fab_up`` are
+on ``core_clk`` with 450 ps budgets in and out, and the block's port
+registers sit at the east edge. The fabric must accept an egress beat in every
+cycle, because flow control is by credits alone.
+
+``fab_up`` low means link down. The fabric then drops a packet that has no
+end yet, discards the completions of every tag that the block had outstanding,
+and discards its credit state. The block's credit counters are zero while
+``fab_up`` is low, and the fabric returns its full allotment once ``fab_up``
+rises. Completions of one tag come in address order, and those of different
+tags in any order, as the interface specification states (section Packet
+fabric).
+
+A request starts only when all its credits are present, so the allotment must
+be at least 16 posted-data credits (one 256-byte chunk), one posted-header and
+one non-posted-header credit, or a full chunk or a read never starts. To carry
+four RAW10 ports at 8 bytes a cycle, the allotment must also cover the
+fabric's credit return latency, at half a posted-data credit and 1/32 of a
+posted-header credit for each cycle of that latency.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - layers
+   * - north, west to east
+     - ``csi0_*``, ``csi1_*``, ``rx_clk`` and ``rx_rst_n``, ``csi2_*``, ``csi3_*``, over the western 100 um
+     - M5, M7
+   * - east, north to south
+     - ``fab_tx_*``, ``fab_tx_ph_credit``, ``fab_tx_pd_credit``, ``fab_tx_nph_credit``, ``fab_up``, ``fab_rx_*``
+     - M4, M6
+   * - south, west to east
+     - ``core_clk`` and ``core_rst_n`` at the corner, ``axil_*``, ``irq``, ``ctl_phase``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5, M7
+
+The exact pin positions are in the LEF abstract.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with ``VSS``, and no ring. Its supply pins
+are the M9 straps of the power mesh, and it expects to be fed from the chip's
+bumps directly above it. Each rail has a 16 um pad on a 50 um pitch, with
+``VSS`` offset from ``VDD`` by 25 um in both directions. Sign-off places the ``VDD``
+pads at (25 + 50i, 25 + 50j) um from the die's southwest corner and the
+``VSS`` pads at (50 + 50i, 50 + 50j) um, which gives eight and six pads. If
+the chip's bump grid falls differently over the block, the block's IR-drop
+run must be repeated with the real positions.
+
+The static drop inside the block, from the pads, is held to 2% on each rail.
+The package and bump drop of the chip adds to it, so the chip's own IR budget
+must leave room for the block's share. The block draws roughly 55 mW, an
+estimate that rests on typical-only SRAM figures. Sign-off takes the power of
+the routed block from the sustained workload simulation.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift value
+     - notes
+   * - ``test_mode``
+     - 1
+     - ``core_clk`` clocks the control domain, reset synchronizers bypassed
+   * - ``scan_en``
+     - 1
+     - also enables every clock gate
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 
+     - 32 chains of at most 600 flops
+
+Each chain holds one clock domain. The core and control chains shift on
+``core_clk`` and the receive chains on ``rx_clk``, both at 100 MHz, and the
+chain-to-domain assignment is read from the scan-inserted netlist. The clock
+divider flop is not scanned.
+
+Hand-off views
+--------------
+
+The Makefile builds these from a clean checkout, and none of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - routed GDS
+     - the block's layout, merged with its cells and macros
+   * - LEF abstract
+     - outline, signal pins, obstructions on M1 to M8, ``VDD`` and ``VSS`` pins on M9
+   * - Liberty timing model
+     - one per corner (SS and FF), functional mode
+   * - scan-inserted netlist
+     - the final routed netlist, with its scan chains
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - the block's constraints for the functional and shift modes
+   * - cell-list script
+     - rebuilds the approved cell list from the installed ASAP7 libraries
+
+The block contains only approved cells. Cells that the chip places next to it
+(fill, ties, buffers) should come from the same list.
