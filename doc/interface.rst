@@ -6,7 +6,7 @@ into 256-byte chunks per stream and writes the chunks into host memory over a
 packet-fabric port. The host gives each stream a ring of descriptors, one
 descriptor per frame buffer, and receives a 32-byte status record for every
 frame. This page gives everything that can be seen at the ports and registers.
-Clocks, floorplan and timing are in the specification (``spec.rst``).
+Clocks, floorplan and timing are in the csidma specification.
 
 Ports
 -----
@@ -165,7 +165,7 @@ All signals are active high unless the name ends in ``_n``.
      - in
      - 1
      -
-     - test mode: ``core_clk`` clocks the control domain, resets are held off
+     - test mode: ``core_clk`` clocks the control domain, and the reset ports reach the logic without their synchronizers
    * - ``scan_in``
      - in
      - 32
@@ -592,12 +592,12 @@ Where requests meet
      - outcome
    * - Egress reads a buffer beat in the cycle that the same beat is written, or while it waits in a write stage
      - The read returns the new data (forwarding).
-   * - Both packers write beats to the same bank in one cycle
-     - One beat is written, the other waits one cycle in its write stage. The older waiting beat goes first, then packer 0.
+   * - Two or more packers write beats to the same bank in one cycle
+     - One beat is written a cycle, the others wait in their write stages. Waiting beats go first, the oldest first, then the packer with the lowest number.
    * - A completion and a descriptor read meet on the descriptor memory
      - The completion's write goes first, the read waits.
    * - Several streams have a chunk ready
-     - Round robin over streams. Descriptor reads and status records take their turn with the chunks of their stream; descriptor reads of all streams share one extra turn.
+     - Round robin over streams. Status records take their turn with the chunks of their stream, and the descriptor reads of all streams share one extra turn.
    * - ``PROD_IDX`` is written while a read of the ring is outstanding
      - The read completes unchanged; the new descriptors are read afterwards.
    * - A register is written during a frame
@@ -629,9 +629,10 @@ seeing the link go down, drops any write that was cut short and discards the
 completions of every outstanding tag.
 
 ``rx_rst_n`` resets the four receive front ends. Packets in progress are cut
-short, and the core side closes each of them with an error. Every open frame
-on the four ports is then closed with ``RX_RESET`` and its status record
-written. Registers, descriptors and streams stay as they are.
+short. A line cut this way is written as far as it was received, as if it had
+ended there, with no CRC check. Every open frame on the four ports is then
+closed with ``RX_RESET`` and its status record written. Registers, descriptors
+and streams stay as they are.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
