@@ -1,0 +1,113 @@
+# csidma: cell list, synthesis, layout, checks and sign-off
+
+DESIGN_TOP := csidma
+THREADS ?= 8
+BUILD ?= build/flow
+
+CELLS_DIR = $(BUILD)/cells
+SYNTH_DIR = $(BUILD)/synth
+LAYOUT_DIR = $(BUILD)/layout
+EQUIV_DIR = $(BUILD)/equiv
+SIGNOFF_CONFIG = signoff/csidma.toml
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+MACROS = fakeregfile_128x64 fakeram7_128x64 fakeregfile_32x46
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+include tools/tools.mk
+-include tools/sim.mk
+
+# Read by the layout scripts
+export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC MACROS
+
+.PHONY: all cells synth floorplan place cts route finish layout signoff early bench \
+  model equiv check-floorplan test-check-floorplan test-cells ci-flow ci clean
+
+all: finish
+
+# Approved cells
+cells: $(CELLS_DIR)/approved.txt
+
+$(CELLS_DIR)/approved.txt: flow/cell_list.tcl
+	tclsh flow/cell_list.tcl $(CELLS_DIR)
+
+test-cells:
+	bash tests/cell_list.sh
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/cell_count.tcl $(CELLS_DIR)/approved.txt
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	tclsh flow/cell_list.tcl -check $@ $(CELLS_DIR) > $(SYNTH_DIR)/cell_check.txt || { cat $(SYNTH_DIR)/cell_check.txt; exit 1; }
+	tclsh flow/cell_count.tcl $@ > $(SYNTH_DIR)/cell_count.txt
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# Layout, one script and one database a stage
+define stage
+$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl flow/load.tcl
+	mkdir -p $(LAYOUT_DIR)
+	$(PNR_CMD) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	grep -h '^flow:' $(LAYOUT_DIR)/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC)))
+$(eval $(call stage,grid,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call stage,scan_swap,$(LAYOUT_DIR)/grid.odb))
+$(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_swap.odb))
+$(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
+$(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb))
+$(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb))
+$(eval $(call stage,route,$(LAYOUT_DIR)/cts.odb))
+$(eval $(call stage,fill,$(LAYOUT_DIR)/route.odb))
+$(eval $(call stage,final,$(LAYOUT_DIR)/fill.odb))
+
+floorplan: $(LAYOUT_DIR)/grid.odb
+place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+finish: $(LAYOUT_DIR)/final.odb
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(LAYOUT_DIR)/place.odb
+	$(PNR_CMD) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+test-check-floorplan: $(LAYOUT_DIR)/place.odb
+	bash tests/check_floorplan.sh
+
+# Placed netlist against the RTL
+equiv: $(LAYOUT_DIR)/place.odb
+	bash flow/equiv.sh
+
+# Sign-off
+early: $(LAYOUT_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+signoff: $(LAYOUT_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Protocol models, whose own make include defines the target
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is not there yet"; exit 1
+endif
+
+# What CI runs of the flow: through placement, proof, early sign-off, floorplan check
+ci-flow: test-cells place equiv early check-floorplan
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,95 @@
+# csidma, scan shift mode
+# Times in ps and loads in fF, the units of the ASAP7 Liberty
+
+# Clocks
+# The tester shifts every chain at 100 MHz. core_clk and rx_clk come from
+# the same tester clock and are timed as related, apart from the FIFO and
+# reset crossings below, which keep their functional bounds.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+create_clock -name rx_clk -period 10000 [get_ports rx_clk]
+set_clock_uncertainty -setup 100 [get_clocks rx_clk]
+set_clock_uncertainty -hold 10 [get_clocks rx_clk]
+
+# Mode
+# Shift: every scan flop takes scan_in, every clock gate is open, and the
+# test mux feeds core_clk to the control domain, which has no ctl_clk here.
+# Test mode also takes each reset straight from its pin.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Loads and drivers
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only. Their arcs take what the kit's
+# own cells lose at SS (1.45) or gain at FF (0.75), and at least 10% the
+# other way at the same corner.
+set corner_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+set macro_derate {1.10 0.90}
+if {$corner_role eq "slow"} {
+  set macro_derate {1.45 0.90}
+} elseif {$corner_role eq "fast"} {
+  set macro_derate {1.10 0.75}
+}
+set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+set_timing_derate -late [lindex $macro_derate 0] -cell_delay $macros
+set_timing_derate -late [lindex $macro_derate 0] -cell_check $macros
+set_timing_derate -early [lindex $macro_derate 1] -cell_delay $macros
+set_timing_derate -early [lindex $macro_derate 1] -cell_check $macros
+
+# Port budgets, from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Scan ports
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# Resets
+# In test mode the resets pass their synchronizers and act as data.
+set_input_delay {*}$outside -max 1000 [get_ports {core_rst_n rx_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n rx_rst_n}]
+
+# Receive, fabric and control ports, all on the tester clock
+set functional_inputs [get_ports {csi* fab_rx_* fab_tx_*_credit* axil_awaddr* axil_araddr* axil_awvalid axil_wvalid axil_bready axil_arvalid axil_rready axil_wdata* axil_wstrb*}]
+set functional_outputs [get_ports {fab_up fab_tx_valid fab_tx_sop fab_tx_eop fab_tx_data* ctl_phase axil_awready axil_wready axil_bvalid axil_arready axil_rvalid axil_bresp* axil_rresp* axil_rdata* irq}]
+set_input_delay {*}$outside -max 1600 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 800 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# Receive FIFO crossings
+# rx_clk is asynchronous to core_clk. Each crossing keeps a bound of one
+# core period from launch to capture, so the Gray pointer bits stay within
+# one destination cycle of each other and an entry is stable before its
+# pointer is seen. Hold across the crossing has no meaning.
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.wr_gray*}] -to [get_cells {*u_rx_fifo.g_wr_sync*.u_sync.stage[0]*}]
+set_false_path -hold -from [get_cells {*u_rx_fifo.wr_gray*}] -to [get_cells {*u_rx_fifo.g_wr_sync*.u_sync.stage[0]*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.rd_gray*}] -to [get_cells {*u_rx_fifo.g_rd_sync*.u_sync.stage[0]*}]
+set_false_path -hold -from [get_cells {*u_rx_fifo.rd_gray*}] -to [get_cells {*u_rx_fifo.g_rd_sync*.u_sync.stage[0]*}]
+
+# The core side reads the FIFO entries only once the synchronized write
+# pointer shows them, two core cycles after they were written.
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to [get_clocks core_clk]
+
+# Reset crossings
+# Each domain's reset is passed to the far side of the FIFOs through a
+# two-flop synchronizer.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx_clk] -to [get_cells {*u_rx_reset_core.stage[0]*}]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_cells {*u_rx_reset_core.stage[0]*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]

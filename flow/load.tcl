@@ -1,0 +1,75 @@
+# Design loading shared by the layout stages
+
+source flow/settings.tcl
+
+proc lines_of {path} {
+  set channel [open $path r]
+  set lines {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend lines [lindex $line 0]
+    }
+  }
+  close $channel
+  return $lines
+}
+
+# Read the synthesized netlist (stage "netlist") or an earlier stage's
+# database, with the SS libraries, wire values and approved cells.
+proc load_design {stage} {
+  global tech_lef cell_lefs macro_lefs macro_libs design_top layout_dir platform_dir
+  if {$stage eq "netlist"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+  } else {
+    read_db $layout_dir/$stage.odb
+  }
+  foreach lib [concat [lines_of $::env(CELLS_DIR)/libs_ss.txt] $macro_libs] {
+    read_liberty $lib
+  }
+  if {$stage eq "netlist"} {
+    read_verilog $::env(SYNTH_NETLIST)
+    link_design $design_top
+  }
+  read_constraints $::env(FUNC_SDC)
+  source $platform_dir/setRC.tcl
+  set barred {}
+  foreach name [lines_of $::env(CELLS_DIR)/dont_use.txt] {
+    lappend barred {*}[get_lib_cells -quiet */$name]
+  }
+  set_dont_use $barred
+}
+
+# Read an SDC file and stop on any query in it that matches nothing.
+proc read_constraints {path} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::flow_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_plain_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraint matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $path} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_plain_$query ::$query
+  }
+  if {$failed} {
+    error "reading $path: $message"
+  }
+}
+
+# Save a stage as database and DEF
+proc save_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  puts "flow: $stage saved"
+}

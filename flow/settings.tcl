@@ -1,0 +1,66 @@
+# Layout settings, by stage
+
+set design_top $::env(DESIGN_TOP)
+set layout_dir $::env(LAYOUT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} {glob $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_*.lef}]
+set macro_names $::env(MACROS)
+set macro_lefs [lmap name $macro_names {string cat $platform_dir/lef/$name.lef}]
+set macro_libs [lmap name $macro_names {string cat $platform_dir/lib/NLDM/$name.lib}]
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set start_utilization 0.54
+# Outline width over height, long east to west
+set outline_aspect 1.6
+set core_margin 2.0
+
+# Macros
+set macro_keepout 2.0
+# Gap between the pin faces of two neighbouring buffer columns, for the
+# lane selects of both lanes
+set wcb_channel 12.0
+# Strip along the east edge for the fabric-port registers
+set fabric_strip 12.0
+
+# Pins
+set north_layers {M5 M7}
+set east_layers {M4 M6}
+set south_layers {M5 M7}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+# The sign-off rule is 30 um from any cell to a tap along its row
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set mesh_width 1.6
+set mesh_pitch 8.0
+
+# Routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_chains 32
+set scan_chain_max 600
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Registers left out of scan: the clock divider feeds the control clock
+set scan_exclude {*u_divider.divided*}
+set scan_band 10.0
