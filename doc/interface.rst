@@ -620,9 +620,12 @@ Resets
 through synchronizers, so both edges are taken on the domain's own clock.
 
 ``core_rst_n`` resets the core and control domains and the core side of the
-four receive FIFOs. While it is asserted, ``fab_up``, ``ctl_phase``, every
-``axil_*ready``, ``axil_bvalid``, ``axil_rvalid`` and ``irq`` are low, and all
-stream state, counters and registers return to zero. The receive side of each
+four receive FIFOs. Because assertion is synchronized too, the reset takes
+effect a few core cycles after ``core_rst_n`` falls: ``ctl_phase``, every
+``axil_*ready``, ``axil_bvalid``, ``axil_rvalid`` and ``irq`` are low from the
+fourth ``core_clk`` rising edge after the fall, and ``fab_up`` from the fifth.
+They stay low until release, and all stream state, counters and registers
+return to zero. The receive side of each
 FIFO sees the reset and drops the packet in progress. After release,
 ``fab_up`` rises and the block's credit counters start from zero. The fabric,
 seeing the link go down, drops any write that was cut short and discards the
