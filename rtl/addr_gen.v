@@ -1,0 +1,524 @@
+// Address generator. It binds a descriptor to each frame, accepts or drops
+// each line by the room left in the buffer, gives every chunk its destination
+// address and builds the frame's status record at close.
+//
+// The buffer's requests are served one at a time by a short sequencer, which
+// also keeps a line's context read behind the previous line's write-back.
+// Line placement and the record counts of each stream sit in clock-gated
+// flops. The frame number, descriptor index and status address sit in the
+// context RAM at {stream, frame parity}, so a closed frame keeps its status
+// address while the next frame of the stream is bound.
+module addr_gen (
+  input  wire             clk,
+  input  wire             reset,
+  input  wire             test_en,
+
+  // Configuration
+  input  wire [15:0]      cfg_enable,
+  input  wire [16*4-1:0]  cfg_ring_size,
+  input  wire [16*27-1:0] cfg_stride,
+  input  wire [16*59-1:0] cfg_status_base,
+
+  // Requests from the buffer
+  input  wire             ag_req_valid,
+  output wire             ag_req_ready,
+  input  wire [2:0]       ag_req_kind,
+  input  wire [3:0]       ag_req_stream,
+  input  wire             ag_req_slot,
+  input  wire [15:0]      ag_req_frame,
+  input  wire [16:0]      ag_req_bytes,
+  input  wire [7:0]       ag_req_flags,
+  output reg              ag_rsp_valid,
+  output reg              ag_rsp_accept,
+  output wire [255:0]     ag_rsp_record,
+  output reg  [31:0]      ag_addr_ok,
+  output reg  [15:0]      stop_close,
+
+  // Chunk addresses and frees from egress
+  input  wire [4:0]       ck_addr_sel,
+  output wire [63:5]      ck_addr,
+  input  wire             ck_free_valid,
+  input  wire [4:0]       ck_free_entry,
+  input  wire             ck_free_status,
+
+  // Descriptor engine
+  input  wire [15:0]      de_avail,
+  output wire             take_valid,
+  input  wire             take_ready,
+  output wire [3:0]       take_stream,
+  input  wire             de_desc_valid,
+  input  wire [3:0]       de_desc_stream,
+  input  wire [63:5]      de_desc_buffer,
+  input  wire [31:5]      de_desc_length,
+  input  wire [15:0]      de_desc_index,
+
+  // Events and stream state
+  output reg  [15:0]      ev_frame_done,
+  output reg  [15:0]      ev_frame_dropped,
+  output reg  [15:0]      ev_line_dropped,
+  output reg  [15:0]      st_frame_open,
+  output reg  [15:0]      ag_idle
+);
+
+  localparam [2:0] KIND_FRAME_START = 3'd0;
+  localparam [2:0] KIND_LINE_OPEN = 3'd1;
+  localparam [2:0] KIND_CHUNK_OPEN = 3'd2;
+  localparam [2:0] KIND_LINE_END = 3'd3;
+  localparam [2:0] KIND_FRAME_CLOSE = 3'd4;
+
+  localparam [3:0] STATE_IDLE = 4'd0;
+  localparam [3:0] STATE_READ = 4'd1;
+  localparam [3:0] STATE_START = 4'd2;
+  localparam [3:0] STATE_TAKE = 4'd3;
+  localparam [3:0] STATE_WAIT_DESC = 4'd4;
+  localparam [3:0] STATE_BIND_LOW = 4'd5;
+  localparam [3:0] STATE_BIND_WRITE = 4'd6;
+  localparam [3:0] STATE_LINE_CHECK = 4'd7;
+  localparam [3:0] STATE_LINE_ADVANCE = 4'd8;
+  localparam [3:0] STATE_CHUNK_WRITE = 4'd9;
+  localparam [3:0] STATE_CHUNK_STEP = 4'd10;
+  localparam [3:0] STATE_LINE_END = 4'd11;
+  localparam [3:0] STATE_CLOSE = 4'd12;
+
+  // One chunk is 256 bytes, 8 in units of 32 bytes
+  localparam [26:0] CHUNK_STEP = 27'd8;
+
+  reg  [3:0]   state;
+  reg  [2:0]   req_kind;
+  reg  [3:0]   req_stream;
+  reg  [15:0]  req_select;
+  reg          req_slot;
+  reg  [15:0]  req_frame;
+  reg  [16:0]  req_bytes;
+  reg  [7:0]   req_flags;
+
+  reg  [15:0]  frame_open;
+  reg  [15:0]  frame_parity;
+  reg  [15:0]  status_pending;
+  reg  [15:0]  status_parity;
+  reg  [15:0]  enable_seen;
+  reg  [16*4-1:0] ring_size;
+
+  reg  [3:0]   line_active;
+  reg  [4*2-1:0] line_channel;
+
+  reg  [63:5]  work_base;
+  reg  [31:5]  work_step;
+  reg  [26:0]  work_room;
+  reg          work_exhausted;
+  reg  [31:0]  work_written;
+  reg  [31:0]  work_bytes;
+  reg  [31:0]  work_dropped;
+  reg  [3:0]   work_flags;
+  reg          work_open;
+  reg          work_enable;
+  reg          work_available;
+  reg          work_pending;
+  reg          work_line;
+  reg  [15:0]  work_frame;
+  reg  [15:0]  work_index;
+  reg          check_accept;
+  reg          check_overrun;
+  reg          check_drop;
+  reg  [63:5]  selected_status_base;
+  reg  [14:0]  work_mask;
+  reg  [3:0]   ring_bits;
+
+  wire         request_taken = ag_req_valid & ag_req_ready;
+  wire [1:0]   port = req_stream[3:2];
+  wire         busy = (state != STATE_IDLE);
+
+  // Single-bit state of the request's stream
+  wire         stream_open = |(frame_open & req_select);
+  wire         stream_enable = |(cfg_enable & req_select);
+  wire         stream_available = |(de_avail & req_select);
+  wire         stream_pending = |(status_pending & req_select);
+  wire         stream_parity = |(frame_parity & req_select);
+  wire         stream_status_parity = |(status_parity & req_select);
+
+  wire [86:0]  place_out;
+  wire [26:0]  stride_out;
+  wire [99:0]  count_out;
+  wire [63:5]  sum;
+  wire [91:0]  ctx_rd_data;
+  wire [63:5]  cursor_out;
+
+  // Request register
+  assign ag_req_ready = (state == STATE_IDLE);
+
+  always @(posedge clk) begin
+    if (request_taken) begin
+      req_kind <= ag_req_kind;
+      req_stream <= ag_req_stream;
+      req_select <= 16'd1 << ag_req_stream;
+      req_slot <= ag_req_slot;
+      req_frame <= ag_req_frame;
+      req_bytes <= ag_req_bytes;
+      req_flags <= ag_req_flags;
+    end
+  end
+
+  // Line check, registered for the write-back in the next cycle
+  wire         line_fits = ~work_exhausted & ({work_room, 5'd0} >= {15'd0, req_bytes});
+  wire         line_accept = work_open & work_enable & line_fits;
+  wire [27:0]  room_difference = {1'b0, work_room} - {1'b0, work_step};
+
+  always @(posedge clk) begin
+    if (state == STATE_LINE_CHECK) begin
+      check_accept <= line_accept;
+      check_overrun <= work_open & work_enable & ~line_fits;
+      check_drop <= work_open & ~line_accept;
+    end
+  end
+
+  // Record arithmetic
+  wire         advance = (state == STATE_LINE_ADVANCE);
+  wire         count_line = (state == STATE_LINE_END) & work_line;
+  wire         count_drop = (advance & check_drop) | ((state == STATE_LINE_END) & ~work_line & work_open);
+  wire [3:0]   line_flags = {req_flags[7], 1'b0, req_flags[2], req_flags[0]};
+  wire [3:0]   flag_set = advance ? {1'b0, check_overrun, 2'b00} : line_flags;
+
+  wire [31:0]  written_next = work_written + {31'd0, count_line};
+  wire [31:0]  bytes_next = work_bytes + (count_line ? {15'd0, req_bytes} : 32'd0);
+  wire [31:0]  dropped_next = work_dropped + {31'd0, count_drop};
+
+  // Descriptor binding
+  wire         bind_now = (state == STATE_WAIT_DESC) & de_desc_valid & (de_desc_stream == req_stream);
+  integer      i;
+
+  always @(*) begin
+    selected_status_base = 59'd0;
+    ring_bits = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      selected_status_base = selected_status_base | (cfg_status_base[i*59 +: 59] & {59{req_select[i]}});
+      ring_bits = ring_bits | (ring_size[i*4 +: 4] & {4{req_select[i]}});
+    end
+  end
+  wire [3:0]   ring_order = (ring_bits == 4'd0) ? 4'd1 : ring_bits;
+  wire [14:0]  index_mask = ~(15'h7fff << ring_order);
+  wire [14:0]  ring_slot = de_desc_index[14:0] & work_mask;
+
+  // Sequencer
+  always @(posedge clk) begin
+    if (reset) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (ag_req_valid)
+            state <= STATE_READ;
+        end
+        STATE_READ: begin
+          case (req_kind)
+            KIND_FRAME_START: state <= STATE_START;
+            KIND_LINE_OPEN: state <= STATE_LINE_CHECK;
+            KIND_CHUNK_OPEN: state <= STATE_CHUNK_WRITE;
+            KIND_LINE_END: state <= STATE_LINE_END;
+            KIND_FRAME_CLOSE: state <= STATE_CLOSE;
+            default: state <= STATE_IDLE;
+          endcase
+        end
+        STATE_START: begin
+          if (work_enable & work_available)
+            state <= STATE_TAKE;
+          else
+            state <= STATE_IDLE;
+        end
+        STATE_TAKE: begin
+          if (take_ready)
+            state <= STATE_WAIT_DESC;
+          else if (~stream_available)
+            state <= STATE_IDLE;
+        end
+        STATE_WAIT_DESC: begin
+          if (bind_now)
+            state <= STATE_BIND_LOW;
+        end
+        STATE_BIND_LOW: state <= STATE_BIND_WRITE;
+        STATE_LINE_CHECK: begin
+          if (work_open)
+            state <= STATE_LINE_ADVANCE;
+          else
+            state <= STATE_IDLE;
+        end
+        STATE_CHUNK_WRITE: begin
+          if (work_pending)
+            state <= STATE_IDLE;
+          else
+            state <= STATE_CHUNK_STEP;
+        end
+        default: state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  // Working copy of the stream. The adder sees work_base and work_step, so
+  // each user loads them two cycles before it takes the sum.
+  always @(posedge clk) begin
+    if (state == STATE_READ) begin
+      work_room <= place_out[27:1];
+      work_exhausted <= place_out[0];
+      work_written <= count_out[99:68];
+      work_bytes <= count_out[67:36];
+      work_dropped <= count_out[35:4];
+      work_flags <= count_out[3:0];
+      work_open <= stream_open;
+      work_enable <= stream_enable;
+      work_available <= stream_available;
+      work_pending <= stream_pending;
+      work_line <= line_active[port] & (line_channel[port*2 +: 2] == req_stream[1:0]);
+      work_mask <= index_mask;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state == STATE_READ) begin
+      if (req_kind == KIND_CHUNK_OPEN) begin
+        work_base <= cursor_out;
+        work_step <= CHUNK_STEP;
+      end else begin
+        work_base <= place_out[86:28];
+        work_step <= stride_out;
+      end
+    end else if (bind_now) begin
+      work_base <= selected_status_base;
+      work_step <= {12'd0, ring_slot};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bind_now) begin
+      work_index <= de_desc_index;
+    end else if (state == STATE_CLOSE) begin
+      work_index <= ctx_rd_data[16:1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state == STATE_CLOSE) begin
+      work_frame <= ctx_rd_data[32:17];
+    end
+  end
+
+  addr_split_adder u_adder (
+    .clk    (clk),
+    .base   (work_base),
+    .addend (work_step),
+    .sum    (sum)
+  );
+
+  // Per-stream placement and counts
+  wire         place_write = bind_now | advance;
+  wire [86:0]  place_in = bind_now ? {de_desc_buffer, de_desc_length, 1'b0}
+                                   : {sum, room_difference[26:0], work_exhausted | room_difference[27]};
+  wire         count_write = bind_now | count_line | count_drop;
+  wire [99:0]  count_in = bind_now ? 100'd0 : {written_next, bytes_next, dropped_next, work_flags | flag_set};
+
+  addr_stream_regs u_streams (
+    .clk          (clk),
+    .test_en      (test_en),
+    .select       (req_select),
+    .place_write  (place_write),
+    .place_in     (place_in),
+    .stride_write (bind_now),
+    .stride_in    (cfg_stride),
+    .count_write  (count_write),
+    .count_in     (count_in),
+    .place_out    (place_out),
+    .stride_out   (stride_out),
+    .count_out    (count_out)
+  );
+
+  // Context RAM: status address, frame number and descriptor index
+  wire         ctx_read = (state == STATE_READ)
+                        & ((req_kind == KIND_FRAME_CLOSE) | ((req_kind == KIND_CHUNK_OPEN) & stream_pending));
+  wire         ctx_read_parity = (req_kind == KIND_FRAME_CLOSE) ? stream_parity : stream_status_parity;
+  wire         ctx_write = (state == STATE_BIND_WRITE);
+
+  // Bit 0 of an entry is spare
+  wire         unused_ctx_bit = ctx_rd_data[0];
+
+  ctx_ram u_ctx (
+    .clk     (clk),
+    .wr_en   (ctx_write),
+    .wr_addr ({req_stream, ~stream_parity}),
+    .wr_data ({sum, req_frame, work_index, 1'b0}),
+    .rd_en   (ctx_read),
+    .rd_addr ({req_stream, ctx_read_parity}),
+    .rd_data (ctx_rd_data)
+  );
+
+  // Frame state
+  always @(posedge clk) begin
+    if (reset) begin
+      frame_open <= 16'd0;
+      frame_parity <= 16'd0;
+      status_pending <= 16'd0;
+      status_parity <= 16'd0;
+    end else begin
+      if (ctx_write) begin
+        frame_open <= frame_open | req_select;
+        frame_parity <= frame_parity ^ req_select;
+      end
+      if (state == STATE_CLOSE) begin
+        frame_open <= frame_open & ~req_select;
+        if (work_open) begin
+          status_pending <= status_pending | req_select;
+          status_parity <= (status_parity & ~req_select) | (frame_parity & req_select);
+        end
+      end
+      if ((state == STATE_CHUNK_WRITE) & work_pending)
+        status_pending <= status_pending & ~req_select;
+    end
+  end
+
+  // Ring size, sampled when the stream is enabled from idle
+  always @(posedge clk) begin
+    if (reset)
+      enable_seen <= 16'd0;
+    else
+      enable_seen <= cfg_enable;
+  end
+
+  genvar s;
+  generate
+    for (s = 0; s < 16; s = s + 1) begin : ring
+      always @(posedge clk) begin
+        if (cfg_enable[s] & ~enable_seen[s] & ag_idle[s])
+          ring_size[s*4 +: 4] <= cfg_ring_size[s*4 +: 4];
+      end
+    end
+  endgenerate
+
+  // Open line of each port
+  always @(posedge clk) begin
+    if (reset) begin
+      line_active <= 4'd0;
+      line_channel <= 8'd0;
+    end else if (advance & check_accept) begin
+      line_active[port] <= 1'b1;
+      line_channel[port*2 +: 2] <= req_stream[1:0];
+    end else if (count_line) begin
+      line_active[port] <= 1'b0;
+    end
+  end
+
+  // Chunk cursor of each port: the next chunk's address in the open line
+  wire         cursor_write = (advance & check_accept) | (state == STATE_CHUNK_STEP);
+  wire [63:5]  cursor_in = advance ? work_base : sum;
+  wire [4*59-1:0] cursor_all;
+
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : cursor
+      localparam [1:0] INDEX = p;
+      wire       cursor_clk;
+      reg [63:5] address;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (cursor_write & (port == INDEX)),
+        .test_en   (test_en),
+        .gated_clk (cursor_clk)
+      );
+
+      always @(posedge cursor_clk) begin
+        address <= cursor_in;
+      end
+
+      assign cursor_all[p*59 +: 59] = address;
+    end
+  endgenerate
+
+  assign cursor_out = cursor_all[port*59 +: 59];
+
+  // Chunk address table
+  wire         chunk_write = (state == STATE_CHUNK_WRITE);
+
+  addr_chunk_table u_table (
+    .clk           (clk),
+    .test_en       (test_en),
+    .write         (chunk_write),
+    .write_entry   ({req_stream, req_slot}),
+    .write_address (work_pending ? ctx_rd_data[91:33] : work_base),
+    .read_entry    (ck_addr_sel),
+    .read_address  (ck_addr)
+  );
+
+  // Address ready flags: cleared at open and at free, set once written
+  wire [31:0]  open_clear = (request_taken & (ag_req_kind == KIND_CHUNK_OPEN))
+                          ? (32'd1 << {ag_req_stream, ag_req_slot}) : 32'd0;
+  wire [31:0]  free_clear = ck_free_valid ? (32'd1 << ck_free_entry) : 32'd0;
+  wire [31:0]  written_set = chunk_write ? (32'd1 << {req_stream, req_slot}) : 32'd0;
+
+  always @(posedge clk) begin
+    if (reset)
+      ag_addr_ok <= 32'd0;
+    else
+      ag_addr_ok <= (ag_addr_ok & ~open_clear & ~free_clear) | written_set;
+  end
+
+  // Responses
+  always @(posedge clk) begin
+    if (reset) begin
+      ag_rsp_valid <= 1'b0;
+      ag_rsp_accept <= 1'b0;
+    end else begin
+      ag_rsp_valid <= (state == STATE_LINE_CHECK) | (state == STATE_CLOSE);
+      ag_rsp_accept <= (state == STATE_LINE_CHECK) ? line_accept : work_open;
+    end
+  end
+
+  wire [7:0]   record_flags = req_flags | {work_flags[3], 3'b000, work_flags[2:1], 1'b0, work_flags[0]};
+
+  assign ag_rsp_record = {112'd0, work_index, work_bytes, work_dropped, work_written,
+                          record_flags, 4'd0, req_stream, work_frame};
+
+  // Descriptor take
+  assign take_valid = (state == STATE_TAKE);
+  assign take_stream = req_stream;
+
+  // Events
+  wire         frame_dropped = (state == STATE_START) & work_enable & ~work_available;
+  wire         line_dropped = ((state == STATE_LINE_CHECK) & ~line_accept)
+                            | ((state == STATE_LINE_END) & ~work_line);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ev_frame_done <= 16'd0;
+      ev_frame_dropped <= 16'd0;
+      ev_line_dropped <= 16'd0;
+    end else begin
+      ev_frame_done <= (ck_free_valid & ck_free_status) ? (16'd1 << ck_free_entry[4:1]) : 16'd0;
+      ev_frame_dropped <= frame_dropped ? req_select : 16'd0;
+      ev_line_dropped <= line_dropped ? req_select : 16'd0;
+    end
+  end
+
+  // Stop requests and idle. A close that is taken or in progress masks its
+  // stream's stop, so the buffer never sees the level after its close.
+  wire [15:0]  close_taken = (request_taken & (ag_req_kind == KIND_FRAME_CLOSE))
+                           ? (16'd1 << ag_req_stream) : 16'd0;
+  wire [15:0]  close_busy = (busy & (req_kind == KIND_FRAME_CLOSE)) ? req_select : 16'd0;
+  wire [15:0]  stream_busy = busy ? req_select : 16'd0;
+  wire [15:0]  line_streams;
+
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : line_owner
+      assign line_streams[p*4 +: 4] = line_active[p] ? (4'd1 << line_channel[p*2 +: 2]) : 4'd0;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stop_close <= 16'd0;
+      st_frame_open <= 16'd0;
+      ag_idle <= 16'hffff;
+    end else begin
+      stop_close <= frame_open & ~cfg_enable & ~close_taken & ~close_busy;
+      st_frame_open <= frame_open;
+      ag_idle <= ~(frame_open | status_pending | stream_busy | line_streams);
+    end
+  end
+
+endmodule
