@@ -1,0 +1,543 @@
+// Unit testbench of the address generator: line and chunk addresses, overrun,
+// status address and record, frame drops, stops and events.
+`timescale 1ns/1ps
+
+module addr_gen_tb;
+
+  localparam [2:0] FRAME_START = 3'd0;
+  localparam [2:0] LINE_OPEN = 3'd1;
+  localparam [2:0] CHUNK_OPEN = 3'd2;
+  localparam [2:0] LINE_END = 3'd3;
+  localparam [2:0] FRAME_CLOSE = 3'd4;
+
+  localparam [7:0] CRC = 8'h01;
+  localparam [7:0] ECC = 8'h02;
+  localparam [7:0] OVERFLOW = 8'h04;
+  localparam [7:0] OVERRUN = 8'h08;
+  localparam [7:0] NO_END = 8'h10;
+  localparam [7:0] STOPPED = 8'h40;
+  localparam [7:0] LENGTH = 8'h80;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+
+  always #0.5 clk = ~clk;
+
+  // Configuration
+  logic [15:0]       cfg_enable = '0;
+  logic [16*4-1:0]   cfg_ring_size = '0;
+  logic [16*27-1:0]  cfg_stride = '0;
+  logic [16*59-1:0]  cfg_status_base = '0;
+
+  // Buffer side
+  logic         ag_req_valid = 1'b0;
+  logic         ag_req_ready;
+  logic [2:0]   ag_req_kind = '0;
+  logic [3:0]   ag_req_stream = '0;
+  logic         ag_req_slot = 1'b0;
+  logic [15:0]  ag_req_frame = '0;
+  logic [16:0]  ag_req_bytes = '0;
+  logic [7:0]   ag_req_flags = '0;
+  logic         ag_rsp_valid;
+  logic         ag_rsp_accept;
+  logic [255:0] ag_rsp_record;
+  logic [31:0]  ag_addr_ok;
+  logic [15:0]  stop_close;
+
+  // Egress side
+  logic [4:0]   ck_addr_sel = '0;
+  logic [63:5]  ck_addr;
+  logic         ck_free_valid = 1'b0;
+  logic [4:0]   ck_free_entry = '0;
+  logic         ck_free_status = 1'b0;
+
+  // Descriptor engine side
+  logic [15:0]  de_avail;
+  logic         take_valid;
+  logic         take_ready = 1'b0;
+  logic [3:0]   take_stream;
+  logic         de_desc_valid = 1'b0;
+  logic [3:0]   de_desc_stream = '0;
+  logic [63:5]  de_desc_buffer = '0;
+  logic [31:5]  de_desc_length = '0;
+  logic [15:0]  de_desc_index = '0;
+
+  logic [15:0]  ev_frame_done;
+  logic [15:0]  ev_frame_dropped;
+  logic [15:0]  ev_line_dropped;
+  logic [15:0]  st_frame_open;
+  logic [15:0]  ag_idle;
+
+  addr_gen dut (
+    .clk              (clk),
+    .reset            (reset),
+    .test_en          (1'b0),
+    .cfg_enable       (cfg_enable),
+    .cfg_ring_size    (cfg_ring_size),
+    .cfg_stride       (cfg_stride),
+    .cfg_status_base  (cfg_status_base),
+    .ag_req_valid     (ag_req_valid),
+    .ag_req_ready     (ag_req_ready),
+    .ag_req_kind      (ag_req_kind),
+    .ag_req_stream    (ag_req_stream),
+    .ag_req_slot      (ag_req_slot),
+    .ag_req_frame     (ag_req_frame),
+    .ag_req_bytes     (ag_req_bytes),
+    .ag_req_flags     (ag_req_flags),
+    .ag_rsp_valid     (ag_rsp_valid),
+    .ag_rsp_accept    (ag_rsp_accept),
+    .ag_rsp_record    (ag_rsp_record),
+    .ag_addr_ok       (ag_addr_ok),
+    .stop_close       (stop_close),
+    .ck_addr_sel      (ck_addr_sel),
+    .ck_addr          (ck_addr),
+    .ck_free_valid    (ck_free_valid),
+    .ck_free_entry    (ck_free_entry),
+    .ck_free_status   (ck_free_status),
+    .de_avail         (de_avail),
+    .take_valid       (take_valid),
+    .take_ready       (take_ready),
+    .take_stream      (take_stream),
+    .de_desc_valid    (de_desc_valid),
+    .de_desc_stream   (de_desc_stream),
+    .de_desc_buffer   (de_desc_buffer),
+    .de_desc_length   (de_desc_length),
+    .de_desc_index    (de_desc_index),
+    .ev_frame_done    (ev_frame_done),
+    .ev_frame_dropped (ev_frame_dropped),
+    .ev_line_dropped  (ev_line_dropped),
+    .st_frame_open    (st_frame_open),
+    .ag_idle          (ag_idle)
+  );
+
+  int errors = 0;
+  int checks = 0;
+  int chunks_checked = 0;
+  int records_checked = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("ERROR %0t: %s", $time, what);
+    end
+  endtask
+
+  // Descriptor engine model: a queue of descriptors per stream, handed out
+  // by the take port after a random delay, with the consumed count as index.
+  logic [63:0] desc_buffer [16][$];
+  logic [31:0] desc_length [16][$];
+  int unsigned consumed [16];
+
+  always_comb begin
+    for (int s = 0; s < 16; s++)
+      de_avail[s] = (desc_buffer[s].size() != 0);
+  end
+
+  initial begin : descriptor_engine
+    int s;
+    logic [63:0] buffer;
+    logic [31:0] length;
+    forever begin
+      @(negedge clk);
+      take_ready = ($urandom_range(0, 3) != 0);
+      #0.1;
+      if (take_valid && take_ready) begin
+        s = take_stream;
+        buffer = desc_buffer[s].pop_front();
+        length = desc_length[s].pop_front();
+        @(negedge clk);
+        take_ready = 1'b0;
+        repeat ($urandom_range(0, 3)) @(negedge clk);
+        de_desc_valid = 1'b1;
+        de_desc_stream = s[3:0];
+        de_desc_buffer = buffer[63:5];
+        de_desc_length = length[31:5];
+        de_desc_index = consumed[s][15:0];
+        consumed[s]++;
+        @(negedge clk);
+        de_desc_valid = 1'b0;
+      end
+    end
+  end
+
+  // Event counters
+  int frame_done_seen [16];
+  int frame_dropped_seen [16];
+  int line_dropped_seen [16];
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      for (int s = 0; s < 16; s++) begin
+        frame_done_seen[s] += ev_frame_done[s];
+        frame_dropped_seen[s] += ev_frame_dropped[s];
+        line_dropped_seen[s] += ev_line_dropped[s];
+      end
+    end
+  end
+
+  // Reference model of each stream
+  bit          model_open [16];
+  logic [63:0] model_buffer [16];
+  logic [31:0] model_length [16];
+  logic [31:0] model_stride [16];
+  logic [63:0] model_status [16];
+  int unsigned model_line [16];
+  logic [31:0] model_written [16];
+  logic [31:0] model_dropped [16];
+  logic [31:0] model_bytes [16];
+  logic [7:0]  model_flags [16];
+  logic [15:0] model_frame [16];
+  logic [15:0] model_index [16];
+  logic [3:0]  model_ring_size [16];
+  bit          model_slot [16];
+  int          frames_dropped_expected [16];
+  int          lines_dropped_expected [16];
+  int          frames_done_expected [16];
+
+  // Stimulus
+  task automatic configure(input int s, input logic [31:0] stride, input logic [63:0] status_base,
+                           input logic [3:0] ring_size);
+    @(negedge clk);
+    cfg_stride[s*27 +: 27] = stride[31:5];
+    cfg_status_base[s*59 +: 59] = status_base[63:5];
+    cfg_ring_size[s*4 +: 4] = ring_size;
+  endtask
+
+  task automatic enable(input int s, input bit on);
+    @(negedge clk);
+    if (on && !cfg_enable[s])
+      model_ring_size[s] = cfg_ring_size[s*4 +: 4];
+    cfg_enable[s] = on;
+  endtask
+
+  task automatic post(input int s, input logic [63:0] buffer, input logic [31:0] length);
+    desc_buffer[s].push_back(buffer);
+    desc_length[s].push_back(length);
+  endtask
+
+  task automatic request(input logic [2:0] kind, input int s, input bit slot, input logic [15:0] frame,
+                         input logic [16:0] bytes, input logic [7:0] flags);
+    repeat ($urandom_range(0, 2)) @(negedge clk);
+    @(negedge clk);
+    ag_req_valid = 1'b1;
+    ag_req_kind = kind;
+    ag_req_stream = s[3:0];
+    ag_req_slot = slot;
+    ag_req_frame = frame;
+    ag_req_bytes = bytes;
+    ag_req_flags = flags;
+    while (!ag_req_ready)
+      @(negedge clk);
+    @(negedge clk);
+    ag_req_valid = 1'b0;
+    ag_req_kind = $urandom_range(0, 7);
+    ag_req_stream = $urandom_range(0, 15);
+  endtask
+
+  task automatic response(output bit accept, output logic [255:0] record);
+    int waited = 0;
+    while (!ag_rsp_valid && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(ag_rsp_valid, "no response");
+    accept = ag_rsp_accept;
+    record = ag_rsp_record;
+    @(negedge clk);
+    check(!ag_rsp_valid, "response longer than one cycle");
+  endtask
+
+  // Opens one chunk, checks its address through the egress port and frees it
+  task automatic chunk(input int s, input logic [63:0] expected, input bit status);
+    logic [4:0] entry;
+    int waited = 0;
+    entry = {s[3:0], model_slot[s]};
+    request(CHUNK_OPEN, s, model_slot[s], 16'd0, 17'd0, 8'd0);
+    check(!ag_addr_ok[entry], "address flag not cleared at open");
+    while (!ag_addr_ok[entry] && waited < 8) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited <= 4, $sformatf("address of entry %0d late, %0d cycles", entry, waited));
+    ck_addr_sel = entry;
+    #0.1;
+    chunks_checked++;
+    check({ck_addr, 5'd0} == expected,
+          $sformatf("stream %0d chunk address %h, expected %h", s, {ck_addr, 5'd0}, expected));
+    @(negedge clk);
+    ck_free_valid = 1'b1;
+    ck_free_entry = entry;
+    ck_free_status = status;
+    @(negedge clk);
+    ck_free_valid = 1'b0;
+    ck_free_status = 1'b0;
+    check(!ag_addr_ok[entry], "address flag not cleared at free");
+    model_slot[s] = ~model_slot[s];
+  endtask
+
+  task automatic frame_start(input int s, input logic [15:0] frame);
+    bit bound;
+    bound = cfg_enable[s] && (desc_buffer[s].size() != 0);
+    if (bound) begin
+      model_open[s] = 1'b1;
+      model_buffer[s] = {desc_buffer[s][0][63:5], 5'd0};
+      model_length[s] = {desc_length[s][0][31:5], 5'd0};
+      model_stride[s] = {cfg_stride[s*27 +: 27], 5'd0};
+      model_index[s] = consumed[s][15:0];
+      model_status[s] = {cfg_status_base[s*59 +: 59], 5'd0}
+                      + 64'(32 * (consumed[s] % (1 << ((model_ring_size[s] == 0) ? 1 : model_ring_size[s]))));
+      model_frame[s] = frame;
+      model_line[s] = 0;
+      model_written[s] = 0;
+      model_dropped[s] = 0;
+      model_bytes[s] = 0;
+      model_flags[s] = 0;
+    end else if (cfg_enable[s]) begin
+      frames_dropped_expected[s]++;
+    end
+    request(FRAME_START, s, 1'b0, frame, 17'd0, 8'd0);
+  endtask
+
+  // One line: open, its chunks, end
+  task automatic line(input int s, input int bytes, input logic [7:0] flags);
+    bit accept;
+    bit fits;
+    logic [255:0] record;
+    logic [63:0] offset;
+    logic [63:0] base;
+    offset = 64'(model_line[s]) * 64'(model_stride[s]);
+    fits = (offset + 64'(bytes) <= 64'(model_length[s]));
+    base = model_buffer[s] + offset;
+    request(LINE_OPEN, s, 1'b0, 16'd0, bytes[16:0], 8'd0);
+    response(accept, record);
+    check(accept == (model_open[s] && cfg_enable[s] && fits),
+          $sformatf("stream %0d line %0d accept %0d", s, model_line[s], accept));
+    if (!accept) begin
+      lines_dropped_expected[s]++;
+      if (model_open[s]) begin
+        model_dropped[s]++;
+        if (cfg_enable[s])
+          model_flags[s] |= OVERRUN;
+      end
+    end
+    if (model_open[s])
+      model_line[s]++;
+    if (accept) begin
+      for (int k = 0; k * 256 < bytes; k++)
+        chunk(s, base + 64'(256 * k), 1'b0);
+      request(LINE_END, s, 1'b0, 16'd0, bytes[16:0], flags);
+      model_written[s]++;
+      model_bytes[s] += bytes;
+      model_flags[s] |= flags & (CRC | OVERFLOW | LENGTH);
+    end
+  endtask
+
+  // A long packet that the packer dropped, with no line open
+  task automatic dropped_line(input int s);
+    request(LINE_END, s, 1'b0, 16'd0, 17'd0, LENGTH);
+    lines_dropped_expected[s]++;
+    if (model_open[s]) begin
+      model_dropped[s]++;
+      model_flags[s] |= LENGTH;
+    end
+  endtask
+
+  // Close, record, status chunk
+  task automatic frame_close(input int s, input logic [7:0] flags, input bit status_now);
+    bit accept;
+    logic [255:0] record;
+    logic [255:0] expected;
+    request(FRAME_CLOSE, s, 1'b0, 16'd0, 17'd0, flags);
+    response(accept, record);
+    check(accept == model_open[s], $sformatf("stream %0d close accept %0d", s, accept));
+    if (model_open[s]) begin
+      expected = {112'd0, model_index[s], model_bytes[s], model_dropped[s], model_written[s],
+                  model_flags[s] | flags, 4'd0, 4'(s), model_frame[s]};
+      records_checked++;
+      check(record == expected, $sformatf("stream %0d record\n  got      %h\n  expected %h", s, record, expected));
+      model_open[s] = 1'b0;
+      if (status_now)
+        status_chunk(s);
+    end
+  endtask
+
+  task automatic status_chunk(input int s);
+    chunk(s, model_status[s], 1'b1);
+    frames_done_expected[s]++;
+  endtask
+
+  // Status address of a frame that is still waiting for its status chunk
+  logic [63:0] held_status;
+
+  initial begin : watchdog
+    #2000000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin : test
+    bit accept;
+    logic [255:0] record;
+
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    reset = 1'b0;
+    @(negedge clk);
+    check(ag_idle == 16'hffff, "not idle after reset");
+    check(ag_addr_ok == 32'd0 && stop_close == 16'd0, "flags set after reset");
+
+    // Stride 0x1E00 from 0x1_0000_0F00: line 1 at 0x1_0000_2D00, not 0x1_0000_1D00
+    configure(0, 32'h1e00, 64'h0000_0008_0000_0000, 4'd4);
+    enable(0, 1'b1);
+    post(0, 64'h0000_0001_0000_0f00, 32'h1e00 * 8);
+    frame_start(0, 16'd7);
+    line(0, 7680, 8'd0);
+    line(0, 7680, CRC);
+    line(0, 7680, 8'd0);
+    frame_close(0, 8'd0, 1'b1);
+
+    // Stride 0x1000 with a base offset above 4 KB
+    configure(5, 32'h1000, 64'h0000_0003_0000_0fe0, 4'd3);
+    enable(5, 1'b1);
+    post(5, 64'h0000_0002_0000_3000, 32'h10000);
+    frame_start(5, 16'h1234);
+    for (int n = 0; n < 4; n++)
+      line(5, 4096, 8'd0);
+    frame_close(5, ECC, 1'b1);
+
+    // Overrun: the third line no longer fits, a short one fits exactly
+    configure(9, 32'h1e00, 64'h0000_0004_0000_0000, 4'd0);
+    enable(9, 1'b1);
+    post(9, 64'h0000_0007_ffff_f000, 32'h1e00 * 2 + 32'h100);
+    frame_start(9, 16'd1);
+    line(9, 7680, OVERFLOW);
+    line(9, 7680, 8'd0);
+    line(9, 7680, 8'd0);
+    frame_close(9, NO_END, 1'b1);
+    post(9, 64'h0000_0007_ffff_f000, 32'h1e00 * 2 + 32'h100);
+    frame_start(9, 16'd2);
+    line(9, 7680, 8'd0);
+    line(9, 7680, 8'd0);
+    line(9, 256, 8'd0);
+    line(9, 32, 8'd0);
+    dropped_line(9);
+    frame_close(9, 8'd0, 1'b1);
+
+    // Status index wraps at the ring size, here two entries
+    for (int f = 0; f < 3; f++) begin
+      post(9, 64'h0000_0000_0010_0000, 32'h2000);
+      frame_start(9, 16'(10 + f));
+      line(9, 100, 8'd0);
+      frame_close(9, 8'd0, 1'b1);
+    end
+
+    // No descriptor: the frame is dropped and its lines refused
+    configure(2, 32'h800, 64'h0000_0000_0002_0000, 4'd2);
+    enable(2, 1'b1);
+    frame_start(2, 16'd3);
+    line(2, 512, 8'd0);
+    dropped_line(2);
+    frame_close(2, 8'd0, 1'b1);
+
+    // Stream disabled mid-frame: stop request, close with STOPPED
+    post(2, 64'h0000_0000_0030_0000, 32'h4000);
+    frame_start(2, 16'd4);
+    line(2, 600, 8'd0);
+    enable(2, 1'b0);
+    repeat (3) @(negedge clk);
+    check(stop_close[2], "no stop request after disable");
+    check(!ag_idle[2], "idle with a frame open");
+    line(2, 600, 8'd0);
+    frame_close(2, STOPPED, 1'b0);
+    check(!stop_close[2], "stop request held after close");
+    repeat (2) @(negedge clk);
+    check(!stop_close[2], "stop request back after close");
+    check(!ag_idle[2], "idle with a status record pending");
+    status_chunk(2);
+    repeat (2) @(negedge clk);
+    check(ag_idle[2], "not idle after stop");
+
+    // A disabled stream drops frames without counting them
+    frame_start(2, 16'd5);
+    line(2, 64, 8'd0);
+    frame_close(2, 8'd0, 1'b0);
+
+    // Two streams of one port interleaved, and the next frame bound before
+    // the previous status chunk is opened
+    configure(12, 32'h2000, 64'h0000_0000_0040_0000, 4'd5);
+    configure(13, 32'h0, 64'h0000_0000_0050_0000, 4'd5);
+    enable(12, 1'b1);
+    enable(13, 1'b1);
+    post(12, 64'h0000_0000_0100_0000, 32'h10000);
+    post(12, 64'h0000_0000_0200_0000, 32'h10000);
+    post(13, 64'h0000_0000_0300_0020, 32'h1000);
+    frame_start(12, 16'd100);
+    frame_start(13, 16'd200);
+    line(12, 1000, 8'd0);
+    line(13, 300, 8'd0);
+    line(12, 1000, CRC);
+    line(13, 300, 8'd0);
+    frame_close(12, 8'd0, 1'b0);
+    held_status = model_status[12];
+    frame_start(12, 16'd101);
+    line(13, 300, 8'd0);
+    chunk(12, held_status, 1'b1);
+    frames_done_expected[12]++;
+    line(12, 2000, 8'd0);
+    frame_close(13, 8'd0, 1'b1);
+    frame_close(12, 8'd0, 1'b1);
+
+    // Random frames over all streams
+    for (int f = 0; f < 150; f++) begin
+      int s;
+      int lines;
+      logic [63:0] buffer;
+      logic [31:0] length;
+      s = $urandom_range(0, 15);
+      if (!cfg_enable[s]) begin
+        configure(s, 32'($urandom_range(0, 600)) * 32, {$urandom, $urandom} & ~64'h1f, 4'($urandom_range(0, 15)));
+        enable(s, 1'b1);
+      end
+      buffer = {$urandom, $urandom} & ~64'h1f;
+      if ($urandom_range(0, 3) == 0)
+        buffer[11:0] = 12'hfe0;
+      length = 32'($urandom_range(0, 40000)) & ~32'h1f;
+      if ($urandom_range(0, 7) != 0)
+        post(s, buffer, length);
+      frame_start(s, 16'($urandom));
+      lines = $urandom_range(0, 6);
+      for (int n = 0; n < lines; n++) begin
+        if ($urandom_range(0, 9) == 0)
+          dropped_line(s);
+        line(s, $urandom_range(0, 3000), 8'($urandom) & (CRC | OVERFLOW | LENGTH));
+      end
+      frame_close(s, 8'($urandom) & (ECC | NO_END), 1'b1);
+      if ($urandom_range(0, 7) == 0) begin
+        enable(s, 1'b0);
+        repeat (3) @(negedge clk);
+      end
+    end
+
+    // Events and idle at the end
+    repeat (4) @(negedge clk);
+    for (int s = 0; s < 16; s++) begin
+      check(frame_done_seen[s] == frames_done_expected[s],
+            $sformatf("stream %0d frames done %0d, expected %0d", s, frame_done_seen[s], frames_done_expected[s]));
+      check(frame_dropped_seen[s] == frames_dropped_expected[s],
+            $sformatf("stream %0d frames dropped %0d, expected %0d", s, frame_dropped_seen[s], frames_dropped_expected[s]));
+      check(line_dropped_seen[s] == lines_dropped_expected[s],
+            $sformatf("stream %0d lines dropped %0d, expected %0d", s, line_dropped_seen[s], lines_dropped_expected[s]));
+    end
+    check(ag_idle == 16'hffff, $sformatf("idle %h at the end", ag_idle));
+    check(st_frame_open == 16'd0, "frame open at the end");
+
+    $display("%0d checks, %0d chunk addresses, %0d records", checks, chunks_checked, records_checked);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Unit benches of the address generator and the registers. Each bench must
+# pass on the RTL and must fail on a copy of it with a known fault.
+#
+# usage: tests/addr/run.sh [BUILD_DIR]     (default build/addr)
+
+set -euo pipefail
+
+build=${1:-build/addr}
+mkdir -p "$build"
+: "${FLOW_HOME:?FLOW_HOME is not set}"
+
+tclsh scripts/kit_cells.tcl "$build/kit_cells.v" ICGx1_ASAP7_75t_R
+
+addr_files="rtl/addr_gen.v rtl/addr_split_adder.v rtl/addr_chunk_table.v rtl/addr_stream_regs.v
+  rtl/clock_gate.v rtl/ctx_ram.v rtl/macros/fakeregfile_32x46.v $build/kit_cells.v"
+csr_files="rtl/csr_regs.v rtl/csr_word.v rtl/csr_counters.v rtl/csr_event_counter.v
+  rtl/clock_gate.v $build/kit_cells.v"
+
+# build NAME TOP FILES...
+build_bench() {
+  local name=$1 top=$2
+  shift 2
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+    -Mdir "$build/obj_$name" "$@" > "$build/build_$name.log" 2>&1 \
+    || { tail -20 "$build/build_$name.log"; echo "FAIL $name: build"; return 1; }
+}
+
+# run NAME TOP EXPECTED: the last BENCH line must be EXPECTED
+run_bench() {
+  local name=$1 top=$2 expected=$3 verdict
+  "$build/obj_$name/V$top" > "$build/run_$name.log" 2>&1 || true
+  verdict=$(grep -o '^BENCH [A-Z]*' "$build/run_$name.log" | tail -1 || true)
+  if [ "$verdict" != "BENCH $expected" ]; then
+    tail -5 "$build/run_$name.log"
+    echo "FAIL $name: ${verdict:-no verdict}, expected BENCH $expected"
+    return 1
+  fi
+  echo "ok   $name: $verdict"
+}
+
+# fault NAME FILE PATTERN REPLACEMENT: a copy of FILE with one known fault
+fault() {
+  local name=$1 file=$2
+  mkdir -p "$build/fault_$name"
+  sed "s/$3/$4/" "$file" > "$build/fault_$name/$(basename "$file")"
+  if cmp -s "$file" "$build/fault_$name/$(basename "$file")"; then
+    echo "FAIL fault $name: the pattern no longer matches $file"
+    return 1
+  fi
+  echo "$build/fault_$name/$(basename "$file")"
+}
+
+status=0
+
+build_bench addr_gen addr_gen_tb tests/addr/addr_gen_tb.sv $addr_files
+run_bench addr_gen addr_gen_tb PASS || status=1
+build_bench csr csr_tb tests/addr/csr_tb.sv $csr_files
+run_bench csr csr_tb PASS || status=1
+
+# The high part of a split sum only increments (line base plus stride)
+faulty=$(fault increment rtl/addr_split_adder.v \
+  'base_high + {32.d0, addend_high} + ' 'base_high + ') || exit 1
+build_bench fault_increment addr_gen_tb tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_split_adder.v/$faulty}
+run_bench fault_increment addr_gen_tb FAIL || status=1
+
+# The interrupt clear acts in both core cycles of its control cycle
+faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
+build_bench fault_clear csr_tb tests/addr/csr_tb.sv ${csr_files/rtl\/csr_counters.v/$faulty}
+run_bench fault_clear csr_tb FAIL || status=1
+
+# A read beside a write goes first
+faulty=$(fault order rtl/csr_regs.v 'ar_full & ~r_full & ~write_fire' 'ar_full \& ~r_full') || exit 1
+build_bench fault_order csr_tb tests/addr/csr_tb.sv ${csr_files/rtl\/csr_regs.v/$faulty}
+run_bench fault_order csr_tb FAIL || status=1
+
+exit $status
