@@ -103,34 +103,36 @@ module csidma #(
   generate
     for (port = 0; port < 4; port = port + 1) begin : g_port
       wire        fifo_wr_valid;
-      wire        fifo_wr_full;
       wire [1:0]  fifo_wr_kind;
       wire [2:0]  fifo_wr_bytes;
       wire [31:0] fifo_wr_data;
+      wire [3:0]  fifo_wr_free;
 
       csi_rx u_csi_rx (
-        .clk         (rx_clk),
-        .reset       (rx_reset),
-        .csi_data    (csi_data[32*port +: 32]),
-        .csi_valid   (csi_valid[port]),
-        .wr_valid    (fifo_wr_valid),
-        .wr_full     (fifo_wr_full),
-        .wr_kind     (fifo_wr_kind),
-        .wr_bytes    (fifo_wr_bytes),
-        .wr_data     (fifo_wr_data)
-      );
-
-      rx_fifo u_rx_fifo (
-        .wr_clk        (rx_clk),
-        .wr_reset      (rx_reset),
+        .clk           (rx_clk),
+        .reset         (rx_reset),
         .core_reset_rx (core_reset_rx),
+        .csi_data      (csi_data[32*port +: 32]),
+        .csi_valid     (csi_valid[port]),
         .wr_valid      (fifo_wr_valid),
-        .wr_full       (fifo_wr_full),
         .wr_kind       (fifo_wr_kind),
         .wr_bytes      (fifo_wr_bytes),
         .wr_data       (fifo_wr_data),
-        .rd_clk        (core_clk),
-        .rd_reset      (core_reset),
+        .wr_free       (fifo_wr_free)
+      );
+
+      rx_fifo u_rx_fifo (
+        .rx_clk        (rx_clk),
+        .rx_reset      (rx_reset),
+        .core_reset_rx (core_reset_rx),
+        .test_en       (scan_en),
+        .wr_valid      (fifo_wr_valid),
+        .wr_kind       (fifo_wr_kind),
+        .wr_bytes      (fifo_wr_bytes),
+        .wr_data       (fifo_wr_data),
+        .wr_free       (fifo_wr_free),
+        .core_clk      (core_clk),
+        .core_reset    (core_reset),
         .rx_reset_core (rx_reset_core),
         .rxq_valid     (rxq_valid[port]),
         .rxq_ready     (rxq_ready[port]),
