@@ -6,7 +6,8 @@ module reset_x_tb;
   localparam real CORE_HALF = 0.5;
   localparam real RX_HALF = 1.6;
   localparam real RESET_NS = 64.0;
-  localparam int SETTLE_CYCLES = 8;
+  localparam int CONTROL_LOW_EDGE = 4;
+  localparam int FAB_UP_LOW_EDGE = 5;
   localparam int RELEASE_CYCLES = 16;
   localparam int RUN_CYCLES = 200;
 
@@ -115,13 +116,14 @@ module reset_x_tb;
   wire [10:0] control = {fab_tx_valid, fab_tx_sop, fab_tx_eop, fab_up,
                          axil_awready, axil_wready, axil_arready,
                          axil_bvalid, axil_rvalid, irq, ctl_phase};
-  wire [6:0] held_low = {fab_up, axil_awready, axil_wready, axil_arready,
-                         axil_bvalid, axil_rvalid, irq};
+  wire [6:0] control_low = {axil_awready, axil_wready, axil_arready,
+                            axil_bvalid, axil_rvalid, irq, ctl_phase};
 
   int checks = 0;
   int failures = 0;
   bit check_known = 1'b0;
   bit check_low = 1'b0;
+  bit check_fab_up = 1'b0;
   bit phase_seen_low = 1'b0;
   bit phase_seen_high = 1'b0;
 
@@ -136,10 +138,14 @@ module reset_x_tb;
                axil_arready, axil_bvalid, axil_rvalid, irq, ctl_phase);
       end
     end
-    if (check_low && held_low !== '0) begin
+    if (check_low && control_low !== '0) begin
       failures++;
-      $error("output not low in reset at %0.1f ns: fab_up=%b awready=%b wready=%b arready=%b bvalid=%b rvalid=%b irq=%b",
-             $realtime, fab_up, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, irq);
+      $error("output not low in reset at %0.1f ns: awready=%b wready=%b arready=%b bvalid=%b rvalid=%b irq=%b ctl_phase=%b",
+             $realtime, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, irq, ctl_phase);
+    end
+    if (check_fab_up && fab_up !== 1'b0) begin
+      failures++;
+      $error("output not low in reset at %0.1f ns: fab_up=%b", $realtime, fab_up);
     end
     if (check_known && !check_low) begin
       if (ctl_phase === 1'b0)
@@ -155,17 +161,22 @@ module reset_x_tb;
 
   // One reset of the specification's minimum length, then a run
   task automatic reset_and_run(input string name, input bit core, input bit rx);
+    realtime fall;
     @(posedge core_clk);
     #0.2;
+    fall = $realtime;
     if (core)
       core_rst_n = 1'b0;
     if (rx)
       rx_rst_n = 1'b0;
-    #(SETTLE_CYCLES * 2 * CORE_HALF);
+    core_cycles(CONTROL_LOW_EDGE);
     check_known = 1'b1;
     check_low = core;
-    #(RESET_NS - SETTLE_CYCLES * 2 * CORE_HALF);
+    core_cycles(FAB_UP_LOW_EDGE - CONTROL_LOW_EDGE);
+    check_fab_up = core;
+    #(RESET_NS - ($realtime - fall));
     check_low = 1'b0;
+    check_fab_up = 1'b0;
     check_known = 1'b0;
     core_rst_n = 1'b1;
     rx_rst_n = 1'b1;
