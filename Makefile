@@ -24,7 +24,7 @@ include tools/tools.mk
 # Read by the layout scripts
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC MACROS
 
-.PHONY: all cells synth floorplan place cts route finish layout signoff early bench \
+.PHONY: bumps all cells synth floorplan place cts route finish layout signoff early bench \
   model equiv check-floorplan test-check-floorplan test-cells ci-flow ci clean
 
 all: finish
@@ -111,3 +111,9 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Supply feed points for sign-off, from the grid
+bumps: $(LAYOUT_DIR)/grid.odb flow/bumps.tcl
+	BUMPS_TOML=signoff/csidma.bumps.toml $(PNR_CMD) flow/bumps.tcl > $(LAYOUT_DIR)/bumps.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/bumps.log; exit 1; }
+	grep -h '^flow:' $(LAYOUT_DIR)/bumps.log

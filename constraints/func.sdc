@@ -87,7 +87,10 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # Reset ports
 # Both resets are asserted asynchronously and reach only their own
 # synchronizer's first stage here. The bound keeps the pin's wire short,
-# and hold has no meaning on an asynchronous pin.
+# and hold has no meaning on an asynchronous pin. The zero input delay only
+# gives the bound a start; the maximum delay sets the time.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to [get_cells {*u_core_reset_sync.stage[0]*}]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rx_rst_n] -to [get_cells {*u_rx_reset_sync.stage[0]*}]
@@ -98,6 +101,7 @@ set_false_path -hold -from [get_ports rx_rst_n]
 # three domains, so here scan_in and scan_en are bounded like asynchronous
 # pins and scan_out likewise. scan_en stays free so that the shift paths
 # get their hold repair in this mode.
+set_input_delay 0 -clock core_clk [get_ports {scan_in* scan_en}]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in* scan_en}]
 set_false_path -hold -from [get_ports {scan_in* scan_en}]
 set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out*}]

@@ -37,20 +37,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Every supply pin on its net, and each net in one piece
-set loose 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "flow: unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr loose
-    }
-  }
-}
-if {$loose > 0} {
-  error "$loose supply pins are not connected"
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 save_stage grid

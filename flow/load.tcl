@@ -66,10 +66,66 @@ proc read_constraints {path} {
   }
 }
 
+# Every supply pin on its net, and each supply net in one piece
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "flow: unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr loose
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "$loose supply pins are not connected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global layout_dir
   write_db $layout_dir/$stage.odb
   write_def $layout_dir/$stage.def
   puts "flow: $stage saved"
+}
+
+# Stop on an endpoint that no constraint reaches
+proc report_constraint_problems {} {
+  sta::with_output_to_variable problems {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  }
+  if {[string trim $problems] ne ""} {
+    puts $problems
+    error "the constraints leave endpoints or clocks open"
+  }
+  puts "flow: every endpoint constrained"
+}
+
+# Worst slack by clock and the worst paths
+proc report_timing_summary {path} {
+  set channel [open $path w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach side {max min} {
+      sta::with_output_to_variable text {
+        report_checks -path_delay $side -to [all_registers -clock $name] -format end -group_path_count 1
+      }
+      puts $channel "== $name $side"
+      puts $channel $text
+    }
+  }
+  sta::with_output_to_variable text {
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+  }
+  puts $channel $text
+  sta::with_output_to_variable text {
+    report_checks -path_delay min -group_path_count 3
+  }
+  puts $channel $text
+  close $channel
+  puts "flow: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }

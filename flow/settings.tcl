@@ -50,7 +50,8 @@ set mesh_width 1.6
 set mesh_pitch 8.0
 
 # Routing
-set signal_layers M1-M7
+# M1 holds the rails and the cells' own pins
+set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 

@@ -1,0 +1,19 @@
+# Design repair and detailed placement
+
+source flow/load.tcl
+load_design scan_stitch
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Timing at SS before the clock tree
+estimate_parasitics -placement
+report_constraint_problems
+report_timing_summary $layout_dir/place_timing.txt
+
+write_verilog $layout_dir/place.v
+save_stage place
