@@ -2,12 +2,13 @@
 // each line by the room left in the buffer, gives every chunk its destination
 // address and builds the frame's status record at close.
 //
-// The buffer's requests are served one at a time by a short sequencer, which
-// also keeps a line's context read behind the previous line's write-back.
-// Line placement and the record counts of each stream sit in clock-gated
-// flops. The frame number, descriptor index and status address sit in the
-// context RAM at {stream, frame parity}, so a closed frame keeps its status
-// address while the next frame of the stream is bound.
+// The buffer's requests are served one at a time by a short sequencer, so a
+// line's context read always follows the previous line's write-back. Each
+// stream has two context RAM entries: the placement of its next line (base,
+// room left) and the frame's number, descriptor index and status address.
+// Stride and record counts sit in clock-gated flops. A closed frame keeps its
+// entry until its status chunk is opened, which the buffer does before any
+// later request of the stream.
 module addr_gen (
   input  wire             clk,
   input  wire             reset,
@@ -73,12 +74,17 @@ module addr_gen (
   localparam [3:0] STATE_WAIT_DESC = 4'd4;
   localparam [3:0] STATE_BIND_LOW = 4'd5;
   localparam [3:0] STATE_BIND_WRITE = 4'd6;
-  localparam [3:0] STATE_LINE_CHECK = 4'd7;
-  localparam [3:0] STATE_LINE_ADVANCE = 4'd8;
-  localparam [3:0] STATE_CHUNK_WRITE = 4'd9;
-  localparam [3:0] STATE_CHUNK_STEP = 4'd10;
-  localparam [3:0] STATE_LINE_END = 4'd11;
-  localparam [3:0] STATE_CLOSE = 4'd12;
+  localparam [3:0] STATE_LINE_LOAD = 4'd7;
+  localparam [3:0] STATE_LINE_CHECK = 4'd8;
+  localparam [3:0] STATE_LINE_ADVANCE = 4'd9;
+  localparam [3:0] STATE_CHUNK_WRITE = 4'd10;
+  localparam [3:0] STATE_CHUNK_STEP = 4'd11;
+  localparam [3:0] STATE_LINE_END = 4'd12;
+  localparam [3:0] STATE_CLOSE = 4'd13;
+
+  // Context entries of a stream
+  localparam ENTRY_PLACE = 1'b0;
+  localparam ENTRY_FRAME = 1'b1;
 
   // One chunk is 256 bytes, 8 in units of 32 bytes
   localparam [26:0] CHUNK_STEP = 27'd8;
@@ -93,9 +99,7 @@ module addr_gen (
   reg  [7:0]   req_flags;
 
   reg  [15:0]  frame_open;
-  reg  [15:0]  frame_parity;
   reg  [15:0]  status_pending;
-  reg  [15:0]  status_parity;
   reg  [15:0]  enable_seen;
   reg  [16*4-1:0] ring_size;
 
@@ -115,28 +119,19 @@ module addr_gen (
   reg          work_available;
   reg          work_pending;
   reg          work_line;
+  reg  [14:0]  work_mask;
   reg  [15:0]  work_frame;
   reg  [15:0]  work_index;
   reg          check_accept;
   reg          check_overrun;
   reg          check_drop;
   reg  [63:5]  selected_status_base;
-  reg  [14:0]  work_mask;
   reg  [3:0]   ring_bits;
 
   wire         request_taken = ag_req_valid & ag_req_ready;
   wire [1:0]   port = req_stream[3:2];
   wire         busy = (state != STATE_IDLE);
 
-  // Single-bit state of the request's stream
-  wire         stream_open = |(frame_open & req_select);
-  wire         stream_enable = |(cfg_enable & req_select);
-  wire         stream_available = |(de_avail & req_select);
-  wire         stream_pending = |(status_pending & req_select);
-  wire         stream_parity = |(frame_parity & req_select);
-  wire         stream_status_parity = |(status_parity & req_select);
-
-  wire [86:0]  place_out;
   wire [26:0]  stride_out;
   wire [99:0]  count_out;
   wire [63:5]  sum;
@@ -157,6 +152,12 @@ module addr_gen (
       req_flags <= ag_req_flags;
     end
   end
+
+  // Single-bit state of the request's stream
+  wire         stream_open = |(frame_open & req_select);
+  wire         stream_enable = |(cfg_enable & req_select);
+  wire         stream_available = |(de_avail & req_select);
+  wire         stream_pending = |(status_pending & req_select);
 
   // Line check, registered for the write-back in the next cycle
   wire         line_fits = ~work_exhausted & ({work_room, 5'd0} >= {15'd0, req_bytes});
@@ -182,8 +183,10 @@ module addr_gen (
   wire [31:0]  bytes_next = work_bytes + (count_line ? {15'd0, req_bytes} : 32'd0);
   wire [31:0]  dropped_next = work_dropped + {31'd0, count_drop};
 
-  // Descriptor binding
+  // Descriptor binding. A frame start that finds the previous frame's status
+  // chunk not yet opened is dropped, so that entry is never overwritten.
   wire         bind_now = (state == STATE_WAIT_DESC) & de_desc_valid & (de_desc_stream == req_stream);
+  wire         bind_ok = work_enable & work_available & ~work_pending;
   integer      i;
 
   always @(*) begin
@@ -194,6 +197,7 @@ module addr_gen (
       ring_bits = ring_bits | (ring_size[i*4 +: 4] & {4{req_select[i]}});
     end
   end
+
   wire [3:0]   ring_order = (ring_bits == 4'd0) ? 4'd1 : ring_bits;
   wire [14:0]  index_mask = ~(15'h7fff << ring_order);
   wire [14:0]  ring_slot = de_desc_index[14:0] & work_mask;
@@ -211,7 +215,7 @@ module addr_gen (
         STATE_READ: begin
           case (req_kind)
             KIND_FRAME_START: state <= STATE_START;
-            KIND_LINE_OPEN: state <= STATE_LINE_CHECK;
+            KIND_LINE_OPEN: state <= STATE_LINE_LOAD;
             KIND_CHUNK_OPEN: state <= STATE_CHUNK_WRITE;
             KIND_LINE_END: state <= STATE_LINE_END;
             KIND_FRAME_CLOSE: state <= STATE_CLOSE;
@@ -219,7 +223,7 @@ module addr_gen (
           endcase
         end
         STATE_START: begin
-          if (work_enable & work_available)
+          if (bind_ok)
             state <= STATE_TAKE;
           else
             state <= STATE_IDLE;
@@ -235,6 +239,7 @@ module addr_gen (
             state <= STATE_BIND_LOW;
         end
         STATE_BIND_LOW: state <= STATE_BIND_WRITE;
+        STATE_LINE_LOAD: state <= STATE_LINE_CHECK;
         STATE_LINE_CHECK: begin
           if (work_open)
             state <= STATE_LINE_ADVANCE;
@@ -256,8 +261,6 @@ module addr_gen (
   // each user loads them two cycles before it takes the sum.
   always @(posedge clk) begin
     if (state == STATE_READ) begin
-      work_room <= place_out[27:1];
-      work_exhausted <= place_out[0];
       work_written <= count_out[99:68];
       work_bytes <= count_out[67:36];
       work_dropped <= count_out[35:4];
@@ -272,14 +275,22 @@ module addr_gen (
   end
 
   always @(posedge clk) begin
+    if (state == STATE_LINE_LOAD) begin
+      work_room <= ctx_rd_data[32:6];
+      work_exhausted <= ctx_rd_data[5];
+    end
+  end
+
+  always @(posedge clk) begin
     if (state == STATE_READ) begin
-      if (req_kind == KIND_CHUNK_OPEN) begin
+      if (req_kind == KIND_CHUNK_OPEN)
         work_base <= cursor_out;
+      if (req_kind == KIND_CHUNK_OPEN)
         work_step <= CHUNK_STEP;
-      end else begin
-        work_base <= place_out[86:28];
+      else
         work_step <= stride_out;
-      end
+    end else if (state == STATE_LINE_LOAD) begin
+      work_base <= ctx_rd_data[91:33];
     end else if (bind_now) begin
       work_base <= selected_status_base;
       work_step <= {12'd0, ring_slot};
@@ -307,10 +318,7 @@ module addr_gen (
     .sum    (sum)
   );
 
-  // Per-stream placement and counts
-  wire         place_write = bind_now | advance;
-  wire [86:0]  place_in = bind_now ? {de_desc_buffer, de_desc_length, 1'b0}
-                                   : {sum, room_difference[26:0], work_exhausted | room_difference[27]};
+  // Stride and record counts
   wire         count_write = bind_now | count_line | count_drop;
   wire [99:0]  count_in = bind_now ? 100'd0 : {written_next, bytes_next, dropped_next, work_flags | flag_set};
 
@@ -318,33 +326,36 @@ module addr_gen (
     .clk          (clk),
     .test_en      (test_en),
     .select       (req_select),
-    .place_write  (place_write),
-    .place_in     (place_in),
     .stride_write (bind_now),
     .stride_in    (cfg_stride),
     .count_write  (count_write),
     .count_in     (count_in),
-    .place_out    (place_out),
     .stride_out   (stride_out),
     .count_out    (count_out)
   );
 
-  // Context RAM: status address, frame number and descriptor index
-  wire         ctx_read = (state == STATE_READ)
-                        & ((req_kind == KIND_FRAME_CLOSE) | ((req_kind == KIND_CHUNK_OPEN) & stream_pending));
-  wire         ctx_read_parity = (req_kind == KIND_FRAME_CLOSE) ? stream_parity : stream_status_parity;
-  wire         ctx_write = (state == STATE_BIND_WRITE);
+  // Context RAM. Placement entry: next line base [91:33], room left [32:6],
+  // exhausted [5]. Frame entry: status address [91:33], frame number
+  // [32:17], descriptor index [16:1].
+  wire         unused_ctx_bits = |{ctx_rd_data[4:0], ctx_rd_data[0]};
 
-  // Bit 0 of an entry is spare
-  wire         unused_ctx_bit = ctx_rd_data[0];
+  wire         ctx_read = (state == STATE_READ)
+                        & ((req_kind == KIND_LINE_OPEN) | (req_kind == KIND_FRAME_CLOSE)
+                           | ((req_kind == KIND_CHUNK_OPEN) & stream_pending));
+  wire         ctx_read_entry = (req_kind == KIND_LINE_OPEN) ? ENTRY_PLACE : ENTRY_FRAME;
+  wire         ctx_write = bind_now | (state == STATE_BIND_WRITE) | advance;
+  wire         ctx_write_entry = (state == STATE_BIND_WRITE) ? ENTRY_FRAME : ENTRY_PLACE;
+  wire [91:0]  ctx_wr_data = bind_now ? {de_desc_buffer, de_desc_length, 6'd0}
+                           : advance ? {sum, room_difference[26:0], work_exhausted | room_difference[27], 5'd0}
+                           : {sum, req_frame, work_index, 1'b0};
 
   ctx_ram u_ctx (
     .clk     (clk),
     .wr_en   (ctx_write),
-    .wr_addr ({req_stream, ~stream_parity}),
-    .wr_data ({sum, req_frame, work_index, 1'b0}),
+    .wr_addr ({req_stream, ctx_write_entry}),
+    .wr_data (ctx_wr_data),
     .rd_en   (ctx_read),
-    .rd_addr ({req_stream, ctx_read_parity}),
+    .rd_addr ({req_stream, ctx_read_entry}),
     .rd_data (ctx_rd_data)
   );
 
@@ -352,20 +363,14 @@ module addr_gen (
   always @(posedge clk) begin
     if (reset) begin
       frame_open <= 16'd0;
-      frame_parity <= 16'd0;
       status_pending <= 16'd0;
-      status_parity <= 16'd0;
     end else begin
-      if (ctx_write) begin
+      if (state == STATE_BIND_WRITE)
         frame_open <= frame_open | req_select;
-        frame_parity <= frame_parity ^ req_select;
-      end
       if (state == STATE_CLOSE) begin
         frame_open <= frame_open & ~req_select;
-        if (work_open) begin
+        if (work_open)
           status_pending <= status_pending | req_select;
-          status_parity <= (status_parity & ~req_select) | (frame_parity & req_select);
-        end
       end
       if ((state == STATE_CHUNK_WRITE) & work_pending)
         status_pending <= status_pending & ~req_select;
@@ -430,7 +435,17 @@ module addr_gen (
     end
   endgenerate
 
-  assign cursor_out = cursor_all[port*59 +: 59];
+  // Read by the port's one-hot select
+  reg  [63:5]  cursor_selected;
+  wire [3:0]   port_select = {|req_select[15:12], |req_select[11:8], |req_select[7:4], |req_select[3:0]};
+
+  always @(*) begin
+    cursor_selected = 59'd0;
+    for (i = 0; i < 4; i = i + 1)
+      cursor_selected = cursor_selected | (cursor_all[i*59 +: 59] & {59{port_select[i]}});
+  end
+
+  assign cursor_out = cursor_selected;
 
   // Chunk address table
   wire         chunk_write = (state == STATE_CHUNK_WRITE);
@@ -479,7 +494,7 @@ module addr_gen (
   assign take_stream = req_stream;
 
   // Events
-  wire         frame_dropped = (state == STATE_START) & work_enable & ~work_available;
+  wire         frame_dropped = (state == STATE_START) & work_enable & ~bind_ok;
   wire         line_dropped = ((state == STATE_LINE_CHECK) & ~line_accept)
                             | ((state == STATE_LINE_END) & ~work_line);
 

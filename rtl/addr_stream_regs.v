@@ -1,44 +1,26 @@
-// Per-stream line placement, stride and record counts, in clock-gated flops
+// Per-stream stride and record counts, in clock-gated flops
 module addr_stream_regs (
   input  wire             clk,
   input  wire             test_en,
   input  wire [15:0]      select,
-  input  wire             place_write,
-  input  wire [86:0]      place_in,
   input  wire             stride_write,
   input  wire [16*27-1:0] stride_in,
   input  wire             count_write,
   input  wire [99:0]      count_in,
-  output reg  [86:0]      place_out,
   output reg  [26:0]      stride_out,
   output reg  [99:0]      count_out
 );
 
-  wire [16*87-1:0]  place_all;
   wire [16*27-1:0]  stride_all;
   wire [16*100-1:0] count_all;
 
   genvar s;
   generate
     for (s = 0; s < 16; s = s + 1) begin : lane
-      wire       place_clk;
       wire       stride_clk;
       wire       count_clk;
-      reg [86:0] place;
       reg [26:0] stride;
       reg [99:0] count;
-
-      // Placement: next line base, room left, exhausted
-      clock_gate u_place_gate (
-        .clk       (clk),
-        .enable    (place_write & select[s]),
-        .test_en   (test_en),
-        .gated_clk (place_clk)
-      );
-
-      always @(posedge place_clk) begin
-        place <= place_in;
-      end
 
       // Stride, sampled from the stream's own register at frame start
       clock_gate u_stride_gate (
@@ -52,7 +34,7 @@ module addr_stream_regs (
         stride <= stride_in[s*27 +: 27];
       end
 
-      // Record counts and line flags
+      // Lines written, bytes written, lines dropped, line flags
       clock_gate u_count_gate (
         .clk       (clk),
         .enable    (count_write & select[s]),
@@ -64,7 +46,6 @@ module addr_stream_regs (
         count <= count_in;
       end
 
-      assign place_all[s*87 +: 87] = place;
       assign stride_all[s*27 +: 27] = stride;
       assign count_all[s*100 +: 100] = count;
     end
@@ -74,11 +55,9 @@ module addr_stream_regs (
   integer i;
 
   always @(*) begin
-    place_out = 87'd0;
     stride_out = 27'd0;
     count_out = 100'd0;
     for (i = 0; i < 16; i = i + 1) begin
-      place_out = place_out | (place_all[i*87 +: 87] & {87{select[i]}});
       stride_out = stride_out | (stride_all[i*27 +: 27] & {27{select[i]}});
       count_out = count_out | (count_all[i*100 +: 100] & {100{select[i]}});
     end
