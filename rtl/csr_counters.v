@@ -84,7 +84,13 @@ module csr_counters (
       enable_seen <= cfg_enable;
   end
 
-  wire [15:0] restart = cfg_enable & ~enable_seen & stream_idle;
+  wire [15:0] restart;
+
+  generate
+    for (s = 0; s < 16; s = s + 1) begin : stream_restart
+      assign restart[s] = cfg_enable[s] & ~enable_seen[s] & stream_status[s*3];
+    end
+  endgenerate
 
   // Per-stream counters
   generate

@@ -21,12 +21,13 @@ module csr_event_counter #(
     .gated_clk (count_clk)
   );
 
-  // A clear and an event in one cycle leave a count of one
+  // The gate opens only for a reset, a clear or a counted event, so the
+  // increment needs no enable. A clear and an event together leave one.
   always @(posedge count_clk) begin
-    if (reset)
-      count <= 16'd0;
+    if (zero)
+      count <= {15'd0, event_in & ~reset};
     else
-      count <= (clear ? 16'd0 : count) + {15'd0, event_in & ~full};
+      count <= count + 16'd1;
   end
 
 endmodule
