@@ -178,6 +178,7 @@ module addr_gen_tb;
 
   // Reference model of each stream
   bit          model_open [16];
+  bit          model_pending [16];
   logic [63:0] model_buffer [16];
   logic [31:0] model_length [16];
   logic [31:0] model_stride [16];
@@ -278,7 +279,7 @@ module addr_gen_tb;
 
   task automatic frame_start(input int s, input logic [15:0] frame);
     bit bound;
-    bound = cfg_enable[s] && (desc_buffer[s].size() != 0);
+    bound = cfg_enable[s] && (desc_buffer[s].size() != 0) && !model_pending[s];
     if (bound) begin
       model_open[s] = 1'b1;
       model_buffer[s] = {desc_buffer[s][0][63:5], 5'd0};
@@ -357,6 +358,7 @@ module addr_gen_tb;
       records_checked++;
       check(record == expected, $sformatf("stream %0d record\n  got      %h\n  expected %h", s, record, expected));
       model_open[s] = 1'b0;
+      model_pending[s] = 1'b1;
       if (status_now)
         status_chunk(s);
     end
@@ -364,6 +366,7 @@ module addr_gen_tb;
 
   task automatic status_chunk(input int s);
     chunk(s, model_status[s], 1'b1);
+    model_pending[s] = 1'b0;
     frames_done_expected[s]++;
   endtask
 
@@ -463,8 +466,8 @@ module addr_gen_tb;
     line(2, 64, 8'd0);
     frame_close(2, 8'd0, 1'b0);
 
-    // Two streams of one port interleaved, and the next frame bound before
-    // the previous status chunk is opened
+    // Two streams of one port interleaved. A frame start that comes before
+    // the previous frame's status chunk is dropped.
     configure(12, 32'h2000, 64'h0000_0000_0040_0000, 4'd5);
     configure(13, 32'h0, 64'h0000_0000_0050_0000, 4'd5);
     enable(12, 1'b1);
@@ -482,8 +485,11 @@ module addr_gen_tb;
     held_status = model_status[12];
     frame_start(12, 16'd101);
     line(13, 300, 8'd0);
+    line(12, 2000, 8'd0);
     chunk(12, held_status, 1'b1);
+    model_pending[12] = 1'b0;
     frames_done_expected[12]++;
+    frame_start(12, 16'd102);
     line(12, 2000, 8'd0);
     frame_close(13, 8'd0, 1'b1);
     frame_close(12, 8'd0, 1'b1);
