@@ -124,7 +124,6 @@ module addr_gen (
   reg  [15:0]  work_index;
   reg          check_accept;
   reg          check_overrun;
-  reg          check_drop;
   reg  [63:5]  selected_status_base;
   reg  [3:0]   ring_bits;
 
@@ -168,14 +167,15 @@ module addr_gen (
     if (state == STATE_LINE_CHECK) begin
       check_accept <= line_accept;
       check_overrun <= work_open & work_enable & ~line_fits;
-      check_drop <= work_open & ~line_accept;
     end
   end
 
-  // Record arithmetic
+  // Record arithmetic. The record counts the lines that an enabled frame
+  // drops: overruns and long packets that the packer dropped.
   wire         advance = (state == STATE_LINE_ADVANCE);
   wire         count_line = (state == STATE_LINE_END) & work_line;
-  wire         count_drop = (advance & check_drop) | ((state == STATE_LINE_END) & ~work_line & work_open);
+  wire         count_drop = (advance & check_overrun)
+                          | ((state == STATE_LINE_END) & ~work_line & work_open & work_enable);
   wire [3:0]   line_flags = {req_flags[7], 1'b0, req_flags[2], req_flags[0]};
   wire [3:0]   flag_set = advance ? {1'b0, check_overrun, 2'b00} : line_flags;
 

@@ -316,10 +316,9 @@ module addr_gen_tb;
           $sformatf("stream %0d line %0d accept %0d", s, model_line[s], accept));
     if (!accept) begin
       lines_dropped_expected[s]++;
-      if (model_open[s]) begin
+      if (model_open[s] && cfg_enable[s]) begin
         model_dropped[s]++;
-        if (cfg_enable[s])
-          model_flags[s] |= OVERRUN;
+        model_flags[s] |= OVERRUN;
       end
     end
     if (model_open[s])
@@ -338,7 +337,7 @@ module addr_gen_tb;
   task automatic dropped_line(input int s);
     request(LINE_END, s, 1'b0, 16'd0, 17'd0, LENGTH);
     lines_dropped_expected[s]++;
-    if (model_open[s]) begin
+    if (model_open[s] && cfg_enable[s]) begin
       model_dropped[s]++;
       model_flags[s] |= LENGTH;
     end
@@ -452,6 +451,7 @@ module addr_gen_tb;
     check(stop_close[2], "no stop request after disable");
     check(!ag_idle[2], "idle with a frame open");
     line(2, 600, 8'd0);
+    dropped_line(2);
     frame_close(2, STOPPED, 1'b0);
     check(!stop_close[2], "stop request held after close");
     repeat (2) @(negedge clk);
