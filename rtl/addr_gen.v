@@ -179,9 +179,13 @@ module addr_gen (
   wire [3:0]   line_flags = {req_flags[7], 1'b0, req_flags[2], req_flags[0]};
   wire [3:0]   flag_set = advance ? {1'b0, check_overrun, 2'b00} : line_flags;
 
-  wire [31:0]  written_next = work_written + {31'd0, count_line};
-  wire [31:0]  bytes_next = work_bytes + (count_line ? {15'd0, req_bytes} : 32'd0);
-  wire [31:0]  dropped_next = work_dropped + {31'd0, count_drop};
+  // Sums first and the choice last, so that the state decode stays off the carry chains
+  wire [31:0]  written_sum = work_written + 32'd1;
+  wire [31:0]  bytes_sum = work_bytes + {15'd0, req_bytes};
+  wire [31:0]  dropped_sum = work_dropped + 32'd1;
+  wire [31:0]  written_next = count_line ? written_sum : work_written;
+  wire [31:0]  bytes_next = count_line ? bytes_sum : work_bytes;
+  wire [31:0]  dropped_next = count_drop ? dropped_sum : work_dropped;
 
   // Descriptor binding. A frame start that finds the previous frame's status
   // chunk not yet opened is dropped, so that entry is never overwritten.
@@ -349,11 +353,37 @@ module addr_gen (
                            : advance ? {sum, room_difference[26:0], work_exhausted | room_difference[27], 5'd0}
                            : {sum, req_frame, work_index, 1'b0};
 
+  // Writes are registered, to keep the adder off the macro's setup. A read
+  // of the same entry comes two cycles later at the earliest.
+  reg          ctx_write_held;
+  reg  [4:0]   ctx_write_address;
+  reg  [91:0]  ctx_write_data;
+  wire         ctx_hold_clk;
+
+  always @(posedge clk) begin
+    if (reset)
+      ctx_write_held <= 1'b0;
+    else
+      ctx_write_held <= ctx_write;
+  end
+
+  clock_gate u_ctx_hold_gate (
+    .clk       (clk),
+    .enable    (ctx_write),
+    .test_en   (test_en),
+    .gated_clk (ctx_hold_clk)
+  );
+
+  always @(posedge ctx_hold_clk) begin
+    ctx_write_address <= {req_stream, ctx_write_entry};
+    ctx_write_data <= ctx_wr_data;
+  end
+
   ctx_ram u_ctx (
     .clk     (clk),
-    .wr_en   (ctx_write),
-    .wr_addr ({req_stream, ctx_write_entry}),
-    .wr_data (ctx_wr_data),
+    .wr_en   (ctx_write_held),
+    .wr_addr (ctx_write_address),
+    .wr_data (ctx_write_data),
     .rd_en   (ctx_read),
     .rd_addr ({req_stream, ctx_read_entry}),
     .rd_data (ctx_rd_data)
