@@ -79,15 +79,15 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
 
 test-check-floorplan: $(LAYOUT_DIR)/place.odb
-	bash tests/check_floorplan.sh
+	PNR_CMD="$(PNR_CMD)" bash tests/check_floorplan.sh
 
 # Placed netlist against the RTL
 equiv: $(LAYOUT_DIR)/place.odb
-	bash flow/equiv.sh
+	$(call EQUIV_RUN,$(LAYOUT_DIR)/place.v)
 
 # Sign-off
 early: $(LAYOUT_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
@@ -104,7 +104,7 @@ model:
 endif
 
 # What CI runs of the flow: through placement, proof, early sign-off, floorplan check
-ci-flow: test-cells place equiv early check-floorplan
+ci-flow: test-cells place equiv early check-floorplan test-check-floorplan
 
 ci:
 	bash .ci/run

@@ -25,6 +25,13 @@ set_clock_uncertainty -hold 10 [get_clocks rx_clk]
 # and every reset comes through its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
+# Functional ports
+set receive_inputs [get_ports {csi*}]
+set fabric_inputs [get_ports {fab_rx_* fab_tx_*_credit*}]
+set fabric_outputs [get_ports {fab_up fab_tx_valid fab_tx_sop fab_tx_eop fab_tx_data*}]
+set control_inputs [get_ports {axil_awaddr* axil_araddr* axil_awvalid axil_wvalid axil_bready axil_arvalid axil_rready axil_wdata* axil_wstrb*}]
+set control_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid axil_bresp* axil_rresp* axil_rdata* irq}]
+
 # Loads and drivers
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -37,7 +44,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only. Their arcs take what the kit's
 # own cells lose at SS (1.45) or gain at FF (0.75), and at least 10% the
-# other way at the same corner.
+# other way at the same corner. Their setup checks grow with the late
+# factor and their hold checks by 10% at every corner.
 set corner_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
@@ -52,19 +60,17 @@ set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 set_timing_derate -late [lindex $macro_derate 0] -cell_delay $macros
 set_timing_derate -late [lindex $macro_derate 0] -cell_check $macros
 set_timing_derate -early [lindex $macro_derate 1] -cell_delay $macros
-set_timing_derate -early [lindex $macro_derate 1] -cell_check $macros
+set_timing_derate -early 1.10 -cell_check $macros
 
 # Port budgets, from the mean register clock arrival
 source /opt/signoff/sdc.tcl
 
 # Receive ports
 set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max 1600 [get_ports {csi*}]
-set_input_delay {*}$outside -min 0 [get_ports {csi*}]
+set_input_delay {*}$outside -max 1600 $receive_inputs
+set_input_delay {*}$outside -min 0 $receive_inputs
 
 # Fabric port
-set fabric_inputs [get_ports {fab_rx_* fab_tx_*_credit*}]
-set fabric_outputs [get_ports {fab_up fab_tx_valid fab_tx_sop fab_tx_eop fab_tx_data*}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 450 $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
@@ -76,8 +82,6 @@ set_output_delay {*}$outside -max 800 [get_ports ctl_phase]
 set_output_delay {*}$outside -min 0 [get_ports ctl_phase]
 
 # AXI4-Lite and interrupt
-set control_inputs [get_ports {axil_awaddr* axil_araddr* axil_awvalid axil_wvalid axil_bready axil_arvalid axil_rready axil_wdata* axil_wstrb*}]
-set control_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid axil_bresp* axil_rresp* axil_rdata* irq}]
 set outside [at_mean_arrival ctl_clk]
 set_input_delay {*}$outside -max 800 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
@@ -85,15 +89,15 @@ set_output_delay {*}$outside -max 800 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
 # Reset ports
-# Both resets are asserted asynchronously and reach only their own
-# synchronizer's first stage here. The bound keeps the pin's wire short,
-# and hold has no meaning on an asynchronous pin. The zero input delay only
+# Both resets are asserted asynchronously. Each is bounded from its pin,
+# through its synchronizer's first stage and the gates that synthesis made
+# of the test-mode bypass, and hold has no meaning on an asynchronous pin. The zero input delay only
 # gives the bound a start; the maximum delay sets the time.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to [get_cells {*u_core_reset_sync.stage[0]*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rx_rst_n] -to [get_cells {*u_rx_reset_sync.stage[0]*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
 # Scan ports

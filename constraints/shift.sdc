@@ -31,7 +31,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only. Their arcs take what the kit's
 # own cells lose at SS (1.45) or gain at FF (0.75), and at least 10% the
-# other way at the same corner.
+# other way at the same corner. Their setup checks grow with the late
+# factor and their hold checks by 10% at every corner.
 set corner_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
@@ -46,36 +47,23 @@ set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 set_timing_derate -late [lindex $macro_derate 0] -cell_delay $macros
 set_timing_derate -late [lindex $macro_derate 0] -cell_check $macros
 set_timing_derate -early [lindex $macro_derate 1] -cell_delay $macros
-set_timing_derate -early [lindex $macro_derate 1] -cell_check $macros
+set_timing_derate -early 1.10 -cell_check $macros
 
 # Port budgets, from the mean register clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Scan ports
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
-
-# Resets
-# In test mode the resets pass their synchronizers and act as data.
-set_input_delay {*}$outside -max 1000 [get_ports {core_rst_n rx_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {core_rst_n rx_rst_n}]
-
-# Receive, fabric and control ports, all on the tester clock
-set functional_inputs [get_ports {csi* fab_rx_* fab_tx_*_credit* axil_awaddr* axil_araddr* axil_awvalid axil_wvalid axil_bready axil_arvalid axil_rready axil_wdata* axil_wstrb*}]
-set functional_outputs [get_ports {fab_up fab_tx_valid fab_tx_sop fab_tx_eop fab_tx_data* ctl_phase axil_awready axil_wready axil_bvalid axil_arready axil_rvalid axil_bresp* axil_rresp* axil_rdata* irq}]
-set_input_delay {*}$outside -max 1600 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max 800 $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
+# Ports
+# The tester drives and samples every port on its own clock, with 40% of
+# the shift period on each side.
+set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Receive FIFO crossings
-# rx_clk is asynchronous to core_clk. Each crossing keeps a bound of one
-# core period from launch to capture, so the Gray pointer bits stay within
-# one destination cycle of each other and an entry is stable before its
-# pointer is seen. Hold across the crossing has no meaning.
+# The crossings keep their functional bounds, one core period from launch
+# to capture, with no hold check, as the logic they time is the same.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.wr_gray*}] -to [get_cells {*u_rx_fifo.g_wr_sync*.u_sync.stage[0]*}]
 set_false_path -hold -from [get_cells {*u_rx_fifo.wr_gray*}] -to [get_cells {*u_rx_fifo.g_wr_sync*.u_sync.stage[0]*}]
 set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.rd_gray*}] -to [get_cells {*u_rx_fifo.g_rd_sync*.u_sync.stage[0]*}]

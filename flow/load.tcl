@@ -1,6 +1,11 @@
 # Design loading shared by the layout stages
 
-source flow/settings.tcl
+# A check may be pointed at another copy of the settings
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 proc lines_of {path} {
   set channel [open $path r]
@@ -82,6 +87,45 @@ proc check_supplies {} {
   }
   check_power_grid -net VDD
   check_power_grid -net VSS
+}
+
+# Clock domain of a net: the port or divider behind buffers and clock gates
+proc clock_domain {net} {
+  global domain_of_net
+  set start $net
+  while {1} {
+    if {[info exists domain_of_net($net)]} {
+      set domain_of_net($start) $domain_of_net($net)
+      return $domain_of_net($net)
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set domain_of_net($start) [$bterm getName]
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *u_divider.u_test_mux* [$inst getName]]} {
+      set domain_of_net($start) ctl_clk
+      return ctl_clk
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] is driven by $master, not a buffer or clock gate"
+    }
+  }
 }
 
 # Save a stage as database and DEF

@@ -15,5 +15,6 @@ estimate_parasitics -placement
 report_constraint_problems
 report_timing_summary $layout_dir/place_timing.txt
 
-write_verilog $layout_dir/place.v
+# Netlist for the equivalence check, without the taps
+write_verilog -remove_cells [list [[ord::get_db] findMaster $tap_cell]] $layout_dir/place.v
 save_stage place

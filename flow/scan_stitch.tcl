@@ -8,45 +8,6 @@ load_design global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock domain of a net: the port or divider behind buffers and clock gates
-proc clock_domain {net} {
-  global domain_of_net
-  set start $net
-  while {1} {
-    if {[info exists domain_of_net($net)]} {
-      set domain_of_net($start) $domain_of_net($net)
-      return $domain_of_net($net)
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set domain_of_net($start) [$bterm getName]
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *u_divider.u_test_mux* [$inst getName]]} {
-      set domain_of_net($start) ctl_clk
-      return ctl_clk
-    } elseif {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      error "clock net [$net getName] is driven by $master, not a buffer or clock gate"
-    }
-  }
-}
-
 proc location {inst} {
   global dbu
   lassign [$inst getLocation] x y
@@ -110,14 +71,14 @@ foreach domain [lsort [dict keys $flops]] {
     set first [expr {$part * $size / $count}]
     set last [expr {($part + 1) * $size / $count - 1}]
     set chain [lrange $walk $first $last]
-    set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [first_stage [lindex $chain end]]} {
-      set chain [lreplace $chain $end-1 $end [lindex $chain $end] [lindex $chain $end-1]]
-      incr end -1
+    set last [expr {[llength $chain] - 1}]
+    while {$last >= 0 && [first_stage [lindex $chain $last]]} {
+      incr last -1
     }
-    if {[first_stage [lindex $chain end]]} {
+    if {$last < 0} {
       error "chain of $domain holds only synchronizer first stages"
     }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
     lappend chains [list $domain $chain]
   }
 }

@@ -15,6 +15,43 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Clock, reset and test pins in the functional mode, which the
+# specification leaves open: the functional ports' driver and load. The
+# reset and scan pins are bounded by maximum delays in the constraints.
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Ports in shift, which the specification leaves to the tester: 40% of
+# the 10 ns shift period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # SRAM macros: the kit's abstracts and typical views, our own models
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,29 @@
+# Damages a copy of the placed design in three ways that the floorplan
+# check must catch: an unmirrored buffer column, a fabric pin on the north
+# edge and a scan chain that forks.
+
+source flow/load.tcl
+load_design place
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[regexp {g_lane\\?\[0\\?\]\.u_bank0\.} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+place_pin -pin_name fab_up -layer M5 -location [list 20.0 [expr {[[$block getDieArea] yMax] / 1000.0}]] \
+  -force_to_die_boundary
+
+set first [$block findBTerm "scan_in\[0\]"]
+set second [$block findBTerm "scan_in\[1\]"]
+foreach iterm [[$second getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+    $iterm connect [$first getNet]
+  }
+}
+
+write_db $layout_dir/bad_place.odb
