@@ -13,7 +13,25 @@ SYNTH_CMD = env DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(SYNTH_DIR) CELL_LIST_DIR=$(
 # Layout, on OpenROAD's Tcl
 PNR_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
-# Equivalence: the RTL as reference, scan outputs taken off
-EQUIV_REF_CMD = $(GATESYN) ref --top $(DESIGN_TOP) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+# Equivalence of the last netlist with the RTL. The reference is the RTL
+# without scan_out; the job file is tools/equiv.yaml with the libraries
+# filled in, run in the real folder with its inputs one folder below.
+EQUIV_LIBS = $(shell cat $(CELLS_DIR)/libs_ss.txt) $(MACRO_LIBS)
+EQUIV_REF_CMD = $(GATESYN) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
   --remove-port scan_out --ignore-assertions --threads $(THREADS)
-EQUIV_CMD = $(EQCHECK) --threads $(THREADS) --config
+EQUIV_CMD = $(EQCHECK) --config job.yaml
+
+define EQUIV_RUN
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+$(EQUIV_REF_CMD) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+tclsh flow/drop_port.tcl $(1) scan_out > $(EQUIV_DIR)/in/netlist.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+sed "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+cd $$(readlink -f $(EQUIV_DIR)) && { $(EQUIV_CMD) > eqcheck.out 2>&1; status=$$?; \
+  grep -i 'verdict' eqcheck.out || tail -8 eqcheck.out; exit $$status; }
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]
