@@ -1,14 +1,10 @@
 // Address generator. It binds a descriptor to each frame, accepts or drops
-// each line by the room left in the buffer, gives every chunk its destination
-// address and builds the frame's status record at close.
-//
-// The buffer's requests are served one at a time by a short sequencer, so a
-// line's context read always follows the previous line's write-back. Each
-// stream has two context RAM entries: the placement of its next line (base,
-// room left) and the frame's number, descriptor index and status address.
-// Stride and record counts sit in clock-gated flops. A closed frame keeps its
-// entry until its status chunk is opened, which the buffer does before any
-// later request of the stream.
+// each line by the room left in the buffer, gives each chunk its address and
+// builds the frame's status record at close. Requests are served one at a
+// time, so a line's context read always follows the previous line's
+// write-back. Each stream has two context RAM entries, the next line's
+// placement and the frame's number, index and status address, and keeps its
+// stride and record counts in clock-gated flops.
 module addr_gen (
   input  wire             clk,
   input  wire             reset,

@@ -540,6 +540,30 @@ module csr_tb;
       expect_read(12'h010, 32'h0);
     end
 
+    // A clear and a read of IRQ_STATUS in the same cycle: the read sees the clear
+    pulse(5, 3);
+    expect_read(12'h010, 32'h0000_0008);
+    @(negedge ctl_clk);
+    axil_awaddr = 12'h010;
+    axil_awvalid = 1'b1;
+    axil_wdata = 32'h0000_0008;
+    axil_wstrb = 4'hf;
+    axil_wvalid = 1'b1;
+    axil_araddr = 12'h010;
+    axil_arvalid = 1'b1;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    @(negedge ctl_clk);
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    while (!axil_rvalid)
+      @(negedge ctl_clk);
+    check(axil_rdata == 32'h0, $sformatf("IRQ_STATUS read beside its clear: %h", axil_rdata));
+    @(negedge ctl_clk);
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+
     // Port gating
     pulse(3, 1);
     repeat (4) @(negedge ctl_clk);
