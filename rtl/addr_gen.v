@@ -184,7 +184,9 @@ module addr_gen (
   wire [31:0]  dropped_next = count_drop ? dropped_sum : work_dropped;
 
   // Descriptor binding. A frame start that finds the previous frame's status
-  // chunk not yet opened is dropped, so that entry is never overwritten.
+  // chunk not yet opened is dropped, so that entry is never overwritten. A
+  // stream disabled while its descriptor is awaited gives the frame up,
+  // because the descriptor engine forgets that descriptor.
   wire         bind_now = (state == STATE_WAIT_DESC) & de_desc_valid & (de_desc_stream == req_stream);
   wire         bind_ok = work_enable & work_available & ~work_pending;
   integer      i;
@@ -237,6 +239,8 @@ module addr_gen (
         STATE_WAIT_DESC: begin
           if (bind_now)
             state <= STATE_BIND_LOW;
+          else if (~stream_enable)
+            state <= STATE_IDLE;
         end
         STATE_BIND_LOW: state <= STATE_BIND_WRITE;
         STATE_LINE_LOAD: state <= STATE_LINE_CHECK;

@@ -128,6 +128,7 @@ module addr_gen_tb;
   logic [63:0] desc_buffer [16][$];
   logic [31:0] desc_length [16][$];
   int unsigned consumed [16];
+  bit          desc_hold = 1'b0;
 
   always_comb begin
     for (int s = 0; s < 16; s++)
@@ -149,6 +150,8 @@ module addr_gen_tb;
         @(negedge clk);
         take_ready = 1'b0;
         repeat ($urandom_range(0, 3)) @(negedge clk);
+        while (desc_hold)
+          @(negedge clk);
         de_desc_valid = 1'b1;
         de_desc_stream = s[3:0];
         de_desc_buffer = buffer[63:5];
@@ -460,6 +463,22 @@ module addr_gen_tb;
     status_chunk(2);
     repeat (2) @(negedge clk);
     check(ag_idle[2], "not idle after stop");
+
+    // Disabled while its descriptor is awaited: the frame is given up, and
+    // the descriptor that comes late binds nothing
+    desc_hold = 1'b1;
+    post(2, 64'h0000_0000_0040_0000, 32'h4000);
+    enable(2, 1'b1);
+    frame_start(2, 16'd6);
+    repeat (12) @(negedge clk);
+    check(!ag_req_ready, "not waiting for the held descriptor");
+    enable(2, 1'b0);
+    repeat (3) @(negedge clk);
+    check(ag_req_ready && ag_idle[2], "still waiting after disable");
+    desc_hold = 1'b0;
+    repeat (6) @(negedge clk);
+    check(!st_frame_open[2] && !stop_close[2], "late descriptor bound a frame");
+    model_open[2] = 1'b0;
 
     // A disabled stream drops frames without counting them
     frame_start(2, 16'd5);
