@@ -25,7 +25,7 @@ include tools/tools.mk
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC MACROS
 
 .PHONY: bumps all cells synth floorplan place cts route finish layout signoff early bench \
-  model equiv check-floorplan test-check-floorplan test-cells ci-flow ci clean
+  model equiv check-floorplan test-check-floorplan test-cells test-flow-guards ci-flow ci clean
 
 all: finish
 
@@ -81,6 +81,10 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 test-check-floorplan: $(LAYOUT_DIR)/place.odb
 	PNR_CMD="$(PNR_CMD)" bash tests/check_floorplan.sh
 
+# The flow's own stops, each seen to act once
+test-flow-guards: $(LAYOUT_DIR)/grid.odb
+	PNR_CMD="$(PNR_CMD)" bash tests/flow_guards.sh
+
 # Placed netlist against the RTL
 equiv: $(LAYOUT_DIR)/place.odb
 	$(call EQUIV_RUN,$(LAYOUT_DIR)/place.v)
@@ -104,7 +108,7 @@ model:
 endif
 
 # What CI runs of the flow: through placement, proof, early sign-off, floorplan check
-ci-flow: test-cells place equiv early check-floorplan test-check-floorplan
+ci-flow: test-cells test-flow-guards place equiv early check-floorplan test-check-floorplan
 
 ci:
 	bash .ci/run

@@ -124,30 +124,7 @@ if {[dict size $macros] != 3} {
   error "unexpected macro masters: [dict keys $macros]"
 }
 
-# Macro legality: inside the core, on the grid, no overlap
-set placed {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "macro [$inst getName] lies outside the core"
-  }
-  if {[$box xMin] % [[ord::get_db_tech] getManufacturingGrid] != 0 ||
-      [$box yMin] % [[ord::get_db_tech] getManufacturingGrid] != 0} {
-    error "macro [$inst getName] is off the manufacturing grid"
-  }
-  foreach other $placed {
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      error "macros [$inst getName] and [$other getName] overlap"
-    }
-  }
-  lappend placed $inst
-}
+check_macros
 
 # Pins
 # Each edge takes its ports in order, spread evenly over a stretch of it,

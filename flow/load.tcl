@@ -128,6 +128,39 @@ proc clock_domain {net} {
   }
 }
 
+# Macro legality: placed and fixed, inside the core, on the grid, no overlap
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro [$inst getName] is not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      error "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend placed $inst
+  }
+  puts "flow: [llength $placed] macros legal"
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global layout_dir

@@ -9,6 +9,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+check_macros
+check_supplies
 
 # Timing at SS before the clock tree
 estimate_parasitics -placement

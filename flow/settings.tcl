@@ -54,9 +54,21 @@ set mesh_pitch 8.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
+set route_adjustment 0.25
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Clock buffers may be SLVT; the platform's clock wire value is far above M5's
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set hold_margin 10
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Scan
 set scan_chains 32
