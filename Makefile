@@ -24,7 +24,7 @@ include tools/tools.mk
 # Read by the layout scripts
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC MACROS
 
-.PHONY: bumps all cells synth floorplan place cts route finish layout signoff early bench \
+.PHONY: bumps synth-log all cells synth floorplan place cts route finish layout signoff early bench \
   model equiv check-floorplan test-check-floorplan test-cells test-flow-guards ci-flow ci clean
 
 all: finish
@@ -47,6 +47,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/cell_count.tcl $
 	tclsh flow/cell_list.tcl -check $@ $(CELLS_DIR) > $(SYNTH_DIR)/cell_check.txt || { cat $(SYNTH_DIR)/cell_check.txt; exit 1; }
 	tclsh flow/cell_count.tcl $@ > $(SYNTH_DIR)/cell_count.txt
 	cat $(SYNTH_DIR)/cell_count.txt
+
+synth-log: $(SYNTH_NETLIST)
+	$(SYNTH_LOG_EXCERPT)
 
 # Layout, one script and one database a stage
 define stage

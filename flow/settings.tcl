@@ -67,8 +67,14 @@ set clock_wire_layer M5
 set hold_margin 10
 
 # Fill
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt needs fillers of its own implant beside it. Decaps are left out
+# because their first metal, placed after routing, touches the wires.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Scan
 set scan_chains 32
