@@ -35,3 +35,10 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 EQUIV_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]
+
+# Excerpt of the last synthesis log, kept in tools/synth_log.txt
+define SYNTH_LOG_EXCERPT
+{ echo "# Excerpt of the synthesis log, written by make synth-log"; \
+  grep -E '^(Note|Warning): \[(FLOW-04[0-7]|PROOF-001|MAP-008)\]' $(SYNTH_DIR)/synth.log; \
+  grep -v '^#' $(SYNTH_DIR)/results.txt; cat $(SYNTH_DIR)/cell_count.txt; } > tools/synth_log.txt
+endef
