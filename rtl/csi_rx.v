@@ -1,0 +1,267 @@
+// Receive front end of one camera port. Words are registered at the pins and
+// parsed into header, payload and end candidates while the header ECC and the
+// payload CRC are checked, and a writer stage puts the candidates into the
+// receive FIFO. A full FIFO cuts the open packet short with an overflow end,
+// for which one entry is always kept free, or drops a whole packet, which the
+// next header written then counts (up to 127 in a row).
+module csi_rx (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        core_reset_rx,
+  input  wire [31:0] csi_data,
+  input  wire        csi_valid,
+  output reg         wr_valid,
+  output reg  [1:0]  wr_kind,
+  output reg  [2:0]  wr_bytes,
+  output reg  [31:0] wr_data,
+  input  wire [3:0]  wr_free
+);
+
+  localparam [1:0] KIND_HEADER = 2'd0;
+  localparam [1:0] KIND_PAYLOAD = 2'd1;
+  localparam [1:0] KIND_END = 2'd2;
+  localparam [1:0] KIND_SHORT = 2'd3;
+
+  localparam [1:0] PARSE_HUNT = 2'd0;
+  localparam [1:0] PARSE_HEADER = 2'd1;
+  localparam [1:0] PARSE_PAYLOAD = 2'd2;
+
+  // Pin registers
+  reg        word_valid;
+  reg [31:0] word_data;
+
+  always @(posedge clk) begin
+    if (reset)
+      word_valid <= 1'b0;
+    else
+      word_valid <= csi_valid;
+  end
+
+  always @(posedge clk) begin
+    word_data <= csi_data;
+  end
+
+  // Header check
+  wire [23:0] header_fixed;
+  wire        header_corrected;
+  wire        header_double;
+  wire        long_packet;
+
+  csi_ecc u_ecc (
+    .header        (word_data),
+    .fixed         (header_fixed),
+    .corrected     (header_corrected),
+    .uncorrectable (header_double)
+  );
+
+  assign long_packet = |header_fixed[5:4];
+
+  // Payload and CRC bytes of this word
+  reg  [1:0]  parse_state;
+  reg  [15:0] payload_left;
+  reg  [1:0]  crc_left;
+  reg  [15:0] crc_value;
+  reg  [7:0]  crc_low;
+  wire [2:0]  payload_count;
+  reg  [1:0]  crc_count;
+  wire        packet_done;
+  wire [15:0] crc_next;
+  reg  [31:0] payload_data;
+  reg  [15:0] crc_received;
+
+  assign payload_count = (payload_left[15:2] != 14'd0) ? 3'd4 : {1'b0, payload_left[1:0]};
+
+  always @(*) begin
+    case (payload_count)
+      3'd4:    crc_count = 2'd0;
+      3'd3:    crc_count = 2'd1;
+      default: crc_count = crc_left;
+    endcase
+  end
+
+  assign packet_done = crc_count == crc_left;
+
+  csi_crc16 u_crc (
+    .crc_in  (crc_value),
+    .data    (word_data),
+    .count   (payload_count),
+    .crc_out (crc_next)
+  );
+
+  always @(*) begin
+    case (payload_count)
+      3'd1:    payload_data = {24'd0, word_data[7:0]};
+      3'd2:    payload_data = {16'd0, word_data[15:0]};
+      3'd3:    payload_data = {8'd0, word_data[23:0]};
+      3'd4:    payload_data = word_data;
+      default: payload_data = 32'd0;
+    endcase
+  end
+
+  // The CRC follows the payload directly, so its low byte can end one word
+  // and its high byte start the next
+  always @(*) begin
+    case (payload_count)
+      3'd0:    crc_received = (crc_left == 2'd1) ? {word_data[7:0], crc_low} : word_data[15:0];
+      3'd1:    crc_received = word_data[23:8];
+      3'd2:    crc_received = word_data[31:16];
+      default: crc_received = {word_data[7:0], crc_low};
+    endcase
+  end
+
+  // Parser
+  reg        candidate_valid;
+  reg [1:0]  candidate_kind;
+  reg        candidate_last;
+  reg [2:0]  candidate_bytes;
+  reg [31:0] candidate_data;
+  reg [15:0] candidate_crc;
+  reg [15:0] candidate_crc_received;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      parse_state <= PARSE_HUNT;
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= 1'b0;
+      case (parse_state)
+        PARSE_HUNT: begin
+          if (!word_valid)
+            parse_state <= PARSE_HEADER;
+        end
+        PARSE_HEADER: begin
+          if (word_valid) begin
+            candidate_valid <= 1'b1;
+            if (header_double)
+              parse_state <= PARSE_HUNT;
+            else if (long_packet)
+              parse_state <= PARSE_PAYLOAD;
+          end
+        end
+        default: begin
+          if (word_valid) begin
+            candidate_valid <= 1'b1;
+            if (packet_done)
+              parse_state <= PARSE_HEADER;
+          end
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (word_valid && parse_state == PARSE_HEADER) begin
+      payload_left <= header_fixed[23:8];
+      crc_left <= 2'd2;
+      crc_value <= 16'hFFFF;
+    end
+    if (word_valid && parse_state == PARSE_PAYLOAD) begin
+      payload_left <= payload_left - {13'd0, payload_count};
+      crc_left <= crc_left - crc_count;
+      crc_value <= crc_next;
+    end
+    if (word_valid && parse_state == PARSE_PAYLOAD && payload_count == 3'd3)
+      crc_low <= word_data[31:24];
+  end
+
+  always @(posedge clk) begin
+    if (word_valid && parse_state == PARSE_HEADER) begin
+      candidate_kind <= (long_packet && !header_double) ? KIND_HEADER : KIND_SHORT;
+      candidate_last <= 1'b0;
+      candidate_bytes <= 3'd0;
+      candidate_data <= {6'd0, header_double, header_corrected, header_fixed};
+    end
+    if (word_valid && parse_state == PARSE_PAYLOAD) begin
+      candidate_kind <= (payload_count == 3'd0) ? KIND_END : KIND_PAYLOAD;
+      candidate_last <= packet_done;
+      candidate_bytes <= payload_count;
+      candidate_data <= payload_data;
+      candidate_crc <= crc_next;
+      candidate_crc_received <= crc_received;
+    end
+  end
+
+  // Writer
+  reg        skip;
+  reg        in_packet;
+  reg  [6:0] dropped_count;
+  wire       live;
+  wire       crc_error;
+  wire       room_for_two;
+  wire       room_for_one;
+  wire       is_header;
+  wire       candidate_ends;
+  wire       header_fits;
+  wire       cut;
+
+  assign live = candidate_valid && !core_reset_rx;
+  assign crc_error = candidate_crc != candidate_crc_received;
+  assign room_for_two = wr_free[3:1] != 3'd0;
+  assign room_for_one = wr_free != 4'd0;
+  assign is_header = candidate_kind == KIND_HEADER || candidate_kind == KIND_SHORT;
+  assign candidate_ends = candidate_kind == KIND_END || (candidate_kind == KIND_PAYLOAD && candidate_last);
+
+  // A long header also needs the entry kept for its end
+  assign header_fits = (candidate_kind == KIND_HEADER) ? room_for_two : room_for_one;
+  assign cut = live && !skip && candidate_kind == KIND_PAYLOAD && !candidate_last && !room_for_two;
+
+  // A payload that ends its packet is stored as an end entry with its bytes,
+  // and the core side splits it in two, so one word never needs two entries
+  always @(*) begin
+    wr_valid = 1'b0;
+    wr_kind = candidate_kind;
+    wr_bytes = candidate_bytes;
+    wr_data = candidate_data;
+    // The dropped count's high bits ride in the bytes field of a header
+    if (is_header) begin
+      wr_valid = live && header_fits;
+      wr_bytes = dropped_count[6:4];
+      wr_data = {dropped_count[3:0], 1'b0, dropped_count != 7'd0, candidate_data[25:0]};
+    end else if (candidate_ends) begin
+      wr_valid = live && !skip;
+      wr_kind = KIND_END;
+      if (candidate_kind == KIND_PAYLOAD)
+        wr_data = {15'd0, crc_error, candidate_data[15:0]};
+      else
+        wr_data = {31'd0, crc_error};
+    end else begin
+      wr_valid = live && !skip;
+      if (!room_for_two) begin
+        wr_kind = KIND_END;
+        wr_bytes = 3'd0;
+        wr_data = 32'd2;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      in_packet <= 1'b0;
+      skip <= 1'b0;
+      dropped_count <= 7'd0;
+    end else begin
+      if (candidate_valid && candidate_kind == KIND_HEADER)
+        in_packet <= 1'b1;
+      if (candidate_valid && candidate_ends)
+        in_packet <= 1'b0;
+
+      // The far-side clear drops the packet in progress to its end
+      if (candidate_valid && candidate_ends)
+        skip <= 1'b0;
+      else if (core_reset_rx)
+        skip <= in_packet || (candidate_valid && candidate_kind == KIND_HEADER);
+      else if (candidate_valid && candidate_kind == KIND_HEADER)
+        skip <= !header_fits;
+      else if (cut)
+        skip <= 1'b1;
+
+      if (core_reset_rx)
+        dropped_count <= 7'd0;
+      else if (live && is_header && header_fits)
+        dropped_count <= 7'd0;
+      else if (live && is_header && dropped_count != 7'd127)
+        dropped_count <= dropped_count + 7'd1;
+    end
+  end
+
+endmodule
