@@ -206,3 +206,4 @@ proc report_timing_summary {path} {
   puts "flow: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
 hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
+
