@@ -220,9 +220,10 @@ module csi_packer_lane #(
           end
         end
         KIND_END: begin
+          // A line cut by a receive reset ends where it stopped, with no flag
           emit_type = TOKEN_END;
           emit_flags = (rxq_data[0] ? FLAG_CRC : 8'h00) | (rxq_data[1] ? FLAG_OVERFLOW : 8'h00)
-                     | (residual_count != 3'd0 ? FLAG_LENGTH : 8'h00);
+                     | (residual_count != 3'd0 && !rxq_data[2] ? FLAG_LENGTH : 8'h00);
           if (line_state == LINE_PIXELS) begin
             emit = token_free;
             rxq_ready = token_free;

@@ -668,6 +668,8 @@ module frontend_tb #(
           fail($sformatf("port %0d: RX_RESET frame end for stream %0d, which was not open", port, pk_stream));
         else if (pk_kind == ITEM_FRAME_START)
           fail($sformatf("port %0d: old frame start of stream %0d after a receive reset", port, pk_stream));
+        else if (((pk_kind == ITEM_BEAT && pk_last) || pk_kind == ITEM_DROPPED) && pk_flags != 8'h00)
+          fail($sformatf("port %0d: line of stream %0d cut by the receive reset has flags %02h", port, pk_stream, pk_flags));
         if (pk_kind == ITEM_FRAME_START)
           seen_open[port][channel] = 1'b1;
         if (pk_kind == ITEM_FRAME_END)
