@@ -37,6 +37,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The netlist is written flat: every cell then carries its full path, which
+# the constraints, the macro placement and the scan scripts query. The
+# macros, clock gates, divider mux and synchronizers stay as instantiated.
 read_rtl -top $top -ignore_assertions {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
