@@ -27,18 +27,16 @@ module csi_rx (
   localparam [1:0] PARSE_PAYLOAD = 2'd2;
 
   // Pin registers
+  // They run through the reset, which only holds the parser, so that the
+  // parser sees the real line as the reset ends.
   reg        word_valid;
   reg [31:0] word_data;
+  reg [7:0]  valid_history;
 
   always @(posedge clk) begin
-    if (reset)
-      word_valid <= 1'b0;
-    else
-      word_valid <= csi_valid;
-  end
-
-  always @(posedge clk) begin
+    word_valid <= csi_valid;
     word_data <= csi_data;
+    valid_history <= {valid_history[6:0], csi_valid};
   end
 
   // Header check
@@ -118,9 +116,11 @@ module csi_rx (
   reg [15:0] candidate_crc;
   reg [15:0] candidate_crc_received;
 
+  // A packet that was still running late in the reset must not be taken for
+  // a new one, so the parser then waits for a gap, as after a double error
   always @(posedge clk) begin
     if (reset) begin
-      parse_state <= PARSE_HUNT;
+      parse_state <= (valid_history != 8'd0) ? PARSE_HUNT : PARSE_HEADER;
       candidate_valid <= 1'b0;
     end else begin
       candidate_valid <= 1'b0;

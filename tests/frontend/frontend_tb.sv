@@ -774,7 +774,7 @@ module frontend_tb #(
       for (int port = 0; port < PORTS; port++) begin
         if (long_stalls != 0 && $urandom_range(0, 399) == 0)
           bench_ready[port] = 1'b0;
-        else if ($urandom_range(0, 29) == 0)
+        else if ($urandom_range(0, long_stalls != 0 ? 59 : 29) == 0)
           bench_ready[port] = 1'b1;
         else if (long_stalls == 0)
           bench_ready[port] = $urandom_range(0, 3) != 0;
@@ -940,6 +940,31 @@ module frontend_tb #(
         if (mode[port] != MODE_NORMAL)
           fail($sformatf("port %0d: no traffic after reset round %0d", port, round));
     end
+
+    // A long packet runs on without gaps through a receive reset, so that
+    // nothing after the reset may be taken for a header until it ends
+    gap_rate = 0;
+    fork
+      send(0, make_packet(6'h2B, 0, 400, 1'b1));
+      send(1, make_packet(6'h2C, 1, 600, 1'b1));
+      begin
+        repeat (30) @(posedge rx_clk);
+        for (int port = 0; port < PORTS; port++) begin
+          era[port]++;
+          reset_era[port] = era[port];
+          mode[port] = MODE_AWAIT_MARKER;
+        end
+        rx_rst_n = 1'b0;
+        #64;
+        rx_rst_n = 1'b1;
+      end
+    join
+    gap_rate = 30;
+    fork
+      random_packets(0, 5, 40);
+      random_packets(1, 5, 60);
+    join
+    wait_ready(4000);
     stalls_on = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       $display("port %0d: %0d packets sent, %0d delivered whole, %0d markers", port, sent_count[port], delivered[port], markers[port]);

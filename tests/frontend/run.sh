@@ -89,6 +89,13 @@ files=$(fault reserve rtl/csi_rx.v "candidate_last \&\& !room_for_two;" "candida
 build_bench fault_reserve $files
 run_bench fault_reserve FAIL +test=overflow +seed=1 || status=1
 
+# The parser takes the next word after a receive reset for a header, even
+# in the middle of a packet
+files=$(fault resync rtl/csi_rx.v "(valid_history != 8'd0) ? PARSE_HUNT : PARSE_HEADER" "PARSE_HEADER") || exit 1
+# shellcheck disable=SC2086
+build_bench fault_resync $files
+run_bench fault_resync FAIL +test=reset +seed=1 || status=1
+
 # The write side zeroes its pointer at once in its own reset
 files=$(fault hold rtl/rx_fifo.v "(rx_reset \&\& rx_hold_done)" "rx_reset") || exit 1
 # shellcheck disable=SC2086
