@@ -1,0 +1,532 @@
+// Buffer front end of one packer. Each item lands in one stage register,
+// which is also the beat's write stage: beats of an open line with an open
+// chunk go straight to their bank, while other items wait there for their
+// requests to the address generator. The front end owns the line state of its
+// ports and the chunk slots and table entries of their streams.
+module wcb_front #(
+  parameter FIRST_PORT = 0,
+  parameter NPORTS = 2
+) (
+  input  wire                  clk,
+  input  wire                  reset,
+  input  wire                  test_en,
+
+  // Packer channel
+  input  wire                  pk_valid,
+  output wire                  pk_ready,
+  input  wire [1:0]            pk_kind,
+  input  wire [3:0]            pk_stream,
+  input  wire [255:0]          pk_data,
+  input  wire [5:0]            pk_bytes,
+  input  wire                  pk_first,
+  input  wire                  pk_last,
+  input  wire [16:0]           pk_line_bytes,
+  input  wire [15:0]           pk_frame,
+  input  wire [7:0]            pk_flags,
+
+  // Request to the address generator
+  output wire                  req_valid,
+  output reg  [2:0]            req_kind,
+  output wire [3:0]            req_stream,
+  output wire                  req_slot,
+  output wire [15:0]           req_frame,
+  output reg  [16:0]           req_bytes,
+  output wire [7:0]            req_flags,
+  input  wire                  req_taken,
+  input  wire                  req_done,
+  input  wire                  rsp_valid,
+  input  wire                  rsp_accept,
+  input  wire [255:0]          rsp_record,
+
+  // Bank write and forwarding
+  output wire                  write_request,
+  output wire                  write_waiting,
+  output wire                  write_bank,
+  output wire [6:0]            write_address,
+  output wire [255:0]          write_data,
+  input  wire                  write_grant,
+  output wire                  forward_valid,
+  output wire [7:0]            forward_index,
+
+  // Chunk table of the streams served here
+  input  wire [4*NPORTS-1:0]   stop_close,
+  input  wire [8*NPORTS-1:0]   addr_ok,
+  input  wire                  free_valid,
+  input  wire [4:0]            free_entry,
+  output wire [8*NPORTS-1:0]   ready,
+  output wire [72*NPORTS-1:0]  bytes,
+  output wire [8*NPORTS-1:0]   status,
+  output wire [4*NPORTS-1:0]   busy
+);
+
+  localparam NSTREAMS = 4 * NPORTS;
+  localparam NENTRIES = 8 * NPORTS;
+  localparam FIRST_STREAM = 4 * FIRST_PORT;
+
+  localparam [1:0] ITEM_BEAT = 2'd0;
+  localparam [1:0] ITEM_FRAME_START = 2'd1;
+  localparam [1:0] ITEM_FRAME_END = 2'd2;
+
+  localparam [2:0] REQ_FRAME_START = 3'd0;
+  localparam [2:0] REQ_LINE_OPEN = 3'd1;
+  localparam [2:0] REQ_CHUNK_OPEN = 3'd2;
+  localparam [2:0] REQ_LINE_END = 3'd3;
+  localparam [2:0] REQ_FRAME_CLOSE = 3'd4;
+
+  localparam [3:0] STAGE_EMPTY = 4'd0;
+  localparam [3:0] STAGE_EVAL = 4'd1;
+  localparam [3:0] STAGE_LINE = 4'd2;
+  localparam [3:0] STAGE_SLOT = 4'd3;
+  localparam [3:0] STAGE_OPEN = 4'd4;
+  localparam [3:0] STAGE_READY = 4'd5;
+  localparam [3:0] STAGE_WRITTEN = 4'd6;
+  localparam [3:0] STAGE_END = 4'd7;
+  localparam [3:0] STAGE_MISC = 4'd8;
+  localparam [3:0] STAGE_CLOSE_SLOT = 4'd9;
+  localparam [3:0] STAGE_CLOSE = 4'd10;
+
+  localparam [1:0] LINE_IDLE = 2'd0;
+  localparam [1:0] LINE_OPEN = 2'd1;
+  localparam [1:0] LINE_DROP = 2'd2;
+
+  localparam [1:0] ENTRY_FREE = 2'd0;
+  localparam [1:0] ENTRY_FILLING = 2'd1;
+  localparam [1:0] ENTRY_COMPLETE = 2'd2;
+
+  localparam [7:0] FLAG_STOPPED = 8'h40;
+  localparam [NSTREAMS-1:0] STREAM_ONE = 1;
+
+  integer i;
+
+  // Stage
+  reg  [3:0]   stage;
+  reg  [3:0]   stage_next;
+  reg          issued;
+  reg          is_record;
+  reg          waiting;
+  reg          slot;
+  reg  [2:0]   beat;
+
+  reg  [1:0]   item_kind;
+  reg  [3:0]   item_stream;
+  reg  [5:0]   item_bytes;
+  reg          item_first;
+  reg          item_last;
+  reg  [16:0]  item_line_bytes;
+  reg  [15:0]  item_frame;
+  reg  [7:0]   item_flags;
+  reg  [255:0] item_data;
+
+  // Ports, streams and entries
+  reg  [2*NPORTS-1:0]   line_state;
+  reg  [2*NPORTS-1:0]   line_channel;
+  reg  [NPORTS-1:0]     chunk_open;
+  reg  [3*NPORTS-1:0]   beat_index;
+  reg  [17*NPORTS-1:0]  received;
+  reg  [NSTREAMS-1:0]   fill_slot;
+  reg  [NSTREAMS-1:0]   stop_sent;
+  reg  [NSTREAMS-1:0]   stop_pick;
+  reg  [2*NENTRIES-1:0] entry_state;
+  reg  [9*NENTRIES-1:0] entry_bytes;
+  reg  [NENTRIES-1:0]   entry_status;
+
+  // Port and stream of the stage item and of the offered item
+  wire [NPORTS-1:0]   item_port_hit;
+  wire [NPORTS-1:0]   offer_port_hit;
+  wire [NSTREAMS-1:0] item_stream_hit;
+  wire [NSTREAMS-1:0] offer_stream_hit;
+  wire [NSTREAMS-1:0] stream_inside;
+  wire [NSTREAMS-1:0] fill_free;
+  wire [4*NSTREAMS-1:0] stop_code;
+
+  genvar p;
+  genvar s;
+  genvar e;
+  generate
+    for (p = 0; p < NPORTS; p = p + 1) begin : port_hit
+      localparam integer PORT = FIRST_PORT + p;
+      assign item_port_hit[p] = (item_stream[3:2] == PORT[1:0]);
+      assign offer_port_hit[p] = (pk_stream[3:2] == PORT[1:0]);
+    end
+    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_hit
+      localparam integer STREAM = FIRST_STREAM + s;
+      assign item_stream_hit[s] = (item_stream == STREAM[3:0]);
+      assign offer_stream_hit[s] = (pk_stream == STREAM[3:0]);
+      assign stream_inside[s] = (line_state[2*(s/4) +: 2] != LINE_IDLE) & (line_channel[2*(s/4) +: 2] == STREAM[1:0]);
+      assign fill_free[s] = (entry_state[4*s + 2*fill_slot[s] +: 2] == ENTRY_FREE);
+      assign stop_code[4*s +: 4] = stop_pick[s] ? STREAM[3:0] : 4'd0;
+    end
+  endgenerate
+
+  reg  [1:0]   item_line_state;
+  reg  [1:0]   item_line_channel;
+  reg          item_chunk_open;
+  reg  [2:0]   item_beat_index;
+  reg  [16:0]  item_received;
+  reg          item_fill_slot;
+  reg          item_fill_free;
+  reg          offer_line_ready;
+  reg  [2:0]   offer_beat_index;
+  reg          offer_fill_slot;
+  reg  [3:0]   stop_stream;
+
+  always @* begin
+    item_line_state = LINE_IDLE;
+    item_line_channel = 2'd0;
+    item_chunk_open = 1'b0;
+    item_beat_index = 3'd0;
+    item_received = 17'd0;
+    offer_line_ready = 1'b0;
+    offer_beat_index = 3'd0;
+    for (i = 0; i < NPORTS; i = i + 1) begin
+      item_line_state = item_line_state | ({2{item_port_hit[i]}} & line_state[2*i +: 2]);
+      item_line_channel = item_line_channel | ({2{item_port_hit[i]}} & line_channel[2*i +: 2]);
+      item_chunk_open = item_chunk_open | (item_port_hit[i] & chunk_open[i]);
+      item_beat_index = item_beat_index | ({3{item_port_hit[i]}} & beat_index[3*i +: 3]);
+      item_received = item_received | ({17{item_port_hit[i]}} & received[17*i +: 17]);
+      offer_line_ready = offer_line_ready
+                       | (offer_port_hit[i] & (line_state[2*i +: 2] == LINE_OPEN)
+                          & (line_channel[2*i +: 2] == pk_stream[1:0]) & chunk_open[i]);
+      offer_beat_index = offer_beat_index | ({3{offer_port_hit[i]}} & beat_index[3*i +: 3]);
+    end
+  end
+
+  always @* begin
+    item_fill_slot = 1'b0;
+    item_fill_free = 1'b0;
+    offer_fill_slot = 1'b0;
+    stop_stream = 4'd0;
+    for (i = 0; i < NSTREAMS; i = i + 1) begin
+      item_fill_slot = item_fill_slot | (item_stream_hit[i] & fill_slot[i]);
+      item_fill_free = item_fill_free | (item_stream_hit[i] & fill_free[i]);
+      offer_fill_slot = offer_fill_slot | (offer_stream_hit[i] & fill_slot[i]);
+      stop_stream = stop_stream | stop_code[4*i +: 4];
+    end
+  end
+
+  // Stage loading
+  wire         item_line_ok = (item_line_state == LINE_OPEN) & (item_line_channel == item_stream[1:0]);
+  wire         eval_drop = (stage == STAGE_EVAL) & (item_kind == ITEM_BEAT) & ~item_first & ~item_line_ok;
+  wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_drop;
+  wire         load_stop = stage_free & |(stop_pick & ~stop_sent & ~stream_inside);
+  wire         load_offer = pk_valid & stage_free & ~load_stop;
+  wire         load_item = load_stop | load_offer;
+  wire         offer_fast = (pk_kind == ITEM_BEAT) & ~pk_first & offer_line_ready;
+
+  assign pk_ready = stage_free & ~load_stop;
+
+  wire         line_answer = (stage == STAGE_LINE) & rsp_valid;
+  wire         close_answer = (stage == STAGE_CLOSE) & rsp_valid;
+  wire         record_load = close_answer & rsp_accept;
+  wire         open_done = (stage == STAGE_OPEN) & req_done;
+  wire         granted = (stage == STAGE_READY) & write_grant;
+  wire         chunk_done = granted & (is_record | item_last | (beat == 3'd7));
+  wire         eval_commit = (stage == STAGE_EVAL) & (item_kind == ITEM_BEAT) & ~item_first
+                           & item_line_ok & item_chunk_open;
+
+  always @* begin
+    stage_next = stage;
+    case (stage)
+      STAGE_EMPTY, STAGE_WRITTEN: begin
+        if (load_offer & offer_fast)
+          stage_next = STAGE_READY;
+        else if (load_item)
+          stage_next = STAGE_EVAL;
+        else
+          stage_next = STAGE_EMPTY;
+      end
+      STAGE_EVAL: begin
+        if (eval_drop) begin
+          if (load_offer & offer_fast)
+            stage_next = STAGE_READY;
+          else if (load_item)
+            stage_next = STAGE_EVAL;
+          else
+            stage_next = STAGE_EMPTY;
+        end else if (item_kind == ITEM_BEAT) begin
+          if (item_first)
+            stage_next = STAGE_LINE;
+          else if (item_chunk_open)
+            stage_next = STAGE_READY;
+          else
+            stage_next = STAGE_SLOT;
+        end else if (item_kind == ITEM_FRAME_END) begin
+          stage_next = STAGE_CLOSE_SLOT;
+        end else begin
+          stage_next = STAGE_MISC;
+        end
+      end
+      STAGE_LINE: begin
+        if (rsp_valid)
+          stage_next = rsp_accept ? STAGE_SLOT : STAGE_EMPTY;
+      end
+      STAGE_SLOT: begin
+        if (item_fill_free)
+          stage_next = STAGE_OPEN;
+      end
+      STAGE_OPEN: begin
+        if (req_done)
+          stage_next = STAGE_READY;
+      end
+      STAGE_READY: begin
+        if (write_grant)
+          stage_next = (item_last & ~is_record) ? STAGE_END : STAGE_WRITTEN;
+      end
+      STAGE_END, STAGE_MISC: begin
+        if (req_done)
+          stage_next = STAGE_EMPTY;
+      end
+      STAGE_CLOSE_SLOT: begin
+        if (item_fill_free)
+          stage_next = STAGE_CLOSE;
+      end
+      STAGE_CLOSE: begin
+        if (rsp_valid)
+          stage_next = rsp_accept ? STAGE_OPEN : STAGE_EMPTY;
+      end
+      default: stage_next = STAGE_EMPTY;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      stage <= STAGE_EMPTY;
+    else
+      stage <= stage_next;
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      issued <= 1'b0;
+    else if (stage_next != stage)
+      issued <= 1'b0;
+    else if (req_taken)
+      issued <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      is_record <= 1'b0;
+    else if (load_item)
+      is_record <= 1'b0;
+    else if (record_load)
+      is_record <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      waiting <= 1'b0;
+    else
+      waiting <= (stage == STAGE_READY) & ~write_grant;
+  end
+
+  // Bank and beat of the committed beat
+  always @(posedge clk) begin
+    if (load_offer & offer_fast) begin
+      slot <= offer_fill_slot;
+      beat <= offer_beat_index;
+    end else if (eval_commit | open_done) begin
+      slot <= item_fill_slot;
+      beat <= is_record ? 3'd0 : item_beat_index;
+    end
+  end
+
+  // Item registers, clocked only when an item or a status record arrives
+  wire         item_clk;
+  wire         data_clk;
+
+  clock_gate u_item_gate (
+    .clk       (clk),
+    .enable    (load_item),
+    .test_en   (test_en),
+    .gated_clk (item_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    ((load_offer & (pk_kind == ITEM_BEAT)) | record_load),
+    .test_en   (test_en),
+    .gated_clk (data_clk)
+  );
+
+  always @(posedge item_clk) begin
+    item_kind <= load_stop ? ITEM_FRAME_END : pk_kind;
+    item_stream <= load_stop ? stop_stream : pk_stream;
+    item_flags <= load_stop ? FLAG_STOPPED : pk_flags;
+    item_bytes <= pk_bytes;
+    item_first <= pk_first;
+    item_last <= pk_last;
+    item_line_bytes <= pk_line_bytes;
+    item_frame <= pk_frame;
+  end
+
+  always @(posedge data_clk) begin
+    item_data <= record_load ? rsp_record : pk_data;
+  end
+
+  // Line and chunk state of each port
+  generate
+    for (p = 0; p < NPORTS; p = p + 1) begin : port_state
+      wire here = item_port_hit[p];
+      wire data_granted = granted & ~is_record & here;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          line_state[2*p +: 2] <= LINE_IDLE;
+          line_channel[2*p +: 2] <= 2'd0;
+        end else if (line_answer & here) begin
+          line_channel[2*p +: 2] <= item_stream[1:0];
+          if (rsp_accept)
+            line_state[2*p +: 2] <= LINE_OPEN;
+          else
+            line_state[2*p +: 2] <= item_last ? LINE_IDLE : LINE_DROP;
+        end else if (data_granted & item_last) begin
+          line_state[2*p +: 2] <= LINE_IDLE;
+        end else if (eval_drop & here & item_last & (item_line_state == LINE_DROP)) begin
+          line_state[2*p +: 2] <= LINE_IDLE;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          chunk_open[p] <= 1'b0;
+        else if (line_answer & here)
+          chunk_open[p] <= 1'b0;
+        else if (open_done & ~is_record & here)
+          chunk_open[p] <= 1'b1;
+        else if (data_granted & chunk_done)
+          chunk_open[p] <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          beat_index[3*p +: 3] <= 3'd0;
+          received[17*p +: 17] <= 17'd0;
+        end else if (line_answer & here) begin
+          beat_index[3*p +: 3] <= 3'd0;
+          received[17*p +: 17] <= 17'd0;
+        end else if (data_granted) begin
+          beat_index[3*p +: 3] <= beat + 3'd1;
+          received[17*p +: 17] <= item_received + {11'd0, item_bytes};
+        end
+      end
+    end
+  endgenerate
+
+  // Fill slot of each stream, and its stop request
+  wire [NSTREAMS-1:0] stop_candidates = stop_close & ~stop_sent & ~stream_inside;
+
+  always @(posedge clk) begin
+    if (reset)
+      stop_pick <= {NSTREAMS{1'b0}};
+    else
+      stop_pick <= stop_candidates & (~stop_candidates + STREAM_ONE);
+  end
+
+  generate
+    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_state
+      always @(posedge clk) begin
+        if (reset)
+          fill_slot[s] <= 1'b0;
+        else if (chunk_done & item_stream_hit[s])
+          fill_slot[s] <= ~fill_slot[s];
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          stop_sent[s] <= 1'b0;
+        else if (load_stop & stop_pick[s])
+          stop_sent[s] <= 1'b1;
+        else if (~stop_close[s])
+          stop_sent[s] <= 1'b0;
+      end
+    end
+  endgenerate
+
+  // Chunk table
+  generate
+    for (e = 0; e < NENTRIES; e = e + 1) begin : entry
+      localparam integer INDEX = 2 * FIRST_STREAM + e;
+      wire here = item_stream_hit[e/2] & (slot == INDEX[0]);
+      wire filling = item_stream_hit[e/2] & (item_fill_slot == INDEX[0]);
+
+      always @(posedge clk) begin
+        if (reset)
+          entry_state[2*e +: 2] <= ENTRY_FREE;
+        else if (free_valid & (free_entry == INDEX[4:0]))
+          entry_state[2*e +: 2] <= ENTRY_FREE;
+        else if (open_done & filling)
+          entry_state[2*e +: 2] <= ENTRY_FILLING;
+        else if (chunk_done & here)
+          entry_state[2*e +: 2] <= ENTRY_COMPLETE;
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          entry_bytes[9*e +: 9] <= 9'd0;
+          entry_status[e] <= 1'b0;
+        end else if (chunk_done & here) begin
+          entry_bytes[9*e +: 9] <= is_record ? 9'd32 : ({1'b0, beat, 5'd0} + {3'd0, item_bytes});
+          entry_status[e] <= is_record;
+        end
+      end
+
+      // Both slots of a stream may show ready; egress keeps their order
+      assign ready[e] = (entry_state[2*e +: 2] == ENTRY_COMPLETE) & addr_ok[e];
+    end
+  endgenerate
+
+  assign bytes = entry_bytes;
+  assign status = entry_status;
+
+  // Busy streams
+  wire         stage_holds = (stage != STAGE_EMPTY) & (stage != STAGE_WRITTEN);
+
+  generate
+    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_busy
+      assign busy[s] = stream_inside[s]
+                     | (entry_state[4*s +: 2] != ENTRY_FREE)
+                     | (entry_state[4*s + 2 +: 2] != ENTRY_FREE)
+                     | (stage_holds & item_stream_hit[s]);
+    end
+  endgenerate
+
+  // Requests
+  assign req_valid = ~issued & ((stage == STAGE_LINE) | (stage == STAGE_OPEN) | (stage == STAGE_END)
+                                | (stage == STAGE_MISC) | (stage == STAGE_CLOSE));
+  assign req_stream = item_stream;
+  assign req_slot = item_fill_slot;
+  assign req_frame = item_frame;
+  assign req_flags = item_flags;
+
+  always @* begin
+    case (stage)
+      STAGE_LINE: req_kind = REQ_LINE_OPEN;
+      STAGE_OPEN: req_kind = REQ_CHUNK_OPEN;
+      STAGE_CLOSE: req_kind = REQ_FRAME_CLOSE;
+      STAGE_MISC: req_kind = (item_kind == ITEM_FRAME_START) ? REQ_FRAME_START : REQ_LINE_END;
+      default: req_kind = REQ_LINE_END;
+    endcase
+  end
+
+  always @* begin
+    case (stage)
+      STAGE_LINE: req_bytes = item_line_bytes;
+      STAGE_END: req_bytes = item_received;
+      default: req_bytes = 17'd0;
+    endcase
+  end
+
+  // Write stage
+  assign write_request = (stage == STAGE_READY);
+  assign write_waiting = waiting;
+  assign write_bank = slot;
+  assign write_address = {item_stream, beat};
+  assign write_data = item_data;
+
+  // A written beat stays visible for one more cycle, because a read that
+  // sampled the macro at the write edge got the old word.
+  assign forward_valid = (stage == STAGE_READY) | (stage == STAGE_WRITTEN) | (stage == STAGE_END);
+  assign forward_index = {item_stream, slot, beat};
+
+endmodule
