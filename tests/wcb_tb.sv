@@ -1,0 +1,792 @@
+// Unit testbench of the write-combining buffer
+`timescale 1ns/1ps
+
+module wcb_tb;
+
+  parameter int PACKERS = 2;
+
+  localparam int KIND_BEAT = 0;
+  localparam int KIND_FRAME_START = 1;
+  localparam int KIND_FRAME_END = 2;
+  localparam int KIND_DROPPED_LINE = 3;
+
+  localparam int REQ_FRAME_START = 0;
+  localparam int REQ_LINE_OPEN = 1;
+  localparam int REQ_CHUNK_OPEN = 2;
+  localparam int REQ_LINE_END = 3;
+  localparam int REQ_FRAME_CLOSE = 4;
+
+  localparam int FLAG_CRC = 8'h01;
+  localparam int FLAG_ECC = 8'h02;
+  localparam int FLAG_STOPPED = 8'h40;
+  localparam int FLAG_LENGTH = 8'h80;
+
+  // Clock, cycle count, watchdog
+  logic clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int errors = 0;
+  int corrupt_read = -1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("wcb_tb: ERROR at cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Device under test
+  logic                   reset;
+  logic [PACKERS-1:0]     pk_valid = '0;
+  wire  [PACKERS-1:0]     pk_ready;
+  logic [PACKERS*2-1:0]   pk_kind;
+  logic [PACKERS*4-1:0]   pk_stream;
+  logic [PACKERS*256-1:0] pk_data;
+  logic [PACKERS*6-1:0]   pk_bytes;
+  logic [PACKERS-1:0]     pk_first;
+  logic [PACKERS-1:0]     pk_last;
+  logic [PACKERS*17-1:0]  pk_line_bytes;
+  logic [PACKERS*16-1:0]  pk_frame;
+  logic [PACKERS*8-1:0]   pk_flags;
+
+  wire                    ag_req_valid;
+  logic                   ag_req_ready = 1'b0;
+  wire  [2:0]             ag_req_kind;
+  wire  [3:0]             ag_req_stream;
+  wire                    ag_req_slot;
+  wire  [15:0]            ag_req_frame;
+  wire  [16:0]            ag_req_bytes;
+  wire  [7:0]             ag_req_flags;
+  logic                   ag_rsp_valid = 1'b0;
+  logic                   ag_rsp_accept = 1'b0;
+  logic [255:0]           ag_rsp_record = '0;
+  logic [31:0]            ag_addr_ok = '0;
+  logic [15:0]            stop_close = '0;
+
+  wire  [31:0]            ck_ready;
+  wire  [32*9-1:0]        ck_bytes;
+  wire  [31:0]            ck_status;
+  logic                   rd_valid = 1'b0;
+  logic [4:0]             rd_entry = '0;
+  logic [2:0]             rd_beat = '0;
+  wire  [255:0]           rd_data;
+  logic                   ck_free_valid = 1'b0;
+  logic [4:0]             ck_free_entry = '0;
+  wire  [15:0]            wcb_busy;
+
+  wcb #(
+    .PACKERS (PACKERS)
+  ) dut (
+    .clk           (clk),
+    .reset         (reset),
+    .test_en       (1'b0),
+    .pk_valid      (pk_valid),
+    .pk_ready      (pk_ready),
+    .pk_kind       (pk_kind),
+    .pk_stream     (pk_stream),
+    .pk_data       (pk_data),
+    .pk_bytes      (pk_bytes),
+    .pk_first      (pk_first),
+    .pk_last       (pk_last),
+    .pk_line_bytes (pk_line_bytes),
+    .pk_frame      (pk_frame),
+    .pk_flags      (pk_flags),
+    .ag_req_valid  (ag_req_valid),
+    .ag_req_ready  (ag_req_ready),
+    .ag_req_kind   (ag_req_kind),
+    .ag_req_stream (ag_req_stream),
+    .ag_req_slot   (ag_req_slot),
+    .ag_req_frame  (ag_req_frame),
+    .ag_req_bytes  (ag_req_bytes),
+    .ag_req_flags  (ag_req_flags),
+    .ag_rsp_valid  (ag_rsp_valid),
+    .ag_rsp_accept (ag_rsp_accept),
+    .ag_rsp_record (ag_rsp_record),
+    .ag_addr_ok    (ag_addr_ok),
+    .stop_close    (stop_close),
+    .ck_ready      (ck_ready),
+    .ck_bytes      (ck_bytes),
+    .ck_status     (ck_status),
+    .rd_valid      (rd_valid),
+    .rd_entry      (rd_entry),
+    .rd_beat       (rd_beat),
+    .rd_data       (rd_data),
+    .ck_free_valid (ck_free_valid),
+    .ck_free_entry (ck_free_entry),
+    .wcb_busy      (wcb_busy)
+  );
+
+  // Plan: packer items, and per stream the requests and chunks they must give
+  typedef struct {
+    int           kind;
+    int           stream;
+    logic [255:0] data;
+    int           bytes;
+    bit           first;
+    bit           last;
+    int           line_bytes;
+    int           frame;
+    int           flags;
+    int           gate;
+  } item_t;
+
+  typedef struct {
+    int kind;
+    int value;
+    int flags;
+    bit refuse;
+    int slot;
+  } request_t;
+
+  typedef struct {
+    int           bytes;
+    bit           status;
+    int           slot;
+    logic [255:0] data [8];
+  } chunk_t;
+
+  item_t    port_items [4][$];
+  // Sized for the most packers, since a simulator mishandled queue arrays of
+  // other sizes
+  item_t    packer_items [4][$];
+  request_t want_requests [16][$];
+  chunk_t   want_chunks [16][$];
+  int       plan_fill [16];
+  int       plan_closes [16];
+  int       beat_cycles [16][$];
+
+  function automatic int packer_of(int stream);
+    return ((stream / 4) * PACKERS) / 4;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [255:0] record_of(int stream, int count);
+    return {64'hc0de_0000_0000_0000 | 64'(stream), 64'(count) << 8, 64'h5eed_0000_0000_0000 | 64'(stream * 256 + count),
+            64'h1234_5678_9abc_def0 ^ 64'(count)};
+  endfunction
+
+  function automatic item_t make_item(int kind, int stream, int gate);
+    item_t item;
+    item.kind = kind;
+    item.stream = stream;
+    item.data = '0;
+    item.bytes = 0;
+    item.first = 1'b0;
+    item.last = 1'b0;
+    item.line_bytes = 0;
+    item.frame = 0;
+    item.flags = 0;
+    item.gate = gate;
+    return item;
+  endfunction
+
+  function automatic void plan_frame_start(int stream, int frame, int gate);
+    item_t item = make_item(KIND_FRAME_START, stream, gate);
+    item.frame = frame;
+    port_items[stream / 4].push_back(item);
+    want_requests[stream].push_back('{kind: REQ_FRAME_START, value: frame, flags: 0, refuse: 1'b0, slot: 0});
+  endfunction
+
+  // A line, gated as a whole or one gate per beat from beat_gate on
+  function automatic void plan_line(int stream, int nbytes, bit refuse, int flags, int gate, int beat_gate);
+    int     nbeats = (nbytes + 31) / 32;
+    chunk_t chunk;
+    int     in_chunk = 0;
+    want_requests[stream].push_back('{kind: REQ_LINE_OPEN, value: nbytes, flags: 0, refuse: refuse, slot: 0});
+    for (int b = 0; b < nbeats; b++) begin
+      item_t item = make_item(KIND_BEAT, stream, (beat_gate >= 0) ? beat_gate + b : gate);
+      item.data = random_beat();
+      item.bytes = (b == nbeats - 1) ? nbytes - 32 * b : 32;
+      item.first = (b == 0);
+      item.last = (b == nbeats - 1);
+      item.line_bytes = nbytes;
+      item.flags = item.last ? flags : 0;
+      port_items[stream / 4].push_back(item);
+      if (!refuse) begin
+        if (in_chunk == 0) begin
+          chunk.slot = plan_fill[stream];
+          want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
+                                            slot: plan_fill[stream]});
+        end
+        chunk.data[in_chunk] = item.data;
+        in_chunk++;
+        if (in_chunk == 8 || item.last) begin
+          chunk.bytes = 32 * (in_chunk - 1) + item.bytes;
+          chunk.status = 1'b0;
+          want_chunks[stream].push_back(chunk);
+          plan_fill[stream] ^= 1;
+          in_chunk = 0;
+        end
+      end
+    end
+    if (!refuse)
+      want_requests[stream].push_back('{kind: REQ_LINE_END, value: nbytes, flags: flags, refuse: 1'b0, slot: 0});
+  endfunction
+
+  function automatic void plan_dropped_line(int stream, int gate);
+    item_t item = make_item(KIND_DROPPED_LINE, stream, gate);
+    item.flags = FLAG_LENGTH;
+    port_items[stream / 4].push_back(item);
+    want_requests[stream].push_back('{kind: REQ_LINE_END, value: 0, flags: FLAG_LENGTH, refuse: 1'b0, slot: 0});
+  endfunction
+
+  // The frame close is accepted, so a status record chunk follows
+  function automatic void plan_close(int stream, int flags);
+    chunk_t chunk;
+    want_requests[stream].push_back('{kind: REQ_FRAME_CLOSE, value: 0, flags: flags, refuse: 1'b0,
+                                      slot: plan_fill[stream]});
+    want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
+                                      slot: plan_fill[stream]});
+    chunk.bytes = 32;
+    chunk.status = 1'b1;
+    chunk.slot = plan_fill[stream];
+    chunk.data[0] = record_of(stream, plan_closes[stream]);
+    want_chunks[stream].push_back(chunk);
+    plan_fill[stream] ^= 1;
+    plan_closes[stream]++;
+  endfunction
+
+  function automatic void plan_frame_end(int stream, int flags, int gate);
+    item_t item = make_item(KIND_FRAME_END, stream, gate);
+    item.flags = flags;
+    port_items[stream / 4].push_back(item);
+    plan_close(stream, flags);
+  endfunction
+
+  // Port items go to their packer, interleaved at random in port order
+  function automatic void merge_ports();
+    for (int k = 0; k < PACKERS; k++) begin
+      forever begin
+        int choices [$];
+        for (int p = 0; p < 4; p++)
+          if (packer_of(4 * p) == k && port_items[p].size() > 0)
+            choices.push_back(p);
+        if (choices.size() == 0)
+          break;
+        begin
+          int p = choices[$urandom_range(choices.size() - 1)];
+          packer_items[k].push_back(port_items[p].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  // Packer drivers
+  int gate_level = 0;
+  int valid_percent = 100;
+
+  logic [PACKERS-1:0] pk_valid_next;
+  item_t              pk_item_next [4];
+  item_t              pk_item [4];
+
+  always @(negedge clk) begin
+    for (int k = 0; k < PACKERS; k++) begin
+      if (pk_valid[k] && pk_ready[k]) begin
+        if (pk_item[k].kind == KIND_BEAT)
+          beat_cycles[pk_item[k].stream].push_back(cycle);
+        void'(packer_items[k].pop_front());
+        pk_valid_next[k] = 1'b0;
+      end
+      if (pk_valid[k] && !pk_ready[k]) begin
+        pk_valid_next[k] = 1'b1;
+      end else if (packer_items[k].size() > 0 && packer_items[k][0].gate <= gate_level
+                   && $urandom_range(99) < valid_percent) begin
+        pk_valid_next[k] = 1'b1;
+        pk_item_next[k] = packer_items[k][0];
+      end else begin
+        pk_valid_next[k] = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < PACKERS; k++) begin
+      pk_valid[k] <= reset ? 1'b0 : pk_valid_next[k];
+      if (pk_valid_next[k]) begin
+        pk_item[k] <= pk_item_next[k];
+        pk_kind[2*k +: 2] <= 2'(pk_item_next[k].kind);
+        pk_stream[4*k +: 4] <= 4'(pk_item_next[k].stream);
+        pk_data[256*k +: 256] <= pk_item_next[k].data;
+        pk_bytes[6*k +: 6] <= 6'(pk_item_next[k].bytes);
+        pk_first[k] <= pk_item_next[k].first;
+        pk_last[k] <= pk_item_next[k].last;
+        pk_line_bytes[17*k +: 17] <= 17'(pk_item_next[k].line_bytes);
+        pk_frame[16*k +: 16] <= 16'(pk_item_next[k].frame);
+        pk_flags[8*k +: 8] <= 8'(pk_item_next[k].flags);
+      end
+    end
+  end
+
+  // Address generator model
+  typedef struct {
+    int           due;
+    bit           accept;
+    logic [255:0] record;
+  } answer_t;
+
+  answer_t      answers [$];
+  int           addr_timer [32];
+  bit           frame_open [16];
+  int           close_count [16];
+  logic         ag_req_ready_next;
+  logic         rsp_valid_next;
+  logic         rsp_accept_next;
+  logic [255:0] rsp_record_next;
+  logic [31:0]  addr_ok_next;
+  logic [15:0]  stop_next = '0;
+  bit           stop_wanted [16];
+  bit           stop_done [16];
+  int           ready_percent = 70;
+
+  initial begin
+    for (int e = 0; e < 32; e++)
+      addr_timer[e] = -1;
+  end
+
+  always @(negedge clk) begin
+    addr_ok_next = ag_addr_ok;
+    for (int e = 0; e < 32; e++) begin
+      if (addr_timer[e] == 0)
+        addr_ok_next[e] = 1'b1;
+      if (addr_timer[e] >= 0)
+        addr_timer[e]--;
+    end
+    if (ck_free_valid)
+      addr_ok_next[ck_free_entry] = 1'b0;
+
+    if (ag_req_valid && ag_req_ready) begin
+      automatic int stream = ag_req_stream;
+      automatic request_t want;
+      if (want_requests[stream].size() == 0) begin
+        fail($sformatf("stream %0d: unexpected request kind %0d", stream, ag_req_kind));
+        want = '{kind: -1, value: 0, flags: 0, refuse: 1'b0, slot: 0};
+      end else begin
+        want = want_requests[stream].pop_front();
+        if (ag_req_kind != want.kind)
+          fail($sformatf("stream %0d: request kind %0d, expected %0d", stream, ag_req_kind, want.kind));
+      end
+      case (ag_req_kind)
+        REQ_FRAME_START: begin
+          if (ag_req_frame != 16'(want.value))
+            fail($sformatf("stream %0d: frame start number %0d, expected %0d", stream, ag_req_frame, want.value));
+          frame_open[stream] = 1'b1;
+        end
+        REQ_LINE_OPEN: begin
+          if (ag_req_bytes != 17'(want.value))
+            fail($sformatf("stream %0d: line open bytes %0d, expected %0d", stream, ag_req_bytes, want.value));
+          answers.push_back('{due: cycle + $urandom_range(2), accept: !want.refuse, record: '0});
+        end
+        REQ_CHUNK_OPEN: begin
+          automatic int entry = {ag_req_stream, ag_req_slot};
+          if (ag_req_slot != 1'(want.slot))
+            fail($sformatf("stream %0d: chunk open in slot %0d, expected %0d", stream, ag_req_slot, want.slot));
+          addr_ok_next[entry] = 1'b0;
+          addr_timer[entry] = $urandom_range(3);
+        end
+        REQ_LINE_END: begin
+          if (ag_req_bytes != 17'(want.value) || ag_req_flags != 8'(want.flags))
+            fail($sformatf("stream %0d: line end %0d bytes flags %02x, expected %0d flags %02x",
+                           stream, ag_req_bytes, ag_req_flags, want.value, want.flags));
+        end
+        REQ_FRAME_CLOSE: begin
+          if (ag_req_slot != 1'(want.slot) || ag_req_flags != 8'(want.flags))
+            fail($sformatf("stream %0d: frame close slot %0d flags %02x, expected slot %0d flags %02x",
+                           stream, ag_req_slot, ag_req_flags, want.slot, want.flags));
+          answers.push_back('{due: cycle + $urandom_range(2), accept: frame_open[stream],
+                              record: record_of(stream, close_count[stream])});
+          if (frame_open[stream])
+            close_count[stream]++;
+          frame_open[stream] = 1'b0;
+          if (ag_req_flags == 8'(FLAG_STOPPED))
+            stop_done[stream] = 1'b1;
+        end
+        default: fail($sformatf("request kind %0d", ag_req_kind));
+      endcase
+    end
+
+    for (int s = 0; s < 16; s++)
+      stop_next[s] = stop_wanted[s] & ~stop_done[s];
+
+    rsp_valid_next = 1'b0;
+    if (answers.size() > 0 && answers[0].due <= cycle) begin
+      automatic answer_t answer = answers.pop_front();
+      rsp_valid_next = 1'b1;
+      rsp_accept_next = answer.accept;
+      rsp_record_next = answer.record;
+    end
+    ag_req_ready_next = ($urandom_range(99) < ready_percent);
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ag_req_ready <= 1'b0;
+      ag_rsp_valid <= 1'b0;
+      ag_addr_ok <= '0;
+      stop_close <= '0;
+    end else begin
+      ag_req_ready <= ag_req_ready_next;
+      ag_rsp_valid <= rsp_valid_next;
+      ag_rsp_accept <= rsp_accept_next;
+      ag_rsp_record <= rsp_record_next;
+      ag_addr_ok <= addr_ok_next;
+      stop_close <= stop_next;
+    end
+  end
+
+  // Egress model and forwarding probes, sharing the read port
+  typedef struct {
+    int           cycle;
+    int           entry;
+    int           beat;
+    logic [255:0] data;
+    bit           probe;
+  } read_t;
+
+  int           phase_streams [$];
+  read_t        reads [$];
+  read_t        probe_log [$];
+  bit           probe_mode = 1'b0;
+  int           probe_beat = 1;
+  bit           reading = 1'b0;
+  bit           stale [32];
+  bit           turn [16];
+  int           read_entry;
+  int           read_beats;
+  int           read_next;
+  int           free_at;
+  chunk_t       read_chunk;
+  int           read_count = 0;
+  int           chunks_read = 0;
+  logic         rd_valid_next;
+  logic [4:0]   rd_entry_next;
+  logic [2:0]   rd_beat_next;
+  logic         free_next;
+  logic [4:0]   free_entry_next;
+
+  always @(negedge clk) begin
+    while (reads.size() > 0 && reads[0].cycle + 2 == cycle) begin
+      automatic read_t read = reads.pop_front();
+      automatic logic [255:0] want = read.data;
+      if (read_count == corrupt_read)
+        want[0] = ~want[0];
+      read_count++;
+      if (read.probe) begin
+        read.data = rd_data;
+        probe_log.push_back(read);
+      end else if (rd_data !== want) begin
+        fail($sformatf("entry %0d beat %0d: read %h, expected %h", read.entry, read.beat, rd_data, want));
+      end
+    end
+
+    for (int e = 0; e < 32; e++)
+      if (!ck_ready[e])
+        stale[e] = 1'b0;
+
+    rd_valid_next = 1'b0;
+    free_next = 1'b0;
+    if (probe_mode) begin
+      // Beat b of the second line is read in every cycle until three cycles
+      // after it was taken, from the stream of packer b % PACKERS
+      automatic int stream = phase_streams[probe_beat % PACKERS];
+      if (beat_cycles[stream].size() > 16 + probe_beat && cycle + 1 > beat_cycles[stream][16 + probe_beat] + 3) begin
+        probe_beat++;
+        stream = phase_streams[probe_beat % PACKERS];
+      end
+      if (probe_beat <= 7) begin
+        rd_valid_next = 1'b1;
+        rd_entry_next = 5'(2 * stream);
+        rd_beat_next = 3'(probe_beat);
+        reads.push_back('{cycle: cycle + 1, entry: 2 * stream, beat: probe_beat, data: '0, probe: 1'b1});
+      end
+    end else if (reading) begin
+      if (read_next < read_beats) begin
+        if ($urandom_range(99) < 80) begin
+          rd_valid_next = 1'b1;
+          rd_entry_next = 5'(read_entry);
+          rd_beat_next = 3'(read_next);
+          reads.push_back('{cycle: cycle + 1, entry: read_entry, beat: read_next,
+                            data: read_chunk.data[read_next], probe: 1'b0});
+          read_next++;
+          free_at = cycle + 1 + $urandom_range(2);
+        end
+      end else if (cycle >= free_at) begin
+        free_next = 1'b1;
+        free_entry_next = 5'(read_entry);
+        stale[read_entry] = 1'b1;
+        reading = 1'b0;
+        chunks_read++;
+      end
+    end else if ((ck_ready & ~stale_mask()) != 0 && $urandom_range(99) < 60) begin
+      automatic int choices [$];
+      // Both slots of a stream may be ready; they are taken in slot order
+      for (int e = 0; e < 32; e++)
+        if (ck_ready[e] && !stale[e] && turn[e / 2] == 1'(e % 2))
+          choices.push_back(e);
+      if (choices.size() > 0) begin
+        automatic int stream;
+        read_entry = choices[$urandom_range(choices.size() - 1)];
+        stream = read_entry / 2;
+        turn[stream] = ~turn[stream];
+        if (want_chunks[stream].size() == 0) begin
+          fail($sformatf("entry %0d ready with no chunk expected", read_entry));
+          read_chunk.bytes = 32;
+        end else begin
+          read_chunk = want_chunks[stream].pop_front();
+          if (ck_bytes[9*read_entry +: 9] != 9'(read_chunk.bytes) || ck_status[read_entry] != read_chunk.status
+              || read_entry % 2 != read_chunk.slot)
+            fail($sformatf("entry %0d: %0d bytes status %0d, expected %0d bytes status %0d slot %0d", read_entry,
+                           ck_bytes[9*read_entry +: 9], ck_status[read_entry], read_chunk.bytes,
+                           read_chunk.status, read_chunk.slot));
+        end
+        read_beats = (read_chunk.bytes + 31) / 32;
+        read_next = 0;
+        reading = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [31:0] stale_mask();
+    logic [31:0] mask;
+    for (int e = 0; e < 32; e++)
+      mask[e] = stale[e];
+    return mask;
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rd_valid <= 1'b0;
+      ck_free_valid <= 1'b0;
+    end else begin
+      rd_valid <= rd_valid_next;
+      rd_entry <= rd_entry_next;
+      rd_beat <= rd_beat_next;
+      ck_free_valid <= free_next;
+      ck_free_entry <= free_entry_next;
+    end
+  end
+
+  // Bank arbitration rule, checked every cycle: per bank the waiting beat
+  // first, then the lowest packer
+  int conflicts = 0;
+  int age_conflicts = 0;
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      for (int b = 0; b < 2; b++) begin
+        automatic int want = -1;
+        automatic int requests = 0;
+        automatic int waiting = 0;
+        for (int k = 0; k < PACKERS; k++) begin
+          if (dut.write_request[k] && dut.write_bank[k] == 1'(b)) begin
+            requests++;
+            if (dut.write_waiting[k])
+              waiting++;
+          end
+        end
+        for (int k = PACKERS - 1; k >= 0; k--)
+          if (dut.write_request[k] && dut.write_bank[k] == 1'(b) && (dut.write_waiting[k] || waiting == 0))
+            want = k;
+        for (int k = 0; k < PACKERS; k++) begin
+          automatic bit granted = dut.write_grant[k] && dut.write_bank[k] == 1'(b);
+          if (granted != (k == want))
+            fail($sformatf("bank %0d: grant to packer %0d is %0d, expected packer %0d", b, k, granted, want));
+        end
+        if (requests > 1)
+          conflicts++;
+        if (waiting > 0 && requests > waiting)
+          age_conflicts++;
+      end
+    end
+  end
+
+  // Phases
+  localparam int DROP_STREAM = 1;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit drained();
+    if (reading || answers.size() > 0)
+      return 1'b0;
+    for (int k = 0; k < PACKERS; k++)
+      if (packer_items[k].size() > 0 || pk_valid[k])
+        return 1'b0;
+    for (int s = 0; s < 16; s++)
+      if (want_chunks[s].size() > 0 || want_requests[s].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drained(int limit, string what);
+    int start = cycle;
+    while (!drained()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s did not drain in %0d cycles", what, limit));
+        for (int s = 0; s < 16; s++)
+          if (want_chunks[s].size() > 0 || want_requests[s].size() > 0)
+            $display("wcb_tb:   stream %0d: %0d chunks and %0d requests left", s, want_chunks[s].size(),
+                     want_requests[s].size());
+        return;
+      end
+    end
+  endtask
+
+  int seed = 1;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("corrupt=%d", corrupt_read));
+    void'($urandom(seed));
+    reset = 1'b1;
+    wait_cycles(4);
+    reset = 1'b0;
+
+    // Line drop: a refused line of sixteen beats is taken one beat a cycle
+    plan_frame_start(DROP_STREAM, 7, 0);
+    plan_line(DROP_STREAM, 512, 1'b1, 0, 0, -1);
+    plan_line(DROP_STREAM, 64, 1'b0, FLAG_CRC, 0, -1);
+    plan_frame_end(DROP_STREAM, 0, 0);
+    merge_ports();
+    wait_drained(2000, "line drop");
+    for (int b = 2; b < 16; b++)
+      if (beat_cycles[DROP_STREAM][b] != beat_cycles[DROP_STREAM][b-1] + 1)
+        fail($sformatf("dropped beat %0d taken at cycle %0d, the one before at %0d", b,
+                       beat_cycles[DROP_STREAM][b], beat_cycles[DROP_STREAM][b-1]));
+
+    // Forwarding and bank conflicts: the same beat of one stream per packer,
+    // all in bank 0, offered together while one stream is probed
+    for (int k = 0; k < PACKERS; k++)
+      phase_streams.push_back((k == 0) ? 0 : 4 * ((4 * k + PACKERS - 1) / PACKERS));
+    foreach (phase_streams[i]) begin
+      plan_frame_start(phase_streams[i], 100 + i, 0);
+      plan_line(phase_streams[i], 512, 1'b0, 0, 0, -1);
+      plan_line(phase_streams[i], 256, 1'b0, 0, 0, 1);
+      plan_frame_end(phase_streams[i], FLAG_ECC, 9);
+    end
+    merge_ports();
+    begin
+      automatic int start = cycle;
+      automatic bit waiting = 1'b1;
+      while (waiting && cycle - start < 2000) begin
+        @(negedge clk);
+        waiting = reading;
+        foreach (phase_streams[i])
+          if (want_chunks[phase_streams[i]].size() != 2 || beat_cycles[phase_streams[i]].size() != 16)
+            waiting = 1'b1;
+      end
+    end
+    probe_mode = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      automatic int start = cycle;
+      automatic bit waiting = 1'b1;
+      gate_level = b + 1;
+      while (waiting && cycle - start < 500) begin
+        @(negedge clk);
+        waiting = 1'b0;
+        foreach (phase_streams[i])
+          if (beat_cycles[phase_streams[i]].size() < 17 + b)
+            waiting = 1'b1;
+      end
+      wait_cycles(4);
+    end
+    wait_cycles(4);
+    probe_mode = 1'b0;
+    gate_level = 9;
+    wait_drained(2000, "forwarding");
+
+    begin
+      automatic int checked = 0;
+      // Slot 0 held beat b of the first line before beat b of the second
+      foreach (probe_log[i]) begin
+        automatic read_t read = probe_log[i];
+        automatic int stream = read.entry / 2;
+        automatic int taken = beat_cycles[stream][16 + read.beat];
+        automatic logic [255:0] want = (read.cycle >= taken) ? packer_beat(stream, 16 + read.beat)
+                                                             : packer_beat(stream, read.beat);
+        if (read.data !== want)
+          fail($sformatf("probe of stream %0d beat %0d at cycle %0d (taken at %0d) read %h, expected %h", stream,
+                         read.beat, read.cycle, taken, read.data, want));
+        checked++;
+      end
+      if (checked < 20)
+        fail($sformatf("only %0d forwarding probes", checked));
+      $display("wcb_tb: %0d forwarding probes, %0d bank conflicts, %0d with a waiting beat", checked, conflicts,
+               age_conflicts);
+      if (PACKERS > 1 && conflicts == 0)
+        fail("no bank conflict was seen");
+      if (PACKERS > 2 && age_conflicts == 0)
+        fail("no waiting beat met a new one");
+    end
+
+    // Random traffic on every stream, with back pressure
+    valid_percent = 70;
+    for (int frame = 0; frame < 3; frame++) begin
+      for (int s = 0; s < 16; s++) begin
+        if ((s + frame) % 3 == 2)
+          continue;
+        plan_frame_start(s, 200 + frame, 10);
+        for (int line = 0; line < 3; line++) begin
+          automatic int sizes [] = '{1, 31, 32, 33, 250, 256, 257, 300, 512, 700, 64, 160};
+          automatic int roll = $urandom_range(99);
+          if (roll < 10)
+            plan_dropped_line(s, 10);
+          else
+            plan_line(s, sizes[$urandom_range(sizes.size() - 1)], roll < 25, (roll % 2) ? FLAG_CRC : 0, 10, -1);
+        end
+        if (!(s == 5 && frame == 2))
+          plan_frame_end(s, (frame == 1) ? FLAG_ECC : 0, 10);
+      end
+    end
+    merge_ports();
+    gate_level = 10;
+    wait_drained(20000, "random traffic");
+
+    // Stop: stream 5 was left with its frame open
+    plan_close(5, FLAG_STOPPED);
+    stop_wanted[5] = 1'b1;
+    wait_drained(2000, "stop");
+    if (stop_close != 16'd0)
+      fail("stop request still raised");
+
+    wait_cycles(10);
+    if (wcb_busy != 16'd0)
+      fail($sformatf("streams still busy: %04x", wcb_busy));
+    $display("wcb_tb: PACKERS=%0d, %0d chunks read, %0d reads", PACKERS, chunks_read, read_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // Beats offered by the packers, in order, per stream
+  item_t offered [16][$];
+
+  always @(negedge clk) begin
+    for (int k = 0; k < PACKERS; k++)
+      if (pk_valid[k] && pk_ready[k] && pk_item[k].kind == KIND_BEAT)
+        offered[pk_item[k].stream].push_back(pk_item[k]);
+  end
+
+  function automatic logic [255:0] packer_beat(int stream, int index);
+    return offered[stream][index].data;
+  endfunction
+
+  initial begin
+    #200000;
+    $display("wcb_tb: watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
