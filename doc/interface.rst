@@ -194,12 +194,17 @@ its payload, byte ``4k+j`` in lane ``j`` of the k-th payload word, followed
 directly by the two CRC bytes (low byte first), so that the CRC can share a
 word with the last payload bytes. ``csiN_valid`` may drop inside a burst, and
 a burst ends once the last CRC byte (or the header of a short packet) has
-been delivered. The next packet's header is always in a new word. At four
-lanes of 2.5 Gb/s a port delivers one word every ``rx_clk`` cycle.
+been delivered. The next packet's header is always in a new word, and
+``csiN_valid`` is low for at least one cycle between packets, as the lanes
+return to low power. At four lanes of 2.5 Gb/s a port delivers one word every
+``rx_clk`` cycle within a packet.
 
 The header ECC is the CSI-2 six-bit Hamming code over the 24 header bits
 (bits 7:6 of lane 3 are ignored). A single-bit error is corrected and counted,
-a double-bit error is counted and the packet is dropped. The payload CRC is
+a double-bit error is counted and the packet is dropped. Since the word count
+of such a header cannot be trusted, the port then ignores words until
+``csiN_valid`` has been low for a cycle. The same holds for a packet that is
+still running when ``rx_rst_n`` is released. The payload CRC is
 CRC-16 with polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, bits processed
 least significant first, no final inversion. A CRC error is counted and
 flagged in the frame status, but the line is still written.
