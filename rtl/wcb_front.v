@@ -102,6 +102,8 @@ module wcb_front #(
   reg  [3:0]   stage;
   reg  [3:0]   stage_next;
   reg          issued;
+  reg          item_drop;
+  reg          stop_any;
   reg          is_record;
   reg          waiting;
   reg          slot;
@@ -159,12 +161,12 @@ module wcb_front #(
   endgenerate
 
   reg  [1:0]   item_line_state;
-  reg  [1:0]   item_line_channel;
   reg          item_chunk_open;
   reg  [2:0]   item_beat_index;
   reg  [16:0]  item_received;
   reg          item_fill_slot;
   reg          item_fill_free;
+  reg          offer_line_open;
   reg          offer_line_ready;
   reg  [2:0]   offer_beat_index;
   reg          offer_fill_slot;
@@ -172,21 +174,21 @@ module wcb_front #(
 
   always @* begin
     item_line_state = LINE_IDLE;
-    item_line_channel = 2'd0;
     item_chunk_open = 1'b0;
     item_beat_index = 3'd0;
     item_received = 17'd0;
+    offer_line_open = 1'b0;
     offer_line_ready = 1'b0;
     offer_beat_index = 3'd0;
     for (i = 0; i < NPORTS; i = i + 1) begin
       item_line_state = item_line_state | ({2{item_port_hit[i]}} & line_state[2*i +: 2]);
-      item_line_channel = item_line_channel | ({2{item_port_hit[i]}} & line_channel[2*i +: 2]);
       item_chunk_open = item_chunk_open | (item_port_hit[i] & chunk_open[i]);
       item_beat_index = item_beat_index | ({3{item_port_hit[i]}} & beat_index[3*i +: 3]);
       item_received = item_received | ({17{item_port_hit[i]}} & received[17*i +: 17]);
-      offer_line_ready = offer_line_ready
-                       | (offer_port_hit[i] & (line_state[2*i +: 2] == LINE_OPEN)
-                          & (line_channel[2*i +: 2] == pk_stream[1:0]) & chunk_open[i]);
+      offer_line_open = offer_line_open
+                      | (offer_port_hit[i] & (line_state[2*i +: 2] == LINE_OPEN)
+                         & (line_channel[2*i +: 2] == pk_stream[1:0]));
+      offer_line_ready = offer_line_ready | (offer_port_hit[i] & chunk_open[i]);
       offer_beat_index = offer_beat_index | ({3{offer_port_hit[i]}} & beat_index[3*i +: 3]);
     end
   end
@@ -204,16 +206,19 @@ module wcb_front #(
     end
   end
 
-  // Stage loading
-  wire         item_line_ok = (item_line_state == LINE_OPEN) & (item_line_channel == item_stream[1:0]);
-  wire         eval_drop = (stage == STAGE_EVAL) & (item_kind == ITEM_BEAT) & ~item_first & ~item_line_ok;
+  // Stage loading. Whether a beat is dropped, and whether a stop may be
+  // loaded, is settled a cycle ahead in registers, so pk_ready is a few
+  // gates after the stage state. Nothing but this stage's own items changes
+  // a port's line state, so the early answers hold when they are used.
+  wire         offer_beat = (pk_kind == ITEM_BEAT) & ~pk_first;
+  wire         eval_drop = (stage == STAGE_EVAL) & item_drop;
   wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_drop;
-  wire         load_stop = stage_free & |(stop_pick & ~stop_sent & ~stream_inside);
-  wire         load_offer = pk_valid & stage_free & ~load_stop;
+  wire         load_stop = stage_free & stop_any;
+  wire         load_offer = pk_valid & stage_free & ~stop_any;
   wire         load_item = load_stop | load_offer;
-  wire         offer_fast = (pk_kind == ITEM_BEAT) & ~pk_first & offer_line_ready;
+  wire         offer_fast = offer_beat & offer_line_open & offer_line_ready;
 
-  assign pk_ready = stage_free & ~load_stop;
+  assign pk_ready = stage_free & ~stop_any;
 
   wire         line_answer = (stage == STAGE_LINE) & rsp_valid;
   wire         close_answer = (stage == STAGE_CLOSE) & rsp_valid;
@@ -222,7 +227,7 @@ module wcb_front #(
   wire         granted = (stage == STAGE_READY) & write_grant;
   wire         chunk_done = granted & (is_record | item_last | (beat == 3'd7));
   wire         eval_commit = (stage == STAGE_EVAL) & (item_kind == ITEM_BEAT) & ~item_first
-                           & item_line_ok & item_chunk_open;
+                           & ~item_drop & item_chunk_open;
 
   always @* begin
     stage_next = stage;
@@ -306,6 +311,13 @@ module wcb_front #(
 
   always @(posedge clk) begin
     if (reset)
+      item_drop <= 1'b0;
+    else if (load_item)
+      item_drop <= load_offer & offer_beat & ~offer_line_open;
+  end
+
+  always @(posedge clk) begin
+    if (reset)
       is_record <= 1'b0;
     else if (load_item)
       is_record <= 1'b0;
@@ -360,8 +372,9 @@ module wcb_front #(
     item_frame <= pk_frame;
   end
 
+  // Only a status record is loaded while a frame close is answered
   always @(posedge data_clk) begin
-    item_data <= record_load ? rsp_record : pk_data;
+    item_data <= (stage == STAGE_CLOSE) ? rsp_record : pk_data;
   end
 
   // Line and chunk state of each port
@@ -407,7 +420,7 @@ module wcb_front #(
           received[17*p +: 17] <= 17'd0;
         end else if (data_granted) begin
           beat_index[3*p +: 3] <= beat + 3'd1;
-          received[17*p +: 17] <= item_received + {11'd0, item_bytes};
+          received[17*p +: 17] <= received[17*p +: 17] + {11'd0, item_bytes};
         end
       end
     end
@@ -416,11 +429,17 @@ module wcb_front #(
   // Fill slot of each stream, and its stop request
   wire [NSTREAMS-1:0] stop_candidates = stop_close & ~stop_sent & ~stream_inside;
 
+  // A stop picked here is loaded in a later cycle, when the line of its
+  // stream may have been refused in between. Closing the frame then is
+  // harmless, since nothing of that line is written.
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       stop_pick <= {NSTREAMS{1'b0}};
-    else
+      stop_any <= 1'b0;
+    end else begin
       stop_pick <= stop_candidates & (~stop_candidates + STREAM_ONE);
+      stop_any <= |stop_candidates;
+    end
   end
 
   generate
