@@ -405,7 +405,12 @@ Credits. A posted write uses one posted-header credit and
 ``ceil(bytes / 16)`` posted-data credits; a read uses one non-posted-header
 credit. The block's counters are zero while ``fab_up`` is low and count the
 returns from then on, so the fabric returns its full allotment after
-``fab_up`` rises. A request starts only when its credits are all present.
+``fab_up`` rises. A request starts only when its credits are all present, and
+a chunk split at a 4 KB boundary takes all its data credits with its first
+write. The allotment must be at least 1 posted header, 16 posted-data and 1
+non-posted-header credit, so that a full chunk and a read can start, and at
+most 255 posted-header, 4,095 posted-data and 255 non-posted-header credits,
+the range of the block's counters.
 
 Completions arrive on ``fab_rx_*`` as a header beat followed by one to four
 data beats, each one descriptor. ``fab_rx_valid`` marks every beat. The fabric
