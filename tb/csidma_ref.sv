@@ -1,0 +1,889 @@
+// Reference model of csidma at its ports
+`timescale 1ns/1ps
+
+package csidma_ref;
+
+  typedef byte unsigned byte_queue[$];
+
+  localparam int DT_FRAME_START = 'h00;
+  localparam int DT_FRAME_END = 'h01;
+  localparam int DT_LINE_START = 'h02;
+  localparam int DT_LINE_END = 'h03;
+  localparam int DT_RAW8 = 'h2A;
+  localparam int DT_RAW10 = 'h2B;
+  localparam int DT_RAW12 = 'h2C;
+
+  localparam bit [7:0] FLAG_CRC = 8'h01;
+  localparam bit [7:0] FLAG_ECC = 8'h02;
+  localparam bit [7:0] FLAG_OVERFLOW = 8'h04;
+  localparam bit [7:0] FLAG_OVERRUN = 8'h08;
+  localparam bit [7:0] FLAG_NO_END = 8'h10;
+  localparam bit [7:0] FLAG_RX_RESET = 8'h20;
+  localparam bit [7:0] FLAG_STOPPED = 8'h40;
+  localparam bit [7:0] FLAG_LENGTH = 8'h80;
+
+  localparam int STREAMS = 16;
+  localparam int PORTS = 4;
+
+  // A packet that finished this close to a receive reset may or may not
+  // have reached the core when the front end was cleared.
+  localparam realtime RX_RESET_WINDOW_NS = 6 * 3.2;
+
+  // A descriptor delivered this close after a frame start makes the
+  // frame's outcome depend on internal latency, which the bench avoids.
+  localparam realtime DESCRIPTOR_RACE_NS = 300.0;
+
+  // Error reporting
+  int error_count = 0;
+  int error_limit = 20;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= error_limit)
+      $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %0t: %s", $realtime, message);
+  endfunction
+
+  // Random numbers, own generator so that runs repeat from +seed alone
+  class prng;
+    bit [63:0] state;
+
+    function new(int unsigned seed);
+      state = {32'h9E3779B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
+      if (state == 0)
+        state = 1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[47:16];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
+  // CSI-2 header ECC: six-bit Hamming code over the 24 header bits
+  function automatic bit [5:0] header_ecc(bit [23:0] h);
+    bit [5:0] p;
+    p[0] = h[0] ^ h[1] ^ h[2] ^ h[4] ^ h[5] ^ h[7] ^ h[10] ^ h[11] ^ h[13] ^ h[16] ^ h[20] ^ h[21] ^ h[22] ^ h[23];
+    p[1] = h[0] ^ h[1] ^ h[3] ^ h[4] ^ h[6] ^ h[8] ^ h[10] ^ h[12] ^ h[14] ^ h[17] ^ h[20] ^ h[21] ^ h[22] ^ h[23];
+    p[2] = h[0] ^ h[2] ^ h[3] ^ h[5] ^ h[6] ^ h[9] ^ h[11] ^ h[12] ^ h[15] ^ h[18] ^ h[20] ^ h[21] ^ h[22];
+    p[3] = h[1] ^ h[2] ^ h[3] ^ h[7] ^ h[8] ^ h[9] ^ h[13] ^ h[14] ^ h[15] ^ h[19] ^ h[20] ^ h[21] ^ h[23];
+    p[4] = h[4] ^ h[5] ^ h[6] ^ h[7] ^ h[8] ^ h[9] ^ h[16] ^ h[17] ^ h[18] ^ h[19] ^ h[20] ^ h[22] ^ h[23];
+    p[5] = h[10] ^ h[11] ^ h[12] ^ h[13] ^ h[14] ^ h[15] ^ h[16] ^ h[17] ^ h[18] ^ h[19] ^ h[21] ^ h[22] ^ h[23];
+    return p;
+  endfunction
+
+  // Payload CRC-16, x^16 + x^12 + x^5 + 1, least significant bit first
+  function automatic bit [15:0] payload_crc(const ref byte_queue data);
+    bit [15:0] crc = 16'hFFFF;
+    foreach (data[i]) begin
+      for (int b = 0; b < 8; b++) begin
+        bit feedback = data[i][b] ^ crc[0];
+        crc = crc >> 1;
+        if (feedback)
+          crc ^= 16'h8408;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic bit is_long(int dt);
+    return dt >= 'h10;
+  endfunction
+
+  function automatic bit is_pixel(int dt);
+    return dt == DT_RAW8 || dt == DT_RAW10 || dt == DT_RAW12;
+  endfunction
+
+  function automatic int memory_bytes(int dt, bit unpack, int word_count);
+    if (!unpack)
+      return word_count;
+    case (dt)
+      DT_RAW8: return 2 * word_count;
+      DT_RAW10: return 8 * (word_count / 5);
+      DT_RAW12: return 4 * (word_count / 3);
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit length_error(int dt, bit unpack, int word_count);
+    if (!unpack)
+      return 0;
+    case (dt)
+      DT_RAW10: return (word_count % 5) != 0;
+      DT_RAW12: return (word_count % 3) != 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Line payload to its bytes in host memory
+  function automatic void to_memory(int dt, bit unpack, const ref byte_queue payload, ref byte_queue memory);
+    int pixel;
+    memory.delete();
+    if (!unpack) begin
+      memory = payload;
+      return;
+    end
+    case (dt)
+      DT_RAW8:
+        foreach (payload[i]) begin
+          memory.push_back(payload[i]);
+          memory.push_back(8'h00);
+        end
+      DT_RAW10:
+        for (int g = 0; g + 5 <= payload.size(); g += 5) begin
+          for (int k = 0; k < 4; k++) begin
+            pixel = (int'(payload[g + k]) << 2) | ((int'(payload[g + 4]) >> (2 * k)) & 3);
+            memory.push_back(pixel[7:0]);
+            memory.push_back(pixel[15:8]);
+          end
+        end
+      DT_RAW12:
+        for (int g = 0; g + 3 <= payload.size(); g += 3) begin
+          pixel = (int'(payload[g]) << 4) | (int'(payload[g + 2]) & 15);
+          memory.push_back(pixel[7:0]);
+          memory.push_back(pixel[15:8]);
+          pixel = (int'(payload[g + 1]) << 4) | (int'(payload[g + 2]) >> 4);
+          memory.push_back(pixel[7:0]);
+          memory.push_back(pixel[15:8]);
+        end
+      default: ;
+    endcase
+  endfunction
+
+  // One CSI-2 packet as a camera sends it
+  class csi_packet;
+    int id;
+    int port;
+    int vc;
+    int dt;
+    int word_count;
+    byte_queue payload;
+
+    // Injected faults
+    int header_error;
+    int flip_bits[2];
+    bit crc_error;
+    bit [1:0] spare_bits;
+
+    // Idle rx cycles before the header, and a valid drop after every
+    // stall_every payload words (0: none)
+    int gap;
+    int stall_every;
+
+    // Progress at the port
+    bit started;
+    bit finished;
+    bit cut;
+    int words_sent;
+    realtime start_time;
+    realtime end_time;
+
+    function int stream();
+      return port * 4 + vc;
+    endfunction
+
+    function bit long_packet();
+      return is_long(dt);
+    endfunction
+
+    function bit [31:0] header_word();
+      bit [23:0] header;
+      bit [5:0] ecc;
+      bit [29:0] coded;
+      header = {word_count[15:0], vc[1:0], dt[5:0]};
+      ecc = header_ecc(header);
+      coded = {ecc, header};
+      if (header_error >= 1)
+        coded[flip_bits[0]] = ~coded[flip_bits[0]];
+      if (header_error >= 2)
+        coded[flip_bits[1]] = ~coded[flip_bits[1]];
+      return {spare_bits, coded};
+    endfunction
+
+    // Words of the burst: header, payload and the two CRC bytes
+    function void words(ref bit [31:0] burst[$]);
+      byte_queue tail;
+      bit [15:0] crc;
+      bit [31:0] word;
+      burst.delete();
+      burst.push_back(header_word());
+      if (!long_packet())
+        return;
+      tail = payload;
+      crc = payload_crc(payload);
+      if (crc_error)
+        crc ^= 16'h0100;
+      tail.push_back(crc[7:0]);
+      tail.push_back(crc[15:8]);
+      for (int i = 0; i < tail.size(); i += 4) begin
+        word = 0;
+        for (int j = 0; j < 4; j++)
+          if (i + j < tail.size())
+            word[8 * j +: 8] = tail[i + j];
+        burst.push_back(word);
+      end
+    endfunction
+
+    function string describe();
+      return $sformatf("packet %0d (port %0d vc %0d dt 0x%02h wc %0d%s%s)", id, port, vc, dt, word_count,
+                       header_error == 1 ? " ecc1" : header_error == 2 ? " ecc2" : "", crc_error ? " crc" : "");
+    endfunction
+  endclass
+
+  // Pixel bytes, different for every line of every stream
+  function automatic void line_payload(int stream, int frame, int line, int word_count, ref byte_queue payload);
+    bit [31:0] hash;
+    payload.delete();
+    hash = 32'h811C9DC5 ^ (stream << 24) ^ (frame << 12) ^ line;
+    for (int i = 0; i < word_count; i++) begin
+      hash = hash * 32'h01000193 + 32'h3C6EF372;
+      payload.push_back(hash[23:16]);
+    end
+  endfunction
+
+  typedef enum int {LINE_EXACT, LINE_PREFIX, LINE_NONE} line_mode_e;
+
+  // A line that the block must write, may write in part, or must not write
+  class expected_line;
+    int number;
+    int packet;
+    longint unsigned address;
+    byte_queue data;
+    int line_bytes;
+    line_mode_e mode;
+    int bytes_seen;
+    bit granule_seen[int];
+  endclass
+
+  // A frame bound to a descriptor, with its lines and status record
+  class expected_frame;
+    int serial;
+    int stream;
+    int number;
+    int index;
+    longint unsigned buffer;
+    longint unsigned length;
+    longint unsigned stride;
+    longint unsigned status_address;
+    bit unpack;
+    expected_line lines[$];
+    int lines_started;
+    int drops;
+    bit [7:0] flags;
+    bit [7:0] flags_optional;
+    bit closed;
+    bit abandoned;
+    bit retired;
+
+    // Overflow runs: written lines are matched to source lines by content
+    bit loose;
+    int slot_source[int];
+
+    function expected_line line_by_number(int n);
+      foreach (lines[i])
+        if (lines[i].number == n)
+          return lines[i];
+      return null;
+    endfunction
+
+    function string describe();
+      return $sformatf("frame %0d of stream %0d (descriptor %0d, number %0d, buffer 0x%0h)", serial, stream, index, number,
+                       buffer);
+    endfunction
+  endclass
+
+  class descriptor;
+    longint unsigned buffer;
+    longint unsigned length;
+    realtime delivered;
+  endclass
+
+  class read_request;
+    int tag;
+    int stream;
+    int first;
+    int count;
+    int generation;
+    int delivered;
+  endclass
+
+  // Stream state as the block must keep it
+  class stream_state;
+    // Register values as written
+    bit enable;
+    bit unpack;
+    longint unsigned ring_base;
+    int ring_size;
+    int prod_idx;
+    longint unsigned stride;
+    longint unsigned status_base;
+
+    // Sampled when ENABLE rises
+    longint unsigned ring_active;
+    int ring_entries;
+
+    int fetch_index;
+    int taken;
+    int cons_idx;
+    int generation;
+    bit fetch_error;
+    descriptor fetched[int];
+    expected_frame open_frame;
+    expected_frame closing[$];
+    realtime unavailable_since;
+    bit unavailable_pending;
+  endclass
+
+  // Counter with an exact part and a slack for outcomes the bench can't pin
+  class counter;
+    int value;
+    int slack;
+    int width;
+    bit saturate;
+
+    function new(int width_bits = 16, bit saturating = 1);
+      width = width_bits;
+      saturate = saturating;
+    endfunction
+
+    function void add(int n = 1);
+      value += n;
+    endfunction
+
+    function bit accepts(int observed);
+      int limit = (1 << width) - 1;
+      int low = value;
+      int high = value + slack;
+      if (saturate) begin
+        if (low > limit)
+          low = limit;
+        if (high > limit)
+          high = limit;
+        return observed >= low && observed <= high;
+      end
+      for (int v = low; v <= high; v++)
+        if ((v & limit) == observed)
+          return 1;
+      return 0;
+    endfunction
+
+    function string expected();
+      if (slack == 0)
+        return $sformatf("%0d", value);
+      return $sformatf("%0d..%0d", value, value + slack);
+    endfunction
+  endclass
+
+  class csidma_model;
+    stream_state streams[STREAMS];
+    read_request reads[int];
+    expected_frame frames[$];
+    expected_frame graveyard[$];
+    csi_packet recent[PORTS][$];
+    int frame_serial;
+    bit core_in_reset;
+    bit link_seen_down;
+
+    counter ecc_corrected[PORTS];
+    counter ecc_dropped[PORTS];
+    counter crc_errors[PORTS];
+    counter overflows[PORTS];
+    counter frames_done[STREAMS];
+    counter frames_dropped[STREAMS];
+    counter lines_dropped[STREAMS];
+    counter bad_completions;
+    bit [31:0] irq_status;
+    bit [31:0] irq_optional;
+    bit [31:0] irq_enable;
+
+    function new();
+      reset_state();
+    endfunction
+
+    function void reset_state();
+      foreach (streams[s])
+        streams[s] = new();
+      reads.delete();
+      foreach (ecc_corrected[p]) begin
+        ecc_corrected[p] = new();
+        ecc_dropped[p] = new();
+        crc_errors[p] = new();
+        overflows[p] = new();
+      end
+      foreach (frames_done[s]) begin
+        frames_done[s] = new(16, 0);
+        frames_dropped[s] = new();
+        lines_dropped[s] = new();
+      end
+      bad_completions = new();
+      irq_status = 0;
+      irq_optional = 0;
+      irq_enable = 0;
+    endfunction
+
+    // Registers
+
+    function void register_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] mask;
+      int s;
+      for (int b = 0; b < 4; b++)
+        mask[8 * b +: 8] = {8{strobe[b]}};
+      if (address == 12'h010) begin
+        irq_status &= ~(data & mask);
+        irq_optional &= ~(data & mask);
+        return;
+      end
+      if (address == 12'h014) begin
+        irq_enable = ((irq_enable & ~mask) | (data & mask)) & 32'h000F_FFFF;
+        return;
+      end
+      if (address < 12'h100 || address >= 12'h500)
+        return;
+      s = (address - 12'h100) / 64;
+      case ((address - 12'h100) % 64)
+        'h00: control_write(s, (control_value(s) & ~mask) | (data & mask));
+        'h08: streams[s].ring_base[31:0] = (streams[s].ring_base[31:0] & ~mask) | (data & mask & 32'hFFFF_FFF0);
+        'h0C: streams[s].ring_base[63:32] = (streams[s].ring_base[63:32] & ~mask) | (data & mask);
+        'h10: streams[s].ring_size = ((streams[s].ring_size & ~mask) | (data & mask)) & 15;
+        'h14: streams[s].prod_idx = ((streams[s].prod_idx & ~mask) | (data & mask)) & 16'hFFFF;
+        'h1C: streams[s].stride = ((streams[s].stride & ~mask) | (data & mask)) & 32'hFFFF_FFE0;
+        'h20: streams[s].status_base[31:0] = (streams[s].status_base[31:0] & ~mask) | (data & mask & 32'hFFFF_FFE0);
+        'h24: streams[s].status_base[63:32] = (streams[s].status_base[63:32] & ~mask) | (data & mask);
+        default: ;
+      endcase
+    endfunction
+
+    function bit [31:0] control_value(int s);
+      return {30'b0, streams[s].unpack, streams[s].enable};
+    endfunction
+
+    function void control_write(int s, bit [31:0] value);
+      stream_state st = streams[s];
+      st.unpack = value[1];
+      if (value[0] && !st.enable) begin
+        st.enable = 1;
+        st.ring_active = st.ring_base;
+        st.ring_entries = 1 << (st.ring_size == 0 ? 1 : st.ring_size);
+        st.fetch_index = 0;
+        st.taken = 0;
+        st.cons_idx = 0;
+        st.fetch_error = 0;
+        st.fetched.delete();
+        st.unavailable_pending = 0;
+      end else if (!value[0] && st.enable) begin
+        st.enable = 0;
+        st.generation++;
+        st.fetched.delete();
+        if (st.open_frame != null)
+          close_frame(st.open_frame, FLAG_STOPPED);
+      end
+    endfunction
+
+    // Expected read value: value, the bits that must match, and for
+    // counters the counter itself
+    function void register_expected(bit [11:0] address, output bit [31:0] value, output bit [31:0] care,
+                                    output counter count, output bit packers);
+      int s;
+      int offset;
+      value = 0;
+      care = 32'hFFFF_FFFF;
+      count = null;
+      packers = 0;
+      case (address)
+        12'h000: value = 32'h4353_4944;
+        12'h004: packers = 1;
+        12'h010: begin
+          value = irq_status;
+          care = ~irq_optional;
+        end
+        12'h014: value = irq_enable;
+        12'h018: count = bad_completions;
+        default: ;
+      endcase
+      if (address >= 12'h020 && address < 12'h060) begin
+        case (address[3:0])
+          4'h0: count = ecc_corrected[address[5:4] - 2'd2];
+          4'h4: count = ecc_dropped[address[5:4] - 2'd2];
+          4'h8: count = crc_errors[address[5:4] - 2'd2];
+          default: count = overflows[address[5:4] - 2'd2];
+        endcase
+      end
+      if (address >= 12'h100 && address < 12'h500) begin
+        s = (address - 12'h100) / 64;
+        offset = (address - 12'h100) % 64;
+        case (offset)
+          'h00: value = control_value(s);
+          'h04: begin
+            value = {29'b0, streams[s].fetch_error, streams[s].open_frame != null, 1'b1};
+            care = 32'hFFFF_FFFE;
+            if (!streams[s].enable && streams[s].closing.size() == 0 && streams[s].open_frame == null)
+              care = 32'hFFFF_FFFF;
+          end
+          'h08: value = streams[s].ring_base[31:0];
+          'h0C: value = streams[s].ring_base[63:32];
+          'h10: value = streams[s].ring_size;
+          'h14: value = streams[s].prod_idx;
+          'h18: value = streams[s].cons_idx & 16'hFFFF;
+          'h1C: value = streams[s].stride[31:0];
+          'h20: begin
+            value = streams[s].status_base[31:0];
+            care = 32'hFFFF_FFE0;
+          end
+          'h24: value = streams[s].status_base[63:32];
+          'h28: count = frames_done[s];
+          'h2C: count = frames_dropped[s];
+          'h30: count = lines_dropped[s];
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // Descriptor fetch
+
+    function int stream_of_ring(longint unsigned address);
+      foreach (streams[s]) begin
+        if (streams[s].ring_entries == 0)
+          continue;
+        if (address >= streams[s].ring_active && address < streams[s].ring_active + 16 * streams[s].ring_entries)
+          return s;
+      end
+      return -1;
+    endfunction
+
+    function void read_issued(int tag, longint unsigned address, int count);
+      int s = stream_of_ring(address);
+      stream_state st;
+      read_request request;
+      longint unsigned expected_address;
+      int posted;
+      if (s < 0) begin
+        fail($sformatf("descriptor read of %0d at 0x%0h is outside every ring", count, address));
+        return;
+      end
+      st = streams[s];
+      if (!st.enable)
+        fail($sformatf("stream %0d reads descriptors while disabled", s));
+      if (st.fetch_error)
+        fail($sformatf("stream %0d reads descriptors after a fetch error", s));
+      expected_address = st.ring_active + 16 * (st.fetch_index % st.ring_entries);
+      if (address != expected_address)
+        fail($sformatf("stream %0d reads descriptor at 0x%0h, expected index %0d at 0x%0h", s, address, st.fetch_index,
+                       expected_address));
+      if (count < 1 || count > 4)
+        fail($sformatf("stream %0d reads %0d descriptors at once", s, count));
+      if (address + 16 * count > st.ring_active + 16 * st.ring_entries)
+        fail($sformatf("stream %0d read of %0d at 0x%0h crosses the end of its ring", s, count, address));
+      posted = (st.prod_idx - st.fetch_index) & 16'hFFFF;
+      if (count > posted)
+        fail($sformatf("stream %0d reads %0d descriptors with only %0d posted", s, count, posted));
+      if (st.fetch_index + count - st.taken > 8)
+        fail($sformatf("stream %0d fetches more than eight descriptors ahead (%0d fetched, %0d taken)", s,
+                       st.fetch_index + count, st.taken));
+      request = new();
+      request.tag = tag;
+      request.stream = s;
+      request.first = st.fetch_index;
+      request.count = count;
+      request.generation = st.generation;
+      reads[tag] = request;
+      st.fetch_index += count;
+    endfunction
+
+    function int read_stream(int tag);
+      if (!reads.exists(tag))
+        return -1;
+      return reads[tag].stream;
+    endfunction
+
+    // One completion delivered in full: its descriptors, first at offset
+    function void descriptors_delivered(int tag, int offset, int count, int status, const ref bit [127:0] data[$]);
+      read_request request;
+      stream_state st;
+      descriptor d;
+      int index;
+      if (!reads.exists(tag))
+        return;
+      request = reads[tag];
+      st = streams[request.stream];
+      request.delivered += count;
+      if (request.delivered >= request.count)
+        reads.delete(tag);
+      if (request.generation != st.generation)
+        return;
+      if (status != 0) begin
+        st.fetch_error = 1;
+        return;
+      end
+      if (st.fetch_error)
+        return;
+      for (int i = 0; i < count; i++) begin
+        index = request.first + offset / 16 + i;
+        d = new();
+        d.buffer = {data[i][63:5], 5'b0};
+        d.length = {32'b0, data[i][95:69], 5'b0};
+        d.delivered = $realtime;
+        st.fetched[index] = d;
+        if (st.unavailable_pending && index == st.taken && $realtime - st.unavailable_since < DESCRIPTOR_RACE_NS)
+          fail($sformatf("bench race: descriptor %0d of stream %0d arrived %0.1f ns after a frame start without one",
+                         index, request.stream, $realtime - st.unavailable_since));
+      end
+    endfunction
+
+    function void link_down();
+      reads.delete();
+      foreach (graveyard[i])
+        graveyard[i].retired = 1;
+      graveyard.delete();
+    endfunction
+
+    // Packets at the ports
+
+    function void packet_started(csi_packet packet);
+      stream_state st = streams[packet.stream()];
+      packet.started = 1;
+      packet.start_time = $realtime;
+      recent[packet.port].push_back(packet);
+      while (recent[packet.port].size() > 8)
+        void'(recent[packet.port].pop_front());
+      if (core_in_reset)
+        return;
+      if (packet.header_error == 2) begin
+        ecc_dropped[packet.port].add();
+        irq_status[16 + packet.port] = 1;
+        for (int vc = 0; vc < 4; vc++)
+          if (streams[packet.port * 4 + vc].open_frame != null)
+            streams[packet.port * 4 + vc].open_frame.flags |= FLAG_ECC;
+        return;
+      end
+      if (packet.header_error == 1) begin
+        ecc_corrected[packet.port].add();
+        irq_status[16 + packet.port] = 1;
+      end
+      if (packet.long_packet() && packet.crc_error) begin
+        crc_errors[packet.port].add();
+        irq_status[16 + packet.port] = 1;
+      end
+      case (packet.dt)
+        DT_FRAME_START: frame_start(packet);
+        DT_FRAME_END: if (st.open_frame != null) close_frame(st.open_frame, 0);
+        default:
+          if (packet.long_packet())
+            line_start(packet);
+      endcase
+    endfunction
+
+    function void packet_finished(csi_packet packet);
+      packet.finished = 1;
+      packet.end_time = $realtime;
+    endfunction
+
+    function void frame_start(csi_packet packet);
+      int s = packet.stream();
+      stream_state st = streams[s];
+      expected_frame frame;
+      descriptor d;
+      if (st.open_frame != null)
+        close_frame(st.open_frame, FLAG_NO_END);
+      if (!st.enable)
+        return;
+      st.unavailable_pending = 0;
+      if (st.fetch_error || !st.fetched.exists(st.taken)) begin
+        frames_dropped[s].add();
+        st.unavailable_pending = 1;
+        st.unavailable_since = $realtime;
+        return;
+      end
+      d = st.fetched[st.taken];
+      st.fetched.delete(st.taken);
+      frame = new();
+      frame.serial = frame_serial++;
+      frame.stream = s;
+      frame.number = packet.word_count;
+      frame.index = st.taken;
+      frame.buffer = d.buffer;
+      frame.length = d.length;
+      frame.stride = st.stride;
+      frame.unpack = st.unpack;
+      frame.status_address = st.status_base + 32 * (st.taken % st.ring_entries);
+      st.taken++;
+      st.open_frame = frame;
+      frames.push_back(frame);
+    endfunction
+
+    function void line_start(csi_packet packet);
+      int s = packet.stream();
+      stream_state st = streams[s];
+      expected_frame frame = st.open_frame;
+      expected_line line;
+      if (frame == null || !st.enable) begin
+        lines_dropped[s].add();
+        return;
+      end
+      if (!is_pixel(packet.dt)) begin
+        frame.flags |= FLAG_LENGTH;
+        frame.drops++;
+        lines_dropped[s].add();
+        return;
+      end
+      line = new();
+      line.number = frame.lines_started++;
+      line.packet = packet.id;
+      to_memory(packet.dt, frame.unpack, packet.payload, line.data);
+      line.line_bytes = memory_bytes(packet.dt, frame.unpack, packet.word_count);
+      line.address = frame.buffer + line.number * frame.stride;
+      if (line.number * frame.stride + line.line_bytes > frame.length) begin
+        line.mode = LINE_NONE;
+        frame.flags |= FLAG_OVERRUN;
+        frame.drops++;
+        lines_dropped[s].add();
+      end else begin
+        line.mode = LINE_EXACT;
+        if (packet.crc_error)
+          frame.flags |= FLAG_CRC;
+        if (length_error(packet.dt, frame.unpack, packet.word_count))
+          frame.flags |= FLAG_LENGTH;
+      end
+      frame.lines.push_back(line);
+    endfunction
+
+    function void close_frame(expected_frame frame, bit [7:0] reason);
+      stream_state st = streams[frame.stream];
+      frame.flags |= reason;
+      frame.closed = 1;
+      if (st.open_frame == frame)
+        st.open_frame = null;
+      st.closing.push_back(frame);
+    endfunction
+
+    // A line whose end is uncertain: any prefix of it may be written, and
+    // it may count as written or dropped
+    function void line_uncertain(csi_packet packet, bit [7:0] optional_flags);
+      foreach (frames[i]) begin
+        expected_line line;
+        if (frames[i].stream != packet.stream() || frames[i].retired)
+          continue;
+        foreach (frames[i].lines[j]) begin
+          line = frames[i].lines[j];
+          if (line.packet != packet.id)
+            continue;
+          if (line.mode == LINE_EXACT)
+            line.mode = LINE_PREFIX;
+          frames[i].flags_optional |= optional_flags;
+        end
+      end
+    endfunction
+
+    // A packet cut by the camera when rx_rst_n fell
+    function void packet_cut(csi_packet packet, int words_sent);
+      packet.cut = 1;
+      packet.words_sent = words_sent;
+      if (packet.long_packet())
+        line_uncertain(packet, FLAG_CRC | FLAG_OVERFLOW | FLAG_LENGTH);
+    endfunction
+
+    function void rx_reset();
+      foreach (recent[p]) begin
+        foreach (recent[p][i]) begin
+          csi_packet packet = recent[p][i];
+          if (!packet.finished || packet.end_time < $realtime - RX_RESET_WINDOW_NS)
+            continue;
+          if (packet.long_packet())
+            line_uncertain(packet, FLAG_CRC | FLAG_OVERFLOW | FLAG_LENGTH);
+          else
+            fail($sformatf("bench race: %s ended %0.1f ns before rx_rst_n fell", packet.describe(),
+                           $realtime - packet.end_time));
+        end
+      end
+      foreach (streams[s])
+        if (streams[s].open_frame != null)
+          close_frame(streams[s].open_frame, FLAG_RX_RESET);
+    endfunction
+
+    // core_rst_n: every frame is abandoned, every register and counter clears
+    function void core_reset_asserted();
+      core_in_reset = 1;
+      foreach (frames[i]) begin
+        if (frames[i].retired)
+          continue;
+        frames[i].abandoned = 1;
+        graveyard.push_back(frames[i]);
+      end
+      frames.delete();
+      reset_state();
+    endfunction
+
+    function void core_reset_released();
+      reset_state();
+      core_in_reset = 0;
+    endfunction
+
+    // Overflow runs: from now on, lines of open frames are matched by content
+    function void loosen_open_frames();
+      foreach (streams[s])
+        if (streams[s].open_frame != null) begin
+          streams[s].open_frame.loose = 1;
+          streams[s].open_frame.flags_optional |= FLAG_OVERFLOW | FLAG_CRC | FLAG_LENGTH;
+        end
+    endfunction
+
+    function void bad_completion_sent();
+      bad_completions.add();
+    endfunction
+
+    // Overflows certain to happen at least once, and at most count times
+    function void overflow_expected(int port, int count);
+      overflows[port].add();
+      overflows[port].slack += count;
+      irq_status[16 + port] = 1;
+    endfunction
+
+    function void frame_done(expected_frame frame);
+      stream_state st = streams[frame.stream];
+      frame.retired = 1;
+      foreach (st.closing[i])
+        if (st.closing[i] == frame) begin
+          st.closing.delete(i);
+          break;
+        end
+      foreach (frames[i])
+        if (frames[i] == frame) begin
+          frames.delete(i);
+          break;
+        end
+      if (frame.abandoned)
+        return;
+      st.cons_idx++;
+      frames_done[frame.stream].add();
+      irq_status[frame.stream] = 1;
+    endfunction
+
+    function bit quiet();
+      foreach (streams[s])
+        if (streams[s].closing.size() != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit irq_expected();
+      return (irq_status & irq_enable) != 0;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,341 @@
+// Scoreboard: host memory writes and register reads against the reference model
+`timescale 1ns/1ps
+
+package csidma_check;
+
+  import csidma_ref::*;
+
+  function automatic longint unsigned round_up(longint unsigned value, longint unsigned unit);
+    return (value + unit - 1) / unit * unit;
+  endfunction
+
+  function automatic longint unsigned min3(longint unsigned a, longint unsigned b, longint unsigned c);
+    longint unsigned m = a;
+    if (b < m)
+      m = b;
+    if (c < m)
+      m = c;
+    return m;
+  endfunction
+
+  class csidma_scoreboard;
+    csidma_model model;
+
+    // Throughput figures
+    longint unsigned chunk_bytes;
+    int chunk_writes;
+    int status_writes;
+    realtime first_chunk;
+    realtime last_chunk;
+
+    function new(csidma_model model_handle);
+      model = model_handle;
+    endfunction
+
+    function void clear_statistics();
+      chunk_bytes = 0;
+      chunk_writes = 0;
+      status_writes = 0;
+    endfunction
+
+    // Every frame that may still receive writes
+    function void live_frames(ref expected_frame live[$]);
+      live.delete();
+      foreach (model.frames[i])
+        if (!model.frames[i].retired)
+          live.push_back(model.frames[i]);
+      foreach (model.graveyard[i])
+        if (!model.graveyard[i].retired)
+          live.push_back(model.graveyard[i]);
+    endfunction
+
+    function void posted_write(longint unsigned address, int words, input byte_queue data);
+      expected_frame live[$];
+      expected_frame frame;
+      live_frames(live);
+
+      // Status record
+      foreach (live[i]) begin
+        if (live[i].status_address != address)
+          continue;
+        if (!live[i].closed) begin
+          fail($sformatf("status record at 0x%0h for %s, which is still open", address, live[i].describe()));
+          return;
+        end
+        frame = live[i];
+        break;
+      end
+      if (frame != null) begin
+        foreach (live[i])
+          if (live[i].closed && live[i].stream == frame.stream && live[i].serial < frame.serial && !live[i].abandoned)
+            fail($sformatf("status record of %s written before that of %s", frame.describe(), live[i].describe()));
+        check_record(frame, words, data);
+        return;
+      end
+
+      // Line data
+      foreach (live[i])
+        if (address >= live[i].buffer && address < live[i].buffer + live[i].length) begin
+          frame = live[i];
+          break;
+        end
+      if (frame == null) begin
+        fail($sformatf("write of %0d bytes at 0x%0h belongs to no frame or status record", 4 * words, address));
+        return;
+      end
+      if (address + 4 * words > frame.buffer + frame.length)
+        fail($sformatf("write at 0x%0h of %0d bytes runs past the buffer end 0x%0h of %s", address, 4 * words,
+                       frame.buffer + frame.length, frame.describe()));
+      if (frame.loose)
+        loose_write(frame, address, words, data);
+      else
+        line_write(frame, address, words, data);
+      if (chunk_writes == 0)
+        first_chunk = $realtime;
+      else
+        chunk_bytes += 4 * words;
+      last_chunk = $realtime;
+      chunk_writes++;
+    endfunction
+
+    // Position, length and bytes of one write within its line
+    function void check_piece(expected_frame frame, expected_line line, longint unsigned line_base,
+                              longint unsigned address, int words, input byte_queue data, bit exact);
+      longint unsigned position = address - line_base;
+      longint unsigned chunk_end = position - position % 256 + 256;
+      longint unsigned page_end = (address / 4096 + 1) * 4096 - line_base;
+      longint unsigned line_end = round_up(line.line_bytes, 4);
+      longint unsigned expected_end = min3(chunk_end, page_end, line_end);
+      longint unsigned bytes = 4 * words;
+      int counted;
+
+      if (position % 256 != 0 && address % 4096 != 0)
+        fail($sformatf("write at 0x%0h starts %0d bytes into a chunk of line %0d of %s, not on a chunk or page start",
+                       address, position % 256, line.number, frame.describe()));
+      if (position + bytes > expected_end || (exact && position + bytes != expected_end))
+        fail($sformatf("write at 0x%0h of %0d bytes in line %0d of %s should end at line offset %0d", address, bytes,
+                       line.number, frame.describe(), expected_end));
+      for (longint unsigned g = position / 32; g < (position + bytes + 31) / 32; g++) begin
+        if (line.granule_seen.exists(int'(g)))
+          fail($sformatf("bytes %0d to %0d of line %0d of %s written twice", 32 * g, 32 * g + 31, line.number,
+                         frame.describe()));
+        line.granule_seen[int'(g)] = 1;
+      end
+      counted = 0;
+      for (int i = 0; i < bytes; i++) begin
+        if (position + i >= line.line_bytes)
+          break;
+        counted++;
+        if (data[i] != line.data[position + i]) begin
+          fail($sformatf("line %0d of %s: byte %0d is 0x%02h, expected 0x%02h (write at 0x%0h)", line.number,
+                         frame.describe(), position + i, data[i], line.data[position + i], address));
+          break;
+        end
+      end
+      line.bytes_seen += counted;
+    endfunction
+
+    function void line_write(expected_frame frame, longint unsigned address, int words, input byte_queue data);
+      longint unsigned offset = address - frame.buffer;
+      expected_line line;
+      int number = -1;
+      if (frame.stride != 0) begin
+        number = offset / frame.stride;
+        line = frame.line_by_number(number);
+        if (line != null && address >= line.address + round_up(line.line_bytes, 4))
+          line = null;
+      end
+
+      // Lines longer than the stride overlap: take the first that still
+      // lacks these bytes
+      if (line == null)
+        foreach (frame.lines[i]) begin
+          expected_line candidate = frame.lines[i];
+          if (address < candidate.address || address >= candidate.address + round_up(candidate.line_bytes, 4))
+            continue;
+          if (candidate.granule_seen.exists(int'((address - candidate.address) / 32)))
+            continue;
+          line = candidate;
+          break;
+        end
+      if (line == null) begin
+        fail($sformatf("write at 0x%0h falls on line %0d of %s, which has not been sent", address, number,
+                       frame.describe()));
+        return;
+      end
+      if (line.mode == LINE_NONE) begin
+        fail($sformatf("write at 0x%0h to line %0d of %s, which overruns its buffer and must be dropped", address,
+                       line.number, frame.describe()));
+        return;
+      end
+      check_piece(frame, line, line.address, address, words, data, line.mode == LINE_EXACT);
+    endfunction
+
+    function bit piece_matches(expected_line line, longint unsigned position, input byte_queue data);
+      if (position >= line.line_bytes)
+        return 0;
+      for (int i = 0; i < data.size() && position + i < line.line_bytes; i++)
+        if (data[i] != line.data[position + i])
+          return 0;
+      return 1;
+    endfunction
+
+    // Lines cut short or dropped whole by the receive FIFO shift later
+    // lines to lower line numbers, so a slot is matched to its source line
+    // by content, in order
+    function void loose_write(expected_frame frame, longint unsigned address, int words, input byte_queue data);
+      longint unsigned offset = address - frame.buffer;
+      int slot = offset / frame.stride;
+      longint unsigned position = offset % frame.stride;
+      int low = slot;
+      int high = frame.lines.size() - 1;
+      int source = -1;
+      if (frame.slot_source.exists(slot)) begin
+        source = frame.slot_source[slot];
+      end else begin
+        foreach (frame.slot_source[other]) begin
+          if (other < slot && frame.slot_source[other] + 1 > low)
+            low = frame.slot_source[other] + 1;
+          if (other > slot && frame.slot_source[other] - 1 < high)
+            high = frame.slot_source[other] - 1;
+        end
+        for (int m = low; m <= high; m++)
+          if (frame.lines[m].mode != LINE_NONE && piece_matches(frame.lines[m], position, data)) begin
+            source = m;
+            break;
+          end
+        if (source < 0) begin
+          fail($sformatf("write at 0x%0h to line slot %0d of %s matches no line that was sent", address, slot,
+                         frame.describe()));
+          return;
+        end
+        frame.slot_source[slot] = source;
+      end
+      check_piece(frame, frame.lines[source], frame.buffer + slot * frame.stride, address, words, data, 0);
+    endfunction
+
+    function bit contiguous(expected_line line);
+      int count = line.granule_seen.size();
+      for (int g = 0; g < count; g++)
+        if (!line.granule_seen.exists(g))
+          return 0;
+      return 1;
+    endfunction
+
+    function void check_record(expected_frame frame, int words, input byte_queue data);
+      bit [255:0] record;
+      bit [7:0] flags;
+      int exact_lines = 0;
+      int uncertain_lines = 0;
+      int written_min;
+      int written_max;
+      int total_drops;
+      longint unsigned bytes = 0;
+      bit cut_seen = 0;
+      int seen_written;
+      int seen_dropped;
+
+      status_writes++;
+      if (words != 8) begin
+        fail($sformatf("status record of %s has length %0d words", frame.describe(), words));
+        model.frame_done(frame);
+        return;
+      end
+      for (int i = 0; i < 32; i++)
+        record[8 * i +: 8] = data[i];
+
+      foreach (frame.lines[i]) begin
+        expected_line line = frame.lines[i];
+        bytes += line.bytes_seen;
+        if (line.mode == LINE_EXACT) begin
+          if (frame.loose)
+            uncertain_lines++;
+          else
+            exact_lines++;
+          if (!frame.loose && line.bytes_seen != line.line_bytes)
+            fail($sformatf("status record of %s written with line %0d at %0d of %0d bytes", frame.describe(),
+                           line.number, line.bytes_seen, line.line_bytes));
+          if (frame.loose && line.bytes_seen != 0 && line.bytes_seen != line.line_bytes)
+            cut_seen = 1;
+        end else if (line.mode == LINE_PREFIX) begin
+          uncertain_lines++;
+        end
+        if (line.mode != LINE_NONE && !contiguous(line))
+          fail($sformatf("line %0d of %s was written with a hole", line.number, frame.describe()));
+      end
+      total_drops = frame.drops;
+      written_min = exact_lines;
+      written_max = exact_lines + uncertain_lines;
+      if (frame.loose)
+        written_min = frame.slot_source.size();
+
+      seen_written = record[63:32];
+      seen_dropped = record[95:64];
+      if (record[15:0] != frame.number[15:0])
+        fail($sformatf("status record of %s: frame number %0d", frame.describe(), record[15:0]));
+      if (record[19:16] != frame.stream[3:0])
+        fail($sformatf("status record of %s: stream %0d", frame.describe(), record[19:16]));
+      flags = record[31:24];
+      if ((flags & ~frame.flags_optional) != (frame.flags & ~frame.flags_optional))
+        fail($sformatf("status record of %s: flags 0x%02h, expected 0x%02h (free 0x%02h)", frame.describe(), flags,
+                       frame.flags, frame.flags_optional));
+      if (cut_seen && !flags[2])
+        fail($sformatf("status record of %s: a line was cut short but OVERFLOW is clear", frame.describe()));
+      if (seen_written < written_min || seen_written > written_max)
+        fail($sformatf("status record of %s: %0d lines written, expected %0d..%0d", frame.describe(), seen_written,
+                       written_min, written_max));
+      if (seen_dropped < total_drops || seen_written + seen_dropped > written_max + total_drops
+          || (!frame.loose && seen_written + seen_dropped != written_max + total_drops))
+        fail($sformatf("status record of %s: %0d lines dropped, expected %0d with %0d uncertain", frame.describe(),
+                       seen_dropped, total_drops, uncertain_lines));
+      if (record[127:96] != bytes[31:0])
+        fail($sformatf("status record of %s: %0d bytes written, %0d seen", frame.describe(), record[127:96], bytes));
+      if (record[143:128] != frame.index[15:0])
+        fail($sformatf("status record of %s: descriptor index %0d", frame.describe(), record[143:128]));
+      if (record[255:144] != 0)
+        fail($sformatf("status record of %s: reserved bits 255:144 are 0x%0h", frame.describe(), record[255:144]));
+      model.frame_done(frame);
+    endfunction
+
+    int register_reads;
+
+    function void register_read(bit [11:0] address, bit [31:0] data);
+      bit [31:0] value;
+      bit [31:0] care;
+      counter count;
+      bit packers;
+      register_reads++;
+      model.register_expected(address, value, care, count, packers);
+      if (packers) begin
+        if (data < 1 || data > 3)
+          fail($sformatf("PACKERS reads %0d", data));
+        return;
+      end
+      if (count != null) begin
+        if (data[31:16] != 0 || !count.accepts(data[15:0]))
+          fail($sformatf("register 0x%03h reads %0d, expected %s", address, data, count.expected()));
+        return;
+      end
+      if ((data & care) != (value & care))
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (bits 0x%08h)", address, data, value, care));
+    endfunction
+
+    // At the end of a run every closed frame has its record
+    function void final_check();
+      foreach (model.frames[i]) begin
+        expected_frame frame = model.frames[i];
+        if (frame.retired)
+          continue;
+        if (frame.closed)
+          fail($sformatf("no status record for %s", frame.describe()));
+        else
+          foreach (frame.lines[j])
+            if (frame.lines[j].mode == LINE_EXACT && !frame.loose
+                && frame.lines[j].bytes_seen != frame.lines[j].line_bytes)
+              fail($sformatf("line %0d of open %s has %0d of %0d bytes", frame.lines[j].number, frame.describe(),
+                             frame.lines[j].bytes_seen, frame.lines[j].line_bytes));
+      end
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,908 @@
+// Runs of the csidma testbench, one task each
+
+  localparam int RAW10_640_WORDS = 800;
+  localparam longint unsigned RAW10_640_BYTES = 1280;
+
+  // Traffic threads stop when the generation moves on (after a reset)
+  int traffic_generation = 0;
+
+  // Send frames of one stream as their descriptors arrive
+  task automatic stream_frames(int s, int frames, int lines, int dt, int word_count, int gap, int generation);
+    int port = s / 4;
+    int vc = s % 4;
+    int first = model.streams[s].taken;
+    int waited;
+    for (int f = 0; f < frames; f++) begin
+      waited = 0;
+      while (!model.streams[s].fetched.exists(first + f) && generation == traffic_generation) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 200000) begin
+          fail($sformatf("stream %0d waits for descriptor %0d", s, first + f));
+          return;
+        end
+      end
+      if (generation != traffic_generation)
+        return;
+      send_frame(port, vc, random.range(0, 65535), lines, dt, word_count, gap);
+      waited = 0;
+      while (cameras[port].queue.size() > 8 && generation == traffic_generation)
+        @(negedge rx_clk);
+    end
+  endtask
+
+  // Post descriptors one by one as the ring frees
+  task automatic stream_driver(int s, int count, int generation);
+    for (int i = 0; i < count && generation == traffic_generation; i++)
+      post_descriptors(s, 1, 0, 0, generation);
+  endtask
+
+  // Workload: four ports of four-lane 2.5 Gb/s RAW10, unpacked, lines
+  // back to back, alternating between the virtual channels of a port
+  task automatic test_workload();
+    int lines = 8;
+    int channels = 2;
+    int overflow_events = 0;
+    bit [31:0] data;
+    real rate;
+
+    void'($value$plusargs("channels=%d", channels));
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < channels; vc++) begin
+        stream_setup(4 * p + vc, 3, RAW10_640_BYTES, 1, lines * RAW10_640_BYTES);
+        post_descriptors(4 * p + vc, 2);
+      end
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < channels; vc++)
+        wait_fetched(4 * p + vc, 2);
+
+    board.clear_statistics();
+    for (int p = 0; p < PORTS; p++)
+      for (int f = 0; f < 2; f++) begin
+        for (int vc = 0; vc < channels; vc++)
+          void'(send(p, vc, DT_FRAME_START, random.range(0, 65535)));
+        for (int l = 0; l < lines; l++)
+          for (int vc = 0; vc < channels; vc++)
+            void'(send(p, vc, DT_RAW10, RAW10_640_WORDS, 0));
+        for (int vc = 0; vc < channels; vc++)
+          void'(send(p, vc, DT_FRAME_END, 0, 0));
+      end
+    wait_quiet();
+
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(12'h02C + 16 * p, data);
+      overflow_events += data[15:0];
+    end
+    rate = board.chunk_writes > 1 ? 8.0 * board.chunk_bytes / (board.last_chunk - board.first_chunk) : 0.0;
+    $display("FIGURE overflow_events %0d", overflow_events);
+    $display("FIGURE write_rate_gbps %0.2f", rate);
+    if (overflow_events != 0)
+      fail($sformatf("%0d receive FIFO overflows under the sustained workload", overflow_events));
+    check_registers(0);
+  endtask
+
+  // Egress drain: 32 full chunks wait for posted credits, which then
+  // arrive at once
+  task automatic test_backlog();
+    int chunks = 2 * STREAMS;
+    int waited = 0;
+    longint first_sop;
+    longint last_eop;
+    real per_write;
+
+    fabric.settings.ph_allotment = 0;
+    fabric.settings.pd_allotment = 0;
+    power_on_reset();
+    // Page-aligned buffers, so that every chunk is one full write
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_setup(s, 2, 512, 0, 512);
+      post_descriptors(s, 1, 512, allocate(512, 0));
+    end
+    for (int s = 0; s < STREAMS; s++)
+      wait_fetched(s, 1);
+    for (int vc = 0; vc < 4; vc++)
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(p, vc, DT_FRAME_START, random.range(0, 65535)));
+        void'(send(p, vc, DT_RAW8, 512));
+      end
+    wait_cameras();
+    wait_ns(2000);
+    if (fabric.writes != 0)
+      fail($sformatf("%0d writes left without posted credits", fabric.writes));
+
+    fabric.full_write_sop.delete();
+    fabric.full_write_eop.delete();
+    fabric.grant(2 * chunks, 16 * 2 * chunks, 0);
+    while (fabric.full_write_eop.size() < chunks) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("only %0d of %0d chunks drained", fabric.full_write_eop.size(), chunks));
+        break;
+      end
+    end
+    if (fabric.full_write_eop.size() >= chunks) begin
+      first_sop = fabric.full_write_sop[0];
+      last_eop = fabric.full_write_eop[chunks - 1];
+      per_write = real'(last_eop - first_sop + 1) / chunks;
+      $display("FIGURE egress_cycles_per_write %0.2f", per_write);
+      if (per_write > 9.0)
+        fail($sformatf("egress drains a full chunk every %0.2f cycles", per_write));
+    end
+
+    for (int vc = 0; vc < 4; vc++)
+      for (int p = 0; p < PORTS; p++)
+        void'(send(p, vc, DT_FRAME_END, 0));
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // Line formats, lengths, strides and 4 KB splits
+  task automatic test_formats();
+    csi_packet packet;
+    int odd_lengths[6] = '{301, 1, 33, 255, 257, 999};
+    power_on_reset();
+
+    // Port 0: stride 0x1E00 from 0x1_0000_0F00, then stride 0x1000 and
+    // packed lines from 0x1_0002_0F60, both written during the first frame
+    stream_setup(0, 3, 'h1E00, 1, 3 * 'h1E00);
+    post_descriptors(0, 1, 3 * 'h1E00, 64'h1_0000_0F00);
+    post_descriptors(0, 1, 3 * 'h1000, 64'h1_0002_0F60);
+
+    // Port 1: 256- and 512-byte lines with no blanking
+    stream_setup(4, 3, 256, 1, 8 * 256);
+    stream_setup(5, 3, 512, 1, 8 * 512);
+    stream_setup(6, 3, 'h1000, 1, 4 * 'h1000);
+    post_descriptors(4, 1);
+    post_descriptors(5, 1);
+    post_descriptors(6, 1);
+
+    // Port 2: packed lines of odd lengths, incomplete pixel groups, a
+    // long packet of no pixel format, valid dropping inside bursts
+    stream_setup(8, 3, 1024, 0, 8 * 1024);
+    stream_setup(9, 3, 2048, 1, 8 * 2048);
+    post_descriptors(8, 1);
+    post_descriptors(9, 1);
+
+    // Port 3: a line past the buffer end, frame start while open, frame
+    // end with no frame open
+    stream_setup(12, 3, 1024, 0, 2 * 1024);
+    post_descriptors(12, 1);
+    stream_setup(13, 3, 512, 1, 4 * 512);
+    post_descriptors(13, 2);
+
+    wait_fetched(0, 2);
+    wait_fetched(4, 1);
+    wait_fetched(5, 1);
+    wait_fetched(6, 1);
+    wait_fetched(8, 1);
+    wait_fetched(9, 1);
+    wait_fetched(12, 1);
+    wait_fetched(13, 2);
+
+    // Port 0
+    send_frame(0, 0, 'h1234, 3, DT_RAW10, 2400);
+    void'(send(0, 0, DT_FRAME_START, 'h1235, 40));
+    for (int l = 0; l < 3; l++)
+      void'(send(0, 0, DT_RAW10, 1200));
+    void'(send(0, 0, DT_FRAME_END, 'h1235));
+
+    // Port 1
+    send_frame(1, 0, 1, 6, DT_RAW8, 128, 0);
+    void'(send(1, 1, DT_FRAME_START, 2));
+    void'(send(1, 1, DT_RAW10, 320));
+    void'(send(1, 1, DT_RAW12, 384));
+    void'(send(1, 1, DT_RAW10, 320));
+    void'(send(1, 1, DT_RAW8, 256));
+    void'(send(1, 1, DT_FRAME_END, 2));
+    send_frame(1, 2, 3, 4, DT_RAW12, 192 * 15, 0);
+
+    // Port 2
+    void'(send(2, 0, DT_FRAME_START, 4));
+    foreach (odd_lengths[i]) begin
+      packet = send(2, 0, i == 5 ? DT_RAW12 : DT_RAW8, odd_lengths[i]);
+      packet.stall_every = i + 1;
+    end
+    void'(send(2, 0, DT_LINE_START, 0));
+    void'(send(2, 0, DT_LINE_END, 0));
+    void'(send(2, 0, DT_FRAME_END, 4));
+    void'(send(2, 1, DT_FRAME_START, 5));
+    void'(send(2, 1, DT_RAW10, 803));
+    void'(send(2, 1, DT_RAW12, 100));
+    void'(send(2, 1, DT_RAW8, 77));
+    void'(send(2, 1, 'h30, 40));
+    void'(send(2, 1, DT_FRAME_END, 5));
+
+    // Port 3
+    send_frame(3, 0, 6, 3, DT_RAW8, 1024);
+    void'(send(3, 1, DT_FRAME_START, 7));
+    void'(send(3, 1, DT_RAW12, 192));
+    void'(send(3, 1, DT_FRAME_START, 8));
+    void'(send(3, 1, DT_RAW8, 256));
+    void'(send(3, 1, DT_FRAME_END, 8));
+    void'(send(3, 1, DT_FRAME_END, 8));
+
+    // Stride and UNPACK change during stream 0's first frame
+    while (cameras[0].sent < 2)
+      @(negedge core_clk);
+    reg_write(stream_register(0, 'h1C), 'h1000);
+    reg_write(stream_register(0, 'h00), 32'h1);
+
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // Header ECC and payload CRC errors
+  task automatic test_errors();
+    csi_packet packet;
+    int lanes[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, 64, 0, 32 * 64);
+      stream_setup(4 * p + 1, 3, 256, 0, 8 * 256);
+      post_descriptors(4 * p, 3);
+      post_descriptors(4 * p + 1, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_fetched(4 * p, 3);
+      wait_fetched(4 * p + 1, 1);
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      // Every header bit flipped once, on frame start, lines and frame end
+      for (int b = 0; b < 30; b++) begin
+        int dt = b == 0 ? DT_FRAME_START : b == 29 ? DT_FRAME_END : DT_RAW8;
+        packet = send(p, 0, dt, dt == DT_RAW8 ? 16 + b : 100 + p);
+        packet.header_error = 1;
+        packet.flip_bits[0] = (b + 7 * p) % 30;
+        packet.crc_error = dt == DT_RAW8 && b % 7 == 3;
+      end
+
+      // Double-bit errors: a line, a short packet and the frame end are
+      // dropped, and the frame is closed by the next frame start
+      void'(send(p, 1, DT_FRAME_START, 300 + p));
+      void'(send(p, 0, DT_FRAME_START, 200 + p));
+      void'(send(p, 0, DT_RAW8, 40));
+      packet = send(p, 0, DT_RAW8, 44);
+      packet.header_error = 2;
+      packet.flip_bits[0] = lanes[p];
+      packet.flip_bits[1] = 24 + p;
+      void'(send(p, 0, DT_RAW8, 48));
+      packet = send(p, 0, DT_RAW8, 52);
+      packet.crc_error = 1;
+      packet = send(p, 0, DT_LINE_START, 0);
+      packet.header_error = 2;
+      packet.flip_bits[0] = 8 + p;
+      packet.flip_bits[1] = 20 - p;
+      void'(send(p, 0, DT_RAW8, 56));
+      packet = send(p, 0, DT_FRAME_END, 200 + p);
+      packet.header_error = 2;
+      packet.flip_bits[0] = 25;
+      packet.flip_bits[1] = 3 + p;
+      void'(send(p, 0, DT_FRAME_START, 210 + p));
+      void'(send(p, 0, DT_RAW8, 60));
+      void'(send(p, 0, DT_FRAME_END, 210 + p));
+      void'(send(p, 1, DT_RAW8, 200));
+      void'(send(p, 1, DT_FRAME_END, 300 + p));
+
+      // A frame start lost to a double-bit error leaves no frame open
+      packet = send(p, 0, DT_FRAME_START, 220 + p);
+      packet.header_error = 2;
+      packet.flip_bits[0] = 1;
+      packet.flip_bits[1] = 29 - p;
+      void'(send(p, 0, DT_FRAME_END, 220 + p));
+    end
+
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // Split and out-of-order completions, credit starvation, ring wrap,
+  // completions with an unknown tag and a failed fetch
+  task automatic test_completions();
+    int frames = 5;
+    fabric.settings.ph_allotment = 4;
+    fabric.settings.pd_allotment = 48;
+    fabric.settings.nph_allotment = 2;
+    fabric.settings.posted_return_min = 20;
+    fabric.settings.posted_return_max = 80;
+    fabric.settings.nph_return_min = 40;
+    fabric.settings.nph_return_max = 160;
+    fabric.settings.latency_min = 10;
+    fabric.settings.latency_max = 400;
+    fabric.settings.split_percent = 60;
+    fabric.settings.gap_percent = 20;
+    power_on_reset();
+
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < 2; vc++)
+        stream_setup(4 * p + vc, 2, 256, 0, 2 * 256);
+    fork
+      for (int p = 0; p < PORTS; p++)
+        for (int vc = 0; vc < 2; vc++) begin
+          automatic int s = 4 * p + vc;
+          fork
+            stream_driver(s, frames, traffic_generation);
+            stream_frames(s, frames, 2, DT_RAW8, 256, -1, traffic_generation);
+          join_none
+        end
+    join
+    wait_ns(1000);
+    for (int s = 0; s < 8; s++)
+      while (model.streams[s % 2 + 4 * (s / 2)].taken < frames)
+        @(negedge core_clk);
+    wait_quiet(100000);
+    if (fabric.peak_outstanding < 2)
+      fail($sformatf("at most %0d reads were outstanding at once", fabric.peak_outstanding));
+    check_registers(0);
+
+    // Completions for tags that are not outstanding, with nothing left to fetch
+    fabric.settings.bad_tags = 2;
+    wait_ns(200);
+    check_registers(0);
+
+    // A completion with an error status stops the ring
+    fabric.settings.split_percent = 0;
+    fabric.settings.error_stream = 1;
+    post_descriptors(1, 2);
+    wait_ns(3000);
+    if (!model.streams[1].fetch_error)
+      fail("the failed completion of stream 1 was not sent");
+    post_descriptors(1, 1);
+    wait_ns(2000);
+    check_registers(0);
+  endtask
+
+  // Traffic on eight streams with descriptors posted as the rings free
+  task automatic start_traffic(int frames, int lines, int word_count);
+    traffic_generation++;
+    foreach (cameras[p]) begin
+      cameras[p].queue.delete();
+      cameras[p].paused = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < 2; vc++) begin
+        automatic int s = 4 * p + vc;
+        fork
+          stream_driver(s, frames, traffic_generation);
+          stream_frames(s, frames, lines, DT_RAW8, word_count, -1, traffic_generation);
+        join_none
+      end
+  endtask
+
+  // Disable a stream and wait for STATUS.IDLE
+  task automatic stream_stop(int s);
+    bit [31:0] data;
+    int waited = 0;
+    reg_write(stream_register(s, 'h00), 0);
+    do begin
+      reg_read(stream_register(s, 'h04), data);
+      waited++;
+    end while (!data[0] && waited < 1000);
+    if (!data[0])
+      fail($sformatf("stream %0d never reports IDLE after ENABLE is cleared", s));
+  endtask
+
+  task automatic setup_traffic_streams(int word_count);
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < 2; vc++) begin
+        if (model.streams[4 * p + vc].enable)
+          stream_stop(4 * p + vc);
+        stream_setup(4 * p + vc, 2, word_count, 0, 4 * word_count);
+      end
+  endtask
+
+  // Wait for the cameras to finish the packet on the wire, then pause them
+  task automatic cameras_settle();
+    int waited = 0;
+    foreach (cameras[p])
+      cameras[p].queue.delete();
+    while (!(cameras[0].idle() && cameras[1].idle() && cameras[2].idle() && cameras[3].idle())) begin
+      @(negedge rx_clk);
+      waited++;
+      if (waited > 10000)
+        break;
+    end
+  endtask
+
+  task automatic after_core_reset();
+    first_access(12'h000, "core");
+    traffic_generation++;
+    cameras_settle();
+    check_registers();
+  endtask
+
+  // core_rst_n alone in mid-traffic
+  task automatic test_reset_core();
+    int waited = 0;
+    bit [31:0] data;
+    realtime accepted;
+    int edges;
+
+    fabric.settings.latency_min = 150;
+    fabric.settings.latency_max = 600;
+    power_on_reset();
+
+    // With reads outstanding and a write half sent
+    setup_traffic_streams(512);
+    start_traffic(6, 3, 512);
+    while (!(fabric.outstanding() > 0 && fabric.write_in_progress() && fabric.beats_expected == 8)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 100000) begin
+        fail("bench: never saw reads outstanding with a write half sent");
+        break;
+      end
+    end
+    note($sformatf("core_rst_n falls with %0d reads outstanding and a write at data beat %0d of %0d",
+                   fabric.outstanding(), fabric.beats_seen, fabric.beats_expected));
+    #(0.3);
+    core_reset_pulse(64.0);
+    after_core_reset();
+    if (fabric.dropped_writes == 0)
+      note("the write in progress at core_rst_n was completed before the link went down");
+
+    setup_traffic_streams(512);
+    start_traffic(3, 2, 512);
+    wait_ns(4000);
+
+    // With axil_rvalid stalled
+    axil_rready_delay = 1000;
+    fork
+      begin
+        reg_read(12'h000, data);
+      end
+      begin
+        while (!axil_rvalid)
+          @(negedge core_clk);
+        repeat (3)
+          @(negedge core_clk);
+        core_reset_pulse(64.0);
+      end
+    join
+    after_core_reset();
+
+    // With axil_bvalid stalled
+    setup_traffic_streams(512);
+    axil_bready_delay = 1000;
+    fork
+      begin
+        reg_write(12'h014, 32'h0000_0003);
+      end
+      begin
+        while (!axil_bvalid)
+          @(negedge core_clk);
+        repeat (5)
+          @(negedge core_clk);
+        #(0.6);
+        core_reset_pulse(64.0);
+      end
+    join
+    after_core_reset();
+
+    // Recovery after the last reset
+    setup_traffic_streams(512);
+    start_traffic(3, 2, 512);
+    for (int s = 0; s < 8; s++)
+      while (model.streams[s % 2 + 4 * (s / 2)].taken < 3)
+        @(negedge core_clk);
+    wait_quiet(60000);
+    check_registers(0);
+  endtask
+
+  // rx_rst_n alone in mid-line, at several offsets from the rx_clk edge
+  // that wrote a word into the receive FIFO
+  task automatic test_reset_rx();
+    int offsets = 6;
+    int sent_base;
+    int waited;
+    bit [31:0] data;
+    realtime accepted;
+    int edges;
+
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++)
+      stream_setup(4 * p, 3, 1024, 0, 4 * 1024);
+
+    for (int k = 0; k < offsets; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        post_descriptors(4 * p, 2);
+        wait_fetched(4 * p, 2);
+      end
+      sent_base = cameras[0].sent;
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(p, 0, DT_FRAME_START, 16 * k + p));
+        for (int l = 0; l < 3; l++)
+          void'(send(p, 0, DT_RAW8, 1024 - 4 * p, 3 * p));
+        void'(send(p, 0, DT_FRAME_END, 16 * k + p));
+      end
+
+      // Port 0 in the middle of its second line
+      waited = 0;
+      while (!(cameras[0].current != null && cameras[0].current.dt == DT_RAW8 && cameras[0].sent >= sent_base + 2
+               && cameras[0].word_index >= 40 + 17 * k)) begin
+        @(posedge rx_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail("bench: port 0 never reached the reset point");
+          break;
+        end
+      end
+      #(0.2 + 1.0 * k);
+      rx_reset_begin();
+      #(64.0);
+      rx_rst_n = 1;
+      fork
+        begin
+          axil_read_timed(12'h020, 0, data, accepted, edges);
+          board.register_read(12'h020, data);
+        end
+        cameras_resume_after_rx_reset();
+      join
+      for (int p = 0; p < PORTS; p++)
+        send_frame(p, 0, 16 * k + 8 + p, 1, DT_RAW8, 512, 0);
+      wait_quiet();
+    end
+    check_registers(0);
+  endtask
+
+  // Both resets together and each alone, at their minimum lengths, from
+  // whatever state the block starts in
+  task automatic test_resets_random();
+    int kind;
+    realtime low = 64.0;
+    bit [31:0] data;
+    realtime accepted;
+    int edges;
+
+    #(20.0 + random.range(0, 180));
+    fabric.active = 1;
+    reset_applied = 1;
+    model.core_reset_asserted();
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    #(low);
+    core_rst_n = 1;
+    rx_rst_n = 1;
+    model.core_reset_released();
+    first_access(12'h000, "core");
+    check_registers();
+
+    for (int round = 0; round < 4; round++) begin
+      setup_traffic_streams(256);
+      start_traffic(3, 2, 256);
+      wait_ns(random.range(300, 2500));
+      kind = round == 0 ? 2 : random.range(0, 2);
+      note($sformatf("reset round %0d: %s", round, kind == 0 ? "core_rst_n" : kind == 1 ? "rx_rst_n" : "both"));
+      #(random.range(0, 9) * 0.37);
+      if (kind == 1) begin
+        rx_reset_begin();
+        #(low);
+        rx_rst_n = 1;
+        fork
+          begin
+            axil_read_timed(12'h000, 0, data, accepted, edges);
+            board.register_read(12'h000, data);
+          end
+          cameras_resume_after_rx_reset();
+        join
+        traffic_generation++;
+        wait_quiet(60000);
+      end else begin
+        if (kind == 2)
+          rx_reset_begin();
+        axil_abort = 1;
+        foreach (cameras[p])
+          cameras[p].paused = 1;
+        model.core_reset_asserted();
+        core_rst_n = 0;
+        #(low);
+        core_rst_n = 1;
+        rx_rst_n = 1;
+        model.core_reset_released();
+        axil_abort = 0;
+        after_core_reset();
+      end
+    end
+
+    setup_traffic_streams(256);
+    start_traffic(2, 2, 256);
+    for (int s = 0; s < 8; s++)
+      while (model.streams[s % 2 + 4 * (s / 2)].taken < 2)
+        @(negedge core_clk);
+    wait_quiet(60000);
+    check_registers(0);
+  endtask
+
+  // Receive FIFO overflow while posted credits are held, and recovery
+  task automatic test_overflow();
+    int lines = 10;
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, RAW10_640_BYTES, 1, lines * RAW10_640_BYTES);
+      post_descriptors(4 * p, 2);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, 0, DT_FRAME_START, 40 + p));
+      for (int l = 0; l < lines; l++)
+        void'(send(p, 0, DT_RAW10, RAW10_640_WORDS, 0));
+      void'(send(p, 0, DT_FRAME_END, 40 + p, 600));
+    end
+
+    while (!(cameras[0].sent >= 3 && cameras[3].sent >= 3))
+      @(negedge core_clk);
+    fabric.settings.hold_posted = 1;
+    model.loosen_open_frames();
+    for (int p = 0; p < PORTS; p++)
+      model.overflow_expected(p, lines);
+    wait_ns(3000);
+    fabric.release_posted();
+    wait_cameras();
+
+    // Recovery: the next frame is written exactly
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 50 + p, 4, DT_RAW10, RAW10_640_WORDS);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // Every register, reset values, byte strobes, W1C and the interrupt
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] pattern;
+    bit [31:0] old_enable;
+    realtime write_time;
+    realtime read_time;
+    int edges;
+    csi_packet packet;
+    bit [11:0] read_write [] = '{'h08, 'h0C, 'h10, 'h14, 'h1C, 'h20, 'h24};
+    bit [11:0] read_only [] = '{'h04, 'h18, 'h28, 'h2C, 'h30};
+
+    power_on_reset();
+    check_registers();
+    for (int a = 'h500; a < 'h1000; a += 'h13C)
+      reg_check(a & 12'hFFC);
+    for (int a = 'h060; a < 'h100; a += 'h14)
+      reg_check(a);
+    reg_check(12'h008);
+    reg_check(12'h00C);
+    reg_check(12'h01C);
+    for (int s = 0; s < STREAMS; s++)
+      reg_check(stream_register(s, 'h34 + 4 * (s % 3)));
+
+    // Read-write registers with patterns and byte strobes
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (read_write[i]) begin
+        pattern = random.next();
+        reg_write(stream_register(s, read_write[i]), 32'hFFFF_FFFF);
+        reg_check(stream_register(s, read_write[i]));
+        reg_write(stream_register(s, read_write[i]), pattern, 4'(random.range(0, 15)));
+        reg_check(stream_register(s, read_write[i]));
+      end
+      reg_write(stream_register(s, 'h00), 32'h0000_0002, 4'h1);
+      reg_check(stream_register(s, 'h00));
+      reg_write(stream_register(s, 'h00), 32'hFFFF_FFFC, 4'hE);
+      reg_check(stream_register(s, 'h00));
+      foreach (read_only[i]) begin
+        reg_write(stream_register(s, read_only[i]), 32'hFFFF_FFFF);
+        reg_check(stream_register(s, read_only[i]));
+      end
+    end
+    for (int a = 0; a < 'h60; a += 4) begin
+      if (a == 'h10 || a == 'h14)
+        continue;
+      reg_write(a, 32'hFFFF_FFFF);
+      reg_check(a);
+    end
+    reg_write(12'h014, 32'hA5A5_A5A5, 4'h5);
+    reg_check(12'h014);
+    reg_write(12'h7F0, 32'hFFFF_FFFF);
+    reg_check(12'h7F0);
+
+    // A read and a write accepted at the same edge: the write goes first
+    old_enable = model.irq_enable;
+    fork
+      axil_write_timed(12'h014, 32'h0003_C3C3, 4'hF, 0, write_time);
+      axil_read_timed(12'h014, 0, data, read_time, edges);
+    join
+    if (read_time == write_time && data != 32'h0003_C3C3)
+      fail($sformatf("read at the edge of a write to IRQ_ENABLE returns 0x%08h", data));
+    if (read_time < write_time && data != old_enable)
+      fail($sformatf("read before a write to IRQ_ENABLE returns 0x%08h", data));
+    if (read_time > write_time && data != 32'h0003_C3C3)
+      fail($sformatf("read after a write to IRQ_ENABLE returns 0x%08h", data));
+    reg_write(12'h014, 0);
+    check_irq();
+
+    // Events from every stream and port, back to back
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_write(stream_register(s, 'h00), 0);
+      stream_setup(s, 1, 128, 0, 128);
+      post_descriptors(s, 1);
+    end
+    for (int s = 0; s < STREAMS; s++)
+      wait_fetched(s, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int vc = 0; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_START, vc));
+      for (int vc = 0; vc < 4; vc++) begin
+        packet = send(p, vc, DT_RAW8, 96);
+        packet.crc_error = vc < 3;
+      end
+      for (int vc = 0; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_END, vc));
+      for (int i = 0; i < 7; i++) begin
+        packet = send(p, i % 4, DT_LINE_START, 0);
+        packet.header_error = 1;
+        packet.flip_bits[0] = 3 * i + p;
+      end
+    end
+    wait_quiet();
+    check_registers(0);
+    check_irq();
+
+    // Interrupt enables and W1C clears
+    reg_write(12'h014, 32'h0000_0020);
+    repeat (3)
+      check_irq();
+    reg_write(12'h010, 32'h0000_0010);
+    reg_check(12'h010);
+    check_irq();
+    reg_write(12'h010, 32'h0000_0020);
+    reg_check(12'h010);
+    repeat (2)
+      check_irq();
+    reg_write(12'h014, 32'h000F_0000);
+    repeat (2)
+      check_irq();
+    reg_write(12'h010, 32'h0003_0000, 4'h4);
+    reg_check(12'h010);
+    check_irq();
+    reg_write(12'h010, 32'h000F_FFFF);
+    reg_check(12'h010);
+    repeat (2)
+      check_irq();
+    reg_write(12'h014, 32'h000F_FFFF);
+    check_irq();
+
+    // A new event sets its bit again while enabled
+    post_descriptors(7, 1);
+    wait_fetched(7, 1);
+    send_frame(1, 3, 99, 1, DT_RAW8, 64);
+    wait_quiet();
+    repeat (2)
+      check_irq();
+    check_registers();
+  endtask
+
+  // A stream without descriptors drops its frames at full rate, while
+  // the other streams of its port go on
+  task automatic test_no_descriptor();
+    int lines = 6;
+    power_on_reset();
+    for (int vc = 0; vc < 3; vc++)
+      stream_setup(vc, 3, RAW10_640_BYTES, 1, lines * RAW10_640_BYTES);
+    post_descriptors(0, 2);
+    post_descriptors(2, 2);
+    for (int p = 1; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, RAW10_640_BYTES, 1, lines * RAW10_640_BYTES);
+      post_descriptors(4 * p, 2);
+    end
+    wait_fetched(0, 2);
+    wait_fetched(2, 2);
+    for (int p = 1; p < PORTS; p++)
+      wait_fetched(4 * p, 2);
+
+    for (int f = 0; f < 2; f++) begin
+      for (int vc = 0; vc < 3; vc++)
+        void'(send(0, vc, DT_FRAME_START, 10 * f + vc));
+      for (int l = 0; l < lines; l++)
+        for (int vc = 0; vc < 3; vc++)
+          void'(send(0, vc, DT_RAW10, RAW10_640_WORDS));
+      for (int vc = 0; vc < 3; vc++)
+        void'(send(0, vc, DT_FRAME_END, 10 * f + vc));
+      for (int p = 1; p < PORTS; p++)
+        send_frame(p, 0, 10 * f + p, lines + 3, DT_RAW10, RAW10_640_WORDS, 0);
+    end
+    wait_quiet();
+    check_registers(0);
+
+    // The stream starts again at its next frame start
+    post_descriptors(1, 1);
+    wait_fetched(1, 1);
+    send_frame(0, 1, 77, 2, DT_RAW10, RAW10_640_WORDS, 0);
+    send_frame(0, 0, 78, 2, DT_RAW10, RAW10_640_WORDS, 0);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // Stop and restart a stream with descriptor reads outstanding
+  task automatic test_stream_stop();
+    bit [31:0] data;
+    int waited = 0;
+    int lines_before;
+    csi_packet packet;
+    longint unsigned old_ring;
+
+    power_on_reset();
+    stream_setup(0, 3, 1024, 0, 6 * 1024);
+    stream_setup(1, 3, 1024, 0, 6 * 1024);
+    post_descriptors(0, 2);
+    post_descriptors(1, 4);
+    wait_fetched(0, 2);
+    wait_fetched(1, 4);
+
+    // Stream 1 keeps running throughout
+    void'(send(0, 1, DT_FRAME_START, 1));
+    void'(send(0, 0, DT_FRAME_START, 2));
+    for (int l = 0; l < 2; l++) begin
+      void'(send(0, 0, DT_RAW8, 1024));
+      void'(send(0, 1, DT_RAW8, 1024));
+    end
+    wait_cameras();
+    wait_ns(1500);
+
+    // Reads of stream 0 held at the fabric, then ENABLE cleared between lines
+    fabric.settings.hold_streams[0] = 1;
+    post_descriptors(0, 4);
+    while (fabric.outstanding() == 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("bench: stream 0 issued no read to hold");
+        break;
+      end
+    end
+    old_ring = ring_at[0];
+    reg_write(stream_register(0, 'h00), 0);
+    for (int l = 0; l < 2; l++) begin
+      void'(send(0, 0, DT_RAW8, 1024));
+      void'(send(0, 1, DT_RAW8, 1024));
+    end
+    void'(send(0, 0, DT_FRAME_END, 2));
+    wait_cameras();
+    wait_ns(2000);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(stream_register(0, 'h04), data);
+      if (data[0])
+        fail("STATUS.IDLE set while the stream's descriptor reads are outstanding");
+    end
+    fabric.settings.hold_streams[0] = 0;
+    waited = 0;
+    do begin
+      reg_read(stream_register(0, 'h04), data);
+      waited++;
+    end while (!data[0] && waited < 400);
+    if (!data[0])
+      fail("STATUS.IDLE never set after the stop");
+    reg_check(stream_register(0, 'h04));
+
+    // A new ring; the old one must see no more reads and its buffers no writes
+    stream_setup(0, 2, 1024, 0, 4 * 1024);
+    if (ring_at[0] == old_ring)
+      fail("bench: the new ring reuses the old one");
+    post_descriptors(0, 2);
+    wait_fetched(0, 2);
+    send_frame(0, 0, 3, 3, DT_RAW8, 1024);
+    void'(send(0, 1, DT_RAW8, 1024));
+
+    // Stop in the middle of a line: the line is completed first
+    void'(send(0, 0, DT_FRAME_START, 4));
+    packet = send(0, 0, DT_RAW8, 4096);
+    while (!(cameras[0].current == packet && cameras[0].word_index > 300))
+      @(negedge core_clk);
+    reg_write(stream_register(0, 'h00), 0);
+    void'(send(0, 0, DT_RAW8, 512));
+    void'(send(0, 0, DT_FRAME_END, 4));
+    void'(send(0, 1, DT_FRAME_END, 1));
+    wait_quiet();
+    waited = 0;
+    do begin
+      reg_read(stream_register(0, 'h04), data);
+      waited++;
+    end while (!data[0] && waited < 400);
+    check_registers(0);
+  endtask
