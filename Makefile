@@ -119,6 +119,10 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
+# Sign-off's view of the sources, from the RTL folder and the bench
+design.json: flow/design_json.tcl $(RTL_FILES) tb/csidma_tb.sv
+	tclsh flow/design_json.tcl > $@.new && mv $@.new $@
+
 # Supply feed points for sign-off, from the grid
 bumps: $(LAYOUT_DIR)/grid.odb flow/bumps.tcl
 	BUMPS_TOML=signoff/csidma.bumps.toml $(PNR_CMD) flow/bumps.tcl > $(LAYOUT_DIR)/bumps.log 2>&1 \
