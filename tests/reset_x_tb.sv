@@ -155,6 +155,25 @@ module reset_x_tb;
     end
   end
 
+  // ctl_phase marks exactly the core edges on which ctl_clk rises
+  logic phase_before = 1'b0;
+  logic ctl_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (check_known) begin
+      if (phase_before === 1'b1 && !(ctl_before === 1'b0 && dut.u_clocking.ctl_clk === 1'b1)) begin
+        failures++;
+        $error("ctl_phase high at %0.1f ns but ctl_clk did not rise", $realtime);
+      end
+      if (phase_before !== 1'b1 && ctl_before === 1'b0 && dut.u_clocking.ctl_clk === 1'b1) begin
+        failures++;
+        $error("ctl_clk rose at %0.1f ns on an edge that ctl_phase did not mark", $realtime);
+      end
+    end
+    phase_before = ctl_phase;
+    ctl_before = dut.u_clocking.ctl_clk;
+  end
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
