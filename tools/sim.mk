@@ -21,7 +21,8 @@ sim-reset: $(SIM_BUILD)/kit_cells.v
 	grep '^reset_x:' $(SIM_BUILD)/reset_x.log
 
 # Each case is a patch that breaks a copy of the RTL. The bench must fail
-# on it with an unknown or wrongly held output, not on a build error.
+# on it with an unknown, wrongly held or wrongly phased output, not on a
+# build error.
 sim-reset-bad: $(SIM_BUILD)/kit_cells.v
 	test -n "$(SIM_BAD_CASES)" || { echo "sim-reset-bad: no cases"; exit 1; }
 	for case in $(SIM_BAD_CASES); do \
@@ -33,7 +34,7 @@ sim-reset-bad: $(SIM_BUILD)/kit_cells.v
 	      $(SIM_BUILD)/kit_cells.v > $$copy/reset_x.log 2>&1; then \
 	    echo "sim-reset-bad: $$name passed, the bench missed it"; exit 1; \
 	  fi; \
-	  grep -q 'control output unknown\|not low in reset\|does not toggle' $$copy/reset_x.log \
+	  grep -q 'control output unknown\|not low in reset\|does not toggle\|ctl_clk did not rise\|ctl_phase did not mark' $$copy/reset_x.log \
 	    || { tail -20 $$copy/reset_x.log; echo "sim-reset-bad: $$name failed for another reason"; exit 1; }; \
 	  echo "sim-reset-bad: $$name caught"; \
 	done
