@@ -11,8 +11,11 @@ set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # Vt flavours
+# Every flavour of the kit is approved. The flow maps to LVT, RVT and SLVT
+# only, so the SRAM flavour's libraries are not read.
 set vt_of_suffix {L LVT R RVT SL SLVT SRAM SRAM}
-set approved_vts {LVT RVT SLVT}
+set approved_vts {LVT RVT SLVT SRAM}
+set flow_vts {LVT RVT SLVT}
 
 # Flops that synthesis must never pick because the scan swap has no twin
 # for them: Q-output flops (the flow's default map lands on DFFHQx4),
@@ -41,16 +44,15 @@ proc ban_reason {cell kind} {
   set base [base_name $cell]
   set vt [vt_of $cell]
   if {$vt ni $approved_vts} {
-    return "Vt flavour '$vt' is not approved"
+    return "not a cell of the kit's Vt flavours"
   }
   if {[string match *xp33 $base]} {
     return "xp33 drive"
   }
+  # Each digit of the name is one input group
   if {[regexp {^(AOI|OAI|AO|OA)([0-9]+)x} $base -> family digits]} {
-    # Only the two-group forms AO21, AO22 and AO31 (and their OA, AOI and
-    # OAI twins) stay. AO32 and AO33 go with the three-group cells.
-    if {$digits ni {21 22 31}} {
-      return "$family$digits has too many input groups"
+    if {[string length $digits] >= 3} {
+      return "$family$digits has three or more input groups"
     }
   }
   if {[regexp {^(A2O1A1|O2A1O1)} $base]} {
@@ -194,7 +196,7 @@ foreach cell [lsort [dict keys $kind_of]] {
 
 # Physical cells (taps, fillers, decaps) have no Liberty; take them from the cell LEF
 set physical {}
-foreach suffix {L R SL} {
+foreach suffix {L R SL SRAM} {
   set lef [glob -nocomplain $platform/lef/asap7sc7p5t_28_${suffix}_1x_*.lef]
   if {[llength $lef] != 1} {
     puts stderr "cell_list: no single cell LEF for suffix $suffix"
@@ -217,7 +219,7 @@ foreach suffix {L R SL} {
 set corner_libs [dict create]
 foreach corner {SS TT FF} {
   set files {}
-  foreach vt $approved_vts {
+  foreach vt $flow_vts {
     foreach family {INVBUF SIMPLE AO OA SEQ} {
       if {$vt eq "SLVT" && $family eq "SEQ"} {
         continue

@@ -55,6 +55,30 @@ for cell in $(grep -v '^#' tests/cases/banned_cells.txt); do
   fi
 done
 
+# Cells that the rules keep are on the list and pass the check
+for cell in $(grep -v '^#' tests/cases/kept_cells.txt); do
+  if grep -qx "$cell" "$work/cells/approved.txt"; then
+    result ok "$cell approved"
+  else
+    result bad "$cell approved"
+  fi
+done
+grep -v '^#' tests/cases/kept_cells.txt > "$work/kept.txt"
+if tclsh flow/cell_list.tcl -check "$work/kept.txt" "$work/cells" > "$work/kept.log"; then
+  result ok "kept cells pass the check"
+else
+  cat "$work/kept.log"
+  result bad "kept cells pass the check"
+fi
+
+# A netlist with one banned instance is refused
+printf 'module top;\n  AO221x1_ASAP7_75t_R u_bad (.A1(a));\n  INVx1_ASAP7_75t_R u_good (.A(a));\nendmodule\n' > "$work/bad.v"
+if tclsh flow/cell_list.tcl -check "$work/bad.v" "$work/cells" > "$work/bad_netlist.log"; then
+  result bad "netlist with a banned instance is refused"
+else
+  result ok "netlist with a banned instance is refused"
+fi
+
 # A missing input is an error, never a pass
 if tclsh flow/cell_list.tcl -check "$work/missing.txt" > /dev/null 2>&1; then
   result bad "missing input fails"
