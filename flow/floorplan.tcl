@@ -65,7 +65,41 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# A macro's M4 pins are 24 nm squares, 24 nm from its own wide M4 supply
+# straps. Where an M5 track crosses the pin column, the router drops a via
+# into the pins, and the via's M4 end breaks spacing to those straps. Each
+# macro is therefore moved west, by less than one M5 pitch, until its pin
+# column lies midway between two M5 tracks, and the router reaches every
+# pin along M4 from the channel.
+proc pin_column_offset {master orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        if {$orientation eq "MY"} {
+          set centre [expr {[$master getWidth] - $centre}]
+        }
+        return [expr {$centre / $dbu}]
+      }
+    }
+  }
+  error "macro [$master getName] has no signal pin"
+}
+
 proc put_macro {inst x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridX] track_origin next_track
+  set track_step [expr {$next_track - $track_origin}]
+  set column [expr {round(($x + [pin_column_offset [$inst getMaster] $orientation]) * $dbu)}]
+  set target [expr {$track_origin + $track_step / 2}]
+  set shift [expr {($column - $target) % $track_step}]
+  set x [expr {(round($x * $dbu) - $shift) / double($dbu)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
   puts [format "flow: macro %-44s %-4s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
