@@ -9,6 +9,8 @@
   int axil_timeout = 400;
   bit axil_busy_write = 0;
   bit axil_busy_read = 0;
+  bit axil_trace = 0;
+  initial axil_trace = $test$plusargs("axil_trace");
 
   task automatic drive_point();
     do
@@ -23,6 +25,16 @@
         return;
     end while (ctl_phase !== 1'b1);
   endtask
+
+  // Address and data of an idle channel carry noise, which the block must ignore
+  function automatic void idle_write_bus();
+    if (!axil_awvalid)
+      axil_awaddr = random.next();
+    if (!axil_wvalid) begin
+      axil_wdata = random.next();
+      axil_wstrb = random.next();
+    end
+  endfunction
 
   task automatic axil_write_timed(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, bit start_now,
                                   output realtime accepted);
@@ -63,6 +75,8 @@
       if ((aw_seen || w_seen) && aw_done && w_done) begin
         accepted = $realtime;
         model.register_write(address, data, strobe);
+        if (axil_trace)
+          $display("TRACE %0t: axil write 0x%03h = 0x%08h strobe %b", $realtime, address, data, strobe);
       end
       if (b_seen) begin
         b_done = 1;
@@ -92,6 +106,7 @@
       axil_wvalid = 0;
       axil_bready = 0;
     end
+    idle_write_bus();
     axil_busy_write = 0;
   endtask
 
@@ -129,6 +144,8 @@
       if (r_seen) begin
         r_done = 1;
         data = axil_rdata;
+        if (axil_trace)
+          $display("TRACE %0t: axil read 0x%03h = 0x%08h", $realtime, address, data);
         if (axil_rresp != 0)
           fail($sformatf("read of 0x%03h answered with response %0d", address, axil_rresp));
       end
@@ -152,6 +169,8 @@
       axil_arvalid = 0;
       axil_rready = 0;
     end
+    if (!axil_arvalid)
+      axil_araddr = random.next();
     axil_busy_read = 0;
   endtask
 
@@ -266,13 +285,20 @@
       cameras[p].paused = 0;
   endtask
 
-  // Both resets from power-up, with the reference model cleared
+  // Both resets from power-up, with the reference model cleared. Outputs
+  // are judged only once the reset has reached them.
   task automatic power_on_reset(realtime low_ns = 100.0);
-    fabric.active = 1;
-    reset_applied = 1;
     model.core_reset_asserted();
     core_rst_n = 0;
     rx_rst_n = 0;
+    fork
+      begin
+        repeat (6)
+          @(posedge core_clk);
+        fabric.active = 1;
+        reset_applied = 1;
+      end
+    join_none
     #(low_ns);
     rx_rst_n = 1;
     core_rst_n = 1;

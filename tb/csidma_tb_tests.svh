@@ -63,8 +63,10 @@
         for (int vc = 0; vc < channels; vc++)
           void'(send(p, vc, DT_FRAME_START, random.range(0, 65535)));
         for (int l = 0; l < lines; l++)
-          for (int vc = 0; vc < channels; vc++)
-            void'(send(p, vc, DT_RAW10, RAW10_640_WORDS, 0));
+          for (int vc = 0; vc < channels; vc++) begin
+            csi_packet packet = send(p, vc, DT_RAW10, RAW10_640_WORDS, 0);
+            void'($value$plusargs("stall_every=%d", packet.stall_every));
+          end
         for (int vc = 0; vc < channels; vc++)
           void'(send(p, vc, DT_FRAME_END, 0, 0));
       end
@@ -557,11 +559,17 @@
     int edges;
 
     #(20.0 + random.range(0, 180));
-    fabric.active = 1;
-    reset_applied = 1;
     model.core_reset_asserted();
     core_rst_n = 0;
     rx_rst_n = 0;
+    fork
+      begin
+        repeat (6)
+          @(posedge core_clk);
+        fabric.active = 1;
+        reset_applied = 1;
+      end
+    join_none
     #(low);
     core_rst_n = 1;
     rx_rst_n = 1;
