@@ -25,7 +25,7 @@ module csidma_clocking (
   wire core_reset_rx_sync;
   reg  divider_reset;
   reg  ctl_edge;
-  reg  ctl_edge_seen;
+  reg  [1:0] ctl_edges_held;
   reg  ctl_reset_hold;
   reg  core_reset_hold;
 
@@ -60,14 +60,19 @@ module csidma_clocking (
   end
 
   // Release sequence
+  // The control reset is held for two ctl_clk rising edges and changes only
+  // on the core edges between them. A core flop that changed on a ctl_clk
+  // edge would be seen early by the control flops in a zero-delay simulation,
+  // because ctl_clk itself comes from a core flop.
   always @(posedge core_clk) begin
     if (core_sync_reset) begin
-      ctl_edge_seen <= 1'b0;
+      ctl_edges_held <= 2'd0;
       ctl_reset_hold <= 1'b1;
     end else if (ctl_edge) begin
-      ctl_edge_seen <= 1'b1;
-      if (ctl_edge_seen)
-        ctl_reset_hold <= 1'b0;
+      if (ctl_edges_held != 2'd2)
+        ctl_edges_held <= ctl_edges_held + 2'd1;
+    end else if (ctl_edges_held == 2'd2) begin
+      ctl_reset_hold <= 1'b0;
     end
   end
 
@@ -85,11 +90,11 @@ module csidma_clocking (
 
   // Control port enable
   // It falls with the synchronized reset, after which ctl_clk has no more
-  // rising edges, and rises only on a ctl_clk rising edge.
+  // rising edges, and rises on a core edge between two ctl_clk rising edges.
   always @(posedge core_clk) begin
     if (core_sync_reset)
       port_enable <= 1'b0;
-    else if (ctl_phase)
+    else if (~core_reset_hold & ~ctl_edge)
       port_enable <= 1'b1;
   end
 
