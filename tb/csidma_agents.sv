@@ -62,7 +62,7 @@ package csidma_agents;
         current = queue.pop_front();
         current.words(burst);
         word_index = 0;
-        gap_left = current.gap;
+        gap_left = current.gap < 1 ? 1 : current.gap;
         stall_pending = 0;
       end
       if (gap_left > 0) begin

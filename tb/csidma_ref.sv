@@ -182,8 +182,8 @@ package csidma_ref;
     bit crc_error;
     bit [1:0] spare_bits;
 
-    // Idle rx cycles before the header, and a valid drop after every
-    // stall_every payload words (0: none)
+    // Idle rx cycles before the header (the camera keeps at least one), and
+    // a valid drop after every stall_every payload words (0: none)
     int gap;
     int stall_every;
 
@@ -772,8 +772,8 @@ package csidma_ref;
       st.closing.push_back(frame);
     endfunction
 
-    // A line whose end is uncertain: any prefix of it may be written, and
-    // it may count as written or dropped
+    // A line whose end is uncertain: any prefix of it may be written, and it
+    // counts as written when any of it was
     function void line_uncertain(csi_packet packet, bit [7:0] optional_flags);
       foreach (frames[i]) begin
         expected_line line;
@@ -795,7 +795,7 @@ package csidma_ref;
       packet.cut = 1;
       packet.words_sent = words_sent;
       if (packet.long_packet())
-        line_uncertain(packet, FLAG_CRC | FLAG_OVERFLOW | FLAG_LENGTH);
+        line_uncertain(packet, FLAG_LENGTH);
     endfunction
 
     function void rx_reset();
@@ -805,7 +805,7 @@ package csidma_ref;
           if (!packet.finished || packet.end_time < $realtime - RX_RESET_WINDOW_NS)
             continue;
           if (packet.long_packet())
-            line_uncertain(packet, FLAG_CRC | FLAG_OVERFLOW | FLAG_LENGTH);
+            line_uncertain(packet, FLAG_LENGTH);
           else
             fail($sformatf("bench race: %s ended %0.1f ns before rx_rst_n fell", packet.describe(),
                            $realtime - packet.end_time));

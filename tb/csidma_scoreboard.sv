@@ -229,7 +229,7 @@ package csidma_check;
       int uncertain_lines = 0;
       int written_min;
       int written_max;
-      int total_drops;
+      int total_drops = frame.drops;
       longint unsigned bytes = 0;
       bit cut_seen = 0;
       int seen_written;
@@ -247,23 +247,25 @@ package csidma_check;
       foreach (frame.lines[i]) begin
         expected_line line = frame.lines[i];
         bytes += line.bytes_seen;
-        if (line.mode == LINE_EXACT) begin
-          if (frame.loose)
-            uncertain_lines++;
-          else
-            exact_lines++;
-          if (!frame.loose && line.bytes_seen != line.line_bytes)
+        if (line.mode == LINE_EXACT && frame.loose) begin
+          uncertain_lines++;
+          if (line.bytes_seen != 0 && line.bytes_seen != line.line_bytes)
+            cut_seen = 1;
+        end else if (line.mode == LINE_EXACT) begin
+          exact_lines++;
+          if (line.bytes_seen != line.line_bytes)
             fail($sformatf("status record of %s written with line %0d at %0d of %0d bytes", frame.describe(),
                            line.number, line.bytes_seen, line.line_bytes));
-          if (frame.loose && line.bytes_seen != 0 && line.bytes_seen != line.line_bytes)
-            cut_seen = 1;
         end else if (line.mode == LINE_PREFIX) begin
-          uncertain_lines++;
+          // Cut by rx_rst_n: written as far as it came, dropped if none of it did
+          if (line.bytes_seen != 0)
+            exact_lines++;
+          else
+            total_drops++;
         end
         if (line.mode != LINE_NONE && !contiguous(line))
           fail($sformatf("line %0d of %s was written with a hole", line.number, frame.describe()));
       end
-      total_drops = frame.drops;
       written_min = exact_lines;
       written_max = exact_lines + uncertain_lines;
       if (frame.loose)

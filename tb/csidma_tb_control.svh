@@ -276,10 +276,10 @@
     model.rx_reset();
   endtask
 
-  // Cameras start their next packet so that its header is taken at the
-  // eighth rx_clk edge after release
+  // Cameras start their next packet, after its idle cycle, so that its
+  // header is taken at the eighth rx_clk edge after release
   task automatic cameras_resume_after_rx_reset();
-    repeat (7)
+    repeat (6)
       @(posedge rx_clk);
     foreach (cameras[p])
       cameras[p].paused = 0;
