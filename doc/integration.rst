@@ -139,9 +139,9 @@ Scan
    * - ``scan_en``
      - 1
      - also enables every clock gate
-   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - 
-     - 32 chains of at most 600 flops
+     - 40 chains of at most 600 flops
 
 Each chain holds one clock domain. The core and control chains shift on
 ``core_clk`` and the receive chains on ``rx_clk``, both at 100 MHz, and the

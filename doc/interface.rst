@@ -168,12 +168,12 @@ All signals are active high unless the name ends in ``_n``.
      - test mode: ``core_clk`` clocks the control domain, and the reset ports reach the logic without their synchronizers
    * - ``scan_in``
      - in
-     - 32
+     - 40
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 32
+     - 40
      -
      - scan chain outputs (driven low until scan insertion)
 

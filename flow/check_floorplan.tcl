@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 set target_utilization 0.54
 set target_aspect 1.6
 set target_keepout 2.0
-set target_chains 32
+set target_chains 40
 set target_chain_max 600
 set target_top_signal_level 7
 set target_supply_layers {M8 M9}

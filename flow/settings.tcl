@@ -55,6 +55,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 set route_adjustment 0.25
+# M6 is the only horizontal layer over the buffer macros, where the write
+# data crosses to the pin channels. It has no pins there to keep tracks for,
+# so the router keeps back less of it.
+set crossing_layer M6
+set crossing_adjustment 0.10
 
 # Placement
 set place_density 0.62
@@ -64,7 +69,15 @@ set place_density 0.62
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
+# Skew cap 80 ps, less a reserve for routing
+set cts_max_skew 50
+set divider_master DFFHQNx3_ASAP7_75t_L
+set divider_inverter_master INVx4_ASAP7_75t_SL
 set hold_margin 10
+
+# Engineering changes
+set eco_rounds 2
+set eco_hold_margin 5
 
 # Fill
 # Each Vt needs fillers of its own implant beside it. Decaps are left out
@@ -77,7 +90,7 @@ foreach vt {L R SL} {
 }
 
 # Scan
-set scan_chains 32
+set scan_chains 40
 set scan_chain_max 600
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Registers left out of scan: the clock divider feeds the control clock

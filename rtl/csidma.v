@@ -51,8 +51,8 @@ module csidma #(
 
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [31:0]  scan_in,
-  output wire [31:0]  scan_out
+  input  wire [39:0]  scan_in,
+  output wire [39:0]  scan_out
 );
 
   // Clocks and resets
@@ -519,6 +519,6 @@ module csidma #(
   );
 
   // Scan chains are stitched after placement
-  assign scan_out = 32'b0;
+  assign scan_out = 40'b0;
 
 endmodule

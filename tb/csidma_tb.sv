@@ -58,7 +58,7 @@ module csidma_tb;
   wire [31:0] axil_rdata;
   wire irq;
   wire ctl_phase;
-  wire [31:0] scan_out;
+  wire [39:0] scan_out;
 
   csidma dut (
     .core_clk(core_clk),
@@ -106,7 +106,7 @@ module csidma_tb;
     .ctl_phase(ctl_phase),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(32'd0),
+    .scan_in(40'd0),
     .scan_out(scan_out)
   );
 

@@ -35,7 +35,7 @@ module reset_x_tb;
   logic [3:0]   axil_wstrb = '0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [31:0]  scan_in = '0;
+  logic [39:0]  scan_in = '0;
 
   wire          fab_up;
   wire          fab_tx_valid;
@@ -52,7 +52,7 @@ module reset_x_tb;
   wire [31:0]   axil_rdata;
   wire          irq;
   wire          ctl_phase;
-  wire [31:0]   scan_out;
+  wire [39:0]   scan_out;
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(RX_HALF) rx_clk = ~rx_clk;
