@@ -1,0 +1,815 @@
+// Unit testbench of the descriptor engine
+`timescale 1ns/1ps
+
+module desc_engine_tb;
+
+  // Clock, cycle count, errors
+  logic clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("desc_engine_tb: ERROR at cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Device under test
+  logic             reset = 1'b1;
+  logic [15:0]      cfg_enable = '0;
+  logic [16*60-1:0] cfg_ring_base = '0;
+  logic [16*4-1:0]  cfg_ring_size = '0;
+  logic [16*16-1:0] cfg_prod_idx = '0;
+  logic             fab_rx_valid = 1'b0;
+  logic             fab_rx_sop = 1'b0;
+  logic             fab_rx_eop = 1'b0;
+  logic [127:0]     fab_rx_data = '0;
+  wire              rdreq_valid;
+  logic             rdreq_ready = 1'b0;
+  wire  [63:4]      rdreq_addr;
+  wire  [2:0]       rdreq_count;
+  wire  [4:0]       rdreq_tag;
+  wire  [15:0]      de_avail;
+  logic             take_valid = 1'b0;
+  wire              take_ready;
+  logic [3:0]       take_stream = '0;
+  wire              de_desc_valid;
+  wire  [3:0]       de_desc_stream;
+  wire  [63:5]      de_desc_buffer;
+  wire  [31:5]      de_desc_length;
+  wire  [15:0]      de_desc_index;
+  wire  [15:0]      de_idle;
+  wire  [15:0]      st_fetch_error;
+  wire              ev_bad_completion;
+
+  desc_engine dut (
+    .clk               (clk),
+    .reset             (reset),
+    .test_en           (1'b0),
+    .cfg_enable        (cfg_enable),
+    .cfg_ring_base     (cfg_ring_base),
+    .cfg_ring_size     (cfg_ring_size),
+    .cfg_prod_idx      (cfg_prod_idx),
+    .fab_rx_valid      (fab_rx_valid),
+    .fab_rx_sop        (fab_rx_sop),
+    .fab_rx_eop        (fab_rx_eop),
+    .fab_rx_data       (fab_rx_data),
+    .rdreq_valid       (rdreq_valid),
+    .rdreq_ready       (rdreq_ready),
+    .rdreq_addr        (rdreq_addr),
+    .rdreq_count       (rdreq_count),
+    .rdreq_tag         (rdreq_tag),
+    .de_avail          (de_avail),
+    .take_valid        (take_valid),
+    .take_ready        (take_ready),
+    .take_stream       (take_stream),
+    .de_desc_valid     (de_desc_valid),
+    .de_desc_stream    (de_desc_stream),
+    .de_desc_buffer    (de_desc_buffer),
+    .de_desc_length    (de_desc_length),
+    .de_desc_index     (de_desc_index),
+    .de_idle           (de_idle),
+    .st_fetch_error    (st_fetch_error),
+    .ev_bad_completion (ev_bad_completion)
+  );
+
+  // Rings in host memory. Descriptor i of run r of stream s holds its own
+  // identity, so a descriptor from the wrong slot, ring or run shows at once.
+  logic [127:0] memory [logic [63:0]];
+  logic [63:0]  ring_base [16];
+  int           ring_length [16];
+  int           run [16];
+  int           posted [16];
+  int           taken [16];
+  int           fetched [16];
+  int           run_count = 0;
+
+  function automatic logic [127:0] descriptor(int s, int r, int i);
+    logic [63:0] buffer = {8'hB0, 4'(s), 4'h0, 16'(r), 16'(i), 16'h0A1F};
+    logic [31:0] length = {16'(i) ^ 16'h5A5A, 11'(r), 5'h1F};
+    return {32'hDEADBEEF, length, buffer};
+  endfunction
+
+  // Ring bases straddle 4 KB boundaries so that the low address sum carries
+  function automatic logic [63:0] pick_base(int s, int r);
+    logic [63:0] base = 64'h0000_0040_0000_0000 | (64'(s) << 28) | (64'(r & 255) << 16);
+    return base | {52'd0, 12'hF00 + 12'(16 * (r % 4))};
+  endfunction
+
+  function automatic int stream_of(logic [63:0] address);
+    for (int s = 0; s < 16; s++)
+      if (address >= ring_base[s] && address < ring_base[s] + 64'(16 * ring_length[s]))
+        return s;
+    return -1;
+  endfunction
+
+  // Fabric: reads taken from egress, completions queued beat by beat
+  typedef struct {
+    logic [63:0] address;
+    int          count;
+    int          queued;
+    int          stream;
+  } read_t;
+
+  typedef struct {
+    logic         sop;
+    logic         eop;
+    logic         bad;
+    logic [127:0] data;
+  } beat_t;
+
+  read_t  reads [int];
+  beat_t  beats [$];
+  int     expected_bad = 0;
+  int     seen_bad = 0;
+  int     read_total = 0;
+  int     completion_total = 0;
+  int     error_total = 0;
+  int     delivered_total = 0;
+  int     stop_total = 0;
+  bit     auto_ready = 1'b0;
+  int     ready_percent = 60;
+  bit     auto_complete = 1'b0;
+  int     complete_percent = 30;
+  int     stray_percent = 0;
+  int     error_permille = 0;
+  bit     gaps = 1'b0;
+
+  // Completion of n descriptors of a read, from its next undelivered one
+  task automatic queue_completion(int tag, int n, int status, bit bad = 1'b0);
+    logic [63:0]  first = reads[tag].address + 64'(16 * reads[tag].queued);
+    logic [127:0] header = '0;
+    header[7:0] = 8'h4A;
+    header[17:8] = 10'(4 * n);
+    header[25:18] = 8'(tag);
+    header[38:32] = 7'(16 * reads[tag].queued);
+    header[41:39] = 3'(status);
+    beats.push_back('{1'b1, 1'b0, bad, header});
+    completion_total++;
+    if (status != 0)
+      error_total++;
+    for (int k = 0; k < n; k++) begin
+      logic [63:0] address = first + 64'(16 * k);
+      logic [127:0] value = 128'hBAD0_BAD0_BAD0_BAD0_BAD0_BAD0_BAD0_BAD0;
+      if (memory.exists(address))
+        value = memory[address];
+      else
+        fail($sformatf("tag %0d reads address %h, where no descriptor was posted", tag, address));
+      beats.push_back('{1'b0, k == n - 1, 1'b0, value});
+    end
+    reads[tag].queued += n;
+    if (reads[tag].queued == reads[tag].count)
+      reads.delete(tag);
+  endtask
+
+  // A completion for a tag that the fabric holds no read for
+  task automatic queue_stray(int tag);
+    logic [127:0] header = '0;
+    header[7:0] = 8'h4A;
+    header[17:8] = 10'd4;
+    header[25:18] = 8'(tag);
+    beats.push_back('{1'b1, 1'b0, 1'b1, header});
+    beats.push_back('{1'b0, 1'b1, 1'b0, {4{32'h57A7_57A7}}});
+  endtask
+
+  // Address generator: one take at a time, each descriptor checked
+  typedef struct {
+    int stream;
+    int run;
+    int index;
+  } take_t;
+
+  take_t taking [$];
+  bit    auto_take = 1'b0;
+  int    take_percent = 40;
+
+  // Link down: the fabric forgets its reads. It is taken between completions,
+  // so that every bad completion sent is also counted.
+  task automatic link_down(int cycles);
+    bit saved = auto_complete;
+    auto_complete = 1'b0;
+    while (beats.size() != 0)
+      @(negedge clk);
+    repeat (4) @(negedge clk);
+    auto_complete = saved;
+    reset <= 1'b1;
+    cfg_enable <= '0;
+    cfg_prod_idx <= '0;
+    take_valid <= 1'b0;
+    rdreq_ready <= 1'b0;
+    fab_rx_valid <= 1'b0;
+    repeat (cycles) @(negedge clk);
+    reads.delete();
+    beats.delete();
+    taking.delete();
+    for (int s = 0; s < 16; s++) begin
+      posted[s] = 0;
+      taken[s] = 0;
+      fetched[s] = 0;
+      ring_length[s] = 0;
+    end
+    reset <= 1'b0;
+  endtask
+
+  // Environment, one step a cycle
+  logic ready_next;
+
+  always @(posedge clk) begin
+    if (ev_bad_completion && !reset)
+      seen_bad++;
+
+    // Read taken by egress
+    if (rdreq_valid && rdreq_ready && !reset) begin
+      logic [63:0] address;
+      int s;
+      int count;
+      address = {rdreq_addr, 4'h0};
+      s = stream_of(address);
+      count = int'(rdreq_count);
+      if (reads.exists(int'(rdreq_tag)))
+        fail($sformatf("read with tag %0d, which is still outstanding", rdreq_tag));
+      if (count < 1 || count > 4)
+        fail($sformatf("read of %0d descriptors", count));
+      if (s < 0) begin
+        fail($sformatf("read at %h is outside every ring", address));
+      end else begin
+        int position;
+        position = int'((address - ring_base[s]) >> 4);
+        if (position + count > ring_length[s])
+          fail($sformatf("read of %0d at ring position %0d of %0d crosses the ring end", count, position, ring_length[s]));
+        if (position != fetched[s] % ring_length[s])
+          fail($sformatf("stream %0d read at position %0d, expected %0d", s, position, fetched[s] % ring_length[s]));
+        if (fetched[s] + count > posted[s])
+          fail($sformatf("stream %0d read beyond PROD_IDX (%0d + %0d > %0d)", s, fetched[s], count, posted[s]));
+        fetched[s] += count;
+      end
+      reads[int'(rdreq_tag)] = '{address, count, 0, s};
+      read_total++;
+    end
+    ready_next = rdreq_ready;
+    if (auto_ready)
+      ready_next = ($urandom_range(99) < ready_percent);
+    rdreq_ready <= ready_next;
+
+    // Completion beats
+    if (auto_complete && beats.size() == 0 && !reset) begin
+      if ($urandom_range(99) < stray_percent) begin
+        int tag;
+        tag = $urandom_range(255);
+        if (!reads.exists(tag))
+          queue_stray(tag);
+      end else if (reads.size() > 0 && $urandom_range(99) < complete_percent) begin
+        int keys [$];
+        int tag;
+        int left;
+        keys.delete();
+        foreach (reads[k])
+          keys.push_back(k);
+        tag = keys[$urandom_range(keys.size() - 1)];
+        left = reads[tag].count - reads[tag].queued;
+        queue_completion(tag, $urandom_range(left, 1), ($urandom_range(999) < error_permille) ? $urandom_range(7, 1) : 0);
+      end
+    end
+    // A stray is sent only while its tag is free, and never into the edge at
+    // which egress could take a read with that tag
+    if (beats.size() > 1 && beats[0].bad) begin
+      int tag;
+      tag = int'(beats[0].data[25:18]);
+      if (reads.exists(tag) || (ready_next && !(rdreq_valid && int'(rdreq_tag) != tag))) begin
+        void'(beats.pop_front());
+        while (beats.size() > 0 && !beats[0].sop)
+          void'(beats.pop_front());
+      end
+    end
+    if (beats.size() > 0 && !(gaps && $urandom_range(3) == 0) && !reset) begin
+      beat_t beat;
+      beat = beats.pop_front();
+      if (beat.bad)
+        expected_bad++;
+      fab_rx_valid <= 1'b1;
+      fab_rx_sop <= beat.sop;
+      fab_rx_eop <= beat.eop;
+      fab_rx_data <= beat.data;
+    end else begin
+      fab_rx_valid <= 1'b0;
+      fab_rx_sop <= 1'b0;
+      fab_rx_eop <= 1'b0;
+      fab_rx_data <= {4{$urandom()}};
+    end
+
+    // Take port
+    if (take_valid && take_ready && !reset) begin
+      int s;
+      s = int'(take_stream);
+      if (!de_avail[s])
+        fail($sformatf("take of stream %0d accepted without a descriptor", s));
+      taking.push_back('{s, run[s], taken[s]});
+      taken[s]++;
+      take_valid <= 1'b0;
+    end else if (take_valid && !de_avail[take_stream] && $urandom_range(3) == 0) begin
+      take_valid <= 1'b0;
+    end else if (!take_valid && auto_take && $urandom_range(99) < take_percent && de_avail != 16'd0) begin
+      int s;
+      do s = $urandom_range(15); while (!de_avail[s]);
+      take_valid <= 1'b1;
+      take_stream <= 4'(s);
+    end
+
+    if (de_desc_valid && !reset) begin
+      if (taking.size() == 0) begin
+        fail("descriptor out with no take");
+      end else begin
+        take_t t;
+        logic [127:0] value;
+        t = taking.pop_front();
+        value = descriptor(t.stream, t.run, t.index);
+        delivered_total++;
+        if (de_desc_stream != 4'(t.stream) || de_desc_index != 16'(t.index)
+            || de_desc_buffer != value[63:5] || de_desc_length != value[95:69])
+          fail($sformatf("stream %0d descriptor %0d of run %0d: got stream %0d index %0d buffer %h length %h",
+                         t.stream, t.index, t.run, de_desc_stream, de_desc_index, {de_desc_buffer, 5'd0},
+                         {de_desc_length, 5'd0}));
+      end
+    end
+
+    // Idle only with nothing of the stream left at egress or the fabric
+    if (!reset) begin
+      for (int s = 0; s < 16; s++) begin
+        if (de_idle[s] && de_avail[s])
+          fail($sformatf("stream %0d idle with a descriptor available", s));
+        if (de_idle[s] && rdreq_valid && stream_of({rdreq_addr, 4'h0}) == s)
+          fail($sformatf("stream %0d idle while its read waits for egress", s));
+        if (de_idle[s])
+          foreach (reads[k])
+            if (reads[k].stream == s)
+              fail($sformatf("stream %0d idle while tag %0d is outstanding", s, k));
+      end
+    end
+  end
+
+  // Driver
+  task automatic configure(int s, int size);
+    @(negedge clk);
+    if (!de_idle[s])
+      fail($sformatf("stream %0d configured while not idle", s));
+    run_count++;
+    run[s] = run_count;
+    ring_length[s] = 1 << ((size == 0) ? 1 : size);
+    ring_base[s] = pick_base(s, run[s]);
+    posted[s] = 0;
+    taken[s] = 0;
+    fetched[s] = 0;
+    cfg_ring_base[s*60 +: 60] <= ring_base[s][63:4];
+    cfg_ring_size[s*4 +: 4] <= 4'(size);
+    cfg_prod_idx[s*16 +: 16] <= 16'd0;
+  endtask
+
+  task automatic start(int s, int size);
+    configure(s, size);
+    @(negedge clk);
+    cfg_enable[s] <= 1'b1;
+  endtask
+
+  // The descriptors are in memory before PROD_IDX moves
+  task automatic post(int s, int n);
+    for (int k = 0; k < n; k++) begin
+      memory[ring_base[s] + 64'(16 * (posted[s] % ring_length[s]))] = descriptor(s, run[s], posted[s]);
+      posted[s]++;
+    end
+    cfg_prod_idx[s*16 +: 16] <= 16'(posted[s]);
+  endtask
+
+  function automatic int room(int s);
+    return ring_length[s] - (posted[s] - taken[s]);
+  endfunction
+
+  task automatic stop(int s);
+    cfg_enable[s] <= 1'b0;
+    stop_total++;
+  endtask
+
+  task automatic wait_idle(int s, int limit);
+    int waited = 0;
+    @(negedge clk);
+    while (!de_idle[s] && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!de_idle[s])
+      fail($sformatf("stream %0d not idle after %0d cycles", s, limit));
+  endtask
+
+  task automatic wait_request(int limit);
+    int waited = 0;
+    while (!rdreq_valid && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!rdreq_valid)
+      fail("no read request");
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    while ((reads.size() != 0 || beats.size() != 0 || taking.size() != 0 || rdreq_valid || fab_rx_valid)
+           && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic take_all(int s, int limit);
+    int waited = 0;
+    while (taken[s] < posted[s] && waited < limit) begin
+      if (!take_valid && de_avail[s]) begin
+        take_valid <= 1'b1;
+        take_stream <= 4'(s);
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (taken[s] < posted[s])
+      fail($sformatf("stream %0d: %0d of %0d descriptors taken", s, taken[s], posted[s]));
+  endtask
+
+  // Tests
+  string test_name;
+  int    seed;
+
+  task automatic check_no_avail(int s, int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (de_avail[s])
+        fail($sformatf("stream %0d shows a descriptor it should not hold", s));
+    end
+  endtask
+
+  // A read of four split into completions of 1, 2 and 1, with another tag between them
+  task automatic test_split();
+    auto_ready = 1'b1;
+    ready_percent = 100;
+    start(3, 3);
+    start(9, 2);
+    @(negedge clk);
+    post(3, 4);
+    post(9, 2);
+    repeat (30) @(negedge clk);
+    if (reads.size() != 2)
+      fail($sformatf("%0d reads outstanding, expected 2", reads.size()));
+    foreach (reads[k]) begin
+      if (reads[k].stream == 3)
+        queue_completion(k, 1, 0);
+    end
+    foreach (reads[k]) begin
+      if (reads[k].stream == 9)
+        queue_completion(k, 2, 0);
+    end
+    foreach (reads[k]) begin
+      if (reads[k].stream == 3)
+        queue_completion(k, 2, 0);
+    end
+    foreach (reads[k]) begin
+      if (reads[k].stream == 3)
+        queue_completion(k, 1, 0);
+    end
+    wait_quiet(100);
+    take_all(3, 100);
+    take_all(9, 100);
+  endtask
+
+  // The stream stops in the cycle that its descriptor reaches the slot table
+  task automatic test_stop_at_write();
+    auto_ready = 1'b1;
+    ready_percent = 100;
+    for (int offset = -1; offset <= 2; offset++) begin
+      start(2, 2);
+      @(negedge clk);
+      post(2, 1);
+      wait_request(20);
+      repeat (3) @(negedge clk);
+      foreach (reads[k])
+        queue_completion(k, 1, 0);
+      // Header on the port at the next edge, data beat at the one after, write two edges later
+      repeat (3 + offset) @(negedge clk);
+      stop(2);
+      check_no_avail(2, 8);
+      wait_idle(2, 50);
+      if (de_avail[2])
+        fail("stopped stream keeps a descriptor");
+      start(2, 2);
+      check_no_avail(2, 10);
+      @(negedge clk);
+      post(2, 1);
+      wait_request(20);
+      repeat (3) @(negedge clk);
+      foreach (reads[k])
+        queue_completion(k, 1, 0);
+      wait_quiet(50);
+      take_all(2, 50);
+      wait_quiet(20);
+      stop(2);
+      wait_idle(2, 50);
+    end
+  endtask
+
+  // A take waits for every completion write, then reads its own descriptor.
+  // take_ready shows the wait whether or not a take is asked for.
+  task automatic test_take_waits();
+    int blocked = 0;
+    auto_ready = 1'b1;
+    ready_percent = 100;
+    start(4, 2);
+    start(6, 3);
+    @(negedge clk);
+    post(4, 1);
+    repeat (20) @(negedge clk);
+    foreach (reads[k])
+      queue_completion(k, 1, 0);
+    wait_quiet(50);
+    post(6, 4);
+    repeat (20) @(negedge clk);
+    take_stream <= 4'd4;
+    foreach (reads[k])
+      queue_completion(k, 4, 0);
+    repeat (16) begin
+      @(negedge clk);
+      if (de_avail[4] && !take_ready) begin
+        blocked++;
+        take_valid <= 1'b1;
+      end
+    end
+    if (blocked != 4)
+      fail($sformatf("take waited %0d cycles for four completion writes", blocked));
+    if (taken[4] != 1)
+      fail("take did not go ahead after the completion writes");
+    wait_quiet(50);
+    take_all(6, 100);
+  endtask
+
+  // Idle waits for a read that the sequencer is issuing or egress has not taken
+  task automatic test_idle_waits();
+    auto_ready = 1'b0;
+    for (int offset = 0; offset <= 5; offset++) begin
+      start(7, 2);
+      @(negedge clk);
+      post(7, 2);
+      repeat (offset) @(negedge clk);
+      stop(7);
+      repeat (20) @(negedge clk);
+      if (rdreq_valid) begin
+        if (de_idle[7])
+          fail("stream idle while its read waits for egress");
+        rdreq_ready <= 1'b1;
+        @(negedge clk);
+        rdreq_ready <= 1'b0;
+        repeat (10) @(negedge clk);
+        if (de_idle[7])
+          fail("stream idle with its read outstanding");
+        foreach (reads[k])
+          queue_completion(k, reads[k].count, 0);
+      end
+      wait_idle(7, 50);
+      check_no_avail(7, 2);
+    end
+  endtask
+
+  // A completion for a tag that egress has not yet taken is stray
+  task automatic test_stray_before_send();
+    auto_ready = 1'b0;
+    start(1, 2);
+    @(negedge clk);
+    post(1, 1);
+    wait_request(20);
+    @(negedge clk);
+    reads[int'(rdreq_tag)] = '{{rdreq_addr, 4'h0}, 1, 0, 1};
+    queue_completion(int'(rdreq_tag), 1, 0, 1'b1);
+    repeat (10) @(negedge clk);
+    check_no_avail(1, 2);
+    rdreq_ready <= 1'b1;
+    @(negedge clk);
+    rdreq_ready <= 1'b0;
+    repeat (2) @(negedge clk);
+    foreach (reads[k])
+      queue_completion(k, 1, 0);
+    wait_quiet(50);
+    take_all(1, 50);
+  endtask
+
+  // Link down with a read outstanding, then the stale completion arrives anyway
+  task automatic test_link_down();
+    int tag;
+    auto_ready = 1'b1;
+    ready_percent = 100;
+    start(5, 2);
+    @(negedge clk);
+    post(5, 2);
+    repeat (20) @(negedge clk);
+    if (reads.size() != 1)
+      fail("no read outstanding before the link goes down");
+    tag = -1;
+    foreach (reads[k])
+      tag = k;
+    link_down(8);
+    if (de_idle != 16'hFFFF)
+      fail("streams not idle after the link goes down");
+    ring_length[5] = 4;
+    reads[tag] = '{ring_base[5], 2, 0, -1};
+    queue_completion(tag, 2, 0, 1'b1);
+    check_no_avail(5, 10);
+    start(5, 2);
+    @(negedge clk);
+    post(5, 3);
+    wait_quiet(100);
+    foreach (reads[k])
+      queue_completion(k, reads[k].count, 0);
+    wait_quiet(100);
+    repeat (10) @(negedge clk);
+    foreach (reads[k])
+      queue_completion(k, reads[k].count, 0);
+    wait_quiet(100);
+    take_all(5, 100);
+  endtask
+
+  // The first read of a new ring starts at index zero and stops at PROD_IDX
+  task automatic test_prod_first();
+    auto_ready = 1'b1;
+    ready_percent = 100;
+    auto_complete = 1'b1;
+    complete_percent = 100;
+    start(8, 3);
+    @(negedge clk);
+    post(8, 3);
+    wait_quiet(100);
+    take_all(8, 100);
+    stop(8);
+    wait_idle(8, 50);
+    start(8, 3);
+    repeat (20) @(negedge clk);
+    if (rdreq_valid || reads.size() != 0)
+      fail("read issued with PROD_IDX at zero");
+    post(8, 2);
+    wait_quiet(100);
+    take_all(8, 100);
+    auto_complete = 1'b0;
+  endtask
+
+  // An error completion stops the ring until the driver restarts it
+  task automatic test_error();
+    auto_ready = 1'b1;
+    ready_percent = 100;
+    start(11, 3);
+    @(negedge clk);
+    post(11, 4);
+    repeat (20) @(negedge clk);
+    foreach (reads[k])
+      queue_completion(k, 1, 0);
+    repeat (10) @(negedge clk);
+    foreach (reads[k])
+      queue_completion(k, 1, 5);
+    repeat (6) @(negedge clk);
+    if (!st_fetch_error[11])
+      fail("FETCH_ERROR not set");
+    if (de_avail[11])
+      fail("halted stream shows a descriptor");
+    foreach (reads[k])
+      queue_completion(k, reads[k].count - reads[k].queued, 0);
+    repeat (20) @(negedge clk);
+    if (de_idle[11])
+      fail("halted stream idle while still enabled");
+    if (reads.size() != 0 || rdreq_valid)
+      fail("halted stream kept reading");
+    stop(11);
+    wait_idle(11, 50);
+    if (!st_fetch_error[11])
+      fail("FETCH_ERROR cleared before the restart");
+    start(11, 3);
+    repeat (2) @(negedge clk);
+    if (st_fetch_error[11])
+      fail("FETCH_ERROR kept after the restart");
+    @(negedge clk);
+    post(11, 2);
+    repeat (20) @(negedge clk);
+    foreach (reads[k])
+      queue_completion(k, reads[k].count, 0);
+    wait_quiet(50);
+    take_all(11, 50);
+  endtask
+
+  // Every stream at random: rings of 2 to 16, doorbells during reads, stops,
+  // split and out-of-order completions, stray completions and one link down
+  task automatic test_random(int cycles, bit with_errors);
+    bit running [16];
+    bit stopping [16];
+    auto_ready = 1'b1;
+    ready_percent = 50;
+    auto_complete = 1'b1;
+    complete_percent = 40;
+    stray_percent = 3;
+    error_permille = with_errors ? 15 : 0;
+    gaps = 1'b1;
+    auto_take = 1'b1;
+    for (int s = 0; s < 16; s++) begin
+      running[s] = 1'b0;
+      stopping[s] = 1'b0;
+    end
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge clk);
+      if (c == cycles / 2) begin
+        link_down(6);
+        for (int s = 0; s < 16; s++) begin
+          running[s] = 1'b0;
+          stopping[s] = 1'b0;
+        end
+        continue;
+      end
+      for (int s = 0; s < 16; s++)
+        if (stopping[s] && de_idle[s])
+          stopping[s] = 1'b0;
+      begin
+        int s;
+        s = $urandom_range(15);
+        if (!running[s] && !stopping[s] && de_idle[s] && $urandom_range(9) == 0) begin
+          configure(s, $urandom_range(4));
+          cfg_enable[s] <= 1'b1;
+          running[s] = 1'b1;
+        end else if (running[s] && $urandom_range(99) < 2) begin
+          stop(s);
+          running[s] = 1'b0;
+          stopping[s] = 1'b1;
+        end else if (running[s] && room(s) > 0 && $urandom_range(3) == 0) begin
+          post(s, $urandom_range(room(s), 1));
+        end else if (running[s] && st_fetch_error[s]) begin
+          stop(s);
+          running[s] = 1'b0;
+          stopping[s] = 1'b1;
+        end
+      end
+    end
+    for (int s = 0; s < 16; s++)
+      if (running[s] || stopping[s])
+        stop(s);
+    error_permille = 0;
+    stray_percent = 0;
+    auto_take = 1'b0;
+    wait_quiet(2000);
+    for (int s = 0; s < 16; s++)
+      wait_idle(s, 200);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int s = 0; s < 16; s++) begin
+      run[s] = 0;
+      ring_length[s] = 0;
+    end
+
+    repeat (4) @(negedge clk);
+    reset <= 1'b0;
+    repeat (2) @(negedge clk);
+
+    case (test_name)
+      "split":             test_split();
+      "stop_at_write":     test_stop_at_write();
+      "take_waits":        test_take_waits();
+      "idle_waits":        test_idle_waits();
+      "stray_before_send": test_stray_before_send();
+      "link_down":         test_link_down();
+      "prod_first":        test_prod_first();
+      "error":             test_error();
+      "random":            test_random(20000, 1'b0);
+      "random_errors":     test_random(20000, 1'b1);
+      default:             fail({"unknown test ", test_name});
+    endcase
+
+    wait_quiet(200);
+    if (seen_bad != expected_bad)
+      fail($sformatf("%0d bad completions counted, %0d sent", seen_bad, expected_bad));
+    if (taking.size() != 0)
+      fail("descriptor taken but never delivered");
+
+    $display("desc_engine_tb: %0d reads, %0d completions (%0d with an error status), %0d stray, %0d descriptors delivered, %0d stops",
+             read_total, completion_total, error_total, expected_bad, delivered_total, stop_total);
+    if (errors == 0)
+      $display("BENCH PASS %s seed %0d", test_name, seed);
+    else
+      $display("BENCH FAIL %s seed %0d: %0d errors", test_name, seed, errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
