@@ -70,9 +70,12 @@ set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.rd_gray*}]
 set_false_path -hold -from [get_cells {*u_rx_fifo.rd_gray*}] -to [get_cells {*u_rx_fifo.g_rd_sync*.u_sync.stage[0]*}]
 
 # The core side reads the FIFO entries only once the synchronized write
-# pointer shows them, two core cycles after they were written.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to [get_clocks core_clk]
+# pointer shows them, two core cycles after they were written. The bound
+# ends at the core registers, because an rx chain may end on an entry, and
+# its path to scan_out is an ordinary shift path against the tester.
+set fifo_readers [all_registers -clock core_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to $fifo_readers
+set_false_path -hold -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to $fifo_readers
 
 # Reset crossings
 # Each domain's reset is passed to the far side of the FIFOs through a
