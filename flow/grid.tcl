@@ -37,6 +37,70 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Pin columns
+# Between a macro's M4 pin column and its own M4 obstruction lies a sliver
+# that holds only the ends of its supply straps. The router once dropped an
+# M5 via into it to reach a pin, against a strap. M5 is therefore closed
+# over each sliver, apart from where a supply strap of the grid crosses it.
+set dbu [$block getDbUnitsPerMicron]
+set m4 [[ord::get_db_tech] findLayer M4]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_spacing [$m5 getSpacing]
+set m5_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m5} {
+        lappend m5_straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set closed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set pin_edge 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_edge [expr {max($pin_edge, [$box xMax])}]
+      }
+    }
+  }
+  set blocked [$master getWidth]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m4} {
+      set blocked [expr {min($blocked, [$box xMin])}]
+    }
+  }
+  set bbox [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$bbox xMax] - $blocked}]
+    set x1 [expr {[$bbox xMax] - $pin_edge}]
+  } else {
+    set x0 [expr {[$bbox xMin] + $pin_edge}]
+    set x1 [expr {[$bbox xMin] + $blocked}]
+  }
+  set crossed 0
+  foreach strap $m5_straps {
+    lassign $strap left right
+    if {$left < $x1 + $m5_spacing && $right > $x0 - $m5_spacing} {
+      set crossed 1
+    }
+  }
+  if {!$crossed} {
+    odb::dbObstruction_create $block $m5 $x0 [$bbox yMin] $x1 [$bbox yMax]
+    incr closed
+  }
+}
+puts "flow: M5 closed over $closed macro pin columns"
+
 check_supplies
 
 save_stage grid
