@@ -73,6 +73,8 @@ set clock_wire_layer M5
 set cts_max_skew 50
 set divider_master DFFHQNx3_ASAP7_75t_L
 set divider_inverter_master INVx4_ASAP7_75t_SL
+set core_delay_master BUFx4_ASAP7_75t_SL
+set core_delay_cells 2
 set hold_margin 10
 
 # Engineering changes
