@@ -22,12 +22,15 @@ include tools/tools.mk
 -include tools/sim.mk
 
 # Read by the layout scripts
-export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC MACROS
+export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC MACROS
 
-.PHONY: bumps synth-log all cells synth floorplan place cts route finish layout signoff early bench \
+.PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds layout signoff early bench \
   model equiv check-floorplan test-check-floorplan test-cells test-flow-guards ci-flow ci clean
 
-all: finish
+all: gds
+
+# A recipe that fails leaves no target behind
+.DELETE_ON_ERROR:
 
 # Approved cells
 cells: $(CELLS_DIR)/approved.txt
@@ -53,7 +56,7 @@ synth-log: $(SYNTH_NETLIST)
 
 # Layout, one script and one database a stage
 define stage
-$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl flow/load.tcl
+$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl flow/load.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(LAYOUT_DIR)
 	$(PNR_CMD) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	grep -h '^flow:' $(LAYOUT_DIR)/$(1).log || true
@@ -66,15 +69,30 @@ $(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_swap.odb))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
 $(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb))
-$(eval $(call stage,route,$(LAYOUT_DIR)/cts.odb))
-$(eval $(call stage,fill,$(LAYOUT_DIR)/route.odb))
+$(eval $(call stage,groute,$(LAYOUT_DIR)/cts.odb))
+$(eval $(call stage,route,$(LAYOUT_DIR)/groute.odb))
+$(eval $(call stage,eco,$(LAYOUT_DIR)/route.odb))
+$(eval $(call stage,fill,$(LAYOUT_DIR)/eco.odb))
 $(eval $(call stage,final,$(LAYOUT_DIR)/fill.odb))
 
 floorplan: $(LAYOUT_DIR)/grid.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
+groute: $(LAYOUT_DIR)/groute.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+
+# GDS: the final DEF with the cells' and macros' layouts, merged by KLayout.
+# The platform ships no layout for the fakeregfile macros; their cells may
+# stay empty, and sign-off treats them as black boxes.
+GDS_ALLOW_EMPTY = fake.*
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	klayout -zz -rd in_def=$(LAYOUT_DIR)/final.def -rd out_gds=$@ -rd top=$(DESIGN_TOP) \
+	  -rd platform=$(PLATFORM) -rd macros="$(MACROS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb

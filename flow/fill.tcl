@@ -1,7 +1,7 @@
-# Filler and decap cells in the free sites
+# Filler cells in the free sites
 
 source flow/load.tcl
-load_design route
+load_design eco
 
 filler_placement $fill_cells
 global_connect

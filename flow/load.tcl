@@ -21,8 +21,9 @@ proc lines_of {path} {
 }
 
 # Read the synthesized netlist (stage "netlist") or an earlier stage's
-# database, with the SS libraries, wire values and approved cells.
-proc load_design {stage} {
+# database, with the SS libraries, wire values and approved cells. Timing is
+# the functional mode at SS, or with "scenes" every mode at both corners.
+proc load_design {stage {timing func}} {
   global tech_lef cell_lefs macro_lefs macro_libs design_top layout_dir platform_dir
   if {$stage eq "netlist"} {
     read_lef $tech_lef
@@ -39,7 +40,11 @@ proc load_design {stage} {
     read_verilog $::env(SYNTH_NETLIST)
     link_design $design_top
   }
-  read_constraints $::env(FUNC_SDC)
+  if {$timing eq "scenes"} {
+    load_scenes
+  } else {
+    read_constraints $::env(FUNC_SDC)
+  }
   source $platform_dir/setRC.tcl
   set barred {}
   foreach name [lines_of $::env(CELLS_DIR)/dont_use.txt] {
@@ -48,8 +53,39 @@ proc load_design {stage} {
   set_dont_use $barred
 }
 
-# Read an SDC file and stop on any query in it that matches nothing.
-proc read_constraints {path} {
+# Sign-off's four views: each mode's constraints at SS and at FF. Each mode
+# is read once for each corner because the SDC scales the SRAM macros by
+# the corner (SIGNOFF_ROLE). The FF libraries are read after the SS ones.
+set scene_names {func_ss func_ff shift_ss shift_ff}
+proc load_scenes {} {
+  global macro_libs scene_names
+  set libraries(ss) [concat [lines_of $::env(CELLS_DIR)/libs_ss.txt] $macro_libs]
+  set libraries(ff) [concat [lines_of $::env(CELLS_DIR)/libs_ff.txt] $macro_libs]
+  foreach lib [lines_of $::env(CELLS_DIR)/libs_ff.txt] {
+    read_liberty $lib
+  }
+  set roles {ss slow ff fast}
+  foreach scene $scene_names {
+    lassign [split $scene _] mode corner
+    set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
+    read_constraints $::env([string toupper $mode]_SDC) $scene
+  }
+  unset ::env(SIGNOFF_ROLE)
+  foreach scene $scene_names {
+    lassign [split $scene _] mode corner
+    define_scene $scene -mode $scene -liberty $libraries($corner)
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach scene $scene_names {
+      set_mode $scene
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+
+# Read an SDC file, into a mode of its own if one is named, and stop on
+# any query in it that matches nothing.
+proc read_constraints {path {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {
     rename ::$query ::flow_plain_$query
@@ -61,7 +97,11 @@ proc read_constraints {path} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $path} message]
+  set options {}
+  if {$mode ne ""} {
+    set options [list -mode $mode]
+  }
+  set failed [catch {read_sdc {*}$options $path} message]
   foreach query $queries {
     rename ::$query {}
     rename ::flow_plain_$query ::$query
@@ -161,6 +201,39 @@ proc check_macros {} {
   puts "flow: [llength $placed] macros legal"
 }
 
+# Edges of a global route over their adjusted capacity. The router itself
+# stops where an edge runs out of tracks; an edge over the share that the
+# adjustment leaves, with tracks still free, is reported here.
+proc report_congestion {report} {
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report r]
+    set edges [regexp -all {violation type: \S+ congestion} [read $channel]]
+    close $channel
+  }
+  puts "flow: global route without overflow, $edges gcell edges over the adjusted capacity"
+  return $edges
+}
+
+# Stop on any marker that the detailed router left
+proc route_markers {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set channel [open $report r]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $markers
+}
+
+proc check_route_drc {report} {
+  set markers [route_markers $report]
+  if {$markers > 0} {
+    error "the detailed route leaves $markers violations, see $report"
+  }
+  puts "flow: detailed route without violations"
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global layout_dir
@@ -181,29 +254,46 @@ proc report_constraint_problems {} {
   puts "flow: every endpoint constrained"
 }
 
-# Worst slack by clock and the worst paths
+# Worst slack by clock and the worst paths, for each scene once they are loaded
 proc report_timing_summary {path} {
+  global scene_names
+  set scenes {}
+  if {[llength [sta::scenes]] > 1} {
+    set scenes $scene_names
+  }
   set channel [open $path w]
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach side {max min} {
-      sta::with_output_to_variable text {
-        report_checks -path_delay $side -to [all_registers -clock $name] -format end -group_path_count 1
+  foreach scene [expr {[llength $scenes] ? $scenes : {{}}}] {
+    set options {}
+    if {$scene ne ""} {
+      set_mode $scene
+      set options [list -scenes $scene]
+      puts $channel "==== $scene"
+    }
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      foreach side {max min} {
+        sta::with_output_to_variable text {
+          report_checks {*}$options -path_delay $side -to [all_registers -clock $name] -format end -group_path_count 1
+        }
+        puts $channel "== $name $side"
+        puts $channel $text
       }
-      puts $channel "== $name $side"
-      puts $channel $text
+    }
+    sta::with_output_to_variable text {
+      report_checks {*}$options -path_delay max -group_path_count 5 -fields {slew cap fanout}
+    }
+    puts $channel $text
+    sta::with_output_to_variable text {
+      report_checks {*}$options -path_delay min -group_path_count 3
+    }
+    puts $channel $text
+    if {$scene ne ""} {
+      puts [format "flow: %-8s setup %7.1f ps, tns %9.1f ps, hold %7.1f ps, tns %9.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
   }
-  sta::with_output_to_variable text {
-    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
-  }
-  puts $channel $text
-  sta::with_output_to_variable text {
-    report_checks -path_delay min -group_path_count 3
-  }
-  puts $channel $text
   close $channel
   puts "flow: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
 hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
-

@@ -1,24 +1,39 @@
-# Global and detailed routing, with repair between them
+# Detailed routing and antenna check
 
 source flow/load.tcl
-load_design cts
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+load_design groute scenes
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $layout_dir/congestion.rpt
+set_global_routing_layer_adjustment $crossing_layer $crossing_adjustment
+global_route -congestion_report_file $layout_dir/congestion_route.rpt
+report_congestion $layout_dir/congestion_route.rpt
+
+# A few markers can stay where the router stopped improving, mostly at the
+# macros' pin columns. A second pass starts from the routed design and
+# works on those places.
+detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1
+set markers [route_markers $layout_dir/route_drc.rpt]
+if {$markers > 0} {
+  puts "flow: $markers markers after the first pass"
+  detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1
+}
+check_route_drc $layout_dir/route_drc.rpt
+
+# Antennas
+# The kit's LEF holds no antenna rules and no diode cell, so the check is
+# expected to find nothing. Any net that it does find gets metal jumpers and
+# a second detailed route.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1
+  check_route_drc $layout_dir/route_drc.rpt
+  if {[check_antennas] > 0} {
+    error "antenna violations remain after repair"
+  }
+}
 
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $layout_dir/congestion_after_repair.rpt
-
-detailed_route -output_drc $layout_dir/route_drc.rpt -verbose 1
-check_antennas
-
 report_timing_summary $layout_dir/route_timing.txt
 save_stage route

@@ -1,0 +1,66 @@
+# Engineering changes on the routed database
+# The routed design is timed on extracted wires in every scene. Where a
+# check fails, hold is repaired first, on the extracted wires, and setup
+# after it, the touched nets are routed again and the database is saved,
+# and the round repeats. A design that passes goes through unchanged.
+# Extraction drops the router's patches, so the database is only ever
+# saved straight after a detailed route. The timer takes the extracted
+# wires only from a SPEF file.
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_design route scenes
+set block [ord::get_db_block]
+
+proc failing_scenes {} {
+  global scene_names
+  set failing {}
+  foreach scene $scene_names {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    puts [format "flow: eco %-8s setup %7.1f ps, hold %7.1f ps" $scene $setup $hold]
+    if {$setup < 0} {
+      lappend failing setup
+    }
+    if {$hold < 0} {
+      lappend failing hold
+    }
+  }
+  return [lsort -unique $failing]
+}
+
+set changed 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/eco.spef
+  read_spef $layout_dir/eco.spef
+  set failing [failing_scenes]
+  if {[llength $failing] == 0} {
+    break
+  }
+  puts "flow: eco round $round repairs [join $failing { and }]"
+  set before [llength [$block getInsts]]
+  global_route -start_incremental
+  if {"hold" in $failing} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  if {"setup" in $failing} {
+    repair_timing -setup
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $layout_dir/congestion_eco.rpt
+  report_congestion $layout_dir/congestion_eco.rpt
+  detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+  check_route_drc $layout_dir/eco_drc.rpt
+  puts "flow: eco round $round added [expr {[llength [$block getInsts]] - $before}] cells"
+  save_stage eco
+  set changed 1
+}
+
+if {!$changed} {
+  puts "flow: eco has nothing to change"
+  foreach suffix {odb def} {
+    file copy -force $layout_dir/route.$suffix $layout_dir/eco.$suffix
+  }
+}
