@@ -69,6 +69,8 @@ package csidma_agents;
         gap_left--;
         return;
       end
+      if (paused && word_index == 0)
+        return;
       if (stall_pending) begin
         stall_pending = 0;
         return;
@@ -88,12 +90,20 @@ package csidma_agents;
       end
     endfunction
 
-    // rx_rst_n fell: the packet on the wire ends here
+    // rx_rst_n fell: the packet on the wire ends here, and one still in its
+    // gap is not sent
     function void cut();
-      if (current != null && word_index > 0) begin
+      if (current != null && word_index > 0)
         model.packet_cut(current, word_index);
+      current = null;
+    endfunction
+
+    // Forget queued packets and one still in its gap; a packet on the wire
+    // runs to its end
+    function void flush();
+      queue.delete();
+      if (current != null && word_index == 0)
         current = null;
-      end
     endfunction
 
     function bit idle();
@@ -123,6 +133,8 @@ package csidma_agents;
     bit [15:0] hold_streams;
     int error_stream = -1;
     int bad_tags = 0;
+    bit bad_tag_lowest;
+    int bad_tag = -1;
     bit trace;
   endclass
 
@@ -215,6 +227,7 @@ package csidma_agents;
     int link_downs;
     int peak_outstanding;
     longint last_beat;
+    int tags_at_link_down[$];
 
     function new(host_memory host, csidma_model model_handle, csidma_scoreboard scoreboard, prng source);
       settings = new();
@@ -288,6 +301,9 @@ package csidma_agents;
           note($sformatf("fabric drops the request cut by link down after %0d data beats", beats_seen));
         end
         in_request = 0;
+        tags_at_link_down.delete();
+        foreach (reads[tag])
+          tags_at_link_down.push_back(tag);
         reads.delete();
         rx_data.delete();
         rx_sop.delete();
@@ -558,15 +574,16 @@ package csidma_agents;
         model.descriptors_delivered(rx_tag, rx_offset, rx_count, rx_status, rx_descriptors);
     endfunction
 
-    // A completion whose tag is not outstanding
+    // A completion whose tag is not outstanding, at random or the lowest such
+    // tag, which a read still waiting for egress may hold in the block
     function void bad_completion();
       int tag;
       bit [127:0] completion_header;
       int tries = 0;
       do begin
-        tag = random.range(0, 31);
+        tag = settings.bad_tag >= 0 ? settings.bad_tag : settings.bad_tag_lowest ? tries : random.range(0, 31);
         tries++;
-      end while (reads.exists(tag) && tries < 100);
+      end while (reads.exists(tag) && tries < 32);
       if (reads.exists(tag))
         return;
       settings.bad_tags--;

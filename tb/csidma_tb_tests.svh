@@ -344,6 +344,23 @@
     wait_ns(200);
     check_registers(0);
 
+    // A stray completion for the tag of a read that still waits for a
+    // non-posted credit is bad, and the read is answered later as usual
+    fabric.settings.hold_nph = 1;
+    for (int i = 0; i < 3; i++) begin
+      post_descriptors(0, 1);
+      wait_ns(300);
+    end
+    fabric.settings.bad_tag_lowest = 1;
+    fabric.settings.bad_tags = 3;
+    wait_ns(100);
+    fabric.settings.bad_tag_lowest = 0;
+    fabric.release_nph();
+    wait_fetched(0, 3);
+    send_frame(0, 0, 500, 2, DT_RAW8, 256);
+    wait_quiet();
+    check_registers(0);
+
     // A completion with an error status stops the ring
     fabric.settings.split_percent = 0;
     fabric.settings.error_stream = 1;
@@ -360,7 +377,7 @@
   task automatic start_traffic(int frames, int lines, int word_count);
     traffic_generation++;
     foreach (cameras[p]) begin
-      cameras[p].queue.delete();
+      cameras[p].flush();
       cameras[p].paused = 0;
     end
     for (int p = 0; p < PORTS; p++)
@@ -399,7 +416,7 @@
   task automatic cameras_settle();
     int waited = 0;
     foreach (cameras[p])
-      cameras[p].queue.delete();
+      cameras[p].flush();
     while (!(cameras[0].idle() && cameras[1].idle() && cameras[2].idle() && cameras[3].idle())) begin
       @(negedge rx_clk);
       waited++;
@@ -444,6 +461,17 @@
     after_core_reset();
     if (fabric.dropped_writes == 0)
       note("the write in progress at core_rst_n was completed before the link went down");
+
+    // A completion of a read from before the link went down, for a tag not
+    // in use again, is counted as bad
+    if (fabric.tags_at_link_down.size() == 0)
+      fail("bench: no read was outstanding when the link went down");
+    else
+      fabric.settings.bad_tag = fabric.tags_at_link_down[0];
+    fabric.settings.bad_tags = 1;
+    wait_ns(100);
+    fabric.settings.bad_tag = -1;
+    reg_check(12'h018);
 
     setup_traffic_streams(512);
     start_traffic(3, 2, 512);
@@ -583,7 +611,8 @@
       wait_ns(random.range(300, 2500));
       kind = round == 0 ? 2 : random.range(0, 2);
       note($sformatf("reset round %0d: %s", round, kind == 0 ? "core_rst_n" : kind == 1 ? "rx_rst_n" : "both"));
-      #(random.range(0, 9) * 0.37);
+      wait_rx_reset_safe();
+      #(random.range(0, 9) * 0.15);
       if (kind == 1) begin
         rx_reset_begin();
         #(low);
@@ -912,5 +941,49 @@
       reg_read(stream_register(0, 'h04), data);
       waited++;
     end while (!data[0] && waited < 400);
+    check_registers(0);
+
+    // ENABLE set again while the stop still waits for its reads: the late
+    // data must not reach the new run, which starts again from index zero
+    stream_setup(0, 2, 2048, 0, 2 * 2048);
+    post_descriptors(0, 2);
+    wait_fetched(0, 2);
+    void'(send(0, 0, DT_FRAME_START, 5));
+    void'(send(0, 0, DT_RAW8, 1024));
+    wait_cameras();
+    wait_ns(1000);
+    fabric.settings.hold_streams[0] = 1;
+    post_descriptors(0, 2);
+    waited = 0;
+    while (fabric.outstanding() == 0 && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    reg_write(stream_register(0, 'h00), 0);
+    waited = 0;
+    while (model.streams[0].closing.size() != 0 && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    reg_write(stream_register(0, 'h14), 0);
+    reg_write(stream_register(0, 'h00), 1);
+    posted[0] = 0;
+    post_descriptors(0, 2);
+    wait_ns(500);
+    fabric.settings.hold_streams[0] = 0;
+    wait_fetched(0, 2);
+    send_frame(0, 0, 6, 2, DT_RAW8, 1024);
+    wait_quiet();
+    check_registers(0);
+
+    // Stopped at a random moment while its reads come back
+    post_descriptors(0, 2);
+    wait_ns(random.range(0, 120));
+    stream_stop(0);
+    stream_setup(0, 2, 1024, 0, 1024);
+    post_descriptors(0, 1);
+    wait_fetched(0, 1);
+    send_frame(0, 0, 7, 1, DT_RAW8, 1024);
+    wait_quiet();
     check_registers(0);
   endtask
