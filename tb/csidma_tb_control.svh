@@ -266,12 +266,28 @@
     axil_rready_delay = 0;
   endtask
 
+  // A short packet that ends just before rx_rst_n falls may or may not reach
+  // the core, so random resets wait until none has ended lately. The caller
+  // then has until the next falling rx_clk edge to assert the reset.
+  task automatic wait_rx_reset_safe();
+    bit recent;
+    do begin
+      @(posedge rx_clk);
+      recent = 0;
+      foreach (cameras[p])
+        foreach (model.recent[p][i])
+          if (model.recent[p][i].finished && !model.recent[p][i].long_packet()
+              && model.recent[p][i].end_time > $realtime - RX_RESET_WINDOW_NS - 1.0)
+            recent = 1;
+    end while (recent);
+  endtask
+
   task automatic rx_reset_begin();
     rx_rst_n = 0;
     foreach (cameras[p]) begin
       cameras[p].cut();
       cameras[p].paused = 1;
-      cameras[p].queue.delete();
+      cameras[p].flush();
     end
     model.rx_reset();
   endtask
