@@ -20,12 +20,13 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 include tools/tools.mk
 -include tools/sim.mk
+include tools/scan.mk
 
 # Read by the layout scripts
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC MACROS
 
 .PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds layout signoff early bench \
-  model equiv check-floorplan test-check-floorplan test-cells test-flow-guards ci-flow ci clean
+  model equiv check-floorplan test-check-floorplan test-own-checks test-cells test-flow-guards ci-flow ci clean
 
 all: gds
 
@@ -117,8 +118,15 @@ early: $(LAYOUT_DIR)/place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
-signoff: $(LAYOUT_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The sign-off scripts, each seen to fail on a bad input
+test-own-checks: $(LAYOUT_DIR)/final.gds
+	PNR_CMD="$(PNR_CMD)" SCAN_SIM_CMD="$(SCAN_SIM_CMD)" bash tests/own_checks.sh
+
+# From a clean checkout: the whole flow to GDS, the project's own checks
+# and the sign-off command, judged against signoff/pending
+signoff: $(LAYOUT_DIR)/final.gds
+	PNR_CMD="$(PNR_CMD)" SCAN_SIM_CMD="$(SCAN_SIM_CMD)" BUILD=$(BUILD) THREADS=$(THREADS) \
+	  bash signoff/checks/run.sh
 
 # Protocol models, whose own make include defines the target
 ifneq ($(wildcard model/model.mk),)

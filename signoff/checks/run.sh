@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Sign-off of the final layout: the project's own checks, then the sign-off
+# command. Run from make, which gives the commands and the build folders.
+# Fails on any own item that signoff/pending does not list, and on any
+# verdict of the sign-off command but PASS or OPEN.
+set -u
+cd "$(dirname "$0")/../.."
+: "${PNR_CMD:?run from make}" "${SCAN_SIM_CMD:?run from make}" "${BUILD:?run from make}"
+: "${LAYOUT_DIR:?run from make}" "${CELLS_DIR:?run from make}" "${THREADS:=8}"
+
+out=$BUILD/checks
+rm -rf "$out" && mkdir -p "$out"
+results=$out/results.txt
+: > "$results"
+
+# PASS or FAIL lines of a check, or one FAIL line if it did not finish
+collect() {
+  local name=$1 log=$2 status=$3 prefix=${4:-}
+  local lines
+  lines=$(grep -E '^(PASS|FAIL) ' "$log" | sed -E "s#^(PASS|FAIL) #\1 $prefix#")
+  if [ -z "$lines" ] || ! grep -qE '[0-9]+ passed, [0-9]+ failed' "$log" || [ "$status" -gt 1 ]; then
+    echo "FAIL $name/ran exit $status, see $log" >> "$results"
+  fi
+  [ -n "$lines" ] && echo "$lines" >> "$results"
+  return 0
+}
+
+# Clocks, each mode at each corner, on the flow's extracted parasitics
+for mode in func shift; do
+  for corner in ss ff; do
+    log=$out/clocks_${mode}_$corner.log
+    CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
+      signoff/checks/clocks.tcl > "$log" 2>&1
+    collect clocks/$mode/$corner "$log" $?
+    grep -E '^INFO ' "$log" >> "$out/notes.txt"
+  done
+done
+
+# Approved cells and SLVT share of the routed netlist
+log=$out/cells.log
+timeout 600 tclsh signoff/checks/cells.tcl "$LAYOUT_DIR/final.v" "$CELLS_DIR" > "$log" 2>&1
+collect cells "$log" $?
+
+# Outline, utilization, keep-outs, pins, layers and chains of the final database
+log=$out/floorplan.log
+CHECK_STAGE=final timeout 1800 $PNR_CMD flow/check_floorplan.tcl > "$log" 2>&1
+collect floorplan "$log" $? floorplan/
+grep -E '^chain ' "$log" > "$out/chains.txt"
+
+# Scan shift through every chain of the routed netlist
+log=$out/scan_shift.log
+if timeout 600 tclsh signoff/checks/scan_shift.tcl "$LAYOUT_DIR/final.v" "$out/chains.txt" "$out/scan" > "$log" 2>&1 &&
+   timeout 3600 $SCAN_SIM_CMD "$out/scan/scan_shift_tb.sv" "$out/scan/cells.v" "$LAYOUT_DIR/final.v" \
+     rtl/macros/*.v >> "$log" 2>&1 &&
+   grep -q '^scan_shift: PASS' "$log"; then
+  echo "PASS scan/shift $(grep '^scan_shift: PASS' "$log")" >> "$results"
+else
+  echo "FAIL scan/shift see $log" >> "$results"
+fi
+
+# Judge the own items against the pending list
+pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
+failed=0
+waived=0
+while read -r verdict name rest; do
+  [ "$verdict" = FAIL ] || continue
+  listed=0
+  for key in $pending; do
+    # shellcheck disable=SC2053
+    [[ $name == $key ]] && listed=1
+  done
+  if [ "$listed" -eq 1 ]; then
+    waived=$((waived + 1))
+    echo "PENDING $name $rest"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name $rest"
+  fi
+done < "$results"
+passed=$(grep -c '^PASS ' "$results")
+
+# The sign-off command, in full
+signoff run signoff/csidma.toml -j "$THREADS" > "$out/signoff.log" 2>&1
+verdict=$(tail -1 "$out/signoff.log")
+grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$out/signoff.log" | cut -c1-160
+echo "$verdict"
+
+echo "checks: $passed passed, $failed failed, $waived pending"
+case $verdict in
+  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+  *) failed=$((failed + 1)) ;;
+esac
+[ "$failed" -eq 0 ]
