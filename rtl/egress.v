@@ -454,8 +454,9 @@ module egress (
     end
   end
 
+  // The watch flops start anywhere, so the check waits for reset to end
   always @(posedge clk) begin
-    if (watch)
+    if (watch & ~reset)
       assert (watch_cycles < 4'd9)
         else $error("egress: chunk %0d became ready at idle and its header took over nine cycles", watch_entry);
   end
