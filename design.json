@@ -8,7 +8,7 @@
   "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "csidma_tb", "files": ["tb/csidma_ref.sv", "tb/csidma_scoreboard.sv", "tb/csidma_agents.sv", "tb/csidma_tb.sv"], "inc": ["tb"], "data": [],
             "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=backlog", "+test=formats", "+test=errors", "+test=completions", "+test=reset_core", "+test=reset_rx", "+test=resets_random", "+test=overflow", "+test=registers", "+test=no_descriptor", "+test=stream_stop"]},
+            "plusargs": ["+test=workload", "+test=backlog", "+test=formats", "+test=errors", "+test=completions", "+test=reset_core", "+test=reset_rx", "+test=resets_random +verilator+rand+reset+2", "+test=overflow", "+test=registers", "+test=no_descriptor", "+test=stream_stop"]},
   "spec": "doc/spec.rst",
   "model": "tb/csidma_ref.sv",
   "macros": ["fakeregfile_128x64", "fakeram7_128x64", "fakeregfile_32x46"],

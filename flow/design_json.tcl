@@ -17,7 +17,12 @@ set text [read $channel]
 close $channel
 set runs {}
 foreach {match name} [regexp -all -inline {\n\s*"([a-z_0-9]+)":\s*test_} $text] {
-  lappend runs "+test=$name"
+  # The random reset run starts from a random state, as its name says
+  if {$name eq "resets_random"} {
+    lappend runs "+test=$name +verilator+rand+reset+2"
+  } else {
+    lappend runs "+test=$name"
+  }
 }
 if {[llength $runs] == 0 || [llength $runs] > 12} {
   puts stderr "design_json: [llength $runs] runs found in tb/csidma_tb.sv"
