@@ -582,7 +582,9 @@ Enabling and stopping a stream
 
 A stream is enabled from idle by setting ``ENABLE``. Its fetch and consume
 indices then start at zero, so the driver writes ``PROD_IDX`` from zero too.
-The stream takes its first frame at the next frame start.
+The stream takes its first frame at the next frame start. If ``ENABLE`` is set
+again while a stop is still draining, the stream starts, with ``CONS_IDX``
+and its fetch index at zero, in the cycle that the drain ends.
 
 Clearing ``ENABLE`` stops the stream. Lines that arrive afterwards are
 dropped. An open frame is closed at once, after any line of it that is being

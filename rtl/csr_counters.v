@@ -44,7 +44,6 @@ module csr_counters (
   output reg  [16*3-1:0]  stream_status
 );
 
-  reg  [15:0] enable_seen;
   wire [15:0] stream_idle;
   wire [3:0]  port_error = ev_ecc_corrected | ev_ecc_dropped | ev_crc | ev_overflow;
   wire [19:0] irq_clear = (irq_clear_valid & ~ctl_phase) ? irq_clear_mask : 20'd0;
@@ -76,19 +75,13 @@ module csr_counters (
     end
   endgenerate
 
-  // Consume index restarts when the stream is enabled from idle
-  always @(posedge clk) begin
-    if (reset)
-      enable_seen <= 16'd0;
-    else
-      enable_seen <= cfg_enable;
-  end
-
+  // Consume index restarts in the cycle that the descriptor engine starts
+  // the stream, which is when ENABLE is set and its drain has ended
   wire [15:0] restart;
 
   generate
     for (s = 0; s < 16; s = s + 1) begin : stream_restart
-      assign restart[s] = cfg_enable[s] & ~enable_seen[s] & stream_status[s*3];
+      assign restart[s] = cfg_enable[s] & de_idle[s];
     end
   endgenerate
 
