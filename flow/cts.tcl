@@ -59,6 +59,12 @@ foreach inst $root_cells {
 }
 check_placement -verbose
 
+# The moved cells' data inputs, such as the test mode select, now come from
+# far away and need their slew repaired
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -97,7 +103,7 @@ lassign [$root_buffer getLocation] x y
 for {set index 0} {$index < $core_delay_cells} {incr index} {
   set cell [odb::dbInst_create $block [$db findMaster $core_delay_master] core_clk_delay_$index]
   [$cell findITerm A] connect $net
-  set net [odb::dbNet_create $block core_clk_delay_$index]
+  set net [odb::dbNet_create $block core_clk_delayed_$index]
   $net setSigType CLOCK
   [$cell findITerm Y] connect $net
   $cell setLocation $x $y

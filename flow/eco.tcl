@@ -1,6 +1,8 @@
 # Engineering changes on the routed database
 # The routed design is timed on extracted wires in every scene. Where a
-# check fails, hold is repaired first, on the extracted wires, and setup
+# setup check fails, or a hold check comes within the hold margin, which
+# covers the difference between the flow's extraction and sign-off's, hold
+# is repaired first, on the extracted wires, and setup
 # after it, the touched nets are routed again and the database is saved,
 # and the round repeats. A design that passes goes through unchanged.
 # Extraction drops the router's patches, so the database is only ever
@@ -13,7 +15,7 @@ load_design route scenes
 set block [ord::get_db_block]
 
 proc failing_scenes {} {
-  global scene_names
+  global scene_names eco_hold_margin
   set failing {}
   foreach scene $scene_names {
     set setup [worst_slack -max -scene $scene]
@@ -22,7 +24,7 @@ proc failing_scenes {} {
     if {$setup < 0} {
       lappend failing setup
     }
-    if {$hold < 0} {
+    if {$hold < $eco_hold_margin} {
       lappend failing hold
     }
   }

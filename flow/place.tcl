@@ -5,6 +5,9 @@ load_design scan_stitch
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A buffer on every port that switches, so that each port sees one known pin
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
