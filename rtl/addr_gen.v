@@ -1,7 +1,8 @@
 // Address generator. It binds a descriptor to each frame, accepts or drops
 // each line by the room left in the buffer, gives each chunk its address and
-// builds the frame's status record at close. Requests are served one at a
-// time, so a line's context read always follows the previous line's
+// builds the frame's status record at close. An accepted line open also
+// opens the line's first chunk, at the line base. Requests are served one at
+// a time, so a line's context read always follows the previous line's
 // write-back. Each stream has two context RAM entries, the next line's
 // placement and the frame's number, index and status address, and keeps its
 // stride and record counts in clock-gated flops.
@@ -262,7 +263,8 @@ module addr_gen (
   end
 
   // Working copy of the stream. The adder sees work_base and work_step, so
-  // each user loads them two cycles before it takes the sum.
+  // each user loads them two cycles before it takes the sum. A chunk step
+  // keeps its sum in work_base too, for the table write that follows.
   always @(posedge clk) begin
     if (state == STATE_READ) begin
       work_written <= count_out[99:68];
@@ -295,6 +297,8 @@ module addr_gen (
         work_step <= stride_out;
     end else if (state == STATE_LINE_LOAD) begin
       work_base <= ctx_rd_data[91:33];
+    end else if (state == STATE_CHUNK_STEP) begin
+      work_base <= sum;
     end else if (bind_now) begin
       work_base <= selected_status_base;
       work_step <= {12'd0, ring_slot};
@@ -438,7 +442,7 @@ module addr_gen (
     end
   end
 
-  // Chunk cursor of each port: the next chunk's address in the open line
+  // Chunk cursor of each port: the address of the open line's last chunk
   wire         cursor_write = (advance & check_accept) | (state == STATE_CHUNK_STEP);
   wire [63:5]  cursor_in = advance ? work_base : sum;
   wire [4*59-1:0] cursor_all;
@@ -477,21 +481,38 @@ module addr_gen (
 
   assign cursor_out = cursor_selected;
 
-  // Chunk address table
-  wire         chunk_write = (state == STATE_CHUNK_WRITE);
+  // Chunk address table. A line's first chunk is written with the line
+  // base when the line is accepted, and a status chunk from the frame's
+  // context entry. Any other chunk is written in the cycle after its step,
+  // from work_base, while the request registers still hold its entry. The
+  // status flag alone selects the data, since no line open of a stream comes
+  // before its pending status chunk is opened.
+  reg          chunk_stepped;
+
+  always @(posedge clk) begin
+    if (reset)
+      chunk_stepped <= 1'b0;
+    else
+      chunk_stepped <= (state == STATE_CHUNK_STEP);
+  end
+
+  wire         chunk_write = (advance & check_accept) | ((state == STATE_CHUNK_WRITE) & work_pending)
+                           | chunk_stepped;
+  wire [63:5]  chunk_address = work_pending ? ctx_rd_data[91:33] : work_base;
 
   addr_chunk_table u_table (
     .clk           (clk),
     .test_en       (test_en),
     .write         (chunk_write),
     .write_entry   ({req_stream, req_slot}),
-    .write_address (work_pending ? ctx_rd_data[91:33] : work_base),
+    .write_address (chunk_address),
     .read_entry    (ck_addr_sel),
     .read_address  (ck_addr)
   );
 
   // Address ready flags: cleared at open and at free, set once written
-  wire [31:0]  open_clear = (request_taken & (ag_req_kind == KIND_CHUNK_OPEN))
+  wire         open_request = (ag_req_kind == KIND_CHUNK_OPEN) | (ag_req_kind == KIND_LINE_OPEN);
+  wire [31:0]  open_clear = (request_taken & open_request)
                           ? (32'd1 << {ag_req_stream, ag_req_slot}) : 32'd0;
   wire [31:0]  free_clear = ck_free_valid ? (32'd1 << ck_free_entry) : 32'd0;
   wire [31:0]  written_set = chunk_write ? (32'd1 << {req_stream, req_slot}) : 32'd0;

@@ -62,8 +62,9 @@ module wcb #(
   wire [PACKERS*17-1:0]  req_bytes;
   wire [PACKERS*8-1:0]   req_flags;
   wire [PACKERS-1:0]     req_taken;
-  wire [PACKERS-1:0]     req_done;
   wire [PACKERS-1:0]     rsp_route;
+  wire                   rsp_close;
+  wire [3:0]             rsp_stream;
 
   wire [PACKERS-1:0]     write_request;
   wire [PACKERS-1:0]     write_waiting;
@@ -108,8 +109,9 @@ module wcb #(
         .req_bytes     (req_bytes[17*packer +: 17]),
         .req_flags     (req_flags[8*packer +: 8]),
         .req_taken     (req_taken[packer]),
-        .req_done      (req_done[packer]),
         .rsp_valid     (rsp_route[packer]),
+        .rsp_close     (rsp_close),
+        .rsp_stream    (rsp_stream),
         .rsp_accept    (ag_rsp_accept),
         .rsp_record    (ag_rsp_record),
         .write_request (write_request[packer]),
@@ -138,6 +140,7 @@ module wcb #(
   ) u_requests (
     .clk           (clk),
     .reset         (reset),
+    .test_en       (test_en),
     .req_valid     (req_valid),
     .req_kind      (req_kind),
     .req_stream    (req_stream),
@@ -146,8 +149,9 @@ module wcb #(
     .req_bytes     (req_bytes),
     .req_flags     (req_flags),
     .req_taken     (req_taken),
-    .req_done      (req_done),
     .rsp_route     (rsp_route),
+    .rsp_close     (rsp_close),
+    .rsp_stream    (rsp_stream),
     .ag_req_valid  (ag_req_valid),
     .ag_req_ready  (ag_req_ready),
     .ag_req_kind   (ag_req_kind),

@@ -1,8 +1,12 @@
 // Buffer front end of one packer. Each item lands in one stage register,
 // which is also the beat's write stage: beats of an open line with an open
-// chunk go straight to their bank, while other items wait there for their
-// requests to the address generator. The front end owns the line state of its
-// ports and the chunk slots and table entries of their streams.
+// chunk go straight to their bank, while other items wait there until their
+// request to the address generator is queued. A line's first beat queues the
+// line open, which also opens the first chunk in the stream's fill slot, and
+// the line's beats are written there while the answer is awaited. A refused
+// line frees that slot again and drops the rest of its beats. The front end
+// owns the line state of its ports and the chunk slots and table entries of
+// their streams.
 module wcb_front #(
   parameter FIRST_PORT = 0,
   parameter NPORTS = 2
@@ -33,8 +37,9 @@ module wcb_front #(
   output reg  [16:0]           req_bytes,
   output wire [7:0]            req_flags,
   input  wire                  req_taken,
-  input  wire                  req_done,
   input  wire                  rsp_valid,
+  input  wire                  rsp_close,
+  input  wire [3:0]            rsp_stream,
   input  wire                  rsp_accept,
   input  wire [255:0]          rsp_record,
 
@@ -85,9 +90,11 @@ module wcb_front #(
   localparam [3:0] STAGE_CLOSE_SLOT = 4'd9;
   localparam [3:0] STAGE_CLOSE = 4'd10;
 
+  // Bit 0 of a line state is set while the line is live
   localparam [1:0] LINE_IDLE = 2'd0;
   localparam [1:0] LINE_OPEN = 2'd1;
   localparam [1:0] LINE_DROP = 2'd2;
+  localparam [1:0] LINE_PENDING = 2'd3;
 
   localparam [1:0] ENTRY_FREE = 2'd0;
   localparam [1:0] ENTRY_FILLING = 2'd1;
@@ -123,6 +130,7 @@ module wcb_front #(
   reg  [2*NPORTS-1:0]   line_state;
   reg  [2*NPORTS-1:0]   line_channel;
   reg  [NPORTS-1:0]     chunk_open;
+  reg  [NPORTS-1:0]     line_slot;
   reg  [3*NPORTS-1:0]   beat_index;
   reg  [17*NPORTS-1:0]  received;
   reg  [NSTREAMS-1:0]   fill_slot;
@@ -166,7 +174,7 @@ module wcb_front #(
   reg  [16:0]  item_received;
   reg          item_fill_slot;
   reg          item_fill_free;
-  reg          offer_line_open;
+  reg          offer_line_live;
   reg          offer_line_ready;
   reg  [2:0]   offer_beat_index;
   reg          offer_fill_slot;
@@ -177,7 +185,7 @@ module wcb_front #(
     item_chunk_open = 1'b0;
     item_beat_index = 3'd0;
     item_received = 17'd0;
-    offer_line_open = 1'b0;
+    offer_line_live = 1'b0;
     offer_line_ready = 1'b0;
     offer_beat_index = 3'd0;
     for (i = 0; i < NPORTS; i = i + 1) begin
@@ -185,8 +193,8 @@ module wcb_front #(
       item_chunk_open = item_chunk_open | (item_port_hit[i] & chunk_open[i]);
       item_beat_index = item_beat_index | ({3{item_port_hit[i]}} & beat_index[3*i +: 3]);
       item_received = item_received | ({17{item_port_hit[i]}} & received[17*i +: 17]);
-      offer_line_open = offer_line_open
-                      | (offer_port_hit[i] & (line_state[2*i +: 2] == LINE_OPEN)
+      offer_line_live = offer_line_live
+                      | (offer_port_hit[i] & line_state[2*i]
                          & (line_channel[2*i +: 2] == pk_stream[1:0]));
       offer_line_ready = offer_line_ready | (offer_port_hit[i] & chunk_open[i]);
       offer_beat_index = offer_beat_index | ({3{offer_port_hit[i]}} & beat_index[3*i +: 3]);
@@ -208,24 +216,33 @@ module wcb_front #(
 
   // Stage loading. Whether a beat is dropped, and whether a stop may be
   // loaded, is settled a cycle ahead in registers, so pk_ready is a few
-  // gates after the stage state. Nothing but this stage's own items changes
-  // a port's line state, so the early answers hold when they are used.
+  // gates after the stage state. Only this stage's own items and the
+  // answers to its line opens change a port's line state. An answer that
+  // refuses a line between the early decision and the write is caught
+  // later: such a beat is dropped in the slot wait, or written into the
+  // freed slot without any effect on the chunk table.
   wire         offer_beat = (pk_kind == ITEM_BEAT) & ~pk_first;
   wire         eval_drop = (stage == STAGE_EVAL) & item_drop;
   wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_drop;
   wire         load_stop = stage_free & stop_any;
   wire         load_offer = pk_valid & stage_free & ~stop_any;
   wire         load_item = load_stop | load_offer;
-  wire         offer_fast = offer_beat & offer_line_open & offer_line_ready;
+  wire         offer_fast = offer_beat & offer_line_live & offer_line_ready;
 
   assign pk_ready = stage_free & ~stop_any;
 
-  wire         line_answer = (stage == STAGE_LINE) & rsp_valid;
-  wire         close_answer = (stage == STAGE_CLOSE) & rsp_valid;
+  wire         item_live = item_line_state[0];
+  wire         item_accepted = (item_line_state == LINE_OPEN);
+  wire         line_answer = rsp_valid & ~rsp_close;
+  wire         close_answer = (stage == STAGE_CLOSE) & rsp_valid & rsp_close;
   wire         record_load = close_answer & rsp_accept;
-  wire         open_done = (stage == STAGE_OPEN) & req_done;
+  wire         line_issue = (stage == STAGE_LINE) & req_taken;
+  wire         open_done = (stage == STAGE_OPEN) & req_taken;
+  wire         slot_drop = (stage == STAGE_SLOT) & ~item_live;
+  wire         end_done = (stage == STAGE_END) & (req_taken | ~item_live);
   wire         granted = (stage == STAGE_READY) & write_grant;
-  wire         chunk_done = granted & (is_record | item_last | (beat == 3'd7));
+  wire         beat_commit = granted & (is_record | item_live);
+  wire         chunk_done = beat_commit & (is_record | item_last | (beat == 3'd7));
   wire         eval_commit = (stage == STAGE_EVAL) & (item_kind == ITEM_BEAT) & ~item_first
                            & ~item_drop & item_chunk_open;
 
@@ -262,23 +279,29 @@ module wcb_front #(
         end
       end
       STAGE_LINE: begin
-        if (rsp_valid)
-          stage_next = rsp_accept ? STAGE_SLOT : STAGE_EMPTY;
+        if (req_taken)
+          stage_next = STAGE_READY;
       end
       STAGE_SLOT: begin
-        if (item_fill_free)
+        if (~item_live)
+          stage_next = STAGE_EMPTY;
+        else if (item_accepted & item_fill_free)
           stage_next = STAGE_OPEN;
       end
       STAGE_OPEN: begin
-        if (req_done)
+        if (req_taken)
           stage_next = STAGE_READY;
       end
       STAGE_READY: begin
         if (write_grant)
           stage_next = (item_last & ~is_record) ? STAGE_END : STAGE_WRITTEN;
       end
-      STAGE_END, STAGE_MISC: begin
-        if (req_done)
+      STAGE_END: begin
+        if (end_done)
+          stage_next = STAGE_EMPTY;
+      end
+      STAGE_MISC: begin
+        if (req_taken)
           stage_next = STAGE_EMPTY;
       end
       STAGE_CLOSE_SLOT: begin
@@ -286,7 +309,7 @@ module wcb_front #(
           stage_next = STAGE_CLOSE;
       end
       STAGE_CLOSE: begin
-        if (rsp_valid)
+        if (close_answer)
           stage_next = rsp_accept ? STAGE_OPEN : STAGE_EMPTY;
       end
       default: stage_next = STAGE_EMPTY;
@@ -313,7 +336,7 @@ module wcb_front #(
     if (reset)
       item_drop <= 1'b0;
     else if (load_item)
-      item_drop <= load_offer & offer_beat & ~offer_line_open;
+      item_drop <= load_offer & offer_beat & ~offer_line_live;
   end
 
   always @(posedge clk) begin
@@ -337,9 +360,9 @@ module wcb_front #(
     if (load_offer & offer_fast) begin
       slot <= offer_fill_slot;
       beat <= offer_beat_index;
-    end else if (eval_commit | open_done) begin
+    end else if (eval_commit | open_done | line_issue) begin
       slot <= item_fill_slot;
-      beat <= is_record ? 3'd0 : item_beat_index;
+      beat <= (is_record | line_issue) ? 3'd0 : item_beat_index;
     end
   end
 
@@ -377,25 +400,34 @@ module wcb_front #(
     item_data <= (stage == STAGE_CLOSE) ? rsp_record : pk_data;
   end
 
-  // Line and chunk state of each port
+  // Line and chunk state of each port. A port has at most one line awaiting
+  // its answer, since the line's last beat waits in the stage for it.
+  wire [NPORTS-1:0]   answer_port_hit;
+  wire [NSTREAMS-1:0] refused;
+  wire                line_finished = end_done | (slot_drop & item_last)
+                                    | (eval_drop & item_last & (item_line_state == LINE_DROP));
+
   generate
     for (p = 0; p < NPORTS; p = p + 1) begin : port_state
+      localparam integer PORT = FIRST_PORT + p;
       wire here = item_port_hit[p];
-      wire data_granted = granted & ~is_record & here;
+      wire data_granted = beat_commit & ~is_record & here;
+      wire answered = line_answer & answer_port_hit[p];
+
+      assign answer_port_hit[p] = (rsp_stream[3:2] == PORT[1:0]);
 
       always @(posedge clk) begin
         if (reset) begin
           line_state[2*p +: 2] <= LINE_IDLE;
           line_channel[2*p +: 2] <= 2'd0;
-        end else if (line_answer & here) begin
+          line_slot[p] <= 1'b0;
+        end else if (answered) begin
+          line_state[2*p +: 2] <= rsp_accept ? LINE_OPEN : LINE_DROP;
+        end else if (line_issue & here) begin
+          line_state[2*p +: 2] <= LINE_PENDING;
           line_channel[2*p +: 2] <= item_stream[1:0];
-          if (rsp_accept)
-            line_state[2*p +: 2] <= LINE_OPEN;
-          else
-            line_state[2*p +: 2] <= item_last ? LINE_IDLE : LINE_DROP;
-        end else if (data_granted & item_last) begin
-          line_state[2*p +: 2] <= LINE_IDLE;
-        end else if (eval_drop & here & item_last & (item_line_state == LINE_DROP)) begin
+          line_slot[p] <= item_fill_slot;
+        end else if (line_finished & here) begin
           line_state[2*p +: 2] <= LINE_IDLE;
         end
       end
@@ -403,9 +435,9 @@ module wcb_front #(
       always @(posedge clk) begin
         if (reset)
           chunk_open[p] <= 1'b0;
-        else if (line_answer & here)
+        else if (answered & ~rsp_accept)
           chunk_open[p] <= 1'b0;
-        else if (open_done & ~is_record & here)
+        else if ((line_issue | (open_done & ~is_record)) & here)
           chunk_open[p] <= 1'b1;
         else if (data_granted & chunk_done)
           chunk_open[p] <= 1'b0;
@@ -415,7 +447,7 @@ module wcb_front #(
         if (reset) begin
           beat_index[3*p +: 3] <= 3'd0;
           received[17*p +: 17] <= 17'd0;
-        end else if (line_answer & here) begin
+        end else if (line_issue & here) begin
           beat_index[3*p +: 3] <= 3'd0;
           received[17*p +: 17] <= 17'd0;
         end else if (data_granted) begin
@@ -442,11 +474,19 @@ module wcb_front #(
     end
   end
 
+  // A refused line gives its first chunk's slot back, even when that chunk
+  // was already complete
   generate
     for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_state
+      localparam integer STREAM = FIRST_STREAM + s;
+
+      assign refused[s] = line_answer & ~rsp_accept & (rsp_stream == STREAM[3:0]);
+
       always @(posedge clk) begin
         if (reset)
           fill_slot[s] <= 1'b0;
+        else if (refused[s])
+          fill_slot[s] <= line_slot[s/4];
         else if (chunk_done & item_stream_hit[s])
           fill_slot[s] <= ~fill_slot[s];
       end
@@ -468,13 +508,16 @@ module wcb_front #(
       localparam integer INDEX = 2 * FIRST_STREAM + e;
       wire here = item_stream_hit[e/2] & (slot == INDEX[0]);
       wire filling = item_stream_hit[e/2] & (item_fill_slot == INDEX[0]);
+      wire given_back = refused[e/2] & (line_slot[e/8] == INDEX[0]);
 
       always @(posedge clk) begin
         if (reset)
           entry_state[2*e +: 2] <= ENTRY_FREE;
         else if (free_valid & (free_entry == INDEX[4:0]))
           entry_state[2*e +: 2] <= ENTRY_FREE;
-        else if (open_done & filling)
+        else if (given_back)
+          entry_state[2*e +: 2] <= ENTRY_FREE;
+        else if ((line_issue | open_done) & filling)
           entry_state[2*e +: 2] <= ENTRY_FILLING;
         else if (chunk_done & here)
           entry_state[2*e +: 2] <= ENTRY_COMPLETE;
@@ -510,9 +553,11 @@ module wcb_front #(
     end
   endgenerate
 
-  // Requests
-  assign req_valid = ~issued & ((stage == STAGE_LINE) | (stage == STAGE_OPEN) | (stage == STAGE_END)
-                                | (stage == STAGE_MISC) | (stage == STAGE_CLOSE));
+  // Requests. A line end waits for its line's answer, and none is sent for
+  // a refused line.
+  assign req_valid = ~issued & (((stage == STAGE_LINE) & item_fill_free) | (stage == STAGE_OPEN)
+                                | ((stage == STAGE_END) & item_accepted) | (stage == STAGE_MISC)
+                                | (stage == STAGE_CLOSE));
   assign req_stream = item_stream;
   assign req_slot = item_fill_slot;
   assign req_frame = item_frame;

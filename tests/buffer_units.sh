@@ -98,7 +98,9 @@ result $? "wcb_tb fails on a corrupted read"
 expect_failure egress corrupt 'beat .* of generation' "$build/egress/obj/egress_tb" +seed=1 +corrupt=20
 result $? "egress_tb fails on a corrupted beat"
 
-# Failing cases: each patch breaks a copy of the RTL
+# Failing cases: each patch breaks a copy of the RTL. A first line
+# "# expect: PATTERN" names the message that must appear, in place of the
+# bench's own default.
 for case in "$root"/tests/cases/buffer/*.patch; do
   name=$(basename "$case" .patch)
   copy=$build/cases/$name
@@ -109,8 +111,9 @@ for case in "$root"/tests/cases/buffer/*.patch; do
   fi
   case $name in
     wcb_*)
+      expected=$(sed -n '1s/^# expect: //p' "$case")
       bench_build "case_$name" wcb_tb "$copy/rtl" -GPACKERS=3 || { result 1 "$name build"; continue; }
-      expect_failure "case_$name" run 'probe of\|bank .*: grant' "$build/case_$name/obj/wcb_tb" +seed=1
+      expect_failure "case_$name" run "${expected:-probe of\|bank .*: grant}" "$build/case_$name/obj/wcb_tb" +seed=1
       ;;
     egress_*)
       bench_build "case_$name" egress_tb "$copy/rtl" "" || { result 1 "$name build"; continue; }

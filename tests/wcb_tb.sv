@@ -138,6 +138,7 @@ module wcb_tb;
     int flags;
     bit refuse;
     int slot;
+    bit late;
   } request_t;
 
   typedef struct {
@@ -192,15 +193,17 @@ module wcb_tb;
     item_t item = make_item(KIND_FRAME_START, stream, gate);
     item.frame = frame;
     port_items[stream / 4].push_back(item);
-    want_requests[stream].push_back('{kind: REQ_FRAME_START, value: frame, flags: 0, refuse: 1'b0, slot: 0});
+    want_requests[stream].push_back('{kind: REQ_FRAME_START, value: frame, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0});
   endfunction
 
-  // A line, gated as a whole or one gate per beat from beat_gate on
+  // A line, gated as a whole or one gate per beat from beat_gate on. The
+  // line open names the fill slot and opens the first chunk there.
   function automatic void plan_line(int stream, int nbytes, bit refuse, int flags, int gate, int beat_gate);
     int     nbeats = (nbytes + 31) / 32;
     chunk_t chunk;
     int     in_chunk = 0;
-    want_requests[stream].push_back('{kind: REQ_LINE_OPEN, value: nbytes, flags: 0, refuse: refuse, slot: 0});
+    want_requests[stream].push_back('{kind: REQ_LINE_OPEN, value: nbytes, flags: 0, refuse: refuse,
+                                      slot: plan_fill[stream], late: 1'b0});
     for (int b = 0; b < nbeats; b++) begin
       item_t item = make_item(KIND_BEAT, stream, (beat_gate >= 0) ? beat_gate + b : gate);
       item.data = random_beat();
@@ -213,8 +216,9 @@ module wcb_tb;
       if (!refuse) begin
         if (in_chunk == 0) begin
           chunk.slot = plan_fill[stream];
-          want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
-                                            slot: plan_fill[stream]});
+          if (b > 0)
+            want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
+                                              slot: plan_fill[stream], late: 1'b0});
         end
         chunk.data[in_chunk] = item.data;
         in_chunk++;
@@ -228,23 +232,30 @@ module wcb_tb;
       end
     end
     if (!refuse)
-      want_requests[stream].push_back('{kind: REQ_LINE_END, value: nbytes, flags: flags, refuse: 1'b0, slot: 0});
+      want_requests[stream].push_back('{kind: REQ_LINE_END, value: nbytes, flags: flags, refuse: 1'b0, slot: 0, late: 1'b0});
+  endfunction
+
+  // A line whose answer comes only after ten of its beats could have arrived
+  function automatic void plan_late_line(int stream, int nbytes, bit refuse);
+    int index = want_requests[stream].size();
+    plan_line(stream, nbytes, refuse, 0, 0, -1);
+    want_requests[stream][index].late = 1'b1;
   endfunction
 
   function automatic void plan_dropped_line(int stream, int gate);
     item_t item = make_item(KIND_DROPPED_LINE, stream, gate);
     item.flags = FLAG_LENGTH;
     port_items[stream / 4].push_back(item);
-    want_requests[stream].push_back('{kind: REQ_LINE_END, value: 0, flags: FLAG_LENGTH, refuse: 1'b0, slot: 0});
+    want_requests[stream].push_back('{kind: REQ_LINE_END, value: 0, flags: FLAG_LENGTH, refuse: 1'b0, slot: 0, late: 1'b0});
   endfunction
 
   // The frame close is accepted, so a status record chunk follows
   function automatic void plan_close(int stream, int flags);
     chunk_t chunk;
     want_requests[stream].push_back('{kind: REQ_FRAME_CLOSE, value: 0, flags: flags, refuse: 1'b0,
-                                      slot: plan_fill[stream]});
+                                      slot: plan_fill[stream], late: 1'b0});
     want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
-                                      slot: plan_fill[stream]});
+                                      slot: plan_fill[stream], late: 1'b0});
     chunk.bytes = 32;
     chunk.status = 1'b1;
     chunk.slot = plan_fill[stream];
@@ -325,14 +336,20 @@ module wcb_tb;
     end
   end
 
-  // Address generator model
+  // Address generator model. Answers come in request order, after a delay
+  // that is sometimes long enough for a whole chunk of the line to arrive.
   typedef struct {
     int           due;
     bit           accept;
     logic [255:0] record;
+    bit           line;
+    int           stream;
+    int           entry;
   } answer_t;
 
   answer_t      answers [$];
+  bit           late_answers = 1'b0;
+  int           refused_cycle [16];
   int           addr_timer [32];
   bit           frame_open [16];
   int           close_count [16];
@@ -351,6 +368,16 @@ module wcb_tb;
       addr_timer[e] = -1;
   end
 
+  function automatic int answer_delay();
+    int roll = $urandom_range(99);
+    if (!late_answers || roll < 60)
+      return $urandom_range(2);
+    else if (roll < 85)
+      return $urandom_range(3, 20);
+    else
+      return $urandom_range(20, 80);
+  endfunction
+
   always @(negedge clk) begin
     addr_ok_next = ag_addr_ok;
     for (int e = 0; e < 32; e++) begin
@@ -367,7 +394,7 @@ module wcb_tb;
       automatic request_t want;
       if (want_requests[stream].size() == 0) begin
         fail($sformatf("stream %0d: unexpected request kind %0d", stream, ag_req_kind));
-        want = '{kind: -1, value: 0, flags: 0, refuse: 1'b0, slot: 0};
+        want = '{kind: -1, value: 0, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0};
       end else begin
         want = want_requests[stream].pop_front();
         if (ag_req_kind != want.kind)
@@ -380,9 +407,13 @@ module wcb_tb;
           frame_open[stream] = 1'b1;
         end
         REQ_LINE_OPEN: begin
-          if (ag_req_bytes != 17'(want.value))
-            fail($sformatf("stream %0d: line open bytes %0d, expected %0d", stream, ag_req_bytes, want.value));
-          answers.push_back('{due: cycle + $urandom_range(2), accept: !want.refuse, record: '0});
+          automatic int entry = {ag_req_stream, ag_req_slot};
+          if (ag_req_bytes != 17'(want.value) || ag_req_slot != 1'(want.slot))
+            fail($sformatf("stream %0d: line open of %0d bytes in slot %0d, expected %0d bytes in slot %0d", stream,
+                           ag_req_bytes, ag_req_slot, want.value, want.slot));
+          addr_ok_next[entry] = 1'b0;
+          answers.push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: !want.refuse, record: '0, line: 1'b1,
+                              stream: stream, entry: entry});
         end
         REQ_CHUNK_OPEN: begin
           automatic int entry = {ag_req_stream, ag_req_slot};
@@ -401,7 +432,8 @@ module wcb_tb;
             fail($sformatf("stream %0d: frame close slot %0d flags %02x, expected slot %0d flags %02x",
                            stream, ag_req_slot, ag_req_flags, want.slot, want.flags));
           answers.push_back('{due: cycle + $urandom_range(2), accept: frame_open[stream],
-                              record: record_of(stream, close_count[stream])});
+                              record: record_of(stream, close_count[stream]), line: 1'b0, stream: stream,
+                              entry: 0});
           if (frame_open[stream])
             close_count[stream]++;
           frame_open[stream] = 1'b0;
@@ -415,12 +447,17 @@ module wcb_tb;
     for (int s = 0; s < 16; s++)
       stop_next[s] = stop_wanted[s] & ~stop_done[s];
 
+    // An accepted line's first chunk gets its address after the answer
     rsp_valid_next = 1'b0;
     if (answers.size() > 0 && answers[0].due <= cycle) begin
       automatic answer_t answer = answers.pop_front();
       rsp_valid_next = 1'b1;
       rsp_accept_next = answer.accept;
       rsp_record_next = answer.record;
+      if (answer.line && answer.accept)
+        addr_timer[answer.entry] = 1 + $urandom_range(3);
+      if (answer.line && !answer.accept)
+        refused_cycle[answer.stream] = cycle + 1;
     end
     ag_req_ready_next = ($urandom_range(99) < ready_percent);
   end
@@ -607,8 +644,38 @@ module wcb_tb;
     end
   end
 
+  // Cases of a line whose answer is awaited, counted in cycles: a beat
+  // waiting for a second chunk, a last beat waiting, a refusal, and a beat of
+  // a refused line in the write stage
+  int pending_chunk = 0;
+  int pending_end = 0;
+  int refusals = 0;
+  int refused_writes = 0;
+  int refused_complete = 0;
+
+  for (genvar k = 0; k < PACKERS; k++) begin : g_cases
+    always @(negedge clk) begin
+      if (!reset) begin
+        if (dut.g_front[k].u_front.stage == 4'd3 && dut.g_front[k].u_front.item_line_state == 2'd3)
+          pending_chunk++;
+        if (dut.g_front[k].u_front.stage == 4'd7 && dut.g_front[k].u_front.item_line_state == 2'd3)
+          pending_end++;
+        if (dut.g_front[k].u_front.refused != '0)
+          refusals++;
+        for (int s = 0; s < $bits(dut.g_front[k].u_front.refused); s++)
+          if (dut.g_front[k].u_front.refused[s]
+              && dut.g_front[k].u_front.entry_state[2 * (2 * s + dut.g_front[k].u_front.line_slot[s / 4]) +: 2] == 2'd2)
+            refused_complete++;
+        if (dut.g_front[k].u_front.stage == 4'd5 && !dut.g_front[k].u_front.is_record
+            && !dut.g_front[k].u_front.item_live)
+          refused_writes++;
+      end
+    end
+  end
+
   // Phases
   localparam int DROP_STREAM = 1;
+  localparam int LATE_STREAM = 2;
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -651,17 +718,41 @@ module wcb_tb;
     wait_cycles(4);
     reset = 1'b0;
 
-    // Line drop: a refused line of sixteen beats is taken one beat a cycle
+    // Line drop: once refused, a line of sixteen beats is taken one beat a
+    // cycle
     plan_frame_start(DROP_STREAM, 7, 0);
     plan_line(DROP_STREAM, 512, 1'b1, 0, 0, -1);
     plan_line(DROP_STREAM, 64, 1'b0, FLAG_CRC, 0, -1);
     plan_frame_end(DROP_STREAM, 0, 0);
     merge_ports();
     wait_drained(2000, "line drop");
-    for (int b = 2; b < 16; b++)
-      if (beat_cycles[DROP_STREAM][b] != beat_cycles[DROP_STREAM][b-1] + 1)
-        fail($sformatf("dropped beat %0d taken at cycle %0d, the one before at %0d", b,
-                       beat_cycles[DROP_STREAM][b], beat_cycles[DROP_STREAM][b-1]));
+    begin
+      automatic int dropped = 0;
+      for (int b = 2; b < 16; b++) begin
+        if (beat_cycles[DROP_STREAM][b-1] > refused_cycle[DROP_STREAM]) begin
+          dropped++;
+          if (beat_cycles[DROP_STREAM][b] != beat_cycles[DROP_STREAM][b-1] + 1)
+            fail($sformatf("dropped beat %0d taken at cycle %0d, the one before at %0d", b,
+                           beat_cycles[DROP_STREAM][b], beat_cycles[DROP_STREAM][b-1]));
+        end
+      end
+      if (dropped < 8)
+        fail($sformatf("only %0d beats of the refused line came after its refusal", dropped));
+    end
+
+    // Late answers: a refused line whose first chunk is complete before the
+    // answer, a refused one-beat line, an accepted line whose ninth beat waits
+    plan_frame_start(LATE_STREAM, 8, 0);
+    plan_late_line(LATE_STREAM, 320, 1'b1);
+    plan_late_line(LATE_STREAM, 20, 1'b1);
+    plan_late_line(LATE_STREAM, 300, 1'b0);
+    plan_line(LATE_STREAM, 64, 1'b0, 0, 0, -1);
+    plan_frame_end(LATE_STREAM, 0, 0);
+    merge_ports();
+    wait_drained(2000, "late answers");
+    if (pending_chunk == 0 || pending_end == 0 || refused_complete == 0)
+      fail($sformatf("late answers: %0d cycles waiting for a second chunk, %0d for a line end, %0d complete chunks refused",
+                     pending_chunk, pending_end, refused_complete));
 
     // Forwarding and bank conflicts: the same beat of one stream per packer,
     // all in bank 0, offered together while one stream is probed
@@ -728,8 +819,9 @@ module wcb_tb;
         fail("no waiting beat met a new one");
     end
 
-    // Random traffic on every stream, with back pressure
+    // Random traffic on every stream, with back pressure and late answers
     valid_percent = 70;
+    late_answers = 1'b1;
     for (int frame = 0; frame < 3; frame++) begin
       for (int s = 0; s < 16; s++) begin
         if ((s + frame) % 3 == 2)
@@ -762,6 +854,8 @@ module wcb_tb;
     if (wcb_busy != 16'd0)
       fail($sformatf("streams still busy: %04x", wcb_busy));
     $display("wcb_tb: PACKERS=%0d, %0d chunks read, %0d reads", PACKERS, chunks_read, read_count);
+    $display("wcb_tb: %0d cycles waiting for a second chunk and %0d for a line end on an answer, %0d refusals (%0d of a complete chunk), %0d writes of refused beats",
+             pending_chunk, pending_end, refusals, refused_complete, refused_writes);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -254,11 +254,16 @@ module addr_gen_tb;
 
   // Opens one chunk, checks its address through the egress port and frees it
   task automatic chunk(input int s, input logic [63:0] expected, input bit status);
+    request(CHUNK_OPEN, s, model_slot[s], 16'd0, 17'd0, 8'd0);
+    check(!ag_addr_ok[{s[3:0], model_slot[s]}], "address flag not cleared at open");
+    opened_chunk(s, expected, status);
+  endtask
+
+  // Checks the address of a chunk that was opened and frees it
+  task automatic opened_chunk(input int s, input logic [63:0] expected, input bit status);
     logic [4:0] entry;
     int waited = 0;
     entry = {s[3:0], model_slot[s]};
-    request(CHUNK_OPEN, s, model_slot[s], 16'd0, 17'd0, 8'd0);
-    check(!ag_addr_ok[entry], "address flag not cleared at open");
     while (!ag_addr_ok[entry] && waited < 8) begin
       @(negedge clk);
       waited++;
@@ -303,7 +308,7 @@ module addr_gen_tb;
     request(FRAME_START, s, 1'b0, frame, 17'd0, 8'd0);
   endtask
 
-  // One line: open, its chunks, end
+  // One line: open with its first chunk, the later chunks, end
   task automatic line(input int s, input int bytes, input logic [7:0] flags);
     bit accept;
     bit fits;
@@ -313,11 +318,13 @@ module addr_gen_tb;
     offset = 64'(model_line[s]) * 64'(model_stride[s]);
     fits = (offset + 64'(bytes) <= 64'(model_length[s]));
     base = model_buffer[s] + offset;
-    request(LINE_OPEN, s, 1'b0, 16'd0, bytes[16:0], 8'd0);
+    request(LINE_OPEN, s, model_slot[s], 16'd0, bytes[16:0], 8'd0);
     response(accept, record);
     check(accept == (model_open[s] && cfg_enable[s] && fits),
           $sformatf("stream %0d line %0d accept %0d", s, model_line[s], accept));
     if (!accept) begin
+      repeat (3) @(negedge clk);
+      check(!ag_addr_ok[{s[3:0], model_slot[s]}], $sformatf("stream %0d refused line has a chunk address", s));
       lines_dropped_expected[s]++;
       if (model_open[s] && cfg_enable[s]) begin
         model_dropped[s]++;
@@ -327,7 +334,8 @@ module addr_gen_tb;
     if (model_open[s])
       model_line[s]++;
     if (accept) begin
-      for (int k = 0; k * 256 < bytes; k++)
+      opened_chunk(s, base, 1'b0);
+      for (int k = 1; k * 256 < bytes; k++)
         chunk(s, base + 64'(256 * k), 1'b0);
       request(LINE_END, s, 1'b0, 16'd0, bytes[16:0], flags);
       model_written[s]++;

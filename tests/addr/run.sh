@@ -64,6 +64,11 @@ faulty=$(fault increment rtl/addr_split_adder.v \
 build_bench fault_increment addr_gen_tb tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_split_adder.v/$faulty}
 run_bench fault_increment addr_gen_tb FAIL || status=1
 
+# A chunk takes the address of the chunk before it
+faulty=$(fault chunk_step rtl/addr_gen.v 'work_base <= sum;' 'work_base <= work_base;') || exit 1
+build_bench fault_chunk_step addr_gen_tb tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty}
+run_bench fault_chunk_step addr_gen_tb FAIL || status=1
+
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
 build_bench fault_clear csr_tb tests/addr/csr_tb.sv ${csr_files/rtl\/csr_counters.v/$faulty}
