@@ -430,8 +430,9 @@ begin
     d.streams[i].mode := next_mode;
 
     for j : slot_t do
-      if FAULT = 1 then
-        d.streams[i].valid[j] := old.streams[i].valid[j] & next_mode = RUN;
+      -- The rejected choice clears the slots once, as the stream leaves run
+      if FAULT = 1 & old.streams[i].mode = RUN & next_mode != RUN then
+        d.streams[i].valid[j] := false;
       else
         d.streams[i].valid[j] := old.streams[i].valid[j];
       end;
