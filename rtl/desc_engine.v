@@ -84,6 +84,19 @@ module desc_engine (
 
   assign take_ready = de_avail[take_stream] & ~write_valid;
 
+  // ENABLE and PROD_IDX are registered together on entry, which only delays
+  // the driver's writes, and takes their long wires off the fetch decisions.
+  reg  [15:0]      enable_seen;
+  reg  [16*16-1:0] prod_idx;
+
+  always @(posedge clk) begin
+    if (reset)
+      enable_seen <= 16'd0;
+    else
+      enable_seen <= cfg_enable;
+    prod_idx <= cfg_prod_idx;
+  end
+
   // Streams
   genvar g;
 
@@ -101,7 +114,7 @@ module desc_engine (
       reg  [59:0] base;
       reg  [3:0]  order;
 
-      wire        enable = cfg_enable[g];
+      wire        enable = enable_seen[g];
       wire        start = (mode == IDLE) & enable;
       wire        drained = (outstanding == 4'd0) & ~hold[g];
       wire        halt = halt_valid & (halt_stream == STREAM);
@@ -122,7 +135,8 @@ module desc_engine (
         endcase
       end
 
-      // A write that reaches the slot table as the stream stops is masked
+      // A stream that does not run holds its slots clear, so a descriptor
+      // written as it stops leaves nothing behind
       always @(posedge clk) begin
         if (reset) begin
           mode <= IDLE;
@@ -143,26 +157,37 @@ module desc_engine (
         end
       end
 
-      // Ring indices
-      wire index_clk;
+      // Ring indices. A take reaches only the clock gate, so its late select
+      // stays off the data inputs.
+      wire fetch_clk;
+      wire take_clk;
 
-      clock_gate u_index_gate (
+      clock_gate u_fetch_gate (
         .clk       (clk),
-        .enable    (start | advance | take_here),
+        .enable    (start | advance),
         .test_en   (test_en),
-        .gated_clk (index_clk)
+        .gated_clk (fetch_clk)
       );
 
-      always @(posedge index_clk) begin
-        if (start) begin
+      always @(posedge fetch_clk) begin
+        if (start)
           fetch <= 16'd0;
+        else
+          fetch <= advance_fetch;
+      end
+
+      clock_gate u_take_gate (
+        .clk       (clk),
+        .enable    (start | take_here),
+        .test_en   (test_en),
+        .gated_clk (take_clk)
+      );
+
+      always @(posedge take_clk) begin
+        if (start)
           taken <= 16'd0;
-        end else begin
-          if (advance)
-            fetch <= advance_fetch;
-          if (take_here)
-            taken <= taken + 16'd1;
-        end
+        else
+          taken <= taken + 16'd1;
       end
 
       // Ring sampled at the start, RING_SIZE 0 taken as 1
@@ -181,9 +206,9 @@ module desc_engine (
       end
 
       assign running[g] = mode == RUN;
-      assign want[g] = (mode == RUN) & (fetch != cfg_prod_idx[g*16 +: 16]) & ~(fetch[3:0] - taken[3:0] == 4'd8);
+      assign want[g] = (mode == RUN) & (fetch != prod_idx[g*16 +: 16]) & ~(fetch[3:0] - taken[3:0] == 4'd8);
       assign de_avail[g] = (mode == RUN) & slot_valid[taken[2:0]];
-      assign de_idle[g] = (mode == IDLE) & ~enable;
+      assign de_idle[g] = mode == IDLE;
       assign st_fetch_error[g] = fetch_error;
       assign fetch_count[g*16 +: 16] = fetch;
       assign take_count[g*16 +: 16] = taken;
@@ -201,7 +226,7 @@ module desc_engine (
     .running        (running),
     .fetch_count    (fetch_count),
     .take_low       (take_low),
-    .prod_idx       (cfg_prod_idx),
+    .prod_idx       (prod_idx),
     .ring_order     (ring_order),
     .ring_base      (ring_base),
     .tag_busy       (tag_busy),

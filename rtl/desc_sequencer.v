@@ -1,5 +1,5 @@
-// Read sequencer of the descriptor engine. It picks one stream that wants
-// descriptors, round robin, sizes its read in the next cycle from the live
+// Read sequencer of the descriptor engine. It picks one stream whose want
+// bit is set, round robin, sizes its read in the next cycle from the live
 // indices, and issues it in the cycle after with the lowest free tag. The
 // read waits in the request register until egress takes it, and only then
 // does its tag enter the table. A stream is held out of idle from the count
@@ -78,25 +78,35 @@ module desc_sequencer (
   wire [3:0]  picked_order = ring_order[pick*4 +: 4];
   wire [7:0]  picked_base_low = ring_base[pick*60 +: 8];
 
+  // Each limit is capped at four on its own, then the smallest is taken
   wire [15:0] posted = picked_prod - picked_fetch;
-  wire [3:0]  room = 4'd8 - (picked_fetch[3:0] - picked_take);
-  wire [14:0] position = picked_fetch[14:0] & ~(15'h7fff << picked_order);
-  wire [15:0] to_end = (16'd1 << picked_order) - {1'b0, position};
+  wire [3:0]  used = picked_fetch[3:0] - picked_take;
+  wire [14:0] mask = ~(15'h7fff << picked_order);
+  wire [14:0] position = picked_fetch[14:0] & mask;
+  wire        last_four = &(position[14:2] | ~mask[14:2]);
   wire [8:0]  low_sum = {1'b0, picked_base_low} + {1'b0, position[7:0]};
 
+  wire [2:0]  posted_cap = (posted[15:2] != 14'd0) ? 3'd4 : {1'b0, posted[1:0]};
+  wire [2:0]  room_cap = (used <= 4'd4) ? 3'd4 : 3'd0 - used[2:0];
+  reg  [2:0]  end_cap;
   reg  [2:0]  length;
 
   always @(*) begin
-    length = 3'd4;
-    if (posted < 16'd4)
-      length = posted[2:0];
-    if (room < {1'b0, length})
-      length = room[2:0];
-    if (to_end < {13'd0, length})
-      length = to_end[2:0];
+    if (picked_order == 4'd1)
+      end_cap = 3'd2 - {2'd0, position[0]};
+    else if (last_four)
+      end_cap = 3'd4 - {1'b0, position[1:0]};
+    else
+      end_cap = 3'd4;
+    length = posted_cap;
+    if (room_cap < length)
+      length = room_cap;
+    if (end_cap < length)
+      length = end_cap;
   end
 
   reg  [15:0] seen_fetch;
+  reg  [51:0] seen_base_high;
   reg  [2:0]  count;
   reg  [6:0]  position_high;
   reg  [7:0]  address_low;
@@ -113,6 +123,7 @@ module desc_sequencer (
 
   always @(posedge count_clk) begin
     seen_fetch <= picked_fetch;
+    seen_base_high <= ring_base[pick*60 + 8 +: 52];
     count <= length;
     position_high <= position[14:8];
     address_low <= low_sum[7:0];
@@ -134,8 +145,7 @@ module desc_sequencer (
     end
   end
 
-  wire [51:0] picked_base_high = ring_base[pick*60 + 8 +: 52];
-  wire [51:0] address_high = picked_base_high + {45'd0, position_high} + {51'd0, carry};
+  wire [51:0] address_high = seen_base_high + {45'd0, position_high} + {51'd0, carry};
 
   // A tag freed at the pick may have gone to the read that egress took since
   wire        issue = (state == ISSUE) & running[pick] & (count != 3'd0) & free_found;
