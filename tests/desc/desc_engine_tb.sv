@@ -482,11 +482,12 @@ module desc_engine_tb;
     take_all(9, 100);
   endtask
 
-  // The stream stops in the cycle that its descriptor reaches the slot table
+  // The stream stops in the cycle that its descriptor reaches the slot table.
+  // ENABLE takes two edges to stop the stream, so the offsets straddle that.
   task automatic test_stop_at_write();
     auto_ready = 1'b1;
     ready_percent = 100;
-    for (int offset = -1; offset <= 2; offset++) begin
+    for (int offset = -2; offset <= 2; offset++) begin
       start(2, 2);
       @(negedge clk);
       post(2, 1);
@@ -497,6 +498,7 @@ module desc_engine_tb;
       // Header on the port at the next edge, data beat at the one after, write two edges later
       repeat (3 + offset) @(negedge clk);
       stop(2);
+      repeat (2) @(negedge clk);
       check_no_avail(2, 8);
       wait_idle(2, 50);
       if (de_avail[2])
