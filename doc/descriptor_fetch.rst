@@ -1,0 +1,231 @@
+Descriptor fetch
+================
+
+The descriptor engine (``desc_engine``) keeps each running stream up to eight
+descriptors ahead of the address generator. Descriptor ``i`` of a stream goes
+into slot ``i mod 8`` of the stream's part of the descriptor RAM. Two
+indices per stream count descriptors modulo 65,536: the fetch index (the next
+descriptor to read) and the take index (the next descriptor to hand out). A
+stream wants a read while it runs, ``PROD_IDX`` differs from its fetch index,
+and fewer than eight slots are in use.
+
+This page gives the engine's rules where the interface specification leaves
+a choice, and what the two Murphi models found. Both models live in
+``model/`` and run with ``make model``.
+
+Reads
+-----
+
+A sequencer serves one stream at a time, in four steps of one cycle each
+(the wait may last longer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+   * - pick
+     - round robin among the streams that want a read, starting after the last one picked
+   * - count
+     - if the stream still runs, the read length is the smallest of 4, ``PROD_IDX`` minus the fetch index, the free slots, and the descriptors left before the end of the ring; the low address sum (bits 11:4) is formed
+   * - issue
+     - if the stream still runs, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances; otherwise back to pick
+   * - wait
+     - the read waits in the request register until egress takes it
+
+The tag enters the tag table only when egress takes the read. The entry holds
+the stream, the slot of the next descriptor and the number of descriptors
+still to come. For example, with ``RING_SIZE`` = 2 (four entries), a fetch
+index of 7 and ``PROD_IDX`` = 12, the read starts at ring position 3 and
+asks for one descriptor, because the next one lies at position 0.
+
+A ``PROD_IDX`` write while a read is outstanding changes nothing about that
+read. The new descriptors are counted at the stream's next count step.
+``ENABLE`` and ``PROD_IDX`` are registered where they enter the engine, so
+the engine acts on a register write one cycle later than it would otherwise.
+
+Completions
+-----------
+
+A completion beat is registered at the port. In the next cycle a header looks
+up its tag, and a data beat takes its slot from the open completion and
+advances it in the table. The descriptor is written into the RAM in the cycle
+after. A write leaves the take port not ready for that cycle, so the
+address generator's take waits.
+
+The engine places descriptors by the count already received for the tag, and
+relies on the fabric's rule that the completions of one tag come in address
+order. The header's ``offset`` and ``length`` fields are not checked, and a
+completion ends at its last data beat. A completion is bad, dropped and
+counted when its tag is above 31 or has no table entry, which includes a tag
+whose read egress has not yet taken. A tag leaves the table with its last
+descriptor, and any further beat of that completion is dropped.
+
+Take port
+---------
+
+The address generator asks for a stream's next descriptor with
+``take_valid`` and ``take_stream``. ``take_ready`` is high when that stream
+has its next descriptor and no completion write uses the RAM in that cycle.
+The descriptor, its stream and its index (the take count before the take)
+appear on ``de_desc_*`` two cycles after the take, with ``de_desc_valid``.
+
+Stopping and errors
+-------------------
+
+Each stream is in one of four modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - entered when
+     - left when
+   * - idle
+     - reset, or a stop or halt has drained
+     - ``ENABLE`` is set: indices go to zero, ``RING_BASE`` and ``RING_SIZE`` are sampled, ``FETCH_ERROR`` clears
+   * - run
+     - from idle
+     - ``ENABLE`` is cleared (to drain), or a completion of the stream has a nonzero status (to halt)
+   * - drain
+     - from run; the slots are forgotten
+     - no tag of the stream is outstanding, and the sequencer holds no read of it (count, issue or wait)
+   * - halt
+     - from run; the slots are forgotten and ``FETCH_ERROR`` is set
+     - as drain, and ``ENABLE`` is clear
+
+A stream that does not run keeps its slot table clear in every cycle, so a
+descriptor written as the stream stops leaves nothing behind, and its tags
+still count down to retire. A completion with a nonzero status counts its
+descriptors off the tag and drops them. ``de_idle`` is high in idle. An
+``ENABLE`` set again during a drain takes effect once the drain is over, and
+``de_idle`` is then high for one cycle before the stream runs.
+
+The driver writes ``PROD_IDX`` (zero, or the number of descriptors already
+posted in the new ring) before it sets ``ENABLE``. The engine reads
+``PROD_IDX`` continuously, so a stale value left from the previous ring makes
+it fetch descriptors of that ring.
+
+Link down is the core reset. The engine forgets every tag, and relies on the
+fabric to discard the completions of the tags that were outstanding. A
+completion that still arrives is bad unless its tag has been given to a new
+read, and then it is taken as that read's.
+
+Models
+------
+
+The protocol model (``desc_fetch.m``) treats the engine, egress, the fabric,
+the driver and the address generator as agents that exchange messages.
+Every step of the engine is atomic, and a completion for a tag that is not
+outstanding is an error. The pipeline model (``desc_pipeline.m``) runs the
+RTL's registers cycle by cycle: request register and sequencer, tag table,
+input register, open completion, write stage, slot table, indices and the
+RAM. Each cycle the fabric may send a header, the next data beat or a stray
+completion, the address generator may ask for any stream, and egress may
+take the read. Both check:
+
+- ownership: a slot is claimed by at most one valid descriptor, one pending read or one write, and a stream that does not run holds no descriptor;
+- data and order: every descriptor taken is the one at the take index of the present ring (a descriptor left from an earlier ring fails);
+- the tag table and the fabric agree, no read crosses the ring end, and credits never exceed the allotment;
+- deadlock: with the driver quiet and the fabric, egress and the address generator willing, everything outstanding drains.
+
+In the protocol model the last check is an invariant that some step of the
+engine or the fabric is possible unless everything has drained. None of those
+steps undoes another, so their paths end, and they can end only drained. The
+pipeline model runs the willing environment from every state, for up to 40
+cycles.
+
+Each model takes a constant ``FAULT``. Zero is the design, and each other
+value restores one rejected choice, which the model must catch.
+
+.. list-table:: Results, two threads
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+   * - ``desc_fetch``
+     - 2 streams, 3 tags, ring of 4, 2 slots, reads of 1 or 2, 1 credit, 1 completion in flight
+     - 7,332,042
+     - 163 s
+   * - ``desc_pipeline``
+     - 2 streams, 2 tags, ring of 2, 2 slots, reads of 1 or 2
+     - 1,169,880
+     - 198 s
+
+An earlier version of the pipeline model, at three tags and a ring of four,
+had not finished after five minutes even without its deadlock check, so the
+model was cut down. It leaves out the third tag and the ring end
+inside a read of two (the protocol model covers both), gaps inside a
+completion (a data beat is handled the same whatever came before it, and the
+unit testbench sends such gaps), ``PROD_IDX`` ordering and link down (both in
+the protocol model). Credits are not in the pipeline model, where egress
+simply takes the read or not.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model, ``FAULT``
+     - decision
+   * - The link goes down with a completion on the link, and the completion arrives after the reset for a tag the engine has given to a new read
+     - protocol, 1
+     - The fabric's discard rule is required. The engine counts such a completion as bad only if its tag is not in use again.
+   * - The driver sets ``ENABLE`` before writing ``PROD_IDX`` back to zero, and the engine fetches the previous ring's descriptors
+     - protocol, 2
+     - ``PROD_IDX`` is written first (driver rule above).
+   * - A stream goes idle with a read outstanding, restarts, and the late completion fills a slot of the new ring
+     - protocol, 3; pipeline, 3
+     - Idle waits for every tag of the stream and for the sequencer's read of it.
+   * - The fabric returns the second half of a split read first
+     - protocol, 4
+     - The fabric's address-order rule is required. The engine does not use ``offset``.
+   * - The slots are cleared once, as the stream stops, and a write in the write stage at that edge sets its slot again. The descriptor survives the drain, and the restarted ring takes it as its first.
+     - pipeline, 1
+     - A stream that does not run keeps its slots clear in every cycle.
+   * - A take read and a completion write share the RAM cycle, and the write is lost
+     - pipeline, 2
+     - The write wins and the take waits, as the plan states.
+   * - A stray completion arrives with the tag that the engine has just given to a read still waiting for egress, and its data is taken as the read's
+     - pipeline, 4
+     - The tag enters the table when egress takes the read.
+   * - A registered want bit let a stream stop, go idle and restart between the pick and the count, and the read was built from the old ring's indices
+     - pipeline (first version)
+     - Want is formed from the live state, and the count step checks the mode again.
+   * - With the tag entering the table at egress, the free tag seen at the pick can be gone by the issue
+     - pipeline (first version)
+     - The issue step looks for a free tag itself and starts over without one.
+
+Each case has a run of the unit testbench (``tests/desc/run.sh``), and the
+top-level testbench covers the same cases in its ``completions``,
+``stream_stop`` and ``reset_core`` runs. The script also applies each patch
+under ``tests/cases/desc``, which restores one rejected choice in a copy of
+the RTL, and requires its run to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+   * - ``split``
+     - a read of four returned as 1, 2 and 1 descriptors with another tag in between
+   * - ``stop_at_write``
+     - ``ENABLE`` cleared at five offsets around the cycle in which a descriptor reaches the slot table, then a restart on a new ring
+   * - ``take_waits``
+     - a take held during a completion of four, which must wait exactly four cycles
+   * - ``idle_waits``
+     - ``ENABLE`` cleared at six offsets after a doorbell, with egress holding the read
+   * - ``stray_before_send``
+     - a completion for the tag of a read that egress has not yet taken
+   * - ``link_down``
+     - a reset with a read outstanding, then the old completion after it
+   * - ``prod_first``
+     - a restart with ``PROD_IDX`` written back to zero first: no read until the next doorbell
+   * - ``error``
+     - an error status in the middle of a split read, the halt, and the restart
+   * - ``random``, ``random_errors``
+     - 20,000 cycles on all sixteen streams, rings of 2 to 16, doorbells, stops, stray and split completions, gaps, one link down, and error statuses in the second
