@@ -247,24 +247,43 @@ foreach pin [lsort -real -index 0 $east_pins] {
 }
 result $alternating pins/fabric_layers "[llength $east_pins] pins alternating on M4 and M6"
 
-# Routing layers: no signal pin or wire above M7, supplies on M8 and M9
+# Routing layers: no signal pin or wire above M7, supplies on M8 and M9.
+# The database gives no shapes of a signal wire to a script, so the wires
+# and vias are read from the stage's DEF.
+set tech [ord::get_db_tech]
 set signal_above 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set def_path $layout_dir/$stage.def
+if {![file readable $def_path]} {
+  error "cannot read $def_path"
+}
+set channel [open $def_path r]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {!$in_nets} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
+  if {[regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $target_top_signal_level} {
+      incr signal_above
+    }
+    if {[regexp {\)\s+(\w+)\s*;?\s*$} $line -> via_name]} {
+      set via [$tech findVia $via_name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $via_name]
       }
-      if {[[$shape getTechLayer] getRoutingLevel] > $target_top_signal_level} {
+      if {$via ne "NULL" && [[$via getTopLayer] getRoutingLevel] > $target_top_signal_level} {
         incr signal_above
       }
     }
   }
 }
+close $channel
 result [expr {$signal_above == 0}] routing/signals "$signal_above signal shapes above M7"
 set supply_layers_found {}
 foreach net_name {VDD VSS} {
@@ -279,15 +298,25 @@ foreach net_name {VDD VSS} {
 set supply_layers_found [lsort -unique $supply_layers_found]
 result [expr {"M8" in $supply_layers_found && "M9" in $supply_layers_found}] routing/supplies $supply_layers_found
 
-# Scan chains: traced from each scan_in through buffers to scan_out
+# Scan chains: traced from each scan_in through buffers and pairs of
+# inverters to scan_out. Repair can put a link behind two inverters, and a
+# flop behind one inverter only is on another link.
 proc loads_through_buffers {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
+  set seen [dict create]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list port [$bterm getName]]
+    set nets [lassign $nets entry]
+    if {[dict exists $seen $entry]} {
+      continue
+    }
+    dict set seen $entry 1
+    lassign $entry current inverted
+    if {!$inverted} {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found [list port [$bterm getName]]
+        }
       }
     }
     foreach iterm [$current getITerms] {
@@ -298,11 +327,14 @@ proc loads_through_buffers {net} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+        if {!$inverted} {
+          lappend found [list flop $inst]
+        }
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $flip]
           }
         }
       }
