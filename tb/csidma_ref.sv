@@ -33,6 +33,10 @@ package csidma_ref;
   // frame's outcome depend on internal latency, which the bench avoids.
   localparam realtime DESCRIPTOR_RACE_NS = 300.0;
 
+  // A read the block had already made when ENABLE was cleared may still
+  // leave egress after the stop, and its data is discarded.
+  localparam realtime READ_AFTER_STOP_NS = 1000.0;
+
   // Error reporting
   int error_count = 0;
   int error_limit = 20;
@@ -343,6 +347,7 @@ package csidma_ref;
     int taken;
     int cons_idx;
     int generation;
+    realtime stopped_at;
     bit fetch_error;
     descriptor fetched[int];
     expected_frame open_frame;
@@ -489,6 +494,7 @@ package csidma_ref;
         st.unavailable_pending = 0;
       end else if (!value[0] && st.enable) begin
         st.enable = 0;
+        st.stopped_at = $realtime;
         st.generation++;
         st.fetched.delete();
         if (st.open_frame != null)
@@ -578,8 +584,8 @@ package csidma_ref;
         return;
       end
       st = streams[s];
-      if (!st.enable)
-        fail($sformatf("stream %0d reads descriptors while disabled", s));
+      if (!st.enable && $realtime - st.stopped_at > READ_AFTER_STOP_NS)
+        fail($sformatf("stream %0d reads descriptors %0.1f ns after ENABLE was cleared", s, $realtime - st.stopped_at));
       if (st.fetch_error)
         fail($sformatf("stream %0d reads descriptors after a fetch error", s));
       expected_address = st.ring_active + 16 * (st.fetch_index % st.ring_entries);
@@ -601,7 +607,7 @@ package csidma_ref;
       request.stream = s;
       request.first = st.fetch_index;
       request.count = count;
-      request.generation = st.generation;
+      request.generation = st.enable ? st.generation : st.generation - 1;
       reads[tag] = request;
       st.fetch_index += count;
     endfunction
