@@ -581,7 +581,10 @@ Enabling and stopping a stream
 ------------------------------
 
 A stream is enabled from idle by setting ``ENABLE``. Its fetch and consume
-indices then start at zero, so the driver writes ``PROD_IDX`` from zero too.
+indices then start at zero, so the driver counts ``PROD_IDX`` from zero too,
+and must write it (zero, or the descriptors already posted in the new ring)
+before it sets ``ENABLE``. Otherwise the block fetches the new ring up to the
+old run's ``PROD_IDX``.
 The stream takes its first frame at the next frame start. If ``ENABLE`` is set
 again while a stop is still draining, the stream starts, with ``CONS_IDX``
 and its fetch index at zero, in the cycle that the drain ends.
