@@ -7,8 +7,6 @@
   int axil_bready_delay = 0;
   int axil_rready_delay = 0;
   int axil_timeout = 400;
-  bit axil_busy_write = 0;
-  bit axil_busy_read = 0;
   bit axil_trace = 0;
   initial axil_trace = $test$plusargs("axil_trace");
 
@@ -50,7 +48,6 @@
     accepted = 0;
     if (!start_now)
       drive_point();
-    axil_busy_write = 1;
     axil_awaddr = address;
     axil_awvalid = 1;
     axil_wdata = data;
@@ -107,7 +104,6 @@
       axil_bready = 0;
     end
     idle_write_bus();
-    axil_busy_write = 0;
   endtask
 
   task automatic axil_read_timed(bit [11:0] address, bit start_now, output bit [31:0] data, output realtime accepted,
@@ -123,7 +119,6 @@
     edges = 0;
     if (!start_now)
       drive_point();
-    axil_busy_read = 1;
     axil_araddr = address;
     axil_arvalid = 1;
     axil_rready = delay == 0;
@@ -171,7 +166,6 @@
     end
     if (!axil_arvalid)
       axil_araddr = random.next();
-    axil_busy_read = 0;
   endtask
 
   // Threads share the master one transfer at a time on each channel

@@ -436,8 +436,6 @@
   task automatic test_reset_core();
     int waited = 0;
     bit [31:0] data;
-    realtime accepted;
-    int edges;
 
     fabric.settings.latency_min = 150;
     fabric.settings.latency_max = 600;
@@ -860,7 +858,6 @@
   task automatic test_stream_stop();
     bit [31:0] data;
     int waited = 0;
-    int lines_before;
     csi_packet packet;
     longint unsigned old_ring;
 

@@ -116,21 +116,17 @@ module egress_latency_tb;
   // Observed requests
   int header_cycle = -1;
   bit [127:0] header;
-  int data_beats = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (fab_tx_valid && fab_tx_sop) begin
       header_cycle <= cycle;
       header <= fab_tx_data[127:0];
-      data_beats <= 0;
 
       // The fabric returns each write's own credits
       ph_due += 1;
       if (credit_delay == 0)
         pd_due += (fab_tx_data[17:8] + 3) / 4;
-    end else if (fab_tx_valid) begin
-      data_beats <= data_beats + 1;
     end
     if (ck_free_valid)
       ck_ready[ck_free_entry] <= 1'b0;
