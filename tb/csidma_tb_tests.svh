@@ -25,7 +25,6 @@
       if (generation != traffic_generation)
         return;
       send_frame(port, vc, random.range(0, 65535), lines, dt, word_count, gap);
-      waited = 0;
       while (cameras[port].queue.size() > 8 && generation == traffic_generation)
         @(negedge rx_clk);
     end
