@@ -26,7 +26,7 @@ include tools/scan.mk
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC MACROS
 
 .PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds layout signoff early bench \
-  model equiv check-floorplan test-check-floorplan test-own-checks test-cells test-flow-guards ci-flow ci clean
+  model equiv check-floorplan test-check-floorplan test-own-checks picture test-cells test-flow-guards ci-flow ci clean
 
 all: gds
 
@@ -117,6 +117,12 @@ early: $(LAYOUT_DIR)/place.odb
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+# Layout picture of the final DEF for runs/, drawn by OpenROAD
+picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=runs/layout.png \
+	  PICTURE_WIDTH=640 PICTURE_LAYERS="M1 M7" openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The sign-off scripts, each seen to fail on a bad input
 test-own-checks: $(LAYOUT_DIR)/final.gds

@@ -110,3 +110,14 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 scheme = "synchroniser"
 from = ["u_clocking.core_reset_hold", "u_clocking.u_rx_reset_sync.stage"]
 reason = "each domain's reset, passed to the far side of the receive FIFOs"
+
+# Ports that the interface specification fixes
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_bresp[1]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification's register section states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, and the interface specification ignores address bits 1:0"

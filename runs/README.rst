@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one layout run that decided something. Timing is the worst
+slack over the four scenes (func and shift at SS and FF) where the run had
+them, else func at SS. Rows before commit 5ebbe94 time on the router's
+estimates; from there on the flow's figures are on its own extraction, and
+the sign-off rows on sign-off's. Overflow counts global-routing edges over
+their adjusted capacity after repair. DRC counts the router's markers,
+and in sign-off rows the KLayout deck's. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial of clock tree and routing
+     - 4ef10f6
+     - stand-in descriptor engine
+     - route; extraction refused 203 nets
+     - -144.6
+     - -1,364.9
+     - 17.2
+     - 29
+     - 1,853
+     - 9,666
+   * - pin columns between M5 tracks
+     - f1444ab
+     - stand-in
+     - route
+     - -163.3
+     - not kept
+     - 16.0
+     - 22
+     - 0
+     - not kept
+   * - fabric-port fence, M6 reserve
+     - 58ada0c
+     - stand-in
+     - global route
+     - 3.0
+     - 0
+     - 2.3
+     - 1
+     - not routed
+     - not kept
+   * - first full design
+     - 65c97db
+     - full, 19,337 scan flops
+     - scan stitch: 34 chains of 600 needed, 32 ports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - extracted timing read back
+     - 5ebbe94
+     - full, 40 chains
+     - GDS
+     - -5.3
+     - -10.4
+     - -1.7
+     - 0
+     - 0
+     - not kept
+   * - sign-off 1
+     - 5ebbe94
+     - 2753de5
+     - GDS, sign-off
+     - 47.7
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 11,789
+   * - sign-off 2, ``make signoff``
+     - 8085e26
+     - 4f8ea83
+     - GDS, sign-off
+     - 24.5
+     - 0
+     - 2.7
+     - 1
+     - 0
+     - 12,167
+
+The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
+ideal clock: that route stage read its constraints before it marked the
+tree as built. The first full design stopped before placement ended, and
+its RTL owner widened scan to 40 chains (commit 099d42b).
+
+Records
+-------
+
+- ``route_pin_access.rst``: the 203 shorts at the buffer macros' pins.
+- ``route_congestion.rst``: global-route overflow over the buffer.
+- ``clock_and_extraction.rst``: extraction that the timer never saw, and the
+  control outputs between the core and control trees.
+- ``signoff_1.rst`` and ``signoff_2.rst``: the two full sign-offs.
+
+``layout.png`` is the final layout of sign-off 2 (M1 and M7), drawn by
+``make picture`` with ``flow/picture.tcl``.
