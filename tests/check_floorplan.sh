@@ -36,7 +36,7 @@ else
     if grep -q "^FAIL $item" "$work/bad.log"; then result ok "caught $item"; else result bad "caught $item"; fi
   done
 fi
-rm -f "$LAYOUT_DIR/bad_place.odb"
+rm -f "$LAYOUT_DIR/bad_place.odb" "$LAYOUT_DIR/bad_place.def"
 
 # Settings off target
 sed 's/^set start_utilization .*/set start_utilization 0.60/; s/^set scan_chain_max .*/set scan_chain_max 800/' \

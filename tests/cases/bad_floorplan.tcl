@@ -17,13 +17,32 @@ foreach inst [$block getInsts] {
 place_pin -pin_name fab_up -layer M5 -location [list 20.0 [expr {[[$block getDieArea] yMax] / 1000.0}]] \
   -force_to_die_boundary
 
+# The first flop of chain 1, behind its port buffer, moves onto scan_in[0]
 set first [$block findBTerm "scan_in\[0\]"]
 set second [$block findBTerm "scan_in\[1\]"]
-foreach iterm [[$second getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-    $iterm connect [$first getNet]
+set nets [list [$second getNet]]
+set moved 0
+while {[llength $nets] > 0 && !$moved} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect [$first getNet]
+      set moved 1
+      break
+    }
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
   }
+}
+if {!$moved} {
+  error "no scan flop found behind scan_in\[1\]"
 }
 
 write_db $layout_dir/bad_place.odb
+write_def $layout_dir/bad_place.def
