@@ -62,7 +62,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 if {!$changed} {
   puts "flow: eco has nothing to change"
+  # A copy keeps the original's time, which make would take as stale
   foreach suffix {odb def} {
     file copy -force $layout_dir/route.$suffix $layout_dir/eco.$suffix
+    file mtime $layout_dir/eco.$suffix [clock seconds]
   }
 }
