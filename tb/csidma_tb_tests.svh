@@ -45,7 +45,11 @@
     bit [31:0] data;
     real rate;
 
+    // The largest allotment the block's counters hold
     void'($value$plusargs("channels=%d", channels));
+    fabric.settings.ph_allotment = 255;
+    fabric.settings.pd_allotment = 4095;
+    fabric.settings.nph_allotment = 255;
     power_on_reset();
     for (int p = 0; p < PORTS; p++)
       for (int vc = 0; vc < channels; vc++) begin
@@ -238,6 +242,11 @@
   task automatic test_errors();
     csi_packet packet;
     int lanes[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+    // The smallest allotment that lets a full chunk and a read start
+    fabric.settings.ph_allotment = 1;
+    fabric.settings.pd_allotment = 16;
+    fabric.settings.nph_allotment = 1;
     power_on_reset();
     for (int p = 0; p < PORTS; p++) begin
       stream_setup(4 * p, 3, 64, 0, 32 * 64);
