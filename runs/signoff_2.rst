@@ -11,7 +11,10 @@ clock-pin slew in both modes at SS and FF, the approved list rebuilt from
 the kit with no instance outside it, an SLVT share of 4.9%, outline,
 utilization, keep-outs, pins, routing layers and the 40 chains on the final
 database, and a shift of a pattern through every chain of the routed
-netlist. The sign-off command ended::
+netlist. ``make test-own-checks`` then showed each script failing on a bad
+input (6 passed): a clock-path slew limit of 5 ps, a source latency of
+400 ps, a missing SPEF, a netlist with an AO221 and mostly SLVT cells, and
+chain lengths one flop off. The sign-off command ended::
 
     SIGNOFF FAIL csidma (not signed off): 23 passed; failed: mutants,
     structure, crossings, ir; open: record
