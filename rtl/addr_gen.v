@@ -430,15 +430,21 @@ module addr_gen (
   endgenerate
 
   // Open line of each port
+  // Written port by port with constant indices, because the synthesis
+  // front end dropped the write of a part-select with a variable base.
+  integer      open_port;
+
   always @(posedge clk) begin
-    if (reset) begin
-      line_active <= 4'd0;
-      line_channel <= 8'd0;
-    end else if (advance & check_accept) begin
-      line_active[port] <= 1'b1;
-      line_channel[port*2 +: 2] <= req_stream[1:0];
-    end else if (count_line) begin
-      line_active[port] <= 1'b0;
+    for (open_port = 0; open_port < 4; open_port = open_port + 1) begin
+      if (reset) begin
+        line_active[open_port] <= 1'b0;
+        line_channel[open_port*2 +: 2] <= 2'd0;
+      end else if (advance & check_accept & (port == open_port[1:0])) begin
+        line_active[open_port] <= 1'b1;
+        line_channel[open_port*2 +: 2] <= req_stream[1:0];
+      end else if (count_line & (port == open_port[1:0])) begin
+        line_active[open_port] <= 1'b0;
+      end
     end
   end
 
