@@ -404,7 +404,6 @@ package csidma_ref;
     csi_packet recent[PORTS][$];
     int frame_serial;
     bit core_in_reset;
-    bit link_seen_down;
 
     counter ecc_corrected[PORTS];
     counter ecc_dropped[PORTS];
@@ -415,7 +414,6 @@ package csidma_ref;
     counter lines_dropped[STREAMS];
     counter bad_completions;
     bit [31:0] irq_status;
-    bit [31:0] irq_optional;
     bit [31:0] irq_enable;
 
     function new();
@@ -439,7 +437,6 @@ package csidma_ref;
       end
       bad_completions = new();
       irq_status = 0;
-      irq_optional = 0;
       irq_enable = 0;
     endfunction
 
@@ -452,7 +449,6 @@ package csidma_ref;
         mask[8 * b +: 8] = {8{strobe[b]}};
       if (address == 12'h010) begin
         irq_status &= ~(data & mask);
-        irq_optional &= ~(data & mask);
         return;
       end
       if (address == 12'h014) begin
@@ -515,10 +511,7 @@ package csidma_ref;
       case (address)
         12'h000: value = 32'h4353_4944;
         12'h004: packers = 1;
-        12'h010: begin
-          value = irq_status;
-          care = ~irq_optional;
-        end
+        12'h010: value = irq_status;
         12'h014: value = irq_enable;
         12'h018: count = bad_completions;
         default: ;

@@ -1,4 +1,4 @@
-// Scoreboard: host memory writes and register reads against the reference model
+// Host memory writes and register reads checked against the reference model
 `timescale 1ns/1ps
 
 package csidma_check;

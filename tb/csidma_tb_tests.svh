@@ -327,7 +327,7 @@
 
     for (int p = 0; p < PORTS; p++)
       for (int vc = 0; vc < 2; vc++)
-        stream_setup(4 * p + vc, 2, 256, 0, 2 * 256);
+        stream_setup(4 * p + vc, p == 3 ? 0 : 2, 256, 0, 2 * 256);
     fork
       for (int p = 0; p < PORTS; p++)
         for (int vc = 0; vc < 2; vc++) begin
@@ -378,6 +378,15 @@
       fail("the failed completion of stream 1 was not sent");
     post_descriptors(1, 1);
     wait_ns(2000);
+    check_registers(0);
+
+    // Cleared and set again, the stream runs a new ring
+    stream_stop(1);
+    stream_setup(1, 2, 256, 0, 2 * 256);
+    post_descriptors(1, 1);
+    wait_fetched(1, 1);
+    send_frame(0, 1, 501, 2, DT_RAW8, 256);
+    wait_quiet();
     check_registers(0);
   endtask
 
@@ -853,11 +862,13 @@
     wait_quiet();
     check_registers(0);
 
-    // The stream starts again at its next frame start
+    // The stream starts again at its next frame start, while a stream
+    // that was never enabled drops its frame without counting it
     post_descriptors(1, 1);
     wait_fetched(1, 1);
     send_frame(0, 1, 77, 2, DT_RAW10, RAW10_640_WORDS, 0);
     send_frame(0, 0, 78, 2, DT_RAW10, RAW10_640_WORDS, 0);
+    send_frame(3, 2, 79, 1, DT_RAW8, 256);
     wait_quiet();
     check_registers(0);
   endtask
