@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M5 runs across the macros and meets their M4 supply pins. M7 only joins
-# M6 to the mesh, so its straps are sparse and leave most of it to signals.
+# M6 to the mesh; its straps stand 10.8 um apart, so most of it is left to
+# signals.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -45,7 +45,7 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 8.0
 
