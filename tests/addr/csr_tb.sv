@@ -80,6 +80,14 @@ module csr_tb;
   logic [15:0] st_fetch_error = '0;
   logic [15:0] ag_idle = 16'hffff;
   logic [15:0] de_idle = 16'hffff;
+
+  // Descriptor engine stand-in: a stream runs from the cycle after ENABLE
+  // finds it idle, and is idle again once ENABLE is cleared
+  logic [15:0] engine_running = 16'h0;
+
+  always @(posedge core_clk) begin
+    engine_running <= cfg_enable & (engine_running | de_idle);
+  end
   logic [15:0] wcb_busy = '0;
 
   csr_regs #(.PACKERS(PACKERS)) u_regs (
@@ -142,7 +150,7 @@ module csr_tb;
     .st_frame_open       (st_frame_open),
     .st_fetch_error      (st_fetch_error),
     .ag_idle             (ag_idle),
-    .de_idle             (de_idle),
+    .de_idle             (de_idle & ~engine_running),
     .wcb_busy            (wcb_busy),
     .cfg_enable          (cfg_enable),
     .irq_enable          (irq_enable),
@@ -468,19 +476,19 @@ module csr_tb;
     expect_read(12'h130 + 12'(64 * 3), 32'h0000_ffff);
     expect_read(12'h128 + 12'(64 * 4), 32'((stream_expected[1][4] + 65540) % 65536));
 
-    // Stream status bits
+    // Stream status bits; an enabled stream is never idle
     @(negedge core_clk);
     st_frame_open[7] = 1'b1;
     st_fetch_error[8] = 1'b1;
     ag_idle[9] = 1'b0;
     de_idle[10] = 1'b0;
     wcb_busy[11] = 1'b1;
-    expect_read(12'h104 + 12'(64 * 7), 32'h3);
+    expect_read(12'h104 + 12'(64 * 7), {30'd1, ~engine_running[7]});
     expect_read(12'h104 + 12'(64 * 8), 32'h5);
     expect_read(12'h104 + 12'(64 * 9), 32'h0);
     expect_read(12'h104 + 12'(64 * 10), 32'h0);
     expect_read(12'h104 + 12'(64 * 11), 32'h0);
-    expect_read(12'h104 + 12'(64 * 12), 32'h1);
+    expect_read(12'h104 + 12'(64 * 12), {31'd0, ~engine_running[12]});
 
     // Consume index restarts when the stream is enabled from idle
     axi_write(12'h100 + 12'(64 * 4), 32'h0, 4'hf);
