@@ -106,6 +106,8 @@ Records
 - ``clock_and_extraction.rst``: extraction that the timer never saw, and the
   control outputs between the core and control trees.
 - ``signoff_1.rst`` and ``signoff_2.rst``: the two full sign-offs.
+- ``cell_count.rst``: the cell count with two and three packers.
+- ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
 ``layout.png`` is the final layout of sign-off 2 (M1 and M7), drawn by
 ``make picture`` with ``flow/picture.tcl``.
