@@ -134,7 +134,9 @@ package csidma_agents;
     int error_stream = -1;
     int bad_tags = 0;
     bit bad_tag_lowest;
+    bit bad_tag_sweep;
     int bad_tag = -1;
+    bit error_in_middle;
     bit trace;
   endclass
 
@@ -148,6 +150,8 @@ package csidma_agents;
     bit [127:0] descriptors[$];
     int pieces[$];
     int sent;
+    int pieces_sent;
+    int error_piece = -1;
   endclass
 
   class credit_return;
@@ -228,6 +232,7 @@ package csidma_agents;
     int peak_outstanding;
     longint last_beat;
     int tags_at_link_down[$];
+    int next_bad_tag;
 
     function new(host_memory host, csidma_model model_handle, csidma_scoreboard scoreboard, prng source);
       settings = new();
@@ -453,6 +458,15 @@ package csidma_agents;
       for (int i = 0; i < count; i++)
         request.descriptors.push_back(memory.read128(address + 16 * i));
       left = count;
+      if (request.stream == settings.error_stream) begin
+        request.error_piece = settings.error_in_middle && count >= 3 ? 1 : 0;
+        settings.error_stream = -1;
+        if (request.error_piece == 1) begin
+          request.pieces.push_back(1);
+          request.pieces.push_back(1);
+          left -= 2;
+        end
+      end
       while (left > 0) begin
         piece = left;
         if (random.chance(settings.split_percent))
@@ -534,12 +548,9 @@ package csidma_agents;
           rx_tag = pick;
           rx_offset = 16 * request.sent;
           rx_count = count;
-          rx_status = 0;
+          rx_status = request.pieces_sent == request.error_piece ? random.range(1, 7) : 0;
           rx_bad = 0;
-          if (settings.error_stream == request.stream) begin
-            rx_status = random.range(1, 7);
-            settings.error_stream = -1;
-          end
+          request.pieces_sent++;
           completion_header = {random.next(), random.next(), random.next(), random.next()};
           completion_header[7:0] = 8'h4A;
           completion_header[17:8] = 4 * count;
@@ -581,7 +592,12 @@ package csidma_agents;
       bit [127:0] completion_header;
       int tries = 0;
       do begin
-        tag = settings.bad_tag >= 0 ? settings.bad_tag : settings.bad_tag_lowest ? tries : random.range(0, 31);
+        if (settings.bad_tag >= 0)
+          tag = settings.bad_tag;
+        else if (settings.bad_tag_sweep)
+          tag = next_bad_tag++ % 32;
+        else
+          tag = settings.bad_tag_lowest ? tries : random.range(0, 31);
         tries++;
       end while (reads.exists(tag) && tries < 32);
       if (reads.exists(tag))

@@ -628,6 +628,7 @@ package csidma_ref;
         return;
       if (status != 0) begin
         st.fetch_error = 1;
+        st.fetched.delete();
         return;
       end
       if (st.fetch_error)

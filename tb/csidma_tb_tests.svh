@@ -359,25 +359,29 @@
       post_descriptors(0, 1);
       wait_ns(300);
     end
-    fabric.settings.bad_tag_lowest = 1;
-    fabric.settings.bad_tags = 3;
-    wait_ns(100);
-    fabric.settings.bad_tag_lowest = 0;
+    fabric.settings.bad_tag_sweep = 1;
+    fabric.settings.bad_tags = 32;
+    wait_ns(300);
+    fabric.settings.bad_tag_sweep = 0;
     fabric.release_nph();
     wait_fetched(0, 3);
     send_frame(0, 0, 500, 2, DT_RAW8, 256);
     wait_quiet();
     check_registers(0);
 
-    // A completion with an error status stops the ring
+    // An error status in the middle of a split read stops the ring: the
+    // descriptors before it are forgotten too, and the next frame is dropped
     fabric.settings.split_percent = 0;
     fabric.settings.error_stream = 1;
-    post_descriptors(1, 2);
+    fabric.settings.error_in_middle = 1;
+    post_descriptors(1, 3);
     wait_ns(3000);
     if (!model.streams[1].fetch_error)
       fail("the failed completion of stream 1 was not sent");
     post_descriptors(1, 1);
     wait_ns(2000);
+    send_frame(0, 1, 502, 1, DT_RAW8, 256);
+    wait_quiet();
     check_registers(0);
 
     // Cleared and set again, the stream runs a new ring
@@ -880,6 +884,8 @@
     csi_packet packet;
     longint unsigned old_ring;
 
+    // One non-posted credit, so that a read can be made to wait at egress
+    fabric.settings.nph_allotment = 1;
     power_on_reset();
     stream_setup(0, 3, 1024, 0, 6 * 1024);
     stream_setup(1, 3, 1024, 0, 6 * 1024);
@@ -937,6 +943,7 @@
     stream_setup(0, 2, 1024, 0, 4 * 1024);
     if (ring_at[0] == old_ring)
       fail("bench: the new ring reuses the old one");
+    wait_ns(50);
     post_descriptors(0, 2);
     wait_fetched(0, 2);
     send_frame(0, 0, 3, 3, DT_RAW8, 1024);
@@ -1001,5 +1008,62 @@
     wait_fetched(0, 1);
     send_frame(0, 0, 7, 1, DT_RAW8, 1024);
     wait_quiet();
+    check_registers(0);
+
+    // Stopped while its read still waits for a non-posted credit: IDLE
+    // waits for the read and its completion, whose data are dropped
+    stream_stop(0);
+    fabric.settings.hold_nph = 1;
+    post_descriptors(1, 1);
+    wait_ns(300);
+    stream_setup(0, 2, 1024, 0, 1024);
+    post_descriptors(0, 2);
+    wait_ns(100);
+    reg_write(stream_register(0, 'h00), 0);
+    for (int i = 0; i < 3; i++) begin
+      reg_read(stream_register(0, 'h04), data);
+      if (data[0])
+        fail("STATUS.IDLE set while the stream's read waits for a credit");
+      wait_ns(60);
+    end
+    fabric.settings.hold_streams[0] = 1;
+    fabric.release_nph();
+    wait_ns(500);
+    reg_read(stream_register(0, 'h04), data);
+    if (data[0])
+      fail("STATUS.IDLE set while the stream's completion is held");
+    fabric.settings.hold_streams[0] = 0;
+    stream_stop(0);
+    stream_setup(0, 2, 1024, 0, 1024);
+    post_descriptors(0, 1);
+    wait_fetched(0, 1);
+    send_frame(0, 0, 8, 1, DT_RAW8, 1024);
+    wait_quiet();
+
+    // ENABLE cleared at cycle offsets around the completion's data beat
+    fabric.settings.gap_percent = 0;
+    for (int k = 0; k < 7; k++) begin
+      stream_stop(0);
+      stream_setup(0, 2, 1024, 0, 1024);
+      fabric.settings.hold_streams[0] = 1;
+      post_descriptors(0, 1);
+      while (fabric.outstanding() == 0)
+        @(negedge core_clk);
+      fork
+        reg_write(stream_register(0, 'h00), 0);
+        begin
+          drive_point();
+          repeat (k)
+            @(negedge core_clk);
+          fabric.settings.hold_streams[0] = 0;
+        end
+      join
+      stream_stop(0);
+      stream_setup(0, 2, 1024, 0, 1024);
+      post_descriptors(0, 1);
+      wait_fetched(0, 1);
+      send_frame(0, 0, 10 + k, 1, DT_RAW8, 1024);
+      wait_quiet();
+    end
     check_registers(0);
   endtask
