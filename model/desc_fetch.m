@@ -88,7 +88,7 @@ var
 
   driver : array [stream_t] of driver_t;
 
--- Helpers
+-- Functions
 
 const
   STALE : INDEX_WRAP;

@@ -142,7 +142,7 @@ type
 var
   dut : system_t;
 
--- Helpers
+-- Functions
 
 function distance(low : index_t; high : index_t) : index_t;
 begin

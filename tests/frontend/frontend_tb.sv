@@ -718,7 +718,7 @@ module frontend_tb #(
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic reset_both(int length_ns);
     rx_rst_n = 1'b0;
     core_rst_n = 1'b0;
