@@ -89,9 +89,19 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 24.5
      - 0
      - 2.7
-     - 1
+     - 0
      - 0
      - 12,167
+   * - sign-off 3, ``make signoff``
+     - f4b08f3
+     - 4f8ea83
+     - GDS, sign-off OPEN
+     - 9.8
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 12,210
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -105,9 +115,11 @@ Records
 - ``route_congestion.rst``: global-route overflow over the buffer.
 - ``clock_and_extraction.rst``: extraction that the timer never saw, and the
   control outputs between the core and control trees.
-- ``signoff_1.rst`` and ``signoff_2.rst``: the two full sign-offs.
+- ``signoff_1.rst``, ``signoff_2.rst`` and ``signoff_3.rst``: the full
+  sign-offs.
+- ``ir_drop.rst``: the static drop.
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of sign-off 2 (M1 and M7), drawn by
+``layout.png`` is the final layout of sign-off 3 (M1 and M7), drawn by
 ``make picture`` with ``flow/picture.tcl``.
