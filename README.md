@@ -48,8 +48,9 @@ those of the earlier RTL until the next full run.
 
 ## What is closed and what is open
 
-The design is **not signed off**: the last full sign-off ended SIGNOFF FAIL,
-and its open items stand in signoff/pending with their figures.
+The design is **not signed off**: the third full sign-off (commit f4b08f3)
+ended SIGNOFF OPEN, with mutants, crossings, IR drop and the record open in
+signoff/pending with their figures.
 
 Closed:
 
@@ -71,7 +72,9 @@ Open:
 - Static IR drop is 6.7% against 2%. The SRAM macros draw 90 mW at
   sign-off (their Liberty power plus the specification's estimates), against
   the 55 mW the grid and bumps were planned for. A denser M7 strap pitch
-  has since taken it to 5.6% on VDD and 6.1% on VSS; more grid is needed.
+  took VDD to 5.58% and left VSS at 6.97% in the third sign-off
+  (runs/signoff_3.rst, which ended SIGNOFF OPEN with every miss listed);
+  more grid or bumps are needed.
 - Crossings: the reset port reaches the enables of 3,273 clock gates
   through the test-mode reset bypass.
 - Mutants: 22 of 30 caught against a bar of 26; the survivors need sharper
