@@ -63,15 +63,16 @@
     board.clear_statistics();
     for (int p = 0; p < PORTS; p++)
       for (int f = 0; f < 2; f++) begin
-        for (int vc = 0; vc < channels; vc++)
-          void'(send(p, vc, DT_FRAME_START, random.range(0, 65535)));
+        // The second frame opens and closes its channels in the other order
+        for (int i = 0; i < channels; i++)
+          void'(send(p, f == 0 ? i : channels - 1 - i, DT_FRAME_START, random.range(0, 65535)));
         for (int l = 0; l < lines; l++)
           for (int vc = 0; vc < channels; vc++) begin
             csi_packet packet = send(p, vc, DT_RAW10, RAW10_640_WORDS, 0);
             void'($value$plusargs("stall_every=%d", packet.stall_every));
           end
-        for (int vc = 0; vc < channels; vc++)
-          void'(send(p, vc, DT_FRAME_END, 0, 0));
+        for (int i = 0; i < channels; i++)
+          void'(send(p, f == 0 ? channels - 1 - i : i, DT_FRAME_END, 0, 0));
       end
     wait_quiet();
 
@@ -177,6 +178,14 @@
     stream_setup(13, 3, 512, 1, 4 * 512);
     post_descriptors(13, 2);
 
+    // Ports 1 and 3: odd packed lengths on the other lane of each packer
+    stream_setup(7, 3, 1024, 0, 8 * 1024);
+    stream_setup(14, 3, 1024, 0, 8 * 1024);
+    post_descriptors(7, 1);
+    post_descriptors(14, 1);
+
+    wait_fetched(7, 1);
+    wait_fetched(14, 1);
     wait_fetched(0, 2);
     wait_fetched(4, 1);
     wait_fetched(5, 1);
@@ -218,6 +227,19 @@
     void'(send(2, 1, DT_RAW8, 77));
     void'(send(2, 1, 'h30, 40));
     void'(send(2, 1, DT_FRAME_END, 5));
+
+    foreach (odd_lengths[i]) begin
+      if (i == 0) begin
+        void'(send(1, 3, DT_FRAME_START, 9));
+        void'(send(3, 2, DT_FRAME_START, 10));
+      end
+      packet = send(1, 3, DT_RAW8, odd_lengths[5 - i]);
+      packet.stall_every = i % 3;
+      packet = send(3, 2, i % 2 ? DT_RAW12 : DT_RAW8, odd_lengths[i]);
+      packet.stall_every = 2 - i % 3;
+    end
+    void'(send(1, 3, DT_FRAME_END, 9));
+    void'(send(3, 2, DT_FRAME_END, 10));
 
     // Port 3
     send_frame(3, 0, 6, 3, DT_RAW8, 1024);
@@ -293,7 +315,7 @@
       void'(send(p, 0, DT_FRAME_START, 210 + p));
       void'(send(p, 0, DT_RAW8, 60));
       void'(send(p, 0, DT_FRAME_END, 210 + p));
-      void'(send(p, 1, DT_RAW8, 200));
+      void'(send(p, 1, DT_RAW8, 256));
       void'(send(p, 1, DT_FRAME_END, 300 + p));
 
       // A frame start lost to a double-bit error leaves no frame open
@@ -302,6 +324,23 @@
       packet.flip_bits[0] = 1;
       packet.flip_bits[1] = 29 - p;
       void'(send(p, 0, DT_FRAME_END, 220 + p));
+
+      // Every header bit flipped from 0 and from 1: line starts and ends of
+      // all channels, and long packets of a stream that is not enabled
+      for (int b = 0; b < 30; b++) begin
+        packet = send(p, b % 4, DT_LINE_START, 0, 2);
+        packet.header_error = 1;
+        packet.flip_bits[0] = b;
+        packet = send(p, 3 - b % 4, DT_LINE_END, 'hFFFF, 2);
+        packet.header_error = 1;
+        packet.flip_bits[0] = b;
+        packet = send(p, 2, DT_RAW12, 3, 2);
+        packet.header_error = 1;
+        packet.flip_bits[0] = b;
+        packet = send(p, 2, 'h30, 4, 2);
+        packet.header_error = 1;
+        packet.flip_bits[0] = b;
+      end
     end
 
     wait_quiet();
@@ -461,6 +500,27 @@
     fabric.settings.latency_min = 150;
     fabric.settings.latency_max = 600;
     power_on_reset();
+
+    // Every counter of every port and stream away from zero, for the reset
+    // to clear
+    for (int s = 0; s < STREAMS; s++)
+      stream_setup(s, 1, 256, 0, 256);
+    for (int p = 0; p < PORTS; p++) begin
+      csi_packet packet;
+      for (int vc = 0; vc < 4; vc++)
+        send_frame(p, vc, vc, 1, DT_RAW8, 64);
+      packet = send(p, 0, DT_LINE_START, 0);
+      packet.header_error = 1;
+      packet.flip_bits[0] = 5 + p;
+      packet = send(p, 1, DT_LINE_END, 0);
+      packet.header_error = 2;
+      packet.flip_bits[0] = 2;
+      packet.flip_bits[1] = 9 + p;
+      packet = send(p, 2, DT_RAW8, 32);
+      packet.crc_error = 1;
+    end
+    wait_quiet();
+    check_registers(0);
 
     // With reads outstanding and a write half sent
     setup_traffic_streams(512);
@@ -1065,5 +1125,28 @@
       send_frame(0, 0, 10 + k, 1, DT_RAW8, 1024);
       wait_quiet();
     end
+    check_registers(0);
+
+    // Every stream stopped with a frame open between lines
+    fabric.settings.gap_percent = 10;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (model.streams[s].enable)
+        stream_stop(s);
+      stream_setup(s, 2, 512, 0, 4 * 512);
+      post_descriptors(s, 1);
+    end
+    for (int s = 0; s < STREAMS; s++)
+      wait_fetched(s, 1);
+    for (int s = 0; s < STREAMS; s++) begin
+      void'(send(s / 4, s % 4, DT_FRAME_START, 20 + s));
+      void'(send(s / 4, s % 4, DT_RAW8, 512));
+    end
+    wait_cameras();
+    wait_ns(1500);
+    for (int s = 0; s < STREAMS; s++)
+      reg_write(stream_register(s, 'h00), 0);
+    for (int s = 0; s < STREAMS; s++)
+      void'(send(s / 4, s % 4, DT_RAW8, 512));
+    wait_quiet();
     check_registers(0);
   endtask
