@@ -284,11 +284,12 @@
     for (int p = 0; p < PORTS; p++) begin
       // Every header bit flipped once, on frame start, lines and frame end
       for (int b = 0; b < 30; b++) begin
-        int dt = b == 0 ? DT_FRAME_START : b == 29 ? DT_FRAME_END : DT_RAW8;
-        packet = send(p, 0, dt, dt == DT_RAW8 ? 16 + b : 100 + p);
+        int bit_index = (b + 7 * p) % 30;
+        int dt = b == 0 ? DT_FRAME_START : b == 29 ? DT_FRAME_END : bit_index % 2 ? DT_RAW12 : DT_RAW8;
+        packet = send(p, 0, dt, is_long(dt) ? 16 + b : 100 + p);
         packet.header_error = 1;
-        packet.flip_bits[0] = (b + 7 * p) % 30;
-        packet.crc_error = dt == DT_RAW8 && b % 7 == 3;
+        packet.flip_bits[0] = bit_index;
+        packet.crc_error = is_long(dt) && b % 7 == 3;
       end
 
       // Double-bit errors: a line, a short packet and the frame end are
@@ -1145,7 +1146,9 @@
     wait_ns(1500);
     for (int s = 0; s < STREAMS; s++)
       reg_write(stream_register(s, 'h00), 0);
-    for (int s = 0; s < STREAMS; s++)
+
+    // Half of them get no further line, so nothing but the stop closes them
+    for (int s = 0; s < STREAMS; s += 2)
       void'(send(s / 4, s % 4, DT_RAW8, 512));
     wait_quiet();
     check_registers(0);
