@@ -43,7 +43,7 @@ those of the earlier RTL until the next full run.
 | routing and DRC | no violation | 0 router markers, DRC and LVS clean | sign-off 2 |
 | cells | about 48,000 | 61,888 logic cells after synthesis, 79,038 placed | sign-off 2 |
 | coverage | 90% of lines and branches | passed | bench run on 6dee49d |
-| mutants | 85% of 30, 70% of 20 in control | 22 of 30 (open); control passed | bench run on 6dee49d |
+| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open); control passed | CI run on 2e9324a |
 
 
 ## What is closed and what is open
@@ -77,7 +77,7 @@ Open:
   more grid or bumps are needed.
 - Crossings: the reset port reaches the enables of 3,273 clock gates
   through the test-mode reset bypass.
-- Mutants: 22 of 30 caught against a bar of 26; the survivors need sharper
+- Mutants: 24 of 30 caught against a bar of 26; the survivors need sharper
   bench checks.
 - The design has 61,888 logic cells against the planned 48,000. The
   register count is the cause (19,747 scan flops, against the 12,000 the
