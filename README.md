@@ -65,7 +65,7 @@ Closed:
 - Timing in both modes at SS and FF, clock insertion and skew, routing,
   DRC, LVS, equivalence and gate-level simulation on the routed design of
   sign-off 2.
-- CI: `bash .ci/run` passes on a clean clone (10 steps, about 14 minutes, of which the mutants take 8).
+- CI: `bash .ci/run` passes on a clean clone (11 steps, 9 to 14 minutes, most of it the mutants).
 
 Open:
 
