@@ -120,9 +120,32 @@ module csidma_clocking (
   );
 
   // Test mode takes every reset straight from its port
-  assign core_reset = test_mode ? ~core_rst_n : core_reset_hold;
-  assign ctl_reset = test_mode ? ~core_rst_n : ctl_reset_hold;
-  assign rx_reset_core = test_mode ? ~rx_rst_n : rx_reset_core_sync;
-  assign core_reset_rx = test_mode ? ~core_rst_n : core_reset_rx_sync;
+  reset_mux u_core_reset_mux (
+    .test_mode        (test_mode),
+    .test_reset       (~core_rst_n),
+    .functional_reset (core_reset_hold),
+    .reset            (core_reset)
+  );
+
+  reset_mux u_ctl_reset_mux (
+    .test_mode        (test_mode),
+    .test_reset       (~core_rst_n),
+    .functional_reset (ctl_reset_hold),
+    .reset            (ctl_reset)
+  );
+
+  reset_mux u_rx_reset_core_mux (
+    .test_mode        (test_mode),
+    .test_reset       (~rx_rst_n),
+    .functional_reset (rx_reset_core_sync),
+    .reset            (rx_reset_core)
+  );
+
+  reset_mux u_core_reset_rx_mux (
+    .test_mode        (test_mode),
+    .test_reset       (~core_rst_n),
+    .functional_reset (core_reset_rx_sync),
+    .reset            (core_reset_rx)
+  );
 
 endmodule

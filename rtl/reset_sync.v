@@ -14,6 +14,11 @@ module reset_sync (
     stage <= {stage[0], reset_in};
   end
 
-  assign reset_out = test_mode ? reset_in : stage[1];
+  reset_mux u_test_mux (
+    .test_mode        (test_mode),
+    .test_reset       (reset_in),
+    .functional_reset (stage[1]),
+    .reset            (reset_out)
+  );
 
 endmodule
