@@ -385,6 +385,7 @@ module addr_gen (
 
   ctx_ram u_ctx (
     .clk     (clk),
+    .test_en (test_en),
     .wr_en   (ctx_write_held),
     .wr_addr (ctx_write_address),
     .wr_data (ctx_write_data),

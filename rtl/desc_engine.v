@@ -278,12 +278,13 @@ module desc_engine (
   /* verilator lint_on UNUSEDSIGNAL */
 
   desc_ram u_desc_ram (
-    .clk   (clk),
-    .en    (write_valid | take),
-    .we    (write_valid),
-    .addr  (write_valid ? {write_stream, write_slot} : {take_stream, take_slot}),
-    .wdata (write_data),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .test_en (test_en),
+    .en      (write_valid | take),
+    .we      (write_valid),
+    .addr    (write_valid ? {write_stream, write_slot} : {take_stream, take_slot}),
+    .wdata   (write_data),
+    .rdata   (ram_rdata)
   );
 
   // Descriptor out, registered after the RAM read

@@ -1,6 +1,7 @@
 // Descriptor memory, two 128x64 single-port macros side by side
 module desc_ram (
   input  wire         clk,
+  input  wire         test_en,
   input  wire         en,
   input  wire         we,
   input  wire [6:0]   addr,
@@ -8,8 +9,18 @@ module desc_ram (
   output wire [127:0] rdata
 );
 
+  wire macro_clk;
+
+  // Macro clock, running only in access cycles to save the macros' clock energy
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (en),
+    .test_en   (test_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_128x64 u_macro_low (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (en),
     .we_in   (we),
     .addr_in (addr),
@@ -18,7 +29,7 @@ module desc_ram (
   );
 
   fakeram7_128x64 u_macro_high (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (en),
     .we_in   (we),
     .addr_in (addr),

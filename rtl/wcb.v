@@ -205,6 +205,7 @@ module wcb #(
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       wcb_ram u_bank0 (
         .clk     (clk),
+        .test_en (test_en),
         .wr_en   (|bank0_grant),
         .wr_addr (bank0_address),
         .wr_data (bank0_write[64*lane +: 64]),
@@ -215,6 +216,7 @@ module wcb #(
 
       wcb_ram u_bank1 (
         .clk     (clk),
+        .test_en (test_en),
         .wr_en   (|bank1_grant),
         .wr_addr (bank1_address),
         .wr_data (bank1_write[64*lane +: 64]),
