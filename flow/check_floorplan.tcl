@@ -15,6 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The specification's targets
 set target_utilization 0.54
 set target_aspect 1.6
+# Die fixed at RTL freeze, in um
+set target_die {197.262 123.660}
 set target_keepout 2.0
 set target_chains 40
 set target_chain_max 600
@@ -61,6 +63,9 @@ set die_height [microns [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 result [expr {abs($aspect - $target_aspect) / $target_aspect < 0.01}] outline/aspect \
   [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
+lassign $target_die frozen_width frozen_height
+result [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] \
+  outline/frozen [format "%.3f x %.3f um, frozen at %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
 
 # Starting utilization: the synthesized cells and the macros over the core
 set channel [open $::env(SYNTH_NETLIST) r]

@@ -5,7 +5,9 @@ load_design netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
+# Outline
+# The core is fixed in the settings. The synthesized area is printed to show
+# how far the netlist has moved from the 54% that sized it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,24 +19,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-
-# The die is 1.6:1 and the core sits a margin inside it, snapped to the
-# site grid, so the core height h solves aspect*(h + 2*my) - 2*mx = core/h.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set b [expr {2.0 * $outline_aspect * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $outline_aspect * $core_target)) / (2.0 * $outline_aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$core_target / $core_height}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 
-puts [format "flow: cell area %.1f um2, macro area %.1f um2, at %.0f%% a core of %.1f um2" \
-  $cell_area $macro_area [expr {100.0 * $start_utilization}] $core_target]
+puts [format "flow: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts [format "flow: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, outline %.3f:1" \
   $core_width $core_height $rows $sites $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "flow: starting utilization %.2f%%" \

@@ -19,6 +19,11 @@ set start_utilization 0.54
 # Outline width over height, long east to west
 set outline_aspect 1.6
 set core_margin 2.0
+# Outline fixed at RTL freeze: 54% of the frozen netlist's 12,445.3 um2 of
+# cells and macros, at 1.6:1 with the core 2 um inside the die, on the site
+# grid (3,577 sites by 442 rows)
+set core_width 193.158
+set core_height 119.340
 
 # Macros
 set macro_keepout 2.0

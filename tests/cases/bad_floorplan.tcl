@@ -1,6 +1,6 @@
-# Damages a copy of the placed design in three ways that the floorplan
+# Damages a copy of the placed design in four ways that the floorplan
 # check must catch: an unmirrored buffer column, a fabric pin on the north
-# edge and a scan chain that forks.
+# edge, a scan chain that forks and a die wider than the frozen outline.
 
 source flow/load.tcl
 load_design place
@@ -43,6 +43,9 @@ while {[llength $nets] > 0 && !$moved} {
 if {!$moved} {
   error "no scan flop found behind scan_in\[1\]"
 }
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 1000}] [$die yMax]]
 
 write_db $layout_dir/bad_place.odb
 write_def $layout_dir/bad_place.def
