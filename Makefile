@@ -25,7 +25,7 @@ include tools/scan.mk
 # Read by the layout scripts
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC MACROS
 
-.PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds layout signoff early bench \
+.PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds views layout signoff early bench \
   model equiv check-floorplan test-check-floorplan test-own-checks picture test-cells test-flow-guards ci-flow ci clean
 
 all: gds
@@ -95,6 +95,29 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	  -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
 
+# Hand-off views: the abstract, a timing model for each corner in the
+# functional mode, and the layout, routed netlist, parasitics and constraints
+# under plain names. Each corner's model is written in a session of its own.
+VIEWS_DIR = $(BUILD)/views
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .v .spef _func.sdc _shift.sdc)
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEW_COPIES)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/load.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW=abstract VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	grep -h '^flow:' $(VIEWS_DIR)/abstract.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/load.tcl flow/settings.tcl $(FUNC_SDC)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+	grep -h '^flow:' $(VIEWS_DIR)/model_$*.log
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP)%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final$* $@
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	$(PNR_CMD) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
@@ -130,7 +153,7 @@ test-own-checks: $(LAYOUT_DIR)/final.gds
 
 # From a clean checkout: the whole flow to GDS, the project's own checks
 # and the sign-off command, judged against signoff/pending
-signoff: $(LAYOUT_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds views
 	PNR_CMD="$(PNR_CMD)" SCAN_SIM_CMD="$(SCAN_SIM_CMD)" BUILD=$(BUILD) THREADS=$(THREADS) \
 	  bash signoff/checks/run.sh
 
