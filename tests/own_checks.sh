@@ -72,5 +72,12 @@ else
 fi
 expect_fail scan/shift 'scan_shift: FAIL' "$work/scan.log" $status
 
+# Views, built by make views: bad copies of each kind
+if bash tests/views_check.sh > "$work/views.log" 2>&1; then
+  passed=$((passed + 1)); echo "PASS views"
+else
+  failed=$((failed + 1)); echo "FAIL views"; grep '^FAIL' "$work/views.log"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

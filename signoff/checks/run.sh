@@ -41,6 +41,11 @@ log=$out/cells.log
 timeout 600 tclsh signoff/checks/cells.tcl "$LAYOUT_DIR/final.v" "$CELLS_DIR" > "$log" 2>&1
 collect cells "$log" $?
 
+# Hand-off views against the routed netlist and the die
+log=$out/views.log
+timeout 600 tclsh signoff/checks/views.tcl "$BUILD/views" "$LAYOUT_DIR/final.def" > "$log" 2>&1
+collect views "$log" $?
+
 # Outline, utilization, keep-outs, pins, layers and chains of the final database
 log=$out/floorplan.log
 CHECK_STAGE=final timeout 1800 $PNR_CMD flow/check_floorplan.tcl > "$log" 2>&1

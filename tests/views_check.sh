@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# The views check passes on the built views and fails on bad copies of them.
+# Run after make views, with LAYOUT_DIR as make sets it.
+set -u
+cd "$(dirname "$0")/.."
+: "${LAYOUT_DIR:?run after make views}"
+views=${VIEWS_DIR:-$(dirname "$LAYOUT_DIR")/views}
+def=$LAYOUT_DIR/final.def
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# Links to the built views, one of which the case then replaces
+fresh_copy() {
+  rm -rf "$work/views" && mkdir "$work/views"
+  for file in "$views"/csidma*; do
+    ln -s "$(readlink -f "$file")" "$work/views/"
+  done
+  rm -f "$work/views/$1"
+}
+
+expect_fail() {
+  local name=$1 pattern=$2
+  tclsh signoff/checks/views.tcl "$work/views" "$def" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
+    failed=$((failed + 1)); echo "FAIL views/$name: the check passed"
+  elif grep -q "$pattern" "$work/$name.log"; then
+    passed=$((passed + 1)); echo "PASS views/$name"
+  else
+    failed=$((failed + 1)); echo "FAIL views/$name: failed for another reason"; tail -3 "$work/$name.log"
+  fi
+}
+
+# Built views
+if tclsh signoff/checks/views.tcl "$views" "$def" > "$work/good.log" 2>&1; then
+  passed=$((passed + 1)); echo "PASS views/built"
+else
+  failed=$((failed + 1)); echo "FAIL views/built: $(grep -m1 '^FAIL' "$work/good.log")"
+fi
+
+# The slow model handed over as the fast one
+fresh_copy csidma_ff.lib
+ln -s "$(readlink -f "$views/csidma_ss.lib")" "$work/views/csidma_ff.lib"
+expect_fail slow_as_fast '^FAIL views/clock_to_output/fab_tx_valid'
+
+# An abstract without the pin of fab_tx_valid
+fresh_copy csidma.lef
+awk '/^  PIN fab_tx_valid$/ { skip = 1 } !skip { print } /^  END fab_tx_valid$/ { skip = 0 }' \
+  "$views/csidma.lef" > "$work/views/csidma.lef"
+expect_fail missing_pin '^FAIL views/lef/pins'
+
+# An abstract one row lower than the die
+fresh_copy csidma.lef
+awk '/^  SIZE / { $4 = sprintf("%.3f", $4 - 0.27) } { print }' "$views/csidma.lef" > "$work/views/csidma.lef"
+expect_fail size '^FAIL views/lef/size'
+
+# An abstract whose supplies are pins on M9 only, as the grid leaves them
+fresh_copy csidma.lef
+awk '/^  PIN (VDD|VSS)$/ { supply = 1 } /^  END (VDD|VSS)$/ { supply = 0 }
+  supply && /^    PORT$/ { port = $0 "\n"; next }
+  port != "" { port = port $0 "\n"; if (/^    END$/) { if (port !~ /LAYER M8 ;/) printf "%s", port; port = "" } next }
+  { print }' "$views/csidma.lef" > "$work/views/csidma.lef"
+expect_fail supplies_m9_only '^FAIL views/lef/VDD'
+
+# No parasitics
+fresh_copy csidma.spef
+: > "$work/views/csidma.spef"
+expect_fail empty_spef '^FAIL views/files'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
