@@ -151,28 +151,67 @@ divider flop is not scanned.
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout, and none of them is
+``make views`` writes the views from the final database into ``views/`` of
+the build folder, and ``make signoff`` builds them first. None of them is
 committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - routed GDS
-     - the block's layout, merged with its cells and macros
-   * - LEF abstract
-     - outline, signal pins, obstructions on M1 to M8, ``VDD`` and ``VSS`` pins on M9
-   * - Liberty timing model
-     - one per corner (SS and FF), functional mode
-   * - scan-inserted netlist
-     - the final routed netlist, with its scan chains
-   * - SPEF
+     - corner and mode
+   * - ``csidma.gds``
+     - the routed layout, merged with its cells and macros
+     -
+   * - ``csidma.lef``
+     - outline equal to the die, signal pins, ``VDD`` and ``VSS`` pins on every M8 and M9 strap, obstructions over the whole die on M1 to M9
+     -
+   * - ``csidma_ss.lib``
+     - timing model: port checks, clock-to-output arcs, clock-tree paths, pin loads and limits
+     - SS, functional
+   * - ``csidma_ff.lib``
+     - the same at FF
+     - FF, functional
+   * - ``csidma.v``
+     - the routed netlist with its scan chains, without taps and fill
+     -
+   * - ``csidma.spef``
      - parasitics extracted from the routed layout
-   * - SDC
-     - the block's constraints for the functional and shift modes
+     - one extraction, used at both corners
+   * - ``csidma_func.sdc``, ``csidma_shift.sdc``
+     - the block's constraints as the flow wrote them, with the port budgets resolved against this layout
+     - SS, functional and shift
    * - cell-list script
-     - rebuilds the approved cell list from the installed ASAP7 libraries
+     - ``flow/cell_list.tcl`` (``make cells``) rebuilds the approved cell list from the installed ASAP7 libraries
+     -
+
+Each timing model is written in a run of its own with only its corner's
+libraries loaded, because with both corners loaded the fast model can take
+the slow clock-to-output and hide hold misses at the chip. The models are
+made from the functional constraints without the input drivers, which the
+model would otherwise count into every arc from ``core_clk``, and without the
+5% OCV derates, since the chip applies its own to the model's arcs. The
+model writer leaves out exceptions with ``-through`` or ``-to``, so the arcs
+to ``scan_out`` and the minimum period can be tighter than the constraints
+make them.
+
+The clock divider's register sits directly on the ``core_clk`` port net, so
+the models' minimum clock-tree path of ``core_clk`` is under 1 ps. The chip's
+tree should be balanced to the maximum clock-tree path, which is about
+290 ps at SS and 190 ps at FF for a sharp clock edge.
+
+The SRAMs have a typical view only, scaled to each corner by the derates in
+the constraints (late 1.45 at SS, early 0.75 at FF). Every arc and check of
+the models that passes through an SRAM rests on those scaled typical views,
+so it is an estimate, and so is the minimum period in the models. The
+constraints files were written at SS and carry the SS derates of the SRAMs.
+
+``make signoff`` checks the views against the netlist and the die. Every
+port of the netlist must be a pin of the abstract and of both models, the
+abstract's size must equal the die, both supplies must have pins on M8 and
+M9, and the FF clock-to-output of ``fab_tx_valid`` must be below the SS one
+at every load of both tables.
 
 The block contains only approved cells. Cells that the chip places next to it
 (fill, ties, buffers) should come from the same list.
