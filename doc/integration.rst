@@ -1,7 +1,7 @@
 csidma integration
 ==================
 
-csidma is delivered as one hard block of 184.0 x 115.0 um, long east to west,
+csidma is delivered as one hard block of 197.262 x 123.660 um, long east to west,
 with its pins on the north, east and south edges. It uses M1 to M7 for signals
 and M8 and M9 for power only, so the chip routes no signal over it. The
 outline is fixed at RTL freeze. These notes cover what the chip must provide
@@ -112,11 +112,13 @@ Power
 The block has one supply, ``VDD`` with ``VSS``, and no ring. Its supply pins
 are the M9 straps of the power mesh, and it expects to be fed from the chip's
 bumps directly above it. Each rail has a 16 um pad on a 50 um pitch, with
-``VSS`` offset from ``VDD`` by 25 um in both directions. Sign-off places the ``VDD``
-pads at (25 + 50i, 25 + 50j) um from the die's southwest corner and the
-``VSS`` pads at (50 + 50i, 50 + 50j) um, which gives eight and six pads. If
-the chip's bump grid falls differently over the block, the block's IR-drop
-run must be repeated with the real positions.
+``VSS`` offset from ``VDD`` by 25 um in both directions. The block must sit on
+the chip's bump grid with ``VSS`` pads centred at (12.5 + 50i, 12.5 + 50j) um
+from the die's southwest corner and ``VDD`` pads at (37.5 + 50i, 37.5 + 50j)
+um. That gives twelve ``VSS`` pads and eight ``VDD`` pads over the die, the
+outermost ones partly outside it, and each pad joins every M9 strap of its
+rail under it. If the chip's bump grid falls differently over the block, the
+block's IR-drop run must be repeated with the real positions.
 
 The static drop inside the block, from the pads, is held to 2% on each rail.
 The package and bump drop of the chip adds to it, so the chip's own IR budget

@@ -1,8 +1,11 @@
 # Supply feed points for sign-off: the M9 straps under the chip's bumps
 # Each rail has 16 um bump pads on a 50 um grid, VSS offset from VDD by
-# 25 um in x and y. A pad feeds every strap of its net that runs under it,
-# at the pad's centre line. Writes the TOML table that the sign-off
-# configuration includes.
+# 25 um in x and y. The block sits on the chip's bump grid with a VSS bump
+# 12.5 um inside its southwest die corner, which puts four bump columns of
+# each rail over the die. A pad joins every strap of its net that runs under
+# any part of it, over the pad's whole length, so each such strap gets a
+# feed point every 2 um along the pad. Writes the TOML table that the
+# sign-off configuration includes.
 
 source flow/load.tcl
 load_design grid
@@ -11,11 +14,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 set bump_pitch 50.0
 set pad_size 16.0
-set first_bump(VDD) {25.0 25.0}
-set first_bump(VSS) {50.0 50.0}
+set point_step 2.0
+set first_bump(VSS) {12.5 12.5}
+set first_bump(VDD) {37.5 37.5}
 
-set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set half [expr {$pad_size / 2.0}]
 set points [dict create]
+set bumps [dict create]
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -28,18 +36,23 @@ foreach net_name {VDD VSS} {
     }
   }
   lassign $first_bump($net_name) x0 y0
-  for {set x $x0} {$x * $dbu < [$core xMax]} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $y0} {$y * $dbu < [$core yMax]} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $x0} {$x - $half < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y0} {$y - $half < $die_height} {set y [expr {$y + $bump_pitch}]} {
       set found 0
       foreach strap [lsort -real -index 0 $straps] {
         lassign $strap strap_x bottom top
-        if {abs($strap_x - $x) <= $pad_size / 2.0 && $bottom <= $y && $y <= $top} {
-          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap_x $y]
+        if {abs($strap_x - $x) > $half} {
+          continue
+        }
+        set low [expr {max($bottom, $y - $half)}]
+        set high [expr {min($top, $y + $half)}]
+        for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $point_step}]} {
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap_x $point]
           incr found
         }
       }
-      if {$found == 0} {
-        error "no $net_name strap under the bump at $x $y"
+      if {$found > 0} {
+        dict incr bumps $net_name
       }
     }
   }
@@ -54,4 +67,6 @@ foreach net_name {VDD VSS} {
   puts $channel "\]"
 }
 close $channel
-puts "flow: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points"
+foreach net_name {VDD VSS} {
+  puts "flow: $net_name [dict get $bumps $net_name] bumps, [llength [dict get $points $net_name]] feed points"
+}
