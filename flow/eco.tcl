@@ -1,7 +1,7 @@
 # Engineering changes on the routed database
 # The routed design is timed on extracted wires in every scene. Where a
-# setup check fails, or a hold check comes within the hold margin, which
-# covers the difference between the flow's extraction and sign-off's, hold
+# setup or hold check comes within its margin, which covers the difference
+# between the flow's extraction and sign-off's, hold
 # is repaired first, on the extracted wires, and setup
 # after it, the touched nets are routed again and the database is saved,
 # and the round repeats. A design that passes goes through unchanged.
@@ -15,13 +15,13 @@ load_design route scenes
 set block [ord::get_db_block]
 
 proc failing_scenes {} {
-  global scene_names eco_hold_margin
+  global scene_names eco_hold_margin eco_setup_margin
   set failing {}
   foreach scene $scene_names {
     set setup [worst_slack -max -scene $scene]
     set hold [worst_slack -min -scene $scene]
     puts [format "flow: eco %-8s setup %7.1f ps, hold %7.1f ps" $scene $setup $hold]
-    if {$setup < 0} {
+    if {$setup < $eco_setup_margin} {
       lappend failing setup
     }
     if {$hold < $eco_hold_margin} {
@@ -47,7 +47,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   if {"setup" in $failing} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   detailed_placement
   check_placement -verbose

@@ -88,6 +88,7 @@ set hold_margin 10
 # Engineering changes
 set eco_rounds 2
 set eco_hold_margin 5
+set eco_setup_margin 10
 
 # Fill
 # Each Vt needs fillers of its own implant beside it. Decaps are left out

@@ -84,8 +84,8 @@ while read -r verdict name rest; do
 done < "$results"
 passed=$(grep -c '^PASS ' "$results")
 
-# The sign-off command, in full
-signoff run signoff/csidma.toml -j "$THREADS" > "$out/signoff.log" 2>&1
+# The sign-off command, in full. SIGNOFF_RECORD=1 renews runs/signoff.csv.
+signoff run signoff/csidma.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} > "$out/signoff.log" 2>&1
 verdict=$(tail -1 "$out/signoff.log")
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$out/signoff.log" | cut -c1-160
 echo "$verdict"
