@@ -50,8 +50,56 @@ placement came out a little different:
 
 VDD improved by 1.1 points in both runs. VSS improved by 0.5 points in
 the first and lost 0.3 in the second, so the M7 straps alone do not
-decide it. The drop stays open. The macros' power model needs a decision first,
-because the Liberty figures of the stand-in macros are not the
-specification's estimates, and the grid over the macros (one M5 strap to a
-context macro) and the bump array then need sizing for the power that
-remains. Neither was tried.
+decide it.
+
+The macros' clock energy
+------------------------
+
+The stand-in macros' Liberty charges 1.345 pJ on every edge of each clock
+pin, with no condition on the enables, so each two-port macro drew 5.4 mW
+at 1 GHz whether or not it was accessed. That is a real cost of an ungated
+clock pin at this model, not an error of the tool, so we gated each macro
+port's clock with its own enable in the wrappers (commit ca33714). The
+buffer banks are accessed in about one cycle in eight at the sustained
+rate, and the descriptor and context macros far less often.
+
+Two smaller changes came with it. A bump pad joins every M9 strap under
+it over its whole 16 um, so ``flow/bumps.tcl`` now gives each such strap a
+source point every 2 um along the pad, and the die sits on the bump grid
+with a VSS pad 12.5 um inside its southwest corner. That puts four pad
+columns of each rail over the die, twelve VSS and eight VDD pads, in place
+of six and eight (commit e0d1478). The grid itself was not changed.
+
+``signoff run --only power,ir`` measured each step. The first two rows run
+on sign-off 3's layout, the last on the layout of commit ca33714 with the
+bump file of commit e0d1478:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and feed
+     - power (mW)
+     - macros (mW)
+     - drop VDD
+     - drop VSS
+   * - sign-off 3, pad centres only
+     - 103.6
+     - 90.4
+     - 5.58%
+     - 6.97%
+   * - sign-off 3, points along the pads, grid alignment
+     - 103.6
+     - 90.4
+     - 4.57%
+     - 5.16%
+   * - gated macro clocks, points along the pads
+     - 49.4
+     - 36.1
+     - 1.29%
+     - 1.07%
+
+The worst points are now at the buffer macros of bank 1 (9.0 mV at lane 2,
+7.5 mV at lane 3), and the drop in the cells alone was about 1.8% before the
+gating, so the block keeps about 0.7 points of the 2% as margin. The macro
+figures are estimates, since they rest on the stand-in Liberty and the
+specification's SRAM figures.
