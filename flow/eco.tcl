@@ -1,10 +1,10 @@
 # Engineering changes on the routed database
-# The routed design is timed on extracted wires in every scene. Where a
-# setup or hold check comes within its margin, which covers the difference
-# between the flow's extraction and sign-off's, hold
-# is repaired first, on the extracted wires, and setup
-# after it, the touched nets are routed again and the database is saved,
-# and the round repeats. A design that passes goes through unchanged.
+# The routed design is timed on extracted wires in every scene. A round
+# repairs what fails, in this order: slew and capacitance limits, hold checks
+# within the hold margin, and setup checks within the setup margin. The
+# margins cover the difference between the flow's extraction and sign-off's.
+# The touched nets are then routed again, the database is saved, and the
+# round repeats. A design that passes goes through unchanged.
 # Extraction drops the router's patches, so the database is only ever
 # saved straight after a detailed route. The timer takes the extracted
 # wires only from a SPEF file.
@@ -28,6 +28,12 @@ proc failing_scenes {} {
       lappend failing hold
     }
   }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "flow: eco $slews slew and $caps capacitance violations"
+  if {$slews + $caps > 0} {
+    lappend failing design
+  }
   return [lsort -unique $failing]
 }
 
@@ -43,6 +49,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "flow: eco round $round repairs [join $failing { and }]"
   set before [llength [$block getInsts]]
   global_route -start_incremental
+  if {"design" in $failing} {
+    repair_design
+  }
   if {"hold" in $failing} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
