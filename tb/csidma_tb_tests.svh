@@ -117,9 +117,12 @@
     if (fabric.writes != 0)
       fail($sformatf("%0d writes left without posted credits", fabric.writes));
 
+    // Exactly the data credits of the chunks, with none returned until the
+    // status records are due, so that the records must wait for them
     fabric.full_write_sop.delete();
     fabric.full_write_eop.delete();
-    fabric.grant(2 * chunks, 16 * 2 * chunks, 0);
+    fabric.settings.hold_posted = 1;
+    fabric.grant(2 * chunks, 16 * chunks, 0);
     while (fabric.full_write_eop.size() < chunks) begin
       @(negedge core_clk);
       waited++;
@@ -137,9 +140,16 @@
         fail($sformatf("egress drains a full chunk every %0.2f cycles", per_write));
     end
 
+    // Status records wait for posted-data credits, though header credits
+    // are left over
     for (int vc = 0; vc < 4; vc++)
       for (int p = 0; p < PORTS; p++)
         void'(send(p, vc, DT_FRAME_END, 0));
+    wait_cameras();
+    wait_ns(2000);
+    if (fabric.writes != chunks)
+      fail($sformatf("%0d status records sent without posted-data credits", fabric.writes - chunks));
+    fabric.release_posted();
     wait_quiet();
     check_registers(0);
   endtask
@@ -735,31 +745,51 @@
   // Receive FIFO overflow while posted credits are held, and recovery
   task automatic test_overflow();
     int lines = 10;
+    int rounds = 8;
+    int sent_base[PORTS];
     power_on_reset();
-    for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < PORTS; p++)
       stream_setup(4 * p, 3, RAW10_640_BYTES, 1, lines * RAW10_640_BYTES);
-      post_descriptors(4 * p, 2);
-    end
-    for (int p = 0; p < PORTS; p++)
-      wait_fetched(4 * p, 2);
-    for (int p = 0; p < PORTS; p++) begin
-      void'(send(p, 0, DT_FRAME_START, 40 + p));
-      for (int l = 0; l < lines; l++)
-        void'(send(p, 0, DT_RAW10, RAW10_640_WORDS, 0));
-      void'(send(p, 0, DT_FRAME_END, 40 + p, 600));
-    end
 
-    while (!(cameras[0].sent >= 3 && cameras[3].sent >= 3))
-      @(negedge core_clk);
-    fabric.settings.hold_posted = 1;
-    model.loosen_open_frames();
-    for (int p = 0; p < PORTS; p++)
-      model.overflow_expected(p, lines);
-    wait_ns(3000);
-    fabric.release_posted();
-    wait_cameras();
+    // The FIFOs fill in the middle of a line. Each round puts a different
+    // number of ignored short packets ahead of the frame, so that the read
+    // pointers stop at other positions and a full check gone wrong shows as
+    // a word overwritten before it was read.
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        post_descriptors(4 * p, 1);
+      for (int p = 0; p < PORTS; p++)
+        wait_fetched(4 * p, 1);
+
+      // Later rounds are shorter, as they only need the lines around the hold
+      if (round == 1)
+        lines = 5;
+      for (int p = 0; p < PORTS; p++) begin
+        sent_base[p] = cameras[p].sent;
+        for (int i = 0; i < round % 4; i++)
+          void'(send(p, i % 4, DT_LINE_START, 0));
+        void'(send(p, 0, DT_FRAME_START, 40 + 8 * round + p));
+        for (int l = 0; l < lines; l++)
+          void'(send(p, 0, DT_RAW10, RAW10_640_WORDS, 0));
+        void'(send(p, 0, DT_FRAME_END, 40 + 8 * round + p, 600));
+      end
+
+      while (!(cameras[0].sent >= sent_base[0] + 3 + round % 4 && cameras[3].sent >= sent_base[3] + 3 + round % 4))
+        @(negedge core_clk);
+      fabric.settings.hold_posted = 1;
+      model.loosen_open_frames();
+      for (int p = 0; p < PORTS; p++)
+        model.overflow_expected(p, lines);
+      wait_ns(3000 + 100 * round);
+      fabric.release_posted();
+      wait_quiet();
+    end
 
     // Recovery: the next frame is written exactly
+    for (int p = 0; p < PORTS; p++)
+      post_descriptors(4 * p, 1);
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 1);
     for (int p = 0; p < PORTS; p++)
       send_frame(p, 0, 50 + p, 4, DT_RAW10, RAW10_640_WORDS);
     wait_quiet();
