@@ -78,9 +78,8 @@ set_max_delay -ignore_clock_latency 1000 -from [get_cells {*u_rx_fifo.g_entry*.e
 set_false_path -hold -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to $fifo_readers
 
 # Reset crossings
-# Each domain's reset is passed to the far side of the FIFOs through a
-# two-flop synchronizer.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx_clk] -to [get_cells {*u_rx_reset_core.stage[0]*}]
-set_false_path -hold -from [get_clocks rx_clk] -to [get_cells {*u_rx_reset_core.stage[0]*}]
+# The core reset is passed to the receive side of the FIFOs through a
+# two-flop synchronizer. In test mode the receive reset comes straight from
+# its port, so no receive register reaches the core side's synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
