@@ -102,6 +102,46 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,210
+   * - gated macro clocks, reset cells
+     - ca33714
+     - ca33714
+     - GDS
+     - -6.7
+     - -35.7
+     - 7.3
+     - 0
+     - 0
+     - not kept
+   * - core tree one delay cell
+     - 7504c37
+     - ca33714
+     - GDS
+     - 9.0
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - not kept
+   * - trial sign-off, ECO setup margin
+     - 47207ce
+     - ca33714
+     - GDS, sign-off FAIL
+     - 40.0
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 12,129
+   * - sign-off 4, ``make signoff`` at RTL freeze
+     - e1a9058
+     - ca33714
+     - GDS, SIGNOFF PASS
+     - 40.0
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 12,129
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -115,11 +155,11 @@ Records
 - ``route_congestion.rst``: global-route overflow over the buffer.
 - ``clock_and_extraction.rst``: extraction that the timer never saw, and the
   control outputs between the core and control trees.
-- ``signoff_1.rst``, ``signoff_2.rst`` and ``signoff_3.rst``: the full
-  sign-offs.
-- ``ir_drop.rst``: the static drop.
+- ``signoff_1.rst``, ``signoff_2.rst``, ``signoff_3.rst`` and
+  ``signoff_4.rst``: the full sign-offs, the last at RTL freeze.
+- ``ir_drop.rst``: the static drop, and how it closed.
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of sign-off 3 (M1 and M7), drawn by
+``layout.png`` is the final layout of sign-off 4 (M1 and M7), drawn by
 ``make picture`` with ``flow/picture.tcl``.

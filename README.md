@@ -14,83 +14,78 @@ cell list that the build derives from the installed kit.
 
 ## Targets and results
 
-Layout figures come from the second full sign-off (`make signoff` from a
-clean checkout of commit 8085e26, RTL of commit 4f8ea83; record in
-runs/signoff_2.rst). Bench figures come from `signoff run --only
-design,bench,coverage,mutants` on commit 6dee49d. The RTL has changed since
-the layout run (a synthesis-reading fix in the address generator, the
-CONS_IDX restart and the control reset release), so the layout figures are
-those of the earlier RTL until the next full run.
+The design is **signed off**: `SIGNOFF_RECORD=1 make signoff` from a clean
+checkout of commit e1a9058 (frozen RTL of commit ca33714) gave
+`SIGNOFF PASS` and all 104 of the project's own checks passed (record in
+runs/signoff_4.rst, figures in runs/signoff.csv). Every figure below comes
+from that run unless its row names another.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 24.5 / 57.0 ps | sign-off 2 |
-| setup slack, shift SS / FF | at least 0 | 506.8 / 763.5 ps | sign-off 2 |
-| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 31.5 / 7.1 ps | sign-off 2 |
-| hold slack, shift SS / FF | at least 0 | 19.9 / 2.7 ps | sign-off 2 |
-| core_clk insertion | at most 350 ps | 273 to 304 ps (SS) | sign-off 2, own clock script |
-| ctl_clk insertion | at most 420 ps | 303 to 324 ps (SS) | sign-off 2, own clock script |
-| skew per domain, core / control / receive | at most 80 ps | 30.8 / 20.9 / 6.1 ps (SS) | sign-off 2, own clock script |
-| SLVT share of instances | at most 35% | 4.9% | sign-off 2, own check |
-| instances outside the approved list | 0 | 0, list rebuilt from the kit | sign-off 2, own check |
-| starting utilization | 54% | 54.00% (core 193.05 x 119.34 um, die 197.15 x 123.66 um); 67.1% after routing | sign-off 2 |
-| signal layers | M1 to M7, M8 and M9 power only | met (routing check) | sign-off 2 |
-| static IR drop | at most 2% per rail | 6.72% VDD, 6.66% VSS (open) | sign-off 2 |
-| scan chains | at most 600 flops, one domain each | 40 chains, each within 600 (own check passed) | sign-off 2, own check |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 40.0 / 72.8 ps (outputs), 69.2 / 378.9 ps (registers) | sign-off slack |
+| setup slack, shift SS / FF | at least 0 | 476.9 / 749.1 ps | sign-off slack |
+| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 29.8 / 5.6 ps | sign-off slack |
+| hold slack, shift SS / FF | at least 0 | 29.8 / 7.0 ps | sign-off slack |
+| core_clk insertion | at most 350 ps | 250.5 to 283.3 ps (SS) | own clock check |
+| ctl_clk insertion | at most 420 ps | 299.2 to 321.3 ps (SS) | own clock check |
+| skew per domain, core / control / receive | at most 80 ps | 32.8 / 22.1 / 5.6 ps (SS) | own clock check |
+| SLVT share of instances | at most 35% | 4.1% (3,248 of 78,283) | own check |
+| instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
+| starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; core 193.158 x 119.340 um, die 197.262 x 123.660 um (1.595:1) | own floorplan check |
+| signal layers | M1 to M7, M8 and M9 power only | met | sign-off routing |
+| static IR drop | at most 2% per rail | 1.29% VDD, 1.07% VSS at 49.4 mW (estimate, SRAM figures) | sign-off ir |
+| scan chains | at most 600 flops, one domain each | 40 chains of at most 500, each flushed on the routed netlist | own checks |
 | four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.78 Gb/s | bench, workload |
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
-| ready to header | at most 9 cycles | 4 cycles worst (unit bench), 5 at idle (assertion in egress) | tests/egress_latency_tb.sv |
-| routing and DRC | no violation | 0 router markers, DRC and LVS clean | sign-off 2 |
-| cells | about 48,000 | 61,888 logic cells after synthesis, 79,038 placed | sign-off 2 |
-| coverage | 90% of lines and branches | passed | bench run on 6dee49d |
-| mutants | 85% of 30, 70% of 20 in control | 24 of 30 (open); control passed | CI run on 2e9324a |
+| ready to header | at most 9 cycles | 4 cycles worst (unit bench), assertion in egress | tests/egress_latency_tb.sv, in CI |
+| routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
+| cells | about 48,000 | 61,816 after synthesis, 61,713 at sign-off (buffers and ties aside) | sign-off size |
+| coverage | 90% of lines and branches | 98.9% lines, 98.7% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | sign-off mutants |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`, checked by own script | own check |
 
+Figures that touch the SRAM macros (timing through them, power and IR drop)
+are estimates: the macros have typical views only, derated in the
+constraints, and their power is the stand-in Liberty plus the
+specification's estimates.
 
 ## What is closed and what is open
-
-The design is **not signed off**: the third full sign-off (commit f4b08f3)
-ended SIGNOFF OPEN, with mutants, crossings, IR drop and the record open in
-signoff/pending with their figures.
 
 Closed:
 
 - Specification, interface, integration notes and the review table in doc/.
+  RTL freeze is declared in the specification with the outline above.
 - The descriptor-fetch Murphi models (`make model`, about 7 minutes).
 - Full-size RTL of every unit, with two packers (the fewest that carry four
   RAW10 ports), and its unit benches.
-- The self-checking top-level bench: all 12 runs pass, coverage passes.
+- The self-checking top-level bench: 12 runs pass, coverage and mutants pass.
 - Constraints for the functional and shift modes, the approved cell list,
   synthesis, floorplan, power grid, scan (40 chains), placement, clock tree,
-  routing, ECO stage, fill and GDS, all from `make`.
-- Timing in both modes at SS and FF, clock insertion and skew, routing,
-  DRC, LVS, equivalence and gate-level simulation on the routed design of
-  sign-off 2.
-- CI: `bash .ci/run` passes on a clean clone (11 steps, 9 to 14 minutes, most of it the mutants).
+  routing, ECO stage, fill, GDS and hand-off views, all from `make`.
+- Sign-off in both modes at SS and FF: `SIGNOFF PASS` with an empty
+  signoff/pending, and runs/signoff.csv recorded.
+- CI: `bash .ci/run` passes on a clean clone (11 steps, about 10 minutes).
 
-Open:
+Open, or thin:
 
-- Static IR drop is 6.7% against 2%. The SRAM macros draw 90 mW at
-  sign-off (their Liberty power plus the specification's estimates), against
-  the 55 mW the grid and bumps were planned for. A denser M7 strap pitch
-  took VDD to 5.58% and left VSS at 6.97% in the third sign-off
-  (runs/signoff_3.rst, which ended SIGNOFF OPEN with every miss listed);
-  more grid or bumps are needed.
-- Crossings: the reset port reaches the enables of 3,273 clock gates
-  through the test-mode reset bypass.
-- Mutants: 24 of 30 caught against a bar of 26; the survivors need sharper
-  bench checks.
-- The design has 61,888 logic cells against the planned 48,000. The
-  register count is the cause (19,747 scan flops, against the 12,000 the
-  plan expected: the address generator's chunk table, the per-stream
-  configuration and ring registers, and the descriptor engine's ring bases).
-  Nothing was padded or cut.
-- The context RAMs hold each stream's next-line placement and its frame
-  identity, not separate contexts of the active and the next frame.
-- RTL freeze is not declared yet, so the outline is not fixed.
-- Hand-off views (LEF abstract, Liberty timing model per corner) are not
-  built yet; GDS, netlist, SPEF and SDC are.
-- No run with `--record` has written runs/signoff.csv.
-
+- The design has 61,816 cells after synthesis against the planned 48,000.
+  Registers are the cause (19,748 against the plan's 12,000: the address
+  generator's chunk table and per-stream state, the per-stream
+  configuration and counters, the descriptor engine's per-stream state).
+  Nothing was padded or cut, and the frozen outline is sized from this
+  netlist.
+- The context RAMs hold one frame's context in two entries (next-line
+  placement and frame identity), not separate contexts of the active and
+  the next frame, because a second frame context is never live in this
+  design. The specification gives the reason.
+- Hold at FF has 5.6 ps of slack and the worst slew is 0.317 ns against
+  0.32 ns. Both pass with little margin.
+- Four mutants survive. One changes only test mode; the other three are
+  believed invisible at the ports from reading the RTL, which was not proved.
+- In zero-delay simulation the control domain sees core flops that change on
+  a `ctl_clk` edge one cycle early, because `ctl_clk` comes from a flop. The
+  reset and port-enable paths avoid those edges, and the status levels are
+  harmless.
 
 ## Documents
 
@@ -117,5 +112,6 @@ never committed.
 | `bash .ci/run` | the test command: sign-off of the sources and bench, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
 | `make place` | approved cell list, synthesis, floorplan, power grid, scan swap, placement and scan stitch |
 | `make finish` | clock tree, routing, fill and the final database, netlist and GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, SPEF and SDC |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the full sign-off and the project's own checks (`SIGNOFF_RECORD=1` renews runs/signoff.csv) |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
