@@ -79,9 +79,8 @@ set cts_max_skew 50
 set divider_master DFFHQNx3_ASAP7_75t_L
 set divider_inverter_master INVx4_ASAP7_75t_SL
 set core_delay_master BUFx4_ASAP7_75t_SL
-# One cell leaves the core tree about 10 ps behind the control tree at SS.
-# With two it was 28 ps behind, and port_enable's AXI outputs, which have
-# one core cycle less the 0.8 ns budget, missed by 14 ps.
+# With two cells, port_enable's AXI outputs, which have one core cycle less
+# the 0.8 ns budget, missed setup by 14 ps after routing. With one they meet.
 set core_delay_cells 1
 set hold_margin 10
 
