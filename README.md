@@ -18,7 +18,8 @@ The design is **signed off**: `SIGNOFF_RECORD=1 make signoff` from a clean
 checkout of commit e1a9058 (frozen RTL of commit ca33714) gave
 `SIGNOFF PASS` and all 104 of the project's own checks passed (record in
 runs/signoff_4.rst, figures in runs/signoff.csv). Every figure below comes
-from that run unless its row names another.
+from that run unless its row names another. Later commits changed only
+documents, comments and the tools' step table.
 
 | target | specification | measured | source |
 |---|---|---|---|
