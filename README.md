@@ -55,7 +55,9 @@ specification's estimates.
 Closed:
 
 - Specification, interface, integration notes and the review table in doc/.
-  RTL freeze is declared in the specification with the outline above.
+- RTL freeze, declared at commit ca33714, with the outline above fixed from
+  then on (the specification's RTL freeze and Outline sections). Later RTL
+  changes need a reason from a report, a review finding or a failing test.
 - The descriptor-fetch Murphi models (`make model`, about 7 minutes).
 - Full-size RTL of every unit, with two packers (the fewest that carry four
   RAW10 ports), and its unit benches.
