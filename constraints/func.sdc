@@ -89,9 +89,9 @@ set_output_delay {*}$outside -max 800 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
 # Reset ports
-# Both resets are asserted asynchronously. Each is bounded from its pin,
-# through its synchronizer's first stage and the gates that synthesis made
-# of the test-mode bypass, and hold has no meaning on an asynchronous pin. The zero input delay only
+# Both resets are asserted asynchronously. Each is bounded from its pin to
+# its synchronizer's first stage, the only register it reaches with
+# test_mode = 0, and hold has no meaning on an asynchronous pin. The zero input delay only
 # gives the bound a start; the maximum delay sets the time.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]

@@ -117,3 +117,55 @@ of core insertion, about 0.55 ns on the completion path, over 350 ps of margin
 on the port budgets, the scan chain count, egress capacity (28.4 GB/s against
 8 GB/s), the memory sizes, 4 KB splits on beat boundaries, five to six cycles
 from ready to header, and the packer assignment.
+
+Review of the changes at RTL freeze
+-----------------------------------
+
+The last changes before RTL freeze altered the clock structure (a clock
+gate on every SRAM port, the test-mode reset bypass as a cell) and the power
+plan (bump alignment, feed points along each pad), so they were reviewed
+the same way by a reader who had no part in them. That reader worked the
+cases on the signed-off layout of sign-off 4 with static timing and found
+four faults, all in the documents and comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The power plan and the integration notes said the outermost bump pads lie partly outside the die. With 16 um pads centred at 12.5 + 50i um (VSS) and 37.5 + 50i um (VDD), every pad lies inside the 197.262 x 123.660 um die, the nearest 1.76 um from the east edge.
+     - minor
+     - Both documents corrected.
+     - ``signoff/csidma.bumps.toml``, 9 points on each of two straps under every pad
+   * - F2
+     - The power plan gave 2.6 W/mm2 from the die before the freeze (0.0212 mm2). On the frozen die of 0.0244 mm2, 55 mW is 2.3 W/mm2.
+     - minor
+     - Figure recomputed.
+     - sign-off ir on sign-off 4
+   * - F3
+     - The clock plan and ``flow/cts.tcl`` said the delay buffer ahead of the core root takes back most of the control tree's lag. It is about 28 ps at SS, and in sign-off 4 the control leaves still trail the core leaves by about 43 ps on the means.
+     - minor
+     - Both now say the buffer count is set for the setup and hold window of the AXI4-Lite outputs that ``port_enable`` gates, and give the remaining gap.
+     - sign-off slack, output setup and hold in func at SS and FF
+   * - F4
+     - A comment in ``constraints/func.sdc`` said the reset bound passes the gates that synthesis made of the test-mode bypass. With the bypass as an AO22 cell and ``test_mode`` = 0, each reset pin reaches only its synchronizer's first stage.
+     - minor
+     - Comment corrected.
+     - sign-off crossings and exceptions
+
+The reader also checked and found these to hold: setup at every new clock
+gate's enable (at least 244 ps at SS, although each gate's clock arrives 80
+to 100 ps before the flops that launch its enable), hold at the macro pins
+(at least 101 ps at SS), that none of the new gates is SLVT, write-to-read
+forwarding across the separate write and read clocks of a buffer macro,
+read data that must hold while a macro's clock is stopped, scan shift with
+every gate open, the power figures before and after gating, the polarity and
+the static selects of all six reset bypass cells, the reset assertion and
+release cycles of the interface specification, and the pad counts. The
+reader noted that the drop percentages are taken against 0.70 V, and the
+power plan now gives them against 0.63 V as well.

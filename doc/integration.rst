@@ -115,8 +115,8 @@ bumps directly above it. Each rail has a 16 um pad on a 50 um pitch, with
 ``VSS`` offset from ``VDD`` by 25 um in both directions. The block must sit on
 the chip's bump grid with ``VSS`` pads centred at (12.5 + 50i, 12.5 + 50j) um
 from the die's southwest corner and ``VDD`` pads at (37.5 + 50i, 37.5 + 50j)
-um. That gives twelve ``VSS`` pads and eight ``VDD`` pads over the die, the
-outermost ones partly outside it, and each pad joins every M9 strap of its
+um. That gives twelve ``VSS`` pads and eight ``VDD`` pads over the die, all
+of them wholly inside it, and each pad joins every M9 strap of its
 rail under it. If the chip's bump grid falls differently over the block, the
 block's IR-drop run must be repeated with the real positions.
 

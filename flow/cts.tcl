@@ -84,9 +84,9 @@ foreach {inst pin} [list $divider CLK $test_mux B1] {
 # Core tree delay
 # The control tree starts behind the divider and the test mux, some 75 ps
 # after the core tree at SS. A chain of buffers ahead of the core tree's
-# root buffer takes most of that back, so that the paths between the two
-# domains, such as the AXI outputs that port_enable gates, keep their
-# setup and hold windows.
+# root buffer takes part of that back. Its length is set for the setup and
+# hold window of the AXI outputs that port_enable gates, not to balance the
+# two trees.
 set root_buffer ""
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {

@@ -99,7 +99,8 @@ bump file of commit e0d1478:
      - 1.07%
 
 The worst points are now at the buffer macros of bank 1 (9.0 mV at lane 2,
-7.5 mV at lane 3), and the drop in the cells alone was about 1.8% before the
-gating, so the block keeps about 0.7 points of the 2% as margin. The macro
+7.5 mV at lane 3). Sign-off takes the percentage against the 0.70 V of its
+typical power corner. Against the 0.63 V of the SS corner the same drops are
+1.43% and 1.19%, which leaves about 0.57 points of the 2% as margin. The macro
 figures are estimates, since they rest on the stand-in Liberty and the
 specification's SRAM figures.
