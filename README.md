@@ -34,7 +34,7 @@ documents, comments and the tools' step table.
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
 | starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; core 193.158 x 119.340 um, die 197.262 x 123.660 um (1.595:1) | own floorplan check |
 | signal layers | M1 to M7, M8 and M9 power only | met | sign-off routing |
-| static IR drop | at most 2% per rail | 1.29% VDD, 1.07% VSS at 49.4 mW (estimate, SRAM figures) | sign-off ir |
+| static IR drop | at most 2% per rail | 1.29% VDD, 1.07% VSS of 0.70 V at 49.4 mW (1.43% and 1.19% of 0.63 V); estimate, SRAM figures | sign-off ir |
 | scan chains | at most 600 flops, one domain each | 40 chains of at most 500, each flushed on the routed netlist | own checks |
 | four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.78 Gb/s | bench, workload |
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
