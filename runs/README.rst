@@ -142,6 +142,16 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,129
+   * - sign-off 4 repeated after the review
+     - 2a438ad
+     - ca33714
+     - GDS, SIGNOFF PASS, record passed
+     - 40.0
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 12,129
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the

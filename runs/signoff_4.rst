@@ -13,6 +13,14 @@ about 21 minutes. It ended::
 ``signoff/pending`` was empty for this run. The record check wrote its 16
 figures to ``runs/signoff.csv``, which is committed from this run.
 
+After the review of the late changes had corrected documents and comments,
+``make signoff`` ran again from a clean checkout of commit 2a438ad, without
+``--record``. It gave the same figures and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks: 104 passed, 0 failed, 0 pending
+
 What changed since sign-off 3
 -----------------------------
 

@@ -19,7 +19,9 @@ checkout of commit e1a9058 (frozen RTL of commit ca33714) gave
 `SIGNOFF PASS` and all 104 of the project's own checks passed (record in
 runs/signoff_4.rst, figures in runs/signoff.csv). Every figure below comes
 from that run unless its row names another. Later commits changed only
-documents, comments and the tools' step table.
+documents, comments and the tools' step table, and `make signoff` from a
+clean checkout of commit 2a438ad gave `SIGNOFF PASS` again with the same
+figures, its record check passing against runs/signoff.csv.
 
 | target | specification | measured | source |
 |---|---|---|---|
