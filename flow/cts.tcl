@@ -62,7 +62,7 @@ check_placement -verbose
 # The moved cells' data inputs, such as the test mode select, now come from
 # far away and need their slew repaired
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # Tree

@@ -50,7 +50,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [llength [$block getInsts]]
   global_route -start_incremental
   if {"design" in $failing} {
-    repair_design
+    repair_design -slew_margin $slew_margin
   }
   if {"hold" in $failing} {
     repair_timing -hold -hold_margin $eco_hold_margin

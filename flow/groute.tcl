@@ -12,7 +12,7 @@ file delete -force $layout_dir/congestion.rpt $layout_dir/congestion_after_repai
 global_route -congestion_report_file $layout_dir/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

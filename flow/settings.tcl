@@ -68,6 +68,11 @@ set crossing_adjustment 0.10
 
 # Placement
 set place_density 0.62
+# One buffer in front of each macro pin on a net shared by several macros
+set macro_branch_buffer BUFx2_ASAP7_75t_L
+# Slew repair keeps 10% of each limit in hand, so that the extracted wires
+# of the later stages stay under the limit
+set slew_margin 10
 
 # Clock tree
 # Clock buffers may be SLVT; the platform's clock wire value is far above M5's
