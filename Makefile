@@ -96,11 +96,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
 
 # Hand-off views: the abstract, a timing model for each corner in the
-# functional mode, and the layout, routed netlist, parasitics and constraints
-# under plain names. Each corner's model is written in a session of its own.
+# functional mode, the scan chains, and the layout, routed netlist, parasitics
+# and constraints under plain names. Each corner's model is written in a
+# session of its own.
 VIEWS_DIR = $(BUILD)/views
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .v .spef _func.sdc _shift.sdc)
-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib $(VIEW_COPIES)
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
+  $(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt $(VIEW_COPIES)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/load.tcl flow/settings.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -113,6 +115,12 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/lo
 	VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
 	grep -h '^flow:' $(VIEWS_DIR)/model_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt: $(LAYOUT_DIR)/final.odb flow/scan_chains.tcl flow/load.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/scan_chains.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/scan_chains.log; exit 1; }
+	grep -h '^flow:' $(VIEWS_DIR)/scan_chains.log | tail -1
 
 $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP)%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -148,11 +156,12 @@ picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The sign-off scripts, each seen to fail on a bad input
-test-own-checks: $(LAYOUT_DIR)/final.gds
-	PNR_CMD="$(PNR_CMD)" SCAN_SIM_CMD="$(SCAN_SIM_CMD)" bash tests/own_checks.sh
+test-own-checks: $(LAYOUT_DIR)/final.gds views
+	SCAN_SIM_CMD="$(SCAN_SIM_CMD)" bash tests/own_checks.sh
 
 # From a clean checkout: the whole flow to GDS, the project's own checks
-# and the sign-off command, judged against signoff/pending
+# and the sign-off command, judged against signoff/pending.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, SIGNOFF_RELEASE=1 signs off a release.
 signoff: $(LAYOUT_DIR)/final.gds views
 	PNR_CMD="$(PNR_CMD)" SCAN_SIM_CMD="$(SCAN_SIM_CMD)" BUILD=$(BUILD) THREADS=$(THREADS) \
 	  bash signoff/checks/run.sh

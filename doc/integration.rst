@@ -146,9 +146,64 @@ Scan
      - 40 chains of at most 600 flops
 
 Each chain holds one clock domain. The core and control chains shift on
-``core_clk`` and the receive chains on ``rx_clk``, both at 100 MHz, and the
-chain-to-domain assignment is read from the scan-inserted netlist. The clock
-divider flop is not scanned.
+``core_clk`` and the receive chains on ``rx_clk``, both at 100 MHz. The
+clock divider flop is not scanned.
+
+Scan test
+---------
+
+The chains are described in ``csidma_scan.txt``, which ``make views`` writes
+from the final database beside the other views. We chose a plain table over
+SCANDEF because SCANDEF has no field for the clock that shifts a chain or for
+the inversions along it, and the tester needs both.
+
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
+``core_rst_n`` and ``rx_rst_n`` high. ``core_clk`` then shifts the core and
+control chains, because the divider's test mux passes it to the control
+domain, and ``rx_clk`` shifts the receive chains, both at 100 MHz. Each
+rising edge moves every chain of that clock on by one flop. For capture,
+``scan_en`` goes to 0 while ``test_mode`` and the resets stay as they were.
+Since ``core_clk`` and ``rx_clk`` are asynchronous in function, a capture
+cycle should pulse only one of them.
+
+ASAP7's scan flop has a QN output only, and the next flop's SI takes that QN,
+so every flop passes on the complement of what it took in. The timing repair
+has also put pairs of inverters on a few links. The file counts every
+inversion, flops included. A bit applied at ``scan_in`` comes out at
+``scan_out`` after as many shift cycles as the chain has flops, inverted if
+the chain's count is odd. For example, a chain of 481 flops with an inverter
+pair after its last flop counts 483 inversions, so ``scan_out`` gives the
+complement of the bit applied 481 cycles earlier. In the same way a flop
+loads the ``scan_in`` bit inverted when its own count is odd.
+
+The file has one ``chain`` row for each chain and then one ``flop`` row for
+each scan flop, in shift order from ``scan_in`` to ``scan_out``. Fields are
+separated by spaces, lines that begin with ``#`` are comments, and instance
+names are those of the routed netlist without the escape character.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - fields, in order
+   * - ``chain``
+     - chain number, ``scan_in`` bit, ``scan_out`` bit, clock domain
+       (``core_clk``, ``ctl_clk`` or ``rx_clk``), the port clock that shifts
+       it, length in flops, inversions from ``scan_in`` to ``scan_out``, first
+       flop (next to ``scan_in``), last flop (next to ``scan_out``)
+   * - ``flop``
+     - chain number, position (1 next to ``scan_in``), inversions from
+       ``scan_in`` to the flop's SI pin, instance
+
+A chain and its first two flops, from one build::
+
+  chain 37 scan_in[37] scan_out[37] rx_clk rx_clk 481 483 g_port[3].u_rx_fifo.g_entry[4].entry[32]$_DFF_P_ g_port[2].u_rx_fifo.g_entry[3].entry[21]$_DFF_P_
+  flop 37 1 0 g_port[3].u_rx_fifo.g_entry[4].entry[32]$_DFF_P_
+  flop 37 2 1 g_port[3].u_rx_fifo.g_entry[4].entry[33]$_DFF_P_
+
+``make signoff`` checks the file against the routed netlist (ports, flops,
+lengths and each chain's domain) and runs the scan shift simulation of the
+routed netlist from its chain rows.
 
 Hand-off views
 --------------
@@ -181,6 +236,9 @@ committed.
    * - ``csidma.spef``
      - parasitics extracted from the routed layout
      - one extraction, used at both corners
+   * - ``csidma_scan.txt``
+     - the scan chains: ports, domain, shift clock, length, inversions and flops in shift order (section Scan test)
+     - shift
    * - ``csidma_func.sdc``, ``csidma_shift.sdc``
      - the block's constraints as the flow wrote them, with the port budgets resolved against this layout
      - SS, functional and shift

@@ -3,7 +3,7 @@
 # make (test-own-checks) on a finished layout.
 set -u
 cd "$(dirname "$0")/.."
-: "${PNR_CMD:?run from make}" "${SCAN_SIM_CMD:?run from make}" "${LAYOUT_DIR:?run from make}"
+: "${SCAN_SIM_CMD:?run from make}" "${LAYOUT_DIR:?run from make}"
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -60,9 +60,9 @@ tclsh signoff/checks/cells.tcl "$work/bad.v" "$CELLS_DIR" > "$work/cells.log" 2>
 expect_fail cells/approved '^FAIL cells/approved' "$work/cells.log" $?
 expect_fail cells/slvt '^FAIL slvt/share' "$work/cells.log" 1
 
-# Scan shift: chain lengths one flop off
-CHECK_STAGE=final $PNR_CMD flow/check_floorplan.tcl > "$work/floorplan.log" 2>&1
-grep -E '^chain ' "$work/floorplan.log" | awk '{ $4 = $4 + 1; print }' > "$work/chains.txt"
+# Scan shift: the scan chain view with one chain a flop too long
+views=${VIEWS_DIR:-$(dirname "$LAYOUT_DIR")/views}
+awk '$1 == "chain" && $2 == 0 { $7 = $7 + 1 } { print }' "$views/csidma_scan.txt" > "$work/chains.txt"
 if tclsh signoff/checks/scan_shift.tcl "$LAYOUT_DIR/final.v" "$work/chains.txt" "$work/scan" > "$work/scan.log" 2>&1; then
   $SCAN_SIM_CMD "$work/scan/scan_shift_tb.sv" "$work/scan/cells.v" "$LAYOUT_DIR/final.v" rtl/macros/*.v \
     >> "$work/scan.log" 2>&1

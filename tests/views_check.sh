@@ -70,5 +70,25 @@ fresh_copy csidma.spef
 : > "$work/views/csidma.spef"
 expect_fail empty_spef '^FAIL views/files'
 
+# Scan chain views: one chain a flop longer than the netlist's, a flop name
+# the netlist lacks, two chains on one scan_out, a receive chain given as core
+fresh_copy csidma_scan.txt
+awk '$1 == "chain" && $2 == 0 { $7 = $7 + 1 } { print }' "$views/csidma_scan.txt" > "$work/views/csidma_scan.txt"
+expect_fail scan_length '^FAIL views/scan/chains.*chain 0 has length'
+
+fresh_copy csidma_scan.txt
+awk '$1 == "flop" && $2 == 1 && $3 == 100 { $5 = $5 "_renamed" } { print }' "$views/csidma_scan.txt" \
+  > "$work/views/csidma_scan.txt"
+expect_fail scan_flop_name '^FAIL views/scan/chains.*_renamed, no scan flop'
+
+fresh_copy csidma_scan.txt
+awk '$1 == "chain" && $2 == 1 { $4 = "scan_out[0]" } { print }' "$views/csidma_scan.txt" > "$work/views/csidma_scan.txt"
+expect_fail scan_ports '^FAIL views/scan/ports.*scan_out\[0\] on chains 0 and 1'
+
+fresh_copy csidma_scan.txt
+awk '$1 == "chain" && $5 == "rx_clk" && !done { $5 = "core_clk"; $6 = "core_clk"; done = 1 } { print }' \
+  "$views/csidma_scan.txt" > "$work/views/csidma_scan.txt"
+expect_fail scan_domain '^FAIL views/scan/chains.*has flops of rx_clk'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -50,11 +50,11 @@ collect views "$log" $?
 log=$out/floorplan.log
 CHECK_STAGE=final timeout 1800 $PNR_CMD flow/check_floorplan.tcl > "$log" 2>&1
 collect floorplan "$log" $? floorplan/
-grep -E '^chain ' "$log" > "$out/chains.txt"
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlist, as the scan chain
+# view describes them
 log=$out/scan_shift.log
-if timeout 600 tclsh signoff/checks/scan_shift.tcl "$LAYOUT_DIR/final.v" "$out/chains.txt" "$out/scan" > "$log" 2>&1 &&
+if timeout 600 tclsh signoff/checks/scan_shift.tcl "$LAYOUT_DIR/final.v" "$BUILD/views/csidma_scan.txt" "$out/scan" > "$log" 2>&1 &&
    timeout 3600 $SCAN_SIM_CMD "$out/scan/scan_shift_tb.sv" "$out/scan/cells.v" "$LAYOUT_DIR/final.v" \
      rtl/macros/*.v >> "$log" 2>&1 &&
    grep -q '^scan_shift: PASS' "$log"; then
@@ -84,8 +84,10 @@ while read -r verdict name rest; do
 done < "$results"
 passed=$(grep -c '^PASS ' "$results")
 
-# The sign-off command, in full. SIGNOFF_RECORD=1 renews runs/signoff.csv.
-signoff run signoff/csidma.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} > "$out/signoff.log" 2>&1
+# The sign-off command, in full. SIGNOFF_RECORD=1 renews runs/signoff.csv,
+# and SIGNOFF_RELEASE=1 applies the release bars.
+signoff run signoff/csidma.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
+  > "$out/signoff.log" 2>&1
 verdict=$(tail -1 "$out/signoff.log")
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$out/signoff.log" | cut -c1-160
 echo "$verdict"

@@ -42,7 +42,8 @@ proc summary {names} {
 }
 
 # Every view in place
-set files [list $top.gds $top.lef ${top}_ss.lib ${top}_ff.lib $top.v $top.spef ${top}_func.sdc ${top}_shift.sdc]
+set files [list $top.gds $top.lef ${top}_ss.lib ${top}_ff.lib $top.v $top.spef ${top}_func.sdc ${top}_shift.sdc \
+  ${top}_scan.txt]
 set absent {}
 foreach name $files {
   if {![file exists $views_dir/$name] || [file size $views_dir/$name] == 0} {
@@ -185,6 +186,161 @@ foreach slow_row $slow fast_row $fast {
 set ok [expr {$ok && $compared > 0}]
 set detail "[llength $slow] arcs at SS, [llength $fast] at FF, $compared entries compared, $example"
 result $ok clock_to_output/fab_tx_valid $detail
+
+# Scan chain view against the routed netlist: ports, flops, lengths and
+# each chain's clock domain, traced from the flops' clock pins
+set chain_max 600
+# Test mode shifts the control domain on core_clk
+set shift_clock {core_clk core_clk ctl_clk core_clk rx_clk rx_clk}
+
+proc plain_name {name} {
+  return [string trim [string trimleft [string trim $name] \\]]
+}
+
+# Scan flops and the clock tree's cells of the netlist
+set scan_clock {}
+set clock_source {}
+foreach statement [split [read_text $views_dir/$top.v] ";"] {
+  if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> cell name body]} {
+    continue
+  }
+  set name [plain_name $name]
+  set pins {}
+  foreach {-> pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+    dict set pins $pin [plain_name $net]
+  }
+  set pins [dict merge {A "" Y "" CLK "" GCLK ""} $pins]
+  if {[string match SDF* $cell]} {
+    dict set scan_clock $name [dict get $pins CLK]
+  } elseif {[string match *u_divider.u_test_mux $name]} {
+    dict set clock_source [dict get $pins Y] ctl_clk
+  } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+    dict set clock_source [dict get $pins Y] [list [dict get $pins A]]
+  } elseif {[string match ICG* $cell]} {
+    dict set clock_source [dict get $pins GCLK] [list [dict get $pins CLK]]
+  }
+}
+
+# A clock net's domain: its port, or the control clock behind the divider
+proc domain_of {net} {
+  global clock_source
+  for {set step 0} {$step < 100} {incr step} {
+    if {$net in {core_clk rx_clk}} {
+      return $net
+    }
+    if {![dict exists $clock_source $net]} {
+      return "none"
+    }
+    set source [dict get $clock_source $net]
+    if {$source eq "ctl_clk"} {
+      return ctl_clk
+    }
+    set net [lindex $source 0]
+  }
+  return "none"
+}
+
+# Rows of the view
+set chains {}
+set flops {}
+set unread {}
+foreach line [split [read_text $views_dir/${top}_scan.txt] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\w+) (\w+) (\d+) (\d+) (\S+) (\S+)$} $line -> chain \
+      scan_in scan_out domain clock length inversions first last]} {
+    lappend chains [list $chain $scan_in $scan_out $domain $clock $length $first $last]
+  } elseif {[regexp {^flop (\d+) (\d+) (\d+) (\S+)$} $line -> chain position inversions name]} {
+    dict lappend flops $chain [list $position $name]
+  } else {
+    lappend unread $line
+  }
+}
+result [expr {[llength $unread] == 0 && [llength $chains] > 0}] scan/rows \
+  "[llength $chains] chains, unreadable lines: [summary $unread]"
+
+# Each scan port on exactly one chain
+set port_bits {}
+foreach port $ports {
+  dict set port_bits $port 1
+}
+set used {}
+set problems {}
+foreach chain $chains {
+  lassign $chain number scan_in scan_out
+  foreach port [list $scan_in $scan_out] {
+    if {![dict exists $port_bits $port]} {
+      lappend problems "chain $number has no port $port"
+    } elseif {[dict exists $used $port]} {
+      lappend problems "$port on chains [dict get $used $port] and $number"
+    }
+    dict set used $port $number
+  }
+  if {![string match {scan_in\[*} $scan_in] || ![string match {scan_out\[*} $scan_out]} {
+    lappend problems "chain $number runs from $scan_in to $scan_out"
+  }
+}
+foreach port $ports {
+  if {[regexp {^scan_(in|out)\[} $port] && ![dict exists $used $port]} {
+    lappend problems "$port on no chain"
+  }
+}
+result [expr {[llength $problems] == 0}] scan/ports \
+  "[dict size $used] scan ports on chains, problems: [summary $problems]"
+
+# Flops, lengths and domains
+set problems {}
+set listed {}
+set total 0
+set longest 0
+foreach chain $chains {
+  lassign $chain number scan_in scan_out domain clock length first last
+  incr total $length
+  set longest [expr {max($longest, $length)}]
+  if {$length > $chain_max} {
+    lappend problems "chain $number holds $length flops"
+  }
+  set members {}
+  if {[dict exists $flops $number]} {
+    set members [lsort -integer -index 0 [dict get $flops $number]]
+  }
+  set positions [lmap member $members {lindex $member 0}]
+  set names [lmap member $members {lindex $member 1}]
+  set expected {}
+  for {set position 1} {$position <= $length} {incr position} {
+    lappend expected $position
+  }
+  if {$positions ne $expected} {
+    lappend problems "chain $number has length $length and [llength $names] flops at positions [lindex $positions 0] to [lindex $positions end]"
+  }
+  foreach {end name} [list first $first last $last] {
+    if {![dict exists $scan_clock $name]} {
+      lappend problems "$end flop of chain $number is no scan flop: $name"
+    }
+  }
+  if {[lindex $names 0] ne $first || [lindex $names end] ne $last} {
+    lappend problems "chain $number starts or ends on other flops than its list"
+  }
+  set domains {}
+  foreach name $names {
+    if {[dict exists $listed $name]} {
+      lappend problems "$name on chains [dict get $listed $name] and $number"
+    }
+    dict set listed $name $number
+    if {![dict exists $scan_clock $name]} {
+      lappend problems "chain $number lists $name, no scan flop"
+      continue
+    }
+    lappend domains [domain_of [dict get $scan_clock $name]]
+  }
+  set domains [lsort -unique $domains]
+  if {$domains ne [list $domain] || ![dict exists $shift_clock $domain] || [dict get $shift_clock $domain] ne $clock} {
+    lappend problems "chain $number of $domain shifted by $clock has flops of $domains"
+  }
+}
+result [expr {[llength $problems] == 0 && $total == [dict size $scan_clock]}] scan/chains \
+  "$total flops on [llength $chains] chains of at most $longest, [dict size $scan_clock] scan flops in the netlist, problems: [summary $problems]"
 
 puts "views: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
