@@ -149,11 +149,12 @@ early: $(LAYOUT_DIR)/place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
-# Layout picture of the final DEF for runs/, drawn by OpenROAD
-picture: $(LAYOUT_DIR)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=runs/layout.png \
-	  PICTURE_WIDTH=640 PICTURE_LAYERS="M1 M7" openroad -exit -no_splash flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+# Layout picture of the final DEF for runs/, cells coloured by unit, drawn by KLayout
+picture: $(LAYOUT_DIR)/final.odb flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd in_def=$(LAYOUT_DIR)/final.def -rd out_png=runs/layout.png \
+	  -rd platform=$(PLATFORM) -rd macros="$(MACROS)" -r flow/picture.py > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	grep -h '^picture:' $(LAYOUT_DIR)/picture.log
 
 # The sign-off scripts, each seen to fail on a bad input
 test-own-checks: $(LAYOUT_DIR)/final.gds views
