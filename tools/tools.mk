@@ -42,3 +42,12 @@ define SYNTH_LOG_EXCERPT
   grep -E '^(Note|Warning): \[(FLOW-04[0-7]|PROOF-001|MAP-008)\]' $(SYNTH_DIR)/synth.log; \
   grep -v '^#' $(SYNTH_DIR)/results.txt; cat $(SYNTH_DIR)/cell_count.txt; } > tools/synth_log.txt
 endef
+
+# Every command that the build, sign-off and CI call
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) openroad klayout verilator tclsh signoff
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done; echo "tools-check: $(words $(TOOL_COMMANDS)) commands installed"
