@@ -25,7 +25,7 @@ include tools/scan.mk
 # Read by the layout scripts
 export DESIGN_TOP CELLS_DIR SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC MACROS
 
-.PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds views layout signoff early bench \
+.PHONY: bumps synth-log all cells synth floorplan place cts groute route eco finish gds views signoff early bench \
   model equiv check-floorplan test-check-floorplan test-own-checks picture test-cells test-flow-guards ci-flow ci clean
 
 all: gds
@@ -168,12 +168,7 @@ signoff: $(LAYOUT_DIR)/final.gds views
 	  bash signoff/checks/run.sh
 
 # Protocol models, whose own make include defines the target
-ifneq ($(wildcard model/model.mk),)
 include model/model.mk
-else
-model:
-	@echo "model: model/model.mk is not there yet"; exit 1
-endif
 
 # What CI runs of the flow: through placement, proof, early sign-off, floorplan check
 ci-flow: test-cells test-flow-guards place equiv early check-floorplan test-check-floorplan

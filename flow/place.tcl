@@ -15,7 +15,6 @@ buffer_ports -inputs -outputs
 # hold delay at every corner, and hold repair puts it beside the driver of
 # the failing pin's net. On a shared net that was one small delay cell
 # driving the whole net to three macros, at the slew limit.
-set branch_master [[ord::get_db] findMaster $macro_branch_buffer]
 set dbu [$block getDbUnitsPerMicron]
 set branches 0
 foreach macro [$block getInsts] {

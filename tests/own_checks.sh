@@ -3,7 +3,7 @@
 # make (test-own-checks) on a finished layout.
 set -u
 cd "$(dirname "$0")/.."
-: "${SCAN_SIM_CMD:?run from make}" "${LAYOUT_DIR:?run from make}"
+: "${SCAN_SIM_CMD:?run from make}" "${LAYOUT_DIR:?run from make}" "${CELLS_DIR:?run from make}" "${FUNC_SDC:?run from make}"
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT

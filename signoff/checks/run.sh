@@ -63,6 +63,41 @@ else
   echo "FAIL scan/shift see $log" >> "$results"
 fi
 
+# Four-state reset simulation of the RTL, and the broken copies it must catch
+log=$out/reset_sim.log
+mkdir -p "$out/sim"
+if timeout 1800 make --no-print-directory SIM_BUILD="$out/sim" sim-reset sim-reset-bad > "$log" 2>&1; then
+  echo "PASS reset/four_state $(grep -m1 '^reset_x: PASS' "$log"), $(grep -c ' caught$' "$log") broken copies caught" >> "$results"
+else
+  echo "FAIL reset/four_state see $log" >> "$results"
+fi
+
+# Ready-to-header bound of egress, unit bench on three seeds and late credits
+log=$out/egress_latency.log
+if timeout 1800 sh tests/egress_latency.sh "$out/egress_latency" > "$log" 2>&1; then
+  echo "PASS egress/ready_to_header $(grep -m1 '^ok   seed' "$log" | cut -d: -f2-)" >> "$results"
+else
+  echo "FAIL egress/ready_to_header see $log" >> "$results"
+fi
+
+# Unit benches, side by side, each with the broken copies it must catch
+for unit in buffer addr frontend desc; do
+  case $unit in
+    buffer) bench=tests/buffer_units.sh ;;
+    *) bench=tests/$unit/run.sh ;;
+  esac
+  timeout 1800 bash "$bench" "$out/units/$unit" > "$out/unit_$unit.log" 2>&1 &
+  eval "pid_$unit=\$!"
+done
+for unit in buffer addr frontend desc; do
+  eval "wait \$pid_$unit"
+  if [ $? -eq 0 ]; then
+    echo "PASS units/$unit" >> "$results"
+  else
+    echo "FAIL units/$unit see $out/unit_$unit.log" >> "$results"
+  fi
+done
+
 # Judge the own items against the pending list
 pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
 failed=0
