@@ -9,9 +9,7 @@ descriptor to read) and the take index (the next descriptor to hand out). A
 stream wants a read while it runs, ``PROD_IDX`` differs from its fetch index,
 and fewer than eight slots are in use.
 
-This page gives the engine's rules where the interface specification leaves
-a choice, and what the two Murphi models found. Both models live in
-``model/`` and run with ``make model``.
+Both Murphi models of the engine live in ``model/`` and run with ``make model``.
 
 Reads
 -----
@@ -27,9 +25,9 @@ A sequencer serves one stream at a time, in four steps of one cycle each
    * - pick
      - round robin among the streams that want a read, starting after the last one picked
    * - count
-     - if the stream still runs, the read length is the smallest of 4, ``PROD_IDX`` minus the fetch index, the free slots, and the descriptors left before the end of the ring; the low address sum (bits 11:4) is formed
+     - If the stream still runs, the read length is the smallest of 4, ``PROD_IDX`` minus the fetch index, the free slots, and the descriptors left before the end of the ring. The low address sum (bits 11:4) is formed.
    * - issue
-     - if the stream still runs, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances; otherwise back to pick
+     - If the stream still runs, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances. Otherwise the sequencer goes back to pick.
    * - wait
      - the read waits in the request register until egress takes it
 
@@ -122,12 +120,12 @@ RTL's registers cycle by cycle: request register and sequencer, tag table,
 input register, open completion, write stage, slot table, indices and the
 RAM. Each cycle the fabric may send a header, the next data beat or a stray
 completion, the address generator may ask for any stream, and egress may
-take the read. Both check:
+take the read. Both check the following properties.
 
-- ownership: a slot is claimed by at most one valid descriptor, one pending read or one write, and a stream that does not run holds no descriptor;
-- data and order: every descriptor taken is the one at the take index of the present ring (a descriptor left from an earlier ring fails);
-- the tag table and the fabric agree, no read crosses the ring end, and credits never exceed the allotment;
-- deadlock: with the driver quiet and the fabric, egress and the address generator willing, everything outstanding drains.
+- Ownership. A slot is claimed by at most one valid descriptor, one pending read or one write, and a stream that does not run holds no descriptor.
+- Data and order. Every descriptor taken is the one at the take index of the present ring, so a descriptor left from an earlier ring fails.
+- The tag table and the fabric agree, no read crosses the ring end, and credits never exceed the allotment.
+- Deadlock. With the driver quiet and the fabric, egress and the address generator willing, everything outstanding drains.
 
 In the protocol model the last check is an invariant that some step of the
 engine or the fabric is possible unless everything has drained. None of those
@@ -138,7 +136,7 @@ cycles.
 Each model takes a constant ``FAULT``. Zero is the design, and each other
 value restores one rejected choice, which the model must catch.
 
-.. list-table:: Results, two threads
+.. list-table:: Results of ``make model`` on commit d679735 (models last changed in commit 5e4f0a1), Rumur v2025.02.02-1, two threads
    :header-rows: 1
 
    * - model
@@ -148,11 +146,17 @@ value restores one rejected choice, which the model must catch.
    * - ``desc_fetch``
      - 2 streams, 3 tags, ring of 4, 2 slots, reads of 1 or 2, 1 credit, 1 completion in flight
      - 7,332,042
-     - 163 s
+     - 178 s
    * - ``desc_pipeline``
      - 2 streams, 2 tags, ring of 2, 2 slots, reads of 1 or 2
      - 1,169,880
-     - 198 s
+     - 217 s
+
+The times were taken on a shared machine. ``make model`` also runs ``FAULT`` 1 to 4 of
+each model, and in the same run every one of them ended in an error trace, as
+it must. Pipeline ``FAULT`` 2 (the lost write) is caught as a read of an
+undefined RAM entry during the deadlock check rather than by a property of
+its own.
 
 An earlier version of the pipeline model, at three tags and a ring of four,
 had not finished after five minutes even without its deadlock check, so the
@@ -189,7 +193,7 @@ Findings
      - A stream that does not run keeps its slots clear in every cycle.
    * - A take read and a completion write share the RAM cycle, and the write is lost
      - pipeline, 2
-     - The write wins and the take waits, as the plan states.
+     - The write wins and the take waits, as the specification states (section Completion path).
    * - A stray completion arrives with the tag that the engine has just given to a read still waiting for egress, and its data is taken as the read's
      - pipeline, 4
      - The tag enters the table when egress takes the read.

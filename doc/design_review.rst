@@ -1,14 +1,14 @@
 csidma design review
 ====================
 
-The plan was reviewed before any design work by readers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it (areas and pin counts against the floorplan, timing budgets
-across boundaries and corners, the clock and power plans, and the design's
-own hazards), recomputed its budgets, and reported only faults they could
-show with a failing case. Findings R1 to R12 come from that round. Cases S1
+The first plan was reviewed before any design work, with nothing to go on
+but the specification and the plan, and separately from the work that wrote
+it. The review worked concrete cases through it (areas and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards), recomputed its budgets, and kept only faults that a
+failing case could show. Findings R1 to R12 come from that round. Cases S1
 to S6 were found while the interface specification was written, and were held
-against the plan until that specification settled them.
+against the first plan until that specification settled them.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ against the plan until that specification settled them.
      - The divider is tapped at the root near the southwest corner, outside the core skew group, for about 340 ps. A separate phase register on the balanced tree gives the core its phase.
      - clock tree insertion script at each corner, sign-off timing of control-to-core paths
    * - R7
-     - The plan gave 32 bits a cycle for a RAW10 port, but four 2.5 Gb/s lanes carry 1.0 Gpixel/s, which is 16 bits a cycle unpacked.
+     - The first plan gave 32 bits a cycle for a RAW10 port, but four 2.5 Gb/s lanes carry 1.0 Gpixel/s, which is 16 bits a cycle unpacked.
      - minor
      - Figure corrected. Two packers run at half load and one would run at full load. Four ports write 64 Gb/s.
      - bench ``workload`` (``write_rate_gbps`` near 64)
@@ -62,7 +62,7 @@ against the plan until that specification settled them.
    * - R9
      - The unit estimates add up to 41,700 cells with two packers, so choosing ``PACKERS`` to come nearest 48,000 could add a third packer that throughput does not need.
      - minor
-     - None. The requirements accept one to three packers after trial synthesis, and a third gives ports 2 and 3 throughput margin, so it is not logic added for size.
+     - None at the time. The specification accepts one to three packers after trial synthesis, and a third gives ports 2 and 3 throughput margin, so it is not logic added for size. ``PACKERS`` was later settled at 2, because both settings came far above 48,000 (cell count in ``runs/``).
      - first synthesis cell count against 48,000
    * - R10
      - ``rx_rst_n`` in mid-line clears the FIFO's far side and its end marker but leaves the packer's packet and filling chunk open, so the next line is appended or the slot is lost.
@@ -70,7 +70,7 @@ against the plan until that specification settled them.
      - The far side ends the packet in progress with its reset bit, and the packer closes the line and every open frame of the port with ``RX_RESET``.
      - bench ``reset_rx`` (each cycle offset of the FIFO transfer, other ports running)
    * - R11
-     - The plan named no bump pattern, so the IR drop could not be recomputed.
+     - The first plan named no bump pattern, so the IR drop could not be recomputed.
      - minor
      - The grid is fed from 16 um pads on a 50 um pitch per rail, VSS offset by 25 um, as source points on the M9 straps.
      - sign-off ir
@@ -112,11 +112,13 @@ against the plan until that specification settled them.
 
 The first round also checked and found these to hold: the area and outline
 (53% with the estimates), the buffer macro arrangement with mirrored pin
-channels (about 65 x 75 um), the east pin count (398 on 112 um), about 270 ps
-of core insertion, about 0.55 ns on the completion path, over 350 ps of margin
-on the port budgets, the scan chain count, egress capacity (28.4 GB/s against
-8 GB/s), the memory sizes, 4 KB splits on beat boundaries, five to six cycles
-from ready to header, and the packer assignment.
+channels (about 65 x 75 um), the east pin count (398, now over 118.3 um of
+the frozen outline), about 270 ps of core insertion, about 0.55 ns on the
+completion path, over 350 ps of margin on the port budgets, the scan chain
+count, egress capacity (28.4 GB/s against 8 GB/s), the memory sizes, 4 KB
+splits on beat boundaries, five cycles from ready to header as the csidma
+specification counts them (section Ready to header), and the packer
+assignment.
 
 Review of the changes at RTL freeze
 -----------------------------------
@@ -124,7 +126,7 @@ Review of the changes at RTL freeze
 The last changes before RTL freeze altered the clock structure (a clock
 gate on every SRAM port, the test-mode reset bypass as a cell) and the power
 plan (bump alignment, feed points along each pad), so they were reviewed
-the same way by a reader who had no part in them. That reader worked the
+the same way, separately from the work that made them. The review worked the
 cases on the signed-off layout of sign-off 4 with static timing and found
 four faults, all in the documents and comments.
 
@@ -158,7 +160,7 @@ four faults, all in the documents and comments.
      - Comment corrected.
      - sign-off crossings and exceptions
 
-The reader also checked and found these to hold: setup at every new clock
+The review also checked and found these to hold: setup at every new clock
 gate's enable (at least 244 ps at SS, although each gate's clock arrives 80
 to 100 ps before the flops that launch its enable), hold at the macro pins
 (at least 101 ps at SS), that none of the new gates is SLVT, write-to-read
@@ -166,6 +168,6 @@ forwarding across the separate write and read clocks of a buffer macro,
 read data that must hold while a macro's clock is stopped, scan shift with
 every gate open, the power figures before and after gating, the polarity and
 the static selects of all six reset bypass cells, the reset assertion and
-release cycles of the interface specification, and the pad counts. The
-reader noted that the drop percentages are taken against 0.70 V, and the
-power plan now gives them against 0.63 V as well.
+release cycles of the interface specification, and the pad counts. It
+noted that the drop percentages are taken against 0.70 V, and the power plan
+now gives them against 0.63 V as well.

@@ -4,9 +4,8 @@ csidma integration
 csidma is delivered as one hard block of 197.262 x 123.660 um, long east to west,
 with its pins on the north, east and south edges. It uses M1 to M7 for signals
 and M8 and M9 for power only, so the chip routes no signal over it. The
-outline is fixed at RTL freeze. These notes cover what the chip must provide
-and respect around the block. What the ports do is given in the interface
-specification (csidma interface), and how the block is built in the csidma
+outline is fixed at RTL freeze. What the ports do is given in the csidma
+interface specification, and how the block is built in the csidma
 specification.
 
 Clocks
@@ -57,10 +56,10 @@ samples its outputs only at the ``core_clk`` edges that end a cycle in which
 nothing until its readies rise.
 
 In the timing model the AXI4-Lite pins are referred to ``core_clk``, because
-``ctl_clk`` is internal. Since both sides act only on the marked edges, the
-chip's constraints time these paths over two ``core_clk`` cycles (a multicycle
-of 2 for setup and 1 for hold), with that as the written reason. ``ctl_phase``
-itself is a single-cycle output with a 0.8 ns budget.
+``ctl_clk`` is internal. The chip's constraints time these paths over two
+``core_clk`` cycles (a multicycle of 2 for setup and 1 for hold). The
+exception's written reason is that both sides act only on the marked
+edges. ``ctl_phase`` itself is a single-cycle output with a 0.8 ns budget.
 
 Packet fabric
 -------------
@@ -95,16 +94,17 @@ Pins
      - ports, in order
      - layers
    * - north, west to east
-     - ``csi0_*``, ``csi1_*``, ``rx_clk`` and ``rx_rst_n``, ``csi2_*``, ``csi3_*``, over the western 100 um
+     - ``csi0_*``, ``csi1_*``, ``rx_clk`` and ``rx_rst_n``, ``csi2_*``, ``csi3_*``, 134 pins from 4.1 to 115.8 um
      - M5, M7
    * - east, north to south
-     - ``fab_tx_*``, ``fab_tx_ph_credit``, ``fab_tx_pd_credit``, ``fab_tx_nph_credit``, ``fab_up``, ``fab_rx_*``
+     - ``fab_tx_*``, ``fab_tx_ph_credit``, ``fab_tx_pd_credit``, ``fab_tx_nph_credit``, ``fab_up``, ``fab_rx_*``, 398 pins from 121.0 down to 2.7 um
      - M4, M6
    * - south, west to east
-     - ``core_clk`` and ``core_rst_n`` at the corner, ``axil_*``, ``irq``, ``ctl_phase``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk`` and ``core_rst_n`` at the corner, ``axil_*``, ``irq`` and ``ctl_phase`` from 4.1 to 60.0 um, then ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` from 64.0 to 191.2 um, 192 pins in all
      - M5, M7
 
-The exact pin positions are in the LEF abstract.
+Positions are measured from the die's southwest corner, and the exact pin
+positions are in the LEF abstract.
 
 Power
 -----
@@ -171,10 +171,11 @@ so every flop passes on the complement of what it took in. The timing repair
 has also put pairs of inverters on a few links. The file counts every
 inversion, flops included. A bit applied at ``scan_in`` comes out at
 ``scan_out`` after as many shift cycles as the chain has flops, inverted if
-the chain's count is odd. For example, a chain of 481 flops with an inverter
-pair after its last flop counts 483 inversions, so ``scan_out`` gives the
-complement of the bit applied 481 cycles earlier. In the same way a flop
-loads the ``scan_in`` bit inverted when its own count is odd.
+the chain's count is odd. For example, chain 37 below has 481 flops and 481
+inversions, so ``scan_out`` gives the complement of the bit applied 481
+cycles earlier. An inverter pair on one of its links would add two
+inversions and change nothing. In the same way a flop loads the ``scan_in``
+bit inverted when its own count is odd.
 
 The file has one ``chain`` row for each chain and then one ``flop`` row for
 each scan flop, in shift order from ``scan_in`` to ``scan_out``. Fields are
@@ -195,9 +196,9 @@ names are those of the routed netlist without the escape character.
      - chain number, position (1 next to ``scan_in``), inversions from
        ``scan_in`` to the flop's SI pin, instance
 
-A chain and its first two flops, from one build::
+A chain and its first two flops, from a build of commit d679735::
 
-  chain 37 scan_in[37] scan_out[37] rx_clk rx_clk 481 483 g_port[3].u_rx_fifo.g_entry[4].entry[32]$_DFF_P_ g_port[2].u_rx_fifo.g_entry[3].entry[21]$_DFF_P_
+  chain 37 scan_in[37] scan_out[37] rx_clk rx_clk 481 481 g_port[3].u_rx_fifo.g_entry[4].entry[32]$_DFF_P_ g_port[2].u_rx_fifo.g_entry[3].entry[21]$_DFF_P_
   flop 37 1 0 g_port[3].u_rx_fifo.g_entry[4].entry[32]$_DFF_P_
   flop 37 2 1 g_port[3].u_rx_fifo.g_entry[4].entry[33]$_DFF_P_
 
@@ -219,7 +220,7 @@ committed.
      - contents
      - corner and mode
    * - ``csidma.gds``
-     - the routed layout, merged with its cells and macros
+     - the routed layout, merged with the standard cells' layouts. The kit has no layout for the SRAM macros, so each macro master stays an empty cell (a black box) in the GDS.
      -
    * - ``csidma.lef``
      - outline equal to the die, signal pins, ``VDD`` and ``VSS`` pins on every M8 and M9 strap, obstructions over the whole die on M1 to M9
@@ -258,8 +259,9 @@ make them.
 
 The clock divider's register sits directly on the ``core_clk`` port net, so
 the models' minimum clock-tree path of ``core_clk`` is under 1 ps. The chip's
-tree should be balanced to the maximum clock-tree path, which is about
-290 ps at SS and 190 ps at FF for a sharp clock edge.
+tree should be balanced to the maximum clock-tree path. In a build of commit
+d679735 it is 297 to 304 ps at SS and 172 to 177 ps at FF for the sharpest
+clock edge of the models' tables.
 
 The SRAMs have a typical view only, scaled to each corner by the derates in
 the constraints (late 1.45 at SS, early 0.75 at FF). Every arc and check of

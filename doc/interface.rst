@@ -5,8 +5,7 @@ csidma takes the lines of four CSI-2 camera ports, unpacks them, gathers them
 into 256-byte chunks per stream and writes the chunks into host memory over a
 packet-fabric port. The host gives each stream a ring of descriptors, one
 descriptor per frame buffer, and receives a 32-byte status record for every
-frame. This page gives everything that can be seen at the ports and registers.
-Clocks, floorplan and timing are in the csidma specification.
+frame. Clocks, floorplan and timing are in the csidma specification.
 
 Ports
 -----
@@ -55,7 +54,7 @@ All signals are active high unless the name ends in ``_n``.
      - out
      - 1
      - core_clk
-     - link up; low while the core domain is in reset
+     - link up, low while the core domain is in reset
    * - ``fab_tx_valid``
      - out
      - 1
@@ -280,10 +279,10 @@ the ring.
      - meaning
    * - 63:0
      - ``buffer``
-     - buffer address; bits 4:0 are ignored (taken as zero)
+     - buffer address. Bits 4:0 are ignored and taken as zero.
    * - 95:64
      - ``length``
-     - buffer length in bytes; bits 4:0 are ignored
+     - buffer length in bytes. Bits 4:0 are ignored.
    * - 127:96
      - 
      - reserved
@@ -398,16 +397,16 @@ fabric accepts a beat in every cycle, and flow control is by credits alone.
 Write data beats carry bytes in address order, byte 0 in bits 7:0. The last
 beat of a write of ``length`` words that is not a multiple of eight holds its
 valid bytes at the bottom. A chunk never carries more than 256 bytes and
-never crosses a 4 KB address boundary: a chunk that would is sent as two
-writes, the second starting on the boundary.
+never crosses a 4 KB address boundary. A chunk that would cross one is sent
+as two writes, the second starting on the boundary.
 
 Credits. A posted write uses one posted-header credit and
-``ceil(bytes / 16)`` posted-data credits; a read uses one non-posted-header
-credit. The block's counters are zero while ``fab_up`` is low and count the
-returns from then on, so the fabric returns its full allotment after
-``fab_up`` rises. A request starts only when its credits are all present, and
-a chunk split at a 4 KB boundary takes all its data credits with its first
-write. The allotment must be at least 1 posted header, 16 posted-data and 1
+``ceil(bytes / 16)`` posted-data credits, and a read uses one
+non-posted-header credit. The block's counters are zero while ``fab_up`` is
+low and count the returns from then on, so the fabric returns its full
+allotment after ``fab_up`` rises. A request starts only when its credits are
+all present, and a chunk split at a 4 KB boundary takes all its data
+credits with its first write. The allotment must be at least 1 posted header, 16 posted-data and 1
 non-posted-header credit, so that a full chunk and a read can start, and at
 most 255 posted-header, 4,095 posted-data and 255 non-posted-header credits,
 the range of the block's counters.
@@ -442,7 +441,7 @@ exactly the descriptors requested.
      - byte offset of the first descriptor within the read (0, 16, 32 or 48)
    * - 41:39
      - ``status``
-     - 0 success; any other value: the descriptors are dropped and the ring is stopped with ``FETCH_ERROR``
+     - 0 for success. With any other value the descriptors are dropped and the ring is stopped with ``FETCH_ERROR``.
    * - 127:42
      - 
      - ignored
@@ -535,7 +534,7 @@ counting.
    * - 0x14
      - ``PROD_IDX``
      - RW
-     - bits 15:0: descriptors posted; the doorbell
+     - descriptors posted, in bits 15:0. A write is the doorbell.
    * - 0x18
      - ``CONS_IDX``
      - RO
@@ -614,7 +613,7 @@ Where requests meet
    * - Several streams have a chunk ready
      - Round robin over streams. Status records take their turn with the chunks of their stream, and the descriptor reads of all streams share one extra turn.
    * - ``PROD_IDX`` is written while a read of the ring is outstanding
-     - The read completes unchanged; the new descriptors are read afterwards.
+     - The read completes unchanged, and the new descriptors are read afterwards.
    * - A register is written during a frame
      - See "When registers take effect".
    * - A line starts right after the previous line of the same stream

@@ -26,12 +26,12 @@ ports at 16 bits a cycle each with any margin, so it was not tried.
      - 719
 
 Both are far above 48,000, and a third packer only adds to that, so
-``PACKERS`` stays at 2. The excess is in registers, which the plan put at
-about 12,000: the address generator's chunk table and per-stream counts,
-the per-stream configuration registers, the descriptor engine's sampled
-ring bases and tag table, and the packers' beat registers. Every one of
-them carries function; nothing was added to reach a size and nothing was
-cut to meet it. The first full synthesis with a stand-in descriptor engine
-had 51,733 logic cells; the real engine (about 9,000 cells against 5,000
-planned) and the buffer's early line writes brought it to the figures
-above.
+``PACKERS`` stays at 2. The excess is in registers, against a planned
+figure of about 12,000. Most of them are the address generator's chunk table
+and per-stream counts, the per-stream configuration registers, the
+descriptor engine's sampled ring bases and tag table, and the packers' beat
+registers. Every one of them carries function. Nothing was added to reach
+a size and nothing was cut to meet it. The first full synthesis with a
+stand-in descriptor engine had 51,733 logic cells. The real engine (about
+9,000 cells against 5,000 planned) and the buffer's early line writes
+brought it to the figures above.

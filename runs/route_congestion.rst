@@ -50,6 +50,6 @@ tracks for over the macros, so its reserve was cut from 25% to 10%.
      - 0, 0
 
 The full design's later runs show 0 to 3 such edges, each one track over,
-with free tracks on all of them; the router stops on none. An experiment
-with a region adjustment over the macros alone made 719 edges, because it
+with free tracks on all of them. The router stops on none of them. An
+experiment with a region adjustment over the macros alone made 719 edges, because it
 takes capacity away on top of the layer's reserve.

@@ -10,7 +10,8 @@ buffer macros, on the faces at x = 116 um (lane 0) and x = 161 um (lane 3)::
     violation type: Corner Spacing
         srcs: net:_016966_ net:VDD
         bbox = (115.9860, 22.8240) - (116.0050, 22.8480) on Layer M4
-    [ERROR RCX-0577] 203 faults of the layout; no parasitics are kept.
+
+The final extraction refused those 203 nets and kept no parasitics.
 
 Cause
 -----

@@ -68,9 +68,9 @@ What failed
   are unread, as the interface specification has them. They are now listed
   under ``[[allow]]``, and ``--only structure`` then passed (7 of 7).
 - ir: 6.72% on VDD and 6.66% on VSS, limit 2%. The run drew 103.7 mW,
-  of which the SRAM macros took 90.4 mW: sign-off adds the specification's
-  estimates (29.6 mW in all) to what the macros' Liberty states. The grid
-  and bumps were planned for about 55 mW. Open.
+  of which the SRAM macros took 90.4 mW, because sign-off adds the
+  specification's estimates (29.6 mW in all) to what the macros' Liberty
+  states. The grid and bumps were planned for about 55 mW. Open.
 - crossings: core_rst_n reaches the enables of 3,273 clock gates. This
   belongs to the clocking RTL. Open.
 - mutants: the workload run fails on the RTL as the mutant tool reads it,

@@ -38,12 +38,12 @@ the next layout run.
        so ``test_mode`` = 0 no longer blocked the port
      - each bypass is one AO22 instance, ``reset_mux`` (commit 2ba38f6)
    * - ir: 5.58% VDD, 6.97% VSS
-     - ungated macro clocks: the macros' Liberty charges every clock edge,
-       60.8 mW of the 103.6 mW
+     - ungated macro clocks, 60.8 mW of the 103.6 mW, because the macros'
+       Liberty charges every clock edge
      - macro clocks gated by their enables (commit ca33714), feed points
        along each bump pad and the die aligned to the bump grid (commit
        e0d1478), see ``ir_drop.rst``
-   * - mutants: 24 of 30
+   * - mutants: 22 of 30
      - header credits always ran out before data credits in the backlog run,
        and port 0's FIFO pointer stopped at one position in the overflow run
      - both runs sharpened (commit 10108c4)
@@ -54,15 +54,19 @@ the next layout run.
 Two layout runs on the new RTL then showed what else was needed. The first
 missed setup by 14 ps after routing on the AXI4-Lite outputs that
 ``port_enable`` gates. That path starts on a core edge between two control
-edges, so it has one core cycle less the 0.8 ns port budget, and the core
-leaves trailed the control leaves by 28 ps. One delay buffer ahead of the
-core tree's root, in place of two, made it +10 to +14 ps in the flow
+edges, so it has one core cycle less the 0.8 ns port budget. With two delay
+buffers ahead of the core tree's root, the core launch came too late for
+that budget. One buffer in place of two made it +10 to +14 ps in the flow
 (commit 7504c37). A trial sign-off on that layout then failed on one slew
 (0.459 ns against 0.32 ns at a hold buffer driving three buffer macros'
 address pins) and on two shift-mode exceptions that matched no path once
 the reset bypass was a cell. The ECO stage now repairs slew and capacitance
 on its extraction and setup within a 10 ps margin (commits 47207ce and
 e074c92), and the two exceptions were removed (commit b97fc21).
+
+With one buffer the control leaves still trail the core leaves. In this run
+they do so by about 43 ps at SS, between the midpoints of 250.5 to 283.3 ps
+(core) and 299.2 to 321.3 ps (control) in the table below.
 
 Figures
 -------
@@ -147,15 +151,16 @@ What is thin or unchecked
 - Hold at FF is 5.6 ps on a receive input and 7.0 ps in shift, and the
   worst slew is 0.317 ns against 0.32 ns, again at a hold buffer driving
   buffer macro address pins. Both pass, with little room.
-- Every figure that touches an SRAM macro is an estimate: the macros have
+- Every figure that touches an SRAM macro is an estimate. The macros have
   typical views only, derated by 1.45 at SS and 0.75 at FF, and their power
   is the stand-in Liberty plus the specification's estimates.
 - Four mutants survive. One (``reset_mux`` in the receive reset, stuck at 1
   on its functional select) changes only test mode, which the functional
-  bench ties off. The bench's author reads the other three (a counter's
+  bench ties off. From a reading of the RTL, the other three (a counter's
   reset in ``csr_event_counter``, a frame-number gate in
-  ``csi_packer_lane``, a dword placement in ``csi_beat_builder``) as not
-  visible at the ports, from the RTL. That was not proved.
-- The cell count (61,713 cells at sign-off's count against about 48,000) and
-  the context RAMs' use stand as differences from the plan, given in the
-  specification's RTL freeze section.
+  ``csi_packer_lane``, a dword placement in ``csi_beat_builder``) are
+  believed not to be visible at the ports. That was not proved.
+- The cell count (61,713 cells at sign-off's count against the planned
+  figure of about 48,000) and the context RAMs' use stand as differences
+  from the first plan, given in the csidma specification (section RTL
+  freeze).

@@ -189,10 +189,12 @@ module egress_latency_tb;
       ck_status[entry] = status;
 
       // Ready with the egress idle and its credits in hand
-      // The new value of cycle lands after this edge, as ck_ready's does
-      @(posedge clk);
-      ck_ready[entry] <= 1'b1;
-      ready_cycle = cycle + 1;
+      // Raised at a falling edge, so that the cycle it is first high in is
+      // the one that cycle counts now, whatever order the simulator runs
+      // the rising edge's processes in
+      @(negedge clk);
+      ck_ready[entry] = 1'b1;
+      ready_cycle = cycle;
       if (credit_delay > 0)
         fork
           begin
