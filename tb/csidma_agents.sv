@@ -129,6 +129,7 @@ package csidma_agents;
     int latency_max = 80;
     int split_percent = 30;
     int gap_percent = 10;
+    int beat_gap_percent = 0;
     bit in_order;
     bit [15:0] hold_streams;
     int error_stream = -1;
@@ -574,6 +575,10 @@ package csidma_agents;
         end
       end
       if (rx_data.size() == 0)
+        return;
+
+      // fab_rx_valid may also drop between the beats of one completion
+      if (!rx_sop[0] && settings.beat_gap_percent > 0 && random.chance(settings.beat_gap_percent))
         return;
       out_valid = 1;
       out_data = rx_data.pop_front();

@@ -19,6 +19,7 @@ module csidma_tb;
   logic rx_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic rx_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   // Receive ports
   logic [31:0] csi_data [PORTS];
@@ -105,7 +106,7 @@ module csidma_tb;
     .irq(irq),
     .ctl_phase(ctl_phase),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(40'd0),
     .scan_out(scan_out)
   );
@@ -159,7 +160,8 @@ module csidma_tb;
     end
   end
 
-  // Outputs held low in reset, from the edges that the synchronizers take
+  // Outputs held low in reset, from the edges that the synchronizers take,
+  // or from the first edge in test mode, which bypasses them
   int core_reset_edges = 0;
   int core_run_edges = 0;
   bit reset_applied = 0;
@@ -177,11 +179,11 @@ module csidma_tb;
 
   always @(negedge core_clk) begin
     if (reset_applied && !core_rst_n) begin
-      if (core_reset_edges >= 4 && (ctl_phase || axil_awready || axil_wready || axil_arready || axil_bvalid
-                                    || axil_rvalid || irq))
+      if (core_reset_edges >= (test_mode ? 1 : 4)
+          && (ctl_phase || axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid || irq))
         fail($sformatf("control outputs in reset: phase %b awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
                        ctl_phase, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, irq));
-      if (core_reset_edges >= 5 && fab_up)
+      if (core_reset_edges >= (test_mode ? 1 : 5) && fab_up)
         fail("fab_up high in reset");
     end
     if (reset_applied && core_rst_n && core_run_edges > 40 && fab_up && ctl_phase == previous_phase)

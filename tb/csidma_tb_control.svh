@@ -260,6 +260,13 @@
     axil_rready_delay = 0;
   endtask
 
+  // test_mode changes at the falling core_clk edge before a ctl_clk rising
+  // edge, where the divided clock is low, so that ctl_clk keeps its edges
+  task automatic set_test_mode(bit value);
+    sample_point();
+    test_mode = value;
+  endtask
+
   // A short packet that ends just before rx_rst_n falls may or may not reach
   // the core, so random resets wait until none has ended lately. The caller
   // then has until the next falling rx_clk edge to assert the reset.

@@ -362,6 +362,7 @@
   // completions with an unknown tag and a failed fetch
   task automatic test_completions();
     int frames = 5;
+    int waited;
     fabric.settings.ph_allotment = 4;
     fabric.settings.pd_allotment = 48;
     fabric.settings.nph_allotment = 2;
@@ -442,6 +443,40 @@
     send_frame(0, 1, 501, 2, DT_RAW8, 256);
     wait_quiet();
     check_registers(0);
+
+    // Twenty-eight reads outstanding at once, two for each of fourteen
+    // streams, then answered in pieces, in any order and with idle cycles
+    // inside the completions. Every tag must retire, or its stream never
+    // reaches IDLE when it is stopped.
+    fabric.settings.split_percent = 100;
+    fabric.settings.beat_gap_percent = 30;
+    fabric.settings.nph_return_min = 2;
+    fabric.settings.nph_return_max = 12;
+    fabric.settings.hold_streams = 16'hFFFF;
+    for (int s = 0; s < 14; s++) begin
+      if (model.streams[s].enable)
+        stream_stop(s);
+      stream_setup(s, 4, 256, 0, 2 * 256);
+      post_descriptors(s, 8);
+    end
+    waited = 0;
+    while (fabric.outstanding() < 28) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("bench: only %0d of 28 reads outstanding", fabric.outstanding()));
+        break;
+      end
+    end
+    fabric.settings.hold_streams = 0;
+    for (int s = 0; s < 14; s++)
+      wait_fetched(s, 8);
+    for (int s = 0; s < 14; s++)
+      send_frame(s / 4, s % 4, 600 + s, 1, DT_RAW8, 256);
+    wait_quiet();
+    for (int s = 0; s < 14; s++)
+      stream_stop(s);
+    check_registers(0);
   endtask
 
   // Traffic on eight streams with descriptors posted as the rings free
@@ -496,8 +531,8 @@
     end
   endtask
 
-  task automatic after_core_reset();
-    first_access(12'h000, "core");
+  task automatic after_core_reset(string which = "core");
+    first_access(12'h000, which);
     traffic_generation++;
     cameras_settle();
     check_registers();
@@ -507,6 +542,7 @@
   task automatic test_reset_core();
     int waited = 0;
     bit [31:0] data;
+    csi_packet cut_lines[PORTS];
 
     fabric.settings.latency_min = 150;
     fabric.settings.latency_max = 600;
@@ -601,6 +637,28 @@
     join
     after_core_reset();
 
+    // A line with a payload CRC error on every port, cut by core_rst_n. Its
+    // rest is dropped after the reset, so the error is never counted.
+    foreach (cameras[p]) begin
+      cut_lines[p] = send(p, 3, DT_RAW8, 1024, 2);
+      cut_lines[p].crc_error = 1;
+      cameras[p].paused = 0;
+    end
+    waited = 0;
+    while (!(cameras[0].current == cut_lines[0] && cameras[0].word_index >= 40
+             && cameras[1].current == cut_lines[1] && cameras[1].word_index >= 40
+             && cameras[2].current == cut_lines[2] && cameras[2].word_index >= 40
+             && cameras[3].current == cut_lines[3] && cameras[3].word_index >= 40)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("bench: the CRC error lines never started");
+        break;
+      end
+    end
+    core_reset_pulse(64.0);
+    after_core_reset();
+
     // Recovery after the last reset
     setup_traffic_streams(512);
     start_traffic(3, 2, 512);
@@ -665,6 +723,59 @@
       wait_quiet();
     end
     check_registers(0);
+
+    // Test mode, in which each reset pin reaches the logic directly. The
+    // registers cannot be written there, so the descriptors come first.
+    for (int p = 0; p < PORTS; p++) begin
+      post_descriptors(4 * p, 3);
+      wait_fetched(4 * p, 3);
+    end
+    set_test_mode(1);
+
+    // rx_rst_n in the middle of a line, then a frame that must be received
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, 0, DT_FRAME_START, 200 + p));
+      void'(send(p, 0, DT_RAW8, 1024 - 4 * p, 3 * p));
+      void'(send(p, 0, DT_FRAME_END, 200 + p));
+    end
+    waited = 0;
+    while (!(cameras[0].current != null && cameras[0].current.dt == DT_RAW8 && cameras[0].word_index >= 40)) begin
+      @(posedge rx_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("bench: port 0 never reached the reset point in test mode");
+        break;
+      end
+    end
+    wait_rx_reset_safe();
+    rx_reset_begin();
+    #(64.0);
+    rx_rst_n = 1;
+    cameras_resume_after_rx_reset();
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 210 + p, 1, DT_RAW8, 512, 0);
+    wait_quiet();
+
+    // core_rst_n in the middle of a frame; the outputs fall at the first edge
+    sent_base = cameras[0].sent;
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 220 + p, 2, DT_RAW8, 1024, 0);
+    waited = 0;
+    while (!(cameras[0].sent >= sent_base + 2 && cameras[0].current != null && cameras[0].word_index >= 100)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("bench: port 0 never reached the core reset point in test mode");
+        break;
+      end
+    end
+    #(0.1);
+    core_reset_pulse(64.0);
+    repeat (8)
+      @(negedge core_clk);
+    set_test_mode(0);
+    drive_point();
+    after_core_reset("test");
   endtask
 
   // Both resets together and each alone, at their minimum lengths, from
