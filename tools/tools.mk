@@ -51,3 +51,18 @@ tools-check:
 	@for tool in $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
 	done; echo "tools-check: $(words $(TOOL_COMMANDS)) commands installed"
+
+# Proofs that a mutant left alive by the sign-off changes no output. Each
+# patch in tests/cases/mutants makes one mutant in a copy of the RTL, which
+# is proved against the synthesized netlist of the RTL as written.
+MUTANT_PATCHES = $(sort $(wildcard tests/cases/mutants/*.patch))
+MUTANT_DIR ?= $(BUILD)/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs: $(SYNTH_NETLIST)
+	@test -n "$(MUTANT_PATCHES)" || { echo "mutant-proofs: no patches"; exit 1; }
+	@status=0; for patch in $(MUTANT_PATCHES); do \
+	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQUIV_LIBS="$(EQUIV_LIBS)" DESIGN_TOP=$(DESIGN_TOP) \
+	    SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+	    sh tools/mutant_proof.sh $$patch $(MUTANT_DIR)/$$(basename $$patch .patch) || status=1; \
+	done; exit $$status
