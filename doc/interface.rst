@@ -412,7 +412,8 @@ most 255 posted-header, 4,095 posted-data and 255 non-posted-header credits,
 the range of the block's counters.
 
 Completions arrive on ``fab_rx_*`` as a header beat followed by one to four
-data beats, each one descriptor. ``fab_rx_valid`` marks every beat. The fabric
+data beats, each one descriptor. ``fab_rx_valid`` marks every beat, and may
+fall for any number of cycles between the beats of one completion. The fabric
 may split a read into several completions, each of whole descriptors, and
 returns the completions of one tag in address order. Completions of
 different tags come in any order. Each tag's completions together carry
