@@ -152,11 +152,42 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,129
+   * - trial of macro branch buffers and a 10% slew margin, sign-off's
+       layout checks only
+     - 10aeb0c
+     - ca33714
+     - GDS, 20 layout checks passed (no bench, power or IR)
+     - 47.4
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 12,288
+   * - sign-off 5, record run
+     - c539afc
+     - ca33714
+     - GDS, SIGNOFF PASS, record written
+     - 47.4
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 12,288
+   * - sign-off 5, release 1.0
+     - 8c261c4
+     - ca33714
+     - GDS, SIGNOFF PASS with --release, record passed
+     - 47.4
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 12,288
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
 tree as built. The first full design stopped before placement ended, and
-its RTL owner widened scan to 40 chains (commit 099d42b).
+scan was widened to 40 chains (commit 099d42b).
 
 Records
 -------
@@ -165,11 +196,15 @@ Records
 - ``route_congestion.rst``: global-route overflow over the buffer.
 - ``clock_and_extraction.rst``: extraction that the timer never saw, and the
   control outputs between the core and control trees.
-- ``signoff_1.rst``, ``signoff_2.rst``, ``signoff_3.rst`` and
-  ``signoff_4.rst``: the full sign-offs, the last at RTL freeze.
+- ``signoff_1.rst`` to ``signoff_4.rst``: the full sign-offs up to RTL
+  freeze.
+- ``signoff_5.rst``: the slew at the macro pins, and the record and release
+  runs of release 1.0.
 - ``ir_drop.rst``: the static drop, and how it closed.
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of sign-off 4 (M1 and M7), drawn by
-``make picture`` with ``flow/picture.tcl``.
+``layout.png`` is the final layout of the record run of sign-off 5 (commit
+c539afc, the same layout as the release), drawn by ``make picture`` with
+``flow/picture.py`` in KLayout. Cells are coloured by unit and the routing
+is hidden.

@@ -1,0 +1,140 @@
+csidma release 1.0
+==================
+
+Version 1.0 of csidma is commit 8c261c4. It is the camera ingest bridge at
+full size (two packers, 12 SRAM macros, 61,816 cells after synthesis), with
+the RTL frozen at commit ca33714, routed in ASAP7 in the outline fixed at RTL
+freeze, and signed off by ``make signoff SIGNOFF_RELEASE=1`` from a clean
+checkout of that commit. The run ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks: 113 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. Its figures were compared with
+``runs/signoff.csv``, which a ``--record`` run on the same RTL, flow and
+layout (commit c539afc) had written. Both runs are recorded in the run
+record of sign-off 5 (``runs/signoff_5.rst``).
+
+Hand-off set
+------------
+
+Every view comes from the one build of that run. ``make views`` writes them
+into ``build/flow/views``, and the csidma integration notes (section
+Hand-off views) describe each one. The views check of ``make signoff``
+passed on them (12 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner and mode
+   * - ``csidma.gds``
+     - routed layout, merged with the kit's cell layouts. The SRAM macros
+       stay empty cells, because the kit ships no layout for them.
+     - 
+   * - ``csidma.lef``
+     - abstract with the outline, signal pins, supply pins on M8 and M9 and
+       obstructions
+     - 
+   * - ``csidma_ss.lib``
+     - timing model
+     - SS (0.63 V, 100 C), functional
+   * - ``csidma_ff.lib``
+     - timing model
+     - FF, functional
+   * - ``csidma.v``
+     - routed, scan-inserted netlist, 40 chains
+     - 
+   * - ``csidma_scan.txt``
+     - scan chains with their ports, domain, shift clock, length, inversions
+       and flops in shift order
+     - shift
+   * - ``csidma.spef``
+     - parasitics of the routed layout, one extraction for both corners
+     - 
+   * - ``csidma_func.sdc``, ``csidma_shift.sdc``
+     - the block's constraints with the port budgets resolved on this layout
+     - functional and shift
+   * - ``flow/cell_list.tcl``
+     - the script that derives the approved cell list from the installed
+       kit (``make cells``)
+     - 
+
+Figures that rest on estimates
+------------------------------
+
+The SRAM macros have typical timing views only, derated by 1.45 late at SS
+and 0.75 early at FF, and their power is the kit's stand-in Liberty with the
+specification's per-macro estimates for the drop. Every figure that touches
+them is therefore an estimate: setup and hold on paths to and from the
+macros, the power on the workload (49.6 mW, of which the macros 36.0 mW),
+and the static drop (1.29% VDD, 1.07% VSS). The README says so below its
+table of results.
+
+Differences from the planned design
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - planned
+     - release 1.0
+     - reason
+   * - about 48,000 cells
+     - 61,816 after synthesis, 61,713 at sign-off's count (buffers and ties
+       aside), 80,739 placed instances with the clock tree, repair and hold
+       cells
+     - Per-stream state needs 19,748 registers against the 12,000 planned
+       (the address generator's chunk table and counts, the per-stream
+       configuration and counters, the descriptor engine's ring state). A
+       third packer adds cells and one packer can't carry four RAW10 ports,
+       so nothing was cut or padded.
+   * - context RAMs hold the active and the next frame's context
+     - they hold one frame's next-line placement and frame identity in two
+       entries a stream
+     - A second frame context is never live here, because a frame start
+       closes the open frame (csidma specification, section Address
+       generator).
+
+Open and thin
+-------------
+
+- Mutants: 26 of 30 over all modules and 19 of 20 in control logic are
+  caught, above both bars. Five survive, none of which a run could show at
+  a port. The receive reset's core-side select held at 1 is proved
+  invisible outside test mode (``make mutant-proofs``). For the other four
+  (a counter's reset in ``csr_event_counter``, a frame-number gate in
+  ``csi_packer_lane``, the dword 7 placement in ``csi_beat_builder`` and the
+  buffer's entry state in ``wcb_front``) the equivalence checker found no
+  proof within its budget, so they stand as undecided. The csidma
+  specification (section Verification) gives the reason each is believed
+  invisible.
+- Thin margins: hold at FF is 7.8 ps in shift (a ``fab_rx_data`` input) and
+  9.7 ps in func. The ECO stage added 1,838 hold cells to reach them.
+- Every figure that touches an SRAM macro is an estimate (typical-only
+  views, stand-in Liberty power).
+- Checks with a limited reach: the DRC deck ran on 52 of the die's 260
+  windows, the kit has no LVS deck (the GDS's metal and vias were traced to
+  the cells' pins, with no device extraction) and no antenna rules, and the
+  macros are black boxes in the GDS because the kit ships no layout for
+  them. One set of RC rules serves both corners.
+- In zero-delay simulation the control domain sees core flops that change
+  on a ``ctl_clk`` edge one cycle early, because ``ctl_clk`` comes from a
+  flop. The reset and port-enable paths avoid those edges, and the status
+  levels are harmless.
+
+Rebuilding the release
+----------------------
+
+From a clean checkout of commit 8c261c4, with the tools of the tools notes
+installed::
+
+  make signoff SIGNOFF_RELEASE=1 THREADS=8
+  make picture
+
+The flow takes about 8 minutes on 8 threads, the project's own checks about
+5 and the sign-off command about 25 (sign-off 5). The record run and the release run built the
+same layout at 8 threads, so the figures repeat. Without ``SIGNOFF_RECORD=1`` the record check compares
+the run with ``runs/signoff.csv``.

@@ -12,40 +12,47 @@ cell list that the build derives from the installed kit.
 
 ![layout](runs/layout.png)
 
-## Targets and results
+The picture is the routed block of release 1.0, with the cells coloured by
+unit and the routing hidden (`make picture`).
 
-The design is **signed off**: `SIGNOFF_RECORD=1 make signoff` from a clean
-checkout of commit e1a9058 (frozen RTL of commit ca33714) gave
-`SIGNOFF PASS` and all 104 of the project's own checks passed (record in
-runs/signoff_4.rst, figures in runs/signoff.csv). Every figure below comes
-from that run unless its row names another. Later commits changed only
-documents, comments and the tools' step table, and `make signoff` from a
-clean checkout of commit 2a438ad gave `SIGNOFF PASS` again with the same
-figures, its record check passing against runs/signoff.csv.
+## Release 1.0 and its results
+
+Version 1.0 is commit 8c261c4. `make signoff SIGNOFF_RELEASE=1` from a clean
+checkout of that commit gave `SIGNOFF PASS` under the release bars, with an
+empty signoff/pending, and all 113 of the project's own checks passed
+(sign-off 5 in runs/, release notes in [doc/release.rst](doc/release.rst)).
+Every figure below comes from that run unless its row names another. The
+figures it compared with runs/signoff.csv were recorded by `signoff run
+--record` on a build of commit c539afc, which has the same RTL, flow and
+layout. Commits after 8c261c4 add the mutant proofs (`make mutant-proofs`),
+the release notes, this README and the run records. Sign-off reads none of
+them.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 40.0 / 72.8 ps (outputs), 69.2 / 378.9 ps (registers) | sign-off slack |
-| setup slack, shift SS / FF | at least 0 | 476.9 / 749.1 ps | sign-off slack |
-| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 29.8 / 5.6 ps | sign-off slack |
-| hold slack, shift SS / FF | at least 0 | 29.8 / 7.0 ps | sign-off slack |
-| core_clk insertion | at most 350 ps | 250.5 to 283.3 ps (SS) | own clock check |
-| ctl_clk insertion | at most 420 ps | 299.2 to 321.3 ps (SS) | own clock check |
-| skew per domain, core / control / receive | at most 80 ps | 32.8 / 22.1 / 5.6 ps (SS) | own clock check |
-| SLVT share of instances | at most 35% | 4.1% (3,248 of 78,283) | own check |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 47.4 / 70.2 ps (outputs), 116.0 / 390.4 ps (registers) | sign-off slack |
+| setup slack, shift SS / FF | at least 0 | 490.7 / 758.6 ps | sign-off slack |
+| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 28.9 / 9.7 ps | sign-off slack |
+| hold slack, shift SS / FF | at least 0 | 30.0 / 7.8 ps | sign-off slack |
+| input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, met in the slack above | sign-off slack and sdc |
+| core_clk insertion | at most 350 ps | 266.0 to 295.4 ps (SS) | own clock check |
+| ctl_clk insertion | at most 420 ps | 316.5 to 337.1 ps (SS) | own clock check |
+| skew per domain, core / control / receive | at most 80 ps | 29.5 / 20.6 / 8.5 ps (SS) | own clock check |
+| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.235 ns (SS), 0.191 ns (FF), in both modes | sign-off electrical |
+| SLVT share of instances | at most 35% | 4.0% (3,212 of 80,739) | own check |
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
-| starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; core 193.158 x 119.340 um, die 197.262 x 123.660 um (1.595:1) | own floorplan check |
+| starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
 | signal layers | M1 to M7, M8 and M9 power only | met | sign-off routing |
-| static IR drop | at most 2% per rail | 1.29% VDD, 1.07% VSS of 0.70 V at 49.4 mW (1.43% and 1.19% of 0.63 V); estimate, SRAM figures | sign-off ir |
-| scan chains | at most 600 flops, one domain each | 40 chains of at most 500, each flushed on the routed netlist | own checks |
+| static IR drop | at most 2% per rail | 1.29% VDD, 1.07% VSS of 0.70 V at 49.6 mW (1.43% and 1.19% of 0.63 V); estimate, SRAM figures | sign-off ir |
+| scan chains | at most 600 flops, one domain each | 40 chains of at most 500, each shifted on the routed netlist from the scan chain view | own checks |
 | four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.78 Gb/s | bench, workload |
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
-| ready to header | at most 9 cycles | 4 cycles worst (unit bench), assertion in egress | tests/egress_latency_tb.sv, in CI |
+| ready to header | at most 9 cycles | 5 cycles (unit bench, three seeds), assertion in egress | own check egress/ready_to_header |
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
-| cells | about 48,000 | 61,816 after synthesis, 61,713 at sign-off (buffers and ties aside) | sign-off size |
+| cells | about 48,000 planned | 61,816 after synthesis, 61,713 at sign-off (buffers and ties aside) | sign-off size |
 | coverage | 90% of lines and branches | 98.9% lines, 98.7% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | sign-off mutants |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make views`, checked by own script | own check |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; the five survivors are listed below | sign-off mutants |
+| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built by `make views` in the release run, checked by own script | own check views |
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
@@ -58,39 +65,51 @@ Closed:
 
 - Specification, interface, integration notes and the review table in doc/.
 - RTL freeze, declared at commit ca33714, with the outline above fixed from
-  then on (the specification's RTL freeze and Outline sections). Later RTL
-  changes need a reason from a report, a review finding or a failing test.
-- The descriptor-fetch Murphi models (`make model`, about 7 minutes).
-- Full-size RTL of every unit, with two packers (the fewest that carry four
-  RAW10 ports), and its unit benches.
-- The self-checking top-level bench: 12 runs pass, coverage and mutants pass.
+  then on and held by the limits' goal on the die area.
+- The descriptor-fetch Murphi models (`make model`).
+- Full-size RTL of every unit with two packers, its unit benches, and the
+  self-checking top-level bench of 12 runs.
 - Constraints for the functional and shift modes, the approved cell list,
   synthesis, floorplan, power grid, scan (40 chains), placement, clock tree,
   routing, ECO stage, fill, GDS and hand-off views, all from `make`.
-- Sign-off in both modes at SS and FF: `SIGNOFF PASS` with an empty
-  signoff/pending, and runs/signoff.csv recorded.
-- CI: `bash .ci/run` passes on a clean clone (11 steps, about 10 minutes).
+- Release sign-off in both modes at SS and FF, with runs/signoff.csv
+  recorded, and the hand-off set of [doc/release.rst](doc/release.rst).
+- CI: `bash .ci/run` passes on a clean clone (12 steps in 621 s on commit b3cf4b0).
 
-Open, or thin:
+Open or thin:
 
+- Mutants: 26 of 30 over all modules and 19 of 20 in control logic are
+  caught, above both bars. Five survive, none of which a run could show at
+  a port. The receive reset's core-side select held at 1 is proved
+  invisible outside test mode (`make mutant-proofs`). For the other four
+  (a counter's reset in `csr_event_counter`, a frame-number gate in
+  `csi_packer_lane`, the dword 7 placement in `csi_beat_builder` and the
+  buffer's entry state in `wcb_front`) the equivalence checker found no
+  proof within its budget, so they stand as undecided. The csidma
+  specification (section Verification) gives the reason each is believed
+  invisible.
+- Thin margins: hold at FF is 7.8 ps in shift (a `fab_rx_data` input) and
+  9.7 ps in func. The ECO stage added 1,838 hold cells to reach them.
+- Every figure that touches an SRAM macro is an estimate (typical-only
+  views, stand-in Liberty power).
+- Checks with a limited reach: the DRC deck ran on 52 of the die's 260
+  windows, the kit has no LVS deck (the GDS's metal and vias were traced to
+  the cells' pins, with no device extraction) and no antenna rules, and the
+  macros are black boxes in the GDS because the kit ships no layout for
+  them. One set of RC rules serves both corners.
+- In zero-delay simulation the control domain sees core flops that change
+  on a `ctl_clk` edge one cycle early, because `ctl_clk` comes from a
+  flop. The reset and port-enable paths avoid those edges, and the status
+  levels are harmless.
 - The design has 61,816 cells after synthesis against the planned 48,000.
-  Registers are the cause (19,748 against the plan's 12,000: the address
-  generator's chunk table and per-stream state, the per-stream
-  configuration and counters, the descriptor engine's per-stream state).
-  Nothing was padded or cut, and the frozen outline is sized from this
-  netlist.
+  Registers are the cause (19,748 against 12,000): the address generator's
+  chunk table and per-stream state, the per-stream configuration and
+  counters, and the descriptor engine's per-stream state. Nothing was padded
+  or cut, and the frozen outline is sized from this netlist.
 - The context RAMs hold one frame's context in two entries (next-line
-  placement and frame identity), not separate contexts of the active and
-  the next frame, because a second frame context is never live in this
-  design. The specification gives the reason.
-- Hold at FF has 5.6 ps of slack and the worst slew is 0.317 ns against
-  0.32 ns. Both pass with little margin.
-- Four mutants survive. One changes only test mode; the other three are
-  believed invisible at the ports from reading the RTL, which was not proved.
-- In zero-delay simulation the control domain sees core flops that change on
-  a `ctl_clk` edge one cycle early, because `ctl_clk` comes from a flop. The
-  reset and port-enable paths avoid those edges, and the status levels are
-  harmless.
+  placement and frame identity), not separate contexts of the active and the
+  next frame, because a second frame context is never live in this design
+  (csidma specification, section Address generator).
 
 ## Documents
 
@@ -98,7 +117,8 @@ Open, or thin:
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: units, memories, clocks, timing decisions, floorplan, power and scan plans |
 | [doc/interface.rst](doc/interface.rst) | ports, packet and header formats, descriptors, registers, resets, and the outcome where requests meet |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration, scan test protocol and the hand-off views |
+| [doc/release.rst](doc/release.rst) | release 1.0: its contents, the run that signed it off, and what stays open |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/descriptor_fetch.rst](doc/descriptor_fetch.rst) | the model checks of the descriptor fetch protocol and pipeline |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
@@ -106,17 +126,26 @@ Open, or thin:
 
 ## Building
 
-The build needs the installed tools of tools/README.rst, OpenROAD's ASAP7
-platform under `$FLOW_HOME`, Verilator, KLayout, rumur (for the models) and
-the sign-off command `signoff`, which is the project's sign-off: only
-SIGNOFF PASS from it counts as signed off. `build/` holds every result and is
-never committed.
+The build needs the installed tools of tools/README.rst (`make tools-check`
+lists what is missing), OpenROAD's ASAP7 platform under `$FLOW_HOME`,
+Verilator, KLayout, tclsh with tcllib, rumur and gcc (for the models), and
+the sign-off command `signoff` with its SDC helper, which the constraints
+source. `signoff` is the project's sign-off: only SIGNOFF PASS from it
+counts as signed off. `build/` holds every result and is never committed.
+signoff/csidma.toml reads the layout from `build/flow`, so run the layout
+and sign-off targets with the default `BUILD`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources and bench, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: tool check, cell list, lint, reset simulation, ready-to-header bench, sign-off of the sources, bench, coverage and mutants, the flow through placement with its guards, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
 | `make place` | approved cell list, synthesis, floorplan, power grid, scan swap, placement and scan stitch |
-| `make finish` | clock tree, routing, fill and the final database, netlist and GDS |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the full sign-off and the project's own checks (`SIGNOFF_RECORD=1` renews runs/signoff.csv) |
+| `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
+| `make gds` | the final GDS, merged with the kit's cell layouts |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, SPEF and SDC |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the project's own checks and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
+| `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
+| `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
+
+On 8 threads the flow takes about 8 minutes to the views and the sign-off
+command about 25 minutes (sign-off 5).
