@@ -74,7 +74,7 @@ Closed:
   routing, ECO stage, fill, GDS and hand-off views, all from `make`.
 - Release sign-off in both modes at SS and FF, with runs/signoff.csv
   recorded, and the hand-off set of [doc/release.rst](doc/release.rst).
-- CI: `bash .ci/run` passes on a clean clone (12 steps in 621 s on commit b3cf4b0).
+- CI: `bash .ci/run` passes on a clean clone of commit 5b6aaa8 (12 steps, 671 s).
 
 Open or thin:
 
