@@ -68,10 +68,12 @@ $(eval $(call stage,grid,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call stage,scan_swap,$(LAYOUT_DIR)/grid.odb))
 $(eval $(call stage,global_place,$(LAYOUT_DIR)/scan_swap.odb))
 $(eval $(call stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
-$(eval $(call stage,place,$(LAYOUT_DIR)/scan_stitch.odb))
+$(eval $(call stage,spares,$(LAYOUT_DIR)/scan_stitch.odb))
+$(eval $(call stage,place,$(LAYOUT_DIR)/spares.odb))
 $(eval $(call stage,cts,$(LAYOUT_DIR)/place.odb))
 $(eval $(call stage,groute,$(LAYOUT_DIR)/cts.odb))
-$(eval $(call stage,route,$(LAYOUT_DIR)/groute.odb))
+$(eval $(call stage,decap,$(LAYOUT_DIR)/groute.odb))
+$(eval $(call stage,route,$(LAYOUT_DIR)/decap.odb))
 $(eval $(call stage,eco,$(LAYOUT_DIR)/route.odb))
 $(eval $(call stage,fill,$(LAYOUT_DIR)/eco.odb))
 $(eval $(call stage,final,$(LAYOUT_DIR)/fill.odb))
@@ -96,13 +98,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
 
 # Hand-off views: the abstract, a timing model for each corner in the
-# functional mode, the scan chains, and the layout, routed netlist, parasitics
+# functional mode, the scan chains, the spare cells, and the layout, routed netlist, parasitics
 # and constraints under plain names. Each corner's model is written in a
 # session of its own.
 VIEWS_DIR = $(BUILD)/views
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .v .spef _func.sdc _shift.sdc)
 views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_ss.lib $(VIEWS_DIR)/$(DESIGN_TOP)_ff.lib \
-  $(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt $(VIEW_COPIES)
+  $(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(VIEW_COPIES)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(LAYOUT_DIR)/final.odb flow/views.tcl flow/load.tcl flow/settings.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -122,9 +124,66 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt: $(LAYOUT_DIR)/final.odb flow/scan_chains.tc
 	  || { tail -20 $(VIEWS_DIR)/scan_chains.log; exit 1; }
 	grep -h '^flow:' $(VIEWS_DIR)/scan_chains.log | tail -1
 
+$(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt: $(LAYOUT_DIR)/final.odb flow/spare_list.tcl flow/load.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/spare_list.tcl > $(VIEWS_DIR)/spare_list.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/spare_list.log; exit 1; }
+	grep -h '^flow:' $(VIEWS_DIR)/spare_list.log | tail -1
+
 $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP)%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final$* $@
+
+# Metal-only change on the routed database, rehearsed with a patch kept
+# in tests/cases/eco. The patched RTL is synthesized in a folder of its
+# own, the patch is worked out against the routed netlist, and the change
+# is made from spare cells, with its own sign-off configuration.
+ECO_PATCH ?= tests/cases/eco/irq_bad_completion.patch
+ECO_DIR = $(BUILD)/eco_metal
+ECO_CONFIG = signoff/csidma_eco.toml
+ECO_CHECKS = frozen,equiv,rtl,slack,electrical,routing,drc
+.PHONY: eco-metal eco-signoff eco-bench
+
+eco-metal: $(ECO_DIR)/layout/final.gds
+
+$(ECO_DIR)/rtl/applied: $(RTL_FILES) $(wildcard rtl/macros/*.v) $(ECO_PATCH)
+	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/rtl
+	cd $(ECO_DIR) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
+	touch $@
+
+$(ECO_DIR)/synth/$(DESIGN_TOP).v: $(ECO_DIR)/rtl/applied $(FUNC_SDC) tools/synth.tcl $(CELLS_DIR)/approved.txt
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth \
+	  RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.v | sort | tr '\n' ' ')"
+
+$(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl/applied
+	sed 's#"rtl/#"$(ECO_DIR)/rtl/#g' design.json > $@
+
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).v flow/eco_patch.py tools/eco_map.sh
+	$(ECO_PATCH_CMD) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	grep -v '^#' $@ | awk '{ print $$1, $$3 }' | sort | uniq -c
+
+$(ECO_DIR)/layout/final.odb: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl flow/load.tcl flow/settings.tcl
+	rm -rf $(ECO_DIR)/layout && mkdir -p $(ECO_DIR)/layout
+	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/layout/start.odb
+	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/layout/start.spef
+	LAYOUT_DIR=$(ECO_DIR)/layout ECO_PATCH_FILE=$(ECO_DIR)/patch.txt $(PNR_CMD) flow/eco_metal.tcl \
+	  > $(ECO_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/layout/eco_metal.log; exit 1; }
+	grep -h '^flow:' $(ECO_DIR)/layout/eco_metal.log
+
+$(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/gds.py
+	klayout -zz -rd in_def=$(ECO_DIR)/layout/final.def -rd out_gds=$@ -rd top=$(DESIGN_TOP) \
+	  -rd platform=$(PLATFORM) -rd macros="$(MACROS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/gds.py > $(ECO_DIR)/layout/gds.log 2>&1 || { tail -20 $(ECO_DIR)/layout/gds.log; exit 1; }
+	grep -h '^gds:' $(ECO_DIR)/layout/gds.log
+
+# The rehearsal's sign-off, on the checks that a metal-only change must pass
+eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
+
+# The change seen at the ports, on the patched RTL and on the changed netlist
+eco-bench: $(ECO_DIR)/layout/final.odb
+	ECO_BENCH_WORK=$(ECO_DIR)/bench_rtl bash tests/eco_bench.sh rtl $(ECO_DIR)/rtl
+	ECO_BENCH_WORK=$(ECO_DIR)/bench_netlist bash tests/eco_bench.sh gate $(ECO_DIR)/layout/final.v
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb

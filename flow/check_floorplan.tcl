@@ -403,7 +403,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -6,7 +6,8 @@ load_design fill scenes
 
 # Written before extraction, which drops the router's patches
 save_stage final
-set physical [lmap name [concat $tap_cell $fill_cells] {[ord::get_db] findMaster $name}]
+set decaps [lmap vt {L R SL} {string cat ${decap_cell}_ASAP7_75t_$vt}]
+set physical [lmap name [concat $tap_cell $fill_cells $decaps] {[ord::get_db] findMaster $name}]
 write_verilog -remove_cells $physical $layout_dir/final.v
 foreach mode {func shift} {
   set_mode ${mode}_ss

@@ -1,7 +1,7 @@
 # Design repair and detailed placement
 
 source flow/load.tcl
-load_design scan_stitch
+load_design spares
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

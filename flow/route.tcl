@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-load_design groute scenes
+load_design decap scenes
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment

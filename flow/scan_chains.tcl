@@ -107,10 +107,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $chain $scan_in $scan_out $domain $length $inversions]
 }
 
-# Every scan flop on a chain
+# Every scan flop on a chain, spares aside
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -74,6 +74,28 @@ set macro_branch_buffer BUFx2_ASAP7_75t_L
 # of the later stages stay under the limit
 set slew_margin 10
 
+# Spare cells
+# Groups on a grid of 7 by 5 over the core, 27.6 by 23.9 um, put every
+# cell within 18.2 um of a grid point. Groups are placed for 20 um so that
+# legalizing and the groups' own spread keep each cell within 25 um.
+set spare_columns 7
+set spare_rows 5
+set spare_reach 25.0
+set spare_reach_aim 20.0
+set spare_gates {INVx2_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 4
+  NOR2x1_ASAP7_75t_R 4 AOI22x1_ASAP7_75t_R 2}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops 2
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_fanout 8
+# Twice the gates where 30% of the cells within 15 um belong to these units
+set spare_busy_units {u_egress u_desc_engine u_addr_gen u_csr_regs u_csr_counters}
+set spare_unit_radius 15.0
+set spare_busy_share 0.3
+# Spare flops for each clock domain with 15% of the flops within reach
+set spare_domain_share 0.15
+
 # Clock tree
 # Clock buffers may be SLVT; the platform's clock wire value is far above M5's
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -93,6 +115,15 @@ set hold_margin 10
 set eco_rounds 2
 set eco_hold_margin 5
 set eco_setup_margin 10
+
+# Decap
+# Two DECAPx2 for each clock-tree cell and each cell on a buffer macro's
+# read data, within 3 um of it, and none within 2 um of a spare group
+set decap_cell DECAPx2
+set decap_per_cell 2
+set decap_reach 3.0
+set decap_read_macro fakeregfile_128x64
+set spare_decap_clearance 2.0
 
 # Fill
 # Each Vt needs fillers of its own implant beside it. Decaps are left out

@@ -43,7 +43,7 @@ proc summary {names} {
 
 # Every view in place
 set files [list $top.gds $top.lef ${top}_ss.lib ${top}_ff.lib $top.v $top.spef ${top}_func.sdc ${top}_shift.sdc \
-  ${top}_scan.txt]
+  ${top}_scan.txt ${top}_spares.txt]
 set absent {}
 foreach name $files {
   if {![file exists $views_dir/$name] || [file size $views_dir/$name] == 0} {
@@ -200,6 +200,8 @@ proc plain_name {name} {
 # Scan flops and the clock tree's cells of the netlist
 set scan_clock {}
 set clock_source {}
+set spare_cells {}
+set tie_low_nets {}
 foreach statement [split [read_text $views_dir/$top.v] ";"] {
   if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> cell name body]} {
     continue
@@ -209,8 +211,14 @@ foreach statement [split [read_text $views_dir/$top.v] ";"] {
   foreach {-> pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
     dict set pins $pin [plain_name $net]
   }
+  if {[string match spare_* $name]} {
+    dict set spare_cells $name [list $cell $pins]
+  }
+  if {[string match TIELO* $cell] && [dict exists $pins L]} {
+    dict set tie_low_nets [dict get $pins L] 1
+  }
   set pins [dict merge {A "" Y "" CLK "" GCLK ""} $pins]
-  if {[string match SDF* $cell]} {
+  if {[string match SDF* $cell] && ![string match spare_* $name]} {
     dict set scan_clock $name [dict get $pins CLK]
   } elseif {[string match *u_divider.u_test_mux $name]} {
     dict set clock_source [dict get $pins Y] ctl_clk
@@ -341,6 +349,93 @@ foreach chain $chains {
 }
 result [expr {[llength $problems] == 0 && $total == [dict size $scan_clock]}] scan/chains \
   "$total flops on [llength $chains] chains of at most $longest, [dict size $scan_clock] scan flops in the netlist, problems: [summary $problems]"
+
+# Spare cells: the list against the netlist and the placement, every
+# input tied low but a flop's clock, and every cell within reach of a group
+set spare_text [read_text $views_dir/${top}_spares.txt]
+set listed_spares {}
+set group_centres {}
+set problems {}
+foreach line [split $spare_text \n] {
+  if {[regexp {^spare (\S+) (\S+) (\S+) (\S+) (\d+) (\S+)$} $line -> name cell x y group domain]} {
+    dict set listed_spares $name [list $cell $x $y $group $domain]
+  } elseif {[regexp {^group (\d+) (\S+) (\S+) (\d+)$} $line -> group x y count]} {
+    dict set group_centres $group [list $x $y]
+  } elseif {$line ne "" && ![string match #* $line] && ![string match reach* $line]} {
+    lappend problems "unread line: $line"
+  }
+}
+foreach name [missing [dict keys $spare_cells] $listed_spares] {
+  lappend problems "$name in the netlist, not in the list"
+}
+dict for {name entry} $listed_spares {
+  lassign $entry cell x y group domain
+  if {![dict exists $spare_cells $name]} {
+    lappend problems "$name listed, not in the netlist"
+  } elseif {[lindex [dict get $spare_cells $name] 0] ne $cell} {
+    lappend problems "$name listed as $cell"
+  }
+  if {![dict exists $group_centres $group]} {
+    lappend problems "$name in group $group, which has no centre"
+  }
+}
+result [expr {[llength $problems] == 0 && [dict size $listed_spares] > 0}] spares/list \
+  "[dict size $listed_spares] spares listed, [dict size $spare_cells] in the netlist, [dict size $group_centres] groups, problems: [summary $problems]"
+
+set problems {}
+dict for {name entry} $spare_cells {
+  lassign $entry cell pins
+  if {[string match TIE* $cell]} {
+    continue
+  }
+  dict for {pin net} $pins {
+    if {$pin in {Y QN CLK}} {
+      continue
+    }
+    if {![dict exists $tie_low_nets $net]} {
+      lappend problems "$name/$pin on $net"
+    }
+  }
+}
+result [expr {[llength $problems] == 0}] spares/tied "spare inputs not tied low: [summary $problems]"
+
+# Placement from the final DEF: the listed origins and the reach
+set components [string range $def [string first "\nCOMPONENTS " $def] [string first "\nEND COMPONENTS" $def]]
+set problems {}
+set cells_placed {}
+foreach {-> name cell x y} [regexp -all -inline {\n\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)} $components] {
+  set name [plain_name $name]
+  if {[regexp {^(TAPCELL|FILLER|DECAP|fake)} $cell]} {
+    continue
+  }
+  set place_x [expr {$x / double($def_units)}]
+  set place_y [expr {$y / double($def_units)}]
+  if {[dict exists $listed_spares $name]} {
+    lassign [dict get $listed_spares $name] listed_cell listed_x listed_y
+    if {abs($listed_x - $place_x) > 0.002 || abs($listed_y - $place_y) > 0.002} {
+      lappend problems "$name listed at ($listed_x, $listed_y), placed at ([format %.3f $place_x], [format %.3f $place_y])"
+    }
+  } else {
+    lappend cells_placed [list $place_x $place_y $name]
+  }
+}
+result [expr {[llength $problems] == 0}] spares/places "[dict size $listed_spares] spares, misplaced: [summary $problems]"
+
+set reach 0.0
+set farthest ""
+foreach placed $cells_placed {
+  lassign $placed x y name
+  set best 1e9
+  dict for {group centre} $group_centres {
+    set best [expr {min($best, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  if {$best > $reach} {
+    set reach $best
+    set farthest $name
+  }
+}
+result [expr {$reach <= 25.0 && [llength $cells_placed] > 0}] spares/reach \
+  [format "%d cells, farthest %.1f um from a group (%s), limit 25 um" [llength $cells_placed] $reach $farthest]
 
 puts "views: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
