@@ -151,15 +151,21 @@ $(ECO_DIR)/rtl/applied: $(RTL_FILES) $(wildcard rtl/macros/*.v) $(ECO_PATCH)
 	cd $(ECO_DIR) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
 	touch $@
 
+$(ECO_DIR)/synth/$(DESIGN_TOP).v: SYNTH_DIR = $(ECO_DIR)/synth
+$(ECO_DIR)/synth/$(DESIGN_TOP).v: RTL_FILES = $(sort $(wildcard $(ECO_DIR)/rtl/*.v))
 $(ECO_DIR)/synth/$(DESIGN_TOP).v: $(ECO_DIR)/rtl/applied $(FUNC_SDC) tools/synth.tcl $(CELLS_DIR)/approved.txt
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth \
-	  RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.v | sort | tr '\n' ' ')"
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	tclsh flow/cell_list.tcl -check $@ $(CELLS_DIR) > $(SYNTH_DIR)/cell_check.txt || { cat $(SYNTH_DIR)/cell_check.txt; exit 1; }
 
 $(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl/applied
 	sed 's#"rtl/#"$(ECO_DIR)/rtl/#g' design.json > $@
 
+# The patch's logic is mapped onto the spare kinds by tools/eco_map.sh
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).v flow/eco_patch.py tools/eco_map.sh
-	$(ECO_PATCH_CMD) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	python3 flow/eco_patch.py --routed $(VIEWS_DIR)/$(DESIGN_TOP).v --patched $(ECO_DIR)/synth/$(DESIGN_TOP).v \
+	  --liberty-list $(CELLS_DIR)/libs_ss.txt $(addprefix --liberty ,$(MACRO_LIBS)) --out $@ --work $(ECO_DIR)/map \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	grep -v '^#' $@ | awk '{ print $$1, $$3 }' | sort | uniq -c
 
 $(ECO_DIR)/layout/final.odb: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl flow/load.tcl flow/settings.tcl

@@ -98,6 +98,33 @@ for unit in buffer addr frontend desc; do
   fi
 done
 
+# Metal-only change rehearsed on the routed database: the stage, the
+# change's testbench and the sign-off checks that such a change must pass,
+# each check a line of its own
+log=$out/eco.log
+if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-metal eco-bench > "$log" 2>&1; then
+  echo "PASS eco/stage $(grep -h '^flow: .* spares reconnected' "$log")" >> "$results"
+  echo "PASS eco/bench $(grep -c '^ECO_BENCH PASS' "$log") runs" >> "$results"
+else
+  echo "FAIL eco/stage see $log" >> "$results"
+fi
+log=$out/eco_patch_check.log
+if timeout 1800 env CELLS_DIR="$CELLS_DIR" bash tests/eco_patch_check.sh "$BUILD/views/csidma.v" \
+    "$BUILD/eco_metal/synth/csidma.v" "$out/eco_patch" > "$log" 2>&1; then
+  echo "PASS eco/patch_check $(tail -1 "$log")" >> "$results"
+else
+  echo "FAIL eco/patch_check see $log" >> "$results"
+fi
+log=$out/eco_signoff.log
+timeout 7200 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-signoff > "$log" 2>&1
+for check in frozen equiv rtl slack electrical routing drc; do
+  line=$(grep -E "^(PASS|FAIL|ERROR|N/A) +$check " "$log" | head -1)
+  case $line in
+    PASS*) echo "PASS eco/signoff/$check $(echo "$line" | cut -c1-120)" >> "$results" ;;
+    *) echo "FAIL eco/signoff/$check ${line:-no verdict, see $log}" >> "$results" ;;
+  esac
+done
+
 # Judge the own items against the pending list
 pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
 failed=0

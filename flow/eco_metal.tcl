@@ -1,0 +1,303 @@
+# Metal-only change on the released routed database
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_design start scenes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Names in the patch are the routed netlist's, without Verilog escapes
+proc find_object {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set found [$block find$kind $candidate]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  error "the routed database has no [string tolower $kind] $name"
+}
+
+proc location {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Slack on extracted wires, each scene
+proc scene_slacks {label spef} {
+  global scene_names
+  read_spef $spef
+  set slacks {}
+  foreach scene $scene_names {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    lappend slacks [list $scene $setup $hold]
+    puts [format "flow: %-6s %-8s setup %7.1f ps, hold %7.1f ps" $label $scene $setup $hold]
+  }
+  return $slacks
+}
+
+# The release's own parasitics, since extraction here would drop the
+# router's patches from the database
+set before [scene_slacks before $layout_dir/start.spef]
+
+# Patch
+set gates {}
+set rewires {}
+set channel [open $::env(ECO_PATCH_FILE) r]
+foreach line [split [read $channel] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match #* $line]} {
+    continue
+  }
+  switch -- [lindex $line 0] {
+    gate {
+      set pins {}
+      foreach pair [lrange $line 3 end] {
+        lassign [split $pair =] pin net
+        dict set pins $pin $net
+      }
+      lappend gates [list [lindex $line 1] [lindex $line 2] $pins]
+    }
+    flop {
+      set pins {}
+      foreach pair [lrange $line 3 end] {
+        lassign [split $pair =] pin net
+        if {$pin ne "register"} {
+          dict set pins $pin $net
+        }
+      }
+      lappend gates [list [lindex $line 1] "flop_[lindex $line 2]" $pins]
+    }
+    rewire {
+      lappend rewires [lrange $line 1 3]
+    }
+    default {
+      error "unread patch line: $line"
+    }
+  }
+}
+close $channel
+puts "flow: patch of [llength $gates] gates and flops, [llength $rewires] pins rewired"
+
+# Free spares by kind: every input still on a spare tie net
+set spare_kind {INV invx2 BUF bufx2 NAND2 nand2x1 NOR2 nor2x1 AOI22 aoi22x1}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g\d+)_(\w+?)_\d+$} [$inst getName] -> group kind]} {
+    continue
+  }
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" &&
+        ($net eq "NULL" || ![string match spare_g*_tie_* [$net getName]])} {
+      set unused 0
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    dict lappend free $kind $inst
+  }
+}
+dict for {kind insts} $free {
+  puts "flow: [llength $insts] free spares of kind $kind"
+}
+
+# Where each gate should sit: the mean place of the existing cells that it
+# connects to, or else of the whole patch
+proc net_places {net_name} {
+  set places {}
+  if {[string match eco_net_* $net_name] || $net_name in {CONST0 CONST1}} {
+    return {}
+  }
+  set net [find_object Net $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend places [location [$iterm getInst]]
+    }
+  }
+  return $places
+}
+
+set all_places {}
+foreach rewire $rewires {
+  lassign $rewire inst_name pin net_name
+  if {$inst_name ne "PORT"} {
+    lappend all_places [location [find_object Inst $inst_name]]
+  }
+}
+foreach gate $gates {
+  dict for {pin net_name} [lindex $gate 2] {
+    lappend all_places {*}[net_places $net_name]
+  }
+}
+proc mean {places} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+if {[llength $all_places] == 0} {
+  error "the patch touches no existing cell"
+}
+set patch_centre [mean $all_places]
+
+# Nets made or touched
+set touched [dict create]
+proc net_for {net_name group} {
+  global block touched
+  if {$net_name eq "CONST0"} {
+    return ""
+  }
+  if {$net_name eq "CONST1"} {
+    set tie [$block findInst ${group}_tiehi_0]
+    set iterm [$tie findITerm H]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [odb::dbNet_create $block ${group}_tie_high]
+    }
+    set net [$iterm getNet]
+  } elseif {[string match eco_net_* $net_name]} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+  } else {
+    set net [find_object Net $net_name]
+  }
+  dict set touched [$net getName] $net
+  return $net
+}
+
+# Spares taken, nearest first
+# No cell is added, moved or resized, fill included. A spare's inputs leave
+# their tie nets for the patch's nets.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment $crossing_layer $crossing_adjustment
+global_route -start_incremental
+set report [open $layout_dir/eco_cells.txt w]
+puts $report "# patch gate, kind, spare taken, its place in um, distance to the gate's cells in um"
+foreach gate $gates {
+  lassign $gate gate_name kind pins
+  if {[string match flop_* $kind]} {
+    set spare_name $kind
+  } elseif {[dict exists $spare_kind $kind]} {
+    set spare_name [dict get $spare_kind $kind]
+  } else {
+    error "patch gate $gate_name of unknown kind $kind"
+  }
+  set places {}
+  dict for {pin net_name} $pins {
+    lappend places {*}[net_places $net_name]
+  }
+  set target [expr {[llength $places] ? [mean $places] : $patch_centre}]
+  set best ""
+  set best_distance 1e9
+  foreach inst [expr {[dict exists $free $spare_name] ? [dict get $free $spare_name] : {}}] {
+    lassign [location $inst] x y
+    set distance [expr {hypot($x - [lindex $target 0], $y - [lindex $target 1])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare of kind $spare_name for $gate_name"
+  }
+  dict set free $spare_name [lsearch -all -inline -not -exact [dict get $free $spare_name] $best]
+  regexp {^(spare_g\d+)_} [$best getName] -> group
+
+  # The spare and its tie nets are dont_touch until they are rewired
+  set kept [$best isDoNotTouch]
+  $best setDoNotTouch 0
+  dict for {pin net_name} $pins {
+    set iterm [$best findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "spare [$best getName] has no pin $pin"
+    }
+    set old [$iterm getNet]
+    set net [net_for $net_name $group]
+    if {$net eq ""} {
+      continue
+    }
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] $old
+      set old_kept [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $old_kept
+    }
+    $iterm connect $net
+  }
+  $best setDoNotTouch $kept
+  puts $report [format "%s %s %s %.1f %.1f %.1f" $gate_name $kind [$best getName] {*}[location $best] $best_distance]
+}
+close $report
+
+foreach rewire $rewires {
+  lassign $rewire inst_name pin net_name
+  set net [net_for $net_name ""]
+  if {$inst_name eq "PORT"} {
+    set bterm [find_object BTerm $pin]
+    dict set touched [[$bterm getNet] getName] [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    continue
+  }
+  set iterm [[find_object Inst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+puts "flow: [dict size $touched] nets touched"
+
+# Route the touched nets again
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $layout_dir/congestion_eco.rpt
+detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+check_route_drc $layout_dir/eco_drc.rpt
+
+set channel [open $layout_dir/eco_nets.txt w]
+puts $channel "# nets routed again by the change"
+foreach name [lsort [dict keys $touched]] {
+  puts $channel $name
+}
+close $channel
+
+# Final database, netlist and constraints, written before extraction
+save_stage final
+set decaps [lmap vt {L R SL} {string cat ${decap_cell}_ASAP7_75t_$vt}]
+set physical [lmap name [concat $tap_cell $fill_cells $decaps] {[ord::get_db] findMaster $name}]
+write_verilog -remove_cells $physical $layout_dir/final.v
+foreach mode {func shift} {
+  set_mode ${mode}_ss
+  write_sdc $layout_dir/final_$mode.sdc
+}
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/final.spef
+set after [scene_slacks after $layout_dir/final.spef]
+
+set channel [open $layout_dir/eco_slack.txt w]
+puts $channel "# scene, setup and hold slack in ps before and after the change, on the flow's extraction"
+foreach old $before new $after {
+  puts $channel [format "%-8s setup %7.1f %7.1f hold %7.1f %7.1f" [lindex $old 0] [lindex $old 1] [lindex $new 1] \
+    [lindex $old 2] [lindex $new 2]]
+}
+close $channel
+puts "flow: [llength $gates] spares reconnected, [dict size $touched] nets routed again"

@@ -1,0 +1,2 @@
+# The first gate of the patch left out
+/^gate eco_gate_1 /d
