@@ -38,9 +38,6 @@ proc scene_slacks {label spef} {
   return $slacks
 }
 
-# The release's own parasitics, since extraction here would drop the
-# router's patches from the database
-set before [scene_slacks before $layout_dir/start.spef]
 
 # Patch
 set gates {}
@@ -80,6 +77,42 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts "flow: patch of [llength $gates] gates and flops, [llength $rewires] pins rewired"
+
+# Slack before the change, on the release's own parasitics, since
+# extraction here would drop the router's patches from the database
+proc changed_paths {scenes endpoints rewired} {
+  set report ""
+  foreach scene $scenes {
+    foreach side {max min} {
+      append report "== $scene $side\n"
+      if {[llength $endpoints] > 0} {
+        sta::with_output_to_variable text {
+          report_checks -scenes $scene -path_delay $side -to [get_pins $endpoints] -format end -group_path_count 20
+        }
+        append report [string trim $text] "\n"
+      }
+      foreach through $rewired {
+        set objects [expr {[string match */* $through] ? [get_pins $through] : [get_ports $through]}]
+        sta::with_output_to_variable text {
+          report_checks -scenes $scene -path_delay $side -through $objects -format end
+        }
+        append report [string trim $text] "\n"
+      }
+    }
+  }
+  return $report
+}
+set before [scene_slacks before $layout_dir/start.spef]
+set rewired_before {}
+foreach rewire $rewires {
+  lassign $rewire inst_name pin
+  if {$inst_name eq "PORT"} {
+    lappend rewired_before $pin
+  } else {
+    lappend rewired_before "[[find_object Inst $inst_name] getName]/$pin"
+  }
+}
+set paths_before [changed_paths $scene_names {} $rewired_before]
 
 # Free spares by kind: every input still on a spare tie net
 set spare_kind {INV invx2 BUF bufx2 NAND2 nand2x1 NOR2 nor2x1 AOI22 aoi22x1}
@@ -175,6 +208,10 @@ proc net_for {net_name group} {
   return $net
 }
 
+# New flops' inputs and rewired pins, for the slack report
+set endpoints {}
+set rewired {}
+
 # Spares taken, nearest first
 # No cell is added, moved or resized, fill included. A spare's inputs leave
 # their tie nets for the patch's nets.
@@ -237,6 +274,9 @@ foreach gate $gates {
     $iterm connect $net
   }
   $best setDoNotTouch $kept
+  if {[string match flop_* $kind]} {
+    lappend endpoints "[$best getName]/D"
+  }
   puts $report [format "%s %s %s %.1f %.1f %.1f" $gate_name $kind [$best getName] {*}[location $best] $best_distance]
 }
 close $report
@@ -249,9 +289,12 @@ foreach rewire $rewires {
     dict set touched [[$bterm getNet] getName] [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
+    lappend rewired $pin
     continue
   }
-  set iterm [[find_object Inst $inst_name] findITerm $pin]
+  set inst [find_object Inst $inst_name]
+  lappend rewired "[$inst getName]/$pin"
+  set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
@@ -299,5 +342,9 @@ foreach old $before new $after {
   puts $channel [format "%-8s setup %7.1f %7.1f hold %7.1f %7.1f" [lindex $old 0] [lindex $old 1] [lindex $new 1] \
     [lindex $old 2] [lindex $new 2]]
 }
+puts $channel "# worst paths through the rewired pins before the change"
+puts -nonewline $channel $paths_before
+puts $channel "# worst paths to the new flops and through the rewired pins after the change"
+puts -nonewline $channel [changed_paths $scene_names $endpoints $rewired]
 close $channel
 puts "flow: [llength $gates] spares reconnected, [dict size $touched] nets routed again"
