@@ -134,6 +134,20 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP)%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DI
 	mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final$* $@
 
+# Decap capacitance: each decap cell of the kit simulated from its extracted
+# netlist (the kit's Liberty and LEF give no capacitance), times the count
+# that the decap stage placed
+.PHONY: decap-report
+decap-report: $(LAYOUT_DIR)/decap.odb scripts/decap_capacitance.sh
+	bash scripts/decap_capacitance.sh -w $(BUILD)/decap_cells $(BUILD)/decap_cells.txt > $(BUILD)/decap_cells.log 2>&1 \
+	  || { tail -5 $(BUILD)/decap_cells.log; exit 1; }
+	awk 'NR == FNR { if ($$2 == "tt" || $$2 == "ss") value[$$1, $$2] = $$5; next } \
+	  /^#/ { next } { if (!(($$1, "tt") in value)) { print "decap: no capacitance for " $$1; failed = 1; exit 1 } \
+	  count += $$2; tt += $$2 * value[$$1, "tt"]; ss += $$2 * value[$$1, "ss"] } \
+	  END { if (!failed) printf "decap: %d cells, %.1f fF at TT (0.70 V, 25 C), %.1f fF at SS (0.63 V, 100 C)\n", count, tt, ss }' \
+	  $(BUILD)/decap_cells.txt $(LAYOUT_DIR)/decap.txt | tee $(LAYOUT_DIR)/decap_capacitance.txt
+	grep -q '^decap: [0-9]* cells' $(LAYOUT_DIR)/decap_capacitance.txt
+
 # Metal-only change on the routed database, rehearsed with a patch kept
 # in tests/cases/eco. The patched RTL is synthesized in a folder of its
 # own, the patch is worked out against the routed netlist, and the change

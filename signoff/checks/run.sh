@@ -98,6 +98,14 @@ for unit in buffer addr frontend desc; do
   fi
 done
 
+# Decap count and capacitance, reported with no target to meet
+log=$out/decap.log
+if timeout 900 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" decap-report > "$log" 2>&1; then
+  echo "PASS decap/report $(grep -h '^decap: [0-9]' "$log")" >> "$results"
+else
+  echo "FAIL decap/report see $log" >> "$results"
+fi
+
 # Metal-only change rehearsed on the routed database: the stage, the
 # change's testbench and the sign-off checks that such a change must pass,
 # each check a line of its own
