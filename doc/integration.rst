@@ -232,7 +232,7 @@ committed.
      - the same at FF
      - FF, functional
    * - ``csidma.v``
-     - the routed netlist with its scan chains, without taps and fill
+     - the routed netlist with its scan chains and spare cells, without taps, fill and decap
      -
    * - ``csidma.spef``
      - parasitics extracted from the routed layout
@@ -240,6 +240,9 @@ committed.
    * - ``csidma_scan.txt``
      - the scan chains: ports, domain, shift clock, length, inversions and flops in shift order (section Scan test)
      - shift
+   * - ``csidma_spares.txt``
+     - the spare cells: each group's centre, and each spare's instance, cell, origin, group and clock domain (specification, section Spare cells)
+     -
    * - ``csidma_func.sdc``, ``csidma_shift.sdc``
      - the block's constraints as the flow wrote them, with the port budgets resolved against this layout
      - SS, functional and shift
@@ -277,3 +280,61 @@ at every load of both tables.
 
 The block contains only approved cells. Cells that the chip places next to it
 (fill, ties, buffers) should come from the same list.
+
+Metal-only changes
+------------------
+
+A fix found after the base layers are made is taken through ``make
+eco-metal``, which changes only metal and vias. It starts from the routed
+database of the release (``layout/final.odb`` of the build folder, with its
+SPEF) and an RTL patch, and it leaves the release's RTL, scripts and
+database as they are. The stage runs in ``eco_metal/`` of the build folder:
+
+#. The patch is applied to a copy of ``rtl/``, and the copy is synthesized
+   with the release's synthesis script.
+#. ``flow/eco_patch.py`` compares the patched netlist with the routed one.
+   Both are cut at registers, macros, clock gates and ports and given the
+   same random values there (16,384 patterns). A register, clock-gate
+   enable or output port whose function differs is a changed point, and so
+   is a register that only the patched netlist has. The cone of each
+   changed point is walked back until it meets a net that the routed
+   netlist already has. The new logic left over is mapped onto the spare
+   gate kinds (INV, BUF, NAND2, NOR2, AOI22), and the patch file lists it
+   with the new flops and the pins to rewire. The script checks its own
+   patch against the patched netlist and stops on any difference.
+#. ``flow/eco_metal.tcl`` gives each gate and flop of the patch the nearest
+   free spare of its kind (a flop of the right clock domain), moves the
+   spare's inputs off their tie nets, rewires the changed pins, and routes
+   only the touched nets again. No cell is added, moved or resized, fill
+   included. It writes a new final database, DEF, netlist, SPEF and
+   constraints, and the slack before and after the change.
+#. The GDS is merged as for the release.
+
+``make eco-signoff`` runs the sign-off checks that a metal-only change must
+pass with ``signoff/csidma_eco.toml`` (``frozen`` against the release's DEF,
+``equiv`` against the patched synthesis, ``rtl`` against the patched RTL,
+``slack``, ``electrical``, ``routing`` and ``drc``), and ``make eco-bench``
+runs a testbench of the change on the patched RTL and on the changed routed
+netlist.
+
+To take a real fix through the stage:
+
+#. Write the change as a patch against ``rtl/`` in ``eco/``, in a form that
+   keeps the changed registers' cones small. A new read bit, for example, is
+   better ORed in after the read register than added to the read mux.
+#. Write a testbench for it beside ``tests/eco/``, and point
+   ``tests/eco_bench.sh`` at it.
+#. Run ``make eco-metal eco-signoff eco-bench ECO_PATCH=eco/NAME.patch`` from
+   the release's checkout, and read ``eco_cells.txt``, ``eco_nets.txt`` and
+   ``eco_slack.txt`` in ``eco_metal/layout/``.
+#. The stage does no timing repair of its own. Where a changed path misses,
+   a spare buffer goes into the patch file by hand (a ``gate`` line of kind
+   ``BUF``), and the layout step is run again.
+#. Hand over the new GDS, netlist and SPEF. ``csidma_spares.txt`` still
+   lists the spares that the change used, and their connections show that
+   they are no longer free.
+
+The stage stops when a patch needs a kind of cell that no free spare has
+(a clock gate, say), when it would remove a register, or when it changes a
+macro input. Such a fix needs a new base layer set.
+

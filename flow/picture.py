@@ -21,6 +21,7 @@ units = [
     ("address generator", 0x3aa83a, r"u_addr_gen\."),
     ("egress", 0xe0302c, r"u_egress\."),
     ("registers (csr_regs, csr_counters)", 0xe2c21a, r"u_csr_(regs|counters)\."),
+    ("spare cells", 0x101010, r"spare_g"),
     ("clocking, clock and scan_en trees", 0xb4b4b4, r"u_clocking\.|clkbuf|clkload|core_clk_delay"),
 ]
 other = len(units) - 1
@@ -202,7 +203,7 @@ layer(0xd0101a).insert(pya.DBox(clock_x - 1.0, die.bottom - 2.6, clock_x + 1.0, 
 
 # Layout image, with room for labels around the die and the legend below
 width = 1100
-area = pya.DBox(die.left - 4.0, die.bottom - 34.0, die.right + 10.0, die.top + 9.0)
+area = pya.DBox(die.left - 4.0, die.bottom - 41.0, die.right + 10.0, die.top + 9.0)
 height = round(width * area.height() / area.width())
 pixels = width / area.width()
 
