@@ -1,5 +1,80 @@
-csidma release 1.0
-==================
+csidma releases
+===============
+
+Version 1.1
+-----------
+
+Version 1.1 of csidma is commit 3f8bedb. It keeps the frozen RTL of
+commit ca33714 and the outline of release 1.0, and adds spare cells and
+decap to the base layers, so that a fix found later can be taken as a
+metal-only change, and the stage that makes such a change. It was signed
+off by ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of that
+commit. The run ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks: 128 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. Its figures were compared with
+``runs/signoff.csv``, which ``make signoff SIGNOFF_RECORD=1`` on a clean
+checkout of commit 668b921 had written from the same final DEF. Both runs
+and what each figure did since 1.0 are in the run record Sign-off 6:
+release 1.1, in ``runs/``.
+
+What is new
+~~~~~~~~~~~
+
+- 1,137 spare cells in 35 groups, 1.41% of the cell instances, every cell
+  within 20.9 um of a group (csidma specification, section Spare cells).
+  Their inputs are tied low, and the spare flops hang on their domains'
+  clock trees, off the scan chains.
+- 919 DECAPx2 cells beside the clock tree and the buffer read path, placed
+  before detailed routing, 1.06 pF at TT (section Decap).
+- ``make eco-metal``, ``eco-signoff`` and ``eco-bench``: a metal-only change
+  from an RTL patch, built from the spares alone, with its own sign-off
+  configuration (``signoff/csidma_eco.toml``) and testbench. It was
+  rehearsed on a new ``IRQ_STATUS`` bit kept in ``tests/cases/eco``, and
+  frozen, equiv, rtl, slack, electrical, routing and drc all passed on the
+  changed layout (run record Metal-only change, rehearsed on release 1.1, in ``runs/``). The csidma
+  integration notes (section Metal-only changes) say how to take a real fix
+  through the stage.
+
+Hand-off set
+~~~~~~~~~~~~
+
+The views of 1.0, built again from the 1.1 layout by the release run, and
+one more. The netlist now holds the spare cells, and leaves out the decap
+cells as it leaves out taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``csidma.gds``, ``csidma.lef``, ``csidma_ss.lib``, ``csidma_ff.lib``,
+       ``csidma.v``, ``csidma_scan.txt``, ``csidma.spef``,
+       ``csidma_func.sdc``, ``csidma_shift.sdc``
+     - as for 1.0, below
+   * - ``csidma_spares.txt``
+     - the spare cells: each group's centre, and each spare's instance,
+       cell, origin, group and clock domain
+   * - ``flow/cell_list.tcl``
+     - the script that derives the approved cell list from the installed kit
+
+Open and thin in 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+- The metal-only stage does no timing repair of its own. A path that a
+  change makes too slow needs a spare buffer written into the patch by hand.
+- The spare flops are not on the scan chains.
+- The read-path cells in the buffer lanes got few decaps (29 for 768 cells),
+  because the lane channels have no free sites.
+- Hold at FF is 9.0 ps in both modes. The setup margin of the worst register
+  path fell from 116.0 to 44.6 ps with the new clock clustering.
+- The rest of the list of 1.0 below stands.
+
+Version 1.0
+-----------
 
 Version 1.0 of csidma is commit 8c261c4. It is the camera ingest bridge at
 full size (two packers, 12 SRAM macros, 61,816 cells after synthesis), with
@@ -14,10 +89,10 @@ checkout of that commit. The run ended::
 ``signoff/pending`` was empty. Its figures were compared with
 ``runs/signoff.csv``, which a ``--record`` run on the same RTL, flow and
 layout (commit c539afc) had written. Both runs are recorded in the run
-record of sign-off 5 (``runs/signoff_5.rst``).
+record Sign-off 5: release 1.0, in ``runs/``.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 Every view comes from the one build of that run. ``make views`` writes them
 into ``build/flow/views``, and the csidma integration notes (section
@@ -63,7 +138,7 @@ passed on them (12 items).
      - 
 
 Figures that rest on estimates
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM macros have typical timing views only, derated by 1.45 late at SS
 and 0.75 early at FF, and their power is the kit's stand-in Liberty with the
@@ -74,7 +149,7 @@ and the static drop (1.29% VDD, 1.07% VSS). The README says so below its
 table of results.
 
 Differences from the planned design
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +174,7 @@ Differences from the planned design
        generator).
 
 Open and thin
--------------
+~~~~~~~~~~~~~
 
 - Mutants: 26 of 30 over all modules and 19 of 20 in control logic are
   caught, above both bars. Five survive, none of which a run could show at
@@ -126,7 +201,7 @@ Open and thin
   levels are harmless.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of commit 8c261c4, with the tools of the tools notes
 installed::

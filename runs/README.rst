@@ -183,6 +183,46 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,288
+   * - trial of spare cells and decap, sign-off's slack and electrical only
+     - 668b921 (working tree)
+     - ca33714
+     - GDS, 2 checks passed
+     - 34.9
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
+   * - metal-only rehearsal on that trial, its own sign-off configuration
+     - 5eead9c
+     - ca33714 with the rehearsal patch
+     - GDS, 7 checks passed (frozen, equiv, rtl, slack, electrical, routing, drc)
+     - 34.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
+   * - sign-off 6, record run
+     - 668b921
+     - ca33714
+     - GDS, SIGNOFF PASS, record written
+     - 34.9
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
+   * - sign-off 6, release 1.1
+     - 3f8bedb
+     - ca33714
+     - GDS, SIGNOFF PASS with --release, record passed
+     - 34.9
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -200,11 +240,15 @@ Records
   freeze.
 - ``signoff_5.rst``: the slew at the macro pins, and the record and release
   runs of release 1.0.
+- ``signoff_6.rst``: spare cells and decap, and the record and release runs
+  of release 1.1.
+- ``eco_rehearsal.rst``: the metal-only change stage, rehearsed on the 1.1
+  database.
 - ``ir_drop.rst``: the static drop, and how it closed.
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of the record run of sign-off 5 (commit
-c539afc, the same layout as the release), drawn by ``make picture`` with
-``flow/picture.py`` in KLayout. Cells are coloured by unit and the routing
-is hidden.
+``layout.png`` is the final layout of release 1.1 (the trial build of
+commit 668b921, whose final DEF equals the record and release runs'),
+drawn by ``make picture`` with ``flow/picture.py`` in KLayout. Cells are
+coloured by unit, the spare cells are black and the routing is hidden.

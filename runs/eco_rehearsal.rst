@@ -11,10 +11,12 @@ a status flop in the core domain, a clear-mask flop and a read flop in the
 control domain, and ORs the read flop into ``axil_rdata[20]`` after the read
 register, so the 32-bit read mux stays as it is.
 
-The figures below come from a build of the 1.1 flow whose final DEF is the
-same, byte for byte, as the record run's (SHA-256 6431fb05...), with the
-stage of commit 5eead9c. The release run of ``make signoff`` runs the same
-stage again (release 1.1 sign-off in this folder).
+The stage was first run on a trial build of the 1.1 flow whose final DEF
+is the same, byte for byte, as the record and release runs' (SHA-256
+6431fb05...), with the stage of commit 5eead9c. The release run of ``make
+signoff`` (commit 3f8bedb) ran it again as part of its own checks and got
+the same spares, nets and slack reports. The sign-off lines below are the
+release run's.
 
 The patch
 ---------
@@ -126,13 +128,13 @@ takes the release's limits and settings, the patched RTL and its synthesis,
 and a ``[frozen]`` table against the release's final DEF. Every check that
 a metal-only change must pass passed::
 
-    PASS  frozen       3 of 3 items passed, 144 s
-    PASS  electrical   13 of 13 items passed, 387 s
-    PASS  slack        36 of 36 items passed, 391 s
-    PASS  equiv        6 of 6 items passed, 397 s
-    PASS  rtl          6 of 6 items passed, 490 s
-    PASS  routing      6 of 6 items passed, 703 s
-    PASS  drc          3 of 3 items passed, 896 s
+    PASS  equiv        6 of 6 items passed, 189 s
+    PASS  electrical   13 of 13 items passed, 194 s
+    PASS  slack        36 of 36 items passed, 203 s
+    PASS  frozen       3 of 3 items passed, 206 s
+    PASS  rtl          6 of 6 items passed, 348 s
+    PASS  routing      6 of 6 items passed, 468 s
+    PASS  drc          3 of 3 items passed, 570 s
     SIGNOFF PARTIAL csidma_eco (not signed off): 7 passed; not run: lock, design, bench, ...
 
 .. list-table::

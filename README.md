@@ -12,47 +12,52 @@ cell list that the build derives from the installed kit.
 
 ![layout](runs/layout.png)
 
-The picture is the routed block of release 1.0, with the cells coloured by
-unit and the routing hidden (`make picture`).
+The picture is the routed block of release 1.1, with the cells coloured by
+unit, the spare cell groups in black and the routing hidden (`make picture`).
 
-## Release 1.0 and its results
+## Release 1.1 and its results
 
-Version 1.0 is commit 8c261c4. `make signoff SIGNOFF_RELEASE=1` from a clean
-checkout of that commit gave `SIGNOFF PASS` under the release bars, with an
-empty signoff/pending, and all 113 of the project's own checks passed
-(sign-off 5 in runs/, release notes in [doc/release.rst](doc/release.rst)).
+Version 1.1 is commit 3f8bedb. It is release 1.0 (commit 8c261c4, on
+the same frozen RTL) with spare cells and decap in the base layers and a
+metal-only change stage, `make eco-metal`, rehearsed on a change kept in
+tests/cases/eco. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
+that commit gave `SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under the release bars, with an empty
+signoff/pending, and all 128 of the project's own checks passed
+(sign-off 6 in runs/, release notes in [doc/release.rst](doc/release.rst)).
 Every figure below comes from that run unless its row names another. The
-figures it compared with runs/signoff.csv were recorded by `signoff run
---record` on a build of commit c539afc, which has the same RTL, flow and
-layout. Commits after 8c261c4 add the mutant proofs (`make mutant-proofs`),
-the release notes, this README and the run records. Sign-off reads none of
-them.
+figures it compared with runs/signoff.csv were recorded by `make signoff
+SIGNOFF_RECORD=1` on a clean checkout of commit 668b921, which built the
+same final DEF. Version 1.0 stays buildable from a checkout of its own
+commit.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 47.4 / 70.2 ps (outputs), 116.0 / 390.4 ps (registers) | sign-off slack |
-| setup slack, shift SS / FF | at least 0 | 490.7 / 758.6 ps | sign-off slack |
-| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 28.9 / 9.7 ps | sign-off slack |
-| hold slack, shift SS / FF | at least 0 | 30.0 / 7.8 ps | sign-off slack |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 34.9 / 71.1 ps (outputs), 44.6 / 383.7 ps (registers) | sign-off slack |
+| setup slack, shift SS / FF | at least 0 | 469.1 / 740.9 ps | sign-off slack |
+| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 31.5 / 9.0 ps | sign-off slack |
+| hold slack, shift SS / FF | at least 0 | 31.5 / 9.0 ps | sign-off slack |
 | input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, met in the slack above | sign-off slack and sdc |
-| core_clk insertion | at most 350 ps | 266.0 to 295.4 ps (SS) | own clock check |
-| ctl_clk insertion | at most 420 ps | 316.5 to 337.1 ps (SS) | own clock check |
-| skew per domain, core / control / receive | at most 80 ps | 29.5 / 20.6 / 8.5 ps (SS) | own clock check |
-| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.235 ns (SS), 0.191 ns (FF), in both modes | sign-off electrical |
-| SLVT share of instances | at most 35% | 4.0% (3,212 of 80,739) | own check |
+| core_clk insertion | at most 350 ps | 238.0 to 275.4 ps (SS) | own clock check |
+| ctl_clk insertion | at most 420 ps | 293.1 to 320.0 ps (SS) | own clock check |
+| skew per domain, core / control / receive | at most 80 ps | 37.4 / 26.9 / 9.0 ps (SS) | own clock check |
+| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.260 ns (SS), 0.154 ns (FF), in both modes | sign-off electrical |
+| SLVT share of instances | at most 35% | 2.8% (2,273 of 80,806) | own check |
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
 | starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
 | signal layers | M1 to M7, M8 and M9 power only | met | sign-off routing |
-| static IR drop | at most 2% per rail | 1.29% VDD, 1.07% VSS of 0.70 V at 49.6 mW (1.43% and 1.19% of 0.63 V); estimate, SRAM figures | sign-off ir |
+| static IR drop | at most 2% per rail | 1.44% VDD, 1.07% VSS of 0.70 V at 49.4 mW (1.60% and 1.19% of 0.63 V); estimate, SRAM figures | sign-off ir |
 | scan chains | at most 600 flops, one domain each | 40 chains of at most 500, each shifted on the routed netlist from the scan chain view | own checks |
 | four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.78 Gb/s | bench, workload |
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
 | ready to header | at most 9 cycles | 5 cycles (unit bench, three seeds), assertion in egress | own check egress/ready_to_header |
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
 | cells | about 48,000 planned | 61,816 after synthesis, 61,713 at sign-off (buffers and ties aside) | sign-off size |
+| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um | own check views/spares |
+| decap | count and capacitance reported | 919 DECAPx2, 1.06 pF at TT, 0.93 pF at SS (kit netlists in ngspice) | make decap-report |
+| metal-only change, rehearsed | frozen, equiv, rtl, slack, electrical, routing, drc pass; change seen at the ports | all seven pass; 14 spare gates and 3 spare flops, 41 nets routed again; bench passes on the changed netlist | own checks eco/ |
 | coverage | 90% of lines and branches | 98.9% lines, 98.7% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; the five survivors are listed below | sign-off mutants |
-| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built by `make views` in the release run, checked by own script | own check views |
+| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built by `make views` in the release run, with the spare cell file, checked by own script | own check views |
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
@@ -70,14 +75,27 @@ Closed:
 - Full-size RTL of every unit with two packers, its unit benches, and the
   self-checking top-level bench of 12 runs.
 - Constraints for the functional and shift modes, the approved cell list,
-  synthesis, floorplan, power grid, scan (40 chains), placement, clock tree,
-  routing, ECO stage, fill, GDS and hand-off views, all from `make`.
-- Release sign-off in both modes at SS and FF, with runs/signoff.csv
+  synthesis, floorplan, power grid, scan (40 chains), placement, spare
+  cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
+  views, all from `make`.
+- Release 1.0 (commit 8c261c4) and release 1.1 (commit 3f8bedb),
+  each signed off in both modes at SS and FF with runs/signoff.csv
   recorded, and the hand-off set of [doc/release.rst](doc/release.rst).
-- CI: `bash .ci/run` passes on a clean clone of commit 5b6aaa8 (12 steps, 671 s).
+- The metal-only change stage, rehearsed on the 1.1 database with its own
+  sign-off configuration (runs/, metal-only change rehearsal).
+- CI: `bash .ci/run` passes on a clean clone of commit 3f8bedb (12 steps, about 633 s of steps); later commits change documents and the tools notes only.
 
 Open or thin:
 
+- The metal-only stage does no timing repair of its own: a path that a
+  change makes too slow needs a spare buffer written into the patch by
+  hand. The rehearsal needed none.
+- The spare flops are off the scan chains, so registers built from them by
+  a change are not scanned.
+- Decap: the read-path cells in the buffer lanes got 29 decaps for 768
+  cells, because the lane channels have no free sites. The decap's
+  capacitance rests on the kit's cell netlists, extracted at typical
+  conditions only.
 - Mutants: 26 of 30 over all modules and 19 of 20 in control logic are
   caught, above both bars. Five survive, none of which a run could show at
   a port. The receive reset's core-side select held at 1 is proved
@@ -88,8 +106,8 @@ Open or thin:
   proof within its budget, so they stand as undecided. The csidma
   specification (section Verification) gives the reason each is believed
   invisible.
-- Thin margins: hold at FF is 7.8 ps in shift (a `fab_rx_data` input) and
-  9.7 ps in func. The ECO stage added 1,838 hold cells to reach them.
+- Thin margins: hold at FF is 9.0 ps in both modes, after 1,598 hold cells
+  from the ECO stage.
 - Every figure that touches an SRAM macro is an estimate (typical-only
   views, stand-in Liberty power).
 - Checks with a limited reach: the DRC deck ran on 52 of the die's 260
@@ -118,7 +136,7 @@ Open or thin:
 | [doc/spec.rst](doc/spec.rst) | the specification: units, memories, clocks, timing decisions, floorplan, power and scan plans |
 | [doc/interface.rst](doc/interface.rst) | ports, packet and header formats, descriptors, registers, resets, and the outcome where requests meet |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, scan test protocol and the hand-off views |
-| [doc/release.rst](doc/release.rst) | release 1.0: its contents, the run that signed it off, and what stays open |
+| [doc/release.rst](doc/release.rst) | releases 1.0 and 1.1: their contents, the runs that signed them off, and what stays open |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/descriptor_fetch.rst](doc/descriptor_fetch.rst) | the model checks of the descriptor fetch protocol and pipeline |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
@@ -141,11 +159,15 @@ and sign-off targets with the default `BUILD`.
 | `make place` | approved cell list, synthesis, floorplan, power grid, scan swap, placement and scan stitch |
 | `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
 | `make gds` | the final GDS, merged with the kit's cell layouts |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, SPEF and SDC |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the project's own checks and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, spare cell list, SPEF and SDC |
+| `make eco-metal eco-signoff eco-bench` | a metal-only change of the routed database from an RTL patch (`ECO_PATCH`, by default the rehearsal patch), its sign-off and its testbench |
+| `make decap-report` | the decap count and capacitance |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the project's own checks (the metal-only rehearsal among them) and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
-On 8 threads the flow takes about 8 minutes to the views and the sign-off
-command about 25 minutes (sign-off 5).
+On 8 threads `make signoff` takes 35 to 60 minutes from a clean checkout:
+the flow 7 to 9 minutes to the views, the project's own checks 9 to 21
+(the metal-only rehearsal and its sign-off take about 12 of them) and the
+sign-off command 24 to 28 (sign-off 6 in runs/).
