@@ -156,7 +156,7 @@ ECO_PATCH ?= tests/cases/eco/irq_bad_completion.patch
 ECO_DIR = $(BUILD)/eco_metal
 ECO_CONFIG = signoff/csidma_eco.toml
 ECO_CHECKS = frozen,equiv,rtl,slack,electrical,routing,drc
-.PHONY: eco-metal eco-signoff eco-bench
+.PHONY: eco-metal eco-signoff eco-bench eco-hold-test
 
 eco-metal: $(ECO_DIR)/layout/final.gds
 
@@ -195,6 +195,17 @@ $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/gds.py
 	  -rd platform=$(PLATFORM) -rd macros="$(MACROS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -r flow/gds.py > $(ECO_DIR)/layout/gds.log 2>&1 || { tail -20 $(ECO_DIR)/layout/gds.log; exit 1; }
 	grep -h '^gds:' $(ECO_DIR)/layout/gds.log
+
+# The stage's hold repair seen to act: the layout step again with a hold
+# margin of 100 ps, which the rehearsal's new flops miss at FF
+eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
+	rm -rf $(ECO_DIR)/hold_test && mkdir -p $(ECO_DIR)/hold_test
+	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/hold_test/start.odb
+	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/hold_test/start.spef
+	LAYOUT_DIR=$(ECO_DIR)/hold_test ECO_PATCH_FILE=$(ECO_DIR)/patch.txt ECO_HOLD_MARGIN=100 $(PNR_CMD) flow/eco_metal.tcl \
+	  > $(ECO_DIR)/hold_test/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/hold_test/eco_metal.log; exit 1; }
+	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
+	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_DIR)/hold_test/eco_metal.log
 
 # The rehearsal's sign-off, on the checks that a metal-only change must pass
 eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json

@@ -304,15 +304,110 @@ foreach rewire $rewires {
 }
 puts "flow: [dict size $touched] nets touched"
 
-# Route the touched nets again
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Route the touched nets again, then save and extract. The database is
+# written before extraction, which drops the router's patches.
+proc route_and_save {nets} {
+  global layout_dir tap_cell fill_cells decap_cell platform_dir
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental -congestion_report_file $layout_dir/congestion_eco.rpt
+  detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+  check_route_drc $layout_dir/eco_drc.rpt
+
+  save_stage final
+  set decaps [lmap vt {L R SL} {string cat ${decap_cell}_ASAP7_75t_$vt}]
+  set physical [lmap name [concat $tap_cell $fill_cells $decaps] {[ord::get_db] findMaster $name}]
+  write_verilog -remove_cells $physical $layout_dir/final.v
+  foreach mode {func shift} {
+    set_mode ${mode}_ss
+    write_sdc $layout_dir/final_$mode.sdc
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/final.spef
+  read_spef $layout_dir/final.spef
 }
-global_route -end_incremental -congestion_report_file $layout_dir/congestion_eco.rpt
-detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
-check_route_drc $layout_dir/eco_drc.rpt
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+route_and_save $touched
+
+# Hold repair from spare buffers
+# A new flop whose input is under the hold margin in any scene gets the
+# nearest free spare buffer in front of it, and the round is routed again.
+# The margin can be raised for a test of the repair (ECO_HOLD_MARGIN, ps).
+set hold_margin $eco_hold_margin
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set hold_buffers {}
+for {set round 1} {1} {incr round} {
+  set short {}
+  foreach pin $endpoints {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {$slack < $hold_margin} {
+      lappend short [list $pin $slack]
+    }
+  }
+  if {[llength $short] == 0 || $round > $eco_rounds} {
+    puts "flow: hold repair done after [expr {$round - 1}] rounds, [llength $short] new flop inputs under $hold_margin ps"
+    break
+  }
+  puts "flow: hold round $round repairs [llength $short] new flop inputs under $hold_margin ps"
+  global_route -start_incremental
+  set round_nets [dict create]
+  foreach entry $short {
+    lassign $entry pin slack
+    lassign [split $pin /] inst_name pin_name
+    set sink [$block findInst $inst_name]
+    set iterm [$sink findITerm $pin_name]
+    set net [$iterm getNet]
+
+    # Nearest free spare buffer
+    set target [location $sink]
+    set buffer ""
+    set best_distance 1e9
+    foreach inst [expr {[dict exists $free bufx2] ? [dict get $free bufx2] : {}}] {
+      lassign [location $inst] x y
+      set distance [expr {hypot($x - [lindex $target 0], $y - [lindex $target 1])}]
+      if {$distance < $best_distance} {
+        set buffer $inst
+        set best_distance $distance
+      }
+    }
+    if {$buffer eq ""} {
+      error "no free spare buffer for the hold of $pin"
+    }
+    dict set free bufx2 [lsearch -all -inline -not -exact [dict get $free bufx2] $buffer]
+
+    set new [odb::dbNet_create $block eco_hold_net_[llength $hold_buffers]]
+    set input [$buffer findITerm A]
+    set tie [$input getNet]
+    $buffer setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $input disconnect
+    $tie setDoNotTouch 1
+    $input connect $net
+    [$buffer findITerm Y] connect $new
+    $buffer setDoNotTouch 1
+    $iterm disconnect
+    $iterm connect $new
+    foreach changed [list $net $new $tie] {
+      dict set round_nets [$changed getName] $changed
+      dict set touched [$changed getName] $changed
+    }
+    lappend hold_buffers [list $pin [$buffer getName] {*}[location $buffer] $best_distance $slack]
+  }
+  route_and_save $round_nets
+}
+
+set channel [open $layout_dir/eco_cells.txt a]
+foreach entry $hold_buffers {
+  puts $channel [format "hold %s BUF %s %.1f %.1f %.1f, hold slack %.1f ps before" {*}$entry]
+}
+close $channel
 
 set channel [open $layout_dir/eco_nets.txt w]
 puts $channel "# nets routed again by the change"
@@ -321,19 +416,6 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $channel
 
-# Final database, netlist and constraints, written before extraction
-save_stage final
-set decaps [lmap vt {L R SL} {string cat ${decap_cell}_ASAP7_75t_$vt}]
-set physical [lmap name [concat $tap_cell $fill_cells $decaps] {[ord::get_db] findMaster $name}]
-write_verilog -remove_cells $physical $layout_dir/final.v
-foreach mode {func shift} {
-  set_mode ${mode}_ss
-  write_sdc $layout_dir/final_$mode.sdc
-}
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
 set after [scene_slacks after $layout_dir/final.spef]
 
 set channel [open $layout_dir/eco_slack.txt w]
@@ -347,4 +429,5 @@ puts -nonewline $channel $paths_before
 puts $channel "# worst paths to the new flops and through the rewired pins after the change"
 puts -nonewline $channel [changed_paths $scene_names $endpoints $rewired]
 close $channel
-puts "flow: [llength $gates] spares reconnected, [dict size $touched] nets routed again"
+puts "flow: [expr {[llength $gates] + [llength $hold_buffers]}] spares reconnected ([llength $hold_buffers] for hold),\
+[dict size $touched] nets routed again"

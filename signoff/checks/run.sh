@@ -116,6 +116,12 @@ if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-
 else
   echo "FAIL eco/stage see $log" >> "$results"
 fi
+log=$out/eco_hold_test.log
+if timeout 1800 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-hold-test > "$log" 2>&1; then
+  echo "PASS eco/hold_repair $(grep -h '^flow: hold repair done' "$log")" >> "$results"
+else
+  echo "FAIL eco/hold_repair see $log" >> "$results"
+fi
 log=$out/eco_patch_check.log
 if timeout 1800 env CELLS_DIR="$CELLS_DIR" bash tests/eco_patch_check.sh "$BUILD/views/csidma.v" \
     "$BUILD/eco_metal/synth/csidma.v" "$out/eco_patch" > "$log" 2>&1; then
