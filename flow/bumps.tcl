@@ -1,17 +1,12 @@
-# Supply feed points for sign-off: the M9 straps under the chip's bumps
-# Each rail has 16 um bump pads on a 50 um grid, VSS offset from VDD by
-# 25 um in x and y. The block sits on the chip's bump grid with a VSS bump
-# 12.5 um inside its southwest die corner, which puts four bump columns of
-# each rail over the die. A pad joins every strap of its net that runs under
-# any part of it, over the pad's whole length, so each such strap gets a
-# feed point every 2 um along the pad. Writes the TOML table that the
-# sign-off configuration includes.
+# Supply feed points for sign-off, on the M9 straps under the chip's bumps
 
 source flow/load.tcl
 load_design grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A pad joins every strap of its rail that runs under any part of it, along
+# the pad's whole length, so such a strap gets a feed point every 2 um
 set bump_pitch 50.0
 set pad_size 16.0
 set point_step 2.0

@@ -1,19 +1,13 @@
-# Engineering changes on the routed database
-# The routed design is timed on extracted wires in every scene. A round
-# repairs what fails, in this order: slew and capacitance limits, hold checks
-# within the hold margin, and setup checks within the setup margin. The
-# margins cover the difference between the flow's extraction and sign-off's.
-# The touched nets are then routed again, the database is saved, and the
-# round repeats. A design that passes goes through unchanged.
-# Extraction drops the router's patches, so the database is only ever
-# saved straight after a detailed route. The timer takes the extracted
-# wires only from a SPEF file.
+# Engineering changes on the routed database, in rounds
 
 source flow/load.tcl
 set ::clock_tree_built 1
 load_design route scenes
 set block [ord::get_db_block]
 
+# What fails on extracted wires: slew and capacitance limits, hold within the
+# hold margin, setup within the setup margin. The margins cover the
+# difference between the flow's extraction and sign-off's.
 proc failing_scenes {} {
   global scene_names eco_hold_margin eco_setup_margin
   set failing {}
@@ -38,6 +32,9 @@ proc failing_scenes {} {
 }
 
 set changed 0
+# Extraction drops the router's patches, so a round saves the database
+# straight after its detailed route. The timer takes extracted wires only
+# from a SPEF file.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $layout_dir/eco.spef

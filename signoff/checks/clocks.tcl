@@ -1,7 +1,4 @@
-# Clock insertion, skew and clock-pin slew on the final layout, in one mode
-# at one corner, with the flow's extracted parasitics. Run by OpenROAD.
-# CHECK_MODE (func or shift) and CHECK_CORNER (ss or ff) come from the
-# environment, with LAYOUT_DIR, CELLS_DIR, MACROS and the SDC paths.
+# Clock insertion, skew and clock-pin slew of one mode at one corner
 
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)

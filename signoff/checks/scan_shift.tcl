@@ -1,11 +1,6 @@
 #!/usr/bin/env tclsh
 # Scan shift testbench for the routed netlist, and the cell models it needs
 #   tclsh signoff/checks/scan_shift.tcl NETLIST SCAN_CHAINS OUTDIR
-# SCAN_CHAINS is the scan chain view that make views writes. The testbench
-# shifts a pseudo-random pattern into every chain at once, with test_mode and
-# scan_en high and both clocks running, and checks that the chain's scan_out
-# gives the pattern back exactly LENGTH cycles later, inverted where the
-# view counts an odd number of inversions.
 
 set netlist [lindex $argv 0]
 set chain_file [lindex $argv 1]
@@ -123,7 +118,9 @@ puts $tb {
     errors = 0;
     unknown = 0;
 
-    // Shift: scan_in changes after each falling edge, scan_out is read there
+    // Shift: scan_in changes after each falling edge, scan_out is read there.
+    // A chain gives its pattern back LENGTH cycles later, inverted where the
+    // view counts an odd number of inversions.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
