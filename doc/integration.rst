@@ -307,7 +307,8 @@ database as they are. The stage runs in ``eco_metal/`` of the build folder:
    spare's inputs off their tie nets, rewires the changed pins, and routes
    only the touched nets again. No cell is added, moved or resized, fill
    included. It writes a new final database, DEF, netlist, SPEF and
-   constraints, and the slack before and after the change.
+   constraints, and the slack before and after the change. New flops that
+   miss the hold margin get spare buffers in front of them.
 #. The GDS is merged as for the release.
 
 ``make eco-signoff`` runs the sign-off checks that a metal-only change must
@@ -327,9 +328,12 @@ To take a real fix through the stage:
 #. Run ``make eco-metal eco-signoff eco-bench ECO_PATCH=eco/NAME.patch`` from
    the release's checkout, and read ``eco_cells.txt``, ``eco_nets.txt`` and
    ``eco_slack.txt`` in ``eco_metal/layout/``.
-#. The stage does no timing repair of its own. Where a changed path misses,
-   a spare buffer goes into the patch file by hand (a ``gate`` line of kind
-   ``BUF``), and the layout step is run again.
+#. The stage repairs hold by itself: a new flop whose input is under the
+   hold margin (``eco_hold_margin``, 5 ps) gets the nearest free spare
+   buffer in front of it, for at most two rounds. It does not repair setup.
+   Where a changed path misses setup, a spare buffer goes into the patch
+   file by hand (a ``gate`` line of kind ``BUF``), and the layout step is
+   run again.
 #. Hand over the new GDS, netlist and SPEF. ``csidma_spares.txt`` still
    lists the spares that the change used, and their connections show that
    they are no longer free.

@@ -4,7 +4,7 @@ csidma releases
 Version 1.1
 -----------
 
-Version 1.1 of csidma is commit 3f8bedb. It keeps the frozen RTL of
+Version 1.1 of csidma is commit 471afc0. It keeps the frozen RTL of
 commit ca33714 and the outline of release 1.0, and adds spare cells and
 decap to the base layers, so that a fix found later can be taken as a
 metal-only change, and the stage that makes such a change. It was signed
@@ -13,9 +13,10 @@ commit. The run ended::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    checks: 128 passed, 0 failed, 0 pending
+    checks: 129 passed, 0 failed, 0 pending
 
-``signoff/pending`` was empty. Its figures were compared with
+``signoff/pending`` was empty. A first release run, on commit 3f8bedb
+before the metal-only stage could repair hold, had passed as well. Its figures were compared with
 ``runs/signoff.csv``, which ``make signoff SIGNOFF_RECORD=1`` on a clean
 checkout of commit 668b921 had written from the same final DEF. Both runs
 and what each figure did since 1.0 are in the run record Sign-off 6:
@@ -64,8 +65,9 @@ cells as it leaves out taps and fill.
 Open and thin in 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-- The metal-only stage does no timing repair of its own. A path that a
-  change makes too slow needs a spare buffer written into the patch by hand.
+- The metal-only stage repairs hold from spare buffers but not setup. A
+  path that a change makes too slow needs a spare buffer written into the
+  patch by hand.
 - The spare flops are not on the scan chains.
 - The read-path cells in the buffer lanes got few decaps (29 for 768 cells),
   because the lane channels have no free sites.

@@ -213,8 +213,18 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,334.5
-   * - sign-off 6, release 1.1
+   * - sign-off 6, first release run
      - 3f8bedb
+     - ca33714
+     - GDS, SIGNOFF PASS with --release, record passed
+     - 34.9
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
+   * - sign-off 6, release 1.1
+     - 471afc0
      - ca33714
      - GDS, SIGNOFF PASS with --release, record passed
      - 34.9

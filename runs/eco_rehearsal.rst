@@ -14,7 +14,7 @@ register, so the 32-bit read mux stays as it is.
 The stage was first run on a trial build of the 1.1 flow whose final DEF
 is the same, byte for byte, as the record and release runs' (SHA-256
 6431fb05...), with the stage of commit 5eead9c. The release run of ``make
-signoff`` (commit 3f8bedb) ran it again as part of its own checks and got
+signoff`` (commit 471afc0) ran it again as part of its own checks and got
 the same spares, nets and slack reports. The sign-off lines below are the
 release run's.
 
@@ -128,13 +128,13 @@ takes the release's limits and settings, the patched RTL and its synthesis,
 and a ``[frozen]`` table against the release's final DEF. Every check that
 a metal-only change must pass passed::
 
-    PASS  equiv        6 of 6 items passed, 189 s
-    PASS  electrical   13 of 13 items passed, 194 s
-    PASS  slack        36 of 36 items passed, 203 s
-    PASS  frozen       3 of 3 items passed, 206 s
-    PASS  rtl          6 of 6 items passed, 348 s
-    PASS  routing      6 of 6 items passed, 468 s
-    PASS  drc          3 of 3 items passed, 570 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  electrical   13 of 13 items passed, 183 s
+    PASS  slack        36 of 36 items passed, 189 s
+    PASS  frozen       3 of 3 items passed, 205 s
+    PASS  rtl          6 of 6 items passed, 326 s
+    PASS  routing      6 of 6 items passed, 438 s
+    PASS  drc          3 of 3 items passed, 563 s
     SIGNOFF PARTIAL csidma_eco (not signed off): 7 passed; not run: lock, design, bench, ...
 
 .. list-table::
@@ -183,8 +183,12 @@ and it fails on the release's routed netlist, where bit 20 stays 0.
 What was not checked
 --------------------
 
-- The stage does no timing repair of its own. The rehearsal needed none, so
-  taking a spare buffer for a missed path was not tried.
+- The stage repairs hold from spare buffers. The rehearsal needed none at
+  the stage's 5 ps margin, so the repair was tried with a margin of 100 ps
+  (``make eco-hold-test``, in ``make signoff``): the three new flops had 54
+  to 97 ps at FF, and four spare buffers in two rounds brought all three over
+  100 ps (the changed layout was not signed off). Setup repair is not
+  automated; a missed setup path needs a spare buffer in the patch by hand.
 - The patch tool's own check is by random simulation. The proof that counts
   is sign-off's ``equiv`` and ``rtl`` above.
 - The bench does not line up a bad completion with a clear in the same

@@ -14,11 +14,14 @@ checkout of commit 668b921 ended::
 
 Its figures are ``runs/signoff.csv`` (commit ca27703). Then ``make signoff
 SIGNOFF_RELEASE=1`` ran from a clean checkout of commit 3f8bedb, with an
-empty ``signoff/pending``, and ended::
+empty ``signoff/pending``, and passed (record 18 of 18, 128 own checks).
+The metal-only stage's hold repair and its test came after that run, with
+comment changes in four scripts, so the release was run again from a clean
+checkout of commit 471afc0. That run ended::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    checks: 128 passed, 0 failed, 0 pending
+    checks: 129 passed, 0 failed, 0 pending
 
 Both runs wrote the same final DEF (SHA-256 6431fb05...), and so did the
 trial build on which the spares, the decap and the metal-only stage were
@@ -60,8 +63,10 @@ Metal-only stage
 ~~~~~~~~~~~~~~~~
 
 ``make eco-metal``, ``eco-bench`` and ``eco-signoff`` take a patch through
-a metal-only change and sign it off with a configuration of its own.
-``make signoff`` runs them on the rehearsal patch and adds their results to
+a metal-only change and sign it off with a configuration of its own. The
+stage repairs hold at new flops from spare buffers, and ``make
+eco-hold-test`` shows the repair acting with a 100 ps margin. ``make
+signoff`` runs all of them on the rehearsal patch and adds their results to
 the own checks. The rehearsal has a record of its own in this folder.
 
 Figures
@@ -143,7 +148,7 @@ Figures
      - 1,137 / 919
    * - own checks
      - 113
-     - 117 (record run), 128 (release run)
+     - 117 (record run), 129 (release run)
 
 The worst register path at SS lost most of its margin. It is the descriptor
 sequencer's 64-bit address add (``carry`` to ``rdreq_addr[63]``), about 770
@@ -174,8 +179,9 @@ A few lines of the record run's report::
 Open and thin
 -------------
 
-- The metal-only stage does no timing repair of its own. A path that a
-  change makes too slow needs a spare buffer written into the patch by hand.
+- The metal-only stage repairs hold from spare buffers but not setup. A
+  path that a change makes too slow needs a spare buffer written into the
+  patch by hand.
 - The spare flops are not on the scan chains, so registers that a change
   builds from them are not scanned.
 - The read-path cells in the buffer lanes got 29 decaps for 768 cells,
@@ -190,9 +196,10 @@ Open and thin
 Run time
 --------
 
-On 8 threads the release run took about 51 minutes: the flow 7 to the
-views, the project's own checks 21 (12 of them for the metal-only rehearsal,
-most of that its sign-off) and the sign-off command 24. The record run, which
+On 8 threads the release run of commit 471afc0 took about 52 minutes: the
+flow 7 to the views, the project's own checks 23 (about 14 of them for the
+metal-only rehearsal, most of that its sign-off) and the sign-off command
+21. The first release run took 51. The record run, which
 had no rehearsal yet, took about 37 minutes, and the repeat of release 1.0
 took 41. Expect 35 to 60 minutes for ``make signoff``, depending on the
 load and on whether the rehearsal runs.

@@ -17,18 +17,18 @@ unit, the spare cell groups in black and the routing hidden (`make picture`).
 
 ## Release 1.1 and its results
 
-Version 1.1 is commit 3f8bedb. It is release 1.0 (commit 8c261c4, on
+Version 1.1 is commit 471afc0. It is release 1.0 (commit 8c261c4, on
 the same frozen RTL) with spare cells and decap in the base layers and a
 metal-only change stage, `make eco-metal`, rehearsed on a change kept in
 tests/cases/eco. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
 that commit gave `SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under the release bars, with an empty
-signoff/pending, and all 128 of the project's own checks passed
+signoff/pending, and all 129 of the project's own checks passed
 (sign-off 6 in runs/, release notes in [doc/release.rst](doc/release.rst)).
 Every figure below comes from that run unless its row names another. The
 figures it compared with runs/signoff.csv were recorded by `make signoff
 SIGNOFF_RECORD=1` on a clean checkout of commit 668b921, which built the
-same final DEF. Version 1.0 stays buildable from a checkout of its own
-commit.
+same final DEF. Commits after 471afc0 change documents only, and version
+1.0 stays buildable from a checkout of its own commit.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -54,7 +54,7 @@ commit.
 | cells | about 48,000 planned | 61,816 after synthesis, 61,713 at sign-off (buffers and ties aside) | sign-off size |
 | spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um | own check views/spares |
 | decap | count and capacitance reported | 919 DECAPx2, 1.06 pF at TT, 0.93 pF at SS (kit netlists in ngspice) | make decap-report |
-| metal-only change, rehearsed | frozen, equiv, rtl, slack, electrical, routing, drc pass; change seen at the ports | all seven pass; 14 spare gates and 3 spare flops, 41 nets routed again; bench passes on the changed netlist | own checks eco/ |
+| metal-only change, rehearsed | frozen, equiv, rtl, slack, electrical, routing, drc pass; change seen at the ports | all seven pass; 14 spare gates and 3 spare flops, 41 nets routed again; bench passes on the changed netlist; hold repair from spare buffers seen to act at a 100 ps margin | own checks eco/ |
 | coverage | 90% of lines and branches | 98.9% lines, 98.7% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; the five survivors are listed below | sign-off mutants |
 | hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built by `make views` in the release run, with the spare cell file, checked by own script | own check views |
@@ -78,18 +78,19 @@ Closed:
   synthesis, floorplan, power grid, scan (40 chains), placement, spare
   cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
   views, all from `make`.
-- Release 1.0 (commit 8c261c4) and release 1.1 (commit 3f8bedb),
+- Release 1.0 (commit 8c261c4) and release 1.1 (commit 471afc0),
   each signed off in both modes at SS and FF with runs/signoff.csv
   recorded, and the hand-off set of [doc/release.rst](doc/release.rst).
 - The metal-only change stage, rehearsed on the 1.1 database with its own
   sign-off configuration (runs/, metal-only change rehearsal).
-- CI: `bash .ci/run` passes on a clean clone of commit 3f8bedb (12 steps, about 633 s of steps); later commits change documents and the tools notes only.
+- CI: `bash .ci/run` passes on a clean clone of commit 471afc0 (12 steps, 642 s of steps); later commits change documents only.
 
 Open or thin:
 
-- The metal-only stage does no timing repair of its own: a path that a
-  change makes too slow needs a spare buffer written into the patch by
-  hand. The rehearsal needed none.
+- The metal-only stage repairs hold from spare buffers (seen to act with a
+  100 ps margin, `make eco-hold-test`) but not setup: a path that a change
+  makes too slow needs a spare buffer written into the patch by hand. The
+  rehearsal needed no repair.
 - The spare flops are off the scan chains, so registers built from them by
   a change are not scanned.
 - Decap: the read-path cells in the buffer lanes got 29 decaps for 768
@@ -168,6 +169,6 @@ and sign-off targets with the default `BUILD`.
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
 On 8 threads `make signoff` takes 35 to 60 minutes from a clean checkout:
-the flow 7 to 9 minutes to the views, the project's own checks 9 to 21
-(the metal-only rehearsal and its sign-off take about 12 of them) and the
-sign-off command 24 to 28 (sign-off 6 in runs/).
+the flow 7 to 9 minutes to the views, the project's own checks 9 to 23
+(the metal-only rehearsal and its sign-off take about 14 of them) and the
+sign-off command 21 to 28 (sign-off 6 in runs/).
