@@ -15,12 +15,12 @@ commit. The run ended::
     SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     checks: 129 passed, 0 failed, 0 pending
 
-``signoff/pending`` was empty. A first release run, on commit 3f8bedb
-before the metal-only stage could repair hold, had passed as well. Its figures were compared with
+``signoff/pending`` was empty. The run's figures were compared with
 ``runs/signoff.csv``, which ``make signoff SIGNOFF_RECORD=1`` on a clean
-checkout of commit 668b921 had written from the same final DEF. Both runs
-and what each figure did since 1.0 are in the run record Sign-off 6:
-release 1.1, in ``runs/``.
+checkout of commit 668b921 had written from the same final DEF. A first
+release run, on commit 3f8bedb before the metal-only stage could repair
+hold, had passed as well. The runs and what each figure did since 1.0 are
+in the run record Sign-off 6: release 1.1, in ``runs/``.
 
 What is new
 ~~~~~~~~~~~

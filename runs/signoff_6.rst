@@ -23,8 +23,8 @@ checkout of commit 471afc0. That run ended::
     SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     checks: 129 passed, 0 failed, 0 pending
 
-Both runs wrote the same final DEF (SHA-256 6431fb05...), and so did the
-trial build on which the spares, the decap and the metal-only stage were
+The three runs wrote the same final DEF (SHA-256 6431fb05...), and so did
+the trial build on which the spares, the decap and the metal-only stage were
 first tried. Every figure below is the record run's unless it names another.
 
 What changed from 1.0
