@@ -151,8 +151,9 @@ Verilator, KLayout, tclsh with tcllib, rumur and gcc (for the models), and
 the sign-off command `signoff` with its SDC helper, which the constraints
 source. `signoff` is the project's sign-off: only SIGNOFF PASS from it
 counts as signed off. `build/` holds every result and is never committed.
-signoff/csidma.toml reads the layout from `build/flow`, so run the layout
-and sign-off targets with the default `BUILD`.
+signoff/csidma.toml and signoff/csidma_eco.toml read the layout from
+`build/flow`, so run the layout, metal-only and sign-off targets with the
+default `BUILD`.
 
 | command | what it does |
 |---|---|
