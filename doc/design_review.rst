@@ -171,3 +171,43 @@ the static selects of all six reset bypass cells, the reset assertion and
 release cycles of the interface specification, and the pad counts. It
 noted that the drop percentages are taken against 0.70 V, and the power plan
 now gives them against 0.63 V as well.
+
+Review of release 1.1's RTL
+---------------------------
+
+Release 1.1 was read against the interface specification, with its RTL and
+testbench, for functional faults in operation, limits and mode changes. Two
+faults came out of the reading, both where ``ENABLE`` is set again before a
+stop has ended. A third came out of the testbench runs written for them.
+Release 1.2 fixes all three as a metal-only change (``eco/``). Each run named
+below fails on release 1.1 and passes on 1.2 (run record Release 1.2, in
+``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R13
+     - Stream 0 has fetched two descriptors and written a frame start and one 1,024-byte line. ``CTRL`` = 0, ``PROD_IDX`` = 0 and ``CTRL`` = 1 are then written back to back. ``CONS_IDX`` reads 1 after the drain, with ``FRAMES_DONE`` at 1, so the driver takes back descriptor 0 before its frame is written. The descriptor engine restarted once its own reads were back, and ``CONS_IDX`` cleared on ``ENABLE`` with the engine idle, both before the STOPPED record's frame done. A posted-credit hold on the record makes the window as long as the fabric likes.
+     - serious
+     - The engine takes ``ENABLE`` set again only once the registered ``STATUS.IDLE`` bit of the stream is set, and ``CONS_IDX`` clears on ``ENABLE`` with that bit. The frame done of the last record is then counted a cycle before the clear.
+     - ``stream_stop`` cases ``restart_record`` (record held 0 to 400 cycles) and ``restart_chunk`` (last chunk held in the buffer), ``reset_core`` case ``reset_drain``
+   * - R14
+     - A frame is open and a 4 KB line is arriving. ``CTRL`` = 0 in mid-line and ``CTRL`` = 1 eight core cycles later, before the line ends. The frame is never closed with STOPPED, the engine restarts at index 0, and the old frame goes on into its old buffer and ends with a normal record. The stop request followed the live ``ENABLE`` level, and the buffer masks stop requests while a line runs.
+     - serious
+     - The address generator holds each stream's stop request from the fall of ``ENABLE`` with a frame open until the close is taken.
+     - ``stream_stop`` case ``restart_line`` (``ENABLE`` cleared at words 40, 300, 700 and 950 of the line, set again after 8 cycles, 40 ns, 400 ns and 2 us)
+   * - R15
+     - Streams 2 to 5 wait for a non-posted credit. Stray completions are sent for tags 1 to 31 and for tag 1 again. Both strays for tag 1 are taken as the data of stream 2's read, which egress holds with tag 1 but has not sent, and ``BAD_COMPLETIONS`` reads 30 instead of 32. The read's tag enters the table when egress takes the read, before it has a credit.
+     - minor, since only a faulty fabric sends a completion for a read that it has not received
+     - A completion whose tag is that of the read egress still holds is dropped as a stray.
+     - ``completions`` case ``held_read``
+
+The neighbouring cases ``restart_reads`` (``ENABLE`` set again while the
+stream's reads are held at the fabric, and once while its read waits in
+egress) pass on release 1.1 as well as on 1.2.
