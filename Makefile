@@ -148,36 +148,47 @@ decap-report: $(LAYOUT_DIR)/decap.odb scripts/decap_capacitance.sh
 	  $(BUILD)/decap_cells.txt $(LAYOUT_DIR)/decap.txt | tee $(LAYOUT_DIR)/decap_capacitance.txt
 	grep -q '^decap: [0-9]* cells' $(LAYOUT_DIR)/decap_capacitance.txt
 
-# Metal-only change on the routed database, rehearsed with a patch kept
-# in tests/cases/eco. The patched RTL is synthesized in a folder of its
-# own, the patch is worked out against the routed netlist, and the change
-# is made from spare cells, with its own sign-off configuration.
-ECO_PATCH ?= tests/cases/eco/irq_bad_completion.patch
-ECO_DIR = $(BUILD)/eco_metal
+# Release 1.2, a metal-only change on the routed database of release 1.1.
+# The RTL and testbench changes are patches in eco/, applied to copies.
+# The patched RTL is synthesized in a folder of its own, the patch is
+# worked out against the routed netlist, and the change is made from
+# spare cells, with its own sign-off configuration.
+ECO_PATCH ?= eco/stop_restart_rtl.patch
+ECO_BENCH_PATCH ?= eco/stop_restart_tb.patch
+ECO_DIR ?= $(BUILD)/eco_metal
 ECO_CONFIG = signoff/csidma_eco.toml
-ECO_CHECKS = frozen,equiv,rtl,slack,electrical,routing,drc
-.PHONY: eco-metal eco-signoff eco-bench eco-hold-test
+.PHONY: eco-metal eco-views eco-signoff eco-cases eco-hold-test eco-setup-test
 
 eco-metal: $(ECO_DIR)/layout/final.gds
 
-$(ECO_DIR)/rtl/applied: $(RTL_FILES) $(wildcard rtl/macros/*.v) $(ECO_PATCH)
-	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/rtl
-	cd $(ECO_DIR) && patch -p1 --quiet --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
+$(ECO_DIR)/applied: $(RTL_FILES) $(wildcard rtl/macros/*.v) $(wildcard tb/*) $(ECO_PATCH) $(ECO_BENCH_PATCH)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR) && cp -r rtl tb $(ECO_DIR)/
+	cd $(ECO_DIR) && for change in $(abspath $(ECO_PATCH) $(ECO_BENCH_PATCH)); do \
+	  patch -p1 --quiet --no-backup-if-mismatch < $$change || exit 1; done
 	touch $@
 
 $(ECO_DIR)/synth/$(DESIGN_TOP).v: SYNTH_DIR = $(ECO_DIR)/synth
 $(ECO_DIR)/synth/$(DESIGN_TOP).v: RTL_FILES = $(sort $(wildcard $(ECO_DIR)/rtl/*.v))
-$(ECO_DIR)/synth/$(DESIGN_TOP).v: $(ECO_DIR)/rtl/applied $(FUNC_SDC) tools/synth.tcl $(CELLS_DIR)/approved.txt
+$(ECO_DIR)/synth/$(DESIGN_TOP).v: $(ECO_DIR)/applied $(FUNC_SDC) tools/synth.tcl $(CELLS_DIR)/approved.txt
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	tclsh flow/cell_list.tcl -check $@ $(CELLS_DIR) > $(SYNTH_DIR)/cell_check.txt || { cat $(SYNTH_DIR)/cell_check.txt; exit 1; }
 
-$(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl/applied
-	sed 's#"rtl/#"$(ECO_DIR)/rtl/#g' design.json > $@
+$(ECO_DIR)/design.json: design.json $(ECO_DIR)/applied
+	sed -e 's#"rtl/#"$(ECO_DIR)/rtl/#g' -e 's#"tb/#"$(ECO_DIR)/tb/#g' -e 's#"tb"#"$(ECO_DIR)/tb"#g' design.json > $@
+
+# Setup slack of the release's cell inputs, so that the patch mends its
+# logic off the long paths where it can
+$(LAYOUT_DIR)/pin_slack.txt: $(LAYOUT_DIR)/final.odb flow/pin_slack.tcl flow/load.tcl
+	PIN_SLACK_FILE=$@ $(PNR_CMD) flow/pin_slack.tcl > $(LAYOUT_DIR)/pin_slack.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/pin_slack.log; exit 1; }
+	grep -h '^flow:' $(LAYOUT_DIR)/pin_slack.log
 
 # The patch's logic is mapped onto the spare kinds by tools/eco_map.sh
-$(ECO_DIR)/patch.txt: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).v flow/eco_patch.py tools/eco_map.sh
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).v $(LAYOUT_DIR)/pin_slack.txt \
+  flow/eco_patch.py tools/eco_map.sh
 	python3 flow/eco_patch.py --routed $(VIEWS_DIR)/$(DESIGN_TOP).v --patched $(ECO_DIR)/synth/$(DESIGN_TOP).v \
+	  --slack $(LAYOUT_DIR)/pin_slack.txt \
 	  --liberty-list $(CELLS_DIR)/libs_ss.txt $(addprefix --liberty ,$(MACRO_LIBS)) --out $@ --work $(ECO_DIR)/map \
 	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	grep -v '^#' $@ | awk '{ print $$1, $$3 }' | sort | uniq -c
@@ -196,25 +207,43 @@ $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/gds.py
 	  -r flow/gds.py > $(ECO_DIR)/layout/gds.log 2>&1 || { tail -20 $(ECO_DIR)/layout/gds.log; exit 1; }
 	grep -h '^gds:' $(ECO_DIR)/layout/gds.log
 
+# Hand-off views of the changed database, the spare cell list among them
+eco-views: $(ECO_DIR)/layout/final.gds
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_DIR)/layout VIEWS_DIR=$(ECO_DIR)/views \
+	  -o $(ECO_DIR)/layout/final.odb -o $(ECO_DIR)/layout/final.gds
+
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 100 ps, which the rehearsal's new flops miss at FF
-eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	rm -rf $(ECO_DIR)/hold_test && mkdir -p $(ECO_DIR)/hold_test
-	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/hold_test/start.odb
-	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/hold_test/start.spef
-	LAYOUT_DIR=$(ECO_DIR)/hold_test ECO_PATCH_FILE=$(ECO_DIR)/patch.txt ECO_HOLD_MARGIN=100 $(PNR_CMD) flow/eco_metal.tcl \
-	  > $(ECO_DIR)/hold_test/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/hold_test/eco_metal.log; exit 1; }
-	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
-	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_DIR)/hold_test/eco_metal.log
+# margin of 100 ps, on the rehearsal patch, whose new flops miss it at FF
+ECO_HOLD_DIR = $(BUILD)/eco_hold_test
+eco-hold-test: $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
+	$(MAKE) --no-print-directory $(ECO_HOLD_DIR)/patch.txt ECO_DIR=$(ECO_HOLD_DIR) \
+	  ECO_PATCH=tests/cases/eco/irq_bad_completion.patch ECO_BENCH_PATCH= -o $(LAYOUT_DIR)/final.odb
+	rm -rf $(ECO_HOLD_DIR)/layout && mkdir -p $(ECO_HOLD_DIR)/layout
+	cp $(LAYOUT_DIR)/final.odb $(ECO_HOLD_DIR)/layout/start.odb
+	cp $(LAYOUT_DIR)/final.spef $(ECO_HOLD_DIR)/layout/start.spef
+	LAYOUT_DIR=$(ECO_HOLD_DIR)/layout ECO_PATCH_FILE=$(ECO_HOLD_DIR)/patch.txt ECO_HOLD_MARGIN=100 $(PNR_CMD) flow/eco_metal.tcl \
+	  > $(ECO_HOLD_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(ECO_HOLD_DIR)/layout/eco_metal.log; exit 1; }
+	grep -h '^flow: hold\|spares reconnected' $(ECO_HOLD_DIR)/layout/eco_metal.log
+	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_HOLD_DIR)/layout/eco_metal.log
 
-# The rehearsal's sign-off, on the checks that a metal-only change must pass
-eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
+# The stage's setup repair seen to act: the layout step again with a setup
+# margin of 150 ps, which paths through the change's nets miss
+eco-setup-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
+	rm -rf $(ECO_DIR)/setup_test && mkdir -p $(ECO_DIR)/setup_test
+	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/setup_test/start.odb
+	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/setup_test/start.spef
+	LAYOUT_DIR=$(ECO_DIR)/setup_test ECO_PATCH_FILE=$(ECO_DIR)/patch.txt ECO_SETUP_MARGIN=150 $(PNR_CMD) flow/eco_metal.tcl \
+	  > $(ECO_DIR)/setup_test/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/setup_test/eco_metal.log; exit 1; }
+	grep -h '^flow: setup\|spares reconnected' $(ECO_DIR)/setup_test/eco_metal.log
+	grep -q '^flow: setup round 1 buffers [1-9][0-9]* nets' $(ECO_DIR)/setup_test/eco_metal.log
 
-# The change seen at the ports, on the patched RTL and on the changed netlist
-eco-bench: $(ECO_DIR)/layout/final.odb
-	ECO_BENCH_WORK=$(ECO_DIR)/bench_rtl bash tests/eco_bench.sh rtl $(ECO_DIR)/rtl
-	ECO_BENCH_WORK=$(ECO_DIR)/bench_netlist bash tests/eco_bench.sh gate $(ECO_DIR)/layout/final.v
+# Sign-off of release 1.2 with its own configuration
+eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json eco-views
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_DIR)/signoff
+
+# The stop and restart cases, each alone, on the patched RTL
+eco-cases: $(ECO_DIR)/applied
+	STOP_CASES_WORK=$(ECO_DIR)/cases bash tests/eco/stop_cases.sh $(ECO_DIR)/rtl $(ECO_DIR)/tb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb

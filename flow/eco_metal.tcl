@@ -141,7 +141,18 @@ dict for {kind insts} $free {
 }
 
 # Where each gate should sit: the mean place of the existing cells that it
-# connects to, or else of the whole patch
+# connects to, or else of the whole patch. A pin with little setup slack
+# before the change pulls harder, so that the new wire on a long path stays
+# short and the slack-rich nets take the long wires.
+proc pin_weight {iterm} {
+  global eco_place_slack eco_place_weight
+  set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+  if {![string is double -strict $slack]} {
+    return 1.0
+  }
+  return [expr {1.0 + $eco_place_weight * max(0.0, min(1.0, ($eco_place_slack - $slack) / $eco_place_slack))}]
+}
+
 proc net_places {net_name} {
   set places {}
   if {[string match eco_net_* $net_name] || $net_name in {CONST0 CONST1}} {
@@ -150,7 +161,7 @@ proc net_places {net_name} {
   set net [find_object Net $net_name]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend places [location [$iterm getInst]]
+      lappend places [list {*}[location [$iterm getInst]] [pin_weight $iterm]]
     }
   }
   return $places
@@ -171,11 +182,14 @@ foreach gate $gates {
 proc mean {places} {
   set sum_x 0.0
   set sum_y 0.0
+  set sum 0.0
   foreach place $places {
-    set sum_x [expr {$sum_x + [lindex $place 0]}]
-    set sum_y [expr {$sum_y + [lindex $place 1]}]
+    set weight [expr {[llength $place] > 2 ? [lindex $place 2] : 1.0}]
+    set sum_x [expr {$sum_x + $weight * [lindex $place 0]}]
+    set sum_y [expr {$sum_y + $weight * [lindex $place 1]}]
+    set sum [expr {$sum + $weight}]
   }
-  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  return [list [expr {$sum_x / $sum}] [expr {$sum_y / $sum}]]
 }
 if {[llength $all_places] == 0} {
   error "the patch touches no existing cell"
@@ -221,20 +235,65 @@ set_global_routing_layer_adjustment $crossing_layer $crossing_adjustment
 global_route -start_incremental
 set report [open $layout_dir/eco_cells.txt w]
 puts $report "# patch gate, kind, spare taken, its place in um, distance to the gate's cells in um"
+# Spares by place. A new net's places are the cells that it reaches in the
+# routed database (its driver, the loads moved onto it) and the spares of
+# the gates on it. Each gate takes the nearest free spare to the mean of its
+# nets' places, and the choice is made again a few times, since a chain of
+# new gates only finds its place once its neighbours have theirs.
+set fixed_places [dict create]
+foreach rewire $rewires {
+  lassign $rewire inst_name pin net_name
+  if {$inst_name ne "PORT"} {
+    set inst [find_object Inst $inst_name]
+    dict lappend fixed_places $net_name [list {*}[location $inst] [pin_weight [$inst findITerm $pin]]]
+  }
+}
+set gate_kind [dict create]
+set gate_nets [dict create]
+set net_gates [dict create]
 foreach gate $gates {
   lassign $gate gate_name kind pins
   if {[string match flop_* $kind]} {
-    set spare_name $kind
+    dict set gate_kind $gate_name $kind
   } elseif {[dict exists $spare_kind $kind]} {
-    set spare_name [dict get $spare_kind $kind]
+    dict set gate_kind $gate_name [dict get $spare_kind $kind]
   } else {
     error "patch gate $gate_name of unknown kind $kind"
   }
-  set places {}
-  dict for {pin net_name} $pins {
-    lappend places {*}[net_places $net_name]
+  set nets [lsort -unique [dict values $pins]]
+  dict set gate_nets $gate_name $nets
+  foreach net_name $nets {
+    if {[string match eco_net_* $net_name]} {
+      dict lappend net_gates $net_name $gate_name
+    } elseif {![dict exists $fixed_places $net_name]} {
+      dict set fixed_places $net_name [net_places $net_name]
+    }
   }
-  set target [expr {[llength $places] ? [mean $places] : $patch_centre}]
+}
+
+set assigned [dict create]
+proc gate_target {gate_name} {
+  global gate_nets net_gates fixed_places assigned patch_centre
+  set places {}
+  foreach net_name [dict get $gate_nets $gate_name] {
+    if {[dict exists $fixed_places $net_name]} {
+      lappend places {*}[dict get $fixed_places $net_name]
+    }
+    if {[dict exists $net_gates $net_name]} {
+      foreach other [dict get $net_gates $net_name] {
+        if {$other ne $gate_name && [dict exists $assigned $other]} {
+          lappend places [location [dict get $assigned $other]]
+        }
+      }
+    }
+  }
+  return [expr {[llength $places] ? [mean $places] : $patch_centre}]
+}
+
+proc take_nearest {gate_name} {
+  global free gate_kind assigned
+  set spare_name [dict get $gate_kind $gate_name]
+  set target [gate_target $gate_name]
   set best ""
   set best_distance 1e9
   foreach inst [expr {[dict exists $free $spare_name] ? [dict get $free $spare_name] : {}}] {
@@ -249,6 +308,32 @@ foreach gate $gates {
     error "no free spare of kind $spare_name for $gate_name"
   }
   dict set free $spare_name [lsearch -all -inline -not -exact [dict get $free $spare_name] $best]
+  dict set assigned $gate_name $best
+  return $best_distance
+}
+
+foreach gate $gates {
+  take_nearest [lindex $gate 0]
+}
+for {set pass 1} {$pass <= $eco_place_passes} {incr pass} {
+  set total 0.0
+  foreach gate $gates {
+    set gate_name [lindex $gate 0]
+    set spare [dict get $assigned $gate_name]
+    dict lappend free [dict get $gate_kind $gate_name] $spare
+    dict unset assigned $gate_name
+    set total [expr {$total + [take_nearest $gate_name]}]
+  }
+  puts [format "flow: spare choice pass %d, mean distance to the gate's places %.1f um" $pass \
+    [expr {$total / max(1, [llength $gates])}]]
+}
+
+foreach gate $gates {
+  lassign $gate gate_name kind pins
+  set spare_name [dict get $gate_kind $gate_name]
+  set best [dict get $assigned $gate_name]
+  set best_distance [expr {hypot([lindex [location $best] 0] - [lindex [gate_target $gate_name] 0], \
+    [lindex [location $best] 1] - [lindex [gate_target $gate_name] 1])}]
   regexp {^(spare_g\d+)_} [$best getName] -> group
 
   # The spare and its tie nets are dont_touch until they are rewired
@@ -403,9 +488,139 @@ for {set round 1} {1} {incr round} {
   route_and_save $round_nets
 }
 
+# Setup repair from spare buffers
+# A path under the setup margin that runs through a net of the change gets
+# a free spare buffer on that net, if one stands next to its driver. The
+# buffer drives the net's far loads: all of them where a weak spare drives
+# the net, and only the spares where an existing cell does, so that its old
+# loads see their old wire again. Nets shorter than a group pitch are left.
+# The margin can be raised for a test of the repair (ECO_SETUP_MARGIN, ps).
+set changed_spares [dict create]
+dict for {gate_name inst} $assigned {
+  dict set changed_spares [$inst getName] 1
+}
+set setup_buffers {}
+set buffered [dict create]
+set setup_margin $eco_setup_margin
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+for {set round 1} {1} {incr round} {
+  set nets_to_buffer [dict create]
+  set short 0
+  foreach scene $scene_names {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count $eco_setup_paths \
+                    -endpoint_path_count 1 -slack_max $setup_margin] {
+      incr short
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || ![dict exists $touched [$net getName]] || [dict exists $buffered [$net getName]] ||
+            [string match eco_setup_net_* [$net getName]] || [string match eco_hold_net_* [$net getName]]} {
+          continue
+        }
+        dict set nets_to_buffer [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $nets_to_buffer] == 0 || $round > $eco_rounds} {
+    puts "flow: setup repair done after [expr {$round - 1}] rounds, $short paths under $setup_margin ps"
+    break
+  }
+  global_route -start_incremental
+  set round_nets [dict create]
+  dict for {name net} $nets_to_buffer {
+    dict set buffered $name 1
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    set weak [dict exists $changed_spares [$source getName]]
+    set moved {}
+    set reach 0.0
+    lassign [location $source] x0 y0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {$weak || [dict exists $changed_spares [$inst getName]]} {
+        lappend moved $iterm
+        lassign [location $inst] x y
+        set reach [expr {max($reach, hypot($x - $x0, $y - $y0))}]
+      }
+    }
+    if {[llength $moved] == 0 || $reach < $eco_setup_reach} {
+      continue
+    }
+
+    # Nearest free spare buffer to the driver, the stronger kind first
+    set buffer ""
+    foreach kind {bufx4 bufx2} {
+      set best_distance 1e9
+      foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+        lassign [location $inst] x y
+        set distance [expr {hypot($x - $x0, $y - $y0)}]
+        if {$distance < $best_distance} {
+          set buffer $inst
+          set best_distance $distance
+          set buffer_kind $kind
+        }
+      }
+      if {$buffer ne ""} {
+        break
+      }
+    }
+    if {$buffer eq "" || $best_distance > $eco_setup_near} {
+      puts "flow: no free spare buffer near the driver of net $name"
+      continue
+    }
+    dict set free $buffer_kind [lsearch -all -inline -not -exact [dict get $free $buffer_kind] $buffer]
+
+    set new [odb::dbNet_create $block eco_setup_net_[llength $setup_buffers]]
+    set input [$buffer findITerm A]
+    set tie [$input getNet]
+    $buffer setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $input disconnect
+    $tie setDoNotTouch 1
+    $input connect $net
+    [$buffer findITerm Y] connect $new
+    $buffer setDoNotTouch 1
+    foreach iterm $moved {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $new
+      $inst setDoNotTouch $kept
+    }
+    foreach changed [list $net $new $tie] {
+      dict set round_nets [$changed getName] $changed
+      dict set touched [$changed getName] $changed
+    }
+    dict set changed_spares [$buffer getName] 1
+    lappend setup_buffers [list $name [$buffer getName] {*}[location $buffer] $best_distance [llength $moved] $reach]
+  }
+  puts "flow: setup round $round buffers [dict size $round_nets] nets"
+  route_and_save $round_nets
+}
+
 set channel [open $layout_dir/eco_cells.txt a]
 foreach entry $hold_buffers {
   puts $channel [format "hold %s BUF %s %.1f %.1f %.1f, hold slack %.1f ps before" {*}$entry]
+}
+foreach entry $setup_buffers {
+  puts $channel [format "setup %s BUF %s %.1f %.1f %.1f, %d loads up to %.1f um away" {*}$entry]
 }
 close $channel
 
@@ -429,5 +644,6 @@ puts -nonewline $channel $paths_before
 puts $channel "# worst paths to the new flops and through the rewired pins after the change"
 puts -nonewline $channel [changed_paths $scene_names $endpoints $rewired]
 close $channel
-puts "flow: [expr {[llength $gates] + [llength $hold_buffers]}] spares reconnected ([llength $hold_buffers] for hold),\
+puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers]}] spares reconnected\
+([llength $hold_buffers] for hold, [llength $setup_buffers] for setup),\
 [dict size $touched] nets routed again"

@@ -514,8 +514,11 @@ class Model:
                 readers.setdefault(net, []).append(name)
         ready = [name for name in waiting if waiting[name] == 0]
         done = 0
+        self.gates = gates
+        self.order = {}
         while ready:
             name = ready.pop()
+            self.order[name] = done
             done += 1
             inputs, outputs = gates[name]
             values = {pin: self.value[net] for pin, net in inputs.items()}
@@ -531,6 +534,46 @@ class Model:
             stuck = sorted(name for name in waiting if waiting[name] > 0)
             raise PatchError('%s: %d gates in a loop, such as %s' %
                              (self.netlist.path, len(stuck), ', '.join(stuck[:5])))
+
+    def readers(self):
+        if not hasattr(self, 'reader_map'):
+            self.reader_map = {}
+            for name, (inputs, outputs) in self.gates.items():
+                for net in inputs.values():
+                    self.reader_map.setdefault(net, []).append(name)
+        return self.reader_map
+
+    def fanout_values(self, base, overrides):
+        """Values of the nets behind the overridden ones, which keep their override."""
+        readers = self.readers()
+        values = dict(overrides)
+        reached = set()
+        stack = list(overrides)
+        while stack:
+            for gate in readers.get(stack.pop(), ()):
+                if gate not in reached:
+                    reached.add(gate)
+                    stack += [net for net, function in self.gates[gate][1]]
+        for gate in sorted(reached, key=self.order.get):
+            inputs, outputs = self.gates[gate]
+            inputs = {pin: values[net] if net in values else base[net] for pin, net in inputs.items()}
+            for net, function in outputs:
+                if net not in overrides:
+                    values[net] = function(inputs)
+        return values
+
+    def reach(self, endpoint_bits):
+        """For each net, the endpoints that it reaches through logic, as a bit mask."""
+        reach = dict(endpoint_bits)
+        for gate in sorted(self.gates, key=self.order.get, reverse=True):
+            inputs, outputs = self.gates[gate]
+            mask = 0
+            for net, function in outputs:
+                mask |= reach.get(net, 0)
+            if mask:
+                for net in inputs.values():
+                    reach[net] = reach.get(net, 0) | mask
+        return reach
 
     def endpoints(self, ignored_ports):
         points = {}
@@ -557,7 +600,7 @@ class Model:
 # Cones of the changed points
 
 class Builder:
-    def __init__(self, patched, routed, spare_prefix):
+    def __init__(self, patched, routed, spare_prefix, excluded=frozenset()):
         self.patched = patched
         self.routed = routed
         self.inputs = {}
@@ -565,9 +608,10 @@ class Builder:
         self.wires = {}
         self.new_registers = {}
         self.spare_prefix = spare_prefix
+        self.excluded = excluded
         self.index = {}
         for net, value in routed.value.items():
-            if net.startswith(spare_prefix) or not routed.varying[net] or value in (0, MASK):
+            if net.startswith(spare_prefix) or not routed.varying[net] or value in (0, MASK) or net in excluded:
                 continue
             current = self.index.get(value)
             if current is None or self.preference(net) < self.preference(current):
@@ -611,7 +655,7 @@ class Builder:
                 raise PatchError('output %s of new register %s is neither Q nor QN' % (driver[1], driver[0]))
             self.wires[net] = symbol
             return symbol
-        if net in self.routed.value and self.routed.value[net] == value and \
+        if net in self.routed.value and self.routed.value[net] == value and net not in self.excluded and \
                 not net.startswith(self.spare_prefix) and value not in (0, MASK):
             match = net
         else:
@@ -806,6 +850,391 @@ def check_patch(patched, routed, cells, path, ignored_ports):
     return len(wanted), failures, problems
 
 
+# Rectification points
+
+def net_loads(model):
+    """Input pins of the instances on each net, and nets that also reach an
+    assign, an output port, a macro or a clock pin, which are never moved."""
+    loads = {}
+    fixed = set()
+    for name, (cell_name, connections) in model.netlist.instances.items():
+        cell = model.cells[cell_name]
+        for pin, net in connections.items():
+            if model.pin_direction(cell_name, pin) != 'input':
+                continue
+            loads.setdefault(net, []).append((name, pin))
+            if cell.kind == 'macro' or pin in ('CLK', 'GCLK'):
+                fixed.add(net)
+    for left, right in model.netlist.assigns:
+        fixed.add(right)
+    for bit, direction in model.netlist.port_bits:
+        if direction == 'output':
+            fixed.add(bit)
+    return loads, fixed
+
+
+def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix, slack=None, margin=0.0,
+                       new_outputs=None):
+    """Loads of routed nets that can take a net of the patched netlist
+    instead, so that changed endpoints are mended where their logic changed
+    rather than at each endpoint. Of a net, the loads that reach only
+    endpoints of the new net are moved. A move is taken only if no endpoint
+    goes wrong. Moves of loads with at least the margin of setup slack in
+    the release come first, and of those the one that mends most endpoints,
+    so that new logic stays off the long paths where it can."""
+    keys = sorted(existing)
+    bit_of = {key: 1 << index for index, key in enumerate(keys)}
+    endpoint_bits = {}
+    pin_bits = {}
+    for key in keys:
+        net = existing[key]
+        endpoint_bits[net] = endpoint_bits.get(net, 0) | bit_of[key]
+        kind, name = key.split(' ', 1)
+        if kind == 'register':
+            pin_bits[(name, 'D')] = bit_of[key]
+        elif kind == 'clock-gate':
+            pin_bits[(name, 'ENA')] = bit_of[key]
+    routed_reach = routed.reach(endpoint_bits)
+    patched_bits = {}
+    for key in keys:
+        net = wanted[key]
+        patched_bits[net] = patched_bits.get(net, 0) | bit_of[key]
+    patched_reach = patched.reach(patched_bits)
+
+    wrong = 0
+    for key in changed:
+        if key in bit_of:
+            wrong |= bit_of[key]
+    if not wrong:
+        return [], dict(routed.value), changed
+
+    # Each load's reach: a gate's through its outputs, an endpoint pin's own
+    loads, fixed = net_loads(routed)
+
+    # A register's scan and clock pins reach nothing here: scan is held off
+    def load_reach(load):
+        if load in pin_bits:
+            return pin_bits[load]
+        if load[0] in routed.registers or load[0] in routed.clock_gates:
+            return 0
+        if load[0] in routed.gates:
+            mask = 0
+            for net, function in routed.gates[load[0]][1]:
+                mask |= routed_reach.get(net, 0)
+            return mask
+        return None
+
+    known = set()
+    for net, value in routed.value.items():
+        if routed.varying[net]:
+            known.add(value)
+            known.add(MASK ^ value)
+    routed_candidates = []
+    for net, mask in routed_reach.items():
+        if not mask & wrong or net in fixed or net not in loads or net.startswith(spare_prefix):
+            continue
+        if net in ('CONST0', 'CONST1') or not routed.varying.get(net, False):
+            continue
+        reaches = [(load, load_reach(load)) for load in loads[net]]
+        if any(reach is None for load, reach in reaches):
+            continue
+        routed_candidates.append((mask, net, reaches))
+    # New nets of the patched netlist, and the existing nets that new logic
+    # reads, which a moved load can take with no gate at all
+    patched_candidates = []
+    new_nets = set()
+    for net, mask in patched_reach.items():
+        driver = patched.driver.get(net)
+        if not mask & wrong or driver is None or driver[0] not in patched.gates:
+            continue
+        if not patched.varying[net] or patched.value[net] in known:
+            continue
+        new_nets.add(net)
+        patched_candidates.append((mask, 1, net))
+    read_by_new = set()
+    for gate, (inputs, outputs) in patched.gates.items():
+        if any(net in new_nets for net, function in outputs):
+            read_by_new.update(inputs.values())
+    for net in read_by_new - new_nets:
+        mask = patched_reach.get(net, 0)
+        if mask & wrong and patched.varying.get(net, False):
+            patched_candidates.append((mask, 0, net))
+    patched_candidates.sort(key=lambda item: (-bin(item[0] & wrong).count('1'), item[1], len(item[2]), item[2]))
+
+    endpoint_nets = [existing[key] for key in keys]
+    expected = [patched.signature(wanted[key]) for key in keys]
+    endpoint_pin = {}
+    for load, bit in pin_bits.items():
+        endpoint_pin[bit.bit_length() - 1] = load
+
+    def bits(mask):
+        while mask:
+            low = mask & -mask
+            yield low.bit_length() - 1
+            mask ^= low
+
+    # Values with some loads of a net moved to a new value
+    def moved_values(base, net, value, moved):
+        outputs = {}
+        for instance, pin in moved:
+            if instance not in routed.gates:
+                continue
+            inputs, gate_outputs = routed.gates[instance]
+            values = {}
+            for name, input_net in inputs.items():
+                if input_net == net and (instance, name) in moved:
+                    values[name] = value
+                else:
+                    values[name] = outputs[input_net] if input_net in outputs else base[input_net]
+            for output, function in gate_outputs:
+                outputs[output] = function(values)
+        return routed.fanout_values(base, outputs) if outputs else {}
+
+    def endpoint_value(index, base, values, value, moved):
+        load = endpoint_pin.get(index)
+        if load is not None and load in moved:
+            return value
+        endpoint = endpoint_nets[index]
+        return values.get(endpoint, base[endpoint])
+
+    # A move is made in the routed model itself: the moved pins read a net
+    # of their own, so that later moves see them
+    readers = routed.readers()
+    current = dict(routed.value)
+    current.update(new_outputs or {})
+    routed_of = {}
+    for net, value in routed.value.items():
+        if routed.varying[net] and not net.startswith(spare_prefix) and value not in routed_of:
+            routed_of[value] = net
+    chosen = []
+    taken = set()
+
+    def apply(candidate, moved, moved_mask, value, values, record):
+        nonlocal wrong
+        own = 'eco_moved_%d' % len(chosen)
+        current[own] = value
+        for instance, pin in moved:
+            taken.add((instance, pin))
+            if instance in routed.gates:
+                routed.gates[instance][0][pin] = own
+                readers.setdefault(own, []).append(instance)
+                if candidate not in routed.gates[instance][0].values():
+                    readers[candidate].remove(instance)
+        for index in bits(moved_mask):
+            if endpoint_pin.get(index) in moved:
+                endpoint_nets[index] = own
+        current.update(values)
+        chosen.append((candidate,) + record[:2] + (sorted(moved),) + record[2:])
+        for index in bits(moved_mask):
+            if current[endpoint_nets[index]] == expected[index]:
+                wrong &= ~(1 << index)
+
+    def outcome(moved_mask, values, value, moved):
+        mended = 0
+        for index in bits(moved_mask):
+            endpoint = endpoint_nets[index]
+            before = current[endpoint] == expected[index]
+            after = endpoint_value(index, current, values, value, moved) == expected[index]
+            if before and not after:
+                return 0, True
+            if after and not before:
+                mended += 1
+        return mended, False
+
+    def patched_moves(costs):
+        for mask, cost, source in patched_candidates:
+            if not wrong:
+                break
+            if cost not in costs or not mask & wrong:
+                continue
+            target = patched.value[source]
+            best = None
+            for routed_mask, candidate, reaches in routed_candidates:
+                if not routed_mask & wrong:
+                    continue
+                moved = frozenset(load for load, reach in reaches
+                                  if reach and not reach & ~mask and load not in taken)
+                if not moved:
+                    continue
+                moved_mask = 0
+                for load, reach in reaches:
+                    if load in moved:
+                        moved_mask |= reach
+                if not moved_mask & wrong:
+                    continue
+                for inverted in (False, True):
+                    value = MASK ^ target if inverted else target
+                    if current[candidate] == value:
+                        continue
+                    values = moved_values(current, candidate, value, moved)
+                    mended, broken = outcome(moved_mask, values, value, moved)
+                    if broken or not mended:
+                        continue
+                    least = min(slack.get(load, float('inf')) for load in moved) if slack else float('inf')
+                    rank = (least < margin, -mended, -min(least, 1e6), len(moved), candidate)
+                    if best is None or rank < best[0]:
+                        best = (rank, candidate, inverted, values, moved, moved_mask, value)
+            if best is None:
+                continue
+            rank, candidate, inverted, values, moved, moved_mask, value = best
+            apply(candidate, moved, moved_mask, value, values, (source, inverted, None, None))
+
+    # Nets that a single load's new logic may read: the load's own net, the
+    # nets made so far, the load's other inputs and their inputs, the
+    # outputs of the registers that it reaches, and the net's own fanin.
+    # Nothing behind the load is taken, to avoid a loop.
+    def local_nets(net, load, reach):
+        behind = set()
+        if load[0] in routed.gates:
+            stack = [output for output, function in routed.gates[load[0]][1]]
+            while stack:
+                item = stack.pop()
+                if item not in behind:
+                    behind.add(item)
+                    for gate in readers.get(item, ()):
+                        stack += [output for output, function in routed.gates[gate][1]]
+        names = [net] + ['eco_moved_%d' % index for index in range(len(chosen))] + sorted(new_outputs or {})
+        if load[0] in routed.gates:
+            for other in routed.gates[load[0]][0].values():
+                names.append(other)
+                driver = routed.driver.get(other, (None,))[0]
+                if driver in routed.gates:
+                    names += list(routed.gates[driver][0].values())
+        for index in bits(reach):
+            name = keys[index].split(' ', 1)[1]
+            if name in routed.registers:
+                cell_name, connections = routed.registers[name]
+                names += [connections[pin] for pin in routed.cells[cell_name].outputs() if pin in connections]
+        layer = [net]
+        for _ in range(2):
+            following = []
+            for item in layer:
+                driver = routed.driver.get(item, (None,))[0]
+                if driver in routed.gates:
+                    following += list(routed.gates[driver][0].values())
+            names += following
+            layer = following
+
+        # The routed nets that equal the inputs of the patched endpoints' logic
+        for index in bits(reach):
+            layer = [wanted[keys[index]]]
+            for _ in range(3):
+                following = []
+                for item in layer:
+                    driver = patched.driver.get(item, (None,))[0]
+                    if driver in patched.gates:
+                        following += list(patched.gates[driver][0].values())
+                names += [routed_of[patched.value[item]] for item in following
+                          if patched.varying.get(item, False) and patched.value[item] in routed_of]
+                layer = following
+        local = []
+        seen = set()
+        for name in names:
+            if name in seen or name in behind or name in ('CONST0', 'CONST1') or name not in current:
+                continue
+            if not name.startswith(('eco_moved_', 'eco_net_')) and not routed.varying.get(name, False):
+                continue
+            seen.add(name)
+            local.append((name, current[name]))
+        return local[:80]
+
+    # Loads that can take an existing net go first, since they need no gate
+    patched_moves({0})
+
+    # Then single loads, each mended by a small form of nearby nets, those
+    # with the margin of setup slack first. The pin's required value comes
+    # from trying it at 0 and at 1, and is free where both give the right
+    # endpoints.
+    if slack:
+        pin_candidates = []
+        for routed_mask, candidate, reaches in routed_candidates:
+            for load, reach in reaches:
+                load_slack = slack.get(load, float('inf'))
+                if reach & wrong:
+                    pin_candidates.append((load_slack < margin, -bin(reach & wrong).count('1'), -min(load_slack, 1e6),
+                                           candidate, load, reach))
+        pin_candidates.sort()
+        for short, order, load_slack, candidate, load, reach in pin_candidates:
+            if not reach & wrong or load in taken:
+                continue
+            moved = frozenset([load])
+            low = moved_values(current, candidate, 0, moved)
+            high = moved_values(current, candidate, MASK, moved)
+            good_low = MASK
+            good_high = MASK
+            for index in bits(reach):
+                good_low &= MASK ^ (endpoint_value(index, current, low, 0, moved) ^ expected[index])
+                good_high &= MASK ^ (endpoint_value(index, current, high, MASK, moved) ^ expected[index])
+            if (good_low | good_high) != MASK:
+                continue
+            care = good_low ^ good_high
+            target = good_high & ~good_low & MASK
+            if current[candidate] & care == target & care:
+                continue
+            local = local_nets(candidate, load, reach)
+            form = small_form(target, [('v%d' % index, value) for index, (name, value) in enumerate(local)], care)
+            if form is None:
+                continue
+            expression, value = form
+            values = moved_values(current, candidate, value, moved)
+            mended, broken = outcome(reach, values, value, moved)
+            if broken or not mended:
+                continue
+            apply(candidate, moved, reach, value, values, (None, False, expression, [name for name, v in local]))
+            if not wrong:
+                break
+
+    patched_moves({1})
+
+    remaining = [key for key in changed if key not in bit_of or bit_of[key] & wrong]
+    return chosen, current, remaining
+
+
+def small_form(target, local, care=None):
+    """The target as one of the smallest forms over the local nets: a net or
+    its inverse, a two-input AND or OR, or an AND-OR or OR-AND of three.
+    Local nets are (symbol, value), best first. With a care mask, only its
+    bits must match, and the form's own value is returned too. The form is
+    a Verilog expression of the symbols."""
+    mask = MASK if care is None else care
+    wanted = target & mask
+
+    def found(expression, value):
+        return expression if care is None else (expression, value)
+
+    variants = []
+    for symbol, value in local:
+        variants.append((symbol, value))
+        variants.append(('(~%s)' % symbol, MASK ^ value))
+    for symbol, value in variants:
+        if value & mask == wanted:
+            return found(symbol, value)
+    pairs = []
+    for first in range(len(variants)):
+        for second in range(first + 1, len(variants)):
+            if first // 2 == second // 2:
+                continue
+            (a, a_value), (b, b_value) = variants[first], variants[second]
+            for operator, value in (('&', a_value & b_value), ('|', a_value | b_value)):
+                if value & mask == wanted:
+                    return found('(%s %s %s)' % (a, operator, b), value)
+                pairs.append(('(%s %s %s)' % (a, operator, b), value, first // 2, second // 2))
+    for inner, inner_value, first, second in pairs:
+        if not inner_value & ~target & mask:
+            outer = '|'
+        elif not target & ~inner_value & mask:
+            outer = '&'
+        else:
+            continue
+        for index, (c, c_value) in enumerate(variants):
+            if index // 2 in (first, second):
+                continue
+            value = (inner_value | c_value) if outer == '|' else (inner_value & c_value)
+            if value & mask == wanted:
+                return found('(%s %s %s)' % (inner, outer, c), value)
+    return None
+
+
 def build_patch(patched, routed, cells, args):
     ignored = args.ignore_port
     wanted = patched.endpoints(ignored)
@@ -828,8 +1257,15 @@ def build_patch(patched, routed, cells, args):
                 raise PatchError('a changed macro input (%s) is not supported' % name)
             changed.append(key)
 
-    # New registers become spare flops
-    builder = Builder(patched, routed, args.spare_prefix)
+    # Changed logic mended where it changed, then the endpoints left over.
+    # The new logic never reads a net behind a moved load, to avoid a loop.
+    slack = {}
+    if args.slack:
+        with open(args.slack) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 3 and not words[0].startswith('#'):
+                    slack[(words[0], words[1])] = float(words[2])
     net_count = 0
 
     def new_net():
@@ -837,6 +1273,7 @@ def build_patch(patched, routed, cells, args):
         net_count += 1
         return 'eco_net_%d' % net_count
 
+    # New registers become spare flops, whose outputs new logic may read
     flops = []
     for key in changed:
         kind, name = key.split(' ', 1)
@@ -845,13 +1282,105 @@ def build_patch(patched, routed, cells, args):
             stored = random_vector('register:' + name)
             flop = {'name': 'eco_flop_%d' % (len(flops) + 1), 'register': name, 'domain': domain,
                     'gates': gates, 'QN': new_net(), 'value': MASK ^ stored}
-            builder.new_registers[name] = flop
             flops.append(flop)
+    outputs_of_new = {flop['QN']: flop['value'] for flop in flops}
+    substitutions, current, remaining = find_substitutions(patched, routed, wanted, existing, changed,
+                                                           args.spare_prefix, slack, args.slack_margin,
+                                                           outputs_of_new)
+    readers = routed.readers()
+    excluded = set()
+    stack = ['eco_moved_%d' % index for index in range(len(substitutions))]
+    while stack:
+        for gate in readers.get(stack.pop(), ()):
+            for net, function in routed.gates[gate][1]:
+                if net not in excluded:
+                    excluded.add(net)
+                    stack.append(net)
+    builder = Builder(patched, routed, args.spare_prefix, frozenset(excluded))
+    for flop in flops:
+        builder.new_registers[flop['register']] = flop
 
     # Logic of every changed point
     outputs = []
     targets = []
-    for key in changed:
+    # A mended net keeps its driver, whose own value the new logic may read
+    driven = {}
+    for net, source, inverted, loads, form, names in substitutions:
+        gate = routed.driver.get(net, (None,))[0]
+        if gate in routed.gates:
+            gate_inputs, gate_outputs = routed.gates[gate]
+            values = {pin: current[input_net] for pin, input_net in gate_inputs.items()}
+            driven[net] = dict(gate_outputs)[net](values)
+        else:
+            driven[net] = routed.value[net]
+    forms = {}
+    # Each mended net is first tried as a small form of its own old value,
+    # the nets made for earlier points and the nets near it on both sides
+    fresh = []
+    substituted = {net for net, *_ in substitutions}
+
+    def near(model, net, depth):
+        found = []
+        layer = [net]
+        for _ in range(depth):
+            following = []
+            for item in layer:
+                gate = model.driver.get(item, (None,))[0]
+                if gate in model.gates:
+                    following += list(model.gates[gate][0].values())
+            found += following
+            layer = following
+        return found
+
+    for index, (net, source, inverted, loads, form, names) in enumerate(substitutions):
+        if form is not None:
+            def named(match):
+                name = names[int(match.group(1))]
+                if name.startswith('eco_moved_'):
+                    return fresh[int(name[len('eco_moved_'):])][0]
+                return builder.input_for(name)
+            expression = re.sub(r'\bv(\d+)\b', named, form)
+            forms[net] = expression
+            symbol = 'n_%d' % len(builder.lines)
+            builder.lines.append('  assign %s = %s;' % (symbol, expression))
+            fresh.append((symbol, current['eco_moved_%d' % index]))
+            outputs.append(symbol)
+            targets.append('net %d' % len(fresh))
+            continue
+        target = patched.value[source]
+        if inverted:
+            target ^= MASK
+        local = [(builder.input_for(net), driven[net])]
+        seen = {net}
+        for symbol, value in fresh:
+            local.append((symbol, value))
+        for other in near(routed, net, 3):
+            if other in seen or other in excluded or not routed.varying.get(other, False):
+                continue
+            seen.add(other)
+            local.append((other, routed.value[other]))
+        for other in near(patched, source, 3):
+            value = patched.value.get(other)
+            match = builder.index.get(value) if patched.varying.get(other, False) else None
+            if match is None or match in seen:
+                continue
+            seen.add(match)
+            local.append((match, routed.value[match]))
+        local = local[:1] + local[1:120]
+        named = [(symbol if symbol.startswith(('n_', 'in_')) else builder.input_for(symbol), value)
+                 for symbol, value in local]
+        expression = small_form(target, named)
+        if expression is None:
+            expression = builder.symbol(source)
+            expression = '(~%s)' % expression if inverted else expression
+        else:
+            forms[net] = expression
+        symbol = 'n_%d' % len(builder.lines)
+        builder.lines.append('  assign %s = %s;' % (symbol, expression))
+        fresh.append((symbol, target))
+        outputs.append(symbol)
+        targets.append('net %d' % len(fresh))
+    for key in remaining:
         kind, name = key.split(' ', 1)
         expression = builder.symbol(wanted[key])
         if name in builder.new_registers and builder.new_registers[name]['gates']:
@@ -863,10 +1392,39 @@ def build_patch(patched, routed, cells, args):
         targets.append(key)
 
     if not changed:
-        return [], {'changed': [], 'gates': {}, 'flops': [], 'reused': set()}
+        return [], {'changed': [], 'gates': {}, 'flops': [], 'reused': set(), 'substitutions': [], 'endpoints': []}
+
+    # A moved load whose new net already exists is a plain rewire, with no
+    # buffer from the mapping between. So is one whose new net equals the
+    # net made for an earlier load.
+    by_symbol = {symbol: net for net, symbol in builder.inputs.items()}
+    output_of = {symbol: index for index, symbol in enumerate(outputs) if targets[index].startswith('net ')}
+    direct = {}
+    same = {}
+    for index, key in enumerate(targets):
+        if key.startswith('net '):
+            line = builder.lines[int(outputs[index][2:])]
+            expression = line.split('=', 1)[1].strip().rstrip(';').strip()
+            if expression in by_symbol:
+                direct[index] = by_symbol[expression]
+            elif expression in output_of and output_of[expression] < index:
+                same[index] = output_of[expression]
+    mapped_index = {}
+    mapped_outputs = []
+    for index, expression in enumerate(outputs):
+        if index in same:
+            if same[index] in direct:
+                direct[index] = direct[same[index]]
+            continue
+        if index not in direct:
+            mapped_index[index] = len(mapped_outputs)
+            mapped_outputs.append(expression)
+    for index, earlier in same.items():
+        if index not in direct:
+            mapped_index[index] = mapped_index[earlier]
     os.makedirs(args.work, exist_ok=True)
     libraries = sorted({cells[cell].library for cell in SPARE_GATES})
-    mapped = map_logic(builder, outputs, args.work, args.map_command, libraries)
+    mapped = map_logic(builder, mapped_outputs, args.work, args.map_command, libraries)
 
     # Nets of the mapped logic
     port_nets = {port: net for net, port in builder.inputs.items()}
@@ -906,14 +1464,17 @@ def build_patch(patched, routed, cells, args):
     items = list(gates)
     for flop in flops:
         index = targets.index('register ' + flop['register'])
-        items.append(('flop', flop['name'], flop['domain'], 'D=%s' % patch_net('out_%d' % index),
+        items.append(('flop', flop['name'], flop['domain'], 'D=%s' % patch_net('out_%d' % mapped_index[index]),
                       'QN=%s' % flop['QN'], 'register=%s' % flop['register']))
     for index, key in enumerate(targets):
         kind, name = key.split(' ', 1)
-        net = patch_net('out_%d' % index)
+        net = direct[index] if index in direct else patch_net('out_%d' % mapped_index[index])
         if kind == 'register' and name in builder.new_registers:
             continue
-        if kind == 'register':
+        if kind == 'net':
+            for instance, pin in substitutions[int(name) - 1][3]:
+                items.append(('rewire', instance, pin, net))
+        elif kind == 'register':
             items.append(('rewire', name, 'D', net))
         elif kind == 'clock-gate':
             items.append(('rewire', name, 'ENA', net))
@@ -934,7 +1495,8 @@ def build_patch(patched, routed, cells, args):
         else:
             nets = [word.split('=', 1)[1] for word in item[3:] if not word.startswith('register=')]
         reused.update(net for net in nets if net in routed.value and net not in ('CONST0', 'CONST1'))
-    return items, {'changed': targets, 'gates': counts, 'flops': flops, 'reused': reused}
+    return items, {'changed': targets, 'gates': counts, 'flops': flops, 'reused': reused,
+                   'substitutions': substitutions, 'endpoints': changed}
 
 
 def main():
@@ -950,6 +1512,9 @@ def main():
     parser.add_argument('--ignore-port', action='append', default=[],
                         help='output ports left out of the comparison (default: scan_out)')
     parser.add_argument('--spare-prefix', default='spare_')
+    parser.add_argument('--slack', help='setup slack of the routed cell inputs (flow/pin_slack.tcl)')
+    parser.add_argument('--slack-margin', type=float, default=100.0,
+                        help='slack in ps below which a load is moved only if no other will do')
     args = parser.parse_args()
     # Synthesis ties scan_out low, and the routed chains drive it
     if not args.ignore_port:
@@ -1003,6 +1568,17 @@ def main():
             items, summary = build_patch(patched, routed, cells, args)
             write_patch(args.out, items)
             path = args.out
+            print('eco_patch: changed endpoints %d' % len(summary['endpoints']))
+            for key in summary['endpoints']:
+                print('  %s' % key)
+            print('eco_patch: loads moved where the logic changed, %d nets' % len(summary['substitutions']))
+            for net, source, inverted, loads, form, names in summary['substitutions']:
+                if form is None:
+                    print('  %d loads of %s take %s%s of the patched netlist' %
+                          (len(loads), net, '~' if inverted else '', source))
+                else:
+                    print('  %s/%s leaves %s for %s' % (loads[0][0], loads[0][1], net,
+                          re.sub(r'\bv(\d+)\b', lambda match: names[int(match.group(1))], form)))
             print('eco_patch: changed points %d' % len(summary['changed']))
             for key in summary['changed']:
                 print('  %s' % key)

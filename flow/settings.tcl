@@ -113,8 +113,16 @@ set hold_margin 10
 
 # Engineering changes
 set eco_rounds 2
+set eco_place_passes 3
+# Spares go nearer to pins with less setup slack than this, in ps
+set eco_place_slack 300
+set eco_place_weight 20
 set eco_hold_margin 5
 set eco_setup_margin 10
+set eco_setup_paths 200
+# About the pitch of the spare groups, in um
+set eco_setup_reach 15
+set eco_setup_near 8
 
 # Decap
 # Two DECAPx2 for each clock-tree cell and each cell on a buffer macro's

@@ -31,8 +31,20 @@ foreach inst [$block getInsts] {
   if {$clock ne "NULL"} {
     set domain [clock_domain [$clock getNet]]
   }
+  # A spare is used once any input has left its tie net, or its output drives
+  set state free
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} &&
+        ($net eq "NULL" || ![string match spare_g*_tie_* [$net getName]])} {
+      set state used
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_g*_tie_* [$net getName]]} {
+      set state used
+    }
+  }
   lassign [origin $inst] x y
-  lappend spares [list [$inst getName] $master $x $y $group $domain]
+  lappend spares [list [$inst getName] $master $x $y $group $domain $state]
   if {[dict exists $sums $group]} {
     lassign [dict get $sums $group] sum_x sum_y count
   } else {
@@ -77,11 +89,22 @@ puts $channel "# group number centre_x_um centre_y_um cells"
 dict for {group point} $centres {
   puts $channel [format "group %d %.3f %.3f %d" $group {*}$point]
 }
-puts $channel "# spare instance cell x_um y_um group clock_domain"
+puts $channel "# spare instance cell x_um y_um group clock_domain free|used"
+set used 0
+set left [dict create]
 foreach spare [lsort -index 0 $spares] {
-  lassign $spare name master x y group domain
-  puts $channel [format "spare %s %s %.3f %.3f %d %s" $name $master $x $y $group $domain]
+  lassign $spare name master x y group domain state
+  puts $channel [format "spare %s %s %.3f %.3f %d %s %s" $name $master $x $y $group $domain $state]
+  if {$state eq "used"} {
+    incr used
+  } else {
+    dict incr left "$group $master"
+  }
+}
+puts $channel "# free spares by group and cell"
+foreach key [lsort -dictionary [dict keys $left]] {
+  puts $channel "free $key [dict get $left $key]"
 }
 close $channel
-puts [format "flow: %d spare cells in %d groups, %.2f%% of %d cells, every cell within %.1f um of a group (farthest %s)" \
-  [llength $spares] [dict size $centres] $share $total $reach $farthest]
+puts [format "flow: %d spare cells in %d groups, %d used, %.2f%% of %d cells, every cell within %.1f um of a group (farthest %s)" \
+  [llength $spares] [dict size $centres] $used $share $total $reach $farthest]

@@ -91,7 +91,7 @@ awk '$1 == "chain" && $5 == "rx_clk" && !done { $5 = "core_clk"; $6 = "core_clk"
 expect_fail scan_domain '^FAIL views/scan/chains.*has flops of rx_clk'
 
 # Spare cell views: one spare left out, one listed 5 um from its place,
-# every group centre moved 60 um east
+# a free gate listed as used, every group centre moved 60 um east
 fresh_copy csidma_spares.txt
 awk '$1 == "spare" && !done { done = 1; next } { print }' "$views/csidma_spares.txt" > "$work/views/csidma_spares.txt"
 expect_fail spare_missing '^FAIL views/spares/list.*in the netlist, not in the list'
@@ -100,6 +100,11 @@ fresh_copy csidma_spares.txt
 awk '$1 == "spare" && !done { $4 = sprintf("%.3f", $4 + 5); done = 1 } { print }' "$views/csidma_spares.txt" \
   > "$work/views/csidma_spares.txt"
 expect_fail spare_place '^FAIL views/spares/places'
+
+fresh_copy csidma_spares.txt
+awk '$1 == "spare" && $3 ~ /^NAND2/ && $8 == "free" && !done { $8 = "used"; done = 1 } { print }' \
+  "$views/csidma_spares.txt" > "$work/views/csidma_spares.txt"
+expect_fail spare_state '^FAIL views/spares/tied.*listed as used, every input tied low'
 
 fresh_copy csidma_spares.txt
 awk '$1 == "group" { $3 = sprintf("%.3f", $3 + 60) } { print }' "$views/csidma_spares.txt" \

@@ -350,20 +350,34 @@ foreach chain $chains {
 result [expr {[llength $problems] == 0 && $total == [dict size $scan_clock]}] scan/chains \
   "$total flops on [llength $chains] chains of at most $longest, [dict size $scan_clock] scan flops in the netlist, problems: [summary $problems]"
 
-# Spare cells: the list against the netlist and the placement, every
-# input tied low but a flop's clock, and every cell within reach of a group
+# Spare cells: the list against the netlist and the placement, every free
+# spare's inputs tied low but a flop's clock, every used one off its ties,
+# and every cell within reach of a group
 set spare_text [read_text $views_dir/${top}_spares.txt]
 set listed_spares {}
 set group_centres {}
+set free_counts {}
 set problems {}
 foreach line [split $spare_text \n] {
-  if {[regexp {^spare (\S+) (\S+) (\S+) (\S+) (\d+) (\S+)$} $line -> name cell x y group domain]} {
-    dict set listed_spares $name [list $cell $x $y $group $domain]
+  if {[regexp {^spare (\S+) (\S+) (\S+) (\S+) (\d+) (\S+) (free|used)$} $line -> name cell x y group domain state]} {
+    dict set listed_spares $name [list $cell $x $y $group $domain $state]
   } elseif {[regexp {^group (\d+) (\S+) (\S+) (\d+)$} $line -> group x y count]} {
     dict set group_centres $group [list $x $y]
+  } elseif {[regexp {^free (\d+) (\S+) (\d+)$} $line -> group cell count]} {
+    dict set free_counts "$group $cell" $count
   } elseif {$line ne "" && ![string match #* $line] && ![string match reach* $line]} {
     lappend problems "unread line: $line"
   }
+}
+set counted {}
+dict for {name entry} $listed_spares {
+  lassign $entry cell x y group domain state
+  if {$state eq "free"} {
+    dict incr counted "$group $cell"
+  }
+}
+if {$counted ne "" && [lsort -stride 2 -index 0 $counted] ne [lsort -stride 2 -index 0 $free_counts]} {
+  lappend problems "free counts by group differ from the listed spares"
 }
 foreach name [missing [dict keys $spare_cells] $listed_spares] {
   lappend problems "$name in the netlist, not in the list"
@@ -383,21 +397,31 @@ result [expr {[llength $problems] == 0 && [dict size $listed_spares] > 0}] spare
   "[dict size $listed_spares] spares listed, [dict size $spare_cells] in the netlist, [dict size $group_centres] groups, problems: [summary $problems]"
 
 set problems {}
+set used 0
 dict for {name entry} $spare_cells {
   lassign $entry cell pins
-  if {[string match TIE* $cell]} {
+  if {[string match TIE* $cell] || ![dict exists $listed_spares $name]} {
     continue
   }
+  set state [lindex [dict get $listed_spares $name] 5]
+  set untied {}
   dict for {pin net} $pins {
     if {$pin in {Y QN CLK}} {
       continue
     }
     if {![dict exists $tie_low_nets $net]} {
-      lappend problems "$name/$pin on $net"
+      lappend untied "$name/$pin on $net"
     }
   }
+  if {$state eq "free"} {
+    lappend problems {*}$untied
+  } elseif {[llength $untied] == 0} {
+    lappend problems "$name listed as used, every input tied low"
+  } else {
+    incr used
+  }
 }
-result [expr {[llength $problems] == 0}] spares/tied "spare inputs not tied low: [summary $problems]"
+result [expr {[llength $problems] == 0}] spares/tied "$used used, problems: [summary $problems]"
 
 # Placement from the final DEF: the listed origins and the reach
 set components [string range $def [string first "\nCOMPONENTS " $def] [string first "\nEND COMPONENTS" $def]]
