@@ -227,15 +227,15 @@ eco-hold-test: $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_HOLD_DIR)/layout/eco_metal.log
 
 # The stage's setup repair seen to act: the layout step again with a setup
-# margin of 150 ps, which paths through the change's nets miss
+# margin of 400 ps, which paths through the change's spares miss
 eco-setup-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	rm -rf $(ECO_DIR)/setup_test && mkdir -p $(ECO_DIR)/setup_test
 	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/setup_test/start.odb
 	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/setup_test/start.spef
-	LAYOUT_DIR=$(ECO_DIR)/setup_test ECO_PATCH_FILE=$(ECO_DIR)/patch.txt ECO_SETUP_MARGIN=150 $(PNR_CMD) flow/eco_metal.tcl \
+	LAYOUT_DIR=$(ECO_DIR)/setup_test ECO_PATCH_FILE=$(ECO_DIR)/patch.txt ECO_SETUP_MARGIN=400 $(PNR_CMD) flow/eco_metal.tcl \
 	  > $(ECO_DIR)/setup_test/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/setup_test/eco_metal.log; exit 1; }
 	grep -h '^flow: setup\|spares reconnected' $(ECO_DIR)/setup_test/eco_metal.log
-	grep -q '^flow: setup round 1 buffers [1-9][0-9]* nets' $(ECO_DIR)/setup_test/eco_metal.log
+	grep -q '^flow: setup round 1 puts [1-9][0-9]* spare buffers' $(ECO_DIR)/setup_test/eco_metal.log
 
 # Sign-off of release 1.2 with its own configuration
 eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json eco-views

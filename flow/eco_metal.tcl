@@ -489,7 +489,7 @@ for {set round 1} {1} {incr round} {
 }
 
 # Setup repair from spare buffers
-# A path under the setup margin that runs through a net of the change gets
+# A path under the setup margin that runs through a spare of the change gets
 # a free spare buffer on that net, if one stands next to its driver. The
 # buffer drives the net's far loads: all of them where a weak spare drives
 # the net, and only the spares where an existing cell does, so that its old
@@ -508,9 +508,13 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 for {set round 1} {1} {incr round} {
   set nets_to_buffer [dict create]
   set short 0
+  set change_pins {}
+  dict for {name flag} $changed_spares {
+    lappend change_pins {*}[get_pins -quiet $name/Y] {*}[get_pins -quiet $name/QN]
+  }
   foreach scene $scene_names {
-    foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count $eco_setup_paths \
-                    -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -through $change_pins \
+                    -group_path_count $eco_setup_paths -endpoint_path_count 1 -slack_max $setup_margin] {
       incr short
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -532,6 +536,7 @@ for {set round 1} {1} {incr round} {
   }
   global_route -start_incremental
   set round_nets [dict create]
+  set round_start [llength $setup_buffers]
   dict for {name net} $nets_to_buffer {
     dict set buffered $name 1
     set driver ""
@@ -611,7 +616,8 @@ for {set round 1} {1} {incr round} {
     dict set changed_spares [$buffer getName] 1
     lappend setup_buffers [list $name [$buffer getName] {*}[location $buffer] $best_distance [llength $moved] $reach]
   }
-  puts "flow: setup round $round buffers [dict size $round_nets] nets"
+  puts "flow: setup round $round puts [expr {[llength $setup_buffers] - $round_start}] spare buffers on\
+[dict size $nets_to_buffer] nets of short paths"
   route_and_save $round_nets
 }
 

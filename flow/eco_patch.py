@@ -617,12 +617,13 @@ class Builder:
             if current is None or self.preference(net) < self.preference(current):
                 self.index[value] = net
 
-    # Of equal nets, the one at the source is taken before its buffered copies
+    # Of equal nets, the one at the source is taken before its buffered
+    # copies, but an input port last, since every port meets a buffer first
     def preference(self, net):
         driver = self.routed.driver.get(net, ('UNDRIVEN', net))
         source = driver[0]
         if source == 'PORT':
-            rank = 0
+            rank = 4
         elif source in self.routed.registers or source in self.routed.macros or source in self.routed.clock_gates:
             rank = 1
         elif source in ('UNDRIVEN', 'ASSIGN'):
@@ -656,7 +657,8 @@ class Builder:
             self.wires[net] = symbol
             return symbol
         if net in self.routed.value and self.routed.value[net] == value and net not in self.excluded and \
-                not net.startswith(self.spare_prefix) and value not in (0, MASK):
+                not net.startswith(self.spare_prefix) and value not in (0, MASK) and \
+                (self.routed.driver.get(net, (None,))[0] != 'PORT' or value not in self.index):
             match = net
         else:
             match = self.index.get(value)
@@ -1004,7 +1006,8 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
     current.update(new_outputs or {})
     routed_of = {}
     for net, value in routed.value.items():
-        if routed.varying[net] and not net.startswith(spare_prefix) and value not in routed_of:
+        if routed.varying[net] and not net.startswith(spare_prefix) and value not in routed_of and \
+                routed.driver.get(net, (None,))[0] != 'PORT':
             routed_of[value] = net
     chosen = []
     taken = set()
@@ -1131,6 +1134,8 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
         seen = set()
         for name in names:
             if name in seen or name in behind or name in ('CONST0', 'CONST1') or name not in current:
+                continue
+            if routed.driver.get(name, (None,))[0] == 'PORT':
                 continue
             if not name.startswith(('eco_moved_', 'eco_net_')) and not routed.varying.get(name, False):
                 continue
