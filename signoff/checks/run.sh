@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of the final layout: the project's own checks, then the sign-off
-# command. Run from make, which gives the commands and the build folders.
+# Sign-off of release 1.1's final layout and of release 1.2, its metal-only
+# change: the project's own checks on each, then the sign-off command on
+# each. Run from make, which gives the commands and the build folders.
 # Fails on any own item that signoff/pending does not list, and on any
 # verdict of the sign-off command but PASS or OPEN.
 set -u
@@ -25,43 +26,51 @@ collect() {
   return 0
 }
 
-# Clocks, each mode at each corner, on the flow's extracted parasitics
-for mode in func shift; do
-  for corner in ss ff; do
-    log=$out/clocks_${mode}_$corner.log
-    CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
-      signoff/checks/clocks.tcl > "$log" 2>&1
-    collect clocks/$mode/$corner "$log" $?
-    grep -E '^INFO ' "$log" >> "$out/notes.txt"
+# Checks of one routed layout: clocks in each mode at each corner on the
+# flow's extracted parasitics, approved cells and SLVT share, hand-off views,
+# floorplan targets, and a scan shift through every chain
+layout_checks() {
+  local prefix=$1 layout=$2 views=$3 name
+  for mode in func shift; do
+    for corner in ss ff; do
+      log=$out/${prefix}clocks_${mode}_$corner.log
+      LAYOUT_DIR=$layout CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
+        signoff/checks/clocks.tcl > "$log" 2>&1
+      collect ${prefix}clocks/$mode/$corner "$log" $? "$prefix"
+      grep -E '^INFO ' "$log" | sed "s#^#$prefix#" >> "$out/notes.txt"
+    done
   done
-done
 
-# Approved cells and SLVT share of the routed netlist
-log=$out/cells.log
-timeout 600 tclsh signoff/checks/cells.tcl "$LAYOUT_DIR/final.v" "$CELLS_DIR" > "$log" 2>&1
-collect cells "$log" $?
+  log=$out/${prefix}cells.log
+  timeout 600 tclsh signoff/checks/cells.tcl "$layout/final.v" "$CELLS_DIR" > "$log" 2>&1
+  collect ${prefix}cells "$log" $? "$prefix"
 
-# Hand-off views against the routed netlist and the die
-log=$out/views.log
-timeout 600 tclsh signoff/checks/views.tcl "$BUILD/views" "$LAYOUT_DIR/final.def" > "$log" 2>&1
-collect views "$log" $?
+  log=$out/${prefix}views.log
+  timeout 600 tclsh signoff/checks/views.tcl "$views" "$layout/final.def" > "$log" 2>&1
+  collect ${prefix}views "$log" $? "$prefix"
 
-# Outline, utilization, keep-outs, pins, layers and chains of the final database
-log=$out/floorplan.log
-CHECK_STAGE=final timeout 1800 $PNR_CMD flow/check_floorplan.tcl > "$log" 2>&1
-collect floorplan "$log" $? floorplan/
+  log=$out/${prefix}floorplan.log
+  LAYOUT_DIR=$layout CHECK_STAGE=final timeout 1800 $PNR_CMD flow/check_floorplan.tcl > "$log" 2>&1
+  collect ${prefix}floorplan "$log" $? "${prefix}floorplan/"
 
-# Scan shift through every chain of the routed netlist, as the scan chain
-# view describes them
-log=$out/scan_shift.log
-if timeout 600 tclsh signoff/checks/scan_shift.tcl "$LAYOUT_DIR/final.v" "$BUILD/views/csidma_scan.txt" "$out/scan" > "$log" 2>&1 &&
-   timeout 3600 $SCAN_SIM_CMD "$out/scan/scan_shift_tb.sv" "$out/scan/cells.v" "$LAYOUT_DIR/final.v" \
-     rtl/macros/*.v >> "$log" 2>&1 &&
-   grep -q '^scan_shift: PASS' "$log"; then
-  echo "PASS scan/shift $(grep '^scan_shift: PASS' "$log")" >> "$results"
-else
-  echo "FAIL scan/shift see $log" >> "$results"
-fi
+  log=$out/${prefix}scan_shift.log
+  name=${prefix}scan/shift
+  if timeout 600 tclsh signoff/checks/scan_shift.tcl "$layout/final.v" "$views/csidma_scan.txt" \
+       "$out/${prefix}scan" > "$log" 2>&1 &&
+     timeout 3600 $SCAN_SIM_CMD "$out/${prefix}scan/scan_shift_tb.sv" "$out/${prefix}scan/cells.v" "$layout/final.v" \
+       rtl/macros/*.v >> "$log" 2>&1 &&
+     grep -q '^scan_shift: PASS' "$log"; then
+    echo "PASS $name $(grep '^scan_shift: PASS' "$log")" >> "$results"
+  else
+    echo "FAIL $name see $log" >> "$results"
+  fi
+}
+
+# Release 1.1, whose sign-off runs beside the change's stage and checks
+signoff run signoff/csidma.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
+  > "$out/signoff.log" 2>&1 &
+release_signoff=$!
+layout_checks "" "$LAYOUT_DIR" "$BUILD/views"
 
 # Four-state reset simulation of the RTL, and the broken copies it must catch
 log=$out/reset_sim.log
@@ -106,38 +115,62 @@ else
   echo "FAIL decap/report see $log" >> "$results"
 fi
 
-# Metal-only change rehearsed on the routed database: the stage, the
-# change's testbench and the sign-off checks that such a change must pass,
-# each check a line of its own
+# Release 1.2: the stage, its views, the same layout checks, the stop and
+# restart cases on the patched RTL and on release 1.1's RTL (where the
+# listed ones must fail), and the patch tool's own test
+eco=$BUILD/eco_metal
 log=$out/eco.log
-if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-metal eco-bench > "$log" 2>&1; then
+if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-metal eco-views \
+     $eco/design.json > "$log" 2>&1; then
   echo "PASS eco/stage $(grep -h '^flow: .* spares reconnected' "$log")" >> "$results"
-  echo "PASS eco/bench $(grep -c '^ECO_BENCH PASS' "$log") runs" >> "$results"
 else
   echo "FAIL eco/stage see $log" >> "$results"
 fi
+# Both runs write runs/signoff.csv when recording, so they then take turns
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  wait $release_signoff
+fi
+signoff run signoff/csidma_eco.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
+  > "$out/signoff_eco.log" 2>&1 &
+change_signoff=$!
+layout_checks eco/ "$eco/layout" "$eco/views"
+
+log=$out/eco_cases.log
+if timeout 1800 make --no-print-directory BUILD="$BUILD" eco-cases > "$log" 2>&1; then
+  echo "PASS eco/cases $(grep -h '^stop_cases:' "$log")" >> "$results"
+else
+  echo "FAIL eco/cases see $log" >> "$results"
+fi
+# Release 1.1 gets these cases wrong; restart_reads passes there too
+failing_on_1_1="held_read reset_drain restart_chunk restart_line restart_record"
+log=$out/eco_cases_1_1.log
+STOP_CASES_WORK=$eco/cases_1_1 timeout 1800 bash tests/eco/stop_cases.sh rtl "$eco/tb" > "$log" 2>&1
+caught=$(grep -E '^CASE [a-z_]+ FAIL' "$log" | awk '{ print $2 }' | sort | tr '\n' ' ')
+if [ "$caught" = "$(echo $failing_on_1_1 | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then
+  echo "PASS eco/cases_on_1_1 fail on release 1.1: $caught" >> "$results"
+else
+  echo "FAIL eco/cases_on_1_1 failing on release 1.1: ${caught:-none}, expected $failing_on_1_1" >> "$results"
+fi
+
 log=$out/eco_hold_test.log
-if timeout 1800 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-hold-test > "$log" 2>&1; then
+if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-hold-test > "$log" 2>&1; then
   echo "PASS eco/hold_repair $(grep -h '^flow: hold repair done' "$log")" >> "$results"
 else
   echo "FAIL eco/hold_repair see $log" >> "$results"
 fi
+log=$out/eco_setup_test.log
+if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-setup-test > "$log" 2>&1; then
+  echo "PASS eco/setup_repair $(grep -h '^flow: setup repair done' "$log")" >> "$results"
+else
+  echo "FAIL eco/setup_repair see $log" >> "$results"
+fi
 log=$out/eco_patch_check.log
 if timeout 1800 env CELLS_DIR="$CELLS_DIR" bash tests/eco_patch_check.sh "$BUILD/views/csidma.v" \
-    "$BUILD/eco_metal/synth/csidma.v" "$out/eco_patch" > "$log" 2>&1; then
+    "$eco/synth/csidma.v" "$out/eco_patch" > "$log" 2>&1; then
   echo "PASS eco/patch_check $(tail -1 "$log")" >> "$results"
 else
   echo "FAIL eco/patch_check see $log" >> "$results"
 fi
-log=$out/eco_signoff.log
-timeout 7200 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-signoff > "$log" 2>&1
-for check in frozen equiv rtl slack electrical routing drc; do
-  line=$(grep -E "^(PASS|FAIL|ERROR|N/A) +$check " "$log" | head -1)
-  case $line in
-    PASS*) echo "PASS eco/signoff/$check $(echo "$line" | cut -c1-120)" >> "$results" ;;
-    *) echo "FAIL eco/signoff/$check ${line:-no verdict, see $log}" >> "$results" ;;
-  esac
-done
 
 # Judge the own items against the pending list
 pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
@@ -160,17 +193,18 @@ while read -r verdict name rest; do
 done < "$results"
 passed=$(grep -c '^PASS ' "$results")
 
-# The sign-off command, in full. SIGNOFF_RECORD=1 renews runs/signoff.csv,
-# and SIGNOFF_RELEASE=1 applies the release bars.
-signoff run signoff/csidma.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
-  > "$out/signoff.log" 2>&1
-verdict=$(tail -1 "$out/signoff.log")
-grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$out/signoff.log" | cut -c1-160
-echo "$verdict"
+# The sign-off command on both releases. SIGNOFF_RECORD=1 renews their rows
+# of runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars.
+wait $release_signoff $change_signoff
+for log in "$out/signoff.log" "$out/signoff_eco.log"; do
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$log" | cut -c1-160
+  verdict=$(tail -1 "$log")
+  echo "$verdict"
+  case $verdict in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 
 echo "checks: $passed passed, $failed failed, $waived pending"
-case $verdict in
-  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-  *) failed=$((failed + 1)) ;;
-esac
 [ "$failed" -eq 0 ]
