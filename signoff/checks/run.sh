@@ -31,6 +31,7 @@ collect() {
 # floorplan targets, and a scan shift through every chain
 layout_checks() {
   local prefix=$1 layout=$2 views=$3 name
+  mkdir -p "$out/$prefix"
   for mode in func shift; do
     for corner in ss ff; do
       log=$out/${prefix}clocks_${mode}_$corner.log
