@@ -295,48 +295,55 @@ database as they are. The stage runs in ``eco_metal/`` of the build folder:
 #. ``flow/eco_patch.py`` compares the patched netlist with the routed one.
    Both are cut at registers, macros, clock gates and ports and given the
    same random values there (16,384 patterns). A register, clock-gate
-   enable or output port whose function differs is a changed point, and so
-   is a register that only the patched netlist has. The cone of each
-   changed point is walked back until it meets a net that the routed
-   netlist already has. The new logic left over is mapped onto the spare
-   gate kinds (INV, BUF, NAND2, NOR2, AOI22), and the patch file lists it
-   with the new flops and the pins to rewire. The script checks its own
-   patch against the patched netlist and stops on any difference.
-#. ``flow/eco_metal.tcl`` gives each gate and flop of the patch the nearest
-   free spare of its kind (a flop of the right clock domain), moves the
-   spare's inputs off their tie nets, rewires the changed pins, and routes
-   only the touched nets again. No cell is added, moved or resized, fill
-   included. It writes a new final database, DEF, netlist, SPEF and
-   constraints, and the slack before and after the change. New flops that
-   miss the hold margin get spare buffers in front of them.
-#. The GDS is merged as for the release.
+   enable or output port whose function differs is a changed endpoint, and
+   so is a register that only the patched netlist has. The script first
+   mends the changed logic where it changed: it looks for loads of routed
+   nets that can take a net of the patched netlist instead without any
+   endpoint going wrong, takes the move that mends most endpoints first,
+   and builds each new net as the smallest form it finds of the old net and
+   the nets near it (an existing net, a two-input AND or OR, or an AND-OR
+   of three). What is left is mended at the endpoint, by walking its cone
+   back until it meets a net that the routed netlist already has. The new
+   logic is mapped onto the spare gate kinds (INV, BUF, NAND2, NOR2,
+   AOI22), and the patch file lists it with the new flops and the pins to
+   rewire. The script checks its own patch against the patched netlist and
+   stops on any difference.
+#. ``flow/eco_metal.tcl`` gives each gate and flop of the patch a free
+   spare of its kind (a flop of the right clock domain) near the cells and
+   the other new gates on its nets, choosing again in three passes, moves
+   the spare's inputs off their tie nets, rewires the changed pins, and
+   routes only the touched nets again. No cell is added, moved or resized,
+   fill included. New flops that miss the hold margin get spare buffers in
+   front of them. A path under the setup margin through a net of the change
+   gets a spare buffer on that net where one stands next to the net's
+   driver, which then drives the far loads. The stage writes a new final
+   database, DEF, netlist, SPEF and constraints, and the slack before and
+   after the change.
+#. The GDS is merged as for the release, and ``make eco-views`` writes the
+   hand-off views of the changed database. Its ``csidma_spares.txt`` marks
+   each spare free or used and counts the free ones by group and cell.
 
-``make eco-signoff`` runs the sign-off checks that a metal-only change must
-pass with ``signoff/csidma_eco.toml`` (``frozen`` against the release's DEF,
-``equiv`` against the patched synthesis, ``rtl`` against the patched RTL,
-``slack``, ``electrical``, ``routing`` and ``drc``), and ``make eco-bench``
-runs a testbench of the change on the patched RTL and on the changed routed
-netlist.
+Release 1.2 is such a change. ``make eco-signoff`` signs it off in full with
+``signoff/csidma_eco.toml`` (the same limits, ``frozen`` against release
+1.1's DEF, the testbench with its new cases, coverage and mutants on the
+patched RTL), and ``make signoff`` runs that sign-off and the project's own
+checks on the changed layout after release 1.1's.
 
-To take a real fix through the stage:
+To take a further fix through the stage:
 
 #. Write the change as a patch against ``rtl/`` in ``eco/``, in a form that
-   keeps the changed registers' cones small. A new read bit, for example, is
-   better ORed in after the read register than added to the read mux.
-#. Write a testbench for it beside ``tests/eco/``, and point
-   ``tests/eco_bench.sh`` at it.
-#. Run ``make eco-metal eco-signoff eco-bench ECO_PATCH=eco/NAME.patch`` from
-   the release's checkout, and read ``eco_cells.txt``, ``eco_nets.txt`` and
-   ``eco_slack.txt`` in ``eco_metal/layout/``.
-#. The stage repairs hold by itself: a new flop whose input is under the
-   hold margin (``eco_hold_margin``, 5 ps) gets the nearest free spare
-   buffer in front of it, for at most two rounds. It does not repair setup.
-   Where a changed path misses setup, a spare buffer goes into the patch
-   file by hand (a ``gate`` line of kind ``BUF``), and the layout step is
-   run again.
-#. Hand over the new GDS, netlist and SPEF. ``csidma_spares.txt`` still
-   lists the spares that the change used, and their connections show that
-   they are no longer free.
+   keeps the changed logic small and off the long paths. A new read bit,
+   for example, is better ORed in after the read register than added to
+   the read mux. Write the testbench cases as a patch against ``tb/``.
+#. The stage starts from release 1.1's routed database. A further change
+   is made by combining 1.2's patches with the new ones (``ECO_PATCH`` and
+   ``ECO_BENCH_PATCH``), which works the whole change out again and may
+   take other spares than 1.2 did. Starting from 1.2's own database is not
+   supported yet.
+#. Run ``make eco-metal eco-views eco-signoff`` from the release's checkout,
+   and read ``eco_cells.txt``, ``eco_nets.txt`` and ``eco_slack.txt`` in
+   ``eco_metal/layout/``.
+#. Hand over the new GDS, netlist, SPEF and spare cell list.
 
 The stage stops when a patch needs a kind of cell that no free spare has
 (a clock gate, say), when it would remove a register, or when it changes a

@@ -586,12 +586,20 @@ and must write it (zero, or the descriptors already posted in the new ring)
 before it sets ``ENABLE``. Otherwise the block fetches the new ring up to the
 old run's ``PROD_IDX``.
 The stream takes its first frame at the next frame start. If ``ENABLE`` is set
-again while a stop is still draining, the stream starts, with ``CONS_IDX``
-and its fetch index at zero, in the cycle that the drain ends.
+again while a stop is still draining, the stop goes on exactly as if
+``ENABLE`` had stayed clear. Until the drain ends, ``CONS_IDX`` keeps the old
+run's count, ``STATUS.IDLE`` reads 0 and no descriptor of the new run is
+read. The drain ends when ``STATUS.IDLE`` would be set, and the stream then
+starts in the next core cycle, with ``CONS_IDX`` and its fetch index at zero.
+A frame start that arrives before that is dropped and counted in
+``FRAMES_DROPPED``, since the stream has no descriptor yet.
 
 Clearing ``ENABLE`` stops the stream. Lines that arrive afterwards are
 dropped. An open frame is closed at once, after any line of it that is being
-written, and gets its status record with the ``STOPPED`` flag. Outstanding
+written, and gets its status record with the ``STOPPED`` flag. This holds
+however soon ``ENABLE`` is set again. Lines of the stopped frame that arrive
+after the close are dropped and counted in ``LINES_DROPPED``, and its frame
+end is ignored. Outstanding
 descriptor reads of the stream are waited for and their data discarded, and
 fetched descriptors are forgotten. ``STATUS.IDLE`` is set once all of this is
 done and the last status record has been written. The driver must see
@@ -627,6 +635,10 @@ Where requests meet
      - It is ignored.
    * - ``IRQ_STATUS`` is cleared in the cycle that a new event sets the same bit
      - The bit stays set.
+   * - A completion arrives for the tag of a descriptor read that egress still holds for lack of a non-posted credit
+     - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent when a credit returns. A completion whose header arrives in the first cycle that the read waits is taken as the read's data.
+   * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
+     - The close waits for a slot for its status record, and the packer input of every port that shares the buffer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of the running ports (``OVERFLOW``, ``PORTp_OVERFLOWS``).
 
 Resets
 ------
