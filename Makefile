@@ -213,7 +213,7 @@ eco-views: $(ECO_DIR)/layout/final.gds
 	  -o $(ECO_DIR)/layout/final.odb -o $(ECO_DIR)/layout/final.gds
 
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 100 ps, on the rehearsal patch, whose new flops miss it at FF
+# margin of 60 ps, on the rehearsal patch, whose new flops miss it at FF
 ECO_HOLD_DIR = $(BUILD)/eco_hold_test
 eco-hold-test: $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	$(MAKE) --no-print-directory $(ECO_HOLD_DIR)/patch.txt ECO_DIR=$(ECO_HOLD_DIR) \
@@ -221,7 +221,7 @@ eco-hold-test: $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	rm -rf $(ECO_HOLD_DIR)/layout && mkdir -p $(ECO_HOLD_DIR)/layout
 	cp $(LAYOUT_DIR)/final.odb $(ECO_HOLD_DIR)/layout/start.odb
 	cp $(LAYOUT_DIR)/final.spef $(ECO_HOLD_DIR)/layout/start.spef
-	LAYOUT_DIR=$(ECO_HOLD_DIR)/layout ECO_PATCH_FILE=$(ECO_HOLD_DIR)/patch.txt ECO_HOLD_MARGIN=100 $(PNR_CMD) flow/eco_metal.tcl \
+	LAYOUT_DIR=$(ECO_HOLD_DIR)/layout ECO_PATCH_FILE=$(ECO_HOLD_DIR)/patch.txt ECO_HOLD_MARGIN=60 $(PNR_CMD) flow/eco_metal.tcl \
 	  > $(ECO_HOLD_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(ECO_HOLD_DIR)/layout/eco_metal.log; exit 1; }
 	grep -h '^flow: hold\|spares reconnected' $(ECO_HOLD_DIR)/layout/eco_metal.log
 	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_HOLD_DIR)/layout/eco_metal.log

@@ -153,7 +153,10 @@ proc pin_weight {iterm} {
   return [expr {1.0 + $eco_place_weight * max(0.0, min(1.0, ($eco_place_slack - $slack) / $eco_place_slack))}]
 }
 
+# A net that an input port's buffer drives carries the port's external
+# delay, so it pulls as hard as a net with no slack.
 proc net_places {net_name} {
+  global eco_place_weight
   set places {}
   if {[string match eco_net_* $net_name] || $net_name in {CONST0 CONST1}} {
     return {}
@@ -161,7 +164,13 @@ proc net_places {net_name} {
   set net [find_object Net $net_name]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend places [list {*}[location [$iterm getInst]] [pin_weight $iterm]]
+      set weight [pin_weight $iterm]
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
+          set weight [expr {1.0 + $eco_place_weight}]
+        }
+      }
+      lappend places [list {*}[location [$iterm getInst]] $weight]
     }
   }
   return $places

@@ -609,6 +609,7 @@ class Builder:
         self.new_registers = {}
         self.spare_prefix = spare_prefix
         self.excluded = excluded
+        self.kept = set()
         self.index = {}
         for net, value in routed.value.items():
             if net.startswith(spare_prefix) or not routed.varying[net] or value in (0, MASK) or net in excluded:
@@ -726,8 +727,11 @@ def map_logic(builder, outputs, work, map_command, libraries):
         for index in range(len(outputs)):
             handle.write('  output wire out_%d;\n' % index)
         handle.write('\n')
+        # A cone that a small form reads stays whole, so that the mapping
+        # cannot move the form's late input into it
         for index in range(len(builder.lines)):
-            handle.write('  wire n_%d;\n' % index)
+            keep = '(* keep *) ' if 'n_%d' % index in builder.kept else ''
+            handle.write('  %swire n_%d;\n' % (keep, index))
         handle.write('\n'.join(builder.lines) + '\n\n')
         for index, expression in enumerate(outputs):
             handle.write('  assign out_%d = %s;\n' % (index, expression))
@@ -1096,7 +1100,8 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
                     behind.add(item)
                     for gate in readers.get(item, ()):
                         stack += [output for output, function in routed.gates[gate][1]]
-        names = [net] + ['eco_moved_%d' % index for index in range(len(chosen))] + sorted(new_outputs or {})
+        names = [net]
+        moved_names = ['eco_moved_%d' % index for index in range(len(chosen))] + sorted(new_outputs or {})
         if load[0] in routed.gates:
             for other in routed.gates[load[0]][0].values():
                 names.append(other)
@@ -1118,7 +1123,10 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
             names += following
             layer = following
 
-        # The routed nets that equal the inputs of the patched endpoints' logic
+        # The inputs of the patched endpoints' logic: routed nets that equal
+        # them, and the new nets of the patched netlist, built later from
+        # its own structure
+        new_names = []
         for index in bits(reach):
             layer = [wanted[keys[index]]]
             for _ in range(3):
@@ -1127,9 +1135,34 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
                     driver = patched.driver.get(item, (None,))[0]
                     if driver in patched.gates:
                         following += list(patched.gates[driver][0].values())
-                names += [routed_of[patched.value[item]] for item in following
-                          if patched.varying.get(item, False) and patched.value[item] in routed_of]
+                for item in following:
+                    if not patched.varying.get(item, False):
+                        continue
+                    if patched.value[item] in routed_of:
+                        names.append(routed_of[patched.value[item]])
+                    elif MASK ^ patched.value[item] in routed_of:
+                        names.append(routed_of[MASK ^ patched.value[item]])
+                    else:
+                        new_names.append('patched:' + item)
                 layer = following
+
+        names += moved_names
+
+        # and the routed nets that the new nets are made of
+        layer = [name[len('patched:'):] for name in new_names]
+        for _ in range(4):
+            following = []
+            for item in layer:
+                driver = patched.driver.get(item, (None,))[0]
+                if driver in patched.gates:
+                    following += list(patched.gates[driver][0].values())
+            for item in following:
+                if not patched.varying.get(item, False):
+                    continue
+                for value in (patched.value[item], MASK ^ patched.value[item]):
+                    if value in routed_of:
+                        names.append(routed_of[value])
+            layer = following
         local = []
         seen = set()
         for name in names:
@@ -1141,7 +1174,12 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
                 continue
             seen.add(name)
             local.append((name, current[name]))
-        return local[:80]
+        for name in new_names:
+            if name not in seen:
+                seen.add(name)
+                local.append((name, patched.value[name[len('patched:'):]]))
+        plain = [item for item in local if not item[0].startswith('patched:')]
+        return plain[:120] + [item for item in local if item[0].startswith('patched:')][:20]
 
     # Loads that can take an existing net go first, since they need no gate
     patched_moves({0})
@@ -1150,7 +1188,9 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
     # with the margin of setup slack first. The pin's required value comes
     # from trying it at 0 and at 1, and is free where both give the right
     # endpoints.
-    if slack:
+    def pin_moves(with_new):
+        if not slack:
+            return
         pin_candidates = []
         for routed_mask, candidate, reaches in routed_candidates:
             for load, reach in reaches:
@@ -1176,8 +1216,15 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
             target = good_high & ~good_low & MASK
             if current[candidate] & care == target & care:
                 continue
+            # A new net of the patched netlist can cost a whole cone, so it
+            # is taken only as one input of a form, and only in the last pass
             local = local_nets(candidate, load, reach)
-            form = small_form(target, [('v%d' % index, value) for index, (name, value) in enumerate(local)], care)
+            symbols = [('v%d' % index, value) for index, (name, value) in enumerate(local)]
+            plain = ['v%d' % index for index, (name, value) in enumerate(local) if not name.startswith('patched:')]
+            if with_new:
+                form = small_form(target, symbols, care, alone=set(plain))
+            else:
+                form = small_form(target, [item for item in symbols if item[0] in plain], care)
             if form is None:
                 continue
             expression, value = form
@@ -1187,20 +1234,26 @@ def find_substitutions(patched, routed, wanted, existing, changed, spare_prefix,
                 continue
             apply(candidate, moved, reach, value, values, (None, False, expression, [name for name, v in local]))
             if not wrong:
-                break
+                return
 
+    # Loads mended with nearby nets first, then with nets of the patched
+    # netlist's own structure, then by a new net of the patched netlist
+    # beside an old one
+    pin_moves(False)
     patched_moves({1})
+    pin_moves(True)
 
     remaining = [key for key in changed if key not in bit_of or bit_of[key] & wrong]
     return chosen, current, remaining
 
 
-def small_form(target, local, care=None):
+def small_form(target, local, care=None, alone=None):
     """The target as one of the smallest forms over the local nets: a net or
     its inverse, a two-input AND or OR, or an AND-OR or OR-AND of three.
     Local nets are (symbol, value), best first. With a care mask, only its
-    bits must match, and the form's own value is returned too. The form is
-    a Verilog expression of the symbols."""
+    bits must match, and the form's own value is returned too. Symbols not
+    in alone (when given) are never the whole form. The form is a Verilog
+    expression of the symbols."""
     mask = MASK if care is None else care
     wanted = target & mask
 
@@ -1211,8 +1264,8 @@ def small_form(target, local, care=None):
     for symbol, value in local:
         variants.append((symbol, value))
         variants.append(('(~%s)' % symbol, MASK ^ value))
-    for symbol, value in variants:
-        if value & mask == wanted:
+    for index, (symbol, value) in enumerate(variants):
+        if value & mask == wanted and (alone is None or local[index // 2][0] in alone):
             return found(symbol, value)
     pairs = []
     for first in range(len(variants)):
@@ -1343,6 +1396,10 @@ def build_patch(patched, routed, cells, args):
                 name = names[int(match.group(1))]
                 if name.startswith('eco_moved_'):
                     return fresh[int(name[len('eco_moved_'):])][0]
+                if name.startswith('patched:'):
+                    symbol = builder.symbol(name[len('patched:'):])
+                    builder.kept.add(symbol)
+                    return symbol
                 return builder.input_for(name)
             expression = re.sub(r'\bv(\d+)\b', named, form)
             forms[net] = expression
