@@ -15,3 +15,19 @@ csidma,setup_slack_ns,0.034885
 csidma,synth_cells,61816
 csidma,timed_endpoints,103412
 csidma,wire_length_um,560498
+csidma_eco,bench_egress_cycles_per_write,9
+csidma_eco,bench_overflow_events,0
+csidma_eco,bench_write_rate_gbps,62.78
+csidma_eco,cell_area_um2,12334.5
+csidma_eco,core_area_um2,23051.5
+csidma_eco,die_area_um2,24393.4
+csidma_eco,excepted_endpoints,41916
+csidma_eco,exceptions,29
+csidma_eco,hold_slack_ns,0.008977
+csidma_eco,max_delays_ns,1
+csidma_eco,period_ns,1
+csidma_eco,power_mw,49.3839
+csidma_eco,setup_slack_ns,0.034834
+csidma_eco,synth_cells,61916
+csidma_eco,timed_endpoints,103414
+csidma_eco,wire_length_um,565075
