@@ -157,14 +157,16 @@ default `BUILD`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: tool check, cell list, lint, reset simulation, ready-to-header bench, sign-off of the sources, bench, coverage and mutants, the flow through placement with its guards, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: tool check, cell list, lint, reset simulation, ready-to-header bench, sign-off of the sources, bench, coverage and mutants, release 1.2's stop and restart cases and the sign-off of its patched sources, bench and coverage, the flow through placement with its guards, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
 | `make place` | approved cell list, synthesis, floorplan, power grid, scan swap, placement and scan stitch |
 | `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
 | `make gds` | the final GDS, merged with the kit's cell layouts |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, spare cell list, SPEF and SDC |
-| `make eco-metal eco-signoff eco-bench` | a metal-only change of the routed database from an RTL patch (`ECO_PATCH`, by default the rehearsal patch), its sign-off and its testbench |
+| `make eco-metal eco-views` | release 1.2: the metal-only change of release 1.1's routed database from the patches in eco/ (`ECO_PATCH`, `ECO_BENCH_PATCH`), and the hand-off views of the changed database |
+| `make eco-cases`, `make eco-signoff` | release 1.2's stop and restart cases, each run alone on the patched RTL, and its full sign-off (`signoff/csidma_eco.toml`) |
+| `make eco-hold-test`, `make eco-setup-test` | the metal-only stage's hold and setup repairs seen to act, at raised margins |
 | `make decap-report` | the decap count and capacitance |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the project's own checks (the metal-only rehearsal among them) and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
+| `make signoff` | everything from a clean checkout: release 1.1 to GDS and its views, release 1.2's metal-only change and its views, the project's own checks on both, and the full sign-off of both (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
