@@ -205,7 +205,7 @@ below fails on release 1.1 and passes on 1.2 (run record Release 1.2, in
    * - R15
      - Streams 2 to 5 wait for a non-posted credit. Stray completions are sent for tags 1 to 31 and for tag 1 again. Both strays for tag 1 are taken as the data of stream 2's read, which egress holds with tag 1 but has not sent, and ``BAD_COMPLETIONS`` reads 30 instead of 32. The read's tag enters the table when egress takes the read, before it has a credit.
      - minor, since only a faulty fabric sends a completion for a read that it has not received
-     - A completion whose tag is that of the read egress still holds is dropped as a stray.
+     - A completion whose tag is that of the read egress still holds is dropped as a stray. The tag is compared as the header enters, into one register, to keep the compare off the tag lookup, so a stray in the very cycle that egress takes the read is still missed.
      - ``completions`` case ``held_read``
 
 The neighbouring cases ``restart_reads`` (``ENABLE`` set again while the

@@ -1,6 +1,102 @@
 csidma releases
 ===============
 
+Version 1.2
+-----------
+
+Version 1.2 of csidma is commit 5439f0a. It is release 1.1 with a
+metal-only change that fixes three faults (known issues below). The frozen RTL, testbench and layout
+scripts of 1.1 are untouched: make applies ``eco/stop_restart_rtl.patch``
+and ``eco/stop_restart_tb.patch`` to copies, synthesizes the patched RTL,
+works out the difference against 1.1's routed netlist and makes it from
+1.1's spare cells (``make eco-metal``). Nothing in the base layers, pins or
+outline changes. ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout
+builds 1.1, signs it off, makes the change and signs it off with
+``signoff/csidma_eco.toml``, which holds the same limits and a ``[frozen]``
+table against 1.1's final DEF. The release run on a clean checkout of
+5439f0a ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    checks: 235 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. The figures were compared with
+``runs/signoff.csv``, which ``make signoff SIGNOFF_RECORD=1`` on a clean
+checkout of commit 34edf30 had written from the same two final DEFs. The
+run record Release 1.2, in ``runs/``, has the runs, the cases and the
+figures.
+
+What changed
+~~~~~~~~~~~~
+
+- ``ENABLE`` set again before a stop has drained now waits for the drain:
+  the stream starts, with ``CONS_IDX`` and its fetch index at zero, only
+  after the stopped frame's status record is written and its reads are
+  back (interface specification, section Enabling and stopping a stream).
+- A stop closes the open frame with ``STOPPED`` however soon ``ENABLE`` is
+  set again.
+- A completion for the tag of the read that egress still holds for a
+  non-posted credit is dropped as a stray and counted in
+  ``BAD_COMPLETIONS``.
+- The change took 103 spare cells (102 gates and one flop) and 2 spare
+  buffers for setup, 105 of the 1,137, and routed 254 nets again. Slack
+  and clock insertion and skew moved by 0.4 ps at most, and power by
+  8 uW; the worst slew at SS rose from 0.260 to 0.318 ns, at a spare
+  gate's input.
+- The metal-only stage itself: the patch is mended where the logic
+  changed, spares are chosen by the slack of the pins that they serve, and
+  the stage repairs setup from spare buffers as well as hold
+  (``make eco-setup-test``). The rehearsal's testbench is gone.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make eco-views`` writes the views of 1.2 from the changed database into
+``build/flow/eco_metal/views``, under the names of 1.1's set below:
+``csidma.gds``, ``csidma.lef``, ``csidma_ss.lib``, ``csidma_ff.lib``,
+``csidma.v``, ``csidma_scan.txt``, ``csidma_spares.txt``, ``csidma.spef``,
+``csidma_func.sdc`` and ``csidma_shift.sdc``. The release run's views
+check passed on them. The abstract, pins and scan chains equal 1.1's. The
+spare cell file now marks each spare free or used and counts the free
+ones by group and cell, so that a later change sees what 1.2 took.
+
+Known issues of 1.0 and 1.1, fixed in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - register sequence that avoids it
+   * - ``ENABLE`` set again while the stopped frame's status record still
+       waits (R13)
+     - ``CONS_IDX`` counts that record into the new run and runs one ahead,
+       so the driver takes back a descriptor before its frame is written
+     - after clearing ``ENABLE``, read ``STATUS`` until ``IDLE`` is 1, then
+       write ``PROD_IDX`` and set ``ENABLE``
+   * - ``ENABLE`` cleared and set again inside a line (R14)
+     - the open frame is never closed with ``STOPPED``; the old frame goes
+       on into its old buffer while the stream restarts at index 0
+     - the same: wait for ``STATUS.IDLE`` before setting ``ENABLE`` again
+   * - a stray completion for the tag of a read that waits for a
+       non-posted credit (R15)
+     - it is taken as that read's descriptors
+     - none; a fabric that keeps to the protocol never sends one
+
+Open and thin in 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+- The stray-completion register is a spare flop, off the scan chains.
+- A stray whose header arrives in the very cycle that egress takes the read
+  is still taken as the read's data.
+- The metal-only stage starts from 1.1's database only, so a later change
+  is worked out again together with 1.2's patch, and may take other spares.
+- The rest of 1.1's list below stands, apart from its first item: the stage
+  now repairs setup too.
+
 Version 1.1
 -----------
 

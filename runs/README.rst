@@ -233,6 +233,36 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,334.5
+   * - release 1.2 change, trial with the 1.1 stage's patch tool
+     - 99a0e90 and later, scratch
+     - patched
+     - metal-only change, 380 spare gates
+     - -1,107.9 (flow)
+     - not kept
+     - 8.9
+     - 0
+     - 0
+     - 12,334.5
+   * - release 1.2 change, record run
+     - 34edf30
+     - patched
+     - GDS, SIGNOFF PASS for 1.1 and 1.2, record written
+     - 34.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
+   * - release 1.2
+     - 5439f0a
+     - patched
+     - GDS, SIGNOFF PASS with --release for 1.1 and 1.2
+     - 34.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -254,6 +284,9 @@ Records
   of release 1.1.
 - ``eco_rehearsal.rst``: the metal-only change stage, rehearsed on the 1.1
   database.
+- ``release_1_2.rst``: the stop and restart fixes of release 1.2, made
+  from the spare cells, the stage's trials on the way, and the record and
+  release runs.
 - ``ir_drop.rst``: the static drop, and how it closed.
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.

@@ -14,33 +14,41 @@ cell list that the build derives from the installed kit.
 
 The picture is the routed block of release 1.1, with the cells coloured by
 unit, the spare cell groups in black and the routing hidden (`make picture`).
+Release 1.2 changes only metal and the connections of 105 spare cells.
 
-## Release 1.1 and its results
+## Release 1.2 and its results
 
-Version 1.1 is commit 471afc0. It is release 1.0 (commit 8c261c4, on
-the same frozen RTL) with spare cells and decap in the base layers and a
-metal-only change stage, `make eco-metal`, rehearsed on a change kept in
-tests/cases/eco. `make signoff SIGNOFF_RELEASE=1` from a clean checkout of
-that commit gave `SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under the release bars, with an empty
-signoff/pending, and all 129 of the project's own checks passed
-(sign-off 6 in runs/, release notes in [doc/release.rst](doc/release.rst)).
-Every figure below comes from that run unless its row names another. The
-figures it compared with runs/signoff.csv were recorded by `make signoff
-SIGNOFF_RECORD=1` on a clean checkout of commit 668b921, which built the
-same final DEF. Commits after 471afc0 change documents only, and version
-1.0 stays buildable from a checkout of its own commit.
+Version 1.2 is commit 5439f0a. It is release 1.1 (commit 471afc0) with a
+metal-only change that fixes three faults found by a review of 1.1's RTL:
+`ENABLE` set again before a stop has drained, inside a line or while the
+stopped frame's record waits, and a stray completion for the tag of a read
+that waits for a credit. The RTL and testbench changes are patches in
+eco/, applied to copies; release 1.1's RTL, scripts and layout are
+untouched, and both releases stay buildable. `make signoff
+SIGNOFF_RELEASE=1` from a clean checkout of that commit signed off both
+under the release bars, with an empty signoff/pending, and all of the
+project's own checks passed (run record Release 1.2 in runs/, release notes
+in [doc/release.rst](doc/release.rst)):
+
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure below is release 1.2's from that run unless its row names
+another. The figures that it compared with runs/signoff.csv were recorded
+by `make signoff SIGNOFF_RECORD=1` on a clean checkout of commit 34edf30.
+Commits after 5439f0a change documents only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 34.9 / 71.1 ps (outputs), 44.6 / 383.7 ps (registers) | sign-off slack |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 34.8 / 71.3 ps (outputs), 44.5 / 300.5 ps (registers) | sign-off slack |
 | setup slack, shift SS / FF | at least 0 | 469.1 / 740.9 ps | sign-off slack |
 | hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 31.5 / 9.0 ps | sign-off slack |
 | hold slack, shift SS / FF | at least 0 | 31.5 / 9.0 ps | sign-off slack |
 | input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, met in the slack above | sign-off slack and sdc |
-| core_clk insertion | at most 350 ps | 238.0 to 275.4 ps (SS) | own clock check |
+| core_clk insertion | at most 350 ps | 238.4 to 275.5 ps (SS) | own clock check |
 | ctl_clk insertion | at most 420 ps | 293.1 to 320.0 ps (SS) | own clock check |
-| skew per domain, core / control / receive | at most 80 ps | 37.4 / 26.9 / 9.0 ps (SS) | own clock check |
-| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.260 ns (SS), 0.154 ns (FF), in both modes | sign-off electrical |
+| skew per domain, core / control / receive | at most 80 ps | 37.0 / 26.9 / 9.0 ps (SS) | own clock check |
+| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.318 ns (SS) at a spare gate's input, aim not kept there (1.1: 0.260 ns); 0.154 ns (FF); both modes | sign-off electrical |
 | SLVT share of instances | at most 35% | 2.8% (2,273 of 80,806) | own check |
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
 | starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
@@ -51,13 +59,13 @@ same final DEF. Commits after 471afc0 change documents only, and version
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
 | ready to header | at most 9 cycles | 5 cycles (unit bench, three seeds), assertion in egress | own check egress/ready_to_header |
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
-| cells | about 48,000 planned | 61,816 after synthesis, 61,713 at sign-off (buffers and ties aside) | sign-off size |
-| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um | own check views/spares |
+| cells | about 48,000 planned | 61,816 after synthesis of the frozen RTL (61,916 for the patched RTL, synthesized only to work out the change), 61,792 at sign-off (buffers and ties aside) | sign-off size |
+| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um; 105 used by release 1.2 | own check views/spares |
 | decap | count and capacitance reported | 919 DECAPx2, 1.06 pF at TT, 0.93 pF at SS (kit netlists in ngspice) | make decap-report |
-| metal-only change, rehearsed | frozen, equiv, rtl, slack, electrical, routing, drc pass; change seen at the ports | all seven pass; 14 spare gates and 3 spare flops, 41 nets routed again; bench passes on the changed netlist; hold repair from spare buffers seen to act at a 100 ps margin | own checks eco/ |
-| coverage | 90% of lines and branches | 98.9% lines, 98.7% branches | sign-off coverage |
+| release 1.2, metal-only | base layers, pins and outline unchanged; every check passes on the changed design | sign-off frozen: 0 cells added, moved or resized; 102 spare gates, 1 spare flop and 2 spare buffers, 254 nets routed again; the six new cases pass, five of them fail on 1.1 | sign-off, own checks eco/ |
+| coverage | 90% of lines and branches | 98.9% lines, 98.9% branches (patched RTL) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; the five survivors are listed below | sign-off mutants |
-| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built by `make views` in the release run, with the spare cell file, checked by own script | own check views |
+| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from the changed database by `make eco-views` in the release run, with the spare cell file, checked by own script | own check views |
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
@@ -78,21 +86,28 @@ Closed:
   synthesis, floorplan, power grid, scan (40 chains), placement, spare
   cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
   views, all from `make`.
-- Release 1.0 (commit 8c261c4) and release 1.1 (commit 471afc0),
-  each signed off in both modes at SS and FF with runs/signoff.csv
-  recorded, and the hand-off set of [doc/release.rst](doc/release.rst).
-- The metal-only change stage, rehearsed on the 1.1 database with its own
-  sign-off configuration (runs/, metal-only change rehearsal).
-- CI: `bash .ci/run` passes on a clean clone of commit 471afc0 (12 steps, 642 s of steps); later commits change documents only.
+- Release 1.0 (commit 8c261c4), release 1.1 (commit 471afc0) and release
+  1.2 (commit 5439f0a), each signed off in both modes at SS and FF with
+  runs/signoff.csv recorded, and the hand-off sets of
+  [doc/release.rst](doc/release.rst).
+- Release 1.2's fixes of the three faults of the review of 1.1's RTL
+  (design review R13 to R15), with six testbench cases, made as a
+  metal-only change from the spare cells with hold and setup repair from
+  spare buffers, and signed off with its own configuration.
+- CI: `bash .ci/run` passes on a clean clone of commit 5439f0a (15 steps, 791 s of steps, the three new ones for release 1.2's sources); later commits change documents only.
 
 Open or thin:
 
-- The metal-only stage repairs hold from spare buffers (seen to act with a
-  100 ps margin, `make eco-hold-test`) but not setup: a path that a change
-  makes too slow needs a spare buffer written into the patch by hand. The
-  rehearsal needed no repair.
-- The spare flops are off the scan chains, so registers built from them by
-  a change are not scanned.
+- Slew: one input of a spare AOI22 that release 1.2 uses reads 0.318 ns at
+  SS, inside sign-off's 0.32 ns but over the 0.29 ns aim that 1.1 kept
+  (0.260 ns). The metal-only stage repairs setup and hold, not slew.
+- The spare flops are off the scan chains, so release 1.2's stray-completion
+  register is not scanned.
+- A stray completion whose header arrives in the very cycle that egress
+  takes a read is still taken as that read's data (interface
+  specification, Where requests meet). Only a faulty fabric sends one.
+- The metal-only stage starts from release 1.1's database only: a later
+  change works 1.2's patch out again together with its own.
 - Decap: the read-path cells in the buffer lanes got 29 decaps for 768
   cells, because the lane channels have no free sites. The decap's
   capacitance rests on the kit's cell netlists, extracted at typical
@@ -171,7 +186,8 @@ default `BUILD`.
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
-On 8 threads `make signoff` takes 35 to 60 minutes from a clean checkout:
-the flow 7 to 9 minutes to the views, the project's own checks 9 to 23
-(the metal-only rehearsal and its sign-off take about 14 of them) and the
-sign-off command 21 to 28 (sign-off 6 in runs/).
+On 8 threads `make signoff` took 54 minutes from a clean checkout in
+release 1.2's record run: release 1.1's flow to its views, then release
+1.1's sign-off beside the change's stage, views and own checks, then
+release 1.2's sign-off, which alone takes about 27 minutes (run record
+Release 1.2 in runs/).
