@@ -1,7 +1,8 @@
 #!/bin/sh
-# Lint and unit testbenches of the write-combining buffer and egress, then the
-# failing cases: a corrupted read on each bench and each patch under
-# tests/cases/buffer applied to a copy of the RTL, all of which must fail.
+# Lint and unit testbenches of the write-combining buffer, its bank write
+# arbiter and egress, then the failing cases: a corrupted read on each bench
+# and each patch under tests/cases/buffer applied to a copy of the RTL, all of
+# which must fail.
 #
 # usage: tests/buffer_units.sh BUILD_DIR
 set -u
@@ -39,8 +40,10 @@ bench_build() {
   rm -rf "$dir" && mkdir -p "$dir" || return 1
   set -- "$@"
   unit=${2%_tb}
+  checks=
+  [ "$2" = wcb_tb ] && checks=$root/tests/wcb_age_check.sv
   (cd "$dir" && verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style \
-     --timescale 1ns/1ps --top-module "$2" $4 -Mdir obj -o "$2" "$root/tests/$2.sv" \
+     --timescale 1ns/1ps --top-module "$2" $4 -Mdir obj -o "$2" "$root/tests/$2.sv" $checks \
      "$3"/"$unit"*.v "$3/clock_gate.v" "$3/macros/fakeregfile_128x64.v" "$build/kit_cells.v") \
     > "$dir/build.log" 2>&1
 }
@@ -52,6 +55,34 @@ bench_run() {
   timeout 120 "$@" > "$log" 2>&1
   status=$?
   [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"
+}
+
+# Arbiter bench of one PACKERS value
+arbiter_build() {
+  rm -rf "$1" && mkdir -p "$1" || return 1
+  (cd "$1" && verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style \
+     --timescale 1ns/1ps --top-module wcb_arbiter_tb -GPACKERS=$3 -Mdir obj -o wcb_arbiter_tb \
+     "$root/tests/wcb_arbiter_tb.sv" "$2/wcb_write_arbiter.v") > "$1/build.log" 2>&1
+}
+
+# Three packers that may offer again in the cycle after a grant lose age
+# order, and the directed start of the bench always shows it the same way.
+# The buffer's write stage stays empty for that cycle (front pacing), so the
+# built buffer keeps age order. The run passes when this known miss is seen,
+# and fails when it goes away or changes.
+known_miss='^wcb_arbiter_tb: MISS at cycle 6, bank 0: packer 0 (requesting since cycle 5) granted ahead of packer 2 (requesting since cycle 4)'
+
+# usage: arbiter_run DIR PACKERS PACING SEED, true on the expected outcome
+arbiter_run() {
+  log=$1/$3_seed$4.log
+  timeout 120 "$1/obj/wcb_arbiter_tb" +pacing=$3 +seed=$4 > "$log" 2>&1
+  status=$?
+  if [ "$2" -eq 3 ] && [ "$3" = free ]; then
+    [ $status -ne 0 ] && grep -q "$known_miss" "$log" && ! grep -q 'ERROR' "$log" \
+      && grep -q "FAIL PACKERS=3 pacing=free, [1-9][0-9]* misses ([0-9]* back-to-back, 0 other)" "$log"
+  else
+    [ $status -eq 0 ] && grep -q "^wcb_arbiter_tb: PASS PACKERS=$2 pacing=$3," "$log"
+  fi
 }
 
 # Lint
@@ -74,6 +105,26 @@ for packers in 1 2 3; do
     result 1 "wcb_tb PACKERS=$packers build"
   fi
 done
+# Age order of the bank write arbiter
+for packers in 2 3; do
+  dir=$build/arbiter_p$packers
+  if arbiter_build "$dir" "$root/rtl" $packers; then
+    for pacing in free front; do
+      for seed in 1 2; do
+        expected="oldest first"
+        [ $packers -eq 3 ] && [ $pacing = free ] && expected="known miss"
+        arbiter_run "$dir" $packers $pacing $seed
+        status=$?
+        [ $status -eq 0 ] || grep 'wcb_arbiter_tb: \(PASS\|FAIL\|ERROR\)' "$dir/${pacing}_seed$seed.log"
+        result $status "wcb_arbiter_tb PACKERS=$packers pacing=$pacing seed $seed, $expected"
+      done
+    done
+  else
+    result 1 "wcb_arbiter_tb PACKERS=$packers build"
+  fi
+done
+sed -n '/MISS at/,/G = granted/p' "$build/arbiter_p3/free_seed1.log"
+
 if bench_build egress egress_tb "$root/rtl" ""; then
   for seed in 1 2 3; do
     bench_run egress seed$seed "$build/egress/obj/egress_tb" +seed=$seed
@@ -114,6 +165,14 @@ for case in "$root"/tests/cases/buffer/*.patch; do
       expected=$(sed -n '1s/^# expect: //p' "$case")
       bench_build "case_$name" wcb_tb "$copy/rtl" -GPACKERS=3 || { result 1 "$name build"; continue; }
       expect_failure "case_$name" run "${expected:-probe of\|bank .*: grant}" "$build/case_$name/obj/wcb_tb" +seed=1
+      ;;
+    arbiter_*)
+      arbiter_build "$build/case_$name" "$copy/rtl" 2 || { result 1 "$name build"; continue; }
+      ! arbiter_run "$build/case_$name" 2 free 1 \
+        && grep -q 'FAIL PACKERS=2 pacing=free, [1-9][0-9]* misses' "$build/case_$name/free_seed1.log" \
+        && bench_build "case_${name}_wcb" wcb_tb "$copy/rtl" -GPACKERS=3 \
+        && expect_failure "case_${name}_wcb" run 'wcb_age_check: .* granted ahead of' \
+             "$build/case_${name}_wcb/obj/wcb_tb" +seed=1
       ;;
     egress_*)
       bench_build "case_$name" egress_tb "$copy/rtl" "" || { result 1 "$name build"; continue; }
