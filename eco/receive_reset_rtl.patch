@@ -55,7 +55,7 @@ diff -ruN a/rtl/csi_packer_lane.v b/rtl/csi_packer_lane.v
 diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
 --- a/rtl/csi_rx.v
 +++ b/rtl/csi_rx.v
-@@ -3,7 +3,9 @@
+@@ -3,7 +3,10 @@
  // payload CRC are checked, and a writer stage puts the candidates into the
  // receive FIFO. A full FIFO cuts the open packet short with an overflow end,
  // for which one entry is always kept free, or drops a whole packet, which the
@@ -63,26 +63,39 @@ diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
 +// next header written then counts (up to 127 in a row). After a receive reset
 +// a close marker goes into the FIFO behind what was received before it, and a
 +// drop count with no header to carry it is sent in a short entry of its own.
++// A packet that the reset cut is ended before the marker.
  module csi_rx (
    input  wire        clk,
    input  wire        reset,
-@@ -191,8 +193,14 @@
-   wire       room_for_one;
-   wire       is_header;
+@@ -185,14 +188,22 @@
+   reg        skip;
+   reg        in_packet;
+   reg  [6:0] dropped_count;
+-  wire       live;
++  // Kept as nets, so that a metal-only change finds them in the layout
++  (* keep *) wire live;
+   wire       crc_error;
+-  wire       room_for_two;
+-  wire       room_for_one;
+-  wire       is_header;
++  (* keep *) wire room_for_two;
++  (* keep *) wire room_for_one;
++  (* keep *) wire is_header;
    wire       candidate_ends;
 -  wire       header_fits;
 +  (* keep *) wire room_fits;
 +  (* keep *) wire header_fits;
    wire       cut;
-+  wire       normal_write;
++  (* keep *) wire normal_write;
 +  reg        reset_seen;
++  reg        cut_owed;
 +  reg        close_owed;
-+  wire       count_owed;
++  (* keep *) wire count_owed;
 +  (* keep *) wire special_write;
  
    assign live = candidate_valid && !core_reset_rx;
    assign crc_error = candidate_crc != candidate_crc_received;
-@@ -201,44 +209,78 @@
+@@ -201,44 +212,81 @@
    assign is_header = candidate_kind == KIND_HEADER || candidate_kind == KIND_SHORT;
    assign candidate_ends = candidate_kind == KIND_END || (candidate_kind == KIND_PAYLOAD && candidate_last);
  
@@ -154,10 +167,11 @@ diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
      end
    end
  
-+  // In a receive reset the FIFO takes only the marker and count entries. The
-+  // lane reads only their count, the marker bit, the error bits and a data
-+  // type that is neither a frame start nor a frame end, so the other bits
-+  // keep what the writer has.
++  // In a receive reset the FIFO takes only the close and count entries. A
++  // packet that the reset cut gets its end first, with the cut flag. The lane
++  // reads only an end's three flags, and of a marker or count entry the
++  // count, the marker bit, the error bits and a data type that is neither a
++  // frame start nor a frame end, so the other bits keep what the writer has.
 +  always @(*) begin
 +    wr_valid = base_valid && !reset;
 +    wr_kind = base_kind;
@@ -165,10 +179,12 @@ diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
 +    wr_data = base_data;
 +    if (special_write) begin
 +      wr_valid = 1'b1;
-+      wr_kind = KIND_SHORT;
-+      wr_bytes = dropped_count[6:4];
++      wr_kind = cut_owed ? KIND_END : KIND_SHORT;
++      wr_bytes = cut_owed ? 3'd0 : dropped_count[6:4];
 +      wr_data[31:24] = {dropped_count[3:0], close_owed, dropped_count != 7'd0, 2'b00};
 +      wr_data[3] = 1'b1;
++      if (cut_owed)
++        wr_data[2:0] = 3'b100;
 +    end
 +  end
 +
@@ -180,7 +196,7 @@ diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
      end else begin
        if (candidate_valid && candidate_kind == KIND_HEADER)
          in_packet <= 1'b1;
-@@ -254,14 +296,34 @@
+@@ -254,14 +302,44 @@
          skip <= !header_fits;
        else if (cut)
          skip <= 1'b1;
@@ -193,7 +209,7 @@ diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
 +  // The drop count outlasts a receive reset, and goes out with a marker or
 +  // count entry written in one
 +  always @(posedge clk) begin
-+    if (core_reset_rx || special_write) begin
++    if (core_reset_rx || (special_write && !cut_owed)) begin
 +      dropped_count <= 7'd0;
 +    end else if (!reset) begin
 +      if (live && is_header && header_fits)
@@ -213,8 +229,18 @@ diff -ruN a/rtl/csi_rx.v b/rtl/csi_rx.v
 +      close_owed <= 1'b0;
 +    else if (reset && !reset_seen)
 +      close_owed <= 1'b1;
-+    else if (special_write)
++    else if (special_write && !cut_owed)
 +      close_owed <= 1'b0;
++  end
++
++  // The reset's first cycle still sees the packet that it cut open
++  always @(posedge clk) begin
++    if (core_reset_rx)
++      cut_owed <= 1'b0;
++    else if (reset && !reset_seen)
++      cut_owed <= in_packet && !skip;
++    else if (special_write)
++      cut_owed <= 1'b0;
 +  end
 +
  endmodule
@@ -295,19 +321,30 @@ diff -ruN a/rtl/rx_fifo.v b/rtl/rx_fifo.v
 -// zeroes its pointer at once and ignores the other, while the side in reset
 -// holds its pointer until the far side has seen the reset and only then zeroes
 -// it, so neither side ever reads a pointer that jumped.
-+// the last payload bytes into a payload and an end, and ends a packet that a
-+// receive reset cut before it passes the marker that follows it. A receive
-+// reset alone leaves both pointers as they are. On a core reset the receive
-+// side zeroes its pointer at once, while the core side holds its own until
-+// the receive side has seen the reset and only then zeroes it, so neither
-+// side ever reads a pointer that jumped.
++// the last payload bytes into a payload and an end. A receive reset alone
++// leaves both pointers as they are, and the front end writes the close of a
++// packet that it cut. On a core reset the receive side zeroes its pointer at
++// once, while the core side holds its own until the receive side has seen the
++// reset and only then zeroes it, so neither side ever reads a pointer that
++// jumped.
  module rx_fifo (
    input  wire        rx_clk,
 -  input  wire        rx_reset,
    input  wire        core_reset_rx,
    input  wire        test_en,
    input  wire        wr_valid,
-@@ -47,30 +47,19 @@
+@@ -25,10 +25,8 @@
+   output reg  [31:0] rxq_data
+ );
+ 
+-  localparam [1:0] KIND_HEADER = 2'd0;
+   localparam [1:0] KIND_PAYLOAD = 2'd1;
+   localparam [1:0] KIND_END = 2'd2;
+-  localparam [1:0] KIND_SHORT = 2'd3;
+ 
+   function [3:0] to_gray;
+     input [3:0] value;
+@@ -47,30 +45,19 @@
      end
    endfunction
  
@@ -342,40 +379,26 @@ diff -ruN a/rtl/rx_fifo.v b/rtl/rx_fifo.v
        wr_pointer <= 4'd0;
        wr_gray <= 4'd0;
      end else if (write) begin
-@@ -156,6 +145,7 @@
-   wire [2:0]  head_bytes;
-   wire [31:0] head_data;
-   wire        head_split;
-+  wire        head_marker;
-   integer     index;
- 
-   always @(*) begin
-@@ -170,24 +160,30 @@
+@@ -170,12 +157,9 @@
    assign head_bytes = head[34:32];
    assign head_data = head[31:0];
    assign head_split = head_kind == KIND_END && head_bytes != 3'd0;
 -  assign empty = wr_gray_core == rd_gray || core_reset || rx_reset_core;
 +  assign empty = wr_gray_core == rd_gray || core_reset;
-+  assign head_marker = head_kind == KIND_SHORT && head_data[27];
  
    // Output register
 -  reg  far_reset_seen;
 -  reg  close_pending;
-   reg  open;
+-  reg  open;
    reg  end_pending;
    reg  end_crc;
    wire take;
-+  (* keep *) wire cut_end;
-   wire pop;
+@@ -183,11 +167,13 @@
    wire [3:0] rd_pointer_next;
  
-+  // A marker at the head of an open packet first ends that packet. The
-+  // end's select is kept as a net of its own, so that a metal-only change
-+  // can put it where the reset close used to be.
    assign take = !rxq_valid || rxq_ready;
 -  assign pop = take && !end_pending && !close_pending && !empty;
-+  assign cut_end = !empty && head_marker && open;
-+  assign pop = take && !end_pending && !cut_end && !empty;
++  assign pop = take && !end_pending && !empty;
    assign rd_pointer_next = rd_pointer + 4'd1;
  
 +  // With the receive side in reset too, nothing is written, so the clear
@@ -386,7 +409,7 @@ diff -ruN a/rtl/rx_fifo.v b/rtl/rx_fifo.v
        rd_pointer <= 4'd0;
        rd_gray <= 4'd0;
      end else if (pop) begin
-@@ -197,13 +193,8 @@
+@@ -197,53 +183,26 @@
    end
  
    always @(posedge core_clk) begin
@@ -397,17 +420,19 @@ diff -ruN a/rtl/rx_fifo.v b/rtl/rx_fifo.v
      if (core_reset) begin
        rxq_valid <= 1'b0;
 -      close_pending <= 1'b0;
-       open <= 1'b0;
+-      open <= 1'b0;
        end_pending <= 1'b0;
-     end else begin
-@@ -214,18 +205,12 @@
-           rxq_bytes <= 3'd0;
-           rxq_data <= {31'd0, end_crc};
-           end_pending <= 1'b0;
+-    end else begin
+-      if (take) begin
+-        if (end_pending) begin
+-          rxq_valid <= 1'b1;
+-          rxq_kind <= KIND_END;
+-          rxq_bytes <= 3'd0;
+-          rxq_data <= {31'd0, end_crc};
+-          end_pending <= 1'b0;
 -        end else if (close_pending) begin
-+        end else if (cut_end) begin
-           rxq_valid <= 1'b1;
-           rxq_bytes <= 3'd0;
+-          rxq_valid <= 1'b1;
+-          rxq_bytes <= 3'd0;
 -          if (open) begin
 -            rxq_kind <= KIND_END;
 -            rxq_data <= 32'h0000_0004;
@@ -417,15 +442,36 @@ diff -ruN a/rtl/rx_fifo.v b/rtl/rx_fifo.v
 -            rxq_data <= 32'h0800_0000;
 -            close_pending <= 1'b0;
 -          end
-+          rxq_kind <= KIND_END;
-+          rxq_data <= 32'h0000_0004;
-+          open <= 1'b0;
-         end else if (!empty) begin
-           rxq_valid <= 1'b1;
-           rxq_kind <= head_split ? KIND_PAYLOAD : head_kind;
-@@ -241,9 +226,6 @@
-           rxq_valid <= 1'b0;
-         end
+-        end else if (!empty) begin
+-          rxq_valid <= 1'b1;
+-          rxq_kind <= head_split ? KIND_PAYLOAD : head_kind;
+-          rxq_bytes <= head_bytes;
+-          rxq_data <= head_split ? {16'd0, head_data[15:0]} : head_data;
+-          end_pending <= head_split;
+-          end_crc <= head_data[16];
+-          if (head_kind == KIND_HEADER)
+-            open <= 1'b1;
+-          if (head_kind == KIND_END)
+-            open <= 1'b0;
+-        end else begin
+-          rxq_valid <= 1'b0;
+-        end
++    end else if (take) begin
++      if (end_pending) begin
++        rxq_valid <= 1'b1;
++        rxq_kind <= KIND_END;
++        rxq_bytes <= 3'd0;
++        rxq_data <= {31'd0, end_crc};
++        end_pending <= 1'b0;
++      end else if (!empty) begin
++        rxq_valid <= 1'b1;
++        rxq_kind <= head_split ? KIND_PAYLOAD : head_kind;
++        rxq_bytes <= head_bytes;
++        rxq_data <= head_split ? {16'd0, head_data[15:0]} : head_data;
++        end_pending <= head_split;
++        end_crc <= head_data[16];
++      end else begin
++        rxq_valid <= 1'b0;
        end
 -
 -      if (rx_reset_core && !far_reset_seen)
@@ -463,20 +509,13 @@ diff -ruN a/rtl/wcb_front.v b/rtl/wcb_front.v
    input  wire [8*NPORTS-1:0]   addr_ok,
    input  wire                  free_valid,
    input  wire [4:0]            free_entry,
-@@ -100,6 +101,7 @@
-   localparam [1:0] ENTRY_FILLING = 2'd1;
-   localparam [1:0] ENTRY_COMPLETE = 2'd2;
- 
-+  localparam [7:0] FLAG_ECC = 8'h02;
-   localparam [7:0] FLAG_STOPPED = 8'h40;
-   localparam [NSTREAMS-1:0] STREAM_ONE = 1;
- 
-@@ -387,7 +389,7 @@
-   always @(posedge item_clk) begin
+@@ -388,6 +389,9 @@
      item_kind <= load_stop ? ITEM_FRAME_END : pk_kind;
      item_stream <= load_stop ? stop_stream : pk_stream;
--    item_flags <= load_stop ? FLAG_STOPPED : pk_flags;
-+    item_flags <= load_stop ? (FLAG_STOPPED | ((|(stop_pick & stop_ecc)) ? FLAG_ECC : 8'h00)) : pk_flags;
+     item_flags <= load_stop ? FLAG_STOPPED : pk_flags;
++    // A stop's ECC flag is taken from stop_any, which is set whenever a stop
++    // loads, to keep the late stage_free off it
++    item_flags[1] <= (stop_any & (|(stop_pick & stop_ecc))) | (!load_stop & pk_flags[1]);
      item_bytes <= pk_bytes;
      item_first <= pk_first;
      item_last <= pk_last;
