@@ -3,6 +3,14 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 load_design start scenes
+
+# Names of the change's own nets. A change made on an earlier change's
+# database gives its own prefix (ECO_NAME), as the patch does.
+set eco_name eco
+if {[info exists ::env(ECO_NAME)]} {
+  set eco_name $::env(ECO_NAME)
+}
+set new_nets ${eco_name}_net_*
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -140,6 +148,32 @@ dict for {kind insts} $free {
   puts "flow: [llength $insts] free spares of kind $kind"
 }
 
+# The spare list of the release that this change starts from must name the
+# same free spares, ties aside
+if {[info exists ::env(ECO_SPARE_FILE)]} {
+  set listed {}
+  set channel [open $::env(ECO_SPARE_FILE) r]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "spare" && [lindex $line end] eq "free" && ![string match *_tie* [lindex $line 1]]} {
+      lappend listed [lindex $line 1]
+    }
+  }
+  close $channel
+  set found {}
+  dict for {kind insts} $free {
+    foreach inst $insts {
+      if {![string match *_tie* [$inst getName]]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  if {[lsort $listed] ne [lsort $found]} {
+    error "the database's free spares differ from $::env(ECO_SPARE_FILE):\
+[llength $found] found, [llength $listed] listed"
+  }
+  puts "flow: [llength $found] free spares, as $::env(ECO_SPARE_FILE) lists them"
+}
+
 # Where each gate should sit: the mean place of the existing cells that it
 # connects to, or else of the whole patch. A pin with little setup slack
 # before the change pulls harder, so that the new wire on a long path stays
@@ -158,7 +192,7 @@ proc pin_weight {iterm} {
 proc net_places {net_name} {
   global eco_place_weight
   set places {}
-  if {[string match eco_net_* $net_name] || $net_name in {CONST0 CONST1}} {
+  if {[string match $::new_nets $net_name] || $net_name in {CONST0 CONST1}} {
     return {}
   }
   set net [find_object Net $net_name]
@@ -216,10 +250,13 @@ proc net_for {net_name group} {
     set tie [$block findInst ${group}_tiehi_0]
     set iterm [$tie findITerm H]
     if {[$iterm getNet] eq "NULL"} {
+      set kept [$tie isDoNotTouch]
+      $tie setDoNotTouch 0
       $iterm connect [odb::dbNet_create $block ${group}_tie_high]
+      $tie setDoNotTouch $kept
     }
     set net [$iterm getNet]
-  } elseif {[string match eco_net_* $net_name]} {
+  } elseif {[string match $::new_nets $net_name]} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block $net_name]
@@ -272,7 +309,7 @@ foreach gate $gates {
   set nets [lsort -unique [dict values $pins]]
   dict set gate_nets $gate_name $nets
   foreach net_name $nets {
-    if {[string match eco_net_* $net_name]} {
+    if {[string match $new_nets $net_name]} {
       dict lappend net_gates $net_name $gate_name
     } elseif {![dict exists $fixed_places $net_name]} {
       dict set fixed_places $net_name [net_places $net_name]
@@ -375,9 +412,32 @@ foreach gate $gates {
 }
 close $report
 
+# A pin tied high takes the tie cell of its nearest spare group
+proc nearest_group {inst} {
+  global block
+  lassign [location $inst] x0 y0
+  set best ""
+  set best_distance 1e9
+  foreach tie [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_tiehi_0$} [$tie getName] -> group]} {
+      continue
+    }
+    lassign [location $tie] x y
+    set distance [expr {hypot($x - $x0, $y - $y0)}]
+    if {$distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 foreach rewire $rewires {
   lassign $rewire inst_name pin net_name
-  set net [net_for $net_name ""]
+  if {$net_name eq "CONST1" && $inst_name ne "PORT"} {
+    set net [net_for $net_name [nearest_group [find_object Inst $inst_name]]]
+  } else {
+    set net [net_for $net_name ""]
+  }
   if {$inst_name eq "PORT"} {
     set bterm [find_object BTerm $pin]
     dict set touched [[$bterm getNet] getName] [$bterm getNet]
@@ -476,7 +536,7 @@ for {set round 1} {1} {incr round} {
     }
     dict set free bufx2 [lsearch -all -inline -not -exact [dict get $free bufx2] $buffer]
 
-    set new [odb::dbNet_create $block eco_hold_net_[llength $hold_buffers]]
+    set new [odb::dbNet_create $block ${eco_name}_hold_net_[llength $hold_buffers]]
     set input [$buffer findITerm A]
     set tie [$input getNet]
     $buffer setDoNotTouch 0
@@ -532,7 +592,8 @@ for {set round 1} {1} {incr round} {
         }
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL" || ![dict exists $touched [$net getName]] || [dict exists $buffered [$net getName]] ||
-            [string match eco_setup_net_* [$net getName]] || [string match eco_hold_net_* [$net getName]]} {
+            [string match ${eco_name}_setup_net_* [$net getName]] ||
+            [string match ${eco_name}_hold_net_* [$net getName]]} {
           continue
         }
         dict set nets_to_buffer [$net getName] $net
@@ -600,7 +661,7 @@ for {set round 1} {1} {incr round} {
     }
     dict set free $buffer_kind [lsearch -all -inline -not -exact [dict get $free $buffer_kind] $buffer]
 
-    set new [odb::dbNet_create $block eco_setup_net_[llength $setup_buffers]]
+    set new [odb::dbNet_create $block ${eco_name}_setup_net_[llength $setup_buffers]]
     set input [$buffer findITerm A]
     set tie [$input getNet]
     $buffer setDoNotTouch 0
@@ -630,7 +691,145 @@ for {set round 1} {1} {incr round} {
   route_and_save $round_nets
 }
 
+# Slew repair from spare buffers
+# A net with a pin over the flow's slew aim in any scene gets the nearest
+# free spare buffer to its driver, the stronger kind first, which then
+# drives the loads more than a group pitch away (all loads where a spare of
+# a change drives the net). Release 1.2 was made without this repair, and
+# its stage still runs without it. The aim can be lowered for a test of the
+# repair (ECO_SLEW_AIM, ps).
+set slew_buffers {}
+set slew_repair [expr {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR)}]
+set slew_aim $eco_slew_aim
+if {[info exists ::env(ECO_SLEW_AIM)]} {
+  set slew_aim $::env(ECO_SLEW_AIM)
+}
+proc slew_over_aim {} {
+  global block slew_aim
+  set nets [dict create]
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $slew_aim} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [list $nets $worst]
+}
+if {$slew_repair} {
+  set slew_buffered [dict create]
+  for {set round 1} {1} {incr round} {
+    lassign [slew_over_aim] over worst
+    set left [dict size $over]
+    foreach name [dict keys $over] {
+      if {[dict exists $slew_buffered $name]} {
+        dict unset over $name
+      }
+    }
+    if {[dict size $over] == 0 || $round > $eco_slew_rounds} {
+      puts "flow: slew repair done after [expr {$round - 1}] rounds, $left nets over $slew_aim ps left,\
+worst [format %.1f $worst] ps"
+      break
+    }
+    global_route -start_incremental
+    set round_nets [dict create]
+    set round_start [llength $slew_buffers]
+    dict for {name net} $over {
+      dict set slew_buffered $name 1
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq ""} {
+        puts "flow: net $name over the slew aim has no cell driver"
+        continue
+      }
+      set source [$driver getInst]
+      set weak [string match spare_* [$source getName]]
+      lassign [location $source] x0 y0
+      set moved {}
+      set reach 0.0
+      foreach iterm $loads {
+        lassign [location [$iterm getInst]] x y
+        set distance [expr {hypot($x - $x0, $y - $y0)}]
+        if {$weak || $distance > $eco_setup_reach} {
+          lappend moved $iterm
+          set reach [expr {max($reach, $distance)}]
+        }
+      }
+      if {[llength $moved] == 0} {
+        puts "flow: net $name over the slew aim has no far load"
+        continue
+      }
+      set buffer ""
+      foreach kind {bufx4 bufx2} {
+        set best_distance 1e9
+        foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+          lassign [location $inst] x y
+          set distance [expr {hypot($x - $x0, $y - $y0)}]
+          if {$distance < $best_distance} {
+            set buffer $inst
+            set best_distance $distance
+            set buffer_kind $kind
+          }
+        }
+        if {$buffer ne "" && $best_distance <= $eco_slew_near} {
+          break
+        }
+      }
+      if {$buffer eq "" || $best_distance > $eco_slew_near} {
+        puts "flow: no free spare buffer near the driver of net $name"
+        continue
+      }
+      dict set free $buffer_kind [lsearch -all -inline -not -exact [dict get $free $buffer_kind] $buffer]
+
+      set new [odb::dbNet_create $block ${eco_name}_slew_net_[llength $slew_buffers]]
+      set input [$buffer findITerm A]
+      set tie [$input getNet]
+      $buffer setDoNotTouch 0
+      $tie setDoNotTouch 0
+      $input disconnect
+      $tie setDoNotTouch 1
+      $input connect $net
+      [$buffer findITerm Y] connect $new
+      $buffer setDoNotTouch 1
+      foreach iterm $moved {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $new
+        $inst setDoNotTouch $kept
+      }
+      foreach changed [list $net $new $tie] {
+        dict set round_nets [$changed getName] $changed
+        dict set touched [$changed getName] $changed
+      }
+      lappend slew_buffers [list $name [$buffer getName] {*}[location $buffer] $best_distance [llength $moved] $reach]
+    }
+    puts "flow: slew round $round puts [expr {[llength $slew_buffers] - $round_start}] spare buffers on\
+[dict size $over] nets over $slew_aim ps"
+    route_and_save $round_nets
+  }
+}
+
 set channel [open $layout_dir/eco_cells.txt a]
+foreach entry $slew_buffers {
+  puts $channel [format "slew %s BUF %s %.1f %.1f %.1f, %d loads up to %.1f um away" {*}$entry]
+}
 foreach entry $hold_buffers {
   puts $channel [format "hold %s BUF %s %.1f %.1f %.1f, hold slack %.1f ps before" {*}$entry]
 }
@@ -659,6 +858,12 @@ puts -nonewline $channel $paths_before
 puts $channel "# worst paths to the new flops and through the rewired pins after the change"
 puts -nonewline $channel [changed_paths $scene_names $endpoints $rewired]
 close $channel
-puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers]}] spares reconnected\
+if {$slew_repair} {
+  puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers] + [llength $slew_buffers]}]\
+spares reconnected ([llength $hold_buffers] for hold, [llength $setup_buffers] for setup, [llength $slew_buffers]\
+for slew), [dict size $touched] nets routed again"
+} else {
+  puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers]}] spares reconnected\
 ([llength $hold_buffers] for hold, [llength $setup_buffers] for setup),\
 [dict size $touched] nets routed again"
+}

@@ -123,6 +123,10 @@ set eco_setup_paths 200
 # About the pitch of the spare groups, in um
 set eco_setup_reach 15
 set eco_setup_near 8
+# 10% under sign-off's slew limit of 0.32 ns, in ps
+set eco_slew_aim 290
+set eco_slew_near 40
+set eco_slew_rounds 4
 
 # Decap
 # Two DECAPx2 for each clock-tree cell and each cell on a buffer macro's
