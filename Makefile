@@ -177,12 +177,12 @@ $(ECO_DIR)/synth/$(DESIGN_TOP).v: $(ECO_DIR)/applied $(FUNC_SDC) tools/synth.tcl
 $(ECO_DIR)/design.json: design.json $(ECO_DIR)/applied
 	sed -e 's#"rtl/#"$(ECO_DIR)/rtl/#g' -e 's#"tb/#"$(ECO_DIR)/tb/#g' -e 's#"tb"#"$(ECO_DIR)/tb"#g' design.json > $@
 
-# Setup slack of the release's cell inputs, so that the patch mends its
+# Setup slack of a release's cell inputs, so that the patch mends its
 # logic off the long paths where it can
-$(LAYOUT_DIR)/pin_slack.txt: $(LAYOUT_DIR)/final.odb flow/pin_slack.tcl flow/load.tcl
-	PIN_SLACK_FILE=$@ $(PNR_CMD) flow/pin_slack.tcl > $(LAYOUT_DIR)/pin_slack.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/pin_slack.log; exit 1; }
-	grep -h '^flow:' $(LAYOUT_DIR)/pin_slack.log
+%/pin_slack.txt: %/final.odb flow/pin_slack.tcl flow/load.tcl
+	LAYOUT_DIR=$* PIN_SLACK_FILE=$@ $(PNR_CMD) flow/pin_slack.tcl > $*/pin_slack.log 2>&1 \
+	  || { tail -20 $*/pin_slack.log; exit 1; }
+	grep -h '^flow:' $*/pin_slack.log
 
 # The patch's logic is mapped onto the spare kinds by tools/eco_map.sh
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).v $(LAYOUT_DIR)/pin_slack.txt \
@@ -244,6 +244,82 @@ eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json eco-views
 # The stop and restart cases, each alone, on the patched RTL
 eco-cases: $(ECO_DIR)/applied
 	STOP_CASES_WORK=$(ECO_DIR)/cases bash tests/eco/stop_cases.sh $(ECO_DIR)/rtl $(ECO_DIR)/tb
+
+# Release 1.3, a metal-only change on the routed database of release 1.2.
+# Its patches are applied after release 1.2's, the patch is worked out
+# against release 1.2's routed netlist, and the change is made from the
+# spares that release 1.2 left free. The stage also mends slew above the
+# flow's aim from spare buffers, which release 1.2's stage did not.
+R13_PATCH = eco/receive_reset_rtl.patch
+R13_BENCH_PATCH = eco/receive_reset_tb.patch eco/stray_sweep_tb.patch
+R13_PATCHES = $(ECO_PATCH) $(ECO_BENCH_PATCH) $(R13_PATCH) $(R13_BENCH_PATCH)
+R13_DIR = $(BUILD)/eco_1_3
+R13_CONFIG = signoff/csidma_1_3.toml
+.PHONY: r13-metal r13-views r13-signoff r13-cases
+
+r13-metal: $(R13_DIR)/layout/final.gds
+
+$(R13_DIR)/applied: $(RTL_FILES) $(wildcard rtl/macros/*.v) $(wildcard tb/*) $(R13_PATCHES)
+	rm -rf $(R13_DIR)/rtl $(R13_DIR)/tb && mkdir -p $(R13_DIR) && cp -r rtl tb $(R13_DIR)/
+	cd $(R13_DIR) && for change in $(abspath $(R13_PATCHES)); do \
+	  patch -p1 --quiet --no-backup-if-mismatch < $$change || exit 1; done
+	touch $@
+
+$(R13_DIR)/synth/$(DESIGN_TOP).v: SYNTH_DIR = $(R13_DIR)/synth
+$(R13_DIR)/synth/$(DESIGN_TOP).v: RTL_FILES = $(sort $(wildcard $(R13_DIR)/rtl/*.v))
+$(R13_DIR)/synth/$(DESIGN_TOP).v: $(R13_DIR)/applied $(FUNC_SDC) tools/synth.tcl $(CELLS_DIR)/approved.txt
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	tclsh flow/cell_list.tcl -check $@ $(CELLS_DIR) > $(SYNTH_DIR)/cell_check.txt || { cat $(SYNTH_DIR)/cell_check.txt; exit 1; }
+
+$(R13_DIR)/design.json: design.json $(R13_DIR)/applied
+	sed -e 's#"rtl/#"$(R13_DIR)/rtl/#g' -e 's#"tb/#"$(R13_DIR)/tb/#g' -e 's#"tb"#"$(R13_DIR)/tb"#g' design.json > $@
+
+# Release 1.2's routed netlist and spare list
+$(ECO_DIR)/views/$(DESIGN_TOP).v $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt &: $(ECO_DIR)/layout/final.gds
+	$(MAKE) --no-print-directory eco-views
+
+# The general patch tool needs about 2,900 gates for this change, four times
+# the free spares, so the patch is written where the change lies by
+# flow/eco_receive_reset.py, and checked against the patched netlist
+$(R13_DIR)/patch.txt: $(R13_DIR)/synth/$(DESIGN_TOP).v $(ECO_DIR)/views/$(DESIGN_TOP).v \
+  $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/patch.txt flow/eco_receive_reset.py flow/eco_patch.py \
+  tools/eco_map.sh
+	python3 flow/eco_receive_reset.py --routed $(ECO_DIR)/views/$(DESIGN_TOP).v --patched $(R13_DIR)/synth/$(DESIGN_TOP).v \
+	  --previous-patch $(ECO_DIR)/patch.txt --previous-cells $(ECO_DIR)/layout/eco_cells.txt --name-prefix eco13 \
+	  --spares $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt \
+	  --liberty-list $(CELLS_DIR)/libs_ss.txt $(addprefix --liberty ,$(MACRO_LIBS)) --out $@ --work $(R13_DIR)/map \
+	  > $(R13_DIR)/patch.log 2>&1 || { tail -20 $(R13_DIR)/patch.log; exit 1; }
+	cat $(R13_DIR)/patch.log
+
+$(R13_DIR)/layout/final.odb: $(R13_DIR)/patch.txt $(ECO_DIR)/layout/final.odb $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt \
+  flow/eco_metal.tcl flow/load.tcl flow/settings.tcl
+	rm -rf $(R13_DIR)/layout && mkdir -p $(R13_DIR)/layout
+	cp $(ECO_DIR)/layout/final.odb $(R13_DIR)/layout/start.odb
+	cp $(ECO_DIR)/layout/final.spef $(R13_DIR)/layout/start.spef
+	LAYOUT_DIR=$(R13_DIR)/layout ECO_PATCH_FILE=$(R13_DIR)/patch.txt ECO_SLEW_REPAIR=1 ECO_NAME=eco13 \
+	  ECO_SPARE_FILE=$(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(PNR_CMD) flow/eco_metal.tcl \
+	  > $(R13_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(R13_DIR)/layout/eco_metal.log; exit 1; }
+	grep -h '^flow:' $(R13_DIR)/layout/eco_metal.log
+
+$(R13_DIR)/layout/final.gds: $(R13_DIR)/layout/final.odb flow/gds.py
+	klayout -zz -rd in_def=$(R13_DIR)/layout/final.def -rd out_gds=$@ -rd top=$(DESIGN_TOP) \
+	  -rd platform=$(PLATFORM) -rd macros="$(MACROS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/gds.py > $(R13_DIR)/layout/gds.log 2>&1 || { tail -20 $(R13_DIR)/layout/gds.log; exit 1; }
+	grep -h '^gds:' $(R13_DIR)/layout/gds.log
+
+r13-views: $(R13_DIR)/layout/final.gds
+	$(MAKE) --no-print-directory views LAYOUT_DIR=$(R13_DIR)/layout VIEWS_DIR=$(R13_DIR)/views \
+	  -o $(R13_DIR)/layout/final.odb -o $(R13_DIR)/layout/final.gds
+
+r13-signoff: $(R13_DIR)/layout/final.gds $(R13_DIR)/design.json r13-views
+	signoff run $(R13_CONFIG) -j $(THREADS) --out $(R13_DIR)/signoff
+
+# The receive reset cases and the stop and restart cases, each alone, on
+# release 1.3's RTL
+r13-cases: $(R13_DIR)/applied
+	RECEIVE_CASES_WORK=$(R13_DIR)/cases bash tests/eco/receive_cases.sh $(R13_DIR)/rtl $(R13_DIR)/tb
+	STOP_CASES_WORK=$(R13_DIR)/stop_cases bash tests/eco/stop_cases.sh $(R13_DIR)/rtl $(R13_DIR)/tb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.1's final layout and of release 1.2, its metal-only
-# change: the project's own checks on each, then the sign-off command on
-# each. Run from make, which gives the commands and the build folders.
+# Sign-off of release 1.1's final layout, of release 1.2, its metal-only
+# change, and of release 1.3, the metal-only change of release 1.2: the
+# project's own checks on each, then the sign-off command on each. Run from
+# make, which gives the commands and the build folders.
 # Fails on any own item that signoff/pending does not list, and on any
 # verdict of the sign-off command but PASS or OPEN.
 set -u
@@ -173,6 +174,61 @@ else
   echo "FAIL eco/patch_check see $log" >> "$results"
 fi
 
+# Release 1.3: the stage on release 1.2's database, its views, the same
+# layout checks, slew against the flow's aim, the receive reset cases on
+# release 1.3's RTL and on release 1.2's (where the listed ones must fail)
+r13=$BUILD/eco_1_3
+log=$out/eco13.log
+if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" r13-metal r13-views \
+     $r13/design.json > "$log" 2>&1 &&
+   grep -q '^flow: slew repair done after [0-9]* rounds, 0 nets over' "$log"; then
+  echo "PASS eco13/stage $(grep -h '^flow: .* spares reconnected' "$log")" >> "$results"
+else
+  echo "FAIL eco13/stage see $log" >> "$results"
+fi
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  wait $change_signoff
+fi
+signoff run signoff/csidma_1_3.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
+  > "$out/signoff_1_3.log" 2>&1 &
+r13_signoff=$!
+layout_checks eco13/ "$r13/layout" "$r13/views"
+
+for mode in func shift; do
+  for corner in ss ff; do
+    log=$out/eco13/slew_${mode}_$corner.log
+    LAYOUT_DIR=$r13/layout CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
+      signoff/checks/slew_aim.tcl > "$log" 2>&1
+    collect eco13/slew/$mode/$corner "$log" $? eco13/
+  done
+done
+# Release 1.2 has pins over the aim, so the check must fail there
+log=$out/eco/slew_func_ss.log
+LAYOUT_DIR=$eco/layout CHECK_MODE=func CHECK_CORNER=ss timeout 1800 openroad -exit -no_splash \
+  signoff/checks/slew_aim.tcl > "$log" 2>&1
+if grep -q '^FAIL slew/func/ss [0-9]* pins over the aim' "$log"; then
+  echo "PASS eco13/slew_aim_fails_on_1_2 $(grep -h '^FAIL slew' "$log" | cut -c1-120)" >> "$results"
+else
+  echo "FAIL eco13/slew_aim_fails_on_1_2 see $log" >> "$results"
+fi
+
+log=$out/eco13_cases.log
+if timeout 1800 make --no-print-directory BUILD="$BUILD" r13-cases > "$log" 2>&1; then
+  echo "PASS eco13/cases $(grep -h '^receive_cases:\|^stop_cases:' "$log" | tr '\n' ' ')" >> "$results"
+else
+  echo "FAIL eco13/cases see $log" >> "$results"
+fi
+# Release 1.2 gets these cases wrong
+failing_on_1_2="drops_quiet rx_backlog rx_backlog_cut rx_drops rx_line_words rx_offsets stop_ecc"
+log=$out/eco13_cases_1_2.log
+RECEIVE_CASES_WORK=$r13/cases_1_2 timeout 1800 bash tests/eco/receive_cases.sh "$eco/rtl" "$r13/tb" > "$log" 2>&1
+caught=$(grep -E '^CASE [a-z_0-9]+ FAIL' "$log" | awk '{ print $2 }' | sort | tr '\n' ' ')
+if [ "$caught" = "$(echo $failing_on_1_2 | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then
+  echo "PASS eco13/cases_on_1_2 fail on release 1.2: $caught" >> "$results"
+else
+  echo "FAIL eco13/cases_on_1_2 failing on release 1.2: ${caught:-none}, expected $failing_on_1_2" >> "$results"
+fi
+
 # Judge the own items against the pending list
 pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
 failed=0
@@ -194,10 +250,10 @@ while read -r verdict name rest; do
 done < "$results"
 passed=$(grep -c '^PASS ' "$results")
 
-# The sign-off command on both releases. SIGNOFF_RECORD=1 renews their rows
-# of runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars.
-wait $release_signoff $change_signoff
-for log in "$out/signoff.log" "$out/signoff_eco.log"; do
+# The sign-off command on the three releases. SIGNOFF_RECORD=1 renews their
+# rows of runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars.
+wait $release_signoff $change_signoff $r13_signoff
+for log in "$out/signoff.log" "$out/signoff_eco.log" "$out/signoff_1_3.log"; do
   grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$log" | cut -c1-160
   verdict=$(tail -1 "$log")
   echo "$verdict"
