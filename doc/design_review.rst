@@ -211,3 +211,57 @@ below fails on release 1.1 and passes on 1.2 (run record Release 1.2, in
 The neighbouring cases ``restart_reads`` (``ENABLE`` set again while the
 stream's reads are held at the fabric, and once while its read waits in
 egress) pass on release 1.1 as well as on 1.2.
+
+Review of release 1.2's RTL: receive path, packers, buffer, resets
+------------------------------------------------------------------
+
+A second reading of the released RTL took the parts that the first left
+out: the receive front end and FIFO, the packers, the write-combining buffer,
+and the reset and clock logic. It found one serious fault and three minor
+ones, each shown by a probe run in a scratch copy of the testbench, and one
+point by reading alone. The fixes for R16 to R19 are patches in ``eco/`` for release 1.3, a
+metal-only change on release 1.2. Each case named below fails on release 1.2
+and passes on the patched RTL (run record Release 1.3, in ``runs/``); the
+change's layout is not yet signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R16
+     - Posted credits held, so port 0's receive FIFO fills and a line is cut by an overflow; ``rx_rst_n`` is then pulsed for 64 ns. Up to eight entries already in the FIFO are lost: the rest of the line, its overflow end (``OVERFLOW`` missing from the record), or a frame end already received, so a finished frame is closed with ``RX_RESET``. Even with no backlog the last entry written can be lost. The testbench's reference model allowed a window around the reset, and its reset helper avoided a backlog, so no run saw it.
+     - serious
+     - A receive reset alone keeps both FIFO pointers. From the first cycle of the reset the front end owes the end of a packet that the reset cut and a close marker, and writes them into the FIFO behind what was received, during the reset if there is room, and takes no header until the marker is in. The core side takes no part. A core reset clears both sides as before. The model's window and the helper's backlog avoidance are gone; the exact word at which the reset takes effect is in the interface specification (Resets).
+     - ``reset_rx`` cases ``rx_offsets``, ``rx_line_words``, ``rx_backlog``, ``rx_backlog_cut``
+   * - R17
+     - The FIFO is full and three short packets are dropped whole; ``rx_rst_n`` is asserted before another header is written. ``PORT0_OVERFLOWS`` never counts them and the receive-error bit of ``IRQ_STATUS`` is never set, because the receive reset clears the pending drop count.
+     - minor
+     - The count outlasts a receive reset and goes out with the marker. A core reset still clears it.
+     - ``reset_rx`` cases ``rx_drops``, ``rx_backlog_cut``
+   * - R18
+     - Same traffic as R16 without the reset. Once the FIFO drains and the camera goes quiet, ``PORT0_OVERFLOWS`` reads 1 against 5, since a count of whole-packet drops travelled only inside the next written header.
+     - minor
+     - A pending count is written as a short entry of its own once the FIFO has two free entries and no long packet open in it. The lane counts it and ignores it otherwise.
+     - ``overflow`` case ``drops_quiet``
+   * - R19
+     - Frame start, a 256-byte line, a line start with a double-bit header error, a second line, then ``CTRL``\ =0. The STOPPED record's flags read 0x40 against 0x42, because the stop close was built with ``STOPPED`` alone.
+     - minor
+     - The buffer ORs the lane's ECC state of the stopped stream's frame into the stop close, with the registered stop flag, so that the late stage-free term stays off it.
+     - ``stream_stop`` case ``stop_ecc``
+   * - R20
+     - By reading: the bank write arbiter's comment says one waiting bit orders beats by age with up to three packers. ``PACKERS`` = 3 is allowed by the specification but not built.
+     - minor
+     - None in the built design. The arbiter alone loses age order at three packers when a packer asks again in the cycle after its grant; the buffer's write stage never does, so the buffer keeps age order. The specification states the result.
+     - ``tests/buffer_units.sh``: arbiter bench at two and three packers, age check bound into the buffer bench
+
+The completions run's stray sweep passed on release 1.1 despite R15: the
+bad-completion count evened out once the held read's real completion was
+counted as bad, and the descriptor that the stray overwrote was never used.
+The run now checks that one read is held during the sweep, reads the count
+before the read leaves, and uses every descriptor, and it fails on release
+1.1 (``eco/stray_sweep_tb.patch``).

@@ -335,17 +335,31 @@ To take a further fix through the stage:
    keeps the changed logic small and off the long paths. A new read bit,
    for example, is better ORed in after the read register than added to
    the read mux. Write the testbench cases as a patch against ``tb/``.
-#. The stage starts from release 1.1's routed database. A further change
-   is made by combining 1.2's patches with the new ones (``ECO_PATCH`` and
-   ``ECO_BENCH_PATCH``), which works the whole change out again and may
-   take other spares than 1.2 did. Starting from 1.2's own database is not
-   supported yet.
-#. Run ``make eco-metal eco-views eco-signoff`` from the release's checkout,
-   and read ``eco_cells.txt``, ``eco_nets.txt`` and ``eco_slack.txt`` in
-   ``eco_metal/layout/``.
+#. A change on an earlier change's database starts from that release's
+   final database, routed netlist and spare list, as release 1.3 does from
+   1.2's (``make r13-metal``, folder ``eco_1_3/``). Its patches are applied
+   after the earlier ones. The patch tool then reads the spares that the
+   earlier change took as logic, finds registers that synthesis renamed for
+   their mapped kind, and leaves in place a register that the patched RTL
+   no longer has. Its nets take a prefix of their own (``eco13``). The stage
+   checks that the database's free spares are those of the spare list, and
+   with ``ECO_SLEW_REPAIR=1`` buffers every net over the 0.29 ns slew aim
+   from the nearest free spare buffer.
+#. Where the patch tool rebuilds more logic than the spares hold, write the
+   change by hand at the RTL's signals, as ``flow/eco_receive_reset.py``
+   does for release 1.3: keep the nets that it reads as ``(* keep *)`` wires
+   in the patched RTL, find them in the routed netlist by their simulated
+   values, and let the patch tool's self-check compare the result with the
+   whole patched netlist.
+#. Run ``make eco-metal eco-views eco-signoff`` (or the ``r13-`` targets)
+   from the release's checkout, and read ``eco_cells.txt``, ``eco_nets.txt``
+   and ``eco_slack.txt`` in the stage's ``layout/`` folder.
 #. Hand over the new GDS, netlist, SPEF and spare cell list.
 
 The stage stops when a patch needs a kind of cell that no free spare has
-(a clock gate, say), when it would remove a register, or when it changes a
-macro input. Such a fix needs a new base layer set.
+(a clock gate, say), or more cells of a kind than are free, or when it
+changes a macro input. Such a fix needs a new base layer set. A large
+change also meets a limit that the stage does not stop at: release 1.3's
+433 gates took spares up to 80 um from their logic, and 262 pins ended over
+sign-off's slew limit.
 

@@ -500,7 +500,10 @@ cycle are both carried out, the write first.
    * - 0x02C + 16p
      - ``PORTp_OVERFLOWS``
      - RO
-     - packets cut short or dropped because the receive FIFO was full
+     - packets cut short or dropped whole because the receive FIFO was full. A
+       packet dropped whole is counted at the latest 64 ``core_clk`` cycles
+       after the entries received before it have left the FIFO, also when
+       the port sends nothing more.
 
 The receive-error interrupt bit of a port is set by any of its four counters
 counting.
@@ -596,7 +599,9 @@ A frame start that arrives before that is dropped and counted in
 
 Clearing ``ENABLE`` stops the stream. Lines that arrive afterwards are
 dropped. An open frame is closed at once, after any line of it that is being
-written, and gets its status record with the ``STOPPED`` flag. This holds
+written, and gets its status record with the ``STOPPED`` flag, and with
+``ECC`` as for any other close if its port dropped a header for a double-bit
+error while the frame was open. This holds
 however soon ``ENABLE`` is set again. Lines of the stopped frame that arrive
 after the close are dropped and counted in ``LINES_DROPPED``, and its frame
 end is ignored. Outstanding
@@ -658,11 +663,34 @@ FIFO sees the reset and drops the packet in progress. After release,
 seeing the link go down, drops any write that was cut short and discards the
 completions of every outstanding tag.
 
-``rx_rst_n`` resets the four receive front ends. Packets in progress are cut
-short. A line cut this way is written as far as it was received, as if it had
-ended there, with no CRC check. Every open frame on the four ports is then
-closed with ``RX_RESET`` and its status record written. Registers, descriptors
-and streams stay as they are.
+``rx_rst_n`` resets the four receive front ends, and takes effect at a fixed
+word. Call the first ``rx_clk`` rising edge at which ``rx_rst_n`` is sampled
+low edge 0. The words that a port takes at edge -1 and earlier go into its
+receive FIFO as usual, and the word at edge 0 and every later one until the
+release are lost. In test mode the reset reaches the logic without its
+synchronizer, and the last word that goes into the FIFO is the one taken at
+edge -3.
+
+Everything in a receive FIFO when the reset takes effect is delivered in
+order, however long withheld posted credits keep the FIFO full. This
+includes payload, the end of a line that an overflow cut short (so the
+record still gets ``OVERFLOW``), and frame ends. A packet that the reset
+cuts short ends after its last word in the FIFO, as if it had ended there,
+with no CRC check and no flag. A line of which no payload byte went into the
+FIFO counts as dropped. Every frame still open on the four ports is then
+closed with ``RX_RESET`` and its status record written. Both come before any
+packet received after the reset. While a FIFO has no room for the close, the
+packets that arrive at its port are dropped whole and counted in
+``PORTp_OVERFLOWS``, as at any full FIFO. A receive reset that begins before the close
+of the one before it has gone into the FIFO shares that close.
+
+For example, a port takes the header of a RAW8 line at edge -4 and its first
+four payload words at edges -3 to 0. The line is written with 12 bytes, and
+its frame is closed with ``RX_RESET``.
+
+Registers, descriptors and streams stay as they are, and so does a count of
+packets dropped whole that has not yet reached ``PORTp_OVERFLOWS``. Only
+``core_rst_n`` clears that count.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -97,6 +97,41 @@ Open and thin in 1.2
 - The rest of 1.1's list below stands, apart from its first item: the stage
   now repairs setup too.
 
+Known issues of 1.0 to 1.2, found after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second review of the released RTL found these in the receive path (design
+review, R16 to R19). Their fix is the metal-only change of release 1.3, whose
+RTL and testbench patches are in ``eco/`` and whose layout is not yet signed
+off (run record Release 1.3, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - register sequence that avoids it
+   * - ``rx_rst_n`` while a receive FIFO holds entries (R16)
+     - up to eight entries are lost: the rest of a cut line, its overflow end
+       (``OVERFLOW`` missing from the record), or a frame end, so that a
+       finished frame is closed with ``RX_RESET``; with no backlog the last
+       entry written can be lost
+     - none by registers; assert ``rx_rst_n`` only while the port's camera is
+       stopped and, after its last frame end, posted credits have flowed for
+       at least 1 us, so that the FIFO has drained
+   * - ``rx_rst_n`` after packets were dropped whole (R17)
+     - the drops are never counted in ``PORTp_OVERFLOWS`` and raise no
+       receive-error interrupt
+     - none
+   * - packets dropped whole, then a quiet port (R18)
+     - ``PORTp_OVERFLOWS`` counts them only when the port writes its next
+       packet header
+     - read ``PORTp_OVERFLOWS`` after the port's next frame start
+   * - a stop (``CTRL`` = 0) after a double-bit header error in the open
+       frame (R19)
+     - the STOPPED record's flags lack ``ECC`` (0x40 for 0x42)
+     - none; ``PORTp_ECC_DROPPED`` counts the error
+
 Version 1.1
 -----------
 

@@ -263,6 +263,26 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,334.5
+   * - release 1.3 change, core side ends the cut packet
+     - scratch, before d8b6b1e
+     - patched
+     - metal-only change, 383 spare gates
+     - -592.2 (flow)
+     - not kept
+     - 8.4
+     - 0
+     - 0
+     - not kept
+   * - release 1.3 change
+     - 6c70b8d
+     - patched
+     - GDS; sign-off: slack passed, electrical failed (262 pins over 0.32 ns slew)
+     - 4.1 (flow)
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - not kept
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -284,6 +304,9 @@ Records
   of release 1.1.
 - ``eco_rehearsal.rst``: the metal-only change stage, rehearsed on the 1.1
   database.
+- ``release_1_3.rst``: the receive reset fixes of release 1.3, their cases
+  on release 1.2, the patch written at the RTL's signals, and the layout
+  change that meets timing but not the slew limit.
 - ``release_1_2.rst``: the stop and restart fixes of release 1.2, made
   from the spare cells, the stage's trials on the way, and the record and
   release runs.

@@ -33,6 +33,11 @@ in [doc/release.rst](doc/release.rst)):
     SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Release 1.3, a second metal-only change that fixes four receive-path faults
+found by a review of 1.2's RTL (design review R16 to R19), is under way and
+not signed off; release 1.2 remains the signed-off design (see Open below and
+the run record Release 1.3 in runs/).
+
 Every figure below is release 1.2's from that run unless its row names
 another. The figures that it compared with runs/signoff.csv were recorded
 by `make signoff SIGNOFF_RECORD=1` on a clean checkout of commit 34edf30.
@@ -94,20 +99,45 @@ Closed:
   (design review R13 to R15), with six testbench cases, made as a
   metal-only change from the spare cells with hold and setup repair from
   spare buffers, and signed off with its own configuration.
-- CI: `bash .ci/run` passes on a clean clone of commit 5439f0a (15 steps, 791 s of steps, the three new ones for release 1.2's sources); later commits change documents only.
+- Release 1.3's RTL and testbench patches (eco/receive_reset_rtl.patch,
+  eco/receive_reset_tb.patch, eco/stray_sweep_tb.patch): the receive FIFO
+  keeps what it holds through a receive reset, drop counts survive it and
+  reach `PORTp_OVERFLOWS` without a further header, and a stop close
+  carries `ECC`. The reference model holds the exact word at which
+  `rx_rst_n` takes effect. The seven new cases fail on release 1.2 and pass
+  on the patched RTL, as do the 12 runs (sign-off bench 16 of 16, coverage
+  passed, on the patched sources). The completions run now fails on release
+  1.1 (R15). The bank write arbiter's age order at three packers is stated
+  in the specification from its unit bench (R20).
+- CI: `bash .ci/run` on a clean clone of the landing commit, with release
+  1.3's cases and bench.
 
 Open or thin:
 
+- Release 1.3's layout is not signed off. The general patch tool needed
+  2,818 to 2,986 gates for the change against 632 free spare gates; the
+  change written at the RTL's signals (flow/eco_receive_reset.py) takes 433
+  gates and all 12 rx_clk spare flops and equals the patched netlist. Made
+  on release 1.2's database, it meets setup and hold (sign-off slack passed,
+  frozen passed), but its gates sit on spares up to 80 um from their logic:
+  262 pins are over sign-off's 0.32 ns slew limit at SS (worst 0.999 ns) and
+  two over the capacitance limit, so sign-off's electrical check fails.
+  These stand in signoff/pending. The next steps are a smaller patch (the
+  drop count's seven next-state cones, 84 gates, can be mended at their
+  shared terms), a spare choice that bounds the wire length, and slew repair
+  from two-input spares where no buffer is near. No record or release run
+  of 1.3 was made.
 - Slew: one input of a spare AOI22 that release 1.2 uses reads 0.318 ns at
   SS, inside sign-off's 0.32 ns but over the 0.29 ns aim that 1.1 kept
-  (0.260 ns). The metal-only stage repairs setup and hold, not slew.
+  (0.260 ns). Release 1.2's stage repairs setup and hold, not slew; the
+  stage of release 1.3 repairs slew too.
 - The spare flops are off the scan chains, so release 1.2's stray-completion
   register is not scanned.
 - A stray completion whose header arrives in the very cycle that egress
   takes a read is still taken as that read's data (interface
   specification, Where requests meet). Only a faulty fabric sends one.
-- The metal-only stage starts from release 1.1's database only: a later
-  change works 1.2's patch out again together with its own.
+- The known issues R16 to R19 of releases 1.0 to 1.2, with the register
+  sequences that avoid them, are in [doc/release.rst](doc/release.rst).
 - Decap: the read-path cells in the buffer lanes got 29 decaps for 768
   cells, because the lane channels have no free sites. The decap's
   capacitance rests on the kit's cell netlists, extracted at typical
@@ -152,7 +182,7 @@ Open or thin:
 | [doc/spec.rst](doc/spec.rst) | the specification: units, memories, clocks, timing decisions, floorplan, power and scan plans |
 | [doc/interface.rst](doc/interface.rst) | ports, packet and header formats, descriptors, registers, resets, and the outcome where requests meet |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, scan test protocol and the hand-off views |
-| [doc/release.rst](doc/release.rst) | releases 1.0 and 1.1: their contents, the runs that signed them off, and what stays open |
+| [doc/release.rst](doc/release.rst) | releases 1.0, 1.1 and 1.2: their contents, the runs that signed them off, known issues with the register sequences that avoid them, and what stays open; release 1.3 is not yet made |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/descriptor_fetch.rst](doc/descriptor_fetch.rst) | the model checks of the descriptor fetch protocol and pipeline |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
@@ -166,7 +196,7 @@ Verilator, KLayout, tclsh with tcllib, rumur and gcc (for the models), and
 the sign-off command `signoff` with its SDC helper, which the constraints
 source. `signoff` is the project's sign-off: only SIGNOFF PASS from it
 counts as signed off. `build/` holds every result and is never committed.
-signoff/csidma.toml and signoff/csidma_eco.toml read the layout from
+signoff/csidma.toml, signoff/csidma_eco.toml and signoff/csidma_1_3.toml read the layout from
 `build/flow`, so run the layout, metal-only and sign-off targets with the
 default `BUILD`.
 
@@ -180,6 +210,7 @@ default `BUILD`.
 | `make eco-metal eco-views` | release 1.2: the metal-only change of release 1.1's routed database from the patches in eco/ (`ECO_PATCH`, `ECO_BENCH_PATCH`), and the hand-off views of the changed database |
 | `make eco-cases`, `make eco-signoff` | release 1.2's stop and restart cases, each run alone on the patched RTL, and its full sign-off (`signoff/csidma_eco.toml`) |
 | `make eco-hold-test`, `make eco-setup-test` | the metal-only stage's hold and setup repairs seen to act, at raised margins |
+| `make r13-metal r13-views`, `make r13-cases`, `make r13-signoff` | release 1.3 (not signed off): the metal-only change of release 1.2's routed database from release 1.3's patches in eco/, with its patch written by flow/eco_receive_reset.py; the receive reset and stop cases on its patched RTL; its sign-off (`signoff/csidma_1_3.toml`) |
 | `make decap-report` | the decap count and capacitance |
 | `make signoff` | everything from a clean checkout: release 1.1 to GDS and its views, release 1.2's metal-only change and its views, the project's own checks on both, and the full sign-off of both (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
 | `make picture` | the layout picture of runs/ from the final database |
