@@ -357,13 +357,42 @@ def build(c):
                 c.rewires.append((c.register(fifo + 'g_entry[%d].entry[%d]' % (slot, bit))[0], 'D', new_bit))
 
         # Drop count: cleared by a core reset or a special write, held in a
-        # receive reset, else as before
-        for bit in range(7):
+        # receive reset. Its next-state cones keep their gates: where they
+        # read the old clear (either reset) they read the new one, and where
+        # they read the candidate's valid bit they read it cut off in a
+        # receive reset, which holds the count.
+        clear_value = reset_value | crr_value
+        valid_value = c.register(rx + 'candidate_valid')[1]
+        new_clear = '(%s | (%s & ~%s))' % (core_reset_rx, special, cut)
+        new_valid = '(%s & ~%s)' % (cv, reset)
+        swaps = {clear_value: c.out(new_clear), MASK ^ clear_value: c.out('~' + new_clear),
+                 valid_value: c.out(new_valid), MASK ^ valid_value: c.out('~' + new_valid)}
+        seen = set()
+        todo = []
+        for bit in range(6):
             name = c.register(rx + 'dropped_count[%d]' % bit)[0]
-            old_d = c.inp(routed.registers[name][1]['D'])
-            new_d = c.out('~%s & ~(%s & ~%s) & (%s ? %s : %s)' % (core_reset_rx, special, cut, reset, dropped[bit],
-                                                                   old_d))
-            c.rewires.append((name, 'D', new_d))
+            todo.append(routed.registers[name][1]['D'])
+        while todo:
+            net = todo.pop()
+            driver = routed.driver.get(net)
+            if not driver or driver[0] in seen or driver[0] not in routed.gates:
+                continue
+            seen.add(driver[0])
+            cell_name, connections = routed.netlist.instances[driver[0]]
+            for pin, other in connections.items():
+                if pin == driver[1] or other not in routed.value:
+                    continue
+                value = routed.value[other]
+                if value in swaps:
+                    c.rewires.append((driver[0], pin, swaps[value]))
+                else:
+                    todo.append(other)
+
+        # The top bit's cone also saturates the count, and takes the new
+        # clear and hold in front of its flop
+        name = c.register(rx + 'dropped_count[6]')[0]
+        old_d = c.inp(routed.registers[name][1]['D'])
+        c.rewires.append((name, 'D', c.out('~%s & (%s ? %s : %s)' % (new_clear, reset, dropped[6], old_d))))
 
         # Write pointer: only a core reset zeroes it. The hold count, which no
         # longer holds anything, reads as never done.
