@@ -699,6 +699,7 @@ for {set round 1} {1} {incr round} {
 # its stage still runs without it. The aim can be lowered for a test of the
 # repair (ECO_SLEW_AIM, ps).
 set slew_buffers {}
+set slew_spares 0
 set slew_repair [expr {[info exists ::env(ECO_SLEW_REPAIR)] && $::env(ECO_SLEW_REPAIR)}]
 set slew_aim $eco_slew_aim
 if {[info exists ::env(ECO_SLEW_AIM)]} {
@@ -790,22 +791,67 @@ worst [format %.1f $worst] ps"
           break
         }
       }
-      if {$buffer eq "" || $best_distance > $eco_slew_near} {
+      # Where no buffer is near, two free two-input gates near the driver,
+      # each with its inputs joined, make one
+      set stages {}
+      if {$buffer ne "" && $best_distance <= $eco_slew_near} {
+        dict set free $buffer_kind [lsearch -all -inline -not -exact [dict get $free $buffer_kind] $buffer]
+        set stages [list $buffer]
+      } else {
+        foreach kind {nor2x1 nand2x1} {
+          set pair {}
+          set ranked {}
+          foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+            lassign [location $inst] x y
+            lappend ranked [list [expr {hypot($x - $x0, $y - $y0)}] $inst]
+          }
+          foreach entry [lrange [lsort -real -index 0 $ranked] 0 1] {
+            if {[lindex $entry 0] <= $eco_slew_near} {
+              lappend pair [lindex $entry 1]
+            }
+          }
+          if {[llength $pair] == 2} {
+            foreach inst $pair {
+              dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+            }
+            set stages $pair
+            set best_distance [lindex [lindex [lsort -real -index 0 $ranked] 1] 0]
+            break
+          }
+        }
+      }
+      if {[llength $stages] == 0} {
         puts "flow: no free spare buffer near the driver of net $name"
         continue
       }
-      dict set free $buffer_kind [lsearch -all -inline -not -exact [dict get $free $buffer_kind] $buffer]
 
       set new [odb::dbNet_create $block ${eco_name}_slew_net_[llength $slew_buffers]]
-      set input [$buffer findITerm A]
-      set tie [$input getNet]
-      $buffer setDoNotTouch 0
-      $tie setDoNotTouch 0
-      $input disconnect
-      $tie setDoNotTouch 1
-      $input connect $net
-      [$buffer findITerm Y] connect $new
-      $buffer setDoNotTouch 1
+      set source $net
+      set ties {}
+      foreach stage $stages {
+        set output [expr {$stage eq [lindex $stages end] ? $new :
+          [odb::dbNet_create $block ${eco_name}_slew_net_[llength $slew_buffers]_inverted]}]
+        $stage setDoNotTouch 0
+        foreach iterm [$stage getITerms] {
+          if {[$iterm isInputSignal]} {
+            set tie [$iterm getNet]
+            $tie setDoNotTouch 0
+            $iterm disconnect
+            $tie setDoNotTouch 1
+            $iterm connect $source
+            lappend ties $tie
+          }
+        }
+        [$stage findITerm Y] connect $output
+        $stage setDoNotTouch 1
+        if {$output ne $new} {
+          dict set round_nets [$output getName] $output
+          dict set touched [$output getName] $output
+        }
+        set source $output
+      }
+      set buffer [lindex $stages end]
+      incr slew_spares [llength $stages]
       foreach iterm $moved {
         set inst [$iterm getInst]
         set kept [$inst isDoNotTouch]
@@ -814,13 +860,14 @@ worst [format %.1f $worst] ps"
         $iterm connect $new
         $inst setDoNotTouch $kept
       }
-      foreach changed [list $net $new $tie] {
+      foreach changed [concat [list $net $new] $ties] {
         dict set round_nets [$changed getName] $changed
         dict set touched [$changed getName] $changed
       }
-      lappend slew_buffers [list $name [$buffer getName] {*}[location $buffer] $best_distance [llength $moved] $reach]
+      lappend slew_buffers [list $name [join [lmap stage $stages {$stage getName}] +] {*}[location $buffer] \
+        $best_distance [llength $moved] $reach]
     }
-    puts "flow: slew round $round puts [expr {[llength $slew_buffers] - $round_start}] spare buffers on\
+    puts "flow: slew round $round buffers [expr {[llength $slew_buffers] - $round_start}] of\
 [dict size $over] nets over $slew_aim ps"
     route_and_save $round_nets
   }
@@ -859,8 +906,8 @@ puts $channel "# worst paths to the new flops and through the rewired pins after
 puts -nonewline $channel [changed_paths $scene_names $endpoints $rewired]
 close $channel
 if {$slew_repair} {
-  puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers] + [llength $slew_buffers]}]\
-spares reconnected ([llength $hold_buffers] for hold, [llength $setup_buffers] for setup, [llength $slew_buffers]\
+  puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers] + $slew_spares}]\
+spares reconnected ([llength $hold_buffers] for hold, [llength $setup_buffers] for setup, $slew_spares\
 for slew), [dict size $touched] nets routed again"
 } else {
   puts "flow: [expr {[llength $gates] + [llength $hold_buffers] + [llength $setup_buffers]}] spares reconnected\
