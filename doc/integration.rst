@@ -360,6 +360,6 @@ The stage stops when a patch needs a kind of cell that no free spare has
 (a clock gate, say), or more cells of a kind than are free, or when it
 changes a macro input. Such a fix needs a new base layer set. A large
 change also meets a limit that the stage does not stop at: release 1.3's
-433 gates took spares up to 80 um from their logic, and 262 pins ended over
+382 gates took spares up to 80 um from their logic, and 64 pins ended over
 sign-off's slew limit.
 

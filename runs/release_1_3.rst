@@ -104,27 +104,31 @@ onto the spare kinds, and checks the whole patch:
 
 .. code-block:: text
 
-   eco_receive_reset: gates 433 (AOI22 78, BUF 8, INV 97, NAND2 101, NOR2 149), flops 12, rewires 689
+   eco_receive_reset: gates 382 (AOI22 54, BUF 8, INV 97, NAND2 88, NOR2 135), flops 12, rewires 698
    eco_receive_reset: self-check passed, 22303 endpoints equal to the patched netlist
 
 The 12 flops are ``reset_seen``, ``cut_owed`` and ``close_owed`` of each
 port's front end, on ``rx_clk`` spares, off the scan chains: scan does not
 test their stuck-at faults, nor the paths through them. Two inverters that
-only carry the scan chain are left alone. The drop count's seven next-state
-cones take 84 of the gates.
+only carry the scan chain are left alone. The drop count's next-state cones
+keep their gates and read the new clear and the valid bit cut off in a
+receive reset; mending each of the seven bits in front of its flop instead
+had taken 51 gates more (433).
 
 The layout
 ----------
 
-``make r13-metal`` on release 1.2's database (commit 6c70b8d):
+``make r13-metal`` on release 1.2's database (commit 6c70b8d with the
+changes of the two commits after it):
 
 .. code-block:: text
 
-   flow: patch of 445 gates and flops, 689 pins rewired
-   flow: spare choice pass 3, mean distance to the gate's places 34.1 um
-   flow: setup repair done after 1 rounds, 0 paths under 10 ps
-   flow: after  func_ss  setup     4.1 ps, hold     8.2 ps
-   flow: 570 spares reconnected (0 for hold, 6 for setup, 119 for slew), 994 nets routed again
+   flow: patch of 394 gates and flops, 698 pins rewired
+   flow: spare choice pass 3, mean distance to the gate's places 31.5 um
+   flow: slew round 1 buffers 75 of 96 nets over 290 ps
+   flow: slew repair done after 2 rounds, 21 nets over 290 ps left, worst 880.2 ps
+   flow: after  func_ss  setup    10.3 ps, hold     8.1 ps
+   flow: 470 spares reconnected (0 for hold, 0 for setup, 76 for slew), 855 nets routed again
 
 .. list-table:: Before (release 1.2) and after, flow extraction
    :header-rows: 1
@@ -134,32 +138,55 @@ The layout
      - change
    * - setup, func SS / FF
      - 10.2 / 55.8 ps
-     - 4.1 / 55.8 ps
+     - 10.3 / 55.8 ps
    * - hold, func SS / FF
      - 8.3 / 9.8 ps
-     - 8.2 / 9.8 ps
-   * - worst slew, SS
-     - 0.323 ns
-     - 1.011 ns
-   * - pins over the 0.29 ns aim, SS
-     - 10
-     - 349
+     - 8.1 / 9.7 ps
+   * - worst slew, SS / FF
+     - 0.323 / 0.16 ns
+     - 0.880 / 0.367 ns
+   * - pins over the 0.29 ns aim, SS / FF
+     - 10 / 0
+     - 76 / 2
 
-``signoff run signoff/csidma_1_3.toml`` on that layout passed placement,
-size, structure, parasitics, slack (36 of 36), corners, frozen (3 of 3,
-base layers, pins and outline unchanged), design, LVS, crossings and grid,
-and failed electrical:
+The first layout of the change, with the 433-gate patch and slew repair
+from buffers within 15 um, read 4.1 ps of setup and 349 pins over the aim
+(worst 1.01 ns).
+
+On that first layout, ``signoff run signoff/csidma_1_3.toml`` passed
+placement, size, structure, parasitics, slack (36 of 36), corners, frozen
+(3 of 3, base layers, pins and outline unchanged), design, LVS, crossings
+and grid, and failed electrical:
 
 .. code-block:: text
 
    fail slew/func/SS: 262 pins over; worst spare_g06_invx2_3/A 0.9987 ns (at most 0.32), spare_g08_aoi22x1_1/A1 0.995 ns (at most 0.32)
    fail capacitance/func/SS: 1 pins over; worst _081356_/Y 32.55 fF (at most 23.04)
 
-The change needs 445 cells in the receive logic along the north edge, where
-the spare groups hold far fewer, so the stage placed gates on spares up to
-80 um from their logic, and weak spares and existing cells now drive long
-wires. The slew repair buffered 119 nets but found no free buffer within
-40 um of the driver for 77 others.
+On the layout kept, the same run (``signoff run signoff/csidma_1_3.toml -j
+8``, commit 6c70b8d with the two commits after it) ended::
+
+    OPEN  electrical   7 of 13 items passed, 162 s
+            fail slew/func/SS: 64 pins over; worst spare_g15_aoi22x1_1/A1 0.9089 ns (at most 0.32), spare_g20_invx2_4/A 0.666 ns (at most 0.32)
+            fail slew/func/TT: 7 pins over; worst spare_g15_aoi22x1_1/A1 0.559 ns (at most 0.32)
+            fail slew/func/FF: 2 pins over; worst spare_g15_aoi22x1_1/A1 0.3784 ns (at most 0.32)
+    PASS  equiv        6 of 6 items passed, 1556 s
+    PASS  mutants      2 of 2 items passed, 1745 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL csidma_1_3 (not signed off): 28 passed; failed: record; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, equivalence, the RTL check and the gate-level
+runs among them, so the patch is the patched RTL; capacitance is now within
+its limit. The record check fails because ``runs/signoff.csv`` has no row
+for release 1.3 yet, which is recorded once the layout passes.
+
+The change needs some 400 cells in the receive logic along the north edge,
+where the spare groups hold far fewer, so the stage placed gates on spares
+up to 80 um from their logic, and weak spares and existing cells now drive
+long wires. The slew repair buffered 75 nets, but for the 21 left it found
+neither a free buffer nor two free two-input gates within 40 um of the
+driver: the change has taken every spare there. The views check passed on
+the changed database (16 of 16, spares marked used and free).
 
 What is open
 ------------
@@ -167,9 +194,9 @@ What is open
 Release 1.3 is not signed off, and neither a record nor a release run was
 made. The misses stand in ``signoff/pending``. The next steps:
 
-- A smaller patch. The drop count's seven next-state cones can be mended at
-  their shared reset term and the candidate's valid term (about 12 gates
-  for 84), and the marker's count fields can share one mux level.
+- A smaller patch near the FIFOs: the 17 entry bits that a marker or count
+  entry lays over cost two gates each per port; the count fields can share
+  one mux level with the header's, which already carries the count.
 - A spare choice that bounds each new wire's length, rather than the mean
   distance, and that keeps a chain of new gates in one group.
 - Slew repair from two-input spares with their inputs joined where no

@@ -116,17 +116,19 @@ Open or thin:
 
 - Release 1.3's layout is not signed off. The general patch tool needed
   2,818 to 2,986 gates for the change against 632 free spare gates; the
-  change written at the RTL's signals (flow/eco_receive_reset.py) takes 433
+  change written at the RTL's signals (flow/eco_receive_reset.py) takes 382
   gates and all 12 rx_clk spare flops and equals the patched netlist. Made
-  on release 1.2's database, it meets setup and hold (sign-off slack passed,
-  frozen passed), but its gates sit on spares up to 80 um from their logic:
-  262 pins are over sign-off's 0.32 ns slew limit at SS (worst 0.999 ns) and
-  two over the capacitance limit, so sign-off's electrical check fails.
-  These stand in signoff/pending. The next steps are a smaller patch (the
-  drop count's seven next-state cones, 84 gates, can be mended at their
-  shared terms), a spare choice that bounds the wire length, and slew repair
-  from two-input spares where no buffer is near. No record or release run
-  of 1.3 was made.
+  on release 1.2's database, it meets setup and hold (sign-off slack 36 of
+  36, frozen 3 of 3), but its gates sit on spares up to 80 um from their
+  logic, and 64 pins are over sign-off's 0.32 ns slew limit at SS (worst
+  0.909 ns), so sign-off's electrical check fails; 76 pins are over the
+  0.29 ns aim. Every other sign-off check passed on it, equivalence, the
+  RTL check, gate-level runs and mutants among them ("SIGNOFF FAIL
+  csidma_1_3: 28 passed; failed: record; open: electrical", the record
+  check for want of a recorded row). These stand in signoff/pending. The next steps are fewer
+  gates near the FIFOs, a spare choice that bounds each wire's length, and
+  a repair of the existing drivers that now reach far spares. No record or
+  release run of 1.3 was made.
 - Slew: one input of a spare AOI22 that release 1.2 uses reads 0.318 ns at
   SS, inside sign-off's 0.32 ns but over the 0.29 ns aim that 1.1 kept
   (0.260 ns). Release 1.2's stage repairs setup and hold, not slew; the
