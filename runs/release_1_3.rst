@@ -192,7 +192,9 @@ What is open
 ------------
 
 Release 1.3 is not signed off, and neither a record nor a release run was
-made. The misses stand in ``signoff/pending``. The next steps:
+made. ``make signoff``, which now builds and signs off release 1.3 after 1.1
+and 1.2, was not run end to end with it; its parts were run one by one as
+above. The misses stand in ``signoff/pending``. The next steps:
 
 - A smaller patch near the FIFOs: the 17 entry bits that a marker or count
   entry lays over cost two gates each per port; the count fields can share
