@@ -109,8 +109,9 @@ Closed:
   passed, on the patched sources). The completions run now fails on release
   1.1 (R15). The bank write arbiter's age order at three packers is stated
   in the specification from its unit bench (R20).
-- CI: `bash .ci/run` on a clean clone of the landing commit, with release
-  1.3's cases and bench.
+- CI: `bash .ci/run` passed on a clean clone of commit 55ee46c (18 steps,
+  1,140 s of steps, the three new ones on release 1.3's patched sources); later commits
+  change documents only.
 
 Open or thin:
 
