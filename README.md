@@ -215,7 +215,7 @@ default `BUILD`.
 | `make eco-hold-test`, `make eco-setup-test` | the metal-only stage's hold and setup repairs seen to act, at raised margins |
 | `make r13-metal r13-views`, `make r13-cases`, `make r13-signoff` | release 1.3 (not signed off): the metal-only change of release 1.2's routed database from release 1.3's patches in eco/, with its patch written by flow/eco_receive_reset.py; the receive reset and stop cases on its patched RTL; its sign-off (`signoff/csidma_1_3.toml`) |
 | `make decap-report` | the decap count and capacitance |
-| `make signoff` | everything from a clean checkout: release 1.1 to GDS and its views, release 1.2's metal-only change and its views, the project's own checks on both, and the full sign-off of both (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
+| `make signoff` | everything from a clean checkout: release 1.1 to GDS and its views, release 1.2's metal-only change and its views, release 1.3's metal-only change on 1.2 and its views, the project's own checks on each, and the full sign-off of each (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars); with release 1.3 it was not yet run end to end |
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
@@ -224,4 +224,5 @@ On 8 threads `make signoff` took 54 minutes from a clean checkout in
 release 1.2's record run: release 1.1's flow to its views, then release
 1.1's sign-off beside the change's stage, views and own checks, then
 release 1.2's sign-off, which alone takes about 27 minutes (run record
-Release 1.2 in runs/).
+Release 1.2 in runs/). Release 1.3's stage takes about two minutes and its
+sign-off about 30 (run record Release 1.3).
