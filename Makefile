@@ -292,12 +292,18 @@ $(R13_DIR)/patch.txt: $(R13_DIR)/synth/$(DESIGN_TOP).v $(ECO_DIR)/views/$(DESIGN
 	  > $(R13_DIR)/patch.log 2>&1 || { tail -20 $(R13_DIR)/patch.log; exit 1; }
 	cat $(R13_DIR)/patch.log
 
+# The change's spares are chosen all at once (flow/eco_place.py), since the
+# nearest-first choice runs out of spares beside the receive FIFOs. Slew is
+# repaired to 25 ps under the flow's aim of 290 ps, because sign-off's own
+# extraction reads some of these long spare wires higher than the flow's.
+R13_SLEW_AIM = 265
 $(R13_DIR)/layout/final.odb: $(R13_DIR)/patch.txt $(ECO_DIR)/layout/final.odb $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt \
-  flow/eco_metal.tcl flow/load.tcl flow/settings.tcl
+  flow/eco_metal.tcl flow/eco_place.py flow/load.tcl flow/settings.tcl
 	rm -rf $(R13_DIR)/layout && mkdir -p $(R13_DIR)/layout
 	cp $(ECO_DIR)/layout/final.odb $(R13_DIR)/layout/start.odb
 	cp $(ECO_DIR)/layout/final.spef $(R13_DIR)/layout/start.spef
 	LAYOUT_DIR=$(R13_DIR)/layout ECO_PATCH_FILE=$(R13_DIR)/patch.txt ECO_SLEW_REPAIR=1 ECO_NAME=eco13 \
+	  ECO_SPARE_PLACER=anneal ECO_SLEW_AIM=$(R13_SLEW_AIM) \
 	  ECO_SPARE_FILE=$(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(PNR_CMD) flow/eco_metal.tcl \
 	  > $(R13_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(R13_DIR)/layout/eco_metal.log; exit 1; }
 	grep -h '^flow:' $(R13_DIR)/layout/eco_metal.log

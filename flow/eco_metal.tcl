@@ -358,10 +358,88 @@ proc take_nearest {gate_name} {
   return $best_distance
 }
 
-foreach gate $gates {
-  take_nearest [lindex $gate 0]
+# A two-input gate with its inputs joined is an inverter
+proc gate_class {kind pins} {
+  if {$kind in {NAND2 NOR2} && [dict get $pins A] eq [dict get $pins B]} {
+    return INV
+  }
+  return $kind
 }
-for {set pass 1} {$pass <= $eco_place_passes} {incr pass} {
+
+set spare_placer nearest
+if {[info exists ::env(ECO_SPARE_PLACER)]} {
+  set spare_placer $::env(ECO_SPARE_PLACER)
+}
+if {$spare_placer eq "anneal"} {
+  # The whole change's choice at once (flow/eco_place.py): every net costs
+  # its length, and far more beyond what its driver can reach
+  set channel [open $layout_dir/eco_place_problem.txt w]
+  dict for {kind insts} $free {
+    if {[string match tie* $kind]} {
+      continue
+    }
+    foreach inst $insts {
+      puts $channel "spare [$inst getName] $kind [join [location $inst]]"
+    }
+  }
+  set dumped [dict create]
+  foreach gate $gates {
+    lassign $gate gate_name kind pins
+    set class [expr {[string match flop_* $kind] ? $kind : [gate_class $kind $pins]}]
+    puts $channel "gate $gate_name $class"
+    dict for {pin net_name} $pins {
+      if {$net_name in {CONST0 CONST1}} {
+        continue
+      }
+      puts $channel "pin $gate_name $pin $net_name [expr {$pin in {Y QN} ? "out" : "in"}]"
+      if {[dict exists $dumped $net_name]} {
+        continue
+      }
+      dict set dumped $net_name 1
+      if {[dict exists $fixed_places $net_name]} {
+        set weight 1.0
+        foreach place [dict get $fixed_places $net_name] {
+          puts $channel "fixed $net_name [lindex $place 0] [lindex $place 1]"
+          if {[llength $place] > 2} {
+            set weight [expr {max($weight, [lindex $place 2])}]
+          }
+        }
+        puts $channel "weight $net_name $weight"
+      }
+      if {![string match $new_nets $net_name]} {
+        set net [find_object Net $net_name]
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            puts $channel "driver $net_name [[[$iterm getInst] getMaster] getName]"
+          } elseif {[incr count] <= 40} {
+            puts $channel "fixed $net_name [join [location [$iterm getInst]]]"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          puts $channel "driver $net_name PORT"
+        }
+      }
+    }
+  }
+  close $channel
+  exec python3 flow/eco_place.py $layout_dir/eco_place_problem.txt --out $layout_dir/eco_place.txt \
+    --iterations $eco_anneal_moves --seed 1 >@ stdout 2>@ stderr
+  set channel [open $layout_dir/eco_place.txt r]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line word gate_name spare_name
+    set inst [$block findInst $spare_name]
+    regexp {^spare_g\d+_(\w+?)_\d+$} $spare_name -> kind
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+    dict set assigned $gate_name $inst
+  }
+  close $channel
+} else {
+  foreach gate $gates {
+    take_nearest [lindex $gate 0]
+  }
+}
+for {set pass 1} {$spare_placer eq "nearest" && $pass <= $eco_place_passes} {incr pass} {
   set total 0.0
   foreach gate $gates {
     set gate_name [lindex $gate 0]
@@ -380,7 +458,26 @@ foreach gate $gates {
   set best [dict get $assigned $gate_name]
   set best_distance [expr {hypot([lindex [location $best] 0] - [lindex [gate_target $gate_name] 0], \
     [lindex [location $best] 1] - [lindex [gate_target $gate_name] 1])}]
-  regexp {^(spare_g\d+)_} [$best getName] -> group
+  regexp {^(spare_g\d+)_(\w+?)_\d+$} [$best getName] -> group host
+
+  # A larger spare takes the function with inputs joined or tied: a
+  # NAND2's pair of an AOI22 stays on its tie low, a NOR2's takes tie high
+  if {![string match flop_* $kind]} {
+    set class [gate_class $kind $pins]
+    if {$class eq "INV"} {
+      set input [expr {[dict exists $pins A] ? [dict get $pins A] : ""}]
+      set output [dict get $pins Y]
+      switch -- $host {
+        invx2 { set pins [dict create A $input Y $output] }
+        nand2x1 - nor2x1 { set pins [dict create A $input B $input Y $output] }
+        aoi22x1 { set pins [dict create A1 $input A2 $input Y $output] }
+      }
+    } elseif {$host eq "aoi22x1" && $class eq "NAND2"} {
+      set pins [dict create A1 [dict get $pins A] A2 [dict get $pins B] Y [dict get $pins Y]]
+    } elseif {$host eq "aoi22x1" && $class eq "NOR2"} {
+      set pins [dict create A1 [dict get $pins A] A2 CONST1 B1 [dict get $pins B] B2 CONST1 Y [dict get $pins Y]]
+    }
+  }
 
   # The spare and its tie nets are dont_touch until they are rewired
   set kept [$best isDoNotTouch]

@@ -288,7 +288,12 @@ def build(c):
         diff = [c.signal(value, '%sdiff[%d]' % (fifo, bit)) for bit, value in enumerate(diff_bits(c, port))]
         room_one = c.wire('~(%s & ~%s & ~%s & ~%s)' % (diff[3], diff[2], diff[1], diff[0]))
         room_two = c.signal(c.kept(rx + 'room_for_two'), rx + 'room_for_two')
-        is_header = c.wire('~(%s ^ %s)' % (kind[1], kind[0]))
+        # The writer's own header decode, where the routed netlist has it
+        header_value = c.kept(rx + 'is_header')
+        if c.has(header_value):
+            is_header = c.signal(header_value, rx + 'is_header')
+        else:
+            is_header = c.wire('~(%s ^ %s)' % (kind[1], kind[0]))
         normal = c.wire('%s & (%s | ~%s)' % (cv, is_header, skip))
         dropped_any = c.wire('(%s)' % ' | '.join(dropped))
         count_owed = c.wire('%s & ~(%s & ~%s)' % (dropped_any, in_packet, skip))

@@ -114,6 +114,7 @@ set hold_margin 10
 # Engineering changes
 set eco_rounds 2
 set eco_place_passes 3
+set eco_anneal_moves 1200000
 # Spares go nearer to pins with less setup slack than this, in ps
 set eco_place_slack 300
 set eco_place_weight 20
