@@ -255,7 +255,7 @@ R13_BENCH_PATCH = eco/receive_reset_tb.patch eco/stray_sweep_tb.patch
 R13_PATCHES = $(ECO_PATCH) $(ECO_BENCH_PATCH) $(R13_PATCH) $(R13_BENCH_PATCH)
 R13_DIR = $(BUILD)/eco_1_3
 R13_CONFIG = signoff/csidma_1_3.toml
-.PHONY: r13-metal r13-views r13-signoff r13-cases
+.PHONY: r13-metal r13-views r13-signoff r13-spares r13-cases
 
 r13-metal: $(R13_DIR)/layout/final.gds
 
@@ -317,6 +317,10 @@ $(R13_DIR)/layout/final.gds: $(R13_DIR)/layout/final.odb flow/gds.py
 r13-views: $(R13_DIR)/layout/final.gds
 	$(MAKE) --no-print-directory views LAYOUT_DIR=$(R13_DIR)/layout VIEWS_DIR=$(R13_DIR)/views \
 	  -o $(R13_DIR)/layout/final.odb -o $(R13_DIR)/layout/final.gds
+
+# Spares that release 1.3 took from release 1.2's, by group, and what is left
+r13-spares: r13-views
+	python3 flow/spare_usage.py $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(R13_DIR)/views/$(DESIGN_TOP)_spares.txt
 
 r13-signoff: $(R13_DIR)/layout/final.gds $(R13_DIR)/design.json r13-views
 	signoff run $(R13_CONFIG) -j $(THREADS) --out $(R13_DIR)/signoff

@@ -344,7 +344,15 @@ To take a further fix through the stage:
    no longer has. Its nets take a prefix of their own (``eco13``). The stage
    checks that the database's free spares are those of the spare list, and
    with ``ECO_SLEW_REPAIR=1`` buffers every net over the 0.29 ns slew aim
-   from the nearest free spare buffer.
+   (or ``ECO_SLEW_AIM``, in ps) from the nearest free spare buffer.
+#. A change of more than a few dozen gates should choose its spares with
+   ``ECO_SPARE_PLACER=anneal`` (``flow/eco_place.py``), as release 1.3
+   does: all gates at once, on net length and the reach of each driver,
+   with a larger spare kind taking a gate's function where that is nearer
+   (an inverter from a NAND2, NOR2 or AOI22, a NAND2 or NOR2 from an
+   AOI22). The default, nearest-first choice, which release 1.2 was made
+   with, runs out of spares beside a large change and sends its last gates
+   far away.
 #. Where the patch tool rebuilds more logic than the spares hold, write the
    change by hand at the RTL's signals, as ``flow/eco_receive_reset.py``
    does for release 1.3: keep the nets that it reads as ``(* keep *)`` wires
@@ -359,7 +367,10 @@ To take a further fix through the stage:
 The stage stops when a patch needs a kind of cell that no free spare has
 (a clock gate, say), or more cells of a kind than are free, or when it
 changes a macro input. Such a fix needs a new base layer set. A large
-change also meets a limit that the stage does not stop at: release 1.3's
-382 gates took spares up to 80 um from their logic, and 64 pins ended over
-sign-off's slew limit.
+change also meets a limit that the stage does not stop at, the spares near
+its logic. Release 1.3's 374 gates, most of them beside the receive FIFOs,
+left 64 pins over sign-off's slew limit with the nearest-first choice
+(worst 0.909 ns) and none over the aim with the annealed one (worst
+0.261 ns), and took every rx_clk spare flop and most spare gates in the
+three northern rows of groups (``make r13-spares``).
 

@@ -100,11 +100,13 @@ AOI22, 92 BUFx2, 44 BUFx4) and 12 ``rx_clk`` spare flops. So the patch is
 written where the change lies by ``flow/eco_receive_reset.py``, from the
 RTL's own signals, which the patched RTL keeps as nets. It finds them in
 release 1.2's routed netlist by their simulated values, maps the new logic
-onto the spare kinds, and checks the whole patch:
+onto the spare kinds, and checks the whole patch. Where the routed netlist
+already has the writer's header decode (``is_header``, at every port) the
+patch reads it instead of making it again, which saved 8 gates:
 
 .. code-block:: text
 
-   eco_receive_reset: gates 382 (AOI22 54, BUF 8, INV 97, NAND2 88, NOR2 135), flops 12, rewires 698
+   eco_receive_reset: gates 374 (AOI22 51, BUF 8, INV 97, NAND2 90, NOR2 128), flops 12, rewires 698
    eco_receive_reset: self-check passed, 22303 endpoints equal to the patched netlist
 
 The 12 flops are ``reset_seen``, ``cut_owed`` and ``close_owed`` of each
@@ -118,75 +120,173 @@ had taken 51 gates more (433).
 The layout
 ----------
 
-``make r13-metal`` on release 1.2's database (commit 6c70b8d with the
-changes of the two commits after it):
+Why the first layout missed slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layouts took, for each gate in turn, the nearest free spare of
+its kind to the mean place of its cells. Ports 0 and 1 have their front ends
+and FIFOs between x = 4 and 55 um along the north edge, where the two rows
+of spare groups nearest the FIFOs held 58 free gates against some 170 that
+the two ports need, and the inverters there were gone first. The later
+gates went wherever a spare of their kind was left: 11 inverters landed
+110 to 166 um from their cells, on the two southern rows of groups.
+Existing cells with weak outputs then drove those wires: a ``NOR4xp25``
+read 0.880 ns over 107 um to an AOI22, and ``OAI22`` cells of the FIFO's
+write data 0.43 to 0.67 ns over 87 to 204 um. The slew repair could not
+help there, since the buffers beside those drivers were used too.
+``signoff run signoff/csidma_1_3.toml`` on that layout ended ``SIGNOFF
+FAIL`` (28 passed; failed: record; open: electrical), with 64 pins over
+0.32 ns at SS (worst 0.909 ns at ``spare_g15_aoi22x1_1/A1``), 7 at TT and
+2 at FF; every other check passed.
+
+The spare choice now made
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_place.py`` chooses the spares of the whole change at once
+(``ECO_SPARE_PLACER=anneal``, release 1.3 only; release 1.2's stage keeps
+the nearest-first choice and still gives its final DEF, dee5ed76...):
+
+- A gate may take a larger spare that makes the same function: an inverter
+  a NAND2, NOR2 or AOI22 with joined inputs, a NAND2 an AOI22 whose second
+  pair stays on its tie low, a NOR2 an AOI22 with one input of each pair
+  on a spare tie high.
+- Each net costs its length (weighted, as before, by how little setup slack
+  its pins had), and a steep square of every micrometre beyond the reach of
+  its driver. The reach, in um at about 0.26 ns, was read from the first
+  layouts for each driver kind: 22 for ``xp25`` cells and full adders, 40
+  for ``xp5``, 55 for ``xp67``, 65 for ``x1`` cells and spare NOR2 or AOI22,
+  70 for a spare NAND2, 100 for a spare INVx2, 130 and 160 for spare BUFx2
+  and BUFx4, less 2.5 um for every pin past two loads. An existing cell's
+  net costs four times as much beyond its reach, because the slew repair
+  can still buffer a spare's long net but finds no free buffer beside the
+  FIFOs.
+- The start is each gate at the mean of its nets' pins, the gates on the
+  shortest reach placing first. Annealing then moves and swaps gates, 1.2
+  million moves, on four seeds side by side; the cheapest is kept (seed 1,
+  cost 110,120 against 122,388 to 141,517 for the others). The run repeats
+  exactly.
+
+The slew repair then buffers every net over 265 ps rather than the 290 ps
+aim: in the first layout, sign-off's extraction read the worst pin 3% above
+the flow's (0.909 against 0.880 ns).
+
+The layout made
+~~~~~~~~~~~~~~~
+
+``make r13-metal`` on release 1.2's database (commit e09df14, 8 threads):
 
 .. code-block:: text
 
-   flow: patch of 394 gates and flops, 698 pins rewired
-   flow: spare choice pass 3, mean distance to the gate's places 31.5 um
-   flow: slew round 1 buffers 75 of 96 nets over 290 ps
-   flow: slew repair done after 2 rounds, 21 nets over 290 ps left, worst 880.2 ps
-   flow: after  func_ss  setup    10.3 ps, hold     8.1 ps
-   flow: 470 spares reconnected (0 for hold, 0 for setup, 76 for slew), 855 nets routed again
+   flow: patch of 386 gates and flops, 698 pins rewired
+   eco_place: 386 gates, cost 1659511 at the start, 110120 after annealing
+   flow: slew round 1 buffers 27 of 27 nets over 265 ps
+   flow: slew repair done after 1 rounds, 0 nets over 265 ps left, worst 263.0 ps
+   flow: after  func_ss  setup    10.6 ps, hold     7.8 ps
+   flow: 413 spares reconnected (0 for hold, 0 for setup, 27 for slew), 804 nets routed again
 
-.. list-table:: Before (release 1.2) and after, flow extraction
+The 27 slew buffers went on 17 nets of the change and on 10 existing nets
+that now reach a spare: release 1.2's five ``read_tag`` nets into its spare
+gates (whose 0.318 ns is gone), the core-side reset copy, a ``NOR4xp25`` of
+port 2's drop count, and three others. Of the 115 inverters (97, and 18
+NOR2 with joined inputs in the patch), 68 sit on INVx2 spares, 14 on NAND2
+and 33 on NOR2 spares; 9 NAND2 and 7 NOR2 sit on AOI22 spares. Every gate
+is within the annealer's reach of its drivers but on 25 nets of existing
+cells, the worst being the core-side reset copy, which fans out to all four
+ports (73 um against 48), and that ``NOR4xp25`` (34 um against 22). The
+repair buffered both.
+
+.. list-table:: Before (release 1.2) and after
    :header-rows: 1
 
    * - figure
      - 1.2
-     - change
-   * - setup, func SS / FF
+     - 1.3
+   * - setup, func SS / FF, flow extraction
      - 10.2 / 55.8 ps
-     - 10.3 / 55.8 ps
-   * - hold, func SS / FF
+     - 10.6 / 56.0 ps
+   * - hold, func SS / FF, flow extraction
      - 8.3 / 9.8 ps
-     - 8.1 / 9.7 ps
-   * - worst slew, SS / FF
-     - 0.323 / 0.16 ns
-     - 0.880 / 0.367 ns
-   * - pins over the 0.29 ns aim, SS / FF
+     - 7.8 / 9.8 ps
+   * - worst slew, flow extraction, every scene
+     - 0.323 ns
+     - 0.263 ns
+   * - pins over the 0.29 ns aim, SS / FF, flow
      - 10 / 0
-     - 76 / 2
+     - 0 / 0
+   * - worst slew, sign-off, SS / FF
+     - 0.318 / 0.154 ns
+     - 0.261 / 0.154 ns
+   * - setup (outputs) and hold, sign-off
+     - 34.8 / 9.0 ps
+     - 34.8 / 9.0 ps
 
-The first layout of the change, with the 433-gate patch and slew repair
-from buffers within 15 um, read 4.1 ps of setup and 349 pins over the aim
-(worst 1.01 ns).
+The sign-off figures of 1.3 are from ``signoff run signoff/csidma_1_3.toml
+-j 8 --only electrical,slack,equiv`` on that layout (electrical 13 of 13,
+slack 36 of 36, equiv 6 of 6, worst slew at ``spare_g08_nor2x1_1/A``).
+The layouts on the way read: the nearest-first choice with the 382-gate
+patch 0.880 ns (21 nets over the aim); the annealer with reaches of 35 to
+45 um for spares and 1.5 um a load 1.046 ns (5 nets), then 0.525 ns (7)
+with the start at the nets' means; the reaches read from those layouts
+0.292 ns (1 net); 2.5 um a load 0.289 ns (0 nets).
 
-On that first layout, ``signoff run signoff/csidma_1_3.toml`` passed
-placement, size, structure, parasitics, slack (36 of 36), corners, frozen
-(3 of 3, base layers, pins and outline unchanged), design, LVS, crossings
-and grid, and failed electrical:
+Spares taken
+~~~~~~~~~~~~
+
+``make r13-spares`` (``flow/spare_usage.py``) compares the spare lists of
+release 1.2 and 1.3; it stops if a spare that 1.2 used is free in 1.3, and
+did so when given the two lists swapped ("the change freed 413 spares").
+By group, with what each group has left (tie cells are shared, so a tie
+high that now drives a pin still reads as free):
 
 .. code-block:: text
 
-   fail slew/func/SS: 262 pins over; worst spare_g06_invx2_3/A 0.9987 ns (at most 0.32), spare_g08_aoi22x1_1/A1 0.995 ns (at most 0.32)
-   fail capacitance/func/SS: 1 pins over; worst _081356_/Y 32.55 fF (at most 23.04)
+   group  taken by the change                         left free
+   g00    AOI22 1, INV 1, NAND2 1                      AOI22 1, BUFx2 2, BUFx4 1, INV 2, NAND2 1, NOR2 4, TIEHI 1, flop core_clk 2, flop ctl_clk 2
+   g01    INV 2                                        AOI22 2, BUFx2 2, BUFx4 1, NOR2 4, TIEHI 1, flop core_clk 2
+   g02    AOI22 1, NOR2 2                              AOI22 1, BUFx2 2, BUFx4 1, INV 2, NOR2 2, TIEHI 1, flop core_clk 2
+   g03    BUFx4 1                                      AOI22 2, BUFx2 2, INV 3, NAND2 4, NOR2 4, TIEHI 1, flop core_clk 2
+   g04    BUFx4 1                                      AOI22 2, BUFx2 2, INV 3, NAND2 4, NOR2 4, TIEHI 1, flop core_clk 2
+   g05    -                                            AOI22 2, BUFx2 2, BUFx4 1, NAND2 3, NOR2 3, TIEHI 1, flop core_clk 1
+   g06    -                                            BUFx2 4, BUFx4 1, INV 2, NAND2 6, NOR2 5, TIEHI 1, flop core_clk 4
+   g07    AOI22 4, BUFx4 2, INV 5, NAND2 5, NOR2 8     BUFx2 4, TIEHI 1, flop core_clk 4, flop ctl_clk 4
+   g08    AOI22 2, NOR2 4                              BUFx2 2, BUFx4 1, TIEHI 1, flop core_clk 2, flop ctl_clk 2
+   g09    AOI22 4, NOR2 8                              BUFx2 4, BUFx4 2, TIEHI 1, flop core_clk 4
+   g10    AOI22 3, BUFx4 1, INV 5, NAND2 5, NOR2 7     AOI22 1, BUFx2 4, INV 1, NAND2 3, TIEHI 1, flop core_clk 4
+   g11    BUFx4 1                                      AOI22 2, BUFx2 2, INV 2, NAND2 3, NOR2 4, TIEHI 1, flop core_clk 2
+   g12    -                                            AOI22 2, BUFx2 2, BUFx4 1, INV 2, NAND2 4, NOR2 4, TIEHI 1, flop core_clk 2
+   g13    -                                            AOI22 2, BUFx2 2, BUFx4 1, INV 3, NAND2 4, NOR2 4, TIEHI 1, flop core_clk 2
+   g14    AOI22 4, BUFx4 2, INV 4, NAND2 7, NOR2 8     BUFx2 4, TIEHI 1, flop core_clk 4, flop ctl_clk 4
+   g15    AOI22 4, BUFx4 1, NOR2 8                     BUFx2 4, BUFx4 1, TIEHI 1, flop core_clk 4, flop ctl_clk 4
+   g16    AOI22 4, BUFx4 2, NOR2 8                     BUFx2 4, TIEHI 1, flop core_clk 4
+   g17    AOI22 4, BUFx4 2, INV 6, NAND2 8, NOR2 8     BUFx2 4, TIEHI 1, flop core_clk 4
+   g18    AOI22 1, BUFx4 1, INV 1, NAND2 4, NOR2 4     AOI22 1, BUFx2 2, INV 2, TIEHI 1, flop core_clk 2
+   g19    AOI22 2, BUFx4 1, NAND2 2, NOR2 1            BUFx2 2, INV 3, NAND2 2, NOR2 3, TIEHI 1, flop core_clk 2
+   g20    AOI22 1, BUFx4 1, INV 2, NAND2 5, NOR2 6     AOI22 3, BUFx2 4, BUFx4 1, INV 4, NAND2 3, NOR2 2, TIEHI 1, flop core_clk 4
+   g21    AOI22 4, BUFx4 2, INV 6, NAND2 8, NOR2 8     BUFx2 4, TIEHI 1, flop core_clk 4, flop ctl_clk 4
+   g22    AOI22 2, BUFx4 1, NOR2 4                     BUFx2 2, TIEHI 1, flop core_clk 2, flop ctl_clk 2
+   g23    AOI22 2, BUFx4 1, NAND2 2, NOR2 4            BUFx2 2, TIEHI 1, flop core_clk 2
+   g24    AOI22 2, BUFx4 1, INV 3, NAND2 4, NOR2 4     BUFx2 2, TIEHI 1, flop core_clk 2
+   g25    AOI22 2, BUFx4 1, INV 3, NAND2 4, NOR2 4     BUFx2 2, TIEHI 1, flop core_clk 2
+   g26    AOI22 2, BUFx4 1, INV 3, NAND2 4, NOR2 4     BUFx2 2, TIEHI 1, flop core_clk 2
+   g27    AOI22 4, BUFx4 1, INV 6, NAND2 8, NOR2 8     BUFx2 4, BUFx4 1, TIEHI 1, flop core_clk 4
+   g28    AOI22 2, BUFx2 1, BUFx4 1, INV 3, NAND2 4, NOR2 4, flop rx_clk 2 BUFx2 1, TIEHI 1, flop core_clk 2, flop ctl_clk 2
+   g29    AOI22 2, BUFx2 1, BUFx4 1, INV 3, NAND2 4, NOR2 4, flop rx_clk 2 BUFx2 1, TIEHI 1, flop core_clk 2, flop ctl_clk 2
+   g30    AOI22 2, BUFx2 2, BUFx4 1, INV 3, NAND2 4, NOR2 4, flop rx_clk 2 TIEHI 1, flop core_clk 2
+   g31    AOI22 2, BUFx2 1, BUFx4 1, INV 3, NAND2 4, NOR2 4, flop rx_clk 2 BUFx2 1, TIEHI 1, flop core_clk 2
+   g32    AOI22 2, BUFx4 1, INV 3, NAND2 4, NOR2 4     BUFx2 2, TIEHI 1, flop core_clk 2
+   g33    AOI22 2, INV 3, NAND2 4, NOR2 4, flop rx_clk 2 BUFx2 2, BUFx4 1, TIEHI 1, flop core_clk 2
+   g34    AOI22 2, BUFx2 1, INV 3, NAND2 4, NOR2 4, flop rx_clk 2 BUFx2 1, BUFx4 1, TIEHI 1, flop core_clk 2
+   total  AOI22 67, BUFx2 6, BUFx4 29, INV 68, NAND2 95, NOR2 136, flop rx_clk 12
 
-On the layout kept, the same run (``signoff run signoff/csidma_1_3.toml -j
-8``, commit 6c70b8d with the two commits after it) ended::
-
-    OPEN  electrical   7 of 13 items passed, 162 s
-            fail slew/func/SS: 64 pins over; worst spare_g15_aoi22x1_1/A1 0.9089 ns (at most 0.32), spare_g20_invx2_4/A 0.666 ns (at most 0.32)
-            fail slew/func/TT: 7 pins over; worst spare_g15_aoi22x1_1/A1 0.559 ns (at most 0.32)
-            fail slew/func/FF: 2 pins over; worst spare_g15_aoi22x1_1/A1 0.3784 ns (at most 0.32)
-    PASS  equiv        6 of 6 items passed, 1556 s
-    PASS  mutants      2 of 2 items passed, 1745 s
-    ERROR record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL csidma_1_3 (not signed off): 28 passed; failed: record; open: electrical; not applicable: antenna, rebuilt, levels, faults
-
-Every other check passed, equivalence, the RTL check and the gate-level
-runs among them, so the patch is the patched RTL; capacitance is now within
-its limit. The record check fails because ``runs/signoff.csv`` has no row
-for release 1.3 yet, which is recorded once the layout passes.
-
-The change needs some 400 cells in the receive logic along the north edge,
-where the spare groups hold far fewer, so the stage placed gates on spares
-up to 80 um from their logic, and weak spares and existing cells now drive
-long wires. The slew repair buffered 75 nets, but for the 21 left it found
-neither a free buffer nor two free two-input gates within 40 um of the
-driver: the change has taken every spare there. The views check passed on
-the changed database (16 of 16, spares marked used and free).
+The 12 rx_clk spare flops were all free and all are taken, two in each of
+groups g28 to g31, g33 and g34: ``reset_seen``, ``close_owed`` and
+``cut_owed`` of port 0 (``spare_g30_flop_rx_clk_0``,
+``spare_g29_flop_rx_clk_1``, ``spare_g31_flop_rx_clk_0``), port 1
+(``spare_g28_flop_rx_clk_1``, ``spare_g28_flop_rx_clk_0``,
+``spare_g29_flop_rx_clk_0``), port 2 (``spare_g31_flop_rx_clk_1``,
+``spare_g30_flop_rx_clk_1``, ``spare_g33_flop_rx_clk_1``) and port 3
+(``spare_g34_flop_rx_clk_0``, ``spare_g33_flop_rx_clk_0``,
+``spare_g34_flop_rx_clk_1``). A later change has no rx_clk spare flop left.
 
 What is open
 ------------

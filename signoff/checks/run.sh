@@ -186,6 +186,9 @@ if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" r13-
 else
   echo "FAIL eco13/stage see $log" >> "$results"
 fi
+# One sign-off took up to 37 GB beside the checks, so release 1.3's waits
+# for release 1.1's, and when recording for release 1.2's as well
+wait $release_signoff
 if [ -n "${SIGNOFF_RECORD:-}" ]; then
   wait $change_signoff
 fi
