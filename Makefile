@@ -275,9 +275,13 @@ $(R13_DIR)/synth/$(DESIGN_TOP).v: $(R13_DIR)/applied $(FUNC_SDC) tools/synth.tcl
 $(R13_DIR)/design.json: design.json $(R13_DIR)/applied
 	sed -e 's#"rtl/#"$(R13_DIR)/rtl/#g' -e 's#"tb/#"$(R13_DIR)/tb/#g' -e 's#"tb"#"$(R13_DIR)/tb"#g' design.json > $@
 
-# Release 1.2's routed netlist and spare list
+# Release 1.2's routed netlist and spare list. Inside eco-views' own make,
+# where the views rules make these files, this rule would call eco-views
+# again without end.
+ifneq ($(VIEWS_DIR),$(ECO_DIR)/views)
 $(ECO_DIR)/views/$(DESIGN_TOP).v $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt &: $(ECO_DIR)/layout/final.gds
 	$(MAKE) --no-print-directory eco-views
+endif
 
 # The general patch tool needs about 2,900 gates for this change, four times
 # the free spares, so the patch is written where the change lies by
