@@ -15,6 +15,22 @@ csidma,setup_slack_ns,0.034885
 csidma,synth_cells,61816
 csidma,timed_endpoints,103412
 csidma,wire_length_um,560498
+csidma_1_3,bench_egress_cycles_per_write,9
+csidma_1_3,bench_overflow_events,0
+csidma_1_3,bench_write_rate_gbps,62.78
+csidma_1_3,cell_area_um2,12334.5
+csidma_1_3,core_area_um2,23051.5
+csidma_1_3,die_area_um2,24393.4
+csidma_1_3,excepted_endpoints,41916
+csidma_1_3,exceptions,29
+csidma_1_3,hold_slack_ns,0.008982
+csidma_1_3,max_delays_ns,1
+csidma_1_3,period_ns,1
+csidma_1_3,power_mw,49.4244
+csidma_1_3,setup_slack_ns,0.034767
+csidma_1_3,synth_cells,62091
+csidma_1_3,timed_endpoints,103438
+csidma_1_3,wire_length_um,588443
 csidma_eco,bench_egress_cycles_per_write,9
 csidma_eco,bench_overflow_events,0
 csidma_eco,bench_write_rate_gbps,62.78
