@@ -1,6 +1,6 @@
 diff -ruN a/tb/csidma_agents.sv b/tb/csidma_agents.sv
---- a/tb/csidma_agents.sv	2026-12-26 19:54:55.126293144 +0000
-+++ b/tb/csidma_agents.sv	2026-12-26 19:55:17.981871480 +0000
+--- a/tb/csidma_agents.sv	2026-12-27 02:52:14.566314141 +0000
++++ b/tb/csidma_agents.sv	2026-12-27 02:52:14.576574848 +0000
 @@ -33,7 +33,9 @@
      endfunction
    endclass
@@ -107,8 +107,8 @@ diff -ruN a/tb/csidma_agents.sv b/tb/csidma_agents.sv
  
      function bit between_packets();
 diff -ruN a/tb/csidma_ref.sv b/tb/csidma_ref.sv
---- a/tb/csidma_ref.sv	2026-12-26 19:54:55.126003672 +0000
-+++ b/tb/csidma_ref.sv	2026-12-26 19:55:09.916125378 +0000
+--- a/tb/csidma_ref.sv	2026-12-27 02:52:14.570277025 +0000
++++ b/tb/csidma_ref.sv	2026-12-27 02:52:14.576874665 +0000
 @@ -25,10 +25,6 @@
    localparam int STREAMS = 16;
    localparam int PORTS = 4;
@@ -400,8 +400,8 @@ diff -ruN a/tb/csidma_ref.sv b/tb/csidma_ref.sv
          if (frames[i].retired)
            continue;
 diff -ruN a/tb/csidma_scoreboard.sv b/tb/csidma_scoreboard.sv
---- a/tb/csidma_scoreboard.sv	2026-12-26 19:54:55.126340485 +0000
-+++ b/tb/csidma_scoreboard.sv	2026-12-26 19:55:12.583591197 +0000
+--- a/tb/csidma_scoreboard.sv	2026-12-27 02:52:14.566467110 +0000
++++ b/tb/csidma_scoreboard.sv	2026-12-27 02:52:14.577146571 +0000
 @@ -164,8 +164,8 @@
          return;
        end
@@ -424,8 +424,8 @@ diff -ruN a/tb/csidma_scoreboard.sv b/tb/csidma_scoreboard.sv
              exact_lines++;
            else
 diff -ruN a/tb/csidma_tb.sv b/tb/csidma_tb.sv
---- a/tb/csidma_tb.sv	2026-12-26 19:54:55.126117462 +0000
-+++ b/tb/csidma_tb.sv	2026-12-26 20:02:49.839972625 +0000
+--- a/tb/csidma_tb.sv	2026-12-27 02:52:14.570567459 +0000
++++ b/tb/csidma_tb.sv	2026-12-27 02:52:14.577289735 +0000
 @@ -135,10 +135,21 @@
      forever #(rx_period / 2.0) rx_clk = ~rx_clk;
    end
@@ -470,8 +470,8 @@ diff -ruN a/tb/csidma_tb.sv b/tb/csidma_tb.sv
    initial begin
      #1;
 diff -ruN a/tb/csidma_tb_control.svh b/tb/csidma_tb_control.svh
---- a/tb/csidma_tb_control.svh	2026-12-26 19:54:55.126386233 +0000
-+++ b/tb/csidma_tb_control.svh	2026-12-26 20:39:16.563898483 +0000
+--- a/tb/csidma_tb_control.svh	2026-12-27 02:52:14.566552076 +0000
++++ b/tb/csidma_tb_control.svh	2026-12-27 02:52:14.577429684 +0000
 @@ -261,29 +261,24 @@
    endtask
  
@@ -516,8 +516,8 @@ diff -ruN a/tb/csidma_tb_control.svh b/tb/csidma_tb_control.svh
        cameras[p].cut();
 diff -ruN a/tb/csidma_tb_receive.svh b/tb/csidma_tb_receive.svh
 --- a/tb/csidma_tb_receive.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/csidma_tb_receive.svh	2026-12-26 19:56:36.961530664 +0000
-@@ -0,0 +1,331 @@
++++ b/tb/csidma_tb_receive.svh	2026-12-27 02:52:25.069130158 +0000
+@@ -0,0 +1,335 @@
 +// Cases of the csidma testbench for receive resets, whole-packet drops and a stop after a header error
 +
 +  task automatic wait_packet_started(csi_packet packet, int timeout_ns = 40000);
@@ -566,27 +566,28 @@ diff -ruN a/tb/csidma_tb_receive.svh b/tb/csidma_tb_receive.svh
 +  // Stream 0 writes into page-aligned buffers with no posted credits at all,
 +  // so a line stalls the packer once it has filled both chunk slots of its
 +  // stream, and the later words of the port queue in the receive FIFO.
-+  // Stream 1 has a descriptor for a frame after the reset.
-+  task automatic held_credits_start();
++  // Stream 1 has a descriptor for a frame after the reset. Another port
++  // uses its own streams 0 and 1 the same way.
++  task automatic held_credits_start(int port = 0);
 +    case_fresh_start();
 +    fabric.settings.ph_allotment = 0;
 +    fabric.settings.pd_allotment = 0;
 +    power_on_reset();
-+    stream_setup(0, 3, 2048, 0, 2 * 2048);
-+    stream_setup(1, 3, 512, 0, 2 * 512);
-+    post_descriptors(0, 1, 2 * 2048, allocate(2 * 2048, 0));
-+    post_descriptors(1, 1);
-+    wait_fetched(0, 1);
-+    wait_fetched(1, 1);
++    stream_setup(4 * port, 3, 2048, 0, 2 * 2048);
++    stream_setup(4 * port + 1, 3, 512, 0, 2 * 512);
++    post_descriptors(4 * port, 1, 2 * 2048, allocate(2 * 2048, 0));
++    post_descriptors(4 * port + 1, 1);
++    wait_fetched(4 * port, 1);
++    wait_fetched(4 * port + 1, 1);
 +  endtask
 +
 +  // Credits for every chunk and record, returned as they are used, then
-+  // the held chunks leave and the FIFO drains. Port 0 sends nothing until
++  // the held chunks leave and the FIFO drains. The port sends nothing until
 +  // the block is quiet again.
-+  task automatic release_and_drain();
++  task automatic release_and_drain(int port = 0);
 +    int writes = fabric.writes;
 +    int waited = 0;
-+    model.fifo_drained(0);
++    model.fifo_drained(port);
 +    fabric.grant(8, 128, 0);
 +    while (fabric.writes == writes) begin
 +      @(negedge core_clk);
@@ -757,31 +758,34 @@ diff -ruN a/tb/csidma_tb_receive.svh b/tb/csidma_tb_receive.svh
 +  // A line cut by the full FIFO and four packets dropped whole behind it, a
 +  // frame end among them, then a quiet port. The block is quiet 65 core
 +  // cycles after the last write of the line, which leaves egress after the
-+  // FIFO has drained, so PORT0_OVERFLOWS must hold all five by then.
++  // FIFO has drained, so PORTp_OVERFLOWS must hold all five by then. Each
++  // port in turn, since each front end has its own count logic.
 +  task automatic case_drops_quiet();
 +    csi_packet packet;
 +
-+    held_credits_start();
-+    void'(send(0, 0, DT_FRAME_START, 60));
-+    packet = send(0, 0, DT_RAW8, 1024);
-+    wait_packet_started(packet);
-+    model.line_overflow(packet, -1);
-+    wait_packet_sent(packet);
-+    model.fifo_held_full(0);
-+    void'(send(0, 1, DT_LINE_START, 0));
-+    void'(send(0, 1, DT_FRAME_START, 61));
-+    void'(send(0, 2, DT_LINE_END, 0));
-+    void'(send(0, 0, DT_FRAME_END, 60));
-+    wait_cameras();
-+    wait_ns(200);
-+    release_and_drain();
-+    reg_check(12'h02C);
-+    reg_check(12'h010);
++    for (int port = 0; port < 4; port++) begin
++      held_credits_start(port);
++      void'(send(port, 0, DT_FRAME_START, 60));
++      packet = send(port, 0, DT_RAW8, 1024);
++      wait_packet_started(packet);
++      model.line_overflow(packet, -1);
++      wait_packet_sent(packet);
++      model.fifo_held_full(port);
++      void'(send(port, 1, DT_LINE_START, 0));
++      void'(send(port, 1, DT_FRAME_START, 61));
++      void'(send(port, 2, DT_LINE_END, 0));
++      void'(send(port, 0, DT_FRAME_END, 60));
++      wait_cameras();
++      wait_ns(200);
++      release_and_drain(port);
++      reg_check(12'h02C + 12'h010 * port);
++      reg_check(12'h010);
 +
-+    // The frame stays open until its next frame end
-+    void'(send(0, 0, DT_FRAME_END, 60));
-+    wait_quiet();
-+    check_registers(0);
++      // The frame stays open until its next frame end
++      void'(send(port, 0, DT_FRAME_END, 60));
++      wait_quiet();
++      check_registers(0);
++    end
 +  endtask
 +
 +  // Frame start, a line, a line start with a double-bit header error, a
@@ -850,8 +854,8 @@ diff -ruN a/tb/csidma_tb_receive.svh b/tb/csidma_tb_receive.svh
 +    end
 +  endtask
 diff -ruN a/tb/csidma_tb_restart.svh b/tb/csidma_tb_restart.svh
---- a/tb/csidma_tb_restart.svh	2026-12-26 19:54:55.126166144 +0000
-+++ b/tb/csidma_tb_restart.svh	2026-12-26 19:56:17.763450164 +0000
+--- a/tb/csidma_tb_restart.svh	2026-12-27 02:52:14.570791573 +0000
++++ b/tb/csidma_tb_restart.svh	2026-12-27 02:52:14.577728379 +0000
 @@ -572,6 +572,11 @@
        case_restart_chunk();
        case_end();
@@ -865,8 +869,8 @@ diff -ruN a/tb/csidma_tb_restart.svh b/tb/csidma_tb_restart.svh
  
    task automatic test_reset_core();
 diff -ruN a/tb/csidma_tb_tests.svh b/tb/csidma_tb_tests.svh
---- a/tb/csidma_tb_tests.svh	2026-12-26 19:54:55.126227165 +0000
-+++ b/tb/csidma_tb_tests.svh	2026-12-26 19:55:28.727941125 +0000
+--- a/tb/csidma_tb_tests.svh	2026-12-27 02:52:14.571003880 +0000
++++ b/tb/csidma_tb_tests.svh	2026-12-27 02:52:14.577944822 +0000
 @@ -671,7 +671,7 @@
  
    // rx_rst_n alone in mid-line, at several offsets from the rx_clk edge
