@@ -221,8 +221,8 @@ and the reset and clock logic. It found one serious fault and three minor
 ones, each shown by a probe run in a scratch copy of the testbench, and one
 point by reading alone. The fixes for R16 to R19 are patches in ``eco/`` for release 1.3, a
 metal-only change on release 1.2. Each case named below fails on release 1.2
-and passes on the patched RTL (run record Release 1.3, in ``runs/``); the
-change's layout is not yet signed off.
+and passes on the patched RTL (run record Release 1.3, in ``runs/``), and
+release 1.3 is signed off with them.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ change's layout is not yet signed off.
      - Same traffic as R16 without the reset. Once the FIFO drains and the camera goes quiet, ``PORT0_OVERFLOWS`` reads 1 against 5, since a count of whole-packet drops travelled only inside the next written header.
      - minor
      - A pending count is written as a short entry of its own once the FIFO has two free entries and no long packet open in it. The lane counts it and ignores it otherwise.
-     - ``overflow`` case ``drops_quiet``
+     - ``overflow`` case ``drops_quiet``, on each port in turn
    * - R19
      - Frame start, a 256-byte line, a line start with a double-bit header error, a second line, then ``CTRL``\ =0. The STOPPED record's flags read 0x40 against 0x42, because the stop close was built with ``STOPPED`` alone.
      - minor

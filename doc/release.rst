@@ -1,6 +1,130 @@
 csidma releases
 ===============
 
+Version 1.3
+-----------
+
+Version 1.3 of csidma is commit c0cf318. It is release 1.2 with a
+second metal-only change, which fixes the four receive-path faults R16 to
+R19 (known issues of 1.0 to 1.2, below). Release 1.1's frozen RTL,
+testbench and scripts and release 1.2's patches are untouched: make applies
+1.2's patches, then ``eco/receive_reset_rtl.patch``,
+``eco/receive_reset_tb.patch`` and ``eco/stray_sweep_tb.patch`` to copies,
+writes the change against release 1.2's routed netlist with
+``flow/eco_receive_reset.py``, and makes it from the spares that 1.2 left
+free, on 1.2's final database (``make r13-metal``). Nothing in the base
+layers, pins or outline changes. ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout builds 1.1, 1.2 and 1.3 and signs off each;
+``signoff/csidma_1_3.toml`` holds the same limits and a ``[frozen]`` table
+against 1.2's final DEF. The release run on a clean checkout of
+c0cf318 ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    checks: 354 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. The figures were compared with
+``runs/signoff.csv``, which ``make signoff SIGNOFF_RECORD=1`` on a clean
+checkout of commit 0bf729a had written from the same three final DEFs
+(release 1.3's is c55b1542...). The run record Release 1.3, in ``runs/``,
+has the cases, the change, the layout and the figures.
+
+What changed
+~~~~~~~~~~~~
+
+- A receive reset alone keeps what the receive FIFO holds. The front end
+  notes in the reset's first cycle whether a long packet was open, and
+  writes its end with the cut flag and then the close marker behind the
+  entries it had received, so that the core side delivers them in order
+  before the close (interface specification, section Resets, which now
+  gives the exact word at which ``rx_rst_n`` takes effect).
+- The pending drop count outlasts a receive reset and rides in the marker,
+  and a count with no header to carry it is written as a count-only entry
+  once the FIFO has room outside a long packet, so ``PORTp_OVERFLOWS``
+  counts a drop within 64 ``core_clk`` cycles after the entries ahead of it
+  have left the FIFO.
+- A stop close carries ``ECC`` when the stopped frame had a double-bit
+  header error.
+- The change took 374 spare gates, 12 spare flops (all on ``rx_clk``, every
+  one that was free) and 27 spare buffers for slew, and routed 804 nets
+  again. The spares were chosen for the whole change at once
+  (``flow/eco_place.py``), because the nearest-first choice ran out of
+  spares beside the receive FIFOs and left 64 pins over the slew limit.
+  The worst slew at SS fell from 0.318 to 0.261 ns, inside the 0.29 ns
+  aim again. At sign-off the worst output setup went from 34.8 to 34.8 ps
+  (34.834 to 34.767), the worst register setup from 44.5 to 44.1 ps, hold
+  at FF stayed 9.0 ps, wire length grew by 4.1% and power by 0.04 mW.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make r13-views`` writes the views of 1.3 from the changed database into
+``build/flow/eco_1_3/views``, under the names of 1.1's set below:
+``csidma.gds``, ``csidma.lef``, ``csidma_ss.lib``, ``csidma_ff.lib``,
+``csidma.v``, ``csidma_scan.txt``, ``csidma_spares.txt``, ``csidma.spef``,
+``csidma_func.sdc`` and ``csidma_shift.sdc``. The release run's views
+check passed on them. The abstract, pins and scan chains equal 1.2's. The
+spare cell file is renewed: 518 spares used, 619 free, and ``make
+r13-spares`` lists by group what 1.3 took and what is left.
+
+Known issues of 1.0 to 1.2, fixed in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second review of the released RTL found these in the receive path (design
+review, R16 to R19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - register sequence that avoids it
+   * - ``rx_rst_n`` while a receive FIFO holds entries (R16)
+     - up to eight entries are lost: the rest of a cut line, its overflow end
+       (``OVERFLOW`` missing from the record), or a frame end, so that a
+       finished frame is closed with ``RX_RESET``; with no backlog the last
+       entry written can be lost
+     - none by registers; assert ``rx_rst_n`` only while the port's camera is
+       stopped and, after its last frame end, posted credits have flowed for
+       at least 1 us, so that the FIFO has drained
+   * - ``rx_rst_n`` after packets were dropped whole (R17)
+     - the drops are never counted in ``PORTp_OVERFLOWS`` and raise no
+       receive-error interrupt
+     - none
+   * - packets dropped whole, then a quiet port (R18)
+     - ``PORTp_OVERFLOWS`` counts them only when the port writes its next
+       packet header
+     - read ``PORTp_OVERFLOWS`` after the port's next frame start
+   * - a stop (``CTRL`` = 0) after a double-bit header error in the open
+       frame (R19)
+     - the STOPPED record's flags lack ``ECC`` (0x40 for 0x42)
+     - none; ``PORTp_ECC_DROPPED`` counts the error
+
+Open and thin in 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+- The 12 new flops (``reset_seen``, ``cut_owed`` and ``close_owed`` of each
+  port) are spare flops, off the scan chains: scan tests neither their
+  stuck-at faults nor the logic between them and the scanned flops.
+- No ``rx_clk`` spare flop is left, and the three northern rows of spare
+  groups have only buffers and flops of the other domains left, so a
+  further change in the receive front ends needs new base layers.
+- The bank write arbiter can lose age order at three packers when a packer
+  asks again in the cycle after its grant (R20); the buffer's write stage
+  never does so, and ``PACKERS`` = 3 is not built.
+- A control mutant of the descriptor engine (the enter condition of the
+  completion entry for tag 27, inverted) survived the testbench. It
+  shows only when the read on tag 27 comes back in two or more pieces
+  before the next read is issued, and in the ``completions`` run that read
+  came back in one; a run with a split completion on that tag is still to
+  be written.
+- The rest of 1.2's list below stands, but its slew item: release 1.3's
+  stage repairs slew, and 1.2's 0.318 ns pin now reads within the aim.
+
 Version 1.2
 -----------
 
@@ -96,41 +220,6 @@ Open and thin in 1.2
   is worked out again together with 1.2's patch, and may take other spares.
 - The rest of 1.1's list below stands, apart from its first item: the stage
   now repairs setup too.
-
-Known issues of 1.0 to 1.2, found after release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A second review of the released RTL found these in the receive path (design
-review, R16 to R19). Their fix is the metal-only change of release 1.3, whose
-RTL and testbench patches are in ``eco/`` and whose layout is not yet signed
-off (run record Release 1.3, in ``runs/``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - issue
-     - what is seen
-     - register sequence that avoids it
-   * - ``rx_rst_n`` while a receive FIFO holds entries (R16)
-     - up to eight entries are lost: the rest of a cut line, its overflow end
-       (``OVERFLOW`` missing from the record), or a frame end, so that a
-       finished frame is closed with ``RX_RESET``; with no backlog the last
-       entry written can be lost
-     - none by registers; assert ``rx_rst_n`` only while the port's camera is
-       stopped and, after its last frame end, posted credits have flowed for
-       at least 1 us, so that the FIFO has drained
-   * - ``rx_rst_n`` after packets were dropped whole (R17)
-     - the drops are never counted in ``PORTp_OVERFLOWS`` and raise no
-       receive-error interrupt
-     - none
-   * - packets dropped whole, then a quiet port (R18)
-     - ``PORTp_OVERFLOWS`` counts them only when the port writes its next
-       packet header
-     - read ``PORTp_OVERFLOWS`` after the port's next frame start
-   * - a stop (``CTRL`` = 0) after a double-bit header error in the open
-       frame (R19)
-     - the STOPPED record's flags lack ``ECC`` (0x40 for 0x42)
-     - none; ``PORTp_ECC_DROPPED`` counts the error
 
 Version 1.1
 -----------

@@ -283,6 +283,46 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - not kept
+   * - release 1.3 change, 382 gates, nearest-first spares
+     - 6c70b8d and the two after
+     - patched
+     - GDS; sign-off: 28 passed, electrical open (64 pins over 0.32 ns slew)
+     - 10.3 (flow)
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 12,334.5
+   * - release 1.3 change, 374 gates, annealed spares, slew repair to 265 ps
+     - e09df14
+     - patched
+     - GDS; sign-off electrical, slack and equiv passed (worst slew 0.261 ns)
+     - 10.6 (flow)
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 12,334.5
+   * - release 1.3, record run
+     - 0bf729a
+     - patched
+     - GDS, SIGNOFF PASS with --record for 1.1, 1.2 and 1.3
+     - 34.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
+   * - release 1.3, release run
+     - c0cf318
+     - patched
+     - GDS, SIGNOFF PASS with --release for 1.1, 1.2 and 1.3
+     - 34.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,334.5
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -305,8 +345,8 @@ Records
 - ``eco_rehearsal.rst``: the metal-only change stage, rehearsed on the 1.1
   database.
 - ``release_1_3.rst``: the receive reset fixes of release 1.3, their cases
-  on release 1.2, the patch written at the RTL's signals, and the layout
-  change that meets timing but not the slew limit.
+  on release 1.2, the patch written at the RTL's signals, the spare choice
+  that brought slew back within the aim, and the record and release runs.
 - ``release_1_2.rst``: the stop and restart fixes of release 1.2, made
   from the spare cells, the stage's trials on the way, and the record and
   release runs.

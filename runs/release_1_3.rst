@@ -1,16 +1,18 @@
 Release 1.3: receive reset fixes as a metal-only change on release 1.2
-=====================================================================
+======================================================================
 
 A second review of release 1.2's RTL found four faults in the receive path
 (design review, R16 to R19): a receive reset threw away what the receive
 FIFO held, it cleared the pending drop count, a drop count waited for the
 port's next header, and a stop close lost ``ECC``. Release 1.3 fixes them
-as a metal-only change on release 1.2's routed database. The RTL and
-testbench changes are done and pass every run; the layout change meets
-timing but not sign-off's slew limit, so release 1.3 is not yet made. All
-runs below were made on 2026-12-26 in a work build of the commits named,
-with release 1.1 and 1.2 built as in their release runs (1.2's final DEF
-dee5ed76... again).
+as a metal-only change on release 1.2's routed database. The first layouts
+met timing but not sign-off's slew limit; a spare choice made for the whole
+change at once brought every pin back within the flow's aim, and release
+1.3 was signed off by the release run at the end of this record. The runs
+were made on 2026-12-26 and 27 in work builds of the commits named, with
+releases 1.1 and 1.2 built as in their release runs (1.2's final DEF
+dee5ed76... again), and in clean checkouts for the record and release
+runs.
 
 Cases
 -----
@@ -26,7 +28,7 @@ the fault that it aims at:
    CASE rx_backlog FAIL 20 errors, first: status record of frame 3 of stream 0 ...: flags 0x20, expected 0x00 (free 0x00)
    CASE rx_backlog_cut FAIL 7 errors, first: write at 0x200005200 of 104 bytes in line 0 of frame 1 of stream 0 ... should end at line offset 644
    CASE rx_drops FAIL 9 errors, first: write at 0x200005200 of 104 bytes in line 0 of frame 1 of stream 0 ... should end at line offset 644
-   CASE drops_quiet FAIL 1 errors, first: register 0x02c reads 1, expected 5
+   CASE drops_quiet FAIL 4 errors, first: register 0x02c reads 1, expected 5
    CASE stop_ecc FAIL 1 errors, first: status record of frame 0 of stream 0 ...: flags 0x40, expected 0x42 (free 0x00)
    receive_cases: 0 of 7 cases passed
 
@@ -35,6 +37,11 @@ of the testbench; ``signoff run signoff/csidma_1_3.toml --only
 lock,design,bench,coverage`` gave bench 16 of 16 and coverage 3 of 3, with
 0 overflow events, 62.78 Gb/s and 9 cycles a write as before. On release
 1.2 the full testbench fails ``reset_rx``, ``overflow`` and ``stream_stop``.
+
+``drops_quiet`` first ran on port 0 alone. The mutants of the record run
+(below) left one in port 1's front end alive, so the case now runs on each
+port in turn (commit c0cf318; on release 1.2 it fails on all four ports,
+as above).
 
 The model no longer allows a window around ``rx_rst_n``: a word taken by a
 port at the edge before the one that first samples ``rx_rst_n`` low is
@@ -288,19 +295,65 @@ groups g28 to g31, g33 and g34: ``reset_seen``, ``close_owed`` and
 (``spare_g34_flop_rx_clk_0``, ``spare_g33_flop_rx_clk_0``,
 ``spare_g34_flop_rx_clk_1``). A later change has no rx_clk spare flop left.
 
+Record and release runs
+-----------------------
+
+The first ``make signoff SIGNOFF_RECORD=1``, on a clean checkout of commit
+ce0e3d0, signed off release 1.1 and then found no ``design.json`` for
+release 1.2: in a clean build, ``make eco-views`` ran its view rules with
+release 1.2's views folder, where the rule that release 1.3's patch needs
+for 1.2's netlist and spare list called ``eco-views`` again without end.
+The work builds had never made those files from scratch. Commit 0bf729a
+leaves that rule out of the views make, and the record run on a clean
+checkout of it passed in 80.6 minutes::
+
+    SIGNOFF PASS csidma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csidma_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csidma_1_3: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    checks: 354 passed, 0 failed, 0 pending
+
+It wrote release 1.3's 16 rows of ``runs/signoff.csv`` (1.1's and 1.2's
+rows came out unchanged) from release 1.3's final DEF, c55b1542..., the
+same as the work build's, so the stage repeats exactly on 8 threads. The
+lock check is not applicable outside the project's own tree; the release
+run below compared the locked limits. Peak memory was 36.7 GB, with release
+1.1's sign-off and the own checks beside it, so ``make signoff`` now starts
+release 1.3's sign-off only after release 1.1's.
+
+Its mutants left one control mutant of the new logic alive, in port 1's
+front end (``in_packet`` held at 1 in the count-only entry's condition):
+``drops_quiet`` ran on port 0 alone. Commit c0cf318 runs it on each port;
+in a scratch copy with the mutant on port 1 only it fails ("register
+0x03c reads 1, expected 5"), and ``signoff run signoff/csidma_1_3.toml
+--only bench,mutants`` then gave bench 16 of 16 and mutants 26 of 30 and
+18 of 20. The other new survivor, the completion entry of tag 27 written
+without ``enter_valid``, is not a weakness of the receive change; the
+specification (Verification) gives its cause, and no run for it was written.
+
+The release run, ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
+c0cf318, took 66.4 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    checks: 354 passed, 0 failed, 0 pending
+
 What is open
 ------------
 
-Release 1.3 is not signed off, and neither a record nor a release run was
-made. ``make signoff``, which now builds and signs off release 1.3 after 1.1
-and 1.2, was not run end to end with it; its parts were run one by one as
-above. The misses stand in ``signoff/pending``. The next steps:
-
-- A smaller patch near the FIFOs: the 17 entry bits that a marker or count
-  entry lays over cost two gates each per port; the count fields can share
-  one mux level with the header's, which already carries the count.
-- A spare choice that bounds each new wire's length, rather than the mean
-  distance, and that keeps a chain of new gates in one group.
-- Slew repair from two-input spares with their inputs joined where no
-  buffer is near, and a repair of the existing drivers that now reach far
-  spares.
+- The new flops are spare flops off the scan chains, so scan tests neither
+  their stuck-at faults nor the logic between them and scanned flops.
+- No rx_clk spare flop is left, and the groups beside the receive logic
+  hold only buffers and flops of other domains: a further change there
+  needs new base layers.
+- The reaches of ``flow/eco_place.py`` were read from this change's
+  layouts only, and its slew repair aims 25 ps under the flow's aim because
+  sign-off read one pin 3% higher; another change should check both on its
+  own first layout.
+- The spare list reads a tie high that now drives pins as free, since the
+  tie cell is shared by the group.
+- The tag 27 mutant above, and the earlier items of releases 1.0 to 1.2
+  (README, Open or thin).

@@ -14,46 +14,48 @@ cell list that the build derives from the installed kit.
 
 The picture is the routed block of release 1.1, with the cells coloured by
 unit, the spare cell groups in black and the routing hidden (`make picture`).
-Release 1.2 changes only metal and the connections of 105 spare cells.
+Releases 1.2 and 1.3 change only metal and the connections of 105 and 413
+spare cells.
 
-## Release 1.2 and its results
+## Release 1.3 and its results
 
-Version 1.2 is commit 5439f0a. It is release 1.1 (commit 471afc0) with a
-metal-only change that fixes three faults found by a review of 1.1's RTL:
-`ENABLE` set again before a stop has drained, inside a line or while the
-stopped frame's record waits, and a stray completion for the tag of a read
-that waits for a credit. The RTL and testbench changes are patches in
-eco/, applied to copies; release 1.1's RTL, scripts and layout are
-untouched, and both releases stay buildable. `make signoff
-SIGNOFF_RELEASE=1` from a clean checkout of that commit signed off both
-under the release bars, with an empty signoff/pending, and all of the
-project's own checks passed (run record Release 1.2 in runs/, release notes
-in [doc/release.rst](doc/release.rst)):
+Version 1.3 is commit c0cf318. It is release 1.2 (commit 5439f0a) with a
+second metal-only change, which fixes four receive-path faults found by a
+review of 1.2's RTL (design review R16 to R19): a receive reset threw away
+what the receive FIFO held and the pending drop count, a drop count waited
+for the port's next header, and a stop close lost `ECC`. The RTL and
+testbench changes are patches in eco/, applied after release 1.2's to
+copies; the frozen RTL, scripts and layouts of 1.1 and 1.2 are untouched,
+and all three releases stay buildable. `make signoff SIGNOFF_RELEASE=1` from
+a clean checkout of that commit signed off all three under the release
+bars, with an empty signoff/pending, and all of the project's own checks
+passed (run record Release 1.3 in runs/, release notes in
+[doc/release.rst](doc/release.rst)):
 
+    PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    checks: 354 passed, 0 failed, 0 pending
 
-Release 1.3, a second metal-only change that fixes four receive-path faults
-found by a review of 1.2's RTL (design review R16 to R19), is under way and
-not signed off; release 1.2 remains the signed-off design (see Open below and
-the run record Release 1.3 in runs/).
-
-Every figure below is release 1.2's from that run unless its row names
+Every figure below is release 1.3's from that run unless its row names
 another. The figures that it compared with runs/signoff.csv were recorded
-by `make signoff SIGNOFF_RECORD=1` on a clean checkout of commit 34edf30.
-Commits after 5439f0a change documents only.
+by `make signoff SIGNOFF_RECORD=1` on a clean checkout of commit 0bf729a
+from the same final DEFs. Commits after c0cf318 change documents only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 34.8 / 71.3 ps (outputs), 44.5 / 300.5 ps (registers) | sign-off slack |
-| setup slack, shift SS / FF | at least 0 | 469.1 / 740.9 ps | sign-off slack |
-| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 31.5 / 9.0 ps | sign-off slack |
-| hold slack, shift SS / FF | at least 0 | 31.5 / 9.0 ps | sign-off slack |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 34.8 / 71.1 ps (outputs), 44.1 / 302.9 ps (registers) | sign-off slack |
+| setup slack, shift SS / FF | at least 0 | 468.6 / 741.3 ps | sign-off slack |
+| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 31.6 / 9.0 ps | sign-off slack |
+| hold slack, shift SS / FF | at least 0 | 31.6 / 9.0 ps | sign-off slack |
 | input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, met in the slack above | sign-off slack and sdc |
-| core_clk insertion | at most 350 ps | 238.4 to 275.5 ps (SS) | own clock check |
-| ctl_clk insertion | at most 420 ps | 293.1 to 320.0 ps (SS) | own clock check |
-| skew per domain, core / control / receive | at most 80 ps | 37.0 / 26.9 / 9.0 ps (SS) | own clock check |
-| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.318 ns (SS) at a spare gate's input, aim not kept there (1.1: 0.260 ns); 0.154 ns (FF); both modes | sign-off electrical |
+| core_clk insertion | at most 350 ps | 238.8 to 275.6 ps (SS) | own clock check |
+| ctl_clk insertion | at most 420 ps | 293.6 to 320.3 ps (SS) | own clock check |
+| skew per domain, core / control / receive | at most 80 ps | 36.8 / 26.7 / 8.6 ps (SS) | own clock check |
+| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.261 ns (SS), 0.185 ns (TT), 0.154 ns (FF), both modes; aim kept (1.2: 0.318 ns at SS) | sign-off electrical, own slew check |
 | SLVT share of instances | at most 35% | 2.8% (2,273 of 80,806) | own check |
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
 | starting utilization, outline | 54%, fixed at RTL freeze | 53.99%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
@@ -64,13 +66,12 @@ Commits after 5439f0a change documents only.
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
 | ready to header | at most 9 cycles | 5 cycles (unit bench, three seeds), assertion in egress | own check egress/ready_to_header |
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
-| cells | about 48,000 planned | 61,816 after synthesis of the frozen RTL (61,916 for the patched RTL, synthesized only to work out the change), 61,792 at sign-off (buffers and ties aside) | sign-off size |
-| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um; 105 used by release 1.2 | own check views/spares |
-| decap | count and capacitance reported | 919 DECAPx2, 1.06 pF at TT, 0.93 pF at SS (kit netlists in ngspice) | make decap-report |
-| release 1.2, metal-only | base layers, pins and outline unchanged; every check passes on the changed design | sign-off frozen: 0 cells added, moved or resized; 102 spare gates, 1 spare flop and 2 spare buffers, 254 nets routed again; the six new cases pass, five of them fail on 1.1 | sign-off, own checks eco/ |
-| coverage | 90% of lines and branches | 98.9% lines, 98.9% branches (patched RTL) | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20; the five survivors are listed below | sign-off mutants |
-| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from the changed database by `make eco-views` in the release run, with the spare cell file, checked by own script | own check views |
+| cells | about 48,000 planned | 61,816 after synthesis of the frozen RTL (62,091 for release 1.3's patched RTL, synthesized only to work out the change), 61,983 at sign-off (buffers and ties aside) | sign-off size |
+| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um; 105 used by release 1.2 and 413 by 1.3, 619 free | own check views/spares, `make r13-spares` |
+| release 1.3, metal-only | base layers, pins and outline unchanged; every check passes on the changed design | sign-off frozen: 0 cells added, moved or resized; 374 spare gates, 12 spare flops and 27 spare buffers, 804 nets routed again; the seven new cases pass, all fail on 1.2 | sign-off, own checks eco13/ |
+| coverage | 90% of lines and branches | 99.1% lines, 99.0% branches (release 1.3's patched RTL) | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (release 1.3's draw); six survivors, listed below | sign-off mutants |
+| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from release 1.3's database by `make r13-views` in the release run, with the spare cell file, checked by own script | own check views |
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
@@ -91,51 +92,40 @@ Closed:
   synthesis, floorplan, power grid, scan (40 chains), placement, spare
   cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
   views, all from `make`.
-- Release 1.0 (commit 8c261c4), release 1.1 (commit 471afc0) and release
-  1.2 (commit 5439f0a), each signed off in both modes at SS and FF with
-  runs/signoff.csv recorded, and the hand-off sets of
-  [doc/release.rst](doc/release.rst).
+- Release 1.0 (commit 8c261c4), release 1.1 (commit 471afc0), release
+  1.2 (commit 5439f0a) and release 1.3 (commit c0cf318), each signed off
+  in both modes at SS and FF with runs/signoff.csv recorded, and the
+  hand-off sets of [doc/release.rst](doc/release.rst).
 - Release 1.2's fixes of the three faults of the review of 1.1's RTL
   (design review R13 to R15), with six testbench cases, made as a
   metal-only change from the spare cells with hold and setup repair from
   spare buffers, and signed off with its own configuration.
-- Release 1.3's RTL and testbench patches (eco/receive_reset_rtl.patch,
-  eco/receive_reset_tb.patch, eco/stray_sweep_tb.patch): the receive FIFO
-  keeps what it holds through a receive reset, drop counts survive it and
-  reach `PORTp_OVERFLOWS` without a further header, and a stop close
-  carries `ECC`. The reference model holds the exact word at which
-  `rx_rst_n` takes effect. The seven new cases fail on release 1.2 and pass
-  on the patched RTL, as do the 12 runs (sign-off bench 16 of 16, coverage
-  passed, on the patched sources). The completions run now fails on release
-  1.1 (R15). The bank write arbiter's age order at three packers is stated
-  in the specification from its unit bench (R20).
+- Release 1.3's fixes of the four faults of the review of 1.2's RTL
+  (design review R16 to R19): the receive FIFO keeps what it holds through
+  a receive reset, drop counts survive it and reach `PORTp_OVERFLOWS`
+  without a further header, and a stop close carries `ECC`. The reference
+  model holds the exact word at which `rx_rst_n` takes effect. The seven
+  new cases fail on release 1.2 and pass on 1.3; the completions run now
+  fails on release 1.1 (R15); the bank write arbiter's age order at three
+  packers is stated in the specification from its unit bench (R20). The
+  change is written at the RTL's signals (flow/eco_receive_reset.py, 374
+  gates and 12 flops, equal to the patched netlist), its spares are chosen
+  for the whole change at once on wire length and drive reach
+  (flow/eco_place.py), and slew is repaired from spare buffers, all on
+  release 1.2's routed database (run record Release 1.3).
 - CI: `bash .ci/run` passed on a clean clone of commit 55ee46c (18 steps,
   1,140 s of steps, the three new ones on release 1.3's patched sources); later commits
   change documents only.
 
 Open or thin:
 
-- Release 1.3's layout is not signed off. The general patch tool needed
-  2,818 to 2,986 gates for the change against 632 free spare gates; the
-  change written at the RTL's signals (flow/eco_receive_reset.py) takes 382
-  gates and all 12 rx_clk spare flops and equals the patched netlist. Made
-  on release 1.2's database, it meets setup and hold (sign-off slack 36 of
-  36, frozen 3 of 3), but its gates sit on spares up to 80 um from their
-  logic, and 64 pins are over sign-off's 0.32 ns slew limit at SS (worst
-  0.909 ns), so sign-off's electrical check fails; 76 pins are over the
-  0.29 ns aim. Every other sign-off check passed on it, equivalence, the
-  RTL check, gate-level runs and mutants among them ("SIGNOFF FAIL
-  csidma_1_3: 28 passed; failed: record; open: electrical", the record
-  check for want of a recorded row). These stand in signoff/pending. The next steps are fewer
-  gates near the FIFOs, a spare choice that bounds each wire's length, and
-  a repair of the existing drivers that now reach far spares. No record or
-  release run of 1.3 was made.
-- Slew: one input of a spare AOI22 that release 1.2 uses reads 0.318 ns at
-  SS, inside sign-off's 0.32 ns but over the 0.29 ns aim that 1.1 kept
-  (0.260 ns). Release 1.2's stage repairs setup and hold, not slew; the
-  stage of release 1.3 repairs slew too.
+- Release 1.3 took every rx_clk spare flop and nearly every spare gate in
+  the three northern rows of groups, beside the receive logic (`make
+  r13-spares`). A further change there needs new base layers.
 - The spare flops are off the scan chains, so release 1.2's stray-completion
-  register is not scanned.
+  register and release 1.3's 12 receive flops (`reset_seen`, `cut_owed`,
+  `close_owed` of each port) are not scanned: scan tests neither their
+  stuck-at faults nor the paths through them.
 - A stray completion whose header arrives in the very cycle that egress
   takes a read is still taken as that read's data (interface
   specification, Where requests meet). Only a faulty fabric sends one.
@@ -145,16 +135,21 @@ Open or thin:
   cells, because the lane channels have no free sites. The decap's
   capacitance rests on the kit's cell netlists, extracted at typical
   conditions only.
-- Mutants: 26 of 30 over all modules and 19 of 20 in control logic are
-  caught, above both bars. Five survive, none of which a run could show at
-  a port. The receive reset's core-side select held at 1 is proved
-  invisible outside test mode (`make mutant-proofs`). For the other four
-  (a counter's reset in `csr_event_counter`, a frame-number gate in
+- Mutants: release 1.2's draw catches 26 of 30 over all modules and 19 of
+  20 in control logic, release 1.3's 26 of 30 and 18 of 20, above both
+  bars. Release 1.2's five survivors, none of which a run could show at a
+  port: the receive reset's core-side select held at 1, proved invisible
+  outside test mode (`make mutant-proofs`, not run again on 1.3's RTL), and
+  four that the equivalence checker could not decide within its budget (a
+  counter's reset in `csr_event_counter`, a frame-number gate in
   `csi_packer_lane`, the dword 7 placement in `csi_beat_builder` and the
-  buffer's entry state in `wcb_front`) the equivalence checker found no
-  proof within its budget, so they stand as undecided. The csidma
-  specification (section Verification) gives the reason each is believed
-  invisible.
+  buffer's entry state in `wcb_front`). Release 1.3's draw has the same
+  five and one more in control, the completion entry of tag 27 written
+  without `enter_valid`, which shows only when the read on tag 27 comes
+  back in two or more pieces before the next read is issued; in the
+  completions run it comes back in one (a probe printed its steps), and the
+  run that would show it is not written. The csidma specification
+  (section Verification) gives the reason each is believed invisible.
 - Thin margins: hold at FF is 9.0 ps in both modes, after 1,598 hold cells
   from the ECO stage.
 - Every figure that touches an SRAM macro is an estimate (typical-only
@@ -185,7 +180,7 @@ Open or thin:
 | [doc/spec.rst](doc/spec.rst) | the specification: units, memories, clocks, timing decisions, floorplan, power and scan plans |
 | [doc/interface.rst](doc/interface.rst) | ports, packet and header formats, descriptors, registers, resets, and the outcome where requests meet |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, scan test protocol and the hand-off views |
-| [doc/release.rst](doc/release.rst) | releases 1.0, 1.1 and 1.2: their contents, the runs that signed them off, known issues with the register sequences that avoid them, and what stays open; release 1.3 is not yet made |
+| [doc/release.rst](doc/release.rst) | releases 1.0, 1.1, 1.2 and 1.3: their contents, the runs that signed them off, known issues with the register sequences that avoid them, and what stays open |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/descriptor_fetch.rst](doc/descriptor_fetch.rst) | the model checks of the descriptor fetch protocol and pipeline |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
@@ -213,16 +208,19 @@ default `BUILD`.
 | `make eco-metal eco-views` | release 1.2: the metal-only change of release 1.1's routed database from the patches in eco/ (`ECO_PATCH`, `ECO_BENCH_PATCH`), and the hand-off views of the changed database |
 | `make eco-cases`, `make eco-signoff` | release 1.2's stop and restart cases, each run alone on the patched RTL, and its full sign-off (`signoff/csidma_eco.toml`) |
 | `make eco-hold-test`, `make eco-setup-test` | the metal-only stage's hold and setup repairs seen to act, at raised margins |
-| `make r13-metal r13-views`, `make r13-cases`, `make r13-signoff` | release 1.3 (not signed off): the metal-only change of release 1.2's routed database from release 1.3's patches in eco/, with its patch written by flow/eco_receive_reset.py; the receive reset and stop cases on its patched RTL; its sign-off (`signoff/csidma_1_3.toml`) |
+| `make r13-metal r13-views`, `make r13-cases`, `make r13-spares`, `make r13-signoff` | release 1.3: the metal-only change of release 1.2's routed database from release 1.3's patches in eco/, with its patch written by flow/eco_receive_reset.py and its spares chosen by flow/eco_place.py; the receive reset and stop cases on its patched RTL; the spares it took by group; its sign-off (`signoff/csidma_1_3.toml`) |
 | `make decap-report` | the decap count and capacitance |
-| `make signoff` | everything from a clean checkout: release 1.1 to GDS and its views, release 1.2's metal-only change and its views, release 1.3's metal-only change on 1.2 and its views, the project's own checks on each, and the full sign-off of each (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars); with release 1.3 it was not yet run end to end |
+| `make signoff` | everything from a clean checkout: release 1.1 to GDS and its views, release 1.2's metal-only change and its views, release 1.3's metal-only change on 1.2 and its views, the project's own checks on each, and the full sign-off of each (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
-On 8 threads `make signoff` took 54 minutes from a clean checkout in
-release 1.2's record run: release 1.1's flow to its views, then release
-1.1's sign-off beside the change's stage, views and own checks, then
-release 1.2's sign-off, which alone takes about 27 minutes (run record
-Release 1.2 in runs/). Release 1.3's stage takes about two minutes and its
-sign-off about 30 (run record Release 1.3).
+On 8 threads `make signoff` took 80.6 minutes from a clean checkout in
+release 1.3's record run, where the three sign-offs take turns: release
+1.1's flow to its views (about 7 minutes), then release 1.1's sign-off
+beside release 1.2's and 1.3's stages, views and own checks, then release
+1.2's and release 1.3's sign-offs, 25 to 30 minutes each. Without
+`SIGNOFF_RECORD`, release 1.2's sign-off runs beside 1.1's and 1.3's
+follows 1.1's, since one sign-off with the checks beside it took up to 37 GB of
+the machine's 47 (the release run
+took 66.4 minutes; run record Release 1.3 in runs/).
