@@ -113,9 +113,9 @@ Closed:
   for the whole change at once on wire length and drive reach
   (flow/eco_place.py), and slew is repaired from spare buffers, all on
   release 1.2's routed database (run record Release 1.3).
-- CI: `bash .ci/run` passed on a clean clone of commit 55ee46c (18 steps,
-  1,140 s of steps, the three new ones on release 1.3's patched sources); later commits
-  change documents only.
+- CI: `bash .ci/run` passed on a clean clone of commit 81b3cbf (18 steps,
+  1,389 s of steps, 23 minutes; three of them on release 1.3's patched
+  sources); later commits change documents only.
 
 Open or thin:
 
