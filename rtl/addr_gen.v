@@ -568,8 +568,10 @@ module addr_gen (
     end
   end
 
-  // Stop requests and idle. A close that is taken or in progress masks its
-  // stream's stop, so the buffer never sees the level after its close.
+  // Stop requests and idle. A stop is held from the fall of ENABLE until its
+  // close is taken, even if ENABLE is set again meanwhile. A close that is
+  // taken or in progress masks its stream's stop, so the buffer never sees
+  // the level after its close.
   wire [15:0]  close_taken = (request_taken & (ag_req_kind == KIND_FRAME_CLOSE))
                            ? (16'd1 << ag_req_stream) : 16'd0;
   wire [15:0]  close_busy = (busy & (req_kind == KIND_FRAME_CLOSE)) ? req_select : 16'd0;
@@ -588,7 +590,7 @@ module addr_gen (
       st_frame_open <= 16'd0;
       ag_idle <= 16'hffff;
     end else begin
-      stop_close <= frame_open & ~cfg_enable & ~close_taken & ~close_busy;
+      stop_close <= frame_open & (~cfg_enable | stop_close) & ~close_taken & ~close_busy;
       st_frame_open <= frame_open;
       ag_idle <= ~(frame_open | status_pending | stream_busy | line_streams);
     end

@@ -30,7 +30,8 @@ module csi_packer #(
   output wire [3:0]          ev_ecc_corrected,
   output wire [3:0]          ev_ecc_dropped,
   output wire [3:0]          ev_crc,
-  output wire [3:0]          ev_overflow
+  output wire [3:0]          ev_overflow,
+  output wire [15:0]         stream_ecc
 );
 
   localparam [1:0] FIRST = FIRST_PORT[1:0];
@@ -137,7 +138,8 @@ module csi_packer #(
         .ev_ecc_corrected  (lane_ecc_corrected[index]),
         .ev_ecc_dropped    (lane_ecc_dropped[index]),
         .ev_crc            (lane_crc[index]),
-        .ev_overflow       (lane_overflow[index])
+        .ev_overflow       (lane_overflow[index]),
+        .channel_ecc       (stream_ecc[4*(FIRST_PORT+index) +: 4])
       );
 
       assign ev_ecc_corrected[FIRST_PORT+index] = lane_ecc_corrected[index];
@@ -152,6 +154,7 @@ module csi_packer #(
         assign ev_ecc_dropped[index] = 1'b0;
         assign ev_crc[index] = 1'b0;
         assign ev_overflow[index] = 1'b0;
+        assign stream_ecc[4*index +: 4] = 4'd0;
       end
     end
   endgenerate

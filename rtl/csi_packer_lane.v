@@ -35,7 +35,8 @@ module csi_packer_lane #(
   output reg          ev_ecc_corrected,
   output reg          ev_ecc_dropped,
   output reg          ev_crc,
-  output wire         ev_overflow
+  output wire         ev_overflow,
+  output wire [3:0]   channel_ecc
 );
 
   localparam [1:0] KIND_HEADER = 2'd0;
@@ -374,6 +375,9 @@ module csi_packer_lane #(
       end
     end
   end
+
+  // Read by the buffer when a stop closes the frame
+  assign channel_ecc = frame_ecc;
 
   genvar slot;
   generate

@@ -3,7 +3,10 @@
 // payload CRC are checked, and a writer stage puts the candidates into the
 // receive FIFO. A full FIFO cuts the open packet short with an overflow end,
 // for which one entry is always kept free, or drops a whole packet, which the
-// next header written then counts (up to 127 in a row).
+// next header written then counts (up to 127 in a row). After a receive reset
+// a close marker goes into the FIFO behind what was received before it, and a
+// drop count with no header to carry it is sent in a short entry of its own.
+// A packet that the reset cut is ended before the marker.
 module csi_rx (
   input  wire        clk,
   input  wire        reset,
@@ -185,14 +188,22 @@ module csi_rx (
   reg        skip;
   reg        in_packet;
   reg  [6:0] dropped_count;
-  wire       live;
+  // Kept as nets, so that a metal-only change finds them in the layout
+  (* keep *) wire live;
   wire       crc_error;
-  wire       room_for_two;
-  wire       room_for_one;
-  wire       is_header;
+  (* keep *) wire room_for_two;
+  (* keep *) wire room_for_one;
+  (* keep *) wire is_header;
   wire       candidate_ends;
-  wire       header_fits;
+  (* keep *) wire room_fits;
+  (* keep *) wire header_fits;
   wire       cut;
+  (* keep *) wire normal_write;
+  reg        reset_seen;
+  reg        cut_owed;
+  reg        close_owed;
+  (* keep *) wire count_owed;
+  (* keep *) wire special_write;
 
   assign live = candidate_valid && !core_reset_rx;
   assign crc_error = candidate_crc != candidate_crc_received;
@@ -201,36 +212,74 @@ module csi_rx (
   assign is_header = candidate_kind == KIND_HEADER || candidate_kind == KIND_SHORT;
   assign candidate_ends = candidate_kind == KIND_END || (candidate_kind == KIND_PAYLOAD && candidate_last);
 
-  // A long header also needs the entry kept for its end
-  assign header_fits = (candidate_kind == KIND_HEADER) ? room_for_two : room_for_one;
+  // A long header also needs the entry kept for its end. No header goes in
+  // ahead of an owed close marker.
+  assign room_fits = (candidate_kind == KIND_HEADER) ? room_for_two : room_for_one;
+  assign header_fits = !close_owed && room_fits;
   assign cut = live && !skip && candidate_kind == KIND_PAYLOAD && !candidate_last && !room_for_two;
+  assign normal_write = candidate_valid && (is_header || !skip);
+
+  // Marker and count entries take a cycle with no header and no payload
+  // write, in a receive reset too, so that the lane can close the frames
+  // before the camera sends again. A count waits until no long packet is
+  // open in the FIFO, and leaves an entry free for a short packet.
+  assign count_owed = dropped_count != 7'd0 && !(in_packet && !skip);
+  assign special_write = !normal_write && ((close_owed && room_for_one) || (count_owed && room_for_two));
 
   // A payload that ends its packet is stored as an end entry with its bytes,
-  // and the core side splits it in two, so one word never needs two entries
+  // and the core side splits it in two, so one word never needs two entries.
+  // The writer's own entry is kept as nets of its own, and the marker and
+  // count entries are laid over it, so that a metal-only change can add them.
+  (* keep *) reg        base_valid;
+  (* keep *) reg [1:0]  base_kind;
+  (* keep *) reg [2:0]  base_bytes;
+  (* keep *) reg [31:0] base_data;
+
   always @(*) begin
-    wr_valid = 1'b0;
-    wr_kind = candidate_kind;
-    wr_bytes = candidate_bytes;
-    wr_data = candidate_data;
+    base_valid = 1'b0;
+    base_kind = candidate_kind;
+    base_bytes = candidate_bytes;
+    base_data = candidate_data;
     // The dropped count's high bits ride in the bytes field of a header
     if (is_header) begin
-      wr_valid = live && header_fits;
-      wr_bytes = dropped_count[6:4];
-      wr_data = {dropped_count[3:0], 1'b0, dropped_count != 7'd0, candidate_data[25:0]};
+      base_valid = live && header_fits;
+      base_bytes = dropped_count[6:4];
+      base_data = {dropped_count[3:0], 1'b0, dropped_count != 7'd0, candidate_data[25:0]};
     end else if (candidate_ends) begin
-      wr_valid = live && !skip;
-      wr_kind = KIND_END;
+      base_valid = live && !skip;
+      base_kind = KIND_END;
       if (candidate_kind == KIND_PAYLOAD)
-        wr_data = {15'd0, crc_error, candidate_data[15:0]};
+        base_data = {15'd0, crc_error, candidate_data[15:0]};
       else
-        wr_data = {31'd0, crc_error};
+        base_data = {31'd0, crc_error};
     end else begin
-      wr_valid = live && !skip;
+      base_valid = live && !skip;
       if (!room_for_two) begin
-        wr_kind = KIND_END;
-        wr_bytes = 3'd0;
-        wr_data = 32'd2;
+        base_kind = KIND_END;
+        base_bytes = 3'd0;
+        base_data = 32'd2;
       end
+    end
+  end
+
+  // In a receive reset the FIFO takes only the close and count entries. A
+  // packet that the reset cut gets its end first, with the cut flag. The lane
+  // reads only an end's three flags, and of a marker or count entry the
+  // count, the marker bit, the error bits and a data type that is neither a
+  // frame start nor a frame end, so the other bits keep what the writer has.
+  always @(*) begin
+    wr_valid = base_valid && !reset;
+    wr_kind = base_kind;
+    wr_bytes = base_bytes;
+    wr_data = base_data;
+    if (special_write) begin
+      wr_valid = 1'b1;
+      wr_kind = cut_owed ? KIND_END : KIND_SHORT;
+      wr_bytes = cut_owed ? 3'd0 : dropped_count[6:4];
+      wr_data[31:24] = {dropped_count[3:0], close_owed, dropped_count != 7'd0, 2'b00};
+      wr_data[3] = 1'b1;
+      if (cut_owed)
+        wr_data[2:0] = 3'b100;
     end
   end
 
@@ -238,7 +287,6 @@ module csi_rx (
     if (reset) begin
       in_packet <= 1'b0;
       skip <= 1'b0;
-      dropped_count <= 7'd0;
     end else begin
       if (candidate_valid && candidate_kind == KIND_HEADER)
         in_packet <= 1'b1;
@@ -254,14 +302,44 @@ module csi_rx (
         skip <= !header_fits;
       else if (cut)
         skip <= 1'b1;
+    end
+  end
 
-      if (core_reset_rx)
-        dropped_count <= 7'd0;
-      else if (live && is_header && header_fits)
+  // The drop count outlasts a receive reset, and goes out with a marker or
+  // count entry written in one
+  always @(posedge clk) begin
+    if (core_reset_rx || (special_write && !cut_owed)) begin
+      dropped_count <= 7'd0;
+    end else if (!reset) begin
+      if (live && is_header && header_fits)
         dropped_count <= 7'd0;
       else if (live && is_header && dropped_count != 7'd127)
         dropped_count <= dropped_count + 7'd1;
     end
+  end
+
+  // A close marker is owed from the first cycle of each receive reset
+  always @(posedge clk) begin
+    reset_seen <= reset;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset_rx)
+      close_owed <= 1'b0;
+    else if (reset && !reset_seen)
+      close_owed <= 1'b1;
+    else if (special_write && !cut_owed)
+      close_owed <= 1'b0;
+  end
+
+  // The reset's first cycle still sees the packet that it cut open
+  always @(posedge clk) begin
+    if (core_reset_rx)
+      cut_owed <= 1'b0;
+    else if (reset && !reset_seen)
+      cut_owed <= in_packet && !skip;
+    else if (special_write)
+      cut_owed <= 1'b0;
   end
 
 endmodule

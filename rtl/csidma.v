@@ -123,7 +123,6 @@ module csidma #(
 
       rx_fifo u_rx_fifo (
         .rx_clk        (rx_clk),
-        .rx_reset      (rx_reset),
         .core_reset_rx (core_reset_rx),
         .test_en       (scan_en),
         .wr_valid      (fifo_wr_valid),
@@ -162,11 +161,13 @@ module csidma #(
   wire [(PACKERS+1)*4-1:0] ecc_dropped_any;
   wire [(PACKERS+1)*4-1:0] crc_any;
   wire [(PACKERS+1)*4-1:0] overflow_any;
+  wire [(PACKERS+1)*16-1:0] stream_ecc_any;
 
   assign ecc_corrected_any[3:0] = 4'b0;
   assign ecc_dropped_any[3:0] = 4'b0;
   assign crc_any[3:0] = 4'b0;
   assign overflow_any[3:0] = 4'b0;
+  assign stream_ecc_any[15:0] = 16'b0;
 
   genvar packer;
   generate
@@ -179,6 +180,7 @@ module csidma #(
       wire [3:0] packer_ecc_dropped;
       wire [3:0] packer_crc;
       wire [3:0] packer_overflow;
+      wire [15:0] packer_stream_ecc;
 
       csi_packer #(
         .NPORTS     (COUNT),
@@ -207,13 +209,15 @@ module csidma #(
         .ev_ecc_corrected (packer_ecc_corrected),
         .ev_ecc_dropped   (packer_ecc_dropped),
         .ev_crc           (packer_crc),
-        .ev_overflow      (packer_overflow)
+        .ev_overflow      (packer_overflow),
+        .stream_ecc       (packer_stream_ecc)
       );
 
       assign ecc_corrected_any[4*packer+4 +: 4] = ecc_corrected_any[4*packer +: 4] | packer_ecc_corrected;
       assign ecc_dropped_any[4*packer+4 +: 4] = ecc_dropped_any[4*packer +: 4] | packer_ecc_dropped;
       assign crc_any[4*packer+4 +: 4] = crc_any[4*packer +: 4] | packer_crc;
       assign overflow_any[4*packer+4 +: 4] = overflow_any[4*packer +: 4] | packer_overflow;
+      assign stream_ecc_any[16*packer+16 +: 16] = stream_ecc_any[16*packer +: 16] | packer_stream_ecc;
     end
   endgenerate
 
@@ -221,6 +225,7 @@ module csidma #(
   wire [3:0] ev_ecc_dropped = ecc_dropped_any[4*PACKERS +: 4];
   wire [3:0] ev_crc = crc_any[4*PACKERS +: 4];
   wire [3:0] ev_overflow = overflow_any[4*PACKERS +: 4];
+  wire [15:0] stream_ecc = stream_ecc_any[16*PACKERS +: 16];
 
   // Write-combining buffer
   wire         ag_req_valid;
@@ -279,6 +284,7 @@ module csidma #(
     .ag_rsp_record (ag_rsp_record),
     .ag_addr_ok    (ag_addr_ok),
     .stop_close    (stop_close),
+    .stream_ecc    (stream_ecc),
     .ck_ready      (ck_ready),
     .ck_bytes      (ck_bytes),
     .ck_status     (ck_status),
@@ -358,9 +364,12 @@ module csidma #(
   wire [63:4] rdreq_addr;
   wire [2:0]  rdreq_count;
   wire [4:0]  rdreq_tag;
+  wire        rdreq_waiting;
+  wire [4:0]  rdreq_waiting_tag;
   wire [15:0] de_idle;
   wire [15:0] st_fetch_error;
   wire        ev_bad_completion;
+  wire [15:0] stream_idle;
 
   desc_engine u_desc_engine (
     .clk               (core_clk),
@@ -370,6 +379,7 @@ module csidma #(
     .cfg_ring_base     (cfg_ring_base),
     .cfg_ring_size     (cfg_ring_size),
     .cfg_prod_idx      (cfg_prod_idx),
+    .stream_idle       (stream_idle),
     .fab_rx_valid      (fab_rx_valid),
     .fab_rx_sop        (fab_rx_sop),
     .fab_rx_eop        (fab_rx_eop),
@@ -379,6 +389,8 @@ module csidma #(
     .rdreq_addr        (rdreq_addr),
     .rdreq_count       (rdreq_count),
     .rdreq_tag         (rdreq_tag),
+    .rdreq_waiting     (rdreq_waiting),
+    .rdreq_waiting_tag (rdreq_waiting_tag),
     .de_avail          (de_avail),
     .take_valid        (take_valid),
     .take_ready        (take_ready),
@@ -415,6 +427,8 @@ module csidma #(
     .rdreq_addr        (rdreq_addr),
     .rdreq_count       (rdreq_count),
     .rdreq_tag         (rdreq_tag),
+    .rdreq_waiting     (rdreq_waiting),
+    .rdreq_waiting_tag (rdreq_waiting_tag),
     .fab_tx_valid      (fab_tx_valid),
     .fab_tx_sop        (fab_tx_sop),
     .fab_tx_eop        (fab_tx_eop),
@@ -517,6 +531,15 @@ module csidma #(
     .cnt_lines_dropped   (cnt_lines_dropped),
     .stream_status       (stream_status)
   );
+
+  // Idle bits of the stream status, read back by the descriptor engine
+  genvar stream;
+
+  generate
+    for (stream = 0; stream < 16; stream = stream + 1) begin : g_stream_idle
+      assign stream_idle[stream] = stream_status[stream*3];
+    end
+  endgenerate
 
   // Scan chains are stitched after placement
   assign scan_out = 40'b0;

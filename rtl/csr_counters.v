@@ -76,12 +76,14 @@ module csr_counters (
   endgenerate
 
   // Consume index restarts in the cycle that the descriptor engine starts
-  // the stream, which is when ENABLE is set and its drain has ended
+  // the stream, which is when ENABLE is set and the whole stream shows idle.
+  // The idle bit comes a cycle after the last record's frame done, so that
+  // event is counted before the clear.
   wire [15:0] restart;
 
   generate
     for (s = 0; s < 16; s = s + 1) begin : stream_restart
-      assign restart[s] = cfg_enable[s] & de_idle[s];
+      assign restart[s] = cfg_enable[s] & stream_status[s*3];
     end
   endgenerate
 

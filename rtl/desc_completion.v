@@ -22,6 +22,10 @@ module desc_completion (
   input  wire [2:0]   enter_slot,
   input  wire [2:0]   enter_count,
 
+  // Read taken by egress and still waiting there for its credit
+  input  wire         read_waiting,
+  input  wire [4:0]   read_waiting_tag,
+
   // Tag table state
   output reg  [31:0]  tag_busy,
   output wire         retire_valid,
@@ -91,7 +95,17 @@ module desc_completion (
 
   // Lookup
   wire [4:0] lookup_tag = header_tag[4:0];
-  wire       known = (header_tag[7:5] == 3'd0) & tag_busy[lookup_tag];
+  // A read that still waits in egress has not left, so a completion for its
+  // tag is a stray and must not take the read's place in the table. The tag
+  // is compared as the header enters, which keeps the compare off the table
+  // lookup. A stray in the very cycle that egress takes the read is missed.
+  reg        stray;
+
+  always @(posedge clk) begin
+    stray <= read_waiting & (fab_rx_data[22:18] == read_waiting_tag);
+  end
+
+  wire       known = (header_tag[7:5] == 3'd0) & tag_busy[lookup_tag] & ~stray;
   wire [3:0] lookup_stream = tag_stream[lookup_tag*4 +: 4];
   wire [2:0] lookup_slot = tag_slot[lookup_tag*3 +: 3];
   wire [2:0] lookup_left = tag_left[lookup_tag*3 +: 3];

@@ -16,6 +16,9 @@ module desc_engine (
   input  wire [16*4-1:0]  cfg_ring_size,
   input  wire [16*16-1:0] cfg_prod_idx,
 
+  // Stream idle as the registers show it
+  input  wire [15:0]      stream_idle,
+
   // Completions from the fabric
   input  wire             fab_rx_valid,
   input  wire             fab_rx_sop,
@@ -28,6 +31,8 @@ module desc_engine (
   output wire [63:4]      rdreq_addr,
   output wire [2:0]       rdreq_count,
   output wire [4:0]       rdreq_tag,
+  input  wire             rdreq_waiting,
+  input  wire [4:0]       rdreq_waiting_tag,
 
   // Descriptors to the address generator
   output wire [15:0]      de_avail,
@@ -86,6 +91,8 @@ module desc_engine (
 
   // ENABLE and PROD_IDX are registered together on entry, which only delays
   // the driver's writes, and takes their long wires off the fetch decisions.
+  // ENABLE set again during a stop is taken only once the whole stream is
+  // idle, so that the stopped frame's record is written before the restart.
   reg  [15:0]      enable_seen;
   reg  [16*16-1:0] prod_idx;
 
@@ -93,7 +100,7 @@ module desc_engine (
     if (reset)
       enable_seen <= 16'd0;
     else
-      enable_seen <= cfg_enable;
+      enable_seen <= cfg_enable & (enable_seen | stream_idle);
     prod_idx <= cfg_prod_idx;
   end
 
@@ -259,6 +266,8 @@ module desc_engine (
     .enter_stream      (enter_stream),
     .enter_slot        (enter_slot),
     .enter_count       (enter_count),
+    .read_waiting      (rdreq_waiting),
+    .read_waiting_tag  (rdreq_waiting_tag),
     .tag_busy          (tag_busy),
     .retire_valid      (retire_valid),
     .retire_stream     (retire_stream),

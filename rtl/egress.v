@@ -30,6 +30,8 @@ module egress (
   input  wire [63:4]     rdreq_addr,
   input  wire [2:0]      rdreq_count,
   input  wire [4:0]      rdreq_tag,
+  output wire            rdreq_waiting,
+  output wire [4:0]      rdreq_waiting_tag,
 
   // Fabric port
   output reg             fab_tx_valid,
@@ -95,6 +97,8 @@ module egress (
   wire         read_clk;
 
   assign rdreq_ready = ~read_held;
+  assign rdreq_waiting = read_held;
+  assign rdreq_waiting_tag = read_tag;
 
   clock_gate u_read_gate (
     .clk       (clk),

@@ -1,13 +1,13 @@
 // Receive FIFO of one port, eight entries of flops between rx_clk and
 // core_clk with Gray pointers. The core side splits an end entry that carries
-// the last payload bytes into a payload and an end, and after a receive reset
-// closes the open packet and sends the rx_reset marker. On a reset the far side
-// zeroes its pointer at once and ignores the other, while the side in reset
-// holds its pointer until the far side has seen the reset and only then zeroes
-// it, so neither side ever reads a pointer that jumped.
+// the last payload bytes into a payload and an end. A receive reset alone
+// leaves both pointers as they are, and the front end writes the close of a
+// packet that it cut. On a core reset the receive side zeroes its pointer at
+// once, while the core side holds its own until the receive side has seen the
+// reset and only then zeroes it, so neither side ever reads a pointer that
+// jumped.
 module rx_fifo (
   input  wire        rx_clk,
-  input  wire        rx_reset,
   input  wire        core_reset_rx,
   input  wire        test_en,
   input  wire        wr_valid,
@@ -25,10 +25,8 @@ module rx_fifo (
   output reg  [31:0] rxq_data
 );
 
-  localparam [1:0] KIND_HEADER = 2'd0;
   localparam [1:0] KIND_PAYLOAD = 2'd1;
   localparam [1:0] KIND_END = 2'd2;
-  localparam [1:0] KIND_SHORT = 2'd3;
 
   function [3:0] to_gray;
     input [3:0] value;
@@ -47,30 +45,19 @@ module rx_fifo (
     end
   endfunction
 
-  // Write side hold, long enough for rx_reset_core to rise
-  reg  [2:0] rx_hold_count;
-  wire       rx_hold_done;
-
-  assign rx_hold_done = rx_hold_count[2];
-
-  always @(posedge rx_clk) begin
-    if (!rx_reset)
-      rx_hold_count <= 3'd0;
-    else if (!rx_hold_done)
-      rx_hold_count <= rx_hold_count + 3'd1;
-  end
-
   // Write pointer
   reg  [3:0] wr_pointer;
   reg  [3:0] wr_gray;
   wire       write;
   wire [3:0] wr_pointer_next;
 
-  assign write = wr_valid && !rx_reset && !core_reset_rx;
+  // The front end lets only its marker and count entries through in a
+  // receive reset
+  assign write = wr_valid && !core_reset_rx;
   assign wr_pointer_next = wr_pointer + 4'd1;
 
   always @(posedge rx_clk) begin
-    if (core_reset_rx || (rx_reset && rx_hold_done)) begin
+    if (core_reset_rx) begin
       wr_pointer <= 4'd0;
       wr_gray <= 4'd0;
     end else if (write) begin
@@ -170,12 +157,9 @@ module rx_fifo (
   assign head_bytes = head[34:32];
   assign head_data = head[31:0];
   assign head_split = head_kind == KIND_END && head_bytes != 3'd0;
-  assign empty = wr_gray_core == rd_gray || core_reset || rx_reset_core;
+  assign empty = wr_gray_core == rd_gray || core_reset;
 
   // Output register
-  reg  far_reset_seen;
-  reg  close_pending;
-  reg  open;
   reg  end_pending;
   reg  end_crc;
   wire take;
@@ -183,11 +167,13 @@ module rx_fifo (
   wire [3:0] rd_pointer_next;
 
   assign take = !rxq_valid || rxq_ready;
-  assign pop = take && !end_pending && !close_pending && !empty;
+  assign pop = take && !end_pending && !empty;
   assign rd_pointer_next = rd_pointer + 4'd1;
 
+  // With the receive side in reset too, nothing is written, so the clear
+  // need not wait for the hold
   always @(posedge core_clk) begin
-    if (rx_reset_core || (core_reset && core_hold_done)) begin
+    if (core_reset && (core_hold_done || rx_reset_core)) begin
       rd_pointer <= 4'd0;
       rd_gray <= 4'd0;
     end else if (pop) begin
@@ -197,53 +183,26 @@ module rx_fifo (
   end
 
   always @(posedge core_clk) begin
-    far_reset_seen <= rx_reset_core;
-  end
-
-  always @(posedge core_clk) begin
     if (core_reset) begin
       rxq_valid <= 1'b0;
-      close_pending <= 1'b0;
-      open <= 1'b0;
       end_pending <= 1'b0;
-    end else begin
-      if (take) begin
-        if (end_pending) begin
-          rxq_valid <= 1'b1;
-          rxq_kind <= KIND_END;
-          rxq_bytes <= 3'd0;
-          rxq_data <= {31'd0, end_crc};
-          end_pending <= 1'b0;
-        end else if (close_pending) begin
-          rxq_valid <= 1'b1;
-          rxq_bytes <= 3'd0;
-          if (open) begin
-            rxq_kind <= KIND_END;
-            rxq_data <= 32'h0000_0004;
-            open <= 1'b0;
-          end else begin
-            rxq_kind <= KIND_SHORT;
-            rxq_data <= 32'h0800_0000;
-            close_pending <= 1'b0;
-          end
-        end else if (!empty) begin
-          rxq_valid <= 1'b1;
-          rxq_kind <= head_split ? KIND_PAYLOAD : head_kind;
-          rxq_bytes <= head_bytes;
-          rxq_data <= head_split ? {16'd0, head_data[15:0]} : head_data;
-          end_pending <= head_split;
-          end_crc <= head_data[16];
-          if (head_kind == KIND_HEADER)
-            open <= 1'b1;
-          if (head_kind == KIND_END)
-            open <= 1'b0;
-        end else begin
-          rxq_valid <= 1'b0;
-        end
+    end else if (take) begin
+      if (end_pending) begin
+        rxq_valid <= 1'b1;
+        rxq_kind <= KIND_END;
+        rxq_bytes <= 3'd0;
+        rxq_data <= {31'd0, end_crc};
+        end_pending <= 1'b0;
+      end else if (!empty) begin
+        rxq_valid <= 1'b1;
+        rxq_kind <= head_split ? KIND_PAYLOAD : head_kind;
+        rxq_bytes <= head_bytes;
+        rxq_data <= head_split ? {16'd0, head_data[15:0]} : head_data;
+        end_pending <= head_split;
+        end_crc <= head_data[16];
+      end else begin
+        rxq_valid <= 1'b0;
       end
-
-      if (rx_reset_core && !far_reset_seen)
-        close_pending <= 1'b1;
     end
   end
 

@@ -37,6 +37,7 @@ module wcb #(
   input  wire [255:0]           ag_rsp_record,
   input  wire [31:0]            ag_addr_ok,
   input  wire [15:0]            stop_close,
+  input  wire [15:0]            stream_ecc,
 
   // Egress
   output wire [31:0]            ck_ready,
@@ -123,6 +124,7 @@ module wcb #(
         .forward_valid (forward_valid[packer]),
         .forward_index (forward_index[8*packer +: 8]),
         .stop_close    (stop_close[4*FIRST +: 4*COUNT]),
+        .stop_ecc      (stream_ecc[4*FIRST +: 4*COUNT]),
         .addr_ok       (ag_addr_ok[8*FIRST +: 8*COUNT]),
         .free_valid    (ck_free_valid),
         .free_entry    (ck_free_entry),

@@ -55,6 +55,7 @@ module wcb_front #(
 
   // Chunk table of the streams served here
   input  wire [4*NPORTS-1:0]   stop_close,
+  input  wire [4*NPORTS-1:0]   stop_ecc,
   input  wire [8*NPORTS-1:0]   addr_ok,
   input  wire                  free_valid,
   input  wire [4:0]            free_entry,
@@ -388,6 +389,9 @@ module wcb_front #(
     item_kind <= load_stop ? ITEM_FRAME_END : pk_kind;
     item_stream <= load_stop ? stop_stream : pk_stream;
     item_flags <= load_stop ? FLAG_STOPPED : pk_flags;
+    // A stop's ECC flag is taken from stop_any, which is set whenever a stop
+    // loads, to keep the late stage_free off it
+    item_flags[1] <= (stop_any & (|(stop_pick & stop_ecc))) | (!load_stop & pk_flags[1]);
     item_bytes <= pk_bytes;
     item_first <= pk_first;
     item_last <= pk_last;

@@ -33,7 +33,9 @@ package csidma_agents;
     endfunction
   endclass
 
-  // One receive port: sends queued packets word by word on rx_clk
+  // One receive port: sends queued packets word by word on rx_clk. The
+  // model hears of a word once the block has taken it at its pins, at the
+  // next rising edge, or notice_delay edges later.
   class camera_port;
     int port;
     csidma_model model;
@@ -47,12 +49,21 @@ package csidma_agents;
     bit paused;
     int sent;
 
+    // Words on their way into the block, and the packet they belong to
+    longint edges;
+    int notice_delay;
+    csi_packet pending_packet[$];
+    int pending_words[$];
+    longint pending_edge[$];
+    csi_packet taking;
+
     function new(int index, csidma_model model_handle, prng source);
       port = index;
       model = model_handle;
       random = source;
     endfunction
 
+    // Falling rx_clk edge
     function void step(output bit valid, output bit [31:0] data);
       valid = 0;
       data = random.next();
@@ -61,6 +72,7 @@ package csidma_agents;
           return;
         current = queue.pop_front();
         current.words(burst);
+        current.burst_words = burst.size();
         word_index = 0;
         gap_left = current.gap < 1 ? 1 : current.gap;
         stall_pending = 0;
@@ -77,24 +89,46 @@ package csidma_agents;
       end
       valid = 1;
       data = burst[word_index];
-      if (word_index == 0)
-        model.packet_started(current);
       word_index++;
+      pending_packet.push_back(current);
+      pending_words.push_back(word_index);
+      pending_edge.push_back(edges + 1);
       if (current.stall_every > 0 && word_index > 1 && (word_index - 1) % current.stall_every == 0)
         stall_pending = 1;
       if (word_index == burst.size()) begin
-        current.words_sent = word_index;
-        model.packet_finished(current);
         sent++;
         current = null;
       end
     endfunction
 
-    // rx_rst_n fell: the packet on the wire ends here, and one still in its
-    // gap is not sent
+    // Rising rx_clk edge
+    function void sampled();
+      csi_packet packet;
+      edges++;
+      while (pending_edge.size() != 0 && pending_edge[0] + notice_delay <= edges) begin
+        packet = pending_packet.pop_front();
+        packet.words_sent = pending_words.pop_front();
+        void'(pending_edge.pop_front());
+        if (packet.words_sent == 1)
+          model.packet_started(packet);
+        if (packet.words_sent == packet.burst_words) begin
+          model.packet_finished(packet);
+          taking = null;
+        end else begin
+          taking = packet;
+        end
+      end
+    endfunction
+
+    // rx_rst_n fell: words not yet noticed never reach the FIFO, the packet
+    // being taken ends where it is, and one still in its gap is not sent
     function void cut();
-      if (current != null && word_index > 0)
-        model.packet_cut(current, word_index);
+      pending_packet.delete();
+      pending_words.delete();
+      pending_edge.delete();
+      if (taking != null)
+        model.packet_cut(taking, taking.words_sent);
+      taking = null;
       current = null;
     endfunction
 
@@ -107,7 +141,7 @@ package csidma_agents;
     endfunction
 
     function bit idle();
-      return current == null && queue.size() == 0;
+      return current == null && queue.size() == 0 && pending_edge.size() == 0;
     endfunction
 
     function bit between_packets();

@@ -25,10 +25,6 @@ package csidma_ref;
   localparam int STREAMS = 16;
   localparam int PORTS = 4;
 
-  // A packet that finished this close to a receive reset may or may not
-  // have reached the core when the front end was cleared.
-  localparam realtime RX_RESET_WINDOW_NS = 6 * 3.2;
-
   // A descriptor delivered this close after a frame start makes the
   // frame's outcome depend on internal latency, which the bench avoids.
   localparam realtime DESCRIPTOR_RACE_NS = 300.0;
@@ -40,9 +36,12 @@ package csidma_ref;
   // Error reporting
   int error_count = 0;
   int error_limit = 20;
+  string error_messages[$];
 
   function automatic void fail(string message);
     error_count++;
+    if (error_count <= error_limit)
+      error_messages.push_back(message);
     if (error_count <= error_limit)
       $display("ERROR %0t: %s", $realtime, message);
   endfunction
@@ -191,13 +190,16 @@ package csidma_ref;
     int gap;
     int stall_every;
 
-    // Progress at the port
+    // Progress at the port: words taken at the pins, of burst_words
     bit started;
     bit finished;
     bit cut;
+    bit overflowed;
+    bit dropped;
+    bit ignored;
     int words_sent;
-    realtime start_time;
-    realtime end_time;
+    int burst_words;
+    int epoch;
 
     function int stream();
       return port * 4 + vc;
@@ -262,9 +264,10 @@ package csidma_ref;
     end
   endfunction
 
-  typedef enum int {LINE_EXACT, LINE_PREFIX, LINE_NONE} line_mode_e;
+  typedef enum int {LINE_EXACT, LINE_CUT, LINE_NONE} line_mode_e;
 
-  // A line that the block must write, may write in part, or must not write
+  // A line that the block must write, must not write, or that a full
+  // receive FIFO cut at a point the bench has not measured
   class expected_line;
     int number;
     int packet;
@@ -348,6 +351,13 @@ package csidma_ref;
     int cons_idx;
     int generation;
     realtime stopped_at;
+
+    // ENABLE and the run can differ: set again during a stop, the stream
+    // starts only once the stop has drained
+    bit running;
+    bit restart_pending;
+    int reads_at_egress;
+    int prod_at_stop;
     bit fetch_error;
     descriptor fetched[int];
     expected_frame open_frame;
@@ -401,9 +411,16 @@ package csidma_ref;
     read_request reads[int];
     expected_frame frames[$];
     expected_frame graveyard[$];
-    csi_packet recent[PORTS][$];
+    expected_line line_of_packet[int];
+    expected_frame frame_of_packet[int];
     int frame_serial;
     bit core_in_reset;
+    int core_resets;
+
+    // Receive FIFOs that the bench holds full behind withheld credits
+    bit fifo_full[PORTS];
+    int cuts_waiting[PORTS];
+    int drops_waiting[PORTS];
 
     counter ecc_corrected[PORTS];
     counter ecc_dropped[PORTS];
@@ -424,6 +441,13 @@ package csidma_ref;
       foreach (streams[s])
         streams[s] = new();
       reads.delete();
+      line_of_packet.delete();
+      frame_of_packet.delete();
+      foreach (fifo_full[p]) begin
+        fifo_full[p] = 0;
+        cuts_waiting[p] = 0;
+        drops_waiting[p] = 0;
+      end
       foreach (ecc_corrected[p]) begin
         ecc_corrected[p] = new();
         ecc_dropped[p] = new();
@@ -480,22 +504,62 @@ package csidma_ref;
       st.unpack = value[1];
       if (value[0] && !st.enable) begin
         st.enable = 1;
-        st.ring_active = st.ring_base;
-        st.ring_entries = 1 << (st.ring_size == 0 ? 1 : st.ring_size);
-        st.fetch_index = 0;
-        st.taken = 0;
-        st.cons_idx = 0;
-        st.fetch_error = 0;
-        st.fetched.delete();
-        st.unavailable_pending = 0;
+        if (draining(s))
+          st.restart_pending = 1;
+        else
+          start_run(s);
       end else if (!value[0] && st.enable) begin
         st.enable = 0;
+        if (st.restart_pending) begin
+          st.restart_pending = 0;
+          return;
+        end
+        st.running = 0;
         st.stopped_at = $realtime;
+        st.prod_at_stop = st.prod_idx;
         st.generation++;
         st.fetched.delete();
         if (st.open_frame != null)
           close_frame(st.open_frame, FLAG_STOPPED);
       end
+    endfunction
+
+    function void start_run(int s);
+      stream_state st = streams[s];
+      st.running = 1;
+      st.restart_pending = 0;
+      st.ring_active = st.ring_base;
+      st.ring_entries = 1 << (st.ring_size == 0 ? 1 : st.ring_size);
+      st.fetch_index = 0;
+      st.taken = 0;
+      st.cons_idx = 0;
+      st.fetch_error = 0;
+      st.fetched.delete();
+      st.unavailable_pending = 0;
+    endfunction
+
+    // A stop drains until its records are written and its reads answered
+    function bit draining(int s);
+      stream_state st = streams[s];
+      if (st.running)
+        return 0;
+      if (st.closing.size() != 0 || st.open_frame != null || st.reads_at_egress > 0)
+        return 1;
+      foreach (reads[tag])
+        if (reads[tag].stream == s)
+          return 1;
+      return 0;
+    endfunction
+
+    function void drain_step(int s);
+      if (streams[s].restart_pending && !draining(s))
+        start_run(s);
+    endfunction
+
+    // The bench holds a read of a stopped stream at egress, which will
+    // still leave and be answered before the stop has drained
+    function void read_waits_at_egress(int s);
+      streams[s].reads_at_egress++;
     endfunction
 
     // Expected read value: value, the bits that must match, and for
@@ -534,6 +598,10 @@ package csidma_ref;
             care = 32'hFFFF_FFFE;
             if (!streams[s].enable && streams[s].closing.size() == 0 && streams[s].open_frame == null)
               care = 32'hFFFF_FFFF;
+            if (streams[s].restart_pending) begin
+              value[0] = 0;
+              care = 32'hFFFF_FFFF;
+            end
           end
           'h08: value = streams[s].ring_base[31:0];
           'h0C: value = streams[s].ring_base[63:32];
@@ -577,8 +645,14 @@ package csidma_ref;
         return;
       end
       st = streams[s];
-      if (!st.enable && $realtime - st.stopped_at > READ_AFTER_STOP_NS)
+      if (!st.running && st.reads_at_egress > 0) begin
+        st.reads_at_egress--;
+      end else if (st.restart_pending && (address != st.ring_active + 16 * (st.fetch_index % st.ring_entries)
+                                          || $realtime - st.stopped_at > READ_AFTER_STOP_NS)) begin
+        fail($sformatf("stream %0d reads descriptors at 0x%0h before its stop has drained", s, address));
+      end else if (!st.running && $realtime - st.stopped_at > READ_AFTER_STOP_NS) begin
         fail($sformatf("stream %0d reads descriptors %0.1f ns after ENABLE was cleared", s, $realtime - st.stopped_at));
+      end
       if (st.fetch_error)
         fail($sformatf("stream %0d reads descriptors after a fetch error", s));
       expected_address = st.ring_active + 16 * (st.fetch_index % st.ring_entries);
@@ -589,7 +663,8 @@ package csidma_ref;
         fail($sformatf("stream %0d reads %0d descriptors at once", s, count));
       if (address + 16 * count > st.ring_active + 16 * st.ring_entries)
         fail($sformatf("stream %0d read of %0d at 0x%0h crosses the end of its ring", s, count, address));
-      posted = (st.prod_idx - st.fetch_index) & 16'hFFFF;
+      // A read of a stopped run was sized from the PROD_IDX of that run
+      posted = ((st.running ? st.prod_idx : st.prod_at_stop) - st.fetch_index) & 16'hFFFF;
       if (count > posted)
         fail($sformatf("stream %0d reads %0d descriptors with only %0d posted", s, count, posted));
       if (st.fetch_index + count - st.taken > 8)
@@ -600,7 +675,7 @@ package csidma_ref;
       request.stream = s;
       request.first = st.fetch_index;
       request.count = count;
-      request.generation = st.enable ? st.generation : st.generation - 1;
+      request.generation = st.running ? st.generation : st.generation - 1;
       reads[tag] = request;
       st.fetch_index += count;
     endfunction
@@ -622,8 +697,10 @@ package csidma_ref;
       request = reads[tag];
       st = streams[request.stream];
       request.delivered += count;
-      if (request.delivered >= request.count)
+      if (request.delivered >= request.count) begin
         reads.delete(tag);
+        drain_step(request.stream);
+      end
       if (request.generation != st.generation)
         return;
       if (status != 0) begin
@@ -655,15 +732,20 @@ package csidma_ref;
 
     // Packets at the ports
 
+    // A packet's header taken at the pins
     function void packet_started(csi_packet packet);
       stream_state st = streams[packet.stream()];
       packet.started = 1;
-      packet.start_time = $realtime;
-      recent[packet.port].push_back(packet);
-      while (recent[packet.port].size() > 8)
-        void'(recent[packet.port].pop_front());
-      if (core_in_reset)
+      packet.epoch = core_resets;
+      if (core_in_reset) begin
+        packet.ignored = 1;
         return;
+      end
+      if (fifo_full[packet.port]) begin
+        packet.dropped = 1;
+        drops_waiting[packet.port]++;
+        return;
+      end
       if (packet.header_error == 2) begin
         ecc_dropped[packet.port].add();
         irq_status[16 + packet.port] = 1;
@@ -676,10 +758,6 @@ package csidma_ref;
         ecc_corrected[packet.port].add();
         irq_status[16 + packet.port] = 1;
       end
-      if (packet.long_packet() && packet.crc_error) begin
-        crc_errors[packet.port].add();
-        irq_status[16 + packet.port] = 1;
-      end
       case (packet.dt)
         DT_FRAME_START: frame_start(packet);
         DT_FRAME_END: if (st.open_frame != null) close_frame(st.open_frame, 0);
@@ -689,9 +767,28 @@ package csidma_ref;
       endcase
     endfunction
 
+    // The last word taken: the CRC is checked only now
     function void packet_finished(csi_packet packet);
+      expected_line line;
+      expected_frame frame;
       packet.finished = 1;
-      packet.end_time = $realtime;
+      if (!packet.long_packet() || packet.ignored || packet.dropped || packet.overflowed || packet.header_error == 2
+          || packet.epoch != core_resets)
+        return;
+      if (packet.crc_error) begin
+        crc_errors[packet.port].add();
+        irq_status[16 + packet.port] = 1;
+      end
+      if (!line_of_packet.exists(packet.id))
+        return;
+      line = line_of_packet[packet.id];
+      frame = frame_of_packet[packet.id];
+      if (line.mode != LINE_EXACT)
+        return;
+      if (packet.crc_error)
+        frame.flags |= FLAG_CRC;
+      if (length_error(packet.dt, frame.unpack, packet.word_count))
+        frame.flags |= FLAG_LENGTH;
     endfunction
 
     function void frame_start(csi_packet packet);
@@ -701,7 +798,9 @@ package csidma_ref;
       descriptor d;
       if (st.open_frame != null)
         close_frame(st.open_frame, FLAG_NO_END);
-      if (!st.enable)
+      if (st.restart_pending)
+        fail($sformatf("bench race: frame start of stream %0d while its restart waits for the stop to drain", s));
+      if (!st.running)
         return;
       st.unavailable_pending = 0;
       if (st.fetch_error || !st.fetched.exists(st.taken)) begin
@@ -732,7 +831,7 @@ package csidma_ref;
       stream_state st = streams[s];
       expected_frame frame = st.open_frame;
       expected_line line;
-      if (frame == null || !st.enable) begin
+      if (frame == null || !st.running) begin
         lines_dropped[s].add();
         return;
       end
@@ -755,12 +854,10 @@ package csidma_ref;
         lines_dropped[s].add();
       end else begin
         line.mode = LINE_EXACT;
-        if (packet.crc_error)
-          frame.flags |= FLAG_CRC;
-        if (length_error(packet.dt, frame.unpack, packet.word_count))
-          frame.flags |= FLAG_LENGTH;
       end
       frame.lines.push_back(line);
+      line_of_packet[packet.id] = line;
+      frame_of_packet[packet.id] = frame;
     endfunction
 
     function void close_frame(expected_frame frame, bit [7:0] reason);
@@ -772,53 +869,98 @@ package csidma_ref;
       st.closing.push_back(frame);
     endfunction
 
-    // A line whose end is uncertain: any prefix of it may be written, and it
-    // counts as written when any of it was
-    function void line_uncertain(csi_packet packet, bit [7:0] optional_flags);
-      foreach (frames[i]) begin
-        expected_line line;
-        if (frames[i].stream != packet.stream() || frames[i].retired)
-          continue;
-        foreach (frames[i].lines[j]) begin
-          line = frames[i].lines[j];
-          if (line.packet != packet.id)
-            continue;
-          if (line.mode == LINE_EXACT)
-            line.mode = LINE_PREFIX;
-          frames[i].flags_optional |= optional_flags;
-        end
-      end
+    // Payload bytes in the first words of a long packet, header included
+    function void payload_prefix(csi_packet packet, int words, ref byte_queue prefix);
+      int received = 4 * (words - 1);
+      if (received > packet.word_count)
+        received = packet.word_count;
+      prefix.delete();
+      for (int i = 0; i < received; i++)
+        prefix.push_back(packet.payload[i]);
     endfunction
 
-    // A packet cut by the camera when rx_rst_n fell
-    function void packet_cut(csi_packet packet, int words_sent);
+    // rx_rst_n cut the packet after the given words, header included. The
+    // line is written as far as its words reached the FIFO, with no CRC
+    // check and no flag, and counts as dropped if none of its bytes did.
+    function void packet_cut(csi_packet packet, int words);
+      expected_line line;
+      expected_frame frame;
+      byte_queue prefix;
       packet.cut = 1;
-      packet.words_sent = words_sent;
-      if (packet.long_packet())
-        line_uncertain(packet, FLAG_LENGTH);
+      packet.words_sent = words;
+      if (!packet.long_packet() || packet.ignored || packet.dropped || packet.overflowed || packet.header_error == 2
+          || packet.epoch != core_resets || !line_of_packet.exists(packet.id))
+        return;
+      line = line_of_packet[packet.id];
+      frame = frame_of_packet[packet.id];
+      if (line.mode != LINE_EXACT)
+        return;
+      payload_prefix(packet, words, prefix);
+      to_memory(packet.dt, frame.unpack, prefix, line.data);
+      line.line_bytes = line.data.size();
+      if (line.line_bytes == 0) begin
+        line.mode = LINE_NONE;
+        frame.drops++;
+        lines_dropped[frame.stream].add();
+      end
     endfunction
 
+    // rx_rst_n fell. The cameras have cut their packets where the reset
+    // takes them, and every frame still open is closed.
     function void rx_reset();
-      foreach (recent[p]) begin
-        foreach (recent[p][i]) begin
-          csi_packet packet = recent[p][i];
-          if (!packet.finished || packet.end_time < $realtime - RX_RESET_WINDOW_NS)
-            continue;
-          if (packet.long_packet())
-            line_uncertain(packet, FLAG_LENGTH);
-          else
-            fail($sformatf("bench race: %s ended %0.1f ns before rx_rst_n fell", packet.describe(),
-                           $realtime - packet.end_time));
-        end
-      end
       foreach (streams[s])
         if (streams[s].open_frame != null)
           close_frame(streams[s].open_frame, FLAG_RX_RESET);
     endfunction
 
+    // The bench holds a port's FIFO full. A line that meets it is cut short
+    // and ends with OVERFLOW, after the given payload bytes where the bench
+    // has measured that point, and later packets are dropped whole until the
+    // FIFO drains. Each counts once in PORTp_OVERFLOWS.
+    function void line_overflow(csi_packet packet, int bytes);
+      expected_line line;
+      expected_frame frame;
+      byte_queue prefix;
+      packet.overflowed = 1;
+      cuts_waiting[packet.port]++;
+      if (!line_of_packet.exists(packet.id))
+        return;
+      line = line_of_packet[packet.id];
+      frame = frame_of_packet[packet.id];
+      if (line.mode != LINE_EXACT)
+        return;
+      frame.flags |= FLAG_OVERFLOW;
+      if (frame.unpack && packet.dt != DT_RAW8)
+        frame.flags_optional |= FLAG_LENGTH;
+      if (bytes < 0) begin
+        line.mode = LINE_CUT;
+        return;
+      end
+      for (int i = 0; i < bytes && i < packet.word_count; i++)
+        prefix.push_back(packet.payload[i]);
+      to_memory(packet.dt, frame.unpack, prefix, line.data);
+      line.line_bytes = line.data.size();
+    endfunction
+
+    function void fifo_held_full(int port);
+      fifo_full[port] = 1;
+    endfunction
+
+    function void fifo_drained(int port);
+      int count = cuts_waiting[port] + drops_waiting[port];
+      fifo_full[port] = 0;
+      cuts_waiting[port] = 0;
+      drops_waiting[port] = 0;
+      if (count == 0)
+        return;
+      overflows[port].add(count);
+      irq_status[16 + port] = 1;
+    endfunction
+
     // core_rst_n: every frame is abandoned, every register and counter clears
     function void core_reset_asserted();
       core_in_reset = 1;
+      core_resets++;
       foreach (frames[i]) begin
         if (frames[i].retired)
           continue;
@@ -872,6 +1014,7 @@ package csidma_ref;
       st.cons_idx++;
       frames_done[frame.stream].add();
       irq_status[frame.stream] = 1;
+      drain_step(frame.stream);
     endfunction
 
     function bit quiet();

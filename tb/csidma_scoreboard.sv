@@ -164,8 +164,8 @@ package csidma_check;
         return;
       end
       if (line.mode == LINE_NONE) begin
-        fail($sformatf("write at 0x%0h to line %0d of %s, which overruns its buffer and must be dropped", address,
-                       line.number, frame.describe()));
+        fail($sformatf("write at 0x%0h to line %0d of %s, which must be dropped", address, line.number,
+                       frame.describe()));
         return;
       end
       check_piece(frame, line, line.address, address, words, data, line.mode == LINE_EXACT);
@@ -256,8 +256,7 @@ package csidma_check;
           if (line.bytes_seen != line.line_bytes)
             fail($sformatf("status record of %s written with line %0d at %0d of %0d bytes", frame.describe(),
                            line.number, line.bytes_seen, line.line_bytes));
-        end else if (line.mode == LINE_PREFIX) begin
-          // Cut by rx_rst_n: written as far as it came, dropped if none of it did
+        end else if (line.mode == LINE_CUT) begin
           if (line.bytes_seen != 0)
             exact_lines++;
           else

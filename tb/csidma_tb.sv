@@ -9,6 +9,7 @@ module csidma_tb;
 
   // Run selection
   string test_name = "workload";
+  string case_name = "";
   int unsigned seed = 1;
   real core_period = 1.0;
   real rx_period = 3.2;
@@ -114,6 +115,7 @@ module csidma_tb;
   // Set-up from plusargs; the bench objects exist before the first clock edge
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     $timeformat(-9, 1, " ns", 12);
@@ -133,10 +135,21 @@ module csidma_tb;
     forever #(rx_period / 2.0) rx_clk = ~rx_clk;
   end
 
-  // Cameras drive on the falling rx_clk edge
+  // Cameras drive on the falling rx_clk edge, and the block takes each word
+  // on the rising edge after
+  realtime rx_edge_time = 0.0;
+
+  always @(posedge rx_clk) begin
+    rx_edge_time = $realtime;
+    foreach (cameras[p])
+      if (cameras[p] != null)
+        cameras[p].sampled();
+  end
+
   always @(negedge rx_clk) begin
     bit valid;
     bit [31:0] data;
+    rx_edge_time = $realtime;
     foreach (cameras[p]) begin
       if (cameras[p] == null)
         continue;
@@ -193,6 +206,10 @@ module csidma_tb;
 
   // Watchdog
   initial begin
+    // The stop and restart run and the receive reset run do all of their
+    // cases in one run
+    if ($test$plusargs("test=stream_stop") || $test$plusargs("test=reset_rx"))
+      watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($value$plusargs("error_limit=%d", error_limit));
     #(watchdog_ns);
@@ -205,7 +222,37 @@ module csidma_tb;
     if (error_count >= error_limit)
       finish_run();
 
+  // Cases within a run, each with its own verdict line
+  string case_running = "";
+  int case_first_error;
+  bit case_seen = 0;
+
+  function automatic bit case_wanted(string name);
+    return case_name == "" || case_name == name;
+  endfunction
+
+  function automatic void case_begin(string name);
+    case_running = name;
+    case_seen = 1;
+    case_first_error = error_count;
+    $display("CASE %s START at %0t", name, $realtime);
+  endfunction
+
+  function automatic void case_end();
+    if (case_running == "")
+      return;
+    if (error_count == case_first_error)
+      $display("CASE %s PASS", case_running);
+    else if (case_first_error < error_messages.size())
+      $display("CASE %s FAIL %0d errors, first: %s", case_running, error_count - case_first_error,
+               error_messages[case_first_error]);
+    else
+      $display("CASE %s FAIL %0d errors", case_running, error_count - case_first_error);
+    case_running = "";
+  endfunction
+
   function automatic void finish_run();
+    case_end();
     $display("RESULT %s seed %0d: %0d writes, %0d status records, %0d reads, %0d register reads, %0d errors", test_name,
              seed, fabric.writes, board.status_writes, fabric.read_requests, board.register_reads, error_count);
     if (error_count == 0)
@@ -217,6 +264,8 @@ module csidma_tb;
 
   `include "csidma_tb_control.svh"
   `include "csidma_tb_tests.svh"
+  `include "csidma_tb_restart.svh"
+  `include "csidma_tb_receive.svh"
 
   initial begin
     #1;
@@ -235,6 +284,8 @@ module csidma_tb;
       "stream_stop": test_stream_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (case_name != "" && !case_seen)
+      fail($sformatf("run %s has no case %s", test_name, case_name));
     board.final_check();
     finish_run();
   end

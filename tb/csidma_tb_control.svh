@@ -261,29 +261,24 @@
   endtask
 
   // test_mode changes at the falling core_clk edge before a ctl_clk rising
-  // edge, where the divided clock is low, so that ctl_clk keeps its edges
+  // edge, where the divided clock is low, so that ctl_clk keeps its edges.
+  // Without the synchronizers a receive reset acts two rx_clk edges sooner,
+  // so the model hears of each word two edges later.
   task automatic set_test_mode(bit value);
     sample_point();
     test_mode = value;
+    foreach (cameras[p])
+      cameras[p].notice_delay = value ? 2 : 0;
   endtask
 
-  // A short packet that ends just before rx_rst_n falls may or may not reach
-  // the core, so random resets wait until none has ended lately. The caller
-  // then has until the next falling rx_clk edge to assert the reset.
-  task automatic wait_rx_reset_safe();
-    bit recent;
-    do begin
-      @(posedge rx_clk);
-      recent = 0;
-      foreach (cameras[p])
-        foreach (model.recent[p][i])
-          if (model.recent[p][i].finished && !model.recent[p][i].long_packet()
-              && model.recent[p][i].end_time > $realtime - RX_RESET_WINDOW_NS - 1.0)
-            recent = 1;
-    end while (recent);
-  endtask
-
+  // Call the first rising rx_clk edge at which rx_rst_n is low edge 0. The
+  // words taken at edge -1 and before reach the FIFO, later ones do not.
+  // The cameras tell the model of a word only at the edge that takes it,
+  // so a reset that falls on an edge is a race of the bench.
   task automatic rx_reset_begin();
+    realtime phase = $realtime - rx_edge_time;
+    if (phase < 0.05 || phase > rx_period / 2.0 - 0.05)
+      fail($sformatf("bench race: rx_rst_n falls %0.2f ns from an rx_clk edge", phase));
     rx_rst_n = 0;
     foreach (cameras[p]) begin
       cameras[p].cut();

@@ -360,9 +360,10 @@
 
   // Split and out-of-order completions, credit starvation, ring wrap,
   // completions with an unknown tag and a failed fetch
-  task automatic test_completions();
+  task automatic case_completions_mixed();
     int frames = 5;
     int waited;
+    int reads_before;
     fabric.settings.ph_allotment = 4;
     fabric.settings.pd_allotment = 48;
     fabric.settings.nph_allotment = 2;
@@ -404,19 +405,34 @@
     check_registers(0);
 
     // A stray completion for the tag of a read that still waits for a
-    // non-posted credit is bad, and the read is answered later as usual
+    // non-posted credit is bad, and the read is answered later as usual.
+    // The two credits let two reads leave, so the third waits at egress
+    // while the sweep passes its tag.
     fabric.settings.hold_nph = 1;
+    reads_before = fabric.read_requests;
     for (int i = 0; i < 3; i++) begin
       post_descriptors(0, 1);
       wait_ns(300);
     end
+    if (fabric.read_requests - reads_before != 2)
+      fail($sformatf("bench: %0d of three reads left egress with two non-posted credits",
+                     fabric.read_requests - reads_before));
     fabric.settings.bad_tag_sweep = 1;
     fabric.settings.bad_tags = 32;
     wait_ns(300);
     fabric.settings.bad_tag_sweep = 0;
+
+    // Count the strays before the held read leaves. A stray taken as the
+    // read's data is made up later, when the read's own completion is
+    // counted as bad in its place.
+    reg_check(12'h018);
     fabric.release_nph();
     wait_fetched(0, 3);
-    send_frame(0, 0, 500, 2, DT_RAW8, 256);
+
+    // One frame for each of the three descriptors, so that a descriptor
+    // filled from a stray is used
+    for (int f = 0; f < 3; f++)
+      send_frame(0, 0, 500 + 10 * f, 2, DT_RAW8, 256);
     wait_quiet();
     check_registers(0);
 
@@ -539,7 +555,7 @@
   endtask
 
   // core_rst_n alone in mid-traffic
-  task automatic test_reset_core();
+  task automatic case_reset_traffic();
     int waited = 0;
     bit [31:0] data;
     csi_packet cut_lines[PORTS];
@@ -671,7 +687,7 @@
 
   // rx_rst_n alone in mid-line, at several offsets from the rx_clk edge
   // that wrote a word into the receive FIFO
-  task automatic test_reset_rx();
+  task automatic case_rx_offsets();
     int offsets = 6;
     int sent_base;
     int waited;
@@ -707,7 +723,7 @@
           break;
         end
       end
-      #(0.2 + 1.0 * k);
+      #(0.2 + 0.55 * k);
       rx_reset_begin();
       #(64.0);
       rx_rst_n = 1;
@@ -747,7 +763,7 @@
         break;
       end
     end
-    wait_rx_reset_safe();
+    #(0.7);
     rx_reset_begin();
     #(64.0);
     rx_rst_n = 1;
@@ -812,8 +828,8 @@
       wait_ns(random.range(300, 2500));
       kind = round == 0 ? 2 : random.range(0, 2);
       note($sformatf("reset round %0d: %s", round, kind == 0 ? "core_rst_n" : kind == 1 ? "rx_rst_n" : "both"));
-      wait_rx_reset_safe();
-      #(random.range(0, 9) * 0.15);
+      @(posedge rx_clk);
+      #(0.2 + random.range(0, 9) * 0.3);
       if (kind == 1) begin
         rx_reset_begin();
         #(low);
@@ -854,7 +870,7 @@
   endtask
 
   // Receive FIFO overflow while posted credits are held, and recovery
-  task automatic test_overflow();
+  task automatic case_overflow_rounds();
     int lines = 10;
     int rounds = 8;
     int sent_base[PORTS];
@@ -1080,7 +1096,7 @@
   endtask
 
   // Stop and restart a stream with descriptor reads outstanding
-  task automatic test_stream_stop();
+  task automatic case_stop_idle();
     bit [31:0] data;
     int waited = 0;
     csi_packet packet;

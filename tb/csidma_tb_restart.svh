@@ -1,0 +1,606 @@
+// Cases of the csidma testbench in which ENABLE is set again before a stop has drained
+
+  // Fabric settings back to their defaults, cameras idle, ahead of a case's power-on reset
+  task automatic case_fresh_start();
+    wait_cameras();
+    foreach (cameras[p]) begin
+      cameras[p].flush();
+      cameras[p].paused = 0;
+    end
+    traffic_generation++;
+    fabric.settings = new();
+    fabric.settings.trace = $test$plusargs("trace");
+  endtask
+
+  // The stream's next descriptor is fetched
+  task automatic wait_next_descriptor(int s, int timeout_ns = 40000);
+    int waited = 0;
+    while (!model.streams[s].fetched.exists(model.streams[s].taken)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout_ns / core_period) begin
+        fail($sformatf("stream %0d never fetched descriptor %0d", s, model.streams[s].taken));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_stream_register(int s, int offset, int value, string what);
+    bit [31:0] data;
+    reg_read(stream_register(s, offset), data);
+    if (data != value)
+      fail($sformatf("stream %0d %s reads %0d, expected %0d", s, what, data, value));
+    board.register_read(stream_register(s, offset), data);
+  endtask
+
+  // CONS_IDX, FRAMES_DONE and STATUS.IDLE while a stop still drains
+  task automatic check_draining(int s, int cons_idx, int frames_done);
+    bit [31:0] data;
+    expect_stream_register(s, 'h18, cons_idx, "CONS_IDX while the stop drains");
+    expect_stream_register(s, 'h28, frames_done, "FRAMES_DONE while the stop drains");
+    reg_read(stream_register(s, 'h04), data);
+    if (data[0])
+      fail($sformatf("stream %0d STATUS.IDLE set while the stop drains", s));
+  endtask
+
+  // ENABLE cleared, PROD_IDX cleared and ENABLE set, each write right after the last
+  task automatic stop_and_restart(int s, bit clear_producer);
+    realtime stop_time;
+    realtime start_time;
+    realtime unused;
+    while (write_lock)
+      @(negedge core_clk);
+    write_lock = 1;
+    axil_write_timed(stream_register(s, 'h00), 0, 4'hF, 0, stop_time);
+    if (clear_producer)
+      axil_write_timed(stream_register(s, 'h14), 0, 4'hF, 0, unused);
+    axil_write_timed(stream_register(s, 'h00), 1, 4'hF, 0, start_time);
+    write_lock = 0;
+    note($sformatf("stream %0d: ENABLE set again %0.0f core cycles after it was cleared", s,
+                   (start_time - stop_time) / core_period));
+  endtask
+
+  // The run after a restart starts at index 0 of the same ring. Its
+  // descriptors go into slots whose old contents were fetched already, with
+  // new buffers, so that a frame in an old buffer shows at once.
+  function automatic void refill_ring(int s, int count, longint unsigned length);
+    longint unsigned slot;
+    for (int i = 0; i < count; i++) begin
+      slot = ring_at[s] + 16 * i;
+      memory.write_descriptor(slot, allocate(length) | random.range(0, 31), length | random.range(0, 31));
+      for (int b = 12; b < 16; b++)
+        memory.write(slot + b, random.next());
+    end
+    posted[s] = count;
+  endfunction
+
+  task automatic wait_restarted(int s, int timeout_ns, output bit started);
+    int waited = 0;
+    started = 1;
+    while (model.streams[s].restart_pending) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout_ns / core_period) begin
+        foreach (model.streams[s].closing[i])
+          fail($sformatf("stream %0d restart: no status record for %s", s, model.streams[s].closing[i].describe()));
+        fail($sformatf("stream %0d: the stop never drained, so the new run never started", s));
+        started = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_line_written(expected_line line, int timeout_ns = 20000);
+    int waited = 0;
+    while (line.bytes_seen < line.line_bytes) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout_ns / core_period) begin
+        fail($sformatf("line %0d has %0d of %0d bytes written", line.number, line.bytes_seen, line.line_bytes));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_packet_sent(csi_packet packet, int timeout_ns = 40000);
+    int waited = 0;
+    while (!packet.finished) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > timeout_ns / core_period) begin
+        fail($sformatf("bench: %s never sent", packet.describe()));
+        return;
+      end
+    end
+  endtask
+
+  // The first frame of the new run uses descriptor 0 of the ring and
+  // brings CONS_IDX to 1
+  task automatic check_new_run(int s, int number, int word_count);
+    int done_before = model.frames_done[s].value;
+    if (model.streams[s].taken != 0)
+      fail($sformatf("bench: stream %0d has taken %0d descriptors of its new run", s, model.streams[s].taken));
+    wait_next_descriptor(s);
+    send_frame(s / 4, s % 4, number, 1, DT_RAW8, word_count);
+    wait_quiet();
+    expect_stream_register(s, 'h18, 1, "CONS_IDX after the first frame of the new run");
+    expect_stream_register(s, 'h28, done_before + 1, "FRAMES_DONE");
+  endtask
+
+  // Restart while the STOPPED record waits for posted credits. The
+  // allotment of 64 posted-data credits is used up exactly by one
+  // 1,024-byte line, and the fabric keeps the returns, so the record
+  // leaves only when the bench lets the credits go.
+  task automatic case_restart_record();
+    int holds[6] = '{0, 4, 24, 80, 200, 400};
+    int cons_before;
+    int done_before;
+    bit started;
+    csi_packet packet;
+    expected_line line;
+
+    case_fresh_start();
+    fabric.settings.ph_allotment = 8;
+    fabric.settings.pd_allotment = 64;
+    power_on_reset();
+    stream_setup(0, 3, 1024, 0, 4 * 1024);
+    post_descriptors(0, 2);
+
+    foreach (holds[h]) begin
+      wait_next_descriptor(0);
+      fabric.settings.hold_posted = 1;
+      void'(send(0, 0, DT_FRAME_START, 100 + h));
+      packet = send(0, 0, DT_RAW8, 1024);
+      wait_packet_sent(packet);
+      line = model.streams[0].open_frame == null ? null : model.streams[0].open_frame.line_by_number(0);
+      if (line == null) begin
+        fail("bench: the frame of the record case is not open");
+        break;
+      end
+      wait_line_written(line);
+      wait_ns(100);
+
+      cons_before = model.streams[0].cons_idx;
+      done_before = model.frames_done[0].value;
+      stop_and_restart(0, 1);
+      if (h % 2 == 1) begin
+        refill_ring(0, 2, 4 * 1024);
+        reg_write(stream_register(0, 'h14), 2);
+      end
+      if (holds[h] >= 80)
+        check_draining(0, cons_before, done_before);
+      repeat (holds[h])
+        @(negedge core_clk);
+      fabric.release_posted();
+
+      wait_restarted(0, 5000, started);
+      if (!started)
+        break;
+      wait_ns(100);
+      expect_stream_register(0, 'h18, 0, "CONS_IDX once the stop has drained");
+      expect_stream_register(0, 'h28, done_before + 1, "FRAMES_DONE once the stop has drained");
+      if (h % 2 == 0) begin
+        refill_ring(0, 2, 4 * 1024);
+        reg_write(stream_register(0, 'h14), 2);
+      end
+      check_new_run(0, 200 + h, 512);
+    end
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // ENABLE cleared inside a 4 KB line and set again after a gap. The line
+  // goes on into the old buffer, the frame is closed with STOPPED after it,
+  // the lines after it are dropped, and the next frame takes descriptor 0
+  // of the new run. PROD_IDX is left as it was, so the new run reads the
+  // ring up to it again.
+  task automatic case_restart_line();
+    int offsets[7] = '{40, 300, 700, 950, 300, 150, 700};
+    int gaps_ns[7] = '{0, 0, 0, 0, 40, 400, 2000};
+    csi_packet packet;
+    bit started;
+    int dropped_before;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 4096, 0, 4 * 4096);
+    post_descriptors(0, 2);
+
+    foreach (offsets[k]) begin
+      wait_fetched(0, 2);
+      void'(send(0, 0, DT_FRAME_START, 300 + k));
+      void'(send(0, 0, DT_RAW8, 512));
+      packet = send(0, 0, DT_RAW8, 4096);
+      void'(send(0, 0, DT_RAW8, 512));
+      void'(send(0, 0, DT_RAW8, 256));
+      void'(send(0, 0, DT_FRAME_END, 300 + k));
+      while (!(cameras[0].current == packet && cameras[0].word_index >= offsets[k]))
+        @(negedge core_clk);
+      refill_ring(0, 2, 4 * 4096);
+      if (gaps_ns[k] == 0) begin
+        stop_and_restart(0, 0);
+      end else begin
+        reg_write(stream_register(0, 'h00), 0);
+        wait_ns(gaps_ns[k]);
+        reg_write(stream_register(0, 'h00), 1);
+      end
+      dropped_before = model.lines_dropped[0].value;
+      wait_cameras();
+      wait_restarted(0, 20000, started);
+      if (!started)
+        break;
+      wait_ns(100);
+      expect_stream_register(0, 'h18, 0, "CONS_IDX once the stop has drained");
+      reg_check(stream_register(0, 'h30));
+      reg_check(stream_register(0, 'h04));
+    end
+    check_new_run(0, 399, 1024);
+    check_registers(0);
+  endtask
+
+  // Restart while descriptor reads of the stream wait at the fabric, with
+  // the completion let go at cycle offsets around the ENABLE write, and
+  // once while the read still waits for a non-posted credit at egress
+  task automatic case_restart_reads();
+    int releases[7] = '{0, 1, 2, 3, 5, 8, 300};
+    bit started;
+    int waited;
+
+    case_fresh_start();
+    fabric.settings.gap_percent = 0;
+    power_on_reset();
+    stream_setup(0, 3, 1024, 0, 2 * 1024);
+
+    foreach (releases[k]) begin
+      // A frame done, so that CONS_IDX is 1 during the drain
+      post_descriptors(0, 1);
+      wait_fetched(0, 1);
+      send_frame(0, 0, 400 + k, 1, DT_RAW8, 256);
+      wait_quiet();
+
+      fabric.settings.hold_streams[0] = 1;
+      post_descriptors(0, 3);
+      waited = 0;
+      while (fabric.outstanding() == 0 && waited < 20000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (fabric.outstanding() == 0) begin
+        fail("bench: stream 0 issued no read to hold");
+        break;
+      end
+      refill_ring(0, 2, 2 * 1024);
+      stop_and_restart(0, 1);
+      repeat (releases[k])
+        @(negedge core_clk);
+      if (releases[k] >= 300) begin
+        check_draining(0, 1, model.frames_done[0].value);
+        reg_write(stream_register(0, 'h14), 2);
+      end
+      fabric.settings.hold_streams[0] = 0;
+      wait_restarted(0, 5000, started);
+      if (!started)
+        break;
+      wait_ns(100);
+      expect_stream_register(0, 'h18, 0, "CONS_IDX once the stop has drained");
+      if (releases[k] < 300)
+        reg_write(stream_register(0, 'h14), 2);
+      check_new_run(0, 500 + k, 256);
+      stream_stop(0);
+      stream_setup(0, 3, 1024, 0, 2 * 1024);
+    end
+
+    // The only non-posted credit is held by stream 1's read, so stream 0's
+    // read waits at egress when ENABLE is cleared and set again
+    case_fresh_start();
+    fabric.settings.nph_allotment = 1;
+    power_on_reset();
+    stream_setup(0, 3, 1024, 0, 2 * 1024);
+    stream_setup(1, 3, 1024, 0, 2 * 1024);
+    post_descriptors(0, 1);
+    wait_fetched(0, 1);
+    send_frame(0, 0, 420, 1, DT_RAW8, 256);
+    wait_quiet();
+    fabric.settings.hold_nph = 1;
+    post_descriptors(1, 1);
+    wait_fetched(1, 1);
+    fabric.settings.hold_streams[0] = 1;
+    post_descriptors(0, 2);
+    wait_ns(300);
+    if (fabric.outstanding() != 0)
+      fail("bench: stream 0's read left egress without a non-posted credit");
+    refill_ring(0, 2, 2 * 1024);
+    model.read_waits_at_egress(0);
+    stop_and_restart(0, 1);
+    reg_write(stream_register(0, 'h14), 2);
+    check_draining(0, 1, 1);
+    fabric.release_nph();
+    wait_ns(500);
+    check_draining(0, 1, 1);
+    fabric.settings.hold_streams[0] = 0;
+    wait_restarted(0, 5000, started);
+    if (started) begin
+      wait_ns(100);
+      expect_stream_register(0, 'h18, 0, "CONS_IDX once the stop has drained");
+      check_new_run(0, 421, 256);
+      send_frame(0, 1, 422, 1, DT_RAW8, 256);
+      wait_quiet();
+    end
+    check_registers(0);
+  endtask
+
+  // Restart while the stream's last chunk waits in the write-combining
+  // buffer for posted-data credits: once with the frame still open (the
+  // stop closes it), once after its frame end (the record waits behind
+  // the chunk)
+  task automatic case_restart_chunk();
+    int holds[4] = '{0, 60, 300, 120};
+    csi_packet packet;
+    expected_line line;
+    bit started;
+    int cons_before;
+    int done_before;
+
+    case_fresh_start();
+    fabric.settings.ph_allotment = 8;
+    fabric.settings.pd_allotment = 64;
+    power_on_reset();
+    stream_setup(0, 3, 1024, 0, 4 * 1024);
+    post_descriptors(0, 2);
+
+    foreach (holds[h]) begin
+      wait_next_descriptor(0);
+      fabric.settings.hold_posted = 1;
+      void'(send(0, 0, DT_FRAME_START, 600 + h));
+      void'(send(0, 0, DT_RAW8, 1024));
+      packet = send(0, 0, DT_RAW8, 300);
+      if (h == 3)
+        void'(send(0, 0, DT_FRAME_END, 600 + h));
+      wait_packet_sent(packet);
+      wait_cameras();
+      wait_ns(300);
+      line = model.streams[0].open_frame != null ? model.streams[0].open_frame.line_by_number(1) : null;
+      if (line == null && model.streams[0].closing.size() != 0)
+        line = model.streams[0].closing[0].line_by_number(1);
+      if (line == null || line.bytes_seen != 0) begin
+        fail("bench: the second line is not held in the buffer");
+        break;
+      end
+
+      cons_before = model.streams[0].cons_idx;
+      done_before = model.frames_done[0].value;
+      stop_and_restart(0, 1);
+      if (holds[h] >= 60)
+        check_draining(0, cons_before, done_before);
+      repeat (holds[h])
+        @(negedge core_clk);
+      fabric.release_posted();
+
+      // The rest of the old frame is sent only now. While the close waits
+      // for a chunk slot it stalls the packer, so camera data sent during
+      // the hold would overflow the receive FIFO.
+      if (h != 3) begin
+        void'(send(0, 0, DT_RAW8, 256));
+        void'(send(0, 0, DT_FRAME_END, 600 + h));
+      end
+      wait_restarted(0, 5000, started);
+      if (!started)
+        break;
+      wait_cameras();
+      wait_ns(100);
+      if (line.bytes_seen != line.line_bytes)
+        fail($sformatf("the held line has %0d of %0d bytes written when the stop has drained", line.bytes_seen,
+                       line.line_bytes));
+      expect_stream_register(0, 'h18, 0, "CONS_IDX once the stop has drained");
+      expect_stream_register(0, 'h28, done_before + 1, "FRAMES_DONE once the stop has drained");
+      refill_ring(0, 2, 4 * 1024);
+      reg_write(stream_register(0, 'h14), 2);
+      check_new_run(0, 700 + h, 512);
+    end
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // core_rst_n while a stop drains: with the STOPPED record held and
+  // ENABLE set again, with reads held at the fabric, and inside a line
+  // right after a restart. Every register reads zero after the reset, and
+  // two streams then run as usual from index 0.
+  task automatic case_reset_drain();
+    csi_packet packet;
+    expected_line line;
+
+    for (int round = 0; round < 3; round++) begin
+      case_fresh_start();
+      fabric.settings.ph_allotment = 8;
+      fabric.settings.pd_allotment = 64;
+      power_on_reset();
+      stream_setup(0, 3, 4096, 0, 4 * 4096);
+      post_descriptors(0, 2);
+      wait_fetched(0, 2);
+
+      if (round == 0) begin
+        fabric.settings.hold_posted = 1;
+        void'(send(0, 0, DT_FRAME_START, 800));
+        packet = send(0, 0, DT_RAW8, 1024);
+        wait_packet_sent(packet);
+        line = model.streams[0].open_frame.line_by_number(0);
+        wait_line_written(line);
+        stop_and_restart(0, 1);
+        refill_ring(0, 2, 4 * 4096);
+        reg_write(stream_register(0, 'h14), 2);
+        wait_ns(150);
+      end else if (round == 1) begin
+        send_frame(0, 0, 801, 1, DT_RAW8, 256);
+        wait_quiet();
+        fabric.settings.hold_streams[0] = 1;
+        post_descriptors(0, 3);
+        while (fabric.outstanding() == 0)
+          @(negedge core_clk);
+        reg_write(stream_register(0, 'h00), 0);
+        wait_ns(150);
+      end else begin
+        void'(send(0, 0, DT_FRAME_START, 802));
+        packet = send(0, 0, DT_RAW8, 4096);
+        void'(send(0, 0, DT_FRAME_END, 802));
+        while (!(cameras[0].current == packet && cameras[0].word_index >= 200))
+          @(negedge core_clk);
+        stop_and_restart(0, 0);
+        wait_ns(60);
+      end
+
+      core_reset_pulse(64.0);
+      fabric.settings.hold_posted = 0;
+      fabric.settings.hold_streams = 0;
+      after_core_reset();
+      foreach (cameras[p])
+        cameras[p].paused = 0;
+
+      // Normal use after the reset
+      stream_setup(0, 2, 1024, 0, 2 * 1024);
+      stream_setup(5, 2, 1024, 1, 2 * 1024);
+      post_descriptors(0, 2);
+      post_descriptors(5, 2);
+      wait_fetched(0, 2);
+      wait_fetched(5, 2);
+      for (int f = 0; f < 2; f++) begin
+        send_frame(0, 0, 810 + f, 2, DT_RAW8, 512);
+        send_frame(1, 1, 820 + f, 2, DT_RAW8, 256);
+      end
+      wait_quiet();
+      expect_stream_register(0, 'h18, 2, "CONS_IDX after the reset");
+      expect_stream_register(5, 'h18, 2, "CONS_IDX after the reset");
+      check_registers(0);
+      stream_stop(0);
+      stream_stop(5);
+    end
+  endtask
+
+  // Reads held at egress for want of a non-posted credit while other tags
+  // complete. Stray completions sweep every tag that the fabric has no
+  // read for, but only while no credit lets a read leave, because the
+  // outcome of a stray that meets its tag's read header is not specified.
+  // Completions stay held while credits return one by one, so a tag given
+  // twice shows at the fabric.
+  task automatic case_held_read();
+    int streams_used = 6;
+    int reads_before;
+    int reads_first;
+    int waited;
+
+    case_fresh_start();
+    fabric.settings.nph_allotment = 2;
+    fabric.settings.split_percent = 50;
+    fabric.settings.latency_min = 20;
+    fabric.settings.latency_max = 200;
+    power_on_reset();
+    for (int s = 0; s < streams_used; s++)
+      stream_setup(s, 3, 256, 0, 2 * 256);
+
+    // Stream 0's read stays outstanding, stream 1's completes, and the
+    // reads of streams 2 to 5 wait at egress
+    fabric.settings.hold_nph = 1;
+    fabric.settings.hold_streams[0] = 1;
+    reads_first = fabric.read_requests;
+    post_descriptors(0, 4);
+    post_descriptors(1, 4);
+    wait_fetched(1, 4);
+    for (int s = 2; s < streams_used; s++)
+      post_descriptors(s, 4);
+    wait_ns(400);
+    if (fabric.read_requests - reads_first != 2)
+      fail($sformatf("bench: %0d reads left egress with two non-posted credits", fabric.read_requests - reads_first));
+
+    fabric.settings.bad_tag_sweep = 1;
+    fabric.settings.bad_tags = 32;
+    wait_ns(200);
+    reg_check(12'h018);
+
+    // One credit at a time, each read held once it leaves, strays between
+    fabric.settings.hold_streams = 16'hFFFF;
+    for (int i = 0; i < streams_used - 2; i++) begin
+      reads_before = fabric.read_requests;
+      fabric.grant(0, 0, 1);
+      waited = 0;
+      while (fabric.read_requests == reads_before && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (fabric.read_requests == reads_before) begin
+        fail("a read waiting at egress did not leave on a returned non-posted credit");
+        break;
+      end
+      wait_ns(20);
+      fabric.settings.bad_tags = 32;
+      wait_ns(150);
+    end
+    reg_check(12'h018);
+    fabric.settings.bad_tag_sweep = 0;
+
+    fabric.settings.hold_streams = 0;
+    fabric.release_nph();
+    for (int s = 0; s < streams_used; s++)
+      wait_fetched(s, 4);
+    for (int s = 0; s < streams_used; s++)
+      send_frame(s / 4, s % 4, 900 + s, 2, DT_RAW8, 256);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  task automatic test_stream_stop();
+    if (case_wanted("stop_idle")) begin
+      case_begin("stop_idle");
+      case_stop_idle();
+      case_end();
+    end
+    if (case_wanted("restart_record")) begin
+      case_begin("restart_record");
+      case_restart_record();
+      case_end();
+    end
+    if (case_wanted("restart_line")) begin
+      case_begin("restart_line");
+      case_restart_line();
+      case_end();
+    end
+    if (case_wanted("restart_reads")) begin
+      case_begin("restart_reads");
+      case_restart_reads();
+      case_end();
+    end
+    if (case_wanted("restart_chunk")) begin
+      case_begin("restart_chunk");
+      case_restart_chunk();
+      case_end();
+    end
+    if (case_wanted("stop_ecc")) begin
+      case_begin("stop_ecc");
+      case_stop_ecc();
+      case_end();
+    end
+  endtask
+
+  task automatic test_reset_core();
+    if (case_wanted("reset_traffic")) begin
+      case_begin("reset_traffic");
+      case_reset_traffic();
+      case_end();
+    end
+    if (case_wanted("reset_drain")) begin
+      case_begin("reset_drain");
+      case_reset_drain();
+      case_end();
+    end
+  endtask
+
+  task automatic test_completions();
+    if (case_wanted("completions_mixed")) begin
+      case_begin("completions_mixed");
+      case_completions_mixed();
+      case_end();
+    end
+    if (case_wanted("held_read")) begin
+      case_begin("held_read");
+      case_held_read();
+      case_end();
+    end
+  endtask
