@@ -85,7 +85,7 @@ set spare_reach_aim 20.0
 set spare_gates {INVx2_ASAP7_75t_R 3 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 4
   NOR2x1_ASAP7_75t_R 4 AOI22x1_ASAP7_75t_R 2}
 set spare_flop SDFHx1_ASAP7_75t_R
-set spare_flops 2
+set spare_flops {core_clk 1 ctl_clk 1 rx_clk 3}
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_fanout 8
@@ -95,6 +95,17 @@ set spare_unit_radius 15.0
 set spare_busy_share 0.3
 # Spare flops for each clock domain with 15% of the flops within reach
 set spare_domain_share 0.15
+# Receive groups, with 10 or more receive front-end cells within 15 um, get
+# three times the logic gates and twice the buffers and flops, and groups
+# with such cells within reach twice both. Releases 1.2 and 1.3 together
+# took 1 core and 12 receive flops, and 186 gates from the groups with
+# receive cells within reach, so the build must hold at least twice as many.
+set spare_gates_receive {INVx2_ASAP7_75t_R 9 BUFx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 12
+  NOR2x1_ASAP7_75t_R 12 AOI22x1_ASAP7_75t_R 6}
+set spare_receive_units {g_port*}
+set spare_receive_cells 10
+set spare_flops_min {core_clk 2 ctl_clk 0 rx_clk 24}
+set spare_receive_gates_min 372
 
 # Clock tree
 # Clock buffers may be SLVT; the platform's clock wire value is far above M5's

@@ -125,11 +125,16 @@ set fabric_group [$block findGroup fabric_strip]
 set fabric_box [lindex [[$fabric_group getRegion] getBoundaries] 0]
 set members_of [dict create]
 set spare_total 0
+set built_gates [dict create]
+set built_flops [dict create]
+set receive_gates 0
 set group 0
 foreach point $points {
   lassign $point group_x group_y
   set near 0
   set busy 0
+  set receive 0
+  set receive_close 0
   set flops_near [dict create]
   foreach cell $cells {
     lassign $cell x y inst
@@ -139,12 +144,32 @@ foreach point $points {
       if {[unit_of $inst] in $spare_busy_units} {
         incr busy
       }
+      if {[string match $spare_receive_units [$inst getName]]} {
+        incr receive_close
+      }
     }
-    if {$distance <= $spare_reach && [string match SDF* [[$inst getMaster] getName]]} {
-      dict incr flops_near [clock_domain [[$inst findITerm CLK] getNet]]
+    if {$distance <= $spare_reach} {
+      if {[string match $spare_receive_units [$inst getName]]} {
+        incr receive
+      }
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict incr flops_near [clock_domain [[$inst findITerm CLK] getNet]]
+      }
     }
   }
-  set factor [expr {$near > 0 && $busy >= $spare_busy_share * $near ? 2 : 1}]
+  if {$receive_close >= $spare_receive_cells} {
+    set region receive
+    set factor 2
+    set gate_factor 1
+  } elseif {$receive >= $spare_receive_cells || ($near > 0 && $busy >= $spare_busy_share * $near)} {
+    set region busy
+    set factor 2
+    set gate_factor 2
+  } else {
+    set region other
+    set factor 1
+    set gate_factor 1
+  }
   set flop_count 0
   dict for {domain count} $flops_near {
     incr flop_count $count
@@ -162,15 +187,17 @@ foreach point $points {
   # Cells, laid out in a block around the point for the legalizer
   set members {}
   set name [format spare_g%02d $group]
-  foreach {cell count} $spare_gates {
-    for {set index 0} {$index < $count * $factor} {incr index} {
+  set mix [expr {$region eq "receive" ? $spare_gates_receive : $spare_gates}]
+  foreach {cell count} $mix {
+    for {set index 0} {$index < $count * $gate_factor} {incr index} {
       set kind [string tolower [lindex [split $cell _] 0]]
       lappend members [list ${name}_${kind}_$index $cell ""]
     }
   }
   foreach domain [lsort $domains] {
-    for {set index 0} {$index < $spare_flops * $factor} {incr index} {
+    for {set index 0} {$index < [dict get $spare_flops $domain] * $factor} {incr index} {
       lappend members [list ${name}_flop_${domain}_$index $spare_flop $domain]
+      dict incr built_flops $domain
     }
   }
   lappend members [list ${name}_tiehi_0 $spare_tie_high ""]
@@ -234,12 +261,37 @@ foreach point $points {
       $fabric_group addInst $inst
     }
   }
+  foreach member $members {
+    set cell [lindex $member 1]
+    if {$cell ne $spare_flop && $cell ne $spare_tie_high} {
+      dict incr built_gates "$region [lindex [split $cell _] 0]"
+      if {$receive >= $spare_receive_cells} {
+        incr receive_gates
+      }
+    }
+  }
   incr spare_total [llength $insts]
-  puts [format "flow: %s at (%6.1f, %6.1f) um, %2d cells, x%d, flops on %s" \
-    $name $group_x $group_y [llength $insts] $factor [join [lsort $domains] ,]]
+  puts [format "flow: %s at (%6.1f, %6.1f) um, %2d cells, %s, gates x%d, flops x%d on %s" \
+    $name $group_x $group_y [llength $insts] $region $gate_factor $factor [join [lsort $domains] ,]]
   incr group
 }
 global_connect
 puts "flow: $spare_total spare cells in $group groups"
+
+# Built mix by region and kind, and by domain, against the minimums
+foreach key [lsort [dict keys $built_gates]] {
+  puts "flow: spare gates $key [dict get $built_gates $key]"
+}
+foreach domain [lsort [dict keys $spare_flops_min]] {
+  set count [expr {[dict exists $built_flops $domain] ? [dict get $built_flops $domain] : 0}]
+  puts "flow: spare flops $domain $count"
+  if {$count < [dict get $spare_flops_min $domain]} {
+    error "$count spare flops on $domain, fewer than [dict get $spare_flops_min $domain]"
+  }
+}
+puts "flow: $receive_gates spare gates in groups with receive cells within reach"
+if {$receive_gates < $spare_receive_gates_min} {
+  error "$receive_gates spare gates near the receive FIFOs, fewer than $spare_receive_gates_min"
+}
 
 save_stage spares
