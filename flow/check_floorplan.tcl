@@ -335,8 +335,8 @@ proc loads_through_buffers {net} {
         if {!$inverted} {
           lappend found [list flop $inst]
         }
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set flip [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [list [$output getNet] $flip]

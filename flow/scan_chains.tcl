@@ -10,7 +10,8 @@ proc netlist_name {inst} {
 }
 
 # Next stops of a scan net: scan flop inputs and scan_out ports reached
-# through buffers and inverters, each with the inverters on the way
+# through buffers and inverters (clock inverters too, which repair can use),
+# each with the inverters on the way
 proc next_stops {net} {
   set stops {}
   set nets [list [list $net 0]]
@@ -35,8 +36,8 @@ proc next_stops {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend stops [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        set count [expr {[string match INV* $master] ? $inversions + 1 : $inversions}]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set count [expr {[regexp {^(CK)?INV} $master] ? $inversions + 1 : $inversions}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [list [$output getNet] $count]
