@@ -58,6 +58,14 @@ What changed
   aim again. At sign-off the worst output setup went from 34.8 to 34.8 ps
   (34.834 to 34.767), the worst register setup from 44.5 to 44.1 ps, hold
   at FF stayed 9.0 ps, wire length grew by 4.1% and power by 0.04 mW.
+- Sign-off's ``frozen`` check reads 849 nets routed again and 11 cells
+  added. The 45 nets beyond the stage's 804 are neighbours that the
+  detailed router moved while it cleared its violations, with their
+  connections unchanged. The 11 cells are spare tie-high cells that 1.2
+  left with their outputs open, and the check counts a cell only once one
+  of its pins is connected. They now tie 14 inputs of AOI22 spares used as
+  NOR2, and 25 pins of existing cells, high. Every cell keeps its name,
+  cell and place.
 
 Hand-off set
 ~~~~~~~~~~~~
@@ -165,7 +173,9 @@ What changed
   non-posted credit is dropped as a stray and counted in
   ``BAD_COMPLETIONS``.
 - The change took 103 spare cells (102 gates and one flop) and 2 spare
-  buffers for setup, 105 of the 1,137, and routed 254 nets again. Slack
+  buffers for setup, 105 of the 1,137, and routed 254 nets again (259 by
+  sign-off's ``frozen`` check, which also counts five neighbouring nets
+  that the detailed router moved, with their connections unchanged). Slack
   and clock insertion and skew moved by 0.4 ps at most, and power by
   8 uW; the worst slew at SS rose from 0.260 to 0.318 ns, at a spare
   gate's input.

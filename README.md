@@ -68,10 +68,20 @@ from the same final DEFs. Commits after c0cf318 change documents only.
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
 | cells | about 48,000 planned | 61,816 after synthesis of the frozen RTL (62,091 for release 1.3's patched RTL, synthesized only to work out the change), 61,983 at sign-off (buffers and ties aside) | sign-off size |
 | spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,137 in 35 groups, 1.41% of 80,806; farthest cell 20.9 um; 105 used by release 1.2 and 413 by 1.3, 619 free | own check views/spares, `make r13-spares` |
-| release 1.3, metal-only | base layers, pins and outline unchanged; every check passes on the changed design | sign-off frozen: 0 cells added, moved or resized; 374 spare gates, 12 spare flops and 27 spare buffers, 804 nets routed again; the seven new cases pass, all fail on 1.2 | sign-off, own checks eco13/ |
+| release 1.3, metal-only | base layers, pins and outline unchanged; every check passes on the changed design | sign-off frozen: base layers, pins and outline unchanged, 0 cells moved or resized, 11 spare tie cells counted as added; 374 spare gates, 12 spare flops and 27 spare buffers; 849 nets routed again by sign-off's count, 804 by the stage; the seven new cases pass, all fail on 1.2 | sign-off, own checks eco13/ |
 | coverage | 90% of lines and branches | 99.1% lines, 99.0% branches (release 1.3's patched RTL) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (release 1.3's draw); six survivors, listed below | sign-off mutants |
 | hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from release 1.3's database by `make r13-views` in the release run, with the spare cell file, checked by own script | own check views |
+
+Sign-off's frozen check counts a cell only once one of its pins is
+connected. The 11 cells that it counts as added in release 1.3 are the
+spare tie-high cells of groups g08 to g10, g25, g26, g28 to g31, g33 and
+g34, which were placed with their outputs open and now tie 39 pins high.
+Every cell keeps its name, cell and place. The check also counts every net
+whose wiring differs. That takes in the neighbouring nets that the detailed
+router moved while it cleared its violations around the new wires, 45 in
+release 1.3 (849 against the stage's 804) and 5 in release 1.2 (259 against
+254), all with their connections unchanged.
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
