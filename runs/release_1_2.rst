@@ -66,12 +66,16 @@ at 50 places, and mapped the new logic onto 102 spare gates (52 NAND2,
 stream on the input that carries ``ENABLE`` (585 ps of slack in 1.1 for
 stream 15), and the engine's ``ENABLE`` gate two or three a stream.
 
-The layout step took the nearest free spares, routed 254 nets again (259
-by sign-off's count), and put two spare BUFx4 on the input path into the
-new flop, where it was under the 10 ps setup margin. No cell was added,
-moved or resized (sign-off ``frozen``: base layers, pins and outline, 0
-changes). Spares used by group (the rest of each group is free, counted in
-``csidma_spares.txt`` of the changed database):
+The layout step took the nearest free spares, routed 254 nets again, and
+put two spare BUFx4 on the input path into the new flop, where it was under
+the 10 ps setup margin. Sign-off counts 259 nets routed again, because it
+compares the wiring of every net, and the detailed router also moved five
+neighbours of the change's nets (``_030769_``, ``_047521_``, ``_053024_``,
+``net1005``, ``net4294``) while it cleared its violations. Their
+connections are unchanged. No cell was added, moved or resized (sign-off
+``frozen``: base layers, pins and outline, 0 changes). Spares used by group
+(the rest of each group is free, counted in ``csidma_spares.txt`` of the
+changed database):
 
 .. list-table::
    :header-rows: 1

@@ -202,6 +202,27 @@ cells, the worst being the core-side reset copy, which fans out to all four
 ports (73 um against 48), and that ``NOR4xp25`` (34 um against 22). The
 repair buffered both.
 
+Sign-off's ``frozen`` check on this layout reads ``cells_added`` 11 and
+``nets_rerouted`` 849, with no cell removed, resized or moved and no change
+in the base layers, pins or outline. The check compares the wiring of every
+net, so it counts 45 nets beyond the stage's 804. Each keeps its
+connections, and each has a changed wire within 0.17 um of a wire of the
+stage's nets on the same layer. They are neighbours that the detailed
+router moved while it cleared its violations (98 after its first pass, none
+at the end). Among them are two scan-enable branches (``net4786``,
+``net5424``), two clock-gate enables (``_055078_``, ``net7837``), the clock
+leaf net ``clknet_leaf_0__020995_`` of entry 7 of port 1's receive FIFO,
+the tie net ``net6873`` of a buffer macro's write mask, and two nets of
+release 1.2's change (``eco_net_33``, ``eco_setup_net_1``). The other 37
+are ordinary signal nets. No supply net or fill changed.
+
+The 11 cells added are the spare tie-high cells ``spare_gNN_tiehi_0`` of
+groups g08 to g10, g25, g26, g28 to g31, g33 and g34. The check counts a
+cell only once one of its pins is connected, and these were placed with
+their outputs open. The first five now tie the second input of each pair of
+the seven AOI22 spares used as NOR2 (14 pins), and the other six tie 25
+pins of existing cells that the patch holds high.
+
 .. list-table:: Before (release 1.2) and after
    :header-rows: 1
 
