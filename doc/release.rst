@@ -429,8 +429,13 @@ Open and thin
   them. One set of RC rules serves both corners.
 - In zero-delay simulation the control domain sees core flops that change
   on a ``ctl_clk`` edge one cycle early, because ``ctl_clk`` comes from a
-  flop. The reset and port-enable paths avoid those edges, and the status
-  levels are harmless.
+  flop. The status levels are harmless, and the reset release avoids those
+  edges. The reset assertion does not. In one phase of the divider,
+  ``port_enable`` falls and the control reset rises on the last ``ctl_clk``
+  rising edge before the clock stops, so simulation refuses an AXI4-Lite
+  handshake on that edge that the silicon takes (csidma specification,
+  section Resets). This has no lasting effect, because the control domain
+  is cleared again at release.
 
 Rebuilding the release
 ~~~~~~~~~~~~~~~~~~~~~~

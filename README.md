@@ -171,8 +171,11 @@ Open or thin:
   them. One set of RC rules serves both corners.
 - In zero-delay simulation the control domain sees core flops that change
   on a `ctl_clk` edge one cycle early, because `ctl_clk` comes from a
-  flop. The reset and port-enable paths avoid those edges, and the status
-  levels are harmless.
+  flop. The status levels are harmless, and the reset release avoids those
+  edges. At reset assertion, in one phase of the divider, `port_enable`
+  falls on the last `ctl_clk` rising edge, so simulation refuses an
+  AXI4-Lite handshake on that edge that the silicon takes. The control
+  domain is cleared again at release.
 - The design has 61,816 cells after synthesis against the planned 48,000.
   Registers are the cause (19,748 against 12,000): the address generator's
   chunk table and per-stream state, the per-stream configuration and
