@@ -148,16 +148,21 @@ decap-report: $(LAYOUT_DIR)/decap.odb scripts/decap_capacitance.sh
 	  $(BUILD)/decap_cells.txt $(LAYOUT_DIR)/decap.txt | tee $(LAYOUT_DIR)/decap_capacitance.txt
 	grep -q '^decap: [0-9]* cells' $(LAYOUT_DIR)/decap_capacitance.txt
 
-# Release 1.2, a metal-only change on the routed database of release 1.1.
-# The RTL and testbench changes are patches in eco/, applied to copies.
-# The patched RTL is synthesized in a folder of its own, the patch is
-# worked out against the routed netlist, and the change is made from
-# spare cells, with its own sign-off configuration.
-ECO_PATCH ?= eco/stop_restart_rtl.patch
-ECO_BENCH_PATCH ?= eco/stop_restart_tb.patch
+# Metal-only change on the routed database of the release, rehearsed with a
+# patch kept in tests/cases/eco. A real change gives its RTL and bench
+# patches in eco/ as ECO_PATCH and ECO_BENCH_PATCH. The patched RTL is
+# synthesized in a folder of its own, the patch is worked out against the
+# routed netlist, and the change is made from spare cells, chosen all at once
+# (flow/eco_place.py), with its own sign-off configuration. Slew is repaired
+# to 25 ps under the flow's aim of 290 ps, because sign-off's extraction
+# read some long spare wires of release 1.3 higher than the flow's.
+ECO_PATCH ?= tests/cases/eco/irq_bad_completion.patch
+ECO_BENCH_PATCH ?=
 ECO_DIR ?= $(BUILD)/eco_metal
 ECO_CONFIG = signoff/csidma_eco.toml
-.PHONY: eco-metal eco-views eco-signoff eco-cases eco-hold-test eco-setup-test
+ECO_CHECKS = frozen,equiv,rtl,slack,electrical,routing,drc
+ECO_SLEW_AIM = 265
+.PHONY: eco-metal eco-views eco-signoff eco-bench eco-hold-test eco-setup-test eco-spares
 
 eco-metal: $(ECO_DIR)/layout/final.gds
 
@@ -193,12 +198,20 @@ $(ECO_DIR)/patch.txt: $(ECO_DIR)/synth/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP
 	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	grep -v '^#' $@ | awk '{ print $$1, $$3 }' | sort | uniq -c
 
-$(ECO_DIR)/layout/final.odb: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl flow/load.tcl flow/settings.tcl
-	rm -rf $(ECO_DIR)/layout && mkdir -p $(ECO_DIR)/layout
-	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/layout/start.odb
-	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/layout/start.spef
-	LAYOUT_DIR=$(ECO_DIR)/layout ECO_PATCH_FILE=$(ECO_DIR)/patch.txt $(PNR_CMD) flow/eco_metal.tcl \
-	  > $(ECO_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/layout/eco_metal.log; exit 1; }
+# The layout step, with its hold, setup and slew repair; ECO_LAYOUT_DIR and
+# ECO_MARGINS let the repair tests run it again beside the change
+define eco_layout
+rm -rf $(2) && mkdir -p $(2)
+cp $(LAYOUT_DIR)/final.odb $(2)/start.odb
+cp $(LAYOUT_DIR)/final.spef $(2)/start.spef
+LAYOUT_DIR=$(2) ECO_PATCH_FILE=$(1) ECO_SLEW_REPAIR=1 ECO_SPARE_PLACER=anneal ECO_SLEW_AIM=$(ECO_SLEW_AIM) \
+  ECO_SPARE_FILE=$(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(3) $(PNR_CMD) flow/eco_metal.tcl \
+  > $(2)/eco_metal.log 2>&1 || { tail -40 $(2)/eco_metal.log; exit 1; }
+endef
+
+$(ECO_DIR)/layout/final.odb: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt \
+  flow/eco_metal.tcl flow/eco_place.py flow/load.tcl flow/settings.tcl
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/layout,)
 	grep -h '^flow:' $(ECO_DIR)/layout/eco_metal.log
 
 $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.odb flow/gds.py
@@ -212,128 +225,54 @@ eco-views: $(ECO_DIR)/layout/final.gds
 	$(MAKE) --no-print-directory views LAYOUT_DIR=$(ECO_DIR)/layout VIEWS_DIR=$(ECO_DIR)/views \
 	  -o $(ECO_DIR)/layout/final.odb -o $(ECO_DIR)/layout/final.gds
 
+# Spares that the change took, by group, and what is left
+eco-spares: eco-views
+	python3 flow/spare_usage.py $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt
+
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 60 ps, on the rehearsal patch, whose new flops miss it at FF
-ECO_HOLD_DIR = $(BUILD)/eco_hold_test
-eco-hold-test: $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	$(MAKE) --no-print-directory $(ECO_HOLD_DIR)/patch.txt ECO_DIR=$(ECO_HOLD_DIR) \
-	  ECO_PATCH=tests/cases/eco/irq_bad_completion.patch ECO_BENCH_PATCH= -o $(LAYOUT_DIR)/final.odb
-	rm -rf $(ECO_HOLD_DIR)/layout && mkdir -p $(ECO_HOLD_DIR)/layout
-	cp $(LAYOUT_DIR)/final.odb $(ECO_HOLD_DIR)/layout/start.odb
-	cp $(LAYOUT_DIR)/final.spef $(ECO_HOLD_DIR)/layout/start.spef
-	LAYOUT_DIR=$(ECO_HOLD_DIR)/layout ECO_PATCH_FILE=$(ECO_HOLD_DIR)/patch.txt ECO_HOLD_MARGIN=60 $(PNR_CMD) flow/eco_metal.tcl \
-	  > $(ECO_HOLD_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(ECO_HOLD_DIR)/layout/eco_metal.log; exit 1; }
-	grep -h '^flow: hold\|spares reconnected' $(ECO_HOLD_DIR)/layout/eco_metal.log
-	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_HOLD_DIR)/layout/eco_metal.log
+# margin of 60 ps, which the rehearsal's new flops miss at FF
+eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=60)
+	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
+	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_DIR)/hold_test/eco_metal.log
 
 # The stage's setup repair seen to act: the layout step again with a setup
 # margin of 400 ps, which paths through the change's spares miss
 eco-setup-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	rm -rf $(ECO_DIR)/setup_test && mkdir -p $(ECO_DIR)/setup_test
-	cp $(LAYOUT_DIR)/final.odb $(ECO_DIR)/setup_test/start.odb
-	cp $(LAYOUT_DIR)/final.spef $(ECO_DIR)/setup_test/start.spef
-	LAYOUT_DIR=$(ECO_DIR)/setup_test ECO_PATCH_FILE=$(ECO_DIR)/patch.txt ECO_SETUP_MARGIN=400 $(PNR_CMD) flow/eco_metal.tcl \
-	  > $(ECO_DIR)/setup_test/eco_metal.log 2>&1 || { tail -40 $(ECO_DIR)/setup_test/eco_metal.log; exit 1; }
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/setup_test,ECO_SETUP_MARGIN=400)
 	grep -h '^flow: setup\|spares reconnected' $(ECO_DIR)/setup_test/eco_metal.log
 	grep -q '^flow: setup round 1 puts [1-9][0-9]* spare buffers' $(ECO_DIR)/setup_test/eco_metal.log
 
-# Sign-off of release 1.2 with its own configuration
+# The change's sign-off, on the checks that a metal-only change must pass
 eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json eco-views
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_DIR)/signoff
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
 
-# The stop and restart cases, each alone, on the patched RTL
-eco-cases: $(ECO_DIR)/applied
-	STOP_CASES_WORK=$(ECO_DIR)/cases bash tests/eco/stop_cases.sh $(ECO_DIR)/rtl $(ECO_DIR)/tb
+# The rehearsal seen at the ports, on the patched RTL and on the changed
+# netlist, where it must pass, and on the release's netlist, where it must fail
+eco-bench: $(ECO_DIR)/layout/final.odb
+	ECO_BENCH_WORK=$(ECO_DIR)/bench_rtl bash tests/eco_bench.sh rtl $(ECO_DIR)/rtl
+	ECO_BENCH_WORK=$(ECO_DIR)/bench_netlist bash tests/eco_bench.sh gate $(ECO_DIR)/layout/final.v
+	! ECO_BENCH_WORK=$(ECO_DIR)/bench_release bash tests/eco_bench.sh gate $(LAYOUT_DIR)/final.v
 
-# Release 1.3, a metal-only change on the routed database of release 1.2.
-# Its patches are applied after release 1.2's, the patch is worked out
-# against release 1.2's routed netlist, and the change is made from the
-# spares that release 1.2 left free. The stage also mends slew above the
-# flow's aim from spare buffers, which release 1.2's stage did not.
-R13_PATCH = eco/receive_reset_rtl.patch
-R13_BENCH_PATCH = eco/receive_reset_tb.patch eco/stray_sweep_tb.patch
-R13_PATCHES = $(ECO_PATCH) $(ECO_BENCH_PATCH) $(R13_PATCH) $(R13_BENCH_PATCH)
-R13_DIR = $(BUILD)/eco_1_3
-R13_CONFIG = signoff/csidma_1_3.toml
-.PHONY: r13-metal r13-views r13-signoff r13-spares r13-cases
+# Release 1.3 built from its commit in a work tree of its own, and release
+# 2.0's ports, pins, pin order and outline compared with its final DEF
+RELEASE_1_3 = c0cf318
+FROZEN_DIR = $(BUILD)/frozen_1_3
+.PHONY: frozen-1-3
+frozen-1-3: $(LAYOUT_DIR)/final.gds
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
+	git worktree prune
+	git worktree add --detach $(FROZEN_DIR)/tree $(RELEASE_1_3) > $(FROZEN_DIR)/worktree.log 2>&1
+	$(MAKE) --no-print-directory -C $(FROZEN_DIR)/tree BUILD=$(abspath $(FROZEN_DIR))/build THREADS=$(THREADS) r13-metal \
+	  > $(FROZEN_DIR)/build_1_3.log 2>&1 || { tail -20 $(FROZEN_DIR)/build_1_3.log; exit 1; }
+	signoff run signoff/csidma_frozen_1_3.toml -D build=$(FROZEN_DIR)/build -j $(THREADS) --only frozen \
+	  --out $(FROZEN_DIR)/signoff | tee $(FROZEN_DIR)/signoff.log
+	git worktree remove --force $(FROZEN_DIR)/tree
 
-r13-metal: $(R13_DIR)/layout/final.gds
-
-$(R13_DIR)/applied: $(RTL_FILES) $(wildcard rtl/macros/*.v) $(wildcard tb/*) $(R13_PATCHES)
-	rm -rf $(R13_DIR)/rtl $(R13_DIR)/tb && mkdir -p $(R13_DIR) && cp -r rtl tb $(R13_DIR)/
-	cd $(R13_DIR) && for change in $(abspath $(R13_PATCHES)); do \
-	  patch -p1 --quiet --no-backup-if-mismatch < $$change || exit 1; done
-	touch $@
-
-$(R13_DIR)/synth/$(DESIGN_TOP).v: SYNTH_DIR = $(R13_DIR)/synth
-$(R13_DIR)/synth/$(DESIGN_TOP).v: RTL_FILES = $(sort $(wildcard $(R13_DIR)/rtl/*.v))
-$(R13_DIR)/synth/$(DESIGN_TOP).v: $(R13_DIR)/applied $(FUNC_SDC) tools/synth.tcl $(CELLS_DIR)/approved.txt
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	tclsh flow/cell_list.tcl -check $@ $(CELLS_DIR) > $(SYNTH_DIR)/cell_check.txt || { cat $(SYNTH_DIR)/cell_check.txt; exit 1; }
-
-$(R13_DIR)/design.json: design.json $(R13_DIR)/applied
-	sed -e 's#"rtl/#"$(R13_DIR)/rtl/#g' -e 's#"tb/#"$(R13_DIR)/tb/#g' -e 's#"tb"#"$(R13_DIR)/tb"#g' design.json > $@
-
-# Release 1.2's routed netlist and spare list. Inside eco-views' own make,
-# where the views rules make these files, this rule would call eco-views
-# again without end.
-ifneq ($(VIEWS_DIR),$(ECO_DIR)/views)
-$(ECO_DIR)/views/$(DESIGN_TOP).v $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt &: $(ECO_DIR)/layout/final.gds
-	$(MAKE) --no-print-directory eco-views
-endif
-
-# The general patch tool needs about 2,900 gates for this change, four times
-# the free spares, so the patch is written where the change lies by
-# flow/eco_receive_reset.py, and checked against the patched netlist
-$(R13_DIR)/patch.txt: $(R13_DIR)/synth/$(DESIGN_TOP).v $(ECO_DIR)/views/$(DESIGN_TOP).v \
-  $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/patch.txt flow/eco_receive_reset.py flow/eco_patch.py \
-  tools/eco_map.sh
-	python3 flow/eco_receive_reset.py --routed $(ECO_DIR)/views/$(DESIGN_TOP).v --patched $(R13_DIR)/synth/$(DESIGN_TOP).v \
-	  --previous-patch $(ECO_DIR)/patch.txt --previous-cells $(ECO_DIR)/layout/eco_cells.txt --name-prefix eco13 \
-	  --spares $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt \
-	  --liberty-list $(CELLS_DIR)/libs_ss.txt $(addprefix --liberty ,$(MACRO_LIBS)) --out $@ --work $(R13_DIR)/map \
-	  > $(R13_DIR)/patch.log 2>&1 || { tail -20 $(R13_DIR)/patch.log; exit 1; }
-	cat $(R13_DIR)/patch.log
-
-# The change's spares are chosen all at once (flow/eco_place.py), since the
-# nearest-first choice runs out of spares beside the receive FIFOs. Slew is
-# repaired to 25 ps under the flow's aim of 290 ps, because sign-off's own
-# extraction reads some of these long spare wires higher than the flow's.
-R13_SLEW_AIM = 265
-$(R13_DIR)/layout/final.odb: $(R13_DIR)/patch.txt $(ECO_DIR)/layout/final.odb $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt \
-  flow/eco_metal.tcl flow/eco_place.py flow/load.tcl flow/settings.tcl
-	rm -rf $(R13_DIR)/layout && mkdir -p $(R13_DIR)/layout
-	cp $(ECO_DIR)/layout/final.odb $(R13_DIR)/layout/start.odb
-	cp $(ECO_DIR)/layout/final.spef $(R13_DIR)/layout/start.spef
-	LAYOUT_DIR=$(R13_DIR)/layout ECO_PATCH_FILE=$(R13_DIR)/patch.txt ECO_SLEW_REPAIR=1 ECO_NAME=eco13 \
-	  ECO_SPARE_PLACER=anneal ECO_SLEW_AIM=$(R13_SLEW_AIM) \
-	  ECO_SPARE_FILE=$(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(PNR_CMD) flow/eco_metal.tcl \
-	  > $(R13_DIR)/layout/eco_metal.log 2>&1 || { tail -40 $(R13_DIR)/layout/eco_metal.log; exit 1; }
-	grep -h '^flow:' $(R13_DIR)/layout/eco_metal.log
-
-$(R13_DIR)/layout/final.gds: $(R13_DIR)/layout/final.odb flow/gds.py
-	klayout -zz -rd in_def=$(R13_DIR)/layout/final.def -rd out_gds=$@ -rd top=$(DESIGN_TOP) \
-	  -rd platform=$(PLATFORM) -rd macros="$(MACROS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -r flow/gds.py > $(R13_DIR)/layout/gds.log 2>&1 || { tail -20 $(R13_DIR)/layout/gds.log; exit 1; }
-	grep -h '^gds:' $(R13_DIR)/layout/gds.log
-
-r13-views: $(R13_DIR)/layout/final.gds
-	$(MAKE) --no-print-directory views LAYOUT_DIR=$(R13_DIR)/layout VIEWS_DIR=$(R13_DIR)/views \
-	  -o $(R13_DIR)/layout/final.odb -o $(R13_DIR)/layout/final.gds
-
-# Spares that release 1.3 took from release 1.2's, by group, and what is left
-r13-spares: r13-views
-	python3 flow/spare_usage.py $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt $(R13_DIR)/views/$(DESIGN_TOP)_spares.txt
-
-r13-signoff: $(R13_DIR)/layout/final.gds $(R13_DIR)/design.json r13-views
-	signoff run $(R13_CONFIG) -j $(THREADS) --out $(R13_DIR)/signoff
-
-# The receive reset cases and the stop and restart cases, each alone, on
-# release 1.3's RTL
-r13-cases: $(R13_DIR)/applied
-	RECEIVE_CASES_WORK=$(R13_DIR)/cases bash tests/eco/receive_cases.sh $(R13_DIR)/rtl $(R13_DIR)/tb
-	STOP_CASES_WORK=$(R13_DIR)/stop_cases bash tests/eco/stop_cases.sh $(R13_DIR)/rtl $(R13_DIR)/tb
+# The bench's named cases, each run alone
+.PHONY: cases
+cases:
+	BENCH_CASES_WORK=$(BUILD)/cases bash tests/bench_cases.sh rtl tb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb

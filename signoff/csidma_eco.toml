@@ -1,4 +1,5 @@
-# Release 1.2: the metal-only change of release 1.1's routed database
+# A metal-only change on the release's routed database, rehearsed with the
+# patch in tests/cases/eco
 include = ["signoff/csidma.limits.toml", "signoff/csidma.bumps.toml", "signoff/csidma.common.toml"]
 design = "$build/eco_metal/design.json"
 
@@ -13,4 +14,4 @@ gds = "$build/eco_metal/layout/final.gds"
 [frozen]
 start = "$build/layout/final.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "a metal-only change: the patch is made from spare cells placed in release 1.1, and only their nets are routed again"
+reason = "a metal-only change: the patch is made from spare cells placed in the release, and only their nets are routed again"
