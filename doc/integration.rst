@@ -308,60 +308,55 @@ database as they are. The stage runs in ``eco_metal/`` of the build folder:
    AOI22), and the patch file lists it with the new flops and the pins to
    rewire. The script checks its own patch against the patched netlist and
    stops on any difference.
-#. ``flow/eco_metal.tcl`` gives each gate and flop of the patch a free
-   spare of its kind (a flop of the right clock domain) near the cells and
-   the other new gates on its nets, choosing again in three passes, moves
-   the spare's inputs off their tie nets, rewires the changed pins, and
-   routes only the touched nets again. No cell is added, moved or resized,
-   fill included. New flops that miss the hold margin get spare buffers in
-   front of them. A path under the setup margin through a net of the change
-   gets a spare buffer on that net where one stands next to the net's
-   driver, which then drives the far loads. The stage writes a new final
-   database, DEF, netlist, SPEF and constraints, and the slack before and
-   after the change.
+#. ``flow/eco_metal.tcl`` checks that the database's free spares are those
+   of the spare list, and ``flow/eco_place.py`` gives each gate and flop of
+   the patch a free spare of its kind (a flop of the right clock domain).
+   It chooses for all gates at once, on net length and the reach of each
+   driver, and lets a larger spare kind take a gate's function where that
+   is nearer (an inverter from a NAND2, NOR2 or AOI22, a NAND2 or NOR2 from
+   an AOI22). The stage moves the spares' inputs off their tie nets,
+   rewires the changed pins, and routes the touched nets again. No cell is
+   added, moved or resized, fill included, though the detailed router can
+   move the wires of a few neighbouring nets. New flops that miss the hold
+   margin get spare buffers in front of them. A path under the setup
+   margin through a net of the change gets a spare buffer on that net where
+   one stands next to the net's driver, which then drives the far loads.
+   Every net over 265 ps of slew, 25 ps under the flow's aim, is buffered
+   from the nearest free spare buffer, because sign-off's extraction read
+   some long spare wires higher than the flow's. The stage writes a new
+   final database, DEF, netlist, SPEF and constraints, and the slack before
+   and after the change.
 #. The GDS is merged as for the release, and ``make eco-views`` writes the
    hand-off views of the changed database. Its ``csidma_spares.txt`` marks
-   each spare free or used and counts the free ones by group and cell.
+   each spare free or used and counts the free ones by group and cell, and
+   ``make eco-spares`` lists what the change took.
 
-Release 1.2 is such a change. ``make eco-signoff`` signs it off in full with
-``signoff/csidma_eco.toml`` (the same limits, ``frozen`` against release
-1.1's DEF, the testbench with its new cases, coverage and mutants on the
-patched RTL), and ``make signoff`` runs that sign-off and the project's own
-checks on the changed layout after release 1.1's.
+By default the stage runs a rehearsal patch kept with the tests
+(``tests/cases/eco/irq_bad_completion.patch``, a sticky ``IRQ_STATUS`` bit
+for a bad completion), and ``make signoff`` runs it on every build with
+its bench (``make eco-bench``), its hold and setup repair tests and its
+sign-off on the checks that a metal-only change must pass (``make
+eco-signoff``, ``signoff/csidma_eco.toml``: the same limits, ``frozen``
+against the release's DEF). Releases 1.2 and 1.3 were such changes on
+release 1.1's base layers, and are built from their own commits.
 
-To take a further fix through the stage:
+To take a real fix through the stage:
 
 #. Write the change as a patch against ``rtl/`` in ``eco/``, in a form that
    keeps the changed logic small and off the long paths. A new read bit,
    for example, is better ORed in after the read register than added to
    the read mux. Write the testbench cases as a patch against ``tb/``.
-#. A change on an earlier change's database starts from that release's
-   final database, routed netlist and spare list, as release 1.3 does from
-   1.2's (``make r13-metal``, folder ``eco_1_3/``). Its patches are applied
-   after the earlier ones. The patch tool then reads the spares that the
-   earlier change took as logic, finds registers that synthesis renamed for
-   their mapped kind, and leaves in place a register that the patched RTL
-   no longer has. Its nets take a prefix of their own (``eco13``). The stage
-   checks that the database's free spares are those of the spare list, and
-   with ``ECO_SLEW_REPAIR=1`` buffers every net over the 0.29 ns slew aim
-   (or ``ECO_SLEW_AIM``, in ps) from the nearest free spare buffer.
-#. A change of more than a few dozen gates should choose its spares with
-   ``ECO_SPARE_PLACER=anneal`` (``flow/eco_place.py``), as release 1.3
-   does: all gates at once, on net length and the reach of each driver,
-   with a larger spare kind taking a gate's function where that is nearer
-   (an inverter from a NAND2, NOR2 or AOI22, a NAND2 or NOR2 from an
-   AOI22). The default, nearest-first choice, which release 1.2 was made
-   with, runs out of spares beside a large change and sends its last gates
-   far away.
-#. Where the patch tool rebuilds more logic than the spares hold, write the
-   change by hand at the RTL's signals, as ``flow/eco_receive_reset.py``
-   does for release 1.3: keep the nets that it reads as ``(* keep *)`` wires
-   in the patched RTL, find them in the routed netlist by their simulated
-   values, and let the patch tool's self-check compare the result with the
-   whole patched netlist.
-#. Run ``make eco-metal eco-views eco-signoff`` (or the ``r13-`` targets)
-   from the release's checkout, and read ``eco_cells.txt``, ``eco_nets.txt``
-   and ``eco_slack.txt`` in the stage's ``layout/`` folder.
+#. Run ``make eco-metal eco-views eco-signoff ECO_PATCH=eco/NAME_rtl.patch
+   ECO_BENCH_PATCH=eco/NAME_tb.patch`` from the release's checkout, and
+   read ``eco_cells.txt``, ``eco_nets.txt`` and ``eco_slack.txt`` in the
+   stage's ``layout/`` folder. Give the change a sign-off configuration of
+   its own, with ``design`` pointing at the stage's ``design.json`` so that
+   the bench, coverage and mutants run on the patched sources.
+#. A second change on the first one's database starts from that
+   database, routed netlist and spare list, with its patches applied after
+   the first change's. Release 1.3's commit (c0cf318) holds such rules
+   (``make r13-metal``) and a patch writer for a change larger than the
+   general patch tool can fit into the spares.
 #. Hand over the new GDS, netlist, SPEF and spare cell list.
 
 The stage stops when a patch needs a kind of cell that no free spare has
@@ -369,8 +364,7 @@ The stage stops when a patch needs a kind of cell that no free spare has
 changes a macro input. Such a fix needs a new base layer set. A large
 change also meets a limit that the stage does not stop at, the spares near
 its logic. Release 1.3's 374 gates, most of them beside the receive FIFOs,
-left 64 pins over sign-off's slew limit with the nearest-first choice
-(worst 0.909 ns) and none over the aim with the annealed one (worst
-0.261 ns), and took every rx_clk spare flop and most spare gates in the
-three northern rows of groups (``make r13-spares``).
-
+took every receive-clock spare flop and most spare gates in the three
+northern rows of groups of release 1.1, which is why the spare mix now
+holds more beside the receive front ends (specification, section Spare
+cells).
