@@ -52,14 +52,79 @@ AXI4-Lite and ctl_phase
 
 The AXI4-Lite master runs on ``core_clk``. It drives the block's inputs and
 samples its outputs only at the ``core_clk`` edges that end a cycle in which
-``ctl_phase`` is high. ``ctl_phase`` is low in reset, and the port accepts
-nothing until its readies rise.
+``ctl_phase`` is high, which we call the marked edges. ``ctl_phase`` is low
+in reset, and the port accepts nothing until its readies rise.
 
 In the timing model the AXI4-Lite pins are referred to ``core_clk``, because
-``ctl_clk`` is internal. The chip's constraints time these paths over two
-``core_clk`` cycles (a multicycle of 2 for setup and 1 for hold). The
-exception's written reason is that both sides act only on the marked
-edges. ``ctl_phase`` itself is a single-cycle output with a 0.8 ns budget.
+``ctl_clk`` is internal. Inside the block most of them are launched or
+sampled by ``ctl_clk`` flops alone, so they change and are taken only on
+marked edges, and the chip may time them over two ``core_clk`` cycles. The
+six outputs that ``port_enable`` gates are different. ``port_enable`` is a
+``core_clk`` flop that rises on an unmarked edge after reset
+(``csidma_clocking``), so these outputs can change one cycle before the
+master samples them. They are single-cycle outputs from ``core_clk``, as
+``ctl_phase`` is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - inside the block
+     - chip timing
+   * - ``axil_awaddr[11:2]``, ``axil_awvalid``, ``axil_wdata``,
+       ``axil_wstrb``, ``axil_wvalid``, ``axil_bready``,
+       ``axil_araddr[11:2]``, ``axil_arvalid``, ``axil_rready``
+     - sampled by ``ctl_clk`` flops only
+     - two cycles
+   * - ``axil_rdata``
+     - launched by ``ctl_clk`` flops only
+     - two cycles
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``,
+       ``axil_rvalid``, ``irq``
+     - launched by ``ctl_clk`` flops, gated by the ``core_clk`` flop
+       ``port_enable``
+     - one cycle
+   * - ``ctl_phase``
+     - launched by a ``core_clk`` flop
+     - one cycle
+   * - ``axil_bresp``, ``axil_rresp``, ``axil_awaddr[1:0]``,
+       ``axil_araddr[1:0]``
+     - tied to OKAY (0), or ignored
+     - no arc
+
+Every pin has a budget of 0.8 ns outside the block, counted like the other
+port budgets from the mean clock arrival at the block's registers. On a
+single-cycle pin that leaves the block 0.2 ns, and the chip's 0.8 ns must
+hold its wire, the setup of its register and its clock uncertainty. On the
+other pins the block keeps 1.2 ns of the two cycles. Hold is checked at the
+launching edge on every pin. The block's outputs change no earlier than
+10 ps after that edge at its registers, so the hold time of the chip's
+register must come from the chip's own wire or tree.
+
+A multicycle on the six outputs would hide a real failure. With 1 ns of wire
+from ``axil_awready`` to the master, the multicycle shows 0.87 ns of slack at
+SS. After a reset, though, the ready rises one cycle before a marked edge,
+the master still sees it low there and keeps ``axil_awvalid`` high, and the
+block takes the write twice. Timed in one cycle, the same wire misses setup
+by 0.13 ns.
+
+The chip's constraints for these pins are given below, with times in ps and
+the block's instance named ``u_csidma``. The six outputs and ``ctl_phase``
+take no exception. ::
+
+  # Chip clock
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  set_clock_uncertainty -setup 30 [get_clocks core_clk]
+  set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+  # csidma AXI4-Lite pins that act on the marked edges only
+  set marked_pins [get_pins {u_csidma/axil_awaddr* u_csidma/axil_awvalid u_csidma/axil_wdata* u_csidma/axil_wstrb*
+    u_csidma/axil_wvalid u_csidma/axil_bready u_csidma/axil_araddr* u_csidma/axil_arvalid u_csidma/axil_rready
+    u_csidma/axil_rdata*}]
+  set_multicycle_path 2 -setup -through $marked_pins
+  set_multicycle_path 1 -hold -through $marked_pins
+
+The same lines are in ``constraints/chip_axil.sdc``.
 
 Packet fabric
 -------------
@@ -259,6 +324,14 @@ model would otherwise count into every arc from ``core_clk``, and without the
 model writer leaves out exceptions with ``-through`` or ``-to``, so the arcs
 to ``scan_out`` and the minimum period can be tighter than the constraints
 make them.
+
+Each of the six outputs that ``port_enable`` gates has clock-to-output arcs
+from the rising edge of ``core_clk`` in both models, and their late delay is
+that of the ``port_enable`` path, which the chip must meet in one cycle. The
+path from the ``ctl_clk`` flops behind the same output is not in the arc. It
+is up to 0.2 ns longer at SS and 0.08 ns at FF in release 1.1's layout, but
+it starts on a marked edge and has two cycles, so a chip that meets the arc
+in one cycle meets that path too.
 
 The clock divider's register sits directly on the ``core_clk`` port net, so
 the models' minimum clock-tree path of ``core_clk`` is under 1 ps. The chip's
