@@ -134,6 +134,21 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP)%: $(LAYOUT_DIR)/final.odb $(LAYOUT_DI
 	mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final$* $@
 
+# Chip-level timing of the two models that make views wrote, with the
+# AXI4-Lite constraints of the integration notes, one run a corner. A run
+# that stops before its summary fails.
+CHIP_SDC ?= constraints/chip_axil.sdc
+CHIP_TIMING_DIR ?= $(BUILD)/chip_timing
+.PHONY: chip-timing
+chip-timing:
+	@mkdir -p $(CHIP_TIMING_DIR); status=0; for corner in ss ff; do \
+	  log=$(CHIP_TIMING_DIR)/$$corner.log; \
+	  CHIP_CORNER=$$corner CHIP_MODEL=$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib CHIP_SDC=$(CHIP_SDC) CELLS_DIR=$(CELLS_DIR) \
+	    timeout 900 sta -no_init -no_splash -exit scripts/chip_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^chip_timing: ' $$log; \
+	  grep -qE '^chip_timing: [0-9]+ passed' $$log || { echo "FAIL chip/$$corner/ran see $$log"; status=1; }; \
+	done; exit $$status
+
 # Decap capacitance: each decap cell of the kit simulated from its extracted
 # netlist (the kit's Liberty and LEF give no capacitance), times the count
 # that the decap stage placed

@@ -124,7 +124,8 @@ take no exception. ::
   set_multicycle_path 2 -setup -through $marked_pins
   set_multicycle_path 1 -hold -through $marked_pins
 
-The same lines are in ``constraints/chip_axil.sdc``.
+The same lines are in ``constraints/chip_axil.sdc``, which ``make
+chip-timing`` reads (section Hand-off views).
 
 Packet fabric
 -------------
@@ -350,6 +351,40 @@ port of the netlist must be a pin of the abstract and of both models, the
 abstract's size must equal the die, both supplies must have pins on M8 and
 M9, and the FF clock-to-output of ``fab_tx_valid`` must be below the SS one
 at every load of both tables.
+
+``make chip-timing`` times both models of ``make views`` at chip level, each
+in a run of its own. The block is a black box from its model, with a master
+register on ``core_clk`` at every AXI4-Lite pin and at ``ctl_phase``
+(``tests/cases/chip/csidma_chip.v``), 5 fF on each of these nets, and the
+master registers clocked later than the block's pin by the model's maximum
+clock-tree path. The constraints are read from ``constraints/chip_axil.sdc``,
+which must equal the example of section AXI4-Lite and ctl_phase. The run
+checks that each timed pin has its arc, that the single-cycle outputs are
+captured one cycle after launch and the other pins two, that setup is met
+with 0.7 ns of wire on every net and hold with none, and that 1 ns of wire
+misses setup on every single-cycle output. In the models of release 1.1's
+layout it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack, 0.7 ns of wire
+     - hold slack, no wire
+     - worst single-cycle output, 1 ns of wire
+   * - SS
+     - 165.6 ps
+     - 3.6 ps (``ctl_phase``)
+     - -134.4 ps (``axil_wready``)
+   * - FF
+     - 206.3 ps
+     - 9.3 ps (``ctl_phase``)
+     - -93.7 ps (``axil_wready``)
+
+With the constraints that these notes gave up to release 1.3, a multicycle
+on every AXI4-Lite pin and ``irq`` (``tests/cases/chip/old_notes.sdc``), the
+run fails. Six outputs are then captured two cycles after launch, and with
+1 ns of wire they meet setup by 0.87 ns at SS.
 
 The block contains only approved cells. Cells that the chip places next to it
 (fill, ties, buffers) should come from the same list.

@@ -79,5 +79,13 @@ else
   failed=$((failed + 1)); echo "FAIL views"; grep '^FAIL' "$work/views.log"
 fi
 
+# Chip timing: the constraints of release 1.3's integration notes, which
+# put a multicycle on the single-cycle outputs too
+CHIP_CORNER=ss CHIP_MODEL=$views/csidma_ss.lib CHIP_SDC=tests/cases/chip/old_notes.sdc CELLS_DIR=$CELLS_DIR \
+  sta -no_init -no_splash -exit scripts/chip_timing.tcl > "$work/chip.log" 2>&1
+status=$?
+expect_fail chip/single_cycle '^FAIL chip/ss/single_cycle .*axil_awready after 2' "$work/chip.log" $status
+expect_fail chip/long_wire '^FAIL chip/ss/long_wire .*1 of 7 single-cycle outputs miss setup' "$work/chip.log" $status
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
