@@ -350,7 +350,11 @@ constraints files were written at SS and carry the SS derates of the SRAMs.
 port of the netlist must be a pin of the abstract and of both models, the
 abstract's size must equal the die, both supplies must have pins on M8 and
 M9, and the FF clock-to-output of ``fab_tx_valid`` must be below the SS one
-at every load of both tables.
+at every load of both tables. Each single-cycle output of section AXI4-Lite
+and ctl_phase must have, in both models, clock-to-output arcs from the
+rising edge of ``core_clk`` and no other arc, and the late arc at 5 fF and a
+sharp clock edge may end at most 0.2 ns after the model's maximum clock-tree
+path, which is the block's share of one cycle.
 
 ``make chip-timing`` times both models of ``make views`` at chip level, each
 in a run of its own. The block is a black box from its model, with a master

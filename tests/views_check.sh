@@ -46,6 +46,29 @@ fresh_copy csidma_ff.lib
 ln -s "$(readlink -f "$views/csidma_ss.lib")" "$work/views/csidma_ff.lib"
 expect_fail slow_as_fast '^FAIL views/clock_to_output/fab_tx_valid'
 
+# Single-cycle outputs: a slow model without the arcs of axil_awready, one
+# with them from rx_clk, and one whose late arc is the 0.2 ns longer path
+# from the ctl_clk flops
+fresh_copy csidma_ss.lib
+awk '/^    pin\("axil_awready"\)/ { inside = 1 } inside && /^      timing\(\) \{/ { skip = 1 } !skip { print }
+  skip && /^      \}$/ { skip = 0 } inside && /^    \}$/ { inside = 0 }' "$views/csidma_ss.lib" > "$work/views/csidma_ss.lib"
+expect_fail single_cycle_no_arc '^FAIL views/single_cycle/ss.*axil_awready has no arc from core_clk'
+
+fresh_copy csidma_ss.lib
+awk '/^    pin\("axil_awready"\)/ { inside = 1 } inside { sub(/related_pin : "core_clk"/, "related_pin : \"rx_clk\"") }
+  inside && /^    \}$/ { inside = 0 } { print }' "$views/csidma_ss.lib" > "$work/views/csidma_ss.lib"
+expect_fail single_cycle_clock '^FAIL views/single_cycle/ss.*axil_awready has no arc from core_clk'
+
+fresh_copy csidma_ff.lib
+awk '/^    pin\("axil_awready"\)/ { inside = 1 }
+  inside && /^ (values\()?"/ { rest = $0; line = ""
+    while (match(rest, /[0-9]+(\.[0-9]+)?/)) {
+      line = line substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 200); rest = substr(rest, RSTART + RLENGTH)
+    }
+    $0 = line rest }
+  inside && /^    \}$/ { inside = 0 } { print }' "$views/csidma_ff.lib" > "$work/views/csidma_ff.lib"
+expect_fail single_cycle_late '^FAIL views/single_cycle/ff.*axil_awready ends 2[0-9][0-9]\.[0-9] ps after'
+
 # An abstract without the pin of fab_tx_valid
 fresh_copy csidma.lef
 awk '/^  PIN fab_tx_valid$/ { skip = 1 } !skip { print } /^  END fab_tx_valid$/ { skip = 0 }' \

@@ -187,6 +187,84 @@ set ok [expr {$ok && $compared > 0}]
 set detail "[llength $slow] arcs at SS, [llength $fast] at FF, $compared entries compared, $example"
 result $ok clock_to_output/fab_tx_valid $detail
 
+# Single-cycle outputs: the six AXI4-Lite outputs that port_enable gates, and
+# ctl_phase. The chip times them in one core_clk cycle, so each must have
+# clock-to-output arcs from the rising edge of core_clk and no other arc, and
+# at the load of the block's budgets the late arc must end within the
+# block's 0.2 ns share of the cycle after the model's clock-tree path.
+set single_cycle {axil_awready axil_wready axil_arready axil_bvalid axil_rvalid irq ctl_phase}
+set budget_load 5.0
+set block_share 200.0
+
+proc pin_group {text pin} {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return ""
+  }
+  return [string range $text $start [string first "\n    \}" $text $start]]
+}
+
+# Linear in the load between the two nearest points of a table row
+proc at_load {loads values load} {
+  set index 1
+  while {$index < [llength $loads] - 1 && [lindex $loads $index] < $load} {
+    incr index
+  }
+  lassign [lrange $loads $index-1 $index] low high
+  lassign [lrange $values $index-1 $index] low_value high_value
+  return [expr {$low_value + ($high_value - $low_value) * ($load - $low) / ($high - $low)}]
+}
+
+foreach corner {ss ff} {
+  set insertion ""
+  regexp {max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)[,"]} \
+    [pin_group $lib($corner) core_clk] -> insertion
+  set problems {}
+  set latest {"" ""}
+  if {$insertion eq ""} {
+    lappend problems "no maximum clock-tree path for core_clk"
+  }
+  foreach pin $single_cycle {
+    set groups [regexp -all -inline {timing\(\) \{.*?\n      \}} [pin_group $lib($corner) $pin]]
+    set other 0
+    foreach group $groups {
+      if {![string match "*related_pin : \"core_clk\"*" $group] || ![string match "*timing_type : rising_edge;*" $group]} {
+        incr other
+      }
+    }
+    set rows [clock_to_output $lib($corner) $pin core_clk]
+    if {[llength $rows] == 0} {
+      lappend problems "$pin has no arc from core_clk"
+      continue
+    }
+    if {$other > 0} {
+      lappend problems "$pin has $other other arcs"
+    }
+    set late 0.0
+    foreach row $rows {
+      lassign $row edge slew loads values
+      if {$slew != 0} {
+        lappend problems "$pin table starts at a clock slew of $slew"
+      }
+      set late [expr {max($late, [at_load [split $loads ,] $values $budget_load])}]
+    }
+    if {$insertion eq ""} {
+      continue
+    }
+    set after [expr {$late - $insertion}]
+    if {$after > $block_share} {
+      lappend problems [format "%s ends %.1f ps after the clock-tree path" $pin $after]
+    }
+    if {[lindex $latest 1] eq "" || $after > [lindex $latest 1]} {
+      set latest [list $pin $after]
+    }
+  }
+  result [expr {[llength $problems] == 0}] single_cycle/$corner [format \
+    "%d outputs, latest %s %s ps after the clock-tree path of %s ps at %.0f fF, limit %.0f ps, problems: %s" \
+    [llength $single_cycle] [lindex $latest 0] [expr {[lindex $latest 1] eq "" ? "-" : [format %.1f [lindex $latest 1]]}] \
+    $insertion $budget_load $block_share [summary $problems]]
+}
+
 # Scan chain view against the routed netlist: ports, flops, lengths and
 # each chain's clock domain, traced from the flops' clock pins
 set chain_max 600
