@@ -44,7 +44,7 @@ define SYNTH_LOG_EXCERPT
 endef
 
 # Every command that the build, sign-off and CI call
-TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) openroad klayout verilator tclsh signoff
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) openroad sta klayout verilator tclsh signoff
 
 .PHONY: tools-check
 tools-check:
