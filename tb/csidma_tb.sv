@@ -177,6 +177,7 @@ module csidma_tb;
   // or from the first edge in test mode, which bypasses them
   int core_reset_edges = 0;
   int core_run_edges = 0;
+  int both_run_edges = 0;
   bit reset_applied = 0;
   logic previous_phase = 1'b0;
 
@@ -188,6 +189,10 @@ module csidma_tb;
       core_reset_edges <= 0;
       core_run_edges <= core_run_edges + 1;
     end
+    if (!core_rst_n || !rx_rst_n)
+      both_run_edges <= 0;
+    else
+      both_run_edges <= both_run_edges + 1;
   end
 
   always @(negedge core_clk) begin

@@ -262,13 +262,29 @@
 
   // test_mode changes at the falling core_clk edge before a ctl_clk rising
   // edge, where the divided clock is low, so that ctl_clk keeps its edges.
+  // In a core reset the divided clock is held low and any falling edge
+  // will do. The specification allows a change only while both resets are
+  // asserted, or from 20 core cycles after both have been released.
   // Without the synchronizers a receive reset acts two rx_clk edges sooner,
   // so the model hears of each word two edges later.
   task automatic set_test_mode(bit value);
-    sample_point();
+    if (core_rst_n)
+      sample_point();
+    else
+      @(negedge core_clk);
+    if (!(!core_rst_n && !rx_rst_n) && both_run_edges <= 20)
+      fail($sformatf("bench: test_mode changes %0d core cycles after the resets were released, not 20 or more",
+                     both_run_edges));
     test_mode = value;
     foreach (cameras[p])
       cameras[p].notice_delay = value ? 2 : 0;
+  endtask
+
+  // Out of test mode once both resets have been released for 20 core cycles
+  task automatic leave_test_mode();
+    while (both_run_edges < 24)
+      @(negedge core_clk);
+    set_test_mode(0);
   endtask
 
   // Call the first rising rx_clk edge at which rx_rst_n is low edge 0. The

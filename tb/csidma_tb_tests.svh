@@ -787,9 +787,7 @@
     end
     #(0.1);
     core_reset_pulse(64.0);
-    repeat (8)
-      @(negedge core_clk);
-    set_test_mode(0);
+    leave_test_mode();
     drive_point();
     after_core_reset("test");
   endtask
