@@ -293,6 +293,132 @@
     check_registers(0);
   endtask
 
+  task automatic wait_line_word(int port, int words);
+    int waited = 0;
+    while (!(cameras[port].current != null && cameras[port].current.dt == DT_RAW8
+             && cameras[port].word_index >= words) && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("bench: port %0d never reached word %0d of a line", port, words));
+  endtask
+
+  // test_mode falls while the cameras send: long after the last reset, in
+  // the middle of a line of every port; soon after a core reset in test
+  // mode, once both resets have been released for 20 core cycles; and
+  // while both resets are asserted. The frames around each exit are written
+  // exactly, and the counters show no packet that the ports did not send.
+  task automatic case_test_mode_exit();
+    csi_packet packet;
+    bit between;
+
+    case_fresh_start();
+    power_on_reset();
+
+    // Registers cannot be written in test mode, so the descriptors come first
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, 1024, 0, 4 * 1024);
+      post_descriptors(4 * p, 4);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 4);
+    set_test_mode(1);
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 400 + p, 2, DT_RAW8, 1024 - 4 * p, 3 * p);
+    wait_line_word(0, 120);
+    set_test_mode(0);
+    note($sformatf("test_mode fell %0d core cycles after both resets rose, with port 0 at word %0d of a line",
+                   both_run_edges, cameras[0].word_index));
+    wait_quiet();
+    check_registers(0);
+
+    // A core reset in test mode between packets. The cameras start again at
+    // the eighth rx_clk edge after it, on streams that the reset has
+    // disabled, and are inside a line when test mode ends.
+    set_test_mode(1);
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 410 + p, 2, DT_RAW8, 1024, 0);
+    wait_line_word(0, 60);
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    do begin
+      @(negedge rx_clk);
+      between = 1;
+      foreach (cameras[p])
+        if (!cameras[p].between_packets())
+          between = 0;
+    end while (!between);
+    core_reset_pulse(64.0);
+    foreach (cameras[p])
+      cameras[p].flush();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, 1, DT_FRAME_START, 420 + p, 1));
+      void'(send(p, 1, DT_RAW8, 512 + 16 * p, 1));
+      packet = send(p, 2, DT_LINE_START, 0, 1);
+      packet.header_error = 1;
+      packet.flip_bits[0] = 4 + p;
+      void'(send(p, 1, DT_RAW12, 300, 1));
+    end
+    cameras_resume_after_rx_reset();
+    wait_line_word(0, 4);
+    leave_test_mode();
+    if (cameras[0].current == null || cameras[0].current.dt != DT_RAW8)
+      fail("bench: port 0 sends no line when test mode ends");
+    else
+      note($sformatf("test_mode fell %0d core cycles after both resets rose, with port 0 at word %0d of a line",
+                     both_run_edges, cameras[0].word_index));
+    drive_point();
+    after_core_reset("test");
+
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, 1024, 0, 4 * 1024);
+      post_descriptors(4 * p, 2);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 2);
+    foreach (cameras[p])
+      cameras[p].paused = 0;
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 430 + p, 1, DT_RAW8, 1024, 0);
+    wait_quiet();
+    check_registers(0);
+
+    // Both resets in the middle of a frame, and test mode ends while both
+    // are low
+    set_test_mode(1);
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 440 + p, 1, DT_RAW8, 1024, 0);
+    wait_line_word(0, 80);
+    @(posedge rx_clk);
+    #(0.7);
+    rx_reset_begin();
+    axil_abort = 1;
+    model.core_reset_asserted();
+    core_rst_n = 0;
+    #(32.0);
+    set_test_mode(0);
+    #(32.0);
+    core_rst_n = 1;
+    rx_rst_n = 1;
+    model.core_reset_released();
+    axil_abort = 0;
+    after_core_reset();
+
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, 1024, 0, 4 * 1024);
+      post_descriptors(4 * p, 1);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 1);
+    foreach (cameras[p])
+      cameras[p].paused = 0;
+    for (int p = 0; p < PORTS; p++)
+      send_frame(p, 0, 450 + p, 1, DT_RAW8, 1024, 0);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
   task automatic test_reset_rx();
     if (case_wanted("rx_offsets")) begin
       case_begin("rx_offsets");
@@ -317,6 +443,11 @@
     if (case_wanted("rx_drops")) begin
       case_begin("rx_drops");
       case_rx_drops();
+      case_end();
+    end
+    if (case_wanted("test_mode_exit")) begin
+      case_begin("test_mode_exit");
+      case_test_mode_exit();
       case_end();
     end
   endtask
