@@ -162,6 +162,7 @@ package csidma_agents;
     int latency_min = 12;
     int latency_max = 80;
     int split_percent = 30;
+    bit split_always;
     int gap_percent = 10;
     int beat_gap_percent = 0;
     bit in_order;
@@ -187,6 +188,7 @@ package csidma_agents;
     int sent;
     int pieces_sent;
     int error_piece = -1;
+    int serial;
   endclass
 
   class credit_return;
@@ -268,6 +270,11 @@ package csidma_agents;
     longint last_beat;
     int tags_at_link_down[$];
     int next_bad_tag;
+
+    // The tag of the last read, and the tags whose read came back in two or
+    // more pieces before another read arrived
+    int last_tag = -1;
+    bit [31:0] split_alone;
 
     function new(host_memory host, csidma_model model_handle, csidma_scoreboard scoreboard, prng source);
       settings = new();
@@ -490,6 +497,8 @@ package csidma_agents;
       request.count = count;
       request.epoch = epoch;
       request.ready_cycle = cycle + random.range(settings.latency_min, settings.latency_max);
+      request.serial = read_requests;
+      last_tag = tag;
       for (int i = 0; i < count; i++)
         request.descriptors.push_back(memory.read128(address + 16 * i));
       left = count;
@@ -504,7 +513,9 @@ package csidma_agents;
       end
       while (left > 0) begin
         piece = left;
-        if (random.chance(settings.split_percent))
+        if (settings.split_always && left == count && count > 1)
+          piece = random.range(1, count - 1);
+        else if (random.chance(settings.split_percent))
           piece = random.range(1, left);
         request.pieces.push_back(piece);
         left -= piece;
@@ -603,8 +614,11 @@ package csidma_agents;
             rx_eop.push_back(i == count - 1);
           end
           request.sent += count;
-          if (request.pieces.size() == 0)
+          if (request.pieces.size() == 0) begin
+            if (request.pieces_sent >= 2 && request.serial == read_requests)
+              split_alone[pick] = 1;
             reads.delete(pick);
+          end
           completions++;
         end
       end

@@ -271,6 +271,7 @@ module csidma_tb;
   `include "csidma_tb_tests.svh"
   `include "csidma_tb_restart.svh"
   `include "csidma_tb_receive.svh"
+  `include "csidma_tb_fetch.svh"
 
   initial begin
     #1;

@@ -603,4 +603,9 @@
       case_held_read();
       case_end();
     end
+    if (case_wanted("split_tags")) begin
+      case_begin("split_tags");
+      case_split_tags();
+      case_end();
+    end
   endtask
