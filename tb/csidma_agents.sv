@@ -159,6 +159,9 @@ package csidma_agents;
     int nph_return_max = 12;
     bit hold_posted;
     bit hold_nph;
+    // Non-posted credits go back only once no posted write is owed, as a
+    // fabric that keeps PCIe order returns them behind the posted writes
+    bit nph_after_posted;
     int latency_min = 12;
     int latency_max = 80;
     int split_percent = 30;
@@ -236,6 +239,7 @@ package csidma_agents;
     int beats_seen;
     byte_queue write_data;
     longint sop_cycle;
+    realtime sop_time;
 
     // Completions
     pending_read reads[int];
@@ -270,6 +274,11 @@ package csidma_agents;
     longint last_beat;
     int tags_at_link_down[$];
     int next_bad_tag;
+    int nph_deferred;
+
+    // Header time and address of every posted write
+    realtime posted_sop[$];
+    longint unsigned posted_address[$];
 
     // The tag of the last read, and the tags whose read came back in two or
     // more pieces before another read arrived
@@ -381,6 +390,14 @@ package csidma_agents;
 
       if (!link_up)
         return;
+      if (settings.nph_after_posted && nph_held > 0) begin
+        if (model.posted_due() || in_request) begin
+          nph_deferred++;
+        end else begin
+          schedule(random.range(settings.nph_return_min, settings.nph_return_max), 0, 0, nph_held);
+          nph_held = 0;
+        end
+      end
       credits_out();
       completion_out();
     endfunction
@@ -427,6 +444,7 @@ package csidma_agents;
           beats_seen = 0;
           write_data.delete();
           sop_cycle = cycle;
+          sop_time = $realtime;
         end else if (kind == 'h20) begin
           if (length < 4 || length > 16 || length % 4 != 0)
             fail($sformatf("read header with length %0d words", length));
@@ -471,6 +489,8 @@ package csidma_agents;
         full_write_sop.push_back(sop_cycle);
         full_write_eop.push_back(cycle);
       end
+      posted_sop.push_back(sop_time);
+      posted_address.push_back(write_address);
       board.posted_write(write_address, write_words, bytes);
       if (settings.hold_posted) begin
         ph_held += 1;
@@ -523,7 +543,7 @@ package csidma_agents;
       reads[tag] = request;
       if (reads.size() > peak_outstanding)
         peak_outstanding = reads.size();
-      if (settings.hold_nph)
+      if (settings.hold_nph || settings.nph_after_posted)
         nph_held += 1;
       else
         schedule(random.range(settings.nph_return_min, settings.nph_return_max), 0, 0, 1);

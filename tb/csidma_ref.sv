@@ -200,6 +200,7 @@ package csidma_ref;
     int words_sent;
     int burst_words;
     int epoch;
+    realtime finished_at;
 
     function int stream();
       return port * 4 + vc;
@@ -772,6 +773,7 @@ package csidma_ref;
       expected_line line;
       expected_frame frame;
       packet.finished = 1;
+      packet.finished_at = $realtime;
       if (!packet.long_packet() || packet.ignored || packet.dropped || packet.overflowed || packet.header_error == 2
           || packet.epoch != core_resets)
         return;
@@ -1022,6 +1024,19 @@ package csidma_ref;
         if (streams[s].closing.size() != 0)
           return 0;
       return 1;
+    endfunction
+
+    // Posted writes that the block still owes: a closed frame's record, or
+    // bytes of a line that has started
+    function bit posted_due();
+      foreach (frames[i]) begin
+        if (frames[i].closed)
+          return 1;
+        foreach (frames[i].lines[j])
+          if (frames[i].lines[j].mode == LINE_EXACT && frames[i].lines[j].bytes_seen < frames[i].lines[j].line_bytes)
+            return 1;
+      end
+      return 0;
     endfunction
 
     function bit irq_expected();

@@ -1,4 +1,188 @@
-// Cases of the csidma testbench for descriptor read tags
+// Cases of the csidma testbench for descriptor reads at egress and read tags
+
+  // Core cycles from a packet's last word at the pins to the header of the
+  // first posted write after it into [low, high), or -1 if none has left
+  function automatic int header_delay(csi_packet packet, longint unsigned low, longint unsigned high);
+    foreach (fabric.posted_sop[i])
+      if (fabric.posted_sop[i] > packet.finished_at && fabric.posted_address[i] >= low
+          && fabric.posted_address[i] < high)
+        return int'((fabric.posted_sop[i] - packet.finished_at) / core_period);
+    return -1;
+  endfunction
+
+  // A frame of one 256-byte line on a stream with a fetched descriptor in a
+  // page-aligned buffer. Gives the header delays of its chunk (from the
+  // line's last word) and of its status record (from the frame end's).
+  task automatic timed_frame(int s, int number, int timeout_ns, output int chunk_delay, output int record_delay);
+    csi_packet line;
+    csi_packet frame_end;
+    expected_frame frame;
+    int waited = 0;
+
+    chunk_delay = -1;
+    record_delay = -1;
+    void'(send(s / 4, s % 4, DT_FRAME_START, number));
+    line = send(s / 4, s % 4, DT_RAW8, 256);
+    frame_end = send(s / 4, s % 4, DT_FRAME_END, number);
+    wait_packet_sent(frame_end);
+    if (!model.frame_of_packet.exists(line.id)) begin
+      fail($sformatf("bench: the line of stream %0d found no open frame", s));
+      return;
+    end
+    frame = model.frame_of_packet[line.id];
+    while ((chunk_delay < 0 || record_delay < 0) && waited < timeout_ns / core_period) begin
+      @(negedge core_clk);
+      waited++;
+      chunk_delay = header_delay(line, frame.buffer, frame.buffer + 256);
+      record_delay = header_delay(frame_end, frame.status_address, frame.status_address + 32);
+    end
+  endtask
+
+  // Posted writes pass a descriptor read that waits for a non-posted credit.
+  // The fabric grants one non-posted credit and holds its return, so stream
+  // 1's second read waits at egress. Frames of stream 0 and of stream 1
+  // itself must then send their chunk and status record within the
+  // ready-to-header bound. The bound is judged at the ports: each header
+  // delay may exceed the largest delay seen with egress free by at most the
+  // bound's margin over the five-cycle pipeline.
+  task automatic case_read_credit_wait();
+    int margin = 9 - 5;
+    int chunk_free = 0;
+    int record_free = 0;
+    int chunk_delay[2];
+    int record_delay[2];
+    int reads_before;
+    int writes_before;
+    int waited;
+
+    case_fresh_start();
+    fabric.settings.nph_allotment = 1;
+    power_on_reset();
+    stream_setup(0, 3, 256, 0, 256);
+    stream_setup(1, 3, 256, 0, 256);
+
+    // Header delays with egress free, on both streams
+    for (int round = 0; round < 3; round++)
+      for (int s = 0; s < 2; s++) begin
+        post_descriptors(s, 1, 256, allocate(256, 0));
+        wait_next_descriptor(s);
+        timed_frame(s, 10 * round + s, 2000, chunk_delay[s], record_delay[s]);
+        note($sformatf("stream %0d with egress free: chunk header %0d cycles after the line, record %0d after the frame end",
+                       s, chunk_delay[s], record_delay[s]));
+        if (chunk_delay[s] < 0 || record_delay[s] < 0) begin
+          fail($sformatf("stream %0d: chunk or status record not sent with egress free", s));
+          return;
+        end
+        if (chunk_delay[s] > chunk_free)
+          chunk_free = chunk_delay[s];
+        if (record_delay[s] > record_free)
+          record_free = record_delay[s];
+      end
+    wait_quiet();
+
+    // Stream 0 holds a descriptor, stream 1's first read takes the only
+    // credit and its second read waits at egress
+    post_descriptors(0, 1, 256, allocate(256, 0));
+    wait_next_descriptor(0);
+    fabric.settings.hold_nph = 1;
+    reads_before = fabric.read_requests;
+    post_descriptors(1, 1, 256, allocate(256, 0));
+    wait_next_descriptor(1);
+    post_descriptors(1, 1, 256, allocate(256, 0));
+    wait_ns(300);
+    if (fabric.read_requests != reads_before + 1) begin
+      fail($sformatf("bench: %0d of stream 1's two reads left with one non-posted credit",
+                     fabric.read_requests - reads_before));
+      return;
+    end
+
+    writes_before = fabric.writes;
+    timed_frame(0, 100, 2000, chunk_delay[0], record_delay[0]);
+    timed_frame(1, 101, 2000, chunk_delay[1], record_delay[1]);
+    note($sformatf("posted writes while the read waits: %0d", fabric.writes - writes_before));
+    if (fabric.read_requests != reads_before + 1)
+      fail("stream 1's second read left egress without a non-posted credit");
+    if (fabric.writes == writes_before)
+      fail("posted writes while the read waits: 0");
+    for (int s = 0; s < 2; s++) begin
+      if (chunk_delay[s] < 0)
+        fail($sformatf("the chunk of stream %0d did not leave while a read waits for a non-posted credit", s));
+      else if (chunk_delay[s] > chunk_free + margin)
+        fail($sformatf("the chunk of stream %0d left %0d cycles after its line while a read waits, %0d with egress free",
+                       s, chunk_delay[s], chunk_free));
+      if (record_delay[s] < 0)
+        fail($sformatf("the status record of stream %0d did not leave while a read waits for a non-posted credit", s));
+      else if (record_delay[s] > record_free + margin)
+        fail($sformatf("the status record of stream %0d left %0d cycles after its frame end while a read waits, %0d with egress free",
+                       s, record_delay[s], record_free));
+    end
+
+    // The read leaves when the credit returns
+    reads_before = fabric.read_requests;
+    fabric.release_nph();
+    waited = 0;
+    while (fabric.read_requests == reads_before && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (fabric.read_requests == reads_before)
+      fail("the waiting read was not sent when its non-posted credit returned");
+    wait_next_descriptor(1);
+    send_frame(0, 1, 102, 1, DT_RAW8, 256);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // A fabric that returns a non-posted credit only once no posted write is
+  // owed, with one credit in all. Six streams on four ports post their
+  // descriptors as the rings free, so reads keep meeting chunks and status
+  // records at egress. If a read held for its credit blocks the posted
+  // writes, neither side moves again.
+  task automatic case_read_after_posted();
+    int streams[6] = '{0, 1, 4, 5, 8, 12};
+    int frames = 4;
+    int idle_limit = 20000;
+    bit done = 0;
+
+    case_fresh_start();
+    fabric.settings.nph_allotment = 1;
+    fabric.settings.nph_after_posted = 1;
+    power_on_reset();
+    foreach (streams[i])
+      stream_setup(streams[i], 1, 256, 0, 2 * 256);
+    traffic_generation++;
+    foreach (streams[i]) begin
+      automatic int s = streams[i];
+      fork
+        stream_driver(s, frames, traffic_generation);
+        stream_frames(s, frames, 2, DT_RAW8, 256, -1, traffic_generation);
+      join_none
+    end
+
+    while (!done) begin
+      @(negedge core_clk);
+      done = model.quiet();
+      foreach (streams[i])
+        if (model.streams[streams[i]].taken < frames)
+          done = 0;
+      foreach (cameras[p])
+        if (!cameras[p].idle())
+          done = 0;
+      if (!done && model.posted_due() && fabric.cycle - fabric.last_beat > idle_limit) begin
+        fail($sformatf("egress sent nothing for %0d cycles with posted writes owed and %0d non-posted credit held back",
+                       idle_limit, fabric.nph_held));
+        traffic_generation++;
+        break;
+      end
+    end
+    note($sformatf("the fabric held its non-posted credit back for %0d cycles", fabric.nph_deferred));
+    if (done) begin
+      wait_quiet();
+      if (fabric.nph_deferred == 0)
+        fail("bench: no non-posted credit waited for posted writes");
+      check_registers(0);
+    end
+  endtask
 
   // The read of a doorbell reaches the fabric
   task automatic wait_read(int reads_before, int s);

@@ -608,4 +608,14 @@
       case_split_tags();
       case_end();
     end
+    if (case_named("read_credit_wait")) begin
+      case_begin("read_credit_wait");
+      case_read_credit_wait();
+      case_end();
+    end
+    if (case_named("read_after_posted")) begin
+      case_begin("read_after_posted");
+      case_read_after_posted();
+      case_end();
+    end
   endtask
