@@ -1,4 +1,4 @@
-// Cases of the csidma testbench for descriptor reads at egress and read tags
+// Cases of the csidma testbench for descriptor reads at egress, read tags and ring sizes
 
   // Core cycles from a packet's last word at the pins to the header of the
   // first posted write after it into [low, high), or -1 if none has left
@@ -260,5 +260,157 @@
       stream_stop(holders[i]);
     foreach (testers[i])
       stream_stop(testers[i]);
+    check_registers(0);
+  endtask
+
+  // Frames of one short line each, a descriptor posted whenever the stream
+  // has taken all that were posted, so that a small ring wraps
+  task automatic ring_frames(int s, int frames, int word_count, int number);
+    csi_packet start;
+    for (int f = 0; f < frames; f++) begin
+      if (posted[s] <= model.streams[s].taken)
+        post_descriptors(s, 1);
+      wait_next_descriptor(s);
+      start = send(s / 4, s % 4, DT_FRAME_START, number + f);
+      void'(send(s / 4, s % 4, DT_RAW8, word_count));
+      void'(send(s / 4, s % 4, DT_FRAME_END, number + f));
+      wait_packet_started(start);
+    end
+    wait_quiet();
+  endtask
+
+  // RING_SIZE, CTRL=0, PROD_IDX=0 and CTRL=1 written back to back inside a
+  // 4 KB line of an open frame, from size 3 to 1, 1 to 3 and 3 to 1. The
+  // new run fetches its ring at the new size and its five status records go
+  // to the slots of that size, though RING_SIZE is written again while it
+  // runs.
+  task automatic case_ring_size_restart();
+    int offsets[3] = '{40, 500, 950};
+    int sizes[3] = '{1, 3, 1};
+    csi_packet packet;
+    bit started;
+    realtime unused;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 4096, 0, 4 * 4096);
+    post_descriptors(0, 2);
+
+    foreach (offsets[k]) begin
+      wait_next_descriptor(0);
+      void'(send(0, 0, DT_FRAME_START, 300 + k));
+      void'(send(0, 0, DT_RAW8, 512));
+      packet = send(0, 0, DT_RAW8, 4096);
+      void'(send(0, 0, DT_RAW8, 512));
+      void'(send(0, 0, DT_FRAME_END, 300 + k));
+      while (!(cameras[0].current == packet && cameras[0].word_index >= offsets[k]))
+        @(negedge core_clk);
+
+      while (write_lock)
+        @(negedge core_clk);
+      write_lock = 1;
+      axil_write_timed(stream_register(0, 'h10), sizes[k], 4'hF, 0, unused);
+      axil_write_timed(stream_register(0, 'h00), 0, 4'hF, 0, unused);
+      axil_write_timed(stream_register(0, 'h14), 0, 4'hF, 0, unused);
+      axil_write_timed(stream_register(0, 'h00), 1, 4'hF, 0, unused);
+      write_lock = 0;
+      ring_log2[0] = sizes[k];
+      refill_ring(0, 2, 4 * 4096);
+      reg_write(stream_register(0, 'h14), 2);
+
+      wait_cameras();
+      wait_restarted(0, 20000, started);
+      if (!started)
+        break;
+      // For the next start only
+      frame_length[0] = 4 * 4096;
+      reg_write(stream_register(0, 'h10), 15);
+      ring_frames(0, 5, 256, 320 + 10 * k);
+      expect_stream_register(0, 'h18, 5, "CONS_IDX after five frames of the new run");
+      reg_check(stream_register(0, 'h28));
+      reg_check(stream_register(0, 'h30));
+      if (posted[0] <= model.streams[0].taken)
+        post_descriptors(0, 1);
+    end
+    check_registers(0);
+  endtask
+
+  // Short lines of a disabled stream keep its refused line opens going
+  // while RING_SIZE and then ENABLE are written, at a delay that moves by
+  // 1.3 ns each time, forty times, with sizes 1 and 15 in turn and a core
+  // reset before one of them. Three frames then put descriptor 2's record
+  // where the two sizes differ.
+  bit flood_on = 0;
+
+  task automatic line_flood(int s);
+    while (flood_on) begin
+      if (cameras[s / 4].queue.size() < 2)
+        void'(send(s / 4, s % 4, DT_RAW8, 4, 1));
+      @(negedge rx_clk);
+    end
+  endtask
+
+  task automatic case_ring_size_enable();
+    int size;
+    realtime unused;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 1, 256, 0, 256);
+    stream_stop(0);
+
+    for (int k = 0; k < 40; k++) begin
+      size = k % 2 ? 15 : 1;
+      flood_on = 1;
+      cameras[0].paused = 0;
+      fork
+        line_flood(0);
+      join_none
+
+      if (k == 20) begin
+        wait_ns(200);
+        flood_on = 0;
+        core_reset_pulse(64.0);
+        after_core_reset();
+        flood_on = 1;
+        cameras[0].paused = 0;
+        fork
+          line_flood(0);
+        join_none
+      end
+
+      // A new ring, two descriptors posted before ENABLE
+      ring_generation[0]++;
+      ring_at[0] = RING_REGION + ring_generation[0] * 64'h10_0000;
+      status_at[0] = STATUS_REGION + ring_generation[0] * 64'h10_0000;
+      ring_log2[0] = size;
+      posted[0] = 0;
+      frame_length[0] = 256;
+      reg_write(stream_register(0, 'h08), ring_at[0][31:0]);
+      reg_write(stream_register(0, 'h0C), ring_at[0][63:32]);
+      reg_write(stream_register(0, 'h1C), 256);
+      reg_write(stream_register(0, 'h20), status_at[0][31:0]);
+      reg_write(stream_register(0, 'h24), status_at[0][63:32]);
+      for (int i = 0; i < 2; i++) begin
+        memory.write_descriptor(ring_at[0] + 16 * i, allocate(256) | random.range(0, 31), 256 | random.range(0, 31));
+        posted[0]++;
+      end
+      reg_write(stream_register(0, 'h14), 2);
+
+      wait_ns(20.0 + 1.3 * k);
+      while (write_lock)
+        @(negedge core_clk);
+      write_lock = 1;
+      axil_write_timed(stream_register(0, 'h10), size, 4'hF, 0, unused);
+      axil_write_timed(stream_register(0, 'h00), 1, 4'hF, 0, unused);
+      write_lock = 0;
+
+      flood_on = 0;
+      cameras[0].flush();
+      wait_cameras();
+      ring_frames(0, 3, 64, 100 * k);
+      expect_stream_register(0, 'h18, 3, "CONS_IDX after three frames");
+      stream_stop(0);
+    end
     check_registers(0);
   endtask

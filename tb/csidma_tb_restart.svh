@@ -577,6 +577,16 @@
       case_stop_ecc();
       case_end();
     end
+    if (case_named("ring_size_restart")) begin
+      case_begin("ring_size_restart");
+      case_ring_size_restart();
+      case_end();
+    end
+    if (case_named("ring_size_enable")) begin
+      case_begin("ring_size_enable");
+      case_ring_size_enable();
+      case_end();
+    end
   endtask
 
   task automatic test_reset_core();
