@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Named cases of the top-level testbench, each run alone, four at a time
+#   tests/bench_cases.sh RTL_DIR TB_DIR
+set -u
+cd "$(dirname "$0")/.."
+
+[ $# -eq 2 ] || { echo "usage: tests/bench_cases.sh RTL_DIR TB_DIR" >&2; exit 2; }
+rtl=$(readlink -f "$1")
+tb=$(readlink -f "$2")
+[ -d "$rtl" ] || { echo "bench_cases: no RTL folder $1"; exit 2; }
+[ -f "$tb/csidma_tb.sv" ] || { echo "bench_cases: no testbench in $2"; exit 2; }
+work=${BENCH_CASES_WORK:-build/bench_cases}
+parallel=${BENCH_CASES_JOBS:-4}
+. tools/bench_sim.sh
+
+# Release 1.2's stop and restart cases, release 1.3's receive cases, then
+# release 2.0's: egress order against a waiting read, split completions on
+# every tag, ring sizes and the test-mode exit
+cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
+reset_core:reset_drain completions:held_read
+reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backlog_cut reset_rx:rx_drops
+overflow:drops_quiet stream_stop:stop_ecc
+completions:read_credit_wait completions:read_after_posted completions:split_tags
+stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_exit"
+
+rm -rf "$work"
+mkdir -p "$work" || exit 1
+
+# Kit cells that the RTL instantiates
+cells=$(grep -ho '\b[A-Za-z0-9]*_ASAP7_75t_[RL]\b' "$rtl"/*.v | sort -u)
+tclsh scripts/kit_cells.tcl "$work/kit_cells.v" $cells > "$work/cells.log" 2>&1 \
+  || { cat "$work/cells.log"; echo "bench_cases: no cell models"; exit 1; }
+
+{
+  printf '+incdir+%s\n' "$tb"
+  printf '%s\n' "$rtl"/*.v
+  printf '%s\n' "$(readlink -f rtl/macros)"/*.v
+  printf '%s\n' "$work/kit_cells.v"
+  for file in csidma_ref.sv csidma_scoreboard.sv csidma_agents.sv csidma_tb.sv; do
+    printf '%s\n' "$tb/$file"
+  done
+} > "$work/files.f"
+
+run_case() {
+  local test=$1
+  local name=$2
+  local start=$(date +%s)
+  bench_sim "$work/files.f" "+test=$test" "+case=$name" > "$work/$name.log" 2>&1
+  echo "$? $(( $(date +%s) - start ))" > "$work/$name.status"
+}
+
+for entry in $cases; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+    wait -n
+  done
+  run_case "${entry%%:*}" "${entry#*:}" &
+done
+wait
+
+failed=0
+total=0
+for entry in $cases; do
+  name=${entry#*:}
+  log=$work/$name.log
+  total=$((total + 1))
+  read -r status seconds < "$work/$name.status"
+  verdict=$(grep "^CASE $name \(PASS\|FAIL\)" "$log" | tail -1)
+  if [ "$status" -eq 0 ] && [ "${verdict#CASE $name }" = PASS ] && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
+    echo "CASE $name PASS (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    reason=${verdict#CASE $name FAIL }
+    if [ -z "$verdict" ] || [ "$reason" = PASS ]; then
+      reason=$(grep -m1 '^ERROR' "$log" || echo "exit $status, see $log")
+    fi
+    echo "CASE $name FAIL $reason"
+  fi
+done
+
+echo "bench_cases: $((total - failed)) of $total cases passed (logs in $work)"
+[ $failed -eq 0 ]
