@@ -1,4 +1,4 @@
-# Simulator command of the top-level testbench, sourced by tests/eco/stop_cases.sh.
+# Simulator command of the top-level testbench, sourced by the case scripts in tests/ and tests/eco/
 # bench_sim FILE_LIST PLUSARGS... compiles and runs csidma_tb once.
 
 POPPY=${POPPY:-poppy}
