@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Named cases of the top-level testbench, each run alone, four at a time
-#   tests/bench_cases.sh RTL_DIR TB_DIR
+#   tests/bench_cases.sh RTL_DIR TB_DIR [CASE...]
 set -u
 cd "$(dirname "$0")/.."
 
-[ $# -eq 2 ] || { echo "usage: tests/bench_cases.sh RTL_DIR TB_DIR" >&2; exit 2; }
+[ $# -ge 2 ] || { echo "usage: tests/bench_cases.sh RTL_DIR TB_DIR [CASE...]" >&2; exit 2; }
 rtl=$(readlink -f "$1")
 tb=$(readlink -f "$2")
+shift 2
 [ -d "$rtl" ] || { echo "bench_cases: no RTL folder $1"; exit 2; }
 [ -f "$tb/csidma_tb.sv" ] || { echo "bench_cases: no testbench in $2"; exit 2; }
 work=${BENCH_CASES_WORK:-build/bench_cases}
@@ -22,6 +23,17 @@ reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backl
 overflow:drops_quiet stream_stop:stop_ecc
 completions:read_credit_wait completions:read_after_posted completions:split_tags
 stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_exit"
+
+# Only the cases named on the command line, if any
+if [ $# -gt 0 ]; then
+  chosen=""
+  for name in "$@"; do
+    entry=$(echo $cases | tr ' ' '\n' | grep ":$name\$")
+    [ -n "$entry" ] || { echo "bench_cases: no case $name"; exit 2; }
+    chosen="$chosen $entry"
+  done
+  cases=$chosen
+fi
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.1's final layout, of release 1.2, its metal-only
-# change, and of release 1.3, the metal-only change of release 1.2: the
-# project's own checks on each, then the sign-off command on each. Run from
-# make, which gives the commands and the build folders.
+# Sign-off of the release's final layout and of the metal-only change
+# rehearsed on it: the project's own checks, then the sign-off command. Run
+# from make, which gives the commands and the build folders.
 # Fails on any own item that signoff/pending does not list, and on any
 # verdict of the sign-off command but PASS or OPEN.
 set -u
@@ -68,11 +67,21 @@ layout_checks() {
   fi
 }
 
-# Release 1.1, whose sign-off runs beside the change's stage and checks
+# The release, whose sign-off runs beside the checks
 signoff run signoff/csidma.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
   > "$out/signoff.log" 2>&1 &
 release_signoff=$!
 layout_checks "" "$LAYOUT_DIR" "$BUILD/views"
+
+# Slew of every pin against the flow's aim, under sign-off's limit
+for mode in func shift; do
+  for corner in ss ff; do
+    log=$out/slew_${mode}_$corner.log
+    LAYOUT_DIR=$LAYOUT_DIR CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
+      signoff/checks/slew_aim.tcl > "$log" 2>&1
+    collect slew/$mode/$corner "$log" $?
+  done
+done
 
 # Four-state reset simulation of the RTL, and the broken copies it must catch
 log=$out/reset_sim.log
@@ -117,43 +126,77 @@ else
   echo "FAIL decap/report see $log" >> "$results"
 fi
 
-# Release 1.2: the stage, its views, the same layout checks, the stop and
-# restart cases on the patched RTL and on release 1.1's RTL (where the
-# listed ones must fail), and the patch tool's own test
+# The bench's named cases, each alone, on the RTL, and on release 1.3's RTL
+# (the RTL of commit 649ef62), where the cases of faults fixed in 2.0 must fail
+log=$out/cases.log
+if timeout 3600 make --no-print-directory BUILD="$BUILD" cases > "$log" 2>&1; then
+  echo "PASS cases/all $(grep -h '^bench_cases:' "$log")" >> "$results"
+else
+  echo "FAIL cases/all see $log" >> "$results"
+fi
+failing_on_1_3="read_after_posted read_credit_wait ring_size_enable ring_size_restart"
+log=$out/cases_1_3.log
+rm -rf "$out/rtl_1_3" && mkdir -p "$out/rtl_1_3"
+if git archive 649ef62 rtl | tar -x -C "$out/rtl_1_3"; then
+  BENCH_CASES_WORK=$BUILD/cases_1_3 timeout 3600 bash tests/bench_cases.sh "$out/rtl_1_3/rtl" tb > "$log" 2>&1
+fi
+caught=$(grep -E '^CASE [a-z_0-9]+ FAIL' "$log" | awk '{ print $2 }' | sort | tr '\n' ' ')
+if [ "$caught" = "$(echo $failing_on_1_3 | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then
+  echo "PASS cases/on_1_3 fail on release 1.3: $caught" >> "$results"
+else
+  echo "FAIL cases/on_1_3 failing on release 1.3: ${caught:-none}, expected $failing_on_1_3" >> "$results"
+fi
+
+# The completions run must catch a table entry of tag 27 written without its
+# valid, a mutant that release 1.3's draw left alive
+log=$out/mutant_tag27.log
+rm -rf "$out/mutant_tag27" && mkdir -p "$out/mutant_tag27" && cp -r rtl "$out/mutant_tag27/"
+if (cd "$out/mutant_tag27" && patch -p1 --quiet < "$OLDPWD/tests/cases/bench_mutants/desc_completion_tag27.patch") \
+     >> "$log" 2>&1; then
+  BENCH_CASES_WORK=$out/mutant_tag27/work timeout 1800 bash tests/bench_cases.sh \
+    "$out/mutant_tag27/rtl" tb split_tags >> "$log" 2>&1
+  status=$?
+  if [ $status -eq 1 ] && grep -q '^CASE split_tags FAIL' "$log"; then
+    echo "PASS bench/mutant_tag27 killed: $(grep -m1 '^CASE split_tags FAIL' "$log" | cut -c1-120)" >> "$results"
+  else
+    echo "FAIL bench/mutant_tag27 not killed (exit $status), see $log" >> "$results"
+  fi
+else
+  echo "FAIL bench/mutant_tag27 patch does not apply, see $log" >> "$results"
+fi
+
+# Chip-level timing of the hand-off models under the integration notes
+for corner in ss ff; do
+  log=$out/chip_timing_$corner.log
+  CHIP_CORNER=$corner CHIP_MODEL=$BUILD/views/csidma_$corner.lib CHIP_SDC=constraints/chip_axil.sdc \
+    CELLS_DIR=$CELLS_DIR timeout 900 sta -no_init -no_splash -exit scripts/chip_timing.tcl > "$log" 2>&1
+  collect chip_timing/$corner "$log" $?
+done
+# The notes of releases 1.0 to 1.3 put the six port_enable outputs under the
+# multicycle, which the run must catch
+log=$out/chip_timing_old_notes.log
+CHIP_CORNER=ss CHIP_MODEL=$BUILD/views/csidma_ss.lib CHIP_SDC=tests/cases/chip/old_notes.sdc \
+  CELLS_DIR=$CELLS_DIR timeout 900 sta -no_init -no_splash -exit scripts/chip_timing.tcl > "$log" 2>&1
+if grep -q '^FAIL chip/ss/single_cycle .*axil_awready after 2' "$log" &&
+   grep -q '^FAIL chip/ss/long_wire .* met or untimed: 6' "$log"; then
+  echo "PASS chip_timing/old_notes_fail $(grep -m1 '^FAIL chip/ss/single_cycle' "$log" | cut -c1-140)" >> "$results"
+else
+  echo "FAIL chip_timing/old_notes_fail the old notes' constraints were not caught, see $log" >> "$results"
+fi
+
+# Metal-only change rehearsed on the release: the stage, its views, the
+# bench on the patched RTL and netlist, the repair tests and the patch tool's
+# own test
 eco=$BUILD/eco_metal
 log=$out/eco.log
-if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-metal eco-views \
-     $eco/design.json > "$log" 2>&1; then
+if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-metal eco-views eco-bench \
+     $eco/design.json > "$log" 2>&1 &&
+   grep -q '^flow: slew repair done after [0-9]* rounds, 0 nets over' "$log"; then
   echo "PASS eco/stage $(grep -h '^flow: .* spares reconnected' "$log")" >> "$results"
+  echo "PASS eco/bench $(grep -c '^ECO_BENCH PASS' "$log") runs pass, the release netlist fails" >> "$results"
 else
   echo "FAIL eco/stage see $log" >> "$results"
 fi
-# Both runs write runs/signoff.csv when recording, so they then take turns
-if [ -n "${SIGNOFF_RECORD:-}" ]; then
-  wait $release_signoff
-fi
-signoff run signoff/csidma_eco.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
-  > "$out/signoff_eco.log" 2>&1 &
-change_signoff=$!
-layout_checks eco/ "$eco/layout" "$eco/views"
-
-log=$out/eco_cases.log
-if timeout 1800 make --no-print-directory BUILD="$BUILD" eco-cases > "$log" 2>&1; then
-  echo "PASS eco/cases $(grep -h '^stop_cases:' "$log")" >> "$results"
-else
-  echo "FAIL eco/cases see $log" >> "$results"
-fi
-# Release 1.1 gets these cases wrong; restart_reads passes there too
-failing_on_1_1="held_read reset_drain restart_chunk restart_line restart_record"
-log=$out/eco_cases_1_1.log
-STOP_CASES_WORK=$eco/cases_1_1 timeout 1800 bash tests/eco/stop_cases.sh rtl "$eco/tb" > "$log" 2>&1
-caught=$(grep -E '^CASE [a-z_]+ FAIL' "$log" | awk '{ print $2 }' | sort | tr '\n' ' ')
-if [ "$caught" = "$(echo $failing_on_1_1 | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then
-  echo "PASS eco/cases_on_1_1 fail on release 1.1: $caught" >> "$results"
-else
-  echo "FAIL eco/cases_on_1_1 failing on release 1.1: ${caught:-none}, expected $failing_on_1_1" >> "$results"
-fi
-
 log=$out/eco_hold_test.log
 if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-hold-test > "$log" 2>&1; then
   echo "PASS eco/hold_repair $(grep -h '^flow: hold repair done' "$log")" >> "$results"
@@ -174,63 +217,18 @@ else
   echo "FAIL eco/patch_check see $log" >> "$results"
 fi
 
-# Release 1.3: the stage on release 1.2's database, its views, the same
-# layout checks, slew against the flow's aim, the receive reset cases on
-# release 1.3's RTL and on release 1.2's (where the listed ones must fail)
-r13=$BUILD/eco_1_3
-log=$out/eco13.log
-if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" r13-metal r13-views \
-     $r13/design.json > "$log" 2>&1 &&
-   grep -q '^flow: slew repair done after [0-9]* rounds, 0 nets over' "$log"; then
-  echo "PASS eco13/stage $(grep -h '^flow: .* spares reconnected' "$log")" >> "$results"
-else
-  echo "FAIL eco13/stage see $log" >> "$results"
-fi
-# One sign-off took up to 37 GB beside the checks, so release 1.3's waits
-# for release 1.1's, and when recording for release 1.2's as well
+# The rehearsal's sign-off on the checks that a metal-only change must pass,
+# after the release's, since one sign-off took up to 37 GB beside the checks
 wait $release_signoff
-if [ -n "${SIGNOFF_RECORD:-}" ]; then
-  wait $change_signoff
-fi
-signoff run signoff/csidma_1_3.toml -j "$THREADS" ${SIGNOFF_RECORD:+--record} ${SIGNOFF_RELEASE:+--release} \
-  > "$out/signoff_1_3.log" 2>&1 &
-r13_signoff=$!
-layout_checks eco13/ "$r13/layout" "$r13/views"
-
-for mode in func shift; do
-  for corner in ss ff; do
-    log=$out/eco13/slew_${mode}_$corner.log
-    LAYOUT_DIR=$r13/layout CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
-      signoff/checks/slew_aim.tcl > "$log" 2>&1
-    collect eco13/slew/$mode/$corner "$log" $? eco13/
-  done
+log=$out/signoff_eco.log
+timeout 7200 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-signoff > "$log" 2>&1
+for check in frozen equiv rtl slack electrical routing drc; do
+  line=$(grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) +$check\b" "$log" | head -1)
+  case $line in
+    PASS*) echo "PASS eco/signoff/$check $(echo "$line" | cut -c1-120)" >> "$results" ;;
+    *) echo "FAIL eco/signoff/$check ${line:-no verdict, see $log}" >> "$results" ;;
+  esac
 done
-# Release 1.2 has pins over the aim, so the check must fail there
-log=$out/eco/slew_func_ss.log
-LAYOUT_DIR=$eco/layout CHECK_MODE=func CHECK_CORNER=ss timeout 1800 openroad -exit -no_splash \
-  signoff/checks/slew_aim.tcl > "$log" 2>&1
-if grep -q '^FAIL slew/func/ss [0-9]* pins over the aim' "$log"; then
-  echo "PASS eco13/slew_aim_fails_on_1_2 $(grep -h '^FAIL slew' "$log" | cut -c1-120)" >> "$results"
-else
-  echo "FAIL eco13/slew_aim_fails_on_1_2 see $log" >> "$results"
-fi
-
-log=$out/eco13_cases.log
-if timeout 1800 make --no-print-directory BUILD="$BUILD" r13-cases > "$log" 2>&1; then
-  echo "PASS eco13/cases $(grep -h '^receive_cases:\|^stop_cases:' "$log" | tr '\n' ' ')" >> "$results"
-else
-  echo "FAIL eco13/cases see $log" >> "$results"
-fi
-# Release 1.2 gets these cases wrong
-failing_on_1_2="drops_quiet rx_backlog rx_backlog_cut rx_drops rx_line_words rx_offsets stop_ecc"
-log=$out/eco13_cases_1_2.log
-RECEIVE_CASES_WORK=$r13/cases_1_2 timeout 1800 bash tests/eco/receive_cases.sh "$eco/rtl" "$r13/tb" > "$log" 2>&1
-caught=$(grep -E '^CASE [a-z_0-9]+ FAIL' "$log" | awk '{ print $2 }' | sort | tr '\n' ' ')
-if [ "$caught" = "$(echo $failing_on_1_2 | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then
-  echo "PASS eco13/cases_on_1_2 fail on release 1.2: $caught" >> "$results"
-else
-  echo "FAIL eco13/cases_on_1_2 failing on release 1.2: ${caught:-none}, expected $failing_on_1_2" >> "$results"
-fi
 
 # Judge the own items against the pending list
 pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
@@ -253,18 +251,15 @@ while read -r verdict name rest; do
 done < "$results"
 passed=$(grep -c '^PASS ' "$results")
 
-# The sign-off command on the three releases. SIGNOFF_RECORD=1 renews their
-# rows of runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars.
-wait $release_signoff $change_signoff $r13_signoff
-for log in "$out/signoff.log" "$out/signoff_eco.log" "$out/signoff_1_3.log"; do
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$log" | cut -c1-160
-  verdict=$(tail -1 "$log")
-  echo "$verdict"
-  case $verdict in
-    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-    *) failed=$((failed + 1)) ;;
-  esac
-done
+# The sign-off command on the release. SIGNOFF_RECORD=1 renews its rows of
+# runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars.
+grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$out/signoff.log" | cut -c1-160
+verdict=$(tail -1 "$out/signoff.log")
+echo "$verdict"
+case $verdict in
+  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+  *) failed=$((failed + 1)) ;;
+esac
 
 echo "checks: $passed passed, $failed failed, $waived pending"
 [ "$failed" -eq 0 ]
