@@ -120,7 +120,10 @@ set core_delay_master BUFx4_ASAP7_75t_SL
 # With two cells, port_enable's AXI outputs, which have one core cycle less
 # the 0.8 ns budget, missed setup by 14 ps after routing. With one they meet.
 set core_delay_cells 1
-set hold_margin 10
+# Sign-off read 2 ps less hold than the flow on the scan hops at FF (7.5
+# against 9.5 ps in a trial), so the tree and global route stages repair
+# hold to 13 ps
+set hold_margin 13
 
 # Engineering changes
 set eco_rounds 2
