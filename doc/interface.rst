@@ -640,8 +640,10 @@ Where requests meet
      - It is ignored.
    * - ``IRQ_STATUS`` is cleared in the cycle that a new event sets the same bit
      - The bit stays set.
-   * - A completion arrives for the tag of a descriptor read that egress still holds for lack of a non-posted credit
-     - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent when a credit returns. A completion whose header arrives in the first cycle that the read waits is taken as the read's data.
+   * - A descriptor read waits for a non-posted credit while chunks or status records are ready
+     - The posted writes pass the read and leave as if no read were waiting, so a fabric may return non-posted credits only once its posted writes have drained. The read is sent in its turn after a non-posted credit has returned. Egress holds one read at a time, so the descriptor reads of every stream wait behind it.
+   * - A completion arrives for the tag of a descriptor read that egress still holds, for lack of a non-posted credit or while it waits for its turn
+     - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the first cycle that the read waits is taken as the read's data.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
      - The close waits for a slot for its status record, and the packer input of every port that shares the buffer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of the running ports (``OVERFLOW``, ``PORTp_OVERFLOWS``).
 

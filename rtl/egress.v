@@ -119,9 +119,11 @@ module egress (
   reg  [4:0]   pick_entry;
   wire [16:0]  grant;
   wire         commit;
+  wire         nph_ok;
+  reg          read_offer;
 
   wire         arbitrate = ~pick_valid;
-  wire         win = arbitrate & (read_held | (|stream_request));
+  wire         win = arbitrate & (read_offer | (|stream_request));
 
   egress_arbiter #(
     .WIDTH (17)
@@ -129,7 +131,7 @@ module egress (
     .clk     (clk),
     .reset   (reset),
     .advance (arbitrate),
-    .request ({read_held, stream_request}),
+    .request ({read_offer, stream_request}),
     .grant   (grant)
   );
 
@@ -187,6 +189,21 @@ module egress (
       read_held <= 1'b0;
   end
 
+  // Read offer. A read is offered only with a non-posted credit in hand, so
+  // that posted writes pass a read that has none. The flop holds the next
+  // cycle's read_held & nph_ok, to keep the credit count out of the
+  // arbitration cycle. A read that stays held is not committing, so its
+  // count can only grow, by nph_return. A picked read keeps its credit until
+  // its commit, since only reads use it.
+  wire         read_stays = read_take | (read_held & ~(commit & pick_read));
+
+  always @(posedge clk) begin
+    if (reset)
+      read_offer <= 1'b0;
+    else
+      read_offer <= read_stays & (nph_ok | nph_return);
+  end
+
   // Chunk table, address and credit check (cycle 2)
   wire [8:0]   pick_bytes = ck_bytes[9*pick_entry +: 9];
   wire         pick_status = ck_status[pick_entry];
@@ -194,7 +211,6 @@ module egress (
   wire [3:0]   pick_beats = pick_bytes[8:5] + {3'd0, |pick_bytes[4:0]};
   wire         ph_ok;
   wire         pd_ok;
-  wire         nph_ok;
   wire         pd_full;
 
   assign ck_addr_sel = pick_entry;
@@ -409,7 +425,10 @@ module egress (
 
   // Ready-to-header bound. When egress is idle and holds the credits for a
   // full chunk, a chunk that becomes ready alone must have its header on the
-  // port within nine cycles.
+  // port within nine cycles. A read without a non-posted credit is not
+  // offered, so it leaves egress idle. Should the credit come back inside the
+  // nine cycles, the read takes at most one turn ahead of the chunk, which
+  // costs the chunk two cycles at most.
   reg  [4:0]   header_entry;
   reg          sop_chunk;
   reg  [4:0]   sop_entry;
@@ -435,7 +454,7 @@ module egress (
   end
 
   wire         ready_alone = (ck_ready != 32'd0) & ((ck_ready & (ck_ready - 32'd1)) == 32'd0);
-  wire         egress_idle = ~pick_valid & ~read_held & ~rdreq_valid & ~commit_seen & ~seq_pending
+  wire         egress_idle = ~pick_valid & ~((read_held | rdreq_valid) & nph_ok) & ~commit_seen & ~seq_pending
                            & ~rd_valid & ~second_slot & ~first_delay & ~beat_delay & ~first_out & ~beat_out
                            & (ready_seen == 32'd0);
   wire         watch_start = ~watch & egress_idle & ready_alone & ph_ok & pd_full;
