@@ -46,6 +46,12 @@ module desc_engine_tb;
   wire  [15:0]      st_fetch_error;
   wire              ev_bad_completion;
 
+  // STATUS.IDLE as the registers give it, with the stream's other units idle
+  logic [15:0]      stream_idle = '1;
+
+  always @(posedge clk)
+    stream_idle <= de_idle;
+
   desc_engine dut (
     .clk               (clk),
     .reset             (reset),
@@ -54,6 +60,7 @@ module desc_engine_tb;
     .cfg_ring_base     (cfg_ring_base),
     .cfg_ring_size     (cfg_ring_size),
     .cfg_prod_idx      (cfg_prod_idx),
+    .stream_idle       (stream_idle),
     .fab_rx_valid      (fab_rx_valid),
     .fab_rx_sop        (fab_rx_sop),
     .fab_rx_eop        (fab_rx_eop),
