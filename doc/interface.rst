@@ -573,12 +573,22 @@ When registers take effect
 
 ``UNPACK``, ``LINE_STRIDE`` and ``STATUS_BASE`` are sampled at each frame
 start, so a write during a frame changes only the next frame. ``RING_BASE``
-and ``RING_SIZE`` are sampled when ``ENABLE`` goes from 0 to 1 while the
-stream is idle, and writes to them at other times change nothing until then.
-``PROD_IDX`` is read continuously. A ``PROD_IDX`` write during a fetch leaves
-the fetch as it is, and the new descriptors are fetched after it. A value that
-would make more than ``2^RING_SIZE`` descriptors outstanding is taken as is,
-and is a driver error.
+and ``RING_SIZE`` are sampled once for each run of a stream, in the core cycle
+that the stream starts (see "Enabling and stopping a stream"). Both the
+descriptor reads and the status record slots of the run use the sampled ring
+size. Writes at other times change nothing until the next start, so the
+driver writes them before it sets ``ENABLE``. ``PROD_IDX`` is read
+continuously. A ``PROD_IDX`` write during a fetch leaves the fetch as it is,
+and the new descriptors are fetched after it. A value that would make more
+than ``2^RING_SIZE`` descriptors outstanding is taken as is, and is a driver
+error.
+
+A status record always goes to the slot of its frame's descriptor in the ring
+of the run that fetched the descriptor. For example, a stream running with
+``RING_SIZE`` = 3 is stopped in the middle of a frame bound to descriptor 6,
+and ``RING_SIZE`` = 1, ``PROD_IDX`` and ``ENABLE`` are written right after.
+The stopped frame's record goes to ``STATUS_BASE`` + 0xC0, and the new run's
+records go to ``STATUS_BASE`` and ``STATUS_BASE`` + 0x20 in turn.
 
 Enabling and stopping a stream
 ------------------------------

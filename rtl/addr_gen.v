@@ -13,7 +13,6 @@ module addr_gen (
 
   // Configuration
   input  wire [15:0]      cfg_enable,
-  input  wire [16*4-1:0]  cfg_ring_size,
   input  wire [16*27-1:0] cfg_stride,
   input  wire [16*59-1:0] cfg_status_base,
 
@@ -49,6 +48,7 @@ module addr_gen (
   input  wire [63:5]      de_desc_buffer,
   input  wire [31:5]      de_desc_length,
   input  wire [15:0]      de_desc_index,
+  input  wire [16*4-1:0]  de_ring_order,
 
   // Events and stream state
   output reg  [15:0]      ev_frame_done,
@@ -97,8 +97,6 @@ module addr_gen (
 
   reg  [15:0]  frame_open;
   reg  [15:0]  status_pending;
-  reg  [15:0]  enable_seen;
-  reg  [16*4-1:0] ring_size;
 
   reg  [3:0]   line_active;
   reg  [4*2-1:0] line_channel;
@@ -122,7 +120,7 @@ module addr_gen (
   reg          check_accept;
   reg          check_overrun;
   reg  [63:5]  selected_status_base;
-  reg  [3:0]   ring_bits;
+  reg  [3:0]   ring_order;
 
   wire         request_taken = ag_req_valid & ag_req_ready;
   wire [1:0]   port = req_stream[3:2];
@@ -187,21 +185,22 @@ module addr_gen (
   // Descriptor binding. A frame start that finds the previous frame's status
   // chunk not yet opened is dropped, so that entry is never overwritten. A
   // stream disabled while its descriptor is awaited gives the frame up,
-  // because the descriptor engine forgets that descriptor.
+  // because the descriptor engine forgets that descriptor. The status slot
+  // wraps at the ring order that the engine sampled for its own run, so the
+  // two units never disagree on the ring size.
   wire         bind_now = (state == STATE_WAIT_DESC) & de_desc_valid & (de_desc_stream == req_stream);
   wire         bind_ok = work_enable & work_available & ~work_pending;
   integer      i;
 
   always @(*) begin
     selected_status_base = 59'd0;
-    ring_bits = 4'd0;
+    ring_order = 4'd0;
     for (i = 0; i < 16; i = i + 1) begin
       selected_status_base = selected_status_base | (cfg_status_base[i*59 +: 59] & {59{req_select[i]}});
-      ring_bits = ring_bits | (ring_size[i*4 +: 4] & {4{req_select[i]}});
+      ring_order = ring_order | (de_ring_order[i*4 +: 4] & {4{req_select[i]}});
     end
   end
 
-  wire [3:0]   ring_order = (ring_bits == 4'd0) ? 4'd1 : ring_bits;
   wire [14:0]  index_mask = ~(15'h7fff << ring_order);
   wire [14:0]  ring_slot = de_desc_index[14:0] & work_mask;
 
@@ -411,24 +410,6 @@ module addr_gen (
         status_pending <= status_pending & ~req_select;
     end
   end
-
-  // Ring size, sampled when the stream is enabled from idle
-  always @(posedge clk) begin
-    if (reset)
-      enable_seen <= 16'd0;
-    else
-      enable_seen <= cfg_enable;
-  end
-
-  genvar s;
-  generate
-    for (s = 0; s < 16; s = s + 1) begin : ring
-      always @(posedge clk) begin
-        if (cfg_enable[s] & ~enable_seen[s] & ag_idle[s])
-          ring_size[s*4 +: 4] <= cfg_ring_size[s*4 +: 4];
-      end
-    end
-  endgenerate
 
   // Open line of each port
   // Written port by port with constant indices, because the synthesis

@@ -315,13 +315,13 @@ module csidma #(
   wire [63:5] de_desc_buffer;
   wire [31:5] de_desc_length;
   wire [15:0] de_desc_index;
+  wire [16*4-1:0] de_ring_order;
 
   addr_gen u_addr_gen (
     .clk              (core_clk),
     .reset            (core_reset),
     .test_en          (scan_en),
     .cfg_enable       (cfg_enable),
-    .cfg_ring_size    (cfg_ring_size),
     .cfg_stride       (cfg_stride),
     .cfg_status_base  (cfg_status_base),
     .ag_req_valid     (ag_req_valid),
@@ -355,7 +355,8 @@ module csidma #(
     .de_desc_stream   (de_desc_stream),
     .de_desc_buffer   (de_desc_buffer),
     .de_desc_length   (de_desc_length),
-    .de_desc_index    (de_desc_index)
+    .de_desc_index    (de_desc_index),
+    .de_ring_order    (de_ring_order)
   );
 
   // Descriptor engine
@@ -400,6 +401,7 @@ module csidma #(
     .de_desc_buffer    (de_desc_buffer),
     .de_desc_length    (de_desc_length),
     .de_desc_index     (de_desc_index),
+    .de_ring_order     (de_ring_order),
     .de_idle           (de_idle),
     .st_fetch_error    (st_fetch_error),
     .ev_bad_completion (ev_bad_completion)

@@ -44,6 +44,7 @@ module desc_engine (
   output reg  [63:5]      de_desc_buffer,
   output reg  [31:5]      de_desc_length,
   output reg  [15:0]      de_desc_index,
+  output wire [16*4-1:0]  de_ring_order,
 
   // Status
   output wire [15:0]      de_idle,
@@ -197,19 +198,23 @@ module desc_engine (
           taken <= taken + 16'd1;
       end
 
-      // Ring sampled at the start, RING_SIZE 0 taken as 1
+      // Ring sampled at the start, RING_SIZE 0 taken as 1. The address
+      // generator places status records by this order too, so it is reset.
       wire ring_clk;
 
       clock_gate u_ring_gate (
         .clk       (clk),
-        .enable    (start),
+        .enable    (start | reset),
         .test_en   (test_en),
         .gated_clk (ring_clk)
       );
 
       always @(posedge ring_clk) begin
         base <= cfg_ring_base[g*60 +: 60];
-        order <= (size == 4'd0) ? 4'd1 : size;
+        if (reset)
+          order <= 4'd1;
+        else
+          order <= (size == 4'd0) ? 4'd1 : size;
       end
 
       assign running[g] = mode == RUN;
@@ -224,6 +229,8 @@ module desc_engine (
       assign ring_order[g*4 +: 4] = order;
     end
   endgenerate
+
+  assign de_ring_order = ring_order;
 
   desc_sequencer u_sequencer (
     .clk            (clk),

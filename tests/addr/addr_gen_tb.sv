@@ -29,6 +29,9 @@ module addr_gen_tb;
   logic [16*27-1:0]  cfg_stride = '0;
   logic [16*59-1:0]  cfg_status_base = '0;
 
+  // Ring order as the descriptor engine samples it when the stream starts
+  logic [16*4-1:0]   de_ring_order = {16{4'd1}};
+
   // Buffer side
   logic         ag_req_valid = 1'b0;
   logic         ag_req_ready;
@@ -73,7 +76,6 @@ module addr_gen_tb;
     .reset            (reset),
     .test_en          (1'b0),
     .cfg_enable       (cfg_enable),
-    .cfg_ring_size    (cfg_ring_size),
     .cfg_stride       (cfg_stride),
     .cfg_status_base  (cfg_status_base),
     .ag_req_valid     (ag_req_valid),
@@ -103,6 +105,7 @@ module addr_gen_tb;
     .de_desc_buffer   (de_desc_buffer),
     .de_desc_length   (de_desc_length),
     .de_desc_index    (de_desc_index),
+    .de_ring_order    (de_ring_order),
     .ev_frame_done    (ev_frame_done),
     .ev_frame_dropped (ev_frame_dropped),
     .ev_line_dropped  (ev_line_dropped),
@@ -210,8 +213,10 @@ module addr_gen_tb;
 
   task automatic enable(input int s, input bit on);
     @(negedge clk);
-    if (on && !cfg_enable[s])
+    if (on && !cfg_enable[s]) begin
       model_ring_size[s] = cfg_ring_size[s*4 +: 4];
+      de_ring_order[s*4 +: 4] = (model_ring_size[s] == 4'd0) ? 4'd1 : model_ring_size[s];
+    end
     cfg_enable[s] = on;
   endtask
 
