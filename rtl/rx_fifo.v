@@ -170,8 +170,10 @@ module rx_fifo (
   assign pop = take && !end_pending && !empty;
   assign rd_pointer_next = rd_pointer + 4'd1;
 
-  // With the receive side in reset too, nothing is written, so the clear
-  // need not wait for the hold
+  // With a receive reset too, the clear does not wait for the hold. The
+  // receive side may still write its close entries against the jumped
+  // pointer until core_reset_rx reaches it, but that reset then zeroes its
+  // own pointer and drops them, and this side reads nothing while in reset.
   always @(posedge core_clk) begin
     if (core_reset && (core_hold_done || rx_reset_core)) begin
       rd_pointer <= 4'd0;
