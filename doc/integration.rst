@@ -47,6 +47,16 @@ for the fabric.
 In test mode the reset synchronizers are bypassed and the ports reach the
 logic directly, so the tester holds both resets high during shift.
 
+The chip's test controller must switch ``test_mode`` only while both resets
+are low, or at least 20 ``core_clk`` cycles after both have been released, and
+in the latter case while ``core_clk`` is low in a cycle in which
+``ctl_phase`` is high. The interface specification (section Resets) gives the
+rule and its reasons. In short, the bypassed and the synchronized reset paths
+must agree at the change, and both sources of the control clock, which
+``test_mode`` also selects, must be low at the switch. A ``test_mode`` fall a
+few cycles after a core reset ended in test mode puts the receive FIFOs' write
+sides back into reset with the core running (design review, R24).
+
 AXI4-Lite and ctl_phase
 -----------------------
 

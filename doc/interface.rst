@@ -164,7 +164,7 @@ All signals are active high unless the name ends in ``_n``.
      - in
      - 1
      -
-     - test mode: ``core_clk`` clocks the control domain, and the reset ports reach the logic without their synchronizers
+     - test mode: ``core_clk`` clocks the control domain, and the reset ports reach the logic without their synchronizers. It changes only as given under Resets.
    * - ``scan_in``
      - in
      - 40
@@ -717,3 +717,21 @@ packets dropped whole that has not yet reached ``PORTp_OVERFLOWS``. Only
 After ``core_rst_n`` rises, the AXI4-Lite port accepts its first transfer at
 the latest 16 ``core_clk`` cycles later. After ``rx_rst_n`` rises, the
 receive ports accept packets at the latest 8 ``rx_clk`` cycles later.
+
+``test_mode`` may change only while both ``core_rst_n`` and ``rx_rst_n`` are
+low, or at least 20 ``core_clk`` cycles after both have risen. In test mode
+each reset port reaches its logic directly, and otherwise through its
+synchronizers and the release sequence. While both resets are low, a change
+only moves the reset's edges to those of the other path, a few cycles apart,
+and the reset still has its full effect. Twenty cycles after release both
+paths have settled at the released level, so a change starts no reset in any
+domain. The 20 cycles hold with ``rx_clk`` at no less than 0.3125 times the
+``core_clk`` frequency, as in function and in shift. For example, a
+``test_mode`` fall 9 ns after ``core_rst_n`` rises puts the write sides of the
+receive FIFOs back into reset for a few ``rx_clk`` cycles while the core runs,
+and stale FIFO entries are then read as packets.
+
+``test_mode`` also moves the control domain between ``core_clk`` and the
+divided clock. A change outside reset must therefore fall while ``core_clk``
+is low in a cycle in which ``ctl_phase`` is high, when the divided clock is
+low too, or ``ctl_clk`` can take a short pulse.
