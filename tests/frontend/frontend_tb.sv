@@ -128,7 +128,6 @@ module frontend_tb #(
 
     rx_fifo u_fifo (
       .rx_clk        (rx_clk),
-      .rx_reset      (rx_reset),
       .core_reset_rx (core_reset_rx),
       .test_en       (test_en),
       .wr_valid      (wr_valid),
@@ -404,11 +403,30 @@ module frontend_tb #(
   int    whole_drops[PORTS];
   int    cuts[PORTS];
   int    markers[PORTS];
+  int    count_entries[PORTS];
   int    longest_drop[PORTS];
+  bit    drops_saturated[PORTS];
 
   function automatic bit header_matches(packet p, bit [31:0] data);
     entry e = p.entries[0];
     return ((data ^ e.data) & e.mask & 32'h00FF_FFFF) == 0;
+  endfunction
+
+  // A drop count with no header to carry it comes in a short entry of its
+  // own, whose other bits are whatever the writer held. It is taken for a
+  // count when no packet that can follow the drops has its header.
+  function automatic bit count_entry(int port, int kind, int dropped, bit [31:0] data);
+    if (kind != KIND_SHORT || !data[26] || data[25] || data[24])
+      return 1'b0;
+    if (dropped == 127) begin
+      for (int index = 0; index < sent[port].size(); index++)
+        if (header_matches(sent[port][index], data))
+          return 1'b0;
+      return 1'b1;
+    end
+    if (sent[port].size() <= dropped)
+      return 1'b1;
+    return !header_matches(sent[port][dropped], data);
   endfunction
 
   task automatic check_entry(int port, int kind, int bytes, bit [31:0] data);
@@ -436,15 +454,32 @@ module frontend_tb #(
       dropped = {bytes[2:0], data[31:28]};
       if (data[26] != (dropped != 0))
         fail($sformatf("port %0d: dropped flag %0d with count %0d", port, data[26], dropped));
+      if (mode[port] != MODE_RESYNC && count_entry(port, kind, dropped, data)) begin
+        for (int index = 0; index < dropped && sent[port].size() != 0; index++) begin
+          void'(sent[port].pop_front());
+          whole_drops[port]++;
+        end
+        if (dropped == 127)
+          drops_saturated[port] = 1'b1;
+        if (dropped > longest_drop[port])
+          longest_drop[port] = dropped;
+        count_entries[port]++;
+        return;
+      end
       if (mode[port] == MODE_RESYNC) begin
         while (sent[port].size() != 0 && sent[port][0].era < reset_era[port])
           void'(sent[port].pop_front());
         mode[port] = MODE_NORMAL;
-      end else if (dropped == 127) begin
+      end else if (dropped == 127 || drops_saturated[port]) begin
+        for (int index = 0; index < dropped && sent[port].size() != 0 && drops_saturated[port]; index++) begin
+          void'(sent[port].pop_front());
+          whole_drops[port]++;
+        end
         while (sent[port].size() != 0 && !header_matches(sent[port][0], data)) begin
           void'(sent[port].pop_front());
           whole_drops[port]++;
         end
+        drops_saturated[port] = 1'b0;
       end else begin
         for (int index = 0; index < dropped && sent[port].size() != 0; index++) begin
           void'(sent[port].pop_front());
@@ -884,8 +919,9 @@ module frontend_tb #(
     join
     wait_ready(4000);
     for (int port = 0; port < PORTS; port++) begin
-      $display("port %0d: %0d packets sent, %0d delivered whole, %0d cut short, %0d dropped whole, at most %0d in a row",
-               port, sent_count[port], delivered[port], cuts[port], whole_drops[port], longest_drop[port]);
+      $display("port %0d: %0d packets sent, %0d delivered whole, %0d cut short, %0d dropped whole, at most %0d in a row, %0d counts alone",
+               port, sent_count[port], delivered[port], cuts[port], whole_drops[port], longest_drop[port],
+               count_entries[port]);
       if (long_stalls != 0 && (cuts[port] == 0 || longest_drop[port] <= 15))
         fail($sformatf("port %0d: the stalls made no cut or no run of more than 15 drops", port));
       if (long_stalls == 0 && (cuts[port] != 0 || whole_drops[port] != 0))

@@ -96,11 +96,13 @@ files=$(fault resync rtl/csi_rx.v "(valid_history != 8'd0) ? PARSE_HUNT : PARSE_
 build_bench fault_resync $files
 run_bench fault_resync FAIL +test=reset +seed=1 || status=1
 
-# The write side zeroes its pointer at once in its own reset
-files=$(fault hold rtl/rx_fifo.v "(rx_reset \&\& rx_hold_done)" "rx_reset") || exit 1
+# A receive reset alone zeroes the read side's pointer, so what the FIFO
+# held is lost and stale entries are read
+files=$(fault rx_clear rtl/rx_fifo.v "core_reset \&\& (core_hold_done || rx_reset_core)" \
+  "(core_reset \&\& core_hold_done) || rx_reset_core") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_hold $files
-run_bench fault_hold FAIL +test=reset +seed=3 +far_stages=6 || status=1
+build_bench fault_rx_clear $files
+run_bench fault_rx_clear FAIL +test=reset +seed=3 +far_stages=6 || status=1
 
 # RAW10 pixels take their low bits from the wrong end of the fifth byte
 files=$(fault raw10 rtl/csi_unpack.v "window\[7:0\], window\[33:32\]" "window[7:0], window[39:38]") || exit 1
