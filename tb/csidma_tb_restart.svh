@@ -577,12 +577,12 @@
       case_stop_ecc();
       case_end();
     end
-    if (case_named("ring_size_restart")) begin
+    if (case_wanted("ring_size_restart")) begin
       case_begin("ring_size_restart");
       case_ring_size_restart();
       case_end();
     end
-    if (case_named("ring_size_enable")) begin
+    if (case_wanted("ring_size_enable")) begin
       case_begin("ring_size_enable");
       case_ring_size_enable();
       case_end();
@@ -618,12 +618,12 @@
       case_split_tags();
       case_end();
     end
-    if (case_named("read_credit_wait")) begin
+    if (case_wanted("read_credit_wait")) begin
       case_begin("read_credit_wait");
       case_read_credit_wait();
       case_end();
     end
-    if (case_named("read_after_posted")) begin
+    if (case_wanted("read_after_posted")) begin
       case_begin("read_after_posted");
       case_read_after_posted();
       case_end();
