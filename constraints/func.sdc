@@ -129,7 +129,9 @@ set_false_path -hold -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to [get_clo
 # Reset crossings
 # Each domain's reset is passed to the far side of the FIFOs through a
 # two-flop synchronizer.
+# The core reset's bound ends at the first stage's D pin, because a receive
+# chain may begin on that flop, and its scan input is a shift path.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks rx_clk] -to [get_cells {*u_rx_reset_core.stage[0]*}]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_cells {*u_rx_reset_core.stage[0]*}]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_pins {*u_core_reset_rx.stage[0]*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {*u_core_reset_rx.stage[0]*/D}]

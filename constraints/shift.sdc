@@ -81,5 +81,7 @@ set_false_path -hold -from [get_cells {*u_rx_fifo.g_entry*.entry*}] -to $fifo_re
 # The core reset is passed to the receive side of the FIFOs through a
 # two-flop synchronizer. In test mode the receive reset comes straight from
 # its port, so no receive register reaches the core side's synchronizer.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_core_reset_rx.stage[0]*}]
+# The core reset's bound ends at the first stage's D pin, because a receive
+# chain may begin on that flop, and its scan input is a shift path.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_pins {*u_core_reset_rx.stage[0]*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {*u_core_reset_rx.stage[0]*/D}]
