@@ -1,7 +1,7 @@
 diff -ruN a/rtl/csidma.v b/rtl/csidma.v
 --- a/rtl/csidma.v
 +++ b/rtl/csidma.v
-@@ -429,7 +429,9 @@
+@@ -445,7 +445,9 @@
    wire [19:0]      irq_enable;
    wire             irq_clear_valid;
    wire [19:0]      irq_clear_mask;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/csidma.v b/rtl/csidma.v
    wire             irq_level;
    wire [15:0]      cnt_bad_completions;
    wire [16*16-1:0] cnt_port;
-@@ -474,7 +476,9 @@
+@@ -490,7 +492,9 @@
      .irq_enable          (irq_enable),
      .irq_clear_valid     (irq_clear_valid),
      .irq_clear_mask      (irq_clear_mask),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/csidma.v b/rtl/csidma.v
      .irq_level           (irq_level),
      .cnt_bad_completions (cnt_bad_completions),
      .cnt_port            (cnt_port),
-@@ -507,8 +511,10 @@
+@@ -523,8 +527,10 @@
      .irq_enable          (irq_enable),
      .irq_clear_valid     (irq_clear_valid),
      .irq_clear_mask      (irq_clear_mask),
