@@ -414,3 +414,120 @@
     end
     check_registers(0);
   endtask
+
+  // A read that waits for its non-posted credit gets the credit back in the
+  // cycle that a chunk of stream 4 becomes ready at idle, and takes its turn
+  // first. Stream 0's chunk becomes ready two cycles after stream 4's, and
+  // with the round robin past the read it goes ahead of stream 4's. Stream
+  // 15 sends a lone line before each round so that the arbiter's last grant
+  // is above stream 4. The block specification (Ready to header) bounds the
+  // read's cost to the chunk at two cycles, so stream 4's header may come at most two cycles
+  // later than in the same round with no read waiting. The lines end a few
+  // words apart (264 bytes against 252, 248 or 244, the shorter one sent one
+  // to three words later) and the credit returns at swept cycles, so that
+  // the alignment is met whatever the receive clock's phase.
+  task automatic case_read_turn_overtake();
+    int watched = 4;
+    int later = 0;
+    int pointer = 15;
+    int reader = 8;
+    int read_cost = 2;
+    int shorter[3] = '{252, 248, 244};
+    int free_worst = 0;
+    int delay;
+    int reads_before;
+    int waited;
+    int number = 10;
+    csi_packet line;
+    expected_frame frame;
+
+    case_fresh_start();
+    fabric.settings.nph_allotment = 1;
+    power_on_reset();
+    stream_setup(watched, 3, 512, 0, 512 * 1024);
+    stream_setup(later, 3, 512, 0, 512 * 1024);
+    stream_setup(pointer, 3, 512, 0, 512 * 1024);
+    stream_setup(reader, 3, 256, 0, 256);
+    post_descriptors(watched, 1);
+    post_descriptors(later, 1);
+    post_descriptors(pointer, 1);
+    wait_next_descriptor(watched);
+    wait_next_descriptor(later);
+    wait_next_descriptor(pointer);
+    void'(send(watched / 4, watched % 4, DT_FRAME_START, 1));
+    void'(send(later / 4, later % 4, DT_FRAME_START, 2));
+    void'(send(pointer / 4, pointer % 4, DT_FRAME_START, 3));
+    wait_cameras();
+
+    // Rounds with no read waiting give stream 4's header delay with egress free
+    for (int round = 0; round < 2 * 3; round++) begin
+      overtake_round(watched, later, pointer, shorter[round % 3], round % 3 + 1, line);
+      wait_cameras();
+      wait_ns(200);
+      frame = model.frame_of_packet[line.id];
+      delay = header_delay(line, frame.buffer, frame.buffer + 512 * 1024);
+      if (delay > free_worst)
+        free_worst = delay;
+    end
+    note($sformatf("stream %0d's header with no read waiting: %0d cycles after its line", watched, free_worst));
+
+    // The only credit goes to a read of the read stream, and its next read waits
+    fabric.settings.hold_nph = 1;
+    post_descriptors(reader, 1);
+    wait_next_descriptor(reader);
+
+    for (int d = 3; d < 9; d++) begin
+      foreach (shorter[k]) begin
+        wait_next_descriptor(reader);
+        void'(send(reader / 4, reader % 4, DT_FRAME_START, number));
+        void'(send(reader / 4, reader % 4, DT_FRAME_END, number));
+        number++;
+        wait_cameras();
+        wait_ns(300);
+        reads_before = fabric.read_requests;
+        post_descriptors(reader, 1);
+        wait_ns(200);
+        if (fabric.read_requests != reads_before) begin
+          fail("bench: the read stream's read left with no non-posted credit");
+          return;
+        end
+
+        overtake_round(watched, later, pointer, shorter[k], k + 1, line);
+        repeat (d) @(posedge core_clk);
+        fabric.release_nph();
+        fabric.settings.hold_nph = 1;
+        waited = 0;
+        while (fabric.read_requests == reads_before && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (fabric.read_requests == reads_before)
+          fail("the waiting read was not sent when its non-posted credit returned");
+        wait_cameras();
+        wait_ns(200);
+        frame = model.frame_of_packet[line.id];
+        delay = header_delay(line, frame.buffer, frame.buffer + 512 * 1024);
+        if (delay < 0 || delay > free_worst + read_cost)
+          fail($sformatf("credit back %0d cycles after stream %0d's line: its header %0d cycles after the line, %0d with no read waiting",
+                         d, watched, delay, free_worst));
+      end
+    end
+    fabric.release_nph();
+    fabric.settings.hold_nph = 0;
+    wait_next_descriptor(reader);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // One round: a lone line of the pointer stream, then 264 bytes on the
+  // watched stream and a shorter line on the later stream, sent words later
+  task automatic overtake_round(int watched, int later, int pointer, int later_bytes, int later_words,
+                                output csi_packet watched_line);
+    void'(send(pointer / 4, pointer % 4, DT_RAW8, 256));
+    wait_cameras();
+    wait_ns(100);
+    watched_line = send(watched / 4, watched % 4, DT_RAW8, 264);
+    wait_ns(rx_period * later_words);
+    void'(send(later / 4, later % 4, DT_RAW8, later_bytes));
+    wait_packet_sent(watched_line);
+  endtask

@@ -623,6 +623,11 @@
       case_read_credit_wait();
       case_end();
     end
+    if (case_named("read_turn_overtake")) begin
+      case_begin("read_turn_overtake");
+      case_read_turn_overtake();
+      case_end();
+    end
     if (case_wanted("read_after_posted")) begin
       case_begin("read_after_posted");
       case_read_after_posted();

@@ -21,7 +21,7 @@ cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_r
 reset_core:reset_drain completions:held_read
 reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backlog_cut reset_rx:rx_drops
 overflow:drops_quiet stream_stop:stop_ecc
-completions:read_credit_wait completions:read_after_posted completions:split_tags
+completions:read_credit_wait completions:read_after_posted completions:read_turn_overtake completions:split_tags
 stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_exit"
 
 # Only the cases named on the command line, if any
