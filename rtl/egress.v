@@ -426,9 +426,10 @@ module egress (
   // Ready-to-header bound. When egress is idle and holds the credits for a
   // full chunk, a chunk that becomes ready alone must have its header on the
   // port within nine cycles. A read without a non-posted credit is not
-  // offered, so it leaves egress idle. Should the credit come back inside the
-  // nine cycles, the read takes at most one turn ahead of the chunk, which
-  // costs the chunk two cycles at most.
+  // offered, so it leaves egress idle. A read whose credit comes back inside
+  // the nine cycles takes its turn as contention, and the watch ends there,
+  // because a chunk of another stream that became ready meanwhile may then
+  // go first by the round robin.
   reg  [4:0]   header_entry;
   reg          sop_chunk;
   reg  [4:0]   sop_entry;
@@ -463,6 +464,8 @@ module egress (
     if (reset)
       watch <= 1'b0;
     else if (watch & fab_tx_sop & sop_chunk & (sop_entry == watch_entry))
+      watch <= 1'b0;
+    else if (watch & win & grant[16])
       watch <= 1'b0;
     else if (watch_start)
       watch <= 1'b1;
