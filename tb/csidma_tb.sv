@@ -236,12 +236,6 @@ module csidma_tb;
     return case_name == "" || case_name == name;
   endfunction
 
-  // Cases that the RTL in this tree fails run only when named, so that the
-  // runs of the sign-off stay green
-  function automatic bit case_named(string name);
-    return case_name == name;
-  endfunction
-
   function automatic void case_begin(string name);
     case_running = name;
     case_seen = 1;

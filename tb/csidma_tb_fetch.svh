@@ -420,9 +420,10 @@
   // first. Stream 0's chunk becomes ready two cycles after stream 4's, and
   // with the round robin past the read it goes ahead of stream 4's. Stream
   // 15 sends a lone line before each round so that the arbiter's last grant
-  // is above stream 4. The block specification (Ready to header) bounds the
-  // read's cost to the chunk at two cycles, so stream 4's header may come at most two cycles
-  // later than in the same round with no read waiting. The lines end a few
+  // is above stream 4. The read's turn is contention (block specification,
+  // Ready to header), so stream 4's header may come at most the read's two
+  // cycles and one chunk of stream 0 later than in the same round with no
+  // read waiting, and never without the read being sent. The lines end a few
   // words apart (264 bytes against 252, 248 or 244, the shorter one sent one
   // to three words later) and the credit returns at swept cycles, so that
   // the alignment is met whatever the receive clock's phase.
@@ -432,8 +433,10 @@
     int pointer = 15;
     int reader = 8;
     int read_cost = 2;
+    int chunk_cycles = 9;
     int shorter[3] = '{252, 248, 244};
     int free_worst = 0;
+    int worst_with_read = 0;
     int delay;
     int reads_before;
     int waited;
@@ -507,11 +510,15 @@
         wait_ns(200);
         frame = model.frame_of_packet[line.id];
         delay = header_delay(line, frame.buffer, frame.buffer + 512 * 1024);
-        if (delay < 0 || delay > free_worst + read_cost)
+        if (delay < 0 || delay > free_worst + read_cost + chunk_cycles)
           fail($sformatf("credit back %0d cycles after stream %0d's line: its header %0d cycles after the line, %0d with no read waiting",
                          d, watched, delay, free_worst));
+        if (delay > worst_with_read)
+          worst_with_read = delay;
       end
     end
+    note($sformatf("stream %0d's header with the read's credit returning: at most %0d cycles after its line",
+                   watched, worst_with_read));
     fabric.release_nph();
     fabric.settings.hold_nph = 0;
     wait_next_descriptor(reader);

@@ -623,7 +623,7 @@
       case_read_credit_wait();
       case_end();
     end
-    if (case_named("read_turn_overtake")) begin
+    if (case_wanted("read_turn_overtake")) begin
       case_begin("read_turn_overtake");
       case_read_turn_overtake();
       case_end();

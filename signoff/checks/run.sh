@@ -134,7 +134,7 @@ if timeout 3600 make --no-print-directory BUILD="$BUILD" cases > "$log" 2>&1; th
 else
   echo "FAIL cases/all see $log" >> "$results"
 fi
-failing_on_1_3="read_after_posted read_credit_wait ring_size_enable ring_size_restart"
+failing_on_1_3="read_after_posted read_credit_wait read_turn_overtake ring_size_enable ring_size_restart"
 log=$out/cases_1_3.log
 rm -rf "$out/rtl_1_3" && mkdir -p "$out/rtl_1_3"
 if git archive 649ef62 rtl | tar -x -C "$out/rtl_1_3"; then
