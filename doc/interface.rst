@@ -652,6 +652,8 @@ Where requests meet
      - The bit stays set.
    * - A descriptor read waits for a non-posted credit while chunks or status records are ready
      - The posted writes pass the read and leave as if no read were waiting, so a fabric may return non-posted credits only once its posted writes have drained. The read is sent in its turn after a non-posted credit has returned. That turn is contention for the chunks that are ready then, which go in round-robin order after it. Egress holds one read at a time, so the descriptor reads of every stream wait behind it. A chunk or status record that has won its turn and waits for posted credits holds back a read that has its credit, as PCIe ordering allows, so a fabric must return posted credits without waiting for non-posted ones.
+   * - A completion with an error status stops a stream while its next descriptor read waits in egress
+     - The waiting read is still sent, once. Its completion is taken as for any outstanding read and its descriptors are dropped. The stream issues no further read until it is enabled again from idle, and keeps ``FETCH_ERROR``.
    * - A completion arrives for the tag of a descriptor read that egress still holds, for lack of a non-posted credit or while it waits for its turn
      - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the first cycle that the read waits is taken as the read's data.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
