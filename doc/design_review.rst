@@ -264,4 +264,99 @@ bad-completion count evened out once the held read's real completion was
 counted as bad, and the descriptor that the stray overwrote was never used.
 The run now checks that one read is held during the sweep, reads the count
 before the read leaves, and uses every descriptor, and it fails on release
-1.1 (``eco/stray_sweep_tb.patch``).
+1.1 (release 1.3's testbench).
+
+Review of release 1.3's RTL
+---------------------------
+
+Two more readings of the released RTL took the parts not read before. One
+covered the address generator, egress, the descriptor engine, the registers
+and the buffer front's stop loading, the other clocking, resets, test mode,
+scan and the RAM wrappers. Both readers of the first found R22. R21 and R22
+were shown by probe runs in scratch copies of the testbench, R24 by a probe
+of the clocking, and R23 and R25 by reading. Release 2.0, a full-layer
+revision, fixes them. Each case below fails on release 1.3's RTL where it
+says so, and passes on release 2.0 (run record Release 2.0, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R21
+     - The fabric grants one non-posted header credit and holds its return. Stream 1's second descriptor read waits in egress, while stream 0 receives a frame with one 256-byte line. No posted write leaves until the credit returns, because the read was offered to the arbiter without its credit and then held the pick register. A slow credit return overflows every running port, and a fabric that returns non-posted credits only after posted writes drain deadlocks.
+     - serious
+     - A read is offered to the arbiter only with a non-posted credit in hand, from a flop loaded with the next cycle's ``read_held & nph_ok``, so posted writes pass a read that lacks credit, as in PCIe ordering. The ready-to-header assertion counts such a read as idle. The interface specification (Where requests meet) states the outcome.
+     - ``completions`` cases ``read_credit_wait`` (posted writes while the read waits, within the bound) and ``read_after_posted`` (non-posted credits returned only after posted writes drain), both failing on 1.3; ``tests/egress_latency.sh``
+   * - R22
+     - (a) ``RING_SIZE``\ =1, ``CTRL``\ =0, ``PROD_IDX``\ =0, ``CTRL``\ =1 written back to back inside a 4 KB line on a stream at ``RING_SIZE``\ =3: the new run fetches from a 2-entry ring, but its status records go to ``STATUS_BASE`` + 0x40 and + 0x60, past the array. (b) A first ``ENABLE`` while the stream's refused line opens are served: in 1 to 2 of 40 enables the address generator keeps the old size, and after a core reset its copy is unknown.
+     - serious
+     - One sampled ring size. The address generator masks the status slot with the descriptor engine's order, sampled at the engine's start and reset to 1 by the core reset, and its own copy is gone. The interface specification (When registers take effect) states that both use the size sampled when the stream starts.
+     - ``stream_stop`` cases ``ring_size_restart`` (three restarts, sizes 3, 1, 3, 1) and ``ring_size_enable`` (40 enables at swept delays, sizes 1 and 15, one after a core reset), both failing on 1.3
+   * - R23
+     - The integration notes timed every AXI4-Lite pin over two ``core_clk`` cycles. The six outputs that ``port_enable`` gates (``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid``, ``irq``) can change on an unmarked core edge after reset, so with about 1 ns of chip wire a master that holds ``axil_awvalid`` and ``axil_wvalid`` through the reset release has a write taken twice.
+     - serious
+     - The integration notes (AXI4-Lite and ctl_phase) time the six outputs single-cycle from ``core_clk`` with the 0.8 ns budget, as ``ctl_phase``, and keep the multicycle only for pins that both sides act on at marked edges. The views check holds each of the six to one arc from ``core_clk`` in both timing models.
+     - chip-level timing run of the hand-off models under the notes' constraints (``scripts/chip_timing.tcl``, in ``make signoff``), which fails with the old notes' multicycle; views check
+   * - R24
+     - In test mode ``core_rst_n`` is pulsed and released, and ``test_mode`` falls about 9 ns later. The receive side's core reset switches to its functional source, still asserted, and rises again with the core out of reset, so a packet arriving then has stale FIFO entries read as packets.
+     - minor
+     - ``test_mode`` may change only while both resets are low, or at least 20 ``core_clk`` cycles after both rose, with ``rx_clk`` at no less than 0.3125 times ``core_clk`` (interface specification, Resets, and integration notes). The testbench obeys the rule and fails any change that breaks it.
+     - ``reset_rx`` case ``test_mode_exit`` (exit with the cameras sending, three ways); the bench's own rule check. The case passes on 1.3 as well, since it obeys the rule
+   * - R25
+     - By reading: the release notes said the reset and port-enable paths avoid the early ``ctl_clk`` edge in zero-delay simulation, but at reset assertion ``port_enable`` falls on the last ``ctl_clk`` rising edge. A comment in ``rx_fifo`` said nothing is written during a receive reset, untrue since R16's fix.
+     - minor
+     - Both texts corrected.
+     - none needed
+
+Before release 2.0's RTL was frozen, a reader who had not written the fixes
+tried to break those of R21 and R22, with the specifications, the RTL and
+the testbench, in scratch copies of the testbench and of the egress unit
+bench. It found one fault, in the ready-to-header text and assertion that
+came with R21's fix, and two meetings that the interface specification did
+not state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - attempt
+     - result
+     - evidence and action
+   * - R21: a read's non-posted credit returns in the cycle after a chunk becomes ready, and a lower stream's chunk becomes ready two cycles later
+     - fault
+     - The read takes its turn, the round robin then starts at stream 0, and stream 0's chunk goes ahead: the first chunk's header came 23 cycles after its line against 12, and the egress assertion, which the fix let watch while a read waited without credit, fired (5 of 18 rounds at seed 1). The fix's statement that the read costs the chunk two cycles at most was wrong. The read's turn is contention, so the assertion now stops watching when the read wins, and the block specification (Ready to header) gives the example. ``completions`` case ``read_turn_overtake`` keeps the scenario, bounded by the read's turn and one chunk, and fails on release 1.3.
+   * - R21: the registered offer against ``read_held`` and a credit in hand; no read picked without a credit; no credit overrun; tags in order
+     - holds
+     - Egress unit bench, five credit policies with 1 to 3 credits, 200,000 to 300,000 cycles a seed, checked in every cycle
+   * - R21: starvation of a read or a chunk; posted writes passing a read without credit
+     - holds
+     - A read with its credit waited at most 143 cycles and a chunk about 270; with no credit returned, 16,000 to 32,000 writes passed one held read
+   * - R21: the 12 runs with one non-posted credit, and with two returned after 300 to 900 cycles; ``read_after_posted`` on seeds 2 to 116
+     - holds
+     - All 24 runs pass. One seed failed the case's own precondition (no read waited), not the design
+   * - R21: completions for a held read's tag, split and error completions
+     - holds, one meeting unstated
+     - ``held_read``, ``split_tags``, ``completions`` and ``errors`` pass on 16 seeds. An error completion that stops a stream while its next read waits in egress lets that read go out, before and after the fix. The interface specification (Where requests meet) now states it. No case covers it
+   * - R21: a chunk that has won its turn and waits for posted credits, with a read holding its credit
+     - holds, unstated
+     - The read waits behind the chunk, as PCIe ordering allows. The interface specification now says so, and that the fabric must return posted credits without waiting for non-posted ones
+   * - R21: timing of the offer flop
+     - holds
+     - Egress synthesized alone at SS: the new flop has 473 ps of slack
+   * - R22: sizes 1 and 15 with ``CTRL`` cleared and set back to back in mid-line; ``RING_SIZE`` written before and after ``ENABLE``, while busy and during a drain; after a core reset
+     - holds
+     - ``ring_size_restart`` and ``ring_size_enable`` on seeds 1 to 16, a variant with sizes 15, 1, 15, and a probe with the STOPPED record held 10 to 400 cycles. Every stream's sampled size reads 1 after reset in the four-state simulation
+   * - R22: ring size 15 wrapping past 32,768 descriptors; a ``RING_SIZE`` write within a few cycles of a drain's end
+     - not run
+     - too long to simulate, checked by reading the mask; the bench's model is not cycle-exact there
+
+The reader also noted three weaknesses of the testbench that remain: the
+named cases run at the testbench's seed 1 whatever the simulator's seed,
+``reset_rx`` at ``+seed=2`` stops on the bench's own check of a reset edge
+0.03 ns from an ``rx_clk`` edge, and no unit testbench drives descriptor
+reads without a credit or the engine's ring order output.
