@@ -37,7 +37,9 @@ proc on_macro {x y} {
   return 0
 }
 
-# Regular grid, where a point on a macro moves to the nearest cell
+# Regular grid, where a point on a macro moves to the nearest cell that is
+# off the macros' keep-outs too. Global placement leaves some cells in a
+# keep-out, and a group put beside one is pushed far away by legalizing.
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
@@ -54,7 +56,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
       foreach cell $cells {
         lassign $cell cell_x cell_y
         set distance [expr {hypot($cell_x - $x, $cell_y - $y)}]
-        if {$distance < $best} {
+        if {$distance < $best && ![on_macro $cell_x $cell_y]} {
           set best $distance
           set nearest [list $cell_x $cell_y]
         }
