@@ -118,6 +118,24 @@ foreach inst $root_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
 
+# Early port_enable
+# port_enable launches the six AXI4-Lite outputs that it gates, which have
+# one core cycle less the 0.8 ns budget against the control tree, so its
+# register hangs a few buffers above its leaf and takes its clock earlier.
+set port_enable [find_inst *u_clocking.port_enable*]
+set clock_iterm [$port_enable findITerm CLK]
+set net [$clock_iterm getNet]
+for {set level 0} {$level < $port_enable_lift} {incr level} {
+  set buffer [driver_of $net]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "port_enable's clock meets [$buffer getName], not a buffer, $level levels above it"
+  }
+  set net [[$buffer findITerm A] getNet]
+}
+$clock_iterm disconnect
+$clock_iterm connect $net
+puts "flow: port_enable clocked from [$net getName], $port_enable_lift buffers above its leaf"
+
 # Repair in every mode at both corners
 # Port budgets count from the mean register arrival once the tree stands,
 # so the constraints are read again.

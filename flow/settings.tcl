@@ -120,6 +120,11 @@ set core_delay_master BUFx4_ASAP7_75t_SL
 # With two cells, port_enable's AXI outputs, which have one core cycle less
 # the 0.8 ns budget, missed setup by 14 ps after routing. With one they meet.
 set core_delay_cells 1
+# Buffers of the core tree that port_enable's register skips, about 15 ps
+# each at SS. Without this its AXI outputs missed setup by 12.5 ps at SS in
+# the first build of release 2.0, whose core tree came out 20 ps later than
+# release 1.3's, while their hold at FF had 34.6 ps.
+set port_enable_lift 2
 # Sign-off read 2 ps less hold than the flow on the scan hops at FF (7.5
 # against 9.5 ps in a trial), so the tree and global route stages repair
 # hold to 13 ps
