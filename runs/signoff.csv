@@ -2,19 +2,19 @@ name,figure,value
 csidma,bench_egress_cycles_per_write,9
 csidma,bench_overflow_events,0
 csidma,bench_write_rate_gbps,62.78
-csidma,cell_area_um2,12334.5
+csidma,cell_area_um2,12507.9
 csidma,core_area_um2,23051.5
 csidma,die_area_um2,24393.4
-csidma,excepted_endpoints,41916
+csidma,excepted_endpoints,41718
 csidma,exceptions,29
-csidma,hold_slack_ns,0.008977
+csidma,hold_slack_ns,0.011388
 csidma,max_delays_ns,1
 csidma,period_ns,1
-csidma,power_mw,49.3762
-csidma,setup_slack_ns,0.034885
-csidma,synth_cells,61816
-csidma,timed_endpoints,103412
-csidma,wire_length_um,560498
+csidma,power_mw,49.5927
+csidma,setup_slack_ns,0.038211
+csidma,synth_cells,61966
+csidma,timed_endpoints,102962
+csidma,wire_length_um,569896
 csidma_1_3,bench_egress_cycles_per_write,9
 csidma_1_3,bench_overflow_events,0
 csidma_1_3,bench_write_rate_gbps,62.78
