@@ -376,8 +376,8 @@ which must equal the example of section AXI4-Lite and ctl_phase. The run
 checks that each timed pin has its arc, that the single-cycle outputs are
 captured one cycle after launch and the other pins two, that setup is met
 with 0.7 ns of wire on every net and hold with none, and that 1 ns of wire
-misses setup on every single-cycle output. In the models of release 1.1's
-layout it gives:
+misses setup on every single-cycle output. In the models of release 2.0's
+layout (record run of commit 500b58c) it gives:
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +387,17 @@ layout it gives:
      - hold slack, no wire
      - worst single-cycle output, 1 ns of wire
    * - SS
-     - 165.6 ps
-     - 3.6 ps (``ctl_phase``)
-     - -134.4 ps (``axil_wready``)
+     - 170.4 ps
+     - 15.5 ps
+     - -129.6 ps (``axil_awready``)
    * - FF
-     - 206.3 ps
-     - 9.3 ps (``ctl_phase``)
-     - -93.7 ps (``axil_wready``)
+     - 224.7 ps
+     - 1.0 ps (``axil_arready``)
+     - -75.3 ps (``axil_awready``)
+
+The hold slack at FF is thin because ``port_enable``'s register is clocked
+early in release 2.0 (specification, Clock plan), so the chip should give
+the six single-cycle outputs some wire or a later master clock.
 
 With the constraints that these notes gave up to release 1.3, a multicycle
 on every AXI4-Lite pin and ``irq`` (``tests/cases/chip/old_notes.sdc``), the
