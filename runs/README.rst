@@ -323,6 +323,66 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,334.5
+   * - release 2.0 trial, release 1.3's RTL rolled in, new spare mix
+     - 2292d58
+     - 1.3 patched
+     - GDS; views stopped at scan chain 36; sign-off slack and electrical passed
+     - 38.1
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - not kept
+   * - hold repaired to 13 ps
+     - a07864e
+     - 1.3 patched
+     - GDS; sign-off slack passed
+     - 39.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - not kept
+   * - release 2.0's RTL, first build
+     - 2b60586 and later
+     - 2.0 before freeze
+     - GDS; flow -3,384.6 ps in shift on scan_in[36] (constraint on the synchronizer cell)
+     - -3,384.6 (flow)
+     - -3,384.6
+     - 11.7
+     - 0
+     - 0
+     - not kept
+   * - release 2.0, first record run
+     - be96e25
+     - 2.0
+     - GDS, SIGNOFF PASS; own checks spares/reach (27.3 um) and the rehearsal's hold test failed
+     - 37.7
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 12,433
+   * - release 2.0, record run
+     - 500b58c
+     - 2.0
+     - GDS, SIGNOFF PASS with --record
+     - 38.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 12,507.9
+   * - release 2.0, release run
+     - 623be37
+     - 2.0
+     - GDS, SIGNOFF PASS with --release
+     - 38.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 12,507.9
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -344,6 +404,11 @@ Records
   of release 1.1.
 - ``eco_rehearsal.rst``: the metal-only change stage, rehearsed on the 1.1
   database.
+- ``release_2_0.rst``: release 2.0, the full-layer revision: the cases on
+  release 1.3, the roll-in and the fixes, the layout's four problems and
+  their fixes, spares and scan, before and after against 1.3, the chip
+  timing run, the frozen comparison with 1.3, and the record and release
+  runs.
 - ``release_1_3.rst``: the receive reset fixes of release 1.3, their cases
   on release 1.2, the patch written at the RTL's signals, the spare choice
   that brought slew back within the aim, and the record and release runs.
@@ -354,7 +419,13 @@ Records
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of release 1.1 (the trial build of
-commit 668b921, whose final DEF equals the record and release runs'),
+``layout.png`` is the final layout of release 2.0 (the record run's build
+of commit 500b58c, whose final DEF the release run repeats),
 drawn by ``make picture`` with ``flow/picture.py`` in KLayout. Cells are
 coloured by unit, the spare cells are black and the routing is hidden.
+
+``signoff.csv`` holds the figures that the record runs wrote with ``make
+signoff SIGNOFF_RECORD=1``. Its ``csidma`` rows are release 2.0's (release
+1.1's are in commit 471afc0), and its ``csidma_eco`` and ``csidma_1_3``
+rows are releases 1.2's and 1.3's, which the release runs of their own
+commits compare.
