@@ -1,6 +1,155 @@
 csidma releases
 ===============
 
+Version 2.0
+-----------
+
+Version 2.0 of csidma is commit 623be37. It is a full-layer revision of
+release 1.3 on the same outline, pins and pin order, so that it drops into
+1.3's place at the chip. The RTL and testbench take releases 1.2's and
+1.3's patches in (commit 649ef62) and fix the findings of the review of
+release 1.3 (design review, R21 to R25), and the block is laid out again
+from synthesis. ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout
+builds and signs off 2.0 with ``signoff/csidma.toml``, the locked limits
+and the project's own checks, and rehearses a metal-only change on it. The
+release run on a clean checkout of 623be37 ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks: 154 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. The figures were compared with
+``runs/signoff.csv``, which ``make signoff SIGNOFF_RECORD=1`` on a clean
+checkout of commit 500b58c had written from the same final DEF
+(7c1ff8db...). ``make frozen-1-3``, which builds release 1.3 from its
+commit in a work tree of its own (its final DEF c55b1542... again),
+compared ports, pins, pin order and outline with 1.3's final DEF: ``PASS
+frozen 4 of 4 items passed``, 0 changes in each. The run record Release
+2.0, in ``runs/``, has the cases, the fixes, the layout and the figures.
+
+What changed
+~~~~~~~~~~~~
+
+- A descriptor read is offered to egress arbitration only with a
+  non-posted header credit in hand, so chunks and status records pass a
+  read that waits for its credit (R21). A read's turn, once its credit
+  returns, is contention for the chunks ready then (interface
+  specification, Where requests meet).
+- The descriptor engine's ring order, sampled when the stream starts and
+  reset to 1 by the core reset, also places the status records. The
+  address generator's own copy is gone (R22).
+- The integration notes time the six outputs that ``port_enable`` gates
+  single-cycle from ``core_clk`` with the 0.8 ns budget, and keep the
+  two-cycle constraint for the other AXI4-Lite pins. ``make signoff``
+  checks the timing models' arcs and runs a chip-level timing of the models
+  under the notes (R23).
+- ``test_mode`` may change only while both resets are asserted, or at
+  least 20 ``core_clk`` cycles after both are released (R24).
+- The functions that releases 1.2 and 1.3 put on spare flops are ordinary
+  flops on the scan chains: 40 chains of at most 497 flops, 19,657 in all.
+- The spare mix is planned from what 1.2 and 1.3 took: 1,504 spares, with
+  60 core, 14 control and 36 receive flops and 411 gates near the receive
+  FIFOs (specification, Spare cells). The metal-only stage starts from
+  release 2.0's database and is rehearsed in every ``make signoff``.
+- 1,145 decap cells (1.32 pF at TT, 1.16 pF at SS), 171 of them beside the
+  768 read-path cells of the buffer, where 1.1 had room for 29.
+- Release 2.0 against 1.3 at sign-off: worst output setup 38.2 ps at SS
+  (34.8), register setup 64.6 ps (44.1), hold at FF 11.4 ps (9.0), worst
+  slew 0.205 ns at SS (0.261), power 49.59 mW (49.42), 61,966 cells after synthesis by sign-off's count (62,091) and 61,867 at sign-off (61,983).
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make views`` writes the views of 2.0 from its database into
+``build/flow/views``, under the names of 1.1's set below, and the release
+run's views check passed on them. The abstract's pins and size equal 1.3's.
+The timing models have a single-cycle arc from ``core_clk`` for each of
+the six outputs that ``port_enable`` gates. The scan chain table now holds
+every functional flop, and the spare cell file lists 1,504 free spares.
+
+Known issues of 1.0 to 1.3, fixed in 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A review of release 1.3's RTL found these in egress, the address generator
+and the clocking (design review, R21 to R24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - register or integration sequence that avoids it
+   * - a descriptor read that finds no non-posted header credit (R21)
+     - the read still wins arbitration and holds egress until a credit
+       returns, so no chunk or status record leaves meanwhile. A slow credit
+       return overflows the receive FIFOs of every running port, and a
+       fabric that returns non-posted credits only after its posted writes
+       have drained deadlocks
+     - none by registers. The fabric allots at least 32 non-posted header
+       credits (one for each read tag) and returns each no later than the
+       last completion of its read, so that a read never waits for a
+       credit. A fabric that returns non-posted credits promptly and apart
+       from posted writes avoids the deadlock but not the stall
+   * - ``ENABLE`` set while a stop drains, or while the stream's refused
+       line opens are served (R22)
+     - the address generator keeps its previous ring size, or an unknown one
+       after a core reset, while the descriptor fetch takes ``RING_SIZE``.
+       Status records are then placed by the wrong size, past the status
+       array when the ring shrank or over earlier records when it grew, and
+       ``CONS_IDX`` and ``FRAMES_DONE`` no longer match the records
+     - after clearing ``ENABLE``, read ``STATUS`` until ``IDLE`` is 1 before
+       writing ``RING_SIZE``, ``PROD_IDX`` or ``ENABLE``, and set
+       ``ENABLE`` only while the port sends nothing on the stream's virtual
+       channel (for example before the camera starts), also for the first
+       enable after every core reset. A stream restarted with its camera
+       running must keep the ``RING_SIZE`` of that first enable
+   * - the chip times the AXI4-Lite outputs over two ``core_clk`` cycles,
+       as the integration notes of 1.0 to 1.3 said (R23)
+     - ``port_enable`` rises on a ``core_clk`` edge that ``ctl_phase`` does
+       not mark, so the readies can rise one cycle before a marked edge. A
+       master that holds ``axil_awvalid`` and ``axil_wvalid`` high while
+       ``core_rst_n`` rises still sees the readies low at the edge where the
+       block takes the write, and the write is taken twice
+     - time ``axil_awready``, ``axil_wready``, ``axil_arready``,
+       ``axil_bvalid``, ``axil_rvalid`` and ``irq`` over one ``core_clk``
+       cycle with the 0.8 ns budget, as ``ctl_phase``, and keep the
+       multicycle for the other AXI4-Lite pins (integration notes of 2.0,
+       which hold for 1.0 to 1.3 too). A chip that keeps the multicycle on
+       all of them must hold ``axil_awvalid``, ``axil_wvalid`` and
+       ``axil_arvalid`` low until 16 ``core_clk`` cycles after
+       ``core_rst_n`` rises
+   * - ``test_mode`` falls shortly after the resets are released in test
+       mode (R24)
+     - the receive side's copy of the core reset switches to its functional
+       source, still asserted, and rises again for a few ``rx_clk`` edges
+       while the core runs. A packet arriving then has stale FIFO entries
+       read as packets, and the core and control resets rise again
+     - change ``test_mode`` only while ``core_rst_n`` and ``rx_rst_n`` are
+       both low, or at least 20 ``core_clk`` cycles after both have risen
+       (interface specification of 2.0, Resets, which holds for 1.0 to 1.3
+       too)
+
+Open and thin in 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+- A stray completion whose header arrives in the very cycle that egress
+  takes a read is still taken as the read's data, and an error completion
+  that stops a stream while its next read waits in egress lets that read
+  go out. Both are stated in the interface specification; no case covers
+  the second.
+- Five mutants survive release 2.0's draw (specification, Verification).
+- In the chip-level timing run of the models, hold at FF with no chip wire
+  is 1.0 ps on ``axil_arready``, for the reason below; the integration
+  notes ask the chip for some wire on the six single-cycle outputs.
+- The core clock domain's skew reads 64.6 ps at SS, within the 80 ps cap,
+  because ``port_enable``'s register is clocked about 37 ps before the rest
+  of the domain so that its AXI4-Lite outputs meet setup.
+- The bench's named cases run at the testbench's seed 1, and ``reset_rx``
+  at ``+seed=2`` stops on the bench's own race check.
+- The bank write arbiter can lose age order at three packers (R20), and
+  ``PACKERS`` = 3 is not built.
+- The rest of 1.0's list below stands.
+
 Version 1.3
 -----------
 
@@ -437,16 +586,38 @@ Open and thin
   section Resets). This has no lasting effect, because the control domain
   is cleared again at release.
 
-Rebuilding the release
-~~~~~~~~~~~~~~~~~~~~~~
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of commit 8c261c4, with the tools of the tools notes
-installed::
+Each release builds from a clean checkout of its own commit, with the tools
+of the tools notes installed, and ``make signoff SIGNOFF_RELEASE=1
+THREADS=8`` signs it off again with the runs/signoff.csv of that commit:
 
-  make signoff SIGNOFF_RELEASE=1 THREADS=8
-  make picture
+.. list-table::
+   :header-rows: 1
 
-The flow takes about 8 minutes on 8 threads, the project's own checks about
-5 and the sign-off command about 25 (sign-off 5). The record run and the release run built the
-same layout at 8 threads, so the figures repeat. Without ``SIGNOFF_RECORD=1`` the record check compares
-the run with ``runs/signoff.csv``.
+   * - release
+     - commit
+     - what ``make signoff`` builds there
+   * - 2.0
+     - 623be37
+     - the release and its metal-only rehearsal
+   * - 1.3
+     - c0cf318
+     - releases 1.1, 1.2 and 1.3 (``make r13-metal r13-views`` for 1.3 alone)
+   * - 1.2
+     - 5439f0a
+     - releases 1.1 and 1.2 (``make eco-metal eco-views`` for 1.2 alone)
+   * - 1.1
+     - 471afc0
+     - release 1.1 and its metal-only rehearsal
+   * - 1.0
+     - 8c261c4
+     - release 1.0
+
+``make picture`` draws the layout. On 8 threads release 2.0's flow takes
+about 8 minutes, and ``make signoff`` about an hour with the own checks and
+the rehearsal (run record Release 2.0). The record run and the release run
+build the same layout at 8 threads, so the figures repeat. Without
+``SIGNOFF_RECORD=1`` the record check compares the run with
+``runs/signoff.csv``.
