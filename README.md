@@ -98,11 +98,11 @@ Closed:
 - The metal-only stage on release 2.0's database, rehearsed in every
   `make signoff` with its bench, hold and setup repair tests and its own
   sign-off on the checks of a metal-only change.
-- CI: `bash .ci/run` passed on a clean clone of commit 31488bd (13
-  steps, 21.6 minutes, beside release 2.0's record and release runs; the
-  sign-off of the sources, bench, coverage and mutants took 1,281 s beside
-  the other steps). Later commits change runs/signoff.csv and documents
-  only.
+- CI: `bash .ci/run` passed on a clean clone of commit 024db1c in 15.9
+  minutes (13 steps; the sign-off of the sources, bench, coverage and
+  mutants took 937 s beside the other steps), and on commit 31488bd in
+  21.6 minutes beside release 2.0's record and release runs. Later commits
+  change documents only.
 
 Open or thin:
 
