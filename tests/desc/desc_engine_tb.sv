@@ -29,10 +29,12 @@ module desc_engine_tb;
   logic             fab_rx_eop = 1'b0;
   logic [127:0]     fab_rx_data = '0;
   wire              rdreq_valid;
-  logic             rdreq_ready = 1'b0;
+  wire              rdreq_ready;
   wire  [63:4]      rdreq_addr;
   wire  [2:0]       rdreq_count;
   wire  [4:0]       rdreq_tag;
+  logic             egress_held = 1'b0;
+  logic [4:0]       egress_tag = '0;
   wire  [15:0]      de_avail;
   logic             take_valid = 1'b0;
   wire              take_ready;
@@ -42,6 +44,7 @@ module desc_engine_tb;
   wire  [63:5]      de_desc_buffer;
   wire  [31:5]      de_desc_length;
   wire  [15:0]      de_desc_index;
+  wire  [16*4-1:0]  de_ring_order;
   wire  [15:0]      de_idle;
   wire  [15:0]      st_fetch_error;
   wire              ev_bad_completion;
@@ -70,6 +73,8 @@ module desc_engine_tb;
     .rdreq_addr        (rdreq_addr),
     .rdreq_count       (rdreq_count),
     .rdreq_tag         (rdreq_tag),
+    .rdreq_waiting     (egress_held),
+    .rdreq_waiting_tag (egress_tag),
     .de_avail          (de_avail),
     .take_valid        (take_valid),
     .take_ready        (take_ready),
@@ -79,6 +84,7 @@ module desc_engine_tb;
     .de_desc_buffer    (de_desc_buffer),
     .de_desc_length    (de_desc_length),
     .de_desc_index     (de_desc_index),
+    .de_ring_order     (de_ring_order),
     .de_idle           (de_idle),
     .st_fetch_error    (st_fetch_error),
     .ev_bad_completion (ev_bad_completion)
@@ -114,7 +120,7 @@ module desc_engine_tb;
     return -1;
   endfunction
 
-  // Fabric: reads taken from egress, completions queued beat by beat
+  // Fabric: reads sent by egress, completions queued beat by beat
   typedef struct {
     logic [63:0] address;
     int          count;
@@ -138,13 +144,25 @@ module desc_engine_tb;
   int     error_total = 0;
   int     delivered_total = 0;
   int     stop_total = 0;
-  bit     auto_ready = 1'b0;
-  int     ready_percent = 60;
   bit     auto_complete = 1'b0;
   int     complete_percent = 30;
   int     stray_percent = 0;
   int     error_permille = 0;
   bit     gaps = 1'b0;
+
+  // Egress as the engine sees it. It takes a read whenever it holds none, and
+  // holds it, with rdreq_waiting high and the read's tag, until the read has
+  // a non-posted credit and wins its turn. That takes two cycles at least,
+  // and the read leaves for the fabric at the end of the last one.
+  read_t  egress_read;
+  int     held_since = 0;
+  int     np_allotment = 4;
+  int     np_credits = 4;
+  bit     credit_withheld = 1'b0;
+  int     return_percent = 100;
+  int     turn_percent = 100;
+
+  assign rdreq_ready = ~egress_held;
 
   // Completion of n descriptors of a read, from its next undelivered one
   task automatic queue_completion(int tag, int n, int status, bit bad = 1'b0);
@@ -194,8 +212,9 @@ module desc_engine_tb;
   bit    auto_take = 1'b0;
   int    take_percent = 40;
 
-  // Link down: the fabric forgets its reads. It is taken between completions,
-  // so that every bad completion sent is also counted.
+  // Link down: egress and the fabric forget their reads, and the credit
+  // counts start again. It is taken between completions, so that every bad
+  // completion sent is also counted.
   task automatic link_down(int cycles);
     bit saved = auto_complete;
     auto_complete = 1'b0;
@@ -207,9 +226,9 @@ module desc_engine_tb;
     cfg_enable <= '0;
     cfg_prod_idx <= '0;
     take_valid <= 1'b0;
-    rdreq_ready <= 1'b0;
     fab_rx_valid <= 1'b0;
     repeat (cycles) @(negedge clk);
+    np_credits = np_allotment;
     reads.delete();
     beats.delete();
     taking.delete();
@@ -223,11 +242,29 @@ module desc_engine_tb;
   endtask
 
   // Environment, one step a cycle
-  logic ready_next;
+  logic held_next;
+  logic [4:0] held_tag_next;
 
   always @(posedge clk) begin
     if (ev_bad_completion && !reset)
       seen_bad++;
+
+    // Non-posted credits come back one a cycle at most
+    if (!credit_withheld && np_credits < np_allotment && $urandom_range(99) < return_percent)
+      np_credits++;
+
+    // Held read leaves for the fabric
+    held_next = egress_held;
+    held_tag_next = egress_tag;
+    if (reset) begin
+      held_next = 1'b0;
+    end else if (egress_held) begin
+      if (cycle >= held_since + 2 && np_credits > 0 && $urandom_range(99) < turn_percent) begin
+        np_credits--;
+        held_next = 1'b0;
+        reads[int'(egress_tag)] = egress_read;
+      end
+    end
 
     // Read taken by egress
     if (rdreq_valid && rdreq_ready && !reset) begin
@@ -254,19 +291,22 @@ module desc_engine_tb;
           fail($sformatf("stream %0d read beyond PROD_IDX (%0d + %0d > %0d)", s, fetched[s], count, posted[s]));
         fetched[s] += count;
       end
-      reads[int'(rdreq_tag)] = '{address, count, 0, s};
+      egress_read = '{address, count, 0, s};
+      held_since = cycle;
+      held_next = 1'b1;
+      held_tag_next = rdreq_tag;
       read_total++;
     end
-    ready_next = rdreq_ready;
-    if (auto_ready)
-      ready_next = ($urandom_range(99) < ready_percent);
-    rdreq_ready <= ready_next;
+    egress_held <= held_next;
+    egress_tag <= held_tag_next;
 
-    // Completion beats
+    // Completion beats. Some strays go to the tag of the read that egress holds.
     if (auto_complete && beats.size() == 0 && !reset) begin
       if ($urandom_range(99) < stray_percent) begin
         int tag;
         tag = $urandom_range(255);
+        if (held_next && $urandom_range(3) == 0)
+          tag = int'(held_tag_next);
         if (!reads.exists(tag))
           queue_stray(tag);
       end else if (reads.size() > 0 && $urandom_range(99) < complete_percent) begin
@@ -281,12 +321,12 @@ module desc_engine_tb;
         queue_completion(tag, $urandom_range(left, 1), ($urandom_range(999) < error_permille) ? $urandom_range(7, 1) : 0);
       end
     end
-    // A stray is sent only while its tag is free, and never into the edge at
-    // which egress could take a read with that tag
+    // A stray is sent only while its tag is free or held in egress, and never
+    // into the edge at which egress could take a read with that tag
     if (beats.size() > 1 && beats[0].bad) begin
       int tag;
       tag = int'(beats[0].data[25:18]);
-      if (reads.exists(tag) || (ready_next && !(rdreq_valid && int'(rdreq_tag) != tag))) begin
+      if (reads.exists(tag) || (!held_next && !(rdreq_valid && int'(rdreq_tag) != tag))) begin
         void'(beats.pop_front());
         while (beats.size() > 0 && !beats[0].sop)
           void'(beats.pop_front());
@@ -343,6 +383,19 @@ module desc_engine_tb;
       end
     end
 
+    // Outputs known out of reset, and the request and descriptor fields while valid
+    if (!reset) begin
+      if ($isunknown({rdreq_valid, de_avail, take_ready, de_desc_valid, de_ring_order, de_idle, st_fetch_error,
+                      ev_bad_completion}))
+        fail($sformatf("unknown output: rdreq_valid %b de_avail %b take_ready %b de_desc_valid %b de_idle %b st_fetch_error %b ev_bad_completion %b",
+                       rdreq_valid, de_avail, take_ready, de_desc_valid, de_idle, st_fetch_error, ev_bad_completion));
+      if (rdreq_valid && $isunknown({rdreq_addr, rdreq_count, rdreq_tag}))
+        fail($sformatf("unknown read request: address %h count %b tag %b", {rdreq_addr, 4'h0}, rdreq_count, rdreq_tag));
+      if (de_desc_valid && $isunknown({de_desc_stream, de_desc_buffer, de_desc_length, de_desc_index}))
+        fail($sformatf("unknown descriptor: stream %b index %h buffer %h length %h", de_desc_stream, de_desc_index,
+                       {de_desc_buffer, 5'd0}, {de_desc_length, 5'd0}));
+    end
+
     // Idle only with nothing of the stream left at egress or the fabric
     if (!reset) begin
       for (int s = 0; s < 16; s++) begin
@@ -350,6 +403,8 @@ module desc_engine_tb;
           fail($sformatf("stream %0d idle with a descriptor available", s));
         if (de_idle[s] && rdreq_valid && stream_of({rdreq_addr, 4'h0}) == s)
           fail($sformatf("stream %0d idle while its read waits for egress", s));
+        if (de_idle[s] && egress_held && egress_read.stream == s)
+          fail($sformatf("stream %0d idle while egress holds its read", s));
         if (de_idle[s])
           foreach (reads[k])
             if (reads[k].stream == s)
@@ -422,12 +477,43 @@ module desc_engine_tb;
 
   task automatic wait_quiet(int limit);
     int waited = 0;
-    while ((reads.size() != 0 || beats.size() != 0 || taking.size() != 0 || rdreq_valid || fab_rx_valid)
-           && waited < limit) begin
+    while ((reads.size() != 0 || beats.size() != 0 || taking.size() != 0 || rdreq_valid || egress_held
+            || fab_rx_valid) && waited < limit) begin
       @(negedge clk);
       waited++;
     end
     repeat (4) @(negedge clk);
+  endtask
+
+  // Every read at the fabric answered in full. The keys are copied first,
+  // since a completion deletes its read from the array.
+  task automatic complete_all();
+    int keys [$];
+    foreach (reads[k])
+      keys.push_back(k);
+    foreach (keys[i])
+      queue_completion(keys[i], reads[keys[i]].count - reads[keys[i]].queued, 0);
+  endtask
+
+  // Egress runs out of non-posted credits, and gets them back one by one
+  task automatic withhold_credits();
+    credit_withheld = 1'b1;
+    np_credits = 0;
+  endtask
+
+  task automatic return_credits();
+    credit_withheld = 1'b0;
+    np_credits = np_allotment;
+  endtask
+
+  task automatic wait_held(int limit);
+    int waited = 0;
+    while (!egress_held && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!egress_held)
+      fail("egress holds no read");
   endtask
 
   task automatic take_all(int s, int limit);
@@ -458,8 +544,6 @@ module desc_engine_tb;
 
   // A read of four split into completions of 1, 2 and 1, with another tag between them
   task automatic test_split();
-    auto_ready = 1'b1;
-    ready_percent = 100;
     start(3, 3);
     start(9, 2);
     @(negedge clk);
@@ -492,8 +576,6 @@ module desc_engine_tb;
   // The stream stops in the cycle that its descriptor reaches the slot table.
   // ENABLE takes two edges to stop the stream, so the offsets straddle that.
   task automatic test_stop_at_write();
-    auto_ready = 1'b1;
-    ready_percent = 100;
     for (int offset = -2; offset <= 2; offset++) begin
       start(2, 2);
       @(negedge clk);
@@ -530,8 +612,6 @@ module desc_engine_tb;
   // take_ready shows the wait whether or not a take is asked for.
   task automatic test_take_waits();
     int blocked = 0;
-    auto_ready = 1'b1;
-    ready_percent = 100;
     start(4, 2);
     start(6, 3);
     @(negedge clk);
@@ -560,12 +640,17 @@ module desc_engine_tb;
     take_all(6, 100);
   endtask
 
-  // Idle waits for a read that the sequencer is issuing or egress has not taken
+  // Idle waits for a read that the sequencer is issuing or that waits in its
+  // request register. Egress holds a read of stream 6 for want of a credit,
+  // so that stream 7's read cannot leave the request register.
   task automatic test_idle_waits();
-    auto_ready = 1'b0;
+    start(6, 3);
     for (int offset = 0; offset <= 5; offset++) begin
+      withhold_credits();
       start(7, 2);
       @(negedge clk);
+      post(6, 1);
+      wait_held(20);
       post(7, 2);
       repeat (offset) @(negedge clk);
       stop(7);
@@ -573,47 +658,57 @@ module desc_engine_tb;
       if (rdreq_valid) begin
         if (de_idle[7])
           fail("stream idle while its read waits for egress");
-        rdreq_ready <= 1'b1;
-        @(negedge clk);
-        rdreq_ready <= 1'b0;
+        np_credits = 1;
         repeat (10) @(negedge clk);
+        if (!egress_held || egress_read.stream != 7)
+          fail("stream 7's read not held in egress");
         if (de_idle[7])
-          fail("stream idle with its read outstanding");
-        foreach (reads[k])
-          queue_completion(k, reads[k].count, 0);
+          fail("stream idle with its read held in egress");
+        np_credits = 1;
+        repeat (4) @(negedge clk);
       end
+      return_credits();
+      repeat (4) @(negedge clk);
+      complete_all();
       wait_idle(7, 50);
       check_no_avail(7, 2);
+      wait_quiet(50);
+      take_all(6, 50);
     end
   endtask
 
-  // A completion for a tag that egress has not yet taken is stray
+  // A completion for the tag of a read that egress has not yet taken is
+  // stray. Stream 1's read waits in the request register behind stream 0's,
+  // which egress holds for want of a credit.
   task automatic test_stray_before_send();
-    auto_ready = 1'b0;
+    int tag;
+    withhold_credits();
+    start(0, 2);
     start(1, 2);
     @(negedge clk);
+    post(0, 1);
+    wait_held(20);
     post(1, 1);
     wait_request(20);
     @(negedge clk);
-    reads[int'(rdreq_tag)] = '{{rdreq_addr, 4'h0}, 1, 0, 1};
-    queue_completion(int'(rdreq_tag), 1, 0, 1'b1);
+    tag = int'(rdreq_tag);
+    reads[tag] = '{{rdreq_addr, 4'h0}, 1, 0, 1};
+    queue_completion(tag, 1, 0, 1'b1);
     repeat (10) @(negedge clk);
     check_no_avail(1, 2);
-    rdreq_ready <= 1'b1;
-    @(negedge clk);
-    rdreq_ready <= 1'b0;
-    repeat (2) @(negedge clk);
-    foreach (reads[k])
-      queue_completion(k, 1, 0);
+    if (!rdreq_valid || int'(rdreq_tag) != tag)
+      fail("stream 1's read left the request register");
+    return_credits();
+    repeat (10) @(negedge clk);
+    complete_all();
     wait_quiet(50);
+    take_all(0, 50);
     take_all(1, 50);
   endtask
 
   // Link down with a read outstanding, then the stale completion arrives anyway
   task automatic test_link_down();
     int tag;
-    auto_ready = 1'b1;
-    ready_percent = 100;
     start(5, 2);
     @(negedge clk);
     post(5, 2);
@@ -646,8 +741,6 @@ module desc_engine_tb;
 
   // The first read of a new ring starts at index zero and stops at PROD_IDX
   task automatic test_prod_first();
-    auto_ready = 1'b1;
-    ready_percent = 100;
     auto_complete = 1'b1;
     complete_percent = 100;
     start(8, 3);
@@ -669,8 +762,6 @@ module desc_engine_tb;
 
   // An error completion stops the ring until the driver restarts it
   task automatic test_error();
-    auto_ready = 1'b1;
-    ready_percent = 100;
     start(11, 3);
     @(negedge clk);
     post(11, 4);
@@ -690,7 +781,7 @@ module desc_engine_tb;
     repeat (20) @(negedge clk);
     if (de_idle[11])
       fail("halted stream idle while still enabled");
-    if (reads.size() != 0 || rdreq_valid)
+    if (reads.size() != 0 || rdreq_valid || egress_held)
       fail("halted stream kept reading");
     stop(11);
     wait_idle(11, 50);
@@ -714,8 +805,9 @@ module desc_engine_tb;
   task automatic test_random(int cycles, bit with_errors);
     bit running [16];
     bit stopping [16];
-    auto_ready = 1'b1;
-    ready_percent = 50;
+    np_allotment = 2;
+    return_percent = 20;
+    turn_percent = 50;
     auto_complete = 1'b1;
     complete_percent = 40;
     stray_percent = 3;
