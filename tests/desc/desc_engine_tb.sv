@@ -706,6 +706,43 @@ module desc_engine_tb;
     take_all(1, 50);
   endtask
 
+  // A completion for the tag of a read that egress holds for want of a
+  // credit is stray, in every cycle of the hold after the first, up to the
+  // last. The header comes 1 to 4 cycles before the read leaves, and the read
+  // is then answered as usual.
+  task automatic test_held_tag_stray();
+    start(4, 3);
+    for (int lead = 1; lead <= 4; lead++) begin
+      int tag;
+      int bad_before;
+      int reads_before;
+      withhold_credits();
+      @(negedge clk);
+      post(4, 2);
+      wait_held(20);
+      reads_before = read_total;
+      repeat (2 + lead) @(negedge clk);
+      tag = int'(egress_tag);
+      bad_before = seen_bad;
+      queue_stray(tag);
+      repeat (lead) @(negedge clk);
+      np_credits = 1;
+      repeat (6) @(negedge clk);
+      if (seen_bad != bad_before + 1)
+        fail($sformatf("completion for held tag %0d, %0d cycles before the read left, not counted as bad", tag, lead));
+      if (!reads.exists(tag))
+        fail($sformatf("held read of tag %0d not sent", tag));
+      check_no_avail(4, 4);
+      queue_completion(tag, 1, 0);
+      queue_completion(tag, 1, 0);
+      wait_quiet(50);
+      if (read_total != reads_before)
+        fail("held read sent again");
+      take_all(4, 50);
+    end
+    return_credits();
+  endtask
+
   // Link down with a read outstanding, then the stale completion arrives anyway
   task automatic test_link_down();
     int tag;
@@ -886,6 +923,7 @@ module desc_engine_tb;
       "link_down":         test_link_down();
       "prod_first":        test_prod_first();
       "error":             test_error();
+      "held_tag_stray":    test_held_tag_stray();
       "random":            test_random(20000, 1'b0);
       "random_errors":     test_random(20000, 1'b1);
       default:             fail({"unknown test ", test_name});
