@@ -161,6 +161,9 @@ module desc_engine_tb;
   bit     credit_withheld = 1'b0;
   int     return_percent = 100;
   int     turn_percent = 100;
+  int     held_longest = 0;
+  int     held_stray_total = 0;
+  int     held_completion_total = 0;
 
   assign rdreq_ready = ~egress_held;
 
@@ -241,6 +244,28 @@ module desc_engine_tb;
     reset <= 1'b0;
   endtask
 
+  // Ring order as the engine must sample it: ENABLE is registered on entry
+  // and taken only with STATUS.IDLE, and the stream starts from idle in the
+  // cycle after, with the RING_SIZE of that cycle
+  logic [15:0] enable_seen = '0;
+  logic [3:0]  order_expected [16];
+  int          start_total [16];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!reset && de_ring_order[s*4 +: 4] !== order_expected[s])
+        fail($sformatf("stream %0d ring order %0d, expected %0d (RING_SIZE %0d)", s, de_ring_order[s*4 +: 4],
+                       order_expected[s], cfg_ring_size[s*4 +: 4]));
+      if (reset) begin
+        order_expected[s] = 4'd1;
+      end else if (de_idle[s] && enable_seen[s]) begin
+        order_expected[s] = (cfg_ring_size[s*4 +: 4] == 4'd0) ? 4'd1 : cfg_ring_size[s*4 +: 4];
+        start_total[s]++;
+      end
+    end
+    enable_seen <= reset ? 16'd0 : cfg_enable & (enable_seen | stream_idle);
+  end
+
   // Environment, one step a cycle
   logic held_next;
   logic [4:0] held_tag_next;
@@ -259,6 +284,8 @@ module desc_engine_tb;
     if (reset) begin
       held_next = 1'b0;
     end else if (egress_held) begin
+      if (cycle - held_since > held_longest)
+        held_longest = cycle - held_since;
       if (cycle >= held_since + 2 && np_credits > 0 && $urandom_range(99) < turn_percent) begin
         np_credits--;
         held_next = 1'b0;
@@ -337,6 +364,10 @@ module desc_engine_tb;
       beat = beats.pop_front();
       if (beat.bad)
         expected_bad++;
+      if (beat.bad && held_next && beat.data[25:18] == {3'd0, held_tag_next})
+        held_stray_total++;
+      if (beat.sop && !beat.bad && held_next && credit_withheld)
+        held_completion_total++;
       fab_rx_valid <= 1'b1;
       fab_rx_sop <= beat.sop;
       fab_rx_eop <= beat.eop;
@@ -413,10 +444,11 @@ module desc_engine_tb;
     end
   end
 
-  // Driver
-  task automatic configure(int s, int size);
+  // Driver. A new ring is written while the stream is idle, or while it
+  // drains when ENABLE is to be set again before the drain ends.
+  task automatic configure(int s, int size, bit draining = 1'b0);
     @(negedge clk);
-    if (!de_idle[s])
+    if (!de_idle[s] && !draining)
       fail($sformatf("stream %0d configured while not idle", s));
     run_count++;
     run[s] = run_count;
@@ -899,6 +931,171 @@ module desc_engine_tb;
       wait_idle(s, 200);
   endtask
 
+  // Reads held for want of a non-posted credit over long stretches, while
+  // completions of the reads already sent arrive. The ring order of every
+  // stream is checked in every cycle against the RING_SIZE of its start
+  // (above), with RING_SIZE written while streams run and drain, and with
+  // restarts from idle and from a drain.
+  task automatic test_read_no_credit(int cycles);
+    int streams [5] = '{0, 6, 9, 12, 15};
+    bit running [16];
+    bit stopping [16];
+    bit restarting [16];
+    bit restart_in_drain [16];
+    int starts_before [16];
+    int stop_cycle [16];
+    int withheld_until = 0;
+    int stretches = 0;
+    int size_writes = 0;
+    int drain_restarts = 0;
+    int idle_restarts = 0;
+    int starts_seen;
+
+    // RING_SIZE written while a read of the ring waits in egress
+    withhold_credits();
+    start(9, 3);
+    @(negedge clk);
+    post(9, 6);
+    wait_held(20);
+    repeat (3) @(negedge clk);
+    cfg_ring_size[9*4 +: 4] <= 4'd5;
+    size_writes++;
+    repeat (20) @(negedge clk);
+    return_credits();
+    repeat (10) @(negedge clk);
+    complete_all();
+    wait_quiet(100);
+    take_all(9, 100);
+    post(9, 8);
+    auto_complete = 1'b1;
+    complete_percent = 100;
+    wait_quiet(200);
+    take_all(9, 200);
+
+    // ENABLE set again while the stop waits for a held read, then a start
+    // from idle with RING_SIZE written right after it
+    withhold_credits();
+    post(9, 2);
+    wait_held(20);
+    stop(9);
+    repeat (6) @(negedge clk);
+    if (de_idle[9])
+      fail("stream 9 idle while egress holds its read");
+    starts_seen = start_total[9];
+    configure(9, 1, 1'b1);
+    @(negedge clk);
+    cfg_enable[9] <= 1'b1;
+    repeat (30) @(negedge clk);
+    if (start_total[9] != starts_seen)
+      fail("stream 9 restarted before its held read came back");
+    return_credits();
+    wait_quiet(100);
+    repeat (10) begin
+      if (start_total[9] == starts_seen)
+        @(negedge clk);
+    end
+    if (start_total[9] != starts_seen + 1)
+      fail("stream 9 did not restart after the drain");
+    post(9, 2);
+    wait_quiet(100);
+    take_all(9, 100);
+    post(9, 1);
+    wait_quiet(100);
+    take_all(9, 100);
+    stop(9);
+    wait_idle(9, 100);
+    start(9, 15);
+    repeat (2) @(negedge clk);
+    cfg_ring_size[9*4 +: 4] <= 4'd2;
+    size_writes++;
+    post(9, 7);
+    wait_quiet(100);
+    take_all(9, 100);
+    stop(9);
+    wait_idle(9, 100);
+
+    // Random part
+    np_allotment = 2;
+    return_percent = 20;
+    turn_percent = 60;
+    complete_percent = 25;
+    stray_percent = 2;
+    gaps = 1'b1;
+    auto_take = 1'b1;
+    for (int s = 0; s < 16; s++) begin
+      running[s] = 1'b0;
+      stopping[s] = 1'b0;
+      restarting[s] = 1'b0;
+    end
+    for (int c = 0; c < cycles; c++) begin
+      int s;
+      @(negedge clk);
+
+      // Credit stretches
+      if (credit_withheld && cycle >= withheld_until) begin
+        credit_withheld = 1'b0;
+      end else if (!credit_withheld && $urandom_range(299) == 0) begin
+        credit_withheld = 1'b1;
+        withheld_until = cycle + $urandom_range(1500, 200);
+        stretches++;
+      end
+
+      for (int k = 0; k < 5; k++) begin
+        s = streams[k];
+        if (stopping[s] && de_idle[s])
+          stopping[s] = 1'b0;
+        if (restarting[s] && start_total[s] != starts_before[s]) begin
+          restarting[s] = 1'b0;
+          running[s] = 1'b1;
+        end
+      end
+
+      s = streams[$urandom_range(4)];
+      if (!running[s] && !stopping[s] && !restarting[s] && de_idle[s] && $urandom_range(9) == 0) begin
+        starts_before[s] = start_total[s];
+        configure(s, $urandom_range(15));
+        cfg_enable[s] <= 1'b1;
+        restarting[s] = 1'b1;
+        idle_restarts++;
+      end else if (stopping[s] && restart_in_drain[s] && !de_idle[s] && cycle >= stop_cycle[s] + 4
+                   && !(rdreq_valid && stream_of({rdreq_addr, 4'h0}) == s)) begin
+        starts_before[s] = start_total[s];
+        configure(s, $urandom_range(15), 1'b1);
+        cfg_enable[s] <= 1'b1;
+        stopping[s] = 1'b0;
+        restarting[s] = 1'b1;
+        drain_restarts++;
+      end else if ((running[s] || (stopping[s] && !restart_in_drain[s])) && $urandom_range(99) < 3) begin
+        cfg_ring_size[s*4 +: 4] <= 4'($urandom_range(15));
+        size_writes++;
+      end else if (running[s] && $urandom_range(999) < 4) begin
+        stop(s);
+        running[s] = 1'b0;
+        stopping[s] = 1'b1;
+        stop_cycle[s] = cycle;
+        restart_in_drain[s] = $urandom_range(1);
+      end else if (running[s] && room(s) > 0 && $urandom_range(3) == 0) begin
+        post(s, $urandom_range(room(s), 1));
+      end
+    end
+
+    credit_withheld = 1'b0;
+    for (int s = 0; s < 16; s++)
+      if (running[s] || stopping[s] || restarting[s])
+        stop(s);
+    stray_percent = 0;
+    auto_take = 1'b0;
+    wait_quiet(3000);
+    for (int s = 0; s < 16; s++)
+      wait_idle(s, 300);
+    $display("desc_engine_tb: read_no_credit: %0d credit stretches, longest hold %0d cycles, %0d completions and %0d strays to the held tag during holds",
+             stretches, held_longest, held_completion_total, held_stray_total);
+    $display("desc_engine_tb: read_no_credit: %0d RING_SIZE writes while running or draining, %0d restarts from idle, %0d restarts at a drain's end",
+             size_writes, idle_restarts, drain_restarts);
+    if (stretches == 0 || held_completion_total == 0 || held_stray_total == 0 || drain_restarts == 0 || idle_restarts == 0)
+      fail("read_no_credit: a part of the case never happened");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
@@ -924,6 +1121,7 @@ module desc_engine_tb;
       "prod_first":        test_prod_first();
       "error":             test_error();
       "held_tag_stray":    test_held_tag_stray();
+      "read_no_credit":    test_read_no_credit(30000);
       "random":            test_random(20000, 1'b0);
       "random_errors":     test_random(20000, 1'b1);
       default:             fail({"unknown test ", test_name});

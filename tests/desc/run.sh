@@ -73,7 +73,7 @@ for test in split stop_at_write take_waits idle_waits stray_before_send link_dow
   result $? "desc_engine_tb $test"
 done
 for seed in 1 2 3; do
-  for test in random random_errors; do
+  for test in random random_errors read_no_credit; do
     bench_run "$test.$seed" +test=$test +seed=$seed
     result $? "desc_engine_tb $test seed $seed"
   done
