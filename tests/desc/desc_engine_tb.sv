@@ -931,6 +931,49 @@ module desc_engine_tb;
       wait_idle(s, 200);
   endtask
 
+  // Stream 13 at RING_SIZE 15 (32,768 descriptors) takes TOTAL descriptors,
+  // so that with 70,000 the ring wraps twice and the 16-bit indices once,
+  // with completions split at random
+  task automatic test_ring15(int total);
+    int s = 13;
+    int waited = 0;
+    int ring_starts = 0;
+    np_allotment = 4;
+    return_percent = 50;
+    turn_percent = 60;
+    auto_complete = 1'b1;
+    complete_percent = 70;
+    gaps = 1'b1;
+    start(s, 15);
+    while (taken[s] < total && waited < 40 * total) begin
+      @(negedge clk);
+      waited++;
+      if (posted[s] < total && room(s) > 0 && $urandom_range(3) == 0) begin
+        int n;
+        n = $urandom_range(48, 1);
+        if (n > room(s))
+          n = room(s);
+        if (n > total - posted[s])
+          n = total - posted[s];
+        post(s, n);
+      end
+      if (!take_valid && de_avail[s] && $urandom_range(99) < 80) begin
+        take_valid <= 1'b1;
+        take_stream <= 4'(s);
+      end
+      if (rdreq_valid && rdreq_ready && rdreq_addr == ring_base[s][63:4])
+        ring_starts++;
+    end
+    wait_quiet(500);
+    if (taken[s] != total || fetched[s] != total || delivered_total != total)
+      fail($sformatf("ring15: %0d fetched, %0d taken, %0d delivered of %0d", fetched[s], taken[s], delivered_total, total));
+    $display("desc_engine_tb: ring15: %0d descriptors in %0d reads and %0d completions, %0d reads at the ring's start, %0d cycles",
+             delivered_total, read_total, completion_total, ring_starts, waited);
+    auto_complete = 1'b0;
+    stop(s);
+    wait_idle(s, 100);
+  endtask
+
   // Reads held for want of a non-posted credit over long stretches, while
   // completions of the reads already sent arrive. The ring order of every
   // stream is checked in every cycle against the RING_SIZE of its start
@@ -1121,6 +1164,7 @@ module desc_engine_tb;
       "prod_first":        test_prod_first();
       "error":             test_error();
       "held_tag_stray":    test_held_tag_stray();
+      "ring15":            test_ring15(70000);
       "read_no_credit":    test_read_no_credit(30000);
       "random":            test_random(20000, 1'b0);
       "random_errors":     test_random(20000, 1'b1);
