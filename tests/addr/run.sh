@@ -10,6 +10,9 @@ build=${1:-build/addr}
 mkdir -p "$build"
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 
+. tools/unit_sim.sh
+unit_sim_ready || exit 1
+UNIT_SIM_TIMEOUT=120
 tclsh scripts/kit_cells.tcl "$build/kit_cells.v" ICGx1_ASAP7_75t_R
 
 addr_files="rtl/addr_gen.v rtl/addr_split_adder.v rtl/addr_chunk_table.v rtl/addr_stream_regs.v
@@ -17,26 +20,24 @@ addr_files="rtl/addr_gen.v rtl/addr_split_adder.v rtl/addr_chunk_table.v rtl/add
 csr_files="rtl/csr_regs.v rtl/csr_word.v rtl/csr_counters.v rtl/csr_event_counter.v
   rtl/clock_gate.v $build/kit_cells.v"
 
-# build NAME TOP FILES...
-build_bench() {
-  local name=$1 top=$2
-  shift 2
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
-    -Mdir "$build/obj_$name" "$@" > "$build/build_$name.log" 2>&1 \
-    || { tail -20 "$build/build_$name.log"; echo "FAIL $name: build"; return 1; }
-}
-
-# run NAME TOP EXPECTED: the last BENCH line must be EXPECTED
+# run NAME TOP EXPECTED PATTERN FILES...: the last BENCH line must be
+# EXPECTED. A pass must end cleanly, and a failure must print PATTERN.
 run_bench() {
-  local name=$1 top=$2 expected=$3 verdict
-  "$build/obj_$name/V$top" > "$build/run_$name.log" 2>&1 || true
-  verdict=$(grep -o '^BENCH [A-Z]*' "$build/run_$name.log" | tail -1 || true)
-  if [ "$verdict" != "BENCH $expected" ]; then
-    tail -5 "$build/run_$name.log"
-    echo "FAIL $name: ${verdict:-no verdict}, expected BENCH $expected"
+  local name=$1 top=$2 expected=$3 pattern=$4 verdict log status=0
+  shift 4
+  log=$build/run_$name.log
+  printf '%s\n' "$@" > "$build/$name.f"
+  unit_sim "$build/$name.f" "$top" > "$log" 2>&1 || status=$?
+  verdict=$(grep -o '^BENCH [A-Z]*' "$log" | tail -1 || true)
+  if [ "$verdict" = "BENCH PASS" ] && { [ $status -ne 0 ] || grep -q "$UNIT_SIM_ERRORS" "$log"; }; then
+    verdict="BENCH PASS with simulator errors (exit $status)"
+  fi
+  if [ "$verdict" != "BENCH $expected" ] || { [ -n "$pattern" ] && ! grep -q "$pattern" "$log"; }; then
+    tail -5 "$log"
+    echo "FAIL $name: ${verdict:-no verdict}, expected BENCH $expected${pattern:+ with \"$pattern\"}"
     return 1
   fi
-  echo "ok   $name: $verdict"
+  echo "ok   $name: $verdict${pattern:+, $(grep -m1 "$pattern" "$log")}"
 }
 
 # fault NAME FILE PATTERN REPLACEMENT: a copy of FILE with one known fault
@@ -53,30 +54,34 @@ fault() {
 
 status=0
 
-build_bench addr_gen addr_gen_tb tests/addr/addr_gen_tb.sv $addr_files
-run_bench addr_gen addr_gen_tb PASS || status=1
-build_bench csr csr_tb tests/addr/csr_tb.sv $csr_files
-run_bench csr csr_tb PASS || status=1
+# shellcheck disable=SC2086
+run_bench addr_gen addr_gen_tb PASS "" tests/addr/addr_gen_tb.sv $addr_files || status=1
+# shellcheck disable=SC2086
+run_bench csr csr_tb PASS "" tests/addr/csr_tb.sv $csr_files || status=1
 
 # The high part of a split sum only increments (line base plus stride)
 faulty=$(fault increment rtl/addr_split_adder.v \
   'base_high + {32.d0, addend_high} + ' 'base_high + ') || exit 1
-build_bench fault_increment addr_gen_tb tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_split_adder.v/$faulty}
-run_bench fault_increment addr_gen_tb FAIL || status=1
+# shellcheck disable=SC2086
+run_bench fault_increment addr_gen_tb FAIL 'chunk address .*, expected' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_split_adder.v/$faulty} || status=1
 
 # A chunk takes the address of the chunk before it
 faulty=$(fault chunk_step rtl/addr_gen.v 'work_base <= sum;' 'work_base <= work_base;') || exit 1
-build_bench fault_chunk_step addr_gen_tb tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty}
-run_bench fault_chunk_step addr_gen_tb FAIL || status=1
+# shellcheck disable=SC2086
+run_bench fault_chunk_step addr_gen_tb FAIL 'chunk address .*, expected' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
-build_bench fault_clear csr_tb tests/addr/csr_tb.sv ${csr_files/rtl\/csr_counters.v/$faulty}
-run_bench fault_clear csr_tb FAIL || status=1
+# shellcheck disable=SC2086
+run_bench fault_clear csr_tb FAIL 'read 010: .*, expected' \
+  tests/addr/csr_tb.sv ${csr_files/rtl\/csr_counters.v/$faulty} || status=1
 
 # A read beside a write goes first
 faulty=$(fault order rtl/csr_regs.v 'ar_full & ~r_full & ~write_fire' 'ar_full \& ~r_full') || exit 1
-build_bench fault_order csr_tb tests/addr/csr_tb.sv ${csr_files/rtl\/csr_regs.v/$faulty}
-run_bench fault_order csr_tb FAIL || status=1
+# shellcheck disable=SC2086
+run_bench fault_order csr_tb FAIL 'read beside a write: .*, expected' \
+  tests/addr/csr_tb.sv ${csr_files/rtl\/csr_regs.v/$faulty} || status=1
 
 exit $status
