@@ -11,34 +11,42 @@ build=${1:-build/frontend/bench}
 mkdir -p "$build"
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 
+. tools/unit_sim.sh
+unit_sim_ready || exit 1
+UNIT_SIM_TIMEOUT=120
 tclsh scripts/kit_cells.tcl "$build/kit_cells.v" ICGx1_ASAP7_75t_R
 
 rtl="rtl/sync_bit.v rtl/clock_gate.v rtl/csi_ecc.v rtl/csi_crc16.v rtl/csi_rx.v rtl/rx_fifo.v
   rtl/csi_unpack.v rtl/csi_line_length.v rtl/csi_beat_builder.v rtl/csi_packer_lane.v rtl/csi_packer.v"
 
-# build NAME [-GFIRST_PORT=N] FILES...
-build_bench() {
+# bench NAME [-GFIRST_PORT=N] FILES...: the bench's file list
+bench() {
   local name=$1
   shift
-  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module frontend_tb \
-    -Mdir "$build/obj_$name" "$@" tests/frontend/frontend_tb.sv "$build/kit_cells.v" > "$build/build_$name.log" 2>&1 \
-    || { tail -20 "$build/build_$name.log"; echo "FAIL $name: build"; return 1; }
+  printf '%s\n' "$@" tests/frontend/frontend_tb.sv "$build/kit_cells.v" > "$build/$name.f"
 }
 
-# run NAME EXPECTED PLUSARGS...: the last BENCH line must be EXPECTED
+# run NAME EXPECTED PATTERN PLUSARGS...: the last BENCH line must be
+# EXPECTED. A pass must end cleanly, and a failure must print PATTERN.
 run_bench() {
-  local name=$1 expected=$2 verdict log
-  shift 2
+  local name=$1 expected=$2 pattern=$3 verdict log status=0
+  shift 3
   log="$build/run_${name}_$(echo "$*" | tr -c 'a-z0-9=\n' '_').log"
-  timeout 120 "$build/obj_$name/Vfrontend_tb" "$@" > "$log" 2>&1 || true
+  unit_sim "$build/$name.f" frontend_tb "$@" > "$log" 2>&1 || status=$?
   verdict=$(grep -o '^BENCH [A-Z]*' "$log" | tail -1 || true)
-  if [ "$verdict" != "BENCH $expected" ]; then
+  if [ "$verdict" = "BENCH PASS" ] && { [ $status -ne 0 ] || grep -q "$UNIT_SIM_ERRORS" "$log"; }; then
+    verdict="BENCH PASS with simulator errors (exit $status)"
+  fi
+  if [ "$verdict" != "BENCH $expected" ] || { [ -n "$pattern" ] && ! grep -q "$pattern" "$log"; }; then
     grep -m 5 'ERROR' "$log" || tail -5 "$log"
-    echo "FAIL $name $*: ${verdict:-no verdict}, expected BENCH $expected"
+    echo "FAIL $name $*: ${verdict:-no verdict}, expected BENCH $expected${pattern:+ with \"$pattern\"}"
     return 1
   fi
-  echo "ok   $name $*: $verdict $(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  if [ -n "$pattern" ]; then
+    echo "ok   $name $*: $verdict, $(grep -m1 "$pattern" "$log" | cut -c1-160)"
+  else
+    echo "ok   $name $*: $verdict $(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  fi
 }
 
 # fault NAME FILE PATTERN REPLACEMENT: the RTL file list with FILE replaced
@@ -57,57 +65,57 @@ fault() {
 status=0
 
 # shellcheck disable=SC2086
-build_bench rtl $rtl
+bench rtl $rtl
 for test in ecc crc fifo overflow reset unpack close rate stall; do
-  run_bench rtl PASS +test=$test +seed=1 || status=1
+  run_bench rtl PASS "" +test=$test +seed=1 || status=1
 done
-run_bench rtl PASS +test=reset +seed=2 +far_from_pins=1 || status=1
-run_bench rtl PASS +test=reset +seed=3 +far_stages=6 || status=1
+run_bench rtl PASS "" +test=reset +seed=2 +far_from_pins=1 || status=1
+run_bench rtl PASS "" +test=reset +seed=3 +far_stages=6 || status=1
 
 # The packer of ports 2 and 3
 # shellcheck disable=SC2086
-build_bench upper -GFIRST_PORT=2 $rtl
+bench upper -GFIRST_PORT=2 $rtl
 for test in unpack close stall; do
-  run_bench upper PASS +test=$test +seed=4 || status=1
+  run_bench upper PASS "" +test=$test +seed=4 || status=1
 done
 
 # The ECC column of header bit 22 is wrong
 files=$(fault ecc rtl/csi_ecc.v "6'b111011, 6'b110111" "6'b111011, 6'b110101") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_ecc $files
-run_bench fault_ecc FAIL +test=ecc +seed=1 || status=1
+bench fault_ecc $files
+run_bench fault_ecc FAIL 'ERROR header .* not ' +test=ecc +seed=1 || status=1
 
 # The CRC folds in a wrong polynomial
 files=$(fault crc rtl/csi_crc16.v "16'h8408 : 16'h0000" "16'h8401 : 16'h0000") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_crc $files
-run_bench fault_crc FAIL +test=crc +seed=1 || status=1
+bench fault_crc $files
+run_bench fault_crc FAIL 'ERROR .*checksum example gives' +test=crc +seed=1 || status=1
 
 # The writer keeps no entry free for the end of a packet
 files=$(fault reserve rtl/csi_rx.v "candidate_last \&\& !room_for_two;" "candidate_last \&\& !room_for_one;") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_reserve $files
-run_bench fault_reserve FAIL +test=overflow +seed=1 || status=1
+bench fault_reserve $files
+run_bench fault_reserve FAIL 'ERROR port .: entry .* of a packet is' +test=overflow +seed=1 || status=1
 
 # The parser takes the next word after a receive reset for a header, even
 # in the middle of a packet
 files=$(fault resync rtl/csi_rx.v "(valid_history != 8'd0) ? PARSE_HUNT : PARSE_HEADER" "PARSE_HEADER") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_resync $files
-run_bench fault_resync FAIL +test=reset +seed=1 || status=1
+bench fault_resync $files
+run_bench fault_resync FAIL 'ERROR port .: header .* with no packet sent' +test=reset +seed=1 || status=1
 
 # A receive reset alone zeroes the read side's pointer, so what the FIFO
 # held is lost and stale entries are read
 files=$(fault rx_clear rtl/rx_fifo.v "core_reset \&\& (core_hold_done || rx_reset_core)" \
   "(core_reset \&\& core_hold_done) || rx_reset_core") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_rx_clear $files
-run_bench fault_rx_clear FAIL +test=reset +seed=3 +far_stages=6 || status=1
+bench fault_rx_clear $files
+run_bench fault_rx_clear FAIL 'ERROR port .: entry .* of a packet is' +test=reset +seed=3 +far_stages=6 || status=1
 
 # RAW10 pixels take their low bits from the wrong end of the fifth byte
 files=$(fault raw10 rtl/csi_unpack.v "window\[7:0\], window\[33:32\]" "window[7:0], window[39:38]") || exit 1
 # shellcheck disable=SC2086
-build_bench fault_raw10 $files
-run_bench fault_raw10 FAIL +test=unpack +seed=1 || status=1
+bench fault_raw10 $files
+run_bench fault_raw10 FAIL 'ERROR port .: item kind 0 .*, expected kind 0' +test=unpack +seed=1 || status=1
 
 exit $status
