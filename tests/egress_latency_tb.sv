@@ -150,7 +150,7 @@ module egress_latency_tb;
   endtask
 
   initial begin
-    int worst = 0;
+    automatic int worst = 0;
     int entry;
     int bytes;
     int ready_cycle;
@@ -160,7 +160,7 @@ module egress_latency_tb;
     bit status;
     int histogram [int];
     int stream;
-    bit head_slot [16] = '{default: 1'b0};
+    automatic bit head_slot [16] = '{default: 1'b0};
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trials=%d", trials));
@@ -215,7 +215,7 @@ module egress_latency_tb;
       if ($test$plusargs("verbose"))
         $display("trial %0d: entry %0d, %0d bytes at 0x%0h%s, ready in cycle %0d, header in cycle %0d", trial, entry,
                  bytes, address, status ? " (status)" : "", ready_cycle, header_cycle);
-      if (header[7:0] != 8'h60 || header[95:32] != address)
+      if (header[7:0] !== 8'h60 || header[95:32] !== address)
         fail($sformatf("entry %0d: header 0x%032h for a write of %0d bytes to 0x%0h", entry, header, bytes, address));
       if (latency > worst)
         worst = latency;
