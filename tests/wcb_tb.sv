@@ -64,6 +64,7 @@ module wcb_tb;
   logic [255:0]           ag_rsp_record = '0;
   logic [31:0]            ag_addr_ok = '0;
   logic [15:0]            stop_close = '0;
+  logic [15:0]            stream_ecc = '0;
 
   wire  [31:0]            ck_ready;
   wire  [32*9-1:0]        ck_bytes;
@@ -106,6 +107,7 @@ module wcb_tb;
     .ag_rsp_record (ag_rsp_record),
     .ag_addr_ok    (ag_addr_ok),
     .stop_close    (stop_close),
+    .stream_ecc    (stream_ecc),
     .ck_ready      (ck_ready),
     .ck_bytes      (ck_bytes),
     .ck_status     (ck_status),
@@ -397,18 +399,18 @@ module wcb_tb;
         want = '{kind: -1, value: 0, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0};
       end else begin
         want = want_requests[stream].pop_front();
-        if (ag_req_kind != want.kind)
+        if (ag_req_kind !== 3'(want.kind))
           fail($sformatf("stream %0d: request kind %0d, expected %0d", stream, ag_req_kind, want.kind));
       end
       case (ag_req_kind)
         REQ_FRAME_START: begin
-          if (ag_req_frame != 16'(want.value))
+          if (ag_req_frame !== 16'(want.value))
             fail($sformatf("stream %0d: frame start number %0d, expected %0d", stream, ag_req_frame, want.value));
           frame_open[stream] = 1'b1;
         end
         REQ_LINE_OPEN: begin
           automatic int entry = {ag_req_stream, ag_req_slot};
-          if (ag_req_bytes != 17'(want.value) || ag_req_slot != 1'(want.slot))
+          if (ag_req_bytes !== 17'(want.value) || ag_req_slot !== 1'(want.slot))
             fail($sformatf("stream %0d: line open of %0d bytes in slot %0d, expected %0d bytes in slot %0d", stream,
                            ag_req_bytes, ag_req_slot, want.value, want.slot));
           addr_ok_next[entry] = 1'b0;
@@ -417,18 +419,18 @@ module wcb_tb;
         end
         REQ_CHUNK_OPEN: begin
           automatic int entry = {ag_req_stream, ag_req_slot};
-          if (ag_req_slot != 1'(want.slot))
+          if (ag_req_slot !== 1'(want.slot))
             fail($sformatf("stream %0d: chunk open in slot %0d, expected %0d", stream, ag_req_slot, want.slot));
           addr_ok_next[entry] = 1'b0;
           addr_timer[entry] = $urandom_range(3);
         end
         REQ_LINE_END: begin
-          if (ag_req_bytes != 17'(want.value) || ag_req_flags != 8'(want.flags))
+          if (ag_req_bytes !== 17'(want.value) || ag_req_flags !== 8'(want.flags))
             fail($sformatf("stream %0d: line end %0d bytes flags %02x, expected %0d flags %02x",
                            stream, ag_req_bytes, ag_req_flags, want.value, want.flags));
         end
         REQ_FRAME_CLOSE: begin
-          if (ag_req_slot != 1'(want.slot) || ag_req_flags != 8'(want.flags))
+          if (ag_req_slot !== 1'(want.slot) || ag_req_flags !== 8'(want.flags))
             fail($sformatf("stream %0d: frame close slot %0d flags %02x, expected slot %0d flags %02x",
                            stream, ag_req_slot, ag_req_flags, want.slot, want.flags));
           answers.push_back('{due: cycle + $urandom_range(2), accept: frame_open[stream],
@@ -437,7 +439,7 @@ module wcb_tb;
           if (frame_open[stream])
             close_count[stream]++;
           frame_open[stream] = 1'b0;
-          if (ag_req_flags == 8'(FLAG_STOPPED))
+          if (ag_req_flags[6] === 1'b1)
             stop_done[stream] = 1'b1;
         end
         default: fail($sformatf("request kind %0d", ag_req_kind));
@@ -577,7 +579,7 @@ module wcb_tb;
           read_chunk.bytes = 32;
         end else begin
           read_chunk = want_chunks[stream].pop_front();
-          if (ck_bytes[9*read_entry +: 9] != 9'(read_chunk.bytes) || ck_status[read_entry] != read_chunk.status
+          if (ck_bytes[9*read_entry +: 9] !== 9'(read_chunk.bytes) || ck_status[read_entry] !== read_chunk.status
               || read_entry % 2 != read_chunk.slot)
             fail($sformatf("entry %0d: %0d bytes status %0d, expected %0d bytes status %0d slot %0d", read_entry,
                            ck_bytes[9*read_entry +: 9], ck_status[read_entry], read_chunk.bytes,
@@ -835,7 +837,7 @@ module wcb_tb;
           else
             plan_line(s, sizes[$urandom_range(sizes.size() - 1)], roll < 25, (roll % 2) ? FLAG_CRC : 0, 10, -1);
         end
-        if (!(s == 5 && frame == 2))
+        if (!((s == 5 || s == 10) && frame == 2))
           plan_frame_end(s, (frame == 1) ? FLAG_ECC : 0, 10);
       end
     end
@@ -843,15 +845,23 @@ module wcb_tb;
     gate_level = 10;
     wait_drained(20000, "random traffic");
 
-    // Stop: stream 5 was left with its frame open
+    // Stop: streams 5 and 10 were left with their frames open. Stream 10's
+    // lane saw a header ECC error in that frame, so its close carries ECC.
     plan_close(5, FLAG_STOPPED);
     stop_wanted[5] = 1'b1;
     wait_drained(2000, "stop");
-    if (stop_close != 16'd0)
+    if (stop_close !== 16'd0)
       fail("stop request still raised");
+    stream_ecc[10] = 1'b1;
+    plan_close(10, FLAG_STOPPED | FLAG_ECC);
+    stop_wanted[10] = 1'b1;
+    wait_drained(2000, "stop after an ECC error");
+    if (stop_close !== 16'd0)
+      fail("stop request still raised after the ECC stop");
+    stream_ecc[10] = 1'b0;
 
     wait_cycles(10);
-    if (wcb_busy != 16'd0)
+    if (wcb_busy !== 16'd0)
       fail($sformatf("streams still busy: %04x", wcb_busy));
     $display("wcb_tb: PACKERS=%0d, %0d chunks read, %0d reads", PACKERS, chunks_read, read_count);
     $display("wcb_tb: %0d cycles waiting for a second chunk and %0d for a line end on an answer, %0d refusals (%0d of a complete chunk), %0d writes of refused beats",
