@@ -9,11 +9,13 @@ set -u
 
 build=${1:?usage: buffer_units.sh BUILD_DIR}
 root=$(cd "$(dirname "$0")/.." && pwd)
-threads=2
 mkdir -p "$build" || exit 1
 build=$(cd "$build" && pwd)
 
 command -v verilator >/dev/null || { echo "buffer_units: verilator not found" >&2; exit 1; }
+. "$root/tools/unit_sim.sh"
+unit_sim_ready || exit 1
+UNIT_SIM_TIMEOUT=120
 tclsh "$root/scripts/kit_cells.tcl" "$build/kit_cells.v" ICGx1_ASAP7_75t_R || exit 1
 
 passed=0
@@ -34,35 +36,35 @@ lint() {
     "$3"/"$1"*.v "$3/clock_gate.v" "$3/macros/fakeregfile_128x64.v" "$build/kit_cells.v"
 }
 
-# usage: bench NAME TOP RTL_DIR PARAMETER
+# File list of a bench. usage: bench_build NAME TOP RTL_DIR PARAMETER
 bench_build() {
   dir=$build/$1
   rm -rf "$dir" && mkdir -p "$dir" || return 1
-  set -- "$@"
   unit=${2%_tb}
   checks=
   [ "$2" = wcb_tb ] && checks=$root/tests/wcb_age_check.sv
-  (cd "$dir" && verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style \
-     --timescale 1ns/1ps --top-module "$2" $4 -Mdir obj -o "$2" "$root/tests/$2.sv" $checks \
-     "$3"/"$unit"*.v "$3/clock_gate.v" "$3/macros/fakeregfile_128x64.v" "$build/kit_cells.v") \
-    > "$dir/build.log" 2>&1
+  # shellcheck disable=SC2086
+  printf '%s\n' $4 "$root/tests/$2.sv" $checks "$3"/"$unit"*.v "$3/clock_gate.v" \
+    "$3/macros/fakeregfile_128x64.v" "$build/kit_cells.v" > "$dir/bench.f"
 }
 
-# A run passes when its last line is BENCH PASS and nothing failed
+# A run passes when its last line is BENCH PASS and nothing failed.
+# usage: bench_run NAME LOG TOP PLUSARGS...
 bench_run() {
   log=$build/$1/$2.log
+  list=$build/$1/bench.f
   shift 2
-  timeout 120 "$@" > "$log" 2>&1
+  unit_sim "$list" "$@" > "$log" 2>&1
   status=$?
-  [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"
+  [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q "BENCH FAIL\|$UNIT_SIM_ERRORS" "$log" && return 0
+  grep -m 5 "ERROR\|BENCH FAIL\|$UNIT_SIM_ERRORS" "$log"
+  return 1
 }
 
 # Arbiter bench of one PACKERS value
 arbiter_build() {
   rm -rf "$1" && mkdir -p "$1" || return 1
-  (cd "$1" && verilator --binary --timing --assert -j $threads -Wno-fatal -Wno-lint -Wno-style \
-     --timescale 1ns/1ps --top-module wcb_arbiter_tb -GPACKERS=$3 -Mdir obj -o wcb_arbiter_tb \
-     "$root/tests/wcb_arbiter_tb.sv" "$2/wcb_write_arbiter.v") > "$1/build.log" 2>&1
+  printf '%s\n' -GPACKERS=$3 "$root/tests/wcb_arbiter_tb.sv" "$2/wcb_write_arbiter.v" > "$1/bench.f"
 }
 
 # Three packers that may offer again in the cycle after a grant lose age
@@ -75,7 +77,7 @@ known_miss='^wcb_arbiter_tb: MISS at cycle 6, bank 0: packer 0 (requesting since
 # usage: arbiter_run DIR PACKERS PACING SEED, true on the expected outcome
 arbiter_run() {
   log=$1/$3_seed$4.log
-  timeout 120 "$1/obj/wcb_arbiter_tb" +pacing=$3 +seed=$4 > "$log" 2>&1
+  unit_sim "$1/bench.f" wcb_arbiter_tb +pacing=$3 +seed=$4 > "$log" 2>&1
   status=$?
   if [ "$2" -eq 3 ] && [ "$3" = free ]; then
     [ $status -ne 0 ] && grep -q "$known_miss" "$log" && ! grep -q 'ERROR' "$log" \
@@ -98,7 +100,7 @@ for packers in 1 2 3; do
   name=wcb_p$packers
   if bench_build $name wcb_tb "$root/rtl" -GPACKERS=$packers; then
     for seed in 1 2; do
-      bench_run $name seed$seed "$build/$name/obj/wcb_tb" +seed=$seed
+      bench_run $name seed$seed wcb_tb +seed=$seed
       result $? "wcb_tb PACKERS=$packers seed $seed"
     done
   else
@@ -127,26 +129,28 @@ sed -n '/MISS at/,/G = granted/p' "$build/arbiter_p3/free_seed1.log"
 
 if bench_build egress egress_tb "$root/rtl" ""; then
   for seed in 1 2 3; do
-    bench_run egress seed$seed "$build/egress/obj/egress_tb" +seed=$seed
+    bench_run egress seed$seed egress_tb +seed=$seed
     result $? "egress_tb seed $seed"
   done
 else
   result 1 "egress_tb build"
 fi
 
-# Failing cases: a corrupted expected read on each bench
+# Failing cases: a corrupted expected read on each bench.
+# usage: expect_failure NAME LOG PATTERN TOP PLUSARGS...
 expect_failure() {
   log=$build/$1/$2.log
+  list=$build/$1/bench.f
   shift 2
   pattern=$1
   shift
-  timeout 120 "$@" > "$log" 2>&1
+  unit_sim "$list" "$@" > "$log" 2>&1
   ! grep -q '^BENCH PASS' "$log" && grep -q "$pattern" "$log"
 }
 
-expect_failure wcb_p2 corrupt 'read .*, expected' "$build/wcb_p2/obj/wcb_tb" +seed=1 +corrupt=5
+expect_failure wcb_p2 corrupt 'read .*, expected' wcb_tb +seed=1 +corrupt=5
 result $? "wcb_tb fails on a corrupted read"
-expect_failure egress corrupt 'beat .* of generation' "$build/egress/obj/egress_tb" +seed=1 +corrupt=20
+expect_failure egress corrupt 'beat .* of generation' egress_tb +seed=1 +corrupt=20
 result $? "egress_tb fails on a corrupted beat"
 
 # Failing cases: each patch breaks a copy of the RTL. A first line
@@ -164,19 +168,18 @@ for case in "$root"/tests/cases/buffer/*.patch; do
     wcb_*)
       expected=$(sed -n '1s/^# expect: //p' "$case")
       bench_build "case_$name" wcb_tb "$copy/rtl" -GPACKERS=3 || { result 1 "$name build"; continue; }
-      expect_failure "case_$name" run "${expected:-probe of\|bank .*: grant}" "$build/case_$name/obj/wcb_tb" +seed=1
+      expect_failure "case_$name" run "${expected:-probe of\|bank .*: grant}" wcb_tb +seed=1
       ;;
     arbiter_*)
       arbiter_build "$build/case_$name" "$copy/rtl" 2 || { result 1 "$name build"; continue; }
       ! arbiter_run "$build/case_$name" 2 free 1 \
         && grep -q 'FAIL PACKERS=2 pacing=free, [1-9][0-9]* misses' "$build/case_$name/free_seed1.log" \
         && bench_build "case_${name}_wcb" wcb_tb "$copy/rtl" -GPACKERS=3 \
-        && expect_failure "case_${name}_wcb" run 'wcb_age_check: .* granted ahead of' \
-             "$build/case_${name}_wcb/obj/wcb_tb" +seed=1
+        && expect_failure "case_${name}_wcb" run 'wcb_age_check: .* granted ahead of' wcb_tb +seed=1
       ;;
     egress_*)
       bench_build "case_$name" egress_tb "$copy/rtl" "" || { result 1 "$name build"; continue; }
-      expect_failure "case_$name" run 'header took over nine cycles' "$build/case_$name/obj/egress_tb" +seed=1
+      expect_failure "case_$name" run 'header took over nine cycles' egress_tb +seed=1
       ;;
   esac
   result $? "$name is caught"
