@@ -469,6 +469,23 @@ module egress_tb;
     wait_cycles(4);
   endtask
 
+  // Unknown bits after reset: handshakes in every cycle, their fields when valid
+  always @(negedge clk) begin
+    if (!reset) begin
+      if ($isunknown({rd_valid, ck_free_valid, rdreq_ready, fab_tx_valid, fab_up}))
+        fail($sformatf("unknown handshake: rd_valid %b ck_free_valid %b rdreq_ready %b fab_tx_valid %b fab_up %b",
+                       rd_valid, ck_free_valid, rdreq_ready, fab_tx_valid, fab_up));
+      if (rd_valid && $isunknown({rd_entry, rd_beat}))
+        fail($sformatf("read of entry %b beat %b", rd_entry, rd_beat));
+      if (ck_free_valid && $isunknown({ck_free_entry, ck_free_status}))
+        fail($sformatf("free of entry %b status %b", ck_free_entry, ck_free_status));
+      if (fab_tx_valid && $isunknown({fab_tx_sop, fab_tx_eop}))
+        fail($sformatf("beat with sop %b eop %b", fab_tx_sop, fab_tx_eop));
+      if (fab_tx_valid && fab_tx_sop && $isunknown(fab_tx_data[95:0]))
+        fail($sformatf("header with unknown bits: %h", fab_tx_data[95:0]));
+    end
+  end
+
   // Link reset with a new allotment, between phases
   task automatic link_reset(int ph, int pd, int nph, int delay);
     reset = 1'b1;

@@ -135,7 +135,7 @@ module wcb_arbiter_tb;
     if (trace.size() > HISTORY)
       void'(trace.pop_front());
 
-    if ((grant & ~request) != '0) begin
+    if ((grant & ~request) !== '0) begin
       errors++;
       $display("wcb_arbiter_tb: ERROR at cycle %0d: grant %b without request %b", cycle, grant, request);
     end

@@ -612,6 +612,13 @@ module wcb_tb;
     end
   end
 
+  // Unknown bits after reset, on handshakes and chunk flags
+  always @(negedge clk) begin
+    if (!reset && $isunknown({pk_ready, ag_req_valid, ck_ready, wcb_busy}))
+      fail($sformatf("unknown handshake: pk_ready %b ag_req_valid %b ck_ready %b wcb_busy %b", pk_ready, ag_req_valid,
+                     ck_ready, wcb_busy));
+  end
+
   // Bank arbitration rule, checked every cycle: per bank the waiting beat
   // first, then the lowest packer
   int conflicts = 0;

@@ -182,6 +182,21 @@ module addr_gen_tb;
     end
   end
 
+  // Unknown bits after reset: handshakes, flags and events in every cycle,
+  // the taken stream when valid
+  always @(negedge clk) begin
+    if (!reset) begin
+      check(!$isunknown({ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid}),
+            $sformatf("unknown handshake or flag: ready %b response %b address %b stop %b take %b", ag_req_ready,
+                      ag_rsp_valid, ag_addr_ok, stop_close, take_valid));
+      check(!$isunknown({ev_frame_done, ev_frame_dropped, ev_line_dropped, st_frame_open, ag_idle}),
+            $sformatf("unknown event or state: done %b dropped %b lines %b open %b idle %b", ev_frame_done,
+                      ev_frame_dropped, ev_line_dropped, st_frame_open, ag_idle));
+      check(!(ag_rsp_valid && $isunknown(ag_rsp_accept)), "response with an unknown accept");
+      check(!(take_valid && $isunknown(take_stream)), $sformatf("take of stream %b", take_stream));
+    end
+  end
+
   // Reference model of each stream
   bit          model_open [16];
   bit          model_pending [16];

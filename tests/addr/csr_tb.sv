@@ -178,6 +178,18 @@ module csr_tb;
     end
   endtask
 
+  // Unknown bits out of reset, on the handshakes, the interrupt and the responses
+  always @(posedge ctl_clk) begin
+    if (!ctl_reset && !core_reset) begin
+      check(!$isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, irq}),
+            $sformatf("unknown handshake: awready %b wready %b bvalid %b arready %b rvalid %b irq %b", axil_awready,
+                      axil_wready, axil_bvalid, axil_arready, axil_rvalid, irq));
+      check(!(axil_bvalid && $isunknown(axil_bresp)), $sformatf("write response %b", axil_bresp));
+      check(!(axil_rvalid && $isunknown({axil_rresp, axil_rdata})),
+            $sformatf("read response %b data %h", axil_rresp, axil_rdata));
+    end
+  end
+
   // AXI4-Lite master on ctl_clk. Inputs change at the falling edge and
   // handshakes are judged on the values that the rising edge will take.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);

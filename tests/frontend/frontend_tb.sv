@@ -753,6 +753,24 @@ module frontend_tb #(
     end
   end
 
+  // Unknown bits out of reset: handshakes and events in every cycle, the
+  // queue entry and the packer item when valid
+  always @(posedge core_clk) begin
+    if (!core_reset) begin
+      if ($isunknown({rxq_valid, packer_ready, pk_valid, ev_ecc_corrected, ev_ecc_dropped, ev_crc, ev_overflow}))
+        fail($sformatf("unknown handshake or event: rxq_valid %b packer_ready %b pk_valid %b events %b %b %b %b",
+                       rxq_valid, packer_ready, pk_valid, ev_ecc_corrected, ev_ecc_dropped, ev_crc, ev_overflow));
+      for (int port = 0; port < PORTS; port++)
+        if (rxq_valid[port] === 1'b1
+            && $isunknown({rxq_kind[2*port +: 2], rxq_bytes[3*port +: 3], rxq_data[32*port +: 32]}))
+          fail($sformatf("port %0d: queue entry kind %b bytes %b data %h", port, rxq_kind[2*port +: 2],
+                         rxq_bytes[3*port +: 3], rxq_data[32*port +: 32]));
+      if (pk_valid === 1'b1 && $isunknown({pk_kind, pk_stream, pk_first, pk_last, pk_flags}))
+        fail($sformatf("item kind %b stream %b first %b last %b flags %b", pk_kind, pk_stream, pk_first, pk_last,
+                       pk_flags));
+    end
+  end
+
   // Stimulus tasks
   task automatic reset_both(int length_ns);
     rx_rst_n = 1'b0;
