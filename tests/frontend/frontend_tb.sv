@@ -407,8 +407,11 @@ module frontend_tb #(
   int    longest_drop[PORTS];
   bit    drops_saturated[PORTS];
 
+  // The entry of a double header error keeps no header bits, only its flag
   function automatic bit header_matches(packet p, bit [31:0] data);
     entry e = p.entries[0];
+    if (p.double_error())
+      return data[25];
     return ((data ^ e.data) & e.mask & 32'h00FF_FFFF) == 0;
   endfunction
 
