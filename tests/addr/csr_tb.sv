@@ -496,7 +496,7 @@ module csr_tb;
     de_idle[10] = 1'b0;
     wcb_busy[11] = 1'b1;
     expect_read(12'h104 + 12'(64 * 7), {30'd1, ~engine_running[7]});
-    expect_read(12'h104 + 12'(64 * 8), 32'h5);
+    expect_read(12'h104 + 12'(64 * 8), {29'd1, 1'b0, ~engine_running[8]});
     expect_read(12'h104 + 12'(64 * 9), 32'h0);
     expect_read(12'h104 + 12'(64 * 10), 32'h0);
     expect_read(12'h104 + 12'(64 * 11), 32'h0);
