@@ -206,9 +206,23 @@ Findings
 
 Each case has a run of the unit testbench (``tests/desc/run.sh``), and the
 top-level testbench covers the same cases in its ``completions``,
-``stream_stop`` and ``reset_core`` runs. The script also applies each patch
-under ``tests/cases/desc``, which restores one rejected choice in a copy of
-the RTL, and requires its run to fail.
+``stream_stop`` and ``reset_core`` runs. The unit testbench runs in four
+states. Its egress model drives ``rdreq_waiting`` and ``rdreq_waiting_tag``
+as egress does: it takes one read at a time, holds it for at least two
+cycles until the read has a non-posted credit and its turn, and sends it at
+that commit. Every run fails on an unknown engine output after reset, and
+compares the engine's ring order with the ``RING_SIZE`` of the cycle in
+which the stream started.
+
+The script also applies each patch under ``tests/cases/desc`` to a copy of
+the RTL and requires the run named in its first line to fail with the
+message in its second. Four patches restore a choice that the models
+rejected (``desc_idle_ignores_sequencer``, ``desc_tag_enters_at_issue``,
+``desc_take_beats_write``, ``desc_write_beats_stop``). The other four break
+the RTL so that a newer check is seen to fail: the fetch error flag without
+its reset, the held tag's stray compare ignored, the ring order taken from
+the register instead of the sampled value, and bit 14 of the ring position
+dropped.
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +236,20 @@ the RTL, and requires its run to fail.
    * - ``take_waits``
      - a take held during a completion of four, which must wait exactly four cycles
    * - ``idle_waits``
-     - ``ENABLE`` cleared at six offsets after a doorbell, with egress holding the read
+     - ``ENABLE`` cleared at six offsets after a doorbell, with the read kept in the request register behind another stream's read that egress holds without a credit
    * - ``stray_before_send``
-     - a completion for the tag of a read that egress has not yet taken
+     - a completion for the tag of a read that egress has not yet taken, the read kept back as in ``idle_waits``
    * - ``link_down``
      - a reset with a read outstanding, then the old completion after it
    * - ``prod_first``
      - a restart with ``PROD_IDX`` written back to zero first: no read until the next doorbell
    * - ``error``
      - an error status in the middle of a split read, the halt, and the restart
+   * - ``held_tag_stray``
+     - a completion for the tag of the read that egress holds, 1 to 4 cycles before the read leaves, which must be counted as bad and dropped; the read is then answered as usual
+   * - ``ring15``
+     - ring size 15 (32,768 descriptors) and 70,000 descriptors taken, so the ring wraps twice and the 16-bit indices once, with completions split at random
+   * - ``read_no_credit``
+     - reads held without a non-posted credit for long random stretches, with completions and strays to the held tag meanwhile, and ``RING_SIZE`` written while streams run, drain and restart
    * - ``random``, ``random_errors``
      - 20,000 cycles on all sixteen streams, rings of 2 to 16, doorbells, stops, stray and split completions, gaps, one link down, and error statuses in the second

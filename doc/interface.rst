@@ -655,7 +655,7 @@ Where requests meet
    * - A completion with an error status stops a stream while its next descriptor read waits in egress
      - The waiting read is still sent, once. Its completion is taken as for any outstanding read and its descriptors are dropped. The stream issues no further read until it is enabled again from idle, and keeps ``FETCH_ERROR``.
    * - A completion arrives for the tag of a descriptor read that egress still holds, for lack of a non-posted credit or while it waits for its turn
-     - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the first cycle that the read waits is taken as the read's data.
+     - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the cycle in which egress takes the read is taken as the read's data, and one that arrives in any later cycle before the read leaves is dropped.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
      - The close waits for a slot for its status record, and the packer input of every port that shares the buffer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of the running ports (``OVERFLOW``, ``PORTp_OVERFLOWS``).
 
