@@ -321,6 +321,205 @@ package csidma_check;
         fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (bits 0x%08h)", address, data, value, care));
     endfunction
 
+    // Order of each status record on fab_tx against the registers that
+    // announce it: the header leaves before CONS_IDX, FRAMES_DONE, the
+    // stream's IRQ_STATUS bit and irq move, and the last beat leaves at
+    // most RECORD_LAST_BOUND cycles after them. The register values come
+    // from the design watch that the four-state runs bind in, so without it
+    // this check has nothing to judge.
+    localparam int RECORD_LAST_BOUND = 0;
+    localparam int RECORD_PAIR_WINDOW = 48;
+
+    bit order_watched;
+    bit order_armed;
+    longint order_cycle;
+    longint record_header[STREAMS][$];
+    longint record_last[STREAMS][$];
+    longint done_moves[STREAMS][$];
+    longint cons_moves[STREAMS][$];
+    longint status_rises[STREAMS][$];
+    longint irq_rises[STREAMS][$];
+    int header_stream = -1;
+    longint header_cycle;
+    logic [16*16-1:0] seen_cons_idx;
+    logic [16*16-1:0] seen_frames_done;
+    logic [19:0] seen_irq_status;
+    logic seen_irq;
+
+    // Header and last beat minus each move, over the run
+    string move_names[4] = '{"CONS_IDX", "FRAMES_DONE", "IRQ_STATUS", "irq"};
+    int header_low[4] = '{default: 1000};
+    int header_high[4] = '{default: -1000};
+    int last_low[4] = '{default: 1000};
+    int last_high[4] = '{default: -1000};
+    int move_count[4];
+    int records_paired;
+
+    function int stream_of_status(longint unsigned address);
+      foreach (model.frames[i])
+        if (model.frames[i].closed && !model.frames[i].retired && model.frames[i].status_address == address)
+          return model.frames[i].stream;
+      return -1;
+    endfunction
+
+    function void move_figure(int kind, int s, longint header, longint last, longint move);
+      int header_offset = int'(header - move);
+      int last_offset = int'(last - move);
+      move_count[kind]++;
+      if (header_offset < header_low[kind])
+        header_low[kind] = header_offset;
+      if (header_offset > header_high[kind])
+        header_high[kind] = header_offset;
+      if (last_offset < last_low[kind])
+        last_low[kind] = last_offset;
+      if (last_offset > last_high[kind])
+        last_high[kind] = last_offset;
+      if (header_offset >= 0)
+        fail($sformatf("stream %0d: %s moved %0d core cycles ahead of its status record's header, which must leave first",
+                       s, move_names[kind], header_offset));
+      if (last_offset > RECORD_LAST_BOUND)
+        fail($sformatf("stream %0d: status record's last beat left %0d core cycles after %s moved, bound %0d",
+                       s, last_offset, move_names[kind], RECORD_LAST_BOUND));
+    endfunction
+
+    // The first move of a kind within the window around the anchor. Older
+    // ones belong to no record.
+    function bit take_move(int kind, int s, longint anchor, output longint move);
+      longint moves[$];
+      bit found = 0;
+      case (kind)
+        0: moves = cons_moves[s];
+        2: moves = status_rises[s];
+        default: moves = irq_rises[s];
+      endcase
+      while (moves.size() != 0 && moves[0] < anchor - RECORD_PAIR_WINDOW) begin
+        fail($sformatf("stream %0d: %s moved at cycle %0d with no status record", s, move_names[kind], moves[0]));
+        void'(moves.pop_front());
+      end
+      if (moves.size() != 0 && moves[0] <= anchor + RECORD_PAIR_WINDOW) begin
+        move = moves.pop_front();
+        found = 1;
+      end
+      case (kind)
+        0: cons_moves[s] = moves;
+        2: status_rises[s] = moves;
+        default: irq_rises[s] = moves;
+      endcase
+      return found;
+    endfunction
+
+    // A record is paired once every move that it causes has had time to show
+    function void pair_records(int s, bit flush);
+      longint header;
+      longint last;
+      longint done;
+      longint move;
+      while (record_last[s].size() != 0 && done_moves[s].size() != 0) begin
+        header = record_header[s][0];
+        last = record_last[s][0];
+        done = done_moves[s][0];
+        if (!flush && order_cycle < (last > done ? last : done) + RECORD_PAIR_WINDOW)
+          return;
+        void'(record_header[s].pop_front());
+        void'(record_last[s].pop_front());
+        void'(done_moves[s].pop_front());
+        records_paired++;
+        move_figure(1, s, header, last, done);
+        if (take_move(0, s, done, move))
+          move_figure(0, s, header, last, move);
+        else
+          fail($sformatf("stream %0d: CONS_IDX did not move for the status record sent at cycle %0d", s, header));
+        if (take_move(2, s, done, move))
+          move_figure(2, s, header, last, move);
+        if (take_move(3, s, done, move))
+          move_figure(3, s, header, last, move);
+      end
+      if (!flush)
+        return;
+      for (int i = 0; i < record_last[s].size(); i++)
+        fail($sformatf("stream %0d: status record sent at cycle %0d, FRAMES_DONE never moved", s, record_header[s][i]));
+      for (int i = 0; i < done_moves[s].size(); i++)
+        fail($sformatf("stream %0d: FRAMES_DONE moved at cycle %0d with no status record", s, done_moves[s][i]));
+      record_header[s].delete();
+      record_last[s].delete();
+      done_moves[s].delete();
+    endfunction
+
+    function void clear_record_order();
+      for (int s = 0; s < STREAMS; s++) begin
+        record_header[s].delete();
+        record_last[s].delete();
+        done_moves[s].delete();
+        cons_moves[s].delete();
+        status_rises[s].delete();
+        irq_rises[s].delete();
+      end
+      header_stream = -1;
+      order_armed = 0;
+    endfunction
+
+    // One core cycle, sampled at the falling core_clk edge
+    function void order_step(bit running, logic valid, logic sop, logic eop, logic [255:0] data,
+                             logic [16*16-1:0] cons_idx, logic [16*16-1:0] frames_done, logic [19:0] irq_status,
+                             logic [19:0] irq_enable, logic irq);
+      order_watched = 1;
+      order_cycle++;
+      if (!running) begin
+        clear_record_order();
+      end else begin
+        // Status records at the port
+        if (valid === 1'b1 && sop === 1'b1) begin
+          header_stream = -1;
+          if (data[7:0] == 8'h60 && data[17:8] == 10'd8)
+            header_stream = stream_of_status(data[95:32]);
+          header_cycle = order_cycle;
+        end else if (valid === 1'b1 && eop === 1'b1 && header_stream >= 0) begin
+          record_header[header_stream].push_back(header_cycle);
+          record_last[header_stream].push_back(order_cycle);
+          header_stream = -1;
+        end
+
+        // Register moves, from the cycle in which the new value shows. irq
+        // is put down to a stream only when that stream's bit alone holds it.
+        if (order_armed) begin
+          for (int s = 0; s < STREAMS; s++) begin
+            if (frames_done[16 * s +: 16] !== seen_frames_done[16 * s +: 16])
+              done_moves[s].push_back(order_cycle);
+            if (cons_idx[16 * s +: 16] !== seen_cons_idx[16 * s +: 16] && cons_idx[16 * s +: 16] != 0)
+              cons_moves[s].push_back(order_cycle);
+            if (irq_status[s] === 1'b1 && seen_irq_status[s] === 1'b0)
+              status_rises[s].push_back(order_cycle);
+            if (irq === 1'b1 && seen_irq === 1'b0 && (irq_status & irq_enable) == (20'd1 << s))
+              irq_rises[s].push_back(order_cycle);
+          end
+        end
+        for (int s = 0; s < STREAMS; s++)
+          pair_records(s, 0);
+        order_armed = 1;
+      end
+      seen_frames_done = frames_done;
+      seen_cons_idx = cons_idx;
+      seen_irq_status = irq_status;
+      seen_irq = irq;
+    endfunction
+
+    // Figures so far; at the end of a run every record must be paired
+    function void report_record_order(bit flush, bit print = 1);
+      string line;
+      if (!order_watched)
+        return;
+      for (int s = 0; s < STREAMS; s++)
+        pair_records(s, flush);
+      if (!print)
+        return;
+      line = $sformatf("record order: %0d status records; header minus move, last beat minus move:", records_paired);
+      foreach (move_names[k])
+        if (move_count[k] != 0)
+          line = {line, $sformatf(" %s %0d..%0d, %0d..%0d (%0d);", move_names[k], header_low[k], header_high[k],
+                                  last_low[k], last_high[k], move_count[k])};
+      note(line);
+    endfunction
+
     // At the end of a run every closed frame has its record
     function void final_check();
       foreach (model.frames[i]) begin

@@ -246,6 +246,7 @@ module csidma_tb;
   function automatic void case_end();
     if (case_running == "")
       return;
+    board.report_record_order(0);
     if (error_count == case_first_error)
       $display("CASE %s PASS", case_running);
     else if (case_first_error < error_messages.size())
@@ -257,6 +258,7 @@ module csidma_tb;
   endfunction
 
   function automatic void finish_run();
+    board.report_record_order(1, !case_seen);
     case_end();
     $display("RESULT %s seed %0d: %0d writes, %0d status records, %0d reads, %0d register reads, %0d errors", test_name,
              seed, fabric.writes, board.status_writes, fabric.read_requests, board.register_reads, error_count);

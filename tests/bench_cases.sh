@@ -48,7 +48,7 @@ tclsh scripts/kit_cells.tcl "$work/kit_cells.v" $cells > "$work/cells.log" 2>&1 
   printf '%s\n' "$rtl"/*.v
   printf '%s\n' "$(readlink -f rtl/macros)"/*.v
   printf '%s\n' "$work/kit_cells.v"
-  for file in csidma_ref.sv csidma_scoreboard.sv csidma_agents.sv csidma_tb.sv; do
+  for file in csidma_ref.sv csidma_scoreboard.sv csidma_agents.sv csidma_tb.sv csidma_tb_watch.sv; do
     printf '%s\n' "$tb/$file"
   done
 } > "$work/files.f"

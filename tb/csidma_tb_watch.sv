@@ -1,0 +1,45 @@
+// Design watch of the four-state runs, bound into csidma_tb from here
+`timescale 1ns/1ps
+
+// CONS_IDX, FRAMES_DONE and IRQ_STATUS show at the ports only through AXI
+// reads, far too coarse for the order of a status record against them. This
+// module reads them inside the design and never drives anything. Sign-off
+// runs the bench without it, since its bench may not reach inside the design.
+module csidma_tb_watch (
+  input logic             core_clk,
+  input logic             reset_applied,
+  input logic             core_reset,
+  input logic             fab_tx_valid,
+  input logic             fab_tx_sop,
+  input logic             fab_tx_eop,
+  input logic [255:0]     fab_tx_data,
+  input logic             irq,
+  input logic [16*16-1:0] cons_idx,
+  input logic [16*16-1:0] frames_done,
+  input logic [19:0]      irq_status,
+  input logic [19:0]      irq_enable
+);
+
+  import csidma_agents::*;
+
+  always @(negedge core_clk) begin
+    board.order_step(reset_applied && core_reset === 1'b0, fab_tx_valid, fab_tx_sop, fab_tx_eop, fab_tx_data,
+                     cons_idx, frames_done, irq_status, irq_enable, irq);
+  end
+
+endmodule
+
+bind csidma_tb csidma_tb_watch watch (
+  .core_clk      (core_clk),
+  .reset_applied (reset_applied),
+  .core_reset    (dut.core_reset),
+  .fab_tx_valid  (fab_tx_valid),
+  .fab_tx_sop    (fab_tx_sop),
+  .fab_tx_eop    (fab_tx_eop),
+  .fab_tx_data   (fab_tx_data),
+  .irq           (irq),
+  .cons_idx      (dut.cnt_cons_idx),
+  .frames_done   (dut.cnt_frames_done),
+  .irq_status    (dut.irq_status),
+  .irq_enable    (dut.irq_enable)
+);
