@@ -694,6 +694,7 @@ package csidma_agents;
   // Shared bench objects
   csidma_model model;
   csidma_scoreboard board;
+  design_probe probe;
   host_memory memory;
   fabric_model fabric;
   camera_port cameras[PORTS];
@@ -703,6 +704,7 @@ package csidma_agents;
     random = new(seed);
     model = new();
     board = new(model);
+    probe = new();
     memory = new();
     fabric = new(memory, model, board, random);
     foreach (cameras[p])

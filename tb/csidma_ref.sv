@@ -33,6 +33,15 @@ package csidma_ref;
   // leave egress after the stop, and its data is discarded.
   localparam realtime READ_AFTER_STOP_NS = 1000.0;
 
+  // A frame start is bound to its descriptor when it reaches the address
+  // generator, 15 to 16 core cycles after its header is taken at an idle
+  // port. A stop accepted before then gives the frame up: no status record,
+  // no FRAMES_DROPPED count, and its descriptor is forgotten with the rest.
+  // Between these two times after the header either outcome can follow,
+  // and the model learns which from the ports.
+  localparam realtime BIND_EARLIEST_NS = 14.9;
+  localparam realtime BIND_LATEST_NS = 16.8;
+
   // Error reporting
   int error_count = 0;
   int error_limit = 20;
@@ -200,6 +209,7 @@ package csidma_ref;
     int words_sent;
     int burst_words;
     int epoch;
+    realtime started_at;
     realtime finished_at;
 
     function int stream();
@@ -296,9 +306,13 @@ package csidma_ref;
     int drops;
     bit [7:0] flags;
     bit [7:0] flags_optional;
+    realtime start_time;
     bit closed;
     bit abandoned;
     bit retired;
+
+    // Stopped inside its binding window: the record may or may not come
+    bit bind_unknown;
 
     // Overflow runs: written lines are matched to source lines by content
     bit loose;
@@ -521,8 +535,66 @@ package csidma_ref;
         st.generation++;
         st.fetched.delete();
         if (st.open_frame != null)
-          close_frame(st.open_frame, FLAG_STOPPED);
+          stop_open_frame(st.open_frame);
       end
+    endfunction
+
+    // The stop meets the open frame. Before its binding the frame is given
+    // up, after it the frame is closed with STOPPED.
+    function void stop_open_frame(expected_frame frame);
+      realtime since = $realtime - frame.start_time;
+      if (frame.lines.size() == 0 && since < BIND_EARLIEST_NS) begin
+        streams[frame.stream].open_frame = null;
+        give_up(frame);
+        return;
+      end
+      if (frame.lines.size() == 0 && since < BIND_LATEST_NS)
+        frame.bind_unknown = 1;
+      close_frame(frame, FLAG_STOPPED);
+    endfunction
+
+    function void give_up(expected_frame frame);
+      stream_state st = streams[frame.stream];
+      frame.retired = 1;
+      foreach (st.closing[i])
+        if (st.closing[i] == frame) begin
+          st.closing.delete(i);
+          break;
+        end
+      foreach (frames[i])
+        if (frames[i] == frame) begin
+          frames.delete(i);
+          break;
+        end
+    endfunction
+
+    function int unknown_frames(int s);
+      int count = 0;
+      foreach (streams[s].closing[i])
+        if (streams[s].closing[i].bind_unknown)
+          count++;
+      return count;
+    endfunction
+
+    // The ports have shown that no record is coming for frames stopped in
+    // their binding window: the stream went idle, a later frame's record
+    // came, or the next run started
+    function void unknown_given_up(int s, int before_serial = -1);
+      expected_frame stale[$];
+      foreach (streams[s].closing[i])
+        if (streams[s].closing[i].bind_unknown && (before_serial < 0 || streams[s].closing[i].serial < before_serial))
+          stale.push_back(streams[s].closing[i]);
+      foreach (stale[i]) begin
+        note($sformatf("%s was given up at its binding", stale[i].describe()));
+        give_up(stale[i]);
+      end
+      drain_step(s);
+    endfunction
+
+    // STATUS read with IDLE set
+    function void idle_seen(int s);
+      if (!streams[s].enable && unknown_frames(s) != 0)
+        unknown_given_up(s);
     endfunction
 
     function void start_run(int s);
@@ -576,7 +648,12 @@ package csidma_ref;
       case (address)
         12'h000: value = 32'h4353_4944;
         12'h004: packers = 1;
-        12'h010: value = irq_status;
+        12'h010: begin
+          value = irq_status;
+          foreach (streams[u])
+            if (unknown_frames(u) != 0)
+              care[u] = 0;
+        end
         12'h014: value = irq_enable;
         12'h018: count = bad_completions;
         default: ;
@@ -608,14 +685,28 @@ package csidma_ref;
           'h0C: value = streams[s].ring_base[63:32];
           'h10: value = streams[s].ring_size;
           'h14: value = streams[s].prod_idx;
-          'h18: value = streams[s].cons_idx & 16'hFFFF;
+          'h18: begin
+            value = streams[s].cons_idx & 16'hFFFF;
+            if (unknown_frames(s) != 0) begin
+              count = new(16, 0);
+              count.value = streams[s].cons_idx & 16'hFFFF;
+              count.slack = unknown_frames(s);
+            end
+          end
           'h1C: value = streams[s].stride[31:0];
           'h20: begin
             value = streams[s].status_base[31:0];
             care = 32'hFFFF_FFE0;
           end
           'h24: value = streams[s].status_base[63:32];
-          'h28: count = frames_done[s];
+          'h28: begin
+            count = frames_done[s];
+            if (unknown_frames(s) != 0) begin
+              count = new(16, 0);
+              count.value = frames_done[s].value;
+              count.slack = unknown_frames(s);
+            end
+          end
           'h2C: count = frames_dropped[s];
           'h30: count = lines_dropped[s];
           default: ;
@@ -636,11 +727,19 @@ package csidma_ref;
     endfunction
 
     function void read_issued(int tag, longint unsigned address, int count);
-      int s = stream_of_ring(address);
+      int s;
       stream_state st;
       read_request request;
       longint unsigned expected_address;
       int posted;
+
+      // A read of a new ring shows that its restart has begun, so frames
+      // that were stopped in their binding window were given up
+      foreach (streams[r])
+        if (streams[r].restart_pending && unknown_frames(r) != 0 && address >= streams[r].ring_base
+            && address < streams[r].ring_base + 16 * (1 << (streams[r].ring_size == 0 ? 1 : streams[r].ring_size)))
+          unknown_given_up(r);
+      s = stream_of_ring(address);
       if (s < 0) begin
         fail($sformatf("descriptor read of %0d at 0x%0h is outside every ring", count, address));
         return;
@@ -737,6 +836,7 @@ package csidma_ref;
     function void packet_started(csi_packet packet);
       stream_state st = streams[packet.stream()];
       packet.started = 1;
+      packet.started_at = $realtime;
       packet.epoch = core_resets;
       if (core_in_reset) begin
         packet.ignored = 1;
@@ -822,6 +922,7 @@ package csidma_ref;
       frame.length = d.length;
       frame.stride = st.stride;
       frame.unpack = st.unpack;
+      frame.start_time = packet.started_at;
       frame.status_address = st.status_base + 32 * (st.taken % st.ring_entries);
       st.taken++;
       st.open_frame = frame;
@@ -1021,7 +1122,7 @@ package csidma_ref;
 
     function bit quiet();
       foreach (streams[s])
-        if (streams[s].closing.size() != 0)
+        if (streams[s].closing.size() > unknown_frames(s))
           return 0;
       return 1;
     endfunction

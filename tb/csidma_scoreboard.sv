@@ -66,8 +66,11 @@ package csidma_check;
         break;
       end
       if (frame != null) begin
+        frame.bind_unknown = 0;
+        model.unknown_given_up(frame.stream, frame.serial);
         foreach (live[i])
-          if (live[i].closed && live[i].stream == frame.stream && live[i].serial < frame.serial && !live[i].abandoned)
+          if (live[i].closed && live[i].stream == frame.stream && live[i].serial < frame.serial && !live[i].abandoned
+              && !live[i].retired)
             fail($sformatf("status record of %s written before that of %s", frame.describe(), live[i].describe()));
         check_record(frame, words, data);
         return;
@@ -306,6 +309,8 @@ package csidma_check;
       counter count;
       bit packers;
       register_reads++;
+      if (address >= 12'h100 && address < 12'h500 && (address - 12'h100) % 64 == 'h04 && data[0])
+        model.idle_seen((address - 12'h100) / 64);
       model.register_expected(address, value, care, count, packers);
       if (packers) begin
         if (data < 1 || data > 3)
@@ -535,6 +540,82 @@ package csidma_check;
               fail($sformatf("line %0d of open %s has %0d of %0d bytes", frame.lines[j].number, frame.describe(),
                              frame.lines[j].bytes_seen, frame.lines[j].line_bytes));
       end
+    endfunction
+  endclass
+
+  // Where a sweep step landed in the design's cycles, from the design watch
+  // of the four-state runs. Cases use it only to tell which cycle they
+  // reached; what they check is read at the ports.
+  class design_probe;
+    localparam int STATE_IDLE = 0;
+    localparam int STATE_READ = 1;
+    localparam int STATE_TAKE = 3;
+    localparam int STATE_WAIT_DESC = 4;
+    localparam int STATE_BIND_LOW = 5;
+
+    bit present;
+    int stream = -1;
+    bit fresh;
+    longint cycle;
+
+    // A frame start of the stream at the address generator
+    longint read_cycle;
+    longint take_cycle;
+    longint wait_cycle;
+    longint bind_cycle;
+
+    // ENABLE as the address generator sees it, STATUS.IDLE and RING_SIZE
+    longint enable_fall;
+    longint enable_rise;
+    longint idle_rise;
+    longint ring_size_change;
+    logic enable_seen;
+    logic idle_seen;
+    logic [3:0] ring_size_seen;
+
+    function void arm(int s);
+      stream = s;
+      fresh = 1;
+      read_cycle = -1;
+      take_cycle = -1;
+      wait_cycle = -1;
+      bind_cycle = -1;
+      enable_fall = -1;
+      enable_rise = -1;
+      idle_rise = -1;
+      ring_size_change = -1;
+    endfunction
+
+    function void step(bit running, int state, int request_stream, int request_kind, logic [15:0] enable,
+                       logic [15:0] idle, logic [16*4-1:0] ring_size);
+      present = 1;
+      cycle++;
+      if (stream < 0 || !running)
+        return;
+      if (!fresh) begin
+        if (request_stream == stream) begin
+          if (state == STATE_READ && request_kind == 0 && read_cycle < 0)
+            read_cycle = cycle;
+          if (state == STATE_TAKE && read_cycle >= 0 && take_cycle < 0)
+            take_cycle = cycle;
+          if (state == STATE_WAIT_DESC && read_cycle >= 0 && wait_cycle < 0)
+            wait_cycle = cycle;
+          if (state == STATE_BIND_LOW && read_cycle >= 0 && bind_cycle < 0)
+            bind_cycle = cycle;
+        end
+        if (enable_seen === 1'b1 && enable[stream] === 1'b0 && enable_fall < 0)
+          enable_fall = cycle;
+        if (enable_seen === 1'b0 && enable[stream] === 1'b1 && enable_rise < 0)
+          enable_rise = cycle;
+        if (idle_seen === 1'b0 && idle[stream] === 1'b1 && idle_rise < 0)
+          idle_rise = cycle;
+        if (ring_size_seen !== ring_size[4 * stream +: 4] && ring_size_change < 0)
+          ring_size_change = cycle;
+      end
+      fresh = 0;
+      enable_seen = enable[stream];
+      idle_seen = idle[stream];
+      ring_size_seen = ring_size[4 * stream +: 4];
     endfunction
   endclass
 

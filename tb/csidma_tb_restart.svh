@@ -546,6 +546,197 @@
     check_registers(0);
   endtask
 
+  // Stop swept across a frame start's binding. Each round enables the
+  // stream from idle with a new ring, runs one frame on descriptor 0, then
+  // sends a frame start for descriptor 1 and clears ENABLE a swept number of
+  // core cycles after the header is taken at the pins. A stop that reaches
+  // the address generator before the binding (before the start is read,
+  // in its start, take or first descriptor-wait cycle) gives the frame up:
+  // no record, no FRAMES_DROPPED count. A later stop closes it with
+  // STOPPED. Either way the line after it is dropped and counted, and the
+  // next enable takes descriptor 0 of its new ring. The probes only tell
+  // which cycle a round reached; the outcome is read at the ports.
+  localparam int BINDING_FIRST = -2;
+  localparam int BINDING_LAST = 8;
+
+  int binding_rounds [BINDING_FIRST:BINDING_LAST];
+  int binding_records [BINDING_FIRST:BINDING_LAST];
+  realtime binding_low [BINDING_FIRST:BINDING_LAST];
+  realtime binding_high [BINDING_FIRST:BINDING_LAST];
+
+  function automatic string binding_region(int offset);
+    if (offset <= 0)
+      return "before the start is read";
+    case (offset)
+      1: return "start cycle";
+      2: return "take cycle";
+      3: return "first descriptor wait";
+      4: return "second descriptor wait, bound";
+      5: return "bind, low half";
+      6: return "bind, context write";
+      default: return "frame open";
+    endcase
+  endfunction
+
+  function automatic bit status_record_sent(int mark, longint unsigned address, output byte unsigned flags);
+    flags = 0;
+    for (int i = mark; i < fabric.posted_address.size(); i++)
+      if (fabric.posted_address[i] == address) begin
+        flags = memory.read(address + 3);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic binding_round(int round, int delay, output int offset);
+    csi_packet start;
+    realtime accepted;
+    int mark;
+    int cons_before;
+    int done_before;
+    int frames_dropped_before;
+    int lines_dropped_before;
+    bit [31:0] cons;
+    bit [31:0] done;
+    bit [31:0] frames_dropped;
+    bit [31:0] lines_dropped;
+    bit [31:0] status;
+    bit record;
+    byte unsigned flags;
+    longint unsigned slot;
+    string outcome;
+
+    // Enabled from idle, first frame on descriptor 0
+    stream_setup(0, 3, 256, 0, 4 * 256);
+    post_descriptors(0, 2);
+    wait_next_descriptor(0);
+    send_frame(0, 0, 2 * round, 1, DT_RAW8, 256);
+    wait_quiet();
+    expect_stream_register(0, 'h18, 1, "CONS_IDX after the first frame of a run enabled from idle");
+    wait_next_descriptor(0);
+
+    cons_before = model.streams[0].cons_idx;
+    done_before = model.frames_done[0].value;
+    frames_dropped_before = model.frames_dropped[0].value;
+    lines_dropped_before = model.lines_dropped[0].value;
+    slot = status_at[0] + 32;
+    mark = fabric.posted_address.size();
+
+    // Frame start on descriptor 1, ENABLE cleared the given cycles after its header
+    probe.arm(0);
+    start = send(0, 0, DT_FRAME_START, 2 * round + 1);
+    void'(send(0, 0, DT_RAW8, 256));
+    void'(send(0, 0, DT_FRAME_END, 2 * round + 1));
+    wait_packet_started(start);
+    repeat (delay)
+      @(negedge core_clk);
+    while (write_lock)
+      @(negedge core_clk);
+    write_lock = 1;
+    axil_write_timed(stream_register(0, 'h00), 0, 4'hF, 0, accepted);
+    write_lock = 0;
+    wait_cameras();
+    stream_stop(0);
+    wait_quiet();
+
+    // Where the stop met the frame start, from the probes
+    offset = probe.enable_fall - probe.read_cycle;
+    probe.stream = -1;
+    if (probe.read_cycle < 0 || probe.enable_fall < 0) begin
+      fail("bench: the probes saw no frame start or no ENABLE fall at the address generator");
+      offset = BINDING_LAST + 1;
+      return;
+    end
+
+    // What the ports show
+    reg_read(stream_register(0, 'h18), cons);
+    board.register_read(stream_register(0, 'h18), cons);
+    reg_read(stream_register(0, 'h28), done);
+    board.register_read(stream_register(0, 'h28), done);
+    reg_read(stream_register(0, 'h2C), frames_dropped);
+    board.register_read(stream_register(0, 'h2C), frames_dropped);
+    reg_read(stream_register(0, 'h30), lines_dropped);
+    board.register_read(stream_register(0, 'h30), lines_dropped);
+    reg_read(stream_register(0, 'h04), status);
+    board.register_read(stream_register(0, 'h04), status);
+    record = status_record_sent(mark, slot, flags);
+    outcome = record ? $sformatf("record flags 0x%02h", flags) : "no record";
+    note($sformatf("stop %0.1f ns after the frame start's header, %0d cycles from its read (%s): %s, CONS_IDX %0d, FRAMES_DONE +%0d, FRAMES_DROPPED +%0d, LINES_DROPPED +%0d, STATUS 0x%0h",
+                   accepted - start.started_at, offset, binding_region(offset), outcome, cons,
+                   done - done_before, frames_dropped - frames_dropped_before, lines_dropped - lines_dropped_before,
+                   status));
+
+    // The outcome of the region the stop reached
+    if (offset <= 3 && record)
+      fail($sformatf("stop %0d cycles from the frame start's read (%s): a status record was written", offset,
+                     binding_region(offset)));
+    if (offset >= 4 && !record)
+      fail($sformatf("stop %0d cycles from the frame start's read (%s): no status record", offset,
+                     binding_region(offset)));
+    if (record && flags != FLAG_STOPPED)
+      fail($sformatf("stop %0d cycles from the frame start's read: record flags 0x%02h, not STOPPED", offset, flags));
+    if (cons != cons_before + record || done != done_before + record)
+      fail($sformatf("stop %0d cycles from the frame start's read: CONS_IDX %0d and FRAMES_DONE +%0d with%s a record",
+                     offset, cons, done - done_before, record ? "" : "out"));
+    if (frames_dropped != frames_dropped_before)
+      fail($sformatf("stop %0d cycles from the frame start's read: the frame was counted in FRAMES_DROPPED", offset));
+    if (lines_dropped != lines_dropped_before + 1)
+      fail($sformatf("stop %0d cycles from the frame start's read: LINES_DROPPED +%0d for the line after the stop",
+                     offset, lines_dropped - lines_dropped_before));
+    if (status != 1)
+      fail($sformatf("stop %0d cycles from the frame start's read: STATUS 0x%0h once stopped", offset, status));
+
+    if (offset >= BINDING_FIRST && offset <= BINDING_LAST) begin
+      if (binding_rounds[offset] == 0 || accepted - start.started_at < binding_low[offset])
+        binding_low[offset] = accepted - start.started_at;
+      if (binding_rounds[offset] == 0 || accepted - start.started_at > binding_high[offset])
+        binding_high[offset] = accepted - start.started_at;
+      binding_rounds[offset]++;
+      binding_records[offset] += record;
+    end
+  endtask
+
+  task automatic case_stop_binding();
+    int offset;
+    int delay;
+    bit covered = 0;
+
+    case_fresh_start();
+    power_on_reset();
+    if (!probe.present) begin
+      fail("bench: the stop sweep needs the design watch");
+      return;
+    end
+    for (int k = BINDING_FIRST; k <= BINDING_LAST; k++)
+      binding_rounds[k] = 0;
+
+    // Single-cycle delays; the receive clock's phase moves each round
+    for (int round = 0; round < 60 && (round < 39 || !covered); round++) begin
+      delay = 7 + round % 13;
+      binding_round(round, delay, offset);
+      covered = 1;
+      for (int k = BINDING_FIRST; k <= BINDING_LAST; k++)
+        if (binding_rounds[k] == 0)
+          covered = 0;
+    end
+
+    // The next enable from idle runs from descriptor 0
+    stream_setup(0, 3, 256, 0, 4 * 256);
+    post_descriptors(0, 1);
+    wait_next_descriptor(0);
+    send_frame(0, 0, 999, 1, DT_RAW8, 256);
+    wait_quiet();
+    expect_stream_register(0, 'h18, 1, "CONS_IDX after the first frame of a run enabled from idle");
+
+    for (int k = BINDING_FIRST; k <= BINDING_LAST; k++)
+      if (binding_rounds[k] == 0)
+        fail($sformatf("bench: no round stopped the stream %0d cycles from the frame start's read", k));
+      else
+        note($sformatf("offset %0d (%s): %0d rounds, %0d with a STOPPED record, stop %0.1f to %0.1f ns after the header",
+                       k, binding_region(k), binding_rounds[k], binding_records[k], binding_low[k], binding_high[k]));
+    check_registers(0);
+  endtask
+
   task automatic test_stream_stop();
     if (case_wanted("stop_idle")) begin
       case_begin("stop_idle");
@@ -585,6 +776,13 @@
     if (case_wanted("ring_size_enable")) begin
       case_begin("ring_size_enable");
       case_ring_size_enable();
+      case_end();
+    end
+    // By name only: its sweep needs the design watch, which only the
+    // four-state runs bind in
+    if (case_name == "stop_binding") begin
+      case_begin("stop_binding");
+      case_stop_binding();
       case_end();
     end
   endtask

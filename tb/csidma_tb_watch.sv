@@ -2,8 +2,9 @@
 `timescale 1ns/1ps
 
 // CONS_IDX, FRAMES_DONE and IRQ_STATUS show at the ports only through AXI
-// reads, far too coarse for the order of a status record against them. This
-// module reads them inside the design and never drives anything. Sign-off
+// reads, far too coarse for the order of a status record against them, and
+// the stop sweeps need to know which design cycle they reached. This module
+// reads those values inside the design and never drives anything. Sign-off
 // runs the bench without it, since its bench may not reach inside the design.
 module csidma_tb_watch (
   input logic             core_clk,
@@ -17,7 +18,13 @@ module csidma_tb_watch (
   input logic [16*16-1:0] cons_idx,
   input logic [16*16-1:0] frames_done,
   input logic [19:0]      irq_status,
-  input logic [19:0]      irq_enable
+  input logic [19:0]      irq_enable,
+  input logic [3:0]       ag_state,
+  input logic [3:0]       ag_stream,
+  input logic [2:0]       ag_kind,
+  input logic [15:0]      ag_enable,
+  input logic [15:0]      stream_idle,
+  input logic [16*4-1:0]  ring_size
 );
 
   import csidma_agents::*;
@@ -25,6 +32,7 @@ module csidma_tb_watch (
   always @(negedge core_clk) begin
     board.order_step(reset_applied && core_reset === 1'b0, fab_tx_valid, fab_tx_sop, fab_tx_eop, fab_tx_data,
                      cons_idx, frames_done, irq_status, irq_enable, irq);
+    probe.step(core_reset === 1'b0, ag_state, ag_stream, ag_kind, ag_enable, stream_idle, ring_size);
   end
 
 endmodule
@@ -41,5 +49,11 @@ bind csidma_tb csidma_tb_watch watch (
   .cons_idx      (dut.cnt_cons_idx),
   .frames_done   (dut.cnt_frames_done),
   .irq_status    (dut.irq_status),
-  .irq_enable    (dut.irq_enable)
+  .irq_enable    (dut.irq_enable),
+  .ag_state      (dut.u_addr_gen.state),
+  .ag_stream     (dut.u_addr_gen.req_stream),
+  .ag_kind       (dut.u_addr_gen.req_kind),
+  .ag_enable     (dut.u_addr_gen.cfg_enable),
+  .stream_idle   (dut.stream_idle),
+  .ring_size     (dut.u_csr_regs.cfg_ring_size)
 );
