@@ -737,6 +737,141 @@
     check_registers(0);
   endtask
 
+  // RING_SIZE written close to the end of a stop's drain, then ENABLE. The
+  // STOPPED record of a frame waits for posted credits, which the fabric
+  // returns a swept number of core cycles after a fixed point, and the
+  // RING_SIZE write starts eight cycles after that point. A write lands
+  // only on a control clock edge, so the drain end is what moves by single
+  // cycles. Sizes 1 and 15 alternate, and the three frames of each new run
+  // put descriptor 2's record where the two sizes differ. The probes only
+  // measure which offset each round reached.
+  localparam int DRAIN_FIRST = -3;
+  localparam int DRAIN_LAST = 3;
+
+  int drain_reached [DRAIN_FIRST:DRAIN_LAST][2];
+
+  task automatic ring_size_drain_round(int round, int size, int release_delay, output int offset,
+                                       output int enable_offset);
+    csi_packet packet;
+    expected_line line;
+    realtime unused;
+    bit started;
+    int mark;
+    int entries = 1 << size;
+    longint unsigned slot;
+    int found;
+
+    wait_next_descriptor(0);
+    fabric.settings.hold_posted = 1;
+    void'(send(0, 0, DT_FRAME_START, 500 + round));
+    packet = send(0, 0, DT_RAW8, 1024);
+    wait_packet_sent(packet);
+    line = model.streams[0].open_frame == null ? null : model.streams[0].open_frame.line_by_number(0);
+    if (line == null) begin
+      fail("bench: the frame of the drain round is not open");
+      offset = DRAIN_LAST + 100;
+      return;
+    end
+    wait_line_written(line);
+    wait_ns(100);
+
+    // The stop waits for its record; the new run counts from zero
+    reg_write(stream_register(0, 'h00), 0);
+    reg_write(stream_register(0, 'h14), 0);
+    ring_log2[0] = size;
+    posted[0] = 0;
+    wait_ns(100);
+
+    probe.arm(0);
+    while (write_lock)
+      @(negedge core_clk);
+    write_lock = 1;
+    fork
+      begin
+        drive_point();
+        repeat (8)
+          @(negedge core_clk);
+        axil_write_timed(stream_register(0, 'h10), size, 4'hF, 1, unused);
+        axil_write_timed(stream_register(0, 'h00), 1, 4'hF, 0, unused);
+      end
+      begin
+        drive_point();
+        repeat (release_delay)
+          @(negedge core_clk);
+        fabric.release_posted();
+      end
+    join
+    write_lock = 0;
+    wait_restarted(0, 5000, started);
+    offset = probe.ring_size_change - probe.idle_rise;
+    enable_offset = probe.enable_rise - probe.idle_rise;
+    probe.stream = -1;
+    if (!started)
+      return;
+
+    // Descriptors 0 to 2 of the new run, posted one at a time. Each record
+    // must be at its slot of the new size, in order.
+    mark = fabric.posted_address.size();
+    for (int f = 0; f < 3; f++) begin
+      reg_write(12'h010, 32'h1);
+      ring_frames(0, 1, 64, 600 + 10 * round + f);
+    end
+    expect_stream_register(0, 'h18, 3, "CONS_IDX after three frames of the new run");
+    found = 0;
+    for (int i = mark; i < fabric.posted_address.size() && found < 3; i++) begin
+      slot = status_at[0] + 32 * (found % entries);
+      if (fabric.posted_address[i] >= status_at[0] && fabric.posted_address[i] < status_at[0] + 32 * 32768) begin
+        if (fabric.posted_address[i] != slot)
+          fail($sformatf("RING_SIZE %0d landed %0d cycles from the drain end: record of descriptor %0d at slot %0d, not %0d",
+                         size, offset, found, (fabric.posted_address[i] - status_at[0]) / 32, found % entries));
+        found++;
+      end
+    end
+    if (found != 3)
+      fail($sformatf("RING_SIZE %0d landed %0d cycles from the drain end: %0d of 3 records of the new run",
+                     size, offset, found));
+    note($sformatf("RING_SIZE %0d landed %0d core cycles from the drain end, ENABLE %0d", size, offset, enable_offset));
+    if (offset >= DRAIN_FIRST && offset <= DRAIN_LAST)
+      drain_reached[offset][size == 15]++;
+    frame_length[0] = 4 * 1024;
+    post_descriptors(0, 1);
+  endtask
+
+  task automatic case_ring_size_drain();
+    int offset;
+    int enable_offset;
+    int size;
+    int round = 0;
+
+    case_fresh_start();
+    fabric.settings.ph_allotment = 8;
+    fabric.settings.pd_allotment = 64;
+    power_on_reset();
+    if (!probe.present) begin
+      fail("bench: the drain sweep needs the design watch");
+      return;
+    end
+    reg_write(12'h014, 32'h1);
+    stream_setup(0, 15, 1024, 0, 4 * 1024);
+    post_descriptors(0, 2);
+
+    // Released 10 down to 2 cycles after the fixed point, each delay with
+    // both sizes, so the write lands from 4 cycles before the drain end to
+    // 4 after it
+    for (int delay = 10; delay >= 2; delay--)
+      for (int i = 0; i < 2; i++) begin
+        size = round % 2 ? 15 : 1;
+        ring_size_drain_round(round, size, delay, offset, enable_offset);
+        round++;
+      end
+
+    for (int k = DRAIN_FIRST; k <= DRAIN_LAST; k++)
+      for (int i = 0; i < 2; i++)
+        if (drain_reached[k][i] == 0)
+          fail($sformatf("bench: no RING_SIZE %0d write landed %0d cycles from the drain end", i ? 15 : 1, k));
+    check_registers(0);
+  endtask
+
   task automatic test_stream_stop();
     if (case_wanted("stop_idle")) begin
       case_begin("stop_idle");
@@ -778,8 +913,13 @@
       case_ring_size_enable();
       case_end();
     end
-    // By name only: its sweep needs the design watch, which only the
-    // four-state runs bind in
+    // These two by name only: their sweeps need the design watch, which
+    // only the four-state runs bind in
+    if (case_name == "ring_size_drain") begin
+      case_begin("ring_size_drain");
+      case_ring_size_drain();
+      case_end();
+    end
     if (case_name == "stop_binding") begin
       case_begin("stop_binding");
       case_stop_binding();
