@@ -745,16 +745,16 @@ package csidma_ref;
         return;
       end
       st = streams[s];
-      if (!st.running && st.reads_at_egress > 0) begin
+      if ((!st.running || st.fetch_error) && st.reads_at_egress > 0) begin
         st.reads_at_egress--;
       end else if (st.restart_pending && (address != st.ring_active + 16 * (st.fetch_index % st.ring_entries)
                                           || $realtime - st.stopped_at > READ_AFTER_STOP_NS)) begin
         fail($sformatf("stream %0d reads descriptors at 0x%0h before its stop has drained", s, address));
       end else if (!st.running && $realtime - st.stopped_at > READ_AFTER_STOP_NS) begin
         fail($sformatf("stream %0d reads descriptors %0.1f ns after ENABLE was cleared", s, $realtime - st.stopped_at));
+      end else if (st.fetch_error) begin
+        fail($sformatf("stream %0d reads %0d descriptors from index %0d after a fetch error", s, count, st.fetch_index));
       end
-      if (st.fetch_error)
-        fail($sformatf("stream %0d reads descriptors after a fetch error", s));
       expected_address = st.ring_active + 16 * (st.fetch_index % st.ring_entries);
       if (address != expected_address)
         fail($sformatf("stream %0d reads descriptor at 0x%0h, expected index %0d at 0x%0h", s, address, st.fetch_index,

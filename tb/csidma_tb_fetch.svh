@@ -538,3 +538,188 @@
     void'(send(later / 4, later % 4, DT_RAW8, later_bytes));
     wait_packet_sent(watched_line);
   endtask
+
+  // Until every closed frame has its record, while reads may still be held
+  task automatic wait_records(int timeout_ns = 40000);
+    int waited = 0;
+    while (!model.quiet() && waited < timeout_ns / core_period) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!model.quiet())
+      fail("status records still missing while a read is held");
+  endtask
+
+  task automatic expect_fetch_error(int s, bit value, string when);
+    bit [31:0] data;
+    reg_read(stream_register(s, 'h04), data);
+    board.register_read(stream_register(s, 'h04), data);
+    if (data[2] != value)
+      fail($sformatf("stream %0d STATUS 0x%0h %s: FETCH_ERROR %s", s, data, when, value ? "clear" : "set"));
+  endtask
+
+  // An error completion stops stream 0 while its next descriptor read
+  // waits in egress. The fabric grants one non-posted credit and holds its
+  // return, so the first read of eight posted descriptors leaves and the
+  // second waits; the first is answered with an error status. The waiting
+  // read must still leave once, its completion be taken and its
+  // descriptors dropped, and FETCH_ERROR stay set through doorbells,
+  // register writes, an interrupt clear and the stop, until ENABLE is set
+  // from idle. Streams 4 and 9 send frames throughout. In round 1 the held
+  // read's completion is kept back while ENABLE is cleared and set again,
+  // so the restart waits for it.
+  task automatic error_held_round(int round, int others[2]);
+    int reads_before;
+    int fetched_before;
+    int waited;
+    bit [31:0] data;
+
+    fabric.settings.hold_nph = 1;
+    fabric.settings.hold_streams[0] = 1;
+    fabric.settings.error_stream = 0;
+    reads_before = fabric.read_requests;
+    fetched_before = model.streams[0].fetch_index;
+    post_descriptors(0, 8);
+    waited = 0;
+    while (fabric.read_requests == reads_before && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_ns(300);
+    if (fabric.read_requests != reads_before + 1 || model.streams[0].fetch_index != fetched_before + 4) begin
+      fail($sformatf("bench: %0d reads left with one non-posted credit, %0d descriptors of stream 0",
+                     fabric.read_requests - reads_before, model.streams[0].fetch_index - fetched_before));
+      return;
+    end
+
+    // Posted writes of the other streams pass the waiting read
+    foreach (others[i])
+      send_frame(others[i] / 4, others[i] % 4, 30 * round + i, 2, DT_RAW8, 256);
+    wait_cameras();
+    wait_records();
+
+    // The first read is answered with an error status
+    model.read_waits_at_egress(0);
+    fabric.settings.hold_streams[0] = 0;
+    waited = 0;
+    while (!model.streams[0].fetch_error && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!model.streams[0].fetch_error) begin
+      fail("bench: the error completion of stream 0 was not sent");
+      return;
+    end
+    wait_ns(100);
+    expect_fetch_error(0, 1, "after the error completion");
+    reg_check(12'h018);
+
+    // The credit comes back and the held read leaves, once
+    fetched_before = model.streams[0].fetch_index;
+    reads_before = fabric.read_requests;
+    if (round == 1)
+      fabric.settings.hold_streams[0] = 1;
+    fabric.release_nph();
+    waited = 0;
+    while (fabric.read_requests == reads_before && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_ns(500);
+    if (model.streams[0].reads_at_egress != 0)
+      fail("the read held in egress was not sent after the error completion");
+    if (fabric.read_requests != reads_before + 1)
+      fail($sformatf("%0d reads left after the error completion, not the one held in egress",
+                     fabric.read_requests - reads_before));
+    expect_fetch_error(0, 1, "after the held read left");
+
+    if (round == 0) begin
+      // Its completion is taken, not counted as bad, and its descriptors dropped
+      waited = 0;
+      while (fabric.outstanding() != 0 && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_ns(100);
+      reg_check(12'h018);
+      send_frame(0, 0, 700, 1, DT_RAW8, 256);
+      wait_quiet();
+      expect_fetch_error(0, 1, "after the held read's completion");
+
+      // Nothing else clears FETCH_ERROR or starts a read
+      reads_before = fabric.read_requests;
+      reg_write(stream_register(0, 'h14), 8);
+      expect_fetch_error(0, 1, "after a doorbell");
+      reg_write(stream_register(0, 'h00), 1);
+      expect_fetch_error(0, 1, "after CTRL written with ENABLE still set");
+      reg_write(stream_register(0, 'h00), 3);
+      reg_write(stream_register(0, 'h00), 1);
+      expect_fetch_error(0, 1, "after UNPACK set and cleared");
+      reg_write(stream_register(0, 'h10), 3);
+      reg_write(stream_register(0, 'h08), ring_at[0][31:0]);
+      expect_fetch_error(0, 1, "after RING_SIZE and RING_BASE_LO written");
+      reg_write(12'h010, 32'h000F_FFFF);
+      expect_fetch_error(0, 1, "after IRQ_STATUS cleared");
+      wait_ns(500);
+      if (fabric.read_requests != reads_before)
+        fail($sformatf("stream 0 read descriptors %0d times after its fetch error", fabric.read_requests - reads_before));
+      send_frame(0, 0, 701, 1, DT_RAW8, 256);
+      wait_quiet();
+
+      // Stopped, idle, and FETCH_ERROR still set until the enable from idle
+      stream_stop(0);
+      reg_read(stream_register(0, 'h04), data);
+      board.register_read(stream_register(0, 'h04), data);
+      if (data != 32'h5)
+        fail($sformatf("stream 0 STATUS 0x%0h when stopped after its fetch error, expected IDLE and FETCH_ERROR", data));
+      stream_setup(0, 3, 256, 0, 256);
+      expect_fetch_error(0, 0, "after ENABLE set from idle");
+    end else begin
+      // ENABLE cleared and set again while the held read's completion is out
+      refill_ring(0, 2, 256);
+      stop_and_restart(0, 1);
+      reg_write(stream_register(0, 'h14), 2);
+      reg_read(stream_register(0, 'h04), data);
+      board.register_read(stream_register(0, 'h04), data);
+      if (data != 32'h4)
+        fail($sformatf("stream 0 STATUS 0x%0h while its restart waits, expected FETCH_ERROR alone", data));
+      wait_ns(500);
+      expect_fetch_error(0, 1, "while the restart waits for the held read's completion");
+      fabric.settings.hold_streams[0] = 0;
+      wait_fetched(0, 2);
+      expect_fetch_error(0, 0, "once the restart has started");
+    end
+
+    // The stream runs again, and so do the others
+    if (round == 0)
+      post_descriptors(0, 2);
+    wait_fetched(0, 2);
+    foreach (others[i])
+      post_descriptors(others[i], 2);
+    for (int f = 0; f < 2; f++) begin
+      send_frame(0, 0, 710 + 10 * round + f, 2, DT_RAW8, 256);
+      foreach (others[i])
+        send_frame(others[i] / 4, others[i] % 4, 720 + 10 * round + 2 * f + i, 1, DT_RAW8, 256);
+    end
+    wait_quiet();
+    expect_stream_register(0, 'h18, 2, "CONS_IDX after two frames of the run enabled again");
+    check_registers(0);
+  endtask
+
+  task automatic case_error_held_read();
+    int others[2] = '{4, 9};
+
+    case_fresh_start();
+    fabric.settings.nph_allotment = 1;
+    fabric.settings.split_percent = 0;
+    power_on_reset();
+    stream_setup(0, 3, 256, 0, 256);
+    foreach (others[i]) begin
+      stream_setup(others[i], 3, 256, 0, 256);
+      post_descriptors(others[i], 4);
+    end
+    foreach (others[i])
+      wait_fetched(others[i], 4);
+    for (int round = 0; round < 2; round++)
+      error_held_round(round, others);
+  endtask

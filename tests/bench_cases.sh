@@ -17,15 +17,15 @@ parallel=${BENCH_CASES_JOBS:-4}
 # Release 1.2's stop and restart cases, release 1.3's receive cases, then
 # release 2.0's: egress order against a waiting read, split completions on
 # every tag, ring sizes and the test-mode exit. Last, the cases from the
-# review of 2.0: RING_SIZE at a drain's end and a stop across a frame
-# start's binding.
+# review of 2.0: an error completion with a read held in egress, RING_SIZE
+# at a drain's end and a stop across a frame start's binding.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
 reset_core:reset_drain completions:held_read
 reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backlog_cut reset_rx:rx_drops
 overflow:drops_quiet stream_stop:stop_ecc
 completions:read_credit_wait completions:read_after_posted completions:read_turn_overtake completions:split_tags
 stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_exit
-stream_stop:ring_size_drain stream_stop:stop_binding"
+completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding"
 
 # Only the cases named on the command line, if any
 if [ $# -gt 0 ]; then
