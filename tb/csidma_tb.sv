@@ -232,8 +232,9 @@ module csidma_tb;
   int case_first_error;
   bit case_seen = 0;
 
+  // A case named after its run stands for the whole run
   function automatic bit case_wanted(string name);
-    return case_name == "" || case_name == name;
+    return case_name == "" || case_name == name || case_name == test_name;
   endfunction
 
   function automatic void case_begin(string name);
@@ -258,8 +259,11 @@ module csidma_tb;
   endfunction
 
   function automatic void finish_run();
-    board.report_record_order(1, !case_seen);
+    board.report_record_order(1, !case_seen || case_name == test_name);
     case_end();
+    if (case_name == test_name)
+      $display("CASE %s %s", test_name, error_count == 0 ? "PASS" : $sformatf("FAIL %0d errors, first: %s",
+               error_count, error_messages.size() != 0 ? error_messages[0] : "none kept"));
     $display("RESULT %s seed %0d: %0d writes, %0d status records, %0d reads, %0d register reads, %0d errors", test_name,
              seed, fabric.writes, board.status_writes, fabric.read_requests, board.register_reads, error_count);
     if (error_count == 0)
@@ -292,7 +296,7 @@ module csidma_tb;
       "stream_stop": test_stream_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (case_name != "" && !case_seen)
+    if (case_name != "" && case_name != test_name && !case_seen)
       fail($sformatf("run %s has no case %s", test_name, case_name));
     board.final_check();
     finish_run();

@@ -18,14 +18,19 @@ parallel=${BENCH_CASES_JOBS:-4}
 # release 2.0's: egress order against a waiting read, split completions on
 # every tag, ring sizes and the test-mode exit. Last, the cases from the
 # review of 2.0: an error completion with a read held in egress, RING_SIZE
-# at a drain's end and a stop across a frame start's binding.
+# at a drain's end and a stop across a frame start's binding. The twelve
+# runs of the sign-off bench follow whole, each as a case named after its
+# run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
 reset_core:reset_drain completions:held_read
 reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backlog_cut reset_rx:rx_drops
 overflow:drops_quiet stream_stop:stop_ecc
 completions:read_credit_wait completions:read_after_posted completions:read_turn_overtake completions:split_tags
 stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_exit
-completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding"
+completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding
+workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
+reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
+stream_stop:stream_stop"
 
 # Only the cases named on the command line, if any
 if [ $# -gt 0 ]; then
