@@ -304,6 +304,18 @@
     model.rx_reset();
   endtask
 
+  // A reset that is not timed from rx_clk waits until it is 0.1 ns clear of
+  // both edges, because the rx_clk phase follows the seed and a time taken
+  // from core_clk can fall 0.03 ns after an edge. Resets timed 0.2 ns from
+  // an edge, as in rx_reset_at_word, are not moved.
+  task automatic rx_reset_clear_of_edges();
+    realtime phase = $realtime - rx_edge_time;
+    if (phase < 0.1 || phase > rx_period / 2.0 - 0.1) begin
+      @(rx_clk);
+      #(0.2);
+    end
+  endtask
+
   // Cameras start their next packet, after its idle cycle, so that its
   // header is taken at the eighth rx_clk edge after release
   task automatic cameras_resume_after_rx_reset();

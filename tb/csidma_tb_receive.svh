@@ -13,6 +13,7 @@
   endtask
 
   task automatic rx_reset_pulse(realtime low_ns);
+    rx_reset_clear_of_edges();
     rx_reset_begin();
     #(low_ns);
     rx_rst_n = 1;
