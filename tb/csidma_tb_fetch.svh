@@ -452,7 +452,9 @@
     stream_setup(pointer, 3, 512, 0, 512 * 1024);
     stream_setup(reader, 3, 256, 0, 256);
     post_descriptors(watched, 1);
-    post_descriptors(later, 1);
+    // The later stream's buffer starts on a page, so that none of its short
+    // lines is split at 4 KB and its chunk costs the 9 cycles allowed below
+    post_descriptors(later, 1, 0, allocate(512 * 1024, 0));
     post_descriptors(pointer, 1);
     wait_next_descriptor(watched);
     wait_next_descriptor(later);
