@@ -284,10 +284,11 @@ frozen-1-3: $(LAYOUT_DIR)/final.gds
 	  --out $(FROZEN_DIR)/signoff | tee $(FROZEN_DIR)/signoff.log
 	git worktree remove --force $(FROZEN_DIR)/tree
 
-# The bench's named cases, each run alone
+# The bench's named cases, each run alone at each seed
+CASE_SEEDS ?= 1 2 3
 .PHONY: cases
 cases:
-	BENCH_CASES_WORK=$(BUILD)/cases bash tests/bench_cases.sh rtl tb
+	BENCH_CASES_WORK=$(BUILD)/cases BENCH_CASES_SEEDS="$(CASE_SEEDS)" bash tests/bench_cases.sh rtl tb
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb

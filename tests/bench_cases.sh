@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Named cases of the top-level testbench, each run alone, four at a time
+# Named cases of the top-level testbench, each run alone at each seed, four at a time
 #   tests/bench_cases.sh RTL_DIR TB_DIR [CASE...]
 set -u
 cd "$(dirname "$0")/.."
@@ -12,6 +12,10 @@ shift 2
 [ -f "$tb/csidma_tb.sv" ] || { echo "bench_cases: no testbench in $2"; exit 2; }
 work=${BENCH_CASES_WORK:-build/bench_cases}
 parallel=${BENCH_CASES_JOBS:-4}
+seeds=${BENCH_CASES_SEEDS:-1 2 3}
+for seed in $seeds; do
+  [[ $seed =~ ^[1-9][0-9]*$ ]] || { echo "bench_cases: seed $seed is not a positive number"; exit 2; }
+done
 . tools/bench_sim.sh
 
 # Release 1.2's stop and restart cases, release 1.3's receive cases, then
@@ -61,41 +65,56 @@ tclsh scripts/kit_cells.tcl "$work/kit_cells.v" $cells > "$work/cells.log" 2>&1 
   done
 } > "$work/files.f"
 
+# The simulator's own seed follows the testbench's
 run_case() {
   local test=$1
   local name=$2
+  local seed=$3
   local start=$(date +%s)
-  bench_sim "$work/files.f" "+test=$test" "+case=$name" > "$work/$name.log" 2>&1
-  echo "$? $(( $(date +%s) - start ))" > "$work/$name.status"
+  BENCH_SIM_SEED=$seed bench_sim "$work/files.f" "+test=$test" "+case=$name" "+seed=$seed" \
+    > "$work/$name.seed$seed.log" 2>&1
+  echo "$? $(( $(date +%s) - start ))" > "$work/$name.seed$seed.status"
 }
 
 for entry in $cases; do
-  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
-    wait -n
+  for seed in $seeds; do
+    while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+      wait -n
+    done
+    run_case "${entry%%:*}" "${entry#*:}" "$seed" &
   done
-  run_case "${entry%%:*}" "${entry#*:}" &
 done
 wait
 
+# A run passes on its case's PASS line, exit 0 and BENCH PASS last. One
+# that ends without the bench's own verdict (build error, missing
+# simulator, crash) says so, so that no check counts it as caught.
 failed=0
 total=0
 for entry in $cases; do
   name=${entry#*:}
-  log=$work/$name.log
-  total=$((total + 1))
-  read -r status seconds < "$work/$name.status"
-  verdict=$(grep "^CASE $name \(PASS\|FAIL\)" "$log" | tail -1)
-  if [ "$status" -eq 0 ] && [ "${verdict#CASE $name }" = PASS ] && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
-    echo "CASE $name PASS (${seconds} s)"
-  else
-    failed=$((failed + 1))
-    reason=${verdict#CASE $name FAIL }
-    if [ -z "$verdict" ] || [ "$reason" = PASS ]; then
-      reason=$(grep -m1 '^ERROR' "$log" || echo "exit $status, see $log")
+  for seed in $seeds; do
+    log=$work/$name.seed$seed.log
+    total=$((total + 1))
+    status=""
+    seconds=""
+    read -r status seconds 2> /dev/null < "$work/$name.seed$seed.status"
+    verdict=$(grep "^CASE $name \(PASS\|FAIL\)" "$log" 2> /dev/null | tail -1)
+    if [ "$status" = 0 ] && [ "${verdict#CASE $name }" = PASS ] && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
+      echo "CASE $name seed $seed PASS (${seconds} s)"
+    else
+      failed=$((failed + 1))
+      reason=${verdict#CASE $name FAIL }
+      if ! grep -q '^BENCH \(PASS\|FAIL\)$' "$log" 2> /dev/null; then
+        reason="no verdict, exit ${status:-unknown}, see $log"
+      elif [ -z "$verdict" ] || [ "$reason" = PASS ]; then
+        reason=$(grep -m1 '^ERROR' "$log" || echo "exit $status, see $log")
+      fi
+      echo "CASE $name seed $seed FAIL $reason"
     fi
-    echo "CASE $name FAIL $reason"
-  fi
+  done
 done
 
-echo "bench_cases: $((total - failed)) of $total cases passed (logs in $work)"
+echo "bench_cases: $((total - failed)) of $total runs passed, $(echo $cases | wc -w) cases at seeds $(echo $seeds)" \
+  "(logs in $work)"
 [ $failed -eq 0 ]

@@ -126,40 +126,55 @@ else
   echo "FAIL decap/report see $log" >> "$results"
 fi
 
-# The bench's named cases, each alone, on the RTL, and on release 1.3's RTL
-# (the RTL of commit 649ef62), where the cases of faults fixed in 2.0 must fail
+# The bench's named cases, each alone at each seed, on the RTL, and on
+# release 1.3's RTL (the RTL of commit 649ef62), where the cases of faults
+# fixed in 2.0 must fail at every seed and every other case must pass
+case_seeds="1 2 3"
 log=$out/cases.log
-if timeout 3600 make --no-print-directory BUILD="$BUILD" cases > "$log" 2>&1; then
+if timeout 3600 make --no-print-directory BUILD="$BUILD" CASE_SEEDS="$case_seeds" cases > "$log" 2>&1; then
   echo "PASS cases/all $(grep -h '^bench_cases:' "$log")" >> "$results"
 else
-  echo "FAIL cases/all see $log" >> "$results"
+  echo "FAIL cases/all $(grep -h '^bench_cases:' "$log" || echo 'no summary'), see $log" >> "$results"
 fi
 failing_on_1_3="read_after_posted read_credit_wait read_turn_overtake ring_size_enable ring_size_restart"
+expected=$(echo $failing_on_1_3 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_1_3.log
+: > "$log"
 rm -rf "$out/rtl_1_3" && mkdir -p "$out/rtl_1_3"
 if git archive 649ef62 rtl | tar -x -C "$out/rtl_1_3"; then
-  BENCH_CASES_WORK=$BUILD/cases_1_3 timeout 3600 bash tests/bench_cases.sh "$out/rtl_1_3/rtl" tb > "$log" 2>&1
+  BENCH_CASES_WORK=$BUILD/cases_1_3 BENCH_CASES_SEEDS="$case_seeds" timeout 3600 \
+    bash tests/bench_cases.sh "$out/rtl_1_3/rtl" tb > "$log" 2>&1
 fi
-caught=$(grep -E '^CASE [a-z_0-9]+ FAIL' "$log" | awk '{ print $2 }' | sort | tr '\n' ' ')
-if [ "$caught" = "$(echo $failing_on_1_3 | tr ' ' '\n' | sort | tr '\n' ' ')" ]; then
-  echo "PASS cases/on_1_3 fail on release 1.3: $caught" >> "$results"
+wrong=""
+for seed in $case_seeds; do
+  caught=$(grep -E "^CASE [a-z_0-9]+ seed $seed FAIL" "$log" | grep -v ' FAIL no verdict' | awk '{ print $2 }' \
+    | sort | paste -sd ' ')
+  unjudged=$(grep -cE "^CASE [a-z_0-9]+ seed $seed FAIL no verdict" "$log")
+  if [ "$caught" != "$expected" ] || [ "$unjudged" -gt 0 ]; then
+    wrong="$wrong seed $seed: ${caught:-none} ($unjudged without a verdict);"
+  fi
+done
+if [ -z "$wrong" ]; then
+  echo "PASS cases/on_1_3 fail on release 1.3 at seeds $case_seeds: $expected" >> "$results"
 else
-  echo "FAIL cases/on_1_3 failing on release 1.3: ${caught:-none}, expected $failing_on_1_3" >> "$results"
+  echo "FAIL cases/on_1_3 failing on release 1.3 at${wrong%;}, expected $failing_on_1_3 at every seed" >> "$results"
 fi
 
 # The completions run must catch a table entry of tag 27 written without its
-# valid, a mutant that release 1.3's draw left alive
+# valid, a mutant that release 1.3's draw left alive, at every seed
 log=$out/mutant_tag27.log
+seed_count=$(echo $case_seeds | wc -w)
 rm -rf "$out/mutant_tag27" && mkdir -p "$out/mutant_tag27" && cp -r rtl "$out/mutant_tag27/"
 if (cd "$out/mutant_tag27" && patch -p1 --quiet < "$OLDPWD/tests/cases/bench_mutants/desc_completion_tag27.patch") \
      >> "$log" 2>&1; then
-  BENCH_CASES_WORK=$out/mutant_tag27/work timeout 1800 bash tests/bench_cases.sh \
+  BENCH_CASES_WORK=$out/mutant_tag27/work BENCH_CASES_SEEDS="$case_seeds" timeout 1800 bash tests/bench_cases.sh \
     "$out/mutant_tag27/rtl" tb split_tags >> "$log" 2>&1
   status=$?
-  if [ $status -eq 1 ] && grep -q '^CASE split_tags FAIL' "$log"; then
-    echo "PASS bench/mutant_tag27 killed: $(grep -m1 '^CASE split_tags FAIL' "$log" | cut -c1-120)" >> "$results"
+  killed=$(grep '^CASE split_tags seed [0-9]* FAIL' "$log" | grep -vc ' FAIL no verdict')
+  if [ $status -eq 1 ] && [ "$killed" -eq "$seed_count" ]; then
+    echo "PASS bench/mutant_tag27 killed at seeds $case_seeds: $(grep -m1 '^CASE split_tags seed [0-9]* FAIL' "$log" | cut -c1-120)" >> "$results"
   else
-    echo "FAIL bench/mutant_tag27 not killed (exit $status), see $log" >> "$results"
+    echo "FAIL bench/mutant_tag27 killed at $killed of $seed_count seeds (exit $status), see $log" >> "$results"
   fi
 else
   echo "FAIL bench/mutant_tag27 patch does not apply, see $log" >> "$results"
