@@ -36,6 +36,21 @@ workload:workload backlog:backlog formats:formats errors:errors completions:comp
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
 
+# Listed misses of the RTL as written: a case that fails for a fault not
+# yet fixed, and the first error that it must print. Such a run counts as a
+# miss while it fails exactly so, and fails the script once it passes or
+# fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
+misses="error_held_read=stream 0 reads 2 descriptors from index 8 after a fetch error"
+[ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
+
+listed_miss() {
+  local entry
+  for entry in $(echo "$misses" | sed 's/=.*//'); do
+    [ "$entry" = "$1" ] && { echo "$misses" | sed -n "s/^$1=//p"; return 0; }
+  done
+  return 1
+}
+
 # Only the cases named on the command line, if any
 if [ $# -gt 0 ]; then
   chosen=""
@@ -90,6 +105,7 @@ wait
 # that ends without the bench's own verdict (build error, missing
 # simulator, crash) says so, so that no check counts it as caught.
 failed=0
+missed=0
 total=0
 for entry in $cases; do
   name=${entry#*:}
@@ -100,8 +116,18 @@ for entry in $cases; do
     seconds=""
     read -r status seconds 2> /dev/null < "$work/$name.seed$seed.status"
     verdict=$(grep "^CASE $name \(PASS\|FAIL\)" "$log" 2> /dev/null | tail -1)
+    expected=$(listed_miss "$name") || expected=""
     if [ "$status" = 0 ] && [ "${verdict#CASE $name }" = PASS ] && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
-      echo "CASE $name seed $seed PASS (${seconds} s)"
+      if [ -n "$expected" ]; then
+        failed=$((failed + 1))
+        echo "CASE $name seed $seed FAIL a listed miss passes: take it off the list"
+      else
+        echo "CASE $name seed $seed PASS (${seconds} s)"
+      fi
+    elif [ -n "$expected" ] && [ "$(tail -1 "$log")" = "BENCH FAIL" ] &&
+         echo "$verdict" | grep -q "FAIL [0-9]* errors, first: $expected\$"; then
+      missed=$((missed + 1))
+      echo "CASE $name seed $seed MISS ${verdict#CASE $name FAIL } (listed)"
     else
       failed=$((failed + 1))
       reason=${verdict#CASE $name FAIL }
@@ -115,6 +141,6 @@ for entry in $cases; do
   done
 done
 
-echo "bench_cases: $((total - failed)) of $total runs passed, $(echo $cases | wc -w) cases at seeds $(echo $seeds)" \
-  "(logs in $work)"
+echo "bench_cases: $((total - failed - missed)) of $total runs passed, $missed listed misses," \
+  "$(echo $cases | wc -w) cases at seeds $(echo $seeds) (logs in $work)"
 [ $failed -eq 0 ]

@@ -136,18 +136,21 @@ if timeout 3600 make --no-print-directory BUILD="$BUILD" CASE_SEEDS="$case_seeds
 else
   echo "FAIL cases/all $(grep -h '^bench_cases:' "$log" || echo 'no summary'), see $log" >> "$results"
 fi
-failing_on_1_3="read_after_posted read_credit_wait read_turn_overtake ring_size_enable ring_size_restart"
+# The runs completions and stream_stop hold the cases of R21 and R22, and
+# error_held_read is held up behind the read there as well
+failing_on_1_3="completions error_held_read read_after_posted read_credit_wait read_turn_overtake
+ring_size_enable ring_size_restart stream_stop"
 expected=$(echo $failing_on_1_3 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_1_3.log
 : > "$log"
 rm -rf "$out/rtl_1_3" && mkdir -p "$out/rtl_1_3"
 if git archive 649ef62 rtl | tar -x -C "$out/rtl_1_3"; then
-  BENCH_CASES_WORK=$BUILD/cases_1_3 BENCH_CASES_SEEDS="$case_seeds" timeout 3600 \
+  BENCH_CASES_MISSES=none BENCH_CASES_WORK=$BUILD/cases_1_3 BENCH_CASES_SEEDS="$case_seeds" timeout 3600 \
     bash tests/bench_cases.sh "$out/rtl_1_3/rtl" tb > "$log" 2>&1
 fi
 wrong=""
 for seed in $case_seeds; do
-  caught=$(grep -E "^CASE [a-z_0-9]+ seed $seed FAIL" "$log" | grep -v ' FAIL no verdict' | awk '{ print $2 }' \
+  caught=$(grep -E "^CASE [a-z_0-9]+ seed $seed (FAIL|MISS)" "$log" | grep -v ' FAIL no verdict' | awk '{ print $2 }' \
     | sort | paste -sd ' ')
   unjudged=$(grep -cE "^CASE [a-z_0-9]+ seed $seed FAIL no verdict" "$log")
   if [ "$caught" != "$expected" ] || [ "$unjudged" -gt 0 ]; then
@@ -157,28 +160,39 @@ done
 if [ -z "$wrong" ]; then
   echo "PASS cases/on_1_3 fail on release 1.3 at seeds $case_seeds: $expected" >> "$results"
 else
-  echo "FAIL cases/on_1_3 failing on release 1.3 at${wrong%;}, expected $failing_on_1_3 at every seed" >> "$results"
+  echo "FAIL cases/on_1_3 failing on release 1.3 at${wrong%;}, expected $expected at every seed" >> "$results"
 fi
 
-# The completions run must catch a table entry of tag 27 written without its
-# valid, a mutant that release 1.3's draw left alive, at every seed
-log=$out/mutant_tag27.log
+# Bench mutants: each patch under tests/cases/bench_mutants breaks a copy of
+# the RTL, and the case of its "case:" line must fail at every seed with the
+# text of its "expect:" line. The list of misses is for the RTL as written,
+# so it is taken off here.
 seed_count=$(echo $case_seeds | wc -w)
-rm -rf "$out/mutant_tag27" && mkdir -p "$out/mutant_tag27" && cp -r rtl "$out/mutant_tag27/"
-if (cd "$out/mutant_tag27" && patch -p1 --quiet < "$OLDPWD/tests/cases/bench_mutants/desc_completion_tag27.patch") \
-     >> "$log" 2>&1; then
-  BENCH_CASES_WORK=$out/mutant_tag27/work BENCH_CASES_SEEDS="$case_seeds" timeout 1800 bash tests/bench_cases.sh \
-    "$out/mutant_tag27/rtl" tb split_tags >> "$log" 2>&1
-  status=$?
-  killed=$(grep '^CASE split_tags seed [0-9]* FAIL' "$log" | grep -vc ' FAIL no verdict')
-  if [ $status -eq 1 ] && [ "$killed" -eq "$seed_count" ]; then
-    echo "PASS bench/mutant_tag27 killed at seeds $case_seeds: $(grep -m1 '^CASE split_tags seed [0-9]* FAIL' "$log" | cut -c1-120)" >> "$results"
-  else
-    echo "FAIL bench/mutant_tag27 killed at $killed of $seed_count seeds (exit $status), see $log" >> "$results"
+for patch in tests/cases/bench_mutants/*.patch; do
+  name=$(basename "$patch" .patch)
+  target=$(sed -n 's/^case: //p' "$patch" | head -1)
+  text=$(sed -n 's/^expect: //p' "$patch" | head -1)
+  copy=$out/bench_mutants/$name
+  log=$copy.log
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r rtl "$copy/"
+  if [ -z "$target" ] || [ -z "$text" ]; then
+    echo "FAIL bench/mutant/$name has no case: or expect: line" >> "$results"
+    continue
   fi
-else
-  echo "FAIL bench/mutant_tag27 patch does not apply, see $log" >> "$results"
-fi
+  if ! (cd "$copy" && patch -p1 --quiet < "$OLDPWD/$patch") > "$log" 2>&1; then
+    echo "FAIL bench/mutant/$name patch does not apply, see $log" >> "$results"
+    continue
+  fi
+  BENCH_CASES_MISSES=none BENCH_CASES_WORK=$copy/work BENCH_CASES_SEEDS="$case_seeds" timeout 1800 \
+    bash tests/bench_cases.sh "$copy/rtl" tb "$target" >> "$log" 2>&1
+  status=$?
+  killed=$(grep "^CASE $target seed [0-9]* FAIL" "$log" | grep -F -c -- "$text")
+  if [ $status -eq 1 ] && [ "$killed" -eq "$seed_count" ]; then
+    echo "PASS bench/mutant/$name killed at seeds $case_seeds: $(grep -m1 "^CASE $target seed [0-9]* FAIL" "$log" | cut -c1-120)" >> "$results"
+  else
+    echo "FAIL bench/mutant/$name killed at $killed of $seed_count seeds (exit $status), see $log" >> "$results"
+  fi
+done
 
 # Chip-level timing of the hand-off models under the integration notes
 for corner in ss ff; do
