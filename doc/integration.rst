@@ -153,6 +153,17 @@ rises. Completions of one tag come in address order, and those of different
 tags in any order, as the interface specification states (section Packet
 fabric).
 
+A frame's status record leaves ``fab_tx`` one core cycle before ``CONS_IDX``,
+``FRAMES_DONE`` and ``IRQ_STATUS`` report the frame, its last beat in the
+cycle in which they do, and ``irq`` rises two to four core cycles after the
+record's header (interface specification, Frame status record). The
+register reads and ``irq`` reach the processor without passing through the
+fabric, so the chip must deliver the block's posted writes to memory ahead
+of the interrupt and of any AXI4-Lite read data returned after them, as
+PCIe orders a read completion behind earlier posted writes. Where the chip
+cannot, its driver must check the record's own bits 255:144 as the
+interface specification describes.
+
 A request starts only when all its credits are present, so the allotment must
 be at least 16 posted-data credits (one 256-byte chunk), one posted-header and
 one non-posted-header credit, or a full chunk or a read never starts. To carry

@@ -306,6 +306,21 @@ After the last chunk of a frame has left on egress, the block writes a
 ``CONS_IDX``, counts ``FRAMES_DONE``, and sets the stream's bit in
 ``IRQ_STATUS``.
 
+The record is a header and one data beat, sent back to back because egress
+starts a write only with all its credits in hand. The header leaves on
+``fab_tx`` one core cycle before ``CONS_IDX``, ``FRAMES_DONE`` and the
+``IRQ_STATUS`` bit change, and the data beat, which is the record's last,
+leaves in the cycle in which they change. ``irq`` rises at a later
+``ctl_clk`` edge, two to four core cycles after the header. Register reads
+and ``irq`` do not pass through the packet fabric, so a driver that sees
+the new ``CONS_IDX`` or the interrupt may still find the old contents in the
+slot if the chip's memory path is slower than its register path. The chip
+must either order the block's posted writes ahead of the interrupt and of
+later register read data (integration notes, Packet fabric), or the driver
+must check the record itself. Bits 255:144 of every record are zero, so a
+driver that writes a nonzero value there before it posts the descriptor
+knows that the record has landed once those bits read zero.
+
 .. list-table:: Status record (32 bytes, little endian)
    :header-rows: 1
 
@@ -656,6 +671,8 @@ Where requests meet
      - The waiting read is still sent, once. Its completion is taken as for any outstanding read and its descriptors are dropped. The stream issues no further read until it is enabled again from idle, and keeps ``FETCH_ERROR``.
    * - A completion arrives for the tag of a descriptor read that egress still holds, for lack of a non-posted credit or while it waits for its turn
      - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the cycle in which egress takes the read is taken as the read's data, and one that arrives in any later cycle before the read leaves is dropped.
+   * - ``ENABLE`` is cleared while a frame start waits for its descriptor, from the cycle in which the address generator reads the frame start until the descriptor reaches it (3 core cycles; on an idle port, a stop taken about 13 to 16 ns after the frame start's header)
+     - The frame is given up. It gets no status record and is not counted in ``FRAMES_DROPPED``, its lines are dropped and counted in ``LINES_DROPPED``, and its frame end is ignored. The descriptor that it had taken is forgotten with the stop, as every fetched descriptor is, so ``CONS_IDX`` does not count it, and the next enable from idle starts at descriptor 0 of the new ring. A stop that lands earlier finds the frame start with the stream disabled, with the same outcome, and one that lands later closes the frame with ``STOPPED``.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
      - The close waits for a slot for its status record, and the packer input of every port that shares the buffer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of the running ports (``OVERFLOW``, ``PORTp_OVERFLOWS``).
 
