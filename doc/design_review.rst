@@ -352,11 +352,56 @@ not state.
      - holds
      - ``ring_size_restart`` and ``ring_size_enable`` on seeds 1 to 16, a variant with sizes 15, 1, 15, and a probe with the STOPPED record held 10 to 400 cycles. Every stream's sampled size reads 1 after reset in the four-state simulation
    * - R22: ring size 15 wrapping past 32,768 descriptors; a ``RING_SIZE`` write within a few cycles of a drain's end
-     - not run
-     - too long to simulate, checked by reading the mask; the bench's model is not cycle-exact there
+     - not run for release 2.0, holds since
+     - At release, too long to simulate and checked by reading the mask. Run after it: the descriptor engine's unit case ``ring15`` (70,000 descriptors, the ring wrapped twice and the indices once) and the ``stream_stop`` case ``ring_size_drain`` (``RING_SIZE`` from 4 cycles before a drain's end to 4 after it, sizes 1 and 15) pass
 
-The reader also noted three weaknesses of the testbench that remain: the
-named cases run at the testbench's seed 1 whatever the simulator's seed,
-``reset_rx`` at ``+seed=2`` stops on the bench's own check of a reset edge
-0.03 ns from an ``rx_clk`` edge, and no unit testbench drives descriptor
-reads without a credit or the engine's ring order output.
+The reader also noted three weaknesses of the testbench, which release 2.0
+kept: the named cases ran at the testbench's seed 1 whatever the
+simulator's seed, ``reset_rx`` at ``+seed=2`` stopped on the bench's own
+check of a reset edge 0.03 ns from an ``rx_clk`` edge, and no unit
+testbench drove descriptor reads without a credit or the engine's ring
+order output. Since then the cases run at seeds 1, 2 and 3, the
+testbench's reset driver keeps its own rule at every seed (it placed a
+reset on a whole nanosecond, 0.03 ns after an ``rx_clk`` edge at even
+seeds), and the unit case ``read_no_credit`` covers the third.
+
+Review of release 2.0's RTL
+---------------------------
+
+A further reading of release 2.0 took the descriptor engine, the status
+slots, egress reads and the registers, with the earlier findings to hand,
+and found no serious fault. R26 was shown by a probe in a scratch copy of
+the descriptor engine's unit testbench, and R27 and R28 by reading. The
+cases written for them found R29. Release 2.0 stays the released design,
+so none of these has an RTL fix. Each case below names what it printed on
+release 2.0 (run record Verification of release 2.0, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R26
+     - The descriptor engine's unit testbench left ``rdreq_waiting`` and ``rdreq_waiting_tag`` open. In four states the stray compare is unknown and the committed ``error`` case fails ("FETCH_ERROR not set", "stream 11 not idle after 50 cycles"), as does every other case. The two-state simulator read the open inputs as 0, so the held tag's compare was never exercised at unit level. Every unit testbench ran in two states only.
+     - minor
+     - The unit testbenches run in four states. The engine's egress model drives both ports as egress does, and every unit testbench fails on an unknown output after reset. The buffer's testbench had left ``stream_ecc`` open in the same way and now drives it.
+     - descriptor engine cases ``error`` (failing in four states before the testbench fix), ``held_tag_stray``, ``read_no_credit`` (ring order checked in every cycle) and ``ring15``; each with a broken copy of the RTL that must fail
+   * - R27
+     - By reading: ``CTRL``\ =0 lands while a frame start waits for its descriptor (the address generator's start, take and first descriptor-wait cycles). The frame gets no ``STOPPED`` record, because it was never open, and no ``FRAMES_DROPPED`` count, and its taken descriptor is forgotten with the stop. No driver count or ring slot goes wrong, but the interface specification was silent.
+     - minor
+     - The interface specification (Where requests meet) states the outcome, and the testbench's model predicts it. The case found the start cycle to belong to the window as well.
+     - ``stream_stop`` case ``stop_binding``, the stop swept over 11 core cycles across the binding
+   * - R28
+     - By reading: ``FRAMES_DONE``, ``CONS_IDX`` and ``IRQ_STATUS`` move when egress reads the status record's beat, before the write has left ``fab_tx``. Nothing stated the bound, or how a driver that reads ``CONS_IDX`` or takes ``irq`` knows that the record has reached memory.
+     - minor
+     - Measured: the header leaves one core cycle before the registers move and the last beat in the cycle they move, with ``irq`` two to four cycles after the header. The interface specification states the bound and a check of the record that a driver can make, and the integration notes give the chip the duty to order posted writes ahead of the interrupt and register reads.
+     - the testbench's record-order check on every status record of every named case and of the twelve runs, run whole by the case script
+   * - R29
+     - Found by ``error_held_read``: an error completion stops stream 0 while its next read (descriptors 6 and 7) waits in egress for a non-posted credit and a further read (descriptors 8 and 9) waits in the descriptor engine's request register. Both reads leave after the error, while the interface specification says that the held read is sent once and no further read follows. Their descriptors are dropped and ``FETCH_ERROR`` holds, so nothing is written with them, and the stream runs normally after an enable from idle.
+     - minor
+     - None in release 2.0. A later RTL revision must withdraw the request register's read when the error stops the stream. The reading of 2.0 had traced only the read in egress.
+     - ``completions`` case ``error_held_read``, a listed miss at every seed ("stream 0 reads 2 descriptors from index 8 after a fetch error")
