@@ -134,11 +134,18 @@
   endtask
 
   // A fabric that returns a non-posted credit only once no posted write is
-  // owed, with one credit in all. Six streams on four ports post their
-  // descriptors as the rings free, so reads keep meeting chunks and status
-  // records at egress. If a read held for its credit blocks the posted
-  // writes, neither side moves again.
+  // owed, with one credit in all. If a read held for its credit blocks the
+  // posted writes, neither side moves again. A sweep first brings a read to
+  // egress while posted writes are owed and the credit is away, from about
+  // 15 cycles before a chunk becomes ready to about 13 after it, so that
+  // the meeting does not hang on the seed's timing. Then six streams on four ports post
+  // their descriptors as the rings free, so reads keep meeting chunks and
+  // status records at egress at random.
   task automatic case_read_after_posted();
+    int delays[13] = '{-12, -6, -3, 0, 2, 3, 4, 5, 6, 8, 10, 12, 16};
+    int writer = 2;
+    int first_reader = 6;
+    int second_reader = 10;
     int streams[6] = '{0, 1, 4, 5, 8, 12};
     int frames = 4;
     int idle_limit = 20000;
@@ -148,6 +155,20 @@
     fabric.settings.nph_allotment = 1;
     fabric.settings.nph_after_posted = 1;
     power_on_reset();
+
+    // Sweep on streams that the random part leaves alone
+    stream_setup(writer, 3, 256, 0, 2 * 256);
+    stream_setup(first_reader, 3, 256, 0, 256);
+    stream_setup(second_reader, 3, 256, 0, 256);
+    foreach (delays[k]) begin
+      posted_meet(writer, first_reader, second_reader, delays[k], 40 + k, idle_limit);
+      if (error_count > case_first_error)
+        return;
+    end
+    note($sformatf("the reads of stream %0d waited for posted writes with doorbells %0d to %0d cycles after the line",
+                   second_reader, delays[0], delays[$size(delays) - 1]));
+
+    // Random part
     foreach (streams[i])
       stream_setup(streams[i], 1, 256, 0, 2 * 256);
     traffic_generation++;
@@ -168,9 +189,7 @@
       foreach (cameras[p])
         if (!cameras[p].idle())
           done = 0;
-      if (!done && model.posted_due() && fabric.cycle - fabric.last_beat > idle_limit) begin
-        fail($sformatf("egress sent nothing for %0d cycles with posted writes owed and %0d non-posted credit held back",
-                       idle_limit, fabric.nph_held));
+      if (!done && posted_stuck(idle_limit)) begin
         traffic_generation++;
         break;
       end
@@ -182,6 +201,86 @@
         fail("bench: no non-posted credit waited for posted writes");
       check_registers(0);
     end
+  endtask
+
+  // Egress has been idle for the limit with posted writes owed, so the
+  // fabric and a held read wait for each other
+  function automatic bit posted_stuck(int idle_limit);
+    if (!model.posted_due() || fabric.cycle - fabric.last_beat <= idle_limit)
+      return 0;
+    fail($sformatf("egress sent nothing for %0d cycles with posted writes owed and %0d non-posted credit held back",
+                   idle_limit, fabric.nph_held));
+    return 1;
+  endfunction
+
+  // The writer sends a frame of two 256-byte lines and its frame end back
+  // to back, so that posted writes are owed from the first line's header
+  // until the status record has left. The first reader's read leaves after
+  // that header and takes the only credit, which the fabric then keeps
+  // until the record is written. The second reader's doorbell is written
+  // the given number of core cycles after the first line's last word
+  // (before it, if negative). Its read reaches egress about three cycles
+  // before the first chunk is ready at a delay of 0. The readers then use
+  // their descriptors in frames of their own.
+  task automatic posted_meet(int writer, int first_reader, int second_reader, int delay, int number,
+                             int idle_limit);
+    csi_packet line;
+    realtime doorbell_at;
+    int reads_before;
+    int deferred_before;
+    int cycles = 0;
+    bit waited = 0;
+
+    post_descriptors(writer, 1);
+    wait_next_descriptor(writer);
+    wait_quiet();
+
+    void'(send(writer / 4, writer % 4, DT_FRAME_START, number, 0));
+    line = send(writer / 4, writer % 4, DT_RAW8, 256, 0);
+    void'(send(writer / 4, writer % 4, DT_RAW8, 256, 0));
+    void'(send(writer / 4, writer % 4, DT_FRAME_END, number, 0));
+    wait_packet_started(line);
+
+    reads_before = fabric.read_requests;
+    post_descriptors(first_reader, 1);
+    wait_read(reads_before, first_reader);
+    if (fabric.nph_held == 0) begin
+      fail($sformatf("bench: stream %0d's read left after the posted writes of stream %0d drained", first_reader,
+                     writer));
+      return;
+    end
+
+    doorbell_at = line.started_at + (line.burst_words - 1) * rx_period + delay * core_period;
+    while ($realtime < doorbell_at)
+      @(negedge core_clk);
+    reads_before = fabric.read_requests;
+    deferred_before = fabric.nph_deferred;
+    post_descriptors(second_reader, 1);
+
+    while (fabric.read_requests == reads_before || !model.quiet()) begin
+      @(negedge core_clk);
+      cycles++;
+      if (fabric.read_requests == reads_before && fabric.nph_deferred > deferred_before)
+        waited = 1;
+      if (posted_stuck(idle_limit))
+        return;
+      if (cycles > 2 * idle_limit) begin
+        fail($sformatf("stream %0d's read or stream %0d's status record still waits after %0d cycles", second_reader,
+                       writer, cycles));
+        return;
+      end
+    end
+    if (!waited) begin
+      fail($sformatf("bench: stream %0d's read %0d cycles after the line did not wait for posted writes",
+                     second_reader, delay));
+      return;
+    end
+
+    wait_next_descriptor(first_reader);
+    wait_next_descriptor(second_reader);
+    send_frame(first_reader / 4, first_reader % 4, number, 1, DT_RAW8, 256);
+    send_frame(second_reader / 4, second_reader % 4, number, 1, DT_RAW8, 256);
+    wait_quiet();
   endtask
 
   // The read of a doorbell reaches the fabric
