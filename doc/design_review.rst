@@ -336,7 +336,7 @@ not state.
    * - R21: starvation of a read or a chunk; posted writes passing a read without credit
      - holds
      - A read with its credit waited at most 143 cycles and a chunk about 270; with no credit returned, 16,000 to 32,000 writes passed one held read
-   * - R21: the 12 runs with one non-posted credit, and with two returned after 300 to 900 cycles; ``read_after_posted`` on seeds 2 to 116
+   * - R21: the 12 runs with one non-posted credit, and with two returned after 300 to 900 cycles; ``read_after_posted`` (as it stood at release 2.0) on seeds 2 to 116
      - holds
      - All 24 runs pass. One seed failed the case's own precondition (no read waited), not the design
    * - R21: completions for a held read's tag, split and error completions
