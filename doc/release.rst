@@ -129,14 +129,41 @@ and the clocking (design review, R21 to R24).
        (interface specification of 2.0, Resets, which holds for 1.0 to 1.3
        too)
 
+Known issues of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The testbenches were extended after release (run record Verification of
+release 2.0, in ``runs/``), with the RTL, constraints and layout scripts of
+2.0 unchanged, and a further review of 2.0's RTL found three minor points
+(design review, R26 to R29). Two are now stated in the interface
+specification and hold for 2.0 as built: a stop that lands while a frame
+start waits for its descriptor gives the frame up without a record or a
+``FRAMES_DROPPED`` count (R27), and a status record's last beat leaves in
+the cycle in which ``CONS_IDX``, ``FRAMES_DONE`` and ``IRQ_STATUS`` move,
+so the chip must order the block's posted writes ahead of ``irq`` and
+register reads, or the driver must check the record (R28, integration
+notes, Packet fabric). One is a fault of 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - register sequence that avoids it
+   * - an error completion stops a stream while its next read waits in
+       egress and a further read of the stream waits behind it (R29)
+     - both reads leave, where the interface specification allows only the
+       held one; their descriptors are dropped, ``FETCH_ERROR`` holds and
+       nothing is written with them
+     - none needed; the stream's ring must stay readable until
+       ``STATUS.IDLE``, as for any stop
+
 Open and thin in 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 - A stray completion whose header arrives in the very cycle that egress
-  takes a read is still taken as the read's data, and an error completion
-  that stops a stream while its next read waits in egress lets that read
-  go out. Both are stated in the interface specification; no case covers
-  the second.
+  takes a read is still taken as the read's data, as the interface
+  specification states.
 - Five mutants survive release 2.0's draw (specification, Verification).
 - In the chip-level timing run of the models, hold at FF with no chip wire
   is 1.0 ps on ``axil_arready``, for the reason below; the integration
@@ -144,8 +171,6 @@ Open and thin in 2.0
 - The core clock domain's skew reads 64.6 ps at SS, within the 80 ps cap,
   because ``port_enable``'s register is clocked about 37 ps before the rest
   of the domain so that its AXI4-Lite outputs meet setup.
-- The bench's named cases run at the testbench's seed 1, and ``reset_rx``
-  at ``+seed=2`` stops on the bench's own race check.
 - The bank write arbiter can lose age order at three packers (R20), and
   ``PACKERS`` = 3 is not built.
 - The rest of 1.0's list below stands.
