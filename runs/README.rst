@@ -409,6 +409,9 @@ Records
   their fixes, spares and scan, before and after against 1.3, the chip
   timing run, the frozen comparison with 1.3, and the record and release
   runs.
+- ``verification_2_0.rst``: the verification of release 2.0 after its
+  release: the unit benches in four states, the cases of R26 to R29, three
+  seeds, and the sign-off runs with the new checks.
 - ``release_1_3.rst``: the receive reset fixes of release 1.3, their cases
   on release 1.2, the patch written at the RTL's signals, the spare choice
   that brought slew back within the aim, and the record and release runs.

@@ -38,8 +38,10 @@ Release 2.0 in runs/, release notes in [doc/release.rst](doc/release.rst)):
 Every figure below is from that run unless its row names another. The
 figures that it compared with runs/signoff.csv were recorded by `make
 signoff SIGNOFF_RECORD=1` on a clean checkout of commit 500b58c
-from the same final DEF (7c1ff8db...). Commits after 623be37 change
-documents only.
+from the same final DEF (7c1ff8db...). Commits after 623be37 change the
+testbenches, test scripts and documents only: rtl/, constraints/ and flow/
+are release 2.0's, and `make signoff` on later commits builds the same final
+DEF (section After release 2.0 below).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -74,6 +76,31 @@ are estimates: the macros have typical views only, derated in the
 constraints, and their power is the stand-in Liberty plus the
 specification's estimates.
 
+## After release 2.0
+
+Later commits extend the verification of release 2.0 and change no RTL,
+constraint or layout script (run record Verification of release 2.0 in
+runs/, design review R26 to R29):
+
+- The unit benches run in four states (`tools/unit_sim.sh`), and each
+  fails on an unknown output after reset. Two of them had left an input
+  open, which the two-state runs read as 0 (R26). The descriptor engine's
+  bench drives the held read's ports and has new cases `held_tag_stray`,
+  `ring15` (70,000 descriptors through a ring of 32,768) and
+  `read_no_credit`.
+- New named cases `error_held_read`, `ring_size_drain` and `stop_binding`,
+  and a check of every status record's order against `CONS_IDX`,
+  `FRAMES_DONE` and `IRQ_STATUS` in every case and run (R27, R28). The
+  interface specification and integration notes state the outcomes.
+  `error_held_read` found R29 and stays in as a listed miss.
+- The cases run at testbench seeds 1, 2 and 3. The bench's receive reset
+  driver now keeps its own rule at every seed, and two cases that seeds 2
+  to 10 showed to be weak or wrong were mended.
+- Each new check fails on a broken copy of the RTL, which `make signoff`
+  applies at every seed (`tests/cases/bench_mutants`).
+
+RELEASE_RUN_PLACEHOLDER
+
 ## What is closed and what is open
 
 Closed:
@@ -82,8 +109,10 @@ Closed:
 - Release 2.0's RTL freeze, declared at commit a7a6363, on the outline
   fixed at the first freeze and held by the limits' goal on the die area.
 - The descriptor-fetch Murphi models (`make model`).
-- Full-size RTL of every unit with two packers, its unit benches, and the
-  self-checking top-level bench of 12 runs and 20 named cases.
+- Full-size RTL of every unit with two packers, its unit benches in four
+  states, and the self-checking top-level bench of 12 runs and 23 named
+  cases, which the case script runs alone at testbench seeds 1, 2 and 3
+  with the twelve runs whole beside them.
 - Constraints for the functional and shift modes, the approved cell list,
   synthesis, floorplan, power grid, scan (40 chains), placement, spare
   cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
@@ -106,21 +135,27 @@ Closed:
 
 Open or thin:
 
+- Release 2.0 has one known functional fault (design review R29): an
+  error completion that stops a stream while its next read waits in egress
+  and a further read waits behind it lets both reads go out, where the
+  interface specification allows only the first. Their descriptors are
+  dropped and nothing is written with them. The case `error_held_read`
+  stays in as a listed miss and fails at every seed with "stream 0 reads 2
+  descriptors from index 8 after a fetch error"; the fix is for a later
+  RTL revision.
 - A stray completion whose header arrives in the very cycle that egress
-  takes a read is still taken as that read's data, and an error completion
-  that stops a stream while its next read waits in egress lets that read
-  go out (interface specification, Where requests meet). No case covers
-  the second.
+  takes a read is still taken as that read's data (interface
+  specification, Where requests meet).
+- The record-order watch reads `CONS_IDX`, `FRAMES_DONE` and
+  `IRQ_STATUS` inside the block, so it runs in the case script only; the
+  sign-off's own runs of the bench allow no reference into the design.
+  `irq`'s timing in it is from zero-delay simulation.
 - The spare flops are off the scan chains (every functional flop is on
   them).
 - Five mutants survive release 2.0's draw; none could be shown at a port.
   The receive reset select is proved invisible outside test mode (`make
   mutant-proofs`); the equivalence checker could not decide the other four
   within its budget (csidma specification, Verification).
-- The bench's named cases run at the testbench's seed 1, and `reset_rx` at
-  `+seed=2` stops on the bench's own check of a reset edge 0.03 ns from an
-  `rx_clk` edge. No unit bench drives descriptor reads without a credit or
-  the engine's ring order output.
 - In the chip-level timing run of the models, hold at FF with no chip wire
   is 1.0 ps on `axil_arready`, since `port_enable`'s register is clocked
   early; the integration notes ask the chip for some wire on those outputs.
@@ -179,12 +214,12 @@ the default `BUILD`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: tool check, cell list, lint, reset simulation, ready-to-header bench, the bench's named cases, the sign-off of the sources with bench, coverage and mutants (beside the rest), the flow through placement with its guards, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: tool check, cell list, lint, reset simulation, ready-to-header bench, the unit benches, the bench's named cases at three seeds, the sign-off of the sources with bench, coverage and mutants (beside the rest), the flow through placement with its guards, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
 | `make place` | approved cell list, synthesis, floorplan, power grid, scan swap, placement, scan stitch and spare cells |
 | `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
 | `make gds` | the final GDS, merged with the kit's cell layouts |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, spare cell list, SPEF and SDC |
-| `make cases` | the bench's 20 named cases, each run alone |
+| `make cases` | the bench's 23 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
 | `make chip-timing` | the chip-level timing run of the timing models under the integration notes' AXI4-Lite constraints |
 | `make eco-metal eco-views eco-bench`, `make eco-signoff` | a metal-only change on the release's routed database (by default the rehearsal patch in tests/cases/eco; a real change gives `ECO_PATCH` and `ECO_BENCH_PATCH`), its views, its bench, and its sign-off (`signoff/csidma_eco.toml`) |
 | `make eco-hold-test`, `make eco-setup-test`, `make eco-spares` | the stage's hold and setup repairs seen to act at raised margins, and the spares a change took |
