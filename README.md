@@ -99,7 +99,10 @@ runs/, design review R26 to R29):
 - Each new check fails on a broken copy of the RTL, which `make signoff`
   applies at every seed (`tests/cases/bench_mutants`).
 
-RELEASE_RUN_PLACEHOLDER
+A `make signoff` on a clean checkout of commit 7fd257b built the same
+final DEF and passed: `SIGNOFF PASS csidma: 29 passed`, `checks: 158
+passed, 0 failed, 0 pending`, with the record check against
+runs/signoff.csv passing (run record Verification of release 2.0).
 
 ## What is closed and what is open
 
