@@ -290,6 +290,11 @@ CASE_SEEDS ?= 1 2 3
 cases:
 	BENCH_CASES_WORK=$(BUILD)/cases BENCH_CASES_SEEDS="$(CASE_SEEDS)" bash tests/bench_cases.sh rtl tb
 
+# Surviving mutants proved on cones of the RTL (outside make signoff)
+.PHONY: mutant-cones
+mutant-cones:
+	MUTANT_CONES_WORK=$(BUILD)/mutant_cones bash tests/mutant_cones.sh
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	$(PNR_CMD) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \

@@ -1,0 +1,93 @@
+`default_nettype none
+// The address generator of csidma, as built and with another frame number on
+// every request that is not a frame start
+module address_frame_cone #(
+  parameter OTHER_NUMBER = 0
+) (
+  input  wire              clk,
+  input  wire              reset,
+  input  wire [15:0]       cfg_enable,
+  input  wire [16*27-1:0]  cfg_stride,
+  input  wire [16*59-1:0]  cfg_status_base,
+  input  wire              ag_req_valid,
+  output wire              ag_req_ready,
+  input  wire [2:0]        ag_req_kind,
+  input  wire [3:0]        ag_req_stream,
+  input  wire              ag_req_slot,
+  input  wire [15:0]       ag_req_frame,
+  input  wire [16:0]       ag_req_bytes,
+  input  wire [7:0]        ag_req_flags,
+  output wire              ag_rsp_valid,
+  output wire              ag_rsp_accept,
+  output wire [255:0]      ag_rsp_record,
+  output wire [31:0]       ag_addr_ok,
+  output wire [15:0]       stop_close,
+  input  wire [4:0]        ck_addr_sel,
+  output wire [63:5]       ck_addr,
+  input  wire              ck_free_valid,
+  input  wire [4:0]        ck_free_entry,
+  input  wire              ck_free_status,
+  input  wire [15:0]       de_avail,
+  output wire              take_valid,
+  input  wire              take_ready,
+  output wire [3:0]        take_stream,
+  input  wire              de_desc_valid,
+  input  wire [3:0]        de_desc_stream,
+  input  wire [63:5]       de_desc_buffer,
+  input  wire [31:5]       de_desc_length,
+  input  wire [15:0]       de_desc_index,
+  input  wire [16*4-1:0]   de_ring_order,
+  output wire [15:0]       ev_frame_done,
+  output wire [15:0]       ev_frame_dropped,
+  output wire [15:0]       ev_line_dropped,
+  output wire [15:0]       st_frame_open,
+  output wire [15:0]       ag_idle,
+  input  wire [15:0]       other_frame
+);
+
+  // Frame number of a request other than a frame start
+  wire [15:0] request_frame = (OTHER_NUMBER != 0) & (ag_req_kind != 3'd0) ? other_frame : ag_req_frame;
+
+  addr_gen u_addr_gen (
+    .clk              (clk),
+    .reset            (reset),
+    .test_en          (1'b0),
+    .cfg_enable       (cfg_enable),
+    .cfg_stride       (cfg_stride),
+    .cfg_status_base  (cfg_status_base),
+    .ag_req_valid     (ag_req_valid),
+    .ag_req_ready     (ag_req_ready),
+    .ag_req_kind      (ag_req_kind),
+    .ag_req_stream    (ag_req_stream),
+    .ag_req_slot      (ag_req_slot),
+    .ag_req_frame     (request_frame),
+    .ag_req_bytes     (ag_req_bytes),
+    .ag_req_flags     (ag_req_flags),
+    .ag_rsp_valid     (ag_rsp_valid),
+    .ag_rsp_accept    (ag_rsp_accept),
+    .ag_rsp_record    (ag_rsp_record),
+    .ag_addr_ok       (ag_addr_ok),
+    .stop_close       (stop_close),
+    .ck_addr_sel      (ck_addr_sel),
+    .ck_addr          (ck_addr),
+    .ck_free_valid    (ck_free_valid),
+    .ck_free_entry    (ck_free_entry),
+    .ck_free_status   (ck_free_status),
+    .de_avail         (de_avail),
+    .take_valid       (take_valid),
+    .take_ready       (take_ready),
+    .take_stream      (take_stream),
+    .de_desc_valid    (de_desc_valid),
+    .de_desc_stream   (de_desc_stream),
+    .de_desc_buffer   (de_desc_buffer),
+    .de_desc_length   (de_desc_length),
+    .de_desc_index    (de_desc_index),
+    .de_ring_order    (de_ring_order),
+    .ev_frame_done    (ev_frame_done),
+    .ev_frame_dropped (ev_frame_dropped),
+    .ev_line_dropped  (ev_line_dropped),
+    .st_frame_open    (st_frame_open),
+    .ag_idle          (ag_idle)
+  );
+
+endmodule

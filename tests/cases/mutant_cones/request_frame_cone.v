@@ -1,0 +1,99 @@
+`default_nettype none
+// The buffer of csidma, as built and with another number on every frame end
+// of packer 0. A request's frame number is compared only on a frame start.
+module request_frame_cone #(
+  parameter OTHER_NUMBER = 0
+) (
+  input  wire              clk,
+  input  wire              reset,
+  input  wire [1:0]        pk_valid,
+  output wire [1:0]        pk_ready,
+  input  wire [3:0]        pk_kind,
+  input  wire [7:0]        pk_stream,
+  input  wire [511:0]      pk_data,
+  input  wire [11:0]       pk_bytes,
+  input  wire [1:0]        pk_first,
+  input  wire [1:0]        pk_last,
+  input  wire [33:0]       pk_line_bytes,
+  input  wire [31:0]       pk_frame,
+  input  wire [15:0]       pk_flags,
+  output wire              ag_req_valid,
+  input  wire              ag_req_ready,
+  output wire [2:0]        ag_req_kind,
+  output wire [3:0]        ag_req_stream,
+  output wire              ag_req_slot,
+  output wire [15:0]       ag_req_frame_seen,
+  output wire [16:0]       ag_req_bytes,
+  output wire [7:0]        ag_req_flags,
+  input  wire              ag_rsp_valid,
+  input  wire              ag_rsp_accept,
+  input  wire [255:0]      ag_rsp_record,
+  input  wire [31:0]       ag_addr_ok,
+  input  wire [15:0]       stop_close,
+  input  wire [15:0]       stream_ecc,
+  output wire [31:0]       ck_ready,
+  output wire [287:0]      ck_bytes,
+  output wire [31:0]       ck_status,
+  input  wire              rd_valid,
+  input  wire [4:0]        rd_entry,
+  input  wire [2:0]        rd_beat,
+  output wire [255:0]      rd_data,
+  input  wire              ck_free_valid,
+  input  wire [4:0]        ck_free_entry,
+  output wire [15:0]       wcb_busy,
+  input  wire [16:0]       other_line_bytes,
+  input  wire [15:0]       other_frame
+);
+
+  wire [15:0] ag_req_frame;
+
+  // Frame ends of packer 0
+  wire frame_end = (OTHER_NUMBER != 0) & (pk_kind[1:0] == 2'd2);
+
+  // Frame number of a request
+  assign ag_req_frame_seen = (ag_req_kind == 3'd0) ? ag_req_frame : 16'd0;
+
+  wcb #(
+    .PACKERS (2)
+  ) u_wcb (
+    .clk              (clk),
+    .reset            (reset),
+    .test_en          (1'b0),
+    .pk_valid         (pk_valid),
+    .pk_ready         (pk_ready),
+    .pk_kind          (pk_kind),
+    .pk_stream        (pk_stream),
+    .pk_data          (pk_data),
+    .pk_bytes         (pk_bytes),
+    .pk_first         (pk_first),
+    .pk_last          (pk_last),
+    .pk_line_bytes    ({pk_line_bytes[33:17], frame_end ? other_line_bytes : pk_line_bytes[16:0]}),
+    .pk_frame         ({pk_frame[31:16], frame_end ? other_frame : pk_frame[15:0]}),
+    .pk_flags         (pk_flags),
+    .ag_req_valid     (ag_req_valid),
+    .ag_req_ready     (ag_req_ready),
+    .ag_req_kind      (ag_req_kind),
+    .ag_req_stream    (ag_req_stream),
+    .ag_req_slot      (ag_req_slot),
+    .ag_req_frame     (ag_req_frame),
+    .ag_req_bytes     (ag_req_bytes),
+    .ag_req_flags     (ag_req_flags),
+    .ag_rsp_valid     (ag_rsp_valid),
+    .ag_rsp_accept    (ag_rsp_accept),
+    .ag_rsp_record    (ag_rsp_record),
+    .ag_addr_ok       (ag_addr_ok),
+    .stop_close       (stop_close),
+    .stream_ecc       (stream_ecc),
+    .ck_ready         (ck_ready),
+    .ck_bytes         (ck_bytes),
+    .ck_status        (ck_status),
+    .rd_valid         (rd_valid),
+    .rd_entry         (rd_entry),
+    .rd_beat          (rd_beat),
+    .rd_data          (rd_data),
+    .ck_free_valid    (ck_free_valid),
+    .ck_free_entry    (ck_free_entry),
+    .wcb_busy         (wcb_busy)
+  );
+
+endmodule
