@@ -9,20 +9,26 @@ work=${MUTANT_CONES_WORK:-build/mutant_cones}
 seconds=${MUTANT_CONES_SECONDS:-1800}
 parallel=${MUTANT_CONES_JOBS:-2}
 
-# Each proof compares two copies of a cone of the RTL: the gold one as
-# written, the gate one with the patch and the parameters given. "proved"
-# proofs must be proved, "counterexample" ones are the checks on a bad input.
-#   name patch cone top gold_parameters gate_parameters expected
+# A miter compares two copies of a cone of the RTL: the gold one as written,
+# the gate one with the patch and the parameters given. A check proves the
+# assertions of a cone on one copy. "proved" proofs must be proved, and
+# "counterexample" ones are the runs on a bad input that must fail.
+#   name kind patch cone top gold_parameters gate_parameters expected
 proofs="
-counters_rise frames_dropped_reset counters_cone.v counters_cone - - proved
-counters_fall frames_dropped_reset counters_cone.v counters_cone TEST_MODE_ON_FALL=1 TEST_MODE_ON_FALL=1 proved
-counters_short frames_dropped_reset counters_cone.v counters_cone LOW_EDGES=1 LOW_EDGES=1 counterexample
-packer_dword7 beat_builder_dword7 packer_cone.v packer_cone - - proved
-packer_dword7_bytes beat_builder_dword7 packer_cone.v packer_cone BYTE_RULE=0 BYTE_RULE=0 counterexample
-packer_number packer_frame_number packer_cone.v packer_cone HIDE_FRAME_END_NUMBER=1 HIDE_FRAME_END_NUMBER=1 proved
-packer_number_seen packer_frame_number packer_cone.v packer_cone - - counterexample
-request_frame - request_frame_cone.v request_frame_cone - OTHER_NUMBER=1 proved
-address_frame - address_frame_cone.v address_frame_cone - OTHER_NUMBER=1 proved
+counters_rise miter frames_dropped_reset counters_cone.v counters_cone - - proved
+counters_fall miter frames_dropped_reset counters_cone.v counters_cone TEST_MODE_ON_FALL=1 TEST_MODE_ON_FALL=1 proved
+counters_short miter frames_dropped_reset counters_cone.v counters_cone LOW_EDGES=1 LOW_EDGES=1 counterexample
+packer_dword7 miter beat_builder_dword7 packer_cone.v packer_cone - - proved
+packer_dword7_bytes miter beat_builder_dword7 packer_cone.v packer_cone BYTE_RULE=0 BYTE_RULE=0 counterexample
+packer_number miter packer_frame_number packer_cone.v packer_cone HIDE_FRAME_END_NUMBER=1 HIDE_FRAME_END_NUMBER=1 proved
+packer_number_seen miter packer_frame_number packer_cone.v packer_cone - - counterexample
+request_frame miter - request_frame_cone.v request_frame_cone - OTHER_NUMBER=1 proved
+address_frame miter - address_frame_cone.v address_frame_cone - OTHER_NUMBER=1 proved
+"
+
+# Open, run only when named: the buffer front's filling state (wcb_front_filling)
+open_proofs="
+buffer_filling check - filling_check.v filling_check - - proved
 "
 
 for tool in yosys yosys-abc; do
@@ -33,7 +39,7 @@ done
 if [ $# -gt 0 ]; then
   chosen=""
   for name in "$@"; do
-    entry=$(echo "$proofs" | grep "^$name ")
+    entry=$(echo "$proofs$open_proofs" | grep "^$name ")
     [ -n "$entry" ] || { echo "mutant_cones: no proof $name"; exit 2; }
     chosen="$chosen$entry"$'\n'
   done
@@ -46,13 +52,13 @@ root=$(pwd)
 
 # One copy of the RTL and its kit cells, mutated or not, read for one top
 read_copy() {
-  local rtl=$1 top=$2 parameters=$3 as=$4
+  local rtl=$1 top=$2 parameters=$3 as=$4 assertions=$5
   local overrides=""
   if [ "$parameters" != "-" ]; then
     overrides="-G $parameters"
   fi
   cat <<EOF
-read_slang --top $top $overrides --single-unit --ignore-timing --ignore-assertions $rtl/*.v $root/$cases/$cone $root/$cases/formal_cells.v $root/$cases/macro_boxes.v
+read_slang --top $top $overrides --single-unit --ignore-timing $assertions $rtl/*.v $root/$cases/$cone $root/$cases/formal_cells.v $root/$cases/macro_boxes.v
 hierarchy -top $top
 proc
 flatten
@@ -63,7 +69,7 @@ EOF
 }
 
 run_proof() {
-  local name=$1 patch=$2 cone=$3 top=$4 gold_parameters=$5 gate_parameters=$6
+  local name=$1 kind=$2 patch=$3 cone=$4 top=$5 gold_parameters=$6 gate_parameters=$7
   local dir=$work/$name
   local start=$(date +%s)
   mkdir -p "$dir/gold" "$dir/gate"
@@ -73,16 +79,25 @@ run_proof() {
     patch -s -p1 -d "$dir/gate" < "$cases/$patch.patch" || { echo "patch" > "$dir/result"; return; }
   fi
 
-  # Miter of the two copies, from a start of zeros, with every register on
-  # one global step so that each step may be a clock edge
+  # A miter of the two copies, or one copy with its assertions and no outputs
   {
-    read_copy "$root/$dir/gold/rtl" "$top" "$gold_parameters" gold
-    read_copy "$root/$dir/gate/rtl" "$top" "$gate_parameters" gate
+    if [ "$kind" = miter ]; then
+      read_copy "$root/$dir/gold/rtl" "$top" "$gold_parameters" gold --ignore-assertions
+      read_copy "$root/$dir/gate/rtl" "$top" "$gate_parameters" gate --ignore-assertions
+      echo "design -copy-from gold -as gold gold"
+      echo "design -copy-from gate -as gate gate"
+      echo "miter -equiv -flatten -make_assert gold gate miter"
+      echo "hierarchy -top miter"
+    else
+      read_copy "$root/$dir/gate/rtl" "$top" "$gold_parameters" check ""
+      echo "design -copy-from check -as check check"
+      echo "hierarchy -top check"
+      echo "delete -output"
+    fi
+
+    # From a start of zeros, with every register on one global step so
+    # that each step may be a clock edge
     cat <<EOF
-design -copy-from gold -as gold gold
-design -copy-from gate -as gate gate
-miter -equiv -flatten -make_assert gold gate miter
-hierarchy -top miter
 memory_map
 opt -fast
 async2sync
@@ -116,18 +131,18 @@ EOF
   echo "$result $(( $(date +%s) - start ))" > "$dir/result"
 }
 
-while read -r name patch cone top gold_parameters gate_parameters expected; do
+while read -r name kind patch cone top gold_parameters gate_parameters expected; do
   [ -n "$name" ] || continue
   while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
-  run_proof "$name" "$patch" "$cone" "$top" "$gold_parameters" "$gate_parameters" &
+  run_proof "$name" "$kind" "$patch" "$cone" "$top" "$gold_parameters" "$gate_parameters" &
 done <<< "$proofs"
 wait
 
 failed=0
 total=0
-while read -r name patch cone top gold_parameters gate_parameters expected; do
+while read -r name kind patch cone top gold_parameters gate_parameters expected; do
   [ -n "$name" ] || continue
   total=$((total + 1))
   read -r result < "$work/$name/result" || result="no result"
