@@ -383,6 +383,26 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,507.9
+   * - release 2.0 with the new checks, sign-off
+     - 7fd257b
+     - 2.0
+     - GDS, SIGNOFF PASS, 158 own checks
+     - 38.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 12,507.9
+   * - release 2.0 with the new checks, release run
+     - a58291d
+     - 2.0
+     - GDS, SIGNOFF PASS with --release, 158 own checks
+     - 38.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 12,507.9
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the

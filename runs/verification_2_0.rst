@@ -269,6 +269,58 @@ each) and the cases at three seeds (90 s). The sign-off of the sources,
 bench, coverage and mutants beside them took 1,205 s, against 937 s in
 release 2.0's CI run, since two other jobs shared the machine.
 
+The release run, ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
+commit a58291d with an empty ``signoff/pending``, took 53.2 minutes on 8
+threads and built the final DEF 7c1ff8db... again::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks: 158 passed, 0 failed, 0 pending
+
+Its mutant draw gave the same result as release 2.0's: 26 of 30 caught over
+all modules and 19 of 20 in control, one more proved equivalent, and the
+same five survivors. Coverage was 99.1% of lines and 99.0% of branches. CI
+on a clean clone of a58291d passed its 17 steps in 19.1 minutes, beside the
+release run (sign-off of the sources, bench, coverage and mutants 1,128 s,
+cases at three seeds 112 s).
+
+Mutant survivors
+----------------
+
+Each of the four undecided survivors was taken on a cone of the RTL, the
+mutated cone against the same cone as written, in Yosys with ABC's
+property-directed reachability (``make mutant-cones``, outside ``make
+signoff``). The equivalence checker ended undecided on the packer cone of
+about 5,600 cells, once after 7 minutes and once after 13 with
+``unset_registers: chosen_after_reset`` (tools notes), and proved the cone
+as written against its own netlist in 2 s. Each proof has a run on a bad
+input that must find the difference. The run on a clone of commit e18d8fa
+(2 jobs) took 24.4 minutes::
+
+    PROOF counters_rise PASS: proved (859 s)
+    PROOF counters_fall PASS: proved (874 s)
+    PROOF counters_short PASS: counterexample asserted in frame 9 (608 s)
+    PROOF packer_dword7 PASS: proved (35 s)
+    PROOF packer_dword7_bytes PASS: counterexample asserted in frame 41 (24 s)
+    PROOF packer_number PASS: proved (27 s)
+    PROOF packer_number_seen PASS: counterexample asserted in frame 11 (25 s)
+    PROOF request_frame PASS: proved (51 s)
+    PROOF address_frame PASS: proved (275 s)
+    mutant_cones: 9 of 9 proofs as expected
+
+The ``FRAMES_DROPPED`` counter's reset term is proved under the reset and
+``test_mode`` rules of the interface specification, and a reset of one
+edge shows it. Dword 7 of the beat builder is proved under the receive
+FIFO's rule of 1 to 4 bytes a word, and shows without it. The packer's
+frame-number gate is proved in three steps, with the gap that the
+specification names (Verification). The buffer front's filling state
+(control) stays undecided. A check of the invariants under which that
+state goes unseen, on buffer front 1, was written (``buffer_filling``),
+runs only when named and was not run for this record. No directed test at
+the ports was written for any of the four. For three of them the proofs
+show that none can exist within the interface specification's rules. The
+draw and the design were not changed.
+
 What is open
 ------------
 
@@ -279,3 +331,6 @@ What is open
 - The named cases run at three seeds. Seeds 4 to 10 were run for the
   twelve runs and for ``read_after_posted`` and ``read_turn_overtake``
   only.
+- The buffer front's mutant is undecided, the packer frame number's proof
+  has the gap named above, and the cone proofs run outside ``make
+  signoff``.

@@ -99,10 +99,23 @@ runs/, design review R26 to R29):
 - Each new check fails on a broken copy of the RTL, which `make signoff`
   applies at every seed (`tests/cases/bench_mutants`).
 
-A `make signoff` on a clean checkout of commit 7fd257b built the same
-final DEF and passed: `SIGNOFF PASS csidma: 29 passed`, `checks: 158
-passed, 0 failed, 0 pending`, with the record check against
-runs/signoff.csv passing (run record Verification of release 2.0).
+- Three of the four undecided mutant survivors are proved on cones of the
+  RTL (`make mutant-cones`, 9 of 9 proofs as expected, outside `make
+  signoff`); the buffer front's filling state stays undecided.
+
+`make signoff SIGNOFF_RELEASE=1` on a clean checkout of commit a58291d,
+with an empty signoff/pending, built the same final DEF (7c1ff8db...) in
+53.2 minutes and ended:
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    checks: 158 passed, 0 failed, 0 pending
+
+Its mutant draw and coverage equal release 2.0's (26 of 30, 19 of 20 in
+control, 99.1% and 99.0%), and `cases/all` read `102 of 105 runs passed, 3
+listed misses, 35 cases at seeds 1 2 3`. CI passed on a clean clone of
+a58291d in 19.1 minutes. Later commits add the mutant cone proofs and
+change documents.
 
 ## What is closed and what is open
 
@@ -130,11 +143,12 @@ Closed:
 - The metal-only stage on release 2.0's database, rehearsed in every
   `make signoff` with its bench, hold and setup repair tests and its own
   sign-off on the checks of a metal-only change.
-- CI: `bash .ci/run` passed on a clean clone of commit 024db1c in 15.9
+- CI: `bash .ci/run` passed on a clean clone of commit a58291d in 19.1
+  minutes (17 steps, beside the release run above). Release 2.0's own CI
+  run: `bash .ci/run` passed on a clean clone of commit 024db1c in 15.9
   minutes (13 steps; the sign-off of the sources, bench, coverage and
   mutants took 937 s beside the other steps), and on commit 31488bd in
-  21.6 minutes beside release 2.0's record and release runs. Later commits
-  change documents only.
+  21.6 minutes beside release 2.0's record and release runs.
 
 Open or thin:
 
@@ -157,8 +171,10 @@ Open or thin:
   them).
 - Five mutants survive release 2.0's draw; none could be shown at a port.
   The receive reset select is proved invisible outside test mode (`make
-  mutant-proofs`); the equivalence checker could not decide the other four
-  within its budget (csidma specification, Verification).
+  mutant-proofs`), and three more on cones of the RTL under the interface
+  specification's rules (`make mutant-cones`, one of them with a gap named
+  in the csidma specification, Verification). The buffer front's filling
+  state stays undecided.
 - In the chip-level timing run of the models, hold at FF with no chip wire
   is 1.0 ps on `axil_arready`, since `port_enable`'s register is clocked
   early; the integration notes ask the chip for some wire on those outputs.
@@ -232,6 +248,7 @@ the default `BUILD`.
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants that can be proved |
+| `make mutant-cones` | the proofs of three surviving mutants on cones of the RTL, each with a bad input that must fail (about 25 minutes on 2 jobs, outside `make signoff`) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
 On 8 threads `make signoff` took 56.4 minutes from a clean checkout in
