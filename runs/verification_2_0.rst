@@ -314,9 +314,19 @@ edge shows it. Dword 7 of the beat builder is proved under the receive
 FIFO's rule of 1 to 4 bytes a word, and shows without it. The packer's
 frame-number gate is proved in three steps, with the gap that the
 specification names (Verification). The buffer front's filling state
-(control) stays undecided. A check of the invariants under which that
-state goes unseen, on buffer front 1, was written (``buffer_filling``),
-runs only when named and was not run for this record. No directed test at
+(control) stays undecided. What was tried: the equivalence checker on the
+whole block (1,500 s, undecided); a miter of packer 1, the buffer and the
+address generator (24,866 registers), where ABC's register correspondence
+had not finished after 30 minutes; and a check on the RTL as written of
+the two invariants under which the state goes unseen (a filling entry never
+decides a stream's busy bit, and no free check sees a filling slot), on
+buffer front 1 with the address generator cut down to its answers. With a
+free FIFO port that check fails at step 29 on a frame end inside a line,
+which the FIFO never delivers. With the FIFO's packet order built in,
+``bash tests/mutant_cones.sh buffer_filling`` printed ``PROOF
+buffer_filling FAIL: undecided, expected proved`` after 1,800 s (PDR at
+frame 18), and a bounded search found no counterexample in 34 steps. The
+check runs only when named. No directed test at
 the ports was written for any of the four. For three of them the proofs
 show that none can exist within the interface specification's rules. The
 draw and the design were not changed.
