@@ -97,7 +97,7 @@ against the first plan until that specification settled them.
    * - S4
      - An asynchronously asserted reset reaches running logic and the ports in the middle of a cycle.
      - serious
-     - Assertion is synchronized too. The AXI4-Lite gates close no later than the last ``ctl_clk`` edge before the clock stops, and open on an edge that ``ctl_phase`` marks, and the minimum reset lengths include the synchronizers.
+     - Assertion is synchronized too. The AXI4-Lite gates close no later than the last ``ctl_clk`` edge before the clock stops, and open on an unmarked edge, one core cycle before a marked one, and the minimum reset lengths include the synchronizers.
      - bench ``resets_random``, sign-off crossings
    * - S5
      - A stream with no descriptor at frame start blocks its port.
