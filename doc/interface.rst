@@ -236,7 +236,7 @@ Stream ``s`` is port ``s / 4`` with virtual channel ``s % 4``.
      - line of pixels, two in three bytes
    * - other long packets
      - 
-     - dropped and counted as a line drop
+     - dropped and counted as a line drop, and take no line number
 
 Unpacking
 ---------
@@ -247,7 +247,10 @@ above. With ``UNPACK`` clear, the payload bytes are written as received. RAW8
 with ``UNPACK`` set gives 2 bytes per pixel. A RAW10 word count must be a
 multiple of 5 and a RAW12 word count a multiple of 3 for unpacking. Bytes of
 an incomplete pixel group at the end of a line are not written, and the line
-is counted as a length error.
+is counted as a length error. A line with no byte to write (word count 0, or
+less than one pixel group when unpacked) is dropped, counted in
+``LINES_DROPPED`` and in the record's lines dropped, flagged ``LENGTH``, and
+takes no line number.
 
 Example: RAW10 bytes ``0x12 0x34 0x56 0x78 0xE4`` hold pixels
 ``0x12<<2 | 0``, ``0x34<<2 | 1``, ``0x56<<2 | 2`` and ``0x78<<2 | 3``
@@ -256,7 +259,8 @@ Unpacked, they are written as ``48 00 D1 00 5A 01 E3 01``.
 
 The line length in memory (``line_bytes``) is the word count (packed), or 2
 times the word count for RAW8, 8/5 of it for RAW10 and 4/3 of it for RAW12
-when unpacked.
+when unpacked, counting whole pixel groups only. For example, a RAW10 word
+count of 22 gives 32 bytes unpacked.
 
 Descriptors and rings
 ---------------------
@@ -372,7 +376,7 @@ knows that the record has landed once those bits read zero.
      - the frame was closed because the stream was disabled
    * - 7
      - ``LENGTH``
-     - a line had an incomplete pixel group or was not a pixel format
+     - a line had an incomplete pixel group or no byte to write, or was not a pixel format
 
 Packet fabric
 -------------
@@ -707,9 +711,10 @@ order, however long withheld posted credits keep the FIFO full. This
 includes payload, the end of a line that an overflow cut short (so the
 record still gets ``OVERFLOW``), and frame ends. A packet that the reset
 cuts short ends after its last word in the FIFO, as if it had ended there,
-with no CRC check and no flag. A line of which no payload byte went into the
-FIFO counts as dropped. Every frame still open on the four ports is then
-closed with ``RX_RESET`` and its status record written. Both come before any
+with no CRC check and no flag. A line cut before its first byte to write is
+dropped as under Unpacking, but without the ``LENGTH`` flag. Every frame
+still open on the four ports is then closed with ``RX_RESET`` and its status
+record written. Both come before any
 packet received after the reset. While a FIFO has no room for the close, the
 packets that arrive at its port are dropped whole and counted in
 ``PORTp_OVERFLOWS``, as at any full FIFO. A receive reset that begins before the close
