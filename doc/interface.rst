@@ -334,6 +334,8 @@ knows that the record has landed once those bits read zero.
      - frame number (from the frame start)
    * - 19:16
      - stream
+   * - 23:20
+     - zero
    * - 31:24
      - flags
    * - 63:32
@@ -473,9 +475,12 @@ Registers
 ---------
 
 The register file is 4 KB on AXI4-Lite. Reads of an unused address return
-zero, writes to it are ignored, and every response is OKAY. Byte strobes are
-honoured on read-write registers. A read and a write accepted in the same
-cycle are both carried out, the write first.
+zero, writes to it are ignored, and every response is OKAY. Bits that no
+table names read as zero and ignore writes. Byte strobes are honoured on
+read-write registers. A read and a write accepted in the same cycle are both
+carried out, the write first. A read returns the register's value when its
+data is formed, which can follow a write accepted after the read while an
+earlier response waits.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -511,18 +516,18 @@ cycle are both carried out, the write first.
    * - 0x024 + 16p
      - ``PORTp_ECC_DROPPED``
      - RO
-     - packets dropped for a double-bit header error
+     - packets dropped for a double-bit header error (16 bits, saturating)
    * - 0x028 + 16p
      - ``PORTp_CRC_ERRORS``
      - RO
-     - long packets with a CRC error
+     - long packets with a CRC error (16 bits, saturating)
    * - 0x02C + 16p
      - ``PORTp_OVERFLOWS``
      - RO
-     - packets cut short or dropped whole because the receive FIFO was full. A
-       packet dropped whole is counted at the latest 64 ``core_clk`` cycles
-       after the entries received before it have left the FIFO, also when
-       the port sends nothing more.
+     - packets cut short or dropped whole because the receive FIFO was full
+       (16 bits, saturating). A packet dropped whole is counted at the latest
+       64 ``core_clk`` cycles after the entries received before it have left
+       the FIFO, also when the port sends nothing more.
 
 The receive-error interrupt bit of a port is set by any of its four counters
 counting.
