@@ -621,7 +621,8 @@ A stream is enabled from idle by setting ``ENABLE``. Its fetch and consume
 indices then start at zero, so the driver counts ``PROD_IDX`` from zero too,
 and must write it (zero, or the descriptors already posted in the new ring)
 before it sets ``ENABLE``. Otherwise the block fetches the new ring up to the
-old run's ``PROD_IDX``.
+old run's ``PROD_IDX``. ``FRAMES_DONE``, ``FRAMES_DROPPED`` and
+``LINES_DROPPED`` are not cleared and run on across runs.
 The stream takes its first frame at the next frame start. If ``ENABLE`` is set
 again while a stop is still draining, the stop goes on exactly as if
 ``ENABLE`` had stayed clear. Until the drain ends, ``CONS_IDX`` keeps the old
