@@ -641,9 +641,11 @@ however soon ``ENABLE`` is set again. Lines of the stopped frame that arrive
 after the close are dropped and counted in ``LINES_DROPPED``, and its frame
 end is ignored. Outstanding
 descriptor reads of the stream are waited for and their data discarded, and
-fetched descriptors are forgotten. ``STATUS.IDLE`` is set once all of this is
-done and the last status record has been written. The driver must see
-``IDLE`` before it reuses the buffers or changes the ring.
+fetched descriptors are forgotten. Up to two descriptor reads formed before
+``ENABLE`` is cleared may still be sent, and their data is discarded too.
+``STATUS.IDLE`` is set once all of this is done and the last status record
+has been written. The driver must see ``IDLE`` before it reuses the buffers
+or changes the ring.
 
 Where requests meet
 -------------------
