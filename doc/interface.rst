@@ -645,7 +645,9 @@ fetched descriptors are forgotten. Up to two descriptor reads formed before
 ``ENABLE`` is cleared may still be sent, and their data is discarded too.
 ``STATUS.IDLE`` is set once all of this is done and the last status record
 has been written. The driver must see ``IDLE`` before it reuses the buffers
-or changes the ring.
+or changes the ring. ``IDLE`` also reads 0 while a line of the stream's
+virtual channel passes through the block, even when the stream is disabled
+and the line is dropped.
 
 Where requests meet
 -------------------
