@@ -463,7 +463,7 @@ exactly the descriptors requested.
      - byte offset of the first descriptor within the read (0, 16, 32 or 48)
    * - 41:39
      - ``status``
-     - 0 for success. With any other value the descriptors are dropped and the ring is stopped with ``FETCH_ERROR``.
+     - 0 for success. With any other value the descriptors are dropped and the ring is stopped with ``FETCH_ERROR``. A frame already open goes on with its descriptor, and later frame starts find no descriptor and are dropped and counted in ``FRAMES_DROPPED``, while ``ENABLE`` stays set.
    * - 127:42
      - 
      - ignored
