@@ -90,7 +90,7 @@ Each stream is in one of four modes:
      - no tag of the stream is outstanding, and the sequencer holds no read of it (count, issue or wait)
    * - halt
      - from run; the slots are forgotten and ``FETCH_ERROR`` is set
-     - as drain, and ``ENABLE`` is clear
+     - as drain, once ``ENABLE`` has been cleared. If it is set again before the drain ends, the stream then starts.
 
 A stream that does not run keeps its slot table clear in every cycle, so a
 descriptor written as the stream stops leaves nothing behind, and its tags
