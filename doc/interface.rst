@@ -417,9 +417,12 @@ fabric accepts a beat in every cycle, and flow control is by credits alone.
 
 Write data beats carry bytes in address order, byte 0 in bits 7:0. The last
 beat of a write of ``length`` words that is not a multiple of eight holds its
-valid bytes at the bottom. A chunk never carries more than 256 bytes and
-never crosses a 4 KB address boundary. A chunk that would cross one is sent
-as two writes, the second starting on the boundary.
+valid bytes at the bottom. A line is written in 256-byte chunks from its
+start, and its last write is rounded up to whole 4-byte words with zero pad
+bytes (a 101-byte line is one write of 26 words whose last three bytes are
+zero). A chunk never carries more than 256 bytes and never crosses a 4 KB
+address boundary. A chunk that would cross one is sent as two writes, the
+second starting on the boundary.
 
 Credits. A posted write uses one posted-header credit and
 ``ceil(bytes / 16)`` posted-data credits, and a read uses one
