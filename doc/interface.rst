@@ -164,7 +164,7 @@ All signals are active high unless the name ends in ``_n``.
      - in
      - 1
      -
-     - test mode: ``core_clk`` clocks the control domain, and the reset ports reach the logic without their synchronizers. It changes only as given under Resets.
+     - test mode: ``core_clk`` clocks the control domain, and the reset ports reach the logic without their synchronizers. It changes only as given under Resets. The AXI4-Lite port is not used in test mode.
    * - ``scan_in``
      - in
      - 40
