@@ -752,8 +752,9 @@ packets dropped whole that has not yet reached ``PORTp_OVERFLOWS``. Only
      - 64 ns, with both ``core_clk`` and ``rx_clk`` running
 
 After ``core_rst_n`` rises, the AXI4-Lite port accepts its first transfer at
-the latest 16 ``core_clk`` cycles later. After ``rx_rst_n`` rises, the
-receive ports accept packets at the latest 8 ``rx_clk`` cycles later.
+the latest 16 ``core_clk`` cycles later. After ``core_rst_n`` or ``rx_rst_n``
+rises, the receive ports accept packets at the latest 8 ``rx_clk`` cycles
+later.
 
 ``test_mode`` may change only while both ``core_rst_n`` and ``rx_rst_n`` are
 low, or at least 20 ``core_clk`` cycles after both have risen. In test mode
