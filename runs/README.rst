@@ -432,6 +432,10 @@ Records
 - ``verification_2_0.rst``: the verification of release 2.0 after its
   release: the unit benches in four states, the cases of R26 to R29, three
   seeds, and the sign-off runs with the new checks.
+- ``register_latency.rst``: release 2.0's counter, status and register
+  write latencies, its handling of lines with no byte to write and the pad
+  of a line's last write, and the receive ports after a core reset, probed
+  at the ports in scratch runs of the top-level testbench.
 - ``release_1_3.rst``: the receive reset fixes of release 1.3, their cases
   on release 1.2, the patch written at the RTL's signals, the spare choice
   that brought slew back within the aim, and the record and release runs.
