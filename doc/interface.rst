@@ -485,6 +485,16 @@ carried out, the write first. A read returns the register's value when its
 data is formed, which can follow a write accepted after the read while an
 earlier response waits.
 
+The status record's registers, ``irq`` and ``PORTp_OVERFLOWS`` are timed
+where they are described. Every other counter and ``STATUS`` bit shows what
+a packet does to a read accepted 25 or more core cycles after the ``rx_clk``
+edge that takes the packet's last word, if the port's receive FIFO was empty
+and no other traffic was in the block. It shows what a fabric beat does (a
+completion beat, or the last beat of a status record) to a read accepted 3
+or more core cycles after the beat. A register write acts in the core units
+at the latest 4 core cycles after the edge that completes the later of its
+address and data handshakes.
+
 .. list-table:: Global registers
    :header-rows: 1
 
