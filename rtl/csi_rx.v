@@ -13,6 +13,7 @@ module csi_rx (
   input  wire        core_reset_rx,
   input  wire [31:0] csi_data,
   input  wire        csi_valid,
+  input  wire        csi_sop,
   output reg         wr_valid,
   output reg  [1:0]  wr_kind,
   output reg  [2:0]  wr_bytes,

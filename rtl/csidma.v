@@ -9,12 +9,16 @@ module csidma #(
 
   input  wire [31:0]  csi0_data,
   input  wire         csi0_valid,
+  input  wire         csi0_sop,
   input  wire [31:0]  csi1_data,
   input  wire         csi1_valid,
+  input  wire         csi1_sop,
   input  wire [31:0]  csi2_data,
   input  wire         csi2_valid,
+  input  wire         csi2_sop,
   input  wire [31:0]  csi3_data,
   input  wire         csi3_valid,
+  input  wire         csi3_sop,
 
   output wire         fab_up,
   output wire         fab_tx_valid,
@@ -92,6 +96,7 @@ module csidma #(
   // Receive ports, gathered per port
   wire [4*32-1:0] csi_data = {csi3_data, csi2_data, csi1_data, csi0_data};
   wire [3:0]      csi_valid = {csi3_valid, csi2_valid, csi1_valid, csi0_valid};
+  wire [3:0]      csi_sop = {csi3_sop, csi2_sop, csi1_sop, csi0_sop};
 
   wire [3:0]      rxq_valid;
   wire [3:0]      rxq_ready;
@@ -114,6 +119,7 @@ module csidma #(
         .core_reset_rx (core_reset_rx),
         .csi_data      (csi_data[32*port +: 32]),
         .csi_valid     (csi_valid[port]),
+        .csi_sop       (csi_sop[port]),
         .wr_valid      (fifo_wr_valid),
         .wr_kind       (fifo_wr_kind),
         .wr_bytes      (fifo_wr_bytes),

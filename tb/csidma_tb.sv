@@ -25,6 +25,7 @@ module csidma_tb;
   // Receive ports
   logic [31:0] csi_data [PORTS];
   logic csi_valid [PORTS];
+  logic csi_sop [PORTS];
 
   // Packet fabric
   wire fab_up;
@@ -69,12 +70,24 @@ module csidma_tb;
     .rx_rst_n(rx_rst_n),
     .csi0_data(csi_data[0]),
     .csi0_valid(csi_valid[0]),
+`ifndef CSIDMA_TB_NO_SOP
+    .csi0_sop(csi_sop[0]),
+`endif
     .csi1_data(csi_data[1]),
     .csi1_valid(csi_valid[1]),
+`ifndef CSIDMA_TB_NO_SOP
+    .csi1_sop(csi_sop[1]),
+`endif
     .csi2_data(csi_data[2]),
     .csi2_valid(csi_valid[2]),
+`ifndef CSIDMA_TB_NO_SOP
+    .csi2_sop(csi_sop[2]),
+`endif
     .csi3_data(csi_data[3]),
     .csi3_valid(csi_valid[3]),
+`ifndef CSIDMA_TB_NO_SOP
+    .csi3_sop(csi_sop[3]),
+`endif
     .fab_up(fab_up),
     .fab_tx_valid(fab_tx_valid),
     .fab_tx_sop(fab_tx_sop),
@@ -124,6 +137,7 @@ module csidma_tb;
     foreach (csi_data[p]) begin
       csi_data[p] = 32'd0;
       csi_valid[p] = 1'b0;
+      csi_sop[p] = 1'b0;
     end
   end
 

@@ -17,6 +17,7 @@ module reset_x_tb;
   logic         rx_rst_n = 1'b0;
   logic [31:0]  csi_data [4];
   logic [3:0]   csi_valid = '0;
+  logic [3:0]   csi_sop = '0;
   logic         fab_tx_ph_credit = 1'b0;
   logic [4:0]   fab_tx_pd_credit = '0;
   logic         fab_tx_nph_credit = 1'b0;
@@ -69,12 +70,16 @@ module reset_x_tb;
     .rx_rst_n          (rx_rst_n),
     .csi0_data         (csi_data[0]),
     .csi0_valid        (csi_valid[0]),
+    .csi0_sop          (csi_sop[0]),
     .csi1_data         (csi_data[1]),
     .csi1_valid        (csi_valid[1]),
+    .csi1_sop          (csi_sop[1]),
     .csi2_data         (csi_data[2]),
     .csi2_valid        (csi_valid[2]),
+    .csi2_sop          (csi_sop[2]),
     .csi3_data         (csi_data[3]),
     .csi3_valid        (csi_valid[3]),
+    .csi3_sop          (csi_sop[3]),
     .fab_up            (fab_up),
     .fab_tx_valid      (fab_tx_valid),
     .fab_tx_sop        (fab_tx_sop),

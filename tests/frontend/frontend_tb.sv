@@ -95,6 +95,7 @@ module frontend_tb #(
   // Design under test: two ports into one packer
   logic [32*PORTS-1:0] csi_data = '0;
   logic [PORTS-1:0]    csi_valid = '0;
+  logic [PORTS-1:0]    csi_sop = '0;
   wire  [PORTS-1:0]    rxq_valid;
   wire  [PORTS-1:0]    rxq_ready;
   wire  [2*PORTS-1:0]  rxq_kind;
@@ -119,6 +120,7 @@ module frontend_tb #(
       .core_reset_rx (core_reset_rx),
       .csi_data      (csi_data[32*port +: 32]),
       .csi_valid     (csi_valid[port]),
+      .csi_sop       (csi_sop[port]),
       .wr_valid      (wr_valid),
       .wr_kind       (wr_kind),
       .wr_bytes      (wr_bytes),
