@@ -6,7 +6,9 @@
 // next header written then counts (up to 127 in a row). After a receive reset
 // a close marker goes into the FIFO behind what was received before it, and a
 // drop count with no header to carry it is sent in a short entry of its own.
-// A packet that the reset cut is ended before the marker.
+// A packet that the reset cut is ended before the marker. A packet starts
+// only at a word with csi_sop set, and such a word inside a long packet ends
+// that packet with the same cut entry as a receive reset.
 module csi_rx (
   input  wire        clk,
   input  wire        reset,
@@ -26,21 +28,17 @@ module csi_rx (
   localparam [1:0] KIND_END = 2'd2;
   localparam [1:0] KIND_SHORT = 2'd3;
 
-  localparam [1:0] PARSE_HUNT = 2'd0;
-  localparam [1:0] PARSE_HEADER = 2'd1;
-  localparam [1:0] PARSE_PAYLOAD = 2'd2;
-
   // Pin registers
   // They run through the reset, which only holds the parser, so that the
   // parser sees the real line as the reset ends.
   reg        word_valid;
+  reg        word_sop;
   reg [31:0] word_data;
-  reg [7:0]  valid_history;
 
   always @(posedge clk) begin
     word_valid <= csi_valid;
+    word_sop <= csi_sop;
     word_data <= csi_data;
-    valid_history <= {valid_history[6:0], csi_valid};
   end
 
   // Header check
@@ -58,8 +56,17 @@ module csi_rx (
 
   assign long_packet = |header_fixed[5:4];
 
+  // Word roles
+  reg         payload_open;
+  wire        packet_start;
+  wire        payload_word;
+  wire        early_start;
+
+  assign packet_start = word_valid && word_sop;
+  assign payload_word = word_valid && !word_sop && payload_open;
+  assign early_start = packet_start && payload_open;
+
   // Payload and CRC bytes of this word
-  reg  [1:0]  parse_state;
   reg  [15:0] payload_left;
   reg  [1:0]  crc_left;
   reg  [15:0] crc_value;
@@ -120,62 +127,45 @@ module csi_rx (
   reg [15:0] candidate_crc;
   reg [15:0] candidate_crc_received;
 
-  // A packet that was still running late in the reset must not be taken for
-  // a new one, so the parser then waits for a gap, as after a double error
+  // Words with no start flag outside a long packet are passed by. These are
+  // the rest of a packet whose header had a double error, a packet still
+  // running as the reset ends, and stray words after an end.
   always @(posedge clk) begin
     if (reset) begin
-      parse_state <= (valid_history != 8'd0) ? PARSE_HUNT : PARSE_HEADER;
+      payload_open <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= 1'b0;
-      case (parse_state)
-        PARSE_HUNT: begin
-          if (!word_valid)
-            parse_state <= PARSE_HEADER;
-        end
-        PARSE_HEADER: begin
-          if (word_valid) begin
-            candidate_valid <= 1'b1;
-            if (header_double)
-              parse_state <= PARSE_HUNT;
-            else if (long_packet)
-              parse_state <= PARSE_PAYLOAD;
-          end
-        end
-        default: begin
-          if (word_valid) begin
-            candidate_valid <= 1'b1;
-            if (packet_done)
-              parse_state <= PARSE_HEADER;
-          end
-        end
-      endcase
+      candidate_valid <= packet_start || payload_word;
+      if (packet_start)
+        payload_open <= long_packet && !header_double;
+      else if (payload_word && packet_done)
+        payload_open <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
-    if (word_valid && parse_state == PARSE_HEADER) begin
+    if (packet_start) begin
       payload_left <= header_fixed[23:8];
       crc_left <= 2'd2;
       crc_value <= 16'hFFFF;
     end
-    if (word_valid && parse_state == PARSE_PAYLOAD) begin
+    if (payload_word) begin
       payload_left <= payload_left - {13'd0, payload_count};
       crc_left <= crc_left - crc_count;
       crc_value <= crc_next;
     end
-    if (word_valid && parse_state == PARSE_PAYLOAD && payload_count == 3'd3)
+    if (payload_word && payload_count == 3'd3)
       crc_low <= word_data[31:24];
   end
 
   always @(posedge clk) begin
-    if (word_valid && parse_state == PARSE_HEADER) begin
+    if (packet_start) begin
       candidate_kind <= (long_packet && !header_double) ? KIND_HEADER : KIND_SHORT;
       candidate_last <= 1'b0;
       candidate_bytes <= 3'd0;
       candidate_data <= {6'd0, header_double, header_corrected, header_fixed};
     end
-    if (word_valid && parse_state == PARSE_PAYLOAD) begin
+    if (payload_word) begin
       candidate_kind <= (payload_count == 3'd0) ? KIND_END : KIND_PAYLOAD;
       candidate_last <= packet_done;
       candidate_bytes <= payload_count;
@@ -199,6 +189,7 @@ module csi_rx (
   (* keep *) wire room_fits;
   (* keep *) wire header_fits;
   wire       cut;
+  wire       start_cut;
   (* keep *) wire normal_write;
   reg        reset_seen;
   reg        cut_owed;
@@ -214,11 +205,16 @@ module csi_rx (
   assign candidate_ends = candidate_kind == KIND_END || (candidate_kind == KIND_PAYLOAD && candidate_last);
 
   // A long header also needs the entry kept for its end. No header goes in
-  // ahead of an owed close marker.
+  // ahead of an owed close marker. A long header that a start follows at
+  // once could not get its end in, so it is dropped and counted instead.
   assign room_fits = (candidate_kind == KIND_HEADER) ? room_for_two : room_for_one;
-  assign header_fits = !close_owed && room_fits;
+  assign header_fits = !close_owed && room_fits && !early_start;
   assign cut = live && !skip && candidate_kind == KIND_PAYLOAD && !candidate_last && !room_for_two;
-  assign normal_write = candidate_valid && (is_header || !skip);
+
+  // A start inside a long packet ends it with the cut flag, in the idle
+  // cycle that the port leaves ahead of every start
+  assign start_cut = !candidate_valid && early_start && in_packet && !skip && !core_reset_rx;
+  assign normal_write = (candidate_valid && (is_header || !skip)) || start_cut;
 
   // Marker and count entries take a cycle with no header and no payload
   // write, in a receive reset too, so that the lane can close the frames
@@ -261,6 +257,15 @@ module csi_rx (
         base_data = 32'd2;
       end
     end
+
+    // A start right after a payload word breaks the idle-cycle rule, and
+    // that word then gives way to the cut end
+    if (start_cut || (candidate_kind == KIND_PAYLOAD && early_start)) begin
+      base_valid = start_cut || (live && !skip);
+      base_kind = KIND_END;
+      base_bytes = 3'd0;
+      base_data = 32'd4;
+    end
   end
 
   // In a receive reset the FIFO takes only the close and count entries. A
@@ -291,11 +296,11 @@ module csi_rx (
     end else begin
       if (candidate_valid && candidate_kind == KIND_HEADER)
         in_packet <= 1'b1;
-      if (candidate_valid && candidate_ends)
+      if ((candidate_valid && candidate_ends) || early_start)
         in_packet <= 1'b0;
 
       // The far-side clear drops the packet in progress to its end
-      if (candidate_valid && candidate_ends)
+      if ((candidate_valid && candidate_ends) || early_start)
         skip <= 1'b0;
       else if (core_reset_rx)
         skip <= in_packet || (candidate_valid && candidate_kind == KIND_HEADER);

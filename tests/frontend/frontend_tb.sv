@@ -254,6 +254,9 @@ module frontend_tb #(
     bit [31:0]         words[$];
     entry              entries[$];
     int                era;
+    int                gaps[int];
+    int                cut_words = -1;
+    bit                no_idle;
 
     function bit double_error();
       return flips.size() == 2;
@@ -284,7 +287,7 @@ module frontend_tb #(
         e.mask = 32'h0BFF_FFFF;
       end
       entries.push_back(e);
-      if (!is_long || double_error())
+      if (!is_long)
         return;
 
       // Payload, CRC and padding
@@ -301,6 +304,8 @@ module frontend_tb #(
         stream.push_back(byte'($urandom));
       for (int index = 0; index < stream.size(); index += 4)
         words.push_back({stream[index + 3], stream[index + 2], stream[index + 1], stream[index]});
+      if (double_error())
+        return;
 
       for (int index = 0; index < payload.size(); index += 4) begin
         e = new();
@@ -318,6 +323,27 @@ module frontend_tb #(
       e.kind = KIND_END;
       e.bytes = 0;
       e.data = {31'd0, crc_bad};
+      e.mask = 32'h0000_0007;
+      entries.push_back(e);
+      if (cut_words >= 0)
+        cut();
+    endfunction
+
+    // The next start follows cut_words words of the stream. The front end
+    // ends the packet with the cut flag, and without an idle cycle ahead of
+    // the start the last word sent gives way to that end.
+    function void cut();
+      entry e = new();
+      int   kept = no_idle ? cut_words : cut_words + 1;
+      words = words[0:cut_words];
+      if (kept == 0) begin
+        entries.delete();
+        return;
+      end
+      entries = entries[0:kept - 1];
+      e.kind = KIND_END;
+      e.bytes = 0;
+      e.data = 32'd4;
       e.mask = 32'h0000_0007;
       entries.push_back(e);
     endfunction
@@ -361,6 +387,7 @@ module frontend_tb #(
   bit    driver_hold[PORTS];
   bit    abort[PORTS];
   int    sent_count[PORTS];
+  bit    follow_on[PORTS];
 
   task automatic send(int port, packet p);
     while (driver_hold[port])
@@ -369,12 +396,17 @@ module frontend_tb #(
     sent[port].push_back(p);
     sent_count[port]++;
 
-    // A packet with a double header error is only ended by a gap
+    // Gaps are random unless the packet sets them, or the last packet asked
+    // for no idle cycle after it. The start flag is random while valid is low.
     foreach (p.words[index]) begin
-      while (((!p.double_error() && $urandom_range(0, 99) < gap_rate) || driver_hold[port]) && !abort[port]) begin
+      int gap = p.gaps.exists(index) ? p.gaps[index] : (index == 0 && follow_on[port]) ? 0 : -1;
+      while (((gap < 0 && $urandom_range(0, 99) < gap_rate) || gap > 0 || driver_hold[port]) && !abort[port]) begin
         @(negedge rx_clk);
         csi_valid[port] = 1'b0;
+        csi_sop[port] = 1'($urandom);
         csi_data[32*port +: 32] = $urandom;
+        if (gap > 0)
+          gap--;
       end
       if (abort[port])
         break;
@@ -382,14 +414,16 @@ module frontend_tb #(
         p.era = era[port];
       @(negedge rx_clk);
       csi_valid[port] = 1'b1;
+      csi_sop[port] = index == 0;
       csi_data[32*port +: 32] = p.words[index];
     end
+    follow_on[port] = p.no_idle && !abort[port];
+    if (follow_on[port])
+      return;
     @(negedge rx_clk);
     csi_valid[port] = 1'b0;
+    csi_sop[port] = 1'($urandom);
     csi_data[32*port +: 32] = $urandom;
-
-    if (p.double_error())
-      @(negedge rx_clk);
   endtask
 
   // FIFO checker, one per port, at the core side of the FIFO
@@ -501,6 +535,12 @@ module frontend_tb #(
       position[port] = 0;
     end
 
+    // A packet cut by a start right after its header has no entries
+    if (current[port].entries.size() == 0) begin
+      fail($sformatf("port %0d: header %08h of a packet that a start cut right after it", port, data));
+      current[port] = null;
+      return;
+    end
     e = current[port].entries[position[port]];
     if (kind == KIND_END && data[1] && position[port] > 0) begin
       cuts[port]++;
@@ -815,6 +855,64 @@ module frontend_tb #(
     end
   endtask
 
+  // Payload words that are headers with a good ECC, often frame starts and
+  // ends, so that a front end that loses the packet boundary takes them
+  function automatic void fill_with_headers(packet p);
+    for (int index = 0; index + 3 < p.payload.size(); index += 4) begin
+      bit [23:0] header = $urandom;
+      bit [31:0] word;
+      if ($urandom_range(0, 1) == 0)
+        header[5:0] = $urandom_range(0, 1);
+      word = {2'b00, ecc_of(header), header};
+      for (int lane = 0; lane < 4; lane++)
+        p.payload[index + lane] = word[8*lane +: 8];
+    end
+  endfunction
+
+  // Long packets with double header errors whose payload words are good
+  // headers, among random packets
+  int decoys[PORTS];
+
+  task automatic decoy_packets(int port, int count);
+    for (int index = 0; index < count; index++) begin
+      packet p;
+      if ($urandom_range(0, 2) == 0) begin
+        p = make_packet($urandom_range(6'h10, 6'h3F), $urandom_range(0, 3), 4 * $urandom_range(1, 16), 1'b1);
+        fill_with_headers(p);
+        add_faults(p, 0, 100, 0);
+        decoys[port]++;
+        send(port, p);
+      end else begin
+        random_packets(port, 1, 60);
+      end
+    end
+  endtask
+
+  // Long packets cut short by the next start, mostly with the idle cycle
+  // ahead of it and sometimes, against the port's rule, without
+  int start_cuts[PORTS];
+  int start_cuts_no_idle[PORTS];
+  int start_drops[PORTS];
+
+  task automatic cut_packets(int port, int count, int max_payload);
+    for (int index = 0; index < count; index++) begin
+      packet p;
+      bit    is_long = $urandom_range(0, 3) != 0;
+      int    data_type = is_long ? $urandom_range(6'h10, 6'h3F) : $urandom_range(0, 6'h0F);
+      p = make_packet(data_type, $urandom_range(0, 3), is_long ? $urandom_range(0, max_payload) : $urandom, is_long);
+      add_faults(p, 10, 5, 10);
+      // Only the next start ends a cut packet, so the last one is whole
+      if (is_long && !p.double_error() && index != count - 1 && $urandom_range(0, 1) == 0) begin
+        p.cut_words = $urandom_range(0, (p.payload.size() + 1) / 4);
+        p.no_idle = $urandom_range(0, 3) == 0;
+        start_cuts[port]++;
+        start_cuts_no_idle[port] += p.no_idle;
+        start_drops[port] += p.no_idle && p.cut_words == 0;
+      end
+      send(port, p);
+    end
+  endtask
+
   bit stalls_on = 1'b0;
 
   task automatic fifo_stalls(int long_stalls);
@@ -1000,36 +1098,123 @@ module frontend_tb #(
           fail($sformatf("port %0d: no traffic after reset round %0d", port, round));
     end
 
-    // A long packet runs on without gaps through a receive reset, so that
-    // nothing after the reset may be taken for a header until it ends
-    gap_rate = 0;
-    fork
-      send(0, make_packet(6'h2B, 0, 400, 1'b1));
-      send(1, make_packet(6'h2C, 1, 600, 1'b1));
-      begin
-        repeat (30) @(posedge rx_clk);
-        for (int port = 0; port < PORTS; port++) begin
-          era[port]++;
-          reset_era[port] = era[port];
-          mode[port] = MODE_AWAIT_MARKER;
+    // A long packet runs on through a receive reset, first without gaps and
+    // then with them, and its payload words are good headers. Nothing after
+    // the reset may be taken for a header before the next start.
+    for (int round = 0; round < 2; round++) begin
+      packet first = make_packet(6'h2B, 0, 400, 1'b1);
+      packet second = make_packet(6'h2C, 1, 600, 1'b1);
+      fill_with_headers(first);
+      fill_with_headers(second);
+      gap_rate = round == 0 ? 0 : 30;
+      fork
+        send(0, first);
+        send(1, second);
+        begin
+          repeat (30) @(posedge rx_clk);
+          for (int port = 0; port < PORTS; port++) begin
+            era[port]++;
+            reset_era[port] = era[port];
+            mode[port] = MODE_AWAIT_MARKER;
+          end
+          rx_rst_n = 1'b0;
+          #64;
+          rx_rst_n = 1'b1;
         end
-        rx_rst_n = 1'b0;
-        #64;
-        rx_rst_n = 1'b1;
-      end
-    join
-    gap_rate = 30;
-    fork
-      random_packets(0, 5, 40);
-      random_packets(1, 5, 60);
-    join
-    wait_ready(4000);
+      join
+      gap_rate = 30;
+      fork
+        random_packets(0, 5, 40);
+        random_packets(1, 5, 60);
+      join
+      wait_ready(4000);
+    end
     stalls_on = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       $display("port %0d: %0d packets sent, %0d delivered whole, %0d markers", port, sent_count[port], delivered[port], markers[port]);
       if (markers[port] < 4)
         fail($sformatf("port %0d: only %0d rx_reset markers", port, markers[port]));
     end
+  endtask
+
+  // Double header errors among good packets, with gaps anywhere. Their
+  // payload words are good headers, and only the start flag shows that they
+  // are not.
+  task automatic run_ecc_payload();
+    bench_owns_queue = 1'b1;
+    bench_ready = '1;
+    reset_both(80);
+    gap_rate = 40;
+    fork
+      fifo_stalls(0);
+    join_none
+    fork
+      decoy_packets(0, 150);
+      decoy_packets(1, 150);
+    join
+    stalls_on = 1'b0;
+    @(negedge core_clk);
+    bench_ready = '1;
+    wait_ready(4000);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d packets sent, %0d with a double header error and headers for payload, %0d delivered whole",
+               port, sent_count[port], decoys[port], delivered[port]);
+      if (decoys[port] < 20)
+        fail($sformatf("port %0d: only %0d packets with headers for payload", port, decoys[port]));
+    end
+  endtask
+
+  task automatic run_cut();
+    bench_owns_queue = 1'b1;
+    bench_ready = '1;
+    reset_both(80);
+    fork
+      fifo_stalls(0);
+    join_none
+    fork
+      cut_packets(0, 200, 40);
+      cut_packets(1, 200, 70);
+    join
+    stalls_on = 1'b0;
+    @(negedge core_clk);
+    bench_ready = '1;
+    wait_ready(4000);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d packets sent, %0d delivered, %0d cut by a start, %0d of them without the idle cycle, %0d dropped whole",
+               port, sent_count[port], delivered[port], start_cuts[port], start_cuts_no_idle[port], whole_drops[port]);
+      if (start_cuts[port] < 40 || start_cuts_no_idle[port] < 5)
+        fail($sformatf("port %0d: too few cut packets", port));
+      if (cuts[port] != 0 || whole_drops[port] != start_drops[port])
+        fail($sformatf("port %0d: %0d overflow ends and %0d whole drops, expected none and %0d", port, cuts[port],
+                       whole_drops[port], start_drops[port]));
+    end
+  endtask
+
+  // Frame 7 is open on channel 0 of port 0 with one line. A packet on
+  // channel 1 with bits 3 and 17 of its header flipped pauses for two cycles
+  // ahead of its third payload word, which is a good frame end of frame 7.
+  // A second line and the real frame end follow. Only the bad packet may be
+  // lost.
+  task automatic run_ecc_gap();
+    packet     p;
+    bit [23:0] frame_end = {16'd7, 2'd0, 6'h01};
+    bit [31:0] word = {2'b00, ecc_of(frame_end), frame_end};
+    reset_both(80);
+    check_items = 1'b1;
+    gap_rate = 0;
+    model_send(0, make_packet(6'h00, 0, 7, 1'b0), 1'b0);
+    model_send(0, make_packet(6'h2A, 0, 100, 1'b1), 1'b0);
+    p = make_packet(6'h2A, 1, 64, 1'b1);
+    p.flips = '{3, 17};
+    for (int lane = 0; lane < 4; lane++)
+      p.payload[8 + lane] = word[8*lane +: 8];
+    p.gaps[3] = 2;
+    model_send(0, p, 1'b0);
+    model_send(0, make_packet(6'h2A, 0, 120, 1'b1), 1'b0);
+    model_send(0, make_packet(6'h01, 0, 7, 1'b0), 1'b0);
+    wait_ready(20000);
+    check_events();
+    $display("port 0: %0d items", items_seen[0]);
   endtask
 
   // Frames with lines of every format on both ports
@@ -1280,16 +1465,19 @@ module frontend_tb #(
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
     case (test_name)
-      "ecc":      run_ecc();
-      "crc":      run_crc();
-      "fifo":     run_fifo(0, 300);
-      "overflow": run_fifo(1, 300);
-      "reset":    run_reset();
-      "unpack":   run_unpack();
-      "close":    run_close();
-      "rate":     run_rate();
-      "stall":    run_stall();
-      default:    fail({"no run named ", test_name});
+      "ecc":         run_ecc();
+      "crc":         run_crc();
+      "fifo":        run_fifo(0, 300);
+      "overflow":    run_fifo(1, 300);
+      "reset":       run_reset();
+      "unpack":      run_unpack();
+      "close":       run_close();
+      "rate":        run_rate();
+      "stall":       run_stall();
+      "ecc_gap":     run_ecc_gap();
+      "ecc_payload": run_ecc_payload();
+      "cut":         run_cut();
+      default:       fail({"no run named ", test_name});
     endcase
     if (errors == 0)
       $display("BENCH PASS");

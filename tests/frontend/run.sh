@@ -66,8 +66,11 @@ status=0
 
 # shellcheck disable=SC2086
 bench rtl $rtl
-for test in ecc crc fifo overflow reset unpack close rate stall; do
+for test in ecc crc fifo overflow reset unpack close rate stall ecc_gap cut; do
   run_bench rtl PASS "" +test=$test +seed=1 || status=1
+done
+for seed in 1 2 3 4 5 6 7 8; do
+  run_bench rtl PASS "" +test=ecc_payload +seed=$seed || status=1
 done
 run_bench rtl PASS "" +test=reset +seed=2 +far_from_pins=1 || status=1
 run_bench rtl PASS "" +test=reset +seed=3 +far_stages=6 || status=1
@@ -95,14 +98,45 @@ run_bench fault_crc FAIL 'ERROR .*checksum example gives' +test=crc +seed=1 || s
 files=$(fault reserve rtl/csi_rx.v "candidate_last \&\& !room_for_two;" "candidate_last \&\& !room_for_one;") || exit 1
 # shellcheck disable=SC2086
 bench fault_reserve $files
-run_bench fault_reserve FAIL 'ERROR port .: entry .* of a packet is' +test=overflow +seed=1 || status=1
+run_bench fault_reserve FAIL 'ERROR port .: entry .*\(of a packet is\|outside a packet\)' +test=overflow +seed=1 || status=1
 
-# The parser takes the next word after a receive reset for a header, even
-# in the middle of a packet
-files=$(fault resync rtl/csi_rx.v "(valid_history != 8'd0) ? PARSE_HUNT : PARSE_HEADER" "PARSE_HEADER") || exit 1
+# The parser takes any word outside a packet for a header, as if there were
+# no start flag, so it reads packets in the rest of a packet whose header
+# had a double error
+files=$(fault sop_ignored rtl/csi_rx.v "assign packet_start = word_valid \&\& word_sop;" \
+  "assign packet_start = word_valid \&\& (word_sop || !payload_open);") || exit 1
+# shellcheck disable=SC2086
+bench fault_sop_ignored $files
+run_bench fault_sop_ignored FAIL 'ERROR port 0: unexpected item kind 2 stream 0' +test=ecc_gap +seed=1 || status=1
+run_bench fault_sop_ignored FAIL 'ERROR port .: header .* with no packet sent' +test=ecc_payload +seed=1 || status=1
+
+# The parser keeps the packet that a receive reset cut open, and reads the
+# words that run on after the reset as its payload
+files=$(fault resync rtl/csi_rx.v "^      payload_open <= 1'b0;" "      payload_open <= payload_open;") || exit 1
 # shellcheck disable=SC2086
 bench fault_resync $files
-run_bench fault_resync FAIL 'ERROR port .: header .* with no packet sent' +test=reset +seed=1 || status=1
+run_bench fault_resync FAIL 'ERROR port .: entry of kind . outside a packet' +test=reset +seed=1 || status=1
+
+# A start inside a long packet is passed by, so the packet runs on into the
+# next one's payload
+files=$(fault start_passed rtl/csi_rx.v "assign packet_start = word_valid \&\& word_sop;" \
+  "assign packet_start = word_valid \&\& word_sop \&\& !payload_open;") || exit 1
+# shellcheck disable=SC2086
+bench fault_start_passed $files
+run_bench fault_start_passed FAIL 'ERROR port .: entry .* of a packet is' +test=cut +seed=1 || status=1
+
+# A start inside a long packet gets no cut end in the idle cycle ahead of it
+files=$(fault no_cut_end rtl/csi_rx.v "assign start_cut = !candidate_valid" "assign start_cut = 1'b0 \&\& !candidate_valid") || exit 1
+# shellcheck disable=SC2086
+bench fault_no_cut_end $files
+run_bench fault_no_cut_end FAIL 'ERROR port .: entry .* of a packet is kind 0' +test=cut +seed=1 || status=1
+
+# A start right after a payload word leaves that word in, and the packet
+# gets no end
+files=$(fault no_idle_cut rtl/csi_rx.v "(candidate_kind == KIND_PAYLOAD \&\& early_start)" "(1'b0 \&\& early_start)") || exit 1
+# shellcheck disable=SC2086
+bench fault_no_idle_cut $files
+run_bench fault_no_idle_cut FAIL 'ERROR port .: entry .* of a packet is' +test=cut +seed=1 || status=1
 
 # A receive reset alone zeroes the read side's pointer, so what the FIFO
 # held is lost and stale entries are read
