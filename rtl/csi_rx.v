@@ -206,7 +206,8 @@ module csi_rx (
 
   // A long header also needs the entry kept for its end. No header goes in
   // ahead of an owed close marker. A long header that a start follows at
-  // once could not get its end in, so it is dropped and counted instead.
+  // once could not get its end in, so it is left out. It is not counted,
+  // since the drop count tells of a full FIFO.
   assign room_fits = (candidate_kind == KIND_HEADER) ? room_for_two : room_for_one;
   assign header_fits = !close_owed && room_fits && !early_start;
   assign cut = live && !skip && candidate_kind == KIND_PAYLOAD && !candidate_last && !room_for_two;
@@ -319,7 +320,7 @@ module csi_rx (
     end else if (!reset) begin
       if (live && is_header && header_fits)
         dropped_count <= 7'd0;
-      else if (live && is_header && dropped_count != 7'd127)
+      else if (live && is_header && !early_start && dropped_count != 7'd127)
         dropped_count <= dropped_count + 7'd1;
     end
   end

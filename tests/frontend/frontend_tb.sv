@@ -331,7 +331,8 @@ module frontend_tb #(
 
     // The next start follows cut_words words of the stream. The front end
     // ends the packet with the cut flag, and without an idle cycle ahead of
-    // the start the last word sent gives way to that end.
+    // the start the last word sent gives way to that end. A header that the
+    // start follows at once is lost, and not counted.
     function void cut();
       entry e = new();
       int   kept = no_idle ? cut_words : cut_words + 1;
@@ -393,7 +394,8 @@ module frontend_tb #(
     while (driver_hold[port])
       @(negedge rx_clk);
     p.build();
-    sent[port].push_back(p);
+    if (p.entries.size() != 0)
+      sent[port].push_back(p);
     sent_count[port]++;
 
     // Gaps are random unless the packet sets them, or the last packet asked
@@ -535,12 +537,6 @@ module frontend_tb #(
       position[port] = 0;
     end
 
-    // A packet cut by a start right after its header has no entries
-    if (current[port].entries.size() == 0) begin
-      fail($sformatf("port %0d: header %08h of a packet that a start cut right after it", port, data));
-      current[port] = null;
-      return;
-    end
     e = current[port].entries[position[port]];
     if (kind == KIND_END && data[1] && position[port] > 0) begin
       cuts[port]++;
@@ -638,6 +634,9 @@ module frontend_tb #(
 
   function automatic void model_packet(int port, packet p);
     int channel = p.channel;
+    // A header that a start follows at once is lost
+    if (p.cut_words == 0 && p.no_idle)
+      return;
     if (p.flips.size() == 1)
       model_corrected[port]++;
     if (p.double_error()) begin
@@ -675,9 +674,19 @@ module frontend_tb #(
       bit           unpack = frame_unpack[port][channel];
       int           line_bytes;
       bit [7:0]     flags;
+      packet        line = p;
 
-      unpack_line(p, unpack, out, incomplete);
-      flags = (p.crc_bad ? FLAG_CRC : 8'h00) | (incomplete ? FLAG_LENGTH : 8'h00);
+      // A line that a start cut short ends after its last payload word in
+      // the FIFO, with no flag, as one that a receive reset cut
+      if (p.cut_words >= 0) begin
+        int kept = 4 * (p.no_idle ? p.cut_words - 1 : p.cut_words);
+        line = new();
+        line.data_type = p.data_type;
+        for (int index = 0; index < kept && index < p.payload.size(); index++)
+          line.payload.push_back(p.payload[index]);
+      end
+      unpack_line(line, unpack, out, incomplete);
+      flags = (p.crc_bad ? FLAG_CRC : 8'h00) | (incomplete && p.cut_words < 0 ? FLAG_LENGTH : 8'h00);
       if (!unpack)
         line_bytes = p.word_count;
       else if (p.data_type == 6'h2A)
@@ -892,7 +901,7 @@ module frontend_tb #(
   // ahead of it and sometimes, against the port's rule, without
   int start_cuts[PORTS];
   int start_cuts_no_idle[PORTS];
-  int start_drops[PORTS];
+  int start_losses[PORTS];
 
   task automatic cut_packets(int port, int count, int max_payload);
     for (int index = 0; index < count; index++) begin
@@ -903,11 +912,11 @@ module frontend_tb #(
       add_faults(p, 10, 5, 10);
       // Only the next start ends a cut packet, so the last one is whole
       if (is_long && !p.double_error() && index != count - 1 && $urandom_range(0, 1) == 0) begin
-        p.cut_words = $urandom_range(0, (p.payload.size() + 1) / 4);
+        p.cut_words = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, (p.payload.size() + 1) / 4);
         p.no_idle = $urandom_range(0, 3) == 0;
         start_cuts[port]++;
         start_cuts_no_idle[port] += p.no_idle;
-        start_drops[port] += p.no_idle && p.cut_words == 0;
+        start_losses[port] += p.no_idle && p.cut_words == 0;
       end
       send(port, p);
     end
@@ -1180,13 +1189,12 @@ module frontend_tb #(
     bench_ready = '1;
     wait_ready(4000);
     for (int port = 0; port < PORTS; port++) begin
-      $display("port %0d: %0d packets sent, %0d delivered, %0d cut by a start, %0d of them without the idle cycle, %0d dropped whole",
-               port, sent_count[port], delivered[port], start_cuts[port], start_cuts_no_idle[port], whole_drops[port]);
-      if (start_cuts[port] < 40 || start_cuts_no_idle[port] < 5)
+      $display("port %0d: %0d packets sent, %0d delivered, %0d cut by a start, %0d of them without the idle cycle, %0d of those lost",
+               port, sent_count[port], delivered[port], start_cuts[port], start_cuts_no_idle[port], start_losses[port]);
+      if (start_cuts[port] < 40 || start_cuts_no_idle[port] < 5 || start_losses[port] == 0)
         fail($sformatf("port %0d: too few cut packets", port));
-      if (cuts[port] != 0 || whole_drops[port] != start_drops[port])
-        fail($sformatf("port %0d: %0d overflow ends and %0d whole drops, expected none and %0d", port, cuts[port],
-                       whole_drops[port], start_drops[port]));
+      if (cuts[port] != 0 || whole_drops[port] != 0)
+        fail($sformatf("port %0d: %0d overflow ends and %0d whole drops without a full FIFO", port, cuts[port], whole_drops[port]));
     end
   endtask
 
@@ -1217,7 +1225,11 @@ module frontend_tb #(
     $display("port 0: %0d items", items_seen[0]);
   endtask
 
-  // Frames with lines of every format on both ports
+  // Frames with lines of every format on both ports, cut_rate percent of
+  // them cut short by the next start
+  int cut_rate = 0;
+  int lines_cut[PORTS];
+
   task automatic frame_traffic(int port, int frames, int max_line, bit new_era);
     int frame_base = new_era ? 16'h8000 : 16'h0000;
     for (int frame = 0; frame < frames && !abort[port]; frame++) begin
@@ -1237,6 +1249,12 @@ module frontend_tb #(
           word_count = $urandom_range(1, 4);
         p = make_packet(data_type, ($urandom_range(0, 7) == 0 && !new_era) ? $urandom_range(0, 3) : channel, word_count, 1'b1);
         add_faults(p, 8, 3, 10);
+        if (cut_rate != 0 && !p.double_error() && $urandom_range(0, 99) < cut_rate) begin
+          p.crc_bad = 1'b0;
+          p.cut_words = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, (p.payload.size() + 1) / 4);
+          p.no_idle = $urandom_range(0, 3) == 0;
+          lines_cut[port]++;
+        end
         model_send(port, p, new_era);
         if ($urandom_range(0, 5) == 0) begin
           p = make_packet($urandom_range(2, 15), channel, $urandom, 1'b0);
@@ -1291,6 +1309,31 @@ module frontend_tb #(
     join
     wait_ready(20000);
     check_events();
+  endtask
+
+  // Lines cut short by the next start, through the packer. A last short
+  // packet ends a cut line at the end of the traffic.
+  task automatic run_cut_lines();
+    reset_both(80);
+    check_items = 1'b1;
+    cut_rate = 30;
+    fork
+      output_stalls();
+    join_none
+    fork
+      frame_traffic(0, 40, 200, 1'b0);
+      frame_traffic(1, 40, 120, 1'b0);
+    join
+    cut_rate = 0;
+    for (int port = 0; port < PORTS; port++)
+      model_send(port, make_packet(6'h02, 0, 0, 1'b0), 1'b0);
+    wait_ready(20000);
+    check_events();
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d lines cut by a start", port, lines_cut[port]);
+      if (lines_cut[port] < 20)
+        fail($sformatf("port %0d: too few cut lines", port));
+    end
   endtask
 
   // Both ports at full rate, back to back RAW10 lines of 1,280 pixels unpacked
@@ -1477,6 +1520,7 @@ module frontend_tb #(
       "ecc_gap":     run_ecc_gap();
       "ecc_payload": run_ecc_payload();
       "cut":         run_cut();
+      "cut_lines":   run_cut_lines();
       default:       fail({"no run named ", test_name});
     endcase
     if (errors == 0)

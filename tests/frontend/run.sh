@@ -66,7 +66,7 @@ status=0
 
 # shellcheck disable=SC2086
 bench rtl $rtl
-for test in ecc crc fifo overflow reset unpack close rate stall ecc_gap cut; do
+for test in ecc crc fifo overflow reset unpack close rate stall ecc_gap cut cut_lines; do
   run_bench rtl PASS "" +test=$test +seed=1 || status=1
 done
 for seed in 1 2 3 4 5 6 7 8; do
@@ -130,6 +130,7 @@ files=$(fault no_cut_end rtl/csi_rx.v "assign start_cut = !candidate_valid" "ass
 # shellcheck disable=SC2086
 bench fault_no_cut_end $files
 run_bench fault_no_cut_end FAIL 'ERROR port .: entry .* of a packet is kind 0' +test=cut +seed=1 || status=1
+run_bench fault_no_cut_end FAIL 'ERROR port .: item kind' +test=cut_lines +seed=1 || status=1
 
 # A start right after a payload word leaves that word in, and the packet
 # gets no end
@@ -137,6 +138,13 @@ files=$(fault no_idle_cut rtl/csi_rx.v "(candidate_kind == KIND_PAYLOAD \&\& ear
 # shellcheck disable=SC2086
 bench fault_no_idle_cut $files
 run_bench fault_no_idle_cut FAIL 'ERROR port .: entry .* of a packet is' +test=cut +seed=1 || status=1
+
+# The header that a start follows at once is counted as a drop, as if the
+# FIFO had been full
+files=$(fault lost_counted rtl/csi_rx.v "is_header \&\& !early_start \&\& dropped_count" "is_header \&\& dropped_count") || exit 1
+# shellcheck disable=SC2086
+bench fault_lost_counted $files
+run_bench fault_lost_counted FAIL 'ERROR port .: entry 0 of a packet is kind 0 bytes 0 data 14' +test=cut +seed=1 || status=1
 
 # A receive reset alone zeroes the read side's pointer, so what the FIFO
 # held is lost and stale entries are read
