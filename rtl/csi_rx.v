@@ -8,7 +8,7 @@
 // drop count with no header to carry it is sent in a short entry of its own.
 // A packet that the reset cut is ended before the marker. A packet starts
 // only at a word with csi_sop set, and such a word inside a long packet ends
-// that packet with the same cut entry as a receive reset.
+// that packet as cut, with a CRC error, since its CRC never came.
 module csi_rx (
   input  wire        clk,
   input  wire        reset,
@@ -260,12 +260,13 @@ module csi_rx (
     end
 
     // A start right after a payload word breaks the idle-cycle rule, and
-    // that word then gives way to the cut end
+    // that word then gives way to the cut end. The packet's CRC never came,
+    // so the end carries the CRC error with the cut flag.
     if (start_cut || (candidate_kind == KIND_PAYLOAD && early_start)) begin
       base_valid = start_cut || (live && !skip);
       base_kind = KIND_END;
       base_bytes = 3'd0;
-      base_data = 32'd4;
+      base_data = 32'd5;
     end
   end
 

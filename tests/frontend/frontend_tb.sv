@@ -344,7 +344,7 @@ module frontend_tb #(
       entries = entries[0:kept - 1];
       e.kind = KIND_END;
       e.bytes = 0;
-      e.data = 32'd4;
+      e.data = 32'd5;
       e.mask = 32'h0000_0007;
       entries.push_back(e);
     endfunction
@@ -645,7 +645,7 @@ module frontend_tb #(
         frame_ecc[port][index] |= frame_open[port][index];
       return;
     end
-    if (p.is_long && p.crc_bad)
+    if (p.is_long && (p.crc_bad || p.cut_words >= 0))
       model_crc[port]++;
     if (!p.is_long) begin
       if (p.data_type == 0) begin
@@ -677,7 +677,7 @@ module frontend_tb #(
       packet        line = p;
 
       // A line that a start cut short ends after its last payload word in
-      // the FIFO, with no flag, as one that a receive reset cut
+      // the FIFO, flagged and counted as a CRC error
       if (p.cut_words >= 0) begin
         int kept = 4 * (p.no_idle ? p.cut_words - 1 : p.cut_words);
         line = new();
@@ -686,7 +686,7 @@ module frontend_tb #(
           line.payload.push_back(p.payload[index]);
       end
       unpack_line(line, unpack, out, incomplete);
-      flags = (p.crc_bad ? FLAG_CRC : 8'h00) | (incomplete && p.cut_words < 0 ? FLAG_LENGTH : 8'h00);
+      flags = (p.crc_bad || p.cut_words >= 0 ? FLAG_CRC : 8'h00) | (incomplete && p.cut_words < 0 ? FLAG_LENGTH : 8'h00);
       if (!unpack)
         line_bytes = p.word_count;
       else if (p.data_type == 6'h2A)
