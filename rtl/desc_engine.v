@@ -3,8 +3,8 @@
 // hands them to the address generator in ring order. The sequencer issues
 // reads of one to four descriptors, the completion path writes what comes
 // back, and the completion's RAM write wins over a take read, which waits.
-// A stopped stream forgets its slots, and goes idle once every read it has
-// issued is back.
+// A stopped stream forgets its slots, drops a read that has not yet reached
+// egress, and goes idle once every read that egress took is back.
 module desc_engine (
   input  wire             clk,
   input  wire             reset,
@@ -60,6 +60,7 @@ module desc_engine (
   // Unit connections
   wire [15:0]      want;
   wire [15:0]      running;
+  wire [15:0]      stays_running;
   wire [16*16-1:0] fetch_count;
   wire [16*16-1:0] take_count;
   wire [16*4-1:0]  take_low;
@@ -218,6 +219,7 @@ module desc_engine (
       end
 
       assign running[g] = mode == RUN;
+      assign stays_running[g] = (mode == RUN) & (mode_next == RUN);
       assign want[g] = (mode == RUN) & (fetch != prod_idx[g*16 +: 16]) & ~(fetch[3:0] - taken[3:0] == 4'd8);
       assign de_avail[g] = (mode == RUN) & slot_valid[taken[2:0]];
       assign de_idle[g] = mode == IDLE;
@@ -238,6 +240,7 @@ module desc_engine (
     .test_en        (test_en),
     .want           (want),
     .running        (running),
+    .stays_running  (stays_running),
     .fetch_count    (fetch_count),
     .take_low       (take_low),
     .prod_idx       (prod_idx),

@@ -2,8 +2,9 @@
 // bit is set, round robin, sizes its read in the next cycle from the live
 // indices, and issues it in the cycle after with the lowest free tag. The
 // read waits in the request register until egress takes it, and only then
-// does its tag enter the table. A stream is held out of idle from the count
-// cycle until egress has taken its read.
+// does its tag enter the table. A read whose stream stops before egress
+// takes it is dropped. A stream is held out of idle from the count cycle
+// until its read is taken or dropped.
 module desc_sequencer (
   input  wire             clk,
   input  wire             reset,
@@ -12,6 +13,7 @@ module desc_sequencer (
   // Stream state
   input  wire [15:0]      want,
   input  wire [15:0]      running,
+  input  wire [15:0]      stays_running,
   input  wire [16*16-1:0] fetch_count,
   input  wire [16*4-1:0]  take_low,
   input  wire [16*16-1:0] prod_idx,
@@ -147,8 +149,10 @@ module desc_sequencer (
 
   wire [51:0] address_high = seen_base_high + {45'd0, position_high} + {51'd0, carry};
 
-  // A tag freed at the pick may have gone to the read that egress took since
-  wire        issue = (state == ISSUE) & running[pick] & (count != 3'd0) & free_found;
+  // A tag freed at the pick may have gone to the read that egress took since.
+  // A stream that stops at this edge gets no read, so that the request
+  // register only ever holds a read of a running stream.
+  wire        issue = (state == ISSUE) & stays_running[pick] & (count != 3'd0) & free_found;
   wire        taken = rdreq_valid & rdreq_ready;
   wire        issue_clk;
   reg  [3:0]  request_stream;
@@ -197,8 +201,11 @@ module desc_sequencer (
             state <= PICK;
           end
         end
+        // The read is dropped at the edge at which its stream stops. Its tag
+        // never enters the table, and the stream's fetch index is not read
+        // again before a start clears it.
         default: begin
-          if (rdreq_ready) begin
+          if (rdreq_ready | ~stays_running[request_stream]) begin
             state <= PICK;
             rdreq_valid <= 1'b0;
           end
