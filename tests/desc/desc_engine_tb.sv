@@ -140,6 +140,7 @@ module desc_engine_tb;
   int     expected_bad = 0;
   int     seen_bad = 0;
   int     read_total = 0;
+  int     sent_total = 0;
   int     completion_total = 0;
   int     error_total = 0;
   int     delivered_total = 0;
@@ -251,6 +252,10 @@ module desc_engine_tb;
   logic [3:0]  order_expected [16];
   int          start_total [16];
 
+  // A stream stops at the edge after its registered ENABLE falls, so egress
+  // may take one of its reads in that last cycle but in none after it
+  logic [15:0] enable_before = '0;
+
   always @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
       if (!reset && de_ring_order[s*4 +: 4] !== order_expected[s])
@@ -264,6 +269,7 @@ module desc_engine_tb;
       end
     end
     enable_seen <= reset ? 16'd0 : cfg_enable & (enable_seen | stream_idle);
+    enable_before <= enable_seen;
   end
 
   // Environment, one step a cycle
@@ -290,6 +296,7 @@ module desc_engine_tb;
         np_credits--;
         held_next = 1'b0;
         reads[int'(egress_tag)] = egress_read;
+        sent_total++;
       end
     end
 
@@ -309,6 +316,10 @@ module desc_engine_tb;
         fail($sformatf("read at %h is outside every ring", address));
       end else begin
         int position;
+        if (!enable_before[s])
+          fail($sformatf("stream %0d read taken by egress after ENABLE was cleared", s));
+        if (st_fetch_error[s])
+          fail($sformatf("stream %0d read taken by egress after a fetch error", s));
         position = int'((address - ring_base[s]) >> 4);
         if (position + count > ring_length[s])
           fail($sformatf("read of %0d at ring position %0d of %0d crosses the ring end", count, position, ring_length[s]));
@@ -673,8 +684,9 @@ module desc_engine_tb;
   endtask
 
   // Idle waits for a read that the sequencer is issuing or that waits in its
-  // request register. Egress holds a read of stream 6 for want of a credit,
-  // so that stream 7's read cannot leave the request register.
+  // request register, which the stop then drops. Egress holds a read of
+  // stream 6 for want of a credit, so that stream 7's read cannot leave the
+  // request register.
   task automatic test_idle_waits();
     start(6, 3);
     for (int offset = 0; offset <= 5; offset++) begin
@@ -687,18 +699,8 @@ module desc_engine_tb;
       repeat (offset) @(negedge clk);
       stop(7);
       repeat (20) @(negedge clk);
-      if (rdreq_valid) begin
-        if (de_idle[7])
-          fail("stream idle while its read waits for egress");
-        np_credits = 1;
-        repeat (10) @(negedge clk);
-        if (!egress_held || egress_read.stream != 7)
-          fail("stream 7's read not held in egress");
-        if (de_idle[7])
-          fail("stream idle with its read held in egress");
-        np_credits = 1;
-        repeat (4) @(negedge clk);
-      end
+      if (rdreq_valid)
+        fail("stream 7's read kept in the request register after the stop");
       return_credits();
       repeat (4) @(negedge clk);
       complete_all();
@@ -867,6 +869,146 @@ module desc_engine_tb;
       queue_completion(k, reads[k].count, 0);
     wait_quiet(50);
     take_all(11, 50);
+  endtask
+
+  // An error completion stops stream 0 while its next read waits in egress
+  // for the only non-posted credit and a further read waits in the request
+  // register behind it. The held read leaves once, the other never does, and
+  // its tag stays free.
+  task automatic test_error_held_read();
+    int first_tag;
+    int held_tag;
+    int waiting_tag;
+    int sent_before;
+    int waited;
+    np_allotment = 1;
+    np_credits = 1;
+    credit_withheld = 1'b1;
+    start(0, 3);
+    @(negedge clk);
+
+    // Descriptor 0 is read, and its completion and credit are kept back
+    post(0, 1);
+    wait_request(20);
+    first_tag = int'(rdreq_tag);
+    repeat (8) @(negedge clk);
+    if (!reads.exists(first_tag) || egress_held)
+      fail("the first read of stream 0 did not leave");
+
+    // Descriptor 1 waits in egress, descriptor 2 in the request register
+    post(0, 1);
+    wait_held(20);
+    held_tag = int'(egress_tag);
+    post(0, 1);
+    wait_request(20);
+    waiting_tag = int'(rdreq_tag);
+    repeat (4) @(negedge clk);
+    if (!egress_held || !rdreq_valid || stream_of({rdreq_addr, 4'h0}) != 0)
+      fail("stream 0's reads are not held in egress and in the request register");
+    sent_before = sent_total;
+
+    // Error status 3 on the first completion, then the credit
+    queue_completion(first_tag, 1, 3);
+    waited = 0;
+    while (!st_fetch_error[0] && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!st_fetch_error[0])
+      fail("FETCH_ERROR not set by the error completion");
+    queue_stray(waiting_tag);
+    repeat (8) @(negedge clk);
+    np_credits = 1;
+    repeat (10) @(negedge clk);
+    if (!reads.exists(held_tag))
+      fail("the read held in egress was not sent after the fetch error");
+    return_credits();
+    repeat (20) @(negedge clk);
+    if (sent_total != sent_before + 1)
+      fail($sformatf("%0d reads left after the fetch error, not the one held in egress", sent_total - sent_before));
+
+    // The held read's completion is taken and dropped, and the stream stays halted
+    complete_all();
+    wait_quiet(50);
+    check_no_avail(0, 4);
+    if (!st_fetch_error[0] || de_idle[0])
+      fail("stream 0 left the halt while still enabled");
+    stop(0);
+    wait_idle(0, 50);
+
+    // A new ring starts from index 0
+    start(0, 3);
+    @(negedge clk);
+    post(0, 3);
+    repeat (20) @(negedge clk);
+    complete_all();
+    wait_quiet(50);
+    take_all(0, 50);
+  endtask
+
+  // ENABLE of stream 7 cleared at eight offsets after a doorbell, so that the
+  // stop lands before the read is formed, as it is counted and issued, and
+  // while it waits in the request register. First egress holds a read of
+  // stream 6 for want of a credit, and stream 7 must go idle with that read
+  // still held, its own read never taken. Then egress is free, and a read of
+  // stream 7 may leave only while the stream still runs.
+  task automatic test_stop_waiting_read();
+    int waiting_stops = 0;
+    int sent_stops = 0;
+    start(6, 3);
+    for (int offset = 0; offset < 8; offset++) begin
+      int sent_before;
+      bit waiting;
+      withhold_credits();
+      start(7, 2);
+      @(negedge clk);
+      post(6, 1);
+      wait_held(20);
+      sent_before = sent_total;
+      post(7, 2);
+      repeat (offset) @(negedge clk);
+      stop(7);
+      waiting = 1'b0;
+      repeat (3) begin
+        @(negedge clk);
+        if (rdreq_valid && stream_of({rdreq_addr, 4'h0}) == 7)
+          waiting = 1'b1;
+      end
+      if (waiting)
+        waiting_stops++;
+      wait_idle(7, 20);
+      if (!egress_held || egress_read.stream != 6)
+        fail("stream 6's read no longer held in egress");
+      return_credits();
+      repeat (20) @(negedge clk);
+      if (sent_total != sent_before + 1)
+        fail($sformatf("%0d reads left after stream 7 stopped, not stream 6's alone", sent_total - sent_before));
+      complete_all();
+      wait_quiet(50);
+      take_all(6, 50);
+    end
+
+    for (int offset = 0; offset < 8; offset++) begin
+      int reads_before;
+      start(7, 2);
+      @(negedge clk);
+      reads_before = read_total;
+      post(7, 2);
+      repeat (offset) @(negedge clk);
+      stop(7);
+      repeat (20) @(negedge clk);
+      if (read_total != reads_before)
+        sent_stops++;
+      complete_all();
+      wait_idle(7, 50);
+      check_no_avail(7, 2);
+      wait_quiet(50);
+    end
+    $display("desc_engine_tb: stop_waiting_read: %0d stops with the read in the request register, %0d of 8 with egress free and the read sent",
+             waiting_stops, sent_stops);
+    if (waiting_stops < 2 || sent_stops == 0 || sent_stops == 8)
+      fail($sformatf("stop_waiting_read: %0d stops with the read in the request register, %0d with it sent",
+                     waiting_stops, sent_stops));
   endtask
 
   // Every stream at random: rings of 2 to 16, doorbells during reads, stops,
@@ -1163,6 +1305,8 @@ module desc_engine_tb;
       "link_down":         test_link_down();
       "prod_first":        test_prod_first();
       "error":             test_error();
+      "error_held_read":   test_error_held_read();
+      "stop_waiting_read": test_stop_waiting_read();
       "held_tag_stray":    test_held_tag_stray();
       "ring15":            test_ring15(70000);
       "read_no_credit":    test_read_no_credit(30000);

@@ -68,7 +68,7 @@ result $? "lint desc_engine"
 rm -rf "$build/engine" && mkdir -p "$build/engine" || exit 1
 file_list "$build/engine/files.f" "$root/rtl"
 for test in split stop_at_write take_waits idle_waits stray_before_send link_down prod_first error \
-            held_tag_stray ring15; do
+            error_held_read stop_waiting_read held_tag_stray ring15; do
   bench_run "$test" +test=$test +seed=1
   result $? "desc_engine_tb $test"
 done
