@@ -2,7 +2,8 @@
 // the ctl_clk divider, so the control clock stops in reset. After release the
 // control domain is cleared on two ctl_clk edges, then the core domain and
 // ctl_phase are released together, and port_enable opens the control ports on
-// the next ctl_clk edge. rx_rst_n is synchronized to rx_clk, and each reset is
+// the next core edge that ctl_phase does not mark, one core cycle before a
+// ctl_clk rising edge. rx_rst_n is synchronized to rx_clk, and each reset is
 // also passed to the far side of the receive FIFOs.
 module csidma_clocking (
   input  wire core_clk,
