@@ -1,7 +1,8 @@
 // Address generator. It binds a descriptor to each frame, accepts or drops
 // each line by the room left in the buffer, gives each chunk its address and
 // builds the frame's status record at close. An accepted line open also
-// opens the line's first chunk, at the line base. Requests are served one at
+// opens the line's first chunk, at the line base, and an accepted close opens
+// the status chunk in the slot that it names. Requests are served one at
 // a time, so a line's context read always follows the previous line's
 // write-back. Each stream has two context RAM entries, the next line's
 // placement and the frame's number, index and status address, and keeps its
@@ -27,7 +28,7 @@ module addr_gen (
   input  wire [7:0]       ag_req_flags,
   output reg              ag_rsp_valid,
   output reg              ag_rsp_accept,
-  output wire [255:0]     ag_rsp_record,
+  output wire [143:0]     ag_rsp_record,
   output reg  [31:0]      ag_addr_ok,
   output reg  [15:0]      stop_close,
 
@@ -96,7 +97,6 @@ module addr_gen (
   reg  [7:0]   req_flags;
 
   reg  [15:0]  frame_open;
-  reg  [15:0]  status_pending;
 
   reg  [3:0]   line_active;
   reg  [4*2-1:0] line_channel;
@@ -112,7 +112,6 @@ module addr_gen (
   reg          work_open;
   reg          work_enable;
   reg          work_available;
-  reg          work_pending;
   reg          work_line;
   reg  [14:0]  work_mask;
   reg  [15:0]  work_frame;
@@ -151,7 +150,6 @@ module addr_gen (
   wire         stream_open = |(frame_open & req_select);
   wire         stream_enable = |(cfg_enable & req_select);
   wire         stream_available = |(de_avail & req_select);
-  wire         stream_pending = |(status_pending & req_select);
 
   // Line check, registered for the write-back in the next cycle
   wire         line_fits = ~work_exhausted & ({work_room, 5'd0} >= {15'd0, req_bytes});
@@ -182,14 +180,13 @@ module addr_gen (
   wire [31:0]  bytes_next = count_line ? bytes_sum : work_bytes;
   wire [31:0]  dropped_next = count_drop ? dropped_sum : work_dropped;
 
-  // Descriptor binding. A frame start that finds the previous frame's status
-  // chunk not yet opened is dropped, so that entry is never overwritten. A
-  // stream disabled while its descriptor is awaited gives the frame up,
+  // Descriptor binding. A stream disabled while its descriptor is awaited
+  // gives the frame up,
   // because the descriptor engine forgets that descriptor. The status slot
   // wraps at the ring order that the engine sampled for its own run, so the
   // two units never disagree on the ring size.
   wire         bind_now = (state == STATE_WAIT_DESC) & de_desc_valid & (de_desc_stream == req_stream);
-  wire         bind_ok = work_enable & work_available & ~work_pending;
+  wire         bind_ok = work_enable & work_available;
   integer      i;
 
   always @(*) begin
@@ -250,12 +247,7 @@ module addr_gen (
           else
             state <= STATE_IDLE;
         end
-        STATE_CHUNK_WRITE: begin
-          if (work_pending)
-            state <= STATE_IDLE;
-          else
-            state <= STATE_CHUNK_STEP;
-        end
+        STATE_CHUNK_WRITE: state <= STATE_CHUNK_STEP;
         default: state <= STATE_IDLE;
       endcase
     end
@@ -273,7 +265,6 @@ module addr_gen (
       work_open <= stream_open;
       work_enable <= stream_enable;
       work_available <= stream_available;
-      work_pending <= stream_pending;
       work_line <= line_active[port] & (line_channel[port*2 +: 2] == req_stream[1:0]);
       work_mask <= index_mask;
     end
@@ -347,8 +338,7 @@ module addr_gen (
   wire         unused_ctx_bits = |{ctx_rd_data[4:0], ctx_rd_data[0]};
 
   wire         ctx_read = (state == STATE_READ)
-                        & ((req_kind == KIND_LINE_OPEN) | (req_kind == KIND_FRAME_CLOSE)
-                           | ((req_kind == KIND_CHUNK_OPEN) & stream_pending));
+                        & ((req_kind == KIND_LINE_OPEN) | (req_kind == KIND_FRAME_CLOSE));
   wire         ctx_read_entry = (req_kind == KIND_LINE_OPEN) ? ENTRY_PLACE : ENTRY_FRAME;
   wire         ctx_write = bind_now | (state == STATE_BIND_WRITE) | advance;
   wire         ctx_write_entry = (state == STATE_BIND_WRITE) ? ENTRY_FRAME : ENTRY_PLACE;
@@ -397,17 +387,11 @@ module addr_gen (
   always @(posedge clk) begin
     if (reset) begin
       frame_open <= 16'd0;
-      status_pending <= 16'd0;
     end else begin
       if (state == STATE_BIND_WRITE)
         frame_open <= frame_open | req_select;
-      if (state == STATE_CLOSE) begin
+      if (state == STATE_CLOSE)
         frame_open <= frame_open & ~req_select;
-        if (work_open)
-          status_pending <= status_pending | req_select;
-      end
-      if ((state == STATE_CHUNK_WRITE) & work_pending)
-        status_pending <= status_pending & ~req_select;
     end
   end
 
@@ -470,11 +454,10 @@ module addr_gen (
   assign cursor_out = cursor_selected;
 
   // Chunk address table. A line's first chunk is written with the line
-  // base when the line is accepted, and a status chunk from the frame's
-  // context entry. Any other chunk is written in the cycle after its step,
-  // from work_base, while the request registers still hold its entry. The
-  // status flag alone selects the data, since no line open of a stream comes
-  // before its pending status chunk is opened.
+  // base when the line is accepted, and a status chunk at the close from the
+  // frame's context entry, so the next frame may bind at once. Any other
+  // chunk is written in the cycle after its step, from work_base, while the
+  // request registers still hold its entry.
   reg          chunk_stepped;
 
   always @(posedge clk) begin
@@ -484,9 +467,9 @@ module addr_gen (
       chunk_stepped <= (state == STATE_CHUNK_STEP);
   end
 
-  wire         chunk_write = (advance & check_accept) | ((state == STATE_CHUNK_WRITE) & work_pending)
-                           | chunk_stepped;
-  wire [63:5]  chunk_address = work_pending ? ctx_rd_data[91:33] : work_base;
+  wire         close_request = (req_kind == KIND_FRAME_CLOSE);
+  wire         chunk_write = (advance & check_accept) | ((state == STATE_CLOSE) & work_open) | chunk_stepped;
+  wire [63:5]  chunk_address = close_request ? ctx_rd_data[91:33] : work_base;
 
   addr_chunk_table u_table (
     .clk           (clk),
@@ -499,7 +482,8 @@ module addr_gen (
   );
 
   // Address ready flags: cleared at open and at free, set once written
-  wire         open_request = (ag_req_kind == KIND_CHUNK_OPEN) | (ag_req_kind == KIND_LINE_OPEN);
+  wire         open_request = (ag_req_kind == KIND_CHUNK_OPEN) | (ag_req_kind == KIND_LINE_OPEN)
+                            | (ag_req_kind == KIND_FRAME_CLOSE);
   wire [31:0]  open_clear = (request_taken & open_request)
                           ? (32'd1 << {ag_req_stream, ag_req_slot}) : 32'd0;
   wire [31:0]  free_clear = ck_free_valid ? (32'd1 << ck_free_entry) : 32'd0;
@@ -525,7 +509,7 @@ module addr_gen (
 
   wire [7:0]   record_flags = req_flags | {work_flags[3], 3'b000, work_flags[2:1], 1'b0, work_flags[0]};
 
-  assign ag_rsp_record = {112'd0, work_index, work_bytes, work_dropped, work_written,
+  assign ag_rsp_record = {work_index, work_bytes, work_dropped, work_written,
                           record_flags, 4'd0, req_stream, work_frame};
 
   // Descriptor take
@@ -573,7 +557,7 @@ module addr_gen (
     end else begin
       stop_close <= frame_open & (~cfg_enable | stop_close) & ~close_taken & ~close_busy;
       st_frame_open <= frame_open;
-      ag_idle <= ~(frame_open | status_pending | stream_busy | line_streams);
+      ag_idle <= ~(frame_open | stream_busy | line_streams);
     end
   end
 

@@ -244,7 +244,7 @@ module csidma #(
   wire [7:0]   ag_req_flags;
   wire         ag_rsp_valid;
   wire         ag_rsp_accept;
-  wire [255:0] ag_rsp_record;
+  wire [143:0] ag_rsp_record;
   wire [31:0]  ag_addr_ok;
   wire [15:0]  stop_close;
 

@@ -34,7 +34,7 @@ module wcb #(
   output wire [7:0]             ag_req_flags,
   input  wire                   ag_rsp_valid,
   input  wire                   ag_rsp_accept,
-  input  wire [255:0]           ag_rsp_record,
+  input  wire [143:0]           ag_rsp_record,
   input  wire [31:0]            ag_addr_ok,
   input  wire [15:0]            stop_close,
   input  wire [15:0]            stream_ecc,

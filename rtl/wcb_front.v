@@ -4,9 +4,11 @@
 // request to the address generator is queued. A line's first beat queues the
 // line open, which also opens the first chunk in the stream's fill slot, and
 // the line's beats are written there while the answer is awaited. A refused
-// line frees that slot again and drops the rest of its beats. The front end
-// owns the line state of its ports and the chunk slots and table entries of
-// their streams.
+// line frees that slot again and drops the rest of its beats. A frame close
+// leaves the stage once queued, and its record is written into the slot that
+// it named when the answer comes back, while the packer goes on. The front
+// end owns the line state of its ports and the chunk slots and table entries
+// of their streams.
 module wcb_front #(
   parameter FIRST_PORT = 0,
   parameter NPORTS = 2
@@ -41,7 +43,7 @@ module wcb_front #(
   input  wire                  rsp_close,
   input  wire [3:0]            rsp_stream,
   input  wire                  rsp_accept,
-  input  wire [255:0]          rsp_record,
+  input  wire [143:0]          rsp_record,
 
   // Bank write and forwarding
   output wire                  write_request,
@@ -103,6 +105,7 @@ module wcb_front #(
 
   localparam [7:0] FLAG_STOPPED = 8'h40;
   localparam [NSTREAMS-1:0] STREAM_ONE = 1;
+  localparam [NPORTS-1:0] PORT_ONE = 1;
 
   integer i;
 
@@ -128,6 +131,15 @@ module wcb_front #(
   reg  [255:0] item_data;
 
   // Ports, streams and entries
+  reg  [NPORTS-1:0]     close_pending;
+  reg  [2*NPORTS-1:0]   close_channel;
+  reg  [NPORTS-1:0]     record_valid;
+  reg  [NSTREAMS-1:0]   hold_end;
+  reg  [NSTREAMS-1:0]   hold_first;
+  reg  [NSTREAMS-1:0]   hold_other;
+  reg  [143:0]          record_data;
+  reg  [3:0]            record_stream;
+  reg                   record_fill_slot;
   reg  [2*NPORTS-1:0]   line_state;
   reg  [2*NPORTS-1:0]   line_channel;
   reg  [NPORTS-1:0]     chunk_open;
@@ -149,6 +161,8 @@ module wcb_front #(
   wire [NSTREAMS-1:0] stream_inside;
   wire [NSTREAMS-1:0] fill_free;
   wire [4*NSTREAMS-1:0] stop_code;
+  wire [NSTREAMS-1:0] pending_stream;
+  wire [NSTREAMS-1:0] port_pending;
 
   genvar p;
   genvar s;
@@ -166,6 +180,8 @@ module wcb_front #(
       assign stream_inside[s] = (line_state[2*(s/4) +: 2] != LINE_IDLE) & (line_channel[2*(s/4) +: 2] == STREAM[1:0]);
       assign fill_free[s] = (entry_state[4*s + 2*fill_slot[s] +: 2] == ENTRY_FREE);
       assign stop_code[4*s +: 4] = stop_pick[s] ? STREAM[3:0] : 4'd0;
+      assign port_pending[s] = close_pending[s/4];
+      assign pending_stream[s] = close_pending[s/4] & (close_channel[2*(s/4) +: 2] == STREAM[1:0]);
     end
   endgenerate
 
@@ -179,6 +195,9 @@ module wcb_front #(
   reg          offer_line_ready;
   reg  [2:0]   offer_beat_index;
   reg          offer_fill_slot;
+  reg          offer_hold_end;
+  reg          offer_hold_first;
+  reg          offer_hold_other;
   reg  [3:0]   stop_stream;
 
   always @* begin
@@ -206,37 +225,53 @@ module wcb_front #(
     item_fill_slot = 1'b0;
     item_fill_free = 1'b0;
     offer_fill_slot = 1'b0;
+    offer_hold_end = 1'b0;
+    offer_hold_first = 1'b0;
+    offer_hold_other = 1'b0;
     stop_stream = 4'd0;
     for (i = 0; i < NSTREAMS; i = i + 1) begin
       item_fill_slot = item_fill_slot | (item_stream_hit[i] & fill_slot[i]);
       item_fill_free = item_fill_free | (item_stream_hit[i] & fill_free[i]);
       offer_fill_slot = offer_fill_slot | (offer_stream_hit[i] & fill_slot[i]);
+      offer_hold_end = offer_hold_end | (offer_stream_hit[i] & hold_end[i]);
+      offer_hold_first = offer_hold_first | (offer_stream_hit[i] & hold_first[i]);
+      offer_hold_other = offer_hold_other | (offer_stream_hit[i] & hold_other[i]);
       stop_stream = stop_stream | stop_code[4*i +: 4];
     end
   end
 
-  // Stage loading. Whether a beat is dropped, and whether a stop may be
-  // loaded, is settled a cycle ahead in registers, so pk_ready is a few
-  // gates after the stage state. Only this stage's own items and the
+  // Stage loading. Whether a beat is dropped, whether a stop may be loaded
+  // and which offers are held is settled a cycle ahead in registers, so
+  // pk_ready is a few gates after the stage state. Only this stage's own items and the
   // answers to its line opens change a port's line state. An answer that
   // refuses a line between the early decision and the write is caught
   // later: such a beat is dropped in the slot wait, or written into the
   // freed slot without any effect on the chunk table.
   wire         offer_beat = (pk_kind == ITEM_BEAT) & ~pk_first;
+
+  // A record that has come back goes first, then a stop, then the offer.
+  // An offer is held while it would overtake a close of its own stream or
+  // port: a frame end while its port has a close outstanding, a line's first
+  // beat while its stream's record is not yet written, and anything but a
+  // beat inside a line while its stream's stop is not yet loaded.
+  wire         offer_held = ((pk_kind == ITEM_FRAME_END) & offer_hold_end)
+                          | ((pk_kind == ITEM_BEAT) & pk_first & offer_hold_first)
+                          | (pk_kind[0] & offer_hold_other);
+  wire         record_any = |record_valid;
   wire         eval_drop = (stage == STAGE_EVAL) & item_drop;
   wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_drop;
-  wire         load_stop = stage_free & stop_any;
-  wire         load_offer = pk_valid & stage_free & ~stop_any;
+  wire         load_record = stage_free & record_any;
+  wire         load_stop = stage_free & ~record_any & stop_any;
+  wire         load_offer = pk_valid & pk_ready;
   wire         load_item = load_stop | load_offer;
   wire         offer_fast = offer_beat & offer_line_live & offer_line_ready;
 
-  assign pk_ready = stage_free & ~stop_any;
+  assign pk_ready = stage_free & ~record_any & ~stop_any & ~offer_held;
 
   wire         item_live = item_line_state[0];
   wire         item_accepted = (item_line_state == LINE_OPEN);
   wire         line_answer = rsp_valid & ~rsp_close;
-  wire         close_answer = (stage == STAGE_CLOSE) & rsp_valid & rsp_close;
-  wire         record_load = close_answer & rsp_accept;
+  wire         close_answer = rsp_valid & rsp_close;
   wire         line_issue = (stage == STAGE_LINE) & req_taken;
   wire         open_done = (stage == STAGE_OPEN) & req_taken;
   wire         slot_drop = (stage == STAGE_SLOT) & ~item_live;
@@ -251,7 +286,7 @@ module wcb_front #(
     stage_next = stage;
     case (stage)
       STAGE_EMPTY, STAGE_WRITTEN: begin
-        if (load_offer & offer_fast)
+        if (load_record | (load_offer & offer_fast))
           stage_next = STAGE_READY;
         else if (load_item)
           stage_next = STAGE_EVAL;
@@ -260,7 +295,7 @@ module wcb_front #(
       end
       STAGE_EVAL: begin
         if (eval_drop) begin
-          if (load_offer & offer_fast)
+          if (load_record | (load_offer & offer_fast))
             stage_next = STAGE_READY;
           else if (load_item)
             stage_next = STAGE_EVAL;
@@ -310,8 +345,8 @@ module wcb_front #(
           stage_next = STAGE_CLOSE;
       end
       STAGE_CLOSE: begin
-        if (close_answer)
-          stage_next = rsp_accept ? STAGE_OPEN : STAGE_EMPTY;
+        if (req_taken)
+          stage_next = STAGE_EMPTY;
       end
       default: stage_next = STAGE_EMPTY;
     endcase
@@ -336,17 +371,15 @@ module wcb_front #(
   always @(posedge clk) begin
     if (reset)
       item_drop <= 1'b0;
-    else if (load_item)
+    else if (load_item | load_record)
       item_drop <= load_offer & offer_beat & ~offer_line_live;
   end
 
   always @(posedge clk) begin
     if (reset)
       is_record <= 1'b0;
-    else if (load_item)
-      is_record <= 1'b0;
-    else if (record_load)
-      is_record <= 1'b1;
+    else if (load_item | load_record)
+      is_record <= load_record;
   end
 
   always @(posedge clk) begin
@@ -358,12 +391,15 @@ module wcb_front #(
 
   // Bank and beat of the committed beat
   always @(posedge clk) begin
-    if (load_offer & offer_fast) begin
+    if (load_record) begin
+      slot <= record_fill_slot;
+      beat <= 3'd0;
+    end else if (load_offer & offer_fast) begin
       slot <= offer_fill_slot;
       beat <= offer_beat_index;
     end else if (eval_commit | open_done | line_issue) begin
       slot <= item_fill_slot;
-      beat <= (is_record | line_issue) ? 3'd0 : item_beat_index;
+      beat <= line_issue ? 3'd0 : item_beat_index;
     end
   end
 
@@ -373,21 +409,21 @@ module wcb_front #(
 
   clock_gate u_item_gate (
     .clk       (clk),
-    .enable    (load_item),
+    .enable    (load_item | load_record),
     .test_en   (test_en),
     .gated_clk (item_clk)
   );
 
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable    ((load_offer & (pk_kind == ITEM_BEAT)) | record_load),
+    .enable    ((load_offer & (pk_kind == ITEM_BEAT)) | load_record),
     .test_en   (test_en),
     .gated_clk (data_clk)
   );
 
   always @(posedge item_clk) begin
     item_kind <= load_stop ? ITEM_FRAME_END : pk_kind;
-    item_stream <= load_stop ? stop_stream : pk_stream;
+    item_stream <= load_record ? record_stream : load_stop ? stop_stream : pk_stream;
     item_flags <= load_stop ? FLAG_STOPPED : pk_flags;
     // A stop's ECC flag is taken from stop_any, which is set whenever a stop
     // loads, to keep the late stage_free off it
@@ -399,9 +435,76 @@ module wcb_front #(
     item_frame <= pk_frame;
   end
 
-  // Only a status record is loaded while a frame close is answered
   always @(posedge data_clk) begin
-    item_data <= (stage == STAGE_CLOSE) ? rsp_record : pk_data;
+    item_data <= load_record ? {112'd0, record_data} : pk_data;
+  end
+
+  // Frame closes and their records. A port has at most one close
+  // outstanding, from its evaluation until its record is written or the
+  // close is refused. The record's bits 255:144 are always zero.
+  wire [NPORTS-1:0]   close_port_hit;
+  wire [NPORTS-1:0]   record_pick = record_valid & (~record_valid + PORT_ONE);
+  wire                eval_close = (stage == STAGE_EVAL) & (item_kind == ITEM_FRAME_END);
+  wire                record_done = chunk_done & is_record;
+  wire [144*NPORTS-1:0] record_store;
+  wire [4*NPORTS-1:0] record_code;
+
+  generate
+    for (p = 0; p < NPORTS; p = p + 1) begin : port_close
+      localparam integer PORT = FIRST_PORT + p;
+      wire       record_clk;
+      wire       captured = close_answer & rsp_accept & close_port_hit[p];
+      reg [143:0] record;
+
+      assign close_port_hit[p] = (rsp_stream[3:2] == PORT[1:0]);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          close_pending[p] <= 1'b0;
+          close_channel[2*p +: 2] <= 2'd0;
+        end else if (eval_close & item_port_hit[p]) begin
+          close_pending[p] <= 1'b1;
+          close_channel[2*p +: 2] <= item_stream[1:0];
+        end else if ((close_answer & ~rsp_accept & close_port_hit[p]) | (record_done & item_port_hit[p])) begin
+          close_pending[p] <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          record_valid[p] <= 1'b0;
+        else if (captured)
+          record_valid[p] <= 1'b1;
+        else if (load_record & record_pick[p])
+          record_valid[p] <= 1'b0;
+      end
+
+      clock_gate u_record_gate (
+        .clk       (clk),
+        .enable    (captured),
+        .test_en   (test_en),
+        .gated_clk (record_clk)
+      );
+
+      always @(posedge record_clk) begin
+        record <= rsp_record;
+      end
+
+      assign record_store[144*p +: 144] = record;
+      assign record_code[4*p +: 4] = {PORT[1:0], close_channel[2*p +: 2]};
+    end
+  endgenerate
+
+  always @* begin
+    record_data = 144'd0;
+    record_stream = 4'd0;
+    record_fill_slot = 1'b0;
+    for (i = 0; i < NPORTS; i = i + 1) begin
+      record_data = record_data | ({144{record_pick[i]}} & record_store[144*i +: 144]);
+      record_stream = record_stream | ({4{record_pick[i]}} & record_code[4*i +: 4]);
+    end
+    for (i = 0; i < NSTREAMS; i = i + 1)
+      record_fill_slot = record_fill_slot | (record_pick[i/4] & pending_stream[i] & fill_slot[i]);
   end
 
   // Line and chunk state of each port. A port has at most one line awaiting
@@ -441,7 +544,7 @@ module wcb_front #(
           chunk_open[p] <= 1'b0;
         else if (answered & ~rsp_accept)
           chunk_open[p] <= 1'b0;
-        else if ((line_issue | (open_done & ~is_record)) & here)
+        else if ((line_issue | open_done) & here)
           chunk_open[p] <= 1'b1;
         else if (data_granted & chunk_done)
           chunk_open[p] <= 1'b0;
@@ -462,8 +565,32 @@ module wcb_front #(
     end
   endgenerate
 
-  // Fill slot of each stream, and its stop request
-  wire [NSTREAMS-1:0] stop_candidates = stop_close & ~stop_sent & ~stream_inside;
+  // Fill slot of each stream, and its stop request. A stop is a close too,
+  // so it waits while its port has one outstanding.
+  wire [NSTREAMS-1:0] stop_due = stop_close & ~stop_sent;
+  wire [NSTREAMS-1:0] eval_close_stream = {NSTREAMS{eval_close}} & item_stream_hit;
+  wire [NSTREAMS-1:0] eval_close_port;
+  wire [NSTREAMS-1:0] stop_candidates = stop_due & ~stream_inside & ~port_pending & ~eval_close_port;
+
+  generate
+    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_close
+      assign eval_close_port[s] = eval_close & item_port_hit[s/4];
+    end
+  endgenerate
+
+  // Offer holds, a cycle ahead. A close in evaluation holds its port's frame
+  // ends at once, since its pending flag is set a cycle later.
+  always @(posedge clk) begin
+    if (reset) begin
+      hold_end <= {NSTREAMS{1'b0}};
+      hold_first <= {NSTREAMS{1'b0}};
+      hold_other <= {NSTREAMS{1'b0}};
+    end else begin
+      hold_end <= stop_due | port_pending | eval_close_port;
+      hold_first <= stop_due | pending_stream | eval_close_stream;
+      hold_other <= stop_due;
+    end
+  end
 
   // A stop picked here is loaded in a later cycle, when the line of its
   // stream may have been refused in between. Closing the frame then is
@@ -551,6 +678,7 @@ module wcb_front #(
   generate
     for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_busy
       assign busy[s] = stream_inside[s]
+                     | pending_stream[s]
                      | (entry_state[4*s +: 2] != ENTRY_FREE)
                      | (entry_state[4*s + 2 +: 2] != ENTRY_FREE)
                      | (stage_holds & item_stream_hit[s]);

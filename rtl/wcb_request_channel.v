@@ -1,10 +1,13 @@
 // Request channel from the buffer front ends to the address generator. The
-// front ends' requests enter a queue of four in round robin, and a front end
-// goes on as soon as its request is queued. Line opens and frame closes are
+// front ends' requests enter a queue of DEPTH places in round robin, and a
+// front end goes on as soon as its request is queued. A frame boundary on all
+// four ports at once queues a line end, a frame close, a frame start and a
+// line open for each, hence sixteen places. Line opens and frame closes are
 // answered in request order, so a second queue keeps the owner, stream and
 // kind of each one that awaits its answer and routes the answer back.
 module wcb_request_channel #(
-  parameter PACKERS = 2
+  parameter PACKERS = 2,
+  parameter DEPTH = 16
 ) (
   input  wire                  clk,
   input  wire                  reset,
@@ -38,7 +41,6 @@ module wcb_request_channel #(
   localparam [2:0] REQ_LINE_OPEN = 3'd1;
   localparam [2:0] REQ_FRAME_CLOSE = 3'd4;
 
-  localparam DEPTH = 4;
   localparam WIDTH = 49;
 
   localparam [PACKERS-1:0] ONE = 1;
@@ -139,9 +141,8 @@ module wcb_request_channel #(
   assign ag_req_valid = filled[0];
   assign {ag_req_kind, ag_req_stream, ag_req_slot, ag_req_frame, ag_req_bytes, ag_req_flags} = queue[WIDTH-1:0];
 
-  // Requests that await an answer. Each front end has at most one line open
-  // waiting per port and one frame close, so eight places suffice for up to
-  // four packers.
+  // Requests that await an answer. Each port has at most one line open and
+  // one frame close waiting, so eight places suffice for the four ports.
   reg  [PACKERS-1:0] answer_owner [0:7];
   reg                answer_close [0:7];
   reg  [3:0]         answer_stream [0:7];

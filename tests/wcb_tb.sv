@@ -61,7 +61,7 @@ module wcb_tb;
   wire  [7:0]             ag_req_flags;
   logic                   ag_rsp_valid = 1'b0;
   logic                   ag_rsp_accept = 1'b0;
-  logic [255:0]           ag_rsp_record = '0;
+  logic [143:0]           ag_rsp_record = '0;
   logic [31:0]            ag_addr_ok = '0;
   logic [15:0]            stop_close = '0;
   logic [15:0]            stream_ecc = '0;
@@ -171,8 +171,9 @@ module wcb_tb;
     return value;
   endfunction
 
+  // Bits 255:144 of a record are zero
   function automatic logic [255:0] record_of(int stream, int count);
-    return {64'hc0de_0000_0000_0000 | 64'(stream), 64'(count) << 8, 64'h5eed_0000_0000_0000 | 64'(stream * 256 + count),
+    return {112'd0, 16'hc0de ^ 16'(stream), 64'h5eed_0000_0000_0000 | 64'(stream * 256 + count),
             64'h1234_5678_9abc_def0 ^ 64'(count)};
   endfunction
 
@@ -251,12 +252,11 @@ module wcb_tb;
     want_requests[stream].push_back('{kind: REQ_LINE_END, value: 0, flags: FLAG_LENGTH, refuse: 1'b0, slot: 0, late: 1'b0});
   endfunction
 
-  // The frame close is accepted, so a status record chunk follows
+  // The frame close is accepted and opens the status chunk in the slot that
+  // it names, so the record follows in that slot
   function automatic void plan_close(int stream, int flags);
     chunk_t chunk;
     want_requests[stream].push_back('{kind: REQ_FRAME_CLOSE, value: 0, flags: flags, refuse: 1'b0,
-                                      slot: plan_fill[stream], late: 1'b0});
-    want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
                                       slot: plan_fill[stream], late: 1'b0});
     chunk.bytes = 32;
     chunk.status = 1'b1;
@@ -272,6 +272,19 @@ module wcb_tb;
     item.flags = flags;
     port_items[stream / 4].push_back(item);
     plan_close(stream, flags);
+  endfunction
+
+  // A frame end whose close is answered only after 60 cycles
+  function automatic void plan_late_frame_end(int stream, int flags, int gate);
+    int index = want_requests[stream].size();
+    plan_frame_end(stream, flags, gate);
+    want_requests[stream][index].late = 1'b1;
+  endfunction
+
+  // A frame end with no close planned: the race rounds decide its close when
+  // it comes
+  function automatic void plan_racing_frame_end(int stream, int gate);
+    port_items[stream / 4].push_back(make_item(KIND_FRAME_END, stream, gate));
   endfunction
 
   // Port items go to their packer, interleaved at random in port order
@@ -292,6 +305,20 @@ module wcb_tb;
     end
   endfunction
 
+  // Race of a stop against the frame end behind its line, and a late close
+  int race_stream = -1;
+  int race_first_cycle = -1;
+  int race_last_cycle = -1;
+  int race_end_cycle = -1;
+  int race_stop_cycle = -1;
+  int race_closes = 0;
+  bit race_stopped = 1'b0;
+  bit late_close_waiting = 1'b0;
+  int late_close_beats = 0;
+  int late_record_cycle = -1;
+  bit close_waiting [4];
+  int close_entry [4];
+
   // Packer drivers
   int gate_level = 0;
   int valid_percent = 100;
@@ -305,6 +332,14 @@ module wcb_tb;
       if (pk_valid[k] && pk_ready[k]) begin
         if (pk_item[k].kind == KIND_BEAT)
           beat_cycles[pk_item[k].stream].push_back(cycle);
+        if (pk_item[k].stream == race_stream && pk_item[k].kind == KIND_BEAT && pk_item[k].first)
+          race_first_cycle = cycle;
+        if (pk_item[k].stream == race_stream && pk_item[k].kind == KIND_BEAT && pk_item[k].last)
+          race_last_cycle = cycle;
+        if (pk_item[k].stream == race_stream && pk_item[k].kind == KIND_FRAME_END)
+          race_end_cycle = cycle;
+        if (k == 0 && pk_item[k].kind == KIND_BEAT && late_close_waiting)
+          late_close_beats++;
         void'(packer_items[k].pop_front());
         pk_valid_next[k] = 1'b0;
       end
@@ -343,10 +378,11 @@ module wcb_tb;
   typedef struct {
     int           due;
     bit           accept;
-    logic [255:0] record;
+    logic [143:0] record;
     bit           line;
     int           stream;
     int           entry;
+    bit           late;
   } answer_t;
 
   answer_t      answers [$];
@@ -358,7 +394,7 @@ module wcb_tb;
   logic         ag_req_ready_next;
   logic         rsp_valid_next;
   logic         rsp_accept_next;
-  logic [255:0] rsp_record_next;
+  logic [143:0] rsp_record_next;
   logic [31:0]  addr_ok_next;
   logic [15:0]  stop_next = '0;
   bit           stop_wanted [16];
@@ -369,6 +405,40 @@ module wcb_tb;
     for (int e = 0; e < 32; e++)
       addr_timer[e] = -1;
   end
+
+  // The first close of a race round is the stop's when the frame end came
+  // after the stop was raised, and the frame end's when it came before. In
+  // the cycle in which the stop rises either may win. A stop's close is
+  // followed by the frame end's, which is refused.
+  function automatic request_t race_close(logic [7:0] flags);
+    request_t want = '{kind: REQ_FRAME_CLOSE, value: 0, flags: 0, refuse: 1'b0, slot: plan_fill[race_stream],
+                       late: 1'b0};
+    bit stop_first = race_stop_cycle >= 0 && (race_end_cycle < 0 || race_end_cycle > race_stop_cycle);
+    bit end_first = race_end_cycle >= 0 && (race_stop_cycle < 0 || race_end_cycle < race_stop_cycle);
+    race_closes++;
+    if (want_requests[race_stream].size() != 0)
+      fail($sformatf("race: frame close of stream %0d ahead of its line's requests", race_stream));
+    if (race_closes == 1) begin
+      want.flags = stop_first ? FLAG_STOPPED : end_first ? 0 : (flags == FLAG_STOPPED) ? FLAG_STOPPED : 0;
+      race_stopped = (want.flags == FLAG_STOPPED);
+    end else if (race_closes == 2 && race_stopped) begin
+      want.flags = 0;
+    end else begin
+      fail($sformatf("race: close %0d of stream %0d", race_closes, race_stream));
+    end
+    if (frame_open[race_stream]) begin
+      chunk_t chunk;
+      logic [255:0] record = record_of(race_stream, plan_closes[race_stream]);
+      chunk.bytes = 32;
+      chunk.status = 1'b1;
+      chunk.slot = plan_fill[race_stream];
+      chunk.data[0] = record;
+      want_chunks[race_stream].push_back(chunk);
+      plan_fill[race_stream] ^= 1;
+      plan_closes[race_stream]++;
+    end
+    return want;
+  endfunction
 
   function automatic int answer_delay();
     int roll = $urandom_range(99);
@@ -394,7 +464,12 @@ module wcb_tb;
     if (ag_req_valid && ag_req_ready) begin
       automatic int stream = ag_req_stream;
       automatic request_t want;
-      if (want_requests[stream].size() == 0) begin
+      if (ag_req_kind == 3'(REQ_FRAME_CLOSE) && close_waiting[stream / 4])
+        fail($sformatf("stream %0d: a second frame close on port %0d before the first record was written", stream,
+                       stream / 4));
+      if (ag_req_kind == 3'(REQ_FRAME_CLOSE) && stream == race_stream) begin
+        want = race_close(ag_req_flags);
+      end else if (want_requests[stream].size() == 0) begin
         fail($sformatf("stream %0d: unexpected request kind %0d", stream, ag_req_kind));
         want = '{kind: -1, value: 0, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0};
       end else begin
@@ -415,7 +490,7 @@ module wcb_tb;
                            ag_req_bytes, ag_req_slot, want.value, want.slot));
           addr_ok_next[entry] = 1'b0;
           answers.push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: !want.refuse, record: '0, line: 1'b1,
-                              stream: stream, entry: entry});
+                              stream: stream, entry: entry, late: 1'b0});
         end
         REQ_CHUNK_OPEN: begin
           automatic int entry = {ag_req_stream, ag_req_slot};
@@ -430,24 +505,43 @@ module wcb_tb;
                            stream, ag_req_bytes, ag_req_flags, want.value, want.flags));
         end
         REQ_FRAME_CLOSE: begin
+          automatic int entry = {ag_req_stream, ag_req_slot};
+          automatic logic [255:0] record = record_of(stream, close_count[stream]);
           if (ag_req_slot !== 1'(want.slot) || ag_req_flags !== 8'(want.flags))
             fail($sformatf("stream %0d: frame close slot %0d flags %02x, expected slot %0d flags %02x",
                            stream, ag_req_slot, ag_req_flags, want.slot, want.flags));
-          answers.push_back('{due: cycle + $urandom_range(2), accept: frame_open[stream],
-                              record: record_of(stream, close_count[stream]), line: 1'b0, stream: stream,
-                              entry: 0});
-          if (frame_open[stream])
+          answers.push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: frame_open[stream],
+                              record: record[143:0], line: 1'b0, stream: stream,
+                              entry: entry, late: want.late});
+          close_waiting[stream / 4] = 1'b1;
+          close_entry[stream / 4] = entry;
+          if (want.late)
+            late_close_waiting = 1'b1;
+          addr_ok_next[entry] = 1'b0;
+          if (frame_open[stream]) begin
             close_count[stream]++;
+            addr_timer[entry] = $urandom_range(3);
+          end
           frame_open[stream] = 1'b0;
-          if (ag_req_flags[6] === 1'b1)
+          if (stop_wanted[stream])
             stop_done[stream] = 1'b1;
         end
         default: fail($sformatf("request kind %0d", ag_req_kind));
       endcase
     end
 
+    // A port's close is done once its record shows ready
+    for (int p = 0; p < 4; p++)
+      if (close_waiting[p] && ck_ready[close_entry[p]] && ck_status[close_entry[p]]) begin
+        close_waiting[p] = 1'b0;
+        if (p == 0 && late_record_cycle < 0)
+          late_record_cycle = cycle;
+      end
+
     for (int s = 0; s < 16; s++)
-      stop_next[s] = stop_wanted[s] & ~stop_done[s];
+      stop_next[s] = stop_wanted[s] & ~stop_done[s] & frame_open[s];
+    if (race_stream >= 0 && race_stop_cycle < 0 && stop_close[race_stream])
+      race_stop_cycle = cycle;
 
     // An accepted line's first chunk gets its address after the answer
     rsp_valid_next = 1'b0;
@@ -460,6 +554,10 @@ module wcb_tb;
         addr_timer[answer.entry] = 1 + $urandom_range(3);
       if (answer.line && !answer.accept)
         refused_cycle[answer.stream] = cycle + 1;
+      if (!answer.line && !answer.accept)
+        close_waiting[answer.stream / 4] = 1'b0;
+      if (!answer.line && answer.late)
+        late_close_waiting = 1'b0;
     end
     ag_req_ready_next = ($urandom_range(99) < ready_percent);
   end
@@ -866,6 +964,97 @@ module wcb_tb;
     if (stop_close !== 16'd0)
       fail("stop request still raised after the ECC stop");
     stream_ecc[10] = 1'b0;
+
+    // Late close: stream 0's close is answered 60 cycles late, and the
+    // first chunk of a port 1 line flows meanwhile through the same packer
+    valid_percent = 100;
+    late_answers = 1'b0;
+    plan_frame_start(0, 400, 20);
+    plan_line(0, 64, 1'b0, 0, 20, -1);
+    plan_late_frame_end(0, 0, 20);
+    merge_ports();
+    plan_frame_start(4, 401, 21);
+    plan_line(4, 512, 1'b0, 0, 21, -1);
+    plan_frame_end(4, 0, 21);
+    merge_ports();
+    late_close_beats = 0;
+    gate_level = 20;
+    while (!late_close_waiting && cycle < 1000000)
+      @(negedge clk);
+    gate_level = 21;
+    wait_drained(2000, "late close");
+    $display("wcb_tb: %0d beats taken on packer 0 while a close awaited its answer", late_close_beats);
+    if (late_close_beats < 8)
+      fail($sformatf("only %0d beats taken on packer 0 while a close awaited its answer", late_close_beats));
+
+    // Late close again, now followed on port 0 by a line of the same stream,
+    // which starts only after the record, in the other slot, and by two
+    // frame ends, which wait in turn
+    begin
+      automatic int first_beats = beat_cycles[0].size();
+      late_record_cycle = -1;
+      plan_frame_start(0, 402, 23);
+      plan_line(0, 64, 1'b0, 0, 23, -1);
+      plan_frame_start(2, 403, 23);
+      plan_late_frame_end(0, 0, 23);
+      plan_frame_start(0, 404, 23);
+      plan_line(0, 100, 1'b0, 0, 23, -1);
+      plan_frame_end(0, 0, 23);
+      plan_frame_end(2, 0, 23);
+      merge_ports();
+      gate_level = 23;
+      wait_drained(2000, "late close and line");
+      if (beat_cycles[0].size() < first_beats + 3 || beat_cycles[0][first_beats + 2] <= late_record_cycle)
+        fail("stream 0's next line started before its record was written");
+    end
+
+    // Stop against frame end: a stop raised at a swept cycle from the first
+    // beat of a four-beat line, whose frame end follows its last beat
+    begin
+      automatic int seen [int];
+      race_stream = 9;
+      for (int round = 0; round < 48; round++) begin
+        automatic int delay = round % 16;
+        automatic int start;
+        stop_wanted[race_stream] = 1'b0;
+        stop_done[race_stream] = 1'b0;
+        race_first_cycle = -1;
+        race_last_cycle = -1;
+        race_end_cycle = -1;
+        race_stop_cycle = -1;
+        race_closes = 0;
+        race_stopped = 1'b0;
+        plan_frame_start(race_stream, 500 + round, 30 + round);
+        plan_line(race_stream, 128, 1'b0, 0, 30 + round, -1);
+        plan_racing_frame_end(race_stream, 30 + round);
+        merge_ports();
+        gate_level = 30 + round;
+        start = cycle;
+        while (race_first_cycle < 0 && cycle - start < 500)
+          @(negedge clk);
+        repeat (delay) @(negedge clk);
+        stop_wanted[race_stream] = 1'b1;
+        wait_drained(2000, "stop race");
+        start = cycle;
+        while ((race_end_cycle < 0 || race_closes < (race_stopped ? 2 : 1) || answers.size() > 0
+                || wcb_busy[race_stream]) && cycle - start < 500)
+          @(negedge clk);
+        wait_cycles(4);
+        if (race_closes != (race_stopped ? 2 : 1))
+          fail($sformatf("race round %0d: %0d closes, the first %s", round, race_closes,
+                         race_stopped ? "STOPPED" : "the frame end's"));
+        if (race_stop_cycle >= 0)
+          seen[race_stop_cycle - race_last_cycle] = 1;
+        $display("wcb_tb: race round %0d: stop raised %0d cycles after the last beat, frame end taken %0d cycles after it, %s first",
+                 round, (race_stop_cycle >= 0) ? race_stop_cycle - race_last_cycle : 999,
+                 race_end_cycle - race_last_cycle, race_stopped ? "STOPPED" : "the frame end's");
+      end
+      for (int offset = -2; offset <= 3; offset++)
+        if (!seen.exists(offset))
+          fail($sformatf("race: no stop raised %0d cycles after the line's last beat", offset));
+      stop_wanted[race_stream] = 1'b0;
+      race_stream = -1;
+    end
 
     wait_cycles(10);
     if (wcb_busy !== 16'd0)

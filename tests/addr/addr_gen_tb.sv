@@ -43,7 +43,7 @@ module addr_gen_tb;
   logic [7:0]   ag_req_flags = '0;
   logic         ag_rsp_valid;
   logic         ag_rsp_accept;
-  logic [255:0] ag_rsp_record;
+  logic [143:0] ag_rsp_record;
   logic [31:0]  ag_addr_ok;
   logic [15:0]  stop_close;
 
@@ -199,7 +199,8 @@ module addr_gen_tb;
 
   // Reference model of each stream
   bit          model_open [16];
-  bit          model_pending [16];
+  bit          model_held_slot [16];
+  logic [63:0] model_held_status [16];
   logic [63:0] model_buffer [16];
   logic [31:0] model_length [16];
   logic [31:0] model_stride [16];
@@ -259,7 +260,7 @@ module addr_gen_tb;
     ag_req_stream = $urandom_range(0, 15);
   endtask
 
-  task automatic response(output bit accept, output logic [255:0] record);
+  task automatic response(output bit accept, output logic [143:0] record);
     int waited = 0;
     while (!ag_rsp_valid && waited < 40) begin
       @(negedge clk);
@@ -307,7 +308,7 @@ module addr_gen_tb;
 
   task automatic frame_start(input int s, input logic [15:0] frame);
     bit bound;
-    bound = cfg_enable[s] && (desc_buffer[s].size() != 0) && !model_pending[s];
+    bound = cfg_enable[s] && (desc_buffer[s].size() != 0);
     if (bound) begin
       model_open[s] = 1'b1;
       model_buffer[s] = {desc_buffer[s][0][63:5], 5'd0};
@@ -332,7 +333,7 @@ module addr_gen_tb;
   task automatic line(input int s, input int bytes, input logic [7:0] flags);
     bit accept;
     bit fits;
-    logic [255:0] record;
+    logic [143:0] record;
     logic [63:0] offset;
     logic [63:0] base;
     offset = 64'(model_line[s]) * 64'(model_stride[s]);
@@ -374,34 +375,58 @@ module addr_gen_tb;
     end
   endtask
 
-  // Close, record, status chunk
+  // Close and record. An accepted close opens the status chunk in the slot
+  // that it names, which the bench frees at once or holds while the stream
+  // goes on in its other slot.
   task automatic frame_close(input int s, input logic [7:0] flags, input bit status_now);
     bit accept;
-    logic [255:0] record;
-    logic [255:0] expected;
-    request(FRAME_CLOSE, s, 1'b0, 16'd0, 17'd0, flags);
+    logic [143:0] record;
+    logic [143:0] expected;
+    logic [4:0] entry;
+    entry = {s[3:0], model_slot[s]};
+    request(FRAME_CLOSE, s, model_slot[s], 16'd0, 17'd0, flags);
+    check(!ag_addr_ok[entry], "address flag not cleared at close");
     response(accept, record);
     check(accept == model_open[s], $sformatf("stream %0d close accept %0d", s, accept));
     if (model_open[s]) begin
-      expected = {112'd0, model_index[s], model_bytes[s], model_dropped[s], model_written[s],
+      expected = {model_index[s], model_bytes[s], model_dropped[s], model_written[s],
                   model_flags[s] | flags, 4'd0, 4'(s), model_frame[s]};
       records_checked++;
       check(record == expected, $sformatf("stream %0d record\n  got      %h\n  expected %h", s, record, expected));
       model_open[s] = 1'b0;
-      model_pending[s] = 1'b1;
-      if (status_now)
-        status_chunk(s);
+      if (status_now) begin
+        opened_chunk(s, model_status[s], 1'b1);
+        frames_done_expected[s]++;
+      end else begin
+        model_held_slot[s] = model_slot[s];
+        model_held_status[s] = model_status[s];
+        model_slot[s] = ~model_slot[s];
+      end
+    end else begin
+      repeat (3) @(negedge clk);
+      check(!ag_addr_ok[entry], $sformatf("stream %0d refused close has a chunk address", s));
     end
   endtask
 
+  // The held status chunk, checked and freed
   task automatic status_chunk(input int s);
-    chunk(s, model_status[s], 1'b1);
-    model_pending[s] = 1'b0;
+    logic [4:0] entry;
+    entry = {s[3:0], model_held_slot[s]};
+    check(ag_addr_ok[entry], $sformatf("stream %0d held status chunk lost its address flag", s));
+    ck_addr_sel = entry;
+    #0.1;
+    chunks_checked++;
+    check({ck_addr, 5'd0} == model_held_status[s],
+          $sformatf("stream %0d status chunk address %h, expected %h", s, {ck_addr, 5'd0}, model_held_status[s]));
+    @(negedge clk);
+    ck_free_valid = 1'b1;
+    ck_free_entry = entry;
+    ck_free_status = 1'b1;
+    @(negedge clk);
+    ck_free_valid = 1'b0;
+    ck_free_status = 1'b0;
     frames_done_expected[s]++;
   endtask
-
-  // Status address of a frame that is still waiting for its status chunk
-  logic [63:0] held_status;
 
   initial begin : watchdog
     #2000000;
@@ -487,10 +512,8 @@ module addr_gen_tb;
     check(!stop_close[2], "stop request held after close");
     repeat (2) @(negedge clk);
     check(!stop_close[2], "stop request back after close");
-    check(!ag_idle[2], "idle with a status record pending");
-    status_chunk(2);
-    repeat (2) @(negedge clk);
     check(ag_idle[2], "not idle after stop");
+    status_chunk(2);
 
     // Disabled while its descriptor is awaited: the frame is given up, and
     // the descriptor that comes late binds nothing
@@ -513,8 +536,9 @@ module addr_gen_tb;
     line(2, 64, 8'd0);
     frame_close(2, 8'd0, 1'b0);
 
-    // Two streams of one port interleaved. A frame start that comes before
-    // the previous frame's status chunk is dropped.
+    // Two streams of one port interleaved. The next frame binds while the
+    // previous frame's status chunk still waits in its slot, and that chunk
+    // keeps its address.
     configure(12, 32'h2000, 64'h0000_0000_0040_0000, 4'd5);
     configure(13, 32'h0, 64'h0000_0000_0050_0000, 4'd5);
     enable(12, 1'b1);
@@ -529,14 +553,10 @@ module addr_gen_tb;
     line(12, 1000, CRC);
     line(13, 300, 8'd0);
     frame_close(12, 8'd0, 1'b0);
-    held_status = model_status[12];
     frame_start(12, 16'd101);
     line(13, 300, 8'd0);
-    line(12, 2000, 8'd0);
-    chunk(12, held_status, 1'b1);
-    model_pending[12] = 1'b0;
-    frames_done_expected[12]++;
-    frame_start(12, 16'd102);
+    line(12, 200, 8'd0);
+    status_chunk(12);
     line(12, 2000, 8'd0);
     frame_close(13, 8'd0, 1'b1);
     frame_close(12, 8'd0, 1'b1);

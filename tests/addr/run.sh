@@ -72,6 +72,12 @@ faulty=$(fault chunk_step rtl/addr_gen.v 'work_base <= sum;' 'work_base <= work_
 run_bench fault_chunk_step addr_gen_tb FAIL 'chunk address .*, expected' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
+# An accepted close leaves its status chunk without an address
+faulty=$(fault status_chunk rtl/addr_gen.v '| ((state == STATE_CLOSE) \& work_open) ' '') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_status_chunk addr_gen_tb FAIL 'address of entry .* late' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
 # shellcheck disable=SC2086
