@@ -1,13 +1,14 @@
 // Request channel from the buffer front ends to the address generator. The
 // front ends' requests enter a queue of DEPTH places in round robin, and a
-// front end goes on as soon as its request is queued. A frame boundary on all
-// four ports at once queues a line end, a frame close, a frame start and a
-// line open for each, hence sixteen places. Line opens and frame closes are
-// answered in request order, so a second queue keeps the owner, stream and
-// kind of each one that awaits its answer and routes the answer back.
+// front end goes on as soon as its request is queued. Line opens and frame
+// closes are answered in request order, so a second queue keeps the owner,
+// stream and kind of each one that awaits its answer and routes the answer
+// back.
 module wcb_request_channel #(
   parameter PACKERS = 2,
-  parameter DEPTH = 16
+  // Sixteen places held the packers no shorter than eight at frame
+  // boundaries on all four ports at once
+  parameter DEPTH = 8
 ) (
   input  wire                  clk,
   input  wire                  reset,
