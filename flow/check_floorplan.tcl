@@ -194,6 +194,7 @@ proc edge_of {x y} {
 
 set wrong {}
 set east_pins {}
+set north_pins {}
 set port_span [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -225,6 +226,9 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^csi([0-3])_} $name -> port]} {
     dict lappend port_span $port $x
   }
+  if {$edge eq "north"} {
+    lappend north_pins [list $x $name]
+  }
   if {$name in {core_clk core_rst_n} && ($x > 5.0 || $y > 1.0)} {
     lappend wrong "$name at $x $y, away from the southwest corner"
   }
@@ -240,6 +244,22 @@ for {set port 1} {$order_ok && $port < 4} {incr port} {
   }
 }
 result $order_ok pins/receive_order "ports 0 to 3 west to east"
+
+# Each port's packet start beside its valid
+set north_order [lmap pin [lsort -real -index 0 $north_pins] {lindex $pin 1}]
+set apart {}
+for {set port 0} {$port < 4} {incr port} {
+  set valid [lsearch -exact $north_order csi${port}_valid]
+  set start [lsearch -exact $north_order csi${port}_sop]
+  if {$valid < 0 || $start < 0 || abs($valid - $start) != 1} {
+    lappend apart csi${port}_sop
+  }
+}
+if {[llength $apart] == 0} {
+  result 1 pins/receive_sop "csiN_sop beside csiN_valid on ports 0 to 3"
+} else {
+  result 0 pins/receive_sop "missing or away from their valid: $apart"
+}
 
 set alternating 1
 set previous ""

@@ -184,15 +184,38 @@ proc bus {name width {descending 0}} {
   return $bits
 }
 
+# A receive port's pins as the netlist has them: its data bits in order,
+# then its valid and the port's other single-bit pins beside it
+proc receive_pins {port} {
+  global block
+  set data {}
+  set others {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^csi(\d+)_data\[(\d+)\]$} $name -> which bit] && $which == $port} {
+      lappend data [list $bit $name]
+    } elseif {[string match csi${port}_* $name] && ![string match *_data* $name]} {
+      lappend others $name
+    }
+  }
+  if {[llength $data] == 0 || "csi${port}_valid" ni $others} {
+    error "receive port $port has no data or valid pins"
+  }
+  set pins [lmap entry [lsort -integer -index 0 $data] {lindex $entry 1}]
+  lappend pins csi${port}_valid
+  lappend pins {*}[lsort [lsearch -all -inline -exact -not $others csi${port}_valid]]
+  return $pins
+}
+
 # North: ports 0 to 3 west to east over the receive front ends, with the
 # receive clock and reset at the centre
 set north {}
 foreach port {0 1} {
-  lappend north {*}[bus csi${port}_data 32] csi${port}_valid
+  lappend north {*}[receive_pins $port]
 }
 lappend north rx_clk rx_rst_n
 foreach port {2 3} {
-  lappend north {*}[bus csi${port}_data 32] csi${port}_valid
+  lappend north {*}[receive_pins $port]
 }
 spread_pins $north north [expr {$core_x0 + 2.0}] [expr {$wcb_west - 2.0}] $north_layers
 

@@ -32,7 +32,7 @@ else
   else
     result ok "damaged copy refused"
   fi
-  for item in macros/buffer_columns pins/edges pins/fabric_layers scan/chains outline/frozen; do
+  for item in macros/buffer_columns pins/edges pins/fabric_layers pins/receive_sop scan/chains outline/frozen; do
     if grep -q "^FAIL $item" "$work/bad.log"; then result ok "caught $item"; else result bad "caught $item"; fi
   done
 fi

@@ -69,6 +69,12 @@ awk '/^    pin\("axil_awready"\)/ { inside = 1 }
   inside && /^    \}$/ { inside = 0 } { print }' "$views/csidma_ff.lib" > "$work/views/csidma_ff.lib"
 expect_fail single_cycle_late '^FAIL views/single_cycle/ff.*axil_awready ends 2[0-9][0-9]\.[0-9] ps after'
 
+# A fast model whose csi2_sop has lost its arcs, as an unconstrained input would
+fresh_copy csidma_ff.lib
+awk '/^    pin\("csi2_sop"\)/ { inside = 1 } inside && /^      timing\(\) \{/ { skip = 1 } !skip { print }
+  skip && /^      \}$/ { skip = 0 } inside && /^    \}$/ { inside = 0 }' "$views/csidma_ff.lib" > "$work/views/csidma_ff.lib"
+expect_fail receive_untimed '^FAIL views/receive/ff.*csi2_sop setup_rising'
+
 # An abstract without the pin of fab_tx_valid
 fresh_copy csidma.lef
 awk '/^  PIN fab_tx_valid$/ { skip = 1 } !skip { print } /^  END fab_tx_valid$/ { skip = 0 }' \

@@ -265,6 +265,27 @@ foreach corner {ss ff} {
     $insertion $budget_load $block_share [summary $problems]]
 }
 
+# Receive inputs: every csi pin that the netlist has, with setup and hold
+# arcs from rx_clk in both models
+foreach corner {ss ff} {
+  set receive 0
+  set untimed {}
+  foreach port $ports {
+    if {![string match csi* $port]} {
+      continue
+    }
+    incr receive
+    set group [pin_group $lib($corner) $port]
+    foreach check {setup_rising hold_rising} {
+      if {![regexp "related_pin : \"rx_clk\";\\s*timing_type : $check;" $group]} {
+        lappend untimed "$port $check"
+      }
+    }
+  }
+  result [expr {$receive > 0 && [llength $untimed] == 0}] receive/$corner \
+    "$receive receive inputs, arcs missing: [summary $untimed]"
+}
+
 # Scan chain view against the routed netlist: ports, flops, lengths and
 # each chain's clock domain, traced from the flops' clock pins
 set chain_max 600

@@ -1,6 +1,7 @@
-# Damages a copy of the placed design in four ways that the floorplan
+# Damages a copy of the placed design in five ways that the floorplan
 # check must catch: an unmirrored buffer column, a fabric pin on the north
-# edge, a scan chain that forks and a die wider than the frozen outline.
+# edge, a packet start pin away from its valid, a scan chain that forks and
+# a die wider than the frozen outline.
 
 source flow/load.tcl
 load_design place
@@ -16,6 +17,18 @@ foreach inst [$block getInsts] {
 
 place_pin -pin_name fab_up -layer M5 -location [list 20.0 [expr {[[$block getDieArea] yMax] / 1000.0}]] \
   -force_to_die_boundary
+
+# csi1_sop and csi1_data[16] trade places
+set places {}
+foreach name {csi1_sop csi1_data[16]} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  lappend places [list [[$box getTechLayer] getName] [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+    [expr {[[$block getDieArea] yMax] / 1000.0}]]
+}
+foreach name {csi1_data[16] csi1_sop} place $places {
+  lassign $place layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
 
 # The first flop of chain 1, behind its port buffer, moves onto scan_in[0]
 set first [$block findBTerm "scan_in\[0\]"]
