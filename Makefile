@@ -163,19 +163,18 @@ decap-report: $(LAYOUT_DIR)/decap.odb scripts/decap_capacitance.sh
 	  $(BUILD)/decap_cells.txt $(LAYOUT_DIR)/decap.txt | tee $(LAYOUT_DIR)/decap_capacitance.txt
 	grep -q '^decap: [0-9]* cells' $(LAYOUT_DIR)/decap_capacitance.txt
 
-# Metal-only change on the routed database of the release, rehearsed with a
-# patch kept in tests/cases/eco. A real change gives its RTL and bench
-# patches in eco/ as ECO_PATCH and ECO_BENCH_PATCH. The patched RTL is
+# Metal-only change on the routed database of the release, rehearsed with
+# the RTL and bench patches kept in tests/cases/eco. A real change gives its
+# RTL and bench patches in eco/ as ECO_PATCH and ECO_BENCH_PATCH. The patched RTL is
 # synthesized in a folder of its own, the patch is worked out against the
 # routed netlist, and the change is made from spare cells, chosen all at once
 # (flow/eco_place.py), with its own sign-off configuration. Slew is repaired
 # to 25 ps under the flow's aim of 290 ps, because sign-off's extraction
 # read some long spare wires of release 1.3 higher than the flow's.
 ECO_PATCH ?= tests/cases/eco/irq_bad_completion.patch
-ECO_BENCH_PATCH ?=
+ECO_BENCH_PATCH ?= tests/cases/eco/irq_bad_completion_tb.patch
 ECO_DIR ?= $(BUILD)/eco_metal
 ECO_CONFIG = signoff/csidma_eco.toml
-ECO_CHECKS = frozen,equiv,rtl,slack,electrical,routing,drc
 ECO_SLEW_AIM = 265
 .PHONY: eco-metal eco-views eco-signoff eco-bench eco-hold-test eco-setup-test eco-spares
 
@@ -258,9 +257,11 @@ eco-setup-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	grep -h '^flow: setup\|spares reconnected' $(ECO_DIR)/setup_test/eco_metal.log
 	grep -q '^flow: setup round 1 puts [1-9][0-9]* spare buffers' $(ECO_DIR)/setup_test/eco_metal.log
 
-# The change's sign-off, on the checks that a metal-only change must pass
+# The change's sign-off, with every check and limit of the release's.
+# SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 act as in make signoff.
 eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json eco-views
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) \
+	  --out $(ECO_DIR)/signoff
 
 # The rehearsal seen at the ports, on the patched RTL and on the changed
 # netlist, where it must pass, and on the release's netlist, where it must fail

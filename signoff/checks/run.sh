@@ -2,8 +2,9 @@
 # Sign-off of the release's final layout and of the metal-only change
 # rehearsed on it: the project's own checks, then the sign-off command. Run
 # from make, which gives the commands and the build folders.
-# Fails on any own item that signoff/pending does not list, and on any
-# verdict of the sign-off command but PASS or OPEN.
+# Fails on any own item that signoff/pending does not list, on any verdict
+# of the sign-off command on the release but PASS or OPEN, and on any but
+# PASS on the rehearsal.
 set -u
 cd "$(dirname "$0")/../.."
 : "${PNR_CMD:?run from make}" "${SCAN_SIM_CMD:?run from make}" "${BUILD:?run from make}"
@@ -246,18 +247,22 @@ else
   echo "FAIL eco/patch_check see $log" >> "$results"
 fi
 
-# The rehearsal's sign-off on the checks that a metal-only change must pass,
-# after the release's, since one sign-off took up to 37 GB beside the checks
+# The rehearsal's sign-off with every check, after the release's, since one
+# sign-off took up to 37 GB beside the checks. The changed layout gets the
+# release's own layout and slew checks beside it.
 wait $release_signoff
-log=$out/signoff_eco.log
-timeout 7200 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-signoff > "$log" 2>&1
-for check in frozen equiv rtl slack electrical routing drc; do
-  line=$(grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) +$check\b" "$log" | head -1)
-  case $line in
-    PASS*) echo "PASS eco/signoff/$check $(echo "$line" | cut -c1-120)" >> "$results" ;;
-    *) echo "FAIL eco/signoff/$check ${line:-no verdict, see $log}" >> "$results" ;;
-  esac
+timeout 7200 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-signoff > "$out/signoff_eco.log" 2>&1 &
+eco_signoff=$!
+layout_checks eco/ "$eco/layout" "$eco/views"
+for mode in func shift; do
+  for corner in ss ff; do
+    log=$out/eco/slew_${mode}_$corner.log
+    LAYOUT_DIR=$eco/layout CHECK_MODE=$mode CHECK_CORNER=$corner timeout 1800 openroad -exit -no_splash \
+      signoff/checks/slew_aim.tcl > "$log" 2>&1
+    collect eco/slew/$mode/$corner "$log" $? eco/
+  done
 done
+wait $eco_signoff
 
 # Judge the own items against the pending list
 pending=$(grep -vE '^\s*(#|$)' signoff/pending 2>/dev/null | awk '{print $1}' | grep -v ':' || true)
@@ -280,15 +285,20 @@ while read -r verdict name rest; do
 done < "$results"
 passed=$(grep -c '^PASS ' "$results")
 
-# The sign-off command on the release. SIGNOFF_RECORD=1 renews its rows of
-# runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the release bars.
-grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$out/signoff.log" | cut -c1-160
-verdict=$(tail -1 "$out/signoff.log")
-echo "$verdict"
-case $verdict in
-  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-  *) failed=$((failed + 1)) ;;
-esac
+# The sign-off command on the release and on the rehearsal. SIGNOFF_RECORD=1
+# renews their rows of runs/signoff.csv, and SIGNOFF_RELEASE=1 applies the
+# release bars. The release may stand open on signoff/pending, the
+# rehearsal must pass.
+for log in "$out/signoff.log" "$out/signoff_eco.log"; do
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$log" | cut -c1-160
+  verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
+  echo "${verdict:-SIGNOFF no verdict in $log}"
+  case $log:$verdict in
+    */signoff.log:"SIGNOFF PASS"*|*/signoff.log:"SIGNOFF OPEN"*) ;;
+    */signoff_eco.log:"SIGNOFF PASS"*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 
 echo "checks: $passed passed, $failed failed, $waived pending"
 [ "$failed" -eq 0 ]
