@@ -46,6 +46,8 @@ package csidma_agents;
     int word_index;
     int gap_left;
     bit stall_pending;
+    int pause_left;
+    int paused_word;
     bit paused;
     int sent;
 
@@ -63,10 +65,11 @@ package csidma_agents;
       random = source;
     endfunction
 
-    // Falling rx_clk edge
-    function void step(output bit valid, output bit [31:0] data);
+    // Falling rx_clk edge. Data and sop carry noise while valid is low.
+    function void step(output bit valid, output bit sop, output bit [31:0] data);
       valid = 0;
       data = random.next();
+      sop = data[7];
       if (current == null) begin
         if (paused || queue.size() == 0)
           return;
@@ -76,6 +79,8 @@ package csidma_agents;
         word_index = 0;
         gap_left = current.gap < 1 ? 1 : current.gap;
         stall_pending = 0;
+        pause_left = 0;
+        paused_word = -1;
       end
       if (gap_left > 0) begin
         gap_left--;
@@ -87,7 +92,16 @@ package csidma_agents;
         stall_pending = 0;
         return;
       end
+      if (word_index > 0 && paused_word != word_index && current.pause_before.exists(word_index)) begin
+        paused_word = word_index;
+        pause_left = current.pause_before[word_index];
+      end
+      if (pause_left > 0) begin
+        pause_left--;
+        return;
+      end
       valid = 1;
+      sop = word_index == 0;
       data = burst[word_index];
       word_index++;
       pending_packet.push_back(current);
@@ -112,7 +126,10 @@ package csidma_agents;
         if (packet.words_sent == 1)
           model.packet_started(packet);
         if (packet.words_sent == packet.burst_words) begin
-          model.packet_finished(packet);
+          if (packet.burst_limit > 0)
+            model.packet_cut(packet, packet.words_sent);
+          else
+            model.packet_finished(packet);
           taking = null;
         end else begin
           taking = packet;

@@ -101,6 +101,12 @@ package csidma_ref;
     return p;
   endfunction
 
+  // A packet header word with a correct ECC
+  function automatic bit [31:0] header_of(int vc, int dt, int word_count);
+    bit [23:0] header = {word_count[15:0], vc[1:0], dt[5:0]};
+    return {2'b00, header_ecc(header), header};
+  endfunction
+
   // Payload CRC-16, x^16 + x^12 + x^5 + 1, least significant bit first
   function automatic bit [15:0] payload_crc(const ref byte_queue data);
     bit [15:0] crc = 16'hFFFF;
@@ -194,10 +200,16 @@ package csidma_ref;
     bit crc_error;
     bit [1:0] spare_bits;
 
-    // Idle rx cycles before the header (the camera keeps at least one), and
-    // a valid drop after every stall_every payload words (0: none)
+    // Idle rx cycles before the header (the camera keeps at least one), a
+    // valid drop after every stall_every payload words (0: none), and idle
+    // cycles before chosen words of the burst
     int gap;
     int stall_every;
+    int pause_before[int];
+
+    // A burst cut short after burst_limit words (0: whole), as by a camera
+    // that loses its packet
+    int burst_limit;
 
     // Progress at the port: words taken at the pins, of burst_words
     bit started;
@@ -256,6 +268,16 @@ package csidma_ref;
             word[8 * j +: 8] = tail[i + j];
         burst.push_back(word);
       end
+      if (burst_limit > 0 && burst_limit < burst.size())
+        burst = burst[0 : burst_limit - 1];
+    endfunction
+
+    // Payload bytes that make the k-th payload word (from 1) equal to word,
+    // so that a word inside the packet holds another packet's header
+    function void set_payload_word(int k, bit [31:0] word);
+      for (int j = 0; j < 4; j++)
+        if (4 * (k - 1) + j < payload.size())
+          payload[4 * (k - 1) + j] = word[8 * j +: 8];
     endfunction
 
     function string describe();
@@ -838,6 +860,8 @@ package csidma_ref;
       packet.started = 1;
       packet.started_at = $realtime;
       packet.epoch = core_resets;
+      if (packet.ignored)
+        return;
       if (core_in_reset) begin
         packet.ignored = 1;
         return;

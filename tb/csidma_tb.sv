@@ -162,13 +162,15 @@ module csidma_tb;
 
   always @(negedge rx_clk) begin
     bit valid;
+    bit sop;
     bit [31:0] data;
     rx_edge_time = $realtime;
     foreach (cameras[p]) begin
       if (cameras[p] == null)
         continue;
-      cameras[p].step(valid, data);
+      cameras[p].step(valid, sop, data);
       csi_valid[p] = valid;
+      csi_sop[p] = sop;
       csi_data[p] = data;
     end
   end

@@ -18,6 +18,15 @@ for seed in $seeds; do
 done
 . tools/bench_sim.sh
 
+# Macros of the bench: BENCH_CASES_DEFINES lists them, and
+# BENCH_CASES_NO_SOP=1 adds CSIDMA_TB_NO_SOP for an RTL whose receive
+# ports have no csiN_sop, as release 2.0's
+defines=${BENCH_CASES_DEFINES:-}
+[ "${BENCH_CASES_NO_SOP:-0}" = 1 ] && defines="$defines CSIDMA_TB_NO_SOP"
+for define in $defines; do
+  [[ $define =~ ^[A-Za-z_][A-Za-z0-9_]*(=[A-Za-z0-9_]*)?$ ]] || { echo "bench_cases: bad define $define"; exit 2; }
+done
+
 # Release 1.2's stop and restart cases, release 1.3's receive cases, then
 # release 2.0's: egress order against a waiting read, split completions on
 # every tag, ring sizes and the test-mode exit. Last, the cases from the
@@ -72,6 +81,9 @@ tclsh scripts/kit_cells.tcl "$work/kit_cells.v" $cells > "$work/cells.log" 2>&1 
 
 {
   printf '+incdir+%s\n' "$tb"
+  for define in $defines; do
+    printf '+define+%s\n' "$define"
+  done
   printf '%s\n' "$rtl"/*.v
   printf '%s\n' "$(readlink -f rtl/macros)"/*.v
   printf '%s\n' "$work/kit_cells.v"
