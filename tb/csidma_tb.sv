@@ -294,6 +294,7 @@ module csidma_tb;
   `include "csidma_tb_restart.svh"
   `include "csidma_tb_receive.svh"
   `include "csidma_tb_fetch.svh"
+  `include "csidma_tb_frames.svh"
 
   initial begin
     #1;

@@ -451,6 +451,13 @@
       case_test_mode_exit();
       case_end();
     end
+    // By name only, as are the frame boundary cases below, so that the
+    // sign-off's runs keep their length
+    if (case_name == "rx_release") begin
+      case_begin("rx_release");
+      case_rx_release();
+      case_end();
+    end
   endtask
 
   task automatic test_overflow();
@@ -462,6 +469,16 @@
     if (case_wanted("drops_quiet")) begin
       case_begin("drops_quiet");
       case_drops_quiet();
+      case_end();
+    end
+    if (case_name == "boundary_ports") begin
+      case_begin("boundary_ports");
+      case_boundary_ports();
+      case_end();
+    end
+    if (case_name == "boundary_channels") begin
+      case_begin("boundary_channels");
+      case_boundary_channels();
       case_end();
     end
   endtask

@@ -925,6 +925,12 @@
       case_stop_binding();
       case_end();
     end
+    // By name only, to keep the sign-off's run short
+    if (case_name == "stop_last_line") begin
+      case_begin("stop_last_line");
+      case_stop_last_line();
+      case_end();
+    end
   endtask
 
   task automatic test_reset_core();

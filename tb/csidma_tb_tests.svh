@@ -271,7 +271,7 @@
   endtask
 
   // Header ECC and payload CRC errors
-  task automatic test_errors();
+  task automatic case_errors_mixed();
     csi_packet packet;
     int lanes[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
 
@@ -356,6 +356,25 @@
 
     wait_quiet();
     check_registers(0);
+  endtask
+
+  task automatic test_errors();
+    if (case_wanted("errors_mixed")) begin
+      case_begin("errors_mixed");
+      case_errors_mixed();
+      case_end();
+    end
+    // By name only, to keep the sign-off's run short
+    if (case_name == "ecc_gap") begin
+      case_begin("ecc_gap");
+      case_ecc_gap();
+      case_end();
+    end
+    if (case_name == "sop_cut") begin
+      case_begin("sop_cut");
+      case_sop_cut();
+      case_end();
+    end
   endtask
 
   // Split and out-of-order completions, credit starvation, ring wrap,

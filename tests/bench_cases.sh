@@ -41,6 +41,8 @@ overflow:drops_quiet stream_stop:stop_ecc
 completions:read_credit_wait completions:read_after_posted completions:read_turn_overtake completions:split_tags
 stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_exit
 completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding
+overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut reset_rx:rx_release
+stream_stop:stop_last_line
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"

@@ -1,0 +1,302 @@
+// Cases of the csidma testbench at frame and packet boundaries
+
+  // Credits as a fabric returns them, 1 to 20 core cycles after each request's last beat
+  task automatic boundary_fabric(int ph, int pd, int nph);
+    case_fresh_start();
+    fabric.settings.ph_allotment = ph;
+    fabric.settings.pd_allotment = pd;
+    fabric.settings.nph_allotment = nph;
+    fabric.settings.posted_return_min = 1;
+    fabric.settings.posted_return_max = 20;
+    fabric.settings.nph_return_min = 1;
+    fabric.settings.nph_return_max = 20;
+  endtask
+
+  // The queued packets of every port start at the same rx_clk edge
+  task automatic cameras_start_together();
+    @(posedge rx_clk);
+    foreach (cameras[p])
+      cameras[p].paused = 0;
+  endtask
+
+  task automatic report_overflows(string name);
+    bit [31:0] data;
+    string counts = "";
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(12'h02C + 16 * p, data);
+      board.register_read(12'h02C + 16 * p, data);
+      counts = {counts, $sformatf(" %0d", data)};
+    end
+    note($sformatf("%s: PORTp_OVERFLOWS read%s", name, counts));
+  endtask
+
+  // Three frames of two RAW10 lines of 4,800 pixels on channel 0 of every
+  // port, unpacked, with csiN_valid low for one rx_clk cycle between
+  // packets and no gap inside them. Every port reaches its frame ends and
+  // frame starts at the same time, and no FIFO may overflow.
+  task automatic case_boundary_ports();
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, 'h2000, 1, 'h4000);
+      post_descriptors(4 * p, 8);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 8);
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int f = 0; f < 3; f++) begin
+        void'(send(p, 0, DT_FRAME_START, f, 1));
+        for (int l = 0; l < 2; l++)
+          void'(send(p, 0, DT_RAW10, 4800, 1));
+        void'(send(p, 0, DT_FRAME_END, f, 1));
+      end
+    cameras_start_together();
+    wait_quiet();
+    report_overflows("boundary_ports");
+    check_registers(0);
+  endtask
+
+  // Two ports at once: frame starts on all four channels, a frame end, a
+  // RAW8 line and a frame end, each packet one idle cycle after the last
+  task automatic case_boundary_channels();
+    boundary_fabric(32, 1024, 8);
+    power_on_reset();
+    for (int s = 0; s < 8; s++) begin
+      stream_setup(s, 3, 512, 0, 2 * 512);
+      post_descriptors(s, 1);
+    end
+    for (int s = 0; s < 8; s++)
+      wait_fetched(s, 1);
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < 2; p++) begin
+      for (int vc = 0; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_START, 20 + 4 * p + vc, 1));
+      void'(send(p, 1, DT_FRAME_END, 21 + 4 * p, 1));
+      void'(send(p, 0, DT_RAW8, 400, 1));
+      void'(send(p, 0, DT_FRAME_END, 20 + 4 * p, 1));
+    end
+    cameras_start_together();
+    wait_cameras();
+    wait_ns(1000);
+    report_overflows("boundary_channels");
+
+    // The other frames are closed well apart
+    for (int p = 0; p < 2; p++)
+      for (int vc = 2; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_END, 20 + 4 * p + vc));
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // A RAW8 packet on channel 1 whose header has a double-bit error, with
+  // csiN_valid low for two cycles before its third payload word, which
+  // holds a correct frame end of channel 0. Only the bad packet is lost:
+  // frame 7 keeps its second line and its own frame end.
+  task automatic case_ecc_gap();
+    csi_packet packet;
+    bit [31:0] data;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 256, 0, 4 * 256);
+    post_descriptors(0, 1);
+    wait_fetched(0, 1);
+
+    void'(send(0, 0, DT_FRAME_START, 7));
+    void'(send(0, 0, DT_RAW8, 100));
+    packet = make_packet(0, 1, DT_RAW8, 64, -1);
+    packet.header_error = 2;
+    packet.flip_bits[0] = 3;
+    packet.flip_bits[1] = 17;
+    packet.set_payload_word(3, header_of(0, DT_FRAME_END, 7));
+    packet.pause_before[3] = 2;
+    cameras[0].queue.push_back(packet);
+    void'(send(0, 0, DT_RAW8, 120, 1));
+    void'(send(0, 0, DT_FRAME_END, 7, 1));
+    wait_quiet();
+
+    reg_read(12'h024, data);
+    board.register_read(12'h024, data);
+    reg_read(stream_register(0, 'h30), data);
+    board.register_read(stream_register(0, 'h30), data);
+    check_registers(0);
+  endtask
+
+  // Lines that end early, their next packet's sop arriving while they still
+  // owe payload: each is written as far as its words went, with no CRC
+  // check and no flag, as a line cut by a receive reset, and the packet
+  // with the sop is taken as usual
+  task automatic case_sop_cut();
+    csi_packet packet;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 512, 0, 4 * 512);
+    stream_setup(1, 3, 1024, 1, 4 * 1024);
+    post_descriptors(0, 1);
+    post_descriptors(1, 1);
+    wait_fetched(0, 1);
+    wait_fetched(1, 1);
+
+    void'(send(0, 0, DT_FRAME_START, 30));
+    packet = send(0, 0, DT_RAW8, 256);
+    packet.burst_limit = 31;
+    void'(send(0, 0, DT_RAW8, 128, 1));
+    void'(send(0, 1, DT_FRAME_START, 31, 1));
+    packet = send(0, 1, DT_RAW10, 400);
+    packet.burst_limit = 23;
+    packet = send(0, 0, DT_RAW8, 200, 1);
+    packet.burst_limit = 2;
+    void'(send(0, 0, DT_FRAME_END, 30, 1));
+    void'(send(0, 1, DT_RAW10, 320, 1));
+    void'(send(0, 1, DT_FRAME_END, 31, 1));
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // A packet that starts while rx_rst_n is low and runs on after the
+  // release. Its later payload words hold correct headers of channel 0
+  // (frame start, line and frame end), each after a gap in csiN_valid,
+  // and none of them may be taken as a packet: the port waits for the next
+  // sop. Frame 8 is closed by the reset, frame 10 follows on its own.
+  task automatic case_rx_release();
+    csi_packet packet;
+    realtime reset_at;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 256, 0, 4 * 256);
+    post_descriptors(0, 2);
+    wait_fetched(0, 2);
+
+    void'(send(0, 0, DT_FRAME_START, 8));
+    void'(send(0, 0, DT_RAW8, 100));
+    wait_cameras();
+    wait_ns(200);
+
+    // The header goes in during the reset, and about 90 words follow the release
+    packet = make_packet(0, 0, DT_RAW8, 400, 1);
+    packet.ignored = 1;
+    packet.set_payload_word(40, header_of(0, DT_FRAME_START, 'h55));
+    packet.pause_before[40] = 2;
+    packet.set_payload_word(50, header_of(0, DT_RAW8, 8));
+    packet.pause_before[50] = 1;
+    packet.set_payload_word(60, header_of(0, DT_FRAME_END, 'h55));
+    packet.pause_before[60] = 3;
+    rx_reset_clear_of_edges();
+    reset_at = $realtime;
+    rx_reset_begin();
+    wait_ns(20);
+    cameras[0].queue.push_back(packet);
+    cameras[0].paused = 0;
+    wait_ns(64.0 - ($realtime - reset_at));
+    while (!packet.started)
+      @(negedge rx_clk);
+    repeat (6)
+      @(negedge rx_clk);
+    rx_reset_clear_of_edges();
+    rx_rst_n = 1;
+    note($sformatf("rx_rst_n low %0.1f ns, released with %0d of %0d words of the running packet sent",
+                   $realtime - reset_at, cameras[0].word_index, packet.burst_words));
+    if (cameras[0].current != packet || cameras[0].word_index > 30)
+      fail("bench: the running packet is not early in its burst at the release");
+    cameras_resume_after_rx_reset();
+
+    send_frame(0, 0, 10, 1, DT_RAW8, 120, 1);
+    wait_quiet();
+    check_registers(0);
+  endtask
+
+  // Stream 11 (port 2, channel 3) has a frame open with one line of 100
+  // bytes. A RAW8 line of 800 bytes follows, then its frame end or a frame
+  // start one idle cycle later, and ENABLE is cleared at a swept place in
+  // the line. The frame must be closed with STOPPED after the line, and
+  // the packet after the line must find the stream stopped.
+  localparam int STOP_PLACES = 12;
+  localparam int STOP_STREAM = 11;
+
+  task automatic stop_last_line_round(int round, bit unpack, bit frame_start_follows, int place,
+                                      output bit stopped);
+    int port = STOP_STREAM / 4;
+    int vc = STOP_STREAM % 4;
+    csi_packet line;
+    realtime accepted;
+    realtime line_end;
+    realtime first_place;
+    realtime target;
+    int mark;
+    int delay;
+    byte unsigned flags;
+    bit record;
+
+    stream_setup(STOP_STREAM, 3, 2048, unpack, 2 * 2048);
+    post_descriptors(STOP_STREAM, 1);
+    wait_next_descriptor(STOP_STREAM);
+    void'(send(port, vc, DT_FRAME_START, 100 + round));
+    void'(send(port, vc, DT_RAW8, 100));
+    wait_cameras();
+    wait_ns(300);
+
+    // The first place is 40 core cycles after the word that completes the
+    // line's first 32 bytes in memory, the last 16 ns before its last word.
+    // A stop much closer to the header can find the line not begun in the
+    // buffer yet (release 2.0 drops a packed line up to about 38 ns after
+    // its header), which the interface specification leaves open.
+    mark = fabric.posted_address.size();
+    line = send(port, vc, DT_RAW8, 800);
+    void'(send(port, vc, frame_start_follows ? DT_FRAME_START : DT_FRAME_END, 100 + round + frame_start_follows, 1));
+    wait_packet_started(line);
+    line_end = (line.burst_words - 1) * rx_period;
+    first_place = (unpack ? 4 : 8) * rx_period + 40.0 * core_period;
+    target = first_place + place * (line_end - 16.0 - first_place) / (STOP_PLACES - 1);
+    delay = int'(target / core_period) - 2;
+    repeat (delay)
+      @(negedge core_clk);
+    while (write_lock)
+      @(negedge core_clk);
+    write_lock = 1;
+    axil_write_timed(stream_register(STOP_STREAM, 'h00), 0, 4'hF, 0, accepted);
+    write_lock = 0;
+    if (line.finished)
+      fail($sformatf("bench: the stop of round %0d was taken after the line's last word", round));
+    wait_cameras();
+    stream_stop(STOP_STREAM);
+    wait_quiet();
+
+    record = status_record_sent(mark, status_at[STOP_STREAM], flags);
+    stopped = record && flags == FLAG_STOPPED;
+    note($sformatf("stop %0.1f ns after the header of an 800-byte line (%s, %s follows), last word at %0.1f ns: %s",
+                   accepted - line.started_at, unpack ? "unpacked" : "packed",
+                   frame_start_follows ? "frame start" : "frame end", line_end,
+                   record ? $sformatf("record flags 0x%02h", flags) : "no record"));
+    if (!stopped)
+      fail($sformatf("stop %0.1f ns into an 800-byte %s line with a %s after it: %s, not STOPPED",
+                     accepted - line.started_at, unpack ? "unpacked" : "packed",
+                     frame_start_follows ? "frame start" : "frame end",
+                     record ? $sformatf("record flags 0x%02h", flags) : "no record"));
+  endtask
+
+  task automatic case_stop_last_line();
+    int round = 0;
+    int count;
+    bit stopped;
+
+    case_fresh_start();
+    power_on_reset();
+    for (int kind = 0; kind < 4; kind++) begin
+      count = 0;
+      for (int place = 0; place < STOP_PLACES; place++) begin
+        stop_last_line_round(round, kind % 2, kind / 2, place, stopped);
+        count += stopped;
+        round++;
+      end
+      note($sformatf("%s lines, %s after: STOPPED at %0d of %0d places", kind % 2 ? "unpacked" : "packed",
+                     kind / 2 ? "frame start" : "frame end", count, STOP_PLACES));
+    end
+    check_registers(0);
+  endtask
