@@ -31,9 +31,11 @@ done
 # release 2.0's: egress order against a waiting read, split completions on
 # every tag, ring sizes and the test-mode exit. Last, the cases from the
 # review of 2.0: an error completion with a read held in egress, RING_SIZE
-# at a drain's end and a stop across a frame start's binding. The twelve
-# runs of the sign-off bench follow whole, each as a case named after its
-# run, so that they too run with the design watch.
+# at a drain's end and a stop across a frame start's binding. Then the
+# faults of 2.0 found after it: frame events of all ports at the packet
+# spacing, packets taken only at csiN_sop, and a stop in a frame's last
+# line. The twelve runs of the sign-off bench follow whole, each as a case
+# named after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
 reset_core:reset_drain completions:held_read
 reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backlog_cut reset_rx:rx_drops

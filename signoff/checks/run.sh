@@ -128,8 +128,9 @@ else
 fi
 
 # The bench's named cases, each alone at each seed, on the RTL, and on
-# release 1.3's RTL (the RTL of commit 649ef62), where the cases of faults
-# fixed in 2.0 must fail at every seed and every other case must pass
+# release 2.0's RTL (the RTL of commit 623be37), where the cases of the
+# faults mended after 2.0 must fail at every seed and every other case must
+# pass. That RTL has no csiN_sop, so the bench is built without it.
 case_seeds="1 2 3"
 log=$out/cases.log
 if timeout 3600 make --no-print-directory BUILD="$BUILD" CASE_SEEDS="$case_seeds" cases > "$log" 2>&1; then
@@ -137,17 +138,17 @@ if timeout 3600 make --no-print-directory BUILD="$BUILD" CASE_SEEDS="$case_seeds
 else
   echo "FAIL cases/all $(grep -h '^bench_cases:' "$log" || echo 'no summary'), see $log" >> "$results"
 fi
-# The runs completions and stream_stop hold the cases of R21 and R22, and
-# error_held_read is held up behind the read there as well
-failing_on_1_3="completions error_held_read read_after_posted read_credit_wait read_turn_overtake
-ring_size_enable ring_size_restart stream_stop"
-expected=$(echo $failing_on_1_3 | tr ' ' '\n' | sort | paste -sd ' ')
-log=$out/cases_1_3.log
+# Frame events at the interface's packet spacing, packets taken at sop
+# alone, a stop in a frame's last line, and the second read after an error
+# completion (design review R29)
+failing_on_2_0="boundary_channels boundary_ports ecc_gap error_held_read rx_release sop_cut stop_last_line"
+expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
+log=$out/cases_2_0.log
 : > "$log"
-rm -rf "$out/rtl_1_3" && mkdir -p "$out/rtl_1_3"
-if git archive 649ef62 rtl | tar -x -C "$out/rtl_1_3"; then
-  BENCH_CASES_MISSES=none BENCH_CASES_WORK=$BUILD/cases_1_3 BENCH_CASES_SEEDS="$case_seeds" timeout 3600 \
-    bash tests/bench_cases.sh "$out/rtl_1_3/rtl" tb > "$log" 2>&1
+rm -rf "$out/rtl_2_0" && mkdir -p "$out/rtl_2_0"
+if git archive 623be37 rtl | tar -x -C "$out/rtl_2_0"; then
+  BENCH_CASES_NO_SOP=1 BENCH_CASES_MISSES=none BENCH_CASES_WORK=$BUILD/cases_2_0 BENCH_CASES_SEEDS="$case_seeds" \
+    timeout 3600 bash tests/bench_cases.sh "$out/rtl_2_0/rtl" tb > "$log" 2>&1
 fi
 wrong=""
 for seed in $case_seeds; do
@@ -159,9 +160,9 @@ for seed in $case_seeds; do
   fi
 done
 if [ -z "$wrong" ]; then
-  echo "PASS cases/on_1_3 fail on release 1.3 at seeds $case_seeds: $expected" >> "$results"
+  echo "PASS cases/on_2_0 fail on release 2.0 at seeds $case_seeds: $expected" >> "$results"
 else
-  echo "FAIL cases/on_1_3 failing on release 1.3 at${wrong%;}, expected $expected at every seed" >> "$results"
+  echo "FAIL cases/on_2_0 failing on release 2.0 at${wrong%;}, expected $expected at every seed" >> "$results"
 fi
 
 # Bench mutants: each patch under tests/cases/bench_mutants breaks a copy of
