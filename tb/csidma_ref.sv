@@ -268,8 +268,8 @@ package csidma_ref;
             word[8 * j +: 8] = tail[i + j];
         burst.push_back(word);
       end
-      if (burst_limit > 0 && burst_limit < burst.size())
-        burst = burst[0 : burst_limit - 1];
+      while (burst_limit > 0 && burst.size() > burst_limit)
+        void'(burst.pop_back());
     endfunction
 
     // Payload bytes that make the k-th payload word (from 1) equal to word,
