@@ -130,7 +130,8 @@
   // Lines that end early, their next packet's sop arriving while they still
   // owe payload: each is written as far as its words went, with no CRC
   // check and no flag, as a line cut by a receive reset, and the packet
-  // with the sop is taken as usual
+  // with the sop is taken as usual. A line cut after its header alone is
+  // dropped.
   task automatic case_sop_cut();
     csi_packet packet;
 
@@ -152,6 +153,8 @@
     packet.burst_limit = 23;
     packet = send(0, 0, DT_RAW8, 200, 1);
     packet.burst_limit = 2;
+    packet = send(0, 0, DT_RAW8, 64, 1);
+    packet.burst_limit = 1;
     void'(send(0, 0, DT_FRAME_END, 30, 1));
     void'(send(0, 1, DT_RAW10, 320, 1));
     void'(send(0, 1, DT_FRAME_END, 31, 1));
