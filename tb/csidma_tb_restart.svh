@@ -622,9 +622,12 @@
     slot = status_at[0] + 32;
     mark = fabric.posted_address.size();
 
-    // Frame start on descriptor 1, ENABLE cleared the given cycles after its header
+    // Frame start on descriptor 1, ENABLE cleared the given cycles after its
+    // header. The idle cycles ahead of the header step its phase against
+    // ctl_clk by 1.2 ns from round to round, so that the stop, which lands
+    // only on a ctl_clk edge, meets both phases of the frame start's read.
     probe.arm(0);
-    start = send(0, 0, DT_FRAME_START, 2 * round + 1);
+    start = send(0, 0, DT_FRAME_START, 2 * round + 1, 24 + round % 5);
     void'(send(0, 0, DT_RAW8, 256));
     void'(send(0, 0, DT_FRAME_END, 2 * round + 1));
     wait_packet_started(start);
@@ -711,7 +714,7 @@
       binding_rounds[k] = 0;
 
     // Single-cycle delays; the receive clock's phase moves each round
-    for (int round = 0; round < 60 && (round < 39 || !covered); round++) begin
+    for (int round = 0; round < 90 && (round < 39 || !covered); round++) begin
       delay = 7 + round % 13;
       binding_round(round, delay, offset);
       covered = 1;
