@@ -247,9 +247,9 @@
 
     // The first place is 40 core cycles after the word that completes the
     // line's first 32 bytes in memory, the last 16 ns before its last word.
-    // A stop much closer to the header can find the line not begun in the
-    // buffer yet (release 2.0 drops a packed line up to about 38 ns after
-    // its header), which the interface specification leaves open.
+    // A stop much closer to the header can find the line not yet begun in
+    // the buffer, and the frame is then closed ahead of it (up to about 42
+    // ns after the header of a packed line, 29 ns of an unpacked one).
     mark = fabric.posted_address.size();
     line = send(port, vc, DT_RAW8, 800);
     void'(send(port, vc, frame_start_follows ? DT_FRAME_START : DT_FRAME_END, 100 + round + frame_start_follows, 1));
