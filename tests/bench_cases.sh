@@ -53,7 +53,7 @@ stream_stop:stream_stop"
 # yet fixed, and the first error that it must print. Such a run counts as a
 # miss while it fails exactly so, and fails the script once it passes or
 # fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
-misses="error_held_read=stream 0 reads 2 descriptors from index 8 after a fetch error"
+misses=""
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
 listed_miss() {
