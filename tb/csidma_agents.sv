@@ -127,7 +127,7 @@ package csidma_agents;
           model.packet_started(packet);
         if (packet.words_sent == packet.burst_words) begin
           if (packet.burst_limit > 0)
-            model.packet_cut(packet, packet.words_sent);
+            model.packet_sop_cut(packet, packet.words_sent);
           else
             model.packet_finished(packet);
           taking = null;

@@ -1008,7 +1008,8 @@ package csidma_ref;
 
     // rx_rst_n cut the packet after the given words, header included. The
     // line is written as far as its words reached the FIFO, with no CRC
-    // check and no flag, and counts as dropped if none of its bytes did.
+    // check and no flag, and counts as dropped if none of its bytes did,
+    // without a line number of its own.
     function void packet_cut(csi_packet packet, int words);
       expected_line line;
       expected_frame frame;
@@ -1029,7 +1030,27 @@ package csidma_ref;
         line.mode = LINE_NONE;
         frame.drops++;
         lines_dropped[frame.stream].add();
+
+        // It never reached the buffer, so the frame's next line takes its number
+        if (line.number == frame.lines_started - 1) begin
+          frame.lines_started--;
+          line.number = -1;
+        end
       end
+    endfunction
+
+    // The next packet's sop came while this one still owed bytes. It ends as
+    // if cut by a receive reset, but as its CRC never came, it counts as a
+    // CRC error and flags its frame.
+    function void packet_sop_cut(csi_packet packet, int words);
+      packet_cut(packet, words);
+      if (!packet.long_packet() || packet.ignored || packet.dropped || packet.overflowed || packet.header_error == 2
+          || packet.epoch != core_resets)
+        return;
+      crc_errors[packet.port].add();
+      irq_status[16 + packet.port] = 1;
+      if (frame_of_packet.exists(packet.id))
+        frame_of_packet[packet.id].flags |= FLAG_CRC;
     endfunction
 
     // rx_rst_n fell. The cameras have cut their packets where the reset

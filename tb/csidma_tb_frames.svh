@@ -128,10 +128,10 @@
   endtask
 
   // Lines that end early, their next packet's sop arriving while they still
-  // owe payload: each is written as far as its words went, with no CRC
-  // check and no flag, as a line cut by a receive reset, and the packet
-  // with the sop is taken as usual. A line cut after its header alone is
-  // dropped.
+  // owe payload: each is written as far as its words went, as a line cut by
+  // a receive reset, but counts as a CRC error and flags its frame CRC. The
+  // packet with the sop is taken as usual. A line cut after its header
+  // alone is dropped, and still counts and flags.
   task automatic case_sop_cut();
     csi_packet packet;
 
@@ -139,9 +139,9 @@
     power_on_reset();
     stream_setup(0, 3, 512, 0, 4 * 512);
     stream_setup(1, 3, 1024, 1, 4 * 1024);
-    post_descriptors(0, 1);
+    post_descriptors(0, 2);
     post_descriptors(1, 1);
-    wait_fetched(0, 1);
+    wait_fetched(0, 2);
     wait_fetched(1, 1);
 
     void'(send(0, 0, DT_FRAME_START, 30));
@@ -153,11 +153,14 @@
     packet.burst_limit = 23;
     packet = send(0, 0, DT_RAW8, 200, 1);
     packet.burst_limit = 2;
-    packet = send(0, 0, DT_RAW8, 64, 1);
-    packet.burst_limit = 1;
     void'(send(0, 0, DT_FRAME_END, 30, 1));
     void'(send(0, 1, DT_RAW10, 320, 1));
     void'(send(0, 1, DT_FRAME_END, 31, 1));
+    void'(send(0, 0, DT_FRAME_START, 32, 1));
+    packet = send(0, 0, DT_RAW8, 64, 1);
+    packet.burst_limit = 1;
+    void'(send(0, 0, DT_RAW8, 64, 1));
+    void'(send(0, 0, DT_FRAME_END, 32, 1));
     wait_quiet();
     check_registers(0);
   endtask
