@@ -185,7 +185,7 @@
     wait_cameras();
     wait_ns(200);
 
-    // The header goes in during the reset, and about 90 words follow the release
+    // The header goes in during the reset, and about 80 words follow the release
     packet = make_packet(0, 0, DT_RAW8, 400, 1);
     packet.ignored = 1;
     packet.set_payload_word(40, header_of(0, DT_FRAME_START, 'h55));
