@@ -30,7 +30,7 @@
     note($sformatf("%s: PORTp_OVERFLOWS read%s", name, counts));
   endtask
 
-  // Three frames of two RAW10 lines of 4,800 pixels on channel 0 of every
+  // Three frames of two RAW10 lines of 3,840 pixels on channel 0 of every
   // port, unpacked, with csiN_valid low for one rx_clk cycle between
   // packets and no gap inside them. Every port reaches its frame ends and
   // frame starts at the same time, and no FIFO may overflow.
