@@ -169,6 +169,12 @@ begin
     & distance(d.streams[s].take, d.streams[s].fetch) < SLOTS;
 end;
 
+-- The stream runs in this cycle and in the next, as registered state shows it
+function stays_running(d : system_t; s : stream_t) : boolean;
+begin
+  return d.streams[s].mode = RUN & d.driver[s].enable & !(d.halt.valid & d.halt.stream = s);
+end;
+
 function held(d : system_t; s : stream_t) : boolean;
 begin
   if FAULT = 3 then
@@ -198,6 +204,7 @@ var
   s : stream_t;
   t : tag_t;
   fire : boolean;
+  forms : boolean;
   next_mode : mode_t;
   found : boolean;
 begin
@@ -314,7 +321,11 @@ begin
   end;
 
   -- Fetch sequencer
-  d.request.valid := old.request.valid & !inputs.ready;
+  -- A waiting read is dropped at the edge at which its stream stops, unless egress takes it at that edge
+  d.request.valid := false;
+  if old.request.valid & !inputs.ready then
+    d.request.valid := stays_running(old, old.request.stream) | FAULT = 3 | FAULT = 5;
+  end;
   if !d.request.valid then
     undefine d.request;
     d.request.valid := false;
@@ -322,6 +333,9 @@ begin
   -- The tag enters the table only when egress takes the read, so a completion for it before then is stray
   if old.request.valid & inputs.ready then
     t := old.request.tag;
+    -- An idle that ignores the sequencer does harm only with the read kept. FAULT 3 keeps it
+    -- and skips this check, so that the stale read reaching the new ring shows.
+    assert FAULT = 3 | old.streams[old.request.stream].mode = RUN "egress took a read of a stream that had stopped";
     assert !old.reads[t].active "read request for a tag that is still outstanding";
     if FAULT != 4 then
       assert !old.tags[t].busy "read request for a tag that is still in use";
@@ -371,7 +385,12 @@ begin
         t := i;
       end;
     end;
-    if old.streams[s].mode = RUN & old.count > 0 & found then
+    forms := stays_running(old, s);
+    -- The rejected choice forms a read for a stream that stops at this edge
+    if FAULT = 6 then
+      forms := old.streams[s].mode = RUN;
+    end;
+    if forms & old.count > 0 & found then
       if FAULT = 4 then
         d.tags[t].busy := true;
         d.tags[t].stream := s;

@@ -7,7 +7,8 @@ MODEL_TIMEOUT ?= 300
 # FAULT 0 is the design; each other value is a rejected choice that must fail
 MODEL_RUNS := \
   desc_fetch:0 desc_fetch:1 desc_fetch:2 desc_fetch:3 desc_fetch:4 \
-  desc_pipeline:0 desc_pipeline:1 desc_pipeline:2 desc_pipeline:3 desc_pipeline:4
+  desc_pipeline:0 desc_pipeline:1 desc_pipeline:2 desc_pipeline:3 desc_pipeline:4 \
+  desc_pipeline:5 desc_pipeline:6
 
 .PHONY: model
 model:
