@@ -115,28 +115,37 @@ Models
 The protocol model (``desc_fetch.m``) treats the engine, egress, the fabric,
 the driver and the address generator as agents that exchange messages.
 Every step of the engine is atomic, and a completion for a tag that is not
-outstanding is an error. The pipeline model (``desc_pipeline.m``) runs the
-RTL's registers cycle by cycle: request register and sequencer, tag table,
-input register, open completion, write stage, slot table, indices and the
-RAM. Each cycle the fabric may send a header, the next data beat or a stray
-completion, the address generator may ask for any stream, and egress may
-take the read. Both check the following properties.
+outstanding is an error. The engine has one pending read at a time, which
+stands for the read that egress holds, so a stop leaves it to be sent. The
+pipeline model (``desc_pipeline.m``) runs the RTL's registers cycle by cycle:
+request register and sequencer, tag table, input register, open completion,
+write stage, slot table, indices and the RAM. Each cycle the fabric may send
+a header, the next data beat or a stray completion, the address generator
+may ask for any stream, and egress may take the read. A read in the request
+register is dropped at the edge at which its stream stops, unless egress
+takes it at that edge. Both models check the following properties.
 
 - Ownership. A slot is claimed by at most one valid descriptor, one pending read or one write, and a stream that does not run holds no descriptor.
 - Data and order. Every descriptor taken is the one at the take index of the present ring, so a descriptor left from an earlier ring fails.
 - The tag table and the fabric agree, no read crosses the ring end, and credits never exceed the allotment.
 - Deadlock. With the driver quiet and the fabric, egress and the address generator willing, everything outstanding drains.
 
-In the protocol model the last check is an invariant that some step of the
-engine or the fabric is possible unless everything has drained. None of those
-steps undoes another, so their paths end, and they can end only drained. The
-pipeline model runs the willing environment from every state, for up to 40
-cycles.
+The pipeline model also checks at every take that the read's stream still
+runs. Egress therefore takes no read of a stopped stream, and after a stop
+only the read that egress already holds leaves. In the protocol model
+this holds by construction, because a read is decided only for a running
+stream and only one read is pending.
+
+In the protocol model the deadlock check is an invariant that some step of
+the engine or the fabric is possible unless everything has drained. None of
+those steps undoes another, so their paths end, and they can end only
+drained. The pipeline model runs the willing environment from every state,
+for up to 40 cycles.
 
 Each model takes a constant ``FAULT``. Zero is the design, and each other
 value restores one rejected choice, which the model must catch.
 
-.. list-table:: Results of ``make model`` on commit d679735 (models last changed in commit 5e4f0a1), Rumur v2025.02.02-1, two threads
+.. list-table:: Results of ``make model`` on commit 81cefad, Rumur v2025.02.02-1, two threads
    :header-rows: 1
 
    * - model
@@ -146,17 +155,28 @@ value restores one rejected choice, which the model must catch.
    * - ``desc_fetch``
      - 2 streams, 3 tags, ring of 4, 2 slots, reads of 1 or 2, 1 credit, 1 completion in flight
      - 7,332,042
-     - 178 s
+     - 250 s
    * - ``desc_pipeline``
      - 2 streams, 2 tags, ring of 2, 2 slots, reads of 1 or 2
-     - 1,169,880
-     - 217 s
+     - 1,116,696
+     - 250 s
 
-The times were taken on a shared machine. ``make model`` also runs ``FAULT`` 1 to 4 of
-each model, and in the same run every one of them ended in an error trace, as
-it must. Pipeline ``FAULT`` 2 (the lost write) is caught as a read of an
-undefined RAM entry during the deadlock check rather than by a property of
-its own.
+The times were taken on a shared machine. In the same session the previous
+pipeline model (1,169,880 states) took 300 s under a heavier load, so the
+margin to the time-out of 300 s is small. ``make model`` also runs ``FAULT`` 1
+to 4 of the protocol model and 1 to 6 of the pipeline model, and in the same
+run every one of them ended in an error trace, as it must. Pipeline
+``FAULT`` 2 (the lost write) is caught as a read of an undefined RAM entry
+during the deadlock check rather than by a property of its own. Pipeline
+``FAULT`` 5 keeps a stopped stream's read in the request register, and
+``FAULT`` 6 forms a read for a stream that stops at the issue edge. Both
+fail the check at the take.
+
+With the read dropped, an idle that ignores the sequencer does no harm. A
+pipeline ``FAULT`` 3 that restored only that idle found no error in the
+design's 1,116,696 states. ``FAULT`` 3 therefore also keeps the stopped
+stream's read, and skips the check at the take so that its own failure (the
+stale read's descriptor taken from the new ring) shows.
 
 An earlier version of the pipeline model, at three tags and a ring of four,
 had not finished after five minutes even without its deadlock check, so the
@@ -165,7 +185,10 @@ inside a read of two (the protocol model covers both), gaps inside a
 completion (a data beat is handled the same whatever came before it, and the
 unit testbench sends such gaps), ``PROD_IDX`` ordering and link down (both in
 the protocol model). Credits are not in the pipeline model, where egress
-simply takes the read or not.
+simply takes the read or not, and a read that egress takes goes to the
+fabric at once. The model therefore does not tell the read that egress holds
+from one it has sent, and the unit testbench covers that difference
+(``error_held_read``).
 
 Findings
 --------
