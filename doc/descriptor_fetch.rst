@@ -145,7 +145,7 @@ for up to 40 cycles.
 Each model takes a constant ``FAULT``. Zero is the design, and each other
 value restores one rejected choice, which the model must catch.
 
-.. list-table:: Results of ``make model`` on commit 81cefad, Rumur v2025.02.02-1, two threads
+.. list-table:: Results of ``make model`` on commit 821ff73, Rumur v2025.02.02-1, two threads
    :header-rows: 1
 
    * - model
