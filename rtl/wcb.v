@@ -1,8 +1,9 @@
 // Write-combining buffer. Each packer has a front end whose stage register
 // holds one item and doubles as the beat's write stage. The two banks of four
-// 64-bit lanes take one beat each a cycle, picked among the write stages. The
-// read port for egress takes two cycles: the macro read, then the bank or
-// write-stage select into the output register.
+// 64-bit lanes take one beat each a cycle, a frame record from the address
+// generator's answer first, then one of the write stages. The read port for
+// egress takes two cycles: the macro read, then the bank or write-stage
+// select into the output register.
 module wcb #(
   parameter PACKERS = 2
 ) (
@@ -69,6 +70,9 @@ module wcb #(
 
   wire [PACKERS-1:0]     write_request;
   wire [PACKERS-1:0]     write_waiting;
+  wire [PACKERS-1:0]     write_late;
+  wire [PACKERS-1:0]     record_write;
+  wire [PACKERS-1:0]     record_bank;
   wire [PACKERS-1:0]     write_bank;
   wire [PACKERS*7-1:0]   write_address;
   wire [PACKERS*256-1:0] write_data;
@@ -114,9 +118,11 @@ module wcb #(
         .rsp_close     (rsp_close),
         .rsp_stream    (rsp_stream),
         .rsp_accept    (ag_rsp_accept),
-        .rsp_record    (ag_rsp_record),
+        .record_write  (record_write[packer]),
+        .record_bank   (record_bank[packer]),
         .write_request (write_request[packer]),
         .write_waiting (write_waiting[packer]),
+        .write_late    (write_late[packer]),
         .write_bank    (write_bank[packer]),
         .write_address (write_address[7*packer +: 7]),
         .write_data    (write_data[256*packer +: 256]),
@@ -165,17 +171,31 @@ module wcb #(
     .ag_rsp_valid  (ag_rsp_valid)
   );
 
+  // Frame records. Answers come at least three cycles apart and the record
+  // is only valid in its answer cycle, so it takes its bank in that cycle.
+  // It needs no forwarding entry, because its chunk shows ready only after
+  // the write edge, and egress registers the ready flags, picks and commits
+  // before its first read, three cycles after it sees one.
+  wire         record_valid = |record_write;
+  wire         record_slot = |(record_write & record_bank);
+  wire         record0 = record_valid & ~record_slot;
+  wire         record1 = record_valid & record_slot;
+  wire [6:0]   record_address = {rsp_stream, 3'd0};
+
   // Bank arbitration
   wcb_write_arbiter #(
     .PACKERS (PACKERS)
   ) u_arbiter (
     .request (write_request),
     .waiting (write_waiting),
+    .late    (write_late),
     .bank    (write_bank),
+    .taken   ({record1, record0}),
     .grant   (write_grant)
   );
 
-  // Write ports of both banks, a flat AND-OR over the granted stages
+  // Write ports of both banks, a flat AND-OR over the record and the
+  // granted stages
   wire [PACKERS-1:0] bank0_grant = write_grant & ~write_bank;
   wire [PACKERS-1:0] bank1_grant = write_grant & write_bank;
 
@@ -185,10 +205,10 @@ module wcb #(
   reg  [255:0] bank1_write;
 
   always @* begin
-    bank0_address = 7'd0;
-    bank1_address = 7'd0;
-    bank0_write = 256'd0;
-    bank1_write = 256'd0;
+    bank0_address = {7{record0}} & record_address;
+    bank1_address = {7{record1}} & record_address;
+    bank0_write = {256{record0}} & {112'd0, ag_rsp_record};
+    bank1_write = {256{record1}} & {112'd0, ag_rsp_record};
     for (k = 0; k < PACKERS; k = k + 1) begin
       bank0_address = bank0_address | ({7{bank0_grant[k]}} & write_address[7*k +: 7]);
       bank1_address = bank1_address | ({7{bank1_grant[k]}} & write_address[7*k +: 7]);
@@ -208,7 +228,7 @@ module wcb #(
       wcb_ram u_bank0 (
         .clk     (clk),
         .test_en (test_en),
-        .wr_en   (|bank0_grant),
+        .wr_en   (record0 | (|bank0_grant)),
         .wr_addr (bank0_address),
         .wr_data (bank0_write[64*lane +: 64]),
         .rd_en   (rd_valid & ~rd_entry[0]),
@@ -219,7 +239,7 @@ module wcb #(
       wcb_ram u_bank1 (
         .clk     (clk),
         .test_en (test_en),
-        .wr_en   (|bank1_grant),
+        .wr_en   (record1 | (|bank1_grant)),
         .wr_addr (bank1_address),
         .wr_data (bank1_write[64*lane +: 64]),
         .rd_en   (rd_valid & rd_entry[0]),

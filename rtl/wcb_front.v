@@ -5,10 +5,10 @@
 // line open, which also opens the first chunk in the stream's fill slot, and
 // the line's beats are written there while the answer is awaited. A refused
 // line frees that slot again and drops the rest of its beats. A frame close
-// leaves the stage once queued, and its record is written into the slot that
-// it named when the answer comes back, while the packer goes on. The front
-// end owns the line state of its ports and the chunk slots and table entries
-// of their streams.
+// leaves the stage once queued, and the answer's record goes straight into
+// the bank at the slot that the close named, while the packer goes on. The
+// front end owns the line state of its ports and the chunk slots and table
+// entries of their streams.
 module wcb_front #(
   parameter FIRST_PORT = 0,
   parameter NPORTS = 2
@@ -43,11 +43,13 @@ module wcb_front #(
   input  wire                  rsp_close,
   input  wire [3:0]            rsp_stream,
   input  wire                  rsp_accept,
-  input  wire [143:0]          rsp_record,
+  output wire                  record_write,
+  output wire                  record_bank,
 
   // Bank write and forwarding
   output wire                  write_request,
   output wire                  write_waiting,
+  output wire                  write_late,
   output wire                  write_bank,
   output wire [6:0]            write_address,
   output wire [255:0]          write_data,
@@ -105,7 +107,6 @@ module wcb_front #(
 
   localparam [7:0] FLAG_STOPPED = 8'h40;
   localparam [NSTREAMS-1:0] STREAM_ONE = 1;
-  localparam [NPORTS-1:0] PORT_ONE = 1;
 
   integer i;
 
@@ -115,8 +116,8 @@ module wcb_front #(
   reg          issued;
   reg          item_drop;
   reg          stop_any;
-  reg          is_record;
   reg          waiting;
+  reg          late;
   reg          slot;
   reg  [2:0]   beat;
 
@@ -133,13 +134,9 @@ module wcb_front #(
   // Ports, streams and entries
   reg  [NPORTS-1:0]     close_pending;
   reg  [2*NPORTS-1:0]   close_channel;
-  reg  [NPORTS-1:0]     record_valid;
   reg  [NSTREAMS-1:0]   hold_end;
   reg  [NSTREAMS-1:0]   hold_first;
   reg  [NSTREAMS-1:0]   hold_other;
-  reg  [143:0]          record_data;
-  reg  [3:0]            record_stream;
-  reg                   record_fill_slot;
   reg  [2*NPORTS-1:0]   line_state;
   reg  [2*NPORTS-1:0]   line_channel;
   reg  [NPORTS-1:0]     chunk_open;
@@ -249,24 +246,22 @@ module wcb_front #(
   // freed slot without any effect on the chunk table.
   wire         offer_beat = (pk_kind == ITEM_BEAT) & ~pk_first;
 
-  // A record that has come back goes first, then a stop, then the offer.
-  // An offer is held while it would overtake a close of its own stream or
-  // port: a frame end while its port has a close outstanding, a line's first
-  // beat while its stream's record is not yet written, and anything but a
-  // beat inside a line while its stream's stop is not yet loaded.
+  // A stop goes ahead of the offer. An offer is held while it would overtake
+  // a close of its own stream or port: a frame end while its port has a
+  // close outstanding, a line's first beat while its stream's record is not
+  // yet written, and anything but a beat inside a line while its stream's
+  // stop is not yet loaded.
   wire         offer_held = ((pk_kind == ITEM_FRAME_END) & offer_hold_end)
                           | ((pk_kind == ITEM_BEAT) & pk_first & offer_hold_first)
                           | (pk_kind[0] & offer_hold_other);
-  wire         record_any = |record_valid;
   wire         eval_drop = (stage == STAGE_EVAL) & item_drop;
   wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_drop;
-  wire         load_record = stage_free & record_any;
-  wire         load_stop = stage_free & ~record_any & stop_any;
+  wire         load_stop = stage_free & stop_any;
   wire         load_offer = pk_valid & pk_ready;
   wire         load_item = load_stop | load_offer;
   wire         offer_fast = offer_beat & offer_line_live & offer_line_ready;
 
-  assign pk_ready = stage_free & ~record_any & ~stop_any & ~offer_held;
+  assign pk_ready = stage_free & ~stop_any & ~offer_held;
 
   wire         item_live = item_line_state[0];
   wire         item_accepted = (item_line_state == LINE_OPEN);
@@ -277,8 +272,8 @@ module wcb_front #(
   wire         slot_drop = (stage == STAGE_SLOT) & ~item_live;
   wire         end_done = (stage == STAGE_END) & (req_taken | ~item_live);
   wire         granted = (stage == STAGE_READY) & write_grant;
-  wire         beat_commit = granted & (is_record | item_live);
-  wire         chunk_done = beat_commit & (is_record | item_last | (beat == 3'd7));
+  wire         beat_commit = granted & item_live;
+  wire         chunk_done = beat_commit & (item_last | (beat == 3'd7));
   wire         eval_commit = (stage == STAGE_EVAL) & (item_kind == ITEM_BEAT) & ~item_first
                            & ~item_drop & item_chunk_open;
 
@@ -286,7 +281,7 @@ module wcb_front #(
     stage_next = stage;
     case (stage)
       STAGE_EMPTY, STAGE_WRITTEN: begin
-        if (load_record | (load_offer & offer_fast))
+        if (load_offer & offer_fast)
           stage_next = STAGE_READY;
         else if (load_item)
           stage_next = STAGE_EVAL;
@@ -295,7 +290,7 @@ module wcb_front #(
       end
       STAGE_EVAL: begin
         if (eval_drop) begin
-          if (load_record | (load_offer & offer_fast))
+          if (load_offer & offer_fast)
             stage_next = STAGE_READY;
           else if (load_item)
             stage_next = STAGE_EVAL;
@@ -330,7 +325,7 @@ module wcb_front #(
       end
       STAGE_READY: begin
         if (write_grant)
-          stage_next = (item_last & ~is_record) ? STAGE_END : STAGE_WRITTEN;
+          stage_next = item_last ? STAGE_END : STAGE_WRITTEN;
       end
       STAGE_END: begin
         if (end_done)
@@ -371,30 +366,25 @@ module wcb_front #(
   always @(posedge clk) begin
     if (reset)
       item_drop <= 1'b0;
-    else if (load_item | load_record)
+    else if (load_item)
       item_drop <= load_offer & offer_beat & ~offer_line_live;
   end
 
+  // A waiting beat that loses its bank to a record waits a second cycle,
+  // and the late bit puts it ahead of beats that have waited one
   always @(posedge clk) begin
-    if (reset)
-      is_record <= 1'b0;
-    else if (load_item | load_record)
-      is_record <= load_record;
-  end
-
-  always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       waiting <= 1'b0;
-    else
+      late <= 1'b0;
+    end else begin
       waiting <= (stage == STAGE_READY) & ~write_grant;
+      late <= (stage == STAGE_READY) & ~write_grant & waiting;
+    end
   end
 
   // Bank and beat of the committed beat
   always @(posedge clk) begin
-    if (load_record) begin
-      slot <= record_fill_slot;
-      beat <= 3'd0;
-    end else if (load_offer & offer_fast) begin
+    if (load_offer & offer_fast) begin
       slot <= offer_fill_slot;
       beat <= offer_beat_index;
     end else if (eval_commit | open_done | line_issue) begin
@@ -403,27 +393,27 @@ module wcb_front #(
     end
   end
 
-  // Item registers, clocked only when an item or a status record arrives
+  // Item registers, clocked only when an item arrives
   wire         item_clk;
   wire         data_clk;
 
   clock_gate u_item_gate (
     .clk       (clk),
-    .enable    (load_item | load_record),
+    .enable    (load_item),
     .test_en   (test_en),
     .gated_clk (item_clk)
   );
 
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable    ((load_offer & (pk_kind == ITEM_BEAT)) | load_record),
+    .enable    (load_offer & (pk_kind == ITEM_BEAT)),
     .test_en   (test_en),
     .gated_clk (data_clk)
   );
 
   always @(posedge item_clk) begin
     item_kind <= load_stop ? ITEM_FRAME_END : pk_kind;
-    item_stream <= load_record ? record_stream : load_stop ? stop_stream : pk_stream;
+    item_stream <= load_stop ? stop_stream : pk_stream;
     item_flags <= load_stop ? FLAG_STOPPED : pk_flags;
     // A stop's ECC flag is taken from stop_any, which is set whenever a stop
     // loads, to keep the late stage_free off it
@@ -436,27 +426,28 @@ module wcb_front #(
   end
 
   always @(posedge data_clk) begin
-    item_data <= load_record ? {112'd0, record_data} : pk_data;
+    item_data <= pk_data;
   end
 
   // Frame closes and their records. A port has at most one close
-  // outstanding, from its evaluation until its record is written or the
-  // close is refused. The record's bits 255:144 are always zero.
+  // outstanding, from its evaluation until its answer. wcb writes an accepted
+  // close's record from the answer itself, at beat 0 of the slot that the
+  // close named. That slot is still the stream's fill slot, because the
+  // stream's next line waits for the answer.
   wire [NPORTS-1:0]   close_port_hit;
-  wire [NPORTS-1:0]   record_pick = record_valid & (~record_valid + PORT_ONE);
+  wire [NPORTS-1:0]   close_slot;
   wire                eval_close = (stage == STAGE_EVAL) & (item_kind == ITEM_FRAME_END);
-  wire                record_done = chunk_done & is_record;
-  wire [144*NPORTS-1:0] record_store;
-  wire [4*NPORTS-1:0] record_code;
+  wire [NSTREAMS-1:0] record_stream_hit;
+
+  assign record_write = close_answer & rsp_accept;
+  assign record_bank = |(close_port_hit & close_slot);
 
   generate
     for (p = 0; p < NPORTS; p = p + 1) begin : port_close
       localparam integer PORT = FIRST_PORT + p;
-      wire       record_clk;
-      wire       captured = close_answer & rsp_accept & close_port_hit[p];
-      reg [143:0] record;
 
       assign close_port_hit[p] = (rsp_stream[3:2] == PORT[1:0]);
+      assign close_slot[p] = |(pending_stream[4*p +: 4] & fill_slot[4*p +: 4]);
 
       always @(posedge clk) begin
         if (reset) begin
@@ -465,47 +456,17 @@ module wcb_front #(
         end else if (eval_close & item_port_hit[p]) begin
           close_pending[p] <= 1'b1;
           close_channel[2*p +: 2] <= item_stream[1:0];
-        end else if ((close_answer & ~rsp_accept & close_port_hit[p]) | (record_done & item_port_hit[p])) begin
+        end else if (close_answer & close_port_hit[p]) begin
           close_pending[p] <= 1'b0;
         end
       end
+    end
 
-      always @(posedge clk) begin
-        if (reset)
-          record_valid[p] <= 1'b0;
-        else if (captured)
-          record_valid[p] <= 1'b1;
-        else if (load_record & record_pick[p])
-          record_valid[p] <= 1'b0;
-      end
-
-      clock_gate u_record_gate (
-        .clk       (clk),
-        .enable    (captured),
-        .test_en   (test_en),
-        .gated_clk (record_clk)
-      );
-
-      always @(posedge record_clk) begin
-        record <= rsp_record;
-      end
-
-      assign record_store[144*p +: 144] = record;
-      assign record_code[4*p +: 4] = {PORT[1:0], close_channel[2*p +: 2]};
+    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_record
+      localparam integer STREAM = FIRST_STREAM + s;
+      assign record_stream_hit[s] = record_write & (rsp_stream == STREAM[3:0]);
     end
   endgenerate
-
-  always @* begin
-    record_data = 144'd0;
-    record_stream = 4'd0;
-    record_fill_slot = 1'b0;
-    for (i = 0; i < NPORTS; i = i + 1) begin
-      record_data = record_data | ({144{record_pick[i]}} & record_store[144*i +: 144]);
-      record_stream = record_stream | ({4{record_pick[i]}} & record_code[4*i +: 4]);
-    end
-    for (i = 0; i < NSTREAMS; i = i + 1)
-      record_fill_slot = record_fill_slot | (record_pick[i/4] & pending_stream[i] & fill_slot[i]);
-  end
 
   // Line and chunk state of each port. A port has at most one line awaiting
   // its answer, since the line's last beat waits in the stage for it.
@@ -518,7 +479,7 @@ module wcb_front #(
     for (p = 0; p < NPORTS; p = p + 1) begin : port_state
       localparam integer PORT = FIRST_PORT + p;
       wire here = item_port_hit[p];
-      wire data_granted = beat_commit & ~is_record & here;
+      wire data_granted = beat_commit & here;
       wire answered = line_answer & answer_port_hit[p];
 
       assign answer_port_hit[p] = (rsp_stream[3:2] == PORT[1:0]);
@@ -618,7 +579,7 @@ module wcb_front #(
           fill_slot[s] <= 1'b0;
         else if (refused[s])
           fill_slot[s] <= line_slot[s/4];
-        else if (chunk_done & item_stream_hit[s])
+        else if ((chunk_done & item_stream_hit[s]) | record_stream_hit[s])
           fill_slot[s] <= ~fill_slot[s];
       end
 
@@ -640,6 +601,7 @@ module wcb_front #(
       wire here = item_stream_hit[e/2] & (slot == INDEX[0]);
       wire filling = item_stream_hit[e/2] & (item_fill_slot == INDEX[0]);
       wire given_back = refused[e/2] & (line_slot[e/8] == INDEX[0]);
+      wire recorded = record_stream_hit[e/2] & (fill_slot[e/2] == INDEX[0]);
 
       always @(posedge clk) begin
         if (reset)
@@ -650,7 +612,7 @@ module wcb_front #(
           entry_state[2*e +: 2] <= ENTRY_FREE;
         else if ((line_issue | open_done) & filling)
           entry_state[2*e +: 2] <= ENTRY_FILLING;
-        else if (chunk_done & here)
+        else if ((chunk_done & here) | recorded)
           entry_state[2*e +: 2] <= ENTRY_COMPLETE;
       end
 
@@ -658,9 +620,12 @@ module wcb_front #(
         if (reset) begin
           entry_bytes[9*e +: 9] <= 9'd0;
           entry_status[e] <= 1'b0;
+        end else if (recorded) begin
+          entry_bytes[9*e +: 9] <= 9'd32;
+          entry_status[e] <= 1'b1;
         end else if (chunk_done & here) begin
-          entry_bytes[9*e +: 9] <= is_record ? 9'd32 : ({1'b0, beat, 5'd0} + {3'd0, item_bytes});
-          entry_status[e] <= is_record;
+          entry_bytes[9*e +: 9] <= {1'b0, beat, 5'd0} + {3'd0, item_bytes};
+          entry_status[e] <= 1'b0;
         end
       end
 
@@ -716,6 +681,7 @@ module wcb_front #(
   // Write stage
   assign write_request = (stage == STAGE_READY);
   assign write_waiting = waiting;
+  assign write_late = late;
   assign write_bank = slot;
   assign write_address = {item_stream, beat};
   assign write_data = item_data;

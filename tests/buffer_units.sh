@@ -68,11 +68,11 @@ arbiter_build() {
 }
 
 # Three packers that may offer again in the cycle after a grant lose age
-# order, and the directed start of the bench always shows it the same way.
+# order around a record, which the bench's random phases with records show.
 # The buffer's write stage stays empty for that cycle (front pacing), so the
-# built buffer keeps age order. The run passes when this known miss is seen,
-# and fails when it goes away or changes.
-known_miss='^wcb_arbiter_tb: MISS at cycle 6, bank 0: packer 0 (requesting since cycle 5) granted ahead of packer 2 (requesting since cycle 4)'
+# built buffer keeps age order. The run passes when misses of this shape
+# alone are seen, and fails when they go away or take another shape.
+known_miss="^wcb_arbiter_tb: MISS at cycle [0-9]*, bank [01]: packer [0-9] (requesting since cycle [0-9]*) granted ahead of packer [0-9] (requesting since cycle [0-9]*), granted beat's packer was granted the cycle before"
 
 # usage: arbiter_run DIR PACKERS PACING SEED, true on the expected outcome
 arbiter_run() {
@@ -171,11 +171,22 @@ for case in "$root"/tests/cases/buffer/*.patch; do
       expect_failure "case_$name" run "${expected:-probe of\|bank .*: grant}" wcb_tb +seed=1
       ;;
     arbiter_*)
-      arbiter_build "$build/case_$name" "$copy/rtl" 2 || { result 1 "$name build"; continue; }
-      ! arbiter_run "$build/case_$name" 2 free 1 \
-        && grep -q 'FAIL PACKERS=2 pacing=free, [1-9][0-9]* misses' "$build/case_$name/free_seed1.log" \
-        && bench_build "case_${name}_wcb" wcb_tb "$copy/rtl" -GPACKERS=3 \
-        && expect_failure "case_${name}_wcb" run 'wcb_age_check: .* granted ahead of' wcb_tb +seed=1
+      # A first line "# run: PACKERS PACING" names the one arbiter run that
+      # must miss, in place of two packers under free pacing and the
+      # buffer's age check
+      run=$(sed -n '1s/^# run: //p' "$case")
+      if [ -n "$run" ]; then
+        set -- $run
+        arbiter_build "$build/case_$name" "$copy/rtl" "$1" || { result 1 "$name build"; continue; }
+        ! arbiter_run "$build/case_$name" "$1" "$2" 1 \
+          && grep -q "FAIL PACKERS=$1 pacing=$2, [1-9][0-9]* misses" "$build/case_$name/$2_seed1.log"
+      else
+        arbiter_build "$build/case_$name" "$copy/rtl" 2 || { result 1 "$name build"; continue; }
+        ! arbiter_run "$build/case_$name" 2 free 1 \
+          && grep -q 'FAIL PACKERS=2 pacing=free, [1-9][0-9]* misses' "$build/case_$name/free_seed1.log" \
+          && bench_build "case_${name}_wcb" wcb_tb "$copy/rtl" -GPACKERS=3 \
+          && expect_failure "case_${name}_wcb" run 'wcb_age_check: .* granted ahead of' wcb_tb +seed=1
+      fi
       ;;
     egress_*)
       bench_build "case_$name" egress_tb "$copy/rtl" "" || { result 1 "$name build"; continue; }

@@ -17,7 +17,9 @@ module wcb_arbiter_tb;
   // Device under test
   logic [PACKERS-1:0] request = '0;
   logic [PACKERS-1:0] waiting = '0;
+  logic [PACKERS-1:0] late = '0;
   logic [PACKERS-1:0] bank = '0;
+  logic [1:0]         taken = '0;
   wire  [PACKERS-1:0] grant;
 
   wcb_write_arbiter #(
@@ -25,13 +27,15 @@ module wcb_arbiter_tb;
   ) dut (
     .request (request),
     .waiting (waiting),
+    .late    (late),
     .bank    (bank),
+    .taken   (taken),
     .grant   (grant)
   );
 
   // Packer model. A beat holds its request and bank until granted, and the
-  // waiting bit is the front end's flop: requested and not granted last
-  // cycle. Under front pacing a packer leaves one cycle free after a grant,
+  // waiting and late bits are the front end's flops: requested and not
+  // granted in the last cycle, and in the two last cycles. Under front pacing a packer leaves one cycle free after a grant,
   // as the buffer's write stage does (STAGE_WRITTEN or STAGE_END).
   bit front_pacing = 1'b0;
   int since [PACKERS];
@@ -71,6 +75,7 @@ module wcb_arbiter_tb;
       automatic bit target = forced ? forced_bank[k] : (random_percent() < bank1_percent);
 
       waiting[k] <= held;
+      late[k] <= held && waiting[k];
       if (request[k] && grant[k])
         granted_at[k] = cycle;
 
@@ -86,13 +91,29 @@ module wcb_arbiter_tb;
     end
   end
 
+  // Frame records, at least three cycles apart, take one bank for a cycle
+  int record_percent = 0;
+  int record_cycle = -10;
+  int records = 0;
+
+  always @(posedge clk) begin
+    if (!forced && cycle - record_cycle >= 3 && random_percent() < record_percent) begin
+      taken <= (random_percent() < 50) ? 2'b10 : 2'b01;
+      record_cycle = cycle;
+    end else begin
+      taken <= 2'b00;
+    end
+  end
+
   // Trace of the last cycles, for the counterexample
   typedef struct {
     int cycle;
     logic [PACKERS-1:0] request;
     logic [PACKERS-1:0] waiting;
+    logic [PACKERS-1:0] late;
     logic [PACKERS-1:0] bank;
     logic [PACKERS-1:0] grant;
+    logic [1:0] taken;
   } trace_t;
 
   trace_t trace [$];
@@ -100,7 +121,8 @@ module wcb_arbiter_tb;
   function automatic string packer_state(trace_t entry, int k);
     if (!entry.request[k])
       return "  -      ";
-    return $sformatf("  b%0d %s%s", entry.bank[k], entry.waiting[k] ? "w" : "n", entry.grant[k] ? " G " : "   ");
+    return $sformatf("  b%0d %s%s", entry.bank[k], entry.late[k] ? "l" : entry.waiting[k] ? "w" : "n",
+                     entry.grant[k] ? " G " : entry.taken[entry.bank[k]] ? " R " : "   ");
   endfunction
 
   function automatic void print_trace(int first);
@@ -116,7 +138,7 @@ module wcb_arbiter_tb;
         $display("%s", line);
       end
     end
-    $display("wcb_arbiter_tb:   (b = bank, w = waiting bit set, n = new, G = granted)");
+    $display("wcb_arbiter_tb:   (b = bank, l = late and waiting bits set, w = waiting bit set, n = new, G = granted, R = bank taken by a record)");
   endfunction
 
   // Checks, after the inputs have settled
@@ -129,9 +151,10 @@ module wcb_arbiter_tb;
   int waiting_met_new = 0;
   int three_way = 0;
   int mixed_ages = 0;
+  int record_met_waiting = 0;
 
   always @(negedge clk) begin
-    trace.push_back('{cycle: cycle, request: request, waiting: waiting, bank: bank, grant: grant});
+    trace.push_back('{cycle: cycle, request: request, waiting: waiting, late: late, bank: bank, grant: grant, taken: taken});
     if (trace.size() > HISTORY)
       void'(trace.pop_front());
 
@@ -173,10 +196,13 @@ module wcb_arbiter_tb;
       if (waiting_ages.size() > 1 && waiting_ages.min() != waiting_ages.max())
         mixed_ages++;
 
-      if (requests > 0 && grants != 1) begin
+      if (taken[b] && waiting_ages.size() > 0 && fresh > 0)
+        record_met_waiting++;
+
+      if (requests > 0 && grants != (taken[b] ? 0 : 1)) begin
         errors++;
-        $display("wcb_arbiter_tb: ERROR at cycle %0d: bank %0d has %0d requests and %0d grants", cycle, b, requests,
-                 grants);
+        $display("wcb_arbiter_tb: ERROR at cycle %0d: bank %0d has %0d requests, %0d grants and %s record", cycle, b,
+                 requests, grants, taken[b] ? "a" : "no");
       end else if (requests > 0 && since[winner] > since[oldest]) begin
         // The granted beat's packer had a grant in the cycle before this
         // beat first requested: it came back at once and overtook.
@@ -230,9 +256,10 @@ module wcb_arbiter_tb;
     forced = 1'b0;
   endtask
 
-  task automatic random_phase(int count, int offer, int bank1);
+  task automatic random_phase(int count, int offer, int bank1, int record);
     offer_percent = offer;
     bank1_percent = bank1;
+    record_percent = record;
     repeat (count) @(negedge clk);
   endtask
 
@@ -264,11 +291,17 @@ module wcb_arbiter_tb;
     staggered(1'b1);
     idle(PACKERS + 2);
 
-    // Random: all in one bank, a heavy mix, a light mix
-    random_phase(cycles / 4, 90, 0);
-    random_phase(cycles / 4, 95, 50);
-    random_phase(cycles / 4, 70, 30);
-    random_phase(cycles / 4, 30, 50);
+    // Random: all in one bank, a heavy mix, a light mix, then the same with
+    // records
+    random_phase(cycles / 8, 90, 0, 0);
+    random_phase(cycles / 8, 95, 50, 0);
+    random_phase(cycles / 8, 70, 30, 0);
+    random_phase(cycles / 8, 30, 50, 0);
+    random_phase(cycles / 8, 90, 0, 30);
+    random_phase(cycles / 8, 95, 50, 30);
+    random_phase(cycles / 8, 70, 30, 30);
+    random_phase(cycles / 8, 30, 50, 30);
+    record_percent = 0;
 
     // Drain
     offers_on = 1'b0;
@@ -293,13 +326,17 @@ module wcb_arbiter_tb;
       errors++;
       $display("wcb_arbiter_tb: ERROR no waiting beat met a new one");
     end
+    if ((PACKERS > 2 || (PACKERS > 1 && !front_pacing)) && record_met_waiting == 0) begin
+      errors++;
+      $display("wcb_arbiter_tb: ERROR no record took a bank from a waiting beat and a new one");
+    end
     if (PACKERS > 2 && three_way == 0) begin
       errors++;
       $display("wcb_arbiter_tb: ERROR no bank saw three requests at once");
     end
 
-    $display("wcb_arbiter_tb: PACKERS=%0d pacing=%s seed %0d, %0d cycles, %0d bank conflicts, %0d with a waiting beat and a new one, %0d with three requests, %0d with waiting beats of different ages",
-             PACKERS, pacing, seed, cycle, conflicts, waiting_met_new, three_way, mixed_ages);
+    $display("wcb_arbiter_tb: PACKERS=%0d pacing=%s seed %0d, %0d cycles, %0d bank conflicts, %0d with a waiting beat and a new one, %0d with three requests, %0d with waiting beats of different ages, %0d records over a waiting beat and a new one",
+             PACKERS, pacing, seed, cycle, conflicts, waiting_met_new, three_way, mixed_ages, record_met_waiting);
     if (errors == 0 && misses == 0) begin
       $display("wcb_arbiter_tb: PASS PACKERS=%0d pacing=%s, oldest beat first in every bank", PACKERS, pacing);
       $finish;

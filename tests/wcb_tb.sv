@@ -717,10 +717,12 @@ module wcb_tb;
                      ck_ready, wcb_busy));
   end
 
-  // Bank arbitration rule, checked every cycle: per bank the waiting beat
-  // first, then the lowest packer
+  // Bank arbitration rule, checked every cycle: per bank a record first,
+  // then a beat that waited two cycles, then one that waited one, then the
+  // lowest packer
   int conflicts = 0;
   int age_conflicts = 0;
+  int record_conflicts = 0;
 
   always @(negedge clk) begin
     if (!reset) begin
@@ -728,16 +730,26 @@ module wcb_tb;
         automatic int want = -1;
         automatic int requests = 0;
         automatic int waiting = 0;
+        automatic int late = 0;
+        automatic bit taken = (b == 0) ? dut.record0 : dut.record1;
         for (int k = 0; k < PACKERS; k++) begin
           if (dut.write_request[k] && dut.write_bank[k] == 1'(b)) begin
             requests++;
             if (dut.write_waiting[k])
               waiting++;
+            if (dut.write_late[k])
+              late++;
           end
         end
         for (int k = PACKERS - 1; k >= 0; k--)
-          if (dut.write_request[k] && dut.write_bank[k] == 1'(b) && (dut.write_waiting[k] || waiting == 0))
+          if (dut.write_request[k] && dut.write_bank[k] == 1'(b)
+              && (late > 0 ? dut.write_late[k] : (dut.write_waiting[k] || waiting == 0)))
             want = k;
+        if (taken) begin
+          if (requests > 0)
+            record_conflicts++;
+          want = -1;
+        end
         for (int k = 0; k < PACKERS; k++) begin
           automatic bit granted = dut.write_grant[k] && dut.write_bank[k] == 1'(b);
           if (granted != (k == want))
@@ -773,8 +785,7 @@ module wcb_tb;
           if (dut.g_front[k].u_front.refused[s]
               && dut.g_front[k].u_front.entry_state[2 * (2 * s + dut.g_front[k].u_front.line_slot[s / 4]) +: 2] == 2'd2)
             refused_complete++;
-        if (dut.g_front[k].u_front.stage == 4'd5 && !dut.g_front[k].u_front.is_record
-            && !dut.g_front[k].u_front.item_live)
+        if (dut.g_front[k].u_front.stage == 4'd5 && !dut.g_front[k].u_front.item_live)
           refused_writes++;
       end
     end
@@ -1062,6 +1073,9 @@ module wcb_tb;
     $display("wcb_tb: PACKERS=%0d, %0d chunks read, %0d reads", PACKERS, chunks_read, read_count);
     $display("wcb_tb: %0d cycles waiting for a second chunk and %0d for a line end on an answer, %0d refusals (%0d of a complete chunk), %0d writes of refused beats",
              pending_chunk, pending_end, refusals, refused_complete, refused_writes);
+    $display("wcb_tb: %0d records written over a beat of their bank", record_conflicts);
+    if (PACKERS > 1 && record_conflicts == 0)
+      fail("no record met a beat of its bank");
     if (errors == 0)
       $display("BENCH PASS");
     else
