@@ -6,9 +6,10 @@
 // back.
 module wcb_request_channel #(
   parameter PACKERS = 2,
-  // Sixteen places held the packers no shorter than eight at frame
-  // boundaries on all four ports at once
-  parameter DEPTH = 8
+  // At frame boundaries on all four ports at once, four places hold a
+  // packer up to seven cycles, well inside the 25 that its receive FIFO
+  // covers
+  parameter DEPTH = 4
 ) (
   input  wire                  clk,
   input  wire                  reset,
