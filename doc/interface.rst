@@ -50,6 +50,11 @@ All signals are active high unless the name ends in ``_n``.
      - 1
      - rx_clk
      - ``csiN_data`` holds a word of a packet
+   * - ``csiN_sop``
+     - in
+     - 1
+     - rx_clk
+     - first word of a packet (the word that holds its header), read only while ``csiN_valid`` is high
    * - ``fab_up``
      - out
      - 1
@@ -188,25 +193,53 @@ Receive ports
 Each port carries CSI-2 packets as bursts of ``csiN_valid``. A burst is one
 packet, and its first word holds the packet header: data identifier in byte
 lane 0 (virtual channel in bits 7:6, data type in bits 5:0), word count in
-lanes 1 and 2 (low byte first) and ECC in lane 3. A long packet continues with
-its payload, byte ``4k+j`` in lane ``j`` of the k-th payload word, followed
-directly by the two CRC bytes (low byte first), so that the CRC can share a
-word with the last payload bytes. ``csiN_valid`` may drop inside a burst, and
-a burst ends once the last CRC byte (or the header of a short packet) has
-been delivered. The next packet's header is always in a new word, and
-``csiN_valid`` is low for at least one cycle between packets, as the lanes
-return to low power. At four lanes of 2.5 Gb/s a port delivers one word every
-``rx_clk`` cycle within a packet.
+lanes 1 and 2 (low byte first) and ECC in lane 3. ``csiN_sop`` is high with
+that first word and low with every other word of the packet, and it is read
+only while ``csiN_valid`` is high. A long packet continues with its payload,
+byte ``4k+j`` in lane ``j`` of the k-th payload word, followed directly by
+the two CRC bytes (low byte first), so that the CRC can share a word with the
+last payload bytes. ``csiN_valid`` may drop inside a burst, and a burst ends
+once the last CRC byte (or the header of a short packet) has been delivered.
+The next packet's header is always in a new word, and ``csiN_valid`` is low
+for at least one cycle between packets, as the lanes return to low power. At
+four lanes of 2.5 Gb/s a port delivers one word every ``rx_clk`` cycle
+within a packet.
+
+A packet starts only at a word with ``csiN_sop`` high, and only such a word
+is read as a header. A valid word with ``csiN_sop`` low that belongs to no
+packet in progress is ignored.
 
 The header ECC is the CSI-2 six-bit Hamming code over the 24 header bits
-(bits 7:6 of lane 3 are ignored). A single-bit error is corrected and counted,
-a double-bit error is counted and the packet is dropped. Since the word count
-of such a header cannot be trusted, the port then ignores words until
-``csiN_valid`` has been low for a cycle. The same holds for a packet that is
-still running when ``rx_rst_n`` is released. The payload CRC is
-CRC-16 with polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, bits processed
-least significant first, no final inversion. A CRC error is counted and
-flagged in the frame status, but the line is still written.
+(bits 7:6 of lane 3 are ignored). A single-bit error is corrected and
+counted. A double-bit error is counted and the packet is dropped. Because the
+word count of such a header cannot be trusted, the port ignores every word up
+to the next one with ``csiN_sop`` high, however often ``csiN_valid`` drops in
+between and even where those words hold correct headers. The words of a
+packet that is still running when ``rx_rst_n`` is released are ignored in
+the same way, and no counter counts them. The payload CRC is CRC-16 with
+polynomial x^16 + x^12 + x^5 + 1, seed 0xFFFF, bits processed least
+significant first, no final inversion. A CRC error is counted and flagged in
+the frame status, but the line is still written.
+
+A word with ``csiN_sop`` high while a long packet still owes payload or CRC
+bytes ends that packet, and the new packet is taken as usual. The cut packet
+ends after its last payload word, as a packet that a receive reset cuts short
+(see Resets), and because its CRC never came it counts as a CRC error. The
+line is written as far as its bytes went, whole pixel groups only when
+unpacked, and gets the ``CRC`` flag but not ``LENGTH``. A cut line with no
+byte to write is dropped as under Unpacking, with ``CRC`` in place of
+``LENGTH``. For example, a port sends the header of a RAW8 line of 100 bytes
+and five payload words, holds ``csiN_valid`` low for a cycle, and then sends a
+frame end with ``csiN_sop`` high. The line is written with 20 bytes,
+``PORTp_CRC_ERRORS`` counts one, and the frame is closed by its frame end
+with the ``CRC`` flag.
+
+A port that raises ``csiN_sop`` directly after a word of a long packet, with
+no idle cycle between them, breaks the rule that ``csiN_valid`` is low for a
+cycle between packets. The block then loses that last word and ends the
+packet before it. If that word was the header, the packet is lost whole, and
+neither the packet nor its header's ECC correction is counted. The packets
+that follow are received as usual.
 
 Stream ``s`` is port ``s / 4`` with virtual channel ``s % 4``.
 
@@ -357,7 +390,7 @@ knows that the record has landed once those bits read zero.
      - set when
    * - 0
      - ``CRC``
-     - a line had a payload CRC error
+     - a line had a payload CRC error or was cut by an early ``csiN_sop``
    * - 1
      - ``ECC``
      - a packet of the stream's port was dropped for a double-bit header error while the frame was open
@@ -533,7 +566,7 @@ address and data handshakes.
    * - 0x028 + 16p
      - ``PORTp_CRC_ERRORS``
      - RO
-     - long packets with a CRC error (16 bits, saturating)
+     - long packets with a CRC error or cut by an early ``csiN_sop`` (16 bits, saturating)
    * - 0x02C + 16p
      - ``PORTp_OVERFLOWS``
      - RO
@@ -763,8 +796,8 @@ packets dropped whole that has not yet reached ``PORTp_OVERFLOWS``. Only
 
 After ``core_rst_n`` rises, the AXI4-Lite port accepts its first transfer at
 the latest 16 ``core_clk`` cycles later. After ``core_rst_n`` or ``rx_rst_n``
-rises, the receive ports accept packets at the latest 8 ``rx_clk`` cycles
-later.
+rises, the receive ports take every packet whose first word (``csiN_sop``
+high) arrives 8 or more ``rx_clk`` cycles later.
 
 ``test_mode`` may change only while both ``core_rst_n`` and ``rx_rst_n`` are
 low, or at least 20 ``core_clk`` cycles after both have risen. In test mode
