@@ -682,13 +682,26 @@ Clearing ``ENABLE`` stops the stream. Lines that arrive afterwards are
 dropped. An open frame is closed at once, after any line of it that is being
 written, and gets its status record with the ``STOPPED`` flag, and with
 ``ECC`` as for any other close if its port dropped a header for a double-bit
-error while the frame was open. This holds
-however soon ``ENABLE`` is set again. Lines of the stopped frame that arrive
-after the close are dropped and counted in ``LINES_DROPPED``, and its frame
-end is ignored. Outstanding
-descriptor reads of the stream are waited for and their data discarded, and
-fetched descriptors are forgotten. Up to two descriptor reads formed before
-``ENABLE`` is cleared may still be sent, and their data is discarded too.
+error while the frame was open. This holds however soon ``ENABLE`` is set
+again. A line is being written once its first 32 bytes in memory have reached
+the buffer, about 16 to 20 core cycles after the port takes the payload word
+that completes them (the eighth payload word of a packed line, the fourth of
+an unpacked RAW8 line). A stop that lands earlier closes the frame ahead of
+the line, which is then dropped and counted in ``LINES_DROPPED``. Lines of the
+stopped frame that arrive after the close are dropped and counted in
+``LINES_DROPPED``, and its frame end is ignored. A frame start that follows
+finds the stream disabled, opens no frame and is not counted in
+``FRAMES_DROPPED``.
+
+The stream stops two core cycles after its ``ENABLE`` bit clears.
+Outstanding descriptor reads of the stream are waited for and their data
+discarded, and fetched descriptors are forgotten. A descriptor read that
+egress holds at the stop, for a non-posted credit or for its turn, is still
+sent, once, and its completion is waited for and discarded like the others.
+A read that has not reached egress is dropped and never sent. Egress holds
+one read at a time, so at most one read of the stream leaves after the stop,
+whether a cleared ``ENABLE`` or an error completion stopped it.
+
 ``STATUS.IDLE`` is set once all of this is done and the last status record
 has been written. The driver must see ``IDLE`` before it reuses the buffers
 or changes the ring. ``IDLE`` also reads 0 while a line of the stream's
@@ -728,11 +741,13 @@ Where requests meet
    * - A descriptor read waits for a non-posted credit while chunks or status records are ready
      - The posted writes pass the read and leave as if no read were waiting, so a fabric may return non-posted credits only once its posted writes have drained. The read is sent in its turn after a non-posted credit has returned. That turn is contention for the chunks that are ready then, which go in round-robin order after it. Egress holds one read at a time, so the descriptor reads of every stream wait behind it. A chunk or status record that has won its turn and waits for posted credits holds back a read that has its credit, as PCIe ordering allows, so a fabric must return posted credits without waiting for non-posted ones.
    * - A completion with an error status stops a stream while its next descriptor read waits in egress
-     - The waiting read is still sent, once. Its completion is taken as for any outstanding read and its descriptors are dropped. The stream issues no further read until it is enabled again from idle, and keeps ``FETCH_ERROR``.
+     - The waiting read is still sent, once. Its completion is taken as for any outstanding read and its descriptors are dropped. The stream stops three core cycles after the completion's header is on ``fab_rx_*``. A later read of the stream that egress has not yet taken is dropped inside the block and never sent, so the stream sends no further read until it is enabled again from idle, and it keeps ``FETCH_ERROR``. For example, with one non-posted credit, descriptor 1's read waiting in egress and descriptor 2's behind it, an error completion for descriptor 0 lets descriptor 1's read leave when the credit returns, and descriptor 2 is not read from that ring.
    * - A completion arrives for the tag of a descriptor read that egress still holds, for lack of a non-posted credit or while it waits for its turn
      - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the cycle in which egress takes the read is taken as the read's data, and one that arrives in any later cycle before the read leaves is dropped.
    * - ``ENABLE`` is cleared while a frame start waits for its descriptor, from the cycle in which the address generator reads the frame start until the descriptor reaches it (3 core cycles; on an idle port, a stop taken about 13 to 16 ns after the frame start's header)
      - The frame is given up. It gets no status record and is not counted in ``FRAMES_DROPPED``, its lines are dropped and counted in ``LINES_DROPPED``, and its frame end is ignored. The descriptor that it had taken is forgotten with the stop, as every fetched descriptor is, so ``CONS_IDX`` does not count it, and the next enable from idle starts at descriptor 0 of the new ring. A stop that lands earlier finds the frame start with the stream disabled, with the same outcome, and one that lands later closes the frame with ``STOPPED``.
+   * - ``ENABLE`` is cleared during a frame's last line, and the frame end follows the line
+     - The frame is closed after the line with ``STOPPED``, and its frame end is ignored. This also holds for a stop that lands while the frame end's packet is still on its way into the block. On an idle port, a stop taken up to 6.7 ns after the frame end's header reached the port still closes the frame with ``STOPPED``, and one taken 9.1 ns or more after it finds the frame closed by its frame end, whose record then has the frame end's own flags.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
      - The close waits for a slot for its status record, and the packer input of every port that shares the buffer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of the running ports (``OVERFLOW``, ``PORTp_OVERFLOWS``).
 
