@@ -27,9 +27,9 @@ A sequencer serves one stream at a time, in four steps of one cycle each
    * - count
      - If the stream still runs, the read length is the smallest of 4, ``PROD_IDX`` minus the fetch index, the free slots, and the descriptors left before the end of the ring. The low address sum (bits 11:4) is formed.
    * - issue
-     - If the stream still runs, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances. Otherwise the sequencer goes back to pick.
+     - If the stream still runs and does not stop at this edge, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances. Otherwise the sequencer goes back to pick.
    * - wait
-     - the read waits in the request register until egress takes it
+     - the read waits in the request register until egress takes it, or until its stream stops, which drops it
 
 The tag enters the tag table only when egress takes the read. The entry holds
 the stream, the slot of the next descriptor and the number of descriptors
@@ -98,6 +98,17 @@ still count down to retire. A completion with a nonzero status counts its
 descriptors off the tag and drops them. ``de_idle`` is high in idle. An
 ``ENABLE`` set again during a drain takes effect once the drain is over, and
 ``de_idle`` is then high for one cycle before the stream runs.
+
+The request register holds a read only while its stream runs. The sequencer
+sees each stream's mode of the next cycle, formed from the registered
+``ENABLE`` and the completion path's registered error, so it forms no read
+for a stream that stops at the issue edge, and it drops a waiting read at the
+edge at which its stream stops, in a drain or a halt alike. ``rdreq_valid``
+stays a flop output. A dropped read leaves nothing behind. Its tag never
+entered the table, the stream's hold on idle ends with it, and the fetch
+index that its issue advanced is read again only after the next start has
+set it to zero. Egress holds one read at a time, so at most one read of the
+stream, the one that egress has taken, is sent after the stream stops.
 
 The driver writes ``PROD_IDX`` (zero, or the number of descriptors already
 posted in the new ring) before it sets ``ENABLE``. The engine reads
@@ -235,17 +246,25 @@ as egress does: it takes one read at a time, holds it for at least two
 cycles until the read has a non-posted credit and its turn, and sends it at
 that commit. Every run fails on an unknown engine output after reset, and
 compares the engine's ring order with the ``RING_SIZE`` of the cycle in
-which the stream started.
+which the stream started. Every run also fails when egress takes a read of a
+stream after the stream has stopped, that is, once its registered ``ENABLE``
+has been low for a cycle or while ``FETCH_ERROR`` is set.
 
 The script also applies each patch under ``tests/cases/desc`` to a copy of
 the RTL and requires the run named in its first line to fail with the
 message in its second. Four patches restore a choice that the models
 rejected (``desc_idle_ignores_sequencer``, ``desc_tag_enters_at_issue``,
-``desc_take_beats_write``, ``desc_write_beats_stop``). The other four break
-the RTL so that a newer check is seen to fail: the fetch error flag without
-its reset, the held tag's stray compare ignored, the ring order taken from
-the register instead of the sampled value, and bit 14 of the ring position
-dropped.
+``desc_take_beats_write``, ``desc_write_beats_stop``). Because the request
+register drops the read of a stream that stops, an idle that ignores the
+sequencer is harmless alone, so ``desc_idle_ignores_sequencer`` also brings
+back a request register that keeps the read, as the pipeline model's
+``FAULT`` 3 does. The
+other six break the RTL so that a newer check is seen to fail: the fetch
+error flag without its reset, the held tag's stray compare ignored, the ring
+order taken from the register instead of the sampled value, bit 14 of the
+ring position dropped, a request register that keeps a stopped stream's read
+(``desc_wait_keeps_stopped_read``), and a read issued in the cycle in which
+its stream stops (``desc_issue_at_stop``).
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +278,7 @@ dropped.
    * - ``take_waits``
      - a take held during a completion of four, which must wait exactly four cycles
    * - ``idle_waits``
-     - ``ENABLE`` cleared at six offsets after a doorbell, with the read kept in the request register behind another stream's read that egress holds without a credit
+     - ``ENABLE`` cleared at six offsets after a doorbell, with the read kept in the request register behind another stream's read that egress holds without a credit, which the stop must drop
    * - ``stray_before_send``
      - a completion for the tag of a read that egress has not yet taken, the read kept back as in ``idle_waits``
    * - ``link_down``
@@ -268,6 +287,10 @@ dropped.
      - a restart with ``PROD_IDX`` written back to zero first: no read until the next doorbell
    * - ``error``
      - an error status in the middle of a split read, the halt, and the restart
+   * - ``error_held_read``
+     - one non-posted credit, descriptor 1's read held in egress and descriptor 2's in the request register when descriptor 0's completion returns with status 3, then the credit. Only the held read may leave, a stray to the dropped read's tag is counted as bad, and the stream restarts on a new ring from index 0
+   * - ``stop_waiting_read``
+     - ``ENABLE`` cleared at eight offsets around the forming of a read, first with egress holding another stream's read, then with egress free. No read of the stream may be taken after it stops, and it must go idle with the other stream's read still held
    * - ``held_tag_stray``
      - a completion for the tag of the read that egress holds, 1 to 4 cycles before the read leaves, which must be counted as bad and dropped; the read is then answered as usual
    * - ``ring15``
