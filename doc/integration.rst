@@ -57,6 +57,25 @@ must agree at the change, and both sources of the control clock, which
 few cycles after a core reset ended in test mode puts the receive FIFOs' write
 sides back into reset with the core running (design review, R24).
 
+Receive ports
+-------------
+
+Each receive port takes the deskewed byte-lane words of one four-lane CSI-2
+receiver on ``rx_clk``: ``csiN_data``, ``csiN_valid`` and ``csiN_sop``.
+``csiN_sop`` marks the first word of every packet, the one that holds its
+header, and the PHY adapter between the lanes and the block must drive it.
+It is high with that word and low with every other word, and ``csiN_valid``
+must be low for at least one ``rx_clk`` cycle between packets, as it is when
+the lanes return to low power. The block finds packet starts by
+``csiN_sop`` alone, so an adapter that leaves it low delivers no packet. The
+word format, and what the block does when a port breaks these rules, are
+given in the interface specification (section Receive ports).
+
+All 34 inputs of a port, ``csiN_sop`` included, are timed from ``rx_clk``
+with the receive input delay of 1.6 ns. On the north edge each port's pins
+run west to east as its data bits in order, then ``csiN_valid`` and
+``csiN_sop`` (Pins, below).
+
 AXI4-Lite and ctl_phase
 -----------------------
 
@@ -181,7 +200,7 @@ Pins
      - ports, in order
      - layers
    * - north, west to east
-     - ``csi0_*``, ``csi1_*``, ``rx_clk`` and ``rx_rst_n``, ``csi2_*``, ``csi3_*``, 134 pins from 4.1 to 115.8 um
+     - ``csi0_*``, ``csi1_*``, ``rx_clk`` and ``rx_rst_n``, ``csi2_*``, ``csi3_*``, 138 pins from 4.1 to 115.8 um. Each port runs ``csiN_data[0]`` to ``csiN_data[31]``, ``csiN_valid``, ``csiN_sop``
      - M5, M7
    * - east, north to south
      - ``fab_tx_*``, ``fab_tx_ph_credit``, ``fab_tx_pd_credit``, ``fab_tx_nph_credit``, ``fab_up``, ``fab_rx_*``, 398 pins from 121.0 down to 2.7 um
