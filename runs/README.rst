@@ -432,6 +432,11 @@ Records
 - ``verification_2_0.rst``: the verification of release 2.0 after its
   release: the unit benches in four states, the cases of R26 to R29, three
   seeds, and the sign-off runs with the new checks.
+- ``release_3_0_faults.rst``: the four faults of release 2.0 that release
+  3.0 mends (packets found by ``csiN_valid`` alone, frame closes that held
+  the packer, a stop overtaken by its frame end, and R29), with their cases
+  failing on 2.0 and passing on the mended RTL, and the boundary figures
+  before and after.
 - ``register_latency.rst``: release 2.0's counter, status and register
   write latencies, its handling of lines with no byte to write and the pad
   of a line's last write, and the receive ports after a core reset, probed
