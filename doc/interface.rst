@@ -749,7 +749,7 @@ Where requests meet
    * - ``ENABLE`` is cleared during a frame's last line, and the frame end follows the line
      - The frame is closed after the line with ``STOPPED``, and its frame end is ignored. This also holds for a stop that lands while the frame end's packet is still on its way into the block. On an idle port, a stop taken up to 6.7 ns after the frame end's header reached the port still closes the frame with ``STOPPED``, and one taken 9.1 ns or more after it finds the frame closed by its frame end, whose record then has the frame end's own flags.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
-     - The close waits for a slot for its status record, and the packer input of every port that shares the buffer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of the running ports (``OVERFLOW``, ``PORTp_OVERFLOWS``).
+     - The close waits for a slot for its status record, and every port that shares its packer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of those ports that are sending (``OVERFLOW``, ``PORTp_OVERFLOWS``).
 
 Resets
 ------
