@@ -27,9 +27,9 @@ A sequencer serves one stream at a time, in four steps of one cycle each
    * - count
      - If the stream still runs, the read length is the smallest of 4, ``PROD_IDX`` minus the fetch index, the free slots, and the descriptors left before the end of the ring. The low address sum (bits 11:4) is formed.
    * - issue
-     - If the stream still runs and does not stop at this edge, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances. Otherwise the sequencer goes back to pick.
+     - If the stream runs in this cycle and will in the next, the length is not zero and a tag is free, the lowest free tag is given to the read, the high address sum (bits 63:12 plus the carry) is formed and the fetch index advances. Otherwise the sequencer goes back to pick.
    * - wait
-     - the read waits in the request register until egress takes it, or until its stream stops, which drops it
+     - the read waits in the request register until egress takes it. It is dropped at the edge at which its stream stops, unless egress takes it at that edge.
 
 The tag enters the tag table only when egress takes the read. The entry holds
 the stream, the slot of the next descriptor and the number of descriptors
@@ -217,7 +217,7 @@ Findings
      - protocol, 2
      - ``PROD_IDX`` is written first (driver rule above).
    * - A stream goes idle with a read outstanding, restarts, and the late completion fills a slot of the new ring
-     - protocol, 3; pipeline, 3
+     - protocol, 3; pipeline, 3 (with the read kept)
      - Idle waits for every tag of the stream and for the sequencer's read of it.
    * - The fabric returns the second half of a split read first
      - protocol, 4
@@ -237,6 +237,12 @@ Findings
    * - With the tag entering the table at egress, the free tag seen at the pick can be gone by the issue
      - pipeline (first version)
      - The issue step looks for a free tag itself and starts over without one.
+   * - An error completion or a cleared ``ENABLE`` stops a stream while its read waits in the request register, and egress takes that read after the stop, behind the read it already holds (design review R29)
+     - pipeline, 5
+     - A read in the request register is dropped at the edge at which its stream stops.
+   * - A stream stops at the edge at which its read is issued, and egress takes the read after the stop
+     - pipeline, 6
+     - The issue step forms a read only for a stream that runs in this cycle and the next.
 
 Each case has a run of the unit testbench (``tests/desc/run.sh``), and the
 top-level testbench covers the same cases in its ``completions``,
@@ -252,19 +258,17 @@ has been low for a cycle or while ``FETCH_ERROR`` is set.
 
 The script also applies each patch under ``tests/cases/desc`` to a copy of
 the RTL and requires the run named in its first line to fail with the
-message in its second. Four patches restore a choice that the models
+message in its second. Six patches restore a choice that the models
 rejected (``desc_idle_ignores_sequencer``, ``desc_tag_enters_at_issue``,
-``desc_take_beats_write``, ``desc_write_beats_stop``). Because the request
-register drops the read of a stream that stops, an idle that ignores the
-sequencer is harmless alone, so ``desc_idle_ignores_sequencer`` also brings
-back a request register that keeps the read, as the pipeline model's
-``FAULT`` 3 does. The
-other six break the RTL so that a newer check is seen to fail: the fetch
-error flag without its reset, the held tag's stray compare ignored, the ring
-order taken from the register instead of the sampled value, bit 14 of the
-ring position dropped, a request register that keeps a stopped stream's read
-(``desc_wait_keeps_stopped_read``), and a read issued in the cycle in which
-its stream stops (``desc_issue_at_stop``).
+``desc_take_beats_write``, ``desc_write_beats_stop``,
+``desc_wait_keeps_stopped_read``, ``desc_issue_at_stop``). Because the
+request register drops the read of a stream that stops, an idle that ignores
+the sequencer is harmless alone, so ``desc_idle_ignores_sequencer`` also
+brings back a request register that keeps the read, as the pipeline model's
+``FAULT`` 3 does. The other four break the RTL so that a newer check is seen
+to fail: the fetch error flag without its reset, the held tag's stray
+compare ignored, the ring order taken from the register instead of the
+sampled value, and bit 14 of the ring position dropped.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +282,7 @@ its stream stops (``desc_issue_at_stop``).
    * - ``take_waits``
      - a take held during a completion of four, which must wait exactly four cycles
    * - ``idle_waits``
-     - ``ENABLE`` cleared at six offsets after a doorbell, with the read kept in the request register behind another stream's read that egress holds without a credit, which the stop must drop
+     - ``ENABLE`` cleared at six offsets after a doorbell. The stopped stream's read must leave the request register without being sent, behind another stream's read that egress holds without a credit
    * - ``stray_before_send``
      - a completion for the tag of a read that egress has not yet taken, the read kept back as in ``idle_waits``
    * - ``link_down``
