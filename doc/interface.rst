@@ -689,9 +689,10 @@ that completes them (the eighth payload word of a packed line, the fourth of
 an unpacked RAW8 line). A stop that lands earlier closes the frame ahead of
 the line, which is then dropped and counted in ``LINES_DROPPED``. Lines of the
 stopped frame that arrive after the close are dropped and counted in
-``LINES_DROPPED``, and its frame end is ignored. A frame start that follows
-finds the stream disabled, opens no frame and is not counted in
-``FRAMES_DROPPED``.
+``LINES_DROPPED``, and its frame end is ignored. A frame end that follows the
+line at the interface's shortest spacing is ignored in the same way. A frame
+start that follows finds the stream disabled, opens no frame and is not
+counted in ``FRAMES_DROPPED``.
 
 The stream stops two core cycles after its ``ENABLE`` bit clears.
 Outstanding descriptor reads of the stream are waited for and their data
@@ -719,7 +720,9 @@ Where requests meet
    * - Egress reads a buffer beat in the cycle that the same beat is written, or while it waits in a write stage
      - The read returns the new data (forwarding).
    * - Two or more packers write beats to the same bank in one cycle
-     - One beat is written a cycle, the others wait in their write stages. Waiting beats go first, the oldest first, then the packer with the lowest number.
+     - One beat is written a cycle, the others wait in their write stages. A beat that has waited two cycles goes first, then one that has waited one, then the packer with the lowest number.
+   * - A frame record and a packer's beat are due in the same bank in one cycle
+     - The record is written and the beat waits in its write stage. A frame record is never read in the cycle in which it is written, since its chunk shows ready only after the write.
    * - A completion and a descriptor read meet on the descriptor memory
      - The completion's write goes first, the read waits.
    * - Several streams have a chunk ready
