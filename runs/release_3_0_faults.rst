@@ -8,13 +8,15 @@ signoff`` keeps both halves of that (specification, section Verification).
 The runs below were made on 2026-12-28 with the simulator through
 ``tests/bench_cases.sh`` at seeds 1, 2 and 3, four at a time. Release 2.0's
 RTL ran with the testbench built without ``csiN_sop``
-(``BENCH_CASES_NO_SOP=1``), since it has no such port, and the mended RTL is
-that of commit 266459f.
+(``BENCH_CASES_NO_SOP=1``), since it has no such port. The mended RTL ran
+twice, with the buffer front's first version (commit 266459f) and with its
+final one (commit 0063a37).
 
 .. code-block:: text
 
-   release 2.0:  bench_cases: 0 of 21 runs passed, 0 listed misses, 7 cases at seeds 1 2 3
+   release 2.0:    bench_cases: 0 of 21 runs passed, 0 listed misses, 7 cases at seeds 1 2 3
    commit 266459f: bench_cases: 123 of 123 runs passed, 0 listed misses, 41 cases at seeds 1 2 3
+   commit 0063a37: bench_cases: 123 of 123 runs passed, 0 listed misses, 41 cases at seeds 1 2 3
 
 Packets found by csiN_valid alone
 ---------------------------------
@@ -67,30 +69,32 @@ and lines were cut by overflows.
    ERROR 15990.0 ns: status record of frame 6 of stream 8 (descriptor 1, number 1, buffer 0x200066300) written with line 0 at 40 of 7680 bytes
    NOTE  2153.0 ns: boundary_channels: PORTp_OVERFLOWS read 1 0 0 0
 
-A frame close now leaves the stage once its request is queued, and the
-address generator opens the status chunk at the close (commit f6fcb57). The
-answered record is kept per port and written when the stage is free, and
-each port has one close outstanding at a time. The request queue has eight
-places (commit 423d693). Sixteen places gave the same figures as eight, and
-four places held the packer for 5 and 7 cycles in the two patterns. Eight
-places cost 1,659 cells fewer than sixteen in synthesis (64,015 against
-65,674).
+A frame close now leaves the stage once its request is queued, the address
+generator opens the status chunk at the close, and each port has one close
+outstanding at a time (commit f6fcb57). That first version kept the answered
+record in a 144-bit register per port. Even with the request queue cut from
+sixteen places to eight (commit 423d693), it raised the floorplan check's
+starting utilization to 55.39% of 23,051.5 um2, over the 54% target and its
+0.5% tolerance. The record now goes from the address generator's answer
+straight into its bank in the answer cycle, ahead of the write stages, with
+no register per port (commit 552f5ba), and the queue has four places (commit
+0063a37).
 
 The figures below were measured for the change in a scratch copy of the
-testbench, not kept, on the two patterns that ``boundary_ports`` (pattern 1)
-and ``boundary_channels`` (pattern 2) run. Pattern 1 is channel 0 of all
-four ports sending three frames of two unpacked RAW10 lines of word count
-4,800, all starting at one ``rx_clk`` edge, one idle cycle between packets.
-Pattern 2 is ports 0 and 1 at one edge sending frame starts on four
+testbench at seed 1, not kept, on the two patterns that ``boundary_ports``
+(pattern 1) and ``boundary_channels`` (pattern 2) run. Pattern 1 is channel
+0 of all four ports sending three frames of two unpacked RAW10 lines of word
+count 4,800, all starting at one ``rx_clk`` edge, one idle cycle between
+packets. Pattern 2 is ports 0 and 1 at one edge sending frame starts on four
 channels, a frame end, a RAW8 line of 400 bytes and a frame end.
 
-.. list-table:: Frame boundaries, release 2.0 against commit 423d693
+.. list-table:: Frame boundaries, release 2.0 against commit 0063a37, seed 1
    :header-rows: 1
 
    * - pattern
      - figure
      - release 2.0
-     - 423d693
+     - 0063a37
    * - 1
      - longest packer hold (core cycles)
      - 28
@@ -106,7 +110,7 @@ channels, a frame end, a RAW8 line of 400 bytes and a frame end.
    * - 2
      - longest packer hold (core cycles)
      - 43
-     - 4
+     - 7
    * - 2
      - most words in a receive FIFO (of 8)
      - 8
@@ -115,6 +119,36 @@ channels, a frame end, a RAW8 line of 400 bytes and a frame end.
      - overflows, ports 0 and 1
      - 1, 0
      - 0
+
+The cells and utilization below are as reported for those commits, and the
+holds were measured in the same way as the figures above.
+
+.. list-table:: Request queue and record path, synthesis and the floorplan check's starting utilization
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - starting utilization
+     - longest packer hold, patterns 1 and 2
+   * - record registers, 16 places
+     - 65,674
+     - not run
+     - 5, 4
+   * - record registers, 8 places (423d693)
+     - 64,015
+     - 55.39%
+     - 5, 4
+   * - record from the answer, 8 places
+     - 63,245
+     - 54.48%
+     - 5, 4
+   * - record from the answer, 4 places (0063a37)
+     - 62,894
+     - 54.14%
+     - 5, 7
+
+At placement the record's path from the address generator to the bank data
+pins arrives at 704 ps with 194 ps of slack (SS, ideal clocks).
 
 A stop overtaken by its frame end
 ---------------------------------
@@ -176,9 +210,9 @@ Not checked
   measured on release 2.0 (run record Register latencies) and not again.
   The status record's order against ``CONS_IDX``, ``FRAMES_DONE``,
   ``IRQ_STATUS`` and ``irq`` was checked again by the case script's watch
-  on commit 266459f. Over the 9,662 records of the 123 runs, the header
-  left one core cycle before the three registers moved, the last beat in
-  the cycle they moved, and ``irq`` rose 2 to 3 core cycles after the
-  header.
+  on commits 266459f and 0063a37. Over the 9,662 and 9,675 records of
+  their 123 runs, the header left one core cycle before the three
+  registers moved, the last beat in the cycle they moved, and ``irq`` rose
+  2 to 3 core cycles after the header.
 - The boundary figures and the stop window come from scratch runs that are
   not kept.
