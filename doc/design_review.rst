@@ -403,5 +403,89 @@ release 2.0 (run record Verification of release 2.0, in ``runs/``).
    * - R29
      - Found by ``error_held_read``: an error completion stops stream 0 while its next read (descriptors 6 and 7) waits in egress for a non-posted credit and a further read (descriptors 8 and 9) waits in the descriptor engine's request register. Both reads leave after the error, while the interface specification says that the held read is sent once and no further read follows. Their descriptors are dropped and ``FETCH_ERROR`` holds, so nothing is written with them, and the stream runs normally after an enable from idle.
      - minor
-     - None in release 2.0. A later RTL revision must withdraw the request register's read when the error stops the stream. The reading of 2.0 had traced only the read in egress.
-     - ``completions`` case ``error_held_read``, a listed miss at every seed ("stream 0 reads 2 descriptors from index 8 after a fetch error")
+     - Mended in release 3.0: the descriptor engine drops a read in its request register at the edge at which its stream stops (error or ``ENABLE`` cleared), so only the read that egress holds leaves. The pipeline model checks that egress takes no read of a stopped stream.
+     - ``completions`` case ``error_held_read`` (fails on release 2.0 at every seed with "stream 0 reads 2 descriptors from index 8 after a fetch error"); descriptor engine cases ``error_held_read`` and ``stop_waiting_read``; pipeline model faults 5 and 6
+
+Faults of release 2.0 found at its ports
+----------------------------------------
+
+Release 2.0 was also checked at its ports against the requirements and the
+interface specification. Three more faults came out, each with a failing
+case, and release 3.0 mends all three together with R29 (run record
+Release 3.0's faults, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30
+     - Streams 0, 4, 8 and 12 with unpacked RAW10 lines of word count 4,800, all four ports at one ``rx_clk`` edge, one idle cycle between packets, three frames of two lines. At each frame boundary every receive FIFO overflows: the record of stream 0's frame 1 has ``OVERFLOW`` and only 40 of 7,680 bytes of its first line, and ``PORTp_OVERFLOWS`` read 1, 1, 2, 2. The buffer front held its packer while a frame close waited for its answer and for the status chunk's open, and while the frame start behind it waited for the request queue, 28 core cycles against the FIFO's 25.
+     - serious
+     - A frame close leaves the front end once queued. The address generator opens the status chunk at the close, in the slot that the close names, and the record is written into its bank from the close's answer. One close is outstanding per port, and only the port's next frame end and the closing stream's next line start wait for it.
+     - ``overflow`` cases ``boundary_ports`` and ``boundary_channels``; buffer unit cases of a late answer and of record order
+   * - R31
+     - A packet whose header has a double-bit error, with ``csiN_valid`` low for two cycles inside its payload, and a payload word after the gap that holds a correct frame end header. The front end ended its discard at the gap and took the word as a frame end, the next line was dropped and the real frame end ignored. No front end can find the end of such a packet from the words alone, and a packet running when ``rx_rst_n`` is released had the same fault.
+     - serious
+     - The receive ports get ``csiN_sop``, high with each packet's header word. A packet starts only there, every other word outside a packet is ignored, and a sop inside a long packet ends it as cut, with a CRC error.
+     - ``errors`` cases ``ecc_gap`` and ``sop_cut``, ``reset_rx`` case ``rx_release``; receive front end unit cases
+   * - R32
+     - Stream 11 with a packed line of 800 bytes and its frame end one idle cycle later, ``CTRL`` written 0 while the line passes. The frame end was loaded in the cycle after the line's last beat, ahead of the stop's close, and closed the frame with flags 0 instead of ``STOPPED`` (at 7 of 12 places of the stop in packed lines).
+     - minor
+     - While a stream's stop close is due, every packer offer of that stream but a beat of its current line waits until the stop is loaded.
+     - ``stream_stop`` case ``stop_last_line``, 12 places packed and unpacked, frame end or frame start after the line; buffer unit case of the stop at 48 offsets
+
+Review of release 3.0's changes
+-------------------------------
+
+The changes of release 3.0 change the receive interface and the buffer
+front, so a reader who had not written them reviewed them against the
+requirements and the documents, traced the cases below through the RTL and
+ran the cheap ones with scratch cases of the top-level testbench. No
+serious fault of the changes was found. One throughput limit that release
+2.0 shares was found, and two minor points of the testbench and the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R33
+     - Frame starts on three or four channels of every port at once, one idle cycle apart, then a RAW8 line of 64 bytes on each channel. The receive FIFOs overflow and the first lines are cut with ``OVERFLOW``, on release 3.0 and on release 2.0 alike. Each frame start holds the address generator for at least eight core cycles while it binds a descriptor, and waits in the buffer front until the request queue of four takes it. Two channels of every port pass.
+     - serious
+     - None in release 3.0. The specification (Throughput) states which frame boundaries the block carries without overflow. A mend must take frame starts off the packer's path (a per-stream start request) or shorten the binding, and must fit the outline's area.
+     - ``overflow`` case ``boundary_starts``, a listed miss; ``boundary_starts_two`` and ``boundary_ends`` pass
+   * - R34
+     - ``rx_rst_n`` falls after the last word of a line that an early ``csiN_sop`` will cut, but before the sop is taken. The testbench's model charged the cut's CRC error when the burst's last word was sent, so it expected a CRC flag and count that the block rightly does not give.
+     - minor, testbench
+     - The model charges the cut when the port takes the next sop, including a sop taken at edge 0 of the reset.
+     - ``reset_rx`` case ``sop_reset``
+   * - R35
+     - A ``csiN_sop`` taken at edge 0 of a receive reset still ends the long packet before it with a CRC error, since the cut end is written one cycle ahead of the reset gate, while the Resets section said that every word from edge 0 is lost.
+     - minor, text
+     - The interface specification (Resets) states it.
+     - ``reset_rx`` case ``sop_reset``
+
+Traced and found to hold: the slot that a close names is still the
+stream's fill slot when its answer comes; one close per port, stop closes
+included, through the one-cycle lag of the hold registers; a due stop
+cannot starve behind the port's next frame end; the record is written in
+the answer cycle while the address generator's registers still hold it;
+egress takes the stream's slots in order, also after a refused line; no
+record overwrites a beat that is still to be read; the answer queue's
+eight places bound every open line and close; a sop while ``csiN_valid``
+is low, after a header alone, with a double-bit error, at the FIFO-full
+cut and at a reset; a stopped stream's dropped read leaves no hole in the
+fetch index. Timing at placement (SS, ideal clocks): the record's path to
+the bank data pins has 194 ps of slack and ``pk_ready``'s cone 257 ps. Not
+done: routed timing of those paths, a build with three packers, and a
+random stress of ``ENABLE``.
+
