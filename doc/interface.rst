@@ -776,7 +776,10 @@ completions of every outstanding tag.
 word. Call the first ``rx_clk`` rising edge at which ``rx_rst_n`` is sampled
 low edge 0. The words that a port takes at edge -1 and earlier go into its
 receive FIFO as usual, and the word at edge 0 and every later one until the
-release are lost. In test mode the reset reaches the logic without its
+release are lost. A ``csiN_sop`` taken at edge 0 still ends a long packet
+that owes bytes, with a CRC error, although its own packet is lost. A reset
+that begins before the sop is taken ends the packet as a reset does, with no
+CRC error. In test mode the reset reaches the logic without its
 synchronizer, and the last word that goes into the FIFO is the one taken at
 edge -3.
 
