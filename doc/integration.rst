@@ -69,7 +69,10 @@ must be low for at least one ``rx_clk`` cycle between packets, as it is when
 the lanes return to low power. The block finds packet starts by
 ``csiN_sop`` alone, so an adapter that leaves it low delivers no packet. The
 word format, and what the block does when a port breaks these rules, are
-given in the interface specification (section Receive ports).
+given in the interface specification (section Receive ports). Cameras that
+send frame starts on three or four virtual channels of every port at once,
+with lines following at the shortest spacing, can overflow the receive FIFOs
+(interface specification, Where requests meet).
 
 All 34 inputs of a port, ``csiN_sop`` included, are timed from ``rx_clk``
 with the receive input delay of 1.6 ns. On the north edge each port's pins

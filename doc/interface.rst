@@ -753,6 +753,8 @@ Where requests meet
      - The frame is closed after the line with ``STOPPED``, and its frame end is ignored. This also holds for a stop that lands while the frame end's packet is still on its way into the block. On an idle port, a stop taken up to 6.7 ns after the frame end's header reached the port still closes the frame with ``STOPPED``, and one taken 9.1 ns or more after it finds the frame closed by its frame end, whose record then has the frame end's own flags.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
      - The close waits for a slot for its status record, and every port that shares its packer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of those ports that are sending (``OVERFLOW``, ``PORTp_OVERFLOWS``).
+   * - Frame starts arrive on three or four channels of every port at once, followed by lines at the shortest spacing
+     - The frame starts bind their descriptors one at a time, and the later ones wait in their packers. The receive FIFOs can overflow, and the first lines are then cut with ``OVERFLOW``. Frame starts on two channels of every port, and frame ends on all four channels of every port, were not seen to overflow (specification, Throughput).
 
 Resets
 ------
