@@ -440,7 +440,8 @@ Records
 - ``register_latency.rst``: release 2.0's counter, status and register
   write latencies, its handling of lines with no byte to write and the pad
   of a line's last write, and the receive ports after a core reset, probed
-  at the ports in scratch runs of the top-level testbench.
+  at the ports in scratch runs of the top-level testbench, and the same
+  runs on release 3.0's RTL, where only the status record's levels moved.
 - ``release_1_3.rst``: the receive reset fixes of release 1.3, their cases
   on release 1.2, the patch written at the RTL's signals, the spare choice
   that brought slew back within the aim, and the record and release runs.

@@ -141,3 +141,70 @@ What failed or went unchecked:
   stated for the idle case only.
 - The figures are from zero-delay RTL simulation at the specification's
   clock ratio, not from a netlist.
+
+Release 3.0's RTL
+-----------------
+
+The same three runs were made again on release 3.0's RTL (``rtl/`` as at
+commit 8ecf5cf), from a fresh scratch copy of the top-level testbench at
+that commit with the probe added, on 2026-12-28. The only change to the
+probe is that its reset run raises ``csiN_sop`` with the header it drives,
+since the ports now take packets only at ``csiN_sop``. Seeds and patterns
+are as above: 1 to 10 for the latencies, 1 to 4 for the reset run and 1 to
+3 for the fetch error.
+
+Every level that waits for a status record moved four cycles earlier,
+which fits release 3.0's path for the record: a frame close leaves the
+buffer front end once it is queued, and the record is written into its bank
+from the address generator's answer. No other level moved, and none of the
+bounds in the interface specification (Registers) did, so its figures of
+25, 3 and 4 cycles stand.
+
+.. list-table:: Core cycles from the event to the edge at which the level moves, seeds 1 to 10
+   :header-rows: 1
+
+   * - event
+     - level
+     - release 2.0 (623be37)
+     - release 3.0 (8ecf5cf)
+   * - frame start with a descriptor, last word
+     - ``FRAME_OPEN`` set
+     - 24 to 25
+     - 24 to 25
+   * - frame end, last word
+     - ``FRAME_OPEN`` clear
+     - 20 to 21
+     - 20 to 21
+   * - frame end, last word
+     - ``FRAMES_DONE``, ``CONS_IDX``, ``IRQ_STATUS`` stream bit
+     - 29 to 30
+     - 25 to 26
+   * - ``ENABLE`` cleared with a frame open, write accepted
+     - ``FRAMES_DONE``, ``CONS_IDX``, ``IDLE``
+     - 22
+     - 18
+   * - completion header with an error status, last completion beat of a stopped stream
+     - ``FETCH_ERROR``, ``IDLE``
+     - 3
+     - 3
+   * - ``CTRL``, ``PROD_IDX`` or ``IRQ_STATUS`` write accepted
+     - control flops, first core flops, engine mode and sequencer pick
+     - 2, 3, 4
+     - 2, 3, 4
+
+The reads of ``PORT0_ECC_CORRECTED``, the records and pad bytes of stream
+0, the reset run and the fetch error run gave the same lines as on release
+2.0, for example:
+
+.. code-block:: text
+
+   accepted minus moved: -4 old 11, -3 old 49, -2 new 35, -1 new 38, 0 to 8 new 267
+   RECORD 4 frame 21 stream 0 bits 23:20 0 flags 80 written 0 dropped 1 bytes 0 index 4
+   PAD frame 0 line 1 byte 101: written 0x00
+   edge 3 counted 16 of 24, edge 4 counted 24 of 24
+   FETCHERR after frame start 63: FRAMES_DROPPED 2 FRAMES_DONE 1 LINES_DROPPED 2 CTRL 1
+
+The ten latency runs again ended ``BENCH FAIL`` with 27 or 28 errors, the
+same messages as on release 2.0, since the testbench's model still gives a
+line of word count 0 a line number. The reset and fetch error runs ended
+``BENCH PASS``. The limits listed above hold for this run too.
