@@ -262,9 +262,9 @@ Scan test
 ---------
 
 The chains are described in ``csidma_scan.txt``, which ``make views`` writes
-from the final database beside the other views. We chose a plain table over
-SCANDEF because SCANDEF has no field for the clock that shifts a chain or for
-the inversions along it, and the tester needs both.
+from the final database beside the other views. It is a plain table rather
+than SCANDEF, because SCANDEF has no field for the clock that shifts a chain
+or for the inversions along it, and the tester needs both.
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1 and holds
 ``core_rst_n`` and ``rx_rst_n`` high. ``core_clk`` then shifts the core and
@@ -429,12 +429,12 @@ layout (record run of commit 500b58c) it gives:
      - -75.3 ps (``axil_awready``)
 
 The hold slack at FF is thin because ``port_enable``'s register is clocked
-early in release 2.0 (specification, Clock plan), so the chip should give
-the six single-cycle outputs some wire or a later master clock.
+early (specification, Clock plan), so the chip should give the six
+single-cycle outputs some wire or a later master clock.
 
-With the constraints that these notes gave up to release 1.3, a multicycle
-on every AXI4-Lite pin and ``irq`` (``tests/cases/chip/old_notes.sdc``), the
-run fails. Six outputs are then captured two cycles after launch, and with
+The run must fail with a multicycle on every AXI4-Lite pin and ``irq``
+(``tests/cases/chip/old_notes.sdc``), and ``make signoff`` checks that it
+does. Six outputs are then captured two cycles after launch, and with
 1 ns of wire they meet setup by 0.87 ns at SS.
 
 The block contains only approved cells. Cells that the chip places next to it
@@ -496,8 +496,7 @@ for a bad completion), and ``make signoff`` runs it on every build with
 its bench (``make eco-bench``), its hold and setup repair tests and its
 sign-off on the checks that a metal-only change must pass (``make
 eco-signoff``, ``signoff/csidma_eco.toml``: the same limits, ``frozen``
-against the release's DEF). Releases 1.2 and 1.3 were such changes on
-release 1.1's base layers, and are built from their own commits.
+against the release's DEF).
 
 To take a real fix through the stage:
 
@@ -513,17 +512,16 @@ To take a real fix through the stage:
    the bench, coverage and mutants run on the patched sources.
 #. A second change on the first one's database starts from that
    database, routed netlist and spare list, with its patches applied after
-   the first change's. Release 1.3's commit (c0cf318) holds such rules
-   (``make r13-metal``) and a patch writer for a change larger than the
-   general patch tool can fit into the spares.
+   the first change's. Commit c0cf318 holds such rules (``make
+   r13-metal``) and a patch writer for a change larger than the general
+   patch tool can fit into the spares.
 #. Hand over the new GDS, netlist, SPEF and spare cell list.
 
 The stage stops when a patch needs a kind of cell that no free spare has
 (a clock gate, say), or more cells of a kind than are free, or when it
 changes a macro input. Such a fix needs a new base layer set. A large
 change also meets a limit that the stage does not stop at, the spares near
-its logic. Release 1.3's 374 gates, most of them beside the receive FIFOs,
-took every receive-clock spare flop and most spare gates in the three
-northern rows of groups of release 1.1, which is why the spare mix now
-holds more beside the receive front ends (specification, section Spare
-cells).
+its logic. A change of a few hundred gates beside the receive FIFOs can
+take every receive-clock spare flop and most spare gates of the northern
+rows of groups, which is why the spare mix holds more beside the receive
+front ends (specification, section Spare cells).
