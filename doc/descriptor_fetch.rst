@@ -172,9 +172,9 @@ value restores one rejected choice, which the model must catch.
      - 1,116,696
      - 250 s
 
-The times were taken on a shared machine. In the same session the previous
-pipeline model (1,169,880 states) took 300 s under a heavier load, so the
-margin to the time-out of 300 s is small. ``make model`` also runs ``FAULT`` 1
+The times were taken on a shared machine. In the same session a pipeline
+model of 1,169,880 states took 300 s under a heavier load, so the margin to
+the time-out of 300 s is small. ``make model`` also runs ``FAULT`` 1
 to 4 of the protocol model and 1 to 6 of the pipeline model, and in the same
 run every one of them ended in an error trace, as it must. Pipeline
 ``FAULT`` 2 (the lost write) is caught as a read of an undefined RAM entry
@@ -189,9 +189,9 @@ design's 1,116,696 states. ``FAULT`` 3 therefore also keeps the stopped
 stream's read, and skips the check at the take so that its own failure (the
 stale read's descriptor taken from the new ring) shows.
 
-An earlier version of the pipeline model, at three tags and a ring of four,
-had not finished after five minutes even without its deadlock check, so the
-model was cut down. It leaves out the third tag and the ring end
+The pipeline model runs at two tags and a ring of two, because a run at
+three tags and a ring of four did not finish within five minutes, even
+without its deadlock check. It leaves out the third tag and the ring end
 inside a read of two (the protocol model covers both), gaps inside a
 completion (a data beat is handled the same whatever came before it, and the
 unit testbench sends such gaps), ``PROD_IDX`` ordering and link down (both in
