@@ -115,7 +115,8 @@ package csidma_agents;
       end
     endfunction
 
-    // Rising rx_clk edge
+    // Rising rx_clk edge. A burst cut short stays the packet being taken
+    // until the next sop of the port ends it.
     function void sampled();
       csi_packet packet;
       edges++;
@@ -123,13 +124,13 @@ package csidma_agents;
         packet = pending_packet.pop_front();
         packet.words_sent = pending_words.pop_front();
         void'(pending_edge.pop_front());
-        if (packet.words_sent == 1)
+        if (packet.words_sent == 1) begin
+          if (taking != null)
+            model.packet_sop_cut(taking, taking.words_sent);
           model.packet_started(packet);
-        if (packet.words_sent == packet.burst_words) begin
-          if (packet.burst_limit > 0)
-            model.packet_sop_cut(packet, packet.words_sent);
-          else
-            model.packet_finished(packet);
+        end
+        if (packet.words_sent == packet.burst_words && packet.burst_limit == 0) begin
+          model.packet_finished(packet);
           taking = null;
         end else begin
           taking = packet;
@@ -138,12 +139,19 @@ package csidma_agents;
     endfunction
 
     // rx_rst_n fell: words not yet noticed never reach the FIFO, the packet
-    // being taken ends where it is, and one still in its gap is not sent
+    // being taken ends where it is, and one still in its gap is not sent.
+    // A sop that the block takes at edge 0 still ends a cut burst with a CRC
+    // error, because the block writes that end a cycle ahead of the reset.
     function void cut();
+      bit sop_at_edge_zero;
+      sop_at_edge_zero = pending_words.size() != 0 && pending_words[0] == 1
+                         && pending_edge[0] + notice_delay == edges + 1;
       pending_packet.delete();
       pending_words.delete();
       pending_edge.delete();
-      if (taking != null)
+      if (taking != null && sop_at_edge_zero)
+        model.packet_sop_cut(taking, taking.words_sent);
+      else if (taking != null)
         model.packet_cut(taking, taking.words_sent);
       taking = null;
       current = null;

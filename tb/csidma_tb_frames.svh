@@ -165,6 +165,63 @@
     check_registers(0);
   endtask
 
+  // A RAW8 line of 256 bytes whose burst ends after 31 words, so that the
+  // sop of the next packet, one idle cycle later, cuts it. rx_rst_n falls
+  // at a different place in each round, from the line's last words to the
+  // next packet's second word. While the sop is not yet on the pins the
+  // reset ends the line as usual, with no CRC error. A sop taken at edge 0
+  // of the reset, or earlier, ends it with a CRC error.
+  task automatic case_sop_reset();
+    csi_packet line;
+    csi_packet next;
+    int crc_before;
+    bit crc_expected;
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 512, 0, 4 * 512);
+    for (int round = 0; round < 8; round++) begin
+      crc_before = model.crc_errors[0].value;
+      crc_expected = round >= 4;
+      post_descriptors(0, 1);
+      wait_next_descriptor(0);
+      void'(send(0, 0, DT_FRAME_START, 50 + round));
+      wait_cameras();
+      wait_ns(200);
+      line = send(0, 0, DT_RAW8, 256);
+      line.burst_limit = 31;
+      next = send(0, 0, DT_RAW8, 128, 1);
+      case (round)
+        0: rx_reset_at_word(line, 30, 0, 64.0);
+        1: rx_reset_at_word(line, 31, 0, 64.0);
+        2: rx_reset_at_word(line, 31, 1, 64.0);
+        3: begin
+          // 0.2 ns before the falling edge that puts the sop on the pins
+          while (line.words_sent < 31) begin
+            @(posedge rx_clk);
+            #(0.2);
+          end
+          @(posedge rx_clk);
+          #(rx_period / 2.0 - 0.2);
+          if (cameras[0].current != next || cameras[0].word_index != 0)
+            fail("bench: the next packet's sop is already on the pins");
+          rx_reset_pulse(64.0);
+        end
+        4: rx_reset_at_word(next, 0, 0, 64.0);
+        5: rx_reset_at_word(next, 1, 0, 64.0);
+        6: rx_reset_at_word(next, 1, 1, 64.0);
+        7: rx_reset_at_word(next, 2, 1, 64.0);
+      endcase
+      note($sformatf("round %0d: reset with %0d words of the line and %0d of the next packet taken, %s CRC error",
+                     round, line.words_sent, next.words_sent,
+                     model.crc_errors[0].value > crc_before ? "a" : "no"));
+      if (model.crc_errors[0].value - crc_before != crc_expected)
+        fail($sformatf("bench: round %0d expects %s CRC error from the cut line", round, crc_expected ? "a" : "no"));
+      wait_quiet();
+      check_registers(0);
+    end
+  endtask
+
   // A packet that starts while rx_rst_n is low and runs on after the
   // release. Its later payload words hold correct headers of channel 0
   // (frame start, line and frame end), each after a gap in csiN_valid,

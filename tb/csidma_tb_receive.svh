@@ -458,6 +458,11 @@
       case_rx_release();
       case_end();
     end
+    if (case_name == "sop_reset") begin
+      case_begin("sop_reset");
+      case_sop_reset();
+      case_end();
+    end
   endtask
 
   task automatic test_overflow();
