@@ -93,6 +93,84 @@
     check_registers(0);
   endtask
 
+  // Three frames on the first channels of every port. The frame starts and
+  // a RAW8 line of 64 bytes on each channel come one idle cycle apart, and
+  // the frame ends 500 ns later. The buffers start on a page, so that the
+  // addresses in the bench's messages do not follow the seed.
+  task automatic case_boundary_starts(int channels);
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++)
+      if (s % 4 < channels) begin
+        stream_setup(s, 3, 512, 0, 2 * 512);
+        for (int f = 0; f < 3; f++)
+          post_descriptors(s, 1, 0, allocate(2 * 512, 0));
+      end
+    for (int s = 0; s < 16; s++)
+      if (s % 4 < channels)
+        wait_fetched(s, 3);
+
+    for (int f = 0; f < 3; f++) begin
+      foreach (cameras[p])
+        cameras[p].paused = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int vc = 0; vc < channels; vc++)
+          void'(send(p, vc, DT_FRAME_START, 40 + 4 * f + vc, 1));
+        for (int vc = 0; vc < channels; vc++)
+          void'(send(p, vc, DT_RAW8, 64, 1));
+      end
+      cameras_start_together();
+      wait_cameras();
+      wait_ns(500);
+
+      for (int p = 0; p < PORTS; p++)
+        for (int vc = 0; vc < channels; vc++)
+          void'(send(p, vc, DT_FRAME_END, 40 + 4 * f + vc));
+      wait_cameras();
+      wait_ns(500);
+    end
+    wait_quiet();
+    report_overflows(channels == 4 ? "boundary_starts" : "boundary_starts_two");
+    check_registers(0);
+  endtask
+
+  // The mirror of the above on all four channels: the frame starts come
+  // 500 ns ahead, then a RAW8 line of 64 bytes on each channel and the
+  // frame ends, every packet one idle cycle after the last
+  task automatic case_boundary_ends();
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 3, 512, 0, 2 * 512);
+      post_descriptors(s, 3);
+    end
+    for (int s = 0; s < 16; s++)
+      wait_fetched(s, 3);
+
+    for (int f = 0; f < 3; f++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int vc = 0; vc < 4; vc++)
+          void'(send(p, vc, DT_FRAME_START, 40 + 4 * f + vc));
+      wait_cameras();
+      wait_ns(500);
+
+      foreach (cameras[p])
+        cameras[p].paused = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int vc = 0; vc < 4; vc++)
+          void'(send(p, vc, DT_RAW8, 64, 1));
+        for (int vc = 0; vc < 4; vc++)
+          void'(send(p, vc, DT_FRAME_END, 40 + 4 * f + vc, 1));
+      end
+      cameras_start_together();
+      wait_cameras();
+      wait_ns(500);
+    end
+    wait_quiet();
+    report_overflows("boundary_ends");
+    check_registers(0);
+  endtask
+
   // A RAW8 packet on channel 1 whose header has a double-bit error, with
   // csiN_valid low for two cycles before its third payload word, which
   // holds a correct frame end of channel 0. Only the bad packet is lost:

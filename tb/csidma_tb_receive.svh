@@ -486,4 +486,14 @@
       case_boundary_channels();
       case_end();
     end
+    if (case_name == "boundary_starts_two") begin
+      case_begin("boundary_starts_two");
+      case_boundary_starts(2);
+      case_end();
+    end
+    if (case_name == "boundary_ends") begin
+      case_begin("boundary_ends");
+      case_boundary_ends();
+      case_end();
+    end
   endtask

@@ -34,9 +34,10 @@ done
 # at a drain's end and a stop across a frame start's binding. Then the
 # faults of 2.0 found after it: frame events of all ports at the packet
 # spacing, packets taken only at csiN_sop, and a stop in a frame's last
-# line. Then a receive reset around the sop that cuts a line. The twelve
-# runs of the sign-off bench follow whole, each as a case named after its
-# run, so that they too run with the design watch.
+# line. Then frame starts and frame ends on many channels of every port at
+# the packet spacing, and a receive reset around the sop that cuts a line.
+# The twelve runs of the sign-off bench follow whole, each as a case named
+# after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
 reset_core:reset_drain completions:held_read
 reset_rx:rx_offsets reset_rx:rx_line_words reset_rx:rx_backlog reset_rx:rx_backlog_cut reset_rx:rx_drops
@@ -46,7 +47,7 @@ stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_ex
 completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding
 overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut reset_rx:rx_release
 stream_stop:stop_last_line
-reset_rx:sop_reset
+overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
