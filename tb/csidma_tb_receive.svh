@@ -486,6 +486,11 @@
       case_boundary_channels();
       case_end();
     end
+    if (case_name == "boundary_starts") begin
+      case_begin("boundary_starts");
+      case_boundary_starts(4);
+      case_end();
+    end
     if (case_name == "boundary_starts_two") begin
       case_begin("boundary_starts_two");
       case_boundary_starts(2);

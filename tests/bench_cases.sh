@@ -47,7 +47,7 @@ stream_stop:ring_size_restart stream_stop:ring_size_enable reset_rx:test_mode_ex
 completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding
 overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut reset_rx:rx_release
 stream_stop:stop_last_line
-overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
+overflow:boundary_starts overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
@@ -56,7 +56,11 @@ stream_stop:stream_stop"
 # yet fixed, and the first error that it must print. Such a run counts as a
 # miss while it fails exactly so, and fails the script once it passes or
 # fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
-misses=""
+# boundary_starts overflows the receive FIFOs. Every frame start holds the
+# address generator for 8 cycles or more and waits in the front stage until
+# the request queue (four places) takes it, which four channels of every
+# port starting at the packet spacing outrun.
+misses="boundary_starts=write at 0x200048000 of 28 bytes in line 0 of frame 3 of stream 12 (descriptor 0, number 40, buffer 0x200048000) should end at line offset 64"
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
 listed_miss() {
