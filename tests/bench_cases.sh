@@ -116,8 +116,10 @@ run_case() {
 
 for entry in $cases; do
   for seed in $seeds; do
+    # Polled rather than wait -n, which once stopped the script with an
+    # unbound variable under set -u (bash 5.2)
     while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
-      wait -n
+      sleep 0.5
     done
     run_case "${entry%%:*}" "${entry#*:}" "$seed" &
   done
