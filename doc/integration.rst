@@ -494,9 +494,13 @@ By default the stage runs a rehearsal patch kept with the tests
 (``tests/cases/eco/irq_bad_completion.patch``, a sticky ``IRQ_STATUS`` bit
 for a bad completion), and ``make signoff`` runs it on every build with
 its bench (``make eco-bench``), its hold and setup repair tests and its
-sign-off on the checks that a metal-only change must pass (``make
-eco-signoff``, ``signoff/csidma_eco.toml``: the same limits, ``frozen``
-against the release's DEF).
+sign-off with every check of the release's, on the patched RTL and bench
+(``make eco-signoff``, ``signoff/csidma_eco.toml``: the same limits,
+``frozen`` against the release's DEF, bench patch
+``tests/cases/eco/irq_bad_completion_tb.patch``). The release's own clock,
+cell, views, floorplan, scan shift and slew checks also run on the changed
+layout, and ``make signoff`` fails unless the change's sign-off ends in
+SIGNOFF PASS.
 
 To take a real fix through the stage:
 
