@@ -171,6 +171,83 @@
     check_registers(0);
   endtask
 
+  // Two frame ends of one port one idle cycle apart, the second offered
+  // while the first close waits for its answer behind frame starts of two
+  // other ports, then a frame start and a line on the first channel. Ports
+  // 0 and 1, then ports 2 and 3, close each pair of adjacent channels in
+  // turn while the other two ports start frames. Every chunk and record
+  // moves its stream to its other slot, and lines ahead of the frame ends
+  // leave the first channel's frame to close in slot 0 and the second's in
+  // slot 1. The buffers start on a page, so that the bench's messages do
+  // not follow the seed.
+  task automatic case_boundary_closes();
+    bit slot[16];
+
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 3, 512, 0, 2 * 512);
+      for (int f = 0; f < 4; f++)
+        post_descriptors(s, 1, 0, allocate(2 * 512, 0));
+    end
+    for (int s = 0; s < 16; s++)
+      wait_fetched(s, 4);
+
+    for (int r = 0; r < 8; r++) begin
+      int first = (r + 3) % 4;
+      int second = r % 4;
+      int opened = (r + 1) % 4;
+      int front = r / 4;
+      int frame = 60 + 8 * r;
+
+      for (int p = 0; p < PORTS; p++)
+        if (p / 2 == front) begin
+          void'(send(p, first, DT_FRAME_START, frame));
+          void'(send(p, second, DT_FRAME_START, frame + 1));
+          if (slot[4 * p + first]) begin
+            void'(send(p, first, DT_RAW8, 64));
+            slot[4 * p + first] = 0;
+          end
+          if (!slot[4 * p + second]) begin
+            void'(send(p, second, DT_RAW8, 64));
+            slot[4 * p + second] = 1;
+          end
+        end
+      wait_cameras();
+      wait_ns(500);
+
+      foreach (cameras[p])
+        cameras[p].paused = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (p / 2 == front) begin
+          void'(send(p, first, DT_FRAME_END, frame, 1));
+          void'(send(p, second, DT_FRAME_END, frame + 1, 1));
+          void'(send(p, first, DT_FRAME_START, frame + 3, 1));
+          void'(send(p, first, DT_RAW8, 64, 1));
+          slot[4 * p + second] = 0;
+        end else begin
+          void'(send(p, opened, DT_FRAME_START, frame + 2, 1));
+        end
+      cameras_start_together();
+      wait_cameras();
+      wait_ns(500);
+
+      for (int p = 0; p < PORTS; p++)
+        if (p / 2 == front) begin
+          void'(send(p, first, DT_FRAME_END, frame + 3));
+          slot[4 * p + first] = 1;
+        end else begin
+          void'(send(p, opened, DT_FRAME_END, frame + 2));
+          slot[4 * p + opened] = !slot[4 * p + opened];
+        end
+      wait_cameras();
+      wait_ns(500);
+    end
+    wait_quiet();
+    report_overflows("boundary_closes");
+    check_registers(0);
+  endtask
+
   // A RAW8 packet on channel 1 whose header has a double-bit error, with
   // csiN_valid low for two cycles before its third payload word, which
   // holds a correct frame end of channel 0. Only the bad packet is lost:

@@ -501,4 +501,9 @@
       case_boundary_ends();
       case_end();
     end
+    if (case_name == "boundary_closes") begin
+      case_begin("boundary_closes");
+      case_boundary_closes();
+      case_end();
+    end
   endtask

@@ -36,6 +36,8 @@ done
 # spacing, packets taken only at csiN_sop, and a stop in a frame's last
 # line. Then frame starts and frame ends on many channels of every port at
 # the packet spacing, and a receive reset around the sop that cuts a line.
+# Then a port's second frame end offered while its first close waits behind
+# frame starts of the other front end's ports.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -48,6 +50,7 @@ completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding
 overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut reset_rx:rx_release
 stream_stop:stop_last_line
 overflow:boundary_starts overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
+overflow:boundary_closes
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
