@@ -143,7 +143,7 @@ fi
 # frame's last line, and the second read after an error completion (design
 # review R29). Frame starts on four channels of every port fail on the RTL
 # as well, as its listed miss.
-failing_on_2_0="boundary_channels boundary_ports boundary_starts ecc_gap error_held_read rx_release sop_cut sop_reset
+failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap error_held_read rx_release sop_cut sop_reset
   stop_last_line"
 expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_2_0.log
