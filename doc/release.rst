@@ -1,6 +1,144 @@
 csidma releases
 ===============
 
+Version 3.0
+-----------
+
+Version 3.0 of csidma is commit @COMMIT@. It is a full-layer revision of
+release 2.0 on the same outline, laid out again from synthesis. It adds one
+input per receive port, ``csiN_sop``, on the north edge beside
+``csiN_valid``, so the chip must connect it (integration notes, Receive
+ports) and 3.0 does not drop into 2.0's place unchanged. Its RTL mends R29
+and the three faults of release 2.0 that were found at its ports (design
+review, R30 to R32), and the metal-only rehearsal of every ``make signoff``
+is signed off with every check. ``make signoff SIGNOFF_RECORD=1`` on a
+clean checkout of commit 0063a37 (the RTL, constraints and layout scripts
+of 3.0) ended::
+
+    SIGNOFF PASS csidma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    checks: 274 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. Commits from 0063a37 to @COMMIT@ change
+the testbench, its cases (with their lists in the case script and in ``make
+signoff``'s run on release 2.0's RTL) and the documents only, and build the
+same final DEF (bd4d19bf...). The run record Release 3.0, in ``runs/``, has the
+layout, the figures against 2.0 and the rehearsal's sign-off, and the run
+record Release 3.0's faults has the cases on 2.0 and the mends.
+
+What changed
+~~~~~~~~~~~~
+
+- The receive ports take a packet only at a word with ``csiN_sop`` high,
+  and ignore every other word outside a packet: the rest of a packet whose
+  header had a double-bit error, however often ``csiN_valid`` drops, and a
+  packet running when ``rx_rst_n`` is released (R31). A sop inside a long
+  packet ends it as cut, with a CRC error.
+- A frame close no longer holds its packer. The address generator opens
+  the status chunk at the close, in the slot that the close names, and the
+  record is written into its bank from the close's answer. One close is
+  outstanding per port, and only the port's next frame end and the closing
+  stream's next line start wait for it. The request queue keeps four places
+  (R30). Frame boundaries on all four ports at the interface's packet
+  spacing pass without overflow.
+- While a stream's stop is due, its packer offers wait, so the frame end
+  behind a stopped frame's last line cannot close the frame first (R32).
+- The descriptor engine drops a read in its request register when its
+  stream stops, so only the read held in egress leaves after an error or a
+  stop (R29).
+- The metal-only rehearsal's sign-off runs every check, with a bench patch
+  for the rehearsal's ``IRQ_STATUS`` bit, the release's own layout checks
+  run on the changed layout, and ``make signoff`` needs SIGNOFF PASS from
+  it.
+- The interface specification states what release 2.0 left to guess (lines
+  with no byte to write, pad bytes, register latencies, reads after a
+  stop, and more), and the review table has R29 to R35.
+- Release 3.0 against 2.0 at sign-off: worst output setup 35.8 ps at SS
+  (2.0: 38.2), register setup 87.5 ps (64.6), hold at FF 9.5 ps (11.4),
+  worst slew 0.293 ns at SS (0.205), core skew 70.4 ps (64.6), power
+  49.58 mW (49.59), 62,882 cells after synthesis by sign-off's count
+  (61,966) and 62,772 at sign-off (61,867), starting utilization 54.14%
+  (53.96%).
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make views`` writes the views of 3.0 from its database into
+``build/flow/views``, under the names of 1.1's set below, and the record
+run's views check passed on them: 728 port bits, the four ``csiN_sop``
+inputs with setup and hold arcs from ``rx_clk`` in both timing models, 40
+scan chains of 19,668 flops and 1,527 free spares.
+
+Known issues of 2.0, fixed in 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - sequence that avoids it on 2.0
+   * - frame ends and frame starts on all four ports at once at the
+       interface's packet spacing (R30)
+     - every receive FIFO overflows at each frame boundary and the first
+       line of the next frame is cut with ``OVERFLOW``
+     - the cameras leave at least two idle ``rx_clk`` cycles after each
+       frame start and frame end, or at most two ports meet at a boundary
+   * - a double-bit header error with a ``csiN_valid`` gap inside its
+       payload, or a packet running when ``rx_rst_n`` is released (R31)
+     - payload words after the gap are parsed as packets: false frame
+       starts, frame ends and lines, and real packets swallowed
+     - none at the port; the PHY adapter keeps ``csiN_valid`` high from a
+       packet's header to its last word
+   * - ``ENABLE`` cleared during a frame's last line, with the frame end at
+       the packet spacing behind it (R32)
+     - the frame end closes the frame first and the record has no
+       ``STOPPED``
+     - clear ``ENABLE`` outside the last line of a frame, or take the frame
+       end's record as the stop
+   * - an error completion while one read waits in egress and another in
+       the descriptor engine (R29)
+     - both reads leave; their descriptors are dropped
+     - none needed
+
+Known issues of 3.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - sequence that avoids it
+   * - frame starts on three or four channels of every port at once, at the
+       packet spacing (R33)
+     - the receive FIFOs overflow and the first lines are cut with
+       ``OVERFLOW``, as on 2.0, because each frame start holds the address
+       generator for at least eight core cycles and waits in the buffer
+       front for the request queue
+     - at most two channels of a port start frames at the same time, or
+       the camera leaves idle time after its frame starts; frame ends on all
+       four channels pass
+
+Open and thin in 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+- Four mutants survive 3.0's draw: release 2.0's three, proved on cones
+  of the RTL, and the hold of a port's second frame end (specification,
+  Verification).
+- The new cases run by name only, so the gate-level runs and the sign-off's
+  mutants do not see them.
+- The testbench's reference model numbers a line of word count 0, which
+  the interface specification does not.
+- ``make frozen-1-3`` does not apply to 3.0's four new pins.
+- The core clock domain's skew reads 70.4 ps at SS, within the 80 ps cap,
+  because ``port_enable``'s register is clocked early so that its
+  AXI4-Lite outputs meet setup; in the chip-level run, hold at SS with no
+  chip wire is 4.0 ps on those outputs.
+- The run under the release bars (``SIGNOFF_RELEASE=1``) has not been made
+  on 3.0.
+- The rest of 2.0's list below stands, less R29.
+
 Version 2.0
 -----------
 
@@ -624,6 +762,9 @@ THREADS=8`` signs it off again with the runs/signoff.csv of that commit:
    * - release
      - commit
      - what ``make signoff`` builds there
+   * - 3.0
+     - 0063a37
+     - the release and its metal-only rehearsal, signed off with every check
    * - 2.0
      - 623be37
      - the release and its metal-only rehearsal

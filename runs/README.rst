@@ -403,6 +403,46 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,507.9
+   * - release 2.0 on this machine, baseline before 3.0
+     - fcadefb
+     - 2.0
+     - GDS, SIGNOFF PASS, 158 own checks, final DEF 7c1ff8db again
+     - 38.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 12,507.9
+   * - receive pins alone, trial, sign-off's slack, electrical and clocks
+     - 642401f with the receive RTL
+     - 2.0 and ``csiN_sop``
+     - GDS; global route -3.0 ps, won back by the routed ECO stage
+     - 43.8
+     - 0
+     - 11.3
+     - 3
+     - 0
+     - not kept
+   * - first buffer front, floorplan check
+     - 266459f
+     - 3.0, record register per port, eight queue places
+     - placement; starting utilization 55.39%, over the target
+     - -11.1 (placed, flow's)
+     - not kept
+     - 9.7
+     - not routed
+     - not routed
+     - not kept
+   * - release 3.0, record run
+     - 0063a37
+     - 3.0
+     - GDS, SIGNOFF PASS, 274 own checks, rehearsal signed off with every check
+     - 35.8
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 12,459.3
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -432,6 +472,10 @@ Records
 - ``verification_2_0.rst``: the verification of release 2.0 after its
   release: the unit benches in four states, the cases of R26 to R29, three
   seeds, and the sign-off runs with the new checks.
+- ``release_3_0.rst``: release 3.0's layout from synthesis, the starting
+  utilization that set the buffer front's record path and queue depth, the
+  sign-off against 2.0, the new surviving mutant and the metal-only
+  rehearsal signed off with every check.
 - ``release_3_0_faults.rst``: the four faults of release 2.0 that release
   3.0 mends (packets found by ``csiN_valid`` alone, frame closes that held
   the packer, a stop overtaken by its frame end, and R29), with their cases
@@ -452,13 +496,13 @@ Records
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of release 2.0 (the record run's build
-of commit 500b58c, whose final DEF the release run repeats),
-drawn by ``make picture`` with ``flow/picture.py`` in KLayout. Cells are
-coloured by unit, the spare cells are black and the routing is hidden.
+``layout.png`` is the final layout of release 3.0 (the record run's build
+of commit 0063a37), drawn by ``make picture`` with ``flow/picture.py`` in
+KLayout. Cells are coloured by unit, the spare cells are black and the
+routing is hidden.
 
 ``signoff.csv`` holds the figures that the record runs wrote with ``make
-signoff SIGNOFF_RECORD=1``. Its ``csidma`` rows are release 2.0's (release
-1.1's are in commit 471afc0), and its ``csidma_eco`` and ``csidma_1_3``
-rows are releases 1.2's and 1.3's, which the release runs of their own
-commits compare.
+signoff SIGNOFF_RECORD=1``. Its ``csidma`` and ``csidma_eco`` rows are
+release 3.0's and its rehearsal's (release 2.0's are in commit 623be37),
+and its ``csidma_1_3`` rows are release 1.3's, which the release runs of
+that commit compare.

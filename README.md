@@ -12,176 +12,147 @@ cell list that the build derives from the installed kit.
 
 ![layout](runs/layout.png)
 
-The picture is the routed block of release 2.0, with the cells coloured by
+The picture is the routed block of release 3.0, with the cells coloured by
 unit, the spare cell groups in black and the routing hidden (`make picture`).
 
-## Release 2.0 and its results
+## Release 3.0 and its results
 
-Version 2.0 is commit 623be37. It is a full-layer revision of release
-1.3 on the same outline, pins and pin order, so that it drops into 1.3's
-place at the chip. Its RTL takes releases 1.2's and 1.3's patches in and
-fixes the faults that a review of 1.3's RTL found (design review R21 to
-R25): a descriptor read waiting for a non-posted credit blocked every
-posted write, the address generator kept a ring size of its own, the
-integration notes timed six AXI4-Lite outputs over two cycles, `test_mode`
-had no rule for when it may change, and two texts were wrong. The block was
-laid out again from synthesis with a new spare mix, every functional flop
-on the scan chains. `make signoff SIGNOFF_RELEASE=1` from a clean checkout
-of that commit signed it off under the release bars, with an empty
-signoff/pending, and all of the project's own checks passed (run record
-Release 2.0 in runs/, release notes in [doc/release.rst](doc/release.rst)):
+Release 3.0's RTL, constraints and layout scripts are those of commit
+0063a37 (release notes, Version 3.0, name the release's commit). It is a
+full-layer revision of release 2.0 on the same outline, laid out again
+from synthesis. Each receive port has a new input, `csiN_sop`, which marks
+a packet's first word, so the chip must connect it (integration notes,
+Receive ports). The release mends four faults of 2.0 (design review R29 to
+R32): frame ends and starts on all four ports at the interface's packet
+spacing overflowed the receive FIFOs (one pattern of them still does, R33
+below), payload words after a double-bit
+header error could be taken as packets, a stop in a frame's last line
+could be overtaken by the frame end, and an error completion let a second
+held descriptor read leave. The metal-only rehearsal of every `make
+signoff` is now signed off with every check. `make signoff
+SIGNOFF_RECORD=1` on a clean checkout of 0063a37, with an empty
+signoff/pending, ended (run record Release 3.0 in runs/, release notes in
+[doc/release.rst](doc/release.rst)):
 
-    PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    checks: 154 passed, 0 failed, 0 pending
+    SIGNOFF PASS csidma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    checks: 274 passed, 0 failed, 0 pending
 
-Every figure below is from that run unless its row names another. The
-figures that it compared with runs/signoff.csv were recorded by `make
-signoff SIGNOFF_RECORD=1` on a clean checkout of commit 500b58c
-from the same final DEF (7c1ff8db...). Commits after 623be37 change the
-testbenches, test scripts and documents only: rtl/, constraints/ and flow/
-are release 2.0's, and `make signoff` on later commits builds the same final
-DEF (section After release 2.0 below).
+Every figure below is from that run unless its row names another, and
+runs/signoff.csv holds what it recorded. The run under the release bars
+(`SIGNOFF_RELEASE=1`) has not been made on 3.0. Commits after 0063a37
+change the testbench, its cases and the documents only: rtl/,
+constraints/ and flow/ are release 3.0's, and `make signoff` on them builds
+the same final DEF (bd4d19bf...).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 38.2 / 72.2 ps (outputs), 64.6 / 330.7 ps (registers); 1.3: 34.8 / 71.1 and 44.1 / 302.9 | sign-off slack |
-| setup slack, shift SS / FF | at least 0 | 472.5 / 743.0 ps | sign-off slack |
-| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 32.4 / 11.4 ps; 1.3: 31.6 / 9.0 | sign-off slack |
-| hold slack, shift SS / FF | at least 0 | 35.7 / 11.4 ps | sign-off slack |
-| input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, met in the slack above; the six outputs that `port_enable` gates single-cycle from `core_clk` in the timing models | sign-off slack and sdc, own views check |
-| core_clk insertion | at most 350 ps | 233.8 to 298.4 ps (SS); 271.1 to 298.4 ps without `port_enable`'s register, which hangs two buffers up on purpose | own clock check |
-| ctl_clk insertion | at most 420 ps | 291.5 to 308.8 ps (SS) | own clock check |
-| skew per domain, core / control / receive | at most 80 ps | 64.6 / 17.3 / 8.0 ps (SS); core 27.3 ps without `port_enable`'s register | own clock check |
-| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.205 ns (SS), 0.180 ns (TT), 0.177 ns (FF), both modes; aim kept (1.3: 0.261 ns at SS); own check 207.6 ps (SS) and 175.6 ps (FF), both modes | sign-off electrical, own slew check |
-| SLVT share of instances | at most 35% | 3.3% (2,766 of 83,499) | own check |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 35.8 / 72.4 ps (outputs), 87.5 / 340.3 ps (registers); 2.0: 38.2 / 72.2 and 64.6 / 330.7 | sign-off slack |
+| setup slack, shift SS / FF | at least 0 | 453.4 / 744.8 ps | sign-off slack |
+| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 33.3 / 10.7 ps; 2.0: 32.4 / 11.4 | sign-off slack |
+| hold slack, shift SS / FF | at least 0 | 36.6 / 9.5 ps | sign-off slack |
+| input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, the four `csiN_sop` inputs included, met in the slack above; the six outputs that `port_enable` gates single-cycle from `core_clk` in the timing models | sign-off slack and sdc, own views check |
+| core_clk insertion | at most 350 ps | 211.9 to 282.3 ps (SS) | own clock check |
+| ctl_clk insertion | at most 420 ps | 302.9 to 321.2 ps (SS) | own clock check |
+| skew per domain, core / control / receive | at most 80 ps | 70.4 / 18.3 / 8.2 ps (SS); core skew 64.6 ps in 2.0, with `port_enable`'s register the earliest pin in both | own clock check |
+| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.293 ns (SS), 0.182 ns (TT), 0.138 ns (FF), both modes, on one hold buffer; own check at the aim 287.8 ps (SS) and 135.0 ps (FF) | sign-off electrical, own slew check |
+| SLVT share of instances | at most 35% | 3.4% (2,796 of 83,429) | own check |
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
-| starting utilization, outline | 54%, fixed at RTL freeze | 53.96%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal; ports, pins, pin order and outline equal release 1.3's (sign-off frozen, `make frozen-1-3`) | own floorplan check, sign-off goals and frozen |
+| starting utilization, outline | 54%, fixed at RTL freeze | 54.14%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
 | signal layers | M1 to M7, M8 and M9 power only | met | sign-off routing |
-| static IR drop | at most 2% per rail | 1.28% VDD, 1.06% VSS of 0.70 V at 49.6 mW (1.43% and 1.18% of 0.63 V); estimate, SRAM figures; 1.3: 1.44% and 1.07% | sign-off ir |
-| scan chains | at most 600 flops, one domain each | 40 chains of at most 497, 19,657 flops, every functional flop, each shifted on the routed netlist from the scan chain view | own checks |
-| four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.78 Gb/s | bench, workload |
+| static IR drop | at most 2% per rail | 1.28% VDD, 1.06% VSS of 0.70 V at 49.6 mW; estimate, SRAM figures | sign-off ir |
+| scan chains | at most 600 flops, one domain each | 40 chains of at most 499, 19,668 flops, every functional flop, each shifted on the routed netlist from the scan chain view | own checks |
+| four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.76 Gb/s | bench, workload |
+| frame boundaries at the packet spacing | no overflow (requirements, four RAW10 ports) | none with one channel per port on all four ports, frame starts on two channels or frame ends on four of every port; frame starts on three or four channels of every port at once overflow (R33, open) | cases `boundary_ports`, `boundary_channels`, `boundary_starts_two`, `boundary_ends`; `boundary_starts` a listed miss |
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
 | ready to header | at most 9 cycles | 5 cycles (unit bench, three seeds), assertion in egress | own check egress/ready_to_header |
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
-| cells | about 48,000 planned | 61,966 after synthesis (1.3's patched RTL: 62,091), 61,867 at sign-off, buffers and ties aside (1.3: 61,983) | sign-off size |
-| spare cells | 1 to 2% of instances, every cell within 25 um of a group; at least twice what 1.2 and 1.3 took | 1,504 in 35 groups, 1.80% of 83,499; farthest cell 18.6 um; 60 core, 14 control and 36 receive flops (1.2 and 1.3 took 1 core and 12 receive), 411 gates near the receive FIFOs (they took 186) | own check views/spares, spares stage |
-| decap | as in 1.1, count and capacitance reported | 1,145 DECAPx2, 1.32 pF at TT, 1.16 pF at SS; 171 beside the 768 read-path cells | own check decap/report |
-| coverage | 90% of lines and branches | 99.1% lines, 99.0% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control, one more proved equivalent; the tag-27 mutant that survived 1.3 is caught; five survivors, listed below | sign-off mutants |
-| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from release 2.0's database, with the spare cell file, checked by own script; chip-level timing of the models under the integration notes passes at SS and FF and fails under 1.0 to 1.3's notes | own checks views, chip_timing |
+| cells | about 48,000 planned | 62,882 after synthesis, 62,772 at sign-off, buffers and ties aside (2.0: 61,966 and 61,867) | sign-off size |
+| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,527 in 35 groups, 1.83% of 83,429; farthest cell 18.6 um | own check views/spares, spares stage |
+| coverage | 90% of lines and branches | 98.7% lines, 98.5% branches | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 in control, one more equivalent in each; four survivors, listed below | sign-off mutants |
+| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from release 3.0's database, with the spare cell file, checked by own script; chip-level timing of the models under the integration notes passes at SS and FF | own checks views, chip_timing |
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
 constraints, and their power is the stand-in Liberty plus the
 specification's estimates.
 
-## After release 2.0
-
-Later commits extend the verification of release 2.0 and change no RTL,
-constraint or layout script (run record Verification of release 2.0 in
-runs/, design review R26 to R29):
-
-- The unit benches run in four states (`tools/unit_sim.sh`), and each
-  fails on an unknown output after reset. Two of them had left an input
-  open, which the two-state runs read as 0 (R26). The descriptor engine's
-  bench drives the held read's ports and has new cases `held_tag_stray`,
-  `ring15` (70,000 descriptors through a ring of 32,768) and
-  `read_no_credit`.
-- New named cases `error_held_read`, `ring_size_drain` and `stop_binding`,
-  and a check of every status record's order against `CONS_IDX`,
-  `FRAMES_DONE` and `IRQ_STATUS` in every case and run (R27, R28). The
-  interface specification and integration notes state the outcomes.
-  `error_held_read` found R29 and stays in as a listed miss.
-- The cases run at testbench seeds 1, 2 and 3. The bench's receive reset
-  driver now keeps its own rule at every seed, and two cases that seeds 2
-  to 10 showed to be weak or wrong were mended.
-- Each new check fails on a broken copy of the RTL, which `make signoff`
-  applies at every seed (`tests/cases/bench_mutants`).
-
-- Three of the four undecided mutant survivors are proved on cones of the
-  RTL (`make mutant-cones`, 9 of 9 proofs as expected, outside `make
-  signoff`); the buffer front's filling state stays undecided.
-
-`make signoff SIGNOFF_RELEASE=1` on a clean checkout of commit a58291d,
-with an empty signoff/pending, built the same final DEF (7c1ff8db...) in
-53.2 minutes and ended:
-
-    PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    checks: 158 passed, 0 failed, 0 pending
-
-Its mutant draw and coverage equal release 2.0's (26 of 30, 19 of 20 in
-control, 99.1% and 99.0%), and `cases/all` read `102 of 105 runs passed, 3
-listed misses, 35 cases at seeds 1 2 3`. CI passed on a clean clone of
-a58291d in 19.1 minutes. Later commits add the mutant cone proofs and
-change documents.
-
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, integration notes and the review table in doc/.
-- Release 2.0's RTL freeze, declared at commit a7a6363, on the outline
-  fixed at the first freeze and held by the limits' goal on the die area.
-- The descriptor-fetch Murphi models (`make model`).
+- Specification, interface, integration notes and the review table in
+  doc/. The interface specification states what release 2.0 left a reader
+  to guess (lines with no byte to write, pad bytes, register latencies,
+  reads after a stop, and more).
+- The outline fixed at the first RTL freeze, held by the limits' goal on
+  the die area.
+- The descriptor-fetch Murphi models (`make model`), the pipeline model
+  with the request register that drops a stopped stream's read.
 - Full-size RTL of every unit with two packers, its unit benches in four
-  states, and the self-checking top-level bench of 12 runs and 23 named
+  states, and the self-checking top-level bench of 12 runs and 34 named
   cases, which the case script runs alone at testbench seeds 1, 2 and 3
-  with the twelve runs whole beside them.
+  with the twelve runs whole beside them. Each case of release 3.0's
+  faults fails on release 2.0's RTL, which `make signoff` checks.
 - Constraints for the functional and shift modes, the approved cell list,
   synthesis, floorplan, power grid, scan (40 chains), placement, spare
   cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
   views, all from `make`.
 - Releases 1.0 (commit 8c261c4), 1.1 (471afc0), 1.2 (5439f0a), 1.3
-  (c0cf318) and 2.0 (623be37), each signed off in both modes at SS and
-  FF. Each earlier release builds from its own commit (release notes,
-  Rebuilding a release); `make frozen-1-3` builds 1.3 that way.
-- Release 2.0's fixes of R21 to R25 with their cases, each failing on
-  release 1.3 where the review says so, and a reading of the fixes by
-  someone who had not written them (design review, release 2.0).
-- The metal-only stage on release 2.0's database, rehearsed in every
-  `make signoff` with its bench, hold and setup repair tests and its own
-  sign-off on the checks of a metal-only change.
-- CI: `bash .ci/run` passed on a clean clone of commit a58291d in 19.1
-  minutes (17 steps, beside the release run above). Release 2.0's own CI
-  run: `bash .ci/run` passed on a clean clone of commit 024db1c in 15.9
-  minutes (13 steps; the sign-off of the sources, bench, coverage and
-  mutants took 937 s beside the other steps), and on commit 31488bd in
-  21.6 minutes beside release 2.0's record and release runs.
+  (c0cf318) and 2.0 (623be37), each signed off in both modes at SS and FF
+  under the release bars, and release 3.0 (0063a37) signed off by the
+  record run above. Each builds from its own commit (release notes,
+  Rebuilding a release).
+- The metal-only stage on release 3.0's database, rehearsed in every `make
+  signoff` with its bench, hold and setup repair tests, the release's own
+  layout checks on the changed layout, and a sign-off with every check,
+  which must end in SIGNOFF PASS.
+- CI: `bash .ci/run` passed on a clean clone of commit 1fff0d9 in 25.4
+  minutes (17 steps, beside the record run); @CI@
 
 Open or thin:
 
-- Release 2.0 has one known functional fault (design review R29): an
-  error completion that stops a stream while its next read waits in egress
-  and a further read waits behind it lets both reads go out, where the
-  interface specification allows only the first. Their descriptors are
-  dropped and nothing is written with them. The case `error_held_read`
-  stays in as a listed miss and fails at every seed with "stream 0 reads 2
-  descriptors from index 8 after a fetch error"; the fix is for a later
-  RTL revision.
+- Frame starts on three or four channels of every port at once, at the
+  interface's packet spacing, overflow the receive FIFOs, on 3.0 as on 2.0
+  (design review R33): each frame start holds the address generator for
+  eight cycles or more and waits in the buffer front for the request
+  queue. The case `boundary_starts` stays in as a listed miss; the fix
+  must take frame starts off the packer's path within the outline's area.
+- The run under the release bars (`make signoff SIGNOFF_RELEASE=1`) has
+  not been made on 3.0.
+- Four mutants survive 3.0's draw. Three are 2.0's, proved on cones of the
+  RTL (`make mutant-cones`, one with a gap named in the specification,
+  Verification). The fourth, new in 3.0, drops the hold of a port's second frame end while its first close is outstanding; the case `boundary_closes` kills it at every seed and `make signoff` checks that on the mutant, but the sign-off's twelve runs do not hold the case. The cone proof of the buffer front's filling
+  state was not run again on the changed RTL.
+- The new cases of 3.0's faults run by name only (case script, `make
+  signoff`, CI), not in the sign-off's twelve runs, so the gate-level runs
+  and the sign-off's mutants do not see them. The twelve runs took 42 s
+  together in the record run, against the 40 s of the plan.
+- The testbench's reference model gives a line of word count 0 a line
+  number and no `LENGTH` flag, which the interface specification does not
+  (a scratch probe found it; no case sends such a line).
+- A port that breaks the idle cycle before a `csiN_sop` is covered by the
+  receive front end's unit bench only.
+- `make frozen-1-3` compares release 1.3's ports, pins and outline with the
+  current final DEF; it passed on release 2.0 (commit fcadefb) and does
+  not apply to 3.0, which has four more pins. It stays outside `make
+  signoff` and CI.
 - A stray completion whose header arrives in the very cycle that egress
   takes a read is still taken as that read's data (interface
   specification, Where requests meet).
-- The record-order watch reads `CONS_IDX`, `FRAMES_DONE` and
-  `IRQ_STATUS` inside the block, so it runs in the case script only; the
-  sign-off's own runs of the bench allow no reference into the design.
-  `irq`'s timing in it is from zero-delay simulation.
+- The record-order watch reads `CONS_IDX`, `FRAMES_DONE` and `IRQ_STATUS`
+  inside the block, so it runs in the case script only. `irq`'s timing in
+  it is from zero-delay simulation.
 - The spare flops are off the scan chains (every functional flop is on
   them).
-- Five mutants survive release 2.0's draw; none could be shown at a port.
-  The receive reset select is proved invisible outside test mode (`make
-  mutant-proofs`), and three more on cones of the RTL under the interface
-  specification's rules (`make mutant-cones`, one of them with a gap named
-  in the csidma specification, Verification). The buffer front's filling
-  state stays undecided.
-- In the chip-level timing run of the models, hold at FF with no chip wire
-  is 1.0 ps on `axil_arready`, since `port_enable`'s register is clocked
-  early; the integration notes ask the chip for some wire on those outputs.
-- The core clock domain's skew reads 64.6 ps at SS against the 80 ps cap,
-  because `port_enable`'s register is clocked about 60 ps early so that
-  its AXI4-Lite outputs meet setup; the rest of the domain spans 27.3 ps
-  (a run of the clock check without that register).
+- In the chip-level timing run of the models, hold at SS with no chip wire
+  is 4.0 ps on the AXI4-Lite outputs, since `port_enable`'s register is
+  clocked early; the integration notes ask the chip for some wire on them.
+- The core clock domain's skew reads 70.4 ps at SS against the 80 ps cap,
+  because `port_enable`'s register is clocked early so that its AXI4-Lite
+  outputs meet setup. Its lift in the tree is a count of buffers, so each
+  new tree moves it.
 - Every figure that touches an SRAM macro is an estimate (typical-only
   views, stand-in Liberty power).
 - Checks with a limited reach: the DRC deck ran on part of the die's
@@ -196,11 +167,11 @@ Open or thin:
   falls on the last `ctl_clk` rising edge, so simulation refuses an
   AXI4-Lite handshake on that edge that the silicon takes. The control
   domain is cleared again at release.
-- The design has 61,978 cells after synthesis against the planned 48,000.
-  Registers are the cause (19,658 against 12,000): the address generator's
-  chunk table and per-stream state, the per-stream configuration and
-  counters, and the descriptor engine's per-stream state. Nothing was
-  padded or cut, and the frozen outline is sized from this netlist.
+- The design has 62,882 cells after synthesis against the planned 48,000.
+  Registers are the cause: the address generator's chunk table and
+  per-stream state, the per-stream configuration and counters, and the
+  descriptor engine's per-stream state. Nothing was padded or cut, and the
+  frozen outline is sized from this netlist.
 - The context RAMs hold one frame's context in two entries (next-line
   placement and frame identity), not separate contexts of the active and
   the next frame, because a second frame context is never live in this
@@ -213,7 +184,7 @@ Open or thin:
 | [doc/spec.rst](doc/spec.rst) | the specification: units, memories, clocks, timing decisions, floorplan, power and scan plans, spare cells |
 | [doc/interface.rst](doc/interface.rst) | ports, packet and header formats, descriptors, registers, resets, and the outcome where requests meet |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, the AXI4-Lite timing, scan test protocol, the hand-off views and metal-only changes |
-| [doc/release.rst](doc/release.rst) | releases 1.0 to 2.0: their contents, the runs that signed them off, known issues with the sequences that avoid them, what stays open, and how to rebuild each |
+| [doc/release.rst](doc/release.rst) | releases 1.0 to 3.0: their contents, the runs that signed them off, known issues with the sequences that avoid them, what stays open, and how to rebuild each |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/descriptor_fetch.rst](doc/descriptor_fetch.rst) | the model checks of the descriptor fetch protocol and pipeline |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
@@ -238,22 +209,22 @@ the default `BUILD`.
 | `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
 | `make gds` | the final GDS, merged with the kit's cell layouts |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, spare cell list, SPEF and SDC |
-| `make cases` | the bench's 23 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
+| `make cases` | the bench's 34 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
 | `make chip-timing` | the chip-level timing run of the timing models under the integration notes' AXI4-Lite constraints |
-| `make eco-metal eco-views eco-bench`, `make eco-signoff` | a metal-only change on the release's routed database (by default the rehearsal patch in tests/cases/eco; a real change gives `ECO_PATCH` and `ECO_BENCH_PATCH`), its views, its bench, and its sign-off (`signoff/csidma_eco.toml`) |
+| `make eco-metal eco-views eco-bench`, `make eco-signoff` | a metal-only change on the release's routed database (by default the rehearsal patch in tests/cases/eco; a real change gives `ECO_PATCH` and `ECO_BENCH_PATCH`), its views, its bench, and its sign-off with every check (`signoff/csidma_eco.toml`) |
 | `make eco-hold-test`, `make eco-setup-test`, `make eco-spares` | the stage's hold and setup repairs seen to act at raised margins, and the spares a change took |
-| `make frozen-1-3` | release 1.3 built from its commit in a work tree of its own, and release 2.0's ports, pins, pin order and outline compared with its final DEF (not part of `make signoff`) |
+| `make frozen-1-3` | release 1.3 built from its commit in a work tree of its own, and the final DEF's ports, pins, pin order and outline compared with it; it passed on release 2.0 (commit fcadefb) and does not apply to 3.0's four new pins (not part of `make signoff` or CI) |
 | `make decap-report` | the decap count and capacitance |
-| `make signoff` | everything from a clean checkout: the flow to GDS and the views, the project's own checks, the metal-only rehearsal with its sign-off, and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
+| `make signoff` | everything from a clean checkout: the flow to GDS and the views, the project's own checks, the cases on release 2.0's RTL, the metal-only rehearsal with its layout checks and its sign-off, and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants that can be proved |
 | `make mutant-cones` | the proofs of three surviving mutants on cones of the RTL, each with a bad input that must fail (about 25 minutes on 2 jobs, outside `make signoff`) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
-On 8 threads `make signoff` took 56.4 minutes from a clean checkout in
-release 2.0's release run and 60.0 minutes in its record run: the flow to
-its views (about 8 minutes), then the sign-off beside the project's own
-checks and the metal-only rehearsal, and the rehearsal's sign-off after the
-release's (run record Release 2.0 in runs/). `make frozen-1-3` takes about
-15 minutes more on 4 threads.
+On 8 threads `make signoff` took 122.1 minutes from a clean checkout in
+release 3.0's record run: the flow to its views (about 10 minutes), then the
+sign-off beside the project's own checks and the metal-only rehearsal, and
+the rehearsal's sign-off with every check after the release's (run record
+Release 3.0 in runs/). `make frozen-1-3` takes about 15 minutes more on 4
+threads.
