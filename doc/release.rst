@@ -4,7 +4,7 @@ csidma releases
 Version 3.0
 -----------
 
-Version 3.0 of csidma is commit @COMMIT@. It is a full-layer revision of
+Version 3.0 of csidma is commit 9d196ca. It is a full-layer revision of
 release 2.0 on the same outline, laid out again from synthesis. It adds one
 input per receive port, ``csiN_sop``, on the north edge beside
 ``csiN_valid``, so the chip must connect it (integration notes, Receive
@@ -19,7 +19,7 @@ of 3.0) ended::
     SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     checks: 274 passed, 0 failed, 0 pending
 
-``signoff/pending`` was empty. Commits from 0063a37 to @COMMIT@ change
+``signoff/pending`` was empty. Commits from 0063a37 to 9d196ca change
 the testbench, its cases (with their lists in the case script and in ``make
 signoff``'s run on release 2.0's RTL) and the documents only, and build the
 same final DEF (bd4d19bf...). The run record Release 3.0, in ``runs/``, has the
@@ -763,7 +763,7 @@ THREADS=8`` signs it off again with the runs/signoff.csv of that commit:
      - commit
      - what ``make signoff`` builds there
    * - 3.0
-     - 0063a37
+     - 9d196ca
      - the release and its metal-only rehearsal, signed off with every check
    * - 2.0
      - 623be37
