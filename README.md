@@ -101,9 +101,9 @@ Closed:
   views, all from `make`.
 - Releases 1.0 (commit 8c261c4), 1.1 (471afc0), 1.2 (5439f0a), 1.3
   (c0cf318) and 2.0 (623be37), each signed off in both modes at SS and FF
-  under the release bars, and release 3.0 (0063a37) signed off by the
-  record run above. Each builds from its own commit (release notes,
-  Rebuilding a release).
+  under the release bars, and release 3.0 (9d196ca, RTL and layout of
+  0063a37) signed off by the record run above. Each builds from its own
+  commit (release notes, Rebuilding a release).
 - The metal-only stage on release 3.0's database, rehearsed in every `make
   signoff` with its bench, hold and setup repair tests, the release's own
   layout checks on the changed layout, and a sign-off with every check,
