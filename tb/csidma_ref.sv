@@ -962,7 +962,8 @@ package csidma_ref;
         lines_dropped[s].add();
         return;
       end
-      if (!is_pixel(packet.dt)) begin
+      // Other data types and lines with no byte to write
+      if (!is_pixel(packet.dt) || memory_bytes(packet.dt, frame.unpack, packet.word_count) == 0) begin
         frame.flags |= FLAG_LENGTH;
         frame.drops++;
         lines_dropped[s].add();
