@@ -320,6 +320,79 @@
     check_registers(0);
   endtask
 
+  // Lines with no byte to write among lines of four streams: word count 0
+  // of every pixel type, and unpacked RAW10 and RAW12 lines shorter than
+  // one pixel group. Each is dropped with LENGTH and takes no line number,
+  // so the next line is written in its place.
+  task automatic case_empty_lines();
+    int streams[4] = '{0, 5, 10, 15};
+    int frame_counts[4] = '{2, 1, 2, 1};
+
+    case_fresh_start();
+    power_on_reset();
+    stream_setup(0, 3, 256, 0, 8 * 256);
+    stream_setup(5, 3, 1024, 1, 16 * 1024);
+    stream_setup(10, 3, 512, 1, 8 * 512);
+    stream_setup(15, 3, 128, 0, 4 * 128);
+    foreach (streams[i])
+      post_descriptors(streams[i], frame_counts[i]);
+    foreach (streams[i])
+      wait_fetched(streams[i], frame_counts[i]);
+
+    // Port 0, packed, then a frame of empty lines alone
+    void'(send(0, 0, DT_FRAME_START, 40));
+    void'(send(0, 0, DT_RAW8, 0));
+    void'(send(0, 0, DT_RAW8, 200));
+    void'(send(0, 0, DT_RAW10, 0));
+    void'(send(0, 0, DT_RAW10, 250));
+    void'(send(0, 0, DT_RAW12, 0));
+    void'(send(0, 0, DT_RAW12, 240));
+    void'(send(0, 0, DT_RAW8, 1));
+    void'(send(0, 0, DT_RAW8, 0));
+    void'(send(0, 0, DT_FRAME_END, 40));
+    void'(send(0, 0, DT_FRAME_START, 41));
+    void'(send(0, 0, DT_RAW10, 0));
+    void'(send(0, 0, DT_RAW12, 0));
+    void'(send(0, 0, DT_FRAME_END, 41));
+
+    // Port 1, unpacked RAW10 of word counts 0 to 5, then RAW8
+    void'(send(1, 1, DT_FRAME_START, 50));
+    for (int count = 0; count <= 5; count++) begin
+      void'(send(1, 1, DT_RAW10, 320));
+      void'(send(1, 1, DT_RAW10, count));
+    end
+    void'(send(1, 1, DT_RAW8, 0));
+    void'(send(1, 1, DT_RAW8, 1));
+    void'(send(1, 1, DT_FRAME_END, 50));
+
+    // Port 2, unpacked RAW12 of word counts 0 to 3
+    void'(send(2, 2, DT_FRAME_START, 60));
+    for (int count = 0; count <= 3; count++) begin
+      void'(send(2, 2, DT_RAW12, count));
+      void'(send(2, 2, DT_RAW12, 192));
+    end
+    void'(send(2, 2, DT_RAW10, 4));
+    void'(send(2, 2, DT_RAW12, 2));
+    void'(send(2, 2, DT_FRAME_END, 60));
+    void'(send(2, 2, DT_FRAME_START, 61));
+    void'(send(2, 2, DT_RAW12, 1));
+    void'(send(2, 2, DT_RAW10, 7));
+    void'(send(2, 2, DT_FRAME_END, 61));
+
+    // Port 3, packed, at the packet spacing
+    void'(send(3, 3, DT_FRAME_START, 70, 1));
+    void'(send(3, 3, DT_RAW8, 0, 1));
+    void'(send(3, 3, DT_RAW8, 64, 1));
+    void'(send(3, 3, DT_RAW10, 0, 1));
+    void'(send(3, 3, DT_RAW8, 64, 1));
+    void'(send(3, 3, DT_RAW12, 0, 1));
+    void'(send(3, 3, DT_RAW8, 0, 1));
+    void'(send(3, 3, DT_RAW8, 100, 1));
+    void'(send(3, 3, DT_FRAME_END, 70, 1));
+    wait_quiet();
+    check_registers(0);
+  endtask
+
   // A RAW8 line of 256 bytes whose burst ends after 31 words, so that the
   // sop of the next packet, one idle cycle later, cuts it. rx_rst_n falls
   // at a different place in each round, from the line's last words to the

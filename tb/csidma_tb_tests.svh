@@ -154,8 +154,20 @@
     check_registers(0);
   endtask
 
-  // Line formats, lengths, strides and 4 KB splits
   task automatic test_formats();
+    if (case_wanted("formats"))
+      formats_mixed();
+
+    // By name only, to keep the sign-off's run short
+    if (case_name == "empty_lines") begin
+      case_begin("empty_lines");
+      case_empty_lines();
+      case_end();
+    end
+  endtask
+
+  // Line formats, lengths, strides and 4 KB splits
+  task automatic formats_mixed();
     csi_packet packet;
     int odd_lengths[6] = '{301, 1, 33, 255, 257, 999};
     power_on_reset();

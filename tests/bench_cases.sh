@@ -37,7 +37,8 @@ done
 # line. Then frame starts and frame ends on many channels of every port at
 # the packet spacing, and a receive reset around the sop that cuts a line.
 # Then a port's second frame end offered while its first close waits behind
-# frame starts of the other front end's ports.
+# frame starts of the other front end's ports, and lines with no byte to
+# write.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -50,7 +51,7 @@ completions:error_held_read stream_stop:ring_size_drain stream_stop:stop_binding
 overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut reset_rx:rx_release
 stream_stop:stop_last_line
 overflow:boundary_starts overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
-overflow:boundary_closes
+overflow:boundary_closes formats:empty_lines
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
