@@ -128,8 +128,6 @@ Open and thin in 3.0
   Verification).
 - The new cases run by name only, so the gate-level runs and the sign-off's
   mutants do not see them.
-- The testbench's reference model numbers a line of word count 0, which
-  the interface specification does not.
 - ``make frozen-1-3`` does not apply to 3.0's four new pins.
 - The core clock domain's skew reads 70.4 ps at SS, within the 80 ps cap,
   because ``port_enable``'s register is clocked early so that its

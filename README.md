@@ -91,7 +91,7 @@ Closed:
 - The descriptor-fetch Murphi models (`make model`), the pipeline model
   with the request register that drops a stopped stream's read.
 - Full-size RTL of every unit with two packers, its unit benches in four
-  states, and the self-checking top-level bench of 12 runs and 34 named
+  states, and the self-checking top-level bench of 12 runs and 35 named
   cases, which the case script runs alone at testbench seeds 1, 2 and 3
   with the twelve runs whole beside them. Each case of release 3.0's
   faults fails on release 2.0's RTL, which `make signoff` checks.
@@ -131,9 +131,6 @@ Open or thin:
   signoff`, CI), not in the sign-off's twelve runs, so the gate-level runs
   and the sign-off's mutants do not see them. The twelve runs took 42 s
   together in the record run, against the 40 s of the plan.
-- The testbench's reference model gives a line of word count 0 a line
-  number and no `LENGTH` flag, which the interface specification does not
-  (a scratch probe found it; no case sends such a line).
 - A port that breaks the idle cycle before a `csiN_sop` is covered by the
   receive front end's unit bench only.
 - `make frozen-1-3` compares release 1.3's ports, pins and outline with the
@@ -211,7 +208,7 @@ the default `BUILD`.
 | `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
 | `make gds` | the final GDS, merged with the kit's cell layouts |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, spare cell list, SPEF and SDC |
-| `make cases` | the bench's 34 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
+| `make cases` | the bench's 35 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
 | `make chip-timing` | the chip-level timing run of the timing models under the integration notes' AXI4-Lite constraints |
 | `make eco-metal eco-views eco-bench`, `make eco-signoff` | a metal-only change on the release's routed database (by default the rehearsal patch in tests/cases/eco; a real change gives `ECO_PATCH` and `ECO_BENCH_PATCH`), its views, its bench, and its sign-off with every check (`signoff/csidma_eco.toml`) |
 | `make eco-hold-test`, `make eco-setup-test`, `make eco-spares` | the stage's hold and setup repairs seen to act at raised margins, and the spares a change took |
