@@ -108,10 +108,11 @@ Closed:
   signoff` with its bench, hold and setup repair tests, the release's own
   layout checks on the changed layout, and a sign-off with every check,
   which must end in SIGNOFF PASS.
-- CI: `bash .ci/run` passed on a clean clone of commit 2618137 in 22.5
-  minutes (17 steps, the named cases at "135 of 138 runs passed, 3 listed
-  misses, 46 cases at seeds 1 2 3"), and on commit 1fff0d9 in 25.4 minutes
-  beside the record run.
+- CI: `bash .ci/run` passed on a clean clone of commit dcc3835 in 23.2
+  minutes (17 steps, the named cases at "138 of 141 runs passed, 3 listed
+  misses, 47 cases at seeds 1 2 3"), and on commits 2618137 (22.5 minutes)
+  and 1fff0d9 (25.4 minutes, beside the record run). Later commits change
+  the README only.
 
 Open or thin:
 
