@@ -4,7 +4,9 @@
 // opens the line's first chunk, at the line base, and an accepted close opens
 // the status chunk in the slot that it names. Requests are served one at
 // a time, so a line's context read always follows the previous line's
-// write-back. Each stream has two context RAM entries, the next line's
+// write-back. Frame starts arrive as flags beside the request queue and are
+// served when the queue is empty, or before a queued request of the same
+// stream that the front end sent after the start, which it marks by parity. Each stream has two context RAM entries, the next line's
 // placement and the frame's number, index and status address, and keeps its
 // stride and record counts in clock-gated flops.
 module addr_gen (
@@ -23,14 +25,19 @@ module addr_gen (
   input  wire [2:0]       ag_req_kind,
   input  wire [3:0]       ag_req_stream,
   input  wire             ag_req_slot,
-  input  wire [15:0]      ag_req_frame,
   input  wire [16:0]      ag_req_bytes,
   input  wire [7:0]       ag_req_flags,
+  input  wire             ag_req_parity,
   output reg              ag_rsp_valid,
   output reg              ag_rsp_accept,
   output wire [143:0]     ag_rsp_record,
   output reg  [31:0]      ag_addr_ok,
   output reg  [15:0]      stop_close,
+
+  // Frame starts and the packers' frame numbers
+  input  wire [15:0]      start_set,
+  input  wire [16*16-1:0] start_frame,
+  output wire [15:0]      start_clear,
 
   // Chunk addresses and frees from egress
   input  wire [4:0]       ck_addr_sel,
@@ -121,6 +128,8 @@ module addr_gen (
   reg  [63:5]  selected_status_base;
   reg  [3:0]   ring_order;
 
+  integer      i;
+
   wire         request_taken = ag_req_valid & ag_req_ready;
   wire [1:0]   port = req_stream[3:2];
   wire         busy = (state != STATE_IDLE);
@@ -131,20 +140,76 @@ module addr_gen (
   wire [91:0]  ctx_rd_data;
   wire [63:5]  cursor_out;
 
+  // Frame starts waiting, and the parity of the starts taken so far. A
+  // queued request whose parity differs from its stream's waits for the
+  // start. Otherwise the queue goes first, and the lowest waiting stream is
+  // taken when the queue is empty.
+  reg  [15:0]  start_due;
+  reg  [15:0]  start_parity;
+  reg  [3:0]   start_stream;
+
+  wire [15:0]  head_select = 16'd1 << ag_req_stream;
+  wire         head_waits = ag_req_valid & (ag_req_parity != |(start_parity & head_select));
+  wire [15:0]  due_first = start_due & (~start_due + 16'd1);
+  wire [15:0]  start_pick = head_waits ? head_select : ag_req_valid ? 16'd0 : due_first;
+  wire         start_taken = (state == STATE_IDLE) & (|start_pick);
+
+  always @(*) begin
+    start_stream = 4'd0;
+    for (i = 0; i < 16; i = i + 1)
+      start_stream = start_stream | ({4{start_pick[i]}} & i[3:0]);
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      start_due <= 16'd0;
+      start_parity <= 16'd0;
+    end else begin
+      start_due <= (start_due & ~(start_taken ? start_pick : 16'd0)) | start_set;
+      if (start_taken)
+        start_parity <= start_parity ^ start_pick;
+    end
+  end
+
   // Request register
-  assign ag_req_ready = (state == STATE_IDLE);
+  assign ag_req_ready = (state == STATE_IDLE) & ~head_waits;
 
   always @(posedge clk) begin
     if (request_taken) begin
       req_kind <= ag_req_kind;
       req_stream <= ag_req_stream;
-      req_select <= 16'd1 << ag_req_stream;
+      req_select <= head_select;
       req_slot <= ag_req_slot;
-      req_frame <= ag_req_frame;
       req_bytes <= ag_req_bytes;
       req_flags <= ag_req_flags;
+    end else if (start_taken) begin
+      req_kind <= KIND_FRAME_START;
+      req_stream <= start_stream;
+      req_select <= start_pick;
+      req_slot <= 1'b0;
+      req_bytes <= 17'd0;
+      req_flags <= 8'd0;
     end
   end
+
+  // The frame number is read from the packer in the cycle after the take,
+  // which frees the packer's channel for its next frame start
+  reg  [15:0]  selected_frame;
+
+  always @(*) begin
+    selected_frame = 16'd0;
+    for (i = 0; i < 16; i = i + 1)
+      selected_frame = selected_frame | (start_frame[i*16 +: 16] & {16{req_select[i]}});
+  end
+
+  wire         start_read = (state == STATE_READ) & (req_kind == KIND_FRAME_START);
+
+  always @(posedge clk) begin
+    if (start_read)
+      req_frame <= selected_frame;
+  end
+
+  assign start_clear = start_read ? req_select : 16'd0;
 
   // Single-bit state of the request's stream
   wire         stream_open = |(frame_open & req_select);
@@ -187,7 +252,6 @@ module addr_gen (
   // two units never disagree on the ring size.
   wire         bind_now = (state == STATE_WAIT_DESC) & de_desc_valid & (de_desc_stream == req_stream);
   wire         bind_ok = work_enable & work_available;
-  integer      i;
 
   always @(*) begin
     selected_status_base = 59'd0;
@@ -208,7 +272,7 @@ module addr_gen (
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (ag_req_valid)
+          if (request_taken | start_taken)
             state <= STATE_READ;
         end
         STATE_READ: begin
@@ -557,7 +621,7 @@ module addr_gen (
     end else begin
       stop_close <= frame_open & (~cfg_enable | stop_close) & ~close_taken & ~close_busy;
       st_frame_open <= frame_open;
-      ag_idle <= ~(frame_open | stream_busy | line_streams);
+      ag_idle <= ~(frame_open | stream_busy | line_streams | start_due | start_set);
     end
   end
 

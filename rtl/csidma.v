@@ -160,7 +160,6 @@ module csidma #(
   wire [PACKERS-1:0]       pk_first;
   wire [PACKERS-1:0]       pk_last;
   wire [PACKERS*17-1:0]    pk_line_bytes;
-  wire [PACKERS*16-1:0]    pk_frame;
   wire [PACKERS*8-1:0]     pk_flags;
 
   wire [(PACKERS+1)*4-1:0] ecc_corrected_any;
@@ -168,12 +167,15 @@ module csidma #(
   wire [(PACKERS+1)*4-1:0] crc_any;
   wire [(PACKERS+1)*4-1:0] overflow_any;
   wire [(PACKERS+1)*16-1:0] stream_ecc_any;
+  wire [(PACKERS+1)*256-1:0] stream_frame_any;
+  wire [15:0]              start_clear;
 
   assign ecc_corrected_any[3:0] = 4'b0;
   assign ecc_dropped_any[3:0] = 4'b0;
   assign crc_any[3:0] = 4'b0;
   assign overflow_any[3:0] = 4'b0;
   assign stream_ecc_any[15:0] = 16'b0;
+  assign stream_frame_any[255:0] = 256'b0;
 
   genvar packer;
   generate
@@ -187,6 +189,7 @@ module csidma #(
       wire [3:0] packer_crc;
       wire [3:0] packer_overflow;
       wire [15:0] packer_stream_ecc;
+      wire [255:0] packer_stream_frame;
 
       csi_packer #(
         .NPORTS     (COUNT),
@@ -210,13 +213,14 @@ module csidma #(
         .pk_first         (pk_first[packer]),
         .pk_last          (pk_last[packer]),
         .pk_line_bytes    (pk_line_bytes[17*packer +: 17]),
-        .pk_frame         (pk_frame[16*packer +: 16]),
         .pk_flags         (pk_flags[8*packer +: 8]),
         .ev_ecc_corrected (packer_ecc_corrected),
         .ev_ecc_dropped   (packer_ecc_dropped),
         .ev_crc           (packer_crc),
         .ev_overflow      (packer_overflow),
-        .stream_ecc       (packer_stream_ecc)
+        .stream_ecc       (packer_stream_ecc),
+        .stream_frame     (packer_stream_frame),
+        .start_clear      (start_clear)
       );
 
       assign ecc_corrected_any[4*packer+4 +: 4] = ecc_corrected_any[4*packer +: 4] | packer_ecc_corrected;
@@ -224,6 +228,7 @@ module csidma #(
       assign crc_any[4*packer+4 +: 4] = crc_any[4*packer +: 4] | packer_crc;
       assign overflow_any[4*packer+4 +: 4] = overflow_any[4*packer +: 4] | packer_overflow;
       assign stream_ecc_any[16*packer+16 +: 16] = stream_ecc_any[16*packer +: 16] | packer_stream_ecc;
+      assign stream_frame_any[256*packer+256 +: 256] = stream_frame_any[256*packer +: 256] | packer_stream_frame;
     end
   endgenerate
 
@@ -232,6 +237,7 @@ module csidma #(
   wire [3:0] ev_crc = crc_any[4*PACKERS +: 4];
   wire [3:0] ev_overflow = overflow_any[4*PACKERS +: 4];
   wire [15:0] stream_ecc = stream_ecc_any[16*PACKERS +: 16];
+  wire [255:0] stream_frame = stream_frame_any[256*PACKERS +: 256];
 
   // Write-combining buffer
   wire         ag_req_valid;
@@ -239,9 +245,10 @@ module csidma #(
   wire [2:0]   ag_req_kind;
   wire [3:0]   ag_req_stream;
   wire         ag_req_slot;
-  wire [15:0]  ag_req_frame;
   wire [16:0]  ag_req_bytes;
   wire [7:0]   ag_req_flags;
+  wire         ag_req_parity;
+  wire [15:0]  start_set;
   wire         ag_rsp_valid;
   wire         ag_rsp_accept;
   wire [143:0] ag_rsp_record;
@@ -275,16 +282,16 @@ module csidma #(
     .pk_first      (pk_first),
     .pk_last       (pk_last),
     .pk_line_bytes (pk_line_bytes),
-    .pk_frame      (pk_frame),
     .pk_flags      (pk_flags),
     .ag_req_valid  (ag_req_valid),
     .ag_req_ready  (ag_req_ready),
     .ag_req_kind   (ag_req_kind),
     .ag_req_stream (ag_req_stream),
     .ag_req_slot   (ag_req_slot),
-    .ag_req_frame  (ag_req_frame),
     .ag_req_bytes  (ag_req_bytes),
     .ag_req_flags  (ag_req_flags),
+    .ag_req_parity (ag_req_parity),
+    .start_set     (start_set),
     .ag_rsp_valid  (ag_rsp_valid),
     .ag_rsp_accept (ag_rsp_accept),
     .ag_rsp_record (ag_rsp_record),
@@ -335,14 +342,17 @@ module csidma #(
     .ag_req_kind      (ag_req_kind),
     .ag_req_stream    (ag_req_stream),
     .ag_req_slot      (ag_req_slot),
-    .ag_req_frame     (ag_req_frame),
     .ag_req_bytes     (ag_req_bytes),
     .ag_req_flags     (ag_req_flags),
+    .ag_req_parity    (ag_req_parity),
     .ag_rsp_valid     (ag_rsp_valid),
     .ag_rsp_accept    (ag_rsp_accept),
     .ag_rsp_record    (ag_rsp_record),
     .ag_addr_ok       (ag_addr_ok),
     .stop_close       (stop_close),
+    .start_set        (start_set),
+    .start_frame      (stream_frame),
+    .start_clear      (start_clear),
     .ck_addr_sel      (ck_addr_sel),
     .ck_addr          (ck_addr),
     .ck_free_valid    (ck_free_valid),

@@ -21,7 +21,6 @@ module wcb #(
   input  wire [PACKERS-1:0]     pk_first,
   input  wire [PACKERS-1:0]     pk_last,
   input  wire [PACKERS*17-1:0]  pk_line_bytes,
-  input  wire [PACKERS*16-1:0]  pk_frame,
   input  wire [PACKERS*8-1:0]   pk_flags,
 
   // Address generator
@@ -30,9 +29,10 @@ module wcb #(
   output wire [2:0]             ag_req_kind,
   output wire [3:0]             ag_req_stream,
   output wire                   ag_req_slot,
-  output wire [15:0]            ag_req_frame,
   output wire [16:0]            ag_req_bytes,
   output wire [7:0]             ag_req_flags,
+  output wire                   ag_req_parity,
+  output wire [15:0]            start_set,
   input  wire                   ag_rsp_valid,
   input  wire                   ag_rsp_accept,
   input  wire [143:0]           ag_rsp_record,
@@ -60,9 +60,11 @@ module wcb #(
   wire [PACKERS*3-1:0]   req_kind;
   wire [PACKERS*4-1:0]   req_stream;
   wire [PACKERS-1:0]     req_slot;
-  wire [PACKERS*16-1:0]  req_frame;
   wire [PACKERS*17-1:0]  req_bytes;
   wire [PACKERS*8-1:0]   req_flags;
+  wire [PACKERS-1:0]     req_parity;
+  wire [PACKERS-1:0]     start_valid;
+  wire [PACKERS*4-1:0]   start_stream;
   wire [PACKERS-1:0]     req_taken;
   wire [PACKERS-1:0]     rsp_route;
   wire                   rsp_close;
@@ -104,16 +106,17 @@ module wcb #(
         .pk_first      (pk_first[packer]),
         .pk_last       (pk_last[packer]),
         .pk_line_bytes (pk_line_bytes[17*packer +: 17]),
-        .pk_frame      (pk_frame[16*packer +: 16]),
         .pk_flags      (pk_flags[8*packer +: 8]),
         .req_valid     (req_valid[packer]),
         .req_kind      (req_kind[3*packer +: 3]),
         .req_stream    (req_stream[4*packer +: 4]),
         .req_slot      (req_slot[packer]),
-        .req_frame     (req_frame[16*packer +: 16]),
         .req_bytes     (req_bytes[17*packer +: 17]),
         .req_flags     (req_flags[8*packer +: 8]),
+        .req_parity    (req_parity[packer]),
         .req_taken     (req_taken[packer]),
+        .start_valid   (start_valid[packer]),
+        .start_stream  (start_stream[4*packer +: 4]),
         .rsp_valid     (rsp_route[packer]),
         .rsp_close     (rsp_close),
         .rsp_stream    (rsp_stream),
@@ -153,9 +156,9 @@ module wcb #(
     .req_kind      (req_kind),
     .req_stream    (req_stream),
     .req_slot      (req_slot),
-    .req_frame     (req_frame),
     .req_bytes     (req_bytes),
     .req_flags     (req_flags),
+    .req_parity    (req_parity),
     .req_taken     (req_taken),
     .rsp_route     (rsp_route),
     .rsp_close     (rsp_close),
@@ -165,11 +168,22 @@ module wcb #(
     .ag_req_kind   (ag_req_kind),
     .ag_req_stream (ag_req_stream),
     .ag_req_slot   (ag_req_slot),
-    .ag_req_frame  (ag_req_frame),
     .ag_req_bytes  (ag_req_bytes),
     .ag_req_flags  (ag_req_flags),
+    .ag_req_parity (ag_req_parity),
     .ag_rsp_valid  (ag_rsp_valid)
   );
+
+  // Frame starts, one flag per stream
+  reg  [15:0] start_any;
+
+  always @* begin
+    start_any = 16'd0;
+    for (k = 0; k < PACKERS; k = k + 1)
+      start_any = start_any | ({16{start_valid[k]}} & (16'd1 << start_stream[4*k +: 4]));
+  end
+
+  assign start_set = start_any;
 
   // Frame records. Answers come at least three cycles apart and the record
   // is only valid in its answer cycle, so it takes its bank in that cycle.

@@ -4,7 +4,10 @@
 // request to the address generator is queued. A line's first beat queues the
 // line open, which also opens the first chunk in the stream's fill slot, and
 // the line's beats are written there while the answer is awaited. A refused
-// line frees that slot again and drops the rest of its beats. A frame close
+// line frees that slot again and drops the rest of its beats. A frame start
+// leaves the stage at once as a start flag for the address generator, and
+// the requests behind it carry the stream's start parity, so the generator
+// binds the frame before any of them. A frame close
 // leaves the stage once queued, and the answer's record goes straight into
 // the bank at the slot that the close named, while the packer goes on. The
 // front end owns the line state of its ports and the chunk slots and table
@@ -27,7 +30,6 @@ module wcb_front #(
   input  wire                  pk_first,
   input  wire                  pk_last,
   input  wire [16:0]           pk_line_bytes,
-  input  wire [15:0]           pk_frame,
   input  wire [7:0]            pk_flags,
 
   // Request to the address generator
@@ -35,10 +37,12 @@ module wcb_front #(
   output reg  [2:0]            req_kind,
   output wire [3:0]            req_stream,
   output wire                  req_slot,
-  output wire [15:0]           req_frame,
   output reg  [16:0]           req_bytes,
   output wire [7:0]            req_flags,
+  output wire                  req_parity,
   input  wire                  req_taken,
+  output wire                  start_valid,
+  output wire [3:0]            start_stream,
   input  wire                  rsp_valid,
   input  wire                  rsp_close,
   input  wire [3:0]            rsp_stream,
@@ -77,7 +81,6 @@ module wcb_front #(
   localparam [1:0] ITEM_FRAME_START = 2'd1;
   localparam [1:0] ITEM_FRAME_END = 2'd2;
 
-  localparam [2:0] REQ_FRAME_START = 3'd0;
   localparam [2:0] REQ_LINE_OPEN = 3'd1;
   localparam [2:0] REQ_CHUNK_OPEN = 3'd2;
   localparam [2:0] REQ_LINE_END = 3'd3;
@@ -115,6 +118,7 @@ module wcb_front #(
   reg  [3:0]   stage_next;
   reg          issued;
   reg          item_drop;
+  reg          item_start;
   reg          stop_any;
   reg          waiting;
   reg          late;
@@ -127,7 +131,6 @@ module wcb_front #(
   reg          item_first;
   reg          item_last;
   reg  [16:0]  item_line_bytes;
-  reg  [15:0]  item_frame;
   reg  [7:0]   item_flags;
   reg  [255:0] item_data;
 
@@ -146,6 +149,7 @@ module wcb_front #(
   reg  [NSTREAMS-1:0]   fill_slot;
   reg  [NSTREAMS-1:0]   stop_sent;
   reg  [NSTREAMS-1:0]   stop_pick;
+  reg  [NSTREAMS-1:0]   start_parity;
   reg  [2*NENTRIES-1:0] entry_state;
   reg  [9*NENTRIES-1:0] entry_bytes;
   reg  [NENTRIES-1:0]   entry_status;
@@ -255,7 +259,9 @@ module wcb_front #(
                           | ((pk_kind == ITEM_BEAT) & pk_first & offer_hold_first)
                           | (pk_kind[0] & offer_hold_other);
   wire         eval_drop = (stage == STAGE_EVAL) & item_drop;
-  wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_drop;
+  wire         eval_start = (stage == STAGE_EVAL) & item_start;
+  wire         eval_free = (stage == STAGE_EVAL) & (item_drop | item_start);
+  wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_free;
   wire         load_stop = stage_free & stop_any;
   wire         load_offer = pk_valid & pk_ready;
   wire         load_item = load_stop | load_offer;
@@ -289,7 +295,7 @@ module wcb_front #(
           stage_next = STAGE_EMPTY;
       end
       STAGE_EVAL: begin
-        if (eval_drop) begin
+        if (eval_free) begin
           if (load_offer & offer_fast)
             stage_next = STAGE_READY;
           else if (load_item)
@@ -364,10 +370,13 @@ module wcb_front #(
   end
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       item_drop <= 1'b0;
-    else if (load_item)
+      item_start <= 1'b0;
+    end else if (load_item) begin
       item_drop <= load_offer & offer_beat & ~offer_line_live;
+      item_start <= load_offer & (pk_kind == ITEM_FRAME_START);
+    end
   end
 
   // A waiting beat that loses its bank to a record waits a second cycle,
@@ -422,7 +431,6 @@ module wcb_front #(
     item_first <= pk_first;
     item_last <= pk_last;
     item_line_bytes <= pk_line_bytes;
-    item_frame <= pk_frame;
   end
 
   always @(posedge data_clk) begin
@@ -566,6 +574,18 @@ module wcb_front #(
     end
   end
 
+  // Frame starts. Each start flips its stream's parity, and the address
+  // generator flips its own copy when it takes the start.
+  assign start_valid = eval_start;
+  assign start_stream = item_stream;
+
+  always @(posedge clk) begin
+    if (reset)
+      start_parity <= {NSTREAMS{1'b0}};
+    else if (eval_start)
+      start_parity <= start_parity ^ item_stream_hit;
+  end
+
   // A refused line gives its first chunk's slot back, even when that chunk
   // was already complete
   generate
@@ -657,15 +677,15 @@ module wcb_front #(
                                 | (stage == STAGE_CLOSE));
   assign req_stream = item_stream;
   assign req_slot = item_fill_slot;
-  assign req_frame = item_frame;
   assign req_flags = item_flags;
+  assign req_parity = |(start_parity & item_stream_hit);
 
   always @* begin
     case (stage)
       STAGE_LINE: req_kind = REQ_LINE_OPEN;
       STAGE_OPEN: req_kind = REQ_CHUNK_OPEN;
       STAGE_CLOSE: req_kind = REQ_FRAME_CLOSE;
-      STAGE_MISC: req_kind = (item_kind == ITEM_FRAME_START) ? REQ_FRAME_START : REQ_LINE_END;
+      STAGE_MISC: req_kind = REQ_LINE_END;
       default: req_kind = REQ_LINE_END;
     endcase
   end

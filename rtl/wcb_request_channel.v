@@ -6,9 +6,8 @@
 // back.
 module wcb_request_channel #(
   parameter PACKERS = 2,
-  // At frame boundaries on all four ports at once, four places hold a
-  // packer up to seven cycles, well inside the 25 that its receive FIFO
-  // covers
+  // Frame starts bypass the queue, so four places cover frame boundaries on
+  // all four ports at once
   parameter DEPTH = 4
 ) (
   input  wire                  clk,
@@ -20,9 +19,9 @@ module wcb_request_channel #(
   input  wire [PACKERS*3-1:0]  req_kind,
   input  wire [PACKERS*4-1:0]  req_stream,
   input  wire [PACKERS-1:0]    req_slot,
-  input  wire [PACKERS*16-1:0] req_frame,
   input  wire [PACKERS*17-1:0] req_bytes,
   input  wire [PACKERS*8-1:0]  req_flags,
+  input  wire [PACKERS-1:0]    req_parity,
   output wire [PACKERS-1:0]    req_taken,
   output wire [PACKERS-1:0]    rsp_route,
   output wire                  rsp_close,
@@ -34,16 +33,16 @@ module wcb_request_channel #(
   output wire [2:0]            ag_req_kind,
   output wire [3:0]            ag_req_stream,
   output wire                  ag_req_slot,
-  output wire [15:0]           ag_req_frame,
   output wire [16:0]           ag_req_bytes,
   output wire [7:0]            ag_req_flags,
+  output wire                  ag_req_parity,
   input  wire                  ag_rsp_valid
 );
 
   localparam [2:0] REQ_LINE_OPEN = 3'd1;
   localparam [2:0] REQ_FRAME_CLOSE = 3'd4;
 
-  localparam WIDTH = 49;
+  localparam WIDTH = 34;
 
   localparam [PACKERS-1:0] ONE = 1;
 
@@ -63,28 +62,28 @@ module wcb_request_channel #(
   reg  [2:0]  pick_kind;
   reg  [3:0]  pick_stream;
   reg         pick_slot;
-  reg  [15:0] pick_frame;
   reg  [16:0] pick_bytes;
   reg  [7:0]  pick_flags;
+  reg         pick_parity;
 
   always @* begin
     pick_kind = 3'd0;
     pick_stream = 4'd0;
     pick_slot = 1'b0;
-    pick_frame = 16'd0;
     pick_bytes = 17'd0;
     pick_flags = 8'd0;
+    pick_parity = 1'b0;
     for (k = 0; k < PACKERS; k = k + 1) begin
       pick_kind = pick_kind | ({3{pick[k]}} & req_kind[3*k +: 3]);
       pick_stream = pick_stream | ({4{pick[k]}} & req_stream[4*k +: 4]);
       pick_slot = pick_slot | (pick[k] & req_slot[k]);
-      pick_frame = pick_frame | ({16{pick[k]}} & req_frame[16*k +: 16]);
       pick_bytes = pick_bytes | ({17{pick[k]}} & req_bytes[17*k +: 17]);
       pick_flags = pick_flags | ({8{pick[k]}} & req_flags[8*k +: 8]);
+      pick_parity = pick_parity | (pick[k] & req_parity[k]);
     end
   end
 
-  wire [WIDTH-1:0] pick_request = {pick_kind, pick_stream, pick_slot, pick_frame, pick_bytes, pick_flags};
+  wire [WIDTH-1:0] pick_request = {pick_kind, pick_stream, pick_slot, pick_bytes, pick_flags, pick_parity};
 
   always @(posedge clk) begin
     if (reset)
@@ -141,7 +140,7 @@ module wcb_request_channel #(
   endgenerate
 
   assign ag_req_valid = filled[0];
-  assign {ag_req_kind, ag_req_stream, ag_req_slot, ag_req_frame, ag_req_bytes, ag_req_flags} = queue[WIDTH-1:0];
+  assign {ag_req_kind, ag_req_stream, ag_req_slot, ag_req_bytes, ag_req_flags, ag_req_parity} = queue[WIDTH-1:0];
 
   // Requests that await an answer. Each port has at most one line open and
   // one frame close waiting, so eight places suffice for the four ports.
