@@ -60,11 +60,7 @@ stream_stop:stream_stop"
 # yet fixed, and the first error that it must print. Such a run counts as a
 # miss while it fails exactly so, and fails the script once it passes or
 # fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
-# boundary_starts overflows the receive FIFOs. Every frame start holds the
-# address generator for 8 cycles or more and waits in the front stage until
-# the request queue (four places) takes it, which four channels of every
-# port starting at the packet spacing outrun.
-misses="boundary_starts=write at 0x200048000 of 28 bytes in line 0 of frame 3 of stream 12 (descriptor 0, number 40, buffer 0x200048000) should end at line offset 64"
+misses=""
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
 listed_miss() {
