@@ -1,14 +1,13 @@
 // Address generator. It binds a descriptor to each frame, accepts or drops
 // each line by the room left in the buffer, gives each chunk its address and
-// builds the frame's status record at close. An accepted line open also
-// opens the line's first chunk, at the line base, and an accepted close opens
-// the status chunk in the slot that it names. Requests are served one at
-// a time, so a line's context read always follows the previous line's
-// write-back. Frame starts arrive as flags beside the request queue and are
-// served when the queue is empty, or before a queued request of the same
-// stream that the front end sent after the start, which it marks by parity. Each stream has two context RAM entries, the next line's
-// placement and the frame's number, index and status address, and keeps its
-// stride and record counts in clock-gated flops.
+// builds the frame's status record at close. Requests are served one at a
+// time, so a line's context read always follows the previous line's
+// write-back. Frame starts wait as flags beside the request queue and are
+// served when the queue is empty, or ahead of a queued request that the
+// front end sent after the start, which it marks by the stream's parity.
+// Each stream has two context RAM entries, the next line's placement and the
+// frame's number, index and status address, and keeps its stride and record
+// counts in clock-gated flops.
 module addr_gen (
   input  wire             clk,
   input  wire             reset,

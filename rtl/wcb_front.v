@@ -5,10 +5,9 @@
 // line open, which also opens the first chunk in the stream's fill slot, and
 // the line's beats are written there while the answer is awaited. A refused
 // line frees that slot again and drops the rest of its beats. A frame start
-// leaves the stage at once as a start flag for the address generator, and
-// the requests behind it carry the stream's start parity, so the generator
-// binds the frame before any of them. A frame close
-// leaves the stage once queued, and the answer's record goes straight into
+// leaves at once as a start flag, and the requests behind it carry the
+// stream's start parity, so the address generator binds the frame first. A
+// frame close leaves once queued, and the answer's record goes straight into
 // the bank at the slot that the close named, while the packer goes on. The
 // front end owns the line state of its ports and the chunk slots and table
 // entries of their streams.
