@@ -591,3 +591,47 @@
     end
     check_registers(0);
   endtask
+
+  // Frame starts on channels 1 to 3 of every port, then frame starts 50, 51
+  // and 52 on channel 0 with no frame end between them, so that 51 and 52
+  // each close the frame before with NO_END, then a RAW8 line of 64 bytes on
+  // channels 0 to 2. Every packet comes one idle cycle after the last, and
+  // the stream of channel 3 is disabled. No FIFO may overflow and every line
+  // must be whole. The buffers start on a page, so that the bench's messages
+  // do not follow the seed.
+  task automatic case_starts_no_end();
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++)
+      if (s % 4 < 3) begin
+        stream_setup(s, 3, 512, 0, 2 * 512);
+        for (int f = 0; f < 3; f++)
+          post_descriptors(s, 1, 0, allocate(2 * 512, 0));
+      end
+    for (int s = 0; s < 16; s++)
+      if (s % 4 < 3)
+        wait_fetched(s, 3);
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int vc = 1; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_START, 60 + vc, 1));
+      for (int frame = 50; frame < 53; frame++)
+        void'(send(p, 0, DT_FRAME_START, frame, 1));
+      for (int vc = 0; vc < 3; vc++)
+        void'(send(p, vc, DT_RAW8, 64, 1));
+    end
+    cameras_start_together();
+    wait_cameras();
+    wait_ns(500);
+
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, 0, DT_FRAME_END, 52));
+      for (int vc = 1; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_END, 60 + vc));
+    end
+    wait_quiet();
+    report_overflows("starts_no_end");
+    check_registers(0);
+  endtask

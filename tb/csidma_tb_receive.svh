@@ -506,4 +506,9 @@
       case_boundary_closes();
       case_end();
     end
+    if (case_name == "starts_no_end") begin
+      case_begin("starts_no_end");
+      case_starts_no_end();
+      case_end();
+    end
   endtask
