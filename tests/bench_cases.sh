@@ -38,7 +38,8 @@ done
 # the packet spacing, and a receive reset around the sop that cuts a line.
 # Then a port's second frame end offered while its first close waits behind
 # frame starts of the other front end's ports, and lines with no byte to
-# write.
+# write. Then frame starts on one channel with no frame end between them,
+# while the port's other channels start frames.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -52,6 +53,7 @@ overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut
 stream_stop:stop_last_line
 overflow:boundary_starts overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
 overflow:boundary_closes formats:empty_lines
+overflow:starts_no_end
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
@@ -60,7 +62,12 @@ stream_stop:stream_stop"
 # yet fixed, and the first error that it must print. Such a run counts as a
 # miss while it fails exactly so, and fails the script once it passes or
 # fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
-misses=""
+# starts_no_end overflows the receive FIFOs of every port. Each frame start
+# on a channel waits in the FIFO until the address generator has read the
+# channel's last frame number, and two such waits in a row outlast the 25
+# core cycles that the FIFO covers. It is kept as a limit of the block,
+# because frame starts with no frame end between them are a camera error.
+misses="starts_no_end=write at 0x20003a000 of 20 bytes in line 0 of frame 19 of stream 12 (descriptor 2, number 52, buffer 0x20003a000) should end at line offset 64"
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
 listed_miss() {
