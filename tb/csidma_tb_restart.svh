@@ -715,7 +715,7 @@
 
     // Single-cycle delays; the receive clock's phase moves each round
     for (int round = 0; round < 90 && (round < 39 || !covered); round++) begin
-      delay = 7 + round % 13;
+      delay = 4 + round % 16;
       binding_round(round, delay, offset);
       covered = 1;
       for (int k = BINDING_FIRST; k <= BINDING_LAST; k++)
