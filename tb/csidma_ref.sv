@@ -401,6 +401,10 @@ package csidma_ref;
     expected_frame closing[$];
     realtime unavailable_since;
     bit unavailable_pending;
+
+    // Set by a case whose frame start waits behind the starts of other
+    // streams, so that a stop finds it before its binding at any time
+    bit start_waits;
   endclass
 
   // Counter with an exact part and a slack for outcomes the bench can't pin
@@ -565,7 +569,7 @@ package csidma_ref;
     // up, after it the frame is closed with STOPPED.
     function void stop_open_frame(expected_frame frame);
       realtime since = $realtime - frame.start_time;
-      if (frame.lines.size() == 0 && since < BIND_EARLIEST_NS) begin
+      if (frame.lines.size() == 0 && (since < BIND_EARLIEST_NS || streams[frame.stream].start_waits)) begin
         streams[frame.stream].open_frame = null;
         give_up(frame);
         return;

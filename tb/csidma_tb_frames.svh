@@ -248,6 +248,120 @@
     check_registers(0);
   endtask
 
+  // Frame ends, frame starts and lines of one channel of port 0, one idle
+  // cycle apart, while frame starts and lines on every channel of the other
+  // ports keep the address generator busy, so that the frame end's close is
+  // still queued when the next frame start arrives. Port 0's packets start
+  // a few cycles after the others. Each round moves to the next channel of
+  // port 0, whose frames stay open from round to round.
+  task automatic case_starts_behind_close();
+    int number[4];
+
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 4, 512, 0, 2 * 512);
+      for (int f = 0; f < (s < 4 ? 3 : 8); f++)
+        post_descriptors(s, 1, 0, allocate(2 * 512, 0));
+    end
+    for (int s = 0; s < 16; s++)
+      wait_fetched(s, s < 4 ? 3 : 8);
+
+    for (int vc = 0; vc < 4; vc++) begin
+      number[vc] = 100 + 10 * vc;
+      void'(send(0, vc, DT_FRAME_START, number[vc]));
+      void'(send(0, vc, DT_RAW8, 64));
+    end
+    wait_cameras();
+    wait_ns(500);
+
+    for (int r = 0; r < 8; r++) begin
+      int vc = r % 4;
+
+      foreach (cameras[p])
+        cameras[p].paused = 1;
+      void'(send(0, vc, DT_FRAME_END, number[vc], 1 + r % 4));
+      number[vc]++;
+      void'(send(0, vc, DT_FRAME_START, number[vc], 1));
+      void'(send(0, vc, DT_RAW8, 64, 1));
+      for (int p = 1; p < PORTS; p++) begin
+        for (int c = 0; c < 4; c++)
+          void'(send(p, c, DT_FRAME_START, 200 + 16 * r + 4 * p + c, 1));
+        for (int c = 0; c < 4; c++)
+          void'(send(p, c, DT_RAW8, 64, 1));
+      end
+      cameras_start_together();
+      wait_cameras();
+      wait_ns(500);
+
+      for (int p = 1; p < PORTS; p++)
+        for (int c = 0; c < 4; c++)
+          void'(send(p, c, DT_FRAME_END, 200 + 16 * r + 4 * p + c));
+      wait_cameras();
+      wait_ns(500);
+    end
+
+    for (int vc = 0; vc < 4; vc++)
+      void'(send(0, vc, DT_FRAME_END, number[vc]));
+    wait_quiet();
+    report_overflows("starts_behind_close");
+    check_registers(0);
+  endtask
+
+  // Frame starts and frame ends with no line between them, one idle cycle
+  // apart, on one channel, while the frame starts of every other channel
+  // wait for the address generator. Each frame start must wait in its
+  // port's FIFO until the address generator has read the channel's previous
+  // frame number. Each round takes another stream.
+  task automatic case_starts_repeat();
+    int repeated[4] = '{15, 0, 10, 5};
+    bit [31:0] data;
+
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 4, 512, 0, 2 * 512);
+      for (int f = 0; f < 8; f++)
+        post_descriptors(s, 1, 0, allocate(2 * 512, 0));
+    end
+    for (int s = 0; s < 16; s++)
+      wait_fetched(s, 8);
+
+    for (int r = 0; r < 4; r++) begin
+      int x = repeated[r];
+      int frame = 1000 + 100 * r;
+
+      foreach (cameras[p])
+        cameras[p].paused = 1;
+      for (int s = 0; s < 16; s++)
+        if (s != x && s / 4 != x / 4)
+          void'(send(s / 4, s % 4, DT_FRAME_START, frame + s, 1));
+      for (int vc = 0; vc < 4; vc++)
+        if (vc != x % 4)
+          void'(send(x / 4, vc, DT_FRAME_START, frame + 4 * (x / 4) + vc, 1));
+      for (int k = 0; k < 4; k++) begin
+        void'(send(x / 4, x % 4, DT_FRAME_START, frame + 50 + k, 1));
+        void'(send(x / 4, x % 4, DT_FRAME_END, frame + 50 + k, 1));
+      end
+      cameras_start_together();
+      wait_cameras();
+      wait_ns(500);
+
+      for (int s = 0; s < 16; s++)
+        if (s != x)
+          void'(send(s / 4, s % 4, DT_FRAME_END, frame + s));
+      wait_quiet();
+    end
+
+    report_overflows("starts_repeat");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(12'h02C + 16 * p, data);
+      if (data != 0)
+        fail($sformatf("PORT%0d_OVERFLOWS reads %0d after frame starts and ends with no line", p, data));
+    end
+    check_registers(0);
+  endtask
+
   // A RAW8 packet on channel 1 whose header has a double-bit error, with
   // csiN_valid low for two cycles before its third payload word, which
   // holds a correct frame end of channel 0. Only the bad packet is lost:

@@ -511,4 +511,14 @@
       case_starts_no_end();
       case_end();
     end
+    if (case_name == "starts_behind_close") begin
+      case_begin("starts_behind_close");
+      case_starts_behind_close();
+      case_end();
+    end
+    if (case_name == "starts_repeat") begin
+      case_begin("starts_repeat");
+      case_starts_repeat();
+      case_end();
+    end
   endtask

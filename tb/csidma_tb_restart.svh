@@ -740,6 +740,137 @@
     check_registers(0);
   endtask
 
+  // ENABLE of a stream cleared while its frame start waits behind the frame
+  // starts of all other streams, before its descriptor is bound. The frame
+  // is given up as at a stop in the binding window, and STATUS.IDLE stays
+  // low while the start waits. The stream is then enabled from idle with a
+  // new ring, whose first frame takes descriptor 0. Each round stops one of
+  // the streams of port 3, which the address generator takes last.
+  task automatic start_stop_round(int round, int w);
+    csi_packet start;
+    realtime accepted;
+    int mark;
+    bit waiting;
+    bit [31:0] status_waiting;
+    bit [31:0] cons_before;
+    bit [31:0] done_before;
+    bit [31:0] frames_dropped_before;
+    bit [31:0] lines_dropped_before;
+    bit [31:0] data;
+    bit record;
+    byte unsigned flags;
+    int frame = 2000 + 100 * round;
+
+    for (int s = 0; s < 16; s++)
+      wait_next_descriptor(s);
+    reg_read(stream_register(w, 'h18), cons_before);
+    reg_read(stream_register(w, 'h28), done_before);
+    reg_read(stream_register(w, 'h2C), frames_dropped_before);
+    reg_read(stream_register(w, 'h30), lines_dropped_before);
+    mark = fabric.posted_address.size();
+
+    // Every stream's frame start at once
+    probe.arm(w);
+    model.streams[w].start_waits = 1;
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int s = 0; s < 16; s++)
+      if (s == w)
+        start = send(s / 4, s % 4, DT_FRAME_START, frame + s, 1);
+      else
+        void'(send(s / 4, s % 4, DT_FRAME_START, frame + s, 1));
+    cameras_start_together();
+
+    // Stop and STATUS while the start waits, then the frame's line. On an
+    // idle port the start is read about 11 ns after its header, so a stop
+    // 30 ns or more after the header finds it waiting at the address
+    // generator.
+    wait_packet_started(start);
+    wait_ns(30 + 10 * round);
+    while (write_lock)
+      @(negedge core_clk);
+    write_lock = 1;
+    axil_write_timed(stream_register(w, 'h00), 0, 4'hF, 0, accepted);
+    write_lock = 0;
+    reg_read(stream_register(w, 'h04), status_waiting);
+    waiting = probe.read_cycle < 0;
+    void'(send(w / 4, w % 4, DT_RAW8, 64));
+    void'(send(w / 4, w % 4, DT_FRAME_END, frame + w));
+    wait_cameras();
+    wait_ns(500);
+
+    for (int s = 0; s < 16; s++)
+      if (s != w)
+        void'(send(s / 4, s % 4, DT_FRAME_END, frame + s));
+    wait_quiet();
+    model.streams[w].start_waits = 0;
+
+    // Where the stop and the STATUS read met the start
+    if (probe.read_cycle < 0 || probe.enable_fall < 0)
+      fail($sformatf("bench: the probes saw no frame start or no ENABLE fall of stream %0d", w));
+    else if (probe.enable_fall >= probe.read_cycle)
+      fail($sformatf("bench: the stop of stream %0d reached the address generator %0d cycles after its frame start's read",
+                     w, probe.enable_fall - probe.read_cycle));
+    else
+      note($sformatf("stream %0d stopped %0.1f ns after its frame start's header, %0d cycles before its read",
+                     w, accepted - start.started_at, probe.read_cycle - probe.enable_fall));
+    if (!waiting)
+      fail($sformatf("bench: the frame start of stream %0d was read before its STATUS read ended", w));
+    probe.stream = -1;
+
+    // The frame was given up
+    if (status_waiting[0])
+      fail($sformatf("stream %0d STATUS reads 0x%0h while its frame start waits", w, status_waiting));
+    record = 0;
+    for (int i = mark; i < fabric.posted_address.size(); i++)
+      if (fabric.posted_address[i] >= status_at[w] && fabric.posted_address[i] < status_at[w] + 32 * ring_entries(w))
+        record = 1;
+    if (record)
+      fail($sformatf("stream %0d wrote a status record for the frame stopped before its binding", w));
+    expect_stream_register(w, 'h18, cons_before, "CONS_IDX after the frame stopped before its binding");
+    expect_stream_register(w, 'h28, done_before, "FRAMES_DONE after the frame stopped before its binding");
+    reg_read(stream_register(w, 'h2C), data);
+    if (data != frames_dropped_before)
+      fail($sformatf("stream %0d FRAMES_DROPPED went from %0d to %0d for the frame stopped before its binding", w,
+                     frames_dropped_before, data));
+    board.register_read(stream_register(w, 'h2C), data);
+    reg_read(stream_register(w, 'h30), data);
+    if (data != lines_dropped_before + 1)
+      fail($sformatf("stream %0d LINES_DROPPED +%0d for the line of the frame stopped before its binding", w,
+                     data - lines_dropped_before));
+    board.register_read(stream_register(w, 'h30), data);
+    expect_stream_register(w, 'h04, 1, "STATUS once the stop has drained");
+
+    // The next enable from idle takes descriptor 0 of the new ring
+    stream_setup(w, 3, 512, 0, 2 * 512);
+    post_descriptors(w, 2);
+    wait_next_descriptor(w);
+    send_frame(w / 4, w % 4, frame + 99, 1, DT_RAW8, 64);
+    wait_quiet();
+    expect_stream_register(w, 'h18, 1, "CONS_IDX after the first frame of a run enabled from idle");
+    for (int s = 0; s < 16; s++)
+      if (s != w)
+        post_descriptors(s, 1);
+  endtask
+
+  task automatic case_start_stop_waiting();
+    int stopped[4] = '{15, 14, 13, 12};
+
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    if (!probe.present) begin
+      fail("bench: the stop of a waiting frame start needs the design watch");
+      return;
+    end
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 3, 512, 0, 2 * 512);
+      post_descriptors(s, 2);
+    end
+    for (int r = 0; r < 4; r++)
+      start_stop_round(r, stopped[r]);
+    check_registers(0);
+  endtask
+
   // RING_SIZE written close to the end of a stop's drain, then ENABLE. The
   // STOPPED record of a frame waits for posted credits, which the fabric
   // returns a swept number of core cycles after a fixed point, and the
@@ -926,6 +1057,11 @@
     if (case_name == "stop_binding") begin
       case_begin("stop_binding");
       case_stop_binding();
+      case_end();
+    end
+    if (case_name == "start_stop_waiting") begin
+      case_begin("start_stop_waiting");
+      case_start_stop_waiting();
       case_end();
     end
     // By name only, to keep the sign-off's run short

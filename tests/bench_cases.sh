@@ -38,8 +38,10 @@ done
 # the packet spacing, and a receive reset around the sop that cuts a line.
 # Then a port's second frame end offered while its first close waits behind
 # frame starts of the other front end's ports, and lines with no byte to
-# write. Then frame starts on one channel with no frame end between them,
-# while the port's other channels start frames.
+# write. Then a frame end's close queued when its channel's next frame
+# start arrives, frame starts and ends with no line between on one channel,
+# a stop while a frame start waits behind those of other streams, and frame
+# starts on one channel with no frame end between them.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -53,6 +55,7 @@ overflow:boundary_ports overflow:boundary_channels errors:ecc_gap errors:sop_cut
 stream_stop:stop_last_line
 overflow:boundary_starts overflow:boundary_starts_two overflow:boundary_ends reset_rx:sop_reset
 overflow:boundary_closes formats:empty_lines
+overflow:starts_behind_close overflow:starts_repeat stream_stop:start_stop_waiting
 overflow:starts_no_end
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
