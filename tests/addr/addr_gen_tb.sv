@@ -1,10 +1,9 @@
 // Unit testbench of the address generator: line and chunk addresses, overrun,
-// status address and record, frame drops, stops and events.
+// status address and record, frame starts and drops, stops and events.
 `timescale 1ns/1ps
 
 module addr_gen_tb;
 
-  localparam [2:0] FRAME_START = 3'd0;
   localparam [2:0] LINE_OPEN = 3'd1;
   localparam [2:0] CHUNK_OPEN = 3'd2;
   localparam [2:0] LINE_END = 3'd3;
@@ -38,14 +37,19 @@ module addr_gen_tb;
   logic [2:0]   ag_req_kind = '0;
   logic [3:0]   ag_req_stream = '0;
   logic         ag_req_slot = 1'b0;
-  logic [15:0]  ag_req_frame = '0;
   logic [16:0]  ag_req_bytes = '0;
   logic [7:0]   ag_req_flags = '0;
+  logic         ag_req_parity = 1'b0;
   logic         ag_rsp_valid;
   logic         ag_rsp_accept;
   logic [143:0] ag_rsp_record;
   logic [31:0]  ag_addr_ok;
   logic [15:0]  stop_close;
+
+  // Frame starts and the packers' frame number registers
+  logic [15:0]      start_set = '0;
+  logic [16*16-1:0] start_frame = '0;
+  logic [15:0]      start_clear;
 
   // Egress side
   logic [4:0]   ck_addr_sel = '0;
@@ -83,14 +87,17 @@ module addr_gen_tb;
     .ag_req_kind      (ag_req_kind),
     .ag_req_stream    (ag_req_stream),
     .ag_req_slot      (ag_req_slot),
-    .ag_req_frame     (ag_req_frame),
     .ag_req_bytes     (ag_req_bytes),
     .ag_req_flags     (ag_req_flags),
+    .ag_req_parity    (ag_req_parity),
     .ag_rsp_valid     (ag_rsp_valid),
     .ag_rsp_accept    (ag_rsp_accept),
     .ag_rsp_record    (ag_rsp_record),
     .ag_addr_ok       (ag_addr_ok),
     .stop_close       (stop_close),
+    .start_set        (start_set),
+    .start_frame      (start_frame),
+    .start_clear      (start_clear),
     .ck_addr_sel      (ck_addr_sel),
     .ck_addr          (ck_addr),
     .ck_free_valid    (ck_free_valid),
@@ -186,9 +193,9 @@ module addr_gen_tb;
   // the taken stream when valid
   always @(negedge clk) begin
     if (!reset) begin
-      check(!$isunknown({ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid}),
-            $sformatf("unknown handshake or flag: ready %b response %b address %b stop %b take %b", ag_req_ready,
-                      ag_rsp_valid, ag_addr_ok, stop_close, take_valid));
+      check(!$isunknown({ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid, start_clear}),
+            $sformatf("unknown handshake or flag: ready %b response %b address %b stop %b take %b clear %b",
+                      ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid, start_clear));
       check(!$isunknown({ev_frame_done, ev_frame_dropped, ev_line_dropped, st_frame_open, ag_idle}),
             $sformatf("unknown event or state: done %b dropped %b lines %b open %b idle %b", ev_frame_done,
                       ev_frame_dropped, ev_line_dropped, st_frame_open, ag_idle));
@@ -196,6 +203,58 @@ module addr_gen_tb;
       check(!(take_valid && $isunknown(take_stream)), $sformatf("take of stream %b", take_stream));
     end
   end
+
+  // Packer side of frame starts. The front end flips a stream's parity at
+  // each start and sends it with every later request. The lane holds the
+  // channel's frame number until the address generator clears it, and then
+  // overwrites it with the next start's, here with a random number one cycle
+  // after the clear, so a late read gives a wrong record.
+  bit          parity [16];
+  bit          number_held [16];
+  logic [15:0] clear_seen = '0;
+  int          cycle = 0;
+  int          flag_cycle [16];
+  int          clear_cycle [16];
+  string       order [$];
+
+  always @(negedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (clear_seen[s]) begin
+        start_frame[s*16 +: 16] = 16'($urandom);
+        number_held[s] = 1'b0;
+      end
+    end
+    clear_seen = '0;
+    #0.2;
+    cycle++;
+    if (!reset) begin
+      check($onehot0(start_clear), $sformatf("start clear %h names more than one stream", start_clear));
+      for (int s = 0; s < 16; s++) begin
+        if (start_clear[s]) begin
+          check(number_held[s], $sformatf("start clear of stream %0d with no start waiting", s));
+          clear_seen[s] = 1'b1;
+          clear_cycle[s] = cycle;
+          order.push_back($sformatf("start %0d", s));
+        end
+      end
+      if (ag_req_valid && ag_req_ready)
+        order.push_back($sformatf("request %0d %0d", ag_req_kind, ag_req_stream));
+    end
+  end
+
+  // The first COUNT entries of the order of starts read and requests taken
+  function automatic string order_text(input int count);
+    order_text = "";
+    for (int n = 0; n < count && n < order.size(); n++)
+      order_text = {order_text, (n == 0) ? "" : ", ", order[n]};
+  endfunction
+
+  task automatic check_order(input string what, input string expected);
+    int count = 1;
+    foreach (expected[n])
+      count += (expected[n] == ",");
+    check(order_text(count) == expected, $sformatf("order %s: %s, expected %s", what, order_text(count), expected));
+  endtask
 
   // Reference model of each stream
   bit          model_open [16];
@@ -241,15 +300,15 @@ module addr_gen_tb;
     desc_length[s].push_back(length);
   endtask
 
-  task automatic request(input logic [2:0] kind, input int s, input bit slot, input logic [15:0] frame,
-                         input logic [16:0] bytes, input logic [7:0] flags);
+  task automatic request(input logic [2:0] kind, input int s, input bit slot, input logic [16:0] bytes,
+                         input logic [7:0] flags);
     repeat ($urandom_range(0, 2)) @(negedge clk);
     @(negedge clk);
     ag_req_valid = 1'b1;
     ag_req_kind = kind;
     ag_req_stream = s[3:0];
     ag_req_slot = slot;
-    ag_req_frame = frame;
+    ag_req_parity = parity[s];
     ag_req_bytes = bytes;
     ag_req_flags = flags;
     while (!ag_req_ready)
@@ -258,6 +317,7 @@ module addr_gen_tb;
     ag_req_valid = 1'b0;
     ag_req_kind = $urandom_range(0, 7);
     ag_req_stream = $urandom_range(0, 15);
+    ag_req_parity = $urandom_range(0, 1);
   endtask
 
   task automatic response(output bit accept, output logic [143:0] record);
@@ -275,7 +335,7 @@ module addr_gen_tb;
 
   // Opens one chunk, checks its address through the egress port and frees it
   task automatic chunk(input int s, input logic [63:0] expected, input bit status);
-    request(CHUNK_OPEN, s, model_slot[s], 16'd0, 17'd0, 8'd0);
+    request(CHUNK_OPEN, s, model_slot[s], 17'd0, 8'd0);
     check(!ag_addr_ok[{s[3:0], model_slot[s]}], "address flag not cleared at open");
     opened_chunk(s, expected, status);
   endtask
@@ -326,7 +386,36 @@ module addr_gen_tb;
     end else if (cfg_enable[s]) begin
       frames_dropped_expected[s]++;
     end
-    request(FRAME_START, s, 1'b0, frame, 17'd0, 8'd0);
+    start_flag(s, frame);
+  endtask
+
+  // A start flag, raised once the lane is free to take the start
+  task automatic start_flag(input int s, input logic [15:0] frame);
+    int waited = 0;
+    while (number_held[s] && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(!number_held[s], $sformatf("stream %0d frame number never read", s));
+    repeat ($urandom_range(0, 2)) @(negedge clk);
+    @(negedge clk);
+    start_frame[s*16 +: 16] = frame;
+    start_set[s] = 1'b1;
+    parity[s] = ~parity[s];
+    number_held[s] = 1'b1;
+    flag_cycle[s] = cycle;
+    @(negedge clk);
+    start_set[s] = 1'b0;
+  endtask
+
+  // Waits for the frame number of stream S to be read
+  task automatic start_read(input int s);
+    int waited = 0;
+    while (number_held[s] && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(!number_held[s], $sformatf("stream %0d frame number never read", s));
   endtask
 
   // One line: open with its first chunk, the later chunks, end
@@ -339,7 +428,7 @@ module addr_gen_tb;
     offset = 64'(model_line[s]) * 64'(model_stride[s]);
     fits = (offset + 64'(bytes) <= 64'(model_length[s]));
     base = model_buffer[s] + offset;
-    request(LINE_OPEN, s, model_slot[s], 16'd0, bytes[16:0], 8'd0);
+    request(LINE_OPEN, s, model_slot[s], bytes[16:0], 8'd0);
     response(accept, record);
     check(accept == (model_open[s] && cfg_enable[s] && fits),
           $sformatf("stream %0d line %0d accept %0d", s, model_line[s], accept));
@@ -358,7 +447,7 @@ module addr_gen_tb;
       opened_chunk(s, base, 1'b0);
       for (int k = 1; k * 256 < bytes; k++)
         chunk(s, base + 64'(256 * k), 1'b0);
-      request(LINE_END, s, 1'b0, 16'd0, bytes[16:0], flags);
+      request(LINE_END, s, 1'b0, bytes[16:0], flags);
       model_written[s]++;
       model_bytes[s] += bytes;
       model_flags[s] |= flags & (CRC | OVERFLOW | LENGTH);
@@ -367,7 +456,7 @@ module addr_gen_tb;
 
   // A long packet that the packer dropped, with no line open
   task automatic dropped_line(input int s);
-    request(LINE_END, s, 1'b0, 16'd0, 17'd0, LENGTH);
+    request(LINE_END, s, 1'b0, 17'd0, LENGTH);
     lines_dropped_expected[s]++;
     if (model_open[s] && cfg_enable[s]) begin
       model_dropped[s]++;
@@ -384,7 +473,7 @@ module addr_gen_tb;
     logic [143:0] expected;
     logic [4:0] entry;
     entry = {s[3:0], model_slot[s]};
-    request(FRAME_CLOSE, s, model_slot[s], 16'd0, 17'd0, flags);
+    request(FRAME_CLOSE, s, model_slot[s], 17'd0, flags);
     check(!ag_addr_ok[entry], "address flag not cleared at close");
     response(accept, record);
     check(accept == model_open[s], $sformatf("stream %0d close accept %0d", s, accept));
@@ -450,6 +539,9 @@ module addr_gen_tb;
     enable(0, 1'b1);
     post(0, 64'h0000_0001_0000_0f00, 32'h1e00 * 8);
     frame_start(0, 16'd7);
+    start_read(0);
+    check(clear_cycle[0] - flag_cycle[0] - 1 == 2,
+          $sformatf("start of stream 0 read %0d cycles after its flag, expected 2", clear_cycle[0] - flag_cycle[0] - 1));
     line(0, 7680, 8'd0);
     line(0, 7680, CRC);
     line(0, 7680, 8'd0);
@@ -560,6 +652,79 @@ module addr_gen_tb;
     line(12, 2000, 8'd0);
     frame_close(13, 8'd0, 1'b1);
     frame_close(12, 8'd0, 1'b1);
+
+    // Stream 6 holds the generator in its binding while stream 3's start
+    // and the line behind it wait. The line carries the new parity, so the
+    // start is taken first.
+    configure(3, 32'h400, 64'h0000_0000_0060_0000, 4'd2);
+    configure(6, 32'h400, 64'h0000_0000_0070_0000, 4'd2);
+    enable(3, 1'b1);
+    enable(6, 1'b1);
+    post(3, 64'h0000_0000_0500_0000, 32'h4000);
+    post(6, 64'h0000_0000_0600_0000, 32'h4000);
+    post(6, 64'h0000_0000_0610_0000, 32'h4000);
+    post(6, 64'h0000_0000_0620_0000, 32'h4000);
+    desc_hold = 1'b1;
+    frame_start(6, 16'd60);
+    start_read(6);
+    frame_start(3, 16'd30);
+    order.delete();
+    fork
+      line(3, 500, 8'd0);
+      begin
+        repeat (8) @(negedge clk);
+        desc_hold = 1'b0;
+      end
+    join
+    check_order("of a start and its frame's line", "start 3, request 1 3");
+    frame_close(6, 8'd0, 1'b1);
+
+    // A request of another stream goes ahead of a waiting start
+    configure(10, 32'h400, 64'h0000_0000_0080_0000, 4'd2);
+    enable(10, 1'b1);
+    post(10, 64'h0000_0000_0700_0000, 32'h4000);
+    desc_hold = 1'b1;
+    frame_start(6, 16'd61);
+    start_read(6);
+    order.delete();
+    fork
+      frame_close(3, 8'd0, 1'b1);
+      begin
+        frame_start(10, 16'd100);
+        repeat (8) @(negedge clk);
+        desc_hold = 1'b0;
+      end
+    join
+    start_read(10);
+    check_order("of a queued close and another stream's start", "request 4 3, start 10");
+    line(10, 300, 8'd0);
+    frame_close(10, 8'd0, 1'b1);
+    frame_close(6, 8'd0, 1'b1);
+
+    // With the queue empty, waiting starts are taken lowest stream first, and
+    // their streams are not idle meanwhile
+    for (int s = 4; s < 16; s += 7) begin
+      configure(s, 32'h400, 64'h0000_0000_0090_0000 + 64'(s * 32'h1000), 4'd2);
+      enable(s, 1'b1);
+      post(s, 64'h0000_0000_0800_0000 + 64'(s * 32'h10000), 32'h4000);
+    end
+    desc_hold = 1'b1;
+    frame_start(6, 16'd62);
+    start_read(6);
+    order.delete();
+    frame_start(11, 16'd110);
+    frame_start(4, 16'd40);
+    repeat (2) @(negedge clk);
+    check(!ag_idle[4] && !ag_idle[11], $sformatf("idle %h with the starts of streams 4 and 11 waiting", ag_idle));
+    desc_hold = 1'b0;
+    start_read(4);
+    start_read(11);
+    check_order("of waiting starts", "start 4, start 11");
+    line(11, 64, 8'd0);
+    line(4, 64, 8'd0);
+    frame_close(4, 8'd0, 1'b1);
+    frame_close(11, 8'd0, 1'b1);
+    frame_close(6, 8'd0, 1'b1);
 
     // Random frames over all streams
     for (int f = 0; f < 150; f++) begin

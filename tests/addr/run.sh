@@ -78,6 +78,43 @@ faulty=$(fault status_chunk rtl/addr_gen.v '| ((state == STATE_CLOSE) \& work_op
 run_bench fault_status_chunk addr_gen_tb FAIL 'address of entry .* late' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
+# A queued request of the frame that a waiting start opens goes first
+faulty=$(fault parity_ignored rtl/addr_gen.v 'head_waits = ag_req_valid \& ' 'head_waits = 1'"'"'b0 \& ag_req_valid \& ') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_parity_ignored addr_gen_tb FAIL 'order of a start and its frame.s line' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# A waiting start goes ahead of the queue, which loses the start
+faulty=$(fault queue_passed rtl/addr_gen.v 'ag_req_valid ? 16.d0 : due_first' 'due_first') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_queue_passed addr_gen_tb FAIL 'order of a queued close and another stream.s start' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# All waiting starts are taken at once
+faulty=$(fault starts_merged rtl/addr_gen.v 'due_first = start_due \& (~start_due + 16.d1)' 'due_first = start_due') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_starts_merged addr_gen_tb FAIL 'start clear .* names more than one stream' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# The start's frame number is read and cleared a cycle late
+faulty=$(fault clear_late rtl/addr_gen.v 'start_read = (state == STATE_READ)' 'start_read = (state == STATE_START)') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_clear_late addr_gen_tb FAIL 'start of stream 0 read 3 cycles after its flag, expected 2' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# The frame number is read a cycle after the clear, when the lane may have
+# taken its next start
+faulty=$(fault frame_late rtl/addr_gen.v 'if (start_read)' 'if (state == STATE_START)') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_frame_late addr_gen_tb FAIL 'stream .* record' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# A stream with a start waiting shows idle
+faulty=$(fault idle_start rtl/addr_gen.v 'line_streams | start_due | start_set)' 'line_streams)') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_idle_start addr_gen_tb FAIL 'idle .* with the starts of streams 4 and 11 waiting' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
 # shellcheck disable=SC2086
