@@ -10,6 +10,8 @@ module wcb_tb;
   localparam int KIND_FRAME_END = 2;
   localparam int KIND_DROPPED_LINE = 3;
 
+  // Frame starts are flags beside the queue, and the bench keeps them in
+  // the stream's expected requests under this kind
   localparam int REQ_FRAME_START = 0;
   localparam int REQ_LINE_OPEN = 1;
   localparam int REQ_CHUNK_OPEN = 2;
@@ -48,7 +50,6 @@ module wcb_tb;
   logic [PACKERS-1:0]     pk_first;
   logic [PACKERS-1:0]     pk_last;
   logic [PACKERS*17-1:0]  pk_line_bytes;
-  logic [PACKERS*16-1:0]  pk_frame;
   logic [PACKERS*8-1:0]   pk_flags;
 
   wire                    ag_req_valid;
@@ -56,9 +57,10 @@ module wcb_tb;
   wire  [2:0]             ag_req_kind;
   wire  [3:0]             ag_req_stream;
   wire                    ag_req_slot;
-  wire  [15:0]            ag_req_frame;
   wire  [16:0]            ag_req_bytes;
   wire  [7:0]             ag_req_flags;
+  wire                    ag_req_parity;
+  wire  [15:0]            start_set;
   logic                   ag_rsp_valid = 1'b0;
   logic                   ag_rsp_accept = 1'b0;
   logic [143:0]           ag_rsp_record = '0;
@@ -92,16 +94,16 @@ module wcb_tb;
     .pk_first      (pk_first),
     .pk_last       (pk_last),
     .pk_line_bytes (pk_line_bytes),
-    .pk_frame      (pk_frame),
     .pk_flags      (pk_flags),
     .ag_req_valid  (ag_req_valid),
     .ag_req_ready  (ag_req_ready),
     .ag_req_kind   (ag_req_kind),
     .ag_req_stream (ag_req_stream),
     .ag_req_slot   (ag_req_slot),
-    .ag_req_frame  (ag_req_frame),
     .ag_req_bytes  (ag_req_bytes),
     .ag_req_flags  (ag_req_flags),
+    .ag_req_parity (ag_req_parity),
+    .start_set     (start_set),
     .ag_rsp_valid  (ag_rsp_valid),
     .ag_rsp_accept (ag_rsp_accept),
     .ag_rsp_record (ag_rsp_record),
@@ -129,7 +131,6 @@ module wcb_tb;
     bit           first;
     bit           last;
     int           line_bytes;
-    int           frame;
     int           flags;
     int           gate;
   } item_t;
@@ -186,7 +187,6 @@ module wcb_tb;
     item.first = 1'b0;
     item.last = 1'b0;
     item.line_bytes = 0;
-    item.frame = 0;
     item.flags = 0;
     item.gate = gate;
     return item;
@@ -194,7 +194,7 @@ module wcb_tb;
 
   function automatic void plan_frame_start(int stream, int frame, int gate);
     item_t item = make_item(KIND_FRAME_START, stream, gate);
-    item.frame = frame;
+    item.line_bytes = frame;
     port_items[stream / 4].push_back(item);
     want_requests[stream].push_back('{kind: REQ_FRAME_START, value: frame, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0});
   endfunction
@@ -327,6 +327,17 @@ module wcb_tb;
   item_t              pk_item_next [4];
   item_t              pk_item [4];
 
+  // Frame starts taken by the buffer, by stream. As in the packer lane, the
+  // next frame start of a stream waits until the address generator has
+  // taken the one before.
+  int start_cycles [16][$];
+  bit start_waiting [16];
+  int starts_flagged = 0;
+  bit held_phase = 1'b0;
+  int held_first [4];
+  int held_last [4];
+  int held_count [4];
+
   always @(negedge clk) begin
     for (int k = 0; k < PACKERS; k++) begin
       if (pk_valid[k] && pk_ready[k]) begin
@@ -340,12 +351,23 @@ module wcb_tb;
           race_end_cycle = cycle;
         if (k == 0 && pk_item[k].kind == KIND_BEAT && late_close_waiting)
           late_close_beats++;
+        if (pk_item[k].kind == KIND_FRAME_START) begin
+          start_cycles[pk_item[k].stream].push_back(cycle);
+          start_waiting[pk_item[k].stream] = 1'b1;
+          if (held_phase) begin
+            if (held_count[k] == 0)
+              held_first[k] = cycle;
+            held_last[k] = cycle;
+            held_count[k]++;
+          end
+        end
         void'(packer_items[k].pop_front());
         pk_valid_next[k] = 1'b0;
       end
       if (pk_valid[k] && !pk_ready[k]) begin
         pk_valid_next[k] = 1'b1;
       end else if (packer_items[k].size() > 0 && packer_items[k][0].gate <= gate_level
+                   && !(packer_items[k][0].kind == KIND_FRAME_START && start_waiting[packer_items[k][0].stream])
                    && $urandom_range(99) < valid_percent) begin
         pk_valid_next[k] = 1'b1;
         pk_item_next[k] = packer_items[k][0];
@@ -367,7 +389,6 @@ module wcb_tb;
         pk_first[k] <= pk_item_next[k].first;
         pk_last[k] <= pk_item_next[k].last;
         pk_line_bytes[17*k +: 17] <= 17'(pk_item_next[k].line_bytes);
-        pk_frame[16*k +: 16] <= 16'(pk_item_next[k].frame);
         pk_flags[8*k +: 8] <= 8'(pk_item_next[k].flags);
       end
     end
@@ -440,6 +461,24 @@ module wcb_tb;
     return want;
   endfunction
 
+  // Frame starts wait as flags. A request whose parity differs from its
+  // stream's belongs to the frame of the waiting start, which is taken
+  // first, and waiting starts are taken whenever the queue is empty.
+  bit start_due [16];
+  bit start_parity [16];
+
+  function automatic void take_start(int stream);
+    start_due[stream] = 1'b0;
+    start_parity[stream] = ~start_parity[stream];
+    start_waiting[stream] = 1'b0;
+    if (want_requests[stream].size() == 0 || want_requests[stream][0].kind != REQ_FRAME_START)
+      fail($sformatf("stream %0d: frame start taken with %0d requests of its stream still expected ahead of it", stream,
+                     want_requests[stream].size()));
+    else
+      void'(want_requests[stream].pop_front());
+    frame_open[stream] = 1'b1;
+  endfunction
+
   function automatic int answer_delay();
     int roll = $urandom_range(99);
     if (!late_answers || roll < 60)
@@ -461,9 +500,34 @@ module wcb_tb;
     if (ck_free_valid)
       addr_ok_next[ck_free_entry] = 1'b0;
 
+    // A start is flagged in the cycle after the packer offered it, the
+    // start's evaluation cycle
+    for (int s = 0; s < 16; s++) begin
+      if (start_set[s]) begin
+        starts_flagged++;
+        if (start_cycles[s].size() == 0)
+          fail($sformatf("stream %0d: frame start flagged with no start item", s));
+        else if (start_cycles[s][0] + 1 != cycle)
+          fail($sformatf("stream %0d: frame start flagged %0d cycles after its item, expected 1", s,
+                         cycle - start_cycles[s][0]));
+        if (start_cycles[s].size() != 0)
+          void'(start_cycles[s].pop_front());
+        if (start_due[s])
+          fail($sformatf("stream %0d: second frame start flagged while the first waits", s));
+        start_due[s] = 1'b1;
+      end
+    end
+
     if (ag_req_valid && ag_req_ready) begin
       automatic int stream = ag_req_stream;
       automatic request_t want;
+      if (ag_req_parity !== start_parity[stream]) begin
+        if (start_due[stream])
+          take_start(stream);
+        else
+          fail($sformatf("stream %0d: request kind %0d with parity %0d and no frame start waiting", stream,
+                         ag_req_kind, ag_req_parity));
+      end
       if (ag_req_kind == 3'(REQ_FRAME_CLOSE) && close_waiting[stream / 4])
         fail($sformatf("stream %0d: a second frame close on port %0d before the first record was written", stream,
                        stream / 4));
@@ -478,11 +542,6 @@ module wcb_tb;
           fail($sformatf("stream %0d: request kind %0d, expected %0d", stream, ag_req_kind, want.kind));
       end
       case (ag_req_kind)
-        REQ_FRAME_START: begin
-          if (ag_req_frame !== 16'(want.value))
-            fail($sformatf("stream %0d: frame start number %0d, expected %0d", stream, ag_req_frame, want.value));
-          frame_open[stream] = 1'b1;
-        end
         REQ_LINE_OPEN: begin
           automatic int entry = {ag_req_stream, ag_req_slot};
           if (ag_req_bytes !== 17'(want.value) || ag_req_slot !== 1'(want.slot))
@@ -528,6 +587,10 @@ module wcb_tb;
         end
         default: fail($sformatf("request kind %0d", ag_req_kind));
       endcase
+    end else if (!ag_req_valid) begin
+      for (int s = 0; s < 16; s++)
+        if (start_due[s])
+          take_start(s);
     end
 
     // A port's close is done once its record shows ready
@@ -712,9 +775,11 @@ module wcb_tb;
 
   // Unknown bits after reset, on handshakes and chunk flags
   always @(negedge clk) begin
-    if (!reset && $isunknown({pk_ready, ag_req_valid, ck_ready, wcb_busy}))
-      fail($sformatf("unknown handshake: pk_ready %b ag_req_valid %b ck_ready %b wcb_busy %b", pk_ready, ag_req_valid,
-                     ck_ready, wcb_busy));
+    if (!reset && $isunknown({pk_ready, ag_req_valid, ck_ready, wcb_busy, start_set}))
+      fail($sformatf("unknown handshake: pk_ready %b ag_req_valid %b ck_ready %b wcb_busy %b start_set %b", pk_ready,
+                     ag_req_valid, ck_ready, wcb_busy, start_set));
+    if (!reset && ag_req_valid && $isunknown({ag_req_kind, ag_req_stream, ag_req_parity}))
+      fail($sformatf("request kind %b stream %b parity %b", ag_req_kind, ag_req_stream, ag_req_parity));
   end
 
   // Bank arbitration rule, checked every cycle: per bank a record first,
@@ -1019,6 +1084,39 @@ module wcb_tb;
         fail("stream 0's next line started before its record was written");
     end
 
+    // Frame starts with the request queue held. Each start leaves its front
+    // end in its evaluation cycle, so a packer's starts are taken back to
+    // back although no request can be queued.
+    begin
+      automatic int flagged = starts_flagged;
+      ready_percent = 0;
+      held_phase = 1'b1;
+      wait_cycles(4);
+      for (int s = 0; s < 16; s++)
+        if (s != 9)
+          plan_frame_start(s, 600 + s, 25);
+      merge_ports();
+      gate_level = 25;
+      wait_cycles(40);
+      held_phase = 1'b0;
+      if (starts_flagged - flagged != 15)
+        fail($sformatf("%0d of 15 frame starts flagged with the request queue held", starts_flagged - flagged));
+      for (int k = 0; k < PACKERS; k++)
+        if (held_count[k] > 0 && held_last[k] - held_first[k] != held_count[k] - 1)
+          fail($sformatf("packer %0d took %0d frame starts in %0d cycles with the request queue held", k,
+                         held_count[k], held_last[k] - held_first[k] + 1));
+      ready_percent = 70;
+      for (int s = 0; s < 16; s++) begin
+        if (s != 9) begin
+          plan_line(s, 40, 1'b0, 0, 26, -1);
+          plan_frame_end(s, 0, 26);
+        end
+      end
+      merge_ports();
+      gate_level = 26;
+      wait_drained(4000, "starts with the queue held");
+    end
+
     // Stop against frame end: a stop raised at a swept cycle from the first
     // beat of a four-beat line, whose frame end follows its last beat
     begin
@@ -1073,7 +1171,8 @@ module wcb_tb;
     $display("wcb_tb: PACKERS=%0d, %0d chunks read, %0d reads", PACKERS, chunks_read, read_count);
     $display("wcb_tb: %0d cycles waiting for a second chunk and %0d for a line end on an answer, %0d refusals (%0d of a complete chunk), %0d writes of refused beats",
              pending_chunk, pending_end, refusals, refused_complete, refused_writes);
-    $display("wcb_tb: %0d records written over a beat of their bank", record_conflicts);
+    $display("wcb_tb: %0d records written over a beat of their bank, %0d frame starts flagged", record_conflicts,
+             starts_flagged);
     if (PACKERS > 1 && record_conflicts == 0)
       fail("no record met a beat of its bank");
     if (errors == 0)
