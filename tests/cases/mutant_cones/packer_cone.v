@@ -22,13 +22,14 @@ module packer_cone #(
   output wire         pk_first,
   output wire         pk_last,
   output wire [16:0]  pk_line_bytes_seen,
-  output wire [15:0]  pk_frame_seen,
   output wire [7:0]   pk_flags,
   output wire [3:0]   ev_ecc_corrected,
   output wire [3:0]   ev_ecc_dropped,
   output wire [3:0]   ev_crc,
   output wire [3:0]   ev_overflow,
-  output wire [15:0]  stream_ecc
+  output wire [15:0]  stream_ecc,
+  output wire [255:0] stream_frame,
+  input  wire [15:0]  start_clear
 );
 
   // Payload byte counts
@@ -47,11 +48,9 @@ module packer_cone #(
 
   // Number of a frame end
   wire [16:0] pk_line_bytes;
-  wire [15:0] pk_frame;
   wire        hidden = (HIDE_FRAME_END_NUMBER != 0) & (pk_kind == 2'd2);
 
   assign pk_line_bytes_seen = hidden ? 17'd0 : pk_line_bytes;
-  assign pk_frame_seen = hidden ? 16'd0 : pk_frame;
 
   csi_packer #(
     .NPORTS     (2),
@@ -75,13 +74,14 @@ module packer_cone #(
     .pk_first         (pk_first),
     .pk_last          (pk_last),
     .pk_line_bytes    (pk_line_bytes),
-    .pk_frame         (pk_frame),
     .pk_flags         (pk_flags),
     .ev_ecc_corrected (ev_ecc_corrected),
     .ev_ecc_dropped   (ev_ecc_dropped),
     .ev_crc           (ev_crc),
     .ev_overflow      (ev_overflow),
-    .stream_ecc       (stream_ecc)
+    .stream_ecc       (stream_ecc),
+    .stream_frame     (stream_frame),
+    .start_clear      (start_clear)
   );
 
 endmodule

@@ -1,6 +1,6 @@
 `default_nettype none
 // The buffer of csidma, as built and with another number on every frame end
-// of packer 0. A request's frame number is compared only on a frame start.
+// of packer 0
 module request_frame_cone #(
   parameter OTHER_NUMBER = 0
 ) (
@@ -15,16 +15,16 @@ module request_frame_cone #(
   input  wire [1:0]        pk_first,
   input  wire [1:0]        pk_last,
   input  wire [33:0]       pk_line_bytes,
-  input  wire [31:0]       pk_frame,
   input  wire [15:0]       pk_flags,
   output wire              ag_req_valid,
   input  wire              ag_req_ready,
   output wire [2:0]        ag_req_kind,
   output wire [3:0]        ag_req_stream,
   output wire              ag_req_slot,
-  output wire [15:0]       ag_req_frame_seen,
   output wire [16:0]       ag_req_bytes,
   output wire [7:0]        ag_req_flags,
+  output wire              ag_req_parity,
+  output wire [15:0]       start_set,
   input  wire              ag_rsp_valid,
   input  wire              ag_rsp_accept,
   input  wire [255:0]      ag_rsp_record,
@@ -41,17 +41,11 @@ module request_frame_cone #(
   input  wire              ck_free_valid,
   input  wire [4:0]        ck_free_entry,
   output wire [15:0]       wcb_busy,
-  input  wire [16:0]       other_line_bytes,
-  input  wire [15:0]       other_frame
+  input  wire [16:0]       other_line_bytes
 );
-
-  wire [15:0] ag_req_frame;
 
   // Frame ends of packer 0
   wire frame_end = (OTHER_NUMBER != 0) & (pk_kind[1:0] == 2'd2);
-
-  // Frame number of a request
-  assign ag_req_frame_seen = (ag_req_kind == 3'd0) ? ag_req_frame : 16'd0;
 
   wcb #(
     .PACKERS (2)
@@ -68,16 +62,16 @@ module request_frame_cone #(
     .pk_first         (pk_first),
     .pk_last          (pk_last),
     .pk_line_bytes    ({pk_line_bytes[33:17], frame_end ? other_line_bytes : pk_line_bytes[16:0]}),
-    .pk_frame         ({pk_frame[31:16], frame_end ? other_frame : pk_frame[15:0]}),
     .pk_flags         (pk_flags),
     .ag_req_valid     (ag_req_valid),
     .ag_req_ready     (ag_req_ready),
     .ag_req_kind      (ag_req_kind),
     .ag_req_stream    (ag_req_stream),
     .ag_req_slot      (ag_req_slot),
-    .ag_req_frame     (ag_req_frame),
     .ag_req_bytes     (ag_req_bytes),
     .ag_req_flags     (ag_req_flags),
+    .ag_req_parity    (ag_req_parity),
+    .start_set        (start_set),
     .ag_rsp_valid     (ag_rsp_valid),
     .ag_rsp_accept    (ag_rsp_accept),
     .ag_rsp_record    (ag_rsp_record),
