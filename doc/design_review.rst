@@ -461,7 +461,7 @@ serious fault of the changes was found. One throughput limit that release
    * - R33
      - Frame starts on three or four channels of every port at once, one idle cycle apart, then a RAW8 line of 64 bytes on each channel. The receive FIFOs overflow and the first lines are cut with ``OVERFLOW``, on release 3.0 and on release 2.0 alike. Each frame start holds the address generator for at least eight core cycles while it binds a descriptor, and waits in the buffer front until the request queue of four takes it. Two channels of every port pass.
      - serious
-     - None in release 3.0. The specification (Throughput) states which frame boundaries the block carries without overflow. A mend must take frame starts off the packer's path (a per-stream start request) or shorten the binding, and must fit the outline's area.
+     - Mended after release 3.0, not yet laid out: a frame start leaves the buffer front as a per-stream flag beside the request queue, later requests carry the stream's start parity, and the address generator takes a waiting start before a queued request of its frame or when the queue is empty (specification, Throughput).
      - ``overflow`` case ``boundary_starts``, a listed miss; ``boundary_starts_two`` and ``boundary_ends`` pass
    * - R34
      - ``rx_rst_n`` falls after the last word of a line that an early ``csiN_sop`` will cut, but before the sop is taken. The testbench's model charged the cut's CRC error when the burst's last word was sent, so it expected a CRC flag and count that the block rightly does not give.
@@ -489,3 +489,39 @@ the bank data pins has 194 ps of slack and ``pk_ready``'s cone 257 ps. Not
 done: routed timing of those paths, a build with three packers, and a
 random stress of ``ENABLE``.
 
+Review of the frame-start flags (after release 3.0)
+---------------------------------------------------
+
+One reader, given the requirements, the change and the RTL of the units it
+touches, hunting serious faults of the new frame-start path. Two probes in a
+scratch copy of the testbench. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - Every port sends frame starts on channels 1 to 3, then frame starts 50, 51 and 52 on channel 0 with no frame end between them, then a RAW8 line of 64 bytes on channels 0 to 2, at the packet spacing. Each later start on channel 0 waits in the receive FIFO until the previous number has been read, about 15 to 20 core cycles a link, and two links outlast the FIFO. Lines are cut with ``OVERFLOW`` and lines of other channels are lost.
+     - minor
+     - None. Two waiting starts per channel would need a second frame-number register per channel and a two-bit count (about 256 flops), and such frame starts are a camera error. Stated in the interface specification.
+     - Case ``starts_no_end``, a listed miss.
+   * - R37
+     - ``ENABLE`` cleared while a start waits and set again before it is read: the frame is counted in ``FRAMES_DROPPED``, which the interface specification did not say.
+     - minor
+     - Stated in the interface specification (Where requests meet).
+     - By reading.
+   * - R38
+     - The specification's list of surviving mutants kept the packer lane's frame-number gate, whose reason no longer holds now that the address generator reads that register.
+     - minor
+     - Open: the list and the mutant cone proofs are to be brought up to date with the next sign-off run.
+     - Not run.
+
+Traced and found to hold: order of a start against its stream's closes, line
+opens, chunk opens, line ends and stops; at most one waiting start per
+stream; no stale parity; the lane's hold and ``start_clear``; no lane held
+forever; ``IDLE`` covering a waiting start; core reset and scan. Not shown:
+the timing of the new parity compare ahead of the queue pop.
