@@ -15,6 +15,38 @@ cell list that the build derives from the installed kit.
 The picture is the routed block of release 3.0, with the cells coloured by
 unit, the spare cell groups in black and the routing hidden (`make picture`).
 
+## State of the main branch
+
+The RTL on this branch is newer than release 3.0. It mends R33 (frame starts
+on three or four channels of every port at the packet spacing overflowed the
+receive FIFOs): a frame start now leaves the buffer front as a per-stream
+flag beside the request queue, and the address generator binds it before
+the first queued request of its frame (specification, Throughput). This RTL
+has not been signed off. Only release 3.0 (below) is. What was run on it:
+
+- every named case at seeds 1, 2 and 3 (`tests/bench_cases.sh`): 150 of
+  153 runs passed, 3 listed misses of `starts_no_end` (design review R36);
+  `boundary_starts` passes with `PORTp_OVERFLOWS` 0 0 0 0;
+- the unit benches of the address generator, the receive front end and the
+  buffer (38 passed), each new check seen to fail on a broken copy;
+- synthesis and the floorplan check: 63,641 cells, starting utilization
+  54.37% (limit 54% +-0.5%), floorplan check 68 passed;
+- the flow to GDS and a trial sign-off of the timing and layout checks
+  (`signoff run ... --only lock,design,size,equiv,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics,placement,routing`):
+  12 passed, 2 failed. Setup slack 28.8 ps and hold 7.8 ps at worst.
+  `clocks` failed on the port skew of `core_clk`, 56.2 ps against 50 ps,
+  because `port_enable`'s register is clocked two buffers early on purpose
+  and the tree's mean came out 17.6 ps later than in 3.0 (3.0 passed at
+  49.7 ps). `electrical` failed on two hold buffers that the second repair
+  round of the routed-database stage put ahead of descriptor RAM data pins
+  (slew 0.5625 ns against 0.32 ns at SS), a round that the stage does not
+  check again. Both are flow faults to fix before the next full run.
+
+Not run on this RTL: `make signoff`, the sign-off bench, coverage,
+mutants, gate-level runs and the mutant cone proofs (the cones were brought
+to the new ports but not run; the proof around the address generator's
+frame number was removed with the code it covered).
+
 ## Release 3.0 and its results
 
 Release 3.0's RTL, constraints and layout scripts are those of commit
@@ -117,11 +149,9 @@ Closed:
 Open or thin:
 
 - Frame starts on three or four channels of every port at once, at the
-  interface's packet spacing, overflow the receive FIFOs, on 3.0 as on 2.0
-  (design review R33): each frame start holds the address generator for
-  eight cycles or more and waits in the buffer front for the request
-  queue. The case `boundary_starts` stays in as a listed miss; the fix
-  must take frame starts off the packer's path within the outline's area.
+  interface's packet spacing, overflow release 3.0's receive FIFOs (design
+  review R33). Mended in the RTL of this branch (above), which has not been
+  laid out and signed off.
 - The run under the release bars (`make signoff SIGNOFF_RELEASE=1`) has
   not been made on 3.0.
 - Four mutants survive 3.0's draw. Three are 2.0's, proved on cones of the
