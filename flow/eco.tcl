@@ -34,8 +34,8 @@ proc failing_scenes {} {
 set changed 0
 # Extraction drops the router's patches, so a round saves the database
 # straight after its detailed route. The timer takes extracted wires only
-# from a SPEF file.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# from a SPEF file. The check after the last round decides the stage.
+for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $layout_dir/eco.spef
   read_spef $layout_dir/eco.spef
@@ -43,14 +43,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[llength $failing] == 0} {
     break
   }
+  if {$round > $eco_rounds} {
+    puts "flow: eco leaves [join $failing { and }] failing after $eco_rounds rounds"
+    if {"design" in $failing} {
+      error "flow: slew or capacitance violations after the last eco round"
+    }
+    break
+  }
   puts "flow: eco round $round repairs [join $failing { and }]"
   set before [llength [$block getInsts]]
   global_route -start_incremental
-  if {"design" in $failing} {
-    repair_design -slew_margin $slew_margin
-  }
+
+  # Hold buffers go in first, since they can drive a large pin with a weak
+  # cell, and the slew repair that follows resizes them
   if {"hold" in $failing} {
     repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  if {"design" in $failing || "hold" in $failing} {
+    repair_design -slew_margin $slew_margin
   }
   if {"setup" in $failing} {
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -121,17 +121,17 @@ set core_delay_master BUFx4_ASAP7_75t_SL
 # the 0.8 ns budget, missed setup by 14 ps after routing. With one they meet.
 set core_delay_cells 1
 # Buffers of the core tree that port_enable's register skips, about 15 ps
-# each at SS. Without this its AXI outputs missed setup by 12.5 ps at SS in
-# the first build of release 2.0, whose core tree came out 20 ps later than
-# release 1.3's, while their hold at FF had 34.6 ps.
-set port_enable_lift 2
+# each at SS. With none, its AXI outputs missed setup by 12.5 ps at SS in
+# the first build of release 2.0. With two, its clock pin came 56 ps ahead
+# of the mean of the port registers, over the port skew limit of 50 ps.
+set port_enable_lift 1
 # Sign-off read 2 ps less hold than the flow on the scan hops at FF (7.5
 # against 9.5 ps in a trial), so the tree and global route stages repair
 # hold to 13 ps
 set hold_margin 13
 
 # Engineering changes
-set eco_rounds 2
+set eco_rounds 3
 set eco_place_passes 3
 set eco_anneal_moves 1200000
 # Spares go nearer to pins with less setup slack than this, in ps
