@@ -138,13 +138,14 @@ if timeout 3600 make --no-print-directory BUILD="$BUILD" CASE_SEEDS="$case_seeds
 else
   echo "FAIL cases/all $(grep -h '^bench_cases:' "$log" || echo 'no summary'), see $log" >> "$results"
 fi
-# Frame events at the interface's packet spacing, packets taken at sop
-# alone (and a receive reset around the sop that cuts a line), a stop in a
-# frame's last line, and the second read after an error completion (design
-# review R29). Frame starts on four channels of every port fail on the RTL
-# as well, as its listed miss.
+# Frame events at the interface's packet spacing, frame starts that wait
+# for the address generator, packets taken at sop alone (and a receive reset
+# around the sop that cuts a line), a stop in a frame's last line, and the
+# second read after an error completion (design review R29). Three frame
+# starts on one channel with no frame end fail on the RTL as well, as its
+# listed miss.
 failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap error_held_read rx_release sop_cut sop_reset
-  stop_last_line"
+  start_stop_waiting starts_behind_close starts_no_end stop_last_line"
 expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_2_0.log
 : > "$log"
