@@ -370,10 +370,50 @@
     check_registers(0);
   endtask
 
+  // Length errors behind other requests: unpacked RAW10 lines on channel 2
+  // of every port, each frame with one line of 159 bytes, whose last pixel
+  // group lacks a byte. The ports send in step, so the four line ends
+  // reach the request queue within a few cycles and the later ones wait
+  // there behind the earlier ones. Every record must still carry LENGTH.
+  task automatic case_errors_length();
+    int frames = 4;
+    int lines = 4;
+
+    case_fresh_start();
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p + 2, 3, 256, 1, lines * 256);
+      post_descriptors(4 * p + 2, frames);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p + 2, frames);
+
+    for (int f = 0; f < frames; f++) begin
+      foreach (cameras[p])
+        cameras[p].paused = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(p, 2, DT_FRAME_START, 400 + f));
+        for (int i = 0; i < lines; i++)
+          void'(send(p, 2, DT_RAW10, i == f ? 159 : 160));
+        void'(send(p, 2, DT_FRAME_END, 400 + f));
+      end
+      cameras_start_together();
+      wait_cameras();
+    end
+
+    wait_quiet();
+    check_registers(0);
+  endtask
+
   task automatic test_errors();
     if (case_wanted("errors_mixed")) begin
       case_begin("errors_mixed");
       case_errors_mixed();
+      case_end();
+    end
+    if (case_wanted("errors_length")) begin
+      case_begin("errors_length");
+      case_errors_length();
       case_end();
     end
     // By name only, to keep the sign-off's run short
