@@ -244,16 +244,19 @@ eco-spares: eco-views
 	python3 flow/spare_usage.py $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt
 
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 60 ps, which the rehearsal's new flops miss at FF
+# margin of 25 ps, which the rehearsal's new core flop misses at FF. Its D
+# input starts at -4.7 ps, and each spare buffer adds about 12 ps, so the
+# repair takes three rounds.
 eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=60)
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=25)
 	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
 	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_DIR)/hold_test/eco_metal.log
 
 # The stage's setup repair seen to act: the layout step again with a setup
-# margin of 400 ps, which paths through the change's spares miss
+# margin of 600 ps, which both paths through the change's spares miss at SS
+# (453.6 and 538.0 ps)
 eco-setup-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/setup_test,ECO_SETUP_MARGIN=400)
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/setup_test,ECO_SETUP_MARGIN=600)
 	grep -h '^flow: setup\|spares reconnected' $(ECO_DIR)/setup_test/eco_metal.log
 	grep -q '^flow: setup round 1 puts [1-9][0-9]* spare buffers' $(ECO_DIR)/setup_test/eco_metal.log
 
