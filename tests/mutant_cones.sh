@@ -60,7 +60,7 @@ read_copy() {
   local rtl=$1 top=$2 parameters=$3 as=$4 assertions=$5
   local overrides=""
   if [ "$parameters" != "-" ]; then
-    overrides="-G $parameters"
+    overrides="-G ${parameters//,/ -G }"
   fi
   cat <<EOF
 read_slang --top $top $overrides --single-unit --ignore-timing $assertions $rtl/*.v $root/$cases/$cone $root/$cases/formal_cells.v $root/$cases/macro_boxes.v
@@ -80,8 +80,11 @@ run_proof() {
   mkdir -p "$dir/gold" "$dir/gate"
   cp -r rtl "$dir/gold/"
   cp -r rtl "$dir/gate/"
+  # A patch must apply at its own lines, so that it is still the drawn mutant
   if [ "$patch" != "-" ]; then
-    patch -s -p1 -d "$dir/gate" < "$cases/$patch.patch" || { echo "patch" > "$dir/result"; return; }
+    patch -p1 -F0 -d "$dir/gate" < "$cases/$patch.patch" > "$dir/patch.log" 2>&1 \
+      && ! grep -q "offset\|fuzz" "$dir/patch.log" \
+      || { echo "patch" > "$dir/result"; return; }
   fi
 
   # A miter of the two copies, or one copy with its assertions and no outputs
