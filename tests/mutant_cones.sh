@@ -22,14 +22,16 @@ packer_dword7 miter beat_builder_dword7 packer_cone.v packer_cone - - proved
 packer_dword7_bytes miter beat_builder_dword7 packer_cone.v packer_cone BYTE_RULE=0 BYTE_RULE=0 counterexample
 packer_number miter packer_frame_number packer_cone.v packer_cone HIDE_FRAME_END_NUMBER=1 HIDE_FRAME_END_NUMBER=1 proved
 packer_number_seen miter packer_frame_number packer_cone.v packer_cone - - counterexample
-request_frame miter - request_frame_cone.v request_frame_cone - OTHER_NUMBER=1 proved
+request_frame miter - buffer_cone.v buffer_cone - OTHER_NUMBER=1 proved
+request_frame_lines miter - buffer_cone.v buffer_cone - OTHER_NUMBER=2 counterexample
 "
 
 # The address generator no longer takes a frame number with its requests. It
 # reads the packer's number in a frame start's own read cycle, so the code of
 # release 2.0's surviving mutant that address_frame covered is gone, and so is
 # that proof. The frame number left the request queue too, so request_frame
-# now varies the frame end's number on the line-length field alone.
+# now varies the frame end's number on the line-length field alone, and
+# request_frame_lines, which varies it on every item, must find the difference.
 
 # Open, run only when named: the buffer front's filling state (wcb_front_filling)
 open_proofs="

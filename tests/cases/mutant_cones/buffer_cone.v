@@ -1,13 +1,13 @@
 `default_nettype none
-// The buffer of csidma, as built and with another number on every frame end
-// of packer 0
-module request_frame_cone #(
+// The buffer of csidma, as built or with another line byte count on the
+// frame ends of packer 0 (OTHER_NUMBER 1) or on all its items (2)
+module buffer_cone #(
   parameter OTHER_NUMBER = 0
 ) (
   input  wire              clk,
   input  wire              reset,
   input  wire [1:0]        pk_valid,
-  output wire [1:0]        pk_ready,
+  output wire [1:0]        pk_ready_seen,
   input  wire [3:0]        pk_kind,
   input  wire [7:0]        pk_stream,
   input  wire [511:0]      pk_data,
@@ -27,7 +27,7 @@ module request_frame_cone #(
   output wire [15:0]       start_set,
   input  wire              ag_rsp_valid,
   input  wire              ag_rsp_accept,
-  input  wire [255:0]      ag_rsp_record,
+  input  wire [143:0]      ag_rsp_record,
   input  wire [31:0]       ag_addr_ok,
   input  wire [15:0]       stop_close,
   input  wire [15:0]       stream_ecc,
@@ -44,8 +44,13 @@ module request_frame_cone #(
   input  wire [16:0]       other_line_bytes
 );
 
-  // Frame ends of packer 0
-  wire frame_end = (OTHER_NUMBER != 0) & (pk_kind[1:0] == 2'd2);
+  // The packer reads pk_ready only while it offers an item
+  wire [1:0] pk_ready;
+
+  assign pk_ready_seen = pk_ready & pk_valid;
+
+  // Items of packer 0 that carry the other count
+  wire other_count = ((OTHER_NUMBER == 1) & (pk_kind[1:0] == 2'd2)) | (OTHER_NUMBER == 2);
 
   wcb #(
     .PACKERS (2)
@@ -61,7 +66,7 @@ module request_frame_cone #(
     .pk_bytes         (pk_bytes),
     .pk_first         (pk_first),
     .pk_last          (pk_last),
-    .pk_line_bytes    ({pk_line_bytes[33:17], frame_end ? other_line_bytes : pk_line_bytes[16:0]}),
+    .pk_line_bytes    ({pk_line_bytes[33:17], other_count ? other_line_bytes : pk_line_bytes[16:0]}),
     .pk_flags         (pk_flags),
     .ag_req_valid     (ag_req_valid),
     .ag_req_ready     (ag_req_ready),
