@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Proofs that the mutants which survive the sign-off draw change no output
+# Proofs on cones of the RTL that the mutants which survive the sign-off draw
+# change no output, or runs that show the difference
 #   tests/mutant_cones.sh [PROOF...]
 set -u
 cd "$(dirname "$0")/.."
@@ -12,7 +13,8 @@ parallel=${MUTANT_CONES_JOBS:-2}
 # A miter compares two copies of a cone of the RTL: the gold one as written,
 # the gate one with the patch and the parameters given. A check proves the
 # assertions of a cone on one copy. "proved" proofs must be proved, and
-# "counterexample" ones are the runs on a bad input that must fail.
+# "counterexample" ones must find the difference, on a bad input or for a
+# mutant that an output shows.
 #   name kind patch cone top gold_parameters gate_parameters expected
 proofs="
 counters_rise miter frames_dropped_reset counters_cone.v counters_cone - - proved
@@ -20,18 +22,29 @@ counters_fall miter frames_dropped_reset counters_cone.v counters_cone TEST_MODE
 counters_short miter frames_dropped_reset counters_cone.v counters_cone LOW_EDGES=1 LOW_EDGES=1 counterexample
 packer_dword7 miter beat_builder_dword7 packer_cone.v packer_cone - - proved
 packer_dword7_bytes miter beat_builder_dword7 packer_cone.v packer_cone BYTE_RULE=0 BYTE_RULE=0 counterexample
-packer_number miter packer_frame_number packer_cone.v packer_cone HIDE_FRAME_END_NUMBER=1 HIDE_FRAME_END_NUMBER=1 proved
-packer_number_seen miter packer_frame_number packer_cone.v packer_cone - - counterexample
+packer_number miter packer_frame_number packer_cone.v packer_cone HIDE_FRAME_END_NUMBER=1,READ_ORDER=1 HIDE_FRAME_END_NUMBER=1,READ_ORDER=1 counterexample
 request_frame miter - buffer_cone.v buffer_cone - OTHER_NUMBER=1 proved
 request_frame_lines miter - buffer_cone.v buffer_cone - OTHER_NUMBER=2 counterexample
+buffer_end_hold miter wcb_front_end_hold buffer_cone.v buffer_cone - - counterexample
 "
 
-# The address generator no longer takes a frame number with its requests. It
-# reads the packer's number in a frame start's own read cycle, so the code of
-# release 2.0's surviving mutant that address_frame covered is gone, and so is
-# that proof. The frame number left the request queue too, so request_frame
-# now varies the frame end's number on the line-length field alone, and
-# request_frame_lines, which varies it on every item, must find the difference.
+# Two survivors are seen at the ports, and their runs find the difference.
+# The frame-number gate mutant (packer_number): the address generator reads
+# a start's number from the lane some cycles after the start has left the
+# packer, and a frame start on another channel of port 1 taken in between
+# overwrites channel 1's number. The run hides the frame ends' numbers,
+# which request_frame shows that the buffer ignores, and reads a start only
+# once it has left the packer. The cases boundary_starts and
+# boundary_channels fail on it. The frame-end hold mutant (buffer_end_hold):
+# a frame end of stream 7 is taken while port 1's close waits, which the
+# case boundary_closes shows in a record written into the wrong bank.
+
+# A frame end carries its frame number in the line byte count field, and
+# request_frame shows that the buffer ignores it there. address_frame went
+# with its code, since the address generator no longer takes a frame number
+# with its requests. packer_number_seen, the run with the frame ends'
+# numbers in view, went too, because packer_number finds the difference
+# without them.
 
 # Open, run only when named: the buffer front's filling state (wcb_front_filling)
 open_proofs="

@@ -3,7 +3,8 @@
 // holds 1 to 4 bytes (csidma specification, Receive front end)
 module packer_cone #(
   parameter BYTE_RULE = 1,
-  parameter HIDE_FRAME_END_NUMBER = 0
+  parameter HIDE_FRAME_END_NUMBER = 0,
+  parameter READ_ORDER = 0
 ) (
   input  wire         clk,
   input  wire         reset,
@@ -28,8 +29,9 @@ module packer_cone #(
   output wire [3:0]   ev_crc,
   output wire [3:0]   ev_overflow,
   output wire [15:0]  stream_ecc,
-  output wire [255:0] stream_frame,
-  input  wire [15:0]  start_clear
+  output wire [255:0] stream_frame_read,
+  input  wire         read_valid,
+  input  wire [3:0]   read_stream
 );
 
   // Payload byte counts
@@ -51,6 +53,31 @@ module packer_cone #(
   wire        hidden = (HIDE_FRAME_END_NUMBER != 0) & (pk_kind == 2'd2);
 
   assign pk_line_bytes_seen = hidden ? 17'd0 : pk_line_bytes;
+
+  // Frame numbers as the address generator reads them: a stream's number in
+  // the cycle that clears its start, and nothing else. With READ_ORDER, a
+  // start is read only after it has left the packer, and once, as the
+  // address generator does, so that a difference found is not one of a read
+  // that never happens.
+  wire [255:0] stream_frame;
+  reg  [15:0]  start_out;
+  wire [15:0]  read_select = read_valid ? 16'd1 << read_stream : 16'd0;
+  wire [15:0]  start_clear = (READ_ORDER != 0) ? read_select & start_out : read_select;
+  wire         start_leaves = pk_valid & pk_ready & (pk_kind == 2'd1);
+
+  always @(posedge clk) begin
+    if (reset)
+      start_out <= 16'd0;
+    else
+      start_out <= (start_out & ~start_clear) | (start_leaves ? 16'd1 << pk_stream : 16'd0);
+  end
+
+  genvar stream;
+  generate
+    for (stream = 0; stream < 16; stream = stream + 1) begin : g_read
+      assign stream_frame_read[16*stream +: 16] = start_clear[stream] ? stream_frame[16*stream +: 16] : 16'd0;
+    end
+  endgenerate
 
   csi_packer #(
     .NPORTS     (2),
