@@ -56,7 +56,6 @@ module filling_check (
   input  wire           pk0_first,
   input  wire           pk0_last,
   input  wire [16:0]    pk0_line_bytes,
-  input  wire [15:0]    pk0_frame,
   input  wire [7:0]     pk0_flags,
   input  wire           rd_valid,
   input  wire [4:0]     rd_entry,
@@ -65,7 +64,8 @@ module filling_check (
   input  wire [4:0]     ck_free_entry,
   input  wire [31:0]    ag_addr_ok,
   input  wire [15:0]    stop_close,
-  input  wire [255:0]   ag_rsp_record,
+  input  wire [143:0]   ag_rsp_record,
+  input  wire [7:0]     start_clear_high,
   input  wire           ready_choice,
   input  wire           answer_choice,
   input  wire           accept_choice
@@ -143,10 +143,10 @@ module filling_check (
   wire           pk1_first;
   wire           pk1_last;
   wire [16:0]    pk1_line_bytes;
-  wire [15:0]    pk1_frame;
   wire [7:0]     pk1_flags;
   wire           pk1_ready;
   wire [15:0]    stream_ecc_high;
+  wire [255:0]   stream_frame;
 
   csi_packer #(
     .NPORTS     (2),
@@ -170,13 +170,14 @@ module filling_check (
     .pk_first         (pk1_first),
     .pk_last          (pk1_last),
     .pk_line_bytes    (pk1_line_bytes),
-    .pk_frame         (pk1_frame),
     .pk_flags         (pk1_flags),
     .ev_ecc_corrected (ev_ecc_corrected),
     .ev_ecc_dropped   (ev_ecc_dropped),
     .ev_crc           (ev_crc),
     .ev_overflow      (ev_overflow),
-    .stream_ecc       (stream_ecc_high)
+    .stream_ecc       (stream_ecc_high),
+    .stream_frame     (stream_frame),
+    .start_clear      ({start_clear_high, 8'd0})
   );
 
   wire         ag_req_valid;
@@ -184,7 +185,8 @@ module filling_check (
   wire [2:0]     ag_req_kind;
   wire [3:0]     ag_req_stream;
   wire         ag_req_slot;
-  wire [15:0]    ag_req_frame;
+  wire         ag_req_parity;
+  wire [15:0]    start_set;
   wire [16:0]    ag_req_bytes;
   wire [7:0]     ag_req_flags;
   wire         ag_rsp_valid;
@@ -218,14 +220,14 @@ module filling_check (
     .pk_first      ({pk1_first, pk0_first}),
     .pk_last       ({pk1_last, pk0_last}),
     .pk_line_bytes ({pk1_line_bytes, pk0_line_bytes}),
-    .pk_frame      ({pk1_frame, pk0_frame}),
     .pk_flags      ({pk1_flags, pk0_flags}),
     .ag_req_valid  (ag_req_valid),
     .ag_req_ready  (ag_req_ready),
     .ag_req_kind   (ag_req_kind),
     .ag_req_stream (ag_req_stream),
     .ag_req_slot   (ag_req_slot),
-    .ag_req_frame  (ag_req_frame),
+    .ag_req_parity (ag_req_parity),
+    .start_set     (start_set),
     .ag_req_bytes  (ag_req_bytes),
     .ag_req_flags  (ag_req_flags),
     .ag_rsp_valid  (ag_rsp_valid),
@@ -255,6 +257,7 @@ module filling_check (
 
   wire [31:0] entry_state = u_wcb.g_front[1].u_front.entry_state;
   wire [7:0]  stream_inside = u_wcb.g_front[1].u_front.stream_inside;
+  wire [7:0]  pending_stream = u_wcb.g_front[1].u_front.pending_stream;
   wire [7:0]  item_stream_hit = u_wcb.g_front[1].u_front.item_stream_hit;
   wire        stage_holds = u_wcb.g_front[1].u_front.stage_holds;
   wire [3:0]  stage = u_wcb.g_front[1].u_front.stage;
@@ -269,6 +272,7 @@ module filling_check (
   always @* begin
     for (s = 0; s < 8; s = s + 1) begin
       busy_without_filling[s] = stream_inside[s]
+                              | pending_stream[s]
                               | ((entry_state[4*s +: 2] != ENTRY_FREE) & (entry_state[4*s +: 2] != ENTRY_FILLING))
                               | ((entry_state[4*s + 2 +: 2] != ENTRY_FREE) & (entry_state[4*s + 2 +: 2] != ENTRY_FILLING))
                               | (stage_holds & item_stream_hit[s]);
