@@ -461,8 +461,8 @@ serious fault of the changes was found. One throughput limit that release
    * - R33
      - Frame starts on three or four channels of every port at once, one idle cycle apart, then a RAW8 line of 64 bytes on each channel. The receive FIFOs overflow and the first lines are cut with ``OVERFLOW``, on release 3.0 and on release 2.0 alike. Each frame start holds the address generator for at least eight core cycles while it binds a descriptor, and waits in the buffer front until the request queue of four takes it. Two channels of every port pass.
      - serious
-     - Mended after release 3.0, not yet laid out: a frame start leaves the buffer front as a per-stream flag beside the request queue, later requests carry the stream's start parity, and the address generator takes a waiting start before a queued request of its frame or when the queue is empty (specification, Throughput).
-     - ``overflow`` case ``boundary_starts``, a listed miss; ``boundary_starts_two`` and ``boundary_ends`` pass
+     - Mended in release 3.1: a frame start leaves the buffer front as a per-stream flag beside the request queue, later requests carry the stream's start parity, and the address generator takes a waiting start before a queued request of its frame or when the queue is empty (specification, Throughput).
+     - ``overflow`` case ``boundary_starts``, which fails on releases 2.0 and 3.0 and passes on 3.1; ``starts_behind_close``, ``starts_repeat`` and ``start_stop_waiting`` for the new path
    * - R34
      - ``rx_rst_n`` falls after the last word of a line that an early ``csiN_sop`` will cut, but before the sop is taken. The testbench's model charged the cut's CRC error when the burst's last word was sent, so it expected a CRC flag and count that the block rightly does not give.
      - minor, testbench
@@ -517,11 +517,13 @@ scratch copy of the testbench. No serious fault was found.
    * - R38
      - The specification's list of surviving mutants kept the packer lane's frame-number gate, whose reason no longer holds now that the address generator reads that register.
      - minor
-     - Open: the list and the mutant cone proofs are to be brought up to date with the next sign-off run.
-     - Not run.
+     - The cone proofs were brought to the new RTL. The gate's mutant is seen at the ports: a frame start of another channel, taken before the address generator reads the number, overwrites it. The specification lists it with its case, and ``make signoff`` runs ``boundary_starts`` on it.
+     - ``make mutant-cones`` (9 of 9 as expected); bench mutant ``csi_packer_lane_number_gate`` (fails at seeds 1, 2 and 3).
 
 Traced and found to hold: order of a start against its stream's closes, line
 opens, chunk opens, line ends and stops; at most one waiting start per
 stream; no stale parity; the lane's hold and ``start_clear``; no lane held
-forever; ``IDLE`` covering a waiting start; core reset and scan. Not shown:
-the timing of the new parity compare ahead of the queue pop.
+forever; ``IDLE`` covering a waiting start; core reset and scan. The review
+did not time the new parity compare ahead of the queue pop. Release 3.1's
+sign-off times it with every other path, and the worst register setup
+slack at SS there is 51.3 ps.

@@ -134,7 +134,7 @@ launching edge on every pin. The block's outputs change no earlier than
 register must come from the chip's own wire or tree.
 
 A multicycle on the six outputs would hide a real failure. With 1 ns of wire
-from ``axil_awready`` to the master, the multicycle shows 0.87 ns of slack at
+from ``axil_awready`` to the master, the multicycle shows 0.88 ns of slack at
 SS. After a reset, though, the ready rises one cycle before a marked edge,
 the master still sees it low there and keeps ``axil_awvalid`` high, and the
 block takes the write twice. Timed in one cycle, the same wire misses setup
@@ -409,8 +409,8 @@ which must equal the example of section AXI4-Lite and ctl_phase. The run
 checks that each timed pin has its arc, that the single-cycle outputs are
 captured one cycle after launch and the other pins two, that setup is met
 with 0.7 ns of wire on every net and hold with none, and that 1 ns of wire
-misses setup on every single-cycle output. In the models of release 2.0's
-layout (record run of commit 500b58c) it gives:
+misses setup on every single-cycle output. In the models of release 3.1's
+layout (record run of commit a09f50a) it gives:
 
 .. list-table::
    :header-rows: 1
@@ -420,22 +420,22 @@ layout (record run of commit 500b58c) it gives:
      - hold slack, no wire
      - worst single-cycle output, 1 ns of wire
    * - SS
-     - 170.4 ps
-     - 15.5 ps
-     - -129.6 ps (``axil_awready``)
+     - 151.1 ps
+     - 18.8 ps
+     - -148.9 ps (``ctl_phase``)
    * - FF
-     - 224.7 ps
-     - 1.0 ps (``axil_arready``)
-     - -75.3 ps (``axil_awready``)
+     - 218.5 ps
+     - 0.6 ps (``axil_rvalid``)
+     - -81.5 ps (``ctl_phase``)
 
-The hold slack at FF is thin because ``port_enable``'s register is clocked
-early (specification, Clock plan), so the chip should give the six
-single-cycle outputs some wire or a later master clock.
+The hold slack at FF is thin, because the block's outputs leave early at
+FF against the master registers' clock, so the chip should give the
+AXI4-Lite outputs some wire or a later master clock.
 
 The run must fail with a multicycle on every AXI4-Lite pin and ``irq``
 (``tests/cases/chip/old_notes.sdc``), and ``make signoff`` checks that it
 does. Six outputs are then captured two cycles after launch, and with
-1 ns of wire they meet setup by 0.87 ns at SS.
+1 ns of wire they meet setup by 0.88 ns at SS (release 3.1's record run).
 
 The block contains only approved cells. Cells that the chip places next to it
 (fill, ties, buffers) should come from the same list.

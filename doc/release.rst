@@ -1,6 +1,114 @@
 csidma releases
 ===============
 
+Version 3.1
+-----------
+
+Version 3.1 of csidma is commit 6f685f0. It mends R33, the one frame
+boundary pattern that release 3.0 still lost data on, and is laid out again
+from synthesis on the same outline. Its ports and pins are 3.0's, so it
+drops into 3.0's place unchanged. ``make signoff SIGNOFF_RECORD=1`` on a
+clean checkout of commit a09f50a (the RTL, constraints and layout scripts
+of 3.1) ended::
+
+    SIGNOFF PASS csidma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    checks: 279 passed, 0 failed, 0 pending
+
+``signoff/pending`` was empty. Commits from a09f50a to 6f685f0 add the
+bench mutant of the packer lane's frame-number gate, bring the mutant cone
+proofs to this RTL and write the record run's figures into
+``runs/signoff.csv``. They change no file of rtl/, constraints/ or flow/,
+and build the same final DEF (ccdc4dea...). The run under the release bars
+(``make signoff SIGNOFF_RELEASE=1``) on 6f685f0 had not ended when these
+notes were written.
+
+The run record Release 3.1, in ``runs/``, has the trial sign-off and the
+two flow faults it found, the figures against 3.0, the mutants and the
+frame-boundary figures.
+
+What changed
+~~~~~~~~~~~~
+
+- A frame start leaves the buffer front as a per-stream flag beside the
+  request queue, and the front flips a per-stream start parity that every
+  later request of the stream carries. The address generator serves the
+  queue first, takes a waiting start ahead of a queued request whose parity
+  differs, and takes the lowest waiting start when the queue is empty. It
+  reads the frame number from the packer lane, which holds the channel's
+  next frame start until that number is read. Frame starts on all four
+  channels of every port at the packet spacing pass without overflow (R33).
+- ``port_enable``'s register is clocked one buffer above its leaf instead
+  of two, and the routed database's repair stage repairs hold before slew
+  and checks the database after its last round.
+- The ``errors`` run sends line ends with a length error that wait in the
+  request queue, and ``make signoff`` runs five more bench mutants, among
+  them the request queue's ``LENGTH`` bit and the packer lane's
+  frame-number gate.
+- Release 3.1 against 3.0 at sign-off: worst output setup 36.6 ps at SS
+  (3.0: 35.8), register setup 51.3 ps (87.5), hold at shift FF 3.0 ps
+  (9.5), worst slew 0.215 ns at SS (0.293), core skew 52.4 ps (70.4),
+  power 49.34 mW (49.58), 63,629 cells after synthesis (62,882),
+  starting utilization 54.37% (54.14%).
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make views`` writes the views of 3.1 from its database into
+``build/flow/views``, under the names of 1.1's set below, and the record
+run's views check passed on them: 728 port bits, 40 scan chains of 19,642
+flops and 1,465 free spares.
+
+Known issues of 3.0, fixed in 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - sequence that avoids it on 3.0
+   * - frame starts on three or four channels of every port at once, at the
+       packet spacing (R33)
+     - the receive FIFOs overflow and the first lines are cut with
+       ``OVERFLOW``
+     - at most two channels of a port start frames at the same time
+
+Known issues of 3.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - sequence that avoids it
+   * - three frame starts on one channel with no frame end between them, at
+       the packet spacing (R36)
+     - each later start waits in the receive FIFO until the previous frame
+       number has been read, and the FIFO overflows
+     - a camera that ends every frame it starts; the pattern is a camera
+       error
+   * - ``ENABLE`` cleared while a frame start waits, and set again before it
+       is read (R37)
+     - the frame is counted in ``FRAMES_DROPPED``
+     - as stated in the interface specification
+
+Open and thin in 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+- Four mutants survive the draw's twelve runs: two are proved on cones of
+  the RTL, and two are seen at the ports by named cases that ``make
+  signoff`` runs on them (specification, Verification). The check of the
+  buffer front's filling state ends undecided.
+- In the chip-level run of the timing models, hold at FF with no chip wire
+  is 0.6 ps on ``axil_rvalid``.
+- The run under the release bars has not ended on 3.1 (above), as on 3.0.
+- The register latencies of the run record Register latency were measured
+  on 3.0's RTL and not again on 3.1's.
+- The rest of 3.0's list below stands, less its items on the mutants, the
+  core skew and the release-bar run, which the items above replace.
+
 Version 3.0
 -----------
 
@@ -760,6 +868,9 @@ THREADS=8`` signs it off again with the runs/signoff.csv of that commit:
    * - release
      - commit
      - what ``make signoff`` builds there
+   * - 3.1
+     - 6f685f0
+     - the release and its metal-only rehearsal, signed off with every check
    * - 3.0
      - 9d196ca
      - the release and its metal-only rehearsal, signed off with every check

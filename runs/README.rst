@@ -443,6 +443,46 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 0
      - 0
      - 12,459.3
+   * - frame-start flags, trial sign-off of timing and layout
+     - 6ddb1eb
+     - 3.1
+     - GDS; clocks (port skew 56.2 ps) and electrical (slew 0.5625 ns) failed
+     - 28.8
+     - 0
+     - 7.8
+     - 1
+     - 0
+     - not kept
+   * - the same with ``port_enable`` one buffer up and the repair stage checked after its last round
+     - b42dc16
+     - 3.1
+     - GDS; trial sign-off 14 of 14 passed
+     - 36.6
+     - 0
+     - 3.0
+     - 1
+     - 0
+     - 12,545
+   * - release 3.1, first record run
+     - 37824b8
+     - 3.1
+     - GDS, SIGNOFF PASS csidma; the metal-only stage's hold and setup repair tests failed, stopped
+     - 36.6
+     - 0
+     - 3.0
+     - 1
+     - 0
+     - 12,545
+   * - release 3.1, record run
+     - a09f50a
+     - 3.1
+     - GDS, SIGNOFF PASS, 279 own checks, rehearsal signed off with every check
+     - 36.6
+     - 0
+     - 3.0
+     - 1
+     - 0
+     - 12,545
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -481,6 +521,10 @@ Records
   the packer, a stop overtaken by its frame end, and R29), with their cases
   failing on 2.0 and passing on the mended RTL, and the boundary figures
   before and after.
+- ``release_3_1.rst``: release 3.1's layout of the frame-start flags, the
+  trial sign-off's port skew and slew faults and their fixes in the flow,
+  the metal-only stage's repair tests on the new layout, the mutants, the
+  frame-boundary figures against 3.0, and the record and release runs.
 - ``register_latency.rst``: release 2.0's counter, status and register
   write latencies, its handling of lines with no byte to write and the pad
   of a line's last write, and the receive ports after a core reset, probed
@@ -496,13 +540,14 @@ Records
 - ``cell_count.rst``: the cell count with two and three packers.
 - ``placed_timing.rst``: the placed timing and the worst endpoint of each clock.
 
-``layout.png`` is the final layout of release 3.0 (the record run's build
-of commit 0063a37), drawn by ``make picture`` with ``flow/picture.py`` in
+``layout.png`` is the final layout of release 3.1 (the final DEF ccdc4dea...
+of commit a09f50a, the same in the work build and the record run), drawn by ``make picture`` with ``flow/picture.py`` in
 KLayout. Cells are coloured by unit, the spare cells are black and the
 routing is hidden.
 
 ``signoff.csv`` holds the figures that the record runs wrote with ``make
 signoff SIGNOFF_RECORD=1``. Its ``csidma`` and ``csidma_eco`` rows are
-release 3.0's and its rehearsal's (release 2.0's are in commit 623be37),
+release 3.1's and its rehearsal's (release 3.0's are in commit 9d196ca and
+release 2.0's in commit 623be37),
 and its ``csidma_1_3`` rows are release 1.3's, which the release runs of
 that commit compare.

@@ -12,98 +12,66 @@ cell list that the build derives from the installed kit.
 
 ![layout](runs/layout.png)
 
-The picture is the routed block of release 3.0, with the cells coloured by
+The picture is the routed block of release 3.1, with the cells coloured by
 unit, the spare cell groups in black and the routing hidden (`make picture`).
 
-## State of the main branch
+## Release 3.1 and its results
 
-The RTL on this branch is newer than release 3.0. It mends R33 (frame starts
-on three or four channels of every port at the packet spacing overflowed the
-receive FIFOs): a frame start now leaves the buffer front as a per-stream
-flag beside the request queue, and the address generator binds it before
-the first queued request of its frame (specification, Throughput). This RTL
-has not been signed off. Only release 3.0 (below) is. What was run on it:
-
-- every named case at seeds 1, 2 and 3 (`tests/bench_cases.sh`): 150 of
-  153 runs passed, 3 listed misses of `starts_no_end` (design review R36);
-  `boundary_starts` passes with `PORTp_OVERFLOWS` 0 0 0 0;
-- the unit benches of the address generator, the receive front end and the
-  buffer (38 passed), each new check seen to fail on a broken copy;
-- synthesis and the floorplan check: 63,641 cells, starting utilization
-  54.37% (limit 54% +-0.5%), floorplan check 68 passed;
-- the flow to GDS and a trial sign-off of the timing and layout checks
-  (`signoff run ... --only lock,design,size,equiv,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics,placement,routing`):
-  12 passed, 2 failed. Setup slack 28.8 ps and hold 7.8 ps at worst.
-  `clocks` failed on the port skew of `core_clk`, 56.2 ps against 50 ps,
-  because `port_enable`'s register is clocked two buffers early on purpose
-  and the tree's mean came out 17.6 ps later than in 3.0 (3.0 passed at
-  49.7 ps). `electrical` failed on two hold buffers that the second repair
-  round of the routed-database stage put ahead of descriptor RAM data pins
-  (slew 0.5625 ns against 0.32 ns at SS), a round that the stage does not
-  check again. Both are flow faults to fix before the next full run.
-
-Not run on this RTL: `make signoff`, the sign-off bench, coverage,
-mutants, gate-level runs and the mutant cone proofs (the cones were brought
-to the new ports but not run; the proof around the address generator's
-frame number was removed with the code it covered).
-
-## Release 3.0 and its results
-
-Release 3.0's RTL, constraints and layout scripts are those of commit
-0063a37 (release notes, Version 3.0, name the release's commit). It is a
-full-layer revision of release 2.0 on the same outline, laid out again
-from synthesis. Each receive port has a new input, `csiN_sop`, which marks
-a packet's first word, so the chip must connect it (integration notes,
-Receive ports). The release mends four faults of 2.0 (design review R29 to
-R32): frame ends and starts on all four ports at the interface's packet
-spacing overflowed the receive FIFOs (one pattern of them still does, R33
-below), payload words after a double-bit
-header error could be taken as packets, a stop in a frame's last line
-could be overtaken by the frame end, and an error completion let a second
-held descriptor read leave. The metal-only rehearsal of every `make
-signoff` is now signed off with every check. `make signoff
-SIGNOFF_RECORD=1` on a clean checkout of 0063a37, with an empty
-signoff/pending, ended (run record Release 3.0 in runs/, release notes in
-[doc/release.rst](doc/release.rst)):
+Release 3.1 is the signed-off release. Its RTL, constraints and layout
+scripts are those of commit a09f50a (release notes, Version 3.1, name the
+release's commit). It mends R33 of release 3.0: frame starts on three or
+four channels of every port at once, at the interface's packet spacing,
+overflowed the receive FIFOs. A frame start now leaves the buffer front as
+a per-stream flag beside the request queue, and the address generator binds
+it before the first queued request of its frame (specification,
+Throughput). The ports are 3.0's. The block was laid out again from
+synthesis on the frozen outline, with `port_enable`'s register one buffer
+above its leaf instead of two and a routed repair stage that checks the
+database after its last round. `make signoff SIGNOFF_RECORD=1` on a clean
+checkout of a09f50a, with an empty signoff/pending, ended (run record
+Release 3.1 in runs/, release notes in [doc/release.rst](doc/release.rst)):
 
     SIGNOFF PASS csidma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    checks: 274 passed, 0 failed, 0 pending
+    checks: 279 passed, 0 failed, 0 pending
 
-Every figure below is from that run unless its row names another, and
-runs/signoff.csv holds what it recorded. The run under the release bars
-(`SIGNOFF_RELEASE=1`) has not been made on 3.0. Commits after 0063a37
-change the testbench, its cases and the documents only: rtl/,
-constraints/ and flow/ are release 3.0's, and `make signoff` on them builds
-the same final DEF (bd4d19bf...).
+The run under the release bars (`make signoff SIGNOFF_RELEASE=1`) on
+commit 6f685f0, which holds the record run's runs/signoff.csv, had not
+ended when this README was written.
+
+Every figure below is from the record run unless its row names another, and
+runs/signoff.csv holds what it recorded. Commits after a09f50a change the
+testbench's bench mutants, the mutant cone proofs, the sign-off figures and
+the documents only: rtl/, constraints/ and flow/ are a09f50a's, and `make
+signoff` on them builds the same final DEF (ccdc4dea...).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 35.8 / 72.4 ps (outputs), 87.5 / 340.3 ps (registers); 2.0: 38.2 / 72.2 and 64.6 / 330.7 | sign-off slack |
-| setup slack, shift SS / FF | at least 0 | 453.4 / 744.8 ps | sign-off slack |
-| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 33.3 / 10.7 ps; 2.0: 32.4 / 11.4 | sign-off slack |
-| hold slack, shift SS / FF | at least 0 | 36.6 / 9.5 ps | sign-off slack |
-| input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, the four `csiN_sop` inputs included, met in the slack above; the six outputs that `port_enable` gates single-cycle from `core_clk` in the timing models | sign-off slack and sdc, own views check |
-| core_clk insertion | at most 350 ps | 211.9 to 282.3 ps (SS) | own clock check |
-| ctl_clk insertion | at most 420 ps | 302.9 to 321.2 ps (SS) | own clock check |
-| skew per domain, core / control / receive | at most 80 ps | 70.4 / 18.3 / 8.2 ps (SS); core skew 64.6 ps in 2.0, with `port_enable`'s register the earliest pin in both | own clock check |
-| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.293 ns (SS), 0.182 ns (TT), 0.138 ns (FF), both modes, on one hold buffer; own check at the aim 287.8 ps (SS) and 135.0 ps (FF) | sign-off electrical, own slew check |
-| SLVT share of instances | at most 35% | 3.4% (2,796 of 83,429) | own check |
+| setup slack, func SS / FF | at least 0 (30, 60, 100 ps uncertainty) | 36.6 / 66.2 ps (outputs), 51.3 / 323.0 ps (registers); 3.0: 35.8 / 72.4 and 87.5 / 340.3 | sign-off slack |
+| setup slack, shift SS / FF | at least 0 | 466.8 / 746.5 ps | sign-off slack |
+| hold slack, func SS / FF | at least 0 (10 ps uncertainty) | 25.6 / 9.1 ps; 3.0: 33.3 / 10.7 | sign-off slack |
+| hold slack, shift SS / FF | at least 0 | 29.7 / 3.0 ps (a scan hop) | sign-off slack |
+| input and output delays | receive 1.6 ns, fabric 450 ps, AXI4-Lite 0.8 ns | applied in both constraint files, met in the slack above; the six outputs that `port_enable` gates single-cycle from `core_clk` in the timing models | sign-off slack and sdc, own views check |
+| core_clk insertion | at most 350 ps | 255.4 to 307.9 ps (SS) | own clock check |
+| ctl_clk insertion | at most 420 ps | 284.7 to 304.4 ps (SS) | own clock check |
+| skew per domain, core / control / receive | at most 80 ps | 52.4 / 19.7 / 8.5 ps (SS); core skew 70.4 ps in 3.0, with `port_enable`'s register the earliest pin in both; its port skew 31.0 ps against the sign-off's 50 ps | own clock check, sign-off clocks |
+| slew, every pin | at most 0.32 ns (sign-off's limit), aim 0.29 ns | 0.215 ns (SS), 0.149 ns (TT), 0.132 ns (FF), both modes; own check at the aim 220.5 ps (SS) and 131.2 ps (FF) | sign-off electrical, own slew check |
+| SLVT share of instances | at most 35% | 4.1% (3,462 of 84,675) | own check |
 | instances outside the approved list | 0 | 0, list of 530 cells rebuilt from the kit | own check |
-| starting utilization, outline | 54%, fixed at RTL freeze | 54.14%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
+| starting utilization, outline | 54%, fixed at RTL freeze | 54.37%; die 197.262 x 123.660 um (1.595:1), the limits' outline goal | own floorplan check, sign-off goals |
 | signal layers | M1 to M7, M8 and M9 power only | met | sign-off routing |
-| static IR drop | at most 2% per rail | 1.28% VDD, 1.06% VSS of 0.70 V at 49.6 mW; estimate, SRAM figures | sign-off ir |
-| scan chains | at most 600 flops, one domain each | 40 chains of at most 499, 19,668 flops, every functional flop, each shifted on the routed netlist from the scan chain view | own checks |
+| static IR drop | at most 2% per rail | 1.28% VDD, 1.06% VSS of 0.70 V at 49.3 mW; estimate, SRAM figures | sign-off ir |
+| scan chains | at most 600 flops, one domain each | 40 chains of at most 498, 19,642 flops, every functional flop, each shifted on the routed netlist from the scan chain view | own checks |
 | four-port RAW10 workload | no overflow, write rate reported | 0 overflow events, 62.76 Gb/s | bench, workload |
-| frame boundaries at the packet spacing | no overflow (requirements, four RAW10 ports) | none with one channel per port on all four ports, frame starts on two channels or frame ends on four of every port; frame starts on three or four channels of every port at once overflow (R33, open) | cases `boundary_ports`, `boundary_channels`, `boundary_starts_two`, `boundary_ends`; `boundary_starts` a listed miss |
+| frame boundaries at the packet spacing | no overflow (requirements, four RAW10 ports) | none with one channel of all four ports, frame starts on two, three or four channels of every port, frame ends on four, a close queued behind the next start; three frame starts on one channel with no frame end overflow (R36, a camera error) | cases `boundary_ports`, `boundary_channels`, `boundary_starts_two`, `boundary_starts`, `boundary_ends`, `starts_behind_close`, `starts_repeat`; `starts_no_end` a listed miss |
 | egress backlog | one 256-byte write every 9 cycles | 9.00 cycles a write | bench, backlog |
 | ready to header | at most 9 cycles | 5 cycles (unit bench, three seeds), assertion in egress | own check egress/ready_to_header |
 | routing, DRC, LVS | no violation | 0 router markers, DRC deck and LVS clean | sign-off |
-| cells | about 48,000 planned | 62,882 after synthesis, 62,772 at sign-off, buffers and ties aside (2.0: 61,966 and 61,867) | sign-off size |
-| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,527 in 35 groups, 1.83% of 83,429; farthest cell 18.6 um | own check views/spares, spares stage |
-| coverage | 90% of lines and branches | 98.7% lines, 98.5% branches | sign-off coverage |
+| cells | about 48,000 planned | 63,629 after synthesis, 63,503 at sign-off, buffers and ties aside (3.0: 62,882 and 62,772) | sign-off size |
+| spare cells | 1 to 2% of instances, every cell within 25 um of a group | 1,465 in 35 groups, 1.73% of 84,675; farthest cell 18.6 um | own check views/spares, spares stage |
+| coverage | 90% of lines and branches | 98.7% lines, 98.4% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 in control, one more equivalent in each; four survivors, listed below | sign-off mutants |
-| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from release 3.0's database, with the spare cell file, checked by own script; chip-level timing of the models under the integration notes passes at SS and FF | own checks views, chip_timing |
+| hand-off views | GDS, abstract, timing model, scan-inserted netlist, list script | all built from release 3.1's database, with the spare cell file, checked by own script; chip-level timing of the models under the integration notes passes at SS and FF | own checks views, chip_timing |
 
 Figures that touch the SRAM macros (timing through them, power and IR drop)
 are estimates: the macros have typical views only, derated in the
@@ -123,45 +91,50 @@ Closed:
 - The descriptor-fetch Murphi models (`make model`), the pipeline model
   with the request register that drops a stopped stream's read.
 - Full-size RTL of every unit with two packers, its unit benches in four
-  states, and the self-checking top-level bench of 12 runs and 35 named
+  states, and the self-checking top-level bench of 12 runs and 51 named
   cases, which the case script runs alone at testbench seeds 1, 2 and 3
-  with the twelve runs whole beside them. Each case of release 3.0's
-  faults fails on release 2.0's RTL, which `make signoff` checks.
+  with the twelve runs whole beside them (150 of 153 runs passed in the
+  record run, 3 listed misses of `starts_no_end`). Each case of the faults
+  mended since release 2.0 fails on release 2.0's RTL, which `make
+  signoff` checks.
 - Constraints for the functional and shift modes, the approved cell list,
   synthesis, floorplan, power grid, scan (40 chains), placement, spare
   cells, clock tree, routing, decap, ECO stage, fill, GDS and hand-off
   views, all from `make`.
 - Releases 1.0 (commit 8c261c4), 1.1 (471afc0), 1.2 (5439f0a), 1.3
   (c0cf318) and 2.0 (623be37), each signed off in both modes at SS and FF
-  under the release bars, and release 3.0 (9d196ca, RTL and layout of
-  0063a37) signed off by the record run above. Each builds from its own
-  commit (release notes, Rebuilding a release).
-- The metal-only stage on release 3.0's database, rehearsed in every `make
+  under the release bars, release 3.0 (9d196ca, RTL and layout of 0063a37)
+  signed off by its record run, and release 3.1 (RTL and layout of
+  a09f50a) signed off by the runs above. Each builds from its own commit
+  (release notes, Rebuilding a release).
+- The metal-only stage on release 3.1's database, rehearsed in every `make
   signoff` with its bench, hold and setup repair tests, the release's own
   layout checks on the changed layout, and a sign-off with every check,
   which must end in SIGNOFF PASS.
-- CI: `bash .ci/run` passed on a clean clone of commit dcc3835 in 23.2
-  minutes (17 steps, the named cases at "138 of 141 runs passed, 3 listed
-  misses, 47 cases at seeds 1 2 3"), and on commits 2618137 (22.5 minutes)
-  and 1fff0d9 (25.4 minutes, beside the record run). Later commits change
-  the README only.
+- CI: `bash .ci/run` passed on a clean clone of commit a416a67 with an
+  empty HOME in about 33 minutes beside the record run (17 steps, the named
+  cases at "150 of 153 runs passed, 3 listed misses, 51 cases at seeds 1 2
+  3", the sign-off bench with 26 of 30 mutants caught). Later commits
+  change runs/signoff.csv and the documents only.
 
 Open or thin:
 
-- Frame starts on three or four channels of every port at once, at the
-  interface's packet spacing, overflow release 3.0's receive FIFOs (design
-  review R33). Mended in the RTL of this branch (above), which has not been
-  laid out and signed off.
-- The run under the release bars (`make signoff SIGNOFF_RELEASE=1`) has
-  not been made on 3.0.
-- Four mutants survive 3.0's draw. Three are 2.0's, proved on cones of the
-  RTL (`make mutant-cones`, one with a gap named in the specification,
-  Verification). The fourth, new in 3.0, drops the hold of a port's second frame end while its first close is outstanding; the case `boundary_closes` kills it at every seed and `make signoff` checks that on the mutant, but the sign-off's twelve runs do not hold the case. The cone proof of the buffer front's filling
-  state was not run again on the changed RTL.
-- The new cases of 3.0's faults run by name only (case script, `make
-  signoff`, CI), not in the sign-off's twelve runs, so the gate-level runs
-  and the sign-off's mutants do not see them. The twelve runs took 42 s
-  together in the record run, against the 40 s of the plan.
+- Three frame starts on one channel with no frame end between them, at
+  the packet spacing, overflow the receive FIFOs (design review R36, case
+  `starts_no_end`, the listed miss). Such starts are a camera error.
+- Four mutants survive the draw's twelve runs (specification,
+  Verification). Two are proved on cones of the RTL (`make mutant-cones`,
+  9 of 9 proofs as expected, outside `make signoff`). Two are seen at the
+  ports, the frame-number gate of a packer lane and the hold of a port's
+  second frame end, by the cases `boundary_starts` and `boundary_closes`,
+  which `make signoff` runs on them, but the twelve runs do not hold those
+  cases. The check of the buffer front's filling state ends undecided.
+- The cases of the faults mended since 2.0 run by name only (case script,
+  `make signoff`, CI), not in the sign-off's twelve runs, so the gate-level
+  runs and the sign-off's mutants do not see them. The twelve runs took
+  41 s together in the record run, against the 40 s of the plan.
+- Register-latency figures (run record Register latency) are release
+  3.0's and were not measured again on 3.1's RTL.
 - A port that breaks the idle cycle before a `csiN_sop` is covered by the
   receive front end's unit bench only.
 - `make frozen-1-3` compares release 1.3's ports, pins and outline with the
@@ -176,13 +149,13 @@ Open or thin:
   it is from zero-delay simulation.
 - The spare flops are off the scan chains (every functional flop is on
   them).
-- In the chip-level timing run of the models, hold at SS with no chip wire
-  is 4.0 ps on the AXI4-Lite outputs, since `port_enable`'s register is
-  clocked early; the integration notes ask the chip for some wire on them.
-- The core clock domain's skew reads 70.4 ps at SS against the 80 ps cap,
-  because `port_enable`'s register is clocked early so that its AXI4-Lite
-  outputs meet setup. Its lift in the tree is a count of buffers, so each
-  new tree moves it.
+- In the chip-level timing run of the models, hold at FF with no chip wire
+  is 0.6 ps on `axil_rvalid` (18.8 ps at SS); the integration notes ask
+  the chip for some wire on the AXI4-Lite outputs.
+- `port_enable`'s register is clocked one buffer above its leaf so that
+  its AXI4-Lite outputs meet setup. The lift is a count of buffers, so each
+  new tree moves it: two buffers gave 56.2 ps of port skew (limit 50 ps)
+  on 3.1's first layout, one gives 31.0 ps.
 - Every figure that touches an SRAM macro is an estimate (typical-only
   views, stand-in Liberty power).
 - Checks with a limited reach: the DRC deck ran on part of the die's
@@ -197,7 +170,7 @@ Open or thin:
   falls on the last `ctl_clk` rising edge, so simulation refuses an
   AXI4-Lite handshake on that edge that the silicon takes. The control
   domain is cleared again at release.
-- The design has 62,882 cells after synthesis against the planned 48,000.
+- The design has 63,629 cells after synthesis against the planned 48,000.
   Registers are the cause: the address generator's chunk table and
   per-stream state, the per-stream configuration and counters, and the
   descriptor engine's per-stream state. Nothing was padded or cut, and the
@@ -214,7 +187,7 @@ Open or thin:
 | [doc/spec.rst](doc/spec.rst) | the specification: units, memories, clocks, timing decisions, floorplan, power and scan plans, spare cells |
 | [doc/interface.rst](doc/interface.rst) | ports, packet and header formats, descriptors, registers, resets, and the outcome where requests meet |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration, the AXI4-Lite timing, scan test protocol, the hand-off views and metal-only changes |
-| [doc/release.rst](doc/release.rst) | releases 1.0 to 3.0: their contents, the runs that signed them off, known issues with the sequences that avoid them, what stays open, and how to rebuild each |
+| [doc/release.rst](doc/release.rst) | releases 1.0 to 3.1: their contents, the runs that signed them off, known issues with the sequences that avoid them, what stays open, and how to rebuild each |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
 | [doc/descriptor_fetch.rst](doc/descriptor_fetch.rst) | the model checks of the descriptor fetch protocol and pipeline |
 | [runs/README.rst](runs/README.rst) | the table of runs and a record of each run that decided something |
@@ -239,22 +212,22 @@ the default `BUILD`.
 | `make finish` | clock tree, global and detailed routing, ECO, fill, and the final database with its netlist and SPEF |
 | `make gds` | the final GDS, merged with the kit's cell layouts |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty timing models at SS and FF, netlist, scan chain table, spare cell list, SPEF and SDC |
-| `make cases` | the bench's 35 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
+| `make cases` | the bench's 51 named cases and its 12 runs, each alone at seeds 1, 2 and 3, with the status record order watched (`CASE_SEEDS` sets the seeds) |
 | `make chip-timing` | the chip-level timing run of the timing models under the integration notes' AXI4-Lite constraints |
 | `make eco-metal eco-views eco-bench`, `make eco-signoff` | a metal-only change on the release's routed database (by default the rehearsal patch in tests/cases/eco; a real change gives `ECO_PATCH` and `ECO_BENCH_PATCH`), its views, its bench, and its sign-off with every check (`signoff/csidma_eco.toml`) |
 | `make eco-hold-test`, `make eco-setup-test`, `make eco-spares` | the stage's hold and setup repairs seen to act at raised margins, and the spares a change took |
-| `make frozen-1-3` | release 1.3 built from its commit in a work tree of its own, and the final DEF's ports, pins, pin order and outline compared with it; it passed on release 2.0 (commit fcadefb) and does not apply to 3.0's four new pins (not part of `make signoff` or CI) |
+| `make frozen-1-3` | release 1.3 built from its commit in a work tree of its own, and the final DEF's ports, pins, pin order and outline compared with it; it passed on release 2.0 (commit fcadefb) and does not apply to the four pins added in 3.0 (not part of `make signoff` or CI) |
 | `make decap-report` | the decap count and capacitance |
 | `make signoff` | everything from a clean checkout: the flow to GDS and the views, the project's own checks, the cases on release 2.0's RTL, the metal-only rehearsal with its layout checks and its sign-off, and the full sign-off (`SIGNOFF_RECORD=1` renews runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars) |
 | `make picture` | the layout picture of runs/ from the final database |
 | `make model` | the two Murphi models of the descriptor fetch (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants that can be proved |
-| `make mutant-cones` | the proofs of three surviving mutants on cones of the RTL, each with a bad input that must fail (about 25 minutes on 2 jobs, outside `make signoff`) |
+| `make mutant-cones` | the proofs on cones of the RTL for the four surviving mutants, each with a bad input that must fail (about 21 minutes on 3 jobs, outside `make signoff`) |
 | `make bumps`, `make design.json` | regenerate the committed supply feed points and sign-off's view of the sources |
 
-On 8 threads `make signoff` took 122.1 minutes from a clean checkout in
-release 3.0's record run: the flow to its views (about 10 minutes), then the
-sign-off beside the project's own checks and the metal-only rehearsal, and
-the rehearsal's sign-off with every check after the release's (run record
-Release 3.0 in runs/). `make frozen-1-3` takes about 15 minutes more on 4
+On 8 threads `make signoff` took 130 minutes from a clean checkout in
+release 3.1's record run, beside other work: the flow to its views (about
+10 minutes), then the sign-off beside the project's own checks and the
+metal-only rehearsal, and the rehearsal's sign-off with every check after
+the release's (run record Release 3.1 in runs/). `make frozen-1-3` takes about 15 minutes more on 4
 threads.
