@@ -104,8 +104,8 @@ Open and thin in 3.1
 - In the chip-level run of the timing models, hold at FF with no chip wire
   is 0.6 ps on ``axil_rvalid``.
 - The run under the release bars has not ended on 3.1 (above), as on 3.0.
-- The register latencies of the run record Register latency were measured
-  on 3.0's RTL and not again on 3.1's.
+- Of the register latencies of the run record Register latency, only the
+  frame start's levels were measured again on 3.1's RTL.
 - The rest of 3.0's list below stands, less its items on the mutants, the
   core skew and the release-bar run, which the items above replace.
 

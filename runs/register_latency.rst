@@ -208,3 +208,44 @@ The ten latency runs again ended ``BENCH FAIL`` with 27 or 28 errors, the
 same messages as on release 2.0, since the testbench's model still gives a
 line of word count 0 a line number. The reset and fetch error runs ended
 ``BENCH PASS``. The limits listed above hold for this run too.
+
+Frame starts on release 3.1's RTL
+---------------------------------
+
+A frame start now leaves the buffer front as a flag, so its levels were
+probed again on the RTL of release 3.1 (the same logic as commit a09f50a,
+whose RTL differs from the probed copy in comments only), with a scratch
+copy of the top-level testbench and a watcher like the one above, at seeds
+1 to 10, on 2026-12-28. Only the frame-start run and the run of a disabled
+stream were made, on both RTLs with the same probe. Each frame start's
+levels moved one cycle earlier, and no other level that they watched
+moved:
+
+.. list-table:: Core cycles from the event to the edge at which the level moves, seeds 1 to 10
+   :header-rows: 1
+
+   * - event
+     - level
+     - release 3.0, same probe
+     - release 3.1
+   * - frame start with a descriptor, last word
+     - ``FRAME_OPEN`` set
+     - 24 to 25
+     - 23 to 24
+   * - frame end, last word
+     - ``FRAME_OPEN`` clear
+     - 20 to 21
+     - 20 to 21
+   * - frame start without a descriptor
+     - ``FRAMES_DROPPED``
+     - 18 to 19
+     - 17 to 18
+   * - line of a disabled stream, last word
+     - ``IDLE`` back to 1
+     - 14 to 15
+     - 14 to 15
+
+The interface specification's bound of 25 cycles after a packet's last word
+stands. Not run again on 3.1's RTL: the record levels, the completion and
+register-write latencies, the reads of ``PORT0_ECC_CORRECTED``, the reset
+run and the fetch error run.

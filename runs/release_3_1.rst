@@ -286,6 +286,6 @@ At seeds 2 and 3 ``boundary_ports`` reaches 4 words on both RTLs, from the
 receive clock's phase. ``starts_no_end`` (three frame starts on one channel
 with no frame end) still overflows and stays the listed miss (R36).
 
-Not run: a layout with three packers, a register-latency probe on this RTL
-(run record Register latency is release 3.0's), and the proof of the buffer
-front's filling state to an end.
+Not run: a layout with three packers, the register-latency probes on this
+RTL other than the frame start's (run record Register latency), and the
+proof of the buffer front's filling state to an end.

@@ -133,8 +133,9 @@ Open or thin:
   `make signoff`, CI), not in the sign-off's twelve runs, so the gate-level
   runs and the sign-off's mutants do not see them. The twelve runs took
   41 s together in the record run, against the 40 s of the plan.
-- Register-latency figures (run record Register latency) are release
-  3.0's and were not measured again on 3.1's RTL.
+- Of the register latencies (run record Register latency), only the frame
+  start's levels were measured again on 3.1's RTL (one cycle earlier than
+  on 3.0, within the interface's bound of 25 cycles).
 - A port that breaks the idle cycle before a `csiN_sop` is covered by the
   receive front end's unit bench only.
 - `make frozen-1-3` compares release 1.3's ports, pins and outline with the
