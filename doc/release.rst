@@ -19,9 +19,15 @@ of 3.1) ended::
 bench mutant of the packer lane's frame-number gate, bring the mutant cone
 proofs to this RTL and write the record run's figures into
 ``runs/signoff.csv``. They change no file of rtl/, constraints/ or flow/,
-and build the same final DEF (ccdc4dea...). The run under the release bars
-(``make signoff SIGNOFF_RELEASE=1``) on 6f685f0 had not ended when these
-notes were written.
+and build the same final DEF (ccdc4dea...). ``make signoff SIGNOFF_RELEASE=1
+THREADS=12`` on a clean checkout of 6f685f0, with the record run's
+``runs/signoff.csv``, ended with the same final DEF and every recorded
+figure matched, in 85 minutes::
+
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    checks: 280 passed, 0 failed, 0 pending
+
 
 The run record Release 3.1, in ``runs/``, has the trial sign-off and the
 two flow faults it found, the figures against 3.0, the mutants and the
@@ -103,7 +109,6 @@ Open and thin in 3.1
   buffer front's filling state ends undecided.
 - In the chip-level run of the timing models, hold at FF with no chip wire
   is 0.6 ps on ``axil_rvalid``.
-- The run under the release bars has not ended on 3.1 (above), as on 3.0.
 - Of the register latencies of the run record Register latency, only the
   frame start's levels were measured again on 3.1's RTL.
 - The rest of 3.0's list below stands, less its items on the mutants, the

@@ -483,6 +483,16 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 1
      - 0
      - 12,545
+   * - release 3.1, release run
+     - 6f685f0
+     - 3.1
+     - GDS, SIGNOFF PASS with --release, 280 own checks, final DEF ccdc4dea again
+     - 36.6
+     - 0
+     - 3.0
+     - 1
+     - 0
+     - 12,545
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the

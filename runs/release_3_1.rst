@@ -11,7 +11,8 @@ out again from synthesis on the frozen outline. The runs were made on
 2026-12-28: a flow run and a trial sign-off of the timing and layout checks
 in a work build, the same after two flow fixes, a first ``make signoff
 SIGNOFF_RECORD=1`` that stopped on two tests of the metal-only stage, and
-the record run on a clean checkout of commit a09f50a.
+the record run on a clean checkout of commit a09f50a, and the release run
+on commit 6f685f0.
 
 Trial sign-off
 --------------
@@ -159,6 +160,23 @@ its sign-off ran every check with frozen base layers, pins and outline, the
 release's slack (36.6 ps at the outputs at SS, 3.0 ps hold at shift FF) and
 the same four survivors. The own layout checks passed on the changed layout
 too (125 ``eco/`` items).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_RELEASE=1 THREADS=12`` on a clean checkout of
+6f685f0, which holds the record run's ``runs/signoff.csv``, built the same
+final DEF (ccdc4dea...) in 85 minutes and ended:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   checks: 280 passed, 0 failed, 0 pending
+
+The one more own check is the bench mutant of the packer lane's
+frame-number gate, killed at seeds 1, 2 and 3.
 
 Release 3.1 against 3.0, both from their record runs' builds:
 

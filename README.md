@@ -35,9 +35,14 @@ Release 3.1 in runs/, release notes in [doc/release.rst](doc/release.rst)):
     SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     checks: 279 passed, 0 failed, 0 pending
 
-The run under the release bars (`make signoff SIGNOFF_RELEASE=1`) on
-commit 6f685f0, which holds the record run's runs/signoff.csv, had not
-ended when this README was written.
+The run under the release bars, `make signoff SIGNOFF_RELEASE=1
+THREADS=12` on a clean checkout of commit 6f685f0 (release 3.1, which holds
+the record run's runs/signoff.csv), built the same final DEF, matched every
+recorded figure and ended:
+
+    SIGNOFF PASS csidma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    checks: 280 passed, 0 failed, 0 pending
 
 Every figure below is from the record run unless its row names another, and
 runs/signoff.csv holds what it recorded. Commits after a09f50a change the
@@ -105,7 +110,7 @@ Closed:
   (c0cf318) and 2.0 (623be37), each signed off in both modes at SS and FF
   under the release bars, release 3.0 (9d196ca, RTL and layout of 0063a37)
   signed off by its record run, and release 3.1 (RTL and layout of
-  a09f50a) signed off by the runs above. Each builds from its own commit
+  a09f50a) signed off by the record and release runs above. Each builds from its own commit
   (release notes, Rebuilding a release).
 - The metal-only stage on release 3.1's database, rehearsed in every `make
   signoff` with its bench, hold and setup repair tests, the release's own
