@@ -28,7 +28,6 @@ figure matched, in 85 minutes::
     SIGNOFF PASS csidma_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     checks: 280 passed, 0 failed, 0 pending
 
-
 The run record Release 3.1, in ``runs/``, has the trial sign-off and the
 two flow faults it found, the figures against 3.0, the mutants and the
 frame-boundary figures.
