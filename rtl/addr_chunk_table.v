@@ -1,20 +1,23 @@
 // Destination address of each chunk entry, bits 63:5
-module addr_chunk_table (
-  input  wire        clk,
-  input  wire        test_en,
-  input  wire        write,
-  input  wire [4:0]  write_entry,
-  input  wire [63:5] write_address,
-  input  wire [4:0]  read_entry,
-  output wire [63:5] read_address
+module addr_chunk_table #(
+  parameter ENTRIES = 32,
+  parameter INDEX_BITS = 5
+) (
+  input  wire                  clk,
+  input  wire                  test_en,
+  input  wire                  write,
+  input  wire [INDEX_BITS-1:0] write_entry,
+  input  wire [63:5]           write_address,
+  input  wire [INDEX_BITS-1:0] read_entry,
+  output wire [63:5]           read_address
 );
 
-  wire [32*59-1:0] table_all;
+  wire [ENTRIES*59-1:0] table_all;
 
   genvar e;
   generate
-    for (e = 0; e < 32; e = e + 1) begin : entry
-      localparam [4:0] INDEX = e;
+    for (e = 0; e < ENTRIES; e = e + 1) begin : entry
+      localparam [INDEX_BITS-1:0] INDEX = e;
       wire       entry_clk;
       reg [63:5] address;
 

@@ -240,17 +240,20 @@ module csidma #(
   wire [255:0] stream_frame = stream_frame_any[256*PACKERS +: 256];
 
   // Write-combining buffer
-  wire         ag_req_valid;
-  wire         ag_req_ready;
-  wire [2:0]   ag_req_kind;
-  wire [3:0]   ag_req_stream;
-  wire         ag_req_slot;
-  wire [16:0]  ag_req_bytes;
-  wire [7:0]   ag_req_flags;
-  wire         ag_req_parity;
+  wire [3:0]   ag_req_valid;
+  wire [3:0]   ag_req_ready;
+  wire [11:0]  ag_req_kind;
+  wire [7:0]   ag_req_channel;
+  wire [3:0]   ag_req_slot;
+  wire [67:0]  ag_req_bytes;
+  wire [23:0]  ag_req_received;
+  wire [31:0]  ag_req_flags;
+  wire [3:0]   ag_req_parity;
   wire [15:0]  start_set;
   wire         ag_rsp_valid;
   wire         ag_rsp_accept;
+  wire         ag_rsp_close;
+  wire [3:0]   ag_rsp_stream;
   wire [143:0] ag_rsp_record;
   wire [31:0]  ag_addr_ok;
   wire [15:0]  stop_close;
@@ -283,17 +286,20 @@ module csidma #(
     .pk_last       (pk_last),
     .pk_line_bytes (pk_line_bytes),
     .pk_flags      (pk_flags),
-    .ag_req_valid  (ag_req_valid),
-    .ag_req_ready  (ag_req_ready),
-    .ag_req_kind   (ag_req_kind),
-    .ag_req_stream (ag_req_stream),
-    .ag_req_slot   (ag_req_slot),
-    .ag_req_bytes  (ag_req_bytes),
-    .ag_req_flags  (ag_req_flags),
-    .ag_req_parity (ag_req_parity),
+    .ag_req_valid    (ag_req_valid),
+    .ag_req_ready    (ag_req_ready),
+    .ag_req_kind     (ag_req_kind),
+    .ag_req_channel  (ag_req_channel),
+    .ag_req_slot     (ag_req_slot),
+    .ag_req_bytes    (ag_req_bytes),
+    .ag_req_received (ag_req_received),
+    .ag_req_flags    (ag_req_flags),
+    .ag_req_parity   (ag_req_parity),
     .start_set     (start_set),
     .ag_rsp_valid  (ag_rsp_valid),
     .ag_rsp_accept (ag_rsp_accept),
+    .ag_rsp_close  (ag_rsp_close),
+    .ag_rsp_stream (ag_rsp_stream),
     .ag_rsp_record (ag_rsp_record),
     .ag_addr_ok    (ag_addr_ok),
     .stop_close    (stop_close),
@@ -340,13 +346,16 @@ module csidma #(
     .ag_req_valid     (ag_req_valid),
     .ag_req_ready     (ag_req_ready),
     .ag_req_kind      (ag_req_kind),
-    .ag_req_stream    (ag_req_stream),
+    .ag_req_channel   (ag_req_channel),
     .ag_req_slot      (ag_req_slot),
     .ag_req_bytes     (ag_req_bytes),
+    .ag_req_received  (ag_req_received),
     .ag_req_flags     (ag_req_flags),
     .ag_req_parity    (ag_req_parity),
     .ag_rsp_valid     (ag_rsp_valid),
     .ag_rsp_accept    (ag_rsp_accept),
+    .ag_rsp_close     (ag_rsp_close),
+    .ag_rsp_stream    (ag_rsp_stream),
     .ag_rsp_record    (ag_rsp_record),
     .ag_addr_ok       (ag_addr_ok),
     .stop_close       (stop_close),

@@ -23,18 +23,21 @@ module wcb #(
   input  wire [PACKERS*17-1:0]  pk_line_bytes,
   input  wire [PACKERS*8-1:0]   pk_flags,
 
-  // Address generator
-  output wire                   ag_req_valid,
-  input  wire                   ag_req_ready,
-  output wire [2:0]             ag_req_kind,
-  output wire [3:0]             ag_req_stream,
-  output wire                   ag_req_slot,
-  output wire [16:0]            ag_req_bytes,
-  output wire [7:0]             ag_req_flags,
-  output wire                   ag_req_parity,
+  // Address generator, one request queue per port
+  output wire [3:0]             ag_req_valid,
+  input  wire [3:0]             ag_req_ready,
+  output wire [4*3-1:0]         ag_req_kind,
+  output wire [4*2-1:0]         ag_req_channel,
+  output wire [3:0]             ag_req_slot,
+  output wire [4*17-1:0]        ag_req_bytes,
+  output wire [4*6-1:0]         ag_req_received,
+  output wire [4*8-1:0]         ag_req_flags,
+  output wire [3:0]             ag_req_parity,
   output wire [15:0]            start_set,
   input  wire                   ag_rsp_valid,
   input  wire                   ag_rsp_accept,
+  input  wire                   ag_rsp_close,
+  input  wire [3:0]             ag_rsp_stream,
   input  wire [143:0]           ag_rsp_record,
   input  wire [31:0]            ag_addr_ok,
   input  wire [15:0]            stop_close,
@@ -61,14 +64,15 @@ module wcb #(
   wire [PACKERS*4-1:0]   req_stream;
   wire [PACKERS-1:0]     req_slot;
   wire [PACKERS*17-1:0]  req_bytes;
+  wire [PACKERS*6-1:0]   req_received;
   wire [PACKERS*8-1:0]   req_flags;
   wire [PACKERS-1:0]     req_parity;
   wire [PACKERS-1:0]     start_valid;
   wire [PACKERS*4-1:0]   start_stream;
   wire [PACKERS-1:0]     req_taken;
   wire [PACKERS-1:0]     rsp_route;
-  wire                   rsp_close;
-  wire [3:0]             rsp_stream;
+  wire                   rsp_close = ag_rsp_close;
+  wire [3:0]             rsp_stream = ag_rsp_stream;
 
   wire [PACKERS-1:0]     write_request;
   wire [PACKERS-1:0]     write_waiting;
@@ -112,6 +116,7 @@ module wcb #(
         .req_stream    (req_stream[4*packer +: 4]),
         .req_slot      (req_slot[packer]),
         .req_bytes     (req_bytes[17*packer +: 17]),
+        .req_received  (req_received[6*packer +: 6]),
         .req_flags     (req_flags[8*packer +: 8]),
         .req_parity    (req_parity[packer]),
         .req_taken     (req_taken[packer]),
@@ -149,29 +154,30 @@ module wcb #(
   wcb_request_channel #(
     .PACKERS (PACKERS)
   ) u_requests (
-    .clk           (clk),
-    .reset         (reset),
-    .test_en       (test_en),
-    .req_valid     (req_valid),
-    .req_kind      (req_kind),
-    .req_stream    (req_stream),
-    .req_slot      (req_slot),
-    .req_bytes     (req_bytes),
-    .req_flags     (req_flags),
-    .req_parity    (req_parity),
-    .req_taken     (req_taken),
-    .rsp_route     (rsp_route),
-    .rsp_close     (rsp_close),
-    .rsp_stream    (rsp_stream),
-    .ag_req_valid  (ag_req_valid),
-    .ag_req_ready  (ag_req_ready),
-    .ag_req_kind   (ag_req_kind),
-    .ag_req_stream (ag_req_stream),
-    .ag_req_slot   (ag_req_slot),
-    .ag_req_bytes  (ag_req_bytes),
-    .ag_req_flags  (ag_req_flags),
-    .ag_req_parity (ag_req_parity),
-    .ag_rsp_valid  (ag_rsp_valid)
+    .clk             (clk),
+    .reset           (reset),
+    .test_en         (test_en),
+    .req_valid       (req_valid),
+    .req_kind        (req_kind),
+    .req_stream      (req_stream),
+    .req_slot        (req_slot),
+    .req_bytes       (req_bytes),
+    .req_received    (req_received),
+    .req_flags       (req_flags),
+    .req_parity      (req_parity),
+    .req_taken       (req_taken),
+    .rsp_route       (rsp_route),
+    .ag_req_valid    (ag_req_valid),
+    .ag_req_ready    (ag_req_ready),
+    .ag_req_kind     (ag_req_kind),
+    .ag_req_channel  (ag_req_channel),
+    .ag_req_slot     (ag_req_slot),
+    .ag_req_bytes    (ag_req_bytes),
+    .ag_req_received (ag_req_received),
+    .ag_req_flags    (ag_req_flags),
+    .ag_req_parity   (ag_req_parity),
+    .ag_rsp_valid    (ag_rsp_valid),
+    .ag_rsp_stream   (ag_rsp_stream[3:2])
   );
 
   // Frame starts, one flag per stream
@@ -185,8 +191,8 @@ module wcb #(
 
   assign start_set = start_any;
 
-  // Frame records. Answers come at least three cycles apart and the record
-  // is only valid in its answer cycle, so it takes its bank in that cycle.
+  // Frame records. Close answers come at least three cycles apart and the
+  // record is only valid in its answer cycle, so it takes its bank in that cycle.
   // It needs no forwarding entry, because its chunk shows ready only after
   // the write edge, and egress registers the ready flags, picks and commits
   // before its first read, three cycles after it sees one.

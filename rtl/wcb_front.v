@@ -4,7 +4,9 @@
 // request to the address generator is queued. A line's first beat queues the
 // line open, which also opens the first chunk in the stream's fill slot, and
 // the line's beats are written there while the answer is awaited. A refused
-// line frees that slot again and drops the rest of its beats. A frame start
+// line frees that slot again and drops the rest of its beats. A line of one
+// beat sends one request, which opens and ends it, and the stage goes on
+// after the write without waiting for the answer. A frame start
 // leaves at once as a start flag, and the requests behind it carry the
 // stream's start parity, so the address generator binds the frame first. A
 // frame close leaves once queued, and the answer's record goes straight into
@@ -37,6 +39,7 @@ module wcb_front #(
   output wire [3:0]            req_stream,
   output wire                  req_slot,
   output reg  [16:0]           req_bytes,
+  output wire [5:0]            req_received,
   output wire [7:0]            req_flags,
   output wire                  req_parity,
   input  wire                  req_taken,
@@ -84,6 +87,7 @@ module wcb_front #(
   localparam [2:0] REQ_CHUNK_OPEN = 3'd2;
   localparam [2:0] REQ_LINE_END = 3'd3;
   localparam [2:0] REQ_FRAME_CLOSE = 3'd4;
+  localparam [2:0] REQ_LINE_SINGLE = 3'd5;
 
   localparam [3:0] STAGE_EMPTY = 4'd0;
   localparam [3:0] STAGE_EVAL = 4'd1;
@@ -143,6 +147,8 @@ module wcb_front #(
   reg  [2*NPORTS-1:0]   line_channel;
   reg  [NPORTS-1:0]     chunk_open;
   reg  [NPORTS-1:0]     line_slot;
+  reg  [NPORTS-1:0]     line_single;
+  reg  [NPORTS-1:0]     single_written;
   reg  [3*NPORTS-1:0]   beat_index;
   reg  [17*NPORTS-1:0]  received;
   reg  [NSTREAMS-1:0]   fill_slot;
@@ -163,6 +169,7 @@ module wcb_front #(
   wire [4*NSTREAMS-1:0] stop_code;
   wire [NSTREAMS-1:0] pending_stream;
   wire [NSTREAMS-1:0] port_pending;
+  wire [NSTREAMS-1:0] port_line_busy;
 
   genvar p;
   genvar s;
@@ -181,6 +188,7 @@ module wcb_front #(
       assign fill_free[s] = (entry_state[4*s + 2*fill_slot[s] +: 2] == ENTRY_FREE);
       assign stop_code[4*s +: 4] = stop_pick[s] ? STREAM[3:0] : 4'd0;
       assign port_pending[s] = close_pending[s/4];
+      assign port_line_busy[s] = line_single[s/4] & (line_state[2*(s/4) +: 2] != LINE_IDLE);
       assign pending_stream[s] = close_pending[s/4] & (close_channel[2*(s/4) +: 2] == STREAM[1:0]);
     end
   endgenerate
@@ -330,7 +338,7 @@ module wcb_front #(
       end
       STAGE_READY: begin
         if (write_grant)
-          stage_next = item_last ? STAGE_END : STAGE_WRITTEN;
+          stage_next = (item_last & ~item_first) ? STAGE_END : STAGE_WRITTEN;
       end
       STAGE_END: begin
         if (end_done)
@@ -476,7 +484,9 @@ module wcb_front #(
   endgenerate
 
   // Line and chunk state of each port. A port has at most one line awaiting
-  // its answer, since the line's last beat waits in the stage for it.
+  // its answer, since the line's last beat waits in the stage for it, and a
+  // line of one beat holds its port's next first beat and frame end until
+  // both its answer and its write are done.
   wire [NPORTS-1:0]   answer_port_hit;
   wire [NSTREAMS-1:0] refused;
   wire                line_finished = end_done | (slot_drop & item_last)
@@ -488,6 +498,8 @@ module wcb_front #(
       wire here = item_port_hit[p];
       wire data_granted = beat_commit & here;
       wire answered = line_answer & answer_port_hit[p];
+      wire pending = (line_state[2*p +: 2] == LINE_PENDING);
+      wire single_granted = granted & item_first & item_last & here;
 
       assign answer_port_hit[p] = (rsp_stream[3:2] == PORT[1:0]);
 
@@ -496,15 +508,29 @@ module wcb_front #(
           line_state[2*p +: 2] <= LINE_IDLE;
           line_channel[2*p +: 2] <= 2'd0;
           line_slot[p] <= 1'b0;
+          line_single[p] <= 1'b0;
         end else if (answered) begin
-          line_state[2*p +: 2] <= rsp_accept ? LINE_OPEN : LINE_DROP;
+          if (line_single[p] & (single_written[p] | single_granted))
+            line_state[2*p +: 2] <= LINE_IDLE;
+          else
+            line_state[2*p +: 2] <= rsp_accept ? LINE_OPEN : LINE_DROP;
         end else if (line_issue & here) begin
           line_state[2*p +: 2] <= LINE_PENDING;
           line_channel[2*p +: 2] <= item_stream[1:0];
           line_slot[p] <= item_fill_slot;
-        end else if (line_finished & here) begin
+          line_single[p] <= item_last;
+        end else if ((line_finished & here) | (single_granted & ~pending)) begin
           line_state[2*p +: 2] <= LINE_IDLE;
         end
+      end
+
+      always @(posedge clk) begin
+        if (reset)
+          single_written[p] <= 1'b0;
+        else if (line_issue & here)
+          single_written[p] <= 1'b0;
+        else if (single_granted & pending & ~answered)
+          single_written[p] <= 1'b1;
       end
 
       always @(posedge clk) begin
@@ -554,8 +580,8 @@ module wcb_front #(
       hold_first <= {NSTREAMS{1'b0}};
       hold_other <= {NSTREAMS{1'b0}};
     end else begin
-      hold_end <= stop_due | port_pending | eval_close_port;
-      hold_first <= stop_due | pending_stream | eval_close_stream;
+      hold_end <= stop_due | port_pending | eval_close_port | port_line_busy;
+      hold_first <= stop_due | pending_stream | eval_close_stream | port_line_busy;
       hold_other <= stop_due;
     end
   end
@@ -676,12 +702,13 @@ module wcb_front #(
                                 | (stage == STAGE_CLOSE));
   assign req_stream = item_stream;
   assign req_slot = item_fill_slot;
+  assign req_received = item_bytes;
   assign req_flags = item_flags;
   assign req_parity = |(start_parity & item_stream_hit);
 
   always @* begin
     case (stage)
-      STAGE_LINE: req_kind = REQ_LINE_OPEN;
+      STAGE_LINE: req_kind = item_last ? REQ_LINE_SINGLE : REQ_LINE_OPEN;
       STAGE_OPEN: req_kind = REQ_CHUNK_OPEN;
       STAGE_CLOSE: req_kind = REQ_FRAME_CLOSE;
       STAGE_MISC: req_kind = REQ_LINE_END;

@@ -33,14 +33,13 @@ package csidma_ref;
   // leave egress after the stop, and its data is discarded.
   localparam realtime READ_AFTER_STOP_NS = 1000.0;
 
-  // A frame start is bound to its descriptor when it reaches the address
-  // generator, 15 to 16 core cycles after its header is taken at an idle
-  // port. A stop accepted before then gives the frame up: no status record,
-  // no FRAMES_DROPPED count, and its descriptor is forgotten with the rest.
-  // Between these two times after the header either outcome can follow,
-  // and the model learns which from the ports.
-  localparam realtime BIND_EARLIEST_NS = 14.9;
-  localparam realtime BIND_LATEST_NS = 16.8;
+  // A frame start is bound to its descriptor 13 to 14 core cycles after its
+  // header is taken at an idle port. A stop accepted before then gives the
+  // frame up: no status record, no FRAMES_DROPPED count, and its descriptor
+  // is forgotten with the rest. Between these two times after the header
+  // either outcome can follow, and the model learns which from the ports.
+  localparam realtime BIND_EARLIEST_NS = 12.4;
+  localparam realtime BIND_LATEST_NS = 14.3;
 
   // Error reporting
   int error_count = 0;

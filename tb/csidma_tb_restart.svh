@@ -565,15 +565,14 @@
   realtime binding_high [BINDING_FIRST:BINDING_LAST];
 
   function automatic string binding_region(int offset);
-    if (offset <= 0)
+    if (offset < 0)
       return "before the start is read";
     case (offset)
-      1: return "start cycle";
-      2: return "take cycle";
-      3: return "first descriptor wait";
-      4: return "second descriptor wait, bound";
-      5: return "bind, low half";
-      6: return "bind, context write";
+      0: return "start cycle, take";
+      1: return "first descriptor wait";
+      2: return "second descriptor wait, bound";
+      3: return "bind, low half";
+      4: return "bind, context write";
       default: return "frame open";
     endcase
   endfunction
@@ -670,10 +669,10 @@
                    status));
 
     // The outcome of the region the stop reached
-    if (offset <= 3 && record)
+    if (offset <= 1 && record)
       fail($sformatf("stop %0d cycles from the frame start's read (%s): a status record was written", offset,
                      binding_region(offset)));
-    if (offset >= 4 && !record)
+    if (offset >= 2 && !record)
       fail($sformatf("stop %0d cycles from the frame start's read (%s): no status record", offset,
                      binding_region(offset)));
     if (record && flags != FLAG_STOPPED)

@@ -19,9 +19,9 @@ module csidma_tb_watch (
   input logic [16*16-1:0] frames_done,
   input logic [19:0]      irq_status,
   input logic [19:0]      irq_enable,
-  input logic [3:0]       ag_state,
-  input logic [3:0]       ag_stream,
-  input logic [2:0]       ag_kind,
+  input logic [4*4-1:0]   ag_state,
+  input logic [4*4-1:0]   ag_stream,
+  input logic [4*3-1:0]   ag_kind,
   input logic [15:0]      ag_enable,
   input logic [15:0]      stream_idle,
   input logic [16*4-1:0]  ring_size
@@ -29,10 +29,15 @@ module csidma_tb_watch (
 
   import csidma_agents::*;
 
+  // The address generator has one lane a port: watch the lane of the probe's stream
+  int lane;
+
   always @(negedge core_clk) begin
     board.order_step(reset_applied && core_reset === 1'b0, fab_tx_valid, fab_tx_sop, fab_tx_eop, fab_tx_data,
                      cons_idx, frames_done, irq_status, irq_enable, irq);
-    probe.step(core_reset === 1'b0, ag_state, ag_stream, ag_kind, ag_enable, stream_idle, ring_size);
+    lane = probe.stream < 0 ? 0 : probe.stream / 4;
+    probe.step(core_reset === 1'b0, ag_state[4*lane +: 4], ag_stream[4*lane +: 4], ag_kind[3*lane +: 3],
+               ag_enable, stream_idle, ring_size);
   end
 
 endmodule
@@ -50,9 +55,12 @@ bind csidma_tb csidma_tb_watch watch (
   .frames_done   (dut.cnt_frames_done),
   .irq_status    (dut.irq_status),
   .irq_enable    (dut.irq_enable),
-  .ag_state      (dut.u_addr_gen.state),
-  .ag_stream     (dut.u_addr_gen.req_stream),
-  .ag_kind       (dut.u_addr_gen.req_kind),
+  .ag_state      ({dut.u_addr_gen.g_lane[3].u_lane.state, dut.u_addr_gen.g_lane[2].u_lane.state,
+                   dut.u_addr_gen.g_lane[1].u_lane.state, dut.u_addr_gen.g_lane[0].u_lane.state}),
+  .ag_stream     ({2'd3, dut.u_addr_gen.g_lane[3].u_lane.work_channel, 2'd2, dut.u_addr_gen.g_lane[2].u_lane.work_channel,
+                   2'd1, dut.u_addr_gen.g_lane[1].u_lane.work_channel, 2'd0, dut.u_addr_gen.g_lane[0].u_lane.work_channel}),
+  .ag_kind       ({dut.u_addr_gen.g_lane[3].u_lane.work_kind, dut.u_addr_gen.g_lane[2].u_lane.work_kind,
+                   dut.u_addr_gen.g_lane[1].u_lane.work_kind, dut.u_addr_gen.g_lane[0].u_lane.work_kind}),
   .ag_enable     (dut.u_addr_gen.cfg_enable),
   .stream_idle   (dut.stream_idle),
   .ring_size     (dut.u_csr_regs.cfg_ring_size)

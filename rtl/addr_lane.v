@@ -1,0 +1,582 @@
+// Address generator lane of one camera port. It serves the port's requests
+// and frame starts one at a time, in two to six cycles each, while the
+// lanes of the other ports run beside it. Each stream's line placement,
+// stride and record counts stay in flops here, and the frame's status
+// address, number and descriptor index go to the shared context RAM at the
+// start and come back at the close. Frame starts wait as flags beside the
+// request queue and are served when the queue is empty, or ahead of a
+// queued request that the front end sent after the start, which it marks by
+// the stream's parity. The descriptor take, the RAM ports and the answer to
+// the buffer are shared with the other lanes and granted by addr_gen.
+module addr_lane #(
+  parameter [1:0] PORT = 2'd0
+) (
+  input  wire            clk,
+  input  wire            reset,
+  input  wire            test_en,
+
+  // Configuration of the port's streams
+  input  wire [3:0]      cfg_enable,
+  input  wire [4*27-1:0] cfg_stride,
+  input  wire [4*59-1:0] cfg_status_base,
+
+  // Head of the port's request queue
+  input  wire            req_valid,
+  output wire            req_ready,
+  input  wire [2:0]      req_kind,
+  input  wire [1:0]      req_channel,
+  input  wire            req_slot,
+  input  wire [16:0]     req_bytes,
+  input  wire [5:0]      req_received,
+  input  wire [7:0]      req_flags,
+  input  wire            req_parity,
+
+  // Frame starts and the packer's frame numbers
+  input  wire [3:0]      start_set,
+  input  wire [4*16-1:0] start_frame,
+  output wire [3:0]      start_clear,
+
+  // Descriptor take and the descriptor that it brings
+  input  wire [3:0]      de_avail,
+  input  wire [4*4-1:0]  de_ring_order,
+  output wire            take_request,
+  output wire [1:0]      take_channel,
+  input  wire            take_grant,
+  input  wire            desc_valid,
+  input  wire [1:0]      desc_channel,
+  input  wire [63:5]     desc_buffer,
+  input  wire [31:5]     desc_length,
+  input  wire [15:0]     desc_index,
+
+  // Frame entries in the context RAM
+  output wire            ctx_read_request,
+  output wire [1:0]      ctx_read_channel,
+  input  wire            ctx_read_grant,
+  input  wire [91:0]     ctx_read_data,
+  output wire            ctx_write_request,
+  output wire [1:0]      ctx_write_channel,
+  output wire [91:0]     ctx_write_data,
+  input  wire            ctx_write_grant,
+
+  // Answer to the buffer
+  output reg             rsp_request,
+  input  wire            rsp_grant,
+  output reg             rsp_accept,
+  output reg             rsp_close,
+  output wire [1:0]      rsp_channel,
+  output wire [143:0]    rsp_record,
+
+  // Chunk addresses of the port's eight entries
+  input  wire [2:0]      ck_addr_sel,
+  output wire [63:5]     ck_addr,
+  input  wire            free_valid,
+  input  wire [2:0]      free_entry,
+  output reg  [7:0]      addr_ok,
+
+  // Events and stream state
+  output reg  [3:0]      ev_frame_dropped,
+  output reg  [3:0]      ev_line_dropped,
+  output reg  [3:0]      stop_close,
+  output reg  [3:0]      st_frame_open,
+  output reg  [3:0]      idle
+);
+
+  localparam [2:0] KIND_FRAME_START = 3'd0;
+  localparam [2:0] KIND_LINE_OPEN = 3'd1;
+  localparam [2:0] KIND_CHUNK_OPEN = 3'd2;
+  localparam [2:0] KIND_LINE_END = 3'd3;
+  localparam [2:0] KIND_FRAME_CLOSE = 3'd4;
+  localparam [2:0] KIND_LINE_SINGLE = 3'd5;
+
+  localparam [3:0] STATE_IDLE = 4'd0;
+  localparam [3:0] STATE_START = 4'd1;
+  localparam [3:0] STATE_LINE_CHECK = 4'd2;
+  localparam [3:0] STATE_TAKE = 4'd3;
+  localparam [3:0] STATE_WAIT_DESC = 4'd4;
+  localparam [3:0] STATE_BIND_LOW = 4'd5;
+  localparam [3:0] STATE_BIND_WRITE = 4'd6;
+  localparam [3:0] STATE_LINE_ADVANCE = 4'd7;
+  localparam [3:0] STATE_CHUNK_LOW = 4'd8;
+  localparam [3:0] STATE_CHUNK_WRITE = 4'd9;
+  localparam [3:0] STATE_LINE_END = 4'd10;
+  localparam [3:0] STATE_CLOSE_READ = 4'd11;
+  localparam [3:0] STATE_CLOSE = 4'd12;
+
+  // One chunk is 256 bytes, 8 in units of 32 bytes
+  localparam [26:0] CHUNK_STEP = 27'd8;
+
+  integer      i;
+
+  reg  [3:0]   state;
+  reg  [2:0]   work_kind;
+  reg  [1:0]   work_channel;
+  reg  [3:0]   work_select;
+  reg          work_slot;
+  reg  [16:0]  work_line_bytes;
+  reg  [5:0]   work_received;
+  reg  [7:0]   work_request_flags;
+  reg  [15:0]  work_frame;
+
+  reg  [3:0]   frame_open;
+  reg          line_active;
+  reg  [1:0]   line_channel;
+
+  reg  [63:5]  work_base;
+  reg  [31:5]  work_step;
+  reg  [26:0]  work_room;
+  reg          work_exhausted;
+  reg  [31:0]  work_written;
+  reg  [31:0]  work_bytes;
+  reg  [31:0]  work_dropped;
+  reg  [3:0]   work_flags;
+  reg          work_open;
+  reg          work_enable;
+  reg          work_available;
+  reg          work_line;
+  reg  [14:0]  work_mask;
+  reg  [15:0]  work_index;
+  reg          check_accept;
+  reg          check_overrun;
+
+  wire [63:5]  sum;
+
+  // Frame starts waiting, and the parity of the starts taken so far. A
+  // queued request whose parity differs from its stream's waits for the
+  // start. Otherwise the queue goes first, and the lowest waiting stream is
+  // taken when the queue is empty. Nothing is taken while an answer waits
+  // for its grant, since the answer's record is read from the work registers.
+  reg  [3:0]   start_due;
+  reg  [3:0]   start_parity;
+  reg  [1:0]   start_channel;
+
+  wire         lane_free = (state == STATE_IDLE) & ~rsp_request;
+  wire [3:0]   head_select = 4'd1 << req_channel;
+  wire         head_waits = req_valid & (req_parity != |(start_parity & head_select));
+  wire [3:0]   due_first = start_due & (~start_due + 4'd1);
+  wire [3:0]   start_pick = head_waits ? head_select : req_valid ? 4'd0 : due_first;
+  wire         start_taken = lane_free & (|start_pick);
+  wire         request_taken = req_valid & req_ready;
+
+  assign req_ready = lane_free & ~head_waits;
+
+  always @(*) begin
+    start_channel = 2'd0;
+    for (i = 0; i < 4; i = i + 1)
+      start_channel = start_channel | ({2{due_first[i]}} & i[1:0]);
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      start_due <= 4'd0;
+      start_parity <= 4'd0;
+    end else begin
+      start_due <= (start_due & ~(start_taken ? start_pick : 4'd0)) | start_set;
+      if (start_taken)
+        start_parity <= start_parity ^ start_pick;
+    end
+  end
+
+  // Channel that the idle lane looks at: the queue head, or the start
+  wire [1:0]   next_channel = req_valid ? req_channel : start_channel;
+  wire [3:0]   next_select = 4'd1 << next_channel;
+
+  // Per-stream placement, stride and counts, read by the channel
+  wire         place_write;
+  wire [86:0]  place_in;
+  wire [4*87-1:0] place_all;
+  wire [26:0]  stride_out;
+  wire [99:0]  count_out;
+  wire         count_write;
+  wire [99:0]  count_in;
+  wire         bind_now;
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_place
+      wire       place_clk;
+      reg [86:0] place;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (place_write & work_select[c]),
+        .test_en   (test_en),
+        .gated_clk (place_clk)
+      );
+
+      always @(posedge place_clk) begin
+        place <= place_in;
+      end
+
+      assign place_all[c*87 +: 87] = place;
+    end
+  endgenerate
+
+  reg  [86:0]  place_next;
+  reg  [63:5]  status_base_selected;
+  reg  [3:0]   ring_order_selected;
+
+  always @(*) begin
+    place_next = 87'd0;
+    status_base_selected = 59'd0;
+    ring_order_selected = 4'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      place_next = place_next | (place_all[i*87 +: 87] & {87{next_select[i]}});
+      status_base_selected = status_base_selected | (cfg_status_base[i*59 +: 59] & {59{work_select[i]}});
+      ring_order_selected = ring_order_selected | (de_ring_order[i*4 +: 4] & {4{next_select[i]}});
+    end
+  end
+
+  addr_stream_regs #(
+    .STREAMS (4)
+  ) u_streams (
+    .clk          (clk),
+    .test_en      (test_en),
+    .write_select (work_select),
+    .read_select  (next_select),
+    .stride_write (bind_now),
+    .stride_in    (cfg_stride),
+    .count_write  (count_write),
+    .count_in     (count_in),
+    .stride_out   (stride_out),
+    .count_out    (count_out)
+  );
+
+  // Chunk cursor: the address of the open line's last chunk
+  reg  [63:5]  cursor;
+
+  // Request registers and the working copy of the stream, loaded in every
+  // idle cycle from the channel that the lane looks at. The adder sees
+  // work_base and work_step, so the sum is ready two cycles after the load.
+  always @(posedge clk) begin
+    if (lane_free) begin
+      work_kind <= (|start_pick) ? KIND_FRAME_START : req_kind;
+      work_channel <= next_channel;
+      work_select <= next_select;
+      work_slot <= req_slot;
+      work_line_bytes <= req_bytes;
+      work_received <= req_received;
+      work_request_flags <= (|start_pick) ? 8'd0 : req_flags;
+      work_written <= count_out[99:68];
+      work_bytes <= count_out[67:36];
+      work_dropped <= count_out[35:4];
+      work_flags <= count_out[3:0];
+      work_open <= |(frame_open & next_select);
+      work_enable <= |(cfg_enable & next_select);
+      work_available <= |(de_avail & next_select);
+      work_line <= line_active & (line_channel == next_channel);
+      work_mask <= ~(15'h7fff << ring_order_selected);
+      work_room <= place_next[27:1];
+      work_exhausted <= place_next[0];
+    end
+  end
+
+  // Adder operands: the line base and stride, the chunk cursor and one
+  // chunk, or the status base and the ring slot at a binding
+  wire [14:0]  ring_slot = desc_index[14:0] & work_mask;
+
+  always @(posedge clk) begin
+    if (lane_free) begin
+      if (req_valid & (req_kind == KIND_CHUNK_OPEN)) begin
+        work_base <= cursor;
+        work_step <= CHUNK_STEP;
+      end else begin
+        work_base <= place_next[86:28];
+        work_step <= stride_out;
+      end
+    end else if (bind_now) begin
+      work_base <= status_base_selected;
+      work_step <= {12'd0, ring_slot};
+    end
+  end
+
+  addr_split_adder u_adder (
+    .clk    (clk),
+    .base   (work_base),
+    .addend (work_step),
+    .sum    (sum)
+  );
+
+  // Frame starts: the number is read from the packer in the first cycle,
+  // which frees the packer's channel for its next frame start
+  wire         start_read = (state == STATE_START);
+  reg  [15:0]  frame_selected;
+
+  always @(*) begin
+    frame_selected = 16'd0;
+    for (i = 0; i < 4; i = i + 1)
+      frame_selected = frame_selected | (start_frame[i*16 +: 16] & {16{work_select[i]}});
+  end
+
+  always @(posedge clk) begin
+    if (start_read)
+      work_frame <= frame_selected;
+    else if (state == STATE_CLOSE)
+      work_frame <= ctx_read_data[32:17];
+  end
+
+  assign start_clear = start_read ? work_select : 4'd0;
+
+  // Descriptor binding. A stream disabled while its descriptor is awaited
+  // gives the frame up, because the descriptor engine forgets that
+  // descriptor. The status slot wraps at the ring order that the engine
+  // sampled for its own run, so the two units never disagree on the ring size.
+  wire         bind_ok = work_enable & work_available;
+  wire         stream_enable = |(cfg_enable & work_select);
+  wire         stream_available = |(de_avail & work_select);
+
+  assign bind_now = (state == STATE_WAIT_DESC) & desc_valid & (desc_channel == work_channel);
+  assign take_request = ((state == STATE_START) & bind_ok) | (state == STATE_TAKE);
+  assign take_channel = work_channel;
+
+  always @(posedge clk) begin
+    if (bind_now)
+      work_index <= desc_index;
+    else if (state == STATE_CLOSE)
+      work_index <= ctx_read_data[16:1];
+  end
+
+  // Line check and its answer
+  wire         line_fits = ~work_exhausted & ({work_room, 5'd0} >= {15'd0, work_line_bytes});
+  wire         line_accept = work_open & work_enable & line_fits;
+  wire [27:0]  room_difference = {1'b0, work_room} - {1'b0, work_step};
+  wire         line_check = (state == STATE_LINE_CHECK);
+
+  always @(posedge clk) begin
+    if (line_check) begin
+      check_accept <= line_accept;
+      check_overrun <= work_open & work_enable & ~line_fits;
+    end
+  end
+
+  // Sequencer
+  always @(posedge clk) begin
+    if (reset) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (start_taken)
+            state <= STATE_START;
+          else if (request_taken) begin
+            case (req_kind)
+              KIND_LINE_OPEN: state <= STATE_LINE_CHECK;
+              KIND_LINE_SINGLE: state <= STATE_LINE_CHECK;
+              KIND_CHUNK_OPEN: state <= STATE_CHUNK_LOW;
+              KIND_LINE_END: state <= STATE_LINE_END;
+              KIND_FRAME_CLOSE: state <= STATE_CLOSE_READ;
+              default: state <= STATE_IDLE;
+            endcase
+          end
+        end
+        STATE_START: begin
+          if (~bind_ok)
+            state <= STATE_IDLE;
+          else if (take_grant)
+            state <= STATE_WAIT_DESC;
+          else
+            state <= STATE_TAKE;
+        end
+        STATE_TAKE: begin
+          if (take_grant)
+            state <= STATE_WAIT_DESC;
+          else if (~stream_available)
+            state <= STATE_IDLE;
+        end
+        STATE_WAIT_DESC: begin
+          if (bind_now)
+            state <= STATE_BIND_LOW;
+          else if (~stream_enable)
+            state <= STATE_IDLE;
+        end
+        STATE_BIND_LOW: state <= STATE_BIND_WRITE;
+        STATE_BIND_WRITE: begin
+          if (ctx_write_grant)
+            state <= STATE_IDLE;
+        end
+        STATE_LINE_CHECK: begin
+          if (work_open)
+            state <= STATE_LINE_ADVANCE;
+          else
+            state <= STATE_IDLE;
+        end
+        STATE_CHUNK_LOW: state <= STATE_CHUNK_WRITE;
+        STATE_CLOSE_READ: begin
+          if (ctx_read_grant)
+            state <= STATE_CLOSE;
+        end
+        default: state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  // Record arithmetic. The record counts the lines that an enabled frame
+  // drops: overruns and long packets that the packer dropped. A single-beat
+  // line is opened and ended by one request.
+  wire         advance = (state == STATE_LINE_ADVANCE);
+  wire         single = (work_kind == KIND_LINE_SINGLE);
+  wire         line_end = (state == STATE_LINE_END);
+  wire         count_line = (line_end & work_line) | (advance & single & check_accept);
+  wire         count_drop = (advance & check_overrun) | (line_end & ~work_line & work_open & work_enable);
+  wire [3:0]   line_flags = {work_request_flags[7], 1'b0, work_request_flags[2], work_request_flags[0]};
+  wire [3:0]   overrun_flag = check_overrun ? 4'b0100 : 4'b0000;
+  wire [3:0]   flag_set = (advance & ~check_accept) ? overrun_flag : line_flags;
+  wire [16:0]  line_written = single ? {11'd0, work_received} : work_line_bytes;
+
+  // Sums first and the choice last, so that the state decode stays off the carry chains
+  wire [31:0]  written_sum = work_written + 32'd1;
+  wire [31:0]  bytes_sum = work_bytes + {15'd0, line_written};
+  wire [31:0]  dropped_sum = work_dropped + 32'd1;
+  wire [31:0]  written_next = count_line ? written_sum : work_written;
+  wire [31:0]  bytes_next = count_line ? bytes_sum : work_bytes;
+  wire [31:0]  dropped_next = count_drop ? dropped_sum : work_dropped;
+
+  assign count_write = bind_now | count_line | count_drop;
+  assign count_in = bind_now ? 100'd0 : {written_next, bytes_next, dropped_next, work_flags | flag_set};
+
+  // Placement: bound from the descriptor, advanced by one stride a line,
+  // also for a line that did not fit
+  assign place_write = bind_now | advance;
+  assign place_in = bind_now ? {desc_buffer, desc_length, 1'b0}
+                  : {sum, room_difference[26:0], work_exhausted | room_difference[27]};
+
+  // Frame entry: status address, frame number, descriptor index
+  assign ctx_write_request = (state == STATE_BIND_WRITE);
+  assign ctx_write_channel = work_channel;
+  assign ctx_write_data = {sum, work_frame, work_index, 1'b0};
+  assign ctx_read_request = (state == STATE_CLOSE_READ);
+  assign ctx_read_channel = work_channel;
+
+  wire         unused_ctx_bit = ctx_read_data[0];
+
+  // Frame state
+  wire         close_now = (state == STATE_CLOSE);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      frame_open <= 4'd0;
+    end else begin
+      if (ctx_write_request & ctx_write_grant)
+        frame_open <= frame_open | work_select;
+      if (close_now)
+        frame_open <= frame_open & ~work_select;
+    end
+  end
+
+  // Open line of the port. A single-beat line never opens it.
+  always @(posedge clk) begin
+    if (reset) begin
+      line_active <= 1'b0;
+      line_channel <= 2'd0;
+    end else if (advance & check_accept & ~single) begin
+      line_active <= 1'b1;
+      line_channel <= work_channel;
+    end else if (line_end & work_line) begin
+      line_active <= 1'b0;
+    end
+  end
+
+  wire         cursor_write = (advance & check_accept & ~single) | (state == STATE_CHUNK_WRITE);
+  wire         cursor_clk;
+
+  clock_gate u_cursor_gate (
+    .clk       (clk),
+    .enable    (cursor_write),
+    .test_en   (test_en),
+    .gated_clk (cursor_clk)
+  );
+
+  always @(posedge cursor_clk) begin
+    cursor <= advance ? work_base : sum;
+  end
+
+  // Chunk address table. A line's first chunk is written with the line
+  // base when the line is accepted, a further chunk with its step's sum,
+  // and a status chunk at the close from the frame's entry.
+  wire         chunk_write = (advance & check_accept) | (close_now & work_open) | (state == STATE_CHUNK_WRITE);
+  wire [63:5]  chunk_address = close_now ? ctx_read_data[91:33] : advance ? work_base : sum;
+
+  addr_chunk_table #(
+    .ENTRIES    (8),
+    .INDEX_BITS (3)
+  ) u_table (
+    .clk           (clk),
+    .test_en       (test_en),
+    .write         (chunk_write),
+    .write_entry   ({work_channel, work_slot}),
+    .write_address (chunk_address),
+    .read_entry    (ck_addr_sel),
+    .read_address  (ck_addr)
+  );
+
+  // Address ready flags: cleared at open and at free, set once written
+  wire         open_request = (req_kind == KIND_CHUNK_OPEN) | (req_kind == KIND_LINE_OPEN)
+                            | (req_kind == KIND_LINE_SINGLE) | (req_kind == KIND_FRAME_CLOSE);
+  wire [7:0]   open_clear = (request_taken & open_request) ? (8'd1 << {req_channel, req_slot}) : 8'd0;
+  wire [7:0]   free_clear = free_valid ? (8'd1 << free_entry) : 8'd0;
+  wire [7:0]   written_set = chunk_write ? (8'd1 << {work_channel, work_slot}) : 8'd0;
+
+  always @(posedge clk) begin
+    if (reset)
+      addr_ok <= 8'd0;
+    else
+      addr_ok <= (addr_ok & ~open_clear & ~free_clear) | written_set;
+  end
+
+  // Answer, held until granted
+  always @(posedge clk) begin
+    if (reset) begin
+      rsp_request <= 1'b0;
+      rsp_accept <= 1'b0;
+      rsp_close <= 1'b0;
+    end else if (line_check | close_now) begin
+      rsp_request <= 1'b1;
+      rsp_accept <= line_check ? line_accept : work_open;
+      rsp_close <= close_now;
+    end else if (rsp_grant) begin
+      rsp_request <= 1'b0;
+    end
+  end
+
+  wire [7:0]   record_flags = work_request_flags | {work_flags[3], 3'b000, work_flags[2:1], 1'b0, work_flags[0]};
+
+  assign rsp_channel = work_channel;
+  assign rsp_record = {work_index, work_bytes, work_dropped, work_written,
+                       record_flags, 4'd0, PORT, work_channel, work_frame};
+
+  // Events
+  wire         frame_dropped = start_read & work_enable & ~bind_ok;
+  wire         line_dropped = (line_check & ~line_accept) | (line_end & ~work_line);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ev_frame_dropped <= 4'd0;
+      ev_line_dropped <= 4'd0;
+    end else begin
+      ev_frame_dropped <= frame_dropped ? work_select : 4'd0;
+      ev_line_dropped <= line_dropped ? work_select : 4'd0;
+    end
+  end
+
+  // Stop requests and idle. A stop is held from the fall of ENABLE until its
+  // close is taken, even if ENABLE is set again meanwhile. A close that is
+  // taken or in progress masks its stream's stop, so the buffer never sees
+  // the level after its close.
+  wire [3:0]   close_taken = (request_taken & (req_kind == KIND_FRAME_CLOSE)) ? head_select : 4'd0;
+  wire         busy = (state != STATE_IDLE);
+  wire [3:0]   close_busy = (busy & (work_kind == KIND_FRAME_CLOSE)) ? work_select : 4'd0;
+  wire [3:0]   stream_busy = busy ? work_select : 4'd0;
+  wire [3:0]   line_streams = line_active ? (4'd1 << line_channel) : 4'd0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stop_close <= 4'd0;
+      st_frame_open <= 4'd0;
+      idle <= 4'hf;
+    end else begin
+      stop_close <= frame_open & (~cfg_enable | stop_close) & ~close_taken & ~close_busy;
+      st_frame_open <= frame_open;
+      idle <= ~(frame_open | stream_busy | line_streams | start_due | start_set);
+    end
+  end
+
+endmodule
