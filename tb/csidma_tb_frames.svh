@@ -749,3 +749,111 @@
     report_overflows("starts_no_end");
     check_registers(0);
   endtask
+
+  // Short RAW8 lines on channel 0 of every port at the packet spacing, one
+  // frame per word count, packed, at a stride of 0x40. All four ports start
+  // at one rx_clk edge, and no FIFO may overflow. The buffers start on a
+  // page, so that the bench's messages do not follow the seed.
+  task automatic case_short_lines(int lines, int word_counts[$], longint unsigned length);
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 3, 'h40, 0, length);
+      for (int d = 0; d < 8; d++)
+        post_descriptors(4 * p, 1, 0, allocate(length, 0));
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_fetched(4 * p, 8);
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < PORTS; p++)
+      foreach (word_counts[f]) begin
+        void'(send(p, 0, DT_FRAME_START, 300 + 10 * f + p, 1));
+        for (int l = 0; l < lines; l++)
+          void'(send(p, 0, DT_RAW8, word_counts[f], 1));
+        void'(send(p, 0, DT_FRAME_END, 300 + 10 * f + p, 1));
+      end
+    cameras_start_together();
+    wait_quiet();
+    report_overflows(word_counts.size() == 1 ? "short_lines" : "short_lines_sweep");
+    check_registers(0);
+  endtask
+
+  // Every stream enabled. On every port, rounds of empty frames on channels
+  // 1 to 3 inside a frame of channel 0 that holds one RAW8 line, all at the
+  // packet spacing from one rx_clk edge: a frame start on channel 0, a frame
+  // start and a frame end on channels 1, 2 and 3, the line and channel 0's
+  // frame end. Eight descriptors are fetched ahead, enough for eight rounds.
+  task automatic case_empty_frames(int rounds, int line_bytes);
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 4, 'h1000, 0, 'h8000);
+      for (int d = 0; d < 16; d++)
+        post_descriptors(s, 1, 0, allocate('h8000, 0));
+    end
+    for (int s = 0; s < 16; s++)
+      wait_fetched(s, 8);
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < rounds; r++) begin
+        int frame = 500 + 16 * r + 4 * p;
+
+        void'(send(p, 0, DT_FRAME_START, frame, 1));
+        for (int vc = 1; vc < 4; vc++) begin
+          void'(send(p, vc, DT_FRAME_START, frame + vc, 1));
+          void'(send(p, vc, DT_FRAME_END, frame + vc, 1));
+        end
+        void'(send(p, 0, DT_RAW8, line_bytes, 1));
+        void'(send(p, 0, DT_FRAME_END, frame, 1));
+      end
+    cameras_start_together();
+    wait_quiet();
+    report_overflows(rounds == 1 ? "empty_frames" : "empty_frames_run");
+    check_registers(0);
+  endtask
+
+  // The pattern of starts_no_end four times over on every port, with the
+  // frame ends at the packet spacing too: frame starts on channels 1 to 3,
+  // frame starts on channel 0 with no frame end between them, a RAW8 line of
+  // 64 bytes on channels 0 to 2 and frame ends on channels 0 to 3. The first
+  // two frames of channel 0 in each round close with NO_END, and channel
+  // 3's stream is disabled. Channel 0 takes twelve descriptors, so four of
+  // them are fetched while the cameras send.
+  task automatic case_starts_no_end_run();
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < 16; s++)
+      if (s % 4 < 3) begin
+        stream_setup(s, 4, 512, 0, 2 * 512);
+        for (int f = 0; f < (s % 4 == 0 ? 12 : 4); f++)
+          post_descriptors(s, 1, 0, allocate(2 * 512, 0));
+      end
+    for (int s = 0; s < 16; s++)
+      if (s % 4 < 3)
+        wait_fetched(s, s % 4 == 0 ? 8 : 4);
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int r = 0; r < 4; r++) begin
+        int frame = 600 + 10 * r;
+
+        for (int vc = 1; vc < 4; vc++)
+          void'(send(p, vc, DT_FRAME_START, frame + 6 + vc, 1));
+        for (int k = 0; k < 3; k++)
+          void'(send(p, 0, DT_FRAME_START, frame + k, 1));
+        for (int vc = 0; vc < 3; vc++)
+          void'(send(p, vc, DT_RAW8, 64, 1));
+        void'(send(p, 0, DT_FRAME_END, frame + 2, 1));
+        for (int vc = 1; vc < 4; vc++)
+          void'(send(p, vc, DT_FRAME_END, frame + 6 + vc, 1));
+      end
+    cameras_start_together();
+    wait_quiet();
+    report_overflows("starts_no_end_run");
+    check_registers(0);
+  endtask

@@ -511,6 +511,31 @@
       case_starts_no_end();
       case_end();
     end
+    if (case_name == "starts_no_end_run") begin
+      case_begin("starts_no_end_run");
+      case_starts_no_end_run();
+      case_end();
+    end
+    if (case_name == "short_lines") begin
+      case_begin("short_lines");
+      case_short_lines(100, '{16}, 'h2000);
+      case_end();
+    end
+    if (case_name == "short_lines_sweep") begin
+      case_begin("short_lines_sweep");
+      case_short_lines(200, '{1, 2, 4, 8, 12, 24, 28}, 'h4000);
+      case_end();
+    end
+    if (case_name == "empty_frames") begin
+      case_begin("empty_frames");
+      case_empty_frames(1, 256);
+      case_end();
+    end
+    if (case_name == "empty_frames_run") begin
+      case_begin("empty_frames_run");
+      case_empty_frames(8, 64);
+      case_end();
+    end
     if (case_name == "starts_behind_close") begin
       case_begin("starts_behind_close");
       case_starts_behind_close();

@@ -41,7 +41,9 @@ done
 # write. Then a frame end's close queued when its channel's next frame
 # start arrives, frame starts and ends with no line between on one channel,
 # a stop while a frame start waits behind those of other streams, and frame
-# starts on one channel with no frame end between them.
+# starts on one channel with no frame end between them. Then short lines,
+# empty frames and repeated frame starts with no frame end on every port
+# at the packet spacing.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -57,6 +59,7 @@ overflow:boundary_starts overflow:boundary_starts_two overflow:boundary_ends res
 overflow:boundary_closes formats:empty_lines
 overflow:starts_behind_close overflow:starts_repeat stream_stop:start_stop_waiting
 overflow:starts_no_end
+overflow:short_lines overflow:short_lines_sweep overflow:empty_frames overflow:empty_frames_run overflow:starts_no_end_run
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
@@ -70,7 +73,17 @@ stream_stop:stream_stop"
 # channel's last frame number, and two such waits in a row outlast the 25
 # core cycles that the FIFO covers. It is kept as a limit of the block,
 # because frame starts with no frame end between them are a camera error.
-misses="starts_no_end=write at 0x20003a000 of 20 bytes in line 0 of frame 19 of stream 12 (descriptor 2, number 52, buffer 0x20003a000) should end at line offset 64"
+# The five cases of short packets at the packet spacing overflow the
+# receive FIFOs of every port too. Short lines and empty frames bring
+# requests to the address generator faster than it serves them, one at a
+# time. The byte that short_lines_sweep finds in place of line 6 belongs to
+# a later line and changes with the seed.
+misses="starts_no_end=write at 0x20003a000 of 20 bytes in line 0 of frame 19 of stream 12 (descriptor 2, number 52, buffer 0x20003a000) should end at line offset 64
+short_lines=write at 0x200040100 of 4 bytes in line 4 of frame 2 of stream 8 (descriptor 0, number 302, buffer 0x200040000) should end at line offset 16
+short_lines_sweep=line 6 of frame 2 of stream 8 (descriptor 0, number 302, buffer 0x200060000): byte 0 is 0x[0-9a-f]*, expected 0xd7 (write at 0x200060180)
+empty_frames=write at 0x200280000 of 28 bytes in line 0 of frame 1 of stream 4 (descriptor 0, number 504, buffer 0x200280000) should end at line offset 256
+empty_frames_run=write at 0x200280000 of 28 bytes in line 0 of frame 1 of stream 4 (descriptor 0, number 504, buffer 0x200280000) should end at line offset 64
+starts_no_end_run=write at 0x20007c000 of 20 bytes in line 0 of frame 19 of stream 12 (descriptor 2, number 602, buffer 0x20007c000) should end at line offset 64"
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
 listed_miss() {

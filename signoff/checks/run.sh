@@ -142,10 +142,11 @@ fi
 # for the address generator, packets taken at sop alone (and a receive reset
 # around the sop that cuts a line), a stop in a frame's last line, and the
 # second read after an error completion (design review R29). Three frame
-# starts on one channel with no frame end fail on the RTL as well, as its
-# listed miss.
-failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap error_held_read rx_release sop_cut sop_reset
-  start_stop_waiting starts_behind_close starts_no_end stop_last_line"
+# starts on one channel with no frame end, and short lines and empty frames
+# at the packet spacing, fail on the RTL as well, as its listed misses.
+failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap empty_frames empty_frames_run
+  error_held_read rx_release short_lines short_lines_sweep sop_cut sop_reset start_stop_waiting starts_behind_close
+  starts_no_end starts_no_end_run stop_last_line"
 expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_2_0.log
 : > "$log"
