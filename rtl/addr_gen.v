@@ -24,7 +24,7 @@ module addr_gen (
   input  wire [4*17-1:0]  ag_req_bytes,
   input  wire [4*6-1:0]   ag_req_received,
   input  wire [4*8-1:0]   ag_req_flags,
-  input  wire [3:0]       ag_req_parity,
+  input  wire [15:0]      ag_req_queued,
 
   // Answers
   output reg              ag_rsp_valid,
@@ -34,11 +34,6 @@ module addr_gen (
   output reg  [143:0]     ag_rsp_record,
   output wire [31:0]      ag_addr_ok,
   output wire [15:0]      stop_close,
-
-  // Frame starts and the packers' frame numbers
-  input  wire [15:0]      start_set,
-  input  wire [16*16-1:0] start_frame,
-  output wire [15:0]      start_clear,
 
   // Chunk addresses and frees from egress
   input  wire [4:0]       ck_addr_sel,
@@ -83,6 +78,7 @@ module addr_gen (
   wire [3:0]   rsp_grant;
   wire [3:0]   rsp_accept;
   wire [3:0]   rsp_close;
+  wire [3:0]   rsp_bank;
   wire [4*2-1:0] rsp_channel;
   wire [4*144-1:0] rsp_record;
   wire [4*59-1:0] lane_addr;
@@ -111,10 +107,7 @@ module addr_gen (
         .req_bytes         (ag_req_bytes[17*p +: 17]),
         .req_received      (ag_req_received[6*p +: 6]),
         .req_flags         (ag_req_flags[8*p +: 8]),
-        .req_parity        (ag_req_parity[p]),
-        .start_set         (start_set[4*p +: 4]),
-        .start_frame       (start_frame[4*16*p +: 4*16]),
-        .start_clear       (start_clear[4*p +: 4]),
+        .req_queued        (ag_req_queued[4*p +: 4]),
         .de_avail          (de_avail[4*p +: 4]),
         .de_ring_order     (de_ring_order[4*4*p +: 4*4]),
         .take_request      (take_request[p]),
@@ -137,6 +130,7 @@ module addr_gen (
         .rsp_grant         (rsp_grant[p]),
         .rsp_accept        (rsp_accept[p]),
         .rsp_close         (rsp_close[p]),
+        .rsp_bank          (rsp_bank[p]),
         .rsp_channel       (rsp_channel[2*p +: 2]),
         .rsp_record        (rsp_record[144*p +: 144]),
         .ck_addr_sel       (ck_addr_sel[2:0]),
@@ -273,35 +267,45 @@ module addr_gen (
     .rd_data (ctx_rd_data)
   );
 
-  // Answers. The record of a close is written into the buffer in its answer
-  // cycle, and the buffer's bank arbitration needs records at least three
-  // cycles apart, so a close answer waits two cycles after the last one.
+  // Answers. The record of an accepted close is written into its bank in
+  // the answer cycle, and the buffer's bank arbitration needs records to
+  // one bank at least three cycles apart, so such an answer waits two
+  // cycles after the last record to its bank.
   reg  [3:0]   rsp_last;
-  reg  [1:0]   close_gap;
-  wire [3:0]   rsp_eligible = rsp_request & ~(rsp_close & {4{close_gap != 2'd0}});
+  reg  [1:0]   bank0_gap;
+  reg  [1:0]   bank1_gap;
+  wire [3:0]   rsp_writes = rsp_close & rsp_accept;
+  wire [3:0]   rsp_blocked = rsp_writes & ((~rsp_bank & {4{bank0_gap != 2'd0}}) | (rsp_bank & {4{bank1_gap != 2'd0}}));
+  wire [3:0]   rsp_eligible = rsp_request & ~rsp_blocked;
   wire [3:0]   rsp_pick = round_robin(rsp_eligible, rsp_last);
   wire         rsp_any = |rsp_eligible;
-  wire         close_granted = |(rsp_pick & rsp_close);
+  wire         record_granted = |(rsp_pick & rsp_writes);
+  wire         record_bank = |(rsp_pick & rsp_bank);
 
   assign rsp_grant = rsp_pick;
 
   always @(posedge clk) begin
     if (reset) begin
       rsp_last <= 4'd1;
-      close_gap <= 2'd0;
+      bank0_gap <= 2'd0;
+      bank1_gap <= 2'd0;
       ag_rsp_valid <= 1'b0;
       ag_rsp_accept <= 1'b0;
       ag_rsp_close <= 1'b0;
     end else begin
       if (rsp_any)
         rsp_last <= rsp_pick;
-      if (close_granted)
-        close_gap <= 2'd2;
-      else if (close_gap != 2'd0)
-        close_gap <= close_gap - 2'd1;
+      if (record_granted & ~record_bank)
+        bank0_gap <= 2'd2;
+      else if (bank0_gap != 2'd0)
+        bank0_gap <= bank0_gap - 2'd1;
+      if (record_granted & record_bank)
+        bank1_gap <= 2'd2;
+      else if (bank1_gap != 2'd0)
+        bank1_gap <= bank1_gap - 2'd1;
       ag_rsp_valid <= rsp_any;
       ag_rsp_accept <= |(rsp_pick & rsp_accept);
-      ag_rsp_close <= close_granted;
+      ag_rsp_close <= |(rsp_pick & rsp_close);
     end
   end
 

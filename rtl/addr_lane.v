@@ -3,11 +3,10 @@
 // lanes of the other ports run beside it. Each stream's line placement,
 // stride and record counts stay in flops here, and the frame's status
 // address, number and descriptor index go to the shared context RAM at the
-// start and come back at the close. Frame starts wait as flags beside the
-// request queue and are served when the queue is empty, or ahead of a
-// queued request that the front end sent after the start, which it marks by
-// the stream's parity. The descriptor take, the RAM ports and the answer to
-// the buffer are shared with the other lanes and granted by addr_gen.
+// start and come back at the close. Frame starts come through the queue
+// with their frame numbers, in order with the requests of their frames. The
+// descriptor take, the RAM ports and the answer to the buffer are shared
+// with the other lanes and granted by addr_gen.
 module addr_lane #(
   parameter [1:0] PORT = 2'd0
 ) (
@@ -29,12 +28,7 @@ module addr_lane #(
   input  wire [16:0]     req_bytes,
   input  wire [5:0]      req_received,
   input  wire [7:0]      req_flags,
-  input  wire            req_parity,
-
-  // Frame starts and the packer's frame numbers
-  input  wire [3:0]      start_set,
-  input  wire [4*16-1:0] start_frame,
-  output wire [3:0]      start_clear,
+  input  wire [3:0]      req_queued,
 
   // Descriptor take and the descriptor that it brings
   input  wire [3:0]      de_avail,
@@ -63,8 +57,9 @@ module addr_lane #(
   input  wire            rsp_grant,
   output reg             rsp_accept,
   output reg             rsp_close,
-  output wire [1:0]      rsp_channel,
-  output wire [143:0]    rsp_record,
+  output reg             rsp_bank,
+  output reg  [1:0]      rsp_channel,
+  output reg  [143:0]    rsp_record,
 
   // Chunk addresses of the port's eight entries
   input  wire [2:0]      ck_addr_sel,
@@ -140,45 +135,14 @@ module addr_lane #(
 
   wire [63:5]  sum;
 
-  // Frame starts waiting, and the parity of the starts taken so far. A
-  // queued request whose parity differs from its stream's waits for the
-  // start. Otherwise the queue goes first, and the lowest waiting stream is
-  // taken when the queue is empty. Nothing is taken while an answer waits
-  // for its grant, since the answer's record is read from the work registers.
-  reg  [3:0]   start_due;
-  reg  [3:0]   start_parity;
-  reg  [1:0]   start_channel;
-
-  wire         lane_free = (state == STATE_IDLE) & ~rsp_request;
-  wire [3:0]   head_select = 4'd1 << req_channel;
-  wire         head_waits = req_valid & (req_parity != |(start_parity & head_select));
-  wire [3:0]   due_first = start_due & (~start_due + 4'd1);
-  wire [3:0]   start_pick = head_waits ? head_select : req_valid ? 4'd0 : due_first;
-  wire         start_taken = lane_free & (|start_pick);
+  // A request is taken in any idle cycle. A line check or a close waits
+  // while the lane's last answer still waits for its grant.
+  wire         lane_free = (state == STATE_IDLE);
   wire         request_taken = req_valid & req_ready;
+  wire [1:0]   next_channel = req_channel;
+  wire [3:0]   next_select = 4'd1 << req_channel;
 
-  assign req_ready = lane_free & ~head_waits;
-
-  always @(*) begin
-    start_channel = 2'd0;
-    for (i = 0; i < 4; i = i + 1)
-      start_channel = start_channel | ({2{due_first[i]}} & i[1:0]);
-  end
-
-  always @(posedge clk) begin
-    if (reset) begin
-      start_due <= 4'd0;
-      start_parity <= 4'd0;
-    end else begin
-      start_due <= (start_due & ~(start_taken ? start_pick : 4'd0)) | start_set;
-      if (start_taken)
-        start_parity <= start_parity ^ start_pick;
-    end
-  end
-
-  // Channel that the idle lane looks at: the queue head, or the start
-  wire [1:0]   next_channel = req_valid ? req_channel : start_channel;
-  wire [3:0]   next_select = 4'd1 << next_channel;
+  assign req_ready = lane_free;
 
   // Per-stream placement, stride and counts, read by the channel
   wire         place_write;
@@ -249,13 +213,13 @@ module addr_lane #(
   // work_base and work_step, so the sum is ready two cycles after the load.
   always @(posedge clk) begin
     if (lane_free) begin
-      work_kind <= (|start_pick) ? KIND_FRAME_START : req_kind;
+      work_kind <= req_kind;
       work_channel <= next_channel;
       work_select <= next_select;
       work_slot <= req_slot;
       work_line_bytes <= req_bytes;
       work_received <= req_received;
-      work_request_flags <= (|start_pick) ? 8'd0 : req_flags;
+      work_request_flags <= req_flags;
       work_written <= count_out[99:68];
       work_bytes <= count_out[67:36];
       work_dropped <= count_out[35:4];
@@ -296,25 +260,11 @@ module addr_lane #(
     .sum    (sum)
   );
 
-  // Frame starts: the number is read from the packer in the first cycle,
-  // which frees the packer's channel for its next frame start
-  wire         start_read = (state == STATE_START);
-  reg  [15:0]  frame_selected;
-
-  always @(*) begin
-    frame_selected = 16'd0;
-    for (i = 0; i < 4; i = i + 1)
-      frame_selected = frame_selected | (start_frame[i*16 +: 16] & {16{work_select[i]}});
-  end
-
+  // Frame number of a start
   always @(posedge clk) begin
-    if (start_read)
-      work_frame <= frame_selected;
-    else if (state == STATE_CLOSE)
-      work_frame <= ctx_read_data[32:17];
+    if (lane_free)
+      work_frame <= req_bytes[15:0];
   end
-
-  assign start_clear = start_read ? work_select : 4'd0;
 
   // Descriptor binding. A stream disabled while its descriptor is awaited
   // gives the frame up, because the descriptor engine forgets that
@@ -331,15 +281,13 @@ module addr_lane #(
   always @(posedge clk) begin
     if (bind_now)
       work_index <= desc_index;
-    else if (state == STATE_CLOSE)
-      work_index <= ctx_read_data[16:1];
   end
 
   // Line check and its answer
   wire         line_fits = ~work_exhausted & ({work_room, 5'd0} >= {15'd0, work_line_bytes});
   wire         line_accept = work_open & work_enable & line_fits;
   wire [27:0]  room_difference = {1'b0, work_room} - {1'b0, work_step};
-  wire         line_check = (state == STATE_LINE_CHECK);
+  wire         line_check = (state == STATE_LINE_CHECK) & ~rsp_request;
 
   always @(posedge clk) begin
     if (line_check) begin
@@ -355,10 +303,9 @@ module addr_lane #(
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (start_taken)
-            state <= STATE_START;
-          else if (request_taken) begin
+          if (request_taken) begin
             case (req_kind)
+              KIND_FRAME_START: state <= STATE_START;
               KIND_LINE_OPEN: state <= STATE_LINE_CHECK;
               KIND_LINE_SINGLE: state <= STATE_LINE_CHECK;
               KIND_CHUNK_OPEN: state <= STATE_CHUNK_LOW;
@@ -394,10 +341,12 @@ module addr_lane #(
             state <= STATE_IDLE;
         end
         STATE_LINE_CHECK: begin
-          if (work_open)
-            state <= STATE_LINE_ADVANCE;
-          else
-            state <= STATE_IDLE;
+          if (line_check) begin
+            if (work_open)
+              state <= STATE_LINE_ADVANCE;
+            else
+              state <= STATE_IDLE;
+          end
         end
         STATE_CHUNK_LOW: state <= STATE_CHUNK_WRITE;
         STATE_CLOSE_READ: begin
@@ -443,7 +392,7 @@ module addr_lane #(
   assign ctx_write_request = (state == STATE_BIND_WRITE);
   assign ctx_write_channel = work_channel;
   assign ctx_write_data = {sum, work_frame, work_index, 1'b0};
-  assign ctx_read_request = (state == STATE_CLOSE_READ);
+  assign ctx_read_request = (state == STATE_CLOSE_READ) & ~rsp_request;
   assign ctx_read_channel = work_channel;
 
   wire         unused_ctx_bit = ctx_read_data[0];
@@ -537,14 +486,32 @@ module addr_lane #(
     end
   end
 
-  wire [7:0]   record_flags = work_request_flags | {work_flags[3], 3'b000, work_flags[2:1], 1'b0, work_flags[0]};
+  always @(posedge clk) begin
+    if (line_check | close_now) begin
+      rsp_channel <= work_channel;
+      rsp_bank <= work_slot;
+    end
+  end
 
-  assign rsp_channel = work_channel;
-  assign rsp_record = {work_index, work_bytes, work_dropped, work_written,
-                       record_flags, 4'd0, PORT, work_channel, work_frame};
+  // A close's record, kept until its answer is granted
+  wire [7:0]   record_flags = work_request_flags | {work_flags[3], 3'b000, work_flags[2:1], 1'b0, work_flags[0]};
+  wire         record_clk;
+
+  clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (close_now),
+    .test_en   (test_en),
+    .gated_clk (record_clk)
+  );
+
+  always @(posedge record_clk) begin
+    rsp_record <= {ctx_read_data[16:1], work_bytes, work_dropped, work_written,
+                   record_flags, 4'd0, PORT, work_channel, ctx_read_data[32:17]};
+  end
+
 
   // Events
-  wire         frame_dropped = start_read & work_enable & ~bind_ok;
+  wire         frame_dropped = (state == STATE_START) & work_enable & ~bind_ok;
   wire         line_dropped = (line_check & ~line_accept) | (line_end & ~work_line);
 
   always @(posedge clk) begin
@@ -561,7 +528,7 @@ module addr_lane #(
   // close is taken, even if ENABLE is set again meanwhile. A close that is
   // taken or in progress masks its stream's stop, so the buffer never sees
   // the level after its close.
-  wire [3:0]   close_taken = (request_taken & (req_kind == KIND_FRAME_CLOSE)) ? head_select : 4'd0;
+  wire [3:0]   close_taken = (request_taken & (req_kind == KIND_FRAME_CLOSE)) ? next_select : 4'd0;
   wire         busy = (state != STATE_IDLE);
   wire [3:0]   close_busy = (busy & (work_kind == KIND_FRAME_CLOSE)) ? work_select : 4'd0;
   wire [3:0]   stream_busy = busy ? work_select : 4'd0;
@@ -575,7 +542,7 @@ module addr_lane #(
     end else begin
       stop_close <= frame_open & (~cfg_enable | stop_close) & ~close_taken & ~close_busy;
       st_frame_open <= frame_open;
-      idle <= ~(frame_open | stream_busy | line_streams | start_due | start_set);
+      idle <= ~(frame_open | stream_busy | line_streams | req_queued);
     end
   end
 

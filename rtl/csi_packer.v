@@ -30,19 +30,15 @@ module csi_packer #(
   output wire [3:0]          ev_ecc_dropped,
   output wire [3:0]          ev_crc,
   output wire [3:0]          ev_overflow,
-  output wire [15:0]         stream_ecc,
-  output wire [255:0]        stream_frame,
-  input  wire [15:0]         start_clear
+  output wire [15:0]         stream_ecc
 );
 
   localparam [1:0] FIRST = FIRST_PORT[1:0];
 
   // Other packers' streams are read there
   wire [15:0] unused_unpack;
-  wire [15:0] unused_clear;
 
   assign unused_unpack = cfg_unpack;
-  assign unused_clear = start_clear;
 
   // Lane outputs
   wire [NPORTS-1:0]     length_request;
@@ -142,9 +138,7 @@ module csi_packer #(
         .ev_ecc_dropped    (lane_ecc_dropped[index]),
         .ev_crc            (lane_crc[index]),
         .ev_overflow       (lane_overflow[index]),
-        .channel_ecc       (stream_ecc[4*(FIRST_PORT+index) +: 4]),
-        .channel_frame     (stream_frame[64*(FIRST_PORT+index) +: 64]),
-        .start_clear       (start_clear[4*(FIRST_PORT+index) +: 4])
+        .channel_ecc       (stream_ecc[4*(FIRST_PORT+index) +: 4])
       );
 
       assign ev_ecc_corrected[FIRST_PORT+index] = lane_ecc_corrected[index];
@@ -160,7 +154,6 @@ module csi_packer #(
         assign ev_crc[index] = 1'b0;
         assign ev_overflow[index] = 1'b0;
         assign stream_ecc[4*index +: 4] = 4'd0;
-        assign stream_frame[64*index +: 64] = 64'd0;
       end
     end
   endgenerate

@@ -36,9 +36,7 @@ module csi_packer_lane #(
   output reg          ev_ecc_dropped,
   output reg          ev_crc,
   output wire         ev_overflow,
-  output wire [3:0]   channel_ecc,
-  output wire [63:0]  channel_frame,
-  input  wire [3:0]   start_clear
+  output wire [3:0]   channel_ecc
 );
 
   localparam [1:0] KIND_HEADER = 2'd0;
@@ -108,7 +106,6 @@ module csi_packer_lane #(
   reg  [3:0]  frame_unpack;
   reg  [3:0]  frame_ecc;
   wire [63:0] frame_numbers;
-  reg  [3:0]  number_held;
   reg  [1:0]  lowest_open;
 
   always @(*) begin
@@ -251,14 +248,12 @@ module csi_packer_lane #(
           end else if (double_error) begin
             rxq_ready = 1'b1;
           end else if (data_type == 6'h00) begin
-            // A frame start on an open frame closes it first. A frame start
-            // waits while the channel's previous frame number is still to be
-            // read by the address generator.
+            // A frame start on an open frame closes it first
             if (frame_open[channel]) begin
               emit_flags = FLAG_NO_END | (frame_ecc[channel] ? FLAG_ECC : 8'h00);
               emit = token_free;
               close_channel = token_free;
-            end else if (!number_held[channel]) begin
+            end else begin
               emit_item = ITEM_FRAME_START;
               emit_number = {1'b0, word_count};
               emit = token_free;
@@ -383,17 +378,6 @@ module csi_packer_lane #(
 
   // Read by the buffer when a stop closes the frame
   assign channel_ecc = frame_ecc;
-
-  // Frame numbers of the starts that the address generator has not yet read
-  always @(posedge clk) begin
-    if (reset)
-      number_held <= 4'd0;
-    else
-      number_held <= (number_held & ~start_clear)
-                   | (frame_start_taken ? 4'd1 << channel : 4'd0);
-  end
-
-  assign channel_frame = frame_numbers;
 
   genvar slot;
   generate

@@ -167,15 +167,12 @@ module csidma #(
   wire [(PACKERS+1)*4-1:0] crc_any;
   wire [(PACKERS+1)*4-1:0] overflow_any;
   wire [(PACKERS+1)*16-1:0] stream_ecc_any;
-  wire [(PACKERS+1)*256-1:0] stream_frame_any;
-  wire [15:0]              start_clear;
 
   assign ecc_corrected_any[3:0] = 4'b0;
   assign ecc_dropped_any[3:0] = 4'b0;
   assign crc_any[3:0] = 4'b0;
   assign overflow_any[3:0] = 4'b0;
   assign stream_ecc_any[15:0] = 16'b0;
-  assign stream_frame_any[255:0] = 256'b0;
 
   genvar packer;
   generate
@@ -189,7 +186,6 @@ module csidma #(
       wire [3:0] packer_crc;
       wire [3:0] packer_overflow;
       wire [15:0] packer_stream_ecc;
-      wire [255:0] packer_stream_frame;
 
       csi_packer #(
         .NPORTS     (COUNT),
@@ -218,9 +214,7 @@ module csidma #(
         .ev_ecc_dropped   (packer_ecc_dropped),
         .ev_crc           (packer_crc),
         .ev_overflow      (packer_overflow),
-        .stream_ecc       (packer_stream_ecc),
-        .stream_frame     (packer_stream_frame),
-        .start_clear      (start_clear)
+        .stream_ecc       (packer_stream_ecc)
       );
 
       assign ecc_corrected_any[4*packer+4 +: 4] = ecc_corrected_any[4*packer +: 4] | packer_ecc_corrected;
@@ -228,7 +222,6 @@ module csidma #(
       assign crc_any[4*packer+4 +: 4] = crc_any[4*packer +: 4] | packer_crc;
       assign overflow_any[4*packer+4 +: 4] = overflow_any[4*packer +: 4] | packer_overflow;
       assign stream_ecc_any[16*packer+16 +: 16] = stream_ecc_any[16*packer +: 16] | packer_stream_ecc;
-      assign stream_frame_any[256*packer+256 +: 256] = stream_frame_any[256*packer +: 256] | packer_stream_frame;
     end
   endgenerate
 
@@ -237,7 +230,6 @@ module csidma #(
   wire [3:0] ev_crc = crc_any[4*PACKERS +: 4];
   wire [3:0] ev_overflow = overflow_any[4*PACKERS +: 4];
   wire [15:0] stream_ecc = stream_ecc_any[16*PACKERS +: 16];
-  wire [255:0] stream_frame = stream_frame_any[256*PACKERS +: 256];
 
   // Write-combining buffer
   wire [3:0]   ag_req_valid;
@@ -248,8 +240,7 @@ module csidma #(
   wire [67:0]  ag_req_bytes;
   wire [23:0]  ag_req_received;
   wire [31:0]  ag_req_flags;
-  wire [3:0]   ag_req_parity;
-  wire [15:0]  start_set;
+  wire [15:0]  ag_req_queued;
   wire         ag_rsp_valid;
   wire         ag_rsp_accept;
   wire         ag_rsp_close;
@@ -294,8 +285,7 @@ module csidma #(
     .ag_req_bytes    (ag_req_bytes),
     .ag_req_received (ag_req_received),
     .ag_req_flags    (ag_req_flags),
-    .ag_req_parity   (ag_req_parity),
-    .start_set     (start_set),
+    .ag_req_queued   (ag_req_queued),
     .ag_rsp_valid  (ag_rsp_valid),
     .ag_rsp_accept (ag_rsp_accept),
     .ag_rsp_close  (ag_rsp_close),
@@ -351,7 +341,6 @@ module csidma #(
     .ag_req_bytes     (ag_req_bytes),
     .ag_req_received  (ag_req_received),
     .ag_req_flags     (ag_req_flags),
-    .ag_req_parity    (ag_req_parity),
     .ag_rsp_valid     (ag_rsp_valid),
     .ag_rsp_accept    (ag_rsp_accept),
     .ag_rsp_close     (ag_rsp_close),
@@ -359,9 +348,7 @@ module csidma #(
     .ag_rsp_record    (ag_rsp_record),
     .ag_addr_ok       (ag_addr_ok),
     .stop_close       (stop_close),
-    .start_set        (start_set),
-    .start_frame      (stream_frame),
-    .start_clear      (start_clear),
+    .ag_req_queued    (ag_req_queued),
     .ck_addr_sel      (ck_addr_sel),
     .ck_addr          (ck_addr),
     .ck_free_valid    (ck_free_valid),

@@ -32,8 +32,7 @@ module wcb #(
   output wire [4*17-1:0]        ag_req_bytes,
   output wire [4*6-1:0]         ag_req_received,
   output wire [4*8-1:0]         ag_req_flags,
-  output wire [3:0]             ag_req_parity,
-  output wire [15:0]            start_set,
+  output wire [15:0]            ag_req_queued,
   input  wire                   ag_rsp_valid,
   input  wire                   ag_rsp_accept,
   input  wire                   ag_rsp_close,
@@ -66,9 +65,6 @@ module wcb #(
   wire [PACKERS*17-1:0]  req_bytes;
   wire [PACKERS*6-1:0]   req_received;
   wire [PACKERS*8-1:0]   req_flags;
-  wire [PACKERS-1:0]     req_parity;
-  wire [PACKERS-1:0]     start_valid;
-  wire [PACKERS*4-1:0]   start_stream;
   wire [PACKERS-1:0]     req_taken;
   wire [PACKERS-1:0]     rsp_route;
   wire                   rsp_close = ag_rsp_close;
@@ -118,10 +114,7 @@ module wcb #(
         .req_bytes     (req_bytes[17*packer +: 17]),
         .req_received  (req_received[6*packer +: 6]),
         .req_flags     (req_flags[8*packer +: 8]),
-        .req_parity    (req_parity[packer]),
         .req_taken     (req_taken[packer]),
-        .start_valid   (start_valid[packer]),
-        .start_stream  (start_stream[4*packer +: 4]),
         .rsp_valid     (rsp_route[packer]),
         .rsp_close     (rsp_close),
         .rsp_stream    (rsp_stream),
@@ -164,7 +157,6 @@ module wcb #(
     .req_bytes       (req_bytes),
     .req_received    (req_received),
     .req_flags       (req_flags),
-    .req_parity      (req_parity),
     .req_taken       (req_taken),
     .rsp_route       (rsp_route),
     .ag_req_valid    (ag_req_valid),
@@ -175,21 +167,10 @@ module wcb #(
     .ag_req_bytes    (ag_req_bytes),
     .ag_req_received (ag_req_received),
     .ag_req_flags    (ag_req_flags),
-    .ag_req_parity   (ag_req_parity),
+    .ag_req_queued   (ag_req_queued),
     .ag_rsp_valid    (ag_rsp_valid),
     .ag_rsp_stream   (ag_rsp_stream[3:2])
   );
-
-  // Frame starts, one flag per stream
-  reg  [15:0] start_any;
-
-  always @* begin
-    start_any = 16'd0;
-    for (k = 0; k < PACKERS; k = k + 1)
-      start_any = start_any | ({16{start_valid[k]}} & (16'd1 << start_stream[4*k +: 4]));
-  end
-
-  assign start_set = start_any;
 
   // Frame records. Close answers come at least three cycles apart and the
   // record is only valid in its answer cycle, so it takes its bank in that cycle.

@@ -6,13 +6,12 @@
 // the line's beats are written there while the answer is awaited. A refused
 // line frees that slot again and drops the rest of its beats. A line of one
 // beat sends one request, which opens and ends it, and the stage goes on
-// after the write without waiting for the answer. A frame start
-// leaves at once as a start flag, and the requests behind it carry the
-// stream's start parity, so the address generator binds the frame first. A
-// frame close leaves once queued, and the answer's record goes straight into
-// the bank at the slot that the close named, while the packer goes on. The
-// front end owns the line state of its ports and the chunk slots and table
-// entries of their streams.
+// after the write without waiting for the answer. A frame start is queued
+// like any request, with its frame number, ahead of the requests of its
+// frame. A frame close leaves once queued, and the answer's record goes
+// straight into the bank at the slot that the close named, while the packer
+// goes on. The front end owns the line state of its ports and the chunk
+// slots and table entries of their streams.
 module wcb_front #(
   parameter FIRST_PORT = 0,
   parameter NPORTS = 2
@@ -41,10 +40,7 @@ module wcb_front #(
   output reg  [16:0]           req_bytes,
   output wire [5:0]            req_received,
   output wire [7:0]            req_flags,
-  output wire                  req_parity,
   input  wire                  req_taken,
-  output wire                  start_valid,
-  output wire [3:0]            start_stream,
   input  wire                  rsp_valid,
   input  wire                  rsp_close,
   input  wire [3:0]            rsp_stream,
@@ -83,6 +79,7 @@ module wcb_front #(
   localparam [1:0] ITEM_FRAME_START = 2'd1;
   localparam [1:0] ITEM_FRAME_END = 2'd2;
 
+  localparam [2:0] REQ_FRAME_START = 3'd0;
   localparam [2:0] REQ_LINE_OPEN = 3'd1;
   localparam [2:0] REQ_CHUNK_OPEN = 3'd2;
   localparam [2:0] REQ_LINE_END = 3'd3;
@@ -121,7 +118,6 @@ module wcb_front #(
   reg  [3:0]   stage_next;
   reg          issued;
   reg          item_drop;
-  reg          item_start;
   reg          stop_any;
   reg          waiting;
   reg          late;
@@ -138,8 +134,7 @@ module wcb_front #(
   reg  [255:0] item_data;
 
   // Ports, streams and entries
-  reg  [NPORTS-1:0]     close_pending;
-  reg  [2*NPORTS-1:0]   close_channel;
+  reg  [NSTREAMS-1:0]   close_pending;
   reg  [NSTREAMS-1:0]   hold_end;
   reg  [NSTREAMS-1:0]   hold_first;
   reg  [NSTREAMS-1:0]   hold_other;
@@ -154,7 +149,6 @@ module wcb_front #(
   reg  [NSTREAMS-1:0]   fill_slot;
   reg  [NSTREAMS-1:0]   stop_sent;
   reg  [NSTREAMS-1:0]   stop_pick;
-  reg  [NSTREAMS-1:0]   start_parity;
   reg  [2*NENTRIES-1:0] entry_state;
   reg  [9*NENTRIES-1:0] entry_bytes;
   reg  [NENTRIES-1:0]   entry_status;
@@ -168,7 +162,6 @@ module wcb_front #(
   wire [NSTREAMS-1:0] fill_free;
   wire [4*NSTREAMS-1:0] stop_code;
   wire [NSTREAMS-1:0] pending_stream;
-  wire [NSTREAMS-1:0] port_pending;
   wire [NSTREAMS-1:0] port_line_busy;
 
   genvar p;
@@ -187,9 +180,8 @@ module wcb_front #(
       assign stream_inside[s] = (line_state[2*(s/4) +: 2] != LINE_IDLE) & (line_channel[2*(s/4) +: 2] == STREAM[1:0]);
       assign fill_free[s] = (entry_state[4*s + 2*fill_slot[s] +: 2] == ENTRY_FREE);
       assign stop_code[4*s +: 4] = stop_pick[s] ? STREAM[3:0] : 4'd0;
-      assign port_pending[s] = close_pending[s/4];
       assign port_line_busy[s] = line_single[s/4] & (line_state[2*(s/4) +: 2] != LINE_IDLE);
-      assign pending_stream[s] = close_pending[s/4] & (close_channel[2*(s/4) +: 2] == STREAM[1:0]);
+      assign pending_stream[s] = close_pending[s];
     end
   endgenerate
 
@@ -266,9 +258,10 @@ module wcb_front #(
                           | ((pk_kind == ITEM_BEAT) & pk_first & offer_hold_first)
                           | (pk_kind[0] & offer_hold_other);
   wire         eval_drop = (stage == STAGE_EVAL) & item_drop;
-  wire         eval_start = (stage == STAGE_EVAL) & item_start;
-  wire         eval_free = (stage == STAGE_EVAL) & (item_drop | item_start);
-  wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_free;
+  wire         eval_start = (stage == STAGE_EVAL) & (item_kind == ITEM_FRAME_START);
+  wire         eval_free = (stage == STAGE_EVAL) & (item_drop | (item_kind == ITEM_FRAME_START) & req_taken);
+  wire         push_free = ((stage == STAGE_MISC) | (stage == STAGE_CLOSE)) & req_taken;
+  wire         stage_free = (stage == STAGE_EMPTY) | (stage == STAGE_WRITTEN) | eval_free | push_free;
   wire         load_stop = stage_free & stop_any;
   wire         load_offer = pk_valid & pk_ready;
   wire         load_item = load_stop | load_offer;
@@ -317,7 +310,7 @@ module wcb_front #(
           else
             stage_next = STAGE_SLOT;
         end else if (item_kind == ITEM_FRAME_END) begin
-          stage_next = STAGE_CLOSE_SLOT;
+          stage_next = item_fill_free ? STAGE_CLOSE : STAGE_CLOSE_SLOT;
         end else begin
           stage_next = STAGE_MISC;
         end
@@ -344,17 +337,19 @@ module wcb_front #(
         if (end_done)
           stage_next = STAGE_EMPTY;
       end
-      STAGE_MISC: begin
-        if (req_taken)
-          stage_next = STAGE_EMPTY;
+      STAGE_MISC, STAGE_CLOSE: begin
+        if (push_free) begin
+          if (load_offer & offer_fast)
+            stage_next = STAGE_READY;
+          else if (load_item)
+            stage_next = STAGE_EVAL;
+          else
+            stage_next = STAGE_EMPTY;
+        end
       end
       STAGE_CLOSE_SLOT: begin
         if (item_fill_free)
           stage_next = STAGE_CLOSE;
-      end
-      STAGE_CLOSE: begin
-        if (req_taken)
-          stage_next = STAGE_EMPTY;
       end
       default: stage_next = STAGE_EMPTY;
     endcase
@@ -370,7 +365,7 @@ module wcb_front #(
   always @(posedge clk) begin
     if (reset)
       issued <= 1'b0;
-    else if (stage_next != stage)
+    else if (load_item | (stage_next != stage))
       issued <= 1'b0;
     else if (req_taken)
       issued <= 1'b1;
@@ -379,10 +374,8 @@ module wcb_front #(
   always @(posedge clk) begin
     if (reset) begin
       item_drop <= 1'b0;
-      item_start <= 1'b0;
     end else if (load_item) begin
       item_drop <= load_offer & offer_beat & ~offer_line_live;
-      item_start <= load_offer & (pk_kind == ITEM_FRAME_START);
     end
   end
 
@@ -444,36 +437,31 @@ module wcb_front #(
     item_data <= pk_data;
   end
 
-  // Frame closes and their records. A port has at most one close
+  // Frame closes and their records. A stream has at most one close
   // outstanding, from its evaluation until its answer. wcb writes an accepted
   // close's record from the answer itself, at beat 0 of the slot that the
   // close named. That slot is still the stream's fill slot, because the
   // stream's next line waits for the answer.
-  wire [NPORTS-1:0]   close_port_hit;
-  wire [NPORTS-1:0]   close_slot;
   wire                eval_close = (stage == STAGE_EVAL) & (item_kind == ITEM_FRAME_END);
+  wire [NSTREAMS-1:0] answer_stream_hit;
   wire [NSTREAMS-1:0] record_stream_hit;
 
   assign record_write = close_answer & rsp_accept;
-  assign record_bank = |(close_port_hit & close_slot);
+  assign record_bank = |(answer_stream_hit & fill_slot);
 
   generate
-    for (p = 0; p < NPORTS; p = p + 1) begin : port_close
-      localparam integer PORT = FIRST_PORT + p;
+    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_pending
+      localparam integer STREAM = FIRST_STREAM + s;
 
-      assign close_port_hit[p] = (rsp_stream[3:2] == PORT[1:0]);
-      assign close_slot[p] = |(pending_stream[4*p +: 4] & fill_slot[4*p +: 4]);
+      assign answer_stream_hit[s] = (rsp_stream == STREAM[3:0]);
 
       always @(posedge clk) begin
-        if (reset) begin
-          close_pending[p] <= 1'b0;
-          close_channel[2*p +: 2] <= 2'd0;
-        end else if (eval_close & item_port_hit[p]) begin
-          close_pending[p] <= 1'b1;
-          close_channel[2*p +: 2] <= item_stream[1:0];
-        end else if (close_answer & close_port_hit[p]) begin
-          close_pending[p] <= 1'b0;
-        end
+        if (reset)
+          close_pending[s] <= 1'b0;
+        else if (eval_close & item_stream_hit[s])
+          close_pending[s] <= 1'b1;
+        else if (close_answer & answer_stream_hit[s])
+          close_pending[s] <= 1'b0;
       end
     end
 
@@ -560,27 +548,20 @@ module wcb_front #(
   endgenerate
 
   // Fill slot of each stream, and its stop request. A stop is a close too,
-  // so it waits while its port has one outstanding.
+  // so it waits while its stream has one outstanding.
   wire [NSTREAMS-1:0] stop_due = stop_close & ~stop_sent;
   wire [NSTREAMS-1:0] eval_close_stream = {NSTREAMS{eval_close}} & item_stream_hit;
-  wire [NSTREAMS-1:0] eval_close_port;
-  wire [NSTREAMS-1:0] stop_candidates = stop_due & ~stream_inside & ~port_pending & ~eval_close_port;
+  wire [NSTREAMS-1:0] stop_candidates = stop_due & ~stream_inside & ~pending_stream & ~eval_close_stream;
 
-  generate
-    for (s = 0; s < NSTREAMS; s = s + 1) begin : stream_close
-      assign eval_close_port[s] = eval_close & item_port_hit[s/4];
-    end
-  endgenerate
-
-  // Offer holds, a cycle ahead. A close in evaluation holds its port's frame
-  // ends at once, since its pending flag is set a cycle later.
+  // Offer holds, a cycle ahead. A close in evaluation holds its stream's
+  // frame ends at once, since its pending flag is set a cycle later.
   always @(posedge clk) begin
     if (reset) begin
       hold_end <= {NSTREAMS{1'b0}};
       hold_first <= {NSTREAMS{1'b0}};
       hold_other <= {NSTREAMS{1'b0}};
     end else begin
-      hold_end <= stop_due | port_pending | eval_close_port | port_line_busy;
+      hold_end <= stop_due | pending_stream | eval_close_stream | port_line_busy;
       hold_first <= stop_due | pending_stream | eval_close_stream | port_line_busy;
       hold_other <= stop_due;
     end
@@ -597,18 +578,6 @@ module wcb_front #(
       stop_pick <= stop_candidates & (~stop_candidates + STREAM_ONE);
       stop_any <= |stop_candidates;
     end
-  end
-
-  // Frame starts. Each start flips its stream's parity, and the address
-  // generator flips its own copy when it takes the start.
-  assign start_valid = eval_start;
-  assign start_stream = item_stream;
-
-  always @(posedge clk) begin
-    if (reset)
-      start_parity <= {NSTREAMS{1'b0}};
-    else if (eval_start)
-      start_parity <= start_parity ^ item_stream_hit;
   end
 
   // A refused line gives its first chunk's slot back, even when that chunk
@@ -697,21 +666,21 @@ module wcb_front #(
 
   // Requests. A line end waits for its line's answer, and none is sent for
   // a refused line.
-  assign req_valid = ~issued & (((stage == STAGE_LINE) & item_fill_free) | (stage == STAGE_OPEN)
+  assign req_valid = ~issued & (((stage == STAGE_LINE) & item_fill_free) | (stage == STAGE_OPEN) | eval_start
                                 | ((stage == STAGE_END) & item_accepted) | (stage == STAGE_MISC)
                                 | (stage == STAGE_CLOSE));
   assign req_stream = item_stream;
   assign req_slot = item_fill_slot;
   assign req_received = item_bytes;
   assign req_flags = item_flags;
-  assign req_parity = |(start_parity & item_stream_hit);
 
   always @* begin
     case (stage)
       STAGE_LINE: req_kind = item_last ? REQ_LINE_SINGLE : REQ_LINE_OPEN;
       STAGE_OPEN: req_kind = REQ_CHUNK_OPEN;
       STAGE_CLOSE: req_kind = REQ_FRAME_CLOSE;
-      STAGE_MISC: req_kind = REQ_LINE_END;
+      STAGE_EVAL: req_kind = REQ_FRAME_START;
+      STAGE_MISC: req_kind = (item_kind == ITEM_FRAME_START) ? REQ_FRAME_START : REQ_LINE_END;
       default: req_kind = REQ_LINE_END;
     endcase
   end
@@ -720,6 +689,8 @@ module wcb_front #(
     case (stage)
       STAGE_LINE: req_bytes = item_line_bytes;
       STAGE_END: req_bytes = item_received;
+      STAGE_EVAL: req_bytes = item_line_bytes;
+      STAGE_MISC: req_bytes = (item_kind == ITEM_FRAME_START) ? item_line_bytes : 17'd0;
       default: req_bytes = 17'd0;
     endcase
   end

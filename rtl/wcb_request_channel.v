@@ -2,8 +2,10 @@
 // port has its own queue of DEPTH places, in request order, which feeds that
 // port's lane of the address generator, so a busy port never holds up the
 // others. A front end's request goes to the queue of its stream's port, and
-// the front end goes on as soon as it is queued. Answers carry their stream
-// and go back to the front end that serves the stream's port.
+// the front end goes on as soon as it is queued. Frame starts are queued
+// too, with their frame numbers, so a start and the requests of its frame
+// stay in order. Answers carry their stream and go back to the front end
+// that serves the stream's port.
 module wcb_request_channel #(
   parameter PACKERS = 2,
   parameter DEPTH = 4
@@ -20,7 +22,6 @@ module wcb_request_channel #(
   input  wire [PACKERS*17-1:0] req_bytes,
   input  wire [PACKERS*6-1:0]  req_received,
   input  wire [PACKERS*8-1:0]  req_flags,
-  input  wire [PACKERS-1:0]    req_parity,
   output wire [PACKERS-1:0]    req_taken,
   output wire [PACKERS-1:0]    rsp_route,
 
@@ -33,12 +34,15 @@ module wcb_request_channel #(
   output wire [4*17-1:0]       ag_req_bytes,
   output wire [4*6-1:0]        ag_req_received,
   output wire [4*8-1:0]        ag_req_flags,
-  output wire [3:0]            ag_req_parity,
+  output wire [15:0]           ag_req_queued,
   input  wire                  ag_rsp_valid,
   input  wire [3:2]            ag_rsp_stream
 );
 
-  localparam WIDTH = 38;
+  // Request fields, from the top: kind, channel, slot, bytes, bytes
+  // received, flags
+  localparam WIDTH = 37;
+  localparam CHANNEL_AT = 32;
 
   localparam [PACKERS-1:0] ONE = 1;
 
@@ -57,7 +61,7 @@ module wcb_request_channel #(
       wire             pop = filled[0] & ag_req_ready[q];
       wire [WIDTH-1:0] request = {req_kind[3*OWNER +: 3], req_stream[4*OWNER +: 2], req_slot[OWNER],
                                   req_bytes[17*OWNER +: 17], req_received[6*OWNER +: 6],
-                                  req_flags[8*OWNER +: 8], req_parity[OWNER]};
+                                  req_flags[8*OWNER +: 8]};
 
       assign port_taken[PACKERS*q +: PACKERS] = push ? (ONE << OWNER) : {PACKERS{1'b0}};
 
@@ -106,7 +110,19 @@ module wcb_request_channel #(
 
       assign ag_req_valid[q] = filled[0];
       assign {ag_req_kind[3*q +: 3], ag_req_channel[2*q +: 2], ag_req_slot[q], ag_req_bytes[17*q +: 17],
-              ag_req_received[6*q +: 6], ag_req_flags[8*q +: 8], ag_req_parity[q]} = queue[WIDTH-1:0];
+              ag_req_received[6*q +: 6], ag_req_flags[8*q +: 8]} = queue[WIDTH-1:0];
+
+      // Streams with a request in the queue, for their idle state
+      reg [3:0] queued;
+      integer   n;
+
+      always @(*) begin
+        queued = 4'd0;
+        for (n = 0; n < DEPTH; n = n + 1)
+          queued = queued | ({4{filled[n]}} & (4'd1 << queue[WIDTH*n + CHANNEL_AT +: 2]));
+      end
+
+      assign ag_req_queued[4*q +: 4] = queued;
     end
   endgenerate
 
