@@ -4,7 +4,8 @@
 // that port's requests, so the four ports are served side by side. The lanes
 // share the descriptor take, the two ports of the context RAM, which holds
 // each frame's status address, number and descriptor index, and the answer
-// to the buffer. Each of these goes to one lane a cycle, in round robin.
+// to the buffer. Each of these goes to one lane a cycle, in round robin,
+// except that a descriptor binding writes its placement at once.
 module addr_gen (
   input  wire             clk,
   input  wire             reset,
@@ -68,10 +69,11 @@ module addr_gen (
   wire [4*2-1:0] take_channel;
   wire [3:0]   take_grant;
   wire [3:0]   read_request;
-  wire [4*2-1:0] read_channel;
+  wire [4*3-1:0] read_entry;
   wire [3:0]   read_grant;
   wire [3:0]   write_request;
-  wire [4*2-1:0] write_channel;
+  wire [3:0]   write_now;
+  wire [4*3-1:0] write_entry;
   wire [4*92-1:0] write_data;
   wire [3:0]   write_grant;
   wire [3:0]   rsp_request;
@@ -119,11 +121,12 @@ module addr_gen (
         .desc_length       (de_desc_length),
         .desc_index        (de_desc_index),
         .ctx_read_request  (read_request[p]),
-        .ctx_read_channel  (read_channel[2*p +: 2]),
+        .ctx_read_entry    (read_entry[3*p +: 3]),
         .ctx_read_grant    (read_grant[p]),
         .ctx_read_data     (ctx_rd_data),
         .ctx_write_request (write_request[p]),
-        .ctx_write_channel (write_channel[2*p +: 2]),
+        .ctx_write_now     (write_now[p]),
+        .ctx_write_entry   (write_entry[3*p +: 3]),
         .ctx_write_data    (write_data[92*p +: 92]),
         .ctx_write_grant   (write_grant[p]),
         .rsp_request       (rsp_request[p]),
@@ -192,28 +195,29 @@ module addr_gen (
       take_last <= take_pick;
   end
 
-  // Context RAM. Each frame entry sits at the stream's odd address: status
-  // address [91:33], frame number [32:17], descriptor index [16:1].
+  // Context RAM, two entries a stream: the placement at the even address,
+  // the frame entry at the odd one. At most one lane binds in a cycle, since
+  // descriptors come one a cycle, and its write goes first.
   reg  [3:0]   read_last;
   reg  [3:0]   write_last;
   wire [3:0]   read_pick = round_robin(read_request, read_last);
-  wire [3:0]   write_pick = round_robin(write_request, write_last);
+  wire [3:0]   write_pick = (|write_now) ? write_now : round_robin(write_request, write_last);
   wire         ctx_read = |read_request;
   wire         ctx_write = |write_request;
-  reg  [1:0]   read_stream_channel;
-  reg  [1:0]   write_stream_channel;
+  reg  [2:0]   read_entry_picked;
+  reg  [2:0]   write_entry_picked;
   reg  [91:0]  write_selected;
 
   assign read_grant = read_pick;
   assign write_grant = write_pick;
 
   always @(*) begin
-    read_stream_channel = 2'd0;
-    write_stream_channel = 2'd0;
+    read_entry_picked = 3'd0;
+    write_entry_picked = 3'd0;
     write_selected = 92'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      read_stream_channel = read_stream_channel | ({2{read_pick[i]}} & read_channel[2*i +: 2]);
-      write_stream_channel = write_stream_channel | ({2{write_pick[i]}} & write_channel[2*i +: 2]);
+      read_entry_picked = read_entry_picked | ({3{read_pick[i]}} & read_entry[3*i +: 3]);
+      write_entry_picked = write_entry_picked | ({3{write_pick[i]}} & write_entry[3*i +: 3]);
       write_selected = write_selected | ({92{write_pick[i]}} & write_data[92*i +: 92]);
     end
   end
@@ -231,7 +235,7 @@ module addr_gen (
   end
 
   // Writes are registered, to keep the adders and the pick off the macro's
-  // setup. A lane reads its entry two cycles after the write at the earliest.
+  // setup. A lane reads an entry two cycles after its write at the earliest.
   reg          ctx_write_held;
   reg  [4:0]   ctx_write_address;
   reg  [91:0]  ctx_write_data;
@@ -252,7 +256,7 @@ module addr_gen (
   );
 
   always @(posedge ctx_hold_clk) begin
-    ctx_write_address <= {lane_number(write_pick), write_stream_channel, 1'b1};
+    ctx_write_address <= {lane_number(write_pick), write_entry_picked};
     ctx_write_data <= write_selected;
   end
 
@@ -263,7 +267,7 @@ module addr_gen (
     .wr_addr (ctx_write_address),
     .wr_data (ctx_write_data),
     .rd_en   (ctx_read),
-    .rd_addr ({lane_number(read_pick), read_stream_channel, 1'b1}),
+    .rd_addr ({lane_number(read_pick), read_entry_picked}),
     .rd_data (ctx_rd_data)
   );
 

@@ -1,12 +1,11 @@
-// Address generator lane of one camera port. It serves the port's requests
-// and frame starts one at a time, in two to six cycles each, while the
-// lanes of the other ports run beside it. Each stream's line placement,
-// stride and record counts stay in flops here, and the frame's status
-// address, number and descriptor index go to the shared context RAM at the
-// start and come back at the close. Frame starts come through the queue
-// with their frame numbers, in order with the requests of their frames. The
-// descriptor take, the RAM ports and the answer to the buffer are shared
-// with the other lanes and granted by addr_gen.
+// Address generator lane of one camera port. It serves the port's requests,
+// frame starts included, one at a time and in order, in two to six cycles
+// each, while the lanes of the other ports run beside it. Each stream has two
+// entries in the shared context RAM, the next line's placement and the
+// frame's status address, number and descriptor index, and keeps its stride
+// and record counts in flops here. The descriptor take, the RAM ports and
+// the answer to the buffer are shared with the other lanes and granted by
+// addr_gen.
 module addr_lane #(
   parameter [1:0] PORT = 2'd0
 ) (
@@ -42,13 +41,15 @@ module addr_lane #(
   input  wire [31:5]     desc_length,
   input  wire [15:0]     desc_index,
 
-  // Frame entries in the context RAM
+  // Context RAM entries of the port's streams. A binding writes at once,
+  // ahead of the other lanes.
   output wire            ctx_read_request,
-  output wire [1:0]      ctx_read_channel,
+  output wire [2:0]      ctx_read_entry,
   input  wire            ctx_read_grant,
   input  wire [91:0]     ctx_read_data,
   output wire            ctx_write_request,
-  output wire [1:0]      ctx_write_channel,
+  output wire            ctx_write_now,
+  output wire [2:0]      ctx_write_entry,
   output wire [91:0]     ctx_write_data,
   input  wire            ctx_write_grant,
 
@@ -96,6 +97,12 @@ module addr_lane #(
   localparam [3:0] STATE_LINE_END = 4'd10;
   localparam [3:0] STATE_CLOSE_READ = 4'd11;
   localparam [3:0] STATE_CLOSE = 4'd12;
+  localparam [3:0] STATE_PLACE_READ = 4'd13;
+  localparam [3:0] STATE_PLACE_LOAD = 4'd14;
+
+  // Context entries of a stream
+  localparam ENTRY_PLACE = 1'b0;
+  localparam ENTRY_FRAME = 1'b1;
 
   // One chunk is 256 bytes, 8 in units of 32 bytes
   localparam [26:0] CHUNK_STEP = 27'd8;
@@ -120,10 +127,6 @@ module addr_lane #(
   reg  [31:5]  work_step;
   reg  [26:0]  work_room;
   reg          work_exhausted;
-  reg  [31:0]  work_written;
-  reg  [31:0]  work_bytes;
-  reg  [31:0]  work_dropped;
-  reg  [3:0]   work_flags;
   reg          work_open;
   reg          work_enable;
   reg          work_available;
@@ -132,6 +135,7 @@ module addr_lane #(
   reg  [15:0]  work_index;
   reg          check_accept;
   reg          check_overrun;
+  reg          checked;
 
   wire [63:5]  sum;
 
@@ -144,47 +148,21 @@ module addr_lane #(
 
   assign req_ready = lane_free;
 
-  // Per-stream placement, stride and counts, read by the channel
-  wire         place_write;
-  wire [86:0]  place_in;
-  wire [4*87-1:0] place_all;
+  // Stride and counts of the streams. The stride is read for the request
+  // that the lane takes, the counts for the one that it serves.
   wire [26:0]  stride_out;
   wire [99:0]  count_out;
   wire         count_write;
   wire [99:0]  count_in;
   wire         bind_now;
 
-  genvar c;
-  generate
-    for (c = 0; c < 4; c = c + 1) begin : g_place
-      wire       place_clk;
-      reg [86:0] place;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (place_write & work_select[c]),
-        .test_en   (test_en),
-        .gated_clk (place_clk)
-      );
-
-      always @(posedge place_clk) begin
-        place <= place_in;
-      end
-
-      assign place_all[c*87 +: 87] = place;
-    end
-  endgenerate
-
-  reg  [86:0]  place_next;
   reg  [63:5]  status_base_selected;
   reg  [3:0]   ring_order_selected;
 
   always @(*) begin
-    place_next = 87'd0;
     status_base_selected = 59'd0;
     ring_order_selected = 4'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      place_next = place_next | (place_all[i*87 +: 87] & {87{next_select[i]}});
       status_base_selected = status_base_selected | (cfg_status_base[i*59 +: 59] & {59{work_select[i]}});
       ring_order_selected = ring_order_selected | (de_ring_order[i*4 +: 4] & {4{next_select[i]}});
     end
@@ -193,16 +171,17 @@ module addr_lane #(
   addr_stream_regs #(
     .STREAMS (4)
   ) u_streams (
-    .clk          (clk),
-    .test_en      (test_en),
-    .write_select (work_select),
-    .read_select  (next_select),
-    .stride_write (bind_now),
-    .stride_in    (cfg_stride),
-    .count_write  (count_write),
-    .count_in     (count_in),
-    .stride_out   (stride_out),
-    .count_out    (count_out)
+    .clk           (clk),
+    .test_en       (test_en),
+    .write_select  (work_select),
+    .stride_select (next_select),
+    .count_select  (work_select),
+    .stride_write  (bind_now),
+    .stride_in     (cfg_stride),
+    .count_write   (count_write),
+    .count_in      (count_in),
+    .stride_out    (stride_out),
+    .count_out     (count_out)
   );
 
   // Chunk cursor: the address of the open line's last chunk
@@ -220,17 +199,20 @@ module addr_lane #(
       work_line_bytes <= req_bytes;
       work_received <= req_received;
       work_request_flags <= req_flags;
-      work_written <= count_out[99:68];
-      work_bytes <= count_out[67:36];
-      work_dropped <= count_out[35:4];
-      work_flags <= count_out[3:0];
       work_open <= |(frame_open & next_select);
       work_enable <= |(cfg_enable & next_select);
       work_available <= |(de_avail & next_select);
       work_line <= line_active & (line_channel == next_channel);
       work_mask <= ~(15'h7fff << ring_order_selected);
-      work_room <= place_next[27:1];
-      work_exhausted <= place_next[0];
+    end
+  end
+
+  // Placement entry read for a line: next line base [91:33], room left
+  // [32:6], exhausted [5]
+  always @(posedge clk) begin
+    if (state == STATE_PLACE_LOAD) begin
+      work_room <= ctx_read_data[32:6];
+      work_exhausted <= ctx_read_data[5];
     end
   end
 
@@ -240,13 +222,13 @@ module addr_lane #(
 
   always @(posedge clk) begin
     if (lane_free) begin
-      if (req_valid & (req_kind == KIND_CHUNK_OPEN)) begin
-        work_base <= cursor;
+      work_base <= cursor;
+      if (req_valid & (req_kind == KIND_CHUNK_OPEN))
         work_step <= CHUNK_STEP;
-      end else begin
-        work_base <= place_next[86:28];
+      else
         work_step <= stride_out;
-      end
+    end else if (state == STATE_PLACE_LOAD) begin
+      work_base <= ctx_read_data[91:33];
     end else if (bind_now) begin
       work_base <= status_base_selected;
       work_step <= {12'd0, ring_slot};
@@ -283,11 +265,16 @@ module addr_lane #(
       work_index <= desc_index;
   end
 
-  // Line check and its answer
-  wire         line_fits = ~work_exhausted & ({work_room, 5'd0} >= {15'd0, work_line_bytes});
+  // Line check and its answer, straight from the placement entry as it is
+  // read, or a cycle later from its copy when the last answer still waits
+  wire         load_check = (state == STATE_PLACE_LOAD) & ~rsp_request;
+  wire         late_check = (state == STATE_LINE_CHECK) & ~checked & ~rsp_request;
+  wire         line_check = load_check | late_check;
+  wire [26:0]  check_room = load_check ? ctx_read_data[32:6] : work_room;
+  wire         check_exhausted = load_check ? ctx_read_data[5] : work_exhausted;
+  wire         line_fits = ~check_exhausted & ({check_room, 5'd0} >= {15'd0, work_line_bytes});
   wire         line_accept = work_open & work_enable & line_fits;
   wire [27:0]  room_difference = {1'b0, work_room} - {1'b0, work_step};
-  wire         line_check = (state == STATE_LINE_CHECK) & ~rsp_request;
 
   always @(posedge clk) begin
     if (line_check) begin
@@ -295,6 +282,33 @@ module addr_lane #(
       check_overrun <= work_open & work_enable & ~line_fits;
     end
   end
+
+  always @(posedge clk) begin
+    if (state == STATE_PLACE_LOAD)
+      checked <= load_check;
+    else if (late_check)
+      checked <= 1'b1;
+  end
+
+  // A line's placement read and a close's frame entry read are asked for
+  // in the cycle that the request is taken, and again until granted. A
+  // close reads only once the last answer is granted. A write lands in the
+  // RAM a cycle after its grant, so no read goes in the cycle after one of
+  // the lane's own writes.
+  reg          wrote;
+
+  always @(posedge clk) begin
+    if (reset)
+      wrote <= 1'b0;
+    else
+      wrote <= ctx_write_request & ctx_write_grant;
+  end
+
+  wire         head_line = (req_kind == KIND_LINE_OPEN) | (req_kind == KIND_LINE_SINGLE);
+  wire         head_close = (req_kind == KIND_FRAME_CLOSE);
+  wire         take_read = lane_free & req_valid & ~wrote & (head_line | (head_close & ~rsp_request));
+  wire         place_read = (state == STATE_PLACE_READ);
+  wire         close_read = (state == STATE_CLOSE_READ) & ~rsp_request;
 
   // Sequencer
   always @(posedge clk) begin
@@ -306,11 +320,11 @@ module addr_lane #(
           if (request_taken) begin
             case (req_kind)
               KIND_FRAME_START: state <= STATE_START;
-              KIND_LINE_OPEN: state <= STATE_LINE_CHECK;
-              KIND_LINE_SINGLE: state <= STATE_LINE_CHECK;
+              KIND_LINE_OPEN: state <= ctx_read_grant ? STATE_PLACE_LOAD : STATE_PLACE_READ;
+              KIND_LINE_SINGLE: state <= ctx_read_grant ? STATE_PLACE_LOAD : STATE_PLACE_READ;
               KIND_CHUNK_OPEN: state <= STATE_CHUNK_LOW;
               KIND_LINE_END: state <= STATE_LINE_END;
-              KIND_FRAME_CLOSE: state <= STATE_CLOSE_READ;
+              KIND_FRAME_CLOSE: state <= ctx_read_grant ? STATE_CLOSE : STATE_CLOSE_READ;
               default: state <= STATE_IDLE;
             endcase
           end
@@ -340,17 +354,26 @@ module addr_lane #(
           if (ctx_write_grant)
             state <= STATE_IDLE;
         end
+        STATE_PLACE_READ: begin
+          if (ctx_read_grant)
+            state <= STATE_PLACE_LOAD;
+        end
+        STATE_PLACE_LOAD: state <= STATE_LINE_CHECK;
         STATE_LINE_CHECK: begin
-          if (line_check) begin
+          if (checked | late_check) begin
             if (work_open)
               state <= STATE_LINE_ADVANCE;
             else
               state <= STATE_IDLE;
           end
         end
+        STATE_LINE_ADVANCE: begin
+          if (ctx_write_grant)
+            state <= STATE_IDLE;
+        end
         STATE_CHUNK_LOW: state <= STATE_CHUNK_WRITE;
         STATE_CLOSE_READ: begin
-          if (ctx_read_grant)
+          if (close_read & ctx_read_grant)
             state <= STATE_CLOSE;
         end
         default: state <= STATE_IDLE;
@@ -361,7 +384,8 @@ module addr_lane #(
   // Record arithmetic. The record counts the lines that an enabled frame
   // drops: overruns and long packets that the packer dropped. A single-beat
   // line is opened and ended by one request.
-  wire         advance = (state == STATE_LINE_ADVANCE);
+  // A line advances once its placement write is granted
+  wire         advance = (state == STATE_LINE_ADVANCE) & ctx_write_grant;
   wire         single = (work_kind == KIND_LINE_SINGLE);
   wire         line_end = (state == STATE_LINE_END);
   wire         count_line = (line_end & work_line) | (advance & single & check_accept);
@@ -372,6 +396,10 @@ module addr_lane #(
   wire [16:0]  line_written = single ? {11'd0, work_received} : work_line_bytes;
 
   // Sums first and the choice last, so that the state decode stays off the carry chains
+  wire [31:0]  work_written = count_out[99:68];
+  wire [31:0]  work_bytes = count_out[67:36];
+  wire [31:0]  work_dropped = count_out[35:4];
+  wire [3:0]   work_flags = count_out[3:0];
   wire [31:0]  written_sum = work_written + 32'd1;
   wire [31:0]  bytes_sum = work_bytes + {15'd0, line_written};
   wire [31:0]  dropped_sum = work_dropped + 32'd1;
@@ -382,20 +410,25 @@ module addr_lane #(
   assign count_write = bind_now | count_line | count_drop;
   assign count_in = bind_now ? 100'd0 : {written_next, bytes_next, dropped_next, work_flags | flag_set};
 
-  // Placement: bound from the descriptor, advanced by one stride a line,
-  // also for a line that did not fit
-  assign place_write = bind_now | advance;
-  assign place_in = bind_now ? {desc_buffer, desc_length, 1'b0}
-                  : {sum, room_difference[26:0], work_exhausted | room_difference[27]};
+  // Context writes: the placement bound from the descriptor, the placement
+  // advanced by one stride a line (also for a line that did not fit), and
+  // the frame entry with the status address, frame number and descriptor
+  // index
+  wire         frame_write = (state == STATE_BIND_WRITE);
 
-  // Frame entry: status address, frame number, descriptor index
-  assign ctx_write_request = (state == STATE_BIND_WRITE);
-  assign ctx_write_channel = work_channel;
-  assign ctx_write_data = {sum, work_frame, work_index, 1'b0};
-  assign ctx_read_request = (state == STATE_CLOSE_READ) & ~rsp_request;
-  assign ctx_read_channel = work_channel;
+  assign ctx_write_now = bind_now;
+  assign ctx_write_request = bind_now | (state == STATE_LINE_ADVANCE) | frame_write;
+  assign ctx_write_entry = {work_channel, frame_write ? ENTRY_FRAME : ENTRY_PLACE};
+  assign ctx_write_data = bind_now ? {desc_buffer, desc_length, 6'd0}
+                        : frame_write ? {sum, work_frame, work_index, 1'b0}
+                        : {sum, room_difference[26:0], work_exhausted | room_difference[27], 5'd0};
 
-  wire         unused_ctx_bit = ctx_read_data[0];
+  // Context reads: the placement for a line, the frame entry at the close
+  assign ctx_read_request = take_read | place_read | close_read;
+  assign ctx_read_entry = lane_free ? {req_channel, head_line ? ENTRY_PLACE : ENTRY_FRAME}
+                        : {work_channel, place_read ? ENTRY_PLACE : ENTRY_FRAME};
+
+  wire         unused_ctx_bits = |{ctx_read_data[4:0]};
 
   // Frame state
   wire         close_now = (state == STATE_CLOSE);
@@ -404,7 +437,7 @@ module addr_lane #(
     if (reset) begin
       frame_open <= 4'd0;
     end else begin
-      if (ctx_write_request & ctx_write_grant)
+      if (frame_write & ctx_write_grant)
         frame_open <= frame_open | work_select;
       if (close_now)
         frame_open <= frame_open & ~work_select;

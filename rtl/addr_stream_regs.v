@@ -5,7 +5,8 @@ module addr_stream_regs #(
   input  wire                  clk,
   input  wire                  test_en,
   input  wire [STREAMS-1:0]    write_select,
-  input  wire [STREAMS-1:0]    read_select,
+  input  wire [STREAMS-1:0]    stride_select,
+  input  wire [STREAMS-1:0]    count_select,
   input  wire                  stride_write,
   input  wire [STREAMS*27-1:0] stride_in,
   input  wire                  count_write,
@@ -54,15 +55,15 @@ module addr_stream_regs #(
     end
   endgenerate
 
-  // Read by a one-hot select
+  // Read by one-hot selects
   integer i;
 
   always @(*) begin
     stride_out = 27'd0;
     count_out = 100'd0;
     for (i = 0; i < STREAMS; i = i + 1) begin
-      stride_out = stride_out | (stride_all[i*27 +: 27] & {27{read_select[i]}});
-      count_out = count_out | (count_all[i*100 +: 100] & {100{read_select[i]}});
+      stride_out = stride_out | (stride_all[i*27 +: 27] & {27{stride_select[i]}});
+      count_out = count_out | (count_all[i*100 +: 100] & {100{count_select[i]}});
     end
   end
 
