@@ -1,13 +1,16 @@
 // Unit testbench of the address generator: line and chunk addresses, overrun,
-// status address and record, frame starts and drops, stops and events.
+// status address and record, frame starts and drops, stops and events, and
+// the four lanes side by side
 `timescale 1ns/1ps
 
 module addr_gen_tb;
 
+  localparam [2:0] FRAME_START = 3'd0;
   localparam [2:0] LINE_OPEN = 3'd1;
   localparam [2:0] CHUNK_OPEN = 3'd2;
   localparam [2:0] LINE_END = 3'd3;
   localparam [2:0] FRAME_CLOSE = 3'd4;
+  localparam [2:0] LINE_SINGLE = 3'd5;
 
   localparam [7:0] CRC = 8'h01;
   localparam [7:0] ECC = 8'h02;
@@ -22,6 +25,11 @@ module addr_gen_tb;
 
   always #0.5 clk = ~clk;
 
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
   // Configuration
   logic [15:0]       cfg_enable = '0;
   logic [16*4-1:0]   cfg_ring_size = '0;
@@ -31,49 +39,47 @@ module addr_gen_tb;
   // Ring order as the descriptor engine samples it when the stream starts
   logic [16*4-1:0]   de_ring_order = {16{4'd1}};
 
-  // Buffer side
-  logic         ag_req_valid = 1'b0;
-  logic         ag_req_ready;
-  logic [2:0]   ag_req_kind = '0;
-  logic [3:0]   ag_req_stream = '0;
-  logic         ag_req_slot = 1'b0;
-  logic [16:0]  ag_req_bytes = '0;
-  logic [7:0]   ag_req_flags = '0;
-  logic         ag_req_parity = 1'b0;
-  logic         ag_rsp_valid;
-  logic         ag_rsp_accept;
-  logic [143:0] ag_rsp_record;
-  logic [31:0]  ag_addr_ok;
-  logic [15:0]  stop_close;
-
-  // Frame starts and the packers' frame number registers
-  logic [15:0]      start_set = '0;
-  logic [16*16-1:0] start_frame = '0;
-  logic [15:0]      start_clear;
+  // Buffer side, one queue head per port
+  logic [3:0]   ag_req_valid = '0;
+  wire  [3:0]   ag_req_ready;
+  logic [11:0]  ag_req_kind = '0;
+  logic [7:0]   ag_req_channel = '0;
+  logic [3:0]   ag_req_slot = '0;
+  logic [67:0]  ag_req_bytes = '0;
+  logic [23:0]  ag_req_received = '0;
+  logic [31:0]  ag_req_flags = '0;
+  logic [15:0]  ag_req_queued = '0;
+  wire          ag_rsp_valid;
+  wire          ag_rsp_accept;
+  wire          ag_rsp_close;
+  wire  [3:0]   ag_rsp_stream;
+  wire  [143:0] ag_rsp_record;
+  wire  [31:0]  ag_addr_ok;
+  wire  [15:0]  stop_close;
 
   // Egress side
   logic [4:0]   ck_addr_sel = '0;
-  logic [63:5]  ck_addr;
+  wire  [63:5]  ck_addr;
   logic         ck_free_valid = 1'b0;
   logic [4:0]   ck_free_entry = '0;
   logic         ck_free_status = 1'b0;
 
   // Descriptor engine side
-  logic [15:0]  de_avail;
-  logic         take_valid;
+  logic [15:0]  de_avail = '0;
+  wire          take_valid;
   logic         take_ready = 1'b0;
-  logic [3:0]   take_stream;
+  wire  [3:0]   take_stream;
   logic         de_desc_valid = 1'b0;
   logic [3:0]   de_desc_stream = '0;
   logic [63:5]  de_desc_buffer = '0;
   logic [31:5]  de_desc_length = '0;
   logic [15:0]  de_desc_index = '0;
 
-  logic [15:0]  ev_frame_done;
-  logic [15:0]  ev_frame_dropped;
-  logic [15:0]  ev_line_dropped;
-  logic [15:0]  st_frame_open;
-  logic [15:0]  ag_idle;
+  wire  [15:0]  ev_frame_done;
+  wire  [15:0]  ev_frame_dropped;
+  wire  [15:0]  ev_line_dropped;
+  wire  [15:0]  st_frame_open;
+  wire  [15:0]  ag_idle;
 
   addr_gen dut (
     .clk              (clk),
@@ -85,19 +91,19 @@ module addr_gen_tb;
     .ag_req_valid     (ag_req_valid),
     .ag_req_ready     (ag_req_ready),
     .ag_req_kind      (ag_req_kind),
-    .ag_req_stream    (ag_req_stream),
+    .ag_req_channel   (ag_req_channel),
     .ag_req_slot      (ag_req_slot),
     .ag_req_bytes     (ag_req_bytes),
+    .ag_req_received  (ag_req_received),
     .ag_req_flags     (ag_req_flags),
-    .ag_req_parity    (ag_req_parity),
+    .ag_req_queued    (ag_req_queued),
     .ag_rsp_valid     (ag_rsp_valid),
     .ag_rsp_accept    (ag_rsp_accept),
+    .ag_rsp_close     (ag_rsp_close),
+    .ag_rsp_stream    (ag_rsp_stream),
     .ag_rsp_record    (ag_rsp_record),
     .ag_addr_ok       (ag_addr_ok),
     .stop_close       (stop_close),
-    .start_set        (start_set),
-    .start_frame      (start_frame),
-    .start_clear      (start_clear),
     .ck_addr_sel      (ck_addr_sel),
     .ck_addr          (ck_addr),
     .ck_free_valid    (ck_free_valid),
@@ -129,50 +135,240 @@ module addr_gen_tb;
     checks++;
     if (!ok) begin
       errors++;
-      $display("ERROR %0t: %s", $time, what);
+      if (errors <= 30)
+        $display("ERROR %0t: %s", $time, what);
     end
   endtask
 
   // Descriptor engine model: a queue of descriptors per stream, handed out
-  // by the take port after a random delay, with the consumed count as index.
+  // by the take port, each after a random delay, with the consumed count as
+  // index. Takes may follow each other before their descriptors come, and a
+  // held stream's descriptor waits while the others pass it.
+  typedef struct {
+    int          stream;
+    int          due;
+    logic [63:0] buffer;
+    logic [31:0] length;
+    logic [15:0] index;
+  } delivery_t;
+
   logic [63:0] desc_buffer [16][$];
   logic [31:0] desc_length [16][$];
+  delivery_t   deliveries [$];
   int unsigned consumed [16];
-  bit          desc_hold = 1'b0;
-
-  always_comb begin
-    for (int s = 0; s < 16; s++)
-      de_avail[s] = (desc_buffer[s].size() != 0);
-  end
+  bit          desc_hold [16];
+  bit          start_waiting [16];
+  int          start_taken_cycle [16];
+  int          take_asked_cycle [16];
 
   initial begin : descriptor_engine
     int s;
-    logic [63:0] buffer;
-    logic [31:0] length;
     forever begin
       @(negedge clk);
+      de_desc_valid = 1'b0;
+      de_desc_stream = 4'($urandom);
+      for (int n = 0; n < deliveries.size(); n++) begin
+        if (deliveries[n].due <= cycle && !desc_hold[deliveries[n].stream]) begin
+          de_desc_valid = 1'b1;
+          de_desc_stream = 4'(deliveries[n].stream);
+          de_desc_buffer = deliveries[n].buffer[63:5];
+          de_desc_length = deliveries[n].length[31:5];
+          de_desc_index = deliveries[n].index;
+          deliveries.delete(n);
+          break;
+        end
+      end
       take_ready = ($urandom_range(0, 3) != 0);
       #0.1;
-      if (take_valid && take_ready) begin
+      if (!reset && take_valid) begin
         s = take_stream;
-        buffer = desc_buffer[s].pop_front();
-        length = desc_length[s].pop_front();
-        @(negedge clk);
-        take_ready = 1'b0;
-        repeat ($urandom_range(0, 3)) @(negedge clk);
-        while (desc_hold)
-          @(negedge clk);
-        de_desc_valid = 1'b1;
-        de_desc_stream = s[3:0];
-        de_desc_buffer = buffer[63:5];
-        de_desc_length = length[31:5];
-        de_desc_index = consumed[s][15:0];
-        consumed[s]++;
-        @(negedge clk);
-        de_desc_valid = 1'b0;
+        if (take_asked_cycle[s] < 0)
+          take_asked_cycle[s] = cycle;
+      end
+      if (!reset && take_valid && take_ready) begin
+        s = take_stream;
+        check(start_waiting[s], $sformatf("take of stream %0d with no frame start waiting for one", s));
+        start_waiting[s] = 1'b0;
+        if (desc_buffer[s].size() == 0) begin
+          check(1'b0, $sformatf("take of stream %0d with no descriptor", s));
+        end else begin
+          deliveries.push_back('{stream: s, due: cycle + 1 + $urandom_range(0, 3), buffer: desc_buffer[s].pop_front(),
+                                 length: desc_length[s].pop_front(), index: consumed[s][15:0]});
+          consumed[s]++;
+        end
       end
     end
   end
+
+  // Request queues of the four ports. A task queues a request at a negedge,
+  // the driver offers the port's head after it, and the head leaves at the
+  // next edge if the lane is ready. The fields of an empty port are random.
+  typedef struct {
+    logic [2:0]  kind;
+    int          stream;
+    bit          slot;
+    logic [16:0] bytes;
+    logic [5:0]  received;
+    logic [7:0]  flags;
+  } request_t;
+
+  typedef struct {
+    int  stream;
+    bit  close;
+    bit  slot;
+    int  order;
+  } awaited_t;
+
+  request_t port_queue [4][$];
+  int       queued_count [4];
+  int       taken_count [4];
+  awaited_t awaited [4][$];
+  int       taken_order = 0;
+  string    order [$];
+
+  always @(negedge clk) begin
+    #0.05;
+    for (int s = 0; s < 16; s++)
+      de_avail[s] = (desc_buffer[s].size() != 0);
+    ag_req_queued = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (port_queue[p].size() != 0) begin
+        ag_req_valid[p] = 1'b1;
+        ag_req_kind[3*p +: 3] = port_queue[p][0].kind;
+        ag_req_channel[2*p +: 2] = 2'(port_queue[p][0].stream);
+        ag_req_slot[p] = port_queue[p][0].slot;
+        ag_req_bytes[17*p +: 17] = port_queue[p][0].bytes;
+        ag_req_received[6*p +: 6] = port_queue[p][0].received;
+        ag_req_flags[8*p +: 8] = port_queue[p][0].flags;
+      end else begin
+        ag_req_valid[p] = 1'b0;
+        ag_req_kind[3*p +: 3] = 3'($urandom);
+        ag_req_channel[2*p +: 2] = 2'($urandom);
+        ag_req_slot[p] = 1'($urandom);
+        ag_req_bytes[17*p +: 17] = 17'($urandom);
+        ag_req_received[6*p +: 6] = 6'($urandom);
+        ag_req_flags[8*p +: 8] = 8'($urandom);
+      end
+      for (int n = 0; n < port_queue[p].size(); n++)
+        ag_req_queued[port_queue[p][n].stream] = 1'b1;
+    end
+    #0.05;
+    if (!reset) begin
+      for (int p = 0; p < 4; p++) begin
+        if (ag_req_valid[p] && ag_req_ready[p]) begin
+          automatic request_t taken = port_queue[p].pop_front();
+          automatic int s = taken.stream;
+          taken_count[p]++;
+          order.push_back($sformatf("request %0d %0d", taken.kind, s));
+          if (taken.kind == LINE_OPEN || taken.kind == LINE_SINGLE || taken.kind == FRAME_CLOSE) begin
+            awaited[p].push_back('{stream: s, close: (taken.kind == FRAME_CLOSE), slot: taken.slot, order: taken_order});
+            taken_order++;
+          end
+          if (taken.kind == FRAME_START) begin
+            start_waiting[s] = 1'b1;
+            start_taken_cycle[s] = cycle;
+            take_asked_cycle[s] = -1;
+          end
+        end
+      end
+    end
+  end
+
+  // Queues a request and gives its number on its port
+  function automatic int queue_request(input logic [2:0] kind, input int s, input bit slot, input logic [16:0] bytes,
+                                       input logic [7:0] flags, input logic [5:0] received);
+    int p = s / 4;
+    port_queue[p].push_back('{kind: kind, stream: s, slot: slot, bytes: bytes, received: received, flags: flags});
+    queued_count[p]++;
+    return queued_count[p] - 1;
+  endfunction
+
+  // Queues a request and waits until its lane takes it
+  task automatic request(input logic [2:0] kind, input int s, input bit slot, input logic [16:0] bytes,
+                         input logic [7:0] flags, input logic [5:0] received);
+    int number;
+    int waited = 0;
+    repeat ($urandom_range(0, 2)) @(negedge clk);
+    @(negedge clk);
+    number = queue_request(kind, s, slot, bytes, flags, received);
+    while (taken_count[s / 4] <= number && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(taken_count[s / 4] > number,
+          $sformatf("port %0d: request kind %0d of stream %0d not taken within 300 cycles", s / 4, kind, s));
+  endtask
+
+  // The first COUNT entries of the order of requests taken
+  function automatic string order_text(input int count);
+    order_text = "";
+    for (int n = 0; n < count && n < order.size(); n++)
+      order_text = {order_text, (n == 0) ? "" : ", ", order[n]};
+  endfunction
+
+  task automatic check_order(input string what, input string expected);
+    int count = 1;
+    foreach (expected[n])
+      count += (expected[n] == ",");
+    check(order_text(count) == expected, $sformatf("order %s: %s, expected %s", what, order_text(count), expected));
+  endtask
+
+  // Answers, checked against their port's requests in order, with records
+  // to one bank at least three cycles apart
+  typedef struct {
+    bit           accept;
+    logic [143:0] record;
+  } answer_t;
+
+  answer_t answers [16][$];
+  int      last_record [2] = '{-10, -10};
+  int      last_order = -1;
+  int      answers_reordered = 0;
+
+  always @(posedge clk) begin
+    #0.2;
+    if (!reset && ag_rsp_valid) begin
+      automatic int s = ag_rsp_stream;
+      automatic int p = s / 4;
+      check(!$isunknown({ag_rsp_accept, ag_rsp_close, ag_rsp_stream}),
+            $sformatf("answer with accept %b close %b stream %b", ag_rsp_accept, ag_rsp_close, ag_rsp_stream));
+      if (awaited[p].size() == 0) begin
+        check(1'b0, $sformatf("port %0d: answer for stream %0d with no request awaiting one", p, s));
+      end else begin
+        automatic awaited_t head = awaited[p].pop_front();
+        check(head.stream == s && head.close == ag_rsp_close,
+              $sformatf("port %0d: answer for stream %0d (close %0d), expected stream %0d (close %0d) first", p, s,
+                        ag_rsp_close, head.stream, head.close));
+        if (head.order < last_order)
+          answers_reordered++;
+        last_order = head.order;
+        if (ag_rsp_close && ag_rsp_accept) begin
+          check(cycle - last_record[head.slot] >= 3,
+                $sformatf("records to bank %0d at cycles %0d and %0d, fewer than three apart", head.slot,
+                          last_record[head.slot], cycle));
+          check(!$isunknown(ag_rsp_record), $sformatf("stream %0d record %h", s, ag_rsp_record));
+          last_record[head.slot] = cycle;
+        end
+      end
+      answers[s].push_back('{accept: ag_rsp_accept, record: ag_rsp_record});
+    end
+  end
+
+  task automatic response(input int s, output bit accept, output logic [143:0] record);
+    int waited = 0;
+    while (answers[s].size() == 0 && waited < 60) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(answers[s].size() != 0, $sformatf("stream %0d: no answer within 60 cycles", s));
+    accept = 1'b0;
+    record = '0;
+    if (answers[s].size() != 0) begin
+      accept = answers[s][0].accept;
+      record = answers[s][0].record;
+      void'(answers[s].pop_front());
+    end
+  endtask
 
   // Event counters
   int frame_done_seen [16];
@@ -193,70 +389,44 @@ module addr_gen_tb;
   // the taken stream when valid
   always @(negedge clk) begin
     if (!reset) begin
-      check(!$isunknown({ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid, start_clear}),
-            $sformatf("unknown handshake or flag: ready %b response %b address %b stop %b take %b clear %b",
-                      ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid, start_clear));
+      check(!$isunknown({ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid}),
+            $sformatf("unknown handshake or flag: ready %b answer %b address %b stop %b take %b",
+                      ag_req_ready, ag_rsp_valid, ag_addr_ok, stop_close, take_valid));
       check(!$isunknown({ev_frame_done, ev_frame_dropped, ev_line_dropped, st_frame_open, ag_idle}),
             $sformatf("unknown event or state: done %b dropped %b lines %b open %b idle %b", ev_frame_done,
                       ev_frame_dropped, ev_line_dropped, st_frame_open, ag_idle));
-      check(!(ag_rsp_valid && $isunknown(ag_rsp_accept)), "response with an unknown accept");
       check(!(take_valid && $isunknown(take_stream)), $sformatf("take of stream %b", take_stream));
     end
   end
 
-  // Packer side of frame starts. The front end flips a stream's parity at
-  // each start and sends it with every later request. The lane holds the
-  // channel's frame number until the address generator clears it, and then
-  // overwrites it with the next start's, here with a random number one cycle
-  // after the clear, so a late read gives a wrong record.
-  bit          parity [16];
-  bit          number_held [16];
-  logic [15:0] clear_seen = '0;
-  int          cycle = 0;
-  int          flag_cycle [16];
-  int          clear_cycle [16];
-  string       order [$];
+  // Lanes meeting at the shared take, context RAM ports and answer bus. No
+  // lane's answer waits more than 16 cycles for its grant. A lane asks for
+  // the write port two cycles after its descriptor, and descriptors come one
+  // a cycle, so lanes never meet at the write port.
+  int take_meets = 0;
+  int read_meets = 0;
+  int write_meets = 0;
+  int answer_meets = 0;
+  int answers_held = 0;
+  int answer_wait [4];
 
   always @(negedge clk) begin
-    for (int s = 0; s < 16; s++) begin
-      if (clear_seen[s]) begin
-        start_frame[s*16 +: 16] = 16'($urandom);
-        number_held[s] = 1'b0;
-      end
-    end
-    clear_seen = '0;
-    #0.2;
-    cycle++;
     if (!reset) begin
-      check($onehot0(start_clear), $sformatf("start clear %h names more than one stream", start_clear));
-      for (int s = 0; s < 16; s++) begin
-        if (start_clear[s]) begin
-          check(number_held[s], $sformatf("start clear of stream %0d with no start waiting", s));
-          clear_seen[s] = 1'b1;
-          clear_cycle[s] = cycle;
-          order.push_back($sformatf("start %0d", s));
-        end
+      take_meets += ($countones(dut.take_request) > 1);
+      read_meets += ($countones(dut.read_request) > 1);
+      write_meets += ($countones(dut.write_request) > 1);
+      answer_meets += ($countones(dut.rsp_request) > 1);
+      answers_held += (dut.rsp_blocked != 4'd0);
+      for (int p = 0; p < 4; p++) begin
+        answer_wait[p] = (dut.rsp_request[p] && !dut.rsp_grant[p]) ? answer_wait[p] + 1 : 0;
+        check(answer_wait[p] <= 16, $sformatf("lane %0d: answer waits %0d cycles for its grant", p, answer_wait[p]));
       end
-      if (ag_req_valid && ag_req_ready)
-        order.push_back($sformatf("request %0d %0d", ag_req_kind, ag_req_stream));
     end
   end
 
-  // The first COUNT entries of the order of starts read and requests taken
-  function automatic string order_text(input int count);
-    order_text = "";
-    for (int n = 0; n < count && n < order.size(); n++)
-      order_text = {order_text, (n == 0) ? "" : ", ", order[n]};
-  endfunction
-
-  task automatic check_order(input string what, input string expected);
-    int count = 1;
-    foreach (expected[n])
-      count += (expected[n] == ",");
-    check(order_text(count) == expected, $sformatf("order %s: %s, expected %s", what, order_text(count), expected));
-  endtask
-
-  // Reference model of each stream
+  // Reference model of each stream. Each task settles the stream's model
+  // before it queues its request, so requests of one port may be queued
+  // together in the order of their tasks.
   bit          model_open [16];
   bit          model_held_slot [16];
   logic [63:0] model_held_status [16];
@@ -276,6 +446,11 @@ module addr_gen_tb;
   int          frames_dropped_expected [16];
   int          lines_dropped_expected [16];
   int          frames_done_expected [16];
+
+  // The chunk address port and the free port of egress serve one task at a
+  // time, and the lines of one port do not interleave, as in the buffer
+  semaphore egress_port = new(1);
+  semaphore line_lock [4];
 
   // Stimulus
   task automatic configure(input int s, input logic [31:0] stride, input logic [63:0] status_base,
@@ -300,56 +475,17 @@ module addr_gen_tb;
     desc_length[s].push_back(length);
   endtask
 
-  task automatic request(input logic [2:0] kind, input int s, input bit slot, input logic [16:0] bytes,
-                         input logic [7:0] flags);
-    repeat ($urandom_range(0, 2)) @(negedge clk);
-    @(negedge clk);
-    ag_req_valid = 1'b1;
-    ag_req_kind = kind;
-    ag_req_stream = s[3:0];
-    ag_req_slot = slot;
-    ag_req_parity = parity[s];
-    ag_req_bytes = bytes;
-    ag_req_flags = flags;
-    while (!ag_req_ready)
-      @(negedge clk);
-    @(negedge clk);
-    ag_req_valid = 1'b0;
-    ag_req_kind = $urandom_range(0, 7);
-    ag_req_stream = $urandom_range(0, 15);
-    ag_req_parity = $urandom_range(0, 1);
-  endtask
-
-  task automatic response(output bit accept, output logic [143:0] record);
-    int waited = 0;
-    while (!ag_rsp_valid && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    check(ag_rsp_valid, "no response");
-    accept = ag_rsp_accept;
-    record = ag_rsp_record;
-    @(negedge clk);
-    check(!ag_rsp_valid, "response longer than one cycle");
-  endtask
-
-  // Opens one chunk, checks its address through the egress port and frees it
-  task automatic chunk(input int s, input logic [63:0] expected, input bit status);
-    request(CHUNK_OPEN, s, model_slot[s], 17'd0, 8'd0);
-    check(!ag_addr_ok[{s[3:0], model_slot[s]}], "address flag not cleared at open");
-    opened_chunk(s, expected, status);
-  endtask
-
-  // Checks the address of a chunk that was opened and frees it
-  task automatic opened_chunk(input int s, input logic [63:0] expected, input bit status);
+  // Checks the address of a chunk that was opened in SLOT and frees it
+  task automatic opened_chunk(input int s, input bit slot, input logic [63:0] expected, input bit status);
     logic [4:0] entry;
     int waited = 0;
-    entry = {s[3:0], model_slot[s]};
+    entry = {s[3:0], slot};
     while (!ag_addr_ok[entry] && waited < 8) begin
       @(negedge clk);
       waited++;
     end
     check(waited <= 4, $sformatf("address of entry %0d late, %0d cycles", entry, waited));
+    egress_port.get(1);
     ck_addr_sel = entry;
     #0.1;
     chunks_checked++;
@@ -363,7 +499,14 @@ module addr_gen_tb;
     ck_free_valid = 1'b0;
     ck_free_status = 1'b0;
     check(!ag_addr_ok[entry], "address flag not cleared at free");
-    model_slot[s] = ~model_slot[s];
+    egress_port.put(1);
+  endtask
+
+  // Opens one chunk, checks its address through the egress port and frees it
+  task automatic chunk(input int s, input bit slot, input logic [63:0] expected);
+    request(CHUNK_OPEN, s, slot, 17'($urandom), 8'($urandom), 6'($urandom));
+    check(!ag_addr_ok[{s[3:0], slot}], "address flag not cleared at open");
+    opened_chunk(s, slot, expected, 1'b0);
   endtask
 
   task automatic frame_start(input int s, input logic [15:0] frame);
@@ -383,85 +526,100 @@ module addr_gen_tb;
       model_dropped[s] = 0;
       model_bytes[s] = 0;
       model_flags[s] = 0;
-    end else if (cfg_enable[s]) begin
-      frames_dropped_expected[s]++;
+    end else begin
+      model_open[s] = 1'b0;
+      if (cfg_enable[s])
+        frames_dropped_expected[s]++;
     end
-    start_flag(s, frame);
+    request(FRAME_START, s, 1'($urandom), {1'($urandom), frame}, 8'($urandom), 6'($urandom));
   endtask
 
-  // A start flag, raised once the lane is free to take the start
-  task automatic start_flag(input int s, input logic [15:0] frame);
-    int waited = 0;
-    while (number_held[s] && waited < 200) begin
-      @(negedge clk);
-      waited++;
-    end
-    check(!number_held[s], $sformatf("stream %0d frame number never read", s));
-    repeat ($urandom_range(0, 2)) @(negedge clk);
-    @(negedge clk);
-    start_frame[s*16 +: 16] = frame;
-    start_set[s] = 1'b1;
-    parity[s] = ~parity[s];
-    number_held[s] = 1'b1;
-    flag_cycle[s] = cycle;
-    @(negedge clk);
-    start_set[s] = 1'b0;
-  endtask
-
-  // Waits for the frame number of stream S to be read
-  task automatic start_read(input int s);
-    int waited = 0;
-    while (number_held[s] && waited < 200) begin
-      @(negedge clk);
-      waited++;
-    end
-    check(!number_held[s], $sformatf("stream %0d frame number never read", s));
-  endtask
-
-  // One line: open with its first chunk, the later chunks, end
-  task automatic line(input int s, input int bytes, input logic [7:0] flags);
-    bit accept;
-    bit fits;
-    logic [143:0] record;
+  // Model of a line open or one-beat line: whether it fits, and its counts
+  task automatic plan_line(input int s, input int bytes, input int received, input logic [7:0] flags,
+                           output bit accept, output logic [63:0] base);
     logic [63:0] offset;
-    logic [63:0] base;
+    bit fits;
     offset = 64'(model_line[s]) * 64'(model_stride[s]);
     fits = (offset + 64'(bytes) <= 64'(model_length[s]));
     base = model_buffer[s] + offset;
-    request(LINE_OPEN, s, model_slot[s], bytes[16:0], 8'd0);
-    response(accept, record);
-    check(accept == (model_open[s] && cfg_enable[s] && fits),
-          $sformatf("stream %0d line %0d accept %0d", s, model_line[s], accept));
+    accept = model_open[s] && cfg_enable[s] && fits;
     if (!accept) begin
-      repeat (3) @(negedge clk);
-      check(!ag_addr_ok[{s[3:0], model_slot[s]}], $sformatf("stream %0d refused line has a chunk address", s));
       lines_dropped_expected[s]++;
       if (model_open[s] && cfg_enable[s]) begin
         model_dropped[s]++;
         model_flags[s] |= OVERRUN;
       end
+    end else begin
+      model_written[s]++;
+      model_bytes[s] += received;
+      model_flags[s] |= flags & (CRC | OVERFLOW | LENGTH);
     end
     if (model_open[s])
       model_line[s]++;
-    if (accept) begin
-      opened_chunk(s, base, 1'b0);
+  endtask
+
+  // One line: open with its first chunk, the later chunks, end. Each chunk
+  // takes the stream's next slot.
+  task automatic line(input int s, input int bytes, input logic [7:0] flags);
+    bit accept;
+    bit expected;
+    bit slot;
+    logic [143:0] record;
+    logic [63:0] base;
+    line_lock[s / 4].get(1);
+    slot = model_slot[s];
+    plan_line(s, bytes, bytes, flags, expected, base);
+    if (expected)
+      for (int k = 0; k == 0 || k * 256 < bytes; k++)
+        model_slot[s] = ~model_slot[s];
+    request(LINE_OPEN, s, slot, bytes[16:0], 8'($urandom), 6'($urandom));
+    response(s, accept, record);
+    check(accept == expected, $sformatf("stream %0d line accept %0d, expected %0d", s, accept, expected));
+    if (!expected) begin
+      repeat (3) @(negedge clk);
+      check(!ag_addr_ok[{s[3:0], slot}], $sformatf("stream %0d refused line has a chunk address", s));
+    end else begin
+      opened_chunk(s, slot, base, 1'b0);
       for (int k = 1; k * 256 < bytes; k++)
-        chunk(s, base + 64'(256 * k), 1'b0);
-      request(LINE_END, s, 1'b0, bytes[16:0], flags);
-      model_written[s]++;
-      model_bytes[s] += bytes;
-      model_flags[s] |= flags & (CRC | OVERFLOW | LENGTH);
+        chunk(s, slot ^ k[0], base + 64'(256 * k));
+      request(LINE_END, s, 1'($urandom), bytes[16:0], flags, 6'($urandom));
     end
+    line_lock[s / 4].put(1);
+  endtask
+
+  // A line of one beat, opened and ended by one request. The room check
+  // takes the line's length, the record counts the bytes of the beat.
+  task automatic single_line(input int s, input int bytes, input int received, input logic [7:0] flags);
+    bit accept;
+    bit expected;
+    bit slot;
+    logic [143:0] record;
+    logic [63:0] base;
+    line_lock[s / 4].get(1);
+    slot = model_slot[s];
+    plan_line(s, bytes, received, flags, expected, base);
+    if (expected)
+      model_slot[s] = ~model_slot[s];
+    request(LINE_SINGLE, s, slot, bytes[16:0], flags, received[5:0]);
+    response(s, accept, record);
+    check(accept == expected, $sformatf("stream %0d one-beat line accept %0d, expected %0d", s, accept, expected));
+    if (!expected) begin
+      repeat (3) @(negedge clk);
+      check(!ag_addr_ok[{s[3:0], slot}], $sformatf("stream %0d refused one-beat line has a chunk address", s));
+    end else begin
+      opened_chunk(s, slot, base, 1'b0);
+    end
+    line_lock[s / 4].put(1);
   endtask
 
   // A long packet that the packer dropped, with no line open
   task automatic dropped_line(input int s);
-    request(LINE_END, s, 1'b0, 17'd0, LENGTH);
     lines_dropped_expected[s]++;
     if (model_open[s] && cfg_enable[s]) begin
       model_dropped[s]++;
       model_flags[s] |= LENGTH;
     end
+    request(LINE_END, s, 1'($urandom), 17'd0, LENGTH, 6'($urandom));
   endtask
 
   // Close and record. An accepted close opens the status chunk in the slot
@@ -469,31 +627,37 @@ module addr_gen_tb;
   // goes on in its other slot.
   task automatic frame_close(input int s, input logic [7:0] flags, input bit status_now);
     bit accept;
+    bit expected_accept;
+    bit slot;
     logic [143:0] record;
     logic [143:0] expected;
-    logic [4:0] entry;
-    entry = {s[3:0], model_slot[s]};
-    request(FRAME_CLOSE, s, model_slot[s], 17'd0, flags);
-    check(!ag_addr_ok[entry], "address flag not cleared at close");
-    response(accept, record);
-    check(accept == model_open[s], $sformatf("stream %0d close accept %0d", s, accept));
-    if (model_open[s]) begin
-      expected = {model_index[s], model_bytes[s], model_dropped[s], model_written[s],
-                  model_flags[s] | flags, 4'd0, 4'(s), model_frame[s]};
+    logic [63:0] status;
+    slot = model_slot[s];
+    expected_accept = model_open[s];
+    expected = {model_index[s], model_bytes[s], model_dropped[s], model_written[s],
+                model_flags[s] | flags, 4'd0, 4'(s), model_frame[s]};
+    status = model_status[s];
+    model_open[s] = 1'b0;
+    if (expected_accept)
+      model_slot[s] = ~slot;
+    if (expected_accept && !status_now) begin
+      model_held_slot[s] = slot;
+      model_held_status[s] = status;
+    end
+    request(FRAME_CLOSE, s, slot, 17'($urandom), flags, 6'($urandom));
+    check(!ag_addr_ok[{s[3:0], slot}], "address flag not cleared at close");
+    response(s, accept, record);
+    check(accept == expected_accept, $sformatf("stream %0d close accept %0d", s, accept));
+    if (expected_accept) begin
       records_checked++;
       check(record == expected, $sformatf("stream %0d record\n  got      %h\n  expected %h", s, record, expected));
-      model_open[s] = 1'b0;
       if (status_now) begin
-        opened_chunk(s, model_status[s], 1'b1);
+        opened_chunk(s, slot, status, 1'b1);
         frames_done_expected[s]++;
-      end else begin
-        model_held_slot[s] = model_slot[s];
-        model_held_status[s] = model_status[s];
-        model_slot[s] = ~model_slot[s];
       end
     end else begin
       repeat (3) @(negedge clk);
-      check(!ag_addr_ok[entry], $sformatf("stream %0d refused close has a chunk address", s));
+      check(!ag_addr_ok[{s[3:0], slot}], $sformatf("stream %0d refused close has a chunk address", s));
     end
   endtask
 
@@ -502,6 +666,7 @@ module addr_gen_tb;
     logic [4:0] entry;
     entry = {s[3:0], model_held_slot[s]};
     check(ag_addr_ok[entry], $sformatf("stream %0d held status chunk lost its address flag", s));
+    egress_port.get(1);
     ck_addr_sel = entry;
     #0.1;
     chunks_checked++;
@@ -514,7 +679,41 @@ module addr_gen_tb;
     @(negedge clk);
     ck_free_valid = 1'b0;
     ck_free_status = 1'b0;
+    egress_port.put(1);
     frames_done_expected[s]++;
+  endtask
+
+  // One random frame of a stream, with every kind of line
+  task automatic random_frame(input int s, input int most_lines, input bit stop_sometimes);
+    int lines;
+    logic [63:0] buffer;
+    logic [31:0] length;
+    if (!cfg_enable[s]) begin
+      configure(s, 32'($urandom_range(0, 600)) * 32, {$urandom, $urandom} & ~64'h1f, 4'($urandom_range(0, 15)));
+      enable(s, 1'b1);
+    end
+    buffer = {$urandom, $urandom} & ~64'h1f;
+    if ($urandom_range(0, 3) == 0)
+      buffer[11:0] = 12'hfe0;
+    length = 32'($urandom_range(0, 40000)) & ~32'h1f;
+    if ($urandom_range(0, 7) != 0)
+      post(s, buffer, length);
+    frame_start(s, 16'($urandom));
+    lines = $urandom_range(0, most_lines);
+    for (int n = 0; n < lines; n++) begin
+      automatic int roll = $urandom_range(0, 9);
+      if (roll == 0)
+        dropped_line(s);
+      else if (roll < 4)
+        single_line(s, $urandom_range(0, 64), $urandom_range(1, 32), 8'($urandom) & (CRC | OVERFLOW | LENGTH));
+      else
+        line(s, $urandom_range(0, 3000), 8'($urandom) & (CRC | OVERFLOW | LENGTH));
+    end
+    frame_close(s, 8'($urandom) & (ECC | NO_END), 1'b1);
+    if (stop_sometimes && $urandom_range(0, 7) == 0) begin
+      enable(s, 1'b0);
+      repeat (3) @(negedge clk);
+    end
   endtask
 
   initial begin : watchdog
@@ -524,24 +723,30 @@ module addr_gen_tb;
   end
 
   initial begin : test
-    bit accept;
-    logic [255:0] record;
-
+    foreach (line_lock[p])
+      line_lock[p] = new(1);
+    for (int s = 0; s < 16; s++) begin
+      start_taken_cycle[s] = -1;
+      take_asked_cycle[s] = -1;
+    end
     repeat (5) @(posedge clk);
     @(negedge clk);
     reset = 1'b0;
     @(negedge clk);
     check(ag_idle == 16'hffff, "not idle after reset");
     check(ag_addr_ok == 32'd0 && stop_close == 16'd0, "flags set after reset");
+    check(ag_req_ready == 4'hf, $sformatf("lanes %b ready after reset", ag_req_ready));
 
-    // Stride 0x1E00 from 0x1_0000_0F00: line 1 at 0x1_0000_2D00, not 0x1_0000_1D00
+    // Stride 0x1E00 from 0x1_0000_0F00: line 1 at 0x1_0000_2D00, not
+    // 0x1_0000_1D00. The take is asked in the cycle after the start.
     configure(0, 32'h1e00, 64'h0000_0008_0000_0000, 4'd4);
     enable(0, 1'b1);
     post(0, 64'h0000_0001_0000_0f00, 32'h1e00 * 8);
     frame_start(0, 16'd7);
-    start_read(0);
-    check(clear_cycle[0] - flag_cycle[0] - 1 == 2,
-          $sformatf("start of stream 0 read %0d cycles after its flag, expected 2", clear_cycle[0] - flag_cycle[0] - 1));
+    repeat (2) @(negedge clk);
+    check(take_asked_cycle[0] - start_taken_cycle[0] == 1,
+          $sformatf("take of stream 0 asked %0d cycles after its start was taken, expected 1",
+                    take_asked_cycle[0] - start_taken_cycle[0]));
     line(0, 7680, 8'd0);
     line(0, 7680, CRC);
     line(0, 7680, 8'd0);
@@ -582,11 +787,27 @@ module addr_gen_tb;
       frame_close(9, 8'd0, 1'b1);
     end
 
+    // One-beat lines: the room check takes the line's length and the record
+    // the bytes of its beat. The fourth and fifth lines no longer fit, and
+    // one after the close finds no frame.
+    configure(7, 32'h40, 64'h0000_0000_0077_0000, 4'd3);
+    enable(7, 1'b1);
+    post(7, 64'h0000_0000_0700_0fc0, 32'h40 * 3 + 32'h20);
+    frame_start(7, 16'd70);
+    single_line(7, 64, 20, 8'd0);
+    single_line(7, 64, 32, CRC);
+    line(7, 64, 8'd0);
+    single_line(7, 64, 12, LENGTH);
+    single_line(7, 32, 32, 8'd0);
+    frame_close(7, 8'd0, 1'b1);
+    single_line(7, 40, 8, 8'd0);
+
     // No descriptor: the frame is dropped and its lines refused
     configure(2, 32'h800, 64'h0000_0000_0002_0000, 4'd2);
     enable(2, 1'b1);
     frame_start(2, 16'd3);
     line(2, 512, 8'd0);
+    single_line(2, 20, 20, 8'd0);
     dropped_line(2);
     frame_close(2, 8'd0, 1'b1);
 
@@ -609,16 +830,16 @@ module addr_gen_tb;
 
     // Disabled while its descriptor is awaited: the frame is given up, and
     // the descriptor that comes late binds nothing
-    desc_hold = 1'b1;
+    desc_hold[2] = 1'b1;
     post(2, 64'h0000_0000_0040_0000, 32'h4000);
     enable(2, 1'b1);
     frame_start(2, 16'd6);
     repeat (12) @(negedge clk);
-    check(!ag_req_ready, "not waiting for the held descriptor");
+    check(!ag_req_ready[0], "not waiting for the held descriptor");
     enable(2, 1'b0);
     repeat (3) @(negedge clk);
-    check(ag_req_ready && ag_idle[2], "still waiting after disable");
-    desc_hold = 1'b0;
+    check(ag_req_ready[0] && ag_idle[2], "still waiting after disable");
+    desc_hold[2] = 1'b0;
     repeat (6) @(negedge clk);
     check(!st_frame_open[2] && !stop_close[2], "late descriptor bound a frame");
     model_open[2] = 1'b0;
@@ -653,109 +874,115 @@ module addr_gen_tb;
     frame_close(13, 8'd0, 1'b1);
     frame_close(12, 8'd0, 1'b1);
 
-    // Stream 6 holds the generator in its binding while stream 3's start
-    // and the line behind it wait. The line carries the new parity, so the
-    // start is taken first.
+    // A busy lane holds no other port's requests: port 1's lane waits for
+    // stream 6's descriptor while ports 0 and 2 each serve a frame
     configure(3, 32'h400, 64'h0000_0000_0060_0000, 4'd2);
     configure(6, 32'h400, 64'h0000_0000_0070_0000, 4'd2);
+    configure(10, 32'h400, 64'h0000_0000_0080_0000, 4'd2);
     enable(3, 1'b1);
     enable(6, 1'b1);
+    enable(10, 1'b1);
     post(3, 64'h0000_0000_0500_0000, 32'h4000);
     post(6, 64'h0000_0000_0600_0000, 32'h4000);
-    post(6, 64'h0000_0000_0610_0000, 32'h4000);
-    post(6, 64'h0000_0000_0620_0000, 32'h4000);
-    desc_hold = 1'b1;
+    post(10, 64'h0000_0000_0700_0000, 32'h4000);
+    desc_hold[6] = 1'b1;
     frame_start(6, 16'd60);
-    start_read(6);
     frame_start(3, 16'd30);
-    order.delete();
-    fork
-      line(3, 500, 8'd0);
-      begin
-        repeat (8) @(negedge clk);
-        desc_hold = 1'b0;
-      end
-    join
-    check_order("of a start and its frame's line", "start 3, request 1 3");
+    line(3, 500, 8'd0);
+    single_line(3, 30, 30, 8'd0);
+    frame_close(3, 8'd0, 1'b1);
+    frame_start(10, 16'd100);
+    line(10, 300, 8'd0);
+    frame_close(10, 8'd0, 1'b1);
+    check(!ag_req_ready[1] && !st_frame_open[6], "port 1's lane left its binding before ports 0 and 2 were served");
+    desc_hold[6] = 1'b0;
+    line(6, 300, 8'd0);
     frame_close(6, 8'd0, 1'b1);
 
-    // A request of another stream goes ahead of a waiting start
-    configure(10, 32'h400, 64'h0000_0000_0080_0000, 4'd2);
-    enable(10, 1'b1);
-    post(10, 64'h0000_0000_0700_0000, 32'h4000);
-    desc_hold = 1'b1;
-    frame_start(6, 16'd61);
-    start_read(6);
+    // A frame's close, the next frame's start and its first line wait
+    // together behind a busy lane and are served in queue order. The start
+    // binds while the line is the queue's head.
+    configure(1, 32'h400, 64'h0000_0000_0068_0000, 4'd2);
+    enable(1, 1'b1);
+    post(1, 64'h0000_0000_0510_0000, 32'h4000);
+    post(3, 64'h0000_0000_0520_0000, 32'h4000);
+    post(3, 64'h0000_0000_0530_0000, 32'h4000);
+    frame_start(3, 16'd31);
+    line(3, 200, 8'd0);
+    desc_hold[1] = 1'b1;
+    frame_start(1, 16'd10);
     order.delete();
     fork
       frame_close(3, 8'd0, 1'b1);
       begin
-        frame_start(10, 16'd100);
-        repeat (8) @(negedge clk);
-        desc_hold = 1'b0;
+        repeat (3) @(negedge clk);
+        frame_start(3, 16'd32);
+      end
+      begin
+        repeat (6) @(negedge clk);
+        line(3, 200, 8'd0);
+      end
+      begin
+        repeat (12) @(negedge clk);
+        check(port_queue[0].size() == 3, $sformatf("%0d requests queued on port 0 behind its busy lane, expected 3",
+                                                   port_queue[0].size()));
+        desc_hold[1] = 1'b0;
       end
     join
-    start_read(10);
-    check_order("of a queued close and another stream's start", "request 4 3, start 10");
-    line(10, 300, 8'd0);
-    frame_close(10, 8'd0, 1'b1);
-    frame_close(6, 8'd0, 1'b1);
+    check_order("of a close, the next start and its line", "request 4 3, request 0 3, request 1 3");
+    frame_close(3, 8'd0, 1'b1);
+    line(1, 64, 8'd0);
+    frame_close(1, 8'd0, 1'b1);
 
-    // With the queue empty, waiting starts are taken lowest stream first, and
-    // their streams are not idle meanwhile
-    for (int s = 4; s < 16; s += 7) begin
-      configure(s, 32'h400, 64'h0000_0000_0090_0000 + 64'(s * 32'h1000), 4'd2);
-      enable(s, 1'b1);
-      post(s, 64'h0000_0000_0800_0000 + 64'(s * 32'h10000), 32'h4000);
-    end
-    desc_hold = 1'b1;
-    frame_start(6, 16'd62);
-    start_read(6);
-    order.delete();
-    frame_start(11, 16'd110);
-    frame_start(4, 16'd40);
-    repeat (2) @(negedge clk);
-    check(!ag_idle[4] && !ag_idle[11], $sformatf("idle %h with the starts of streams 4 and 11 waiting", ag_idle));
-    desc_hold = 1'b0;
-    start_read(4);
-    start_read(11);
-    check_order("of waiting starts", "start 4, start 11");
-    line(11, 64, 8'd0);
+    // A stream with a request queued is not idle. Port 1's lane waits for
+    // stream 6's descriptor while stream 4's frame start waits in the queue.
+    configure(4, 32'h400, 64'h0000_0000_0090_0000, 4'd2);
+    enable(4, 1'b1);
+    post(4, 64'h0000_0000_0800_0000, 32'h4000);
+    post(6, 64'h0000_0000_0610_0000, 32'h4000);
+    desc_hold[6] = 1'b1;
+    frame_start(6, 16'd61);
+    fork
+      frame_start(4, 16'd40);
+      begin
+        repeat (6) @(negedge clk);
+        check(ag_req_queued[4] && !ag_req_ready[1], "stream 4's frame start not queued behind the busy lane");
+        check(!ag_idle[4], $sformatf("idle %h with a request of stream 4 queued", ag_idle));
+        desc_hold[6] = 1'b0;
+      end
+    join
     line(4, 64, 8'd0);
+    line(6, 64, 8'd0);
     frame_close(4, 8'd0, 1'b1);
-    frame_close(11, 8'd0, 1'b1);
     frame_close(6, 8'd0, 1'b1);
 
-    // Random frames over all streams
-    for (int f = 0; f < 150; f++) begin
-      int s;
-      int lines;
-      logic [63:0] buffer;
-      logic [31:0] length;
-      s = $urandom_range(0, 15);
-      if (!cfg_enable[s]) begin
-        configure(s, 32'($urandom_range(0, 600)) * 32, {$urandom, $urandom} & ~64'h1f, 4'($urandom_range(0, 15)));
-        enable(s, 1'b1);
+    // Random frames over all streams, one at a time
+    for (int f = 0; f < 150; f++)
+      random_frame($urandom_range(0, 15), 6, 1'b1);
+
+    // Four ports side by side. Two channels of every port run a frame each
+    // at once, so starts, line checks and closes of the four lanes meet at
+    // the take, the context RAM and the answer bus, and a close of one
+    // channel is often followed at once by a request of the other. Every
+    // third round has empty frames, whose closes come together.
+    for (int round = 0; round < 60; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        automatic int first = 4 * p + $urandom_range(0, 3);
+        automatic int second = 4 * p + (first + $urandom_range(1, 3)) % 4;
+        automatic int most = (round % 3 == 2) ? 0 : 4;
+        fork
+          random_frame(first, most, 1'b0);
+          random_frame(second, most, 1'b0);
+        join_none
       end
-      buffer = {$urandom, $urandom} & ~64'h1f;
-      if ($urandom_range(0, 3) == 0)
-        buffer[11:0] = 12'hfe0;
-      length = 32'($urandom_range(0, 40000)) & ~32'h1f;
-      if ($urandom_range(0, 7) != 0)
-        post(s, buffer, length);
-      frame_start(s, 16'($urandom));
-      lines = $urandom_range(0, 6);
-      for (int n = 0; n < lines; n++) begin
-        if ($urandom_range(0, 9) == 0)
-          dropped_line(s);
-        line(s, $urandom_range(0, 3000), 8'($urandom) & (CRC | OVERFLOW | LENGTH));
-      end
-      frame_close(s, 8'($urandom) & (ECC | NO_END), 1'b1);
-      if ($urandom_range(0, 7) == 0) begin
-        enable(s, 1'b0);
-        repeat (3) @(negedge clk);
-      end
+      wait fork;
     end
+    $display("lanes met %0d times at the take, %0d at the RAM read, %0d at the RAM write and %0d at the answer",
+             take_meets, read_meets, write_meets, answer_meets);
+    $display("%0d cycles with a record held back for its bank, %0d answers after a later request's", answers_held,
+             answers_reordered);
+    check(take_meets > 0 && read_meets > 0 && answer_meets > 0 && answers_held > 0 && answers_reordered > 0,
+          "the lanes did not meet at every shared port");
 
     // Events and idle at the end
     repeat (4) @(negedge clk);
@@ -766,7 +993,10 @@ module addr_gen_tb;
             $sformatf("stream %0d frames dropped %0d, expected %0d", s, frame_dropped_seen[s], frames_dropped_expected[s]));
       check(line_dropped_seen[s] == lines_dropped_expected[s],
             $sformatf("stream %0d lines dropped %0d, expected %0d", s, line_dropped_seen[s], lines_dropped_expected[s]));
+      check(answers[s].size() == 0, $sformatf("stream %0d has %0d answers left over", s, answers[s].size()));
     end
+    for (int p = 0; p < 4; p++)
+      check(awaited[p].size() == 0, $sformatf("port %0d has %0d requests left unanswered", p, awaited[p].size()));
     check(ag_idle == 16'hffff, $sformatf("idle %h at the end", ag_idle));
     check(st_frame_open == 16'd0, "frame open at the end");
 

@@ -15,7 +15,7 @@ unit_sim_ready || exit 1
 UNIT_SIM_TIMEOUT=120
 tclsh scripts/kit_cells.tcl "$build/kit_cells.v" ICGx1_ASAP7_75t_R
 
-addr_files="rtl/addr_gen.v rtl/addr_split_adder.v rtl/addr_chunk_table.v rtl/addr_stream_regs.v
+addr_files="rtl/addr_gen.v rtl/addr_lane.v rtl/addr_split_adder.v rtl/addr_chunk_table.v rtl/addr_stream_regs.v
   rtl/clock_gate.v rtl/ctx_ram.v rtl/macros/fakeregfile_32x46.v $build/kit_cells.v"
 csr_files="rtl/csr_regs.v rtl/csr_word.v rtl/csr_counters.v rtl/csr_event_counter.v
   rtl/clock_gate.v $build/kit_cells.v"
@@ -40,16 +40,24 @@ run_bench() {
   echo "ok   $name: $verdict${pattern:+, $(grep -m1 "$pattern" "$log")}"
 }
 
-# fault NAME FILE PATTERN REPLACEMENT: a copy of FILE with one known fault
+# fault NAME FILE PATTERN REPLACEMENT [PATTERN REPLACEMENT]...: a copy of
+# FILE with one known fault, each pattern changed once
 fault() {
-  local name=$1 file=$2
+  local name=$1 file=$2 copy
+  shift 2
   mkdir -p "$build/fault_$name"
-  sed "s/$3/$4/" "$file" > "$build/fault_$name/$(basename "$file")"
-  if cmp -s "$file" "$build/fault_$name/$(basename "$file")"; then
-    echo "FAIL fault $name: the pattern no longer matches $file"
-    return 1
-  fi
-  echo "$build/fault_$name/$(basename "$file")"
+  copy=$build/fault_$name/$(basename "$file")
+  cp "$file" "$copy"
+  while [ $# -ge 2 ]; do
+    sed "s/$1/$2/" "$copy" > "$copy.next"
+    if cmp -s "$copy" "$copy.next"; then
+      echo "FAIL fault $name: the pattern \"$1\" no longer matches $file" >&2
+      return 1
+    fi
+    mv "$copy.next" "$copy"
+    shift 2
+  done
+  echo "$copy"
 }
 
 status=0
@@ -67,53 +75,109 @@ run_bench fault_increment addr_gen_tb FAIL 'chunk address .*, expected' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_split_adder.v/$faulty} || status=1
 
 # A chunk takes the address of the chunk before it
-faulty=$(fault chunk_step rtl/addr_gen.v 'work_base <= sum;' 'work_base <= work_base;') || exit 1
+faulty=$(fault chunk_step rtl/addr_lane.v \
+  'chunk_address = close_now ? ctx_read_data\[91:33\] : advance ? work_base : sum;' \
+  'chunk_address = close_now ? ctx_read_data[91:33] : work_base;') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_chunk_step addr_gen_tb FAIL 'chunk address .*, expected' \
-  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # An accepted close leaves its status chunk without an address
-faulty=$(fault status_chunk rtl/addr_gen.v '| ((state == STATE_CLOSE) \& work_open) ' '') || exit 1
+faulty=$(fault status_chunk rtl/addr_lane.v '| (close_now \& work_open) ' '') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_status_chunk addr_gen_tb FAIL 'address of entry .* late' \
-  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
-# A queued request of the frame that a waiting start opens goes first
-faulty=$(fault parity_ignored rtl/addr_gen.v 'head_waits = ag_req_valid \& ' 'head_waits = 1'"'"'b0 \& ag_req_valid \& ') || exit 1
+# A lane takes the next request while a frame start waits for its
+# descriptor, so the line queued behind the start is lost. This stands
+# where a line of the new frame was served ahead of its waiting start,
+# before starts went through the queue.
+faulty=$(fault taken_while_binding rtl/addr_lane.v \
+  'assign req_ready = lane_free;' 'assign req_ready = lane_free | (state == STATE_WAIT_DESC);') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_parity_ignored addr_gen_tb FAIL 'order of a start and its frame.s line' \
-  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+run_bench fault_taken_while_binding addr_gen_tb FAIL 'stream 5: no answer within 60 cycles' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
-# A waiting start goes ahead of the queue, which loses the start
-faulty=$(fault queue_passed rtl/addr_gen.v 'ag_req_valid ? 16.d0 : due_first' 'due_first') || exit 1
+# The lanes take requests only while all four are free, so a busy port
+# holds the others, as the one queue did. This stands where a waiting start
+# went ahead of the queue, before each port had its own.
+faulty=$(fault ports_together rtl/addr_gen.v \
+  'integer      i;' 'integer      i; wire [3:0] lane_free; wire all_free = \&lane_free;' \
+  '.req_valid         (ag_req_valid\[p\]),' '.req_valid         (ag_req_valid[p] \& all_free),' \
+  '.req_ready         (ag_req_ready\[p\]),' '.req_ready         (lane_free[p]),' \
+  'assign take_valid = |take_request;' 'assign take_valid = |take_request; assign ag_req_ready = lane_free \& {4{all_free}};') \
+  || exit 1
 # shellcheck disable=SC2086
-run_bench fault_queue_passed addr_gen_tb FAIL 'order of a queued close and another stream.s start' \
+run_bench fault_ports_together addr_gen_tb FAIL 'port 0: request kind 0 of stream 3 not taken' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
-# All waiting starts are taken at once
-faulty=$(fault starts_merged rtl/addr_gen.v 'due_first = start_due \& (~start_due + 16.d1)' 'due_first = start_due') || exit 1
+# Every lane that asks for a take is granted at once, and all but one wait
+# for a descriptor that never comes. This stands where all waiting starts
+# were taken at once.
+faulty=$(fault takes_merged rtl/addr_gen.v \
+  'assign take_grant = take_ready ? take_pick : 4.d0;' 'assign take_grant = take_ready ? take_request : 4'"'"'d0;') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_starts_merged addr_gen_tb FAIL 'start clear .* names more than one stream' \
+run_bench fault_takes_merged addr_gen_tb FAIL 'not taken within' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
-# The start's frame number is read and cleared a cycle late
-faulty=$(fault clear_late rtl/addr_gen.v 'start_read = (state == STATE_READ)' 'start_read = (state == STATE_START)') || exit 1
+# The take is asked a cycle after the start, from the take wait only. This
+# stands where the start's frame number was read and cleared a cycle late.
+faulty=$(fault take_late rtl/addr_lane.v \
+  'assign take_request = ((state == STATE_START) \& bind_ok) | (state == STATE_TAKE);' \
+  'assign take_request = (state == STATE_TAKE);') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_clear_late addr_gen_tb FAIL 'start of stream 0 read 3 cycles after its flag, expected 2' \
-  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+run_bench fault_take_late addr_gen_tb FAIL 'take of stream 0 asked 2 cycles after its start was taken, expected 1' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
-# The frame number is read a cycle after the clear, when the lane may have
-# taken its next start
-faulty=$(fault frame_late rtl/addr_gen.v 'if (start_read)' 'if (state == STATE_START)') || exit 1
+# The frame number is taken from the queue's head at the context write,
+# when the head is already the next request. This stands where the number
+# was read after the packer lane may have taken the next start.
+faulty=$(fault frame_late rtl/addr_lane.v \
+  'assign ctx_write_data = {sum, work_frame, work_index, 1.b0};' \
+  'assign ctx_write_data = {sum, req_bytes[15:0], work_index, 1'"'"'b0};') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_frame_late addr_gen_tb FAIL 'stream .* record' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# A stream with a request queued shows idle
+faulty=$(fault idle_queued rtl/addr_lane.v 'line_streams | req_queued);' 'line_streams);') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_idle_queued addr_gen_tb FAIL 'idle .* with a request of stream 4 queued' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# A one-beat line counts its length in place of the bytes of its beat
+faulty=$(fault single_bytes rtl/addr_lane.v \
+  'line_written = single ? {11.d0, work_received} : work_line_bytes;' 'line_written = work_line_bytes;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_single_bytes addr_gen_tb FAIL 'stream 7 record' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# Every lane that asks for the context RAM's read port is granted, and the
+# closes that meet there read one entry
+faulty=$(fault reads_merged rtl/addr_gen.v 'assign read_grant = read_pick;' 'assign read_grant = read_request;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_reads_merged addr_gen_tb FAIL 'stream .* record' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
-# A stream with a start waiting shows idle
-faulty=$(fault idle_start rtl/addr_gen.v 'line_streams | start_due | start_set)' 'line_streams)') || exit 1
+# Every lane with an answer is granted, and answers that meet are lost
+faulty=$(fault answers_merged rtl/addr_gen.v 'assign rsp_grant = rsp_pick;' 'assign rsp_grant = rsp_eligible;') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_idle_start addr_gen_tb FAIL 'idle .* with the starts of streams 4 and 11 waiting' \
+run_bench fault_answers_merged addr_gen_tb FAIL 'no answer within 60 cycles' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# Records to bank 0 two cycles apart
+faulty=$(fault record_spacing rtl/addr_gen.v 'bank0_gap <= 2.d2;' 'bank0_gap <= 2'"'"'d1;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_record_spacing addr_gen_tb FAIL 'records to bank 0 at cycles .* fewer than three apart' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# A line check goes ahead while the lane's last answer waits for its grant,
+# and overwrites it
+faulty=$(fault answer_overwritten rtl/addr_lane.v \
+  'line_check = (state == STATE_LINE_CHECK) \& ~rsp_request;' 'line_check = (state == STATE_LINE_CHECK);') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_answer_overwritten addr_gen_tb FAIL 'answer for stream .*, expected stream' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
