@@ -164,8 +164,6 @@ module frontend_tb #(
   wire  [3:0]   ev_ecc_dropped;
   wire  [3:0]   ev_crc;
   wire  [3:0]   ev_overflow;
-  wire  [255:0] stream_frame;
-  logic [15:0]  start_clear = '0;
 
   csi_packer #(
     .NPORTS     (PORTS),
@@ -193,9 +191,7 @@ module frontend_tb #(
     .ev_ecc_corrected (ev_ecc_corrected),
     .ev_ecc_dropped   (ev_ecc_dropped),
     .ev_crc           (ev_crc),
-    .ev_overflow      (ev_overflow),
-    .stream_frame     (stream_frame),
-    .start_clear      (start_clear)
+    .ev_overflow      (ev_overflow)
   );
 
   // Standalone checkers for the exhaustive runs
@@ -782,7 +778,7 @@ module frontend_tb #(
       same &= pk_line_bytes[15:0] == it.number[15:0];
     if (it.kind != ITEM_BEAT && it.kind != ITEM_FRAME_START)
       same &= pk_flags == it.flags;
-    if (!same)
+    if (same !== 1'b1)
       fail($sformatf("port %0d: item kind %0d stream %0d bytes %0d first %0d last %0d number %0d flags %02h data %064h, expected kind %0d stream %0d bytes %0d first %0d last %0d number %0d flags %02h data %064h",
                      port, pk_kind, pk_stream, pk_bytes, pk_first, pk_last, int'(pk_line_bytes),
                      pk_flags, pk_data, it.kind, it.stream, it.bytes, it.first, it.last, it.number, it.flags, it.data));
@@ -809,45 +805,11 @@ module frontend_tb #(
     end
   end
 
-  // Address generator side of frame starts. It reads the channel's frame
-  // number some cycles after the start item and clears it, and the channel's
-  // next frame start must wait for the clear.
-  int          clear_delay = 12;
-  int          clear_fixed = 0;
-  int          read_due[16];
-  int unsigned read_number[16];
-  int          core_cycle = 0;
-  int          numbers_read = 0;
+  // Core cycles
+  int core_cycle = 0;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk)
     core_cycle++;
-    if (core_reset) begin
-      read_due = '{default: -1};
-    end else begin
-      if (pk_valid && pk_ready && pk_kind == ITEM_FRAME_START) begin
-        if (read_due[pk_stream] >= 0)
-          fail($sformatf("stream %0d: frame start before the previous start's number was read", pk_stream));
-        read_due[pk_stream] = core_cycle + (clear_fixed != 0 ? clear_fixed : $urandom_range(1, clear_delay));
-        read_number[pk_stream] = pk_line_bytes[15:0];
-      end
-    end
-  end
-
-  always @(negedge core_clk) begin
-    start_clear = '0;
-    if (!core_reset) begin
-      for (int stream = 0; stream < 16; stream++) begin
-        if (read_due[stream] >= 0 && core_cycle >= read_due[stream]) begin
-          if (stream_frame[16*stream +: 16] != read_number[stream][15:0])
-            fail($sformatf("stream %0d: frame number %04h at its read, expected %04h", stream,
-                           stream_frame[16*stream +: 16], read_number[stream][15:0]));
-          start_clear[stream] = 1'b1;
-          read_due[stream] = -1;
-          numbers_read++;
-        end
-      end
-    end
-  end
 
   // Unknown bits out of reset: handshakes and events in every cycle, the
   // queue entry and the packer item when valid
@@ -1535,34 +1497,32 @@ module frontend_tb #(
     end
   endtask
 
-  // Frame starts, one after another on one channel, while the address
-  // generator is slow to read their numbers. The next start waits in the
-  // FIFO, after the NO_END close of its open frame, and a short line of
-  // another channel waits behind it within the FIFO's eight entries.
-  task automatic run_held();
-    int read_before;
+  // Frame starts one after another on one channel go straight through the
+  // packer, each after the NO_END close of the frame before, and so does a
+  // short line of another channel behind them, while channel 0 has a frame
+  // open. The last round sends three starts in a row.
+  task automatic run_starts();
+    int sent_at;
     reset_both(80);
     check_items = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
+      model_send(port, make_packet(6'h00, 0, 16'h0010, 1'b0), 1'b0);
       for (int round = 0; round < 3; round++) begin
-        read_before = numbers_read;
-        clear_fixed = 400;
-        model_send(port, make_packet(6'h00, 1, 16'h0100 + round, 1'b0), 1'b0);
-        wait_ready(2000);
-        clear_fixed = 1;
-        if (round != 0)
-          model_send(port, make_packet(6'h01, 1, 0, 1'b0), 1'b0);
-        model_send(port, make_packet(6'h00, 1, 16'h0200 + round, 1'b0), 1'b0);
+        for (int start = 0; start < 2 + round / 2; start++)
+          model_send(port, make_packet(6'h00, 1, 16'h0100 * (start + 1) + round, 1'b0), 1'b0);
         model_send(port, make_packet(6'h2C, 2, 12, 1'b1), 1'b0);
-        repeat (300) @(posedge core_clk);
-        if (expected[port].size() < 2)
-          fail($sformatf("port %0d round %0d: the second frame start passed before its channel's number was read", port, round));
+        sent_at = core_cycle;
+        while (expected[port].size() != 0 && core_cycle - sent_at < 40)
+          @(posedge core_clk);
+        if (expected[port].size() != 0)
+          fail($sformatf("port %0d round %0d: %0d items still waiting 40 core cycles after the last packet", port,
+                         round, expected[port].size()));
         wait_ready(2000);
         model_send(port, make_packet(6'h01, 1, 0, 1'b0), 1'b0);
         wait_ready(2000);
-        if (numbers_read - read_before != 2)
-          fail($sformatf("port %0d round %0d: %0d frame numbers read, expected 2", port, round, numbers_read - read_before));
       end
+      model_send(port, make_packet(6'h01, 0, 0, 1'b0), 1'b0);
+      wait_ready(2000);
     end
     check_events();
   endtask
@@ -1579,7 +1539,6 @@ module frontend_tb #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("far_from_pins=%d", far_from_pins));
     void'($value$plusargs("far_stages=%d", far_stages));
-    void'($value$plusargs("clear_delay=%d", clear_delay));
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
     case (test_name)
@@ -1596,7 +1555,7 @@ module frontend_tb #(
       "ecc_payload": run_ecc_payload();
       "cut":         run_cut();
       "cut_lines":   run_cut_lines();
-      "held":        run_held();
+      "starts":      run_starts();
       default:       fail({"no run named ", test_name});
     endcase
     if (errors == 0)

@@ -66,7 +66,7 @@ status=0
 
 # shellcheck disable=SC2086
 bench rtl $rtl
-for test in ecc crc fifo overflow reset unpack close rate stall ecc_gap cut cut_lines held; do
+for test in ecc crc fifo overflow reset unpack close rate stall ecc_gap cut cut_lines starts; do
   run_bench rtl PASS "" +test=$test +seed=1 || status=1
 done
 for seed in 1 2 3 4 5 6 7 8; do
@@ -78,7 +78,7 @@ run_bench rtl PASS "" +test=reset +seed=3 +far_stages=6 || status=1
 # The packer of ports 2 and 3
 # shellcheck disable=SC2086
 bench upper -GFIRST_PORT=2 $rtl
-for test in unpack close stall held; do
+for test in unpack close stall starts; do
   run_bench upper PASS "" +test=$test +seed=4 || status=1
 done
 
@@ -160,11 +160,22 @@ files=$(fault raw10 rtl/csi_unpack.v "window\[7:0\], window\[33:32\]" "window[7:
 bench fault_raw10 $files
 run_bench fault_raw10 FAIL 'ERROR port .: item kind 0 .*, expected kind 0' +test=unpack +seed=1 || status=1
 
-# The lane takes a channel's next frame start before the address generator
-# has read the previous one's number
-files=$(fault number_overwritten rtl/csi_packer_lane.v "end else if (!number_held\[channel\]) begin" "end else begin") || exit 1
+# A frame start carries its channel's last frame number in place of its
+# own. This stands where the lane took a channel's next frame start before
+# the address generator had read the last one's number.
+files=$(fault start_number_stale rtl/csi_packer_lane.v "emit_number = {1'b0, word_count};" \
+  "emit_number = {1'b0, frame_numbers[16*channel +: 16]};") || exit 1
 # shellcheck disable=SC2086
-bench fault_number_overwritten $files
-run_bench fault_number_overwritten FAIL "ERROR stream 1: frame start before the previous start's number was read" +test=held +seed=1 || status=1
+bench fault_start_number_stale $files
+run_bench fault_start_number_stale FAIL 'ERROR port 0: item kind 1 stream 1 .* number 256 .*, expected kind 1 stream 1 .* number 512 ' \
+  +test=starts +seed=1 || status=1
+
+# A frame start waits in the FIFO while another channel of its port has a
+# frame open
+files=$(fault start_waits rtl/csi_packer_lane.v "assign token_free = !token_valid || token_placed;" \
+  "assign token_free = (!token_valid || token_placed) \&\& !(short_entry \&\& data_type == 6'h00 \&\& frame_open != 4'd0 \&\& !frame_open[channel]);") || exit 1
+# shellcheck disable=SC2086
+bench fault_start_waits $files
+run_bench fault_start_waits FAIL 'ERROR port 0 round 0: .* items still waiting 40 core cycles after the last packet' +test=starts +seed=1 || status=1
 
 exit $status
