@@ -153,9 +153,9 @@ result $? "wcb_tb fails on a corrupted read"
 expect_failure egress corrupt 'beat .* of generation' egress_tb +seed=1 +corrupt=20
 result $? "egress_tb fails on a corrupted beat"
 
-# Failing cases: each patch breaks a copy of the RTL. A first line
-# "# expect: PATTERN" names the message that must appear, in place of the
-# bench's own default.
+# Failing cases: each patch breaks a copy of the RTL. Its first line says
+# what the fault is, and a header line "# expect: PATTERN" names the message
+# that must appear, in place of the bench's own default.
 for case in "$root"/tests/cases/buffer/*.patch; do
   name=$(basename "$case" .patch)
   copy=$build/cases/$name
@@ -166,15 +166,15 @@ for case in "$root"/tests/cases/buffer/*.patch; do
   fi
   case $name in
     wcb_*)
-      expected=$(sed -n '1s/^# expect: //p' "$case")
+      expected=$(sed -n '/^---/q; s/^# expect: //p' "$case")
       bench_build "case_$name" wcb_tb "$copy/rtl" -GPACKERS=3 || { result 1 "$name build"; continue; }
       expect_failure "case_$name" run "${expected:-probe of\|bank .*: grant}" wcb_tb +seed=1
       ;;
     arbiter_*)
-      # A first line "# run: PACKERS PACING" names the one arbiter run that
+      # A header line "# run: PACKERS PACING" names the one arbiter run that
       # must miss, in place of two packers under free pacing and the
       # buffer's age check
-      run=$(sed -n '1s/^# run: //p' "$case")
+      run=$(sed -n '/^---/q; s/^# run: //p' "$case")
       if [ -n "$run" ]; then
         set -- $run
         arbiter_build "$build/case_$name" "$copy/rtl" "$1" || { result 1 "$name build"; continue; }

@@ -10,13 +10,12 @@ module wcb_tb;
   localparam int KIND_FRAME_END = 2;
   localparam int KIND_DROPPED_LINE = 3;
 
-  // Frame starts are flags beside the queue, and the bench keeps them in
-  // the stream's expected requests under this kind
   localparam int REQ_FRAME_START = 0;
   localparam int REQ_LINE_OPEN = 1;
   localparam int REQ_CHUNK_OPEN = 2;
   localparam int REQ_LINE_END = 3;
   localparam int REQ_FRAME_CLOSE = 4;
+  localparam int REQ_LINE_SINGLE = 5;
 
   localparam int FLAG_CRC = 8'h01;
   localparam int FLAG_ECC = 8'h02;
@@ -52,17 +51,19 @@ module wcb_tb;
   logic [PACKERS*17-1:0]  pk_line_bytes;
   logic [PACKERS*8-1:0]   pk_flags;
 
-  wire                    ag_req_valid;
-  logic                   ag_req_ready = 1'b0;
-  wire  [2:0]             ag_req_kind;
-  wire  [3:0]             ag_req_stream;
-  wire                    ag_req_slot;
-  wire  [16:0]            ag_req_bytes;
-  wire  [7:0]             ag_req_flags;
-  wire                    ag_req_parity;
-  wire  [15:0]            start_set;
+  wire  [3:0]             ag_req_valid;
+  logic [3:0]             ag_req_ready = '0;
+  wire  [4*3-1:0]         ag_req_kind;
+  wire  [4*2-1:0]         ag_req_channel;
+  wire  [3:0]             ag_req_slot;
+  wire  [4*17-1:0]        ag_req_bytes;
+  wire  [4*6-1:0]         ag_req_received;
+  wire  [4*8-1:0]         ag_req_flags;
+  wire  [15:0]            ag_req_queued;
   logic                   ag_rsp_valid = 1'b0;
   logic                   ag_rsp_accept = 1'b0;
+  logic                   ag_rsp_close = 1'b0;
+  logic [3:0]             ag_rsp_stream = '0;
   logic [143:0]           ag_rsp_record = '0;
   logic [31:0]            ag_addr_ok = '0;
   logic [15:0]            stop_close = '0;
@@ -95,17 +96,19 @@ module wcb_tb;
     .pk_last       (pk_last),
     .pk_line_bytes (pk_line_bytes),
     .pk_flags      (pk_flags),
-    .ag_req_valid  (ag_req_valid),
-    .ag_req_ready  (ag_req_ready),
-    .ag_req_kind   (ag_req_kind),
-    .ag_req_stream (ag_req_stream),
-    .ag_req_slot   (ag_req_slot),
-    .ag_req_bytes  (ag_req_bytes),
-    .ag_req_flags  (ag_req_flags),
-    .ag_req_parity (ag_req_parity),
-    .start_set     (start_set),
+    .ag_req_valid    (ag_req_valid),
+    .ag_req_ready    (ag_req_ready),
+    .ag_req_kind     (ag_req_kind),
+    .ag_req_channel  (ag_req_channel),
+    .ag_req_slot     (ag_req_slot),
+    .ag_req_bytes    (ag_req_bytes),
+    .ag_req_received (ag_req_received),
+    .ag_req_flags    (ag_req_flags),
+    .ag_req_queued   (ag_req_queued),
     .ag_rsp_valid  (ag_rsp_valid),
     .ag_rsp_accept (ag_rsp_accept),
+    .ag_rsp_close  (ag_rsp_close),
+    .ag_rsp_stream (ag_rsp_stream),
     .ag_rsp_record (ag_rsp_record),
     .ag_addr_ok    (ag_addr_ok),
     .stop_close    (stop_close),
@@ -138,6 +141,7 @@ module wcb_tb;
   typedef struct {
     int kind;
     int value;
+    int received;
     int flags;
     bit refuse;
     int slot;
@@ -196,31 +200,42 @@ module wcb_tb;
     item_t item = make_item(KIND_FRAME_START, stream, gate);
     item.line_bytes = frame;
     port_items[stream / 4].push_back(item);
-    want_requests[stream].push_back('{kind: REQ_FRAME_START, value: frame, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0});
+    want_requests[stream].push_back('{kind: REQ_FRAME_START, value: frame, received: 0, flags: 0, refuse: 1'b0, slot: 0,
+                                      late: 1'b0});
   endfunction
 
   // A line, gated as a whole or one gate per beat from beat_gate on. The
-  // line open names the fill slot and opens the first chunk there.
-  function automatic void plan_line(int stream, int nbytes, bit refuse, int flags, int gate, int beat_gate);
+  // line open names the fill slot and opens the first chunk there. A line of
+  // one beat is opened and ended by one request, which also carries the
+  // beat's bytes and the line's flags. The line's length in memory is its
+  // byte count unless given.
+  function automatic void plan_line(int stream, int nbytes, bit refuse, int flags, int gate, int beat_gate,
+                                    int length = -1);
     int     nbeats = (nbytes + 31) / 32;
     chunk_t chunk;
     int     in_chunk = 0;
-    want_requests[stream].push_back('{kind: REQ_LINE_OPEN, value: nbytes, flags: 0, refuse: refuse,
-                                      slot: plan_fill[stream], late: 1'b0});
+    if (length < 0)
+      length = nbytes;
+    if (nbeats == 1)
+      want_requests[stream].push_back('{kind: REQ_LINE_SINGLE, value: length, received: nbytes, flags: flags,
+                                        refuse: refuse, slot: plan_fill[stream], late: 1'b0});
+    else
+      want_requests[stream].push_back('{kind: REQ_LINE_OPEN, value: length, received: 0, flags: 0, refuse: refuse,
+                                        slot: plan_fill[stream], late: 1'b0});
     for (int b = 0; b < nbeats; b++) begin
       item_t item = make_item(KIND_BEAT, stream, (beat_gate >= 0) ? beat_gate + b : gate);
       item.data = random_beat();
       item.bytes = (b == nbeats - 1) ? nbytes - 32 * b : 32;
       item.first = (b == 0);
       item.last = (b == nbeats - 1);
-      item.line_bytes = nbytes;
+      item.line_bytes = length;
       item.flags = item.last ? flags : 0;
       port_items[stream / 4].push_back(item);
       if (!refuse) begin
         if (in_chunk == 0) begin
           chunk.slot = plan_fill[stream];
           if (b > 0)
-            want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, flags: 0, refuse: 1'b0,
+            want_requests[stream].push_back('{kind: REQ_CHUNK_OPEN, value: 0, received: 0, flags: 0, refuse: 1'b0,
                                               slot: plan_fill[stream], late: 1'b0});
         end
         chunk.data[in_chunk] = item.data;
@@ -234,11 +249,13 @@ module wcb_tb;
         end
       end
     end
-    if (!refuse)
-      want_requests[stream].push_back('{kind: REQ_LINE_END, value: nbytes, flags: flags, refuse: 1'b0, slot: 0, late: 1'b0});
+    if (!refuse && nbeats > 1)
+      want_requests[stream].push_back('{kind: REQ_LINE_END, value: nbytes, received: 0, flags: flags, refuse: 1'b0,
+                                        slot: 0, late: 1'b0});
   endfunction
 
-  // A line whose answer comes only after ten of its beats could have arrived
+  // A line whose answer comes only after ten of its beats could have
+  // arrived, or a one-beat line answered long after its write
   function automatic void plan_late_line(int stream, int nbytes, bit refuse);
     int index = want_requests[stream].size();
     plan_line(stream, nbytes, refuse, 0, 0, -1);
@@ -249,14 +266,15 @@ module wcb_tb;
     item_t item = make_item(KIND_DROPPED_LINE, stream, gate);
     item.flags = FLAG_LENGTH;
     port_items[stream / 4].push_back(item);
-    want_requests[stream].push_back('{kind: REQ_LINE_END, value: 0, flags: FLAG_LENGTH, refuse: 1'b0, slot: 0, late: 1'b0});
+    want_requests[stream].push_back('{kind: REQ_LINE_END, value: 0, received: 0, flags: FLAG_LENGTH, refuse: 1'b0, slot: 0,
+                                      late: 1'b0});
   endfunction
 
   // The frame close is accepted and opens the status chunk in the slot that
   // it names, so the record follows in that slot
   function automatic void plan_close(int stream, int flags);
     chunk_t chunk;
-    want_requests[stream].push_back('{kind: REQ_FRAME_CLOSE, value: 0, flags: flags, refuse: 1'b0,
+    want_requests[stream].push_back('{kind: REQ_FRAME_CLOSE, value: 0, received: 0, flags: flags, refuse: 1'b0,
                                       slot: plan_fill[stream], late: 1'b0});
     chunk.bytes = 32;
     chunk.status = 1'b1;
@@ -316,8 +334,8 @@ module wcb_tb;
   bit late_close_waiting = 1'b0;
   int late_close_beats = 0;
   int late_record_cycle = -1;
-  bit close_waiting [4];
-  int close_entry [4];
+  bit close_waiting [16];
+  int close_entry [16];
 
   // Packer drivers
   int gate_level = 0;
@@ -327,13 +345,12 @@ module wcb_tb;
   item_t              pk_item_next [4];
   item_t              pk_item [4];
 
-  // Frame starts taken by the buffer, by stream. As in the packer lane, the
-  // next frame start of a stream waits until the address generator has
-  // taken the one before.
+  // Frame starts taken by the buffer, by stream, and the items that each
+  // packer takes in a timed phase
   int start_cycles [16][$];
-  bit start_waiting [16];
-  int starts_flagged = 0;
+  int starts_queued = 0;
   bit held_phase = 1'b0;
+  int held_kind = KIND_FRAME_START;
   int held_first [4];
   int held_last [4];
   int held_count [4];
@@ -351,15 +368,13 @@ module wcb_tb;
           race_end_cycle = cycle;
         if (k == 0 && pk_item[k].kind == KIND_BEAT && late_close_waiting)
           late_close_beats++;
-        if (pk_item[k].kind == KIND_FRAME_START) begin
+        if (pk_item[k].kind == KIND_FRAME_START)
           start_cycles[pk_item[k].stream].push_back(cycle);
-          start_waiting[pk_item[k].stream] = 1'b1;
-          if (held_phase) begin
-            if (held_count[k] == 0)
-              held_first[k] = cycle;
-            held_last[k] = cycle;
-            held_count[k]++;
-          end
+        if (held_phase && pk_item[k].kind == held_kind) begin
+          if (held_count[k] == 0)
+            held_first[k] = cycle;
+          held_last[k] = cycle;
+          held_count[k]++;
         end
         void'(packer_items[k].pop_front());
         pk_valid_next[k] = 1'b0;
@@ -367,7 +382,6 @@ module wcb_tb;
       if (pk_valid[k] && !pk_ready[k]) begin
         pk_valid_next[k] = 1'b1;
       end else if (packer_items[k].size() > 0 && packer_items[k][0].gate <= gate_level
-                   && !(packer_items[k][0].kind == KIND_FRAME_START && start_waiting[packer_items[k][0].stream])
                    && $urandom_range(99) < valid_percent) begin
         pk_valid_next[k] = 1'b1;
         pk_item_next[k] = packer_items[k][0];
@@ -394,8 +408,13 @@ module wcb_tb;
     end
   end
 
-  // Address generator model. Answers come in request order, after a delay
+  // Address generator model, one lane a port. A lane takes its port's
+  // queue head in random cycles, unless the bench holds it, and answers line
+  // opens, one-beat lines and closes in its own request order, after a delay
   // that is sometimes long enough for a whole chunk of the line to arrive.
+  // One answer goes out a cycle, from any lane whose answer is due, so the
+  // answers of different ports come in any order, and records to one bank
+  // come at least three cycles apart.
   typedef struct {
     int           due;
     bit           accept;
@@ -404,17 +423,28 @@ module wcb_tb;
     int           stream;
     int           entry;
     bit           late;
+    int           order;
   } answer_t;
 
-  answer_t      answers [$];
+  answer_t      answers [4][$];
   bit           late_answers = 1'b0;
+  bit           port_hold [4];
+  int           requests_taken [4];
+  int           answer_order = 0;
+  int           last_answer_order = -1;
+  int           answers_reordered = 0;
+  int           last_record [2] = '{-10, -10};
   int           refused_cycle [16];
   int           addr_timer [32];
   bit           frame_open [16];
   int           close_count [16];
-  logic         ag_req_ready_next;
+  bit           close_unanswered [16];
+  int           close_overlaps = 0;
+  logic [3:0]   ag_req_ready_next;
   logic         rsp_valid_next;
   logic         rsp_accept_next;
+  logic         rsp_close_next;
+  logic [3:0]   rsp_stream_next;
   logic [143:0] rsp_record_next;
   logic [31:0]  addr_ok_next;
   logic [15:0]  stop_next = '0;
@@ -432,8 +462,8 @@ module wcb_tb;
   // the cycle in which the stop rises either may win. A stop's close is
   // followed by the frame end's, which is refused.
   function automatic request_t race_close(logic [7:0] flags);
-    request_t want = '{kind: REQ_FRAME_CLOSE, value: 0, flags: 0, refuse: 1'b0, slot: plan_fill[race_stream],
-                       late: 1'b0};
+    request_t want = '{kind: REQ_FRAME_CLOSE, value: 0, received: 0, flags: 0, refuse: 1'b0,
+                       slot: plan_fill[race_stream], late: 1'b0};
     bit stop_first = race_stop_cycle >= 0 && (race_end_cycle < 0 || race_end_cycle > race_stop_cycle);
     bit end_first = race_end_cycle >= 0 && (race_stop_cycle < 0 || race_end_cycle < race_stop_cycle);
     race_closes++;
@@ -461,24 +491,6 @@ module wcb_tb;
     return want;
   endfunction
 
-  // Frame starts wait as flags. A request whose parity differs from its
-  // stream's belongs to the frame of the waiting start, which is taken
-  // first, and waiting starts are taken whenever the queue is empty.
-  bit start_due [16];
-  bit start_parity [16];
-
-  function automatic void take_start(int stream);
-    start_due[stream] = 1'b0;
-    start_parity[stream] = ~start_parity[stream];
-    start_waiting[stream] = 1'b0;
-    if (want_requests[stream].size() == 0 || want_requests[stream][0].kind != REQ_FRAME_START)
-      fail($sformatf("stream %0d: frame start taken with %0d requests of its stream still expected ahead of it", stream,
-                     want_requests[stream].size()));
-    else
-      void'(want_requests[stream].pop_front());
-    frame_open[stream] = 1'b1;
-  endfunction
-
   function automatic int answer_delay();
     int roll = $urandom_range(99);
     if (!late_answers || roll < 60)
@@ -487,6 +499,90 @@ module wcb_tb;
       return $urandom_range(3, 20);
     else
       return $urandom_range(20, 80);
+  endfunction
+
+  // One request taken by the lane of port P
+  function automatic void take_request(int p);
+    int          stream = 4 * p + ag_req_channel[2*p +: 2];
+    int          kind = ag_req_kind[3*p +: 3];
+    int          entry = {stream[3:0], ag_req_slot[p]};
+    logic [16:0] bytes = ag_req_bytes[17*p +: 17];
+    logic [5:0]  received = ag_req_received[6*p +: 6];
+    logic [7:0]  flags = ag_req_flags[8*p +: 8];
+    bit          slot = ag_req_slot[p];
+    request_t    want;
+    requests_taken[p]++;
+    if (kind == REQ_FRAME_CLOSE && close_waiting[stream])
+      fail($sformatf("stream %0d: a second frame close before the first record was written", stream));
+    if (kind == REQ_FRAME_CLOSE) begin
+      for (int other = 4 * p; other < 4 * p + 4; other++)
+        if (other != stream && close_unanswered[other])
+          close_overlaps++;
+      close_unanswered[stream] = 1'b1;
+    end
+    if (kind == REQ_FRAME_CLOSE && stream == race_stream) begin
+      want = race_close(flags);
+    end else if (want_requests[stream].size() == 0) begin
+      fail($sformatf("stream %0d: unexpected request kind %0d", stream, kind));
+      want = '{kind: -1, value: 0, received: 0, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0};
+    end else begin
+      want = want_requests[stream].pop_front();
+      if (kind != want.kind)
+        fail($sformatf("stream %0d: request kind %0d, expected %0d", stream, kind, want.kind));
+    end
+    case (kind)
+      REQ_FRAME_START: begin
+        if (bytes[15:0] !== 16'(want.value))
+          fail($sformatf("stream %0d: frame start number %0d, expected %0d", stream, bytes[15:0], want.value));
+        frame_open[stream] = 1'b1;
+      end
+      REQ_LINE_OPEN, REQ_LINE_SINGLE: begin
+        if (bytes !== 17'(want.value) || slot !== 1'(want.slot))
+          fail($sformatf("stream %0d: line open of %0d bytes in slot %0d, expected %0d bytes in slot %0d", stream,
+                         bytes, slot, want.value, want.slot));
+        if (kind == REQ_LINE_SINGLE && (received !== 6'(want.received) || flags !== 8'(want.flags)))
+          fail($sformatf("stream %0d: one-beat line of %0d bytes received, flags %02x, expected %0d flags %02x", stream,
+                         received, flags, want.received, want.flags));
+        addr_ok_next[entry] = 1'b0;
+        answers[p].push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: !want.refuse, record: '0,
+                               line: 1'b1, stream: stream, entry: entry, late: 1'b0, order: answer_order});
+        answer_order++;
+      end
+      REQ_CHUNK_OPEN: begin
+        if (slot !== 1'(want.slot))
+          fail($sformatf("stream %0d: chunk open in slot %0d, expected %0d", stream, slot, want.slot));
+        addr_ok_next[entry] = 1'b0;
+        addr_timer[entry] = $urandom_range(3);
+      end
+      REQ_LINE_END: begin
+        if (bytes !== 17'(want.value) || flags !== 8'(want.flags))
+          fail($sformatf("stream %0d: line end %0d bytes flags %02x, expected %0d flags %02x",
+                         stream, bytes, flags, want.value, want.flags));
+      end
+      REQ_FRAME_CLOSE: begin
+        automatic logic [255:0] record = record_of(stream, close_count[stream]);
+        if (slot !== 1'(want.slot) || flags !== 8'(want.flags))
+          fail($sformatf("stream %0d: frame close slot %0d flags %02x, expected slot %0d flags %02x",
+                         stream, slot, flags, want.slot, want.flags));
+        answers[p].push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: frame_open[stream],
+                               record: record[143:0], line: 1'b0, stream: stream, entry: entry, late: want.late,
+                               order: answer_order});
+        answer_order++;
+        close_waiting[stream] = 1'b1;
+        close_entry[stream] = entry;
+        if (want.late)
+          late_close_waiting = 1'b1;
+        addr_ok_next[entry] = 1'b0;
+        if (frame_open[stream]) begin
+          close_count[stream]++;
+          addr_timer[entry] = $urandom_range(3);
+        end
+        frame_open[stream] = 1'b0;
+        if (stop_wanted[stream])
+          stop_done[stream] = 1'b1;
+      end
+      default: fail($sformatf("request kind %0d", kind));
+    endcase
   endfunction
 
   always @(negedge clk) begin
@@ -500,104 +596,15 @@ module wcb_tb;
     if (ck_free_valid)
       addr_ok_next[ck_free_entry] = 1'b0;
 
-    // A start is flagged in the cycle after the packer offered it, the
-    // start's evaluation cycle
-    for (int s = 0; s < 16; s++) begin
-      if (start_set[s]) begin
-        starts_flagged++;
-        if (start_cycles[s].size() == 0)
-          fail($sformatf("stream %0d: frame start flagged with no start item", s));
-        else if (start_cycles[s][0] + 1 != cycle)
-          fail($sformatf("stream %0d: frame start flagged %0d cycles after its item, expected 1", s,
-                         cycle - start_cycles[s][0]));
-        if (start_cycles[s].size() != 0)
-          void'(start_cycles[s].pop_front());
-        if (start_due[s])
-          fail($sformatf("stream %0d: second frame start flagged while the first waits", s));
-        start_due[s] = 1'b1;
-      end
-    end
-
-    if (ag_req_valid && ag_req_ready) begin
-      automatic int stream = ag_req_stream;
-      automatic request_t want;
-      if (ag_req_parity !== start_parity[stream]) begin
-        if (start_due[stream])
-          take_start(stream);
-        else
-          fail($sformatf("stream %0d: request kind %0d with parity %0d and no frame start waiting", stream,
-                         ag_req_kind, ag_req_parity));
-      end
-      if (ag_req_kind == 3'(REQ_FRAME_CLOSE) && close_waiting[stream / 4])
-        fail($sformatf("stream %0d: a second frame close on port %0d before the first record was written", stream,
-                       stream / 4));
-      if (ag_req_kind == 3'(REQ_FRAME_CLOSE) && stream == race_stream) begin
-        want = race_close(ag_req_flags);
-      end else if (want_requests[stream].size() == 0) begin
-        fail($sformatf("stream %0d: unexpected request kind %0d", stream, ag_req_kind));
-        want = '{kind: -1, value: 0, flags: 0, refuse: 1'b0, slot: 0, late: 1'b0};
-      end else begin
-        want = want_requests[stream].pop_front();
-        if (ag_req_kind !== 3'(want.kind))
-          fail($sformatf("stream %0d: request kind %0d, expected %0d", stream, ag_req_kind, want.kind));
-      end
-      case (ag_req_kind)
-        REQ_LINE_OPEN: begin
-          automatic int entry = {ag_req_stream, ag_req_slot};
-          if (ag_req_bytes !== 17'(want.value) || ag_req_slot !== 1'(want.slot))
-            fail($sformatf("stream %0d: line open of %0d bytes in slot %0d, expected %0d bytes in slot %0d", stream,
-                           ag_req_bytes, ag_req_slot, want.value, want.slot));
-          addr_ok_next[entry] = 1'b0;
-          answers.push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: !want.refuse, record: '0, line: 1'b1,
-                              stream: stream, entry: entry, late: 1'b0});
-        end
-        REQ_CHUNK_OPEN: begin
-          automatic int entry = {ag_req_stream, ag_req_slot};
-          if (ag_req_slot !== 1'(want.slot))
-            fail($sformatf("stream %0d: chunk open in slot %0d, expected %0d", stream, ag_req_slot, want.slot));
-          addr_ok_next[entry] = 1'b0;
-          addr_timer[entry] = $urandom_range(3);
-        end
-        REQ_LINE_END: begin
-          if (ag_req_bytes !== 17'(want.value) || ag_req_flags !== 8'(want.flags))
-            fail($sformatf("stream %0d: line end %0d bytes flags %02x, expected %0d flags %02x",
-                           stream, ag_req_bytes, ag_req_flags, want.value, want.flags));
-        end
-        REQ_FRAME_CLOSE: begin
-          automatic int entry = {ag_req_stream, ag_req_slot};
-          automatic logic [255:0] record = record_of(stream, close_count[stream]);
-          if (ag_req_slot !== 1'(want.slot) || ag_req_flags !== 8'(want.flags))
-            fail($sformatf("stream %0d: frame close slot %0d flags %02x, expected slot %0d flags %02x",
-                           stream, ag_req_slot, ag_req_flags, want.slot, want.flags));
-          answers.push_back('{due: cycle + (want.late ? 60 : answer_delay()), accept: frame_open[stream],
-                              record: record[143:0], line: 1'b0, stream: stream,
-                              entry: entry, late: want.late});
-          close_waiting[stream / 4] = 1'b1;
-          close_entry[stream / 4] = entry;
-          if (want.late)
-            late_close_waiting = 1'b1;
-          addr_ok_next[entry] = 1'b0;
-          if (frame_open[stream]) begin
-            close_count[stream]++;
-            addr_timer[entry] = $urandom_range(3);
-          end
-          frame_open[stream] = 1'b0;
-          if (stop_wanted[stream])
-            stop_done[stream] = 1'b1;
-        end
-        default: fail($sformatf("request kind %0d", ag_req_kind));
-      endcase
-    end else if (!ag_req_valid) begin
-      for (int s = 0; s < 16; s++)
-        if (start_due[s])
-          take_start(s);
-    end
-
-    // A port's close is done once its record shows ready
     for (int p = 0; p < 4; p++)
-      if (close_waiting[p] && ck_ready[close_entry[p]] && ck_status[close_entry[p]]) begin
-        close_waiting[p] = 1'b0;
-        if (p == 0 && late_record_cycle < 0)
+      if (ag_req_valid[p] && ag_req_ready[p])
+        take_request(p);
+
+    // A stream's close is done once its record shows ready
+    for (int s = 0; s < 16; s++)
+      if (close_waiting[s] && ck_ready[close_entry[s]] && ck_status[close_entry[s]]) begin
+        close_waiting[s] = 1'b0;
+        if (s == 0 && late_record_cycle < 0)
           late_record_cycle = cycle;
       end
 
@@ -606,28 +613,48 @@ module wcb_tb;
     if (race_stream >= 0 && race_stop_cycle < 0 && stop_close[race_stream])
       race_stop_cycle = cycle;
 
-    // An accepted line's first chunk gets its address after the answer
+    // The answer of one lane whose answer is due, in the next cycle. An
+    // accepted line's first chunk gets its address after the answer.
     rsp_valid_next = 1'b0;
-    if (answers.size() > 0 && answers[0].due <= cycle) begin
-      automatic answer_t answer = answers.pop_front();
-      rsp_valid_next = 1'b1;
-      rsp_accept_next = answer.accept;
-      rsp_record_next = answer.record;
-      if (answer.line && answer.accept)
-        addr_timer[answer.entry] = 1 + $urandom_range(3);
-      if (answer.line && !answer.accept)
-        refused_cycle[answer.stream] = cycle + 1;
-      if (!answer.line && !answer.accept)
-        close_waiting[answer.stream / 4] = 1'b0;
-      if (!answer.line && answer.late)
-        late_close_waiting = 1'b0;
+    begin
+      automatic int choices [$];
+      for (int p = 0; p < 4; p++) begin
+        if (answers[p].size() > 0 && answers[p][0].due <= cycle
+            && (answers[p][0].line || !answers[p][0].accept || cycle + 1 - last_record[answers[p][0].entry % 2] >= 3))
+          choices.push_back(p);
+      end
+      if (choices.size() > 0) begin
+        automatic int p = choices[$urandom_range(choices.size() - 1)];
+        automatic answer_t answer = answers[p].pop_front();
+        rsp_valid_next = 1'b1;
+        rsp_accept_next = answer.accept;
+        rsp_close_next = !answer.line;
+        rsp_stream_next = 4'(answer.stream);
+        rsp_record_next = answer.record;
+        if (answer.order < last_answer_order)
+          answers_reordered++;
+        last_answer_order = answer.order;
+        if (!answer.line)
+          close_unanswered[answer.stream] = 1'b0;
+        if (!answer.line && answer.accept)
+          last_record[answer.entry % 2] = cycle + 1;
+        if (answer.line && answer.accept)
+          addr_timer[answer.entry] = 1 + $urandom_range(3);
+        if (answer.line && !answer.accept)
+          refused_cycle[answer.stream] = cycle + 1;
+        if (!answer.line && !answer.accept)
+          close_waiting[answer.stream] = 1'b0;
+        if (!answer.line && answer.late)
+          late_close_waiting = 1'b0;
+      end
     end
-    ag_req_ready_next = ($urandom_range(99) < ready_percent);
+    for (int p = 0; p < 4; p++)
+      ag_req_ready_next[p] = !port_hold[p] && ($urandom_range(99) < ready_percent);
   end
 
   always @(posedge clk) begin
     if (reset) begin
-      ag_req_ready <= 1'b0;
+      ag_req_ready <= '0;
       ag_rsp_valid <= 1'b0;
       ag_addr_ok <= '0;
       stop_close <= '0;
@@ -635,9 +662,54 @@ module wcb_tb;
       ag_req_ready <= ag_req_ready_next;
       ag_rsp_valid <= rsp_valid_next;
       ag_rsp_accept <= rsp_accept_next;
+      ag_rsp_close <= rsp_close_next;
+      ag_rsp_stream <= rsp_stream_next;
       ag_rsp_record <= rsp_record_next;
       ag_addr_ok <= addr_ok_next;
       stop_close <= stop_next;
+    end
+  end
+
+  // Requests in each stream's port queue, from the front ends' pushes and
+  // the lanes' takes, against ag_req_queued. A frame start is queued in its
+  // evaluation cycle, the cycle after the packer offered it, unless its
+  // port's queue is full then.
+  wire [3:0] queue_full;
+  int        queued_count [16];
+  bit        start_eval_full [16];
+
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+    assign queue_full[q] = dut.u_requests.g_port[q].filled[3];
+  end
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      for (int s = 0; s < 16; s++) begin
+        if (ag_req_queued[s] !== (queued_count[s] != 0))
+          fail($sformatf("stream %0d: ag_req_queued %b with %0d requests queued", s, ag_req_queued[s], queued_count[s]));
+        if (start_cycles[s].size() > 0 && start_cycles[s][0] + 1 == cycle)
+          start_eval_full[s] = queue_full[s / 4];
+      end
+      for (int k = 0; k < PACKERS; k++) begin
+        if (dut.req_valid[k] && dut.req_taken[k]) begin
+          automatic int s = dut.req_stream[4*k +: 4];
+          queued_count[s]++;
+          if (dut.req_kind[3*k +: 3] == 3'(REQ_FRAME_START)) begin
+            starts_queued++;
+            if (start_cycles[s].size() == 0) begin
+              fail($sformatf("stream %0d: frame start queued with no start item", s));
+            end else begin
+              if (cycle != start_cycles[s][0] + 1 && !start_eval_full[s])
+                fail($sformatf("stream %0d: frame start queued %0d cycles after its item, expected 1", s,
+                               cycle - start_cycles[s][0]));
+              void'(start_cycles[s].pop_front());
+            end
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++)
+        if (ag_req_valid[p] && ag_req_ready[p])
+          queued_count[4 * p + ag_req_channel[2*p +: 2]]--;
     end
   end
 
@@ -775,11 +847,13 @@ module wcb_tb;
 
   // Unknown bits after reset, on handshakes and chunk flags
   always @(negedge clk) begin
-    if (!reset && $isunknown({pk_ready, ag_req_valid, ck_ready, wcb_busy, start_set}))
-      fail($sformatf("unknown handshake: pk_ready %b ag_req_valid %b ck_ready %b wcb_busy %b start_set %b", pk_ready,
-                     ag_req_valid, ck_ready, wcb_busy, start_set));
-    if (!reset && ag_req_valid && $isunknown({ag_req_kind, ag_req_stream, ag_req_parity}))
-      fail($sformatf("request kind %b stream %b parity %b", ag_req_kind, ag_req_stream, ag_req_parity));
+    if (!reset && $isunknown({pk_ready, ag_req_valid, ag_req_queued, ck_ready, wcb_busy}))
+      fail($sformatf("unknown handshake: pk_ready %b ag_req_valid %b ag_req_queued %b ck_ready %b wcb_busy %b", pk_ready,
+                     ag_req_valid, ag_req_queued, ck_ready, wcb_busy));
+    for (int p = 0; p < 4; p++)
+      if (!reset && ag_req_valid[p] && $isunknown({ag_req_kind[3*p +: 3], ag_req_channel[2*p +: 2], ag_req_slot[p]}))
+        fail($sformatf("port %0d: request kind %b channel %b slot %b", p, ag_req_kind[3*p +: 3],
+                       ag_req_channel[2*p +: 2], ag_req_slot[p]));
   end
 
   // Bank arbitration rule, checked every cycle: per bank a record first,
@@ -836,6 +910,8 @@ module wcb_tb;
   int refusals = 0;
   int refused_writes = 0;
   int refused_complete = 0;
+  int single_waits = 0;
+  int single_refused_written = 0;
 
   for (genvar k = 0; k < PACKERS; k++) begin : g_cases
     always @(negedge clk) begin
@@ -852,6 +928,15 @@ module wcb_tb;
             refused_complete++;
         if (dut.g_front[k].u_front.stage == 4'd5 && !dut.g_front[k].u_front.item_live)
           refused_writes++;
+        // A one-beat line written and still awaiting its answer, and one
+        // refused after its write
+        for (int p = 0; p < $bits(dut.g_front[k].u_front.single_written); p++)
+          if (dut.g_front[k].u_front.single_written[p] && dut.g_front[k].u_front.line_state[2*p +: 2] == 2'd3)
+            single_waits++;
+        for (int s = 0; s < $bits(dut.g_front[k].u_front.refused); s++)
+          if (dut.g_front[k].u_front.refused[s] && dut.g_front[k].u_front.line_single[s / 4]
+              && dut.g_front[k].u_front.single_written[s / 4])
+            single_refused_written++;
       end
     end
   end
@@ -864,8 +949,15 @@ module wcb_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  function automatic bit answers_waiting();
+    for (int p = 0; p < 4; p++)
+      if (answers[p].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit drained();
-    if (reading || answers.size() > 0)
+    if (reading || answers_waiting())
       return 1'b0;
     for (int k = 0; k < PACKERS; k++)
       if (packer_items[k].size() > 0 || pk_valid[k])
@@ -924,18 +1016,25 @@ module wcb_tb;
     end
 
     // Late answers: a refused line whose first chunk is complete before the
-    // answer, a refused one-beat line, an accepted line whose ninth beat waits
+    // answer, a one-beat line refused after its write, an accepted line whose
+    // ninth beat waits, an accepted one-beat line answered after its write,
+    // and a one-beat line whose length in memory is longer than its beat
     plan_frame_start(LATE_STREAM, 8, 0);
     plan_late_line(LATE_STREAM, 320, 1'b1);
     plan_late_line(LATE_STREAM, 20, 1'b1);
     plan_late_line(LATE_STREAM, 300, 1'b0);
+    plan_late_line(LATE_STREAM, 24, 1'b0);
     plan_line(LATE_STREAM, 64, 1'b0, 0, 0, -1);
+    plan_line(LATE_STREAM, 12, 1'b0, FLAG_LENGTH, 0, -1, 64);
     plan_frame_end(LATE_STREAM, 0, 0);
     merge_ports();
     wait_drained(2000, "late answers");
     if (pending_chunk == 0 || pending_end == 0 || refused_complete == 0)
       fail($sformatf("late answers: %0d cycles waiting for a second chunk, %0d for a line end, %0d complete chunks refused",
                      pending_chunk, pending_end, refused_complete));
+    if (single_waits == 0 || single_refused_written == 0)
+      fail($sformatf("late answers: %0d cycles with a one-beat line written before its answer, %0d refused after their write",
+                     single_waits, single_refused_written));
 
     // Forwarding and bank conflicts: the same beat of one stream per packer,
     // all in bank 0, offered together while one stream is probed
@@ -1064,8 +1163,8 @@ module wcb_tb;
       fail($sformatf("only %0d beats taken on packer 0 while a close awaited its answer", late_close_beats));
 
     // Late close again, now followed on port 0 by a line of the same stream,
-    // which starts only after the record, in the other slot, and by two
-    // frame ends, which wait in turn
+    // which starts only after the record, in the other slot. Stream 2's frame
+    // end waits behind that line in the packer.
     begin
       automatic int first_beats = beat_cycles[0].size();
       late_record_cycle = -1;
@@ -1084,12 +1183,40 @@ module wcb_tb;
         fail("stream 0's next line started before its record was written");
     end
 
-    // Frame starts with the request queue held. Each start leaves its front
-    // end in its evaluation cycle, so a packer's starts are taken back to
-    // back although no request can be queued.
+    // Closes of two channels of port 0 outstanding at once. Stream 0's close
+    // is answered 60 cycles late, and stream 2's frame end right behind it is
+    // queued meanwhile, each record going into its own stream's slot. Stream
+    // 0's next frame, which has no line, ends only after the late answer.
     begin
-      automatic int flagged = starts_flagged;
+      automatic int overlaps = close_overlaps;
+      plan_frame_start(0, 410, 24);
+      plan_frame_start(2, 411, 24);
+      plan_line(0, 64, 1'b0, 0, 24, -1);
+      plan_line(2, 96, 1'b0, 0, 24, -1);
+      plan_late_frame_end(0, 0, 24);
+      plan_frame_end(2, FLAG_ECC, 24);
+      plan_frame_start(0, 412, 24);
+      plan_frame_end(0, 0, 24);
+      plan_frame_start(2, 413, 24);
+      plan_line(2, 40, 1'b0, 0, 24, -1);
+      plan_frame_end(2, 0, 24);
+      merge_ports();
+      gate_level = 24;
+      wait_drained(2000, "closes of two channels");
+      if (close_overlaps == overlaps)
+        fail("no two closes of one port outstanding at once");
+    end
+
+    // Frame starts with every lane held. A start is queued in its evaluation
+    // cycle and frees the stage at once, so while its port's queue has room
+    // a packer takes starts back to back, and four starts fill a port's
+    // queue. A fifth start on port 0 then waits in the stage with its frame
+    // number until the lane takes a request again.
+    begin
+      automatic int queued = starts_queued;
       ready_percent = 0;
+      held_count = '{default: 0};
+      held_kind = KIND_FRAME_START;
       held_phase = 1'b1;
       wait_cycles(4);
       for (int s = 0; s < 16; s++)
@@ -1099,22 +1226,82 @@ module wcb_tb;
       gate_level = 25;
       wait_cycles(40);
       held_phase = 1'b0;
-      if (starts_flagged - flagged != 15)
-        fail($sformatf("%0d of 15 frame starts flagged with the request queue held", starts_flagged - flagged));
+      if (starts_queued - queued != 15)
+        fail($sformatf("%0d of 15 frame starts queued with every lane held", starts_queued - queued));
       for (int k = 0; k < PACKERS; k++)
         if (held_count[k] > 0 && held_last[k] - held_first[k] != held_count[k] - 1)
-          fail($sformatf("packer %0d took %0d frame starts in %0d cycles with the request queue held", k,
+          fail($sformatf("packer %0d took %0d frame starts in %0d cycles with every lane held", k,
                          held_count[k], held_last[k] - held_first[k] + 1));
+      plan_frame_start(0, 620, 26);
+      merge_ports();
+      gate_level = 26;
+      wait_cycles(20);
       ready_percent = 70;
       for (int s = 0; s < 16; s++) begin
         if (s != 9) begin
-          plan_line(s, 40, 1'b0, 0, 26, -1);
-          plan_frame_end(s, 0, 26);
+          plan_line(s, 40, 1'b0, 0, 27, -1);
+          plan_frame_end(s, 0, 27);
         end
       end
       merge_ports();
-      gate_level = 26;
-      wait_drained(4000, "starts with the queue held");
+      gate_level = 27;
+      wait_drained(4000, "starts with the lanes held");
+    end
+
+    // Dropped lines back to back. Each is queued in the cycle after its
+    // evaluation and frees the stage in that cycle, so a packer takes one
+    // every two cycles while the lanes keep up.
+    begin
+      ready_percent = 100;
+      held_count = '{default: 0};
+      held_kind = KIND_DROPPED_LINE;
+      held_phase = 1'b1;
+      for (int n = 0; n < 6; n++)
+        for (int p = 0; p < 4; p++)
+          plan_dropped_line(4 * p + 1, 28);
+      merge_ports();
+      gate_level = 28;
+      wait_drained(2000, "dropped lines");
+      held_phase = 1'b0;
+      for (int k = 0; k < PACKERS; k++)
+        if (held_count[k] > 1 && held_last[k] - held_first[k] != 2 * (held_count[k] - 1))
+          fail($sformatf("packer %0d took %0d dropped lines in %0d cycles, expected one every two", k,
+                         held_count[k], held_last[k] - held_first[k] + 1));
+      ready_percent = 70;
+    end
+
+    // A held lane holds no other port's requests. Port 0's lane takes nothing
+    // while ports 1 to 3 carry a frame each, with a frame start and a dropped
+    // line of port 0 waiting in its queue.
+    begin
+      automatic int taken = requests_taken[0];
+      automatic int start = cycle;
+      automatic bit waiting = 1'b1;
+      port_hold[0] = 1'b1;
+      plan_frame_start(3, 700, 29);
+      plan_dropped_line(3, 29);
+      for (int p = 1; p < 4; p++) begin
+        plan_frame_start(4 * p + 3, 700 + p, 29);
+        plan_line(4 * p + 3, 300, 1'b0, 0, 29, -1);
+        plan_line(4 * p + 3, 20, 1'b0, 0, 29, -1);
+        plan_frame_end(4 * p + 3, 0, 29);
+      end
+      merge_ports();
+      gate_level = 29;
+      while (waiting && cycle - start < 2000) begin
+        @(negedge clk);
+        waiting = 1'b0;
+        for (int p = 1; p < 4; p++)
+          if (want_requests[4 * p + 3].size() > 0 || want_chunks[4 * p + 3].size() > 0)
+            waiting = 1'b1;
+      end
+      if (waiting)
+        fail("ports 1 to 3 waited behind port 0's held lane");
+      if (requests_taken[0] != taken || want_requests[3].size() != 2 || !ag_req_queued[3])
+        fail($sformatf("port 0's held lane took %0d requests, %0d of stream 3's are left", requests_taken[0] - taken,
+                       want_requests[3].size()));
+      port_hold[0] = 1'b0;
+      wait_drained(2000, "held lane");
     end
 
     // Stop against frame end: a stop raised at a swept cycle from the first
@@ -1145,7 +1332,7 @@ module wcb_tb;
         stop_wanted[race_stream] = 1'b1;
         wait_drained(2000, "stop race");
         start = cycle;
-        while ((race_end_cycle < 0 || race_closes < (race_stopped ? 2 : 1) || answers.size() > 0
+        while ((race_end_cycle < 0 || race_closes < (race_stopped ? 2 : 1) || answers_waiting()
                 || wcb_busy[race_stream]) && cycle - start < 500)
           @(negedge clk);
         wait_cycles(4);
@@ -1171,10 +1358,16 @@ module wcb_tb;
     $display("wcb_tb: PACKERS=%0d, %0d chunks read, %0d reads", PACKERS, chunks_read, read_count);
     $display("wcb_tb: %0d cycles waiting for a second chunk and %0d for a line end on an answer, %0d refusals (%0d of a complete chunk), %0d writes of refused beats",
              pending_chunk, pending_end, refusals, refused_complete, refused_writes);
-    $display("wcb_tb: %0d records written over a beat of their bank, %0d frame starts flagged", record_conflicts,
-             starts_flagged);
+    $display("wcb_tb: %0d cycles with a one-beat line written before its answer, %0d refused after their write",
+             single_waits, single_refused_written);
+    $display("wcb_tb: %0d records written over a beat of their bank, %0d frame starts queued", record_conflicts,
+             starts_queued);
+    $display("wcb_tb: %0d closes queued while another of their port awaited its answer, %0d answers after a later request's",
+             close_overlaps, answers_reordered);
     if (PACKERS > 1 && record_conflicts == 0)
       fail("no record met a beat of its bank");
+    if (answers_reordered == 0)
+      fail("no answers of different ports out of request order");
     if (errors == 0)
       $display("BENCH PASS");
     else
