@@ -705,7 +705,7 @@ whether a cleared ``ENABLE`` or an error completion stopped it.
 
 ``STATUS.IDLE`` is set once all of this is done and the last status record
 has been written. The driver must see ``IDLE`` before it reuses the buffers
-or changes the ring. ``IDLE`` also reads 0 while a frame start of the stream waits at the address generator. ``IDLE`` also reads 0 while a line of the stream's
+or changes the ring. ``IDLE`` also reads 0 while a request of the stream, a frame start among them, waits at the address generator. ``IDLE`` also reads 0 while a line of the stream's
 virtual channel passes through the block, even when the stream is disabled
 and the line is dropped.
 
@@ -732,7 +732,7 @@ Where requests meet
    * - A register is written during a frame
      - See "When registers take effect".
    * - A line starts right after the previous line of the same stream
-     - The line takes the next line number. Its context read waits for the previous line's write-back (two cycles at most).
+     - The line takes the next line number. Its placement read waits for the previous line's write-back (one cycle at most).
    * - A line is an exact multiple of 256 bytes
      - It fills whole chunks. No empty chunk is opened for the next line.
    * - A frame start arrives while a frame of the stream is open
@@ -747,17 +747,19 @@ Where requests meet
      - The waiting read is still sent, once. Its completion is taken as for any outstanding read and its descriptors are dropped. The stream stops three core cycles after the completion's header is on ``fab_rx_*``. A later read of the stream that egress has not yet taken is dropped inside the block and never sent, so the stream sends no further read until it is enabled again from idle, and it keeps ``FETCH_ERROR``. For example, with one non-posted credit, descriptor 1's read waiting in egress and descriptor 2's behind it, an error completion for descriptor 0 lets descriptor 1's read leave when the credit returns, and descriptor 2 is not read from that ring.
    * - A completion arrives for the tag of a descriptor read that egress still holds, for lack of a non-posted credit or while it waits for its turn
      - The read has not left, so its tag is not outstanding. The completion is dropped and counted in ``BAD_COMPLETIONS``, and the read is sent later as usual. A completion whose header arrives in the cycle in which egress takes the read is taken as the read's data, and one that arrives in any later cycle before the read leaves is dropped.
-   * - ``ENABLE`` is cleared after a frame start has reached the buffer and before its descriptor is bound (on an idle port, a stop taken up to about 14.7 ns after the frame start's header, and much longer while the address generator serves other streams' frame starts and requests first). ``STATUS.IDLE`` reads 0 while the frame start waits
+   * - ``ENABLE`` is cleared after a frame start has reached the buffer and before its descriptor is bound (on an idle port, a stop taken up to about 12.7 ns after the frame start's header, and longer while the port's requests queued before the frame start are served first). ``STATUS.IDLE`` reads 0 while the frame start waits
      - The frame is given up. It gets no status record and is not counted in ``FRAMES_DROPPED``, its lines are dropped and counted in ``LINES_DROPPED``, and its frame end is ignored. The descriptor that it had taken is forgotten with the stop, as every fetched descriptor is, so ``CONS_IDX`` does not count it, and the next enable from idle starts at descriptor 0 of the new ring. A stop that lands earlier finds the frame start with the stream disabled, with the same outcome, and one that lands later closes the frame with ``STOPPED``.
    * - ``ENABLE`` is cleared during a frame's last line, and the frame end follows the line
      - The frame is closed after the line with ``STOPPED``, and its frame end is ignored. This also holds for a stop that lands while the frame end's packet is still on its way into the block. On an idle port, a stop taken up to 6.7 ns after the frame end's header reached the port still closes the frame with ``STOPPED``, and one taken 9.1 ns or more after it finds the frame closed by its frame end, whose record then has the frame end's own flags.
    * - A frame close (frame end, ``NO_END`` or ``STOPPED``) finds both chunk slots of its stream full
      - The close waits for a slot for its status record, and every port that shares its packer waits with it. Posted credits withheld for more than about 25 core cycles then overflow the receive FIFOs of those ports that are sending (``OVERFLOW``, ``PORTp_OVERFLOWS``).
    * - Frame starts arrive on three or four channels of every port at once, followed by lines at the shortest spacing
-     - The frame starts wait at the address generator as flags, which takes each one before the first queued request of its own frame. No receive FIFO overflows.
-   * - A second frame start arrives on one channel while the first one's frame number has not yet been read by the address generator
-     - The second frame start waits in the port's receive FIFO, with every packet behind it, until the number has been read. Each frame's record carries its own frame number. With a frame end between the two, the wait is a few cycles. Three frame starts on one channel with no frame end between them overflow the FIFO (specification, Throughput).
-   * - ``ENABLE`` is cleared while a frame start waits at the address generator, and set again before the start has been read
+     - Each frame start is queued at the address generator with its frame number, ahead of the requests of its own frame, and the four ports are served side by side. No receive FIFO overflows.
+   * - Short packets follow each other at the packet spacing on all four ports: lines of one beat, empty frames, or frame starts and frame ends on every channel
+     - Every line is written whole and every frame gets its record. No receive FIFO overflows.
+   * - Frame starts arrive on one channel with no frame end between them
+     - Each one closes the open frame with ``NO_END`` and starts its own frame, and each frame's record carries its own frame number. This is a camera error. A burst of such frame starts (three on one channel, four times in a row on every port) is taken without loss. A long run of them at the packet spacing overflows that port's receive FIFO (specification, Throughput), and the other ports are not affected.
+   * - ``ENABLE`` is cleared while a frame start waits at the address generator, and set again before the start has been taken
      - ``STATUS.IDLE`` stayed 0, so the enable was not from idle. The descriptor engine offers no descriptor, and the frame is dropped and counted in ``FRAMES_DROPPED``.
 
 Resets
