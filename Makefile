@@ -300,9 +300,12 @@ mutant-cones:
 	MUTANT_CONES_WORK=$(BUILD)/mutant_cones bash tests/mutant_cones.sh
 
 # Floorplan and scan targets on the placed design
+# An item listed in signoff/pending stays open there, as in make signoff.
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	$(PNR_CMD) flow/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(LAYOUT_DIR)/check_floorplan.log; \
+	  [ $$status -eq 0 ] || bash scripts/pending_judge.sh $(LAYOUT_DIR)/check_floorplan.log floorplan/ \
+	    '^check_floorplan: [0-9]+ passed, [0-9]+ failed'
 
 test-check-floorplan: $(LAYOUT_DIR)/place.odb
 	PNR_CMD="$(PNR_CMD)" bash tests/check_floorplan.sh

@@ -14,11 +14,13 @@ result() {
   if [ "$1" = ok ]; then passed=$((passed + 1)); echo "PASS $2"; else failed=$((failed + 1)); echo "FAIL $2"; fi
 }
 
-# Placed design
+# Placed design, with the items that signoff/pending lists left open
+summary='^check_floorplan: [0-9]+ passed, [0-9]+ failed'
 if $PNR_CMD flow/check_floorplan.tcl > "$work/good.log" 2>&1; then
   result ok "placed design meets the targets"
+elif bash scripts/pending_judge.sh "$work/good.log" floorplan/ "$summary"; then
+  result ok "placed design meets the targets but those pending"
 else
-  grep '^FAIL' "$work/good.log"
   result bad "placed design meets the targets"
 fi
 
@@ -35,6 +37,11 @@ else
   for item in macros/buffer_columns pins/edges pins/fabric_layers pins/receive_sop scan/chains outline/frozen; do
     if grep -q "^FAIL $item" "$work/bad.log"; then result ok "caught $item"; else result bad "caught $item"; fi
   done
+  if bash scripts/pending_judge.sh "$work/bad.log" floorplan/ "$summary" > "$work/judge.log" 2>&1; then
+    result bad "damaged copy refused past the pending list"
+  else
+    result ok "damaged copy refused past the pending list"
+  fi
 fi
 rm -f "$LAYOUT_DIR/bad_place.odb" "$LAYOUT_DIR/bad_place.def"
 
