@@ -220,6 +220,7 @@ module addr_gen_tb;
   } awaited_t;
 
   request_t port_queue [4][$];
+  bit       port_held [4];
   int       queued_count [4];
   int       taken_count [4];
   awaited_t awaited [4][$];
@@ -232,7 +233,7 @@ module addr_gen_tb;
       de_avail[s] = (desc_buffer[s].size() != 0);
     ag_req_queued = '0;
     for (int p = 0; p < 4; p++) begin
-      if (port_queue[p].size() != 0) begin
+      if (port_queue[p].size() != 0 && !port_held[p]) begin
         ag_req_valid[p] = 1'b1;
         ag_req_kind[3*p +: 3] = port_queue[p][0].kind;
         ag_req_channel[2*p +: 2] = 2'(port_queue[p][0].stream);
@@ -400,23 +401,47 @@ module addr_gen_tb;
   end
 
   // Lanes meeting at the shared take, context RAM ports and answer bus. No
-  // lane's answer waits more than 16 cycles for its grant. A lane asks for
-  // the write port two cycles after its descriptor, and descriptors come one
-  // a cycle, so lanes never meet at the write port.
+  // lane's answer waits more than 16 cycles for its grant. At the write
+  // port a binding's placement meets the other lanes' line advances and
+  // frame entries, and a frame entry meets line advances.
   int take_meets = 0;
   int read_meets = 0;
   int write_meets = 0;
+  int bind_meets = 0;
+  int frame_meets = 0;
   int answer_meets = 0;
   int answers_held = 0;
+  int reads_deferred = 0;
+  int late_checks = 0;
   int answer_wait [4];
+
+  // Lane states seen by the bench: the frame entry's write, a line's
+  // advance, a line at the head in the cycle after the lane's own write,
+  // and a line checked from its copy of the placement
+  logic [3:0] lane_frame_write;
+  logic [3:0] lane_advance;
+  logic [3:0] lane_read_deferred;
+  logic [3:0] lane_late_check;
+
+  for (genvar p = 0; p < 4; p++) begin : g_probe
+    assign lane_frame_write[p] = (dut.g_lane[p].u_lane.state == 4'd6);
+    assign lane_advance[p] = (dut.g_lane[p].u_lane.state == 4'd7);
+    assign lane_read_deferred[p] = dut.g_lane[p].u_lane.lane_free && dut.g_lane[p].u_lane.req_valid
+                                 && dut.g_lane[p].u_lane.head_line && dut.g_lane[p].u_lane.wrote;
+    assign lane_late_check[p] = dut.g_lane[p].u_lane.late_check;
+  end
 
   always @(negedge clk) begin
     if (!reset) begin
       take_meets += ($countones(dut.take_request) > 1);
       read_meets += ($countones(dut.read_request) > 1);
       write_meets += ($countones(dut.write_request) > 1);
+      bind_meets += (dut.write_now != 4'd0) && ($countones(dut.write_request) > 1);
+      frame_meets += (lane_frame_write != 4'd0) && (lane_advance != 4'd0);
       answer_meets += ($countones(dut.rsp_request) > 1);
       answers_held += (dut.rsp_blocked != 4'd0);
+      reads_deferred += (lane_read_deferred != 4'd0);
+      late_checks += (lane_late_check != 4'd0);
       for (int p = 0; p < 4; p++) begin
         answer_wait[p] = (dut.rsp_request[p] && !dut.rsp_grant[p]) ? answer_wait[p] + 1 : 0;
         check(answer_wait[p] <= 16, $sformatf("lane %0d: answer waits %0d cycles for its grant", p, answer_wait[p]));
@@ -443,6 +468,11 @@ module addr_gen_tb;
   logic [15:0] model_index [16];
   logic [3:0]  model_ring_size [16];
   bit          model_slot [16];
+  bit          model_entry_written [16];
+  bit          model_previous_valid [16];
+  logic [15:0] model_previous_frame [16];
+  logic [15:0] model_previous_index [16];
+  logic [63:0] chunk_seen [16];
   int          frames_dropped_expected [16];
   int          lines_dropped_expected [16];
   int          frames_done_expected [16];
@@ -489,6 +519,7 @@ module addr_gen_tb;
     ck_addr_sel = entry;
     #0.1;
     chunks_checked++;
+    chunk_seen[s] = {ck_addr, 5'd0};
     check({ck_addr, 5'd0} == expected,
           $sformatf("stream %0d chunk address %h, expected %h", s, {ck_addr, 5'd0}, expected));
     @(negedge clk);
@@ -509,10 +540,16 @@ module addr_gen_tb;
     opened_chunk(s, slot, expected, 1'b0);
   endtask
 
-  task automatic frame_start(input int s, input logic [15:0] frame);
+  // Model of a frame start. The frame entry of the last frame bound stays
+  // in the context RAM until the next binding writes over it.
+  task automatic plan_start(input int s, input logic [15:0] frame);
     bit bound;
     bound = cfg_enable[s] && (desc_buffer[s].size() != 0);
     if (bound) begin
+      model_previous_frame[s] = model_frame[s];
+      model_previous_index[s] = model_index[s];
+      model_previous_valid[s] = model_entry_written[s];
+      model_entry_written[s] = 1'b1;
       model_open[s] = 1'b1;
       model_buffer[s] = {desc_buffer[s][0][63:5], 5'd0};
       model_length[s] = {desc_length[s][0][31:5], 5'd0};
@@ -531,18 +568,37 @@ module addr_gen_tb;
       if (cfg_enable[s])
         frames_dropped_expected[s]++;
     end
+  endtask
+
+  task automatic frame_start(input int s, input logic [15:0] frame);
+    plan_start(s, frame);
     request(FRAME_START, s, 1'($urandom), {1'($urandom), frame}, 8'($urandom), 6'($urandom));
   endtask
 
   // Model of a line open or one-beat line: whether it fits, and its counts
+  typedef struct {
+    bit          accept;
+    bit          past_end;
+    int          number;
+    logic [15:0] frame;
+    logic [63:0] base;
+    logic [63:0] previous;
+  } line_plan_t;
+
   task automatic plan_line(input int s, input int bytes, input int received, input logic [7:0] flags,
-                           output bit accept, output logic [63:0] base);
+                           output line_plan_t plan);
     logic [63:0] offset;
     bit fits;
+    bit accept;
     offset = 64'(model_line[s]) * 64'(model_stride[s]);
     fits = (offset + 64'(bytes) <= 64'(model_length[s]));
-    base = model_buffer[s] + offset;
     accept = model_open[s] && cfg_enable[s] && fits;
+    plan.accept = accept;
+    plan.past_end = model_open[s] && cfg_enable[s] && !fits;
+    plan.number = model_open[s] ? int'(model_line[s]) : -1;
+    plan.frame = model_frame[s];
+    plan.base = model_buffer[s] + offset;
+    plan.previous = plan.base - 64'(model_stride[s]);
     if (!accept) begin
       lines_dropped_expected[s]++;
       if (model_open[s] && cfg_enable[s]) begin
@@ -558,6 +614,34 @@ module addr_gen_tb;
       model_line[s]++;
   endtask
 
+  // Placement by its symptoms: a frame's first line not placed from its
+  // descriptor, a line placed where the line before it was (a stale
+  // placement read), and a line accepted past its buffer's end. The chunk
+  // address is known only for a line that was expected to fit.
+  function automatic string placed_text(input bit accept, input bit expected, input logic [63:0] address);
+    if (!accept)
+      placed_text = "refused";
+    else if (expected)
+      placed_text = $sformatf("placed at %h", address);
+    else
+      placed_text = "accepted";
+  endfunction
+
+  task automatic placement_checks(input int s, input line_plan_t plan, input bit accept);
+    logic [63:0] seen;
+    seen = chunk_seen[s];
+    if (plan.number == 0)
+      check(accept == plan.accept && (!accept || seen == plan.base),
+            $sformatf("stream %0d first line of frame %0d %s, expected %s from its descriptor", s, plan.frame,
+                      placed_text(accept, plan.accept, seen), placed_text(plan.accept, 1'b1, plan.base)));
+    if (plan.number > 0 && accept && plan.accept)
+      check(seen == plan.base || seen != plan.previous,
+            $sformatf("stream %0d line %0d placed at %h, where line %0d was placed", s, plan.number, seen,
+                      plan.number - 1));
+    check(!(accept && plan.past_end),
+          $sformatf("stream %0d line %0d of frame %0d accepted past its buffer's end", s, plan.number, plan.frame));
+  endtask
+
   // One line: open with its first chunk, the later chunks, end. Each chunk
   // takes the stream's next slot.
   task automatic line(input int s, input int bytes, input logic [7:0] flags);
@@ -566,9 +650,12 @@ module addr_gen_tb;
     bit slot;
     logic [143:0] record;
     logic [63:0] base;
+    line_plan_t plan;
     line_lock[s / 4].get(1);
     slot = model_slot[s];
-    plan_line(s, bytes, bytes, flags, expected, base);
+    plan_line(s, bytes, bytes, flags, plan);
+    expected = plan.accept;
+    base = plan.base;
     if (expected)
       for (int k = 0; k == 0 || k * 256 < bytes; k++)
         model_slot[s] = ~model_slot[s];
@@ -580,6 +667,9 @@ module addr_gen_tb;
       check(!ag_addr_ok[{s[3:0], slot}], $sformatf("stream %0d refused line has a chunk address", s));
     end else begin
       opened_chunk(s, slot, base, 1'b0);
+    end
+    placement_checks(s, plan, accept);
+    if (expected) begin
       for (int k = 1; k * 256 < bytes; k++)
         chunk(s, slot ^ k[0], base + 64'(256 * k));
       request(LINE_END, s, 1'($urandom), bytes[16:0], flags, 6'($urandom));
@@ -595,9 +685,12 @@ module addr_gen_tb;
     bit slot;
     logic [143:0] record;
     logic [63:0] base;
+    line_plan_t plan;
     line_lock[s / 4].get(1);
     slot = model_slot[s];
-    plan_line(s, bytes, received, flags, expected, base);
+    plan_line(s, bytes, received, flags, plan);
+    expected = plan.accept;
+    base = plan.base;
     if (expected)
       model_slot[s] = ~model_slot[s];
     request(LINE_SINGLE, s, slot, bytes[16:0], flags, received[5:0]);
@@ -609,6 +702,69 @@ module addr_gen_tb;
     end else begin
       opened_chunk(s, slot, base, 1'b0);
     end
+    placement_checks(s, plan, accept);
+    line_lock[s / 4].put(1);
+  endtask
+
+  // Queues requests of one port in one cycle and waits until its lane has
+  // taken them all
+  task automatic request_together(input request_t burst [$]);
+    int p;
+    int last;
+    int waited = 0;
+    p = burst[0].stream / 4;
+    repeat ($urandom_range(0, 2)) @(negedge clk);
+    @(negedge clk);
+    foreach (burst[n])
+      last = queue_request(burst[n].kind, burst[n].stream, burst[n].slot, burst[n].bytes, burst[n].flags,
+                           burst[n].received);
+    while (taken_count[p] <= last && waited < 300) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(taken_count[p] > last,
+          $sformatf("port %0d: %0d requests queued together not taken within 300 cycles", p, burst.size()));
+  endtask
+
+  // Two one-beat lines of a stream queued together, after its frame start
+  // if START is set. The buffer sends a one-beat line without waiting for
+  // the answer before. The second line follows the first line's placement
+  // write at once, and its read must wait a cycle for that write to land.
+  task automatic single_pair(input int s, input bit start, input logic [15:0] frame, input int bytes);
+    request_t burst [$];
+    line_plan_t plan [2];
+    bit slot [2];
+    bit accept;
+    logic [143:0] record;
+    line_lock[s / 4].get(1);
+    if (start) begin
+      plan_start(s, frame);
+      burst.push_back('{kind: FRAME_START, stream: s, slot: 1'($urandom), bytes: {1'($urandom), frame},
+                        received: 6'($urandom), flags: 8'($urandom)});
+    end
+    for (int k = 0; k < 2; k++) begin
+      automatic int received = $urandom_range(1, 32);
+      automatic logic [7:0] flags = 8'($urandom) & (CRC | OVERFLOW | LENGTH);
+      slot[k] = model_slot[s];
+      plan_line(s, bytes, received, flags, plan[k]);
+      if (plan[k].accept)
+        model_slot[s] = ~model_slot[s];
+      burst.push_back('{kind: LINE_SINGLE, stream: s, slot: slot[k], bytes: 17'(bytes), received: 6'(received),
+                        flags: flags});
+    end
+    request_together(burst);
+    for (int k = 0; k < 2; k++) begin
+      response(s, accept, record);
+      check(accept == plan[k].accept,
+            $sformatf("stream %0d one-beat line accept %0d, expected %0d", s, accept, plan[k].accept));
+      if (plan[k].accept)
+        opened_chunk(s, slot[k], plan[k].base, 1'b0);
+      placement_checks(s, plan[k], accept);
+    end
+    repeat (3) @(negedge clk);
+    for (int k = 0; k < 2; k++)
+      if (!plan[k].accept)
+        check(!ag_addr_ok[{s[3:0], slot[k]}], $sformatf("stream %0d refused one-beat line has a chunk address", s));
     line_lock[s / 4].put(1);
   endtask
 
@@ -632,11 +788,17 @@ module addr_gen_tb;
     logic [143:0] record;
     logic [143:0] expected;
     logic [63:0] status;
+    bit previous_valid;
+    logic [15:0] previous_frame;
+    logic [15:0] previous_index;
     slot = model_slot[s];
     expected_accept = model_open[s];
     expected = {model_index[s], model_bytes[s], model_dropped[s], model_written[s],
                 model_flags[s] | flags, 4'd0, 4'(s), model_frame[s]};
     status = model_status[s];
+    previous_valid = model_previous_valid[s];
+    previous_frame = model_previous_frame[s];
+    previous_index = model_previous_index[s];
     model_open[s] = 1'b0;
     if (expected_accept)
       model_slot[s] = ~slot;
@@ -651,6 +813,10 @@ module addr_gen_tb;
     if (expected_accept) begin
       records_checked++;
       check(record == expected, $sformatf("stream %0d record\n  got      %h\n  expected %h", s, record, expected));
+      check(!(previous_valid && record != expected && record[15:0] == previous_frame
+              && record[143:128] == previous_index),
+            $sformatf("stream %0d record of frame %0d carries number %0d and index %0d of the frame before", s,
+                      expected[15:0], previous_frame, previous_index));
       if (status_now) begin
         opened_chunk(s, slot, status, 1'b1);
         frames_done_expected[s]++;
@@ -801,6 +967,68 @@ module addr_gen_tb;
     single_line(7, 32, 32, 8'd0);
     frame_close(7, 8'd0, 1'b1);
     single_line(7, 40, 8, 8'd0);
+
+    // One-beat lines queued in pairs, the first pair with its frame start.
+    // Each second line is taken in the cycle after the first line's
+    // placement write, and the sixth line fits exactly. The last pair no
+    // longer fits, and its lines still advance the placement.
+    configure(14, 32'h100, 64'h0000_0000_00e0_0000, 4'd2);
+    enable(14, 1'b1);
+    post(14, 64'h0000_0000_0e00_0fc0, 32'h100 * 5 + 32'h40);
+    single_pair(14, 1'b1, 16'd140, 64);
+    single_pair(14, 1'b0, 16'd0, 64);
+    single_pair(14, 1'b0, 16'd0, 64);
+    single_pair(14, 1'b0, 16'd0, 64);
+    frame_close(14, 8'd0, 1'b1);
+
+    // A record held back for its bank holds its lane's next line check.
+    // Ports 2 and 3 each release a close to bank 1 with a one-beat line of
+    // another stream behind it. The second close's answer waits for the
+    // first record's spacing, and its port's line, read meanwhile, is
+    // checked from its copy once that answer is granted.
+    configure(8, 32'h100, 64'h0000_0000_0088_0000, 4'd2);
+    configure(11, 32'h100, 64'h0000_0000_00bb_0000, 4'd2);
+    configure(15, 32'h100, 64'h0000_0000_00ff_0000, 4'd2);
+    enable(8, 1'b1);
+    enable(11, 1'b1);
+    enable(15, 1'b1);
+    post(8, 64'h0000_0000_0800_0000, 32'h1000);
+    post(11, 64'h0000_0000_0b00_0000, 32'h1000);
+    post(14, 64'h0000_0000_0e10_0000, 32'h1000);
+    post(15, 64'h0000_0000_0f00_0000, 32'h1000);
+    frame_start(8, 16'd80);
+    frame_start(11, 16'd110);
+    frame_start(14, 16'd141);
+    frame_start(15, 16'd150);
+    single_line(8, 64, 20, 8'd0);
+    single_line(15, 64, 24, 8'd0);
+    check(model_slot[8] && model_slot[15], "the closes of streams 8 and 15 do not both name bank 1");
+    begin
+      automatic int late_before = late_checks;
+      port_held[2] = 1'b1;
+      port_held[3] = 1'b1;
+      fork
+        frame_close(8, 8'd0, 1'b1);
+        frame_close(15, 8'd0, 1'b1);
+        begin
+          wait (port_queue[2].size() != 0);
+          single_line(11, 64, 28, 8'd0);
+        end
+        begin
+          wait (port_queue[3].size() != 0);
+          single_line(14, 64, 32, 8'd0);
+        end
+        begin
+          wait (port_queue[2].size() == 2 && port_queue[3].size() == 2);
+          @(negedge clk);
+          port_held[2] = 1'b0;
+          port_held[3] = 1'b0;
+        end
+      join
+      check(late_checks > late_before, "no line check waited for a record held back for its bank");
+    end
+    frame_close(11, 8'd0, 1'b1);
+    frame_close(14, 8'd0, 1'b1);
 
     // No descriptor: the frame is dropped and its lines refused
     configure(2, 32'h800, 64'h0000_0000_0002_0000, 4'd2);
@@ -977,12 +1205,42 @@ module addr_gen_tb;
       end
       wait fork;
     end
+
+    // Lanes compete for the write port. Every port queues a frame start with
+    // two one-beat lines, then two more lines and the close, so that the
+    // four lanes' bindings, frame entries and line advances meet there. A
+    // binding goes first, and the others take turns.
+    for (int s = 0; s < 16; s++) begin
+      configure(s, 32'h40 * (s + 1), {$urandom, $urandom} & ~64'h1f, cfg_ring_size[s*4 +: 4]);
+      if (!cfg_enable[s])
+        enable(s, 1'b1);
+    end
+    for (int round = 0; round < 40; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        automatic int s = 4 * p + $urandom_range(0, 3);
+        fork
+          begin
+            post(s, {$urandom, $urandom} & ~64'h1f, 32'h10000);
+            single_pair(s, 1'b1, 16'($urandom), $urandom_range(1, 64));
+            single_pair(s, 1'b0, 16'd0, $urandom_range(1, 64));
+            frame_close(s, 8'($urandom) & (ECC | NO_END), 1'b1);
+          end
+        join_none
+      end
+      wait fork;
+    end
+
     $display("lanes met %0d times at the take, %0d at the RAM read, %0d at the RAM write and %0d at the answer",
              take_meets, read_meets, write_meets, answer_meets);
     $display("%0d cycles with a record held back for its bank, %0d answers after a later request's", answers_held,
              answers_reordered);
+    $display("%0d bindings and %0d frame entries met other lanes' writes", bind_meets, frame_meets);
+    $display("%0d line reads deferred after the lane's own write, %0d lines checked from the copy", reads_deferred,
+             late_checks);
     check(take_meets > 0 && read_meets > 0 && answer_meets > 0 && answers_held > 0 && answers_reordered > 0,
           "the lanes did not meet at every shared port");
+    check(write_meets > 0 && bind_meets > 0 && frame_meets > 0 && reads_deferred > 0 && late_checks > 0,
+          "the lanes' placement reads and writes did not meet in every way");
 
     // Events and idle at the end
     repeat (4) @(negedge clk);

@@ -95,7 +95,7 @@ run_bench fault_status_chunk addr_gen_tb FAIL 'address of entry .* late' \
 faulty=$(fault taken_while_binding rtl/addr_lane.v \
   'assign req_ready = lane_free;' 'assign req_ready = lane_free | (state == STATE_WAIT_DESC);') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_taken_while_binding addr_gen_tb FAIL 'stream 5: no answer within 60 cycles' \
+run_bench fault_taken_while_binding addr_gen_tb FAIL 'stream [0-9]*: no answer within 60 cycles' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # The lanes take requests only while all four are free, so a busy port
@@ -129,12 +129,12 @@ faulty=$(fault take_late rtl/addr_lane.v \
 run_bench fault_take_late addr_gen_tb FAIL 'take of stream 0 asked 2 cycles after its start was taken, expected 1' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
-# The frame number is taken from the queue's head at the context write,
-# when the head is already the next request. This stands where the number
-# was read after the packer lane may have taken the next start.
+# The frame number is taken from the queue's head at the frame entry's
+# write, when the head is already the next request. This stands where the
+# number was read after the packer lane may have taken the next start.
 faulty=$(fault frame_late rtl/addr_lane.v \
-  'assign ctx_write_data = {sum, work_frame, work_index, 1.b0};' \
-  'assign ctx_write_data = {sum, req_bytes[15:0], work_index, 1'"'"'b0};') || exit 1
+  ': frame_write ? {sum, work_frame, work_index, 1.b0}' \
+  ': frame_write ? {sum, req_bytes[15:0], work_index, 1'"'"'b0}') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_frame_late addr_gen_tb FAIL 'stream .* record' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
@@ -153,7 +153,7 @@ run_bench fault_single_bytes addr_gen_tb FAIL 'stream 7 record' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # Every lane that asks for the context RAM's read port is granted, and the
-# closes that meet there read one entry
+# lines and closes that meet there all get the one entry that is read
 faulty=$(fault reads_merged rtl/addr_gen.v 'assign read_grant = read_pick;' 'assign read_grant = read_request;') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_reads_merged addr_gen_tb FAIL 'stream .* record' \
@@ -172,12 +172,46 @@ run_bench fault_record_spacing addr_gen_tb FAIL 'records to bank 0 at cycles .* 
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
 # A line check goes ahead while the lane's last answer waits for its grant,
-# and overwrites it
+# and overwrites it, both from the RAM's output and from its copy
 faulty=$(fault answer_overwritten rtl/addr_lane.v \
-  'line_check = (state == STATE_LINE_CHECK) \& ~rsp_request;' 'line_check = (state == STATE_LINE_CHECK);') || exit 1
+  'load_check = (state == STATE_PLACE_LOAD) \& ~rsp_request;' 'load_check = (state == STATE_PLACE_LOAD);' \
+  'late_check = (state == STATE_LINE_CHECK) \& ~checked \& ~rsp_request;' \
+  'late_check = (state == STATE_LINE_CHECK) \& ~checked;') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_answer_overwritten addr_gen_tb FAIL 'answer for stream .*, expected stream' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# A lane reads in the cycle after its own write, before the write lands,
+# so a one-beat line queued behind another reads the placement before it
+faulty=$(fault read_after_write rtl/addr_lane.v \
+  'take_read = lane_free \& req_valid \& ~wrote \& ' 'take_read = lane_free \& req_valid \& ') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_read_after_write addr_gen_tb FAIL 'line .* placed at .*, where line .* was placed' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# A binding's placement write takes its turn in the round robin, so it is
+# lost when another lane's write is picked in its cycle
+faulty=$(fault binding_unforced rtl/addr_gen.v \
+  'write_pick = (|write_now) ? write_now : round_robin' 'write_pick = round_robin') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_binding_unforced addr_gen_tb FAIL 'first line of frame .* from its descriptor' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
+
+# A line read from the context RAM is checked against the room of the
+# lane's last placement read
+faulty=$(fault check_from_copy rtl/addr_lane.v \
+  'check_room = load_check ? ctx_read_data\[32:6\] : work_room;' 'check_room = work_room;' \
+  'check_exhausted = load_check ? ctx_read_data\[5\] : work_exhausted;' 'check_exhausted = work_exhausted;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_check_from_copy addr_gen_tb FAIL 'accepted past its buffer.s end' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# Every lane that asks for the context RAM's write port is granted, and only
+# the picked lane's entry is written
+faulty=$(fault writes_merged rtl/addr_gen.v 'assign write_grant = write_pick;' 'assign write_grant = write_request;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_writes_merged addr_gen_tb FAIL 'of the frame before' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
