@@ -38,8 +38,14 @@ package csidma_ref;
   // frame up: no status record, no FRAMES_DROPPED count, and its descriptor
   // is forgotten with the rest. Between these two times after the header
   // either outcome can follow, and the model learns which from the ports.
+`ifdef CSIDMA_TB_NO_LANES
+  // Releases up to 3.1 bind two cycles later
+  localparam realtime BIND_EARLIEST_NS = 14.9;
+  localparam realtime BIND_LATEST_NS = 16.8;
+`else
   localparam realtime BIND_EARLIEST_NS = 12.4;
   localparam realtime BIND_LATEST_NS = 14.3;
+`endif
 
   // Error reporting
   int error_count = 0;

@@ -558,7 +558,9 @@ package csidma_check;
     bit fresh;
     longint cycle;
 
-    // A frame start of the stream at the address generator
+    // A frame start of the stream in its port's request queue, then at the
+    // address generator
+    longint queued_cycle;
     longint read_cycle;
     longint take_cycle;
     longint wait_cycle;
@@ -576,6 +578,7 @@ package csidma_check;
     function void arm(int s);
       stream = s;
       fresh = 1;
+      queued_cycle = -1;
       read_cycle = -1;
       take_cycle = -1;
       wait_cycle = -1;
@@ -586,13 +589,15 @@ package csidma_check;
       ring_size_change = -1;
     endfunction
 
-    function void step(bit running, int state, int request_stream, int request_kind, logic [15:0] enable,
-                       logic [15:0] idle, logic [16*4-1:0] ring_size);
+    function void step(bit running, int state, int request_stream, int request_kind, logic [15:0] queued,
+                       logic [15:0] enable, logic [15:0] idle, logic [16*4-1:0] ring_size);
       present = 1;
       cycle++;
       if (stream < 0 || !running)
         return;
       if (!fresh) begin
+        if (queued[stream] === 1'b1 && queued_cycle < 0)
+          queued_cycle = cycle;
         if (request_stream == stream) begin
           if (state == STATE_READ && request_kind == 0 && read_cycle < 0)
             read_cycle = cycle;

@@ -587,7 +587,35 @@
     return 0;
   endfunction
 
-  task automatic binding_round(int round, int delay, output int offset);
+  // Falling rx_clk edge at one of the five phases that rx_clk takes against
+  // ctl_clk, by rank from the earliest. The five repeat every 16 ns.
+  task automatic rx_edge_at_phase(int rank);
+    realtime reference;
+    real since;
+    real phase [5];
+    int order;
+
+    drive_point();
+    reference = $realtime;
+    for (int n = 0; n < 5; n++) begin
+      @(negedge rx_clk);
+      since = $realtime - reference;
+      phase[n] = since - 2.0 * core_period * $floor(since / (2.0 * core_period));
+    end
+    for (int n = 0; n < 5; n++) begin
+      order = 0;
+      for (int m = 0; m < 5; m++)
+        if (phase[m] < phase[n])
+          order++;
+      if (order == rank) begin
+        repeat (n + 1)
+          @(negedge rx_clk);
+        return;
+      end
+    end
+  endtask
+
+  task automatic binding_round(int round, int delay, int rank, output int offset);
     csi_packet start;
     realtime accepted;
     int mark;
@@ -622,13 +650,19 @@
     mark = fabric.posted_address.size();
 
     // Frame start on descriptor 1, ENABLE cleared the given cycles after its
-    // header. The idle cycles ahead of the header step its phase against
-    // ctl_clk by 1.2 ns from round to round, so that the stop, which lands
-    // only on a ctl_clk edge, meets both phases of the frame start's read.
+    // header. The stop lands only on a ctl_clk edge, so the header is sent
+    // at a chosen phase of rx_clk against ctl_clk, and the five phases
+    // step the stop by 0.4 ns against the frame start's read.
     probe.arm(0);
-    start = send(0, 0, DT_FRAME_START, 2 * round + 1, 24 + round % 5);
+    cameras[0].paused = 1;
+    start = send(0, 0, DT_FRAME_START, 2 * round + 1, 1);
     void'(send(0, 0, DT_RAW8, 256));
     void'(send(0, 0, DT_FRAME_END, 2 * round + 1));
+    rx_edge_at_phase(rank);
+
+    // Clear of the edge, so that the camera starts at the next one
+    #(rx_period / 4.0);
+    cameras[0].paused = 0;
     wait_packet_started(start);
     repeat (delay)
       @(negedge core_clk);
@@ -699,6 +733,7 @@
   endtask
 
   task automatic case_stop_binding();
+    int phase_order[5] = '{0, 2, 4, 1, 3};
     int offset;
     int delay;
     bit covered = 0;
@@ -712,10 +747,12 @@
     for (int k = BINDING_FIRST; k <= BINDING_LAST; k++)
       binding_rounds[k] = 0;
 
-    // Single-cycle delays; the receive clock's phase moves each round
-    for (int round = 0; round < 90 && (round < 39 || !covered); round++) begin
+    // Single-cycle delays at each phase in turn, the phases 0.8 ns apart
+    // first. Three phases leave no gap of a core cycle, so every offset is
+    // reached within 48 rounds.
+    for (int round = 0; round < 80 && (round < 48 || !covered); round++) begin
       delay = 4 + round % 16;
-      binding_round(round, delay, offset);
+      binding_round(round, delay, phase_order[round / 16], offset);
       covered = 1;
       for (int k = BINDING_FIRST; k <= BINDING_LAST; k++)
         if (binding_rounds[k] == 0)
@@ -739,13 +776,36 @@
     check_registers(0);
   endtask
 
-  // ENABLE of a stream cleared while its frame start waits behind the frame
-  // starts of all other streams, before its descriptor is bound. The frame
-  // is given up as at a stop in the binding window, and STATUS.IDLE stays
-  // low while the start waits. The stream is then enabled from idle with a
-  // new ring, whose first frame takes descriptor 0. Each round stops one of
-  // the streams of port 3, which the address generator takes last.
+  // ENABLE of a stream cleared while its frame start waits in its port's
+  // request queue, before its descriptor is bound. The frame is given up as
+  // at a stop in the binding window, and STATUS.IDLE stays low while the
+  // start waits. The stream is then enabled from idle with a new ring, whose
+  // first frame takes descriptor 0. Each round stops a stream of another
+  // port.
+  //
+  // On a quiet port a frame start is read about 15 core cycles after its
+  // header, too soon for a stop and a STATUS read. Here the port's other
+  // three channels each send three frame starts ahead of it, one idle cycle
+  // apart, and each closes the channel's open frame with NO_END. The two
+  // ports of the other front end do the same on all their channels, so that
+  // the records of the lanes queue for the answer bus. The stopped stream's
+  // start then reaches a full queue about 23 cycles after its header and is
+  // read about 17 cycles later. The stop lands 2 to 5 cycles after the start
+  // was queued, and the STATUS read ends 3 to 6 cycles before it is read.
+  // The port that shares the front end stays quiet, since its own full
+  // queue would hold the start in the front end instead.
+  localparam int WAIT_STARTS_OWN = 3;
+  localparam int WAIT_STARTS_OTHER = 2;
+  localparam int WAIT_STOP_DELAY = 20;
+
+  function automatic int waiting_starts(int s, int w);
+    if (s == w || s / 4 == (w / 4 ^ 1))
+      return 0;
+    return s / 4 == w / 4 ? WAIT_STARTS_OWN : WAIT_STARTS_OTHER;
+  endfunction
+
   task automatic start_stop_round(int round, int w);
+    int port = w / 4;
     csi_packet start;
     realtime accepted;
     int mark;
@@ -757,35 +817,43 @@
     bit [31:0] lines_dropped_before;
     bit [31:0] data;
     bit record;
-    byte unsigned flags;
     int frame = 2000 + 100 * round;
 
+    wait_next_descriptor(w);
     for (int s = 0; s < 16; s++)
-      wait_next_descriptor(s);
+      if (waiting_starts(s, w) > 0)
+        wait_fetched(s, 1 + waiting_starts(s, w));
+
+    // A frame with one line open on each stream that sends frame starts
+    for (int s = 0; s < 16; s++)
+      if (waiting_starts(s, w) > 0) begin
+        void'(send(s / 4, s % 4, DT_FRAME_START, frame + s));
+        void'(send(s / 4, s % 4, DT_RAW8, 64));
+      end
+    wait_cameras();
+    wait_ns(300);
     reg_read(stream_register(w, 'h18), cons_before);
     reg_read(stream_register(w, 'h28), done_before);
     reg_read(stream_register(w, 'h2C), frames_dropped_before);
     reg_read(stream_register(w, 'h30), lines_dropped_before);
     mark = fabric.posted_address.size();
 
-    // Every stream's frame start at once
+    // Frame starts from one edge, the stopped stream's last on its port
     probe.arm(w);
     model.streams[w].start_waits = 1;
     foreach (cameras[p])
       cameras[p].paused = 1;
-    for (int s = 0; s < 16; s++)
-      if (s == w)
-        start = send(s / 4, s % 4, DT_FRAME_START, frame + s, 1);
-      else
-        void'(send(s / 4, s % 4, DT_FRAME_START, frame + s, 1));
+    for (int k = 1; k <= WAIT_STARTS_OWN; k++)
+      for (int s = 0; s < 16; s++)
+        if (k <= waiting_starts(s, w))
+          void'(send(s / 4, s % 4, DT_FRAME_START, frame + 20 * k + s, 1));
+    start = send(port, w % 4, DT_FRAME_START, frame + w, 1);
     cameras_start_together();
 
-    // Stop and STATUS while the start waits, then the frame's line. On an
-    // idle port the start is read about 11 ns after its header, so a stop
-    // 30 ns or more after the header finds it waiting at the address
-    // generator.
+    // Stop and STATUS while the start waits, then the frame's line
     wait_packet_started(start);
-    wait_ns(30 + 10 * round);
+    repeat (WAIT_STOP_DELAY)
+      @(negedge core_clk);
     while (write_lock)
       @(negedge core_clk);
     write_lock = 1;
@@ -793,26 +861,30 @@
     write_lock = 0;
     reg_read(stream_register(w, 'h04), status_waiting);
     waiting = probe.read_cycle < 0;
-    void'(send(w / 4, w % 4, DT_RAW8, 64));
-    void'(send(w / 4, w % 4, DT_FRAME_END, frame + w));
+    void'(send(port, w % 4, DT_RAW8, 64));
+    void'(send(port, w % 4, DT_FRAME_END, frame + w));
     wait_cameras();
     wait_ns(500);
 
     for (int s = 0; s < 16; s++)
-      if (s != w)
-        void'(send(s / 4, s % 4, DT_FRAME_END, frame + s));
+      if (waiting_starts(s, w) > 0)
+        void'(send(s / 4, s % 4, DT_FRAME_END, frame + 20 * waiting_starts(s, w) + s));
     wait_quiet();
     model.streams[w].start_waits = 0;
 
     // Where the stop and the STATUS read met the start
-    if (probe.read_cycle < 0 || probe.enable_fall < 0)
+    if (probe.queued_cycle < 0 || probe.read_cycle < 0 || probe.enable_fall < 0)
       fail($sformatf("bench: the probes saw no frame start or no ENABLE fall of stream %0d", w));
+    else if (probe.enable_fall < probe.queued_cycle)
+      fail($sformatf("bench: the stop of stream %0d reached the address generator %0d cycles before its frame start was queued",
+                     w, probe.queued_cycle - probe.enable_fall));
     else if (probe.enable_fall >= probe.read_cycle)
       fail($sformatf("bench: the stop of stream %0d reached the address generator %0d cycles after its frame start's read",
                      w, probe.enable_fall - probe.read_cycle));
     else
-      note($sformatf("stream %0d stopped %0.1f ns after its frame start's header, %0d cycles before its read",
-                     w, accepted - start.started_at, probe.read_cycle - probe.enable_fall));
+      note($sformatf("stream %0d stopped %0.1f ns after its frame start's header, %0d cycles after the start was queued and %0d before its read",
+                     w, accepted - start.started_at, probe.enable_fall - probe.queued_cycle,
+                     probe.read_cycle - probe.enable_fall));
     if (!waiting)
       fail($sformatf("bench: the frame start of stream %0d was read before its STATUS read ended", w));
     probe.stream = -1;
@@ -841,19 +913,19 @@
     expect_stream_register(w, 'h04, 1, "STATUS once the stop has drained");
 
     // The next enable from idle takes descriptor 0 of the new ring
-    stream_setup(w, 3, 512, 0, 2 * 512);
-    post_descriptors(w, 2);
+    stream_setup(w, 4, 512, 0, 2 * 512);
+    post_descriptors(w, 8);
     wait_next_descriptor(w);
     send_frame(w / 4, w % 4, frame + 99, 1, DT_RAW8, 64);
     wait_quiet();
     expect_stream_register(w, 'h18, 1, "CONS_IDX after the first frame of a run enabled from idle");
     for (int s = 0; s < 16; s++)
-      if (s != w)
-        post_descriptors(s, 1);
+      if (waiting_starts(s, w) > 0)
+        post_descriptors(s, 1 + waiting_starts(s, w));
   endtask
 
   task automatic case_start_stop_waiting();
-    int stopped[4] = '{15, 14, 13, 12};
+    int stopped[4] = '{15, 2, 9, 4};
 
     boundary_fabric(255, 4095, 8);
     power_on_reset();
@@ -862,8 +934,8 @@
       return;
     end
     for (int s = 0; s < 16; s++) begin
-      stream_setup(s, 3, 512, 0, 2 * 512);
-      post_descriptors(s, 2);
+      stream_setup(s, 4, 512, 0, 2 * 512);
+      post_descriptors(s, 8);
     end
     for (int r = 0; r < 4; r++)
       start_stop_round(r, stopped[r]);

@@ -22,6 +22,7 @@ module csidma_tb_watch (
   input logic [4*4-1:0]   ag_state,
   input logic [4*4-1:0]   ag_stream,
   input logic [4*3-1:0]   ag_kind,
+  input logic [15:0]      ag_queued,
   input logic [15:0]      ag_enable,
   input logic [15:0]      stream_idle,
   input logic [16*4-1:0]  ring_size
@@ -31,13 +32,31 @@ module csidma_tb_watch (
 
   // The address generator has one lane a port: watch the lane of the probe's stream
   int lane;
+  logic [4*4-1:0] state_seen [2];
+  logic [4*4-1:0] stream_seen [2];
+  logic [4*3-1:0] kind_seen [2];
 
   always @(negedge core_clk) begin
     board.order_step(reset_applied && core_reset === 1'b0, fab_tx_valid, fab_tx_sop, fab_tx_eop, fab_tx_data,
                      cons_idx, frames_done, irq_status, irq_enable, irq);
     lane = probe.stream < 0 ? 0 : probe.stream / 4;
+`ifdef CSIDMA_TB_NO_LANES
+    // The single address generator of releases up to 3.1 reads a frame
+    // start two cycles before the cycle that matches a lane's start cycle.
+    // Its view is delayed by those two cycles, so that the sweeps' offsets
+    // mean the same on both.
+    probe.step(core_reset === 1'b0, state_seen[1][4*lane +: 4], stream_seen[1][4*lane +: 4],
+               kind_seen[1][3*lane +: 3], ag_queued, ag_enable, stream_idle, ring_size);
+    state_seen[1] = state_seen[0];
+    stream_seen[1] = stream_seen[0];
+    kind_seen[1] = kind_seen[0];
+    state_seen[0] = ag_state;
+    stream_seen[0] = ag_stream;
+    kind_seen[0] = ag_kind;
+`else
     probe.step(core_reset === 1'b0, ag_state[4*lane +: 4], ag_stream[4*lane +: 4], ag_kind[3*lane +: 3],
-               ag_enable, stream_idle, ring_size);
+               ag_queued, ag_enable, stream_idle, ring_size);
+`endif
   end
 
 endmodule
@@ -55,12 +74,21 @@ bind csidma_tb csidma_tb_watch watch (
   .frames_done   (dut.cnt_frames_done),
   .irq_status    (dut.irq_status),
   .irq_enable    (dut.irq_enable),
+`ifdef CSIDMA_TB_NO_LANES
+  .ag_state      ({4{dut.u_addr_gen.state}}),
+  .ag_stream     ({4{dut.u_addr_gen.req_stream}}),
+  .ag_kind       ({4{dut.u_addr_gen.req_kind}}),
+  // No queue a port, so a frame start counts as queued from the probe's arm
+  .ag_queued     (16'hffff),
+`else
   .ag_state      ({dut.u_addr_gen.g_lane[3].u_lane.state, dut.u_addr_gen.g_lane[2].u_lane.state,
                    dut.u_addr_gen.g_lane[1].u_lane.state, dut.u_addr_gen.g_lane[0].u_lane.state}),
   .ag_stream     ({2'd3, dut.u_addr_gen.g_lane[3].u_lane.work_channel, 2'd2, dut.u_addr_gen.g_lane[2].u_lane.work_channel,
                    2'd1, dut.u_addr_gen.g_lane[1].u_lane.work_channel, 2'd0, dut.u_addr_gen.g_lane[0].u_lane.work_channel}),
   .ag_kind       ({dut.u_addr_gen.g_lane[3].u_lane.work_kind, dut.u_addr_gen.g_lane[2].u_lane.work_kind,
                    dut.u_addr_gen.g_lane[1].u_lane.work_kind, dut.u_addr_gen.g_lane[0].u_lane.work_kind}),
+  .ag_queued     (dut.u_addr_gen.ag_req_queued),
+`endif
   .ag_enable     (dut.u_addr_gen.cfg_enable),
   .stream_idle   (dut.stream_idle),
   .ring_size     (dut.u_csr_regs.cfg_ring_size)

@@ -18,11 +18,14 @@ for seed in $seeds; do
 done
 . tools/bench_sim.sh
 
-# Macros of the bench: BENCH_CASES_DEFINES lists them, and
+# Macros of the bench: BENCH_CASES_DEFINES lists them,
 # BENCH_CASES_NO_SOP=1 adds CSIDMA_TB_NO_SOP for an RTL whose receive
-# ports have no csiN_sop, as release 2.0's
+# ports have no csiN_sop, as release 2.0's, and BENCH_CASES_NO_LANES=1 adds
+# CSIDMA_TB_NO_LANES for an RTL whose address generator has no lanes, as
+# releases 2.0 to 3.1
 defines=${BENCH_CASES_DEFINES:-}
 [ "${BENCH_CASES_NO_SOP:-0}" = 1 ] && defines="$defines CSIDMA_TB_NO_SOP"
+[ "${BENCH_CASES_NO_LANES:-0}" = 1 ] && defines="$defines CSIDMA_TB_NO_LANES"
 for define in $defines; do
   [[ $define =~ ^[A-Za-z_][A-Za-z0-9_]*(=[A-Za-z0-9_]*)?$ ]] || { echo "bench_cases: bad define $define"; exit 2; }
 done
