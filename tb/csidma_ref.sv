@@ -341,6 +341,9 @@ package csidma_ref;
     // Stopped inside its binding window: the record may or may not come
     bit bind_unknown;
 
+    // Buffer known from the frame's descriptor
+    bit placed;
+
     // Overflow runs: written lines are matched to source lines by content
     bit loose;
     int slot_source[int];
@@ -410,6 +413,13 @@ package csidma_ref;
     // Set by a case whose frame start waits behind the starts of other
     // streams, so that a stop finds it before its binding at any time
     bit start_waits;
+
+    // Set by a case whose frame starts reach the address generator long
+    // after their headers, while the descriptors that they take are still
+    // being fetched. A frame start that finds no fetched descriptor then
+    // takes the next posted one, and its frame is placed once it arrives.
+    bit binds_late;
+    expected_frame unbound[int];
   endclass
 
   // Counter with an exact part and a slack for outcomes the bench can't pin
@@ -565,6 +575,7 @@ package csidma_ref;
         st.prod_at_stop = st.prod_idx;
         st.generation++;
         st.fetched.delete();
+        st.unbound.delete();
         if (st.open_frame != null)
           stop_open_frame(st.open_frame);
       end
@@ -639,6 +650,7 @@ package csidma_ref;
       st.cons_idx = 0;
       st.fetch_error = 0;
       st.fetched.delete();
+      st.unbound.delete();
       st.unavailable_pending = 0;
     endfunction
 
@@ -837,6 +849,7 @@ package csidma_ref;
       if (status != 0) begin
         st.fetch_error = 1;
         st.fetched.delete();
+        st.unbound.delete();
         return;
       end
       if (st.fetch_error)
@@ -847,6 +860,11 @@ package csidma_ref;
         d.buffer = {data[i][63:5], 5'b0};
         d.length = {32'b0, data[i][95:69], 5'b0};
         d.delivered = $realtime;
+        if (st.unbound.exists(index)) begin
+          place_frame(st.unbound[index], d);
+          st.unbound.delete(index);
+          continue;
+        end
         st.fetched[index] = d;
         if (st.unavailable_pending && index == st.taken && $realtime - st.unavailable_since < DESCRIPTOR_RACE_NS)
           fail($sformatf("bench race: descriptor %0d of stream %0d arrived %0.1f ns after a frame start without one",
@@ -930,7 +948,7 @@ package csidma_ref;
       int s = packet.stream();
       stream_state st = streams[s];
       expected_frame frame;
-      descriptor d;
+      bit posted_ahead = ((st.prod_idx - st.taken) & 16'hFFFF) != 0;
       if (st.open_frame != null)
         close_frame(st.open_frame, FLAG_NO_END);
       if (st.restart_pending)
@@ -938,28 +956,52 @@ package csidma_ref;
       if (!st.running)
         return;
       st.unavailable_pending = 0;
-      if (st.fetch_error || !st.fetched.exists(st.taken)) begin
+      if (st.fetch_error || !(st.fetched.exists(st.taken) || (st.binds_late && posted_ahead))) begin
         frames_dropped[s].add();
         st.unavailable_pending = 1;
         st.unavailable_since = $realtime;
         return;
       end
-      d = st.fetched[st.taken];
-      st.fetched.delete(st.taken);
       frame = new();
       frame.serial = frame_serial++;
       frame.stream = s;
       frame.number = packet.word_count;
       frame.index = st.taken;
-      frame.buffer = d.buffer;
-      frame.length = d.length;
       frame.stride = st.stride;
       frame.unpack = st.unpack;
       frame.start_time = packet.started_at;
       frame.status_address = st.status_base + 32 * (st.taken % st.ring_entries);
+      if (st.fetched.exists(st.taken)) begin
+        place_frame(frame, st.fetched[st.taken]);
+        st.fetched.delete(st.taken);
+      end else begin
+        st.unbound[st.taken] = frame;
+      end
       st.taken++;
       st.open_frame = frame;
       frames.push_back(frame);
+    endfunction
+
+    // A frame's buffer from its descriptor, and the place of each line
+    // that came before it
+    function void place_frame(expected_frame frame, descriptor d);
+      frame.buffer = d.buffer;
+      frame.length = d.length;
+      frame.placed = 1;
+      foreach (frame.lines[i])
+        place_line(frame, frame.lines[i]);
+    endfunction
+
+    function void place_line(expected_frame frame, expected_line line);
+      line.address = frame.buffer + line.number * frame.stride;
+      if (line.number * frame.stride + line.line_bytes > frame.length) begin
+        line.mode = LINE_NONE;
+        frame.flags |= FLAG_OVERRUN;
+        frame.drops++;
+        lines_dropped[frame.stream].add();
+      end else begin
+        line.mode = LINE_EXACT;
+      end
     endfunction
 
     function void line_start(csi_packet packet);
@@ -983,15 +1025,9 @@ package csidma_ref;
       line.packet = packet.id;
       to_memory(packet.dt, frame.unpack, packet.payload, line.data);
       line.line_bytes = memory_bytes(packet.dt, frame.unpack, packet.word_count);
-      line.address = frame.buffer + line.number * frame.stride;
-      if (line.number * frame.stride + line.line_bytes > frame.length) begin
-        line.mode = LINE_NONE;
-        frame.flags |= FLAG_OVERRUN;
-        frame.drops++;
-        lines_dropped[s].add();
-      end else begin
-        line.mode = LINE_EXACT;
-      end
+      line.mode = LINE_EXACT;
+      if (frame.placed)
+        place_line(frame, line);
       frame.lines.push_back(line);
       line_of_packet[packet.id] = line;
       frame_of_packet[packet.id] = frame;

@@ -857,3 +857,49 @@
     report_overflows("starts_no_end_run");
     check_registers(0);
   endtask
+
+  // A storm of frame starts on channel 0 of every port: a frame start, then
+  // the given number more with no frame end, each closing the open frame
+  // with NO_END, then a RAW8 line of 64 bytes and the frame end. Channel 1
+  // has a frame around the storm, with a line of 64 bytes before it and one
+  // after it. All four ports send from one rx_clk edge, one idle cycle
+  // between packets. Channel 0's ring holds a descriptor for every frame.
+  // The engine holds eight and fetches the next as the address generator
+  // takes one, so the model binds a frame start that finds none fetched to
+  // the next posted descriptor.
+  task automatic case_starts_storm(int starts);
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int p = 0; p < PORTS; p++)
+      model.streams[4 * p].binds_late = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      stream_setup(4 * p, 6, 512, 0, 2 * 512);
+      for (int f = 0; f <= starts; f++)
+        post_descriptors(4 * p, 1, 0, allocate(2 * 512, 0));
+      stream_setup(4 * p + 1, 3, 512, 0, 2 * 512);
+      post_descriptors(4 * p + 1, 1, 0, allocate(2 * 512, 0));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_fetched(4 * p, starts < 8 ? starts + 1 : 8);
+      wait_fetched(4 * p + 1, 1);
+    end
+
+    foreach (cameras[p])
+      cameras[p].paused = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send(p, 1, DT_FRAME_START, 700 + p, 1));
+      void'(send(p, 1, DT_RAW8, 64, 1));
+      for (int k = 0; k <= starts; k++)
+        void'(send(p, 0, DT_FRAME_START, 800 + k, 1));
+      void'(send(p, 0, DT_RAW8, 64, 1));
+      void'(send(p, 0, DT_FRAME_END, 800 + starts, 1));
+      void'(send(p, 1, DT_RAW8, 64, 1));
+      void'(send(p, 1, DT_FRAME_END, 700 + p, 1));
+    end
+    cameras_start_together();
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++)
+      model.streams[4 * p].binds_late = 0;
+    report_overflows("starts_storm");
+    check_registers(0);
+  endtask

@@ -516,6 +516,11 @@
       case_starts_no_end_run();
       case_end();
     end
+    if (case_name == "starts_storm") begin
+      case_begin("starts_storm");
+      case_starts_storm(40);
+      case_end();
+    end
     if (case_name == "short_lines") begin
       case_begin("short_lines");
       case_short_lines(100, '{16}, 'h2000);

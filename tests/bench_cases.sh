@@ -43,10 +43,11 @@ done
 # frame starts of the other front end's ports, and lines with no byte to
 # write. Then a frame end's close queued when its channel's next frame
 # start arrives, frame starts and ends with no line between on one channel,
-# a stop while a frame start waits behind those of other streams, and frame
+# a stop while a frame start waits in its port's request queue, and frame
 # starts on one channel with no frame end between them. Then short lines,
 # empty frames and repeated frame starts with no frame end on every port
-# at the packet spacing.
+# at the packet spacing, and a storm of 41 frame starts on one channel of
+# every port.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -63,6 +64,7 @@ overflow:boundary_closes formats:empty_lines
 overflow:starts_behind_close overflow:starts_repeat stream_stop:start_stop_waiting
 overflow:starts_no_end
 overflow:short_lines overflow:short_lines_sweep overflow:empty_frames overflow:empty_frames_run overflow:starts_no_end_run
+overflow:starts_storm
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
 stream_stop:stream_stop"
@@ -71,22 +73,16 @@ stream_stop:stream_stop"
 # yet fixed, and the first error that it must print. Such a run counts as a
 # miss while it fails exactly so, and fails the script once it passes or
 # fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
-# starts_no_end overflows the receive FIFOs of every port. Each frame start
-# on a channel waits in the FIFO until the address generator has read the
-# channel's last frame number, and two such waits in a row outlast the 25
-# core cycles that the FIFO covers. It is kept as a limit of the block,
-# because frame starts with no frame end between them are a camera error.
-# The five cases of short packets at the packet spacing overflow the
-# receive FIFOs of every port too. Short lines and empty frames bring
-# requests to the address generator faster than it serves them, one at a
-# time. The byte that short_lines_sweep finds in place of line 6 belongs to
-# a later line and changes with the seed.
-misses="starts_no_end=write at 0x20003a000 of 20 bytes in line 0 of frame 19 of stream 12 (descriptor 2, number 52, buffer 0x20003a000) should end at line offset 64
-short_lines=write at 0x200040100 of 4 bytes in line 4 of frame 2 of stream 8 (descriptor 0, number 302, buffer 0x200040000) should end at line offset 16
-short_lines_sweep=line 6 of frame 2 of stream 8 (descriptor 0, number 302, buffer 0x200060000): byte 0 is 0x[0-9a-f]*, expected 0xd7 (write at 0x200060180)
-empty_frames=write at 0x200280000 of 28 bytes in line 0 of frame 1 of stream 4 (descriptor 0, number 504, buffer 0x200280000) should end at line offset 256
-empty_frames_run=write at 0x200280000 of 28 bytes in line 0 of frame 1 of stream 4 (descriptor 0, number 504, buffer 0x200280000) should end at line offset 64
-starts_no_end_run=write at 0x20007c000 of 20 bytes in line 0 of frame 19 of stream 12 (descriptor 2, number 602, buffer 0x20007c000) should end at line offset 64"
+# starts_storm overflows the receive FIFOs of every port. A lane takes
+# about 9 core cycles for a frame start that closes an open frame with
+# NO_END (the close, then the start), and about 11 while all four lanes do
+# so, against 6.4 cycles for each such packet at the packet spacing. With
+# a line after them, four frame starts in a row on one channel of every
+# port pass and five overflow, and on one port alone seven pass and eight
+# overflow. The starts lost first, and so the record that shows it, change
+# with the seed. It is kept as a limit of the block, because frame starts
+# with no frame end between them are a camera error.
+misses="starts_storm=status record of frame [0-9]* of stream [0-9]* (descriptor [0-9]*, number [0-9]*, buffer 0x[0-9a-f]*): frame number [0-9]*"
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
 listed_miss() {

@@ -130,7 +130,8 @@ fi
 # The bench's named cases, each alone at each seed, on the RTL, and on
 # release 2.0's RTL (the RTL of commit 623be37), where the cases of the
 # faults mended after 2.0 must fail at every seed and every other case must
-# pass. That RTL has no csiN_sop, so the bench is built without it.
+# pass. That RTL has no csiN_sop and its address generator no lanes, so the
+# bench is built without them.
 case_seeds="1 2 3"
 log=$out/cases.log
 if timeout 3600 make --no-print-directory BUILD="$BUILD" CASE_SEEDS="$case_seeds" cases > "$log" 2>&1; then
@@ -141,18 +142,21 @@ fi
 # Frame events at the interface's packet spacing, frame starts that wait
 # for the address generator, packets taken at sop alone (and a receive reset
 # around the sop that cuts a line), a stop in a frame's last line, and the
-# second read after an error completion (design review R29). Three frame
-# starts on one channel with no frame end, and short lines and empty frames
-# at the packet spacing, fail on the RTL as well, as its listed misses.
+# second read after an error completion (design review R29). Then three
+# frame starts on one channel with no frame end, and short lines and empty
+# frames at the packet spacing, which the address generator's lanes mended,
+# and the storm of frame starts, which fails on the RTL too, as its listed
+# miss.
 failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap empty_frames empty_frames_run
   error_held_read rx_release short_lines short_lines_sweep sop_cut sop_reset start_stop_waiting starts_behind_close
-  starts_no_end starts_no_end_run stop_last_line"
+  starts_no_end starts_no_end_run starts_storm stop_last_line"
 expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_2_0.log
 : > "$log"
 rm -rf "$out/rtl_2_0" && mkdir -p "$out/rtl_2_0"
 if git archive 623be37 rtl | tar -x -C "$out/rtl_2_0"; then
-  BENCH_CASES_NO_SOP=1 BENCH_CASES_MISSES=none BENCH_CASES_WORK=$BUILD/cases_2_0 BENCH_CASES_SEEDS="$case_seeds" \
+  BENCH_CASES_NO_SOP=1 BENCH_CASES_NO_LANES=1 BENCH_CASES_MISSES=none BENCH_CASES_WORK=$BUILD/cases_2_0 \
+    BENCH_CASES_SEEDS="$case_seeds" \
     timeout 3600 bash tests/bench_cases.sh "$out/rtl_2_0/rtl" tb > "$log" 2>&1
 fi
 wrong=""
