@@ -430,14 +430,17 @@ module addr_lane #(
 
   wire         unused_ctx_bits = |{ctx_read_data[4:0]};
 
-  // Frame state
   wire         close_now = (state == STATE_CLOSE);
 
+  // Frame state. The frame opens at its binding, so that a stop from then on
+  // closes it however late its frame entry write is granted. No request
+  // of the port is taken before that write, and a close reads the entry two
+  // cycles after it at the earliest.
   always @(posedge clk) begin
     if (reset) begin
       frame_open <= 4'd0;
     end else begin
-      if (frame_write & ctx_write_grant)
+      if (bind_now)
         frame_open <= frame_open | work_select;
       if (close_now)
         frame_open <= frame_open & ~work_select;

@@ -213,6 +213,16 @@ faulty=$(fault writes_merged rtl/addr_gen.v 'assign write_grant = write_pick;' '
 run_bench fault_writes_merged addr_gen_tb FAIL 'of the frame before' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
+# ENABLE cleared and set again while a binding's frame entry write waits
+# for the write port, on the RTL and with the frame opened only at that
+# write, as the lanes first did
+# shellcheck disable=SC2086
+run_bench stop_bind stop_bind_tb PASS "" tests/addr/stop_bind_tb.sv $addr_files || status=1
+faulty=$(fault open_at_write rtl/addr_lane.v '^      if (bind_now)$' '      if (frame_write \& ctx_write_grant)') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_open_at_write stop_bind_tb FAIL 'open with ENABLE set again and no stop' \
+  tests/addr/stop_bind_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
 # shellcheck disable=SC2086
