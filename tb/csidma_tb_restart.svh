@@ -790,13 +790,13 @@
   // ports of the other front end do the same on all their channels, so that
   // the records of the lanes queue for the answer bus. The stopped stream's
   // start then reaches a full queue about 23 cycles after its header and is
-  // read about 17 cycles later. The stop lands 2 to 5 cycles after the start
-  // was queued, and the STATUS read ends 3 to 6 cycles before it is read.
-  // The port that shares the front end stays quiet, since its own full
-  // queue would hold the start in the front end instead.
+  // read about 17 cycles later. The stop's write starts when the design
+  // watch sees the start queued, so that it lands while the start waits
+  // whatever the lanes' timing. The port that shares the front end stays
+  // quiet, since its own full queue would hold the start in the front end
+  // instead.
   localparam int WAIT_STARTS_OWN = 3;
   localparam int WAIT_STARTS_OTHER = 2;
-  localparam int WAIT_STOP_DELAY = 20;
 
   function automatic int waiting_starts(int s, int w);
     if (s == w || s / 4 == (w / 4 ^ 1))
@@ -852,7 +852,7 @@
 
     // Stop and STATUS while the start waits, then the frame's line
     wait_packet_started(start);
-    repeat (WAIT_STOP_DELAY)
+    while (probe.queued_cycle < 0)
       @(negedge core_clk);
     while (write_lock)
       @(negedge core_clk);
