@@ -527,3 +527,82 @@ forever; ``IDLE`` covering a waiting start; core reset and scan. The review
 did not time the new parity compare ahead of the queue pop. Release 3.1's
 sign-off times it with every other path, and the worst register setup
 slack at SS there is 51.3 ps.
+
+Faults of release 3.1 found at its ports
+----------------------------------------
+
+Release 3.1 was checked at its ports against the requirements and the
+interface specification. Three patterns of short packets at the packet
+spacing overflowed the receive FIFOs, with ``PACKERS`` = 2 and 3, and all
+three had one cause, the address generator serving one request at a time.
+Release 3.2 mends them with one lane of the address generator for each port
+(run record Release 3.2, in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R39
+     - Channel 0 of every port, from one ``rx_clk`` edge: a frame start, 100 RAW8 lines of 16 bytes and a frame end. Every FIFO overflows, and stream 0's record has ``OVERFLOW`` with 70 lines written and 6 dropped. A line open and a line end held the address generator 8 cycles, while four ports bring a line every 5.6.
+     - serious
+     - Mended in release 3.2: one lane a port, and a line of one beat is one request (specification, Throughput and Address generator).
+     - ``overflow`` cases ``short_lines`` and ``short_lines_sweep`` (word counts 1 to 28), which fail on release 3.1 and pass on 3.2
+   * - R40
+     - All 16 streams, every port from one edge: a frame start on channel 0, a frame start and end on channels 1, 2 and 3, then a RAW8 line of 256 bytes and a frame end on channel 0. The line of every port is cut to 24 or 28 bytes with ``OVERFLOW``. An empty frame held the address generator 11 cycles.
+     - serious
+     - Mended in release 3.2, as R39, with frame starts queued in their port's queue.
+     - ``empty_frames`` and ``empty_frames_run``, which fail on 3.1 and pass on 3.2
+   * - R41
+     - R36 at the ports: frame starts on channels 1 to 3, frame starts 50, 51 and 52 on channel 0, a RAW8 line of 64 bytes on channels 0 to 2 and frame ends. The line of frame 52 is cut on every port and the line of channel 1 on port 2 is lost, lines of channels whose cameras kept the rules among them. The packer lane held a channel's next frame start in the receive FIFO until the address generator had read the last number, 15 to 20 cycles behind the other starts.
+     - serious
+     - Mended in release 3.2: a frame start carries its number through its port's queue, so nothing waits for the number. A long run of such frame starts on one channel, a camera error, still overflows that port's FIFO and no other.
+     - ``starts_no_end`` and ``starts_no_end_run`` (fail on 3.1, pass on 3.2); ``starts_storm`` (41 in a row, a listed miss)
+
+Review of the address generator lanes (release 3.2)
+---------------------------------------------------
+
+One reader who had not written the change, given the requirements and the
+specification, worked cases through the lanes, the per-port queues and the
+buffer front, read the RTL to turn suspicions into failing cases and ran a
+unit bench and scratch cases. One fault of the design came out, and two of
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R42
+     - Stream 1 binds its frame start while the three other lanes take line opens, so its frame entry write waits for the write port until five cycles after the binding, and the frame opened only at that write. ``ENABLE`` cleared and set again within those six cycles, the shortest pulse of an AXI4-Lite clear and set, is never seen, since the stop request looks at ``ENABLE`` only while the frame is open. The frame stays open with no stop while the descriptor engine has stopped, and it closes later without ``STOPPED``.
+     - serious
+     - The frame opens at its binding. No request of the port is taken before the frame entry write, so a stop close waits in the queue behind it.
+     - address generator unit bench ``stop_bind_tb`` (27 rounds with the write port held), which fails on a copy that opens the frame at the write
+   * - R43
+     - The specification's lane cycles left out the cycle that a read right after the lane's own context write waits, so an empty frame takes nine cycles, not eight, and a line of one beat after another five.
+     - minor, text
+     - Throughput and the table of lane cycles state it. Both still fit the port's packet rate.
+     - By reading; ``starts_storm`` measured 9.3 cycles for a close and a start
+   * - R44
+     - The specification cited a case and a run record that did not exist yet, and the case script still listed the short-packet cases as misses that now pass.
+     - minor, text
+     - The script's list holds ``starts_storm`` alone. The run record is written with the release.
+     - Case script
+
+Traced and found to hold: a lane never reads an entry before its own write
+has landed, and two lanes never share an entry; a close's record stays
+stable until its answer; the record's bank is the close's slot; the answers
+of a port stay in order and records to one bank three cycles apart; a line
+of one beat refused before, at or after its write gives its slot back; the
+stop masks; ``IDLE`` with a request queued; core reset of the lanes and
+arbiters; 20 frame starts with no frame end on one port overflow no other
+port; ``PACKERS`` = 3 passes the short-packet cases. ``PACKERS`` = 1
+overflows them, as the Throughput section expects of one packer.
