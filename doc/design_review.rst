@@ -507,8 +507,8 @@ scratch copy of the testbench. No serious fault was found.
    * - R36
      - Every port sends frame starts on channels 1 to 3, then frame starts 50, 51 and 52 on channel 0 with no frame end between them, then a RAW8 line of 64 bytes on channels 0 to 2, at the packet spacing. Each later start on channel 0 waits in the receive FIFO until the previous number has been read, about 15 to 20 core cycles a link, and two links outlast the FIFO. Lines are cut with ``OVERFLOW`` and lines of other channels are lost.
      - minor
-     - None. Two waiting starts per channel would need a second frame-number register per channel and a two-bit count (about 256 flops), and such frame starts are a camera error. Stated in the interface specification.
-     - Case ``starts_no_end``, a listed miss.
+     - Mended in release 3.2 (R41): the frame start carries its number through its port's request queue, so no start waits for the last number to be read.
+     - Case ``starts_no_end``, which passes from release 3.2 on.
    * - R37
      - ``ENABLE`` cleared while a start waits and set again before it is read: the frame is counted in ``FRAMES_DROPPED``, which the interface specification did not say.
      - minor
