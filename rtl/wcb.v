@@ -172,8 +172,9 @@ module wcb #(
     .ag_rsp_stream   (ag_rsp_stream[3:2])
   );
 
-  // Frame records. Close answers come at least three cycles apart and the
-  // record is only valid in its answer cycle, so it takes its bank in that cycle.
+  // Frame records. Records to one bank come at least three cycles apart and
+  // the record is only valid in its answer cycle, so it takes its bank in
+  // that cycle.
   // It needs no forwarding entry, because its chunk shows ready only after
   // the write edge, and egress registers the ready flags, picks and commits
   // before its first read, three cycles after it sees one.

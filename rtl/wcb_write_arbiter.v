@@ -1,7 +1,8 @@
 // Bank write arbitration: per bank, a frame record goes first, then a beat
 // that waited two cycles, then one that waited one, then the lowest packer.
-// With at most three packers and records at least three cycles apart, beats
-// of one such class have the same age, so the two bits order them by age.
+// With at most three packers and records to a bank at least three cycles
+// apart, beats of one such class have the same age, so the two bits order
+// them by age.
 module wcb_write_arbiter #(
   parameter PACKERS = 2
 ) (
