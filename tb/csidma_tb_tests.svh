@@ -170,6 +170,8 @@
   task automatic formats_mixed();
     csi_packet packet;
     int odd_lengths[6] = '{301, 1, 33, 255, 257, 999};
+    int wide_streams[4] = '{0, 7, 9, 13};
+    longint unsigned wide_strides[2] = '{'hAAAA_AAA0, 'h5555_5560};
     power_on_reset();
 
     // Port 0: stride 0x1E00 from 0x1_0000_0F00, then stride 0x1000 and
@@ -277,8 +279,21 @@
       @(negedge core_clk);
     reg_write(stream_register(0, 'h1C), 'h1000);
     reg_write(stream_register(0, 'h00), 32'h1);
-
     wait_quiet();
+
+    // Two strides that set every stride bit between them, each for a frame
+    // of two lines on a stream of each port
+    foreach (wide_strides[i]) begin
+      foreach (wide_streams[p]) begin
+        reg_write(stream_register(wide_streams[p], 'h1C), wide_strides[i]);
+        post_descriptors(wide_streams[p], 1, wide_strides[i] + 'h100);
+      end
+      foreach (wide_streams[p])
+        wait_fetched(wide_streams[p], 1);
+      foreach (wide_streams[p])
+        send_frame(p, wide_streams[p] % 4, 'h900 + 4 * i + p, 2, DT_RAW8, 64);
+      wait_quiet();
+    end
     check_registers(0);
   endtask
 
@@ -370,36 +385,56 @@
     check_registers(0);
   endtask
 
-  // Length errors behind other requests: unpacked RAW10 lines on channel 2
-  // of every port, each frame with one line of 159 bytes, whose last pixel
-  // group lacks a byte. The ports send in step, so the four line ends
-  // reach the request queue within a few cycles and the later ones wait
-  // there behind the earlier ones. Every record must still carry LENGTH.
+  // Length errors behind other requests, on every port in step. Each frame
+  // of channel 2 has four unpacked RAW10 lines, one of 159 bytes whose last
+  // pixel group lacks a byte. After its lines every channel closes its frame
+  // and opens the next at the packet spacing, faster than the port's lane
+  // serves them, and channel 1's new frame takes an empty RAW10 line, which
+  // is dropped with LENGTH, so that its request waits in the port's queue
+  // behind theirs. Channel 3 also sends a short line just ahead of its
+  // frame end, and opens a frame that the next frame start closes with
+  // NO_END while the frame end's close still waits for its answer. Every
+  // record of channels 1 and 2 with a length error must carry LENGTH.
   task automatic case_errors_length();
     int frames = 4;
     int lines = 4;
+    int order[4] = '{2, 0, 1, 3};
 
     case_fresh_start();
     power_on_reset();
-    for (int p = 0; p < PORTS; p++) begin
-      stream_setup(4 * p + 2, 3, 256, 1, lines * 256);
-      post_descriptors(4 * p + 2, frames);
+    for (int s = 0; s < 16; s++) begin
+      stream_setup(s, 4, 256, 1, (s % 4 == 2 ? lines : 1) * 256);
+      post_descriptors(s, s % 4 == 3 ? 2 * frames + 1 : frames + 1);
     end
-    for (int p = 0; p < PORTS; p++)
-      wait_fetched(4 * p + 2, frames);
+    for (int s = 0; s < 16; s++)
+      wait_fetched(s, s % 4 == 3 ? 8 : frames + 1);
 
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_START, 100 * vc));
+    wait_cameras();
     for (int f = 0; f < frames; f++) begin
       foreach (cameras[p])
         cameras[p].paused = 1;
       for (int p = 0; p < PORTS; p++) begin
-        void'(send(p, 2, DT_FRAME_START, 400 + f));
         for (int i = 0; i < lines; i++)
           void'(send(p, 2, DT_RAW10, i == f ? 159 : 160));
-        void'(send(p, 2, DT_FRAME_END, 400 + f));
+        foreach (order[k]) begin
+          if (order[k] == 3)
+            void'(send(p, 3, DT_RAW8, 4, 1));
+          void'(send(p, order[k], DT_FRAME_END, 100 * order[k] + f, 1));
+        end
+        void'(send(p, 3, DT_FRAME_START, 350 + f, 1));
+        for (int k = 3; k >= 0; k--)
+          void'(send(p, order[k], DT_FRAME_START, 100 * order[k] + f + 1, 1));
+        void'(send(p, 1, DT_RAW10, 0, 1));
       end
       cameras_start_together();
       wait_cameras();
     end
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < 4; vc++)
+        void'(send(p, vc, DT_FRAME_END, 100 * vc + frames));
 
     wait_quiet();
     check_registers(0);

@@ -146,10 +146,11 @@ fi
 # frame starts on one channel with no frame end, and short lines and empty
 # frames at the packet spacing, which the address generator's lanes mended,
 # and the storm of frame starts, which fails on the RTL too, as its listed
-# miss.
+# miss. The errors run sends frame ends and starts of every channel at the
+# packet spacing in its case errors_length, and overflows there too.
 failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap empty_frames empty_frames_run
-  error_held_read rx_release short_lines short_lines_sweep sop_cut sop_reset start_stop_waiting starts_behind_close
-  starts_no_end starts_no_end_run starts_storm stop_last_line"
+  error_held_read errors rx_release short_lines short_lines_sweep sop_cut sop_reset start_stop_waiting
+  starts_behind_close starts_no_end starts_no_end_run starts_storm stop_last_line"
 expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_2_0.log
 : > "$log"
