@@ -391,12 +391,15 @@
   // and opens the next at the packet spacing, faster than the port's lane
   // serves them, and channel 1's new frame takes an empty RAW10 line, which
   // is dropped with LENGTH, so that its request waits in the port's queue
-  // behind theirs. Channel 3 also sends a short line just ahead of its
-  // frame end, and opens a frame that the next frame start closes with
-  // NO_END while the frame end's close still waits for its answer. Every
-  // record of channels 1 and 2 with a length error must carry LENGTH.
+  // behind theirs. Channel 3 opens a frame that the next frame start closes
+  // with NO_END while its frame end's close still waits for its answer. In
+  // the later rounds channel 3 also sends two short lines, then one, just
+  // ahead of its frame end, whose placement reads meet the lane's answers
+  // still waiting for the answer bus. Every record of channels 1 and 2 with
+  // a length error must carry LENGTH.
   task automatic case_errors_length();
-    int frames = 4;
+    int frames = 12;
+    int short_lines[3] = '{0, 2, 1};
     int lines = 4;
     int order[4] = '{2, 0, 1, 3};
 
@@ -404,24 +407,33 @@
     power_on_reset();
     for (int s = 0; s < 16; s++) begin
       stream_setup(s, 4, 256, 1, (s % 4 == 2 ? lines : 1) * 256);
-      post_descriptors(s, s % 4 == 3 ? 2 * frames + 1 : frames + 1);
+      post_descriptors(s, s % 4 == 3 ? 9 : 5);
     end
     for (int s = 0; s < 16; s++)
-      wait_fetched(s, s % 4 == 3 ? 8 : frames + 1);
+      wait_fetched(s, s % 4 == 3 ? 8 : 5);
 
     for (int p = 0; p < PORTS; p++)
       for (int vc = 0; vc < 4; vc++)
         void'(send(p, vc, DT_FRAME_START, 100 * vc));
     wait_cameras();
+    // Descriptors of the first four rounds are posted ahead, later ones a
+    // round at a time, since the engine fetches at most eight ahead
     for (int f = 0; f < frames; f++) begin
+      if (f >= 4) begin
+        for (int s = 0; s < 16; s++)
+          post_descriptors(s, s % 4 == 3 ? 2 : 1);
+        for (int s = 0; s < 16; s++)
+          wait_fetched(s, s % 4 == 3 ? 2 : 1);
+      end
       foreach (cameras[p])
         cameras[p].paused = 1;
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < lines; i++)
-          void'(send(p, 2, DT_RAW10, i == f ? 159 : 160));
+          void'(send(p, 2, DT_RAW10, i == f % 4 ? 159 : 160));
         foreach (order[k]) begin
           if (order[k] == 3)
-            void'(send(p, 3, DT_RAW8, 4, 1));
+            for (int l = 0; l < short_lines[f / 4]; l++)
+              void'(send(p, 3, DT_RAW8, 4, 1));
           void'(send(p, order[k], DT_FRAME_END, 100 * order[k] + f, 1));
         end
         void'(send(p, 3, DT_FRAME_START, 350 + f, 1));
