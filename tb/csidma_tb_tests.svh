@@ -417,13 +417,17 @@
         void'(send(p, vc, DT_FRAME_START, 100 * vc));
     wait_cameras();
     // Descriptors of the first four rounds are posted ahead, later ones a
-    // round at a time, since the engine fetches at most eight ahead
+    // round at a time, since the engine fetches at most eight ahead. They
+    // are posted and awaited with no failure of their own, so that a port
+    // that stops shows as the records it owes.
     for (int f = 0; f < frames; f++) begin
       if (f >= 4) begin
         for (int s = 0; s < 16; s++)
-          post_descriptors(s, s % 4 == 3 ? 2 : 1);
+          if (posted[s] - model.streams[s].cons_idx + 2 <= ring_entries(s))
+            post_descriptors(s, s % 4 == 3 ? 2 : 1);
         for (int s = 0; s < 16; s++)
-          wait_fetched(s, s % 4 == 3 ? 2 : 1);
+          for (int waited = 0; waited < 4000 && model.streams[s].fetched.size() < (s % 4 == 3 ? 2 : 1); waited++)
+            @(negedge core_clk);
       end
       foreach (cameras[p])
         cameras[p].paused = 1;
