@@ -105,7 +105,6 @@ module csi_packer_lane #(
   reg  [3:0]  frame_open;
   reg  [3:0]  frame_unpack;
   reg  [3:0]  frame_ecc;
-  wire [63:0] frame_numbers;
   reg  [1:0]  lowest_open;
 
   always @(*) begin
@@ -189,7 +188,7 @@ module csi_packer_lane #(
     emit_item = ITEM_FRAME_END;
     emit_channel = channel;
     emit_flags = 8'h00;
-    emit_number = {1'b0, frame_numbers[16*channel +: 16]};
+    emit_number = 17'd0;
     close_channel = 1'b0;
     closed_channel = channel;
     if (rxq_valid) begin
@@ -237,7 +236,6 @@ module csi_packer_lane #(
             // One frame end a cycle for every open channel, then the marker goes
             emit_channel = lowest_open;
             emit_flags = FLAG_RX_RESET | (frame_ecc[lowest_open] ? FLAG_ECC : 8'h00);
-            emit_number = {1'b0, frame_numbers[16*lowest_open +: 16]};
             closed_channel = lowest_open;
             if (frame_open != 4'd0) begin
               emit = token_free;
@@ -378,27 +376,6 @@ module csi_packer_lane #(
 
   // Read by the buffer when a stop closes the frame
   assign channel_ecc = frame_ecc;
-
-  genvar slot;
-  generate
-    for (slot = 0; slot < 4; slot = slot + 1) begin : g_frame_number
-      wire       number_clk;
-      reg [15:0] number;
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (frame_start_taken && channel == slot),
-        .test_en   (test_en),
-        .gated_clk (number_clk)
-      );
-
-      always @(posedge number_clk) begin
-        number <= word_count;
-      end
-
-      assign frame_numbers[16*slot +: 16] = number;
-    end
-  endgenerate
 
   // Port events
   // Overflows arrive as counts on headers and leave as one pulse a cycle.

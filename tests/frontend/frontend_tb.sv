@@ -574,7 +574,6 @@ module frontend_tb #(
   bit       frame_open[PORTS][4];
   bit       frame_unpack[PORTS][4];
   bit       frame_ecc[PORTS][4];
-  int       frame_number[PORTS][4];
   item      expected[PORTS][$];
   int       model_corrected[PORTS];
   int       model_dropped[PORTS];
@@ -648,15 +647,14 @@ module frontend_tb #(
     if (!p.is_long) begin
       if (p.data_type == 0) begin
         if (frame_open[port][channel])
-          expected[port].push_back(new_item(port, ITEM_FRAME_END, channel, frame_number[port][channel],
+          expected[port].push_back(new_item(port, ITEM_FRAME_END, channel, 0,
                                             FLAG_NO_END | (frame_ecc[port][channel] ? FLAG_ECC : 8'h00)));
         expected[port].push_back(new_item(port, ITEM_FRAME_START, channel, p.word_count, 8'h00));
         frame_open[port][channel] = 1'b1;
-        frame_number[port][channel] = p.word_count;
         frame_unpack[port][channel] = cfg_unpack[4*(FIRST_PORT + port) + channel];
         frame_ecc[port][channel] = 1'b0;
       end else if (p.data_type == 1 && frame_open[port][channel]) begin
-        expected[port].push_back(new_item(port, ITEM_FRAME_END, channel, frame_number[port][channel],
+        expected[port].push_back(new_item(port, ITEM_FRAME_END, channel, 0,
                                           frame_ecc[port][channel] ? FLAG_ECC : 8'h00));
         frame_open[port][channel] = 1'b0;
       end

@@ -160,14 +160,13 @@ files=$(fault raw10 rtl/csi_unpack.v "window\[7:0\], window\[33:32\]" "window[7:
 bench fault_raw10 $files
 run_bench fault_raw10 FAIL 'ERROR port .: item kind 0 .*, expected kind 0' +test=unpack +seed=1 || status=1
 
-# A frame start carries its channel's last frame number in place of its
-# own. This stands where the lane took a channel's next frame start before
-# the address generator had read the last one's number.
-files=$(fault start_number_stale rtl/csi_packer_lane.v "emit_number = {1'b0, word_count};" \
-  "emit_number = {1'b0, frame_numbers[16*channel +: 16]};") || exit 1
+# A frame start carries no frame number, which the address generator
+# writes into the frame's context entry for its record
+files=$(fault start_number_lost rtl/csi_packer_lane.v "emit_number = {1'b0, word_count};" \
+  "emit_number = 17'd0;") || exit 1
 # shellcheck disable=SC2086
-bench fault_start_number_stale $files
-run_bench fault_start_number_stale FAIL 'ERROR port 0: item kind 1 stream 1 .* number 256 .*, expected kind 1 stream 1 .* number 512 ' \
+bench fault_start_number_lost $files
+run_bench fault_start_number_lost FAIL 'ERROR port 0: item kind 1 stream 1 .* number 0 .*, expected kind 1 stream 1 .* number 256 ' \
   +test=starts +seed=1 || status=1
 
 # A frame start waits in the FIFO while another channel of its port has a
