@@ -172,6 +172,7 @@
     int odd_lengths[6] = '{301, 1, 33, 255, 257, 999};
     int wide_streams[4] = '{0, 7, 9, 13};
     longint unsigned wide_strides[2] = '{'hAAAA_AAA0, 'h5555_5560};
+    int short_streams[3] = '{2, 10, 15};
     power_on_reset();
 
     // Port 0: stride 0x1E00 from 0x1_0000_0F00, then stride 0x1000 and
@@ -202,6 +203,11 @@
     stream_setup(13, 3, 512, 1, 4 * 512);
     post_descriptors(13, 2);
 
+    foreach (short_streams[i]) begin
+      stream_setup(short_streams[i], 3, 256, 1, 2 * 256 + 128);
+      post_descriptors(short_streams[i], 1);
+    end
+
     // Ports 1 and 3: odd packed lengths on the other lane of each packer
     stream_setup(7, 3, 1024, 0, 8 * 1024);
     stream_setup(14, 3, 1024, 0, 8 * 1024);
@@ -210,6 +216,8 @@
 
     wait_fetched(7, 1);
     wait_fetched(14, 1);
+    foreach (short_streams[i])
+      wait_fetched(short_streams[i], 1);
     wait_fetched(0, 2);
     wait_fetched(4, 1);
     wait_fetched(5, 1);
@@ -273,6 +281,11 @@
     void'(send(3, 1, DT_RAW8, 256));
     void'(send(3, 1, DT_FRAME_END, 8));
     void'(send(3, 1, DT_FRAME_END, 8));
+
+    // Ports 0, 2 and 3: unpacked RAW8 lines of 100 bytes, 200 in memory,
+    // whose third line fits the buffer's last 128 bytes only by its count
+    foreach (short_streams[i])
+      send_frame(short_streams[i] / 4, short_streams[i] % 4, 'h40 + i, 3, DT_RAW8, 100);
 
     // Stride and UNPACK change during stream 0's first frame
     while (cameras[0].sent < 2)
