@@ -244,9 +244,9 @@ eco-spares: eco-views
 	python3 flow/spare_usage.py $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt
 
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 25 ps, which the rehearsal's new core flop misses at FF. Its D
-# input starts at -4.7 ps, and each spare buffer adds about 12 ps, so the
-# repair takes three rounds.
+# margin of 25 ps, which the rehearsal's new core flop misses at FF. Each
+# spare buffer adds about 12 ps, so the repair takes two or three rounds
+# (run records of the releases give each layout's figures).
 eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=25)
 	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
@@ -254,7 +254,7 @@ eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 
 # The stage's setup repair seen to act: the layout step again with a setup
 # margin of 600 ps, which both paths through the change's spares miss at SS
-# (453.6 and 538.0 ps)
+# (453.6 and 538.0 ps of slack on release 3.1, run record Release 3.1)
 eco-setup-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
 	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/setup_test,ECO_SETUP_MARGIN=600)
 	grep -h '^flow: setup\|spares reconnected' $(ECO_DIR)/setup_test/eco_metal.log
