@@ -11,45 +11,26 @@ seconds=${MUTANT_CONES_SECONDS:-1800}
 parallel=${MUTANT_CONES_JOBS:-2}
 
 # A miter compares two copies of a cone of the RTL: the gold one as written,
-# the gate one with the patch and the parameters given. A check proves the
-# assertions of a cone on one copy. "proved" proofs must be proved, and
-# "counterexample" ones must find the difference, on a bad input or for a
-# mutant that an output shows.
-#   name kind patch cone top gold_parameters gate_parameters expected
+# the gate one with the patch and the parameters given. "proved" proofs must
+# be proved, and "counterexample" ones must find the difference on a bad input.
+#   name patch cone top gold_parameters gate_parameters expected
 proofs="
-counters_rise miter frames_dropped_reset counters_cone.v counters_cone - - proved
-counters_fall miter frames_dropped_reset counters_cone.v counters_cone TEST_MODE_ON_FALL=1 TEST_MODE_ON_FALL=1 proved
-counters_short miter frames_dropped_reset counters_cone.v counters_cone LOW_EDGES=1 LOW_EDGES=1 counterexample
-packer_dword7 miter beat_builder_dword7 packer_cone.v packer_cone - - proved
-packer_dword7_bytes miter beat_builder_dword7 packer_cone.v packer_cone BYTE_RULE=0 BYTE_RULE=0 counterexample
-packer_number miter packer_frame_number packer_cone.v packer_cone HIDE_FRAME_END_NUMBER=1,READ_ORDER=1 HIDE_FRAME_END_NUMBER=1,READ_ORDER=1 counterexample
-request_frame miter - buffer_cone.v buffer_cone - OTHER_NUMBER=1 proved
-request_frame_lines miter - buffer_cone.v buffer_cone - OTHER_NUMBER=2 counterexample
-buffer_end_hold miter wcb_front_end_hold buffer_cone.v buffer_cone - - counterexample
+counters_rise frames_dropped_reset counters_cone.v counters_cone - - proved
+counters_fall frames_dropped_reset counters_cone.v counters_cone TEST_MODE_ON_FALL=1 TEST_MODE_ON_FALL=1 proved
+counters_short frames_dropped_reset counters_cone.v counters_cone LOW_EDGES=1 LOW_EDGES=1 counterexample
+packer_dword7 beat_builder_dword7 packer_cone.v packer_cone - - proved
+packer_dword7_bytes beat_builder_dword7 packer_cone.v packer_cone BYTE_RULE=0 BYTE_RULE=0 counterexample
+request_frame - buffer_cone.v buffer_cone - OTHER_NUMBER=1 proved
+request_frame_lines - buffer_cone.v buffer_cone - OTHER_NUMBER=2 counterexample
 "
 
-# Two survivors are seen at the ports, and their runs find the difference.
-# The frame-number gate mutant (packer_number): the address generator reads
-# a start's number from the lane some cycles after the start has left the
-# packer, and a frame start on another channel of port 1 taken in between
-# overwrites channel 1's number. The run hides the frame ends' numbers,
-# which request_frame shows that the buffer ignores, and reads a start only
-# once it has left the packer. The cases boundary_starts and
-# boundary_channels fail on it. The frame-end hold mutant (buffer_end_hold):
-# a frame end of stream 7 is taken while port 1's close waits, which the
-# case boundary_closes shows in a record written into the wrong bank.
+# A frame end now carries 0 in its line byte count field, and request_frame
+# shows that the buffer ignores that field on a frame end.
 
-# A frame end carries its frame number in the line byte count field, and
-# request_frame shows that the buffer ignores it there. address_frame went
-# with its code, since the address generator no longer takes a frame number
-# with its requests. packer_number_seen, the run with the frame ends'
-# numbers in view, went too, because packer_number finds the difference
-# without them.
-
-# Open, run only when named: the buffer front's filling state (wcb_front_filling)
-open_proofs="
-buffer_filling check - filling_check.v filling_check - - proved
-"
+# The packer's frame-number registers are gone from the RTL, and the sign-off
+# no longer draws the frame-end hold of stream 7 or the buffer front's filling
+# state, so packer_number, buffer_end_hold and buffer_filling went with their
+# files.
 
 for tool in yosys yosys-abc; do
   command -v $tool > /dev/null || { echo "mutant_cones: $tool is not installed"; exit 1; }
@@ -59,7 +40,7 @@ done
 if [ $# -gt 0 ]; then
   chosen=""
   for name in "$@"; do
-    entry=$(echo "$proofs$open_proofs" | grep "^$name ")
+    entry=$(echo "$proofs" | grep "^$name ")
     [ -n "$entry" ] || { echo "mutant_cones: no proof $name"; exit 2; }
     chosen="$chosen$entry"$'\n'
   done
@@ -72,13 +53,13 @@ root=$(pwd)
 
 # One copy of the RTL and its kit cells, mutated or not, read for one top
 read_copy() {
-  local rtl=$1 top=$2 parameters=$3 as=$4 assertions=$5
+  local rtl=$1 top=$2 parameters=$3 as=$4
   local overrides=""
   if [ "$parameters" != "-" ]; then
     overrides="-G ${parameters//,/ -G }"
   fi
   cat <<EOF
-read_slang --top $top $overrides --single-unit --ignore-timing $assertions $rtl/*.v $root/$cases/$cone $root/$cases/formal_cells.v $root/$cases/macro_boxes.v
+read_slang --top $top $overrides --single-unit --ignore-timing --ignore-assertions $rtl/*.v $root/$cases/$cone $root/$cases/formal_cells.v $root/$cases/macro_boxes.v
 hierarchy -top $top
 proc
 flatten
@@ -89,7 +70,7 @@ EOF
 }
 
 run_proof() {
-  local name=$1 kind=$2 patch=$3 cone=$4 top=$5 gold_parameters=$6 gate_parameters=$7
+  local name=$1 patch=$2 cone=$3 top=$4 gold_parameters=$5 gate_parameters=$6
   local dir=$work/$name
   local start=$(date +%s)
   mkdir -p "$dir/gold" "$dir/gate"
@@ -102,21 +83,14 @@ run_proof() {
       || { echo "patch" > "$dir/result"; return; }
   fi
 
-  # A miter of the two copies, or one copy with its assertions and no outputs
+  # Miter of the two copies
   {
-    if [ "$kind" = miter ]; then
-      read_copy "$root/$dir/gold/rtl" "$top" "$gold_parameters" gold --ignore-assertions
-      read_copy "$root/$dir/gate/rtl" "$top" "$gate_parameters" gate --ignore-assertions
-      echo "design -copy-from gold -as gold gold"
-      echo "design -copy-from gate -as gate gate"
-      echo "miter -equiv -flatten -make_assert gold gate miter"
-      echo "hierarchy -top miter"
-    else
-      read_copy "$root/$dir/gate/rtl" "$top" "$gold_parameters" check ""
-      echo "design -copy-from check -as check check"
-      echo "hierarchy -top check"
-      echo "delete -output"
-    fi
+    read_copy "$root/$dir/gold/rtl" "$top" "$gold_parameters" gold
+    read_copy "$root/$dir/gate/rtl" "$top" "$gate_parameters" gate
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "miter -equiv -flatten -make_assert gold gate miter"
+    echo "hierarchy -top miter"
 
     # From a start of zeros, with every register on one global step so
     # that each step may be a clock edge
@@ -154,18 +128,18 @@ EOF
   echo "$result $(( $(date +%s) - start ))" > "$dir/result"
 }
 
-while read -r name kind patch cone top gold_parameters gate_parameters expected; do
+while read -r name patch cone top gold_parameters gate_parameters expected; do
   [ -n "$name" ] || continue
   while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
-  run_proof "$name" "$kind" "$patch" "$cone" "$top" "$gold_parameters" "$gate_parameters" &
+  run_proof "$name" "$patch" "$cone" "$top" "$gold_parameters" "$gate_parameters" &
 done <<< "$proofs"
 wait
 
 failed=0
 total=0
-while read -r name kind patch cone top gold_parameters gate_parameters expected; do
+while read -r name patch cone top gold_parameters gate_parameters expected; do
   [ -n "$name" ] || continue
   total=$((total + 1))
   read -r result < "$work/$name/result" || result="no result"
