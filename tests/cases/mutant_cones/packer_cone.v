@@ -2,9 +2,7 @@
 // Packer 0 of csidma, with the rule of its FIFO read port that a payload word
 // holds 1 to 4 bytes (csidma specification, Receive front end)
 module packer_cone #(
-  parameter BYTE_RULE = 1,
-  parameter HIDE_FRAME_END_NUMBER = 0,
-  parameter READ_ORDER = 0
+  parameter BYTE_RULE = 1
 ) (
   input  wire         clk,
   input  wire         reset,
@@ -22,16 +20,13 @@ module packer_cone #(
   output wire [5:0]   pk_bytes,
   output wire         pk_first,
   output wire         pk_last,
-  output wire [16:0]  pk_line_bytes_seen,
+  output wire [16:0]  pk_line_bytes,
   output wire [7:0]   pk_flags,
   output wire [3:0]   ev_ecc_corrected,
   output wire [3:0]   ev_ecc_dropped,
   output wire [3:0]   ev_crc,
   output wire [3:0]   ev_overflow,
-  output wire [15:0]  stream_ecc,
-  output wire [255:0] stream_frame_read,
-  input  wire         read_valid,
-  input  wire [3:0]   read_stream
+  output wire [15:0]  stream_ecc
 );
 
   // Payload byte counts
@@ -45,37 +40,6 @@ module packer_cone #(
       wire       out_of_range = (kind == 2'd1) & ((bytes == 3'd0) | (bytes > 3'd4));
 
       assign legal_bytes[3*lane +: 3] = (BYTE_RULE != 0) & out_of_range ? 3'd4 : bytes;
-    end
-  endgenerate
-
-  // Number of a frame end
-  wire [16:0] pk_line_bytes;
-  wire        hidden = (HIDE_FRAME_END_NUMBER != 0) & (pk_kind == 2'd2);
-
-  assign pk_line_bytes_seen = hidden ? 17'd0 : pk_line_bytes;
-
-  // Frame numbers as the address generator reads them: a stream's number in
-  // the cycle that clears its start, and nothing else. With READ_ORDER, a
-  // start is read only after it has left the packer, and once, as the
-  // address generator does, so that a difference found is not one of a read
-  // that never happens.
-  wire [255:0] stream_frame;
-  reg  [15:0]  start_out;
-  wire [15:0]  read_select = read_valid ? 16'd1 << read_stream : 16'd0;
-  wire [15:0]  start_clear = (READ_ORDER != 0) ? read_select & start_out : read_select;
-  wire         start_leaves = pk_valid & pk_ready & (pk_kind == 2'd1);
-
-  always @(posedge clk) begin
-    if (reset)
-      start_out <= 16'd0;
-    else
-      start_out <= (start_out & ~start_clear) | (start_leaves ? 16'd1 << pk_stream : 16'd0);
-  end
-
-  genvar stream;
-  generate
-    for (stream = 0; stream < 16; stream = stream + 1) begin : g_read
-      assign stream_frame_read[16*stream +: 16] = start_clear[stream] ? stream_frame[16*stream +: 16] : 16'd0;
     end
   endgenerate
 
@@ -106,9 +70,7 @@ module packer_cone #(
     .ev_ecc_dropped   (ev_ecc_dropped),
     .ev_crc           (ev_crc),
     .ev_overflow      (ev_overflow),
-    .stream_ecc       (stream_ecc),
-    .stream_frame     (stream_frame),
-    .start_clear      (start_clear)
+    .stream_ecc       (stream_ecc)
   );
 
 endmodule
