@@ -59,6 +59,18 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
+
+# Spare groups stay where they are now legal. The tree's repairs moved
+# spare cells as far as 44 um otherwise, out of reach of the cells that
+# they stand for.
+set spares_held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares_held
+  }
+}
+puts "flow: $spares_held spare cells held in place"
 check_macros
 check_supplies
 
