@@ -244,11 +244,12 @@ eco-spares: eco-views
 	python3 flow/spare_usage.py $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt
 
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 25 ps, which the rehearsal's new core flop misses at FF. Each
-# spare buffer adds about 12 ps, so the repair takes two or three rounds
-# (run records of the releases give each layout's figures).
+# margin of 15 ps, which the rehearsal's new core flop misses at FF. It
+# starts at -12.1 ps on release 3.2, and each spare buffer adds about 11 ps,
+# so the repair takes its three rounds. The margin was 25 ps on release
+# 3.1, whose new flop started at -4.7 ps.
 eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=25)
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=15)
 	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
 	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_DIR)/hold_test/eco_metal.log
 

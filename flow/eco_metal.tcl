@@ -791,8 +791,11 @@ for {set round 1} {1} {incr round} {
 # Slew repair from spare buffers
 # A net with a pin over the flow's slew aim in any scene gets the nearest
 # free spare buffer to its driver, the stronger kind first, which then
-# drives the loads more than a group pitch away (all loads where a spare of
-# a change drives the net). Release 1.2 was made without this repair, and
+# drives the loads more than a group pitch away and the change's spares
+# among them (all loads where a spare of a change drives the net). A spare
+# hung on a weak driver's net needs the buffer even when it is near, as on
+# release 3.2, where the change's inverter 15 um from a NOR4xp25 took its
+# net to 307.5 ps. Release 1.2 was made without this repair, and
 # its stage still runs without it. The aim can be lowered for a test of the
 # repair (ECO_SLEW_AIM, ps).
 set slew_buffers {}
@@ -863,7 +866,8 @@ worst [format %.1f $worst] ps"
       foreach iterm $loads {
         lassign [location [$iterm getInst]] x y
         set distance [expr {hypot($x - $x0, $y - $y0)}]
-        if {$weak || $distance > $eco_setup_reach} {
+        set change_load [string match spare_* [[$iterm getInst] getName]]
+        if {$weak || $distance > $eco_setup_reach || $change_load} {
           lappend moved $iterm
           set reach [expr {max($reach, $distance)}]
         }
