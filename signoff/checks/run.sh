@@ -231,10 +231,16 @@ fi
 eco=$BUILD/eco_metal
 log=$out/eco.log
 if timeout 3600 make --no-print-directory BUILD="$BUILD" THREADS="$THREADS" eco-metal eco-views eco-bench \
-     $eco/design.json > "$log" 2>&1 &&
-   grep -q '^flow: slew repair done after [0-9]* rounds, 0 nets over' "$log"; then
+     $eco/design.json > "$log" 2>&1; then
   echo "PASS eco/stage $(grep -h '^flow: .* spares reconnected' "$log")" >> "$results"
   echo "PASS eco/bench $(grep -c '^ECO_BENCH PASS' "$log") runs pass, the release netlist fails" >> "$results"
+  # The stage's slew repair must leave no net over its aim
+  slew_line=$(grep -h '^flow: slew repair done after' "$log")
+  if echo "$slew_line" | grep -q 'rounds, 0 nets over'; then
+    echo "PASS eco/slew ${slew_line#flow: }" >> "$results"
+  else
+    echo "FAIL eco/slew ${slew_line#flow: }" >> "$results"
+  fi
 else
   echo "FAIL eco/stage see $log" >> "$results"
 fi
