@@ -3,9 +3,9 @@
 // builds the frame's status record at close. One lane for each port serves
 // that port's requests, so the four ports are served side by side. The lanes
 // share the descriptor take, the two ports of the context RAM, which holds
-// each frame's status address, number and descriptor index, and the answer
-// to the buffer. Each of these goes to one lane a cycle, in round robin,
-// except that a descriptor binding writes its placement at once.
+// each stream's next line placement, and the answer to the buffer. Each of
+// these goes to one lane a cycle, in round robin, except that a descriptor
+// binding writes its placement at once.
 module addr_gen (
   input  wire             clk,
   input  wire             reset,
@@ -195,8 +195,8 @@ module addr_gen (
       take_last <= take_pick;
   end
 
-  // Context RAM, two entries a stream: the placement at the even address,
-  // the frame entry at the odd one. At most one lane binds in a cycle, since
+  // Context RAM, one placement entry a stream at the even address. The odd
+  // addresses are not used. At most one lane binds in a cycle, since
   // descriptors come one a cycle, and its write goes first.
   reg  [3:0]   read_last;
   reg  [3:0]   write_last;

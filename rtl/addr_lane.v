@@ -1,11 +1,11 @@
 // Address generator lane of one camera port. It serves the port's requests,
-// frame starts included, one at a time and in order, in two to six cycles
-// each, while the lanes of the other ports run beside it. Each stream has two
-// entries in the shared context RAM, the next line's placement and the
-// frame's status address, number and descriptor index, and keeps its stride
-// and record counts in flops here. The descriptor take, the RAM ports and
-// the answer to the buffer are shared with the other lanes and granted by
-// addr_gen.
+// frame starts included, one at a time and in order, in two to five cycles
+// each, while the lanes of the other ports run beside it. Each stream keeps
+// its next line's placement in the shared context RAM, and its stride,
+// record counts, frame number, descriptor index and status address in flops
+// here, so a frame start writes the RAM once and a close reads nothing from
+// it. The descriptor take, the RAM ports and the answer to the buffer are
+// shared with the other lanes and granted by addr_gen.
 module addr_lane #(
   parameter [1:0] PORT = 2'd0
 ) (
@@ -89,20 +89,18 @@ module addr_lane #(
   localparam [3:0] STATE_LINE_CHECK = 4'd2;
   localparam [3:0] STATE_TAKE = 4'd3;
   localparam [3:0] STATE_WAIT_DESC = 4'd4;
-  localparam [3:0] STATE_BIND_LOW = 4'd5;
-  localparam [3:0] STATE_BIND_WRITE = 4'd6;
   localparam [3:0] STATE_LINE_ADVANCE = 4'd7;
   localparam [3:0] STATE_CHUNK_LOW = 4'd8;
   localparam [3:0] STATE_CHUNK_WRITE = 4'd9;
   localparam [3:0] STATE_LINE_END = 4'd10;
-  localparam [3:0] STATE_CLOSE_READ = 4'd11;
+  localparam [3:0] STATE_CLOSE_WAIT = 4'd11;
   localparam [3:0] STATE_CLOSE = 4'd12;
   localparam [3:0] STATE_PLACE_READ = 4'd13;
   localparam [3:0] STATE_PLACE_LOAD = 4'd14;
 
-  // Context entries of a stream
+  // A stream's placement is its even context entry, and the odd ones are
+  // not used
   localparam ENTRY_PLACE = 1'b0;
-  localparam ENTRY_FRAME = 1'b1;
 
   // One chunk is 256 bytes, 8 in units of 32 bytes
   localparam [26:0] CHUNK_STEP = 27'd8;
@@ -132,12 +130,9 @@ module addr_lane #(
   reg          work_available;
   reg          work_line;
   reg  [14:0]  work_mask;
-  reg  [15:0]  work_index;
   reg          check_accept;
   reg          check_overrun;
   reg          checked;
-
-  wire [63:5]  sum;
 
   // A request is taken in any idle cycle. A line check or a close waits
   // while the lane's last answer still waits for its grant.
@@ -155,6 +150,13 @@ module addr_lane #(
   wire         count_write;
   wire [99:0]  count_in;
   wire         bind_now;
+  wire [31:0]  frame_out;
+  wire [63:5]  status_out;
+  wire [63:5]  sum;
+  reg          bound;
+  reg          status_due;
+  reg  [3:0]   bound_select;
+  reg  [3:0]   status_select;
 
   reg  [63:5]  status_base_selected;
   reg  [3:0]   ring_order_selected;
@@ -180,9 +182,33 @@ module addr_lane #(
     .stride_in     (cfg_stride),
     .count_write   (count_write),
     .count_in      (count_in),
+    .frame_write   (bind_now),
+    .frame_in      ({work_frame, desc_index}),
+    .status_select (status_select),
+    .status_write  (status_due),
+    .status_in     (sum),
     .stride_out    (stride_out),
-    .count_out     (count_out)
+    .count_out     (count_out),
+    .frame_out     (frame_out),
+    .status_out    (status_out)
   );
+
+  // Status address of a binding: the adder's sum two cycles after it, while
+  // the lane may already serve its next request
+  always @(posedge clk) begin
+    if (reset) begin
+      bound <= 1'b0;
+      status_due <= 1'b0;
+    end else begin
+      bound <= bind_now;
+      status_due <= bound;
+    end
+  end
+
+  always @(posedge clk) begin
+    bound_select <= work_select;
+    status_select <= bound_select;
+  end
 
   // Chunk cursor: the address of the open line's last chunk
   reg  [63:5]  cursor;
@@ -217,7 +243,9 @@ module addr_lane #(
   end
 
   // Adder operands: the line base and stride, the chunk cursor and one
-  // chunk, or the status base and the ring slot at a binding
+  // chunk, or the status base and the ring slot at a binding. The adder
+  // takes its operands a cycle after they are loaded, so a request taken
+  // in the cycle after a binding leaves the binding's sum as it is.
   wire [14:0]  ring_slot = desc_index[14:0] & work_mask;
 
   always @(posedge clk) begin
@@ -260,11 +288,6 @@ module addr_lane #(
   assign take_request = ((state == STATE_START) & bind_ok) | (state == STATE_TAKE);
   assign take_channel = work_channel;
 
-  always @(posedge clk) begin
-    if (bind_now)
-      work_index <= desc_index;
-  end
-
   // Line check and its answer, straight from the placement entry as it is
   // read, or a cycle later from its copy when the last answer still waits
   wire         load_check = (state == STATE_PLACE_LOAD) & ~rsp_request;
@@ -290,11 +313,12 @@ module addr_lane #(
       checked <= 1'b1;
   end
 
-  // A line's placement read and a close's frame entry read are asked for
-  // in the cycle that the request is taken, and again until granted. A
-  // close reads only once the last answer is granted. A write lands in the
-  // RAM a cycle after its grant, so no read goes in the cycle after one of
-  // the lane's own writes.
+  // A line's placement read is asked for in the cycle that the request is
+  // taken, and again until granted. A write lands in the RAM a cycle after
+  // its grant, so no read goes in the cycle after one of the lane's own
+  // writes. A close goes on once the last answer is granted and its
+  // stream's status address is written, which is three cycles after the
+  // binding.
   reg          wrote;
 
   always @(posedge clk) begin
@@ -305,10 +329,9 @@ module addr_lane #(
   end
 
   wire         head_line = (req_kind == KIND_LINE_OPEN) | (req_kind == KIND_LINE_SINGLE);
-  wire         head_close = (req_kind == KIND_FRAME_CLOSE);
-  wire         take_read = lane_free & req_valid & ~wrote & (head_line | (head_close & ~rsp_request));
+  wire         take_read = lane_free & req_valid & ~wrote & head_line;
   wire         place_read = (state == STATE_PLACE_READ);
-  wire         close_read = (state == STATE_CLOSE_READ) & ~rsp_request;
+  wire         close_go = ~rsp_request & ~bound;
 
   // Sequencer
   always @(posedge clk) begin
@@ -324,7 +347,7 @@ module addr_lane #(
               KIND_LINE_SINGLE: state <= ctx_read_grant ? STATE_PLACE_LOAD : STATE_PLACE_READ;
               KIND_CHUNK_OPEN: state <= STATE_CHUNK_LOW;
               KIND_LINE_END: state <= STATE_LINE_END;
-              KIND_FRAME_CLOSE: state <= ctx_read_grant ? STATE_CLOSE : STATE_CLOSE_READ;
+              KIND_FRAME_CLOSE: state <= close_go ? STATE_CLOSE : STATE_CLOSE_WAIT;
               default: state <= STATE_IDLE;
             endcase
           end
@@ -344,14 +367,7 @@ module addr_lane #(
             state <= STATE_IDLE;
         end
         STATE_WAIT_DESC: begin
-          if (bind_now)
-            state <= STATE_BIND_LOW;
-          else if (~stream_enable)
-            state <= STATE_IDLE;
-        end
-        STATE_BIND_LOW: state <= STATE_BIND_WRITE;
-        STATE_BIND_WRITE: begin
-          if (ctx_write_grant)
+          if (bind_now | ~stream_enable)
             state <= STATE_IDLE;
         end
         STATE_PLACE_READ: begin
@@ -372,8 +388,8 @@ module addr_lane #(
             state <= STATE_IDLE;
         end
         STATE_CHUNK_LOW: state <= STATE_CHUNK_WRITE;
-        STATE_CLOSE_READ: begin
-          if (close_read & ctx_read_grant)
+        STATE_CLOSE_WAIT: begin
+          if (close_go)
             state <= STATE_CLOSE;
         end
         default: state <= STATE_IDLE;
@@ -410,32 +426,25 @@ module addr_lane #(
   assign count_write = bind_now | count_line | count_drop;
   assign count_in = bind_now ? 100'd0 : {written_next, bytes_next, dropped_next, work_flags | flag_set};
 
-  // Context writes: the placement bound from the descriptor, the placement
-  // advanced by one stride a line (also for a line that did not fit), and
-  // the frame entry with the status address, frame number and descriptor
-  // index
-  wire         frame_write = (state == STATE_BIND_WRITE);
-
+  // Context writes: the placement bound from the descriptor, and the
+  // placement advanced by one stride a line (also for a line that did not
+  // fit)
   assign ctx_write_now = bind_now;
-  assign ctx_write_request = bind_now | (state == STATE_LINE_ADVANCE) | frame_write;
-  assign ctx_write_entry = {work_channel, frame_write ? ENTRY_FRAME : ENTRY_PLACE};
+  assign ctx_write_request = bind_now | (state == STATE_LINE_ADVANCE);
+  assign ctx_write_entry = {work_channel, ENTRY_PLACE};
   assign ctx_write_data = bind_now ? {desc_buffer, desc_length, 6'd0}
-                        : frame_write ? {sum, work_frame, work_index, 1'b0}
                         : {sum, room_difference[26:0], work_exhausted | room_difference[27], 5'd0};
 
-  // Context reads: the placement for a line, the frame entry at the close
-  assign ctx_read_request = take_read | place_read | close_read;
-  assign ctx_read_entry = lane_free ? {req_channel, head_line ? ENTRY_PLACE : ENTRY_FRAME}
-                        : {work_channel, place_read ? ENTRY_PLACE : ENTRY_FRAME};
+  // Context reads: the placement for a line
+  assign ctx_read_request = take_read | place_read;
+  assign ctx_read_entry = {lane_free ? req_channel : work_channel, ENTRY_PLACE};
 
   wire         unused_ctx_bits = |{ctx_read_data[4:0]};
 
   wire         close_now = (state == STATE_CLOSE);
 
   // Frame state. The frame opens at its binding, so that a stop from then on
-  // closes it however late its frame entry write is granted. No request
-  // of the port is taken before that write, and a close reads the entry two
-  // cycles after it at the earliest.
+  // closes it.
   always @(posedge clk) begin
     if (reset) begin
       frame_open <= 4'd0;
@@ -478,7 +487,7 @@ module addr_lane #(
   // base when the line is accepted, a further chunk with its step's sum,
   // and a status chunk at the close from the frame's entry.
   wire         chunk_write = (advance & check_accept) | (close_now & work_open) | (state == STATE_CHUNK_WRITE);
-  wire [63:5]  chunk_address = close_now ? ctx_read_data[91:33] : advance ? work_base : sum;
+  wire [63:5]  chunk_address = close_now ? status_out : advance ? work_base : sum;
 
   addr_chunk_table #(
     .ENTRIES    (8),
@@ -541,8 +550,8 @@ module addr_lane #(
   );
 
   always @(posedge record_clk) begin
-    rsp_record <= {ctx_read_data[16:1], work_bytes, work_dropped, work_written,
-                   record_flags, 4'd0, PORT, work_channel, ctx_read_data[32:17]};
+    rsp_record <= {frame_out[15:0], work_bytes, work_dropped, work_written,
+                   record_flags, 4'd0, PORT, work_channel, frame_out[31:16]};
   end
 
 
