@@ -143,8 +143,8 @@ module addr_lane #(
 
   assign req_ready = lane_free;
 
-  // Stride and counts of the streams. The stride is read for the request
-  // that the lane takes, the counts for the one that it serves.
+  // Stride, counts and frame flops of the streams. The stride is read for
+  // the request that the lane takes, the rest for the one that it serves.
   wire [26:0]  stride_out;
   wire [99:0]  count_out;
   wire         count_write;
@@ -156,7 +156,6 @@ module addr_lane #(
   reg          bound;
   reg          status_due;
   reg  [3:0]   bound_select;
-  reg  [3:0]   status_select;
 
   reg  [63:5]  status_base_selected;
   reg  [3:0]   ring_order_selected;
@@ -184,7 +183,7 @@ module addr_lane #(
     .count_in      (count_in),
     .frame_write   (bind_now),
     .frame_in      ({work_frame, desc_index}),
-    .status_select (status_select),
+    .status_select (bound_select),
     .status_write  (status_due),
     .status_in     (sum),
     .stride_out    (stride_out),
@@ -205,9 +204,10 @@ module addr_lane #(
     end
   end
 
+  // The select of the cycle after a binding names the bound stream, since
+  // the next request is taken at the end of that cycle at the earliest
   always @(posedge clk) begin
     bound_select <= work_select;
-    status_select <= bound_select;
   end
 
   // Chunk cursor: the address of the open line's last chunk
@@ -316,9 +316,8 @@ module addr_lane #(
   // A line's placement read is asked for in the cycle that the request is
   // taken, and again until granted. A write lands in the RAM a cycle after
   // its grant, so no read goes in the cycle after one of the lane's own
-  // writes. A close goes on once the last answer is granted and its
-  // stream's status address is written, which is three cycles after the
-  // binding.
+  // writes. A close goes on once the last answer is granted and no binding
+  // of the lane is one cycle old, so a status address is written by then.
   reg          wrote;
 
   always @(posedge clk) begin
@@ -485,7 +484,7 @@ module addr_lane #(
 
   // Chunk address table. A line's first chunk is written with the line
   // base when the line is accepted, a further chunk with its step's sum,
-  // and a status chunk at the close from the frame's entry.
+  // and a status chunk at the close from the stream's status flops.
   wire         chunk_write = (advance & check_accept) | (close_now & work_open) | (state == STATE_CHUNK_WRITE);
   wire [63:5]  chunk_address = close_now ? status_out : advance ? work_base : sum;
 

@@ -96,7 +96,7 @@ module addr_stream_regs #(
     end
   endgenerate
 
-  // Read by one-hot selects
+  // Read by one-hot selects, the frame and status flops by the counts' select
   integer i;
 
   always @(*) begin
