@@ -402,33 +402,43 @@ module addr_gen_tb;
 
   // Lanes meeting at the shared take, context RAM ports and answer bus. No
   // lane's answer waits more than 16 cycles for its grant. At the write
-  // port a binding's placement meets the other lanes' line advances and
-  // frame entries, and a frame entry meets line advances.
+  // port a binding's placement meets the other lanes' line advances, and
+  // line advances meet each other. Writes of both kinds are granted beside
+  // another lane's placement read.
   int take_meets = 0;
   int read_meets = 0;
   int write_meets = 0;
   int bind_meets = 0;
-  int frame_meets = 0;
+  int advance_meets = 0;
+  int bind_read_meets = 0;
+  int advance_read_meets = 0;
   int answer_meets = 0;
   int answers_held = 0;
   int reads_deferred = 0;
   int late_checks = 0;
+  int status_behind = 0;
+  int closes_waited = 0;
   int answer_wait [4];
 
-  // Lane states seen by the bench: the frame entry's write, a line's
-  // advance, a line at the head in the cycle after the lane's own write,
-  // and a line checked from its copy of the placement
-  logic [3:0] lane_frame_write;
+  // Lane states seen by the bench: a line's advance, a line at the head in
+  // the cycle after the lane's own write, a line checked from its copy of
+  // the placement, a status address written while the lane serves its next
+  // request, and a close taken before its stream's status address is
+  // written
   logic [3:0] lane_advance;
   logic [3:0] lane_read_deferred;
   logic [3:0] lane_late_check;
+  logic [3:0] lane_status_behind;
+  logic [3:0] lane_close_early;
 
   for (genvar p = 0; p < 4; p++) begin : g_probe
-    assign lane_frame_write[p] = (dut.g_lane[p].u_lane.state == 4'd6);
     assign lane_advance[p] = (dut.g_lane[p].u_lane.state == 4'd7);
     assign lane_read_deferred[p] = dut.g_lane[p].u_lane.lane_free && dut.g_lane[p].u_lane.req_valid
                                  && dut.g_lane[p].u_lane.head_line && dut.g_lane[p].u_lane.wrote;
     assign lane_late_check[p] = dut.g_lane[p].u_lane.late_check;
+    assign lane_status_behind[p] = dut.g_lane[p].u_lane.status_due && !dut.g_lane[p].u_lane.lane_free;
+    assign lane_close_early[p] = dut.g_lane[p].u_lane.request_taken && dut.g_lane[p].u_lane.bound
+                               && (dut.g_lane[p].u_lane.req_kind == FRAME_CLOSE);
   end
 
   always @(negedge clk) begin
@@ -437,11 +447,16 @@ module addr_gen_tb;
       read_meets += ($countones(dut.read_request) > 1);
       write_meets += ($countones(dut.write_request) > 1);
       bind_meets += (dut.write_now != 4'd0) && ($countones(dut.write_request) > 1);
-      frame_meets += (lane_frame_write != 4'd0) && (lane_advance != 4'd0);
+      advance_meets += ($countones(lane_advance) > 1);
+      bind_read_meets += (dut.write_now != 4'd0) && ((dut.read_grant & ~dut.write_now) != 4'd0);
+      advance_read_meets += ((dut.write_grant & lane_advance) != 4'd0)
+                          && ((dut.read_grant & ~dut.write_grant) != 4'd0);
       answer_meets += ($countones(dut.rsp_request) > 1);
       answers_held += (dut.rsp_blocked != 4'd0);
       reads_deferred += (lane_read_deferred != 4'd0);
       late_checks += (lane_late_check != 4'd0);
+      status_behind += (lane_status_behind != 4'd0);
+      closes_waited += (lane_close_early != 4'd0);
       for (int p = 0; p < 4; p++) begin
         answer_wait[p] = (dut.rsp_request[p] && !dut.rsp_grant[p]) ? answer_wait[p] + 1 : 0;
         check(answer_wait[p] <= 16, $sformatf("lane %0d: answer waits %0d cycles for its grant", p, answer_wait[p]));
@@ -540,8 +555,8 @@ module addr_gen_tb;
     opened_chunk(s, slot, expected, 1'b0);
   endtask
 
-  // Model of a frame start. The frame entry of the last frame bound stays
-  // in the context RAM until the next binding writes over it.
+  // Model of a frame start. The number and index of the last frame bound
+  // stay in the stream's flops until the next binding writes over them.
   task automatic plan_start(input int s, input logic [15:0] frame);
     bit bound;
     bound = cfg_enable[s] && (desc_buffer[s].size() != 0);
@@ -1208,8 +1223,9 @@ module addr_gen_tb;
 
     // Lanes compete for the write port. Every port queues a frame start with
     // two one-beat lines, then two more lines and the close, so that the
-    // four lanes' bindings, frame entries and line advances meet there. A
-    // binding goes first, and the others take turns.
+    // four lanes' bindings and line advances meet there and beside the
+    // other lanes' reads. A binding goes first, and line advances take
+    // turns.
     for (int s = 0; s < 16; s++) begin
       configure(s, 32'h40 * (s + 1), {$urandom, $urandom} & ~64'h1f, cfg_ring_size[s*4 +: 4]);
       if (!cfg_enable[s])
@@ -1234,13 +1250,19 @@ module addr_gen_tb;
              take_meets, read_meets, write_meets, answer_meets);
     $display("%0d cycles with a record held back for its bank, %0d answers after a later request's", answers_held,
              answers_reordered);
-    $display("%0d bindings and %0d frame entries met other lanes' writes", bind_meets, frame_meets);
+    $display("%0d bindings and %0d line advances met other lanes' writes, %0d and %0d met their reads",
+             bind_meets, advance_meets, bind_read_meets, advance_read_meets);
     $display("%0d line reads deferred after the lane's own write, %0d lines checked from the copy", reads_deferred,
              late_checks);
+    $display("%0d status addresses written behind the next request, %0d closes taken before theirs",
+             status_behind, closes_waited);
     check(take_meets > 0 && read_meets > 0 && answer_meets > 0 && answers_held > 0 && answers_reordered > 0,
           "the lanes did not meet at every shared port");
-    check(write_meets > 0 && bind_meets > 0 && frame_meets > 0 && reads_deferred > 0 && late_checks > 0,
+    check(write_meets > 0 && bind_meets > 0 && advance_meets > 0 && bind_read_meets > 0 && advance_read_meets > 0
+          && reads_deferred > 0 && late_checks > 0,
           "the lanes' placement reads and writes did not meet in every way");
+    check(status_behind > 0 && closes_waited > 0,
+          "no status address was written behind a later request, or no close waited for one");
 
     // Events and idle at the end
     repeat (4) @(negedge clk);

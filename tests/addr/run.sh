@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit benches of the address generator and the registers. Each bench must
-# pass on the RTL and must fail on a copy of it with a known fault.
+# pass on the RTL, and each known fault below must make its bench fail.
 #
 # usage: tests/addr/run.sh [BUILD_DIR]     (default build/addr)
 
@@ -76,8 +76,8 @@ run_bench fault_increment addr_gen_tb FAIL 'chunk address .*, expected' \
 
 # A chunk takes the address of the chunk before it
 faulty=$(fault chunk_step rtl/addr_lane.v \
-  'chunk_address = close_now ? ctx_read_data\[91:33\] : advance ? work_base : sum;' \
-  'chunk_address = close_now ? ctx_read_data[91:33] : work_base;') || exit 1
+  'chunk_address = close_now ? status_out : advance ? work_base : sum;' \
+  'chunk_address = close_now ? status_out : work_base;') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_chunk_step addr_gen_tb FAIL 'chunk address .*, expected' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
@@ -129,12 +129,12 @@ faulty=$(fault take_late rtl/addr_lane.v \
 run_bench fault_take_late addr_gen_tb FAIL 'take of stream 0 asked 2 cycles after its start was taken, expected 1' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
-# The frame number is taken from the queue's head at the frame entry's
-# write, when the head is already the next request. This stands where the
-# number was read after the packer lane may have taken the next start.
+# The frame number is taken from the queue's head at the binding, when the
+# head is already the next request. This stands where the number was read
+# after the packer lane may have taken the next start.
 faulty=$(fault frame_late rtl/addr_lane.v \
-  ': frame_write ? {sum, work_frame, work_index, 1.b0}' \
-  ': frame_write ? {sum, req_bytes[15:0], work_index, 1'"'"'b0}') || exit 1
+  '.frame_in      ({work_frame, desc_index}),' \
+  '.frame_in      ({req_bytes[15:0], desc_index}),') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_frame_late addr_gen_tb FAIL 'stream .* record' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
@@ -153,10 +153,10 @@ run_bench fault_single_bytes addr_gen_tb FAIL 'stream 7 record' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # Every lane that asks for the context RAM's read port is granted, and the
-# lines and closes that meet there all get the one entry that is read
+# lines that meet there all get the one entry that is read
 faulty=$(fault reads_merged rtl/addr_gen.v 'assign read_grant = read_pick;' 'assign read_grant = read_request;') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_reads_merged addr_gen_tb FAIL 'stream .* record' \
+run_bench fault_reads_merged addr_gen_tb FAIL 'first line of frame .* placed at .*, expected placed at' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
 # Every lane with an answer is granted, and answers that meet are lost
@@ -181,12 +181,14 @@ faulty=$(fault answer_overwritten rtl/addr_lane.v \
 run_bench fault_answer_overwritten addr_gen_tb FAIL 'answer for stream .*, expected stream' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
-# A lane reads in the cycle after its own write, before the write lands,
-# so a one-beat line queued behind another reads the placement before it
+# A lane reads in the cycle after its own write, before the write lands.
+# A line queued behind its frame start then reads the placement from
+# before the binding, and a one-beat line behind another the placement
+# before that line's advance. The first comes first in the bench.
 faulty=$(fault read_after_write rtl/addr_lane.v \
   'take_read = lane_free \& req_valid \& ~wrote \& ' 'take_read = lane_free \& req_valid \& ') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_read_after_write addr_gen_tb FAIL 'line .* placed at .*, where line .* was placed' \
+run_bench fault_read_after_write addr_gen_tb FAIL 'first line of frame .*, expected placed at .* from its descriptor' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # A binding's placement write takes its turn in the round robin, so it is
@@ -207,21 +209,94 @@ run_bench fault_check_from_copy addr_gen_tb FAIL 'accepted past its buffer.s end
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # Every lane that asks for the context RAM's write port is granted, and only
-# the picked lane's entry is written
+# the picked lane's entry is written, so the other lanes' line advances are
+# lost
 faulty=$(fault writes_merged rtl/addr_gen.v 'assign write_grant = write_pick;' 'assign write_grant = write_request;') || exit 1
 # shellcheck disable=SC2086
-run_bench fault_writes_merged addr_gen_tb FAIL 'of the frame before' \
+run_bench fault_writes_merged addr_gen_tb FAIL 'line .* placed at .*, where line .* was placed' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_gen.v/$faulty} || status=1
 
-# ENABLE cleared and set again while a binding's frame entry write waits
-# for the write port, on the RTL and with the frame opened only at that
-# write, as the lanes first did
+# Frame number, descriptor index and status address in the stream's flops.
+# The status address is written a cycle early, from the adder's sum before
+# the status slot's.
+faulty=$(fault status_early rtl/addr_lane.v \
+  '.status_select (status_select),' '.status_select (bound_select),' \
+  '.status_write  (status_due),' '.status_write  (bound),') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_status_early addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# The status address is written a cycle late, after the adder has taken
+# the next request's operands, and after a close that followed at once
+faulty=$(fault status_late rtl/addr_lane.v \
+  'reg          status_due;' 'reg          status_due; reg status_late; reg [3:0] late_select;' \
+  'status_due <= bound;' 'status_due <= bound; status_late <= status_due;' \
+  'status_select <= bound_select;' 'status_select <= bound_select; late_select <= status_select;' \
+  '.status_select (status_select),' '.status_select (late_select),' \
+  '.status_write  (status_due),' '.status_write  (status_late),') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_status_late addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# The status address goes to the stream that the lane serves two cycles
+# after the binding, which is another stream when a request of it follows
+# the start at once
+faulty=$(fault status_stream rtl/addr_lane.v '.status_select (status_select),' '.status_select (work_select),') \
+  || exit 1
+# shellcheck disable=SC2086
+run_bench fault_status_stream addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# A close goes on while its answer bus is free, before the status address
+# of a binding in the cycle before is written
+faulty=$(fault close_early rtl/addr_lane.v 'close_go = ~rsp_request \& ~bound;' 'close_go = ~rsp_request;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_close_early addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# The descriptor index is written as the ring slot, which wraps at the
+# ring size
+faulty=$(fault index_slot rtl/addr_lane.v \
+  '.frame_in      ({work_frame, desc_index}),' '.frame_in      ({work_frame, 1'"'"'b0, ring_slot}),') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_index_slot addr_gen_tb FAIL 'stream .* record' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# The frame identity is written into the stream of the queue's head, as the
+# stride is read, so the bound stream keeps the number and index of its
+# frame before
+faulty=$(fault frame_select rtl/addr_stream_regs.v \
+  '.enable    (frame_write \& write_select\[s\]),' '.enable    (frame_write \& stride_select[s]),') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_frame_select addr_gen_tb FAIL 'of the frame before' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_stream_regs.v/$faulty} || status=1
+
+# The lane stays busy for a cycle after the binding, as it did while the
+# frame entry was written to the context RAM. Every answer is still right,
+# and only the count of requests served beside a status address write
+# shows it.
+faulty=$(fault bind_held rtl/addr_lane.v \
+  'if (bind_now | ~stream_enable)' 'if (bind_now) state <= 4'"'"'d5; else if (~stream_enable)') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_bind_held addr_gen_tb FAIL 'no status address was written behind a later request' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# The frame opens only at its status address write, two cycles after the
+# binding, so a line queued behind the start finds it closed. ENABLE
+# cleared and set again from the binding still sees it open, since six
+# cycles of a clear and the next set outlast the two, so stop_bind_tb
+# runs on the RTL only.
+faulty=$(fault open_at_status rtl/addr_lane.v \
+  '^      if (bind_now)$' '      if (status_due)' \
+  'frame_open <= frame_open | work_select;' 'frame_open <= frame_open | status_select;') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_open_at_status addr_gen_tb FAIL 'first line of frame .* refused, expected placed at' \
+  tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
+
+# ENABLE cleared and set again from the cycle of a binding, while the
+# other lanes take lines
 # shellcheck disable=SC2086
 run_bench stop_bind stop_bind_tb PASS "" tests/addr/stop_bind_tb.sv $addr_files || status=1
-faulty=$(fault open_at_write rtl/addr_lane.v '^      if (bind_now)$' '      if (frame_write \& ctx_write_grant)') || exit 1
-# shellcheck disable=SC2086
-run_bench fault_open_at_write stop_bind_tb FAIL 'open with ENABLE set again and no stop' \
-  tests/addr/stop_bind_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1
