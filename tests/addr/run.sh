@@ -271,6 +271,21 @@ faulty=$(fault frame_select rtl/addr_stream_regs.v \
 run_bench fault_frame_select addr_gen_tb FAIL 'of the frame before' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_stream_regs.v/$faulty} || status=1
 
+# The count registers of port 1, channel 1 are written in every cycle that
+# the lane looks at that channel, not only when it counts, so the flags of
+# its other requests reach the record. The sign-off's draw on the
+# top-level runs left this mutant alive.
+counts_lane=$(fault count_open_lane rtl/addr_lane.v \
+  '    .STREAMS (4)' "    .STREAMS (4), .COUNT_OPEN ((PORT == 2'd1) ? 4'b0010 : 4'b0000)") || exit 1
+counts_regs=$(fault count_open_regs rtl/addr_stream_regs.v \
+  '  parameter STREAMS = 16' "  parameter STREAMS = 16, parameter [STREAMS-1:0] COUNT_OPEN = {STREAMS{1'b0}}" \
+  '.enable    (count_write \& write_select\[s\]),' '.enable    ((count_write | COUNT_OPEN[s]) \& write_select[s]),') \
+  || exit 1
+faulty_files=${addr_files/rtl\/addr_lane.v/$counts_lane}
+# shellcheck disable=SC2086
+run_bench fault_count_open addr_gen_tb FAIL 'stream 5 record' \
+  tests/addr/addr_gen_tb.sv ${faulty_files/rtl\/addr_stream_regs.v/$counts_regs} || status=1
+
 # The lane stays busy for a cycle after the binding, as it did while the
 # frame entry was written to the context RAM. Every answer is still right,
 # and only the count of requests served beside a status address write
