@@ -300,7 +300,7 @@ run_bench fault_bind_held addr_gen_tb FAIL 'no status address was written behind
 # binding, so a line queued behind the start finds it closed. ENABLE
 # cleared and set again from the binding still sees it open, since six
 # cycles of a clear and the next set outlast the two, so stop_bind_tb
-# runs on the RTL only.
+# passes on it.
 faulty=$(fault open_at_status rtl/addr_lane.v \
   '^      if (bind_now)$' '      if (status_due)' \
   'frame_open <= frame_open | work_select;' 'frame_open <= frame_open | status_select;') || exit 1
@@ -309,9 +309,17 @@ run_bench fault_open_at_status addr_gen_tb FAIL 'first line of frame .* refused,
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # ENABLE cleared and set again from the cycle of a binding, while the
-# other lanes take lines
+# other lanes take lines, and the stopped frame's close. With the frame
+# number taken from the queue's head at the binding, the close carries
+# the number of no frame start.
 # shellcheck disable=SC2086
 run_bench stop_bind stop_bind_tb PASS "" tests/addr/stop_bind_tb.sv $addr_files || status=1
+faulty=$(fault stop_frame_late rtl/addr_lane.v \
+  '.frame_in      ({work_frame, desc_index}),' \
+  '.frame_in      ({req_bytes[15:0], desc_index}),') || exit 1
+# shellcheck disable=SC2086
+run_bench fault_stop_frame_late stop_bind_tb FAIL 'stopped frame of stream 1 closed with accept 1, number 0 ' \
+  tests/addr/stop_bind_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
 
 # The interrupt clear acts in both core cycles of its control cycle
 faulty=$(fault clear rtl/csr_counters.v '(irq_clear_valid & ~ctl_phase)' 'irq_clear_valid') || exit 1

@@ -1,7 +1,8 @@
 // ENABLE of stream 1 low for six core cycles (one AXI clear and the next set)
 // from the cycle in which its frame start binds, while line opens on the
-// other three lanes hold the context write port. The frame must be given up
-// or closed with STOPPED, never left open without a stop.
+// other three lanes use the context RAM. The frame must be given up
+// or closed with STOPPED, never left open without a stop. The close of a
+// stopped frame carries its own number, index and status address.
 `timescale 1ns/1ps
 module stop_bind_tb;
   logic clk = 0;
@@ -22,6 +23,7 @@ module stop_bind_tb;
   wire  [143:0]     rsp_record;
   wire  [31:0]      addr_ok;
   wire  [15:0]      stop_close;
+  logic [4:0]       ck_addr_sel = 5'd0;
   wire  [63:5]      ck_addr;
   wire              take_valid;
   wire  [3:0]       take_stream;
@@ -43,7 +45,7 @@ module stop_bind_tb;
     .ag_rsp_valid (rsp_valid), .ag_rsp_accept (rsp_accept), .ag_rsp_close (rsp_close),
     .ag_rsp_stream (rsp_stream), .ag_rsp_record (rsp_record), .ag_addr_ok (addr_ok),
     .stop_close (stop_close),
-    .ck_addr_sel (5'd0), .ck_addr (ck_addr), .ck_free_valid (1'b0), .ck_free_entry (5'd0),
+    .ck_addr_sel (ck_addr_sel), .ck_addr (ck_addr), .ck_free_valid (1'b0), .ck_free_entry (5'd0),
     .ck_free_status (1'b0),
     .de_avail (16'hffff), .take_valid (take_valid), .take_ready (1'b1), .take_stream (take_stream),
     .de_desc_valid (desc_valid), .de_desc_stream (desc_stream), .de_desc_buffer (59'h200000),
@@ -102,6 +104,9 @@ module stop_bind_tb;
     int start_cycle;
     int bind_cycle = -1;
     bit stopped = 0;
+    logic [15:0] bound_index;
+    logic [63:0] status_expected;
+    bit answered = 0;
     for (int p = 0; p < 4; p++)
       plan[p].delete();
     reset = 1;
@@ -120,8 +125,10 @@ module stop_bind_tb;
     // ENABLE low for pulse_length cycles from the bind plus pulse_at
     while (bind_cycle < 0) begin
       @(negedge clk);
-      if (desc_valid && desc_stream == 4'd1)
+      if (desc_valid && desc_stream == 4'd1) begin
         bind_cycle = cycle;
+        bound_index = desc_index;
+      end
       if (cycle > start_cycle + 40) begin
         $display("ERROR: no binding of stream 1");
         errors++;
@@ -149,6 +156,31 @@ module stop_bind_tb;
     end else begin
       $display("round: line opens %0d, pulse at bind + %0d: %s", offset, pulse_at,
                frame_open[1] ? "stopped" : "given up");
+    end
+
+    // Close of the stopped frame, as the buffer sends it, and its status
+    // chunk in slot 0 at the ring slot of the bound descriptor
+    if (frame_open[1]) begin
+      status_expected = {59'h100000, 5'd0} + 64'(32 * bound_index[3:0]);
+      queue(0, 3'd4, 2'd1, 17'd0, cycle);
+      repeat (40) begin
+        @(negedge clk);
+        if (rsp_valid && rsp_close && rsp_stream == 4'd1 && !answered) begin
+          answered = 1;
+          if (rsp_accept !== 1'b1 || rsp_record[15:0] !== 16'd77 || rsp_record[143:128] !== bound_index) begin
+            errors++;
+            $display("ERROR: stopped frame of stream 1 closed with accept %0d, number %0d and index %0d, expected 1, 77 and %0d",
+                     rsp_accept, rsp_record[15:0], rsp_record[143:128], bound_index);
+          end
+        end
+      end
+      ck_addr_sel = 5'd2;
+      #0.1;
+      if (!answered || addr_ok[2] !== 1'b1 || {ck_addr, 5'd0} !== status_expected) begin
+        errors++;
+        $display("ERROR: stopped frame of stream 1 answered %0d, status chunk flag %0d at %h, expected %h", answered,
+                 addr_ok[2], {ck_addr, 5'd0}, status_expected);
+      end
     end
   endtask
 
