@@ -218,10 +218,9 @@ run_bench fault_writes_merged addr_gen_tb FAIL 'line .* placed at .*, where line
 
 # Frame number, descriptor index and status address in the stream's flops.
 # The status address is written a cycle early, from the adder's sum before
-# the status slot's.
-faulty=$(fault status_early rtl/addr_lane.v \
-  '.status_select (status_select),' '.status_select (bound_select),' \
-  '.status_write  (status_due),' '.status_write  (bound),') || exit 1
+# the status slot's. The select already names the bound stream in that
+# cycle, so only the write moves.
+faulty=$(fault status_early rtl/addr_lane.v '.status_write  (status_due),' '.status_write  (bound),') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_status_early addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
@@ -230,9 +229,10 @@ run_bench fault_status_early addr_gen_tb FAIL 'stream .* chunk address .*, expec
 # the next request's operands, and after a close that followed at once
 faulty=$(fault status_late rtl/addr_lane.v \
   'reg          status_due;' 'reg          status_due; reg status_late; reg [3:0] late_select;' \
+  'status_due <= 1.b0;' 'status_due <= 1'"'"'b0; status_late <= 1'"'"'b0;' \
   'status_due <= bound;' 'status_due <= bound; status_late <= status_due;' \
-  'status_select <= bound_select;' 'status_select <= bound_select; late_select <= status_select;' \
-  '.status_select (status_select),' '.status_select (late_select),' \
+  'bound_select <= work_select;' 'bound_select <= work_select; late_select <= bound_select;' \
+  '.status_select (bound_select),' '.status_select (late_select),' \
   '.status_write  (status_due),' '.status_write  (status_late),') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_status_late addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
@@ -241,7 +241,7 @@ run_bench fault_status_late addr_gen_tb FAIL 'stream .* chunk address .*, expect
 # The status address goes to the stream that the lane serves two cycles
 # after the binding, which is another stream when a request of it follows
 # the start at once
-faulty=$(fault status_stream rtl/addr_lane.v '.status_select (status_select),' '.status_select (work_select),') \
+faulty=$(fault status_stream rtl/addr_lane.v '.status_select (bound_select),' '.status_select (work_select),') \
   || exit 1
 # shellcheck disable=SC2086
 run_bench fault_status_stream addr_gen_tb FAIL 'stream .* chunk address .*, expected' \
@@ -303,7 +303,7 @@ run_bench fault_bind_held addr_gen_tb FAIL 'no status address was written behind
 # passes on it.
 faulty=$(fault open_at_status rtl/addr_lane.v \
   '^      if (bind_now)$' '      if (status_due)' \
-  'frame_open <= frame_open | work_select;' 'frame_open <= frame_open | status_select;') || exit 1
+  'frame_open <= frame_open | work_select;' 'frame_open <= frame_open | bound_select;') || exit 1
 # shellcheck disable=SC2086
 run_bench fault_open_at_status addr_gen_tb FAIL 'first line of frame .* refused, expected placed at' \
   tests/addr/addr_gen_tb.sv ${addr_files/rtl\/addr_lane.v/$faulty} || status=1
