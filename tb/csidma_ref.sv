@@ -52,8 +52,14 @@ package csidma_ref;
   int error_limit = 20;
   string error_messages[$];
 
+  // The first error after error_mark, kept past the limit too
+  int error_mark = 0;
+  string error_after_mark = "";
+
   function automatic void fail(string message);
     error_count++;
+    if (error_count == error_mark + 1)
+      error_after_mark = message;
     if (error_count <= error_limit)
       error_messages.push_back(message);
     if (error_count <= error_limit)

@@ -143,11 +143,27 @@ module csidma_tb;
 
   always #(core_period / 2.0) core_clk = ~core_clk;
 
-  // rx_clk starts at a seed-dependent phase, being asynchronous to core_clk
+  // rx_clk starts at a seed-dependent phase, being asynchronous to core_clk.
+  // rx_clock_retime parks it low after a falling edge and starts it again
+  // with a rising edge at rx_clock_next_rise.
+  bit rx_clock_parked = 0;
+  realtime rx_clock_next_rise = 0.0;
+
   initial begin
     #(0.37 + (seed % 29) * 0.1);
-    forever #(rx_period / 2.0) rx_clk = ~rx_clk;
+    forever begin
+      #(rx_period / 2.0) rx_clk = ~rx_clk;
+      if (!rx_clk && rx_clock_parked) begin
+        wait (!rx_clock_parked);
+        #(rx_clock_next_rise - $realtime - rx_period / 2.0);
+      end
+    end
   end
+
+  realtime core_edge_time = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
 
   // Cameras drive on the falling rx_clk edge, and the block takes each word
   // on the rising edge after
@@ -231,6 +247,8 @@ module csidma_tb;
     // cases in one run
     if ($test$plusargs("test=stream_stop") || $test$plusargs("test=reset_rx"))
       watchdog_ns = 400000.0;
+    if ($test$plusargs("case=starts_no_end_phases"))
+      watchdog_ns = 1000000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($value$plusargs("error_limit=%d", error_limit));
     #(watchdog_ns);
@@ -238,9 +256,12 @@ module csidma_tb;
     finish_run();
   end
 
-  // Errors stop the run early, so mutants fail fast
+  // Errors stop the run early, so mutants fail fast. A case that counts its
+  // failing rounds clears errors_end_run and bounds each round's time itself.
+  bit errors_end_run = 1;
+
   always @(negedge core_clk)
-    if (error_count >= error_limit)
+    if (error_count >= error_limit && errors_end_run)
       finish_run();
 
   // Cases within a run, each with its own verdict line

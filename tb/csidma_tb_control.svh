@@ -325,6 +325,36 @@
       cameras[p].paused = 0;
   endtask
 
+  // rx_clk parked low in a receive reset and started again at a new period.
+  // Its rising edge the given number of periods after the restart falls
+  // the given phase after a core_clk rising edge. The task returns at the
+  // first rising edge after the restart.
+  task automatic rx_clock_retime(real period, real phase, int edges);
+    realtime first_rise;
+    real late;
+    if (rx_rst_n)
+      fail("bench: rx_clk retimed outside a receive reset");
+    rx_clock_parked = 1;
+    @(negedge rx_clk);
+    rx_period = period;
+    first_rise = $realtime + period;
+    late = first_rise + edges * period - core_edge_time - phase;
+    late -= core_period * $floor(late / core_period);
+    rx_clock_next_rise = first_rise + core_period - late;
+    rx_clock_parked = 0;
+    @(posedge rx_clk);
+  endtask
+
+  // Called at a rising rx_clk edge. A core_clk edge in the same time step
+  // may not have been seen yet, so the distance is taken around the period.
+  function automatic void rx_clock_check_phase(real phase);
+    real measured = $realtime - core_edge_time;
+    real off = measured - phase;
+    off -= core_period * $floor(off / core_period + 0.5);
+    if (off > 0.1 || off < -0.1)
+      fail($sformatf("bench: rx_clk rises %0.3f ns after core_clk, asked for %0.3f ns", measured, phase));
+  endfunction
+
   // Both resets from power-up, with the reference model cleared. Outputs
   // are judged only once the reset has reached them.
   task automatic power_on_reset(realtime low_ns = 100.0);

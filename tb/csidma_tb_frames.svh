@@ -903,3 +903,103 @@
     report_overflows("starts_storm");
     check_registers(0);
   endtask
+
+  // Frame starts with no frame end between them, in rounds that each start
+  // the cameras at their own rx_clk period and phase against core_clk,
+  // because a lost frame start can depend on where the lanes' meetings on
+  // the context RAM fall against the packets. Each round starts from a
+  // power-on reset, so that a failing round leaves the next one clean, and
+  // sets rx_clk in a receive reset just ahead of its traffic, with the
+  // phase measured at the edge where the cameras start. The phases are the
+  // sixteen sixteenths of the core period in steps of seven, and the
+  // periods 3.188 to 3.212 ns.
+  localparam int PHASE_ROUNDS = 16;
+  localparam int PHASE_RESET_EDGES = 24;
+  localparam int PHASE_START_EDGES = 34;
+
+  task automatic phase_round(string pattern, int round, output bit passed);
+    int starts = pattern == "three" ? 3 : pattern == "seven_alone" ? 7 : 4;
+    bit others = pattern == "three" || pattern == "four";
+    int ports = pattern == "seven_alone" ? 1 : PORTS;
+    real phase = ((7 * round + seed) % 16 + 0.5) / 16.0 * core_period;
+    real period = 3.188 + 0.002 * ((5 * round + 3 * seed) % 13);
+
+    error_mark = error_count;
+    error_after_mark = "";
+    boundary_fabric(255, 4095, 8);
+    power_on_reset();
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_setup(s, 3, 'h100, 0, 'h1000);
+      for (int d = 0; d < 8; d++)
+        post_descriptors(s, 1, 0, allocate('h1000, 0));
+    end
+    for (int s = 0; s < STREAMS; s++)
+      wait_fetched(s, 8);
+
+    // New period and phase while the receive side is quiet and in reset
+    rx_reset_clear_of_edges();
+    rx_reset_begin();
+    rx_clock_retime(period, phase, PHASE_START_EDGES);
+    repeat (PHASE_RESET_EDGES)
+      @(posedge rx_clk);
+    @(negedge rx_clk);
+    rx_rst_n = 1;
+
+    // Payload bytes follow the packet number, which moves on by the seed
+    packet_serial += random.range(1, 1000);
+    for (int p = 0; p < ports; p++) begin
+      if (others)
+        for (int vc = 1; vc < 4; vc++)
+          void'(send(p, vc, DT_FRAME_START, 60 + vc, 1));
+      for (int k = 0; k < starts; k++)
+        void'(send(p, 0, DT_FRAME_START, 50 + k, 1));
+      for (int vc = 0; vc < (others ? 3 : 1); vc++)
+        void'(send(p, vc, DT_RAW8, 64, 1));
+      void'(send(p, 0, DT_FRAME_END, 50 + starts - 1, 1));
+      if (others)
+        for (int vc = 1; vc < 4; vc++)
+          void'(send(p, vc, DT_FRAME_END, 60 + vc, 1));
+    end
+    repeat (PHASE_START_EDGES - PHASE_RESET_EDGES)
+      @(posedge rx_clk);
+    rx_clock_check_phase(phase);
+    foreach (cameras[p])
+      cameras[p].paused = 0;
+
+    wait_quiet(4000);
+    report_overflows("starts_no_end_phases");
+    check_registers(0);
+    passed = error_count == error_mark;
+    note($sformatf("starts_no_end_phases %s round %0d: rx_clk %0.3f ns at phase %0.3f ns, %s", pattern, round,
+                   period, phase, passed ? "passed"
+                   : $sformatf("%0d errors, first: %s", error_count - error_mark, error_after_mark)));
+  endtask
+
+  task automatic case_starts_no_end_phases();
+    string chosen = "all";
+    string patterns[$] = '{"three", "four", "four_alone", "seven_alone"};
+    string summary = "";
+    int passed_rounds;
+    bit passed;
+
+    void'($value$plusargs("phase_pattern=%s", chosen));
+    if (chosen != "all") begin
+      if (!(chosen inside {"three", "four", "four_alone", "seven_alone"})) begin
+        fail($sformatf("bench: no phase pattern %s", chosen));
+        return;
+      end
+      patterns = '{chosen};
+    end
+
+    errors_end_run = 0;
+    foreach (patterns[i]) begin
+      passed_rounds = 0;
+      for (int round = 0; round < PHASE_ROUNDS; round++) begin
+        phase_round(patterns[i], round, passed);
+        passed_rounds += passed;
+      end
+      summary = {summary, $sformatf(" %s %0d of %0d,", patterns[i], passed_rounds, PHASE_ROUNDS)};
+    end
+    errors_end_run = 1;
+    note($sformatf("starts_no_end_phases: rounds passed:%s", summary.substr(0, summary.len() - 2)));
+  endtask

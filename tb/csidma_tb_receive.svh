@@ -516,6 +516,11 @@
       case_starts_no_end_run();
       case_end();
     end
+    if (case_name == "starts_no_end_phases") begin
+      case_begin("starts_no_end_phases");
+      case_starts_no_end_phases();
+      case_end();
+    end
     if (case_name == "starts_storm") begin
       case_begin("starts_storm");
       case_starts_storm(40);

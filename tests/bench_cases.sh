@@ -48,6 +48,8 @@ done
 # empty frames and repeated frame starts with no frame end on every port
 # at the packet spacing, and a storm of 41 frame starts on one channel of
 # every port.
+# starts_no_end_phases sends runs of three, four and seven frame starts with
+# no frame end at 16 phases of rx_clk against core_clk.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -64,6 +66,7 @@ overflow:boundary_closes formats:empty_lines
 overflow:starts_behind_close overflow:starts_repeat stream_stop:start_stop_waiting
 overflow:starts_no_end
 overflow:short_lines overflow:short_lines_sweep overflow:empty_frames overflow:empty_frames_run overflow:starts_no_end_run
+overflow:starts_no_end_phases
 overflow:starts_storm
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
