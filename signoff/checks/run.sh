@@ -145,12 +145,13 @@ fi
 # second read after an error completion (design review R29). Then three
 # frame starts on one channel with no frame end, and short lines and empty
 # frames at the packet spacing, which the address generator's lanes mended,
-# and the storm of frame starts, which fails on the RTL too, as its listed
-# miss. The errors run sends frame ends and starts of every channel at the
-# packet spacing in its case errors_length, and overflows there too.
+# the frame starts with no frame end at 16 phases of rx_clk, and the storm
+# of frame starts, which fails on the RTL too, as its listed miss. The
+# errors run sends frame ends and starts of every channel at the packet
+# spacing in its case errors_length, and overflows there too.
 failing_on_2_0="boundary_channels boundary_closes boundary_ports boundary_starts ecc_gap empty_frames empty_frames_run
   error_held_read errors rx_release short_lines short_lines_sweep sop_cut sop_reset start_stop_waiting
-  starts_behind_close starts_no_end starts_no_end_run starts_storm stop_last_line"
+  starts_behind_close starts_no_end starts_no_end_phases starts_no_end_run starts_storm stop_last_line"
 expected=$(echo $failing_on_2_0 | tr ' ' '\n' | sort | paste -sd ' ')
 log=$out/cases_2_0.log
 : > "$log"
@@ -173,6 +174,33 @@ if [ -z "$wrong" ]; then
   echo "PASS cases/on_2_0 fail on release 2.0 at seeds $case_seeds: $expected" >> "$results"
 else
   echo "FAIL cases/on_2_0 failing on release 2.0 at${wrong%;}, expected $expected at every seed" >> "$results"
+fi
+
+# The RTL of commit b7fef57 lost frame starts with no frame end at some
+# phases of rx_clk against core_clk only, because a frame start wrote the
+# context RAM twice. starts_no_end_phases must fail there at every seed with
+# its own verdict, so that the case keeps the fault in reach.
+phase_rtl=b7fef57
+log=$out/cases_$phase_rtl.log
+: > "$log"
+rm -rf "$out/rtl_$phase_rtl" && mkdir -p "$out/rtl_$phase_rtl"
+if git archive $phase_rtl rtl | tar -x -C "$out/rtl_$phase_rtl"; then
+  BENCH_CASES_MISSES=none BENCH_CASES_WORK=$BUILD/cases_$phase_rtl BENCH_CASES_SEEDS="$case_seeds" \
+    timeout 1800 bash tests/bench_cases.sh "$out/rtl_$phase_rtl/rtl" tb starts_no_end_phases >> "$log" 2>&1
+fi
+failed_seeds=$(grep -E '^CASE starts_no_end_phases seed [0-9]+ FAIL ' "$log" | grep -v ' FAIL no verdict' \
+  | awk '{ print $4 }' | paste -sd ' ')
+rounds=""
+for seed in $case_seeds; do
+  rounds="$rounds seed $seed:$(sed -n 's/^NOTE .*: starts_no_end_phases: rounds passed://p' \
+    "$BUILD/cases_$phase_rtl/starts_no_end_phases.seed$seed.log" 2> /dev/null);"
+done
+if [ "$failed_seeds" = "$(echo $case_seeds)" ]; then
+  echo "PASS cases/on_b7fef57 starts_no_end_phases fails on the RTL of commit $phase_rtl at seeds $failed_seeds;" \
+    "rounds passed,${rounds%;}" >> "$results"
+else
+  echo "FAIL cases/on_b7fef57 starts_no_end_phases on the RTL of commit $phase_rtl failed with a verdict at seeds" \
+    "${failed_seeds:-none}, expected $case_seeds, see $log" >> "$results"
 fi
 
 # Bench mutants: each patch under tests/cases/bench_mutants breaks a copy of
