@@ -783,18 +783,24 @@
   // first frame takes descriptor 0. Each round stops a stream of another
   // port.
   //
-  // On a quiet port a frame start is read about 15 core cycles after its
-  // header, too soon for a stop and a STATUS read. Here the port's other
-  // three channels each send three frame starts ahead of it, one idle cycle
+  // On a quiet port a frame start is read a few cycles after it is queued,
+  // too soon for a stop and a STATUS read, which end about 16 cycles after
+  // the design watch sees the start queued. Here the port's other three
+  // channels each send three frame starts ahead of it, one idle cycle
   // apart, and each closes the channel's open frame with NO_END. The two
-  // ports of the other front end do the same on all their channels, so that
-  // the records of the lanes queue for the answer bus. The stopped stream's
-  // start then reaches a full queue about 23 cycles after its header and is
-  // read about 17 cycles later. The stop's write starts when the design
-  // watch sees the start queued, so that it lands while the start waits
-  // whatever the lanes' timing. The port that shares the front end stays
-  // quiet, since its own full queue would hold the start in the front end
-  // instead.
+  // ports of the other front end do the same on all their channels. A lane
+  // serves such a close and start in about 7 cycles, barely slower than the
+  // packets come, so that alone leaves the start about 9 cycles in the
+  // queue. The lanes' descriptor takes are slowed as well: the quiet port's
+  // four streams are restarted with eight descriptors each, whose reads the
+  // fabric holds until the last frame start ahead of the stopped stream's
+  // reaches the port. Their completions then write the descriptor memory in
+  // four cycles of five, a take waits for a cycle without a write, and the
+  // lanes share those cycles. The start is then read about 14 to 21 cycles
+  // after the stop lands. The stop's write starts when the design watch
+  // sees the start queued, so that it lands while the start waits whatever
+  // the lanes' timing. The port that shares the front end stays quiet, since
+  // its own full queue would hold the start in the front end instead.
   localparam int WAIT_STARTS_OWN = 3;
   localparam int WAIT_STARTS_OTHER = 2;
 
@@ -804,9 +810,29 @@
     return s / 4 == w / 4 ? WAIT_STARTS_OWN : WAIT_STARTS_OTHER;
   endfunction
 
+  // Reads of the four streams from the given one that wait at the fabric
+  task automatic wait_reads_held(int first, int descriptors, int timeout_ns = 20000);
+    int held;
+    int waited = 0;
+    do begin
+      @(negedge core_clk);
+      held = 0;
+      foreach (fabric.reads[tag])
+        if (fabric.reads[tag].stream >= first && fabric.reads[tag].stream < first + 4)
+          held += fabric.reads[tag].count;
+      waited++;
+    end while (held < descriptors && waited < timeout_ns / core_period);
+    if (held < descriptors)
+      fail($sformatf("bench: %0d of %0d descriptors of streams %0d to %0d held at the fabric", held, descriptors,
+                     first, first + 3));
+  endtask
+
   task automatic start_stop_round(int round, int w);
     int port = w / 4;
     csi_packet start;
+    csi_packet ahead;
+    csi_packet packet;
+    longint status_cycle;
     realtime accepted;
     int mark;
     bit waiting;
@@ -838,6 +864,16 @@
     reg_read(stream_register(w, 'h30), lines_dropped_before);
     mark = fabric.posted_address.size();
 
+    // Descriptor reads of the quiet port's streams, held at the fabric
+    for (int s = 4 * (port ^ 1); s < 4 * (port ^ 1) + 4; s++) begin
+      stream_stop(s);
+      stream_setup(s, 4, 512, 0, 2 * 512);
+    end
+    fabric.settings.hold_streams = 16'hF << (4 * (port ^ 1));
+    for (int s = 4 * (port ^ 1); s < 4 * (port ^ 1) + 4; s++)
+      post_descriptors(s, 8);
+    wait_reads_held(4 * (port ^ 1), 32);
+
     // Frame starts from one edge, the stopped stream's last on its port
     probe.arm(w);
     model.streams[w].start_waits = 1;
@@ -845,10 +881,17 @@
       cameras[p].paused = 1;
     for (int k = 1; k <= WAIT_STARTS_OWN; k++)
       for (int s = 0; s < 16; s++)
-        if (k <= waiting_starts(s, w))
-          void'(send(s / 4, s % 4, DT_FRAME_START, frame + 20 * k + s, 1));
+        if (k <= waiting_starts(s, w)) begin
+          packet = send(s / 4, s % 4, DT_FRAME_START, frame + 20 * k + s, 1);
+          if (s / 4 == port)
+            ahead = packet;
+        end
     start = send(port, w % 4, DT_FRAME_START, frame + w, 1);
     cameras_start_together();
+
+    // The held reads complete while the last frame starts ahead are served
+    wait_packet_started(ahead);
+    fabric.settings.hold_streams = 0;
 
     // Stop and STATUS while the start waits, then the frame's line
     wait_packet_started(start);
@@ -860,6 +903,7 @@
     axil_write_timed(stream_register(w, 'h00), 0, 4'hF, 0, accepted);
     write_lock = 0;
     reg_read(stream_register(w, 'h04), status_waiting);
+    status_cycle = probe.cycle;
     waiting = probe.read_cycle < 0;
     void'(send(port, w % 4, DT_RAW8, 64));
     void'(send(port, w % 4, DT_FRAME_END, frame + w));
@@ -882,9 +926,9 @@
       fail($sformatf("bench: the stop of stream %0d reached the address generator %0d cycles after its frame start's read",
                      w, probe.enable_fall - probe.read_cycle));
     else
-      note($sformatf("stream %0d stopped %0.1f ns after its frame start's header, %0d cycles after the start was queued and %0d before its read",
+      note($sformatf("stream %0d stopped %0.1f ns after its frame start's header, %0d cycles after the start was queued and %0d before its read, STATUS read ended %0d cycles before it",
                      w, accepted - start.started_at, probe.enable_fall - probe.queued_cycle,
-                     probe.read_cycle - probe.enable_fall));
+                     probe.read_cycle - probe.enable_fall, probe.read_cycle - status_cycle));
     if (!waiting)
       fail($sformatf("bench: the frame start of stream %0d was read before its STATUS read ended", w));
     probe.stream = -1;
@@ -927,7 +971,11 @@
   task automatic case_start_stop_waiting();
     int stopped[4] = '{15, 2, 9, 4};
 
+    // Whole completions back to back, so that the held reads keep the
+    // descriptor memory busy
     boundary_fabric(255, 4095, 8);
+    fabric.settings.split_percent = 0;
+    fabric.settings.gap_percent = 0;
     power_on_reset();
     if (!probe.present) begin
       fail("bench: the stop of a waiting frame start needs the design watch");
