@@ -434,6 +434,40 @@
     check_registers(0);
   endtask
 
+  // Lines past the end of a 128-byte buffer on every stream, each with an
+  // error of its own: a one-beat RAW8 line with a CRC error, a one-beat
+  // packed RAW10 line with an incomplete pixel group and a RAW8 line of
+  // seven beats with a CRC error. Each is dropped with OVERRUN alone, so
+  // every record carries flags 0x08 and counts two lines written and three
+  // dropped. The CRC errors still count in the port's counter.
+  task automatic case_overrun_flags();
+    csi_packet packet;
+
+    case_fresh_start();
+    power_on_reset();
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_setup(s, 2, 64, 0, 2 * 64);
+      post_descriptors(s, 1, 2 * 64, allocate(4096, 0));
+    end
+    for (int s = 0; s < STREAMS; s++)
+      wait_fetched(s, 1);
+
+    for (int p = 0; p < PORTS; p++)
+      for (int vc = 0; vc < 4; vc++) begin
+        void'(send(p, vc, DT_FRAME_START, 500 + 4 * p + vc));
+        void'(send(p, vc, DT_RAW8, 32));
+        void'(send(p, vc, DT_RAW8, 32));
+        packet = send(p, vc, DT_RAW8, 32);
+        packet.crc_error = 1;
+        void'(send(p, vc, DT_RAW10, 7));
+        packet = send(p, vc, DT_RAW8, 200);
+        packet.crc_error = 1;
+        void'(send(p, vc, DT_FRAME_END, 500 + 4 * p + vc));
+      end
+    wait_quiet();
+    check_registers(0);
+  endtask
+
   // Lines with no byte to write among lines of four streams: word count 0
   // of every pixel type, and unpacked RAW10 and RAW12 lines shorter than
   // one pixel group. Each is dropped with LENGTH and takes no line number,

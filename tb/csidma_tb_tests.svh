@@ -491,6 +491,11 @@
       case_sop_cut();
       case_end();
     end
+    if (case_name == "overrun_flags") begin
+      case_begin("overrun_flags");
+      case_overrun_flags();
+      case_end();
+    end
   endtask
 
   // Split and out-of-order completions, credit starvation, ring wrap,

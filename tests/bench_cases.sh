@@ -50,6 +50,8 @@ done
 # every port.
 # starts_no_end_phases sends runs of three, four and seven frame starts with
 # no frame end at 16 phases of rx_clk against core_clk.
+# overrun_flags sends one-beat lines with a CRC or length error past the end
+# of every stream's buffer, whose records carry OVERRUN alone.
 # The twelve runs of the sign-off bench follow whole, each as a case named
 # after its run, so that they too run with the design watch.
 cases="stream_stop:restart_record stream_stop:restart_line stream_stop:restart_reads stream_stop:restart_chunk
@@ -66,7 +68,7 @@ overflow:boundary_closes formats:empty_lines
 overflow:starts_behind_close overflow:starts_repeat stream_stop:start_stop_waiting
 overflow:starts_no_end
 overflow:short_lines overflow:short_lines_sweep overflow:empty_frames overflow:empty_frames_run overflow:starts_no_end_run
-overflow:starts_no_end_phases
+overflow:starts_no_end_phases errors:overrun_flags
 overflow:starts_storm
 workload:workload backlog:backlog formats:formats errors:errors completions:completions reset_core:reset_core
 reset_rx:reset_rx resets_random:resets_random overflow:overflow registers:registers no_descriptor:no_descriptor
