@@ -78,15 +78,16 @@ stream_stop:stream_stop"
 # yet fixed, and the first error that it must print. Such a run counts as a
 # miss while it fails exactly so, and fails the script once it passes or
 # fails otherwise. BENCH_CASES_MISSES=none takes the list off, for other RTL.
-# starts_storm overflows the receive FIFOs of every port. A lane takes
-# about 9 core cycles for a frame start that closes an open frame with
-# NO_END (the close, then the start), and about 11 while all four lanes do
-# so, against 6.4 cycles for each such packet at the packet spacing. With
-# a line after them, four frame starts in a row on one channel of every
-# port pass and five overflow, and on one port alone seven pass and eight
-# overflow. The starts lost first, and so the record that shows it, change
-# with the seed. It is kept as a limit of the block, because frame starts
-# with no frame end between them are a camera error.
+# starts_storm overflows the receive FIFOs of every port. A frame start
+# that closes an open frame with NO_END takes its lane about 8 core cycles
+# alone and about 12 while all four lanes do so, since the closes' record
+# answers to one bank go three cycles apart, against 6.4 cycles for each
+# such packet at the packet spacing. With a line after them, four frame
+# starts in a row on one channel of every port pass and five overflow, and
+# on one port alone ten passed at seed 1. The starts lost first, and so the
+# record that shows it, change with the seed. It is kept as a limit of the
+# block, because frame starts with no frame end between them are a camera
+# error.
 misses="starts_storm=status record of frame [0-9]* of stream [0-9]* (descriptor [0-9]*, number [0-9]*, buffer 0x[0-9a-f]*): frame number [0-9]*"
 [ "${BENCH_CASES_MISSES:-}" = none ] && misses=""
 
