@@ -244,12 +244,12 @@ eco-spares: eco-views
 	python3 flow/spare_usage.py $(VIEWS_DIR)/$(DESIGN_TOP)_spares.txt $(ECO_DIR)/views/$(DESIGN_TOP)_spares.txt
 
 # The stage's hold repair seen to act: the layout step again with a hold
-# margin of 15 ps, which the rehearsal's new core flop misses at FF. It
-# starts at -12.1 ps on release 3.2, and each spare buffer adds about 11 ps,
-# so the repair takes its three rounds. The margin was 25 ps on release
-# 3.1, whose new flop started at -4.7 ps.
+# margin 10 ps above the worst hold slack of the rehearsal's new flop
+# inputs, so that every layout needs the repair. A spare buffer adds about
+# 11 ps. A fixed margin held for one layout only: the new flops started
+# at -4.7 ps on 3.1, -12.1 ps on b7fef57 and 37.4 ps on 0e79ccb.
 eco-hold-test: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final.odb flow/eco_metal.tcl
-	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN=15)
+	$(call eco_layout,$(ECO_DIR)/patch.txt,$(ECO_DIR)/hold_test,ECO_HOLD_MARGIN_ABOVE=10)
 	grep -h '^flow: hold\|spares reconnected' $(ECO_DIR)/hold_test/eco_metal.log
 	grep -q '^flow: hold repair done after [1-9][0-9]* rounds, 0 new flop inputs' $(ECO_DIR)/hold_test/eco_metal.log
 

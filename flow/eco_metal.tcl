@@ -588,10 +588,21 @@ route_and_save $touched
 # Hold repair from spare buffers
 # A new flop whose input is under the hold margin in any scene gets the
 # nearest free spare buffer in front of it, and the round is routed again.
-# The margin can be raised for a test of the repair (ECO_HOLD_MARGIN, ps).
+# The margin can be raised for a test of the repair, to a figure in ps
+# (ECO_HOLD_MARGIN) or to so many ps above the new flop inputs' worst slack
+# (ECO_HOLD_MARGIN_ABOVE), which makes the repair act on any layout.
 set hold_margin $eco_hold_margin
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN_ABOVE)]} {
+  set worst 1e9
+  foreach pin $endpoints {
+    set worst [expr {min($worst, [get_property [get_pins $pin] slack_min])}]
+  }
+  set hold_margin [expr {round(10.0 * ($worst + $::env(ECO_HOLD_MARGIN_ABOVE))) / 10.0}]
+  puts [format "flow: hold margin %.1f ps, %s ps above the new flop inputs' worst" $hold_margin \
+    $::env(ECO_HOLD_MARGIN_ABOVE)]
 }
 set hold_buffers {}
 for {set round 1} {1} {incr round} {
