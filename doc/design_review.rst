@@ -507,8 +507,8 @@ scratch copy of the testbench. No serious fault was found.
    * - R36
      - Every port sends frame starts on channels 1 to 3, then frame starts 50, 51 and 52 on channel 0 with no frame end between them, then a RAW8 line of 64 bytes on channels 0 to 2, at the packet spacing. Each later start on channel 0 waits in the receive FIFO until the previous number has been read, about 15 to 20 core cycles a link, and two links outlast the FIFO. Lines are cut with ``OVERFLOW`` and lines of other channels are lost.
      - minor
-     - Mended in release 3.2 (R41): the frame start carries its number through its port's request queue, so no start waits for the last number to be read.
-     - Case ``starts_no_end``, which passes from release 3.2 on.
+     - Mended in version 3.2's RTL (R41): the frame start carries its number through its port's request queue, so no start waits for the last number to be read.
+     - Case ``starts_no_end``, which passes from version 3.2's RTL on.
    * - R37
      - ``ENABLE`` cleared while a start waits and set again before it is read: the frame is counted in ``FRAMES_DROPPED``, which the interface specification did not say.
      - minor
@@ -535,8 +535,10 @@ Release 3.1 was checked at its ports against the requirements and the
 interface specification. Three patterns of short packets at the packet
 spacing overflowed the receive FIFOs, with ``PACKERS`` = 2 and 3, and all
 three had one cause, the address generator serving one request at a time.
-Release 3.2 mends them with one lane of the address generator for each port
-(run record Release 3.2, in ``runs/``).
+Version 3.2's RTL mends them with one lane of the address generator for
+each port (run record Version 3.2, in ``runs/``). Version 3.2 is laid out
+but not signed off, because its starting utilization misses the target
+(release notes, Version 3.2).
 
 .. list-table::
    :header-rows: 1
@@ -550,20 +552,20 @@ Release 3.2 mends them with one lane of the address generator for each port
    * - R39
      - Channel 0 of every port, from one ``rx_clk`` edge: a frame start, 100 RAW8 lines of 16 bytes and a frame end. Every FIFO overflows, and stream 0's record has ``OVERFLOW`` with 70 lines written and 6 dropped. A line open and a line end held the address generator 8 cycles, while four ports bring a line every 5.6.
      - serious
-     - Mended in release 3.2: one lane a port, and a line of one beat is one request (specification, Throughput and Address generator).
-     - ``overflow`` cases ``short_lines`` and ``short_lines_sweep`` (word counts 1 to 28), which fail on release 3.1 and pass on 3.2
+     - Mended in version 3.2's RTL: one lane a port, and a line of one beat is one request (specification, Throughput and Address generator).
+     - ``overflow`` cases ``short_lines`` and ``short_lines_sweep`` (word counts 1 to 28), which fail on release 3.1 and pass on version 3.2's RTL
    * - R40
      - All 16 streams, every port from one edge: a frame start on channel 0, a frame start and end on channels 1, 2 and 3, then a RAW8 line of 256 bytes and a frame end on channel 0. The line of every port is cut to 24 or 28 bytes with ``OVERFLOW``. An empty frame held the address generator 11 cycles.
      - serious
-     - Mended in release 3.2, as R39, with frame starts queued in their port's queue.
-     - ``empty_frames`` and ``empty_frames_run``, which fail on 3.1 and pass on 3.2
+     - Mended in version 3.2's RTL, as R39, with frame starts queued in their port's queue.
+     - ``empty_frames`` and ``empty_frames_run``, which fail on 3.1 and pass on version 3.2's RTL
    * - R41
      - R36 at the ports: frame starts on channels 1 to 3, frame starts 50, 51 and 52 on channel 0, a RAW8 line of 64 bytes on channels 0 to 2 and frame ends. The line of frame 52 is cut on every port and the line of channel 1 on port 2 is lost, lines of channels whose cameras kept the rules among them. The packer lane held a channel's next frame start in the receive FIFO until the address generator had read the last number, 15 to 20 cycles behind the other starts.
      - serious
-     - Mended in release 3.2: a frame start carries its number through its port's queue, so nothing waits for the number. A long run of such frame starts on one channel, a camera error, still overflows that port's FIFO and no other.
-     - ``starts_no_end`` and ``starts_no_end_run`` (fail on 3.1, pass on 3.2); ``starts_storm`` (41 in a row, a listed miss)
+     - Mended in version 3.2's RTL: a frame start carries its number through its port's queue, so nothing waits for the number. A long run of such frame starts on one channel, a camera error, still overflows that port's FIFO and no other.
+     - ``starts_no_end`` and ``starts_no_end_run`` (fail on 3.1, pass on version 3.2's RTL); ``starts_storm`` (41 in a row, a listed miss)
 
-Review of the address generator lanes (release 3.2)
+Review of the address generator lanes (version 3.2)
 ---------------------------------------------------
 
 One reader who had not written the change, given the requirements and the
@@ -584,7 +586,7 @@ the documents.
    * - R42
      - Stream 1 binds its frame start while the three other lanes take line opens, so its frame entry write waits for the write port until five cycles after the binding, and the frame opened only at that write. ``ENABLE`` cleared and set again within those six cycles, the shortest pulse of an AXI4-Lite clear and set, is never seen, since the stop request looks at ``ENABLE`` only while the frame is open. The frame stays open with no stop while the descriptor engine has stopped, and it closes later without ``STOPPED``.
      - serious
-     - The frame opens at its binding. No request of the port is taken before the frame entry write, so a stop close waits in the queue behind it.
+     - The frame opens at its binding. No request of the port was taken before the frame entry write, so a stop close waited in the queue behind it. From commit fa2efa0 on there is no frame entry write (R45).
      - address generator unit bench ``stop_bind_tb`` (27 rounds with the write port held), which fails on a copy that opens the frame at the write
    * - R43
      - The specification's lane cycles left out the cycle that a read right after the lane's own context write waits, so an empty frame takes nine cycles, not eight, and a line of one beat after another five.
@@ -606,3 +608,70 @@ stop masks; ``IDLE`` with a request queued; core reset of the lanes and
 arbiters; 20 frame starts with no frame end on one port overflow no other
 port; ``PACKERS`` = 3 passes the short-packet cases. ``PACKERS`` = 1
 overflows them, as the Throughput section expects of one packer.
+
+Fault of version 3.2's first RTL found at its ports
+---------------------------------------------------
+
+The RTL of commit b7fef57 was checked at its ports over a sweep of the
+phase of ``rx_clk`` against ``core_clk``, since the cases run at one phase
+a seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R45
+     - ``starts_no_end`` (frame starts on channels 1 to 3 of every port, frame starts 50, 51 and 52 on channel 0 with no frame end, lines on channels 0 to 2 and frame ends) in 16 runs that differ in the ``rx_clk`` period (3.188 to 3.212 ns), the clocks' start phases and the payload. Port 0's receive FIFO overflows in 9 of 16, and the line of frame 52 is cut to 28 of 64 bytes with ``OVERFLOW``. Four frame starts on channel 0 after those of channels 1 to 3 overflow in all 16. Each frame start wrote the context RAM twice and its close read the frame entry back, and the four lanes met at the RAM's write port and at the record answers of one bank.
+     - serious
+     - Each stream keeps its frame number, descriptor index and status address in flops, so a frame start writes the RAM once and a close reads nothing from it (commits fa2efa0 and 0e79ccb, specification, Address generator).
+     - Case ``starts_no_end_phases`` (16 phases, four forms), which fails on b7fef57 at every seed (own check ``cases/on_b7fef57``) and passes on 0e79ccb
+
+Review of the frame flops (version 3.2)
+---------------------------------------
+
+One reader who had not written the change, given the requirements, the
+specification, the interface specification and the change, worked cases
+through the new status write and close, and probed them with a directed
+bench through ``addr_gen``, five mutants of the new logic and the
+top-level cases at seeds 1 to 3. No fault of the design came out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R46
+     - The status write's select went through a second register, which held the same stream as the first at every status write (733, 741 and 731 writes compared at seeds 1 to 3), because a lane takes its next request at the end of the cycle after a binding at the earliest. 16 flops served nothing, and a mutant between the two could not be caught.
+     - minor
+     - The second register is gone (commit 0e79ccb).
+     - Address unit bench faults ``status_early``, ``status_late`` and ``status_stream``
+   * - R47
+     - ``start_stop_waiting`` failed at seeds 1 to 3 ("the frame start of stream 15 was read before its STATUS read ended"): its frame start no longer waited behind the three queued starts, which now take four cycles each. The address unit bench still counted frame-entry writes, and its faults and two bench mutants named removed lines.
+     - minor, tests
+     - The case holds the lanes' descriptor takes with completions so that the start still waits, the unit bench counts the new meetings, and the faults and mutants were brought to the present lines.
+     - The case at seeds 1 to 3; ``tests/addr/run.sh``; the bench mutants of ``make signoff``
+   * - R48
+     - The specification still gave the frame entry, six cycles for a frame start, and the saving of 1,400 flops as the reason for one frame context in two RAM entries, and the interface specification said that more than seven frame starts on one port overflow, while ten pass at seed 1.
+     - text
+     - Rewritten (specification, Throughput, Address generator and Memories; interface specification, Where requests meet).
+     - By reading
+
+Traced and found to hold: a frame start takes four cycles; a close taken in
+the cycle after a binding waits one cycle and closes after the status
+write; a request taken in the cycle after a binding leaves the binding's sum
+as it is; the record fields come from the closing stream's flops; bindings
+in quick succession never overlap a status write; a stop from three cycles
+before the binding to four after gives ``STOPPED`` or a frame given up; a
+core reset within three cycles of a binding leaves no frame open; the new
+clock gates take ``scan_en``; the registers added (1,432) match the RTL.
+Not read: the buffer front, egress and the descriptor engine beyond the
+descriptor take.

@@ -432,6 +432,12 @@ The hold slack at FF is thin, because the block's outputs leave early at
 FF against the master registers' clock, so the chip should give the
 AXI4-Lite outputs some wire or a later master clock.
 
+In the models of version 3.2's layout, which is not signed off (record run
+of commit b3a2f62), the same run gives 161.4 and 203.9 ps of setup
+slack with 0.7 ns of wire at SS and FF, 21.2 and 16.8 ps of hold slack
+with no wire, and -138.6 and -96.1 ps (``ctl_phase``) on the worst
+single-cycle output with 1 ns of wire.
+
 The run must fail with a multicycle on every AXI4-Lite pin and ``irq``
 (``tests/cases/chip/old_notes.sdc``), and ``make signoff`` checks that it
 does. Six outputs are then captured two cycles after launch, and with

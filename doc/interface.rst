@@ -758,7 +758,7 @@ Where requests meet
    * - Short packets follow each other at the packet spacing on all four ports: lines of one beat, empty frames, or frame starts and frame ends on every channel
      - Every line is written whole and every frame gets its record. No receive FIFO overflows.
    * - Frame starts arrive on one channel with no frame end between them
-     - Each one closes the open frame with ``NO_END`` and starts its own frame, and each frame's record carries its own frame number. This is a camera error. Up to four such frame starts in a row on one channel of every port at the packet spacing are taken without loss, and up to seven on one port alone. Longer runs overflow the receive FIFO of the port that sends them (specification, Throughput), and the other ports are not affected.
+     - Each one closes the open frame with ``NO_END`` and starts its own frame, and each frame's record carries its own frame number. This is a camera error. Up to four such frame starts in a row on one channel of every port at the packet spacing are taken without loss, and up to seven on one port alone, at any phase of ``rx_clk`` against ``core_clk``. Longer runs can overflow the receive FIFO of the port that sends them (specification, Throughput), and the other ports are not affected.
    * - ``ENABLE`` is cleared while a frame start waits at the address generator, and set again before the start has been taken
      - ``STATUS.IDLE`` stayed 0, so the enable was not from idle. The descriptor engine offers no descriptor, and the frame is dropped and counted in ``FRAMES_DROPPED``.
 

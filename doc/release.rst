@@ -1,6 +1,132 @@
 csidma releases
 ===============
 
+Version 3.2
+-----------
+
+Version 3.2 of csidma is laid out but not signed off, and it is not a
+release: release 3.1 stays the signed-off release. Its RTL is that of
+commit 0e79ccb. It mends the overflow of the receive FIFOs by short packets
+at the interface's packet spacing on several ports at once (short lines,
+empty frames, and frame starts on one channel with no frame end between
+them, R36 and R39 to R41), and the overflow at some phases of ``rx_clk``
+that the first RTL with lanes still showed for frame starts with no frame
+end (R45). It is laid out again from synthesis on the same outline. Its
+ports and pins are 3.1's, so it drops into 3.1's place unchanged. ``make
+signoff SIGNOFF_RECORD=1`` on a clean checkout of commit b3a2f62 (the
+RTL, constraints and layout scripts of version 3.2) ended::
+
+    SIGNOFF PASS csidma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS csidma_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    checks: 286 passed, 0 failed, 3 pending
+
+``signoff/pending`` holds three rows. The starting utilization, in both
+configurations, is 60.09% of the fixed core, against the 54% that sized the
+outline at RTL freeze. The lanes, the per-port request queues and the
+streams' frame flops need 72,183 cells and 22,534 registers after synthesis
+against 3.1's 63,641 and 19,643, and the outline is frozen. No case catches
+the bench mutant of frame closes tracked per port any more. Commits after
+b3a2f62 change the documents, the synthesis log excerpt in ``tools/`` and
+``runs/signoff.csv`` only. The run record
+Version 3.2, in ``runs/``, has the cases on 3.1 and on the first RTL with
+lanes, the causes found on the way, the layout runs, the mutants and the
+figures against 3.1.
+
+What changed
+~~~~~~~~~~~~
+
+- The address generator has one lane per port. A lane serves its port's
+  requests in order, a line of one beat or a line open in four cycles, a
+  line end or a frame close in two and a frame start in four. The lanes
+  share the descriptor take, the context RAM's two ports and the answer
+  bus, each granted round robin (specification, Address generator).
+- Each stream keeps its frame number, descriptor index and status address
+  in flops. A frame start writes the context RAM once, with the placement,
+  and a close reads nothing from it. Entry 1 of each stream in the context
+  RAMs is not used.
+- The buffer has a request queue of four places for each port. A frame
+  start enters it with its frame number, in order with the requests of its
+  frame, a line of one beat needs one request, closes are tracked per
+  stream, and status records are spaced per bank. The packer lanes hold no
+  frame start and keep no frame numbers.
+- ``STATUS.IDLE`` also reads 0 while a request of the stream waits in its
+  port's queue, and a frame start is bound about two core cycles earlier
+  after its header (interface specification, Where requests meet).
+- New cases: ``short_lines``, ``short_lines_sweep``, ``empty_frames``,
+  ``empty_frames_run`` and ``starts_no_end_run``, which fail on 3.1 and
+  pass on 3.2, ``starts_no_end_phases``, which fails on the RTL of commit
+  b7fef57 and on release 2.0's and passes on 3.2, and ``starts_storm``, the listed
+  miss. ``errors_length`` and ``formats`` were widened for the sign-off's
+  mutants.
+- Version 3.2 against 3.1 at sign-off: setup slack at func SS 34.2 ps on registers and 36.9 ps on outputs (3.1: 51.3 and 36.6), hold slack at FF 11.5 ps (9.1), core skew 48.6 ps (52.4), slew 0.269 ns at SS (0.215), IR drop 1.29% on VDD (1.28%), power 50.2 mW (49.3), SLVT 6.3% of instances (4.1%) and starting utilization 60.09% (54.37%), all from the record runs of b3a2f62 and a09f50a.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make views`` writes the views of version 3.2 from its database into
+``build/flow/views``, under the names of 1.1's set below, and the record
+run's views check passed on them: 10 views, 730 LEF pins, 728 Liberty pins at SS and FF, single-cycle arcs on the seven outputs, 40 scan chains of 22,533 flops and 1,544 spare cells.
+
+Known issues of 3.1, fixed in version 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen on 3.1
+     - sequence that avoids it on 3.1
+   * - short lines on several ports at the packet spacing, for example 100
+       RAW8 lines of 16 bytes on every port
+     - the receive FIFOs overflow, lines are cut or dropped with
+       ``OVERFLOW``
+     - lines of 28 bytes or more, or one port with short lines at a time
+   * - empty frames on several ports at the packet spacing, for example
+       three on every port around a frame of one line
+     - the line after them is cut with ``OVERFLOW``
+     - at most two empty frames in a row on each port
+   * - three frame starts on one channel with no frame end between them, at
+       the packet spacing (R36)
+     - each later start waits in the receive FIFO until the previous frame
+       number has been read, and the FIFO overflows, also for the lines of
+       the port's other channels
+     - a camera that ends every frame it starts; the pattern is a camera
+       error
+
+Known issues of version 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue
+     - what is seen
+     - sequence that avoids it
+   * - more than four frame starts in a row on one channel of every port,
+       or more than seven on one port alone, with no frame end between them
+       and at the packet spacing
+     - each closes the open frame with ``NO_END``, and the record answers
+       of the four lanes' closes go three cycles apart on one bank, so the
+       port's receive FIFO can overflow, and frame starts and lines of that
+       port are lost (case ``starts_storm``)
+     - a camera that ends every frame it starts; the pattern is a camera
+       error, and the other ports are not affected
+   * - ``ENABLE`` cleared while a frame start waits, and set again before it
+       is taken (R37)
+     - the frame is counted in ``FRAMES_DROPPED``
+     - as stated in the interface specification
+
+Open and thin in version 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The starting utilization, 60.09% against 54%, misses the floorplan
+  target (``signoff/pending``), so version 3.2 is not signed off.
+- Two mutants of the sign-off's draw survive the twelve runs, both proved on cones of the RTL to change no output. The bench mutant of frame closes tracked per port is caught by no case since the frame flops, and its check is open in ``signoff/pending``. The bench mutant of the count gate of stream 5, which an earlier draw left alive, is caught by ``overrun_flags`` only through the unknown values that it writes.
+- The short-packet figures of the specification (Throughput) come from
+  scratch probes of the bench at seed 1 on the RTL of commit fa2efa0, and
+  were not measured again after commit 0e79ccb.
+- The rest of 3.1's list below stands.
+
 Version 3.1
 -----------
 

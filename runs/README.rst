@@ -493,6 +493,116 @@ and in sign-off rows the KLayout deck's. Area is the standard-cell area.
      - 1
      - 0
      - 12,545
+   * - address generator lanes, placement in flops, work build (flow's figures)
+     - 3757f93
+     - 3.2 draft
+     - GDS; detailed route -33.9 ps on the AXI4-Lite outputs, won back by the routed repair stage; starting utilization 61.60%
+     - 11.4
+     - 0
+     - 9.4
+     - 1
+     - 0
+     - not kept
+   * - placement back in the context RAM, work build (flow's figures)
+     - 1ac2f9c
+     - 3.2 draft
+     - GDS; starting utilization 58.40%
+     - 16.5
+     - 0
+     - 5.7
+     - 1
+     - 0
+     - not kept
+   * - no frame-number registers in the packer lanes, trial sign-off of timing and layout
+     - ad568ec
+     - 3.2
+     - GDS; 14 of 14 checks passed; starting utilization 58.03%
+     - 39.1
+     - 0
+     - 7.7
+     - 1
+     - 0
+     - 13,556
+   * - release 3.2, first record run
+     - bbf89d9
+     - 3.2
+     - GDS, the trial's final DEF again; own checks failed on the spare reach (31.8 um), the metal-only stage's slew and its setup repair test, stopped
+     - 39.1
+     - 0
+     - 7.7
+     - 1
+     - 0
+     - 13,556
+   * - spare cells held in place, work build (flow's figures)
+     - d5310d3
+     - 3.2
+     - GDS; every cell within 18.7 um of a spare group; the metal-only repair tests pass
+     - 12.5
+     - 0
+     - 9.2
+     - 1
+     - 0
+     - not kept
+   * - version 3.2's first lanes, record run
+     - b7fef57
+     - 3.2, first lanes
+     - GDS; rehearsal signed off, own checks 283 passed, 3 pending; superseded by the phase fault, figures not committed
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - frame flops, work build (flow's figures)
+     - fa2efa0
+     - 3.2, frame flops
+     - GDS; starting utilization 60.16%
+     - 15.2
+     - 0
+     - 7.0
+     - 4
+     - 0
+     - not kept
+   * - frame flops, trial record run
+     - fa2efa0
+     - 3.2, frame flops
+     - GDS, the work build's final DEF again, SIGNOFF PASS csidma; own checks failed on the address unit bench, start_stop_waiting and seven bench mutants; stopped in the rehearsal's sign-off
+     - 44.3
+     - 0
+     - 11.0
+     - 4
+     - 0
+     - 14,148
+   * - one select register fewer, work build (flow's figures) and trial sign-off of slack, electrical and clocks
+     - 0e79ccb
+     - 3.2
+     - GDS; starting utilization 60.09%; 68 of 68 sign-off items passed (34.2 ps setup, 11.1 ps hold)
+     - 10.6
+     - 0
+     - 11.4
+     - 4
+     - 0
+     - not kept
+   * - version 3.2, first record run
+     - 8757d67
+     - 3.2
+     - GDS, the work build's final DEF again; own checks failed on the metal-only stage's hold repair test and the open bench mutant, stopped in the sign-off
+     - not kept
+     - not kept
+     - not kept
+     - 4
+     - 0
+     - not kept
+   * - version 3.2, record run
+     - b3a2f62
+     - 3.2
+     - GDS, the work build's final DEF again; SIGNOFF PASS csidma and csidma_eco, own checks 286 passed, 0 failed, 3 pending (starting utilization twice, one bench mutant)
+     - 34.2
+     - 0
+     - 11.1
+     - 4
+     - 0
+     - 14,075.8
 
 The -163.3 ps of commit f1444ab is the ctl_phase output timed against an
 ideal clock: that route stage read its constraints before it marked the
@@ -535,6 +645,12 @@ Records
   trial sign-off's port skew and slew faults and their fixes in the flow,
   the metal-only stage's repair tests on the new layout, the mutants, the
   frame-boundary figures against 3.0, and the record and release runs.
+- ``release_3_2.rst``: version 3.2's address generator lanes: the cases on
+  release 3.1, the four waits that the first lanes left, the layout runs and
+  the starting utilization, the review of the lanes, the mutants, the spare
+  cells that the clock tree stage moved and the metal-only stage's slew,
+  the phase fault of the first lanes and the streams' frame flops that
+  mend it, and the record run.
 - ``register_latency.rst``: release 2.0's counter, status and register
   write latencies, its handling of lines with no byte to write and the pad
   of a line's last write, and the receive ports after a core reset, probed
